@@ -1,0 +1,582 @@
+Interface of the activation resharder
+=====================================
+
+The resharder takes 3-D blocks of activations from the NoC, cuts each block
+along the destination's shard boundaries and sends every peer its sub-blocks as
+64-byte flits. This document gives everything that is seen at the ports of the
+top level ``resharder`` and of the partition ``resharder_slice``, and the
+configuration registers. Sizes are in chunks of 8 bytes unless stated.
+
+Terms
+-----
+
+Chunk
+   8 bytes of activation data, the smallest unit that is addressed.
+Beat
+   One transfer on a 256-bit port, four chunks. Chunk ``k`` of a beat is
+   ``tdata[64*k +: 64]``.
+Block
+   The 3-D box of one command. Axis x is the innermost (in chunks), y counts
+   rows and z counts planes. A block holds at most 256 chunks, one tile.
+Tile
+   One half of a slice's buffer, 64 beats.
+Sub-block
+   The intersection of a block with one shard. It is sent to one peer.
+Flit
+   64 bytes, sent as two beats.
+
+Normal operation
+----------------
+
+1. Software writes the cut positions, the peer base and the strides over the
+   configuration ring.
+2. The source writes a command of three beats on the command stream. The
+   command names the box, the target slice and the read order.
+3. The resharder sends the block's geometry to the target slice and walks the
+   shards that the box intersects, one sub-block per cycle. Each sub-block's
+   descriptor waits until its peer has enough credits, and then goes to the
+   slice.
+4. The source sends the block to the target slice's activation port, in stream
+   order (x fastest, then y, then z), packed four chunks to a beat. Blocks for
+   one slice arrive in the order of their commands.
+5. The slice reorders each sub-block as its read order asks and sends it as
+   flits on its flit port, in descriptor order.
+6. The NIC returns credits as its receive buffer drains.
+
+Top-level ports
+---------------
+
+Every input is sampled and every output is driven by a register at the
+boundary, except the clocks and resets. The suffix ``N`` stands for the slice
+number 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Data path clock, 1.05 GHz
+   * - ``ring_clk``
+     - in
+     - 1
+     - Configuration ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Reset of the ``core_clk`` domain, active low, asynchronous assertion
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Reset of the ``ring_clk`` domain, active low, asynchronous assertion
+   * - ``cmd_tvalid``, ``cmd_tready``, ``cmd_tlast``
+     - in, out, in
+     - 1
+     - Command stream handshake (AXI4-Stream)
+   * - ``cmd_tdata``
+     - in
+     - 64
+     - Command beat
+   * - ``act_inN_tvalid``, ``act_inN_tready``, ``act_inN_tlast``
+     - in, out, in
+     - 1
+     - Activation stream of slice N (AXI4-Stream); ``tlast`` on a block's last beat
+   * - ``act_inN_tdata``
+     - in
+     - 256
+     - Four chunks
+   * - ``flitN_valid``, ``flitN_ready``
+     - out, in
+     - 1
+     - Flit handshake of slice N; a beat moves when both are 1
+   * - ``flitN_data``
+     - out
+     - 256
+     - Four chunks of the flit
+   * - ``flitN_peer``
+     - out
+     - 7
+     - Destination peer, on both beats of a flit
+   * - ``flitN_bytes``
+     - out
+     - 7
+     - Valid bytes of the flit (8 to 64) on its second beat, 0 on its first
+   * - ``flitN_last``
+     - out
+     - 1
+     - 1 on the second beat of a flit
+   * - ``flitN_credits``
+     - out
+     - 2
+     - Credits released by the flit, on its second beat; 0 on its first
+   * - ``credit_valid``
+     - in
+     - 1
+     - Credit return, accepted in every cycle (no ready)
+   * - ``credit_peer``
+     - in
+     - 7
+     - Peer whose credits are returned
+   * - ``credit_count``
+     - in
+     - 4
+     - Number of credits returned, 0 to 15
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - Configuration ring input, one byte per ``ring_clk`` cycle
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - Configuration ring output
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - Scan chains; bits 3 to 0 are ``core_clk`` chains, bit 4 is the ``ring_clk`` chain
+
+Partition ports
+---------------
+
+``resharder_slice`` has the same clock, reset, ring and scan ports as the top,
+and the activation and flit ports without the slice number (``act_in_tvalid``,
+``flit_valid`` and so on). It has two more ports, driven by the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1
+     - Descriptor handshake
+   * - ``desc_data``
+     - in
+     - 64
+     - Sub-block descriptor
+   * - ``tile_valid``, ``tile_ready``
+     - in, out
+     - 1
+     - Tile geometry handshake
+   * - ``tile_data``
+     - in
+     - 24
+     - Geometry of the next block
+
+The slice's ring passes through it. Its scan ports are those of its own chains.
+
+Valid and ready handshakes
+--------------------------
+
+A beat moves on the rising clock edge at which both valid and ready are 1. A
+valid output, once 1, holds its data until the beat moves. Ready outputs may
+fall without a beat moving. Every ready and valid output is 0 while the logic
+behind it is in reset. It falls as the reset asserts, not at the next edge, so
+no transfer is accepted or offered during reset.
+
+Command stream
+--------------
+
+A command is three beats. ``cmd_tlast`` is 1 on the third beat only. Fields
+not listed are reserved and must be 0. Box coordinates are unsigned; the high
+bound is exclusive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 15:0, 31:16, 47:32
+     - ``x_lo``, ``y_lo``, ``z_lo``: low corner of the box
+   * - 1
+     - 15:0, 31:16, 47:32
+     - ``x_hi``, ``y_hi``, ``z_hi``: high corner of the box, exclusive
+   * - 1
+     - 49:48
+     - ``slice``: target slice
+   * - 1
+     - 50
+     - ``order``: 0 row order, 1 column order
+   * - 2
+     - 63:0
+     - ``base``: base address of the block in the source's memory, kept for
+       software in ``LAST_BASE``
+
+The block's extents are ``wx = x_hi - x_lo``, ``wy = y_hi - y_lo`` and
+``wz = z_hi - z_lo``. A command is well formed when every extent is at least 1
+and ``wx * wy * wz`` is at most 256.
+
+Activation stream
+-----------------
+
+A block arrives on its slice's activation port as ``ceil(wx*wy*wz / 4)``
+beats. Chunk ``n`` of the block, counted with x fastest, then y, then z, is
+chunk ``n mod 4`` of beat ``n / 4``. Chunks past the block's end in its last
+beat are ignored. ``tlast`` marks the block's last beat.
+
+When ``tlast`` comes early, the block ends there, the missing chunks read as
+undefined data and ``STATUS.length_error`` of the slice is set. When a block
+is longer than its geometry, the extra beats are accepted and dropped up to
+``tlast``, and the same bit is set. Either way the next beat starts the next
+block.
+
+Read orders
+-----------
+
+Each sub-block is sent as one run of chunks, packed into flits.
+
+* Row order: for each plane, for each row, the row's chunks from low x to
+  high x.
+* Column order: for each plane, for each x, the chunks of that column from low
+  y to high y. Column order transposes x and y inside each plane; planes stay
+  in order.
+
+The read order is a property of the command and holds for all of its
+sub-blocks.
+
+Flits
+-----
+
+A sub-block of ``c`` chunks is sent as ``ceil(c / 8)`` flits. Chunk ``k`` of
+the run goes into flit ``k / 8``, at chunk ``k mod 8`` of that flit. Chunk
+``j`` of a flit is chunk ``j mod 4`` of beat ``j / 4``. A flit is always two
+beats. The last flit of a sub-block is padded with zero chunks; its
+``bytes`` is ``8 * (c - 8 * (ceil(c/8) - 1))``, and every other flit has 64.
+
+``peer`` is the sub-block's peer on both beats. ``last``, ``bytes`` and
+``credits`` belong to the second beat, and the NIC takes ``bytes`` and
+``credits`` from that beat only. On the first beat they are 0. In this
+revision every flit releases one credit.
+
+Sub-blocks of one slice leave in the order of their descriptors, which is the
+walk order of their commands, and the commands' order for that slice. Flits of
+one sub-block are never interleaved with another's.
+
+Shard walk
+----------
+
+Each axis ``a`` has ``NCUT[a]`` cut positions (0 to 16) in ``CUT[a][0..15]``.
+Only the first ``NCUT[a]`` are used, in any order, and equal values are
+allowed. The shard index of coordinate ``v`` on axis ``a`` is the number of
+used cuts ``c`` with ``c <= v``.
+
+The walker visits the box's sub-blocks with x fastest, then y, then z. On each
+axis the walk starts at the low bound. A sub-block's range on an axis starts at
+the current coordinate ``v`` and ends (exclusive) at the smaller of the box's
+high bound and the least used cut above ``v``. The next range starts where the
+last one ended, and the walk of that axis ends at the high bound. With no cut
+on an axis the whole extent is one range. The walker issues at most one
+sub-block per cycle.
+
+The peer of a sub-block is
+
+   ``peer = (PEER_BASE + ix*STRIDE_X + iy*STRIDE_Y + iz*STRIDE_Z) mod 128``
+
+with ``ix``, ``iy`` and ``iz`` the shard indices of the sub-block's low
+corner. A sub-block whose peer is ``NUM_PEERS`` or more is not sent and uses
+no credits, and ``STATUS.peer_error`` of the top is set.
+
+The walker reads the cut, base and stride registers in every cycle. A ring
+write to one of them during a walk is used from the next sub-block on. The
+sub-blocks already issued are not changed, so the block's sub-blocks can then
+overlap or leave parts out. Each of them still lies inside the box, and the
+walk ends.
+
+Credits
+-------
+
+The top keeps one 8-bit credit count for each of ``NUM_PEERS`` peers. Every
+count is 0 after a core reset. A sub-block of ``c`` chunks needs
+``f = ceil(c / 8)`` credits. The walker holds the sub-block until its peer's
+count is at least ``f``, and then issues it and subtracts ``f``. While it
+waits, the walker stalls for every peer.
+
+A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
+taken in every cycle and applied one cycle after it is sampled. When an issue
+and a return meet on one peer in one cycle, both are applied. The issue's
+comparison uses the count before that cycle's return. A count saturates at
+255; a return that would pass 255 sets the count to 255 and sets
+``STATUS.credit_overflow``. A return for a peer of ``NUM_PEERS`` or more is
+dropped and sets ``STATUS.credit_peer_error``.
+
+On a core reset the NIC must discard its own record of credits granted and
+grant its whole free receive space again, by returns that start no earlier
+than the third ``core_clk`` edge after ``core_rst_n`` rises. Returns before
+that are lost.
+
+Malformed commands
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - An extent of 0 (empty box) or a high bound below the low bound
+     - The command is dropped and ``STATUS.box_error`` is set. The target
+       slice is told to drop the block, which the source still sends.
+   * - More than 256 chunks in the box
+     - As above.
+   * - A peer of ``NUM_PEERS`` or more
+     - That sub-block alone is not sent (see Shard walk).
+   * - No cuts on an axis
+     - Legal: the axis is one shard, index 0.
+   * - ``cmd_tlast`` on the first or second beat
+     - The beats up to ``tlast`` are dropped, ``STATUS.cmd_error`` is set
+       and the next beat starts a new command. No geometry is sent, so the
+       source must not send a block for it.
+   * - No ``cmd_tlast`` on the third beat
+     - The beats up to and including the next ``tlast`` are dropped, as above.
+   * - Reserved bits set
+     - Ignored.
+
+Resets
+------
+
+Each clock has its own reset. Both assert asynchronously and are released
+inside the design by two-flop synchronizers. Each level (top and each slice)
+has its own synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Every ``core_clk`` register is cleared: command queue, walker, credit
+       counts (0), descriptor queues, tile FIFOs, both tiles of every slice,
+       the packers, and every configuration register. Data in flight is
+       lost. The ring keeps forwarding bytes. A packet addressed to a node
+       while its core side is in reset is dropped and sets the node's
+       overrun flag. An open handshake returns to idle on both sides.
+   * - ``ring_rst_n`` alone
+     - Every ``ring_clk`` register is cleared: packet framing, held packets,
+       overrun flags and read-return registers (0). ``ring_out_valid`` is 0.
+       The ``core_clk`` domain keeps running with its registers unchanged,
+       except that an open handshake returns to idle. A write whose handshake
+       was open is either applied whole or not at all.
+   * - Both
+     - Both of the above.
+
+Minimum length and first access: each reset must be held low for at least two
+``ring_clk`` periods (20 ns, 21 ``core_clk`` periods), whichever domain it
+belongs to. After ``core_rst_n`` rises, ``cmd_tready``, ``act_inN_tready`` and
+``flitN_valid`` stay 0 until the third ``core_clk`` edge at least, and a beat
+offered from the first cycle after the rise is accepted when ready rises.
+After ``ring_rst_n`` rises, the ring master sends the first byte of a packet
+no earlier than the third ``ring_clk`` edge. After ``core_rst_n`` rises, a
+packet whose last byte reaches a node before the third ``ring_clk`` edge after
+the rise is treated as arriving during reset.
+
+Configuration ring
+------------------
+
+The ring is a byte-wide daisy chain clocked by ``ring_clk``. It runs from
+``ring_in`` through the top's node (node 0), then the nodes of slices 0 to 3
+(nodes 1 to 4), and leaves at ``ring_out``. Every node forwards each byte one
+cycle after it arrives; the top adds one output register, so a byte takes six
+``ring_clk`` cycles from ``ring_in`` to ``ring_out``.
+
+A packet is eight bytes with ``ring_in_valid`` high. Framing counts valid
+bytes from reset in every node; gaps between bytes are allowed, but each
+packet must be eight valid bytes. Packets addressed to one node must start at
+least eight ``ring_clk`` cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Content
+   * - 0
+     - Command: ``0x01`` write, ``0x02`` read; other values are forwarded
+       without effect. On the way out, bit 7 carries the node's overrun flag
+       (see below).
+   * - 1
+     - Node number, relative. A node takes the packet when this byte is 0,
+       and every node forwards this byte decremented by one (modulo 256).
+   * - 2, 3
+     - Register address, high byte first
+   * - 4 to 7
+     - Data, most significant byte first
+
+A node loads a packet addressed to it at its eighth byte when its handshake
+to the core side is idle and its core side is out of reset. Otherwise it drops
+the packet and sets its overrun flag. A loaded write updates the register
+through the handshake. A loaded read fetches the register's value into the
+node's read-return register, which the next read packet addressed to the node
+carries back.
+
+Every read packet addressed to a node leaves it with bytes 4 to 7 replaced by
+the read-return register and bit 7 of byte 0 set to the overrun flag; the flag
+is then cleared. This happens whether or not the read is loaded. A dropped
+read sets the flag again. After either reset, the read-return register is 0,
+so the first read packet returns 0. A read therefore needs a second read to
+the same node to fetch its value. A write packet leaves the node unchanged
+apart from byte 1.
+
+Registers are 32 bits. Unmapped addresses read 0 and ignore writes. Fields
+not listed read 0.
+
+Top node registers
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x5253`` in 31:16, ``NUM_PEERS`` in 7:0
+   * - ``0x0001``
+     - ``STATUS``
+     - RW1C
+     - 0 ``box_error``, 1 ``peer_error``, 2 ``credit_overflow``,
+       3 ``credit_peer_error``, 4 ``cmd_error``; 8 ``busy`` (RO, the walker
+       holds a command)
+   * - ``0x0002``
+     - ``PEER_BASE``
+     - RW
+     - 6:0
+   * - ``0x0003``
+     - ``STRIDE``
+     - RW
+     - ``STRIDE_X`` 6:0, ``STRIDE_Y`` 14:8, ``STRIDE_Z`` 22:16
+   * - ``0x0004``
+     - ``NCUT``
+     - RW
+     - x 4:0, y 12:8, z 20:16; values above 16 act as 16
+   * - ``0x0005``, ``0x0006``
+     - ``LAST_BASE``
+     - RO
+     - Low and high 32 bits of the last accepted command's ``base``
+   * - ``0x0010`` + i
+     - ``CUT_X[i]``
+     - RW
+     - 15:0, i = 0 to 15
+   * - ``0x0020`` + i
+     - ``CUT_Y[i]``
+     - RW
+     - 15:0
+   * - ``0x0030`` + i
+     - ``CUT_Z[i]``
+     - RW
+     - 15:0
+   * - ``0x0100`` + p
+     - ``CREDIT[p]``
+     - RO
+     - 7:0, the credit count of peer p; 0 for p of ``NUM_PEERS`` or more
+
+Slice node registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x5253`` in 31:16, ``0x01`` in 7:0
+   * - ``0x0001``
+     - ``STATUS``
+     - RW1C
+     - 0 ``length_error``
+   * - ``0x0002``
+     - ``FLITS``
+     - RO
+     - Flits sent since core reset, wrapping at 2^32
+
+Writes to read-only registers are ignored.
+
+Partition interfaces
+--------------------
+
+These carry the top's decisions to a slice. Their format is fixed here so that
+the two levels can be built apart.
+
+Tile geometry
+~~~~~~~~~~~~~
+
+The top sends one geometry for each command that names the slice, in command
+order, before or while the block arrives. The slice takes a block's first beat
+only once it holds the block's geometry and a free tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``wx - 1``
+   * - 15:8
+     - ``wy - 1``
+   * - 23:16
+     - ``wz - 1``
+
+A geometry with ``wx * wy * wz`` above 256 tells the slice to drop the block:
+it accepts the block's beats up to ``tlast`` and writes nothing. The top sends
+all ones for a malformed box.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 7:0, 15:8, 23:16
+     - ``x0``, ``y0``, ``z0``: low corner relative to the block
+   * - 31:24, 39:32, 47:40
+     - ``w - 1``, ``h - 1``, ``d - 1``: extents in x, y and z
+   * - 54:48
+     - ``peer``
+   * - 55
+     - ``order``: 0 row, 1 column
+   * - 56
+     - ``last``: the last sub-block of its block; the tile is released after it
+   * - 57
+     - ``drop``: read nothing and send nothing (peer out of range)
+   * - 63:58
+     - ``flits - 1``, ``ceil(w*h*d / 8) - 1``
+
+Every block with a valid geometry gets at least one descriptor, and exactly one
+with ``last`` set. Descriptors refer to the oldest block that has not been
+released.
+
+Timing at the ports
+-------------------
+
+At 1.05 GHz the outside world's share of each path is: activation ports 380 ps,
+command 430 ps, credit return 500 ps (input only), flits 480 ps, ring 4 ns.
+Each applies in both directions of an interface. The slice's own budgets are
+derived in the specification.
