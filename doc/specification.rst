@@ -1,0 +1,969 @@
+Specification of the activation resharder
+=========================================
+
+The resharder sits between the NoC and the NIC of one 800G scale-out port. It
+takes 3-D blocks of activations, cuts each block at the destination's shard
+boundaries and sends every peer its sub-blocks as 64-byte flits. It is built in
+ASAP7 for a 1.05 GHz ``core_clk`` as one top level, ``resharder``, which holds
+the shared control, and four instances of one hardened partition,
+``resharder_slice``. The ports, registers and the outcome of every request are
+given in Interface of the activation resharder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 16 24 12
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+     - Routing
+   * - Top
+     - ``resharder``
+     - 1
+     - 17,000 of its own
+     - 5 x ``fakeregfile_128x64``
+     - M1 to M7
+   * - Partition
+     - ``resharder_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 25,000
+     - 8 x ``fakeregfile_64x64``
+     - M1 to M6
+
+Both macros are 1R1W register files with a synchronous read. Their pins are on
+the west edge of the macro. The ``fakeregfile_64x64`` is 8.36 x 28 um and the
+``fakeregfile_128x64`` is 8.36 x 33.6 um.
+
+Terms
+-----
+
+Sizes are in chunks of 8 bytes. A block has extents ``wx``, ``wy`` and ``wz``
+and holds ``N = wx*wy*wz`` chunks, at most 256. Chunk ``n`` of a block is
+counted in stream order (x fastest, then y, then z). ``L = wx`` is the row
+length, and chunk ``n`` lies in the flattened row ``r = floor(n / L)``, which
+is ``z*wy + y``. A line is an aligned group of 8 chunks (``8j`` to ``8j+7``),
+and a beat is half a line. A sub-block has extents ``w``, ``h`` and ``d`` in x,
+y and z, so ``h`` is its height inside one plane.
+
+Top level
+---------
+
+The command stream is registered at the port and its beats are written into
+the command queue, one ``fakeregfile_128x64``. The shard walker loads one
+command at a time. It writes the block's geometry into a four-entry tile FIFO
+of the target slice, which drives that slice's tile port, and then walks the
+sub-blocks of the box at one per cycle. For each axis the walker compares the
+current coordinate with the used cut positions and takes the least cut above
+it, bounded by the box. This compare-and-select loop closes in one cycle. What
+does not depend on the walk is computed when the registers are written, for
+example the pairwise order of the cut positions, which is registered with
+them.
+
+The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries. A
+descriptor waits in the tracker's hold register until its peer's count is at
+least its flit count. It then issues, the count is reduced by the flit count,
+and the descriptor is written into the descriptor queue of its slice, one
+``fakeregfile_128x64`` per slice, which drives the slice's descriptor port.
+Credit returns are registered at the port and accepted in every cycle.
+
+The top's ring node (node 0) holds the top's registers. Activations and flits
+pass through the top without a register. Their port buffers sit in the port
+strips at the die edge, and the slice's input and output registers serve as
+the port registers.
+
+Slice
+-----
+
+Write side
+~~~~~~~~~~
+
+The activation port feeds a skid register. It takes a block's beats only when
+the slice holds the block's geometry and a free tile. The write rotator sends
+chunk ``k`` of beat ``b`` to bank ``(4*(b mod 2) + k + rot) mod 8`` at address
+``32*t + floor(b/2)`` in tile ``t``, following the bank rule below. Each bank's
+write data is therefore a 4:1 chunk select. ``rot`` is constant on a line, so
+the write side keeps it with a line counter: it steps by one, modulo ``g``,
+every ``L/g`` lines.
+
+A block whose geometry holds more than 256 chunks is accepted up to ``tlast``
+and not written. A ``tlast`` that comes early or late is handled as
+Interface of the activation resharder, section Activation stream, gives, and
+sets ``STATUS.length_error``.
+
+Banks
+~~~~~
+
+The buffer is eight ``fakeregfile_64x64`` banks. Address bit 5 selects the
+tile, so tile ``t`` uses addresses ``32*t`` to ``32*t+31`` of every bank. A
+tile holds 256 chunks, one block. The two tiles are used in turn. A tile is
+read only once complete, that is with all its beats written and ``tlast``
+seen, and it is released for writing as soon as its last chunk has been read
+from the banks.
+
+Read side
+~~~~~~~~~
+
+The sequencer takes the descriptors in order and issues at most one read per
+cycle. A read fetches up to 8 chunks from 8 different banks, one address per
+bank. The read rotator register captures the macro outputs directly and puts
+the chunks in run order. No other register lies between the banks and the
+read rotator register. For narrow sub-blocks a reorder register of 8 rows x 3
+chunks restores run order. A descriptor with ``drop`` set reads and sends
+nothing, and still releases the tile when ``last`` is set.
+
+Packer and output
+~~~~~~~~~~~~~~~~~
+
+The packer fills flits of 8 chunks from the sub-block's run. Every sub-block
+starts a new flit, and its last flit is padded with zero chunks. The packer's
+data path can start data at any chunk offset of a flit. It sets ``peer`` on
+both beats of a flit and ``last``, ``bytes`` and ``credits`` (1) on the second
+beat, with ``bytes`` and ``credits`` 0 on the first. The output stage is a
+skid register on the flit port. The NIC may stall between the two beats of a
+flit.
+
+The slice's ring node holds ``ID``, ``STATUS`` and ``FLITS``.
+
+Bank rule
+---------
+
+With ``g = gcd(L, 8)`` and ``q = 8/g``, chunk ``n`` is stored at
+
+::
+
+   rot(r)     = floor(r*g/8) mod g  =  floor(r/q) mod g
+   bank(n)    = (n + rot(r)) mod 8
+   address(n) = 32*tile + floor(n/8)
+
+Line property
+~~~~~~~~~~~~~
+
+``rot`` changes only at rows that are multiples of ``q``. The first chunk of
+row ``k*q`` is
+
+::
+
+   n = k*q*L = k*q*g*(L/g) = 8*k*(L/g)
+
+which is a multiple of 8, so ``rot`` is constant on every line. The 8 chunks of
+line ``j`` go to banks ``(8j + i + c) mod 8`` for ``i = 0`` to 7 with one
+constant ``c``, which is all 8 banks, all at address ``32*tile + j``. A tile
+has 32 lines, so every bank holds exactly one chunk of each line and 32 words
+per tile. The 4 chunks of a beat go to 4 different banks at one address.
+Along one row ``rot`` is constant, so any run of up to 8 consecutive chunks of
+one row lies in different banks, at one or two addresses.
+
+Column property
+~~~~~~~~~~~~~~~
+
+Any 8 consecutive flattened rows at a fixed ``x`` lie in 8 different banks.
+Write ``L = g*m``. When ``g < 8``, ``m`` is odd, because an even ``m`` would
+make ``2g`` a common divisor of ``L`` and 8. Multiplication by ``m`` is then a
+permutation modulo ``q``. Row ``r`` holds column ``x`` in bank
+``(x + r*L + rot(r)) mod 8``, and
+
+::
+
+   r*L mod 8 = g*((m*r) mod q)
+   r*L + rot(r) mod 8 = g*a(r) + b(r),  a(r) = (m*r) mod q in 0..q-1,
+                                         b(r) = rot(r) in 0..g-1
+
+Because ``b(r) < g``, the pair ``(a, b)`` fixes the bank, and two rows share a
+bank at ``x`` only when both ``a`` and ``b`` are equal. Inside one block of
+``q`` rows (``k*q`` to ``k*q+q-1``) ``b`` is constant and ``a`` takes ``q``
+different values.
+
+* A start at ``r0 = k*q`` covers ``g`` whole blocks, whose ``b`` values
+  ``k`` to ``k+g-1`` modulo ``g`` all differ.
+* A start at ``r0 = k*q + s`` with ``0 < s < q`` covers the last ``q-s`` rows
+  of block ``k``, the whole blocks ``k+1`` to ``k+g-1`` and the first ``s``
+  rows of block ``k+g``. Blocks ``k`` and ``k+g`` have the same ``b``, but
+  their rows have ``a`` equal to ``m`` times the residues ``s`` to ``q-1`` and
+  ``0`` to ``s-1``, which do not overlap. The whole blocks between them hold
+  the other ``g-1`` values of ``b``.
+* With ``g = 8`` (``q = 1``), ``a`` is always 0 and ``b = r mod 8``.
+
+For example, with ``L = 12`` (``g = 4``, ``q = 2``, ``m = 3``) rows 1 to 8 at
+``x = 0`` lie in banks 4, 1, 5, 2, 6, 3, 7 and 0.
+
+The rows of one column of one plane are consecutive flattened rows, so the
+column property holds for up to 8 rows of any plane.
+
+Reads
+-----
+
+Read orders
+~~~~~~~~~~~
+
+Row order reads each plane row by row with ``x`` ascending. Column order reads
+each plane column by column with ``y`` ascending, so x and y are transposed
+inside each plane and the planes stay in order. Column order is defined per
+plane because the chunks of one column of one plane are consecutive flattened
+rows. A flattened column order would continue a column into the next plane,
+whose rows are not consecutive with it, and the column property would no
+longer keep its chunks in different banks.
+
+Read shapes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 48 28
+
+   * - Order
+     - Shape
+     - Read
+     - Chunks per read
+   * - Row
+     - ``w >= 4``
+     - One row segment of up to 8 consecutive chunks (line property)
+     - 4 or more on average
+   * - Column
+     - ``h >= 4``
+     - One column segment of up to 8 consecutive rows of one plane (column
+       property)
+     - 4 or more on average
+   * - Row
+     - ``w = 1``
+     - A column segment of up to 8 rows of one plane, which is the output
+       sequence
+     - ``min(h, 8)``
+   * - Column
+     - ``h = 1``
+     - A row segment of up to 8 columns, which is the output sequence
+     - ``min(w, 8)``
+   * - Row
+     - ``w = 2``, ``w = 3``
+     - A group of up to 8 rows of one plane in 2 or 4 reads by bank class
+     - Up to 8 or 6
+   * - Column
+     - ``h = 2``, ``h = 3``
+     - A group of up to 8 columns of one plane in 2 or 4 reads by column class
+     - Up to 8 or 6
+
+Row order with ``w`` in {2, 3}
+   Let ``s_k`` be the bank of the group's row ``k`` at ``x0``. The ``s_k`` all
+   differ by the column property, and row ``k`` holds its chunks in banks
+   ``s_k`` to ``s_k + w - 1``. For ``w = 2`` the rows with equal ``s_k mod 2``
+   form one read. Two such rows differ by an even, nonzero amount, so
+   ``{s_a, s_a+1}`` and ``{s_b, s_b+1}`` do not overlap, and a read carries up
+   to 4 rows. For ``w = 3`` the classes are ``s_k mod 4``. Two rows of one
+   class differ by 4, so ``{s, s+1, s+2}`` and ``{s+4, s+5, s+6}`` do not
+   overlap, and a read carries up to 2 rows.
+
+Column order with ``h`` in {2, 3}
+   Chunk (row ``i``, column ``j``) of the group lies in bank ``s_i + j``. A
+   set of columns can be read together when no difference of two of its
+   columns lies in ``D = {s_a - s_b mod 8, a != b}``. ``D`` is symmetric and
+   does not contain 0. For ``h = 2``, ``D = {d, -d}``. With ``d`` odd the
+   columns split into even and odd ones, with ``d = 2`` or 6 into columns 0,
+   1, 4, 5 and columns 2, 3, 6, 7 (modulo 8, counted from the group's start),
+   and with ``d = 4`` into columns 0 to 3 and 4 to 7. None of these sets has
+   a difference in ``D``, so 2 reads of 4 columns always exist. For ``h = 3``,
+   ``D`` holds at most 6 of the 7 nonzero residues and is symmetric, so some
+   ``e`` with ``e`` and ``-e`` outside ``D`` exists. The map ``j -> j + e``
+   splits the 8 columns into cycles of even length, and alternate steps of
+   those cycles pair the columns into 4 reads of 2 columns.
+
+Each group is read first in the class that holds its first row (or column)
+and then in the class that holds its second, so the first output beat has its
+data after two reads. A group never crosses a plane. If the column classes
+prove too costly in area or timing, a plain transpose (``h`` row-segment reads
+of up to 8 chunks) is an acceptable first step, and its latency is then
+stated with the run that measured it.
+
+Pipeline and latency
+--------------------
+
+The slice latency of a tile is counted in ``core_clk`` edges from the edge
+that accepts the tile's last beat on ``act_in`` to the edge that loads the
+tile's first flit beat into the flit output register. The limit is 8 without
+flit backpressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Stage
+     - Action
+   * - 0
+     - Input register
+     - Accepts the tile's last beat (``tvalid`` and ``tready`` 1)
+   * - 1
+     - Bank write
+     - Writes the beat's 4 chunks, marks the tile complete
+   * - 2
+     - Sequencer issue
+     - Registers the first read's addresses and enables
+   * - 3
+     - Bank read
+     - The macros read
+   * - 4
+     - Read rotator register
+     - Captures the macro outputs in run order
+   * - 5, 6
+     - Packer
+     - Fills the first flit
+   * - 7
+     - Output register
+     - Loads the first flit beat, ``flit_valid`` rises
+
+A tile whose first output beat comes from one read reaches the output
+register at edge 7. When it needs two reads (the narrow shapes above) the
+second read reaches the read rotator register at edge 5. The first packer
+stage takes the earlier read from the reorder register and the newest read
+straight from the read rotator register at edge 6, so the beat is loaded at
+edge 8. Passing the second read through the reorder register would give 9.
+These figures assume that the tile's first descriptor is already in the slice
+and that the packer and the output stage hold no earlier flits.
+
+Throughput
+----------
+
+A slice takes one beat of 32 bytes per cycle and sends one flit beat of 32
+bytes per cycle. The walker issues one descriptor per cycle for all four
+slices, so a slice gets one every four cycles on average, and its output stays
+busy when the sub-blocks average four beats or more. Four slices at 1.05 GHz
+carry
+
+::
+
+   4 x 32 B x 1.05 GHz = 134.4 GB/s = 1.344 x 100 GB/s (one 800G port)
+
+Partial flits are padded, and the padding costs output beats. The input then
+slows by the padded share of the output. The line rate is kept while the
+padding is at most ``1 - 1/1.344 = 25.6%`` of the output beats. Sub-blocks of
+12 chunks (two flits, 25% padding) keep it and sub-blocks of 10 chunks
+(37.5%) do not.
+
+At a tile change the writer needs the tile that is being read. If reads ran
+at the output rate of 4 chunks per cycle, the last read of a full tile would
+come one to two cycles after the writer needs the tile, and the input would
+lose those cycles at every tile change (about 31.5 bytes per cycle). The read
+side therefore runs ahead of the output at up to 8 chunks (64 bytes) per cycle
+into the packer's registers. Each read of ``k > 4`` chunks moves the reader
+``k - 4`` chunks ahead, so two 8-chunk reads give a lead of 8 chunks, two
+output beats. The packer's registers hold at least these 8 chunks beyond its
+pipeline, and the tile is released before the other tile fills.
+
+Known limits
+------------
+
+Narrow sub-blocks
+   Groups never cross a plane, so in row order with ``w < 4`` a group has at
+   most ``h`` rows, and in column order with ``h < 4`` at most ``w`` columns.
+   With a small ``h`` (a cut on the middle axis) or a small ``w`` the rate
+   falls below 4 chunks per cycle. The worst case over all block shapes is
+   given below for row order. Column order gives the same figures with ``w``
+   and ``h`` exchanged.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 16 10 10 10 10 10 10 10 10
+
+      * - Chunks per read
+        - ``h = 1``
+        - ``h = 2``
+        - ``h = 3``
+        - ``h = 4``
+        - ``h = 5``
+        - ``h = 6``
+        - ``h = 7``
+        - ``h = 8``
+      * - ``w = 1``
+        - 1
+        - 2
+        - 3
+        - 4
+        - 5
+        - 6
+        - 7
+        - 8
+      * - ``w = 2``
+        - 2
+        - 2
+        - 3
+        - 4
+        - 5
+        - 6
+        - 7
+        - 8
+      * - ``w = 3``
+        - 3
+        - 3
+        - 3
+        - 3
+        - 3.75
+        - 4.5
+        - 5.25
+        - 6
+
+Latency of single-chunk planes
+   A sub-block with ``w = h = 1`` needs one read per plane. If it is the
+   tile's first sub-block and has ``d >= 3``, its first beat needs 3 or 4
+   reads and the latency is 9 or 10.
+
+Tile change without lead
+   Where no read of a tile carries more than 4 chunks (for example row order
+   with ``w = 4`` throughout), the reader gains no lead and the input loses
+   one to two cycles at that tile change.
+
+Configuration ring
+------------------
+
+A packet is 8 bytes. Every node forwards each byte through one register, so a
+byte takes six ``ring_clk`` cycles from ``ring_in`` to ``ring_out`` (node 0,
+the four slice nodes and the top's output register). A node knows at byte 1
+whether the packet is addressed to it, and it loads the packet at its eighth
+byte.
+
+A loaded packet is passed to the core side by a four-phase handshake, with a
+two-flop synchronizer on the request into ``core_clk`` and one on the
+acknowledge into ``ring_clk``. Counted from the ring edge ``P`` that loads the
+packet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Ring edge
+     - Event
+   * - ``P``
+     - Request set, address and data held in ring registers
+   * - ``P`` + 2 to 4 ns
+     - Core side sees the request after two ``core_clk`` edges, makes the
+       access and sets the acknowledge
+   * - ``P+1``, ``P+2``
+     - Acknowledge passes the two ring-side synchronizer flops
+   * - ``P+3``
+     - Request cleared, read value loaded into the read-return register
+   * - ``P+3`` + 2 to 4 ns
+     - Core side clears the acknowledge
+   * - ``P+4`` to ``P+6``
+     - Cleared acknowledge passes the synchronizer, handshake idle
+
+The handshake takes about six ring cycles. Packets to one node start at least
+eight cycles apart, so the next packet's eighth byte comes at ``P+8`` at the
+earliest and finds the handshake idle, with one cycle to spare. A read value
+therefore waits in the read-return register and leaves in bytes 4 to 7 of the
+next read packet addressed to the node.
+
+The core side copies the held address and data into its own registers at the
+edge at which it sees the request, and drives ``reg_write`` and
+``reg_read`` from those copies. A ring reset can clear the held words at any
+ring edge, and the copies keep a write that has started whole.
+
+Resets
+------
+
+Each level has a ``reset_sync`` per clock and per reset, four in all
+(``core_rst_n`` and ``ring_rst_n`` into ``core_clk`` and into ``ring_clk``).
+The synchronizers assert asynchronously and release after two flops. Every
+other flop has a synchronous reset from the synchronized reset of its domain.
+Every ready and valid output is the AND of its register and the synchronized
+reset, so it falls as the reset asserts.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least two ``ring_clk`` periods, 20 ns,
+which is 21 ``core_clk`` periods (20 / 0.952 = 21.0). A synchronous-reset
+flop is cleared at the first edge of its clock that comes a full setup time
+after its synchronized reset falls. That reset falls at once with the input,
+so the first edge after the fall may be too close and the second is the first
+safe one. Two edges of the slower clock therefore clear every flop that the
+reset reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Reset
+     - Logic cleared
+     - Through
+     - Edges in 20 ns
+   * - ``core_rst_n``
+     - ``core_clk`` logic, core side of the ring handshakes
+     - ``core_rst_n`` into ``core_clk``
+     - 21 (2 needed)
+   * - ``core_rst_n``
+     - Ring side of the handshakes
+     - ``core_rst_n`` into ``ring_clk``
+     - 2 (2 needed)
+   * - ``ring_rst_n``
+     - ``ring_clk`` logic, ring side of the handshakes
+     - ``ring_rst_n`` into ``ring_clk``
+     - 2 (2 needed)
+   * - ``ring_rst_n``
+     - Core side of the handshakes
+     - ``ring_rst_n`` into ``core_clk``
+     - 21 (2 needed)
+
+The pipelines need no more than this, because every register in them has its
+own synchronous reset and is cleared at the same edge. The macros are not
+cleared. The tile state that says what they hold is.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a reset input rises, its synchronizer releases after the second edge of
+its clock, or after the third when its first flop resolves late. The logic
+behind it is cleared up to that edge and runs from the next one, so a ready
+output can rise at the third edge at the earliest. The five ring nodes have
+their own synchronizers and release up to one cycle apart, after the third
+ring edge at the latest. A first byte driven by the ring master at the third
+ring edge is sampled by node 0 at the fourth and by slice node ``k`` one edge
+later per node, when every node is out of reset. A credit return driven by the
+NIC at the third ``core_clk`` edge after a core reset is sampled at the fourth
+in the same way.
+
+A core reset alone clears every credit count to 0. The NIC discards its own
+credit state and grants its free space again from the third ``core_clk`` edge
+after the reset. Returns before that are lost.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 48
+
+   * - Clock
+     - Frequency
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.05 GHz
+     - 952 ps
+     - Data path and control
+   * - ``ring_clk``
+     - 100 MHz, asynchronous
+     - 10 ns
+     - Ring transport
+
+There is no divider, clock multiplexer or generated clock. In mode ``func``
+``scan_en`` is 0. In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` is
+1 and every clock gate is transparent, because each ``clock_gate`` ties its
+``test_enable`` to ``scan_en``.
+
+Both clocks enter the top at the west edge of the middle band. The top's tree
+balances the clock pins of the four slices, with the insertion delay that the
+slice's timing view gives for them, against the top's own flops and macros.
+The skew at the port registers is measured flat across both levels.
+
+Apart from the reset synchronizers, every crossing between the clocks is a
+ring node handshake. The request and
+acknowledge pass two-flop synchronizers, and the held words are sampled only
+after the request has passed its synchronizer. The paths of the held words
+are bounded by ``set_max_delay`` of one ``core_clk`` period with
+``-ignore_clock_latency``, because the synchronizer delays the request by at
+least that much after the words settle.
+
+Scan
+~~~~
+
+Each level has five chains, one per ``scan_in`` bit. Bits 3 to 0 are
+``core_clk`` chains and bit 4 is the ``ring_clk`` chain, so no chain crosses
+a clock. A slice splits its ``core_clk`` flops evenly over its four chains.
+Each top chain contains the top's flops of its clock and passes through the
+same chain of ``u_slice0`` to ``u_slice3`` in order. The reset synchronizers
+use flops with an asynchronous reset, which ASAP7 has in no scan flop, and
+stay out of the chains. The chains are stitched after synthesis.
+
+Timing budgets
+--------------
+
+Stage budget
+~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% OCV a stage between two scan
+flops has
+
+::
+
+   period                                   952 ps
+   setup uncertainty                        -30
+   flop clock to output, derated           -110
+   flop setup                               -40
+   leaf clock variation                     -10
+   derated delay left                       762 ps, about 760
+   logic at the 5% derate         762 / 1.05 = 725 ps
+
+The macros have a typical view only and are derated by 10%, so the 218 ps
+clock to output counts as 240 ps and the 50 ps setup as 55 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Launch (ps)
+     - Capture (ps)
+     - Logic (ps)
+   * - Flop to flop
+     - 110
+     - 40
+     - 725
+   * - Bank read to read rotator register
+     - 240
+     - 40
+     - 602
+   * - Flop to bank write, hold buffers included
+     - 110
+     - 55
+     - 711
+
+The walker's compare-and-select loop, the credit tracker's read, compare and
+write-back, and the packer's chunk shifter are expected to come nearest these
+figures.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the outside world's share of a path at 1.05 GHz. It applies in
+both directions of its interface, so a ready output has the budget of its
+data. What is left of the 922 ps belongs to the level. The activation and flit
+paths cross the top through a port buffer and 3.5 um of wire, which is given
+25 ps, and the slice's budget is the top's budget plus those 25 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 14 14
+
+   * - Interface
+     - Outside the top (ps)
+     - Top's share (ps)
+     - Outside the slice (ps)
+     - Inside the slice (ps)
+     - Source
+   * - Activations
+     - 380
+     - 25
+     - 380 + 25 = 405
+     - 517
+     - Port
+   * - Flits
+     - 480
+     - 25
+     - 480 + 25 = 505
+     - 417
+     - Port
+   * - Command
+     - 430
+     - 492
+     - none
+     - none
+     - Port
+   * - Credit return (input)
+     - 500
+     - 422
+     - none
+     - none
+     - Port
+   * - Descriptors
+     - none
+     - 500
+     - 500
+     - 422
+     - Top
+   * - Tile geometry
+     - none
+     - 500
+     - 500
+     - 422
+     - Top
+   * - Ring
+     - 4,000
+     - 5,970
+     - 4,000
+     - 5,970
+     - Port
+
+In mode ``shift`` every port has 4 ns outside each level. Inputs are driven by
+``BUFx2_ASAP7_75t_R``. Outputs see 4 fF, and flit outputs 8 fF because the NIC
+lies across a channel.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area, with taps, tree and repair buffers and
+without fill, over the core area less the macros.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is sized for 46% utilization at an aspect of about 2:1, long west to
+east. For the cell area ``A`` (every flop counted as a scan flop), the growth
+``G`` for scan stitching, the clock tree and repair, and the macro area ``M``:
+
+::
+
+   core area  C = (1 + G) * A / 0.46 + M
+   width      W = sqrt(2 * C),  height  H = W / 2
+
+The first estimate is 25,000 cells, of which about 2,600 are scan flops:
+
+::
+
+   scan flops      2,600 x 0.36 um2        =    936 um2
+   other cells    22,400 x 0.10 um2        =  2,240 um2
+   A                                       =  3,176 um2  (0.127 um2 a cell)
+   M     8 x 8.36 x 28 um                  =  1,873 um2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Growth ``G``
+     - 20%
+     - 30%
+     - 40%
+   * - Placed cell area (um2)
+     - 3,811
+     - 4,129
+     - 4,446
+   * - Core less macros (um2)
+     - 8,285
+     - 8,976
+     - 9,666
+   * - Core area ``C`` (um2)
+     - 10,158
+     - 10,848
+     - 11,539
+   * - ``W`` x ``H`` (um)
+     - 142.5 x 71.3
+     - 147.3 x 73.6
+     - 151.9 x 76.0
+
+The outline is planned at 142 x 71 um, from the low end of the growth, which
+gives 46.4% utilization. The outline is derived again from the first
+synthesis's measured cell area and flop count. With ``S`` the synthesized
+cell area, ``F`` its flop count and ``a`` the mean area of its flops, the cell
+area is ``A = S + F * (0.36 - a)``, since the flops are swapped for scan flops
+after the floorplan. Both measured figures are stated here with the run that
+gave them.
+
+The registers that this specification fixes already hold about 3,100 flops,
+more than the estimate's 2,600:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Register
+     - Bits
+     - Flops
+   * - Input skid register, data and ``tlast``, two entries
+     - 257
+     - 514
+   * - Output skid register, data and side band, two entries
+     - 273
+     - 546
+   * - Read rotator register, 8 chunks
+     - 512
+     - 512
+   * - Reorder register, 8 rows x 3 chunks
+     - 1,536
+     - 1,536
+
+The packer's stages, the sequencer, the descriptor and geometry registers and
+the ring node come on top. Every 1,000 flops more add about
+``1,000 x 0.36 x 1.2 / 0.46 = 939 um2`` of core, or 6.6 um of height at a width
+of 142 um.
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+The eight macros sit flush with the north edge in four facing pairs. In each
+pair the west macro is mirrored about its vertical axis (MY), so both pin
+edges face a 12 um channel between them, and the pairs abut back to back. The
+macro row is ``4 x (8.36 + 12 + 8.36) = 114.9 um`` long and centred. A channel
+holds only its pair's write multiplexers, the hold buffers at the macro inputs
+(about 50 ps each at every corner) and the write-mask ties.
+
+The write stage and the write rotator take the west third, and the read
+rotator register, the packer and the output stage the east third. The
+sequencer and the ring node sit in the south centre below the macros. The
+macros block M1 to M4, and M5 is vertical, so only M6 runs west to east over
+them. The 256-bit write bus crosses the macros on M6 and drops into the
+channels. Read data and addresses leave the channels southwards on M3 and M5
+and run east below the macros on M2, M4 and M6.
+
+Top outline
+~~~~~~~~~~~
+
+The four slices are stacked north to south between port strips of 3.5 um on
+the west and east edges, which hold the port buffers of the activation and
+flit ports. ``u_slice2`` and ``u_slice3`` are flipped (MX), so all four slices
+have their south edges towards the middle band. The channels between
+``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3`` hold no
+cells. Wires to ``u_slice0`` and ``u_slice3``, and from the north strip to the
+middle band, cross the nearer slice on M7, which is vertical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region, north to south
+     - Height (um)
+     - Contents
+   * - North strip
+     - 5
+     - Command, ring and scan port buffers and input registers
+   * - ``u_slice0``
+     - 71
+     - Slice, south edge down
+   * - Channel
+     - 8
+     - Wires only
+   * - ``u_slice1``
+     - 71
+     - Slice, south edge down
+   * - Middle band
+     - 45
+     - Five ``fakeregfile_128x64`` in a row on the centre line, walker,
+       credit tracker, tile FIFOs, top ring node
+   * - ``u_slice2``
+     - 71
+     - Slice flipped (MX), south edge up
+   * - Channel
+     - 8
+     - Wires only
+   * - ``u_slice3``
+     - 71
+     - Slice flipped (MX), south edge up
+
+The die is ``3.5 + 142 + 3.5 = 149 um`` wide and
+``5 + 4 x 71 + 2 x 8 + 45 = 350 um`` tall. The five macros take
+``5 x 8.36 x 33.6 = 1,405 um2`` of the band's 6,705 um2 and leave 5,300 um2,
+and the north strip adds 745 um2. The top's own cells, at the slice's
+0.127 um2 a cell, are ``17,000 x 0.127 = 2,160 um2``, or 2,590 to 3,020 um2
+after 20 to 40% growth, which is 43 to 50% of those 6,045 um2. The 2,136 port
+buffers (0.073 um2 each) fill about 8% of the two port strips.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 16 22
+
+   * - Edge
+     - Slice ports
+     - Pins
+     - Edge (um)
+     - Pitch (um)
+   * - West
+     - ``act_in_*`` (256 + 3)
+     - 259
+     - 71
+     - 0.274
+   * - East
+     - ``flit_*`` (256 + 7 + 7 + 1 + 2 + 2)
+     - 275
+     - 71
+     - 0.258
+   * - South
+     - Descriptors 66, tile geometry 26, ring 18, scan 11, clocks and
+       resets 4
+     - 125
+     - 142
+     - 1.14
+   * - North
+     - None
+     - 0
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 16 22
+
+   * - Edge
+     - Top ports
+     - Pins
+     - Edge (um)
+     - Pitch (um)
+   * - North
+     - Command 67, ring 18, scan 11
+     - 96
+     - 149
+     - 1.55
+   * - East
+     - ``flitN_*`` beside each slice, 4 x 275
+     - 1,100
+     - 4 x 71
+     - 0.258
+   * - East
+     - Credit return, at the middle band
+     - 12
+     - 45
+     - 3.75
+   * - West
+     - ``act_inN_*`` beside each slice, 4 x 259
+     - 1,036
+     - 4 x 71
+     - 0.274
+   * - West
+     - Clocks and resets, at the middle band
+     - 4
+     - 45
+     - 11
+   * - South
+     - None
+     - 0
+     -
+     -
+
+The slice has 659 pins and the top 2,248. The densest edge needs one pin per
+0.258 um, which is one per five M4 tracks (48 nm pitch) or one per four M6
+tracks (64 nm pitch). Each activation and flit pin of the top lies level with
+its slice pin across the port strip.
+
+Power grid
+~~~~~~~~~~
+
+The slice grid has rails on M1 and M2 and straps on M5 and M6. The M5 straps
+also reach the macros' M4 supply pins, and the slice's supply pins are its M6
+straps. The top uses the same grid in its own regions and adds M7 straps over
+the whole die, which reach the slices' M6 pins. The top's supply pins are its
+M7 straps.
+
+Static IR drop is limited to 3% of the supply per rail in total. The drops of
+the two levels add, so 1% is given to the slice and 2% to the top, which
+carries the current of all four slices. The macros are taken as 1.5 mW per
+``fakeregfile_64x64`` and 2 mW per ``fakeregfile_128x64``, which is 12 mW per
+slice and 10 mW at the top.
+
+Sizing
+------
+
+``NUM_PEERS`` sets the depth of the credit table (8 flops per peer). It is 64
+as planned, and any value from 32 to 128 is accepted. It is set from the
+first synthesis's cell count of the top: it stays at 64 if the top's cells fit
+the middle band and the north strip at the planned growth, and is lowered
+otherwise, not below 32. Port widths do not depend on it.
+
+At most 35% of the cells of each level are SLVT. Flops and clock buffers are
+RVT, and LVT and SLVT cells are used on critical logic.
+
+Provisions for the ECOs
+-----------------------
+
+Two changes are made later on the routed databases, with outline, pins,
+macros, grid and clock tree frozen and at most 300 cells added or moved per
+level. Each adds one configuration bit, reset to 0, that enables it.
+
+* The credit threshold at the top issues a descriptor only when its peer's
+  count is at least its flit count plus 2. The base design keeps slack and
+  free sites around the tracker's compare.
+* The flit merge in the slice lets a sub-block that ends on a partial flit
+  continue into the next one when the next descriptor is already in the slice
+  for the same peer and its tile is complete. Otherwise the flit is padded as
+  before. Only the packer's flush control changes, because its data path
+  already starts data at any chunk offset. A merged flit releases the credits
+  of the flits it saves, and it is closed and padded once it carries 3
+  credits, the most that ``credits`` holds.
