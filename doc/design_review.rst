@@ -1,0 +1,175 @@
+Design review of the activation resharder
+=========================================
+
+The plan was checked against the requirements by working concrete cases
+through it, and every fault below was shown with its failing case. The fixes
+are part of Specification of the activation resharder. A second check of the
+fixed plan found R2-1 to R2-6. The testbench runs named in the last column
+have not passed yet and are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A 64 B wide block of 32 rows, cut into 16 B column shards and read in
+       row order, puts rows ``r`` and ``r+1`` of a 2-chunk sub-block into one
+       bank. One row is read per cycle (16 B per cycle) and the first flit
+       comes at cycle 10.
+     - Serious
+     - Narrow sub-blocks are read several rows (or columns) at a time in bank
+       classes, with a reorder register ahead of the packer.
+     - ``narrow`` with 8, 16 and 24 B wide shards in row order and 1 to 3 row
+       shards in column order, bytes per cycle and latency (planned)
+   * - DR-02
+     - Rotating by a fixed 64 B tile row puts column 0 of a block of 8 rows
+       of 256 B into banks 0 and 4 only (16 B per cycle), and a 512 B pitch
+       puts a whole column into one bank.
+     - Serious
+     - The rotation follows the block's own rows. The top sends each block's
+       geometry on the tile port ahead of its first beat.
+     - ``pitch`` in column order with row pitches of 24, 64, 256 and 512 B
+       (planned)
+   * - DR-03
+     - A reset asserted shortly before an edge at which a beat is accepted
+       lets the sender retire the beat while the receiving register clears.
+       On the command stream the next two beats then form a short command.
+     - Serious
+     - Every ready and valid output is ANDed with the asynchronously asserted
+       synchronized reset, so it falls as the reset asserts.
+     - ``reset_core`` and ``reset_ring``, each reset asserted in a cycle that
+       accepts a beat on each interface, scoreboard checks for lost or extra
+       beats (planned)
+   * - DR-04
+     - With the core side in reset, two writes to one ring node arrive. The
+       first request is never acknowledged, the second overwrites the held
+       words, and after the reset one packet's address is written with the
+       other's data. The handshake also outlasts a 5-byte packet.
+     - Serious
+     - Packets are 8 bytes. A node loads a packet only with its handshake
+       idle and its core side out of reset, and otherwise drops it and sets
+       its overrun flag.
+     - ``ring`` with packets to one node at the minimum spacing, and with the
+       core in reset, checking the flag and the registers (planned)
+   * - DR-05
+     - A command byte sent at the first edge after the ring reset is lost in
+       node 0, whose synchronizer still holds it in reset, and a later node
+       takes the node byte as the command.
+     - Serious
+     - The ring master sends nothing before the third ring edge after the
+       reset. Specification of the activation resharder, section Resets, derives
+       it.
+     - ``reset_ring`` and ``reset_min``, an access at that edge after each
+       ring reset, alone and with a core reset (planned)
+   * - DR-06
+     - In the flit merge revision, four 16 B sub-blocks to one peer merge
+       into one flit that must release 4 credits, but ``credits`` holds 3.
+       One credit is lost each time until the peer's count drains and the
+       walker stalls.
+     - Serious
+     - A merged flit is closed and padded once it carries 3 credits.
+     - Testbench of the flit merge revision, credits returned against credits
+       taken per peer (planned)
+   * - DR-07
+     - The first slice outline (142 x 71 um) gives 36.5% utilization at
+       0.1 um2 a cell and 20% growth, and its 2,600 scan flops would leave the
+       other cells 0.069 um2 each.
+     - Serious
+     - The outline is derived from the cell area at 46% utilization, with
+       the average cell at 0.127 um2 and 20 to 40% growth, and derived again
+       from the first synthesis's cell area and flop count.
+     - First synthesis run and the placed utilization (planned)
+   * - DR-08
+     - Channels of 6 um with read registers, write multiplexers, hold buffers
+       and mask ties are 76% full, and registers in the channel add a ninth
+       latency stage.
+     - Serious
+     - Channels are 12 um and hold only write multiplexers, hold buffers and
+       ties. The read rotator register in the east third captures the macro
+       outputs directly.
+     - Congestion of the placed slice, latency in ``workload`` and ``narrow``
+       (planned)
+   * - DR-09
+     - Buses were routed over the macros on M5 and M6, but M5 is vertical and
+       M6 has about 375 free tracks over a 28 um macro, too few for the
+       512-bit read bus.
+     - Serious
+     - Only the write bus crosses the macros, on M6. Read data and addresses
+       leave the channels southwards and run east below the macros.
+     - Global-route overflow of the slice (planned)
+   * - DR-10
+     - The stage budget took 800 ps of logic, but a scan flop's clock to
+       output is about 110 ps at SS, and the typical-only macros need a
+       derate.
+     - Minor
+     - 725 ps of logic per stage, macro clock to output counted as 240 ps.
+     - Placed timing at SS of both levels (planned)
+   * - DR-11
+     - Peers accept merged flits only from their next stepping, and a merge
+       that waits for a tile that has not arrived can hold a partial flit
+       without bound.
+     - Minor
+     - Each ECO revision has an enable bit, reset to 0. A merge happens only
+       when the next descriptor for the same peer is in the slice and its
+       tile is complete.
+     - Testbench of the flit merge revision with merging off and on and with
+       a late tile (planned)
+   * - DR-12
+     - Reads at the output rate release a tile one to two cycles after the
+       writer needs it, so the input loses a cycle or two every 64 beats
+       (about 31.5 B per cycle).
+     - Minor
+     - The read side runs ahead of the output at up to 64 B per cycle and a
+       tile is released when its last chunk has been read.
+     - ``workload``, slice bytes per cycle of at least 32 (planned)
+   * - R2-1
+     - The rule ``bank = (r + c) mod 8`` writes chunks 9 and 10 of one beat
+       into bank 1 when rows are packed 10 chunks long, and 21 rows of 12
+       chunks put 33 chunks into banks 3 and 4 of a 32-word tile.
+     - Serious
+     - ``bank(n) = (n + rot(r)) mod 8`` with ``rot(r) = floor(r*g/8) mod g``
+       and ``g = gcd(L, 8)``, at address ``32*tile + floor(n/8)``.
+     - ``pitch`` with rows of 10 and 12 chunks, and the data check of every
+       run (planned)
+   * - R2-2
+     - A core reset alone clears the top's credit counts while the NIC keeps
+       its own, so the two disagree for good.
+     - Serious
+     - Counts reset to 0. The NIC discards its credit state on a core reset
+       and grants all free space again from the third ``core_clk`` edge
+       after it. Returns before that are lost.
+     - ``credits`` and ``reset_core`` (planned)
+   * - R2-3
+     - A cut on the middle axis of a 3-D box read in a flattened column order
+       puts one column's rows of different planes into one read, which then
+       carries 8 B per cycle.
+     - Serious
+     - Column order is defined per plane.
+     - ``narrow`` with a middle-axis cut in column order (planned)
+   * - R2-4
+     - A narrow sub-block whose first beat needs two reads passes the reorder
+       register and reaches the output register at edge 9.
+     - Serious
+     - The first packer stage takes the newest read straight from the read
+       rotator register, which gives edge 8.
+     - ``narrow``, latency of each tile (planned)
+   * - R2-5
+     - Bytes and credits were not tied to one beat of a flit, so a NIC could
+       count them twice.
+     - Minor
+     - ``last`` marks the second beat, and ``bytes`` and ``credits`` are
+       carried on it only, 0 on the first.
+     - ``workload`` and ``backpressure`` with stalls between the two beats
+       (planned)
+   * - R2-6
+     - A ring read cannot return data in its own packet, because the value
+       comes back through the handshake after the packet has passed.
+     - Serious
+     - The node keeps the value and returns it in the next read packet to
+       it. The value is 0 after either reset.
+     - ``ring`` and ``reset_ring`` (planned)
