@@ -3,7 +3,7 @@ Specification of the activation resharder
 
 The resharder sits between the NoC and the NIC of one 800G scale-out port. It
 takes 3-D blocks of activations, cuts each block at the destination's shard
-boundaries and sends every peer its sub-blocks as 64-byte flits. It is built in
+boundaries and sends each peer its sub-blocks as 64-byte flits. It is built in
 ASAP7 for a 1.05 GHz ``core_clk`` as one top level, ``resharder``, which holds
 the shared control, and four instances of one hardened partition,
 ``resharder_slice``. The ports, registers and the outcome of every request are
@@ -84,7 +84,7 @@ the slice holds the block's geometry and a free tile. The write rotator sends
 chunk ``k`` of beat ``b`` to bank ``(4*(b mod 2) + k + rot) mod 8`` at address
 ``32*t + floor(b/2)`` in tile ``t``, following the bank rule below. Each bank's
 write data is therefore a 4:1 chunk select. ``rot`` is constant on a line, so
-the write side keeps it with a line counter: it steps by one, modulo ``g``,
+the write side keeps it with a line counter and steps it by one, modulo ``g``,
 every ``L/g`` lines.
 
 A block whose geometry holds more than 256 chunks is accepted up to ``tlast``
@@ -96,7 +96,7 @@ Banks
 ~~~~~
 
 The buffer is eight ``fakeregfile_64x64`` banks. Address bit 5 selects the
-tile, so tile ``t`` uses addresses ``32*t`` to ``32*t+31`` of every bank. A
+tile, so tile ``t`` uses addresses ``32*t`` to ``32*t+31`` of each bank. A
 tile holds 256 chunks, one block. The two tiles are used in turn. A tile is
 read only once complete, that is with all its beats written and ``tlast``
 seen, and it is released for writing as soon as its last chunk has been read
@@ -147,10 +147,10 @@ row ``k*q`` is
 
    n = k*q*L = k*q*g*(L/g) = 8*k*(L/g)
 
-which is a multiple of 8, so ``rot`` is constant on every line. The 8 chunks of
+which is a multiple of 8, so ``rot`` is constant on each line. The 8 chunks of
 line ``j`` go to banks ``(8j + i + c) mod 8`` for ``i = 0`` to 7 with one
 constant ``c``, which is all 8 banks, all at address ``32*tile + j``. A tile
-has 32 lines, so every bank holds exactly one chunk of each line and 32 words
+has 32 lines, so each bank holds exactly one chunk of each line and 32 words
 per tile. The 4 chunks of a beat go to 4 different banks at one address.
 Along one row ``rot`` is constant, so any run of up to 8 consecutive chunks of
 one row lies in different banks, at one or two addresses.
@@ -342,7 +342,7 @@ padding is at most ``1 - 1/1.344 = 25.6%`` of the output beats. Sub-blocks of
 At a tile change the writer needs the tile that is being read. If reads ran
 at the output rate of 4 chunks per cycle, the last read of a full tile would
 come one to two cycles after the writer needs the tile, and the input would
-lose those cycles at every tile change (about 31.5 bytes per cycle). The read
+lose those cycles at each tile change (about 31.5 bytes per cycle). The read
 side therefore runs ahead of the output at up to 8 chunks (64 bytes) per cycle
 into the packer's registers. Each read of ``k > 4`` chunks moves the reader
 ``k - 4`` chunks ahead, so two 8-chunk reads give a lead of 8 chunks, two
@@ -474,7 +474,7 @@ which is 21 ``core_clk`` periods (20 / 0.952 = 21.0). A synchronous-reset
 flop is cleared at the first edge of its clock that comes a full setup time
 after its synchronized reset falls. That reset falls at once with the input,
 so the first edge after the fall may be too close and the second is the first
-safe one. Two edges of the slower clock therefore clear every flop that the
+safe one. Two edges of the slower clock therefore clear all flops that the
 reset reaches.
 
 .. list-table::
@@ -502,7 +502,7 @@ reset reaches.
      - ``ring_rst_n`` into ``core_clk``
      - 21 (2 needed)
 
-The pipelines need no more than this, because every register in them has its
+The pipelines need no more than this, because each register in them has its
 own synchronous reset and is cleared at the same edge. The macros are not
 cleared. The tile state that says what they hold is.
 
@@ -516,11 +516,11 @@ output can rise at the third edge at the earliest. The five ring nodes have
 their own synchronizers and release up to one cycle apart, after the third
 ring edge at the latest. A first byte driven by the ring master at the third
 ring edge is sampled by node 0 at the fourth and by slice node ``k`` one edge
-later per node, when every node is out of reset. A credit return driven by the
+later per node, when all nodes are out of reset. A credit return driven by the
 NIC at the third ``core_clk`` edge after a core reset is sampled at the fourth
 in the same way.
 
-A core reset alone clears every credit count to 0. The NIC discards its own
+A core reset alone clears all credit counts to 0. The NIC discards its own
 credit state and grants its free space again from the third ``core_clk`` edge
 after the reset. Returns before that are lost.
 
@@ -682,7 +682,7 @@ paths cross the top through a port buffer and 3.5 um of wire, which is given
      - 5,970
      - Port
 
-In mode ``shift`` every port has 4 ns outside each level. Inputs are driven by
+In mode ``shift`` all ports have 4 ns outside each level. Inputs are driven by
 ``BUFx2_ASAP7_75t_R``. Outputs see 4 fF, and flit outputs 8 fF because the NIC
 lies across a channel.
 
@@ -696,7 +696,7 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice is sized for 46% utilization at an aspect of about 2:1, long west to
-east. For the cell area ``A`` (every flop counted as a scan flop), the growth
+east. For the cell area ``A`` (all flops counted as scan flops), the growth
 ``G`` for scan stitching, the clock tree and repair, and the macro area ``M``:
 
 ::
