@@ -377,13 +377,21 @@ has its own synchronizers.
 
 Minimum length and first access: each reset must be held low for at least two
 ``ring_clk`` periods (20 ns, 21 ``core_clk`` periods), whichever domain it
-belongs to. After ``core_rst_n`` rises, ``cmd_tready``, ``act_inN_tready`` and
-``flitN_valid`` stay 0 until the third ``core_clk`` edge at least, and a beat
-offered from the first cycle after the rise is accepted when ready rises.
-After ``ring_rst_n`` rises, the ring master sends the first byte of a packet
-no earlier than the third ``ring_clk`` edge. After ``core_rst_n`` rises, a
-packet whose last byte reaches a node before the third ``ring_clk`` edge after
-the rise is treated as arriving during reset.
+belongs to. An edge counts from the reset's rising edge, and a signal driven
+"from edge k" may change just after edge k, so it is first sampled at edge
+k + 1.
+
+* After ``core_rst_n`` rises, ``cmd_tready``, ``act_inN_tready`` and
+  ``flitN_valid`` stay 0 up to the third ``core_clk`` edge at least. A beat
+  offered from the first cycle after the rise is held by the source and is
+  accepted once ready rises.
+* Credit returns may be driven from the third ``core_clk`` edge after
+  ``core_rst_n`` rises; returns sampled earlier may be lost.
+* After ``ring_rst_n`` rises, the ring master drives the first byte of a
+  packet from the third ``ring_clk`` edge on.
+* After ``core_rst_n`` rises, a packet whose eighth byte is sampled by a node
+  at the fourth ``ring_clk`` edge or later is loaded as usual. One that
+  arrives earlier may be dropped as arriving during reset.
 
 Configuration ring
 ------------------
@@ -407,13 +415,14 @@ least eight ``ring_clk`` cycles apart.
      - Content
    * - 0
      - Command: ``0x01`` write, ``0x02`` read; other values are forwarded
-       without effect. On the way out, bit 7 carries the node's overrun flag
-       (see below).
+       without effect
    * - 1
      - Node number, relative. A node takes the packet when this byte is 0,
        and every node forwards this byte decremented by one (modulo 256).
    * - 2, 3
-     - Register address, high byte first
+     - Register address, high byte first. Addresses are 15 bits; bit 7 of
+       byte 2 must be 0 on the way in and carries the node's overrun flag on
+       the way out of a read (see below)
    * - 4 to 7
      - Data, most significant byte first
 
@@ -425,8 +434,9 @@ node's read-return register, which the next read packet addressed to the node
 carries back.
 
 Every read packet addressed to a node leaves it with bytes 4 to 7 replaced by
-the read-return register and bit 7 of byte 0 set to the overrun flag; the flag
-is then cleared. This happens whether or not the read is loaded. A dropped
+the read-return register and bit 7 of byte 2 set to the overrun flag; the flag
+is then cleared. Byte 0 cannot carry it, since a node has forwarded byte 0
+before the node number tells it that the packet is its own. This happens whether or not the read is loaded. A dropped
 read sets the flag again. After either reset, the read-return register is 0,
 so the first read packet returns 0. A read therefore needs a second read to
 the same node to fetch its value. A write packet leaves the node unchanged
