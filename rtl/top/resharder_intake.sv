@@ -1,0 +1,211 @@
+module resharder_intake (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  input  logic        beat_valid,
+  output logic        beat_ready,
+  input  logic [63:0] beat_data,
+  input  logic        beat_last,
+
+  output logic        command_valid,
+  input  logic        command_ready,
+  output logic [47:0] command_low,
+  output logic [63:0] command_high,
+
+  output logic [63:0] last_base,
+  output logic        frame_error,
+  output logic        box_error
+);
+
+  // framing
+  logic [1:0] beat_index;
+  logic       discarding;
+  logic       accept;
+  logic       take_low;
+  logic       take_high;
+  logic       take_base;
+  logic       queue_full;
+
+  assign beat_ready = discarding | (beat_index != 2'd0) | ~queue_full;
+  assign accept = beat_valid & beat_ready & ~discarding;
+  assign take_low = accept & (beat_index == 2'd0) & ~beat_last;
+  assign take_high = accept & (beat_index == 2'd1) & ~beat_last;
+  assign take_base = accept & (beat_index == 2'd2) & beat_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_index <= 2'd0;
+      discarding <= 1'b0;
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= accept & ((beat_index == 2'd2) ? ~beat_last : beat_last);
+      if (discarding) begin
+        discarding <= ~(beat_valid & beat_last);
+      end else if (accept) begin
+        if (beat_last | (beat_index == 2'd2)) begin
+          beat_index <= 2'd0;
+        end else begin
+          beat_index <= beat_index + 2'd1;
+        end
+        discarding <= (beat_index == 2'd2) & ~beat_last;
+      end
+    end
+  end
+
+  // box and extents
+  logic [47:0]     low;
+  logic [47:0]     high;
+  logic [1:0]      slice;
+  logic            order;
+  logic [2:0][8:0] extent;
+  logic            extent_bad;
+  logic [2:0]      axis_bad;
+  logic [2:0][16:0] difference;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      difference[a] = {1'b0, beat_data[16*a +: 16]} - {1'b0, low[16*a +: 16]};
+      axis_bad[a] = difference[a][16] | (difference[a][15:0] == 16'd0) | (difference[a][15:0] > 16'd256);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_low) begin
+      low <= beat_data[47:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_high) begin
+      high <= beat_data[47:0];
+      slice <= beat_data[49:48];
+      order <= beat_data[50];
+      extent_bad <= |axis_bad;
+      for (int a = 0; a < 3; a++) begin
+        extent[a] <= difference[a][8:0];
+      end
+    end
+  end
+
+  // volume over two cycles, the third beat comes at least one cycle after the second
+  logic [17:0] area;
+  logic        area_bad;
+  logic [8:0]  area_low;
+  logic [17:0] volume;
+  logic        box_bad;
+
+  assign area = extent[0] * extent[1];
+
+  always_ff @(posedge clk) begin
+    area_bad <= area > 18'd256;
+    area_low <= area[8:0];
+  end
+
+  assign volume = area_low * extent[2];
+  assign box_bad = extent_bad | area_bad | (volume > 18'd256);
+
+  // base of the last command
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (~reset_n | take_base),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    if (!reset_n) begin
+      last_base <= '0;
+    end else begin
+      last_base <= beat_data;
+    end
+  end
+
+  // queue writes lag the beats by one cycle
+  logic       write_low;
+  logic       write_high;
+  logic [5:0] write_pointer;
+  logic [6:0] stored;
+  logic       pop;
+
+  assign queue_full = stored[6] | ((stored == 7'd63) & write_high);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_low <= 1'b0;
+      write_high <= 1'b0;
+      box_error <= 1'b0;
+      write_pointer <= '0;
+      stored <= '0;
+    end else begin
+      write_low <= take_low;
+      write_high <= take_base;
+      box_error <= write_high & box_bad;
+      write_pointer <= write_pointer + {5'b0, write_high};
+      stored <= stored + {6'b0, write_high} - {6'b0, pop};
+    end
+  end
+
+  // reads, two words a command
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_HIGH,
+    FETCH_DONE
+  } fetch_state_t;
+
+  fetch_state_t fetch_state;
+  logic [5:0]   read_pointer;
+  logic         read;
+  logic [63:0]  read_data;
+  logic         available;
+
+  assign available = stored != 7'd0;
+  assign pop = fetch_state == FETCH_HIGH;
+  assign read = ((fetch_state == FETCH_IDLE) & available) | pop | ((fetch_state == FETCH_DONE) & command_ready & available);
+
+  regfile_128x64 u_queue (
+    .clk           (clk),
+    .read_enable   (read),
+    .read_address  ({read_pointer, pop}),
+    .read_data     (read_data),
+    .write_enable  (write_low | write_high),
+    .write_address ({write_pointer, write_high}),
+    .write_data    (write_high ? {12'b0, box_bad, order, slice, high} : {16'b0, low})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_state <= FETCH_IDLE;
+      read_pointer <= '0;
+    end else begin
+      case (fetch_state)
+        FETCH_IDLE: begin
+          if (available) begin
+            fetch_state <= FETCH_HIGH;
+          end
+        end
+        FETCH_HIGH: begin
+          fetch_state <= FETCH_DONE;
+          read_pointer <= read_pointer + 6'd1;
+        end
+        default: begin
+          if (command_ready) begin
+            fetch_state <= available ? FETCH_HIGH : FETCH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      command_low <= read_data[47:0];
+    end
+  end
+
+  assign command_valid = fetch_state == FETCH_DONE;
+  assign command_high = read_data;
+
+endmodule

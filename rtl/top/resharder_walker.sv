@@ -1,0 +1,281 @@
+module resharder_walker #(
+  parameter int NUM_PEERS = 64
+) (
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  input  logic                   command_valid,
+  output logic                   command_ready,
+  input  logic [47:0]            command_low,
+  input  logic [63:0]            command_high,
+
+  input  logic [3:0]             tile_space,
+  output logic [3:0]             tile_push,
+  output logic [23:0]            tile_data,
+
+  input  logic [2:0][15:0][15:0] cut,
+  input  logic [2:0][15:0][15:0] precedence,
+  input  logic [2:0][4:0]        cut_count,
+  input  logic [6:0]             peer_base,
+  input  logic [2:0][6:0]        stride,
+
+  input  logic [2:0]             held,
+  output logic                   sub_valid,
+  output logic [1:0]             sub_slice,
+  output logic [63:0]            sub_descriptor,
+
+  output logic                   peer_error,
+  output logic                   busy
+);
+
+  // next command
+  logic            next_valid;
+  logic [2:0][15:0] next_low;
+  logic [2:0][15:0] next_high;
+  logic [1:0]      next_slice;
+  logic            next_order;
+  logic            next_bad;
+  logic [23:0]     next_tile;
+  logic            take;
+
+  assign command_ready = ~next_valid;
+  assign take = command_valid & ~next_valid;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      next_low <= command_low;
+      next_high <= command_high[47:0];
+      next_slice <= command_high[49:48];
+      next_order <= command_high[50];
+      next_bad <= command_high[51];
+      for (int a = 0; a < 3; a++) begin
+        next_tile[8*a +: 8] <= command_high[16*a +: 8] - command_low[16*a +: 8] - 8'd1;
+      end
+    end
+  end
+
+  // walk state
+  logic             walk_valid;
+  logic [2:0][15:0] walk_low;
+  logic [2:0][15:0] walk_high;
+  logic [1:0]       walk_slice;
+  logic             walk_order;
+  logic [2:0][15:0] position;
+  logic [2:0][15:0] position_next;
+
+  logic [2:0]       found;
+  logic [2:0][15:0] next_cut;
+  logic [2:0][15:0] passed;
+  logic [2:0][15:0] range_end;
+
+  for (genvar a = 0; a < 3; a++) begin : g_axis
+    resharder_cut_select u_select (
+      .position   (position[a]),
+      .high       (walk_high[a]),
+      .count      (cut_count[a]),
+      .cut        (cut[a]),
+      .precedence (precedence[a]),
+      .found      (found[a]),
+      .next_cut   (next_cut[a]),
+      .passed     (passed[a])
+    );
+
+    assign range_end[a] = found[a] ? next_cut[a] : walk_high[a];
+  end
+
+  // x fastest, then y, then z
+  always_comb begin
+    position_next = position;
+    if (found[0]) begin
+      position_next[0] = next_cut[0];
+    end else begin
+      position_next[0] = walk_low[0];
+      if (found[1]) begin
+        position_next[1] = next_cut[1];
+      end else begin
+        position_next[1] = walk_low[1];
+        position_next[2] = found[2] ? next_cut[2] : walk_low[2];
+      end
+    end
+  end
+
+  // the tracker queue must hold everything in flight
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic [3:0] in_flight;
+  logic       advance;
+  logic       last;
+  logic       finish;
+  logic       load;
+  logic       start;
+
+  assign in_flight = {1'b0, held} + {3'b0, stage1_valid} + {3'b0, stage2_valid};
+  assign advance = walk_valid & (in_flight < 4'd4);
+  assign last = ~|found;
+  assign finish = advance & last;
+  assign load = next_valid & tile_space[next_slice] & (next_bad | ~walk_valid | finish);
+  assign start = load & ~next_bad;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_valid <= 1'b0;
+      walk_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        next_valid <= 1'b1;
+      end else if (load) begin
+        next_valid <= 1'b0;
+      end
+      if (start) begin
+        walk_valid <= 1'b1;
+      end else if (finish) begin
+        walk_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      walk_low <= next_low;
+      walk_high <= next_high;
+      walk_slice <= next_slice;
+      walk_order <= next_order;
+      position <= next_low;
+    end else if (advance) begin
+      position <= position_next;
+    end
+  end
+
+  // geometry goes out as the command is loaded
+  assign tile_data = next_bad ? 24'hffffff : next_tile;
+
+  for (genvar s = 0; s < 4; s++) begin : g_tile
+    assign tile_push[s] = load & (next_slice == 2'(s));
+  end
+
+  // stage 1: extents and shard indices
+  logic [2:0][7:0] stage1_offset;
+  logic [2:0][8:0] stage1_start;
+  logic [2:0][8:0] stage1_end;
+  logic [2:0][4:0] stage1_shard;
+  logic            stage1_last;
+  logic [1:0]      stage1_slice;
+  logic            stage1_order;
+  logic [2:0][4:0] shard;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      shard[a] = '0;
+      for (int i = 0; i < 16; i++) begin
+        shard[a] = shard[a] + {4'b0, passed[a][i]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int a = 0; a < 3; a++) begin
+        stage1_offset[a] <= position[a][7:0] - walk_low[a][7:0];
+        stage1_start[a] <= position[a][8:0];
+        stage1_end[a] <= range_end[a][8:0];
+      end
+      stage1_shard <= shard;
+      stage1_last <= last;
+      stage1_slice <= walk_slice;
+      stage1_order <= walk_order;
+    end
+  end
+
+  // stage 2: peer and area
+  logic [2:0][8:0] extent;
+  logic [8:0]      area;
+  logic [6:0]      peer;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      extent[a] = stage1_end[a] - stage1_start[a];
+    end
+    area = extent[0] * extent[1];
+    peer = peer_base;
+    for (int a = 0; a < 3; a++) begin
+      peer = peer + 7'(stage1_shard[a] * stride[a]);
+    end
+  end
+
+  logic [2:0][7:0] stage2_offset;
+  logic [2:0][7:0] stage2_size;
+  logic [8:0]      stage2_depth;
+  logic [8:0]      stage2_area;
+  logic [6:0]      stage2_peer;
+  logic            stage2_last;
+  logic [1:0]      stage2_slice;
+  logic            stage2_order;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      stage2_offset <= stage1_offset;
+      for (int a = 0; a < 3; a++) begin
+        stage2_size[a] <= extent[a][7:0] - 8'd1;
+      end
+      stage2_depth <= extent[2];
+      stage2_area <= area;
+      stage2_peer <= peer;
+      stage2_last <= stage1_last;
+      stage2_slice <= stage1_slice;
+      stage2_order <= stage1_order;
+    end
+  end
+
+  // descriptor
+  logic [7:0] volume;
+  logic [4:0] flits_less_one;
+  logic       drop;
+
+  // a full tile of 256 chunks wraps to 0 here and still gives 31
+  assign volume = 8'(stage2_area * stage2_depth);
+  assign flits_less_one = 5'((volume - 8'd1) >> 3);
+  assign drop = {1'b0, stage2_peer} >= 8'(NUM_PEERS);
+
+  assign sub_valid = stage2_valid;
+  assign sub_slice = stage2_slice;
+  assign sub_descriptor = {
+    {1'b0, flits_less_one},
+    drop,
+    stage2_last,
+    stage2_order,
+    stage2_peer,
+    stage2_size[2],
+    stage2_size[1],
+    stage2_size[0],
+    stage2_offset[2],
+    stage2_offset[1],
+    stage2_offset[0]
+  };
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      peer_error <= 1'b0;
+    end else begin
+      peer_error <= stage2_valid & drop;
+    end
+  end
+
+  assign busy = walk_valid | next_valid;
+
+endmodule
