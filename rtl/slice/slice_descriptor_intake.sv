@@ -1,0 +1,111 @@
+module slice_descriptor_intake (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        desc_valid,
+  output logic        desc_ready,
+  input  logic [63:0] desc_data,
+  input  logic        geometry_valid,
+  input  logic        geometry_drop,
+  input  logic [7:0]  geometry_length,
+  input  logic [7:0]  geometry_height,
+  output logic        geometry_take,
+  output logic        descriptor_valid,
+  input  logic        descriptor_take,
+  output logic [7:0]  descriptor_chunk,
+  output logic [2:0]  descriptor_row,
+  output logic [7:0]  descriptor_width,
+  output logic [7:0]  descriptor_height,
+  output logic [7:0]  descriptor_depth,
+  output logic [6:0]  descriptor_peer,
+  output logic        descriptor_order,
+  output logic        descriptor_last,
+  output logic        descriptor_drop
+);
+
+  logic        port_valid;
+  logic        port_ready;
+  logic [63:0] port_data;
+  logic [5:0]  unused_flits;
+
+  logic        row_valid_q;
+  logic [33:0] row_fields_q;
+  logic [7:0]  row_x_q;
+  logic [7:0]  row_q;
+  logic [7:0]  row_length_q;
+  logic        row_load;
+  logic        row_move;
+
+  logic        chunk_valid_q;
+  logic [33:0] chunk_fields_q;
+  logic [7:0]  chunk_q;
+  logic [2:0]  chunk_row_q;
+  logic        chunk_free;
+
+  skid_buffer #(
+    .WIDTH(64)
+  ) u_port (
+    .clk(clk),
+    .reset_n(reset_n),
+    .in_valid(desc_valid),
+    .in_ready(desc_ready),
+    .in_data(desc_data),
+    .out_valid(port_valid),
+    .out_ready(port_ready),
+    .out_data(port_data)
+  );
+
+  assign unused_flits = port_data[63:58];
+
+  // geometry of dropped blocks is skipped, and a block's geometry is left after its last descriptor
+  assign chunk_free = ~chunk_valid_q | descriptor_take;
+  assign row_move = row_valid_q & chunk_free;
+  assign port_ready = (~row_valid_q | row_move) & geometry_valid & ~geometry_drop;
+  assign row_load = port_valid & port_ready;
+  assign geometry_take = (geometry_valid & geometry_drop) | (row_load & port_data[56]);
+
+  // flattened row of the low corner
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_valid_q <= 1'b0;
+    end else if (row_load) begin
+      row_valid_q <= 1'b1;
+    end else if (row_move) begin
+      row_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_load) begin
+      row_fields_q <= port_data[57:24];
+      row_x_q <= port_data[7:0];
+      row_q <= 8'(port_data[23:16] * geometry_height) + port_data[15:8];
+      row_length_q <= geometry_length;
+    end
+  end
+
+  // chunk index of the low corner
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      chunk_valid_q <= 1'b0;
+    end else if (row_move) begin
+      chunk_valid_q <= 1'b1;
+    end else if (descriptor_take) begin
+      chunk_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_move) begin
+      chunk_fields_q <= row_fields_q;
+      chunk_q <= 8'(row_q * row_length_q) + row_x_q;
+      chunk_row_q <= row_q[2:0];
+    end
+  end
+
+  assign descriptor_valid = chunk_valid_q;
+  assign descriptor_chunk = chunk_q;
+  assign descriptor_row = chunk_row_q;
+  assign {descriptor_drop, descriptor_last, descriptor_order, descriptor_peer,
+          descriptor_depth, descriptor_height, descriptor_width} = chunk_fields_q;
+
+endmodule
