@@ -1,0 +1,60 @@
+include = "signoff/resharder.limits.toml"
+design = "designs/resharder.json"
+
+[files]
+synth = "build/resharder/synth/netlist.v"
+def = "build/resharder/final.def"
+gds = "build/resharder/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/resharder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/resharder.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "resharder_slice"
+lef = "build/resharder_slice/views/resharder_slice.lef"
+gds = "build/resharder_slice/final.gds"
+lib = { slow = "build/resharder_slice/views/resharder_slice_SS.lib", typical = "build/resharder_slice/views/resharder_slice_TT.lib", fast = "build/resharder_slice/views/resharder_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched during layout, so the RTL chains pass the slices' tied outputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released by the level's own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift, and the reset synchronizers stay out of the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_q*", "*acknowledge_q*"]
+reason = "the ring node's four-phase request and acknowledge, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_write_q*", "*held_address_q*", "*held_data_q*", "*core_read_word_q*"]
+reason = "held packet words and the read word, sampled only once the request or the acknowledge has passed its synchronizer"
+
+[power]
+workload = "test=workload"
