@@ -428,7 +428,8 @@ least eight ``ring_clk`` cycles apart.
 
 A node loads a packet addressed to it at its eighth byte when its handshake
 to the core side is idle and its core side is out of reset. Otherwise it drops
-the packet and sets its overrun flag. A loaded write updates the register
+the packet and sets its overrun flag. A packet with another command never
+loads and never sets the flag. A loaded write updates the register
 through the handshake. A loaded read fetches the register's value into the
 node's read-return register, which the next read packet addressed to the node
 carries back.
