@@ -30,6 +30,7 @@ module resharder_slice (
 );
 
   logic core_reset_n;
+  logic logic_reset_n;
   logic ring_reset_n;
   logic ring_core_reset_n;
   logic core_ring_reset_n;
@@ -41,6 +42,8 @@ module resharder_slice (
   logic [31:0] reg_read_data;
   logic        node_out_valid;
 
+  logic         port_allow;
+  logic         port_accept;
   logic         beat_valid;
   logic         beat_ready;
   logic [255:0] beat_data;
@@ -49,14 +52,13 @@ module resharder_slice (
   logic        write_geometry_valid;
   logic        write_geometry_drop;
   logic [8:0]  write_geometry_length;
-  logic [2:0]  write_geometry_height;
-  logic [7:0]  write_geometry_plane;
   logic [6:0]  write_geometry_beats;
   logic        write_geometry_take;
   logic        read_geometry_valid;
   logic        read_geometry_drop;
   logic [7:0]  read_geometry_length;
   logic [7:0]  read_geometry_height;
+  logic [7:0]  read_geometry_plane;
   logic        read_geometry_take;
 
   logic [7:0]       bank_write_enable;
@@ -68,13 +70,8 @@ module resharder_slice (
   logic [7:0][63:0] bank_read_data;
 
   logic            length_error;
+  logic [1:0]      tile_parity;
   logic [1:0]      tile_complete;
-  logic [1:0][7:0] tile_length;
-  logic [1:0][7:0] tile_times3;
-  logic [1:0][7:0] tile_times5;
-  logic [1:0][7:0] tile_times7;
-  logic [1:0][7:0] tile_plane;
-  logic [1:0][2:0] tile_height;
   logic            release_valid;
   logic            release_tile;
 
@@ -89,6 +86,9 @@ module resharder_slice (
   logic       descriptor_order;
   logic       descriptor_last;
   logic       descriptor_drop;
+  logic [7:0] descriptor_length;
+  logic [7:0] descriptor_plane;
+  logic [2:0] descriptor_plane_rows;
 
   logic            op_valid;
   logic            op_narrow;
@@ -103,18 +103,18 @@ module resharder_slice (
   logic            op_unit3;
   logic [3:0]      op_items;
 
-  logic             read_valid;
-  logic             read_narrow;
-  logic             read_flush;
+  logic             bank_valid;
+  logic             bank_narrow;
+  logic             bank_flush;
+  logic [5:0]       bank_position;
+  logic [3:0]       bank_count;
+  logic             bank_end;
+  logic [6:0]       bank_peer;
+  logic             bank_first;
+  logic [7:0]       bank_member;
+  logic             bank_unit3;
+  logic [3:0]       bank_items;
   logic [7:0][63:0] read_data;
-  logic [5:0]       read_position;
-  logic [3:0]       read_count;
-  logic             read_end;
-  logic [6:0]       read_peer;
-  logic             read_first;
-  logic [7:0]       read_member;
-  logic             read_unit3;
-  logic [3:0]       read_items;
 
   logic             merge_valid;
   logic [7:0][63:0] merge_data;
@@ -159,13 +159,18 @@ module resharder_slice (
     .reset_out_n(core_ring_reset_n)
   );
 
+  // the data path takes the core reset one edge later, which keeps its wide fan-out off the port gating
+  always_ff @(posedge core_clk) begin
+    logic_reset_n <= core_reset_n;
+  end
+
   // configuration ring
   ring_node u_ring_node (
     .ring_clk(ring_clk),
     .ring_reset_n(ring_reset_n),
     .ring_core_reset_n(ring_core_reset_n),
     .core_clk(core_clk),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(logic_reset_n),
     .core_ring_reset_n(core_ring_reset_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -182,7 +187,7 @@ module resharder_slice (
 
   slice_registers u_registers (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
     .reg_write(reg_write),
     .reg_address(reg_address),
     .reg_write_bit(reg_write_data[0]),
@@ -194,21 +199,21 @@ module resharder_slice (
   // write side
   slice_tile_intake u_tile_intake (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .port_reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
     .tile_valid(tile_valid),
     .tile_ready(tile_ready),
     .tile_data(tile_data),
     .write_geometry_valid(write_geometry_valid),
     .write_geometry_drop(write_geometry_drop),
     .write_geometry_length(write_geometry_length),
-    .write_geometry_height(write_geometry_height),
-    .write_geometry_plane(write_geometry_plane),
     .write_geometry_beats(write_geometry_beats),
     .write_geometry_take(write_geometry_take),
     .read_geometry_valid(read_geometry_valid),
     .read_geometry_drop(read_geometry_drop),
     .read_geometry_length(read_geometry_length),
     .read_geometry_height(read_geometry_height),
+    .read_geometry_plane(read_geometry_plane),
     .read_geometry_take(read_geometry_take)
   );
 
@@ -219,6 +224,8 @@ module resharder_slice (
     .act_in_tready(act_in_tready),
     .act_in_tdata(act_in_tdata),
     .act_in_tlast(act_in_tlast),
+    .port_allow(port_allow),
+    .port_accept(port_accept),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
@@ -227,28 +234,24 @@ module resharder_slice (
 
   slice_writer u_writer (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
+    .port_accept(port_accept),
+    .port_last(act_in_tlast),
+    .port_allow(port_allow),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_last(beat_last),
     .geometry_valid(write_geometry_valid),
     .geometry_drop(write_geometry_drop),
     .geometry_length(write_geometry_length),
-    .geometry_height(write_geometry_height),
-    .geometry_plane(write_geometry_plane),
     .geometry_beats(write_geometry_beats),
     .geometry_take(write_geometry_take),
     .bank_write_enable(bank_write_enable),
     .bank_write_address(bank_write_address),
     .bank_chunk_select(bank_chunk_select),
     .length_error(length_error),
+    .tile_parity(tile_parity),
     .tile_complete(tile_complete),
-    .tile_length(tile_length),
-    .tile_times3(tile_times3),
-    .tile_times5(tile_times5),
-    .tile_times7(tile_times7),
-    .tile_plane(tile_plane),
-    .tile_height(tile_height),
     .release_valid(release_valid),
     .release_tile(release_tile)
   );
@@ -272,7 +275,8 @@ module resharder_slice (
   // read side
   slice_descriptor_intake u_descriptor_intake (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .port_reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
@@ -280,6 +284,7 @@ module resharder_slice (
     .geometry_drop(read_geometry_drop),
     .geometry_length(read_geometry_length),
     .geometry_height(read_geometry_height),
+    .geometry_plane(read_geometry_plane),
     .geometry_take(read_geometry_take),
     .descriptor_valid(descriptor_valid),
     .descriptor_take(descriptor_take),
@@ -291,12 +296,15 @@ module resharder_slice (
     .descriptor_peer(descriptor_peer),
     .descriptor_order(descriptor_order),
     .descriptor_last(descriptor_last),
-    .descriptor_drop(descriptor_drop)
+    .descriptor_drop(descriptor_drop),
+    .descriptor_length(descriptor_length),
+    .descriptor_plane(descriptor_plane),
+    .descriptor_plane_rows(descriptor_plane_rows)
   );
 
   slice_sequencer u_sequencer (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
     .descriptor_valid(descriptor_valid),
     .descriptor_take(descriptor_take),
     .descriptor_chunk(descriptor_chunk),
@@ -308,13 +316,11 @@ module resharder_slice (
     .descriptor_order(descriptor_order),
     .descriptor_last(descriptor_last),
     .descriptor_drop(descriptor_drop),
+    .descriptor_length(descriptor_length),
+    .descriptor_plane(descriptor_plane),
+    .descriptor_plane_rows(descriptor_plane_rows),
+    .tile_parity(tile_parity),
     .tile_complete(tile_complete),
-    .tile_length(tile_length),
-    .tile_times3(tile_times3),
-    .tile_times5(tile_times5),
-    .tile_times7(tile_times7),
-    .tile_plane(tile_plane),
-    .tile_height(tile_height),
     .release_valid(release_valid),
     .release_tile(release_tile),
     .row_free(row_free),
@@ -336,7 +342,8 @@ module resharder_slice (
 
   slice_read_rotator u_read_rotator (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
+    .scan_en(scan_en),
     .bank_read_data(bank_read_data),
     .op_valid(op_valid),
     .op_narrow(op_narrow),
@@ -350,35 +357,36 @@ module resharder_slice (
     .op_member(op_member),
     .op_unit3(op_unit3),
     .op_items(op_items),
-    .read_valid(read_valid),
-    .read_narrow(read_narrow),
-    .read_flush(read_flush),
-    .read_data(read_data),
-    .read_position(read_position),
-    .read_count(read_count),
-    .read_end(read_end),
-    .read_peer(read_peer),
-    .read_first(read_first),
-    .read_member(read_member),
-    .read_unit3(read_unit3),
-    .read_items(read_items)
+    .bank_valid(bank_valid),
+    .bank_narrow(bank_narrow),
+    .bank_flush(bank_flush),
+    .bank_position(bank_position),
+    .bank_count(bank_count),
+    .bank_end(bank_end),
+    .bank_peer(bank_peer),
+    .bank_first(bank_first),
+    .bank_member(bank_member),
+    .bank_unit3(bank_unit3),
+    .bank_items(bank_items),
+    .read_data(read_data)
   );
 
   slice_reorder u_reorder (
     .clk(core_clk),
-    .reset_n(core_reset_n),
-    .read_valid(read_valid),
-    .read_narrow(read_narrow),
-    .read_flush(read_flush),
+    .reset_n(logic_reset_n),
+    .scan_en(scan_en),
+    .bank_valid(bank_valid),
+    .bank_narrow(bank_narrow),
+    .bank_flush(bank_flush),
+    .bank_position(bank_position),
+    .bank_count(bank_count),
+    .bank_end(bank_end),
+    .bank_peer(bank_peer),
+    .bank_first(bank_first),
+    .bank_member(bank_member),
+    .bank_unit3(bank_unit3),
+    .bank_items(bank_items),
     .read_data(read_data),
-    .read_position(read_position),
-    .read_count(read_count),
-    .read_end(read_end),
-    .read_peer(read_peer),
-    .read_first(read_first),
-    .read_member(read_member),
-    .read_unit3(read_unit3),
-    .read_items(read_items),
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
@@ -390,7 +398,8 @@ module resharder_slice (
 
   slice_packer u_packer (
     .clk(core_clk),
-    .reset_n(core_reset_n),
+    .reset_n(logic_reset_n),
+    .scan_en(scan_en),
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
@@ -429,11 +438,9 @@ module resharder_slice (
   );
 
   // chains are stitched after synthesis
-  logic        unused_scan_en;
   logic [4:0]  unused_scan_in;
   logic [30:0] unused_write_data;
 
-  assign unused_scan_en = scan_en;
   assign unused_scan_in = scan_in;
   assign unused_write_data = reg_write_data[31:1];
   assign scan_out = 5'd0;

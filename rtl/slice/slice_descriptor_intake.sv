@@ -1,5 +1,6 @@
 module slice_descriptor_intake (
   input  logic        clk,
+  input  logic        port_reset_n,
   input  logic        reset_n,
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -8,6 +9,7 @@ module slice_descriptor_intake (
   input  logic        geometry_drop,
   input  logic [7:0]  geometry_length,
   input  logic [7:0]  geometry_height,
+  input  logic [7:0]  geometry_plane,
   output logic        geometry_take,
   output logic        descriptor_valid,
   input  logic        descriptor_take,
@@ -19,7 +21,10 @@ module slice_descriptor_intake (
   output logic [6:0]  descriptor_peer,
   output logic        descriptor_order,
   output logic        descriptor_last,
-  output logic        descriptor_drop
+  output logic        descriptor_drop,
+  output logic [7:0]  descriptor_length,
+  output logic [7:0]  descriptor_plane,
+  output logic [2:0]  descriptor_plane_rows
 );
 
   logic        port_valid;
@@ -32,6 +37,8 @@ module slice_descriptor_intake (
   logic [7:0]  row_x_q;
   logic [7:0]  row_q;
   logic [7:0]  row_length_q;
+  logic [7:0]  row_plane_q;
+  logic [2:0]  row_plane_rows_q;
   logic        row_load;
   logic        row_move;
 
@@ -39,13 +46,17 @@ module slice_descriptor_intake (
   logic [33:0] chunk_fields_q;
   logic [7:0]  chunk_q;
   logic [2:0]  chunk_row_q;
+  logic [7:0]  chunk_length_q;
+  logic [7:0]  chunk_plane_q;
+  logic [2:0]  chunk_plane_rows_q;
   logic        chunk_free;
+  logic        hold_ready;
 
   skid_buffer #(
     .WIDTH(64)
   ) u_port (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(port_reset_n),
     .in_valid(desc_valid),
     .in_ready(desc_ready),
     .in_data(desc_data),
@@ -57,7 +68,7 @@ module slice_descriptor_intake (
   assign unused_flits = port_data[63:58];
 
   // geometry of dropped blocks is skipped, and a block's geometry is left after its last descriptor
-  assign chunk_free = ~chunk_valid_q | descriptor_take;
+  assign chunk_free = ~chunk_valid_q | hold_ready;
   assign row_move = row_valid_q & chunk_free;
   assign port_ready = (~row_valid_q | row_move) & geometry_valid & ~geometry_drop;
   assign row_load = port_valid & port_ready;
@@ -80,6 +91,8 @@ module slice_descriptor_intake (
       row_x_q <= port_data[7:0];
       row_q <= 8'(port_data[23:16] * geometry_height) + port_data[15:8];
       row_length_q <= geometry_length;
+      row_plane_q <= geometry_plane;
+      row_plane_rows_q <= geometry_height[2:0];
     end
   end
 
@@ -89,7 +102,7 @@ module slice_descriptor_intake (
       chunk_valid_q <= 1'b0;
     end else if (row_move) begin
       chunk_valid_q <= 1'b1;
-    end else if (descriptor_take) begin
+    end else if (hold_ready) begin
       chunk_valid_q <= 1'b0;
     end
   end
@@ -99,13 +112,25 @@ module slice_descriptor_intake (
       chunk_fields_q <= row_fields_q;
       chunk_q <= 8'(row_q * row_length_q) + row_x_q;
       chunk_row_q <= row_q[2:0];
+      chunk_length_q <= row_length_q;
+      chunk_plane_q <= row_plane_q;
+      chunk_plane_rows_q <= row_plane_rows_q;
     end
   end
 
-  assign descriptor_valid = chunk_valid_q;
-  assign descriptor_chunk = chunk_q;
-  assign descriptor_row = chunk_row_q;
-  assign {descriptor_drop, descriptor_last, descriptor_order, descriptor_peer,
-          descriptor_depth, descriptor_height, descriptor_width} = chunk_fields_q;
+  // the walker's take reaches no further back than this register
+  skid_buffer #(
+    .WIDTH(64)
+  ) u_hold (
+    .clk(clk),
+    .reset_n(reset_n),
+    .in_valid(chunk_valid_q),
+    .in_ready(hold_ready),
+    .in_data({chunk_plane_rows_q, chunk_plane_q, chunk_length_q, chunk_fields_q, chunk_row_q, chunk_q}),
+    .out_valid(descriptor_valid),
+    .out_ready(descriptor_take),
+    .out_data({descriptor_plane_rows, descriptor_plane, descriptor_length, descriptor_drop, descriptor_last, descriptor_order, descriptor_peer,
+               descriptor_depth, descriptor_height, descriptor_width, descriptor_row, descriptor_chunk})
+  );
 
 endmodule

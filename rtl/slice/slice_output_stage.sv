@@ -31,6 +31,13 @@ module slice_output_stage (
     .out_data({flit_credits, flit_last, flit_bytes, flit_peer, flit_data})
   );
 
-  assign flit_sent = flit_valid & flit_ready & flit_last;
+  // counted a cycle late, which keeps flit_ready off the counter's carry chain
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      flit_sent <= 1'b0;
+    end else begin
+      flit_sent <= flit_valid & flit_ready & flit_last;
+    end
+  end
 
 endmodule

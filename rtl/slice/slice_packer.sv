@@ -1,6 +1,7 @@
 module slice_packer (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic             merge_valid,
   input  logic [7:0][63:0] merge_data,
   input  logic [5:0]       merge_base,
@@ -25,7 +26,9 @@ module slice_packer (
   logic [ROWS-1:0]            closed_q;
   logic [ROWS-1:0][3:0]       chunks_q;
   logic [ROWS-1:0][6:0]       peer_q;
-  logic [2:0]                 read_row_q;
+  logic [ROWS-1:0][7:0]       slot_valid_q;
+  logic [ROWS-1:0]            read_select_q;
+  logic [2*ROWS-1:0]          read_beat_q;
   logic                       read_half_q;
 
   logic [2:0]       base_row;
@@ -36,6 +39,9 @@ module slice_packer (
   logic [7:0]       in_next_row;
   logic [ROWS-1:0][7:0] slot_write;
   logic             pop;
+  logic             half_ready;
+  logic             closed;
+  logic [3:0]       chunks;
 
   assign base_row = merge_base[5:3];
   assign base_slot = merge_base[2:0];
@@ -60,13 +66,23 @@ module slice_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (slot_write[row][slot]) begin
-          slot_q[row][slot] <= shifted[slot];
-        end
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar slot = 0; slot < 8; slot++) begin : g_slot
+      logic        slot_clk;
+      logic [63:0] value_q;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(slot_write[row][slot]),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        value_q <= shifted[slot];
       end
+
+      assign slot_q[row][slot] = value_q;
     end
   end
 
@@ -79,7 +95,7 @@ module slice_packer (
       closed_q <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
-        if (pop && read_half_q && read_row_q == 3'(row)) begin
+        if (pop && read_half_q && read_select_q[row]) begin
           half_written_q[row] <= 1'b0;
           closed_q[row] <= 1'b0;
         end
@@ -106,34 +122,64 @@ module slice_packer (
     end
   end
 
-  // output beat, padding chunks read as zero
-  assign beat_valid = read_half_q ? closed_q[read_row_q] : (half_written_q[read_row_q] | closed_q[read_row_q]);
-  assign beat_peer = peer_q[read_row_q];
-  assign beat_last = read_half_q;
-  assign beat_bytes = read_half_q ? {chunks_q[read_row_q], 3'b000} : 7'd0;
-  assign beat_credits = {1'b0, read_half_q};
-
-  always_comb begin
-    for (int chunk = 0; chunk < 4; chunk++) begin
-      logic [3:0] index;
-      logic       present;
-      index = {1'b0, read_half_q, 2'(chunk)};
-      present = ~closed_q[read_row_q] | (index < chunks_q[read_row_q]);
-      beat_data[64 * chunk +: 64] = present ? slot_q[read_row_q][index[2:0]] : 64'd0;
+  // written slots, so padding chunks read as zero
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid_q <= '0;
+    end else begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (pop && read_half_q && read_select_q[row]) begin
+          slot_valid_q[row] <= 8'd0;
+        end else begin
+          slot_valid_q[row] <= slot_valid_q[row] | slot_write[row];
+        end
+      end
     end
   end
 
+  // output beat, picked by a one-hot pointer over rows and halves
+  always_comb begin
+    half_ready = 1'b0;
+    closed = 1'b0;
+    beat_peer = 7'd0;
+    chunks = 4'd0;
+    for (int row = 0; row < ROWS; row++) begin
+      half_ready = half_ready | (read_select_q[row] & half_written_q[row]);
+      closed = closed | (read_select_q[row] & closed_q[row]);
+      beat_peer = beat_peer | ({7{read_select_q[row]}} & peer_q[row]);
+      chunks = chunks | ({4{read_select_q[row]}} & chunks_q[row]);
+    end
+  end
+
+  always_comb begin
+    beat_data = '0;
+    for (int beat = 0; beat < 2 * ROWS; beat++) begin
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        logic take;
+        take = read_beat_q[beat] & slot_valid_q[beat / 2][4 * (beat % 2) + chunk];
+        beat_data[64 * chunk +: 64] = beat_data[64 * chunk +: 64] | ({64{take}} & slot_q[beat / 2][4 * (beat % 2) + chunk]);
+      end
+    end
+  end
+
+  assign beat_valid = read_half_q ? closed : (half_ready | closed);
+  assign beat_bytes = read_half_q ? {chunks, 3'b000} : 7'd0;
+  assign beat_last = read_half_q;
+  assign beat_credits = {1'b0, read_half_q};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_row_q <= 3'd0;
+      read_select_q <= ROWS'(1);
+      read_beat_q <= (2 * ROWS)'(1);
       read_half_q <= 1'b0;
       row_free <= 1'b0;
     end else begin
       row_free <= pop & read_half_q;
       if (pop) begin
+        read_beat_q <= {read_beat_q[2*ROWS-2:0], read_beat_q[2*ROWS-1]};
         read_half_q <= ~read_half_q;
         if (read_half_q) begin
-          read_row_q <= read_row_q + 3'd1;
+          read_select_q <= {read_select_q[ROWS-2:0], read_select_q[ROWS-1]};
         end
       end
     end

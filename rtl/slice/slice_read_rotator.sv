@@ -1,6 +1,7 @@
 module slice_read_rotator (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
   input  logic [7:0][63:0] bank_read_data,
   input  logic             op_valid,
   input  logic             op_narrow,
@@ -14,58 +15,58 @@ module slice_read_rotator (
   input  logic [7:0]       op_member,
   input  logic             op_unit3,
   input  logic [3:0]       op_items,
-  output logic             read_valid,
-  output logic             read_narrow,
-  output logic             read_flush,
-  output logic [7:0][63:0] read_data,
-  output logic [5:0]       read_position,
-  output logic [3:0]       read_count,
-  output logic             read_end,
-  output logic [6:0]       read_peer,
-  output logic             read_first,
-  output logic [7:0]       read_member,
-  output logic             read_unit3,
-  output logic [3:0]       read_items
+  output logic             bank_valid,
+  output logic             bank_narrow,
+  output logic             bank_flush,
+  output logic [5:0]       bank_position,
+  output logic [3:0]       bank_count,
+  output logic             bank_end,
+  output logic [6:0]       bank_peer,
+  output logic             bank_first,
+  output logic [7:0]       bank_member,
+  output logic             bank_unit3,
+  output logic [3:0]       bank_items,
+  output logic [7:0][63:0] read_data
 );
 
-  localparam int INFO_WIDTH = 34;
+  logic [7:0][2:0] bank_lane_bank_q;
+  logic            read_clk;
 
-  logic                  bank_valid_q;
-  logic [7:0][2:0]       bank_lane_bank_q;
-  logic [INFO_WIDTH-1:0] bank_info_q;
-  logic [INFO_WIDTH-1:0] read_info_q;
-
-  // follows the bank read edge
+  // follows the op through the bank read edge
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bank_valid_q <= 1'b0;
-      read_valid <= 1'b0;
+      bank_valid <= 1'b0;
     end else begin
-      bank_valid_q <= op_valid;
-      read_valid <= bank_valid_q;
+      bank_valid <= op_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_valid) begin
-      bank_lane_bank_q <= op_lane_bank;
-      bank_info_q <= {op_narrow, op_flush, op_position, op_count, op_end, op_peer, op_first, op_member, op_unit3, op_items};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (bank_valid_q) begin
-      read_info_q <= bank_info_q;
-    end
+    bank_lane_bank_q <= op_lane_bank;
+    bank_narrow <= op_narrow;
+    bank_flush <= op_flush;
+    bank_position <= op_position;
+    bank_count <= op_count;
+    bank_end <= op_end;
+    bank_peer <= op_peer;
+    bank_first <= op_first;
+    bank_member <= op_member;
+    bank_unit3 <= op_unit3;
+    bank_items <= op_items;
   end
 
   // the macro outputs go straight into this register
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(bank_valid),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       read_data[lane] <= bank_read_data[bank_lane_bank_q[lane]];
     end
   end
-
-  assign {read_narrow, read_flush, read_position, read_count, read_end, read_peer, read_first, read_member, read_unit3, read_items} = read_info_q;
 
 endmodule

@@ -1,18 +1,19 @@
 module slice_reorder (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             read_valid,
-  input  logic             read_narrow,
-  input  logic             read_flush,
+  input  logic             scan_en,
+  input  logic             bank_valid,
+  input  logic             bank_narrow,
+  input  logic             bank_flush,
+  input  logic [5:0]       bank_position,
+  input  logic [3:0]       bank_count,
+  input  logic             bank_end,
+  input  logic [6:0]       bank_peer,
+  input  logic             bank_first,
+  input  logic [7:0]       bank_member,
+  input  logic             bank_unit3,
+  input  logic [3:0]       bank_items,
   input  logic [7:0][63:0] read_data,
-  input  logic [5:0]       read_position,
-  input  logic [3:0]       read_count,
-  input  logic             read_end,
-  input  logic [6:0]       read_peer,
-  input  logic             read_first,
-  input  logic [7:0]       read_member,
-  input  logic             read_unit3,
-  input  logic [3:0]       read_items,
   output logic             merge_valid,
   output logic [7:0][63:0] merge_data,
   output logic [5:0]       merge_base,
@@ -22,80 +23,62 @@ module slice_reorder (
   output logic [6:0]       merge_peer
 );
 
+  logic [7:0]      held_valid_q;
+  logic [4:0]      emitted_q;
+  logic            group_op;
+  logic            loading;
+  logic [7:0]      present;
+  logic [4:0]      emit_start;
+  logic [4:0]      total;
+  logic [4:0]      available;
+  logic [1:0]      window;
+  logic [4:0]      window_end;
+  logic [4:0]      emit_stop;
+  logic            emit;
+  logic [7:0][1:0] rank;
+
+  logic                  control_wide_q;
+  logic                  control_emit_q;
+  logic [7:0]            control_load_q;
+  logic [7:0][3:0]       control_pair_q;
+  logic [7:0][1:0]       control_triple_q;
+  logic [7:0][5:0]       control_source_q;
+  logic [5:0]            control_base_q;
+  logic [2:0]            control_low_q;
+  logic [3:0]            control_high_q;
+  logic                  control_end_q;
+  logic [6:0]            control_peer_q;
+
   logic [7:0][2:0][63:0] held_q;
-  logic [7:0]            held_valid_q;
-  logic [4:0]            emitted_q;
-
   logic [7:0][2:0][63:0] view;
-  logic [7:0]            view_valid;
-  logic                  group_op;
-  logic                  loading;
-  logic [4:0]            emit_start;
-  logic [4:0]            total;
-  logic [4:0]            available;
-  logic [1:0]            window;
-  logic [4:0]            window_end;
-  logic [4:0]            emit_stop;
-  logic                  emit;
   logic [7:0][63:0]      window_data;
+  logic                  merge_clk;
 
-  assign group_op = read_valid & read_narrow;
-  assign loading = group_op & ~read_flush;
+  // emission control, one cycle ahead of the data: the longest run present, cut at the flit window
+  assign group_op = bank_valid & bank_narrow;
+  assign loading = group_op & ~bank_flush;
+  assign present = (bank_first ? 8'd0 : held_valid_q) | (loading ? bank_member : 8'd0);
 
-  // rows or columns of the group, in place, with the newest read taken straight from the rotator
-  always_comb begin
-    logic [1:0] rank;
-    rank = 2'd0;
-    for (int item = 0; item < 8; item++) begin
-      for (int part = 0; part < 3; part++) begin
-        logic [2:0] lane;
-        lane = read_unit3 ? 3'(3 * rank + 2'(part)) : 3'(2 * rank + 2'(part));
-        if (loading && read_member[item]) begin
-          view[item][part] = read_data[lane];
-        end else begin
-          view[item][part] = held_q[item][part];
-        end
-      end
-      rank = rank + {1'b0, read_member[item]};
-    end
-    view_valid = (read_first ? 8'd0 : held_valid_q) | (loading ? read_member : 8'd0);
-  end
-
-  // longest run of chunks present, cut at the end of the current flit window
   always_comb begin
     logic [3:0] first_missing;
-    first_missing = read_items;
+    logic [1:0] running;
+    first_missing = bank_items;
     for (int item = 7; item >= 0; item--) begin
-      if (4'(item) < read_items && !view_valid[item]) begin
+      if (4'(item) < bank_items && !present[item]) begin
         first_missing = 4'(item);
       end
     end
-    total = read_unit3 ? 5'(read_items) * 5'd3 : {read_items, 1'b0};
-    available = read_unit3 ? 5'(first_missing) * 5'd3 : {first_missing, 1'b0};
-    emit_start = read_first ? 5'd0 : emitted_q;
+    total = bank_unit3 ? 5'(bank_items) * 5'd3 : {bank_items, 1'b0};
+    available = bank_unit3 ? 5'(first_missing) * 5'd3 : {first_missing, 1'b0};
+    emit_start = bank_first ? 5'd0 : emitted_q;
     window = emit_start[4:3];
     window_end = ({window, 3'b000} + 5'd8 < total) ? {window, 3'b000} + 5'd8 : total;
     emit_stop = (available < window_end) ? available : window_end;
     emit = group_op & (emit_stop > emit_start);
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [4:0] chunk;
-      logic [2:0] item;
-      logic [1:0] part;
-      chunk = {window, 3'b000} + 5'(lane);
-      if (!read_unit3) begin
-        item = chunk[3:1];
-        part = {1'b0, chunk[0]};
-      end else if (chunk < 5'd24) begin
-        item = 3'(chunk / 5'd3);
-        part = 2'(chunk % 5'd3);
-      end else begin
-        item = 3'd0;
-        part = 2'd0;
-      end
-      window_data[lane] = view[item][part];
+    running = 2'd0;
+    for (int item = 0; item < 8; item++) begin
+      rank[item] = running;
+      running = running + {1'b0, bank_member[item]};
     end
   end
 
@@ -103,17 +86,99 @@ module slice_reorder (
     if (!reset_n) begin
       held_valid_q <= 8'd0;
       emitted_q <= 5'd0;
-    end else if (group_op) begin
-      held_valid_q <= view_valid;
-      emitted_q <= emit ? emit_stop : emit_start;
+      control_wide_q <= 1'b0;
+      control_emit_q <= 1'b0;
+      control_load_q <= 8'd0;
+      control_pair_q <= '0;
+      control_triple_q <= '0;
+      control_source_q <= '0;
+    end else begin
+      if (group_op) begin
+        held_valid_q <= present;
+        emitted_q <= emit ? emit_stop : emit_start;
+      end
+      control_wide_q <= bank_valid & ~bank_narrow;
+      control_emit_q <= emit;
+      control_load_q <= loading ? bank_member : 8'd0;
+      // lanes of each row or column in the read: 2*rank + part for pairs, 3*rank + part for triples
+      for (int item = 0; item < 8; item++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          control_pair_q[item][slot] <= loading & bank_member[item] & ~bank_unit3 & (rank[item] == 2'(slot));
+        end
+        for (int slot = 0; slot < 2; slot++) begin
+          control_triple_q[item][slot] <= loading & bank_member[item] & bank_unit3 & (rank[item] == 2'(slot));
+        end
+      end
+      // source of each merge lane: the read itself, or a window of the group in pairs or triples
+      for (int lane = 0; lane < 8; lane++) begin
+        control_source_q[lane][0] <= bank_valid & ~bank_narrow;
+        control_source_q[lane][1] <= bank_narrow & ~bank_unit3 & (window == 2'd0);
+        control_source_q[lane][2] <= bank_narrow & ~bank_unit3 & (window == 2'd1);
+        control_source_q[lane][3] <= bank_narrow & bank_unit3 & (window == 2'd0);
+        control_source_q[lane][4] <= bank_narrow & bank_unit3 & (window == 2'd1);
+        control_source_q[lane][5] <= bank_narrow & bank_unit3 & (window == 2'd2);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    control_peer_q <= bank_peer;
+    if (bank_narrow) begin
+      control_base_q <= bank_position + {1'b0, window, 3'b000};
+      control_low_q <= emit_start[2:0];
+      control_high_q <= 4'(emit_stop - {window, 3'b000});
+      control_end_q <= bank_end & (emit_stop == total);
+    end else begin
+      control_base_q <= bank_position;
+      control_low_q <= 3'd0;
+      control_high_q <= bank_count;
+      control_end_q <= bank_end;
+    end
+  end
+
+  // rows or columns of the group in place, the newest read taken straight from the rotator
+  always_comb begin
     for (int item = 0; item < 8; item++) begin
-      if (loading && read_member[item]) begin
-        held_q[item] <= view[item];
+      for (int part = 0; part < 3; part++) begin
+        view[item][part] = {64{~control_load_q[item]}} & held_q[item][part];
+        if (part < 2) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            view[item][part] = view[item][part] | ({64{control_pair_q[item][slot]}} & read_data[2 * slot + part]);
+          end
+        end
+        for (int slot = 0; slot < 2; slot++) begin
+          view[item][part] = view[item][part] | ({64{control_triple_q[item][slot]}} & read_data[3 * slot + part]);
+        end
       end
+    end
+  end
+
+  for (genvar item = 0; item < 8; item++) begin : g_item
+    logic             item_clk;
+    logic [2:0][63:0] value_q;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(control_load_q[item]),
+      .test_enable(scan_en),
+      .gated_clk(item_clk)
+    );
+
+    always_ff @(posedge item_clk) begin
+      value_q <= view[item];
+    end
+
+    assign held_q[item] = value_q;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      window_data[lane] = ({64{control_source_q[lane][0]}} & read_data[lane]) |
+                          ({64{control_source_q[lane][1]}} & view[lane / 2][lane % 2]) |
+                          ({64{control_source_q[lane][2]}} & view[4 + lane / 2][lane % 2]) |
+                          ({64{control_source_q[lane][3]}} & view[lane / 3][lane % 3]) |
+                          ({64{control_source_q[lane][4]}} & view[(8 + lane) / 3][(8 + lane) % 3]) |
+                          ({64{control_source_q[lane][5]}} & view[(16 + lane) / 3][(16 + lane) % 3]);
     end
   end
 
@@ -122,26 +187,27 @@ module slice_reorder (
     if (!reset_n) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= (read_valid & ~read_narrow) | emit;
+      merge_valid <= control_wide_q | control_emit_q;
     end
   end
 
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(control_wide_q | control_emit_q),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_data <= window_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (read_valid && !read_narrow) begin
-      merge_data <= read_data;
-      merge_base <= read_position;
-      merge_low <= 3'd0;
-      merge_high <= read_count;
-      merge_end <= read_end;
-      merge_peer <= read_peer;
-    end else if (emit) begin
-      merge_data <= window_data;
-      merge_base <= read_position + {1'b0, window, 3'b000};
-      merge_low <= emit_start[2:0];
-      merge_high <= 4'(emit_stop - {window, 3'b000});
-      merge_end <= read_end & (emit_stop == total);
-      merge_peer <= read_peer;
-    end
+    merge_base <= control_base_q;
+    merge_low <= control_low_q;
+    merge_high <= control_high_q;
+    merge_end <= control_end_q;
+    merge_peer <= control_peer_q;
   end
 
 endmodule

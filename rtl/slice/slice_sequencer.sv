@@ -12,13 +12,11 @@ module slice_sequencer (
   input  logic            descriptor_order,
   input  logic            descriptor_last,
   input  logic            descriptor_drop,
+  input  logic [7:0]      descriptor_length,
+  input  logic [7:0]      descriptor_plane,
+  input  logic [2:0]      descriptor_plane_rows,
+  input  logic [1:0]      tile_parity,
   input  logic [1:0]      tile_complete,
-  input  logic [1:0][7:0] tile_length,
-  input  logic [1:0][7:0] tile_times3,
-  input  logic [1:0][7:0] tile_times5,
-  input  logic [1:0][7:0] tile_times7,
-  input  logic [1:0][7:0] tile_plane,
-  input  logic [1:0][2:0] tile_height,
   output logic            release_valid,
   output logic            release_tile,
   input  logic            row_free,
@@ -45,10 +43,82 @@ module slice_sequencer (
   localparam logic [1:0] NARROW_ROW = 2'd2;
   localparam logic [1:0] NARROW_COLUMN = 2'd3;
 
+  function automatic logic [1:0] rotation_code(input logic [2:0] length);
+    casez (length)
+      3'b??1: rotation_code = 2'd0;
+      3'b?10: rotation_code = 2'd1;
+      3'b100: rotation_code = 2'd2;
+      default: rotation_code = 2'd3;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] rotation(input logic [2:0] row, input logic [1:0] code);
+    case (code)
+      2'd0: rotation = 3'd0;
+      2'd1: rotation = {2'b00, row[2]};
+      2'd2: rotation = {1'b0, row[2:1]};
+      default: rotation = row;
+    endcase
+  endfunction
+
+  // read classes of a narrow group, from the bank of each row at the group's first column
+  function automatic logic [7:0][1:0] read_classes(input logic [2:0] chunk, input logic [2:0] row,
+                                                     input logic [2:0] length, input logic unit3,
+                                                     input logic columns);
+    logic [7:0][2:0] bank;
+    logic [2:0]      delta01;
+    logic [2:0]      delta02;
+    logic [2:0]      delta12;
+    logic [3:1]      hit;
+    for (int item = 0; item < 8; item++) begin
+      bank[item] = chunk + 3'(item * length) + rotation(row + 3'(item), rotation_code(length));
+    end
+    delta01 = bank[1] - bank[0];
+    delta02 = bank[2] - bank[0];
+    delta12 = bank[2] - bank[1];
+    for (int distance = 1; distance <= 3; distance++) begin
+      hit[distance] = (delta01 == 3'(distance)) | (delta01 == 3'(8 - distance)) |
+                      (delta02 == 3'(distance)) | (delta02 == 3'(8 - distance)) |
+                      (delta12 == 3'(distance)) | (delta12 == 3'(8 - distance));
+    end
+    for (int item = 0; item < 8; item++) begin
+      logic [2:0] index;
+      logic [1:0] spread;
+      index = 3'(item);
+      spread = 2'((3 * item) % 8 / 2);
+      if (!columns) begin
+        read_classes[item] = unit3 ? bank[item][1:0] : {1'b0, bank[item][0]};
+      end else if (!unit3) begin
+        if (delta01[0]) begin
+          read_classes[item] = {1'b0, index[0]};
+        end else if (delta01[1]) begin
+          read_classes[item] = {1'b0, index[1]};
+        end else begin
+          read_classes[item] = {1'b0, index[2]};
+        end
+      end else if (!hit[1]) begin
+        read_classes[item] = index[2:1];
+      end else if (!hit[2]) begin
+        read_classes[item] = {index[2], index[0]};
+      end else if (!hit[3]) begin
+        read_classes[item] = spread;
+      end else begin
+        read_classes[item] = index[1:0];
+      end
+    end
+  endfunction
+
+  // walk state
   logic       walk_valid_q;
   logic       walk_drop_q;
   logic       walk_last_q;
   logic [6:0] walk_peer_q;
+  logic [7:0] walk_length_q;
+  logic [7:0] walk_times3_q;
+  logic [7:0] walk_times5_q;
+  logic [7:0] walk_times7_q;
+  logic [7:0] walk_plane_q;
+  logic [2:0] walk_plane_rows_q;
   logic [1:0] mode_q;
   logic       unit3_q;
   logic [8:0] inner_total_q;
@@ -63,14 +133,12 @@ module slice_sequencer (
   logic [7:0] segment_chunk_q;
   logic [7:0] covered_q;
   logic       flushing_q;
-  logic       read_tile_q;
+  logic       walk_tile_q;
+  logic [1:0] walk_parity_q;
   logic [5:0] position_q;
-  logic [3:0] free_rows_q;
 
   logic       narrow;
   logic [7:0] length;
-  logic [1:0] rotation_code;
-  logic [7:0][7:0] multiple;
   logic [3:0] count;
   logic [3:0] items;
   logic [7:0] item_mask;
@@ -78,59 +146,80 @@ module slice_sequencer (
   logic       last_inner;
   logic       last_outer;
   logic       last_plane;
-
-  logic [7:0][2:0] item_bank;
-  logic [7:0][1:0] class_id;
+  logic [7:0][1:0] class_id_q;
   logic [2:0] first_open;
   logic [7:0] member;
   logic       last_read;
   logic       group_done;
-
   logic [2:0] offset;
-  logic [2:0] need;
-  logic       ready_to_read;
-  logic       issue;
+  logic [1:0] need;
   logic       final_op;
-  logic       drop_done;
-  logic       finish;
   logic [5:0] position_after;
+  logic       make_read;
+  logic       make_release;
+  logic       op_load;
+  logic       step;
+  logic       finish;
 
+  // op register
+  logic       op_valid_q;
+  logic       op_release_q;
+  logic       op_forward_q;
+  logic       op_tile_q;
+  logic       op_parity_q;
+  logic       op_narrow_q;
+  logic [7:0] op_length_q;
+  logic [7:0] op_times3_q;
+  logic [7:0] op_times5_q;
+  logic [7:0] op_times7_q;
+  logic [7:0][2:0] op_lane_a_q;
+  logic [7:0][2:0] op_lane_b_q;
+  logic [7:0] op_lane_used_q;
+  logic       op_flush_q;
+  logic       op_unit3_q;
+  logic [7:0] op_chunk_q;
+  logic [2:0] op_row_q;
+  logic [3:0] op_count_q;
+  logic [7:0] op_member_q;
   logic [7:0][2:0] lane_a;
   logic [7:0][2:0] lane_b;
-  logic [7:0]      lane_valid;
-  logic [7:0][2:0] lane_bank;
-  logic [7:0][4:0] lane_address;
+  logic [7:0]      lane_used;
+  logic [1:0] op_need_q;
+  logic [5:0] op_position_q;
+  logic       op_end_q;
+  logic [6:0] op_peer_q;
+  logic       op_first_q;
+  logic [3:0] op_items_q;
+  logic       op_free;
 
-  function automatic logic [2:0] rotation(input logic [2:0] row, input logic [1:0] code);
-    case (code)
-      2'd0: rotation = 3'd0;
-      2'd1: rotation = {2'b00, row[2]};
-      2'd2: rotation = {1'b0, row[2:1]};
-      default: rotation = row;
-    endcase
-  endfunction
+  // lane register
+  logic            lane_valid_q;
+  logic            lane_release_q;
+  logic            lane_forward_q;
+  logic            lane_tile_q;
+  logic            lane_parity_q;
+  logic [1:0]      lane_need_q;
+  logic [7:0]      lane_enable_q;
+  logic [7:0][2:0] lane_bank_q;
+  logic [7:0][4:0] lane_address_q;
+  logic            lane_narrow_q;
+  logic            lane_flush_q;
+  logic [5:0]      lane_position_q;
+  logic [3:0]      lane_count_q;
+  logic            lane_end_q;
+  logic [6:0]      lane_peer_q;
+  logic            lane_first_q;
+  logic [7:0]      lane_member_q;
+  logic            lane_unit3_q;
+  logic [3:0]      lane_items_q;
+  logic            lane_load;
 
-  // geometry of the tile being read
-  assign length = tile_length[read_tile_q];
-  assign multiple[0] = 8'd0;
-  assign multiple[1] = length;
-  assign multiple[2] = {length[6:0], 1'b0};
-  assign multiple[3] = tile_times3[read_tile_q];
-  assign multiple[4] = {length[5:0], 2'b00};
-  assign multiple[5] = tile_times5[read_tile_q];
-  assign multiple[6] = {tile_times3[read_tile_q][6:0], 1'b0};
-  assign multiple[7] = tile_times7[read_tile_q];
+  logic            issue;
+  logic [3:0]      free_rows_q;
 
-  always_comb begin
-    casez (length[2:0])
-      3'b??1: rotation_code = 2'd0;
-      3'b?10: rotation_code = 2'd1;
-      3'b100: rotation_code = 2'd2;
-      default: rotation_code = 2'd3;
-    endcase
-  end
+  // the block's geometry comes with each descriptor
+  assign length = walk_length_q;
 
-  // loop state
   assign narrow = mode_q[1];
   assign count = (inner_remaining_q > 9'd8) ? 4'd8 : inner_remaining_q[3:0];
   assign items = (outer_remaining_q > 9'd8) ? 4'd8 : outer_remaining_q[3:0];
@@ -140,50 +229,7 @@ module slice_sequencer (
   assign last_outer = narrow ? (outer_remaining_q <= 9'd8) : (outer_remaining_q == 9'd1);
   assign last_plane = plane_remaining_q == 9'd1;
 
-  // read classes of a narrow group
-  always_comb begin
-    logic [2:0] delta01;
-    logic [2:0] delta02;
-    logic [2:0] delta12;
-    logic [3:1] hit;
-    for (int item = 0; item < 8; item++) begin
-      item_bank[item] = segment_chunk_q[2:0] + multiple[item][2:0] + rotation(outer_row_q + 3'(item), rotation_code);
-    end
-    delta01 = item_bank[1] - item_bank[0];
-    delta02 = item_bank[2] - item_bank[0];
-    delta12 = item_bank[2] - item_bank[1];
-    for (int step = 1; step <= 3; step++) begin
-      hit[step] = (delta01 == 3'(step)) | (delta01 == 3'(8 - step)) |
-                  (delta02 == 3'(step)) | (delta02 == 3'(8 - step)) |
-                  (unit3_q & ((delta12 == 3'(step)) | (delta12 == 3'(8 - step))));
-    end
-    for (int item = 0; item < 8; item++) begin
-      logic [2:0] index;
-      logic [1:0] spread;
-      index = 3'(item);
-      spread = 2'((3 * item) % 8 / 2);
-      if (mode_q == NARROW_ROW) begin
-        class_id[item] = unit3_q ? item_bank[item][1:0] : {1'b0, item_bank[item][0]};
-      end else if (!unit3_q) begin
-        if (delta01[0]) begin
-          class_id[item] = {1'b0, index[0]};
-        end else if (delta01[1]) begin
-          class_id[item] = {1'b0, index[1]};
-        end else begin
-          class_id[item] = {1'b0, index[2]};
-        end
-      end else if (!hit[1]) begin
-        class_id[item] = index[2:1];
-      end else if (!hit[2]) begin
-        class_id[item] = {index[2], index[0]};
-      end else if (!hit[3]) begin
-        class_id[item] = spread;
-      end else begin
-        class_id[item] = index[1:0];
-      end
-    end
-  end
-
+  // the class of the first row or column not yet read goes next
   always_comb begin
     first_open = 3'd0;
     for (int item = 7; item >= 0; item--) begin
@@ -192,7 +238,7 @@ module slice_sequencer (
       end
     end
     for (int item = 0; item < 8; item++) begin
-      member[item] = item_mask[item] & (class_id[item] == class_id[first_open]);
+      member[item] = item_mask[item] & (class_id_q[item] == class_id_q[first_open]);
     end
   end
 
@@ -201,27 +247,22 @@ module slice_sequencer (
   // a group that fits one flit window is emitted by its last read, a longer one needs a flush cycle
   assign group_done = flushing_q | (last_read & (group_chunks <= 5'd8));
 
-  // flit rows reserved ahead of the packer
+  // flit rows to reserve ahead of the packer
   assign offset = position_q[2:0];
 
   always_comb begin
     logic [2:0] rows;
     rows = 3'((6'(offset) + 6'(group_chunks) + 6'd7) >> 3);
     if (!narrow) begin
-      need = {2'b00, (offset == 3'd0) | (4'(offset) + count > 4'd8)};
+      need = {1'b0, (offset == 3'd0) | (4'(offset) + count > 4'd8)};
     end else if (!flushing_q && covered_q == 8'd0) begin
-      need = rows - {2'b00, offset != 3'd0};
+      need = 2'(rows - {2'b00, offset != 3'd0});
     end else begin
-      need = 3'd0;
+      need = 2'd0;
     end
   end
 
-  assign ready_to_read = walk_valid_q & ~walk_drop_q & tile_complete[read_tile_q];
-  assign issue = ready_to_read & ({1'b0, need} <= free_rows_q);
   assign final_op = narrow ? (group_done & last_outer & last_plane) : (last_inner & last_outer & last_plane);
-  assign drop_done = walk_valid_q & walk_drop_q & (~walk_last_q | tile_complete[read_tile_q]);
-  assign finish = (issue & final_op) | drop_done;
-  assign descriptor_take = ~walk_valid_q | finish;
 
   always_comb begin
     logic [5:0] advanced;
@@ -239,19 +280,28 @@ module slice_sequencer (
     end
   end
 
-  // walk
+  // walk handshake
+  assign make_read = walk_valid_q & ~walk_drop_q;
+  assign make_release = walk_valid_q & walk_drop_q & walk_last_q;
+  assign op_load = (make_read | make_release) & op_free;
+  assign step = op_load & make_read;
+  assign finish = (op_load & (make_release | final_op)) | (walk_valid_q & walk_drop_q & ~walk_last_q);
+  assign descriptor_take = ~walk_valid_q | finish;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_valid_q <= 1'b0;
-      read_tile_q <= 1'b0;
+      walk_tile_q <= 1'b0;
+      walk_parity_q <= 2'b00;
       position_q <= 6'd0;
       flushing_q <= 1'b0;
       covered_q <= 8'd0;
     end else begin
       if (finish && walk_last_q) begin
-        read_tile_q <= ~read_tile_q;
+        walk_tile_q <= ~walk_tile_q;
+        walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
       end
-      if (issue) begin
+      if (step) begin
         position_q <= position_after;
       end
       if (descriptor_take) begin
@@ -260,7 +310,7 @@ module slice_sequencer (
       if (descriptor_take && descriptor_valid) begin
         covered_q <= 8'd0;
         flushing_q <= 1'b0;
-      end else if (issue && narrow) begin
+      end else if (step && narrow) begin
         if (group_done) begin
           covered_q <= 8'd0;
           flushing_q <= 1'b0;
@@ -277,6 +327,8 @@ module slice_sequencer (
       logic [1:0] new_mode;
       logic [8:0] width;
       logic [8:0] height;
+      logic       inner_x;
+      logic       outer_y;
       width = {1'b0, descriptor_width} + 9'd1;
       height = {1'b0, descriptor_height} + 9'd1;
       if (!descriptor_order) begin
@@ -296,22 +348,33 @@ module slice_sequencer (
           new_mode = SEGMENT_Y;
         end
       end
+      inner_x = (new_mode == SEGMENT_X) | (new_mode == NARROW_COLUMN);
+      outer_y = (new_mode == SEGMENT_X) | (new_mode == NARROW_ROW);
       mode_q <= new_mode;
       unit3_q <= descriptor_order ? (descriptor_height == 8'd2) : (descriptor_width == 8'd2);
       walk_drop_q <= descriptor_drop;
       walk_last_q <= descriptor_last;
       walk_peer_q <= descriptor_peer;
-      inner_total_q <= (new_mode == SEGMENT_X || new_mode == NARROW_COLUMN) ? width : height;
-      outer_total_q <= (new_mode == SEGMENT_X || new_mode == NARROW_ROW) ? height : width;
-      inner_remaining_q <= (new_mode == SEGMENT_X || new_mode == NARROW_COLUMN) ? width : height;
-      outer_remaining_q <= (new_mode == SEGMENT_X || new_mode == NARROW_ROW) ? height : width;
+      walk_length_q <= descriptor_length;
+      class_id_q <= read_classes(descriptor_chunk[2:0], descriptor_row, descriptor_length[2:0],
+                                 descriptor_order ? (descriptor_height == 8'd2) : (descriptor_width == 8'd2),
+                                 descriptor_order);
+      walk_times3_q <= descriptor_length + {descriptor_length[6:0], 1'b0};
+      walk_times5_q <= descriptor_length + {descriptor_length[5:0], 2'b00};
+      walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
+      walk_plane_q <= descriptor_plane;
+      walk_plane_rows_q <= descriptor_plane_rows;
+      inner_total_q <= inner_x ? width : height;
+      outer_total_q <= outer_y ? height : width;
+      inner_remaining_q <= inner_x ? width : height;
+      outer_remaining_q <= outer_y ? height : width;
       plane_remaining_q <= {1'b0, descriptor_depth} + 9'd1;
       plane_chunk_q <= descriptor_chunk;
       plane_row_q <= descriptor_row;
       outer_chunk_q <= descriptor_chunk;
       outer_row_q <= descriptor_row;
       segment_chunk_q <= descriptor_chunk;
-    end else if (issue && (!narrow || group_done)) begin
+    end else if (step && (!narrow || group_done)) begin
       if (!narrow && !last_inner) begin
         inner_remaining_q <= inner_remaining_q - 9'd8;
         segment_chunk_q <= segment_chunk_q + ((mode_q == SEGMENT_X) ? 8'd8 : {length[4:0], 3'b000});
@@ -331,8 +394,10 @@ module slice_sequencer (
       end else if (!last_plane) begin
         logic [7:0] next_plane;
         logic [2:0] next_row;
-        next_plane = plane_chunk_q + tile_plane[read_tile_q];
-        next_row = plane_row_q + tile_height[read_tile_q];
+        next_plane = plane_chunk_q + walk_plane_q;
+        next_row = plane_row_q + walk_plane_rows_q;
+        class_id_q <= read_classes(plane_chunk_q[2:0] + walk_plane_q[2:0], next_row, walk_length_q[2:0], unit3_q,
+                                   mode_q == NARROW_COLUMN);
         inner_remaining_q <= inner_total_q;
         outer_remaining_q <= outer_total_q;
         plane_remaining_q <= plane_remaining_q - 9'd1;
@@ -342,26 +407,6 @@ module slice_sequencer (
         outer_row_q <= next_row;
         segment_chunk_q <= next_plane;
       end
-    end
-  end
-
-  // packer rows: reserved at issue, returned as flits leave
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      free_rows_q <= 4'(ROWS);
-    end else begin
-      free_rows_q <= free_rows_q - (issue ? {1'b0, need} : 4'd0) + {3'd0, row_free};
-    end
-  end
-
-  // release one cycle after the last read, so the writer never meets a read of the same tile
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      release_valid <= 1'b0;
-      release_tile <= 1'b0;
-    end else begin
-      release_valid <= finish & walk_last_q;
-      release_tile <= read_tile_q;
     end
   end
 
@@ -400,37 +445,141 @@ module slice_sequencer (
         SEGMENT_X: begin
           lane_a[lane] = 3'd0;
           lane_b[lane] = 3'(lane);
-          lane_valid[lane] = 4'(lane) < count;
+          lane_used[lane] = 4'(lane) < count;
         end
         SEGMENT_Y: begin
           lane_a[lane] = 3'(lane);
           lane_b[lane] = 3'd0;
-          lane_valid[lane] = 4'(lane) < count;
+          lane_used[lane] = 4'(lane) < count;
         end
         NARROW_ROW: begin
           lane_a[lane] = item_of_rank[slot];
           lane_b[lane] = {1'b0, part};
-          lane_valid[lane] = rank_used[slot] & ~flushing_q & (!unit3_q || lane < 6);
+          lane_used[lane] = rank_used[slot] & ~flushing_q & (!unit3_q || lane < 6);
         end
-        default: begin
+        NARROW_COLUMN: begin
           lane_a[lane] = {1'b0, part};
           lane_b[lane] = item_of_rank[slot];
-          lane_valid[lane] = rank_used[slot] & ~flushing_q & (!unit3_q || lane < 6);
+          lane_used[lane] = rank_used[slot] & ~flushing_q & (!unit3_q || lane < 6);
         end
       endcase
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [7:0] chunk;
-      chunk = segment_chunk_q + multiple[lane_a[lane]] + {5'd0, lane_b[lane]};
-      lane_bank[lane] = chunk[2:0] + rotation(outer_row_q + lane_a[lane], rotation_code);
-      lane_address[lane] = chunk[7:3];
+  // op register
+  assign op_free = ~op_valid_q | lane_load;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      op_valid_q <= 1'b0;
+    end else if (op_free) begin
+      op_valid_q <= op_load;
     end
   end
 
-  // bank ports and lane selects, registered at issue
+  always_ff @(posedge clk) begin
+    if (op_load) begin
+      op_release_q <= make_release | (walk_last_q & final_op);
+      op_forward_q <= ~make_release;
+      op_tile_q <= walk_tile_q;
+      op_parity_q <= walk_parity_q[walk_tile_q];
+      op_narrow_q <= narrow;
+      op_length_q <= walk_length_q;
+      op_times3_q <= walk_times3_q;
+      op_times5_q <= walk_times5_q;
+      op_times7_q <= walk_times7_q;
+      op_lane_a_q <= lane_a;
+      op_lane_b_q <= lane_b;
+      op_lane_used_q <= make_release ? 8'd0 : lane_used;
+      op_flush_q <= narrow & flushing_q;
+      op_unit3_q <= unit3_q;
+      op_chunk_q <= segment_chunk_q;
+      op_row_q <= outer_row_q;
+      op_count_q <= make_release ? 4'd0 : count;
+      op_member_q <= make_release ? 8'd0 : member;
+      op_need_q <= make_release ? 2'd0 : need;
+      op_position_q <= position_q;
+      op_end_q <= narrow ? (last_outer & last_plane) : final_op;
+      op_peer_q <= walk_peer_q;
+      op_first_q <= covered_q == 8'd0;
+      op_items_q <= items;
+    end
+  end
+
+  // bank, address and rotation of each lane
+  assign lane_load = op_valid_q & (~lane_valid_q | issue);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_valid_q <= 1'b0;
+    end else if (~lane_valid_q | issue) begin
+      lane_valid_q <= op_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_load) begin
+      logic [7:0][7:0] multiple;
+      logic [1:0]      code;
+      code = rotation_code(op_length_q[2:0]);
+      multiple[0] = 8'd0;
+      multiple[1] = op_length_q;
+      multiple[2] = {op_length_q[6:0], 1'b0};
+      multiple[3] = op_times3_q;
+      multiple[4] = {op_length_q[5:0], 2'b00};
+      multiple[5] = op_times5_q;
+      multiple[6] = {op_times3_q[6:0], 1'b0};
+      multiple[7] = op_times7_q;
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [7:0] chunk;
+        chunk = op_chunk_q + multiple[op_lane_a_q[lane]] + {5'd0, op_lane_b_q[lane]};
+        lane_enable_q[lane] <= op_lane_used_q[lane];
+        lane_bank_q[lane] <= chunk[2:0] + rotation(op_row_q + op_lane_a_q[lane], code);
+        lane_address_q[lane] <= chunk[7:3];
+      end
+      lane_release_q <= op_release_q;
+      lane_forward_q <= op_forward_q;
+      lane_tile_q <= op_tile_q;
+      lane_parity_q <= op_parity_q;
+      lane_need_q <= op_need_q;
+      lane_narrow_q <= op_narrow_q;
+      lane_flush_q <= op_flush_q;
+      lane_position_q <= op_position_q;
+      lane_count_q <= op_count_q;
+      lane_end_q <= op_end_q;
+      lane_peer_q <= op_peer_q;
+      lane_first_q <= op_first_q;
+      lane_member_q <= op_member_q;
+      lane_unit3_q <= op_unit3_q;
+      lane_items_q <= op_items_q;
+    end
+  end
+
+  // issue: the tile holds this block, it is complete and the packer has room
+  // the parity tells this block from the one that used the tile before, whose release takes a cycle to land
+  assign issue = lane_valid_q & tile_complete[lane_tile_q] & (tile_parity[lane_tile_q] != lane_parity_q) &
+                 ({2'b00, lane_need_q} <= free_rows_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_rows_q <= 4'(ROWS);
+    end else begin
+      free_rows_q <= free_rows_q - (issue ? {2'b00, lane_need_q} : 4'd0) + {3'd0, row_free};
+    end
+  end
+
+  // release one cycle after the last read, so the writer never meets a read of the same tile
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_valid <= 1'b0;
+      release_tile <= 1'b0;
+    end else begin
+      release_valid <= issue & lane_release_q;
+      release_tile <= lane_tile_q;
+    end
+  end
+
+  // bank ports and lane selects
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bank_read_enable <= 8'd0;
@@ -440,38 +589,36 @@ module slice_sequencer (
         logic hit;
         hit = 1'b0;
         for (int lane = 0; lane < 8; lane++) begin
-          hit = hit | (lane_valid[lane] & (lane_bank[lane] == 3'(bank)));
+          hit = hit | (lane_enable_q[lane] & (lane_bank_q[lane] == 3'(bank)));
         end
         bank_read_enable[bank] <= issue & hit;
       end
-      op_valid <= issue;
+      op_valid <= issue & lane_forward_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        logic [4:0] address;
-        address = 5'd0;
-        for (int lane = 0; lane < 8; lane++) begin
-          if (lane_valid[lane] && lane_bank[lane] == 3'(bank)) begin
-            address = address | lane_address[lane];
-          end
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [4:0] address;
+      address = 5'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_enable_q[lane] && lane_bank_q[lane] == 3'(bank)) begin
+          address = address | lane_address_q[lane];
         end
-        bank_read_address[bank] <= {read_tile_q, address};
       end
-      op_lane_bank <= lane_bank;
-      op_narrow <= narrow;
-      op_flush <= narrow & flushing_q;
-      op_position <= position_q;
-      op_count <= count;
-      op_end <= narrow ? (last_outer & last_plane) : final_op;
-      op_peer <= walk_peer_q;
-      op_first <= covered_q == 8'd0;
-      op_member <= member;
-      op_unit3 <= unit3_q;
-      op_items <= items;
+      bank_read_address[bank] <= {lane_tile_q, address};
     end
+    op_lane_bank <= lane_bank_q;
+    op_narrow <= lane_narrow_q;
+    op_flush <= lane_flush_q;
+    op_position <= lane_position_q;
+    op_count <= lane_count_q;
+    op_end <= lane_end_q;
+    op_peer <= lane_peer_q;
+    op_first <= lane_first_q;
+    op_member <= lane_member_q;
+    op_unit3 <= lane_unit3_q;
+    op_items <= lane_items_q;
   end
 
 endmodule

@@ -1,5 +1,6 @@
 module slice_tile_intake (
   input  logic        clk,
+  input  logic        port_reset_n,
   input  logic        reset_n,
   input  logic        tile_valid,
   output logic        tile_ready,
@@ -7,14 +8,13 @@ module slice_tile_intake (
   output logic        write_geometry_valid,
   output logic        write_geometry_drop,
   output logic [8:0]  write_geometry_length,
-  output logic [2:0]  write_geometry_height,
-  output logic [7:0]  write_geometry_plane,
   output logic [6:0]  write_geometry_beats,
   input  logic        write_geometry_take,
   output logic        read_geometry_valid,
   output logic        read_geometry_drop,
   output logic [7:0]  read_geometry_length,
   output logic [7:0]  read_geometry_height,
+  output logic [7:0]  read_geometry_plane,
   input  logic        read_geometry_take
 );
 
@@ -49,7 +49,7 @@ module slice_tile_intake (
     .WIDTH(24)
   ) u_port (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(port_reset_n),
     .in_valid(tile_valid),
     .in_ready(tile_ready),
     .in_data(tile_data),
@@ -78,7 +78,7 @@ module slice_tile_intake (
       decode_length_q <= {1'b0, port_data[7:0]} + 9'd1;
       decode_height_q <= port_data[15:8] + 8'd1;
       decode_depth_q <= {1'b0, port_data[23:16]} + 9'd1;
-      decode_area_q <= ({8'd0, port_data[7:0]} + 17'd1) * ({8'd0, port_data[15:8]} + 17'd1);
+      decode_area_q <= ({9'd0, port_data[7:0]} * {9'd0, port_data[15:8]}) + {9'd0, port_data[7:0]} + {9'd0, port_data[15:8]} + 17'd1;
     end
   end
 
@@ -124,13 +124,12 @@ module slice_tile_intake (
   assign write_geometry_valid = writer_used != 3'd0;
   assign write_geometry_drop = entries_q[writer_pointer_q[1:0]][32];
   assign write_geometry_length = entries_q[writer_pointer_q[1:0]][31:23];
-  assign write_geometry_height = entries_q[writer_pointer_q[1:0]][17:15];
-  assign write_geometry_plane = entries_q[writer_pointer_q[1:0]][14:7];
   assign write_geometry_beats = entries_q[writer_pointer_q[1:0]][6:0];
 
   assign read_geometry_valid = reader_used != 3'd0;
   assign read_geometry_drop = entries_q[reader_pointer_q[1:0]][32];
   assign read_geometry_length = entries_q[reader_pointer_q[1:0]][30:23];
   assign read_geometry_height = entries_q[reader_pointer_q[1:0]][22:15];
+  assign read_geometry_plane = entries_q[reader_pointer_q[1:0]][14:7];
 
 endmodule

@@ -1,82 +1,131 @@
 module slice_writer (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            port_accept,
+  input  logic            port_last,
+  output logic            port_allow,
   input  logic            beat_valid,
   output logic            beat_ready,
   input  logic            beat_last,
   input  logic            geometry_valid,
   input  logic            geometry_drop,
   input  logic [8:0]      geometry_length,
-  input  logic [2:0]      geometry_height,
-  input  logic [7:0]      geometry_plane,
   input  logic [6:0]      geometry_beats,
   output logic            geometry_take,
   output logic [7:0]      bank_write_enable,
   output logic [5:0]      bank_write_address,
   output logic [7:0][1:0] bank_chunk_select,
   output logic            length_error,
+  output logic [1:0]      tile_parity,
   output logic [1:0]      tile_complete,
-  output logic [1:0][7:0] tile_length,
-  output logic [1:0][7:0] tile_times3,
-  output logic [1:0][7:0] tile_times5,
-  output logic [1:0][7:0] tile_times7,
-  output logic [1:0][7:0] tile_plane,
-  output logic [1:0][2:0] tile_height,
   input  logic            release_valid,
   input  logic            release_tile
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    WRITE,
-    DRAIN
-  } state_t;
-
-  state_t     state_q;
-  logic       write_tile_q;
-  logic [5:0] beat_index_q;
-  logic [6:0] beats_total_q;
-  logic [2:0] rotation_q;
-  logic [2:0] rotation_mask_q;
-  logic [6:0] line_count_q;
-  logic [6:0] line_period_q;
-  logic       drain_error_q;
+  logic [1:0] grants_q;
+  logic [1:0] grant_drop_q;
+  logic [1:0] grant_tile_q;
+  logic       grant_write_q;
+  logic       grant_read_q;
+  logic       bind_tile_q;
   logic [1:0] tile_bound_q;
+  logic [1:0] tile_parity_q;
   logic [1:0] tile_complete_q;
+  logic [1:0][6:0] tile_beats_q;
+  logic [1:0][2:0] tile_rotation_mask_q;
+  logic [1:0][6:0] tile_line_period_q;
 
+  logic       port_open_q;
+  logic [1:0] admissions_q;
+
+  logic       draining_q;
+  logic [5:0] beat_index_q;
+  logic [2:0] rotation_q;
+  logic [6:0] line_count_q;
+
+  logic       tile_free;
+  logic       grant;
+  logic       bind_now;
+  logic       head_valid;
+  logic       head_drop;
+  logic       head_tile;
   logic       accept;
-  logic       start;
   logic       write_now;
-  logic [5:0] beat_index;
-  logic [6:0] beats_total;
   logic       expected_end;
   logic       block_end;
+  logic       head_done;
   logic [2:0] line_start;
   logic [1:0] rotation_code;
   logic [2:0] rotation_mask;
-  logic [6:0] line_period;
+  logic       first_beat;
+  logic       port_open_next;
+  logic [1:0] admissions_next;
 
-  // handshake
-  always_comb begin
-    case (state_q)
-      IDLE: beat_ready = geometry_valid & (geometry_drop | ~tile_bound_q[write_tile_q]);
-      default: beat_ready = 1'b1;
-    endcase
+  // grants: each block's geometry and, unless dropped, a free tile bound ahead of its data
+  assign tile_free = ~tile_bound_q[bind_tile_q] | (release_valid & (release_tile == bind_tile_q));
+  assign grant = geometry_valid & (grants_q != 2'd2) & (geometry_drop | tile_free);
+  assign bind_now = grant & ~geometry_drop;
+  assign geometry_take = grant;
+
+  assign head_valid = grants_q != 2'd0;
+  assign head_drop = grant_drop_q[grant_read_q];
+  assign head_tile = grant_tile_q[grant_read_q];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grants_q <= 2'd0;
+      grant_write_q <= 1'b0;
+      grant_read_q <= 1'b0;
+      bind_tile_q <= 1'b0;
+    end else begin
+      grants_q <= grants_q + {1'b0, grant} - {1'b0, head_done};
+      if (grant) begin
+        grant_write_q <= ~grant_write_q;
+      end
+      if (head_done) begin
+        grant_read_q <= ~grant_read_q;
+      end
+      if (bind_now) begin
+        bind_tile_q <= ~bind_tile_q;
+      end
+    end
   end
 
-  assign accept = beat_valid & beat_ready;
-  assign start = accept & (state_q == IDLE);
-  assign geometry_take = start;
-  assign write_now = accept & ((state_q == WRITE) | ((state_q == IDLE) & ~geometry_drop));
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      grant_drop_q[grant_write_q] <= geometry_drop;
+      grant_tile_q[grant_write_q] <= bind_tile_q;
+    end
+  end
 
-  assign beat_index = (state_q == WRITE) ? beat_index_q : 6'd0;
-  assign beats_total = (state_q == WRITE) ? beats_total_q : geometry_beats;
-  assign expected_end = {1'b0, beat_index} == beats_total - 7'd1;
+  // port admission: a block's first beat waits for its grant
+  assign first_beat = port_accept & ~port_open_q;
+  assign port_open_next = port_accept ? ~port_last : port_open_q;
+  assign admissions_next = admissions_q + {1'b0, grant} - {1'b0, first_beat};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_open_q <= 1'b0;
+      admissions_q <= 2'd0;
+      port_allow <= 1'b0;
+    end else begin
+      port_open_q <= port_open_next;
+      admissions_q <= admissions_next;
+      port_allow <= port_open_next | (admissions_next != 2'd0);
+    end
+  end
+
+  // beats of the oldest grant
+  assign beat_ready = draining_q | head_valid;
+  assign accept = beat_valid & beat_ready;
+  assign write_now = accept & ~draining_q & head_valid & ~head_drop;
+  assign expected_end = {1'b0, beat_index_q} == tile_beats_q[head_tile] - 7'd1;
   assign block_end = write_now & (beat_last | expected_end);
+  assign head_done = block_end | (accept & ~draining_q & head_valid & head_drop & beat_last);
 
   // bank rotation, constant over each line of eight chunks
-  assign line_start = {beat_index[0], 2'b00} + ((state_q == WRITE) ? rotation_q : 3'd0);
-  assign bank_write_address = {write_tile_q, beat_index[5:1]};
+  assign line_start = {beat_index_q[0], 2'b00} + rotation_q;
+  assign bank_write_address = {head_tile, beat_index_q[5:1]};
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -87,64 +136,26 @@ module slice_writer (
     end
   end
 
-  // rotation step of the new block, from the trailing zeros of its row length
-  always_comb begin
-    casez (geometry_length[2:0])
-      3'b??1: rotation_code = 2'd0;
-      3'b?10: rotation_code = 2'd1;
-      3'b100: rotation_code = 2'd2;
-      default: rotation_code = 2'd3;
-    endcase
-    case (rotation_code)
-      2'd0: rotation_mask = 3'd0;
-      2'd1: rotation_mask = 3'd1;
-      2'd2: rotation_mask = 3'd3;
-      default: rotation_mask = 3'd7;
-    endcase
-    line_period = 7'(geometry_length >> rotation_code);
-  end
-
-  // block state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state_q <= IDLE;
-      write_tile_q <= 1'b0;
+      draining_q <= 1'b0;
       beat_index_q <= 6'd0;
-      beats_total_q <= 7'd0;
       rotation_q <= 3'd0;
-      rotation_mask_q <= 3'd0;
       line_count_q <= 7'd0;
-      line_period_q <= 7'd0;
-      drain_error_q <= 1'b0;
     end else if (accept) begin
-      if (start) begin
-        beats_total_q <= geometry_beats;
-        rotation_mask_q <= rotation_mask;
-        line_period_q <= line_period;
-      end
-      if (state_q == DRAIN) begin
-        if (beat_last) begin
-          state_q <= IDLE;
-        end
-      end else if (start && geometry_drop) begin
-        drain_error_q <= 1'b0;
-        if (!beat_last) begin
-          state_q <= DRAIN;
-        end
+      if (draining_q) begin
+        draining_q <= ~beat_last;
       end else if (block_end) begin
-        write_tile_q <= ~write_tile_q;
+        draining_q <= ~beat_last;
         beat_index_q <= 6'd0;
         rotation_q <= 3'd0;
         line_count_q <= 7'd0;
-        drain_error_q <= 1'b1;
-        state_q <= beat_last ? IDLE : DRAIN;
-      end else begin
-        state_q <= WRITE;
-        beat_index_q <= beat_index + 6'd1;
-        if (beat_index[0]) begin
-          if (line_count_q + 7'd1 == line_period_q) begin
+      end else if (write_now) begin
+        beat_index_q <= beat_index_q + 6'd1;
+        if (beat_index_q[0]) begin
+          if (line_count_q + 7'd1 == tile_line_period_q[head_tile]) begin
             line_count_q <= 7'd0;
-            rotation_q <= (rotation_q + 3'd1) & rotation_mask_q;
+            rotation_q <= (rotation_q + 3'd1) & tile_rotation_mask_q[head_tile];
           end else begin
             line_count_q <= line_count_q + 7'd1;
           end
@@ -158,14 +169,31 @@ module slice_writer (
     if (!reset_n) begin
       length_error <= 1'b0;
     end else begin
-      length_error <= (block_end & beat_last & ~expected_end) | (accept & (state_q == DRAIN) & drain_error_q);
+      length_error <= (block_end & beat_last & ~expected_end) | (accept & draining_q);
     end
+  end
+
+  // rotation step of a block, from the trailing zeros of its row length
+  always_comb begin
+    casez (geometry_length[2:0])
+      3'b??1: rotation_code = 2'd0;
+      3'b?10: rotation_code = 2'd1;
+      3'b100: rotation_code = 2'd2;
+      default: rotation_code = 2'd3;
+    endcase
+    case (rotation_code)
+      2'd0: rotation_mask = 3'd0;
+      2'd1: rotation_mask = 3'd1;
+      2'd2: rotation_mask = 3'd3;
+      default: rotation_mask = 3'd7;
+    endcase
   end
 
   // tile table
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tile_bound_q <= 2'b00;
+      tile_parity_q <= 2'b00;
       tile_complete_q <= 2'b00;
     end else begin
       for (int tile = 0; tile < 2; tile++) begin
@@ -173,9 +201,12 @@ module slice_writer (
           tile_bound_q[tile] <= 1'b0;
           tile_complete_q[tile] <= 1'b0;
         end
-        if (write_now && write_tile_q == 1'(tile)) begin
+        if (bind_now && bind_tile_q == 1'(tile)) begin
           tile_bound_q[tile] <= 1'b1;
-          tile_complete_q[tile] <= block_end;
+          tile_parity_q[tile] <= ~tile_parity_q[tile];
+        end
+        if (block_end && head_tile == 1'(tile)) begin
+          tile_complete_q[tile] <= 1'b1;
         end
       end
     end
@@ -183,17 +214,15 @@ module slice_writer (
 
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < 2; tile++) begin
-      if (start && !geometry_drop && write_tile_q == 1'(tile)) begin
-        tile_length[tile] <= geometry_length[7:0];
-        tile_times3[tile] <= geometry_length[7:0] + {geometry_length[6:0], 1'b0};
-        tile_times5[tile] <= geometry_length[7:0] + {geometry_length[5:0], 2'b00};
-        tile_times7[tile] <= {geometry_length[4:0], 3'b000} - geometry_length[7:0];
-        tile_plane[tile] <= geometry_plane;
-        tile_height[tile] <= geometry_height;
+      if (bind_now && bind_tile_q == 1'(tile)) begin
+        tile_beats_q[tile] <= geometry_beats;
+        tile_rotation_mask_q[tile] <= rotation_mask;
+        tile_line_period_q[tile] <= 7'(geometry_length >> rotation_code);
       end
     end
   end
 
+  assign tile_parity = tile_parity_q;
   assign tile_complete = tile_complete_q;
 
 endmodule
