@@ -12,7 +12,7 @@
   ],
   "bench": {
     "top": "resharder_tb",
-    "files": ["model/*.sv", "tb/*.sv"],
+    "files": ["model/resharder_model_pkg.sv", "tb/resharder_tb_pkg.sv", "tb/resharder_tb.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=narrow", "+test=column", "+test=backpressure", "+test=credits", "+test=malformed", "+test=ring", "+test=reset", "+test=reset_min", "+test=random"]
   },
