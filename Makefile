@@ -1,0 +1,126 @@
+include tools/flow.mk
+
+BUILD ?= build
+THREADS ?= 4
+
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv))
+SLICE_TOP_RTL ?= rtl/slice/resharder_slice.sv
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SLICE_SDC = constraints/resharder_slice.func.sdc
+TOP_SDC = constraints/resharder.func.sdc
+
+SLICE_DIR = $(BUILD)/resharder_slice
+TOP_DIR = $(BUILD)/resharder
+SLICE_VIEWS = $(SLICE_DIR)/views/resharder_slice.lef $(SLICE_DIR)/views/resharder_slice_SS.lib
+FLOW_COMMON = flow/kit.tcl flow/common.tcl
+
+.PHONY: all slice top synth floorplan place views reports pictures eqcheck check check-cases FORCE
+all: slice top pictures
+slice: $(SLICE_DIR)/report.stamp $(SLICE_DIR)/views.stamp
+top: $(TOP_DIR)/report.stamp
+synth: $(SLICE_DIR)/synth.stamp $(TOP_DIR)/synth.stamp
+floorplan: $(SLICE_DIR)/floorplan.stamp $(TOP_DIR)/floorplan.stamp
+place: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
+views: $(SLICE_DIR)/views.stamp
+reports: $(SLICE_DIR)/report.stamp $(TOP_DIR)/report.stamp
+eqcheck: $(SLICE_DIR)/eqcheck.stamp $(TOP_DIR)/eqcheck.stamp
+
+# a stage runs when the contents of its inputs differ from those recorded in its stamp, so a
+# changed date alone rebuilds nothing and a changed file rebuilds from its own stage on
+inputs_hash = $$(sha256sum $(1) | sha256sum | cut -c1-64)
+define stage
+	@mkdir -p $(dir $@)
+	@if [ -f $@ ] && [ "$$(cat $@)" = "$(call inputs_hash,$(1))" ]; then \
+	  echo "$@: inputs unchanged"; \
+	else \
+	  rm -f $@; echo "$@: running, log in $(2)"; \
+	  ( $(3) ) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
+	  echo "$(call inputs_hash,$(1))" > $@; \
+	fi
+endef
+
+slice_env = CORNER=SS FLOW_LEVEL=slice BUILD_DIR=$(SLICE_DIR) THREADS=$(THREADS) SDC=$(SLICE_SDC)
+top_env = CORNER=SS FLOW_LEVEL=top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) SDC=$(TOP_SDC) \
+  BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS))
+
+# slice
+SLICE_SYNTH_INPUTS = $(COMMON_RTL) $(SLICE_RTL) $(SDC_FILES) tools/synth.tcl flow/kit.tcl
+$(SLICE_DIR)/synth.stamp: FORCE
+	$(call stage,$(SLICE_SYNTH_INPUTS),$(SLICE_DIR)/synth.log,\
+	  $(call synthesize,resharder_slice,$(SLICE_DIR)/synth,$(SLICE_SDC),,$(COMMON_RTL) $(SLICE_RTL)))
+
+$(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/synth.stamp FORCE
+	$(call stage,$(SLICE_DIR)/synth/netlist.v $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/slice/floorplan.tcl,\
+	  $(SLICE_DIR)/floorplan.log,$(slice_env) NETLIST=$(SLICE_DIR)/synth/netlist.v $(place_and_route) flow/slice/floorplan.tcl)
+
+$(SLICE_DIR)/scan.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
+	$(call stage,$(SLICE_DIR)/floorplan.odb $(FLOW_COMMON) flow/slice/settings.tcl flow/scan_swap.tcl,\
+	  $(SLICE_DIR)/scan.log,$(slice_env) $(place_and_route) flow/scan_swap.tcl)
+
+$(SLICE_DIR)/place.stamp: $(SLICE_DIR)/scan.stamp FORCE
+	$(call stage,$(SLICE_DIR)/scan.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/place.tcl,\
+	  $(SLICE_DIR)/place.log,$(slice_env) $(place_and_route) flow/place.tcl)
+
+$(SLICE_DIR)/report.stamp: $(SLICE_DIR)/place.stamp FORCE
+	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/report_placed.tcl,\
+	  $(SLICE_DIR)/report.log,$(slice_env) $(place_and_route) flow/report_placed.tcl)
+
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
+	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/abstract.tcl,\
+	  $(SLICE_DIR)/views.log,$(slice_env) $(place_and_route) flow/abstract.tcl)
+
+$(SLICE_DIR)/eqcheck.stamp: $(SLICE_DIR)/synth.stamp FORCE
+	$(call stage,$(SLICE_DIR)/synth/netlist.v $(COMMON_RTL) $(SLICE_RTL) tools/flow.mk,\
+	  $(SLICE_DIR)/eqcheck.log,$(call eqcheck_level,$(SLICE_DIR),resharder_slice,$(COMMON_RTL) $(SLICE_RTL),))
+
+# top, with the slice as a black box in synthesis and as its views in layout
+TOP_SYNTH_INPUTS = $(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL) $(SDC_FILES) tools/synth.tcl flow/kit.tcl
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stage,$(TOP_SYNTH_INPUTS),$(TOP_DIR)/synth.log,\
+	  $(call synthesize,resharder,$(TOP_DIR)/synth,$(TOP_SDC),resharder_slice,$(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL)))
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.stamp $(SLICE_DIR)/views.stamp FORCE
+	$(call stage,$(TOP_DIR)/synth/netlist.v $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/top/floorplan.tcl,\
+	  $(TOP_DIR)/floorplan.log,$(top_env) NETLIST=$(TOP_DIR)/synth/netlist.v $(place_and_route) flow/top/floorplan.tcl)
+
+$(TOP_DIR)/scan.stamp: $(TOP_DIR)/floorplan.stamp FORCE
+	$(call stage,$(TOP_DIR)/floorplan.odb $(SLICE_VIEWS) $(FLOW_COMMON) flow/top/settings.tcl flow/scan_swap.tcl,\
+	  $(TOP_DIR)/scan.log,$(top_env) $(place_and_route) flow/scan_swap.tcl)
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.stamp FORCE
+	$(call stage,$(TOP_DIR)/scan.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/place.tcl,\
+	  $(TOP_DIR)/place.log,$(top_env) $(place_and_route) flow/place.tcl)
+
+$(TOP_DIR)/report.stamp: $(TOP_DIR)/place.stamp FORCE
+	$(call stage,$(TOP_DIR)/place.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/report_placed.tcl,\
+	  $(TOP_DIR)/report.log,$(top_env) $(place_and_route) flow/report_placed.tcl)
+
+$(TOP_DIR)/eqcheck.stamp: $(TOP_DIR)/synth.stamp FORCE
+	$(call stage,$(TOP_DIR)/synth/netlist.v $(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL) tools/flow.mk,\
+	  $(TOP_DIR)/eqcheck.log,$(call eqcheck_level,$(TOP_DIR),resharder,$(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL),resharder_slice))
+
+# pictures of the placed levels
+pictures: runs/resharder_slice_place.png runs/resharder_place.png
+runs/resharder_slice_place.png: $(SLICE_DIR)/place.stamp flow/picture.tcl
+	DEF=$(SLICE_DIR)/place.def IMAGE=$(SLICE_DIR)/place.jpg WIDTH=900 $(draw) > $(SLICE_DIR)/picture.log 2>&1
+	$(call to_png,$(SLICE_DIR)/place.jpg,$@)
+runs/resharder_place.png: $(TOP_DIR)/place.stamp flow/picture.tcl
+	DEF=$(TOP_DIR)/place.def IMAGE=$(TOP_DIR)/place.jpg WIDTH=450 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture.log 2>&1
+	$(call to_png,$(TOP_DIR)/place.jpg,$@)
+
+# floorplan and scan targets of the placed levels, and the bad cases that must fail them
+check: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
+	FLOW_LEVEL=slice DEF=$(SLICE_DIR)/place.def $(check_floorplan) > $(SLICE_DIR)/check.log 2>&1 || { grep -v INFO $(SLICE_DIR)/check.log; exit 1; }
+	@grep "^pass\|^FAIL\|^floorplan" $(SLICE_DIR)/check.log
+	FLOW_LEVEL=top DEF=$(TOP_DIR)/place.def BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(check_floorplan) > $(TOP_DIR)/check.log 2>&1 || { grep -v INFO $(TOP_DIR)/check.log; exit 1; }
+	@grep "^pass\|^FAIL\|^floorplan" $(TOP_DIR)/check.log
+
+check-cases: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
+	! CASE=tests/cases/slice_macro_turned.tcl FLOW_LEVEL=slice DEF=$(SLICE_DIR)/place.def $(check_floorplan) > $(SLICE_DIR)/case.log 2>&1
+	@grep "^FAIL" $(SLICE_DIR)/case.log
+	! CASE=tests/cases/top_cell_in_channel.tcl FLOW_LEVEL=top DEF=$(TOP_DIR)/place.def BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(check_floorplan) > $(TOP_DIR)/case.log 2>&1
+	@grep "^FAIL" $(TOP_DIR)/case.log
+
+FORCE:
