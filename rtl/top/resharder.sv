@@ -172,24 +172,6 @@ module resharder #(
 
   assign cmd_tready = cmd_ready_q & core_reset_n;
 
-  // credit return port
-  logic       return_valid;
-  logic [6:0] return_peer;
-  logic [3:0] return_count;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      return_valid <= 1'b0;
-    end else begin
-      return_valid <= credit_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    return_peer <= credit_peer;
-    return_count <= credit_count;
-  end
-
   // command intake
   logic        command_valid;
   logic        command_ready;
@@ -304,9 +286,9 @@ module resharder #(
     .in_slice        (sub_slice),
     .in_descriptor   (sub_descriptor),
     .held            (held),
-    .return_valid    (return_valid),
-    .return_peer     (return_peer),
-    .return_count    (return_count),
+    .credit_valid    (credit_valid),
+    .credit_peer     (credit_peer),
+    .credit_count    (credit_count),
     .queue_space     (queue_space),
     .push            (push),
     .push_descriptor (push_descriptor),

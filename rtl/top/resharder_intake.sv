@@ -54,13 +54,14 @@ module resharder_intake (
   end
 
   // box and extents
-  logic [47:0]     low;
-  logic [47:0]     high;
-  logic [1:0]      slice;
-  logic            order;
-  logic [2:0][8:0] extent;
-  logic            extent_bad;
-  logic [2:0]      axis_bad;
+  logic [47:0]      low;
+  logic [47:0]      high;
+  logic [1:0]       slice;
+  logic             order;
+  logic [2:0][8:0]  extent;
+  logic [2:0]       wide;
+  logic             extent_bad;
+  logic [2:0]       axis_bad;
   logic [2:0][16:0] difference;
 
   always_comb begin
@@ -84,26 +85,51 @@ module resharder_intake (
       extent_bad <= |axis_bad;
       for (int a = 0; a < 3; a++) begin
         extent[a] <= difference[a][8:0];
+        wide[a] <= difference[a][15:0] > 16'd16;
       end
     end
   end
 
-  // volume over two cycles, the third beat comes at least one cycle after the second
-  logic [17:0] area;
-  logic        area_bad;
-  logic [8:0]  area_low;
-  logic [17:0] volume;
-  logic        box_bad;
+  // the volume is checked without a full 9x9 product, because at most one
+  // extent of a legal box is above 16 and the other two then multiply to 15 or less
+  logic [2:0][9:0] pair;
+  logic            several_wide;
+  logic            any_wide;
+  logic [8:0]      long_side;
+  logic [9:0]      rest;
+  logic [8:0]      factor;
+  logic [4:0]      multiplier;
+  logic            factor_bad;
+  logic [13:0]     volume;
+  logic            box_bad;
 
-  assign area = extent[0] * extent[1];
+  assign pair[0] = extent[1][4:0] * extent[2][4:0];
+  assign pair[1] = extent[0][4:0] * extent[2][4:0];
+  assign pair[2] = extent[0][4:0] * extent[1][4:0];
+  assign several_wide = (wide[0] & wide[1]) | (wide[0] & wide[2]) | (wide[1] & wide[2]);
+  assign any_wide = |wide;
 
-  always_ff @(posedge clk) begin
-    area_bad <= area > 18'd256;
-    area_low <= area[8:0];
+  always_comb begin
+    if (wide[0]) begin
+      long_side = extent[0];
+      rest = pair[0];
+    end else if (wide[1]) begin
+      long_side = extent[1];
+      rest = pair[1];
+    end else begin
+      long_side = extent[2];
+      rest = pair[2];
+    end
   end
 
-  assign volume = area_low * extent[2];
-  assign box_bad = extent_bad | area_bad | (volume > 18'd256);
+  always_ff @(posedge clk) begin
+    factor <= any_wide ? long_side : rest[8:0];
+    multiplier <= any_wide ? {1'b0, rest[3:0]} : long_side[4:0];
+    factor_bad <= several_wide | (any_wide & (rest > 10'd15));
+  end
+
+  assign volume = factor * multiplier;
+  assign box_bad = extent_bad | factor_bad | (volume > 14'd256);
 
   // base of the last command
   logic base_clk;
@@ -130,7 +156,9 @@ module resharder_intake (
   logic [6:0] stored;
   logic       pop;
 
-  assign queue_full = stored[6] | ((stored == 7'd63) & write_high);
+  logic [6:0] stored_next;
+
+  assign stored_next = stored + {6'b0, write_high} - {6'b0, pop};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -139,12 +167,14 @@ module resharder_intake (
       box_error <= 1'b0;
       write_pointer <= '0;
       stored <= '0;
+      queue_full <= 1'b0;
     end else begin
       write_low <= take_low;
       write_high <= take_base;
       box_error <= write_high & box_bad;
       write_pointer <= write_pointer + {5'b0, write_high};
-      stored <= stored + {6'b0, write_high} - {6'b0, pop};
+      stored <= stored_next;
+      queue_full <= stored_next[6] | ((stored_next == 7'd63) & take_base);
     end
   end
 

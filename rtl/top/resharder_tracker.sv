@@ -10,9 +10,9 @@ module resharder_tracker #(
   input  logic [63:0] in_descriptor,
   output logic [2:0]  held,
 
-  input  logic        return_valid,
-  input  logic [6:0]  return_peer,
-  input  logic [3:0]  return_count,
+  input  logic        credit_valid,
+  input  logic [6:0]  credit_peer,
+  input  logic [3:0]  credit_count,
 
   input  logic [3:0]  queue_space,
   output logic [3:0]  push,
@@ -26,6 +26,31 @@ module resharder_tracker #(
 );
 
   localparam int DEPTH = 4;
+
+  // return port register, the peer decoded ahead of it
+  logic                 return_valid;
+  logic [NUM_PEERS-1:0] return_select;
+  logic [6:0]           return_peer;
+  logic [3:0]           return_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      return_valid <= 1'b0;
+      return_select <= '0;
+      peer_error <= 1'b0;
+    end else begin
+      return_valid <= credit_valid & ({1'b0, credit_peer} < 8'(NUM_PEERS));
+      for (int p = 0; p < NUM_PEERS; p++) begin
+        return_select[p] <= credit_valid & (credit_peer == 7'(p));
+      end
+      peer_error <= credit_valid & ({1'b0, credit_peer} >= 8'(NUM_PEERS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_peer <= credit_peer;
+    return_count <= credit_count;
+  end
 
   // hold queue, entry 0 waits for credits
   logic [DEPTH-1:0]       filled;
@@ -103,35 +128,55 @@ module resharder_tracker #(
     return value;
   endfunction
 
-  // the next head's count is read a cycle early and kept current
-  logic [6:0] candidate_peer;
-  logic [7:0] candidate_stored;
-  logic [3:0] candidate_return;
-  logic [3:0] head_return;
+  // value after the return now applied
+  logic [7:0] return_stored;
+  logic [8:0] return_sum;
+  logic [7:0] return_value;
+
+  always_comb begin
+    return_stored = '0;
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      return_stored = return_stored | ({8{return_select[p]}} & credits[p]);
+    end
+  end
+
+  assign return_sum = {1'b0, return_stored} + {5'b0, return_count};
+  assign return_value = return_sum[8] ? 8'hff : return_sum[7:0];
+
+  // value after this issue, with a return to the same peer
+  logic       head_returned;
   logic [8:0] issued_sum;
   logic [7:0] issued_value;
-  logic [8:0] candidate_sum;
-  logic [8:0] kept_sum;
+
+  assign head_returned = return_valid & (return_peer == head_peer);
+  assign issued_sum = {1'b0, head_credits} - {3'b0, head_flits} - 9'd1 + {5'b0, head_returned ? return_count : 4'd0};
+  assign issued_value = issued_sum[8] ? 8'hff : issued_sum[7:0];
+
+  // the next head's count is read a cycle early and kept current
+  logic [7:0] queued_stored;
+  logic [7:0] arriving_stored;
+  logic [6:0] candidate_peer;
   logic [7:0] candidate_value;
-  logic [7:0] kept_value;
   logic       head_moves;
 
+  assign queued_stored = credits_of(credits, entry[1][54:48]);
+  assign arriving_stored = credits_of(credits, in_descriptor[54:48]);
   assign candidate_peer = filled[1] ? entry[1][54:48] : in_descriptor[54:48];
-  assign candidate_stored = credits_of(credits, candidate_peer);
-  assign candidate_return = (return_valid & (return_peer == candidate_peer)) ? return_count : 4'd0;
-  assign head_return = (return_valid & (return_peer == head_peer)) ? return_count : 4'd0;
-
-  assign issued_sum = {1'b0, head_credits} - {3'b0, head_flits} - 9'd1 + {5'b0, head_return};
-  assign issued_value = issued_sum[8] ? 8'hff : issued_sum[7:0];
-  assign candidate_sum = {1'b0, candidate_stored} + {5'b0, candidate_return};
-  assign candidate_value = candidate_sum[8] ? 8'hff : candidate_sum[7:0];
-  assign kept_sum = {1'b0, head_credits} + {5'b0, head_return};
-  assign kept_value = kept_sum[8] ? 8'hff : kept_sum[7:0];
   assign head_moves = issue | ~filled[0];
+
+  always_comb begin
+    if (return_valid & (return_peer == candidate_peer)) begin
+      candidate_value = return_value;
+    end else if (filled[1]) begin
+      candidate_value = queued_stored;
+    end else begin
+      candidate_value = arriving_stored;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!head_moves) begin
-      head_credits <= kept_value;
+      head_credits <= head_returned ? return_value : head_credits;
     end else if (issue & ~head_drop & (candidate_peer == head_peer)) begin
       head_credits <= issued_value;
     end else begin
@@ -139,31 +184,16 @@ module resharder_tracker #(
     end
   end
 
-  // returns
-  logic [7:0] return_stored;
-  logic [8:0] return_sum;
-  logic [7:0] return_value;
-  logic       return_in_range;
-  logic       return_meets_issue;
-
-  assign return_stored = credits_of(credits, return_peer);
-  assign return_sum = {1'b0, return_stored} + {5'b0, return_count};
-  assign return_value = return_sum[8] ? 8'hff : return_sum[7:0];
-  assign return_in_range = {1'b0, return_peer} < 8'(NUM_PEERS);
-  assign return_meets_issue = issue & ~head_drop & (head_peer == return_peer);
-
   for (genvar p = 0; p < NUM_PEERS; p++) begin : g_peer
     logic       issue_hit;
-    logic       return_hit;
     logic       credit_clk;
     logic [7:0] count;
 
     assign issue_hit = issue & ~head_drop & (head_peer == 7'(p));
-    assign return_hit = return_valid & (return_peer == 7'(p));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (~reset_n | issue_hit | return_hit),
+      .enable      (~reset_n | issue_hit | return_select[p]),
       .test_enable (scan_en),
       .gated_clk   (credit_clk)
     );
@@ -184,10 +214,8 @@ module resharder_tracker #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       overflow <= 1'b0;
-      peer_error <= 1'b0;
     end else begin
-      overflow <= return_valid & return_in_range & (return_meets_issue ? issued_sum[8] : return_sum[8]);
-      peer_error <= return_valid & ~return_in_range;
+      overflow <= return_valid & ((issue & ~head_drop & head_returned) ? issued_sum[8] : return_sum[8]);
     end
   end
 

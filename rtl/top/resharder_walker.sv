@@ -163,12 +163,25 @@ module resharder_walker #(
   logic            stage1_order;
   logic [2:0][4:0] shard;
 
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
+      pairs[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i + 1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      quads[i] = {1'b0, pairs[2*i]} + {1'b0, pairs[2*i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      octets[i] = {1'b0, quads[2*i]} + {1'b0, quads[2*i + 1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
+  endfunction
+
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      shard[a] = '0;
-      for (int i = 0; i < 16; i++) begin
-        shard[a] = shard[a] + {4'b0, passed[a][i]};
-      end
+      shard[a] = count_ones(passed[a]);
     end
   end
 
@@ -206,7 +219,9 @@ module resharder_walker #(
     area = extent[0] * extent[1];
     peer = peer_base;
     for (int a = 0; a < 3; a++) begin
-      peer = peer + 7'(stage1_shard[a] * stride[a]);
+      for (int k = 0; k < 5; k++) begin
+        peer = peer + (stage1_shard[a][k] ? 7'(stride[a] << k) : 7'd0);
+      end
     end
   end
 
