@@ -18,6 +18,11 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 set_dont_use [join $kit_dont_use]
 set_tie_cells -high $kit_tie_high -low $kit_tie_low
 
+# timing margin
+# paths lose about a tenth between the estimate and the placed design, so synthesis times every
+# path 5% longer than layout does
+set_layout_estimate -figures {derate 0.05}
+
 # registers as written
 # signoff's rtl check pairs registers by name, so constant, equal and complementary registers must
 # stay, and every register holds the true value of its source
