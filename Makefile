@@ -107,7 +107,7 @@ runs/resharder_slice_place.png: $(SLICE_DIR)/place.stamp flow/picture.tcl
 	DEF=$(SLICE_DIR)/place.def IMAGE=$(SLICE_DIR)/place.jpg WIDTH=900 $(draw) > $(SLICE_DIR)/picture.log 2>&1
 	$(call to_png,$(SLICE_DIR)/place.jpg,$@)
 runs/resharder_place.png: $(TOP_DIR)/place.stamp flow/picture.tcl
-	DEF=$(TOP_DIR)/place.def IMAGE=$(TOP_DIR)/place.jpg WIDTH=450 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture.log 2>&1
+	DEF=$(TOP_DIR)/place.def IMAGE=$(TOP_DIR)/place.jpg WIDTH=700 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture.log 2>&1
 	$(call to_png,$(TOP_DIR)/place.jpg,$@)
 
 # floorplan and scan targets of the placed levels, and the bad cases that must fail them

@@ -11,9 +11,16 @@ buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
 # and free registers alike
 global_placement -timing_driven -density $place_density
 
-# repair
+# electrical repair
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# timing repair on global routes
+# the placement estimate takes every wire at the mean resistance of all layers, which makes the long
+# wires over the slices look slow enough to be buffered round them through the port strips
+global_route -allow_congestion
+estimate_parasitics -global_routing
 repair_timing -setup
 detailed_placement
 check_placement

@@ -13,8 +13,14 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
 report_design_area > [file join $reports place_area.rpt]
 
-# congestion
+# congestion, and timing again with the layers of the global routes
+# long wires over the slices are routed on M7, whose resistance is far below the average that the
+# placement estimate takes
 global_route -allow_congestion -congestion_report_file [file join $reports place_congestion.rpt] -verbose
+set wns_placement [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns_placement [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports place_setup_routes.rpt]
 
 # figures for the run table
 set block [ord::get_db_block]
@@ -43,8 +49,10 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set figures [open [file join $reports place_figures.txt] w]
-puts $figures "wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
-puts $figures "tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $figures "wns_ps [format %.1f $wns_placement]"
+puts $figures "tns_ps [format %.1f $tns_placement]"
+puts $figures "wns_routes_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $figures "tns_routes_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $figures "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $figures "cells $cell_count"
 puts $figures "scan_flops $scan_count"

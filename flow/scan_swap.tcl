@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # flops to scan flops of the same drive
-# the flop is made anew under its own name, since the kit's scan flop has two more pins
+# the flop is made anew under its own name and in its own group, since the kit's scan flop has
+# two more pins
 # SI is tied to the flop's own QN until the chains are stitched, which loads QN as a chain will and
 # leaves no input floating
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -22,8 +23,12 @@ foreach inst [$block getInsts] {
   set clock [[$inst findITerm CLK] getNet]
   set data [[$inst findITerm D] getNet]
   set output [[$inst findITerm QN] getNet]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $inst_name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   [$inst findITerm CLK] connect $clock
   [$inst findITerm D] connect $data
   [$inst findITerm QN] connect $output

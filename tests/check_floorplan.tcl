@@ -267,7 +267,9 @@ if {$level eq "slice"} {
 
   check_edge {act_in*} west
   check_edge {flit*} east
-  check_edge $pins_north north
+  foreach {patterns from to} $pins_north {
+    check_edge $patterns north [expr {$from * $width - 0.5}] [expr {$to * $width + 0.5}]
+  }
   check_edge $pins_west_band west $band_bottom $band_top
   check_edge $pins_east_band east $band_bottom $band_top
 }

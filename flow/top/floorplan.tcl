@@ -61,6 +61,25 @@ foreach bottom [list $slice_height [expr {$band_top + $slice_height}]] {
   }
 }
 
+# north strip
+# the ring output registers are held next to their pins, because the placer would otherwise pull
+# them towards the ring's last node in u_slice3
+set strip [odb::dbRegion_create $block north_strip]
+odb::dbBox_create $strip 0 [expr {round(($height - $north_strip) * $dbu)}] [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]
+$strip setRegionType INCLUSIVE
+set group [odb::dbGroup_create $strip north_strip]
+set held 0
+foreach inst [$block getInsts] {
+  foreach pattern $north_strip_registers {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr held
+      break
+    }
+  }
+}
+puts "north strip: $held registers"
+
 # queue macros in a row on the centre line of the middle band
 # those west of the middle are mirrored, so every pin edge faces the centre of the band
 set queues {}
@@ -136,7 +155,9 @@ proc spread_pins {names edge from to} {
   }
 }
 
-spread_pins [port_names $pins_north] north [expr {0.1 * $width}] [expr {0.9 * $width}]
+foreach {patterns from to} $pins_north {
+  spread_pins [port_names $patterns] north [expr {$from * $width}] [expr {$to * $width}]
+}
 spread_pins [port_names $pins_west_band] west [expr {$band_bottom + 2.0}] [expr {$band_top - 2.0}]
 spread_pins [port_names $pins_east_band] east [expr {$band_bottom + 2.0}] [expr {$band_top - 2.0}]
 

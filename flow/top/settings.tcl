@@ -19,8 +19,18 @@ set slices {
   u_slice3 MX
 }
 
+# port registers of the north edge, kept in the north strip
+# the command skid register is left free, because its ready input and its first reader lie in the
+# middle band, two slices away
+set north_strip_registers {ring_out_valid_q* ring_out_data_q*}
+
 # pins by edge
-set pins_north {cmd_* ring_in_* ring_out_* scan_*}
+# the command pins are kept close together, so its skid register and enable tree stay compact
+set pins_north {
+  {ring_in_* ring_out_*} 0.10 0.30
+  {cmd_*} 0.35 0.65
+  {scan_*} 0.70 0.90
+}
 set pins_west_band {core_clk ring_clk core_rst_n ring_rst_n}
 set pins_east_band {credit_*}
 
