@@ -251,6 +251,7 @@ module resharder #(
   ) u_walker (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .command_valid  (command_valid),
     .command_ready  (command_ready),
     .command_low    (command_low),
@@ -310,6 +311,7 @@ module resharder #(
     resharder_desc_queue u_desc_queue (
       .clk             (core_clk),
       .reset_n         (core_reset_n),
+      .scan_en         (scan_en),
       .push            (push[s]),
       .push_descriptor (push_descriptor),
       .space           (queue_space[s]),

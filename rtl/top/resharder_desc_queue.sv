@@ -1,6 +1,7 @@
 module resharder_desc_queue (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [63:0] push_descriptor,
@@ -51,10 +52,17 @@ module resharder_desc_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (forward) begin
-      desc_data <= read_data;
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (forward),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    desc_data <= read_data;
   end
 
   assign desc_valid = out_valid & reset_n;

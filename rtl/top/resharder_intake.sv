@@ -71,22 +71,36 @@ module resharder_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_low) begin
-      low <= beat_data[47:0];
-    end
+  logic low_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (take_low),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low <= beat_data[47:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (take_high) begin
-      high <= beat_data[47:0];
-      slice <= beat_data[49:48];
-      order <= beat_data[50];
-      extent_bad <= |axis_bad;
-      for (int a = 0; a < 3; a++) begin
-        extent[a] <= difference[a][8:0];
-        wide[a] <= difference[a][15:0] > 16'd16;
-      end
+  logic high_clk;
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (take_high),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    high <= beat_data[47:0];
+    slice <= beat_data[49:48];
+    order <= beat_data[50];
+    extent_bad <= |axis_bad;
+    for (int a = 0; a < 3; a++) begin
+      extent[a] <= difference[a][8:0];
+      wide[a] <= difference[a][15:0] > 16'd16;
     end
   end
 
@@ -229,10 +243,17 @@ module resharder_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      command_low <= read_data[47:0];
-    end
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    command_low <= read_data[47:0];
   end
 
   assign command_valid = fetch_state == FETCH_DONE;

@@ -3,6 +3,7 @@ module resharder_walker #(
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   scan_en,
 
   input  logic                   command_valid,
   output logic                   command_ready,
@@ -41,16 +42,23 @@ module resharder_walker #(
   assign command_ready = ~next_valid;
   assign take = command_valid & ~next_valid;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      next_low <= command_low;
-      next_high <= command_high[47:0];
-      next_slice <= command_high[49:48];
-      next_order <= command_high[50];
-      next_bad <= command_high[51];
-      for (int a = 0; a < 3; a++) begin
-        next_tile[8*a +: 8] <= command_high[16*a +: 8] - command_low[16*a +: 8] - 8'd1;
-      end
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_low <= command_low;
+    next_high <= command_high[47:0];
+    next_slice <= command_high[49:48];
+    next_order <= command_high[50];
+    next_bad <= command_high[51];
+    for (int a = 0; a < 3; a++) begin
+      next_tile[8*a +: 8] <= command_high[16*a +: 8] - command_low[16*a +: 8] - 8'd1;
     end
   end
 
@@ -134,16 +142,33 @@ module resharder_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      walk_low <= next_low;
-      walk_high <= next_high;
-      walk_slice <= next_slice;
-      walk_order <= next_order;
-      position <= next_low;
-    end else if (advance) begin
-      position <= position_next;
-    end
+  logic walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_low <= next_low;
+    walk_high <= next_high;
+    walk_slice <= next_slice;
+    walk_order <= next_order;
+  end
+
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (start | advance),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    position <= start ? next_low : position_next;
   end
 
   // geometry goes out as the command is loaded
@@ -193,18 +218,25 @@ module resharder_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int a = 0; a < 3; a++) begin
-        stage1_offset[a] <= position[a][7:0] - walk_low[a][7:0];
-        stage1_start[a] <= position[a][8:0];
-        stage1_end[a] <= range_end[a][8:0];
-      end
-      stage1_shard <= shard;
-      stage1_last <= last;
-      stage1_slice <= walk_slice;
-      stage1_order <= walk_order;
+  logic stage1_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    for (int a = 0; a < 3; a++) begin
+      stage1_offset[a] <= position[a][7:0] - walk_low[a][7:0];
+      stage1_start[a] <= position[a][8:0];
+      stage1_end[a] <= range_end[a][8:0];
     end
+    stage1_shard <= shard;
+    stage1_last <= last;
+    stage1_slice <= walk_slice;
+    stage1_order <= walk_order;
   end
 
   // stage 2: peer and area
@@ -242,19 +274,26 @@ module resharder_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      stage2_offset <= stage1_offset;
-      for (int a = 0; a < 3; a++) begin
-        stage2_size[a] <= extent[a][7:0] - 8'd1;
-      end
-      stage2_depth <= extent[2];
-      stage2_area <= area;
-      stage2_peer <= peer;
-      stage2_last <= stage1_last;
-      stage2_slice <= stage1_slice;
-      stage2_order <= stage1_order;
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_offset <= stage1_offset;
+    for (int a = 0; a < 3; a++) begin
+      stage2_size[a] <= extent[a][7:0] - 8'd1;
     end
+    stage2_depth <= extent[2];
+    stage2_area <= area;
+    stage2_peer <= peer;
+    stage2_last <= stage1_last;
+    stage2_slice <= stage1_slice;
+    stage2_order <= stage1_order;
   end
 
   // descriptor
