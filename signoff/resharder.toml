@@ -1,6 +1,10 @@
 include = "signoff/resharder.limits.toml"
 design = "designs/resharder.json"
 
+# the slice's own views, once its layout has written them
+[vars]
+slice_views = "build/resharder_slice/views"
+
 [files]
 synth = "build/resharder/synth/netlist.v"
 def = "build/resharder/final.def"
@@ -24,9 +28,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "resharder_slice"
-lef = "build/resharder_slice/views/resharder_slice.lef"
+lef = "$slice_views/resharder_slice.lef"
 gds = "build/resharder_slice/final.gds"
-lib = { slow = "build/resharder_slice/views/resharder_slice_SS.lib", typical = "build/resharder_slice/views/resharder_slice_TT.lib", fast = "build/resharder_slice/views/resharder_slice_FF.lib" }
+lib = { slow = "$slice_views/resharder_slice_SS.lib", typical = "$slice_views/resharder_slice_TT.lib", fast = "$slice_views/resharder_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
