@@ -7,7 +7,7 @@ place_and_route = laypnr -exit
 # pictures from a DEF
 # the layout tool draws nothing, so the open tool renders a JPEG and ImageMagick makes the PNG
 draw = QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
-to_png = convert $(1) -colors 32 -strip $(2)
+to_png = convert $(1) -resize 50% -colors 32 -strip $(2)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; openroad -version
 
