@@ -104,10 +104,10 @@ $(TOP_DIR)/eqcheck.stamp: $(TOP_DIR)/synth.stamp FORCE
 # pictures of the placed levels
 pictures: runs/resharder_slice_place.png runs/resharder_place.png
 runs/resharder_slice_place.png: $(SLICE_DIR)/place.stamp flow/picture.tcl
-	DEF=$(SLICE_DIR)/place.def IMAGE=$(SLICE_DIR)/place.jpg WIDTH=900 $(draw) > $(SLICE_DIR)/picture.log 2>&1
+	DEF=$(SLICE_DIR)/place.def IMAGE=$(SLICE_DIR)/place.jpg WIDTH=1800 $(draw) > $(SLICE_DIR)/picture.log 2>&1
 	$(call to_png,$(SLICE_DIR)/place.jpg,$@)
 runs/resharder_place.png: $(TOP_DIR)/place.stamp flow/picture.tcl
-	DEF=$(TOP_DIR)/place.def IMAGE=$(TOP_DIR)/place.jpg WIDTH=700 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture.log 2>&1
+	DEF=$(TOP_DIR)/place.def IMAGE=$(TOP_DIR)/place.jpg WIDTH=1400 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture.log 2>&1
 	$(call to_png,$(TOP_DIR)/place.jpg,$@)
 
 # floorplan and scan targets of the placed levels, and the bad cases that must fail them
