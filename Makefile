@@ -27,17 +27,19 @@ views: $(SLICE_DIR)/views.stamp
 reports: $(SLICE_DIR)/report.stamp $(TOP_DIR)/report.stamp
 eqcheck: $(SLICE_DIR)/eqcheck.stamp $(TOP_DIR)/eqcheck.stamp
 
-# a stage runs when the contents of its inputs differ from those recorded in its stamp, so a
-# changed date alone rebuilds nothing and a changed file rebuilds from its own stage on
-inputs_hash = $$(sha256sum $(1) | sha256sum | cut -c1-64)
+# a stage runs when the contents of its inputs or its command differ from those recorded in its
+# stamp, so a changed date alone rebuilds nothing and a changed file rebuilds from its own stage on
+squote := '
+quoted = '$(subst $(squote),$(squote)"$(squote)"$(squote),$(1))'
 define stage
 	@mkdir -p $(dir $@)
-	@if [ -f $@ ] && [ "$$(cat $@)" = "$(call inputs_hash,$(1))" ]; then \
+	@hash=$$( { sha256sum $(1); printf '%s' $(call quoted,$(3)); } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
 	  echo "$@: inputs unchanged"; \
 	else \
-	  rm -f $@; echo "$@: running, log in $(2)"; \
+	  rm -f $@; echo "$@: running, log in $(strip $(2))"; \
 	  ( $(3) ) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
-	  echo "$(call inputs_hash,$(1))" > $@; \
+	  echo "$$hash" > $@; \
 	fi
 endef
 
@@ -46,6 +48,8 @@ top_env = CORNER=SS FLOW_LEVEL=top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) SDC=$
   BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS))
 
 # slice
+# each corner's timing view is written in a session of its own, since a view written with several
+# corners loaded takes the slow clock to output
 SLICE_SYNTH_INPUTS = $(COMMON_RTL) $(SLICE_RTL) $(SDC_FILES) tools/synth.tcl flow/kit.tcl
 $(SLICE_DIR)/synth.stamp: FORCE
 	$(call stage,$(SLICE_SYNTH_INPUTS),$(SLICE_DIR)/synth.log,\
@@ -69,7 +73,8 @@ $(SLICE_DIR)/report.stamp: $(SLICE_DIR)/place.stamp FORCE
 
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
 	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/abstract.tcl,\
-	  $(SLICE_DIR)/views.log,$(slice_env) $(place_and_route) flow/abstract.tcl)
+	  $(SLICE_DIR)/views.log,for corner in SS TT FF; do \
+	    $(slice_env) CORNER=$$corner $(place_and_route) flow/abstract.tcl || exit 1; done)
 
 $(SLICE_DIR)/eqcheck.stamp: $(SLICE_DIR)/synth.stamp FORCE
 	$(call stage,$(SLICE_DIR)/synth/netlist.v $(COMMON_RTL) $(SLICE_RTL) tools/flow.mk,\

@@ -118,6 +118,17 @@ specification's definition.
      - none
      - 3,819
      - 26.8%
+   * - 6
+     - top
+     - placed
+     - -30.9
+     - -135.8
+     - +3.7
+     - +47.6
+     - 0
+     - none
+     - 3,749
+     - 26.3%
 
 Hold is read with ideal clocks and is given for completeness only.
 
@@ -141,8 +152,11 @@ Hold is read with ideal clocks and is given for completeness only.
      - Both levels. Timing repair on global routes, and the scan swap keeps
        each flop in its placement group, so the command fence took effect.
    * - 5
-     - Top only. Command fence removed again. With the slice of run 4, this
-       is the current state.
+     - Top only. Command fence removed again.
+   * - 6
+     - Top only, on the top's RTL with a shorter box check and return path
+       and more clock gates, with the slice of run 4. The slice's timing
+       views are now written for SS, TT and FF, each in a session of its own.
 
 Equivalence of both synthesized netlists of runs 4 and 5 with their RTL was proved
 (exit 0, mode replace, ``scan_en`` held at 0).

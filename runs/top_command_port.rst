@@ -82,3 +82,9 @@ of the band. East-west wires of the band can cross a macro only on M6, which
 the grid's straps share. Not checked: the clock tree
 and the slice's clock latency in its view, hold at the fast corner, detailed
 routing, and the top's IR drop.
+
+Run 6 took the revised top RTL (shorter box check, credit snapshot and return
+paths, more clock gates) with no change of the flow. The worst path on global
+routes is now the command port into the skid register, at +3.7 ps, and on
+the placement estimate the same path is 30.9 ps short. The overflow over the
+middle queue macro is gone.
