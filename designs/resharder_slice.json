@@ -12,7 +12,7 @@
   ],
   "bench": {
     "top": "resharder_tb",
-    "files": ["rtl/top/*.sv", "model/resharder_model_pkg.sv", "tb/resharder_tb_pkg.sv", "tb/resharder_tb.sv"],
+    "files": ["rtl/top/*.sv", "rtl/macros/fakeregfile_128x64.sv", "model/resharder_model_pkg.sv", "tb/resharder_tb_pkg.sv", "tb/resharder_tb.sv"],
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": ["+test=workload", "+test=narrow", "+test=column", "+test=backpressure", "+test=credits", "+test=malformed", "+test=ring", "+test=reset", "+test=reset_min", "+test=random"]
