@@ -108,7 +108,7 @@ module slice_sequencer (
     end
   endfunction
 
-  // walk state
+  // walk state, with the block's geometry taken from each descriptor
   logic       walk_valid_q;
   logic       walk_drop_q;
   logic       walk_last_q;
@@ -138,7 +138,6 @@ module slice_sequencer (
   logic [5:0] position_q;
 
   logic       narrow;
-  logic [7:0] length;
   logic [3:0] count;
   logic [3:0] items;
   logic [7:0] item_mask;
@@ -160,6 +159,9 @@ module slice_sequencer (
   logic       op_load;
   logic       step;
   logic       finish;
+  logic [7:0][2:0] lane_a;
+  logic [7:0][2:0] lane_b;
+  logic [7:0]      lane_used;
 
   // op register
   logic       op_valid_q;
@@ -181,9 +183,6 @@ module slice_sequencer (
   logic [2:0] op_row_q;
   logic [3:0] op_count_q;
   logic [7:0] op_member_q;
-  logic [7:0][2:0] lane_a;
-  logic [7:0][2:0] lane_b;
-  logic [7:0]      lane_used;
   logic [1:0] op_need_q;
   logic [5:0] op_position_q;
   logic       op_end_q;
@@ -217,9 +216,7 @@ module slice_sequencer (
   logic            issue;
   logic [3:0]      free_rows_q;
 
-  // the block's geometry comes with each descriptor
-  assign length = walk_length_q;
-
+  // loop bounds
   assign narrow = mode_q[1];
   assign count = (inner_remaining_q > 9'd8) ? 4'd8 : inner_remaining_q[3:0];
   assign items = (outer_remaining_q > 9'd8) ? 4'd8 : outer_remaining_q[3:0];
@@ -377,13 +374,13 @@ module slice_sequencer (
     end else if (step && (!narrow || group_done)) begin
       if (!narrow && !last_inner) begin
         inner_remaining_q <= inner_remaining_q - 9'd8;
-        segment_chunk_q <= segment_chunk_q + ((mode_q == SEGMENT_X) ? 8'd8 : {length[4:0], 3'b000});
+        segment_chunk_q <= segment_chunk_q + ((mode_q == SEGMENT_X) ? 8'd8 : {walk_length_q[4:0], 3'b000});
       end else if (!last_outer) begin
         logic [7:0] next_outer;
         case (mode_q)
-          SEGMENT_X: next_outer = outer_chunk_q + length;
+          SEGMENT_X: next_outer = outer_chunk_q + walk_length_q;
           SEGMENT_Y: next_outer = outer_chunk_q + 8'd1;
-          NARROW_ROW: next_outer = outer_chunk_q + {length[4:0], 3'b000};
+          NARROW_ROW: next_outer = outer_chunk_q + {walk_length_q[4:0], 3'b000};
           default: next_outer = outer_chunk_q + 8'd8;
         endcase
         inner_remaining_q <= inner_total_q;
