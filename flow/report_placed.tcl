@@ -10,7 +10,6 @@ file mkdir $reports
 # derates and uncertainty come from the constraints, and the clocks are ideal until the tree is built
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports place_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > [file join $reports place_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
 report_design_area > [file join $reports place_area.rpt]
 
 # congestion, and timing again with the layers of the global routes
@@ -21,6 +20,7 @@ set wns_placement [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns_placement [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports place_setup_routes.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
 
 # figures for the run table
 set block [ord::get_db_block]

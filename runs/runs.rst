@@ -130,6 +130,40 @@ specification's definition.
      - 3,749
      - 26.3%
 
+   * - 7
+     - top
+     - placed
+     - -283.9
+     - -14,171
+     - -243.8
+     - +47.6
+     - not kept
+     - none
+     - not kept
+     - not kept
+   * - 8
+     - top
+     - placed
+     - -1,458.8
+     - -46,846
+     - -1,441.8
+     - +52.0
+     - not kept
+     - none
+     - not kept
+     - not kept
+   * - 9
+     - top
+     - placed
+     - -30.9
+     - -135.8
+     - +3.7
+     - +47.6
+     - 0
+     - none
+     - 3,749
+     - 26.3%
+
 Hold is read with ideal clocks and is given for completeness only.
 
 .. list-table::
@@ -157,6 +191,12 @@ Hold is read with ideal clocks and is given for completeness only.
      - Top only, on the top's RTL with a shorter box check and return path
        and more clock gates, with the slice of run 4. The slice's timing
        views are now written for SS, TT and FF, each in a session of its own.
+   * - 7, 8
+     - Both levels. A slew repair after the timing repair, on the placement
+       estimate and then on global routes (Slew repair after the timing
+       repair). The slice did not move. Both were taken out again.
+   * - 9
+     - Both levels, as run 6. This is the current state.
 
 Equivalence of both synthesized netlists of runs 4 and 5 with their RTL was proved
 (exit 0, mode replace, ``scan_en`` held at 0).
