@@ -27,6 +27,16 @@ views: $(SLICE_DIR)/views.stamp
 reports: $(SLICE_DIR)/report.stamp $(TOP_DIR)/report.stamp
 eqcheck: $(SLICE_DIR)/eqcheck.stamp $(TOP_DIR)/eqcheck.stamp
 
+.PHONY: slice-synth slice-floorplan slice-scan slice-place top-synth top-floorplan top-scan top-place
+slice-synth: $(SLICE_DIR)/synth.stamp
+slice-floorplan: $(SLICE_DIR)/floorplan.stamp
+slice-scan: $(SLICE_DIR)/scan.stamp
+slice-place: $(SLICE_DIR)/report.stamp
+top-synth: $(TOP_DIR)/synth.stamp
+top-floorplan: $(TOP_DIR)/floorplan.stamp
+top-scan: $(TOP_DIR)/scan.stamp
+top-place: $(TOP_DIR)/report.stamp
+
 # a stage runs when the contents of its inputs or its command differ from those recorded in its
 # stamp, so a changed date alone rebuilds nothing and a changed file rebuilds from its own stage on
 squote := '
