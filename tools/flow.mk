@@ -11,7 +11,8 @@ to_png = convert $(1) -resize 50% -colors 32 -strip $(2)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; openroad -version
 
-# equivalence of a synthesized level with its RTL
+# equivalence of a level's netlist with its RTL
+# $(call eqcheck_level,BUILD_DIR,TOP,SOURCES,BLACKBOXES,NETLIST,WORK_FOLDER)
 # the checker takes no path through a link and no input in its working folder, so it runs in the
 # real build folder with its inputs one folder below; the scan outputs are taken off both sides
 # because the chains are stitched later, and scan_en is held low
@@ -19,11 +20,12 @@ KIT_SS_LIBS := $(shell echo 'source flow/kit.tcl; puts [kit_liberty SS]' | tclsh
 EQCHECK_WALL_S = 1800
 
 eqcheck_level = \
-	rm -rf $(1)/eqcheck && mkdir -p $(1)/eqcheck/in && \
-	cp -r $(1)/synth/stages $(1)/eqcheck/in/stages && \
-	sed -e '0,/, scan_out);/s//);/' -e 's/^  output \[4:0\] scan_out;/  wire [4:0] scan_out;/' $(1)/synth/netlist.v > $(1)/eqcheck/in/net.v && \
+	rm -rf $(1)/$(6) && mkdir -p $(1)/$(6)/in && \
+	cp -r $(1)/synth/stages $(1)/$(6)/in/stages && \
+	sed -z -e 's/,[[:space:]]*scan_out)/)/' -e 's/\n *scan_out,//' -e 's/\n\( *\)output \[4:0\] scan_out;/\n\1wire [4:0] scan_out;/' \
+	  $(5) > $(1)/$(6)/in/net.v && \
 	gatesyn ref --top $(2) $(addprefix --lib ,$(KIT_SS_LIBS)) $(addprefix --blackbox ,$(4)) --remove-port scan_out \
-	  -o $(1)/eqcheck/in/ref.v $(3) && \
+	  -o $(1)/$(6)/in/ref.v $(3) && \
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -40,8 +42,8 @@ eqcheck_level = \
 	  "hints: ['in/stages']" \
 	  "report_json: 'report.json'" \
 	  "budget_wall_s: $(EQCHECK_WALL_S)" \
-	  "threads: $(THREADS)" > $(1)/eqcheck/job.yaml && \
-	cd $(1)/eqcheck && cd "$$(pwd -P)" && eqcheck --config job.yaml
+	  "threads: $(THREADS)" > $(1)/$(6)/job.yaml && \
+	cd $(1)/$(6) && cd "$$(pwd -P)" && eqcheck --config job.yaml
 
 empty :=
 space := $(empty) $(empty)
