@@ -198,5 +198,6 @@ Hold is read with ideal clocks and is given for completeness only.
    * - 9
      - Both levels, as run 6. This is the current state.
 
-Equivalence of both synthesized netlists of runs 4 and 5 with their RTL was proved
-(exit 0, mode replace, ``scan_en`` held at 0).
+Equivalence with the RTL was proved for the synthesized and the placed
+netlists of both levels of run 9 (exit 0, mode replace, ``scan_en`` held at
+0, scan outputs removed), about a minute each.
