@@ -26,3 +26,33 @@ detailed_placement
 check_placement
 
 save_stage place
+write_verilog -remove_cells [list $kit_tap_cell] [file join $build_dir place.v]
+
+# every supply shape joined and every endpoint timed
+check_power_grid -net VDD
+check_power_grid -net VSS
+set reports [file join $build_dir reports]
+file mkdir $reports
+set report [file join $reports place_unconstrained.rpt]
+check_setup -verbose -unconstrained_endpoints > $report
+set listing [open $report]
+set untimed {}
+foreach line [split [read $listing] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  set allowed 0
+  foreach pattern $untimed_allowed {
+    if {[string match $pattern $name]} {
+      set allowed 1
+    }
+  }
+  if {!$allowed} {
+    lappend untimed $name
+  }
+}
+close $listing
+if {[llength $untimed] > 0} {
+  error "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
+}

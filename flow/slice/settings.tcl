@@ -35,3 +35,4 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.62
+set untimed_allowed {}

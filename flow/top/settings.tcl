@@ -55,3 +55,6 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.62
+# the slice's scan outputs have no arc until its chains are stitched, and its view carries no check
+# on the reset pins, which reach only its reset synchronizers
+set untimed_allowed {scan_out* u_slice*/core_rst_n u_slice*/ring_rst_n}
