@@ -267,6 +267,25 @@ if {$level eq "slice"} {
 
   check_edge {act_in*} west
   check_edge {flit*} east
+
+  # activation and flit pins level with the slice pins that they feed
+  set aligned 0
+  set apart {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(act_in|flit)([0-3])_(.*)$} [$bterm getName] -> interface index rest]} {
+      continue
+    }
+    set iterm [[$block findInst u_slice$index] findITerm ${interface}_$rest]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set inner [$iterm getBBox]
+    set offset [um [expr {([$pin yMin] + [$pin yMax] - [$inner yMin] - [$inner yMax]) / 2.0}]]
+    if {abs($offset) < 0.5} {
+      incr aligned
+    } else {
+      lappend apart [$bterm getName]
+    }
+  }
+  check pins_level [expr {$aligned > 0 && [llength $apart] == 0}] "$aligned level with their slice pin, [llength $apart] apart [lrange $apart 0 3]"
   foreach {patterns from to} $pins_north {
     check_edge $patterns north [expr {$from * $width - 0.5}] [expr {$to * $width + 0.5}]
   }
