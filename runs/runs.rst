@@ -164,6 +164,18 @@ specification's definition.
      - 3,749
      - 26.3%
 
+   * - 10
+     - top
+     - placed
+     - +21.9
+     - 0
+     - +5.0
+     - +43.4
+     - 0
+     - none
+     - 3,808
+     - 26.7%
+
 Hold is read with ideal clocks and is given for completeness only.
 
 .. list-table::
@@ -196,7 +208,11 @@ Hold is read with ideal clocks and is given for completeness only.
        estimate and then on global routes (Slew repair after the timing
        repair). The slice did not move. Both were taken out again.
    * - 9
-     - Both levels, as run 6. This is the current state.
+     - Both levels, as run 6.
+   * - 10
+     - Top only. The command pins moved to the east end of the north edge,
+       above the east port strip through which their wires run down. This
+       is the current state.
 
 Equivalence with the RTL was proved for the synthesized and the placed
 netlists of both levels of run 9 (exit 0, mode replace, ``scan_en`` held at

@@ -88,3 +88,35 @@ paths, more clock gates) with no change of the flow. The worst path on global
 routes is now the command port into the skid register, at +3.7 ps, and on
 the placement estimate the same path is 30.9 ps short. The overflow over the
 middle queue macro is gone.
+
+The command port's buffers all stood in the east port strip, the only row
+space between the north edge and the middle band, and the skid register sat
+at the east end of the band (x 171 to 185 um). With the pins in the middle of
+the north edge each wire first ran some 60 um east along the edge. Run 10
+moved the command pins to the east end of the north edge (55% to 97% of its
+width), with the ring and scan pins west of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Top, setup at SS
+     - Run 9
+     - Run 10
+   * - WNS, placement estimate (ps)
+     - -30.9
+     - +21.9
+   * - TNS, placement estimate (ps)
+     - -135.8
+     - 0
+   * - WNS, global routes (ps)
+     - +3.7
+     - +5.0
+   * - Worst command port path, placement estimate (ps)
+     - -30.9
+     - +40.2
+
+The worst path on global routes is now the walker's compare and select
+(``u_walker.walk_high[3]`` to ``u_walker.position[14]``, +5.0 ps), and on
+the placement estimate the descriptor ready of ``u_slice0`` into its queue's
+fill count (+21.9 ps).

@@ -25,11 +25,12 @@ set slices {
 set north_strip_registers {ring_out_valid_q* ring_out_data_q*}
 
 # pins by edge
-# the command pins are kept close together, so its skid register and enable tree stay compact
+# the command pins take the east end of the north edge, above the east port strip, which is the
+# only row space on their way down to the command skid register in the middle band
 set pins_north {
-  {ring_in_* ring_out_*} 0.10 0.30
-  {cmd_*} 0.35 0.65
-  {scan_*} 0.70 0.90
+  {ring_in_* ring_out_*} 0.05 0.25
+  {scan_*} 0.30 0.45
+  {cmd_*} 0.55 0.97
 }
 set pins_west_band {core_clk ring_clk core_rst_n ring_rst_n}
 set pins_east_band {credit_*}
