@@ -33,7 +33,7 @@ proc kit_liberty {corner} {
 
 # cells kept out of synthesis and repair
 # flops without a scan twin are barred, so every register maps to DFFHQN and can be swapped for SDFH
-# after the floorplan; DFFASRHQNx1 stays allowed for the reset synchronizers, which are not scanned
+# after the floorplan. DFFASRHQNx1 stays allowed for the reset synchronizers, which are not scanned.
 set kit_dont_use {
   *x1p*_ASAP7*
   *xp*_ASAP7*
@@ -49,6 +49,7 @@ set kit_dont_use {
 }
 
 # scan twins, by drive strength
+set kit_scan_cell SDFHx1_ASAP7_75t_R
 set kit_scan_twins {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
@@ -59,6 +60,5 @@ set kit_scan_twins {
 set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}
-set kit_fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 set kit_port_buffer BUFx2_ASAP7_75t_R
 set kit_tap_distance 25

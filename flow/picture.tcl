@@ -12,8 +12,4 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(DEF)
 
 # cells, blocks and pins without wires, so the placement reads
-
-
-
-
 save_image -width $::env(WIDTH) -display_option {Layers/* false} -display_option {Nets/* false} $::env(IMAGE)

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     set flop_area [expr {$flop_area + $area}]
   }
 }
-set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set scan_master [[ord::get_db] findMaster $kit_scan_cell]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set scan_cell_area [expr {$cell_area + $flop_count * $scan_area - $flop_area}]
 
