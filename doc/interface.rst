@@ -189,7 +189,8 @@ no transfer is accepted or offered during reset.
 Command stream
 --------------
 
-A command is three beats. ``cmd_tlast`` is 1 on the third beat only. Fields
+A command is three beats. The command queue holds 64 commands; when it is
+full, ``cmd_tready`` is 0. ``cmd_tlast`` is 1 on the third beat only. Fields
 not listed are reserved and must be 0. Box coordinates are unsigned; the high
 bound is exclusive.
 
@@ -215,7 +216,8 @@ bound is exclusive.
    * - 2
      - 63:0
      - ``base``: base address of the block in the source's memory, kept for
-       software in ``LAST_BASE``
+       software in ``LAST_BASE`` for every correctly framed command, a box
+       error included
 
 The block's extents are ``wx = x_hi - x_lo``, ``wy = y_hi - y_lo`` and
 ``wz = z_hi - z_lo``. A command is well formed when every extent is at least 1
@@ -292,7 +294,8 @@ corner. A sub-block whose peer is ``NUM_PEERS`` or more is not sent and uses
 no credits, and ``STATUS.peer_error`` of the top is set.
 
 The walker reads the cut, base and stride registers in every cycle. A ring
-write to one of them during a walk is used from the next sub-block on. The
+write to one of them during a walk is used from the sub-block being walked or
+the next one on. The
 sub-blocks already issued are not changed, so the block's sub-blocks can then
 overlap or leave parts out. Each of them still lies inside the box, and the
 walk ends.
@@ -310,8 +313,9 @@ A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
 taken in every cycle and applied one cycle after it is sampled. When an issue
 and a return meet on one peer in one cycle, both are applied. The issue's
 comparison uses the count before that cycle's return. A count saturates at
-255; a return that would pass 255 sets the count to 255 and sets
-``STATUS.credit_overflow``. A return for a peer of ``NUM_PEERS`` or more is
+255. When an issue and a return meet, the new count is the old count less
+the flits plus the return, saturated once; a result above 255 sets the count
+to 255 and sets ``STATUS.credit_overflow``. A return for a peer of ``NUM_PEERS`` or more is
 dropped and sets ``STATUS.credit_peer_error``.
 
 On a core reset the NIC must discard its own record of credits granted and
@@ -465,8 +469,10 @@ Top node registers
      - ``STATUS``
      - RW1C
      - 0 ``box_error``, 1 ``peer_error``, 2 ``credit_overflow``,
-       3 ``credit_peer_error``, 4 ``cmd_error``; 8 ``busy`` (RO, the walker
-       holds a command)
+       3 ``credit_peer_error``, 4 ``cmd_error``; 8 ``busy`` (RO, a command is
+       being walked or waits in the walker's prefetch register; commands in
+       the queue do not count). An event in the cycle of a clearing write
+       sets its bit.
    * - ``0x0002``
      - ``PEER_BASE``
      - RW
@@ -478,7 +484,8 @@ Top node registers
    * - ``0x0004``
      - ``NCUT``
      - RW
-     - x 4:0, y 12:8, z 20:16; values above 16 act as 16
+     - x 4:0, y 12:8, z 20:16; values above 16 act as 16 and read back as
+       written
    * - ``0x0005``, ``0x0006``
      - ``LAST_BASE``
      - RO
@@ -578,7 +585,7 @@ Descriptor
    * - 57
      - ``drop``: read nothing and send nothing (peer out of range)
    * - 63:58
-     - ``flits - 1``, ``ceil(w*h*d / 8) - 1``
+     - ``flits - 1``, ``ceil(w*h*d / 8) - 1``; bit 63 is always 0
 
 Every block with a valid geometry gets at least one descriptor, and exactly one
 with ``last`` set. Descriptors refer to the oldest block that has not been
