@@ -39,6 +39,12 @@ stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched during layout, so the RTL chains pass the slices' tied outputs"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.ring_rst_n"]
+reason = "each slice releases both resets through its own reset synchronizers, which the slice's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -61,6 +61,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched during layout, so scan_out is tied low in the RTL"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the slice counts each sub-block's flits from its extents, so only the top's credit check reads the descriptor's flit count"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
