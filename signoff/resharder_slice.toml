@@ -6,7 +6,7 @@ synth = "build/resharder_slice/synth/netlist.v"
 def = "build/resharder_slice/final.def"
 gds = "build/resharder_slice/final.gds"
 
-# port budgets: the top's share of each path added to the top's own budget
+# port budgets, each the top's own plus the top's share of the path
 [[timing.port]]
 name = ["act_in*"]
 modes = ["func"]
