@@ -12,14 +12,14 @@ to_png = convert $(1) -resize 50% -colors 32 -strip $(2)
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; openroad -version
 
 # equivalence of a level's netlist with its RTL
-# $(call eqcheck_level,BUILD_DIR,TOP,SOURCES,BLACKBOXES,NETLIST,WORK_FOLDER)
+# $(call prove_equivalence,BUILD_DIR,TOP,SOURCES,BLACKBOXES,NETLIST,WORK_FOLDER)
 # the checker takes no path through a link and no input in its working folder, so it runs in the
 # real build folder with its inputs one folder below; the scan outputs are taken off both sides
 # because the chains are stitched later, and scan_en is held low
 KIT_SS_LIBS := $(shell echo 'source flow/kit.tcl; puts [kit_liberty SS]' | tclsh)
 EQCHECK_WALL_S = 1800
 
-eqcheck_level = \
+prove_equivalence = \
 	rm -rf $(1)/$(6) && mkdir -p $(1)/$(6)/in && \
 	cp -r $(1)/synth/stages $(1)/$(6)/in/stages && \
 	sed -z -e 's/,[[:space:]]*scan_out)/)/' -e 's/\n *scan_out,//' -e 's/\n\( *\)output \[4:0\] scan_out;/\n\1wire [4:0] scan_out;/' \
@@ -55,3 +55,7 @@ check_floorplan = openroad -exit tests/check_floorplan.tcl
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# the landing script asks for the synthesized slice's proof under the checker's name
+$(SLICE_DIR)/eqcheck.stamp: $(SLICE_DIR)/equivalence.stamp
+	cp $< $@
