@@ -1,5 +1,3 @@
-include tools/flow.mk
-
 BUILD ?= build
 THREADS ?= 4
 
@@ -16,7 +14,10 @@ TOP_DIR = $(BUILD)/resharder
 SLICE_VIEWS = $(SLICE_DIR)/views/resharder_slice.lef $(SLICE_DIR)/views/resharder_slice_SS.lib
 FLOW_COMMON = flow/kit.tcl flow/common.tcl
 
-.PHONY: all slice top synth floorplan place views reports pictures eqcheck check check-cases FORCE
+.DEFAULT_GOAL := all
+include tools/flow.mk
+
+.PHONY: all slice top synth floorplan place views reports pictures equivalence equivalence-place check check-cases FORCE
 all: slice top pictures
 slice: $(SLICE_DIR)/report.stamp $(SLICE_DIR)/views.stamp
 top: $(TOP_DIR)/report.stamp
@@ -25,7 +26,8 @@ floorplan: $(SLICE_DIR)/floorplan.stamp $(TOP_DIR)/floorplan.stamp
 place: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
 views: $(SLICE_DIR)/views.stamp
 reports: $(SLICE_DIR)/report.stamp $(TOP_DIR)/report.stamp
-eqcheck: $(SLICE_DIR)/eqcheck.stamp $(TOP_DIR)/eqcheck.stamp
+equivalence: $(SLICE_DIR)/equivalence.stamp $(TOP_DIR)/equivalence.stamp
+equivalence-place: $(SLICE_DIR)/equivalence_place.stamp $(TOP_DIR)/equivalence_place.stamp
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-place top-synth top-floorplan top-scan top-place
 slice-synth: $(SLICE_DIR)/synth.stamp
@@ -86,9 +88,13 @@ $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
 	  $(SLICE_DIR)/views.log,for corner in SS TT FF; do \
 	    $(slice_env) CORNER=$$corner $(place_and_route) flow/abstract.tcl || exit 1; done)
 
-$(SLICE_DIR)/eqcheck.stamp: $(SLICE_DIR)/synth.stamp FORCE
+$(SLICE_DIR)/equivalence.stamp: $(SLICE_DIR)/synth.stamp FORCE
 	$(call stage,$(SLICE_DIR)/synth/netlist.v $(COMMON_RTL) $(SLICE_RTL) tools/flow.mk,\
-	  $(SLICE_DIR)/eqcheck.log,$(call eqcheck_level,$(SLICE_DIR),resharder_slice,$(COMMON_RTL) $(SLICE_RTL),))
+	  $(SLICE_DIR)/equivalence.log,$(call prove_equivalence,$(SLICE_DIR),resharder_slice,$(COMMON_RTL) $(SLICE_RTL),,$(SLICE_DIR)/synth/netlist.v,equivalence))
+
+$(SLICE_DIR)/equivalence_place.stamp: $(SLICE_DIR)/place.stamp FORCE
+	$(call stage,$(SLICE_DIR)/place.v $(COMMON_RTL) $(SLICE_RTL) tools/flow.mk,\
+	  $(SLICE_DIR)/equivalence_place.log,$(call prove_equivalence,$(SLICE_DIR),resharder_slice,$(COMMON_RTL) $(SLICE_RTL),,$(SLICE_DIR)/place.v,equivalence_place))
 
 # top, with the slice as a black box in synthesis and as its views in layout
 TOP_SYNTH_INPUTS = $(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL) $(SDC_FILES) tools/synth.tcl flow/kit.tcl
@@ -112,9 +118,13 @@ $(TOP_DIR)/report.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call stage,$(TOP_DIR)/place.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/report_placed.tcl,\
 	  $(TOP_DIR)/report.log,$(top_env) $(place_and_route) flow/report_placed.tcl)
 
-$(TOP_DIR)/eqcheck.stamp: $(TOP_DIR)/synth.stamp FORCE
+$(TOP_DIR)/equivalence.stamp: $(TOP_DIR)/synth.stamp FORCE
 	$(call stage,$(TOP_DIR)/synth/netlist.v $(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL) tools/flow.mk,\
-	  $(TOP_DIR)/eqcheck.log,$(call eqcheck_level,$(TOP_DIR),resharder,$(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL),resharder_slice))
+	  $(TOP_DIR)/equivalence.log,$(call prove_equivalence,$(TOP_DIR),resharder,$(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL),resharder_slice,$(TOP_DIR)/synth/netlist.v,equivalence))
+
+$(TOP_DIR)/equivalence_place.stamp: $(TOP_DIR)/place.stamp FORCE
+	$(call stage,$(TOP_DIR)/place.v $(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL) tools/flow.mk,\
+	  $(TOP_DIR)/equivalence_place.log,$(call prove_equivalence,$(TOP_DIR),resharder,$(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL),resharder_slice,$(TOP_DIR)/place.v,equivalence_place))
 
 # pictures of the placed levels
 pictures: runs/resharder_slice_place.png runs/resharder_place.png
