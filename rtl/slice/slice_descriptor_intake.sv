@@ -67,7 +67,7 @@ module slice_descriptor_intake (
 
   assign unused_flits = port_data[63:58];
 
-  // geometry of dropped blocks is skipped, and a block's geometry is left after its last descriptor
+  // a dropped block's geometry is skipped, and each other one is left after its block's last descriptor
   assign chunk_free = ~chunk_valid_q | hold_ready;
   assign row_move = row_valid_q & chunk_free;
   assign port_ready = (~row_valid_q | row_move) & geometry_valid & ~geometry_drop;

@@ -86,7 +86,7 @@ module slice_packer (
     end
   end
 
-  // flit state: first beat complete, flit closed, chunk count and peer
+  // flit state
   assign pop = beat_valid & beat_ready;
 
   always_ff @(posedge clk) begin
@@ -137,7 +137,7 @@ module slice_packer (
     end
   end
 
-  // output beat, picked by a one-hot pointer over rows and halves
+  // output beat
   always_comb begin
     half_ready = 1'b0;
     closed = 1'b0;

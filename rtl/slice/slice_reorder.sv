@@ -54,7 +54,8 @@ module slice_reorder (
   logic [7:0][63:0]      window_data;
   logic                  merge_clk;
 
-  // emission control, one cycle ahead of the data: the longest run present, cut at the flit window
+  // emission control, a cycle ahead of the data
+  // each cycle emits the longest run of chunks present, cut at the end of its flit window
   assign group_op = bank_valid & bank_narrow;
   assign loading = group_op & ~bank_flush;
   assign present = (bank_first ? 8'd0 : held_valid_q) | (loading ? bank_member : 8'd0);
@@ -100,7 +101,7 @@ module slice_reorder (
       control_wide_q <= bank_valid & ~bank_narrow;
       control_emit_q <= emit;
       control_load_q <= loading ? bank_member : 8'd0;
-      // lanes of each row or column in the read: 2*rank + part for pairs, 3*rank + part for triples
+      // lane of each row or column in the read
       for (int item = 0; item < 8; item++) begin
         for (int slot = 0; slot < 4; slot++) begin
           control_pair_q[item][slot] <= loading & bank_member[item] & ~bank_unit3 & (rank[item] == 2'(slot));
@@ -109,7 +110,7 @@ module slice_reorder (
           control_triple_q[item][slot] <= loading & bank_member[item] & bank_unit3 & (rank[item] == 2'(slot));
         end
       end
-      // source of each merge lane: the read itself, or a window of the group in pairs or triples
+      // source of each merge lane
       for (int lane = 0; lane < 8; lane++) begin
         control_source_q[lane][0] <= bank_valid & ~bank_narrow;
         control_source_q[lane][1] <= bank_narrow & ~bank_unit3 & (window == 2'd0);

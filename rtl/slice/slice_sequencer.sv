@@ -61,7 +61,7 @@ module slice_sequencer (
     endcase
   endfunction
 
-  // read classes of a narrow group, from the bank of each row at the group's first column
+  // read classes of a narrow group
   function automatic logic [7:0][1:0] read_classes(input logic [2:0] chunk, input logic [2:0] row,
                                                      input logic [2:0] length, input logic unit3,
                                                      input logic columns);
@@ -108,7 +108,7 @@ module slice_sequencer (
     end
   endfunction
 
-  // walk state, with the block's geometry taken from each descriptor
+  // walk state
   logic       walk_valid_q;
   logic       walk_drop_q;
   logic       walk_last_q;
@@ -407,7 +407,7 @@ module slice_sequencer (
     end
   end
 
-  // lanes of the read: chunk = start + multiple[a] + b, row = start row + a
+  // lane offsets in rows and chunks
   always_comb begin
     logic [7:0][1:0] rank;
     logic [3:0][2:0] item_of_rank;
@@ -552,7 +552,7 @@ module slice_sequencer (
     end
   end
 
-  // issue: the tile holds this block, it is complete and the packer has room
+  // issue
   // the parity tells this block from the one that used the tile before, whose release takes a cycle to land
   assign issue = lane_valid_q & tile_complete[lane_tile_q] & (tile_parity[lane_tile_q] != lane_parity_q) &
                  ({2'b00, lane_need_q} <= free_rows_q);

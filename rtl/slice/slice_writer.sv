@@ -61,7 +61,8 @@ module slice_writer (
   logic       port_open_next;
   logic [1:0] admissions_next;
 
-  // grants: each block's geometry and, unless dropped, a free tile bound ahead of its data
+  // grants ahead of the data
+  // a block's geometry is taken and, unless the block is dropped, a free tile is bound to it
   assign tile_free = ~tile_bound_q[bind_tile_q] | (release_valid & (release_tile == bind_tile_q));
   assign grant = geometry_valid & (grants_q != 2'd2) & (geometry_drop | tile_free);
   assign bind_now = grant & ~geometry_drop;
