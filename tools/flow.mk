@@ -55,7 +55,3 @@ check_floorplan = openroad -exit tests/check_floorplan.tcl
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
-
-# the landing script asks for the synthesized slice's proof under the checker's name
-$(SLICE_DIR)/eqcheck.stamp: $(SLICE_DIR)/equivalence.stamp
-	cp $< $@
