@@ -215,5 +215,5 @@ Hold is read with ideal clocks and is given for completeness only.
        is the current state.
 
 Equivalence with the RTL was proved for the synthesized and the placed
-netlists of both levels of run 9 (exit 0, mode replace, ``scan_en`` held at
+netlists of both levels of runs 9 and 10 (exit 0, mode replace, ``scan_en`` held at
 0, scan outputs removed), about a minute each.
