@@ -525,11 +525,12 @@ Slice node registers
    * - ``0x0001``
      - ``STATUS``
      - RW1C
-     - 0 ``length_error``
+     - 0 ``length_error``. An event in the cycle of a clearing write sets
+       the bit. A block dropped for its geometry does not set it.
    * - ``0x0002``
      - ``FLITS``
      - RO
-     - Flits sent since core reset, wrapping at 2^32
+     - Flits whose second beat has left since core reset, wrapping at 2^32
 
 Writes to read-only registers are ignored.
 
@@ -585,7 +586,8 @@ Descriptor
    * - 57
      - ``drop``: read nothing and send nothing (peer out of range)
    * - 63:58
-     - ``flits - 1``, ``ceil(w*h*d / 8) - 1``; bit 63 is always 0
+     - ``flits - 1``, ``ceil(w*h*d / 8) - 1``; bit 63 is always 0. The
+       slice does not use this field, since it counts its own flits
 
 Every block with a valid geometry gets at least one descriptor, and exactly one
 with ``last`` set. Descriptors refer to the oldest block that has not been
