@@ -1,0 +1,798 @@
+
+  // cuts every step on one axis, from step up to below limit
+  function automatic void even_cuts(resharder_config setup, int axis, int step, int limit);
+    setup.ncut[axis] = 0;
+    for (int v = step; v < limit && setup.ncut[axis] < 16; v += step) begin
+      setup.cut[axis][setup.ncut[axis]] = v;
+      setup.ncut[axis]++;
+    end
+  endfunction
+
+  function automatic void set_strides(resharder_config setup, int base, int x, int y, int z);
+    setup.peer_base = base;
+    setup.stride[0] = x;
+    setup.stride[1] = y;
+    setup.stride[2] = z;
+  endfunction
+
+  // the first read after a reset returns 0, the second the identity
+  task automatic check_identity();
+    logic [31:0] value;
+    bit overrun;
+    for (int n = 0; n < NODES; n++)
+      ring_post_read(n, ADDRESS_ID);
+    for (int n = 0; n < NODES; n++)
+      ring_post_read(n, ADDRESS_ID);
+    ring_idle();
+  endtask
+
+  task automatic report_rate(string name, int first_of[4], int blocks);
+    int stop_of[4];
+    int start_of[4];
+    real rate;
+    for (int s = 0; s < 4; s++) begin
+      start_of[s] = first_of[s] + 1;
+      stop_of[s] = first_of[s] + blocks - 1;
+    end
+    rate = lowest_rate(start_of, stop_of);
+    note($sformatf("MEASURE %s bytes_per_cycle %0.2f latency_cycles %0d", name, rate, latency_max));
+  endtask
+
+  // one block alone on slice 0, with an idle output
+  task automatic isolated_latency(string name, resharder_command command);
+    latency_reset();
+    void'(add_job(command));
+    quiesce();
+    note($sformatf("MEASURE %s isolated_latency_cycles %0d", name, latency_max));
+  endtask
+
+  task automatic workload_section(string name, resharder_config setup, int wx, int wy, int wz, bit order, int blocks);
+    int first_of[4];
+    quiesce();
+    write_config(setup);
+    mark(first_of);
+    latency_reset();
+    for (int k = 0; k < blocks; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(make_box(0, wx, 0, wy, 0, wz, s, order)));
+    quiesce();
+    report_rate(name, first_of, blocks);
+    isolated_latency(name, make_box(0, wx, 0, wy, 0, wz, 0, order));
+  endtask
+
+  task automatic test_workload();
+    resharder_config setup = new();
+    int shapes[7][3] = '{'{8, 4, 8}, '{16, 4, 4}, '{8, 8, 4}, '{16, 8, 2}, '{32, 4, 2}, '{16, 16, 1}, '{32, 8, 1}};
+    int first_of[4];
+    int stop_of[4];
+    int blocks = 40;
+    real rate;
+    nic_setup(48, 0, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+    check_identity();
+    even_cuts(setup, 0, 8, 64);
+    even_cuts(setup, 1, 4, 32);
+    even_cuts(setup, 2, 2, 16);
+    set_strides(setup, 0, 1, 8, 0);
+    write_config(setup);
+    latency_on = 1;
+    latency_reset();
+    for (int k = 0; k < blocks; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        int shape = random.below(7);
+        int wx = shapes[shape][0];
+        int wy = shapes[shape][1];
+        int wz = shapes[shape][2];
+        int x = 8 * random.below((64 - wx) / 8 + 1);
+        int y = 4 * random.below((32 - wy) / 4 + 1);
+        int z = wz == 1 ? random.below(16) : 2 * random.below((16 - wz) / 2 + 1);
+        void'(add_job(make_box(x, wx, y, wy, z, wz, s, random.chance(50))));
+      end
+    end
+    quiesce();
+    for (int s = 0; s < 4; s++) begin
+      first_of[s] = 4;
+      stop_of[s] = blocks - 4;
+    end
+    rate = lowest_rate(first_of, stop_of);
+    for (int s = 0; s < 4; s++)
+      note($sformatf("MEASURE workload slice %0d bytes_per_cycle %0.2f", s, slice_rate(s, 4, blocks - 4)));
+    $display("FIGURE slice_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE slice_latency_cycles %0d", latency_max);
+    latency_on = 0;
+    check_registers();
+  endtask
+
+  task automatic test_narrow();
+    resharder_config setup;
+    nic_setup(48, 0, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+    latency_on = 1;
+    for (int w = 1; w <= 3; w++) begin
+      setup = new();
+      even_cuts(setup, 0, w, 8 * w);
+      set_strides(setup, 0, 1, 0, 0);
+      workload_section($sformatf("row width %0d B", 8 * w), setup, 8 * w, w == 3 ? 8 : 256 / (8 * w), 1, 0, 6);
+    end
+    for (int h = 1; h <= 3; h++) begin
+      setup = new();
+      even_cuts(setup, 1, h, 8 * h);
+      set_strides(setup, 0, 0, 1, 0);
+      workload_section($sformatf("column height %0d rows", h), setup, h == 3 ? 8 : 256 / (8 * h), 8 * h, 1, 1, 6);
+    end
+
+    // 2- and 3-chunk rows in both orders, and partial sub-blocks for one peer
+    setup = new();
+    even_cuts(setup, 0, 2, 32);
+    set_strides(setup, 3, 0, 0, 0);
+    quiesce();
+    write_config(setup);
+    isolated_latency("row width 16 B one peer", make_box(0, 16, 0, 16, 0, 1, 0, 0));
+    isolated_latency("column width 16 B one peer", make_box(0, 16, 0, 16, 0, 1, 0, 1));
+    isolated_latency("row width 16 B partial flits", make_box(0, 16, 0, 3, 0, 1, 0, 0));
+    setup = new();
+    even_cuts(setup, 0, 3, 48);
+    set_strides(setup, 7, 0, 0, 0);
+    quiesce();
+    write_config(setup);
+    isolated_latency("row width 24 B one peer", make_box(0, 24, 0, 8, 0, 1, 0, 0));
+    isolated_latency("column width 24 B one peer", make_box(0, 24, 0, 8, 0, 1, 0, 1));
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(make_box(0, 9, 0, 1, 0, 1, s, 0)));
+      void'(add_job(make_box(1, 14, 0, 1, 0, 1, s, 0)));
+      void'(add_job(make_box(0, 9, 0, 2, 0, 2, s, 1)));
+    end
+    quiesce();
+    latency_on = 0;
+    check_registers(0);
+  endtask
+
+  task automatic test_column();
+    resharder_config setup = new();
+    int pitch[4] = '{3, 8, 32, 64};
+    nic_setup(48, 0, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+    latency_on = 1;
+
+    // whole blocks in column order at four row pitches
+    set_strides(setup, 11, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      int rows = pitch[i] == 3 ? 64 : 256 / pitch[i];
+      workload_section($sformatf("column pitch %0d B", 8 * pitch[i]), setup, pitch[i], rows, 1, 1, 6);
+    end
+
+    // a box of 8 planes of 8 rows of 4 chunks, cut after every row
+    setup = new();
+    even_cuts(setup, 1, 1, 8);
+    set_strides(setup, 20, 0, 1, 0);
+    workload_section("column box 4x8x8 cut every row", setup, 4, 8, 8, 1, 6);
+
+    // rows of 10 and 12 chunks that straddle beats
+    setup = new();
+    set_strides(setup, 5, 1, 1, 1);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(make_box(0, 10, 0, 25, 0, 1, s, 0)));
+      void'(add_job(make_box(0, 10, 0, 25, 0, 1, s, 1)));
+      void'(add_job(make_box(0, 12, 0, 21, 0, 1, s, 0)));
+      void'(add_job(make_box(0, 12, 0, 21, 0, 1, s, 1)));
+    end
+    quiesce();
+    setup = new();
+    setup.ncut[0] = 1;
+    setup.cut[0][0] = 5;
+    setup.ncut[1] = 2;
+    setup.cut[1][0] = 7;
+    setup.cut[1][1] = 3;
+    set_strides(setup, 30, 1, 2, 0);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(make_box(0, 10, 0, 25, 0, 1, s, 0)));
+      void'(add_job(make_box(0, 10, 0, 25, 0, 1, s, 1)));
+      void'(add_job(make_box(0, 12, 0, 21, 0, 1, s, 0)));
+      void'(add_job(make_box(0, 12, 0, 21, 0, 1, s, 1)));
+      void'(add_job(make_box(2, 12, 1, 21, 0, 1, s, 1)));
+    end
+    quiesce();
+    latency_on = 0;
+    check_registers(0);
+  endtask
+
+  // a mixed box for the random and reset runs
+  function automatic resharder_command random_box(int slice, int span = 40);
+    int wx;
+    int wy;
+    int wz;
+    wx = random.between(1, 24);
+    wy = random.between(1, 256 / wx > 24 ? 24 : 256 / wx);
+    wz = random.between(1, 256 / (wx * wy) > 8 ? 8 : 256 / (wx * wy));
+    return make_box(random.below(span), wx, random.below(span), wy, random.below(span / 4), wz, slice, random.chance(50));
+  endfunction
+
+  function automatic resharder_config random_config(int peers_over);
+    resharder_config setup = new();
+    for (int axis = 0; axis < 3; axis++) begin
+      setup.ncut[axis] = random.chance(10) ? 0 : random.between(1, axis == 2 ? 4 : 8);
+      if (random.chance(5))
+        setup.ncut[axis] = random.between(17, 31);
+      for (int i = 0; i < 16; i++)
+        setup.cut[axis][i] = random.below(axis == 2 ? 12 : 48);
+    end
+    setup.peer_base = random.below(peers_over ? 128 : 8);
+    setup.stride[0] = random.below(peers_over ? 128 : 5);
+    setup.stride[1] = random.below(peers_over ? 128 : 5);
+    setup.stride[2] = random.below(peers_over ? 128 : 3);
+    return setup;
+  endfunction
+
+  // waits for an edge at which both valid and ready of the chosen port are 1, and asserts core reset just ahead of it
+  task automatic core_reset_at_transfer(int port, real length);
+    forever begin
+      @(posedge core_clk);
+      #(period_ns - 0.1);
+      if (port == 4 && cmd_tvalid && cmd_tready && command_index == 0 && !command_jobs[0].started())
+        break;
+      if (port < 4 && act_tvalid[port] && act_tready[port] && block_index[port] == 0)
+        break;
+      if (port >= 5 && flit_valid[port-5] && flit_ready[port-5])
+        break;
+    end
+    note($sformatf("core reset at a transfer on port %0d", port));
+    core_reset_pulse(length);
+  endtask
+
+  task automatic test_reset();
+    int ports[4] = '{4, 0, 5, 8};
+    resharder_config setup;
+    logic [31:0] value;
+    bit overrun;
+    tb_ring_packet packet;
+    nic_setup(40, 3, 4, 80);
+    sources(10, 10);
+    bring_up(30.0);
+    setup = random_config(0);
+    write_config(setup);
+
+    // core reset as a beat moves on each data interface, with credits outstanding
+    foreach (ports[i]) begin
+      int port = ports[i];
+      for (int k = 0; k < 12; k++)
+        for (int s = 0; s < 4; s++)
+          void'(add_job(random_box(s)));
+      if (port == 4)
+        sources(0, 10);
+      else if (port < 4)
+        sources(10, 0);
+      wait_cycles(300);
+      core_reset_at_transfer(port, 25.0);
+      sources(10, 10);
+      quiesce();
+      check_registers(port == 8);
+      setup = random_config(0);
+      write_config(setup);
+    end
+
+    // ring reset alone in mid-traffic, across a byte on the ring and an open write
+    for (int k = 0; k < 16; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(random_box(s)));
+    wait_cycles(200);
+    ring_write(0, ADDRESS_CUT + 15, 16'h1234);
+    ring_idle();
+    packet = ring_send(RING_WRITE, 0, ADDRESS_CUT + 15, 16'habcd);
+    while (packet.edge_in[7] == 0 || ring_cycle < packet.edge_in[7] + 2)
+      @(posedge ring_clk);
+    #(3.0);
+    ring_reset_pulse(20.0);
+    ring_wait_allowed();
+    ring_read(0, ADDRESS_CUT + 15, value, overrun);
+    if (value !== 0)
+      fail($sformatf("first read after ring reset returned %h, expected 0", value));
+    ring_read(0, ADDRESS_CUT + 15, value, overrun);
+    if (value !== 32'h1234 && value !== 32'habcd)
+      fail($sformatf("a write cut by ring reset left %h, expected 1234 or abcd", value));
+    shadow[ADDRESS_CUT + 15] = value;
+    shadow_known[ADDRESS_CUT + 15] = 1;
+    quiesce();
+
+    // ring reset while a byte moves out
+    for (int k = 0; k < 4; k++)
+      ring_post_read(3, ADDRESS_ID);
+    while (ring_out_valid !== 1)
+      @(posedge ring_clk);
+    #(9.5);
+    ring_reset_pulse(20.0);
+    check_identity();
+
+    // a ring access in the first ring cycle after core reset ends
+    wait_cycles(50);
+    core_reset_pulse(30.0);
+    void'(ring_send(RING_WRITE, 0, ADDRESS_PEER_BASE, 32'h15));
+    void'(ring_send(RING_READ, 0, ADDRESS_PEER_BASE, 0));
+    ring_read(0, ADDRESS_PEER_BASE, value, overrun);
+    if (value !== 32'h15)
+      fail($sformatf("write right after core reset read back %h, expected 15", value));
+    ring_write(0, ADDRESS_PEER_BASE, 0);
+    ring_idle();
+
+    // traffic after all of it
+    setup = random_config(0);
+    write_config(setup);
+    for (int k = 0; k < 6; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(random_box(s)));
+    check_registers();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    bit overrun;
+    logic [31:0] first;
+    tb_ring_packet packet;
+    nic_setup(48, 0, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+
+    // first reads return 0, then every node names itself
+    check_identity();
+
+    // fields, masks, read-only and unmapped registers
+    ring_write(0, ADDRESS_PEER_BASE, 32'hffff_ffff);
+    ring_write(0, ADDRESS_STRIDE, 32'hffff_ffff);
+    ring_write(0, ADDRESS_NCUT, 32'hffff_ffff);
+    ring_write(0, ADDRESS_CUT + 3, 32'hffff_ffff);
+    ring_write(0, ADDRESS_CUT + 16 + 15, 32'h1357_9bdf);
+    ring_write(0, ADDRESS_CUT + 32 + 7, 32'h0000_8001);
+    ring_write(0, ADDRESS_ID, 32'h0);
+    ring_write(0, 16'h0007, 32'hffff_ffff);
+    ring_write(0, ADDRESS_LAST_BASE, 32'hffff_ffff);
+    ring_write(1, ADDRESS_FLITS, 32'hffff_ffff);
+    ring_write(2, 16'h0003, 32'hffff_ffff);
+    ring_post_read(0, ADDRESS_PEER_BASE);
+    ring_post_read(0, ADDRESS_STRIDE);
+    ring_post_read(0, ADDRESS_NCUT);
+    ring_post_read(0, ADDRESS_CUT + 3);
+    ring_post_read(0, ADDRESS_CUT + 16 + 15);
+    ring_post_read(0, ADDRESS_CUT + 32 + 7);
+    ring_post_read(0, ADDRESS_ID);
+    ring_post_read(0, 16'h0007);
+    ring_post_read(0, 16'h00ff);
+    ring_post_read(0, ADDRESS_CREDIT + 64);
+    ring_post_read(0, ADDRESS_CREDIT + 127);
+    ring_post_read(0, 16'h0180);
+    ring_post_read(0, 16'h8010);
+    ring_post_read(0, ADDRESS_ID);
+    ring_post_read(1, ADDRESS_FLITS);
+    ring_post_read(2, 16'h0003);
+    ring_post_read(2, 16'h0100);
+    ring_post_read(1, ADDRESS_ID);
+    ring_post_read(2, ADDRESS_ID);
+
+    // a read to another node in between leaves the read-return register alone
+    ring_post_read(4, ADDRESS_ID);
+    ring_post_read(0, ADDRESS_PEER_BASE);
+    ring_post_read(3, 16'h0004);
+    ring_post_read(4, ADDRESS_STATUS);
+    ring_post_read(0, ADDRESS_ID);
+    ring_post_read(3, ADDRESS_ID);
+    ring_post_read(3, ADDRESS_ID);
+
+    // other commands, far nodes and gaps inside packets
+    void'(ring_send(8'h00, 0, ADDRESS_PEER_BASE, 32'h55));
+    void'(ring_send(8'h7f, 2, ADDRESS_ID, 32'h1));
+    void'(ring_send(8'h03, 1, ADDRESS_STATUS, 32'h1));
+    void'(ring_send(RING_WRITE, 5, ADDRESS_PEER_BASE, 32'h22));
+    void'(ring_send(RING_READ, 200, ADDRESS_PEER_BASE, 32'h33));
+    ring_idle();
+    ring_gaps = 1;
+    for (int i = 0; i < 6; i++) begin
+      ring_write(0, ADDRESS_CUT + i, 16'h100 + i);
+      ring_post_read(random.below(NODES), ADDRESS_ID);
+    end
+    for (int i = 0; i < 6; i++)
+      ring_post_read(0, ADDRESS_CUT + i);
+    ring_post_read(0, ADDRESS_ID);
+    ring_idle();
+    ring_gaps = 0;
+
+    // back-to-back packets to one node at the minimum spacing
+    ring_write(0, ADDRESS_PEER_BASE, 32'h21);
+    ring_write(0, ADDRESS_STRIDE, 32'h0003_0201);
+    ring_write(0, ADDRESS_CUT + 1, 32'h0007);
+    ring_post_read(0, ADDRESS_PEER_BASE);
+    ring_post_read(0, ADDRESS_STRIDE);
+    ring_post_read(0, ADDRESS_CUT + 1);
+    ring_post_read(0, ADDRESS_ID);
+    ring_post_read(2, ADDRESS_ID);
+    ring_post_read(2, ADDRESS_FLITS);
+    ring_post_read(2, ADDRESS_ID);
+    ring_idle();
+
+    // packets during a long core reset are dropped and set the overrun flag
+    safe_moment();
+    core_reset_assert();
+    repeat (3)
+      @(posedge ring_clk);
+    ring_write(0, ADDRESS_PEER_BASE, 32'h33);
+    ring_write(0, ADDRESS_PEER_BASE, 32'h34);
+    ring_write(0, ADDRESS_STRIDE, 32'h44);
+    ring_post_read(1, ADDRESS_ID);
+    ring_post_read(1, ADDRESS_ID);
+    ring_idle();
+    #(50.0);
+    safe_moment();
+    core_reset_release();
+    repeat (4)
+      @(posedge ring_clk);
+    ring_read(0, ADDRESS_PEER_BASE, value, overrun);
+    if (value !== 0 || overrun !== 1)
+      fail($sformatf("first read after dropped writes: data %h overrun %0d, expected 0 and 1", value, overrun));
+    ring_read(0, ADDRESS_STRIDE, value, overrun);
+    if (value !== 0 || overrun !== 0)
+      fail($sformatf("PEER_BASE after dropped writes: %h overrun %0d, expected 0 and 0", value, overrun));
+    ring_read(1, ADDRESS_ID, value, overrun);
+    if (overrun !== 1)
+      fail("slice 0 node dropped reads during core reset without setting its overrun flag");
+    ring_read(0, ADDRESS_ID, value, overrun);
+    if (value !== 0)
+      fail($sformatf("STRIDE after dropped writes: %h, expected 0", value));
+
+    // an access at exactly the third ring edge after ring reset, alone and with core reset
+    for (int both = 0; both < 2; both++) begin
+      ring_write(0, ADDRESS_PEER_BASE, 32'h0a);
+      ring_idle();
+      #(7.3);
+      if (both)
+        both_reset_pulse(20.0);
+      else
+        ring_reset_pulse(20.0);
+      ring_wait_allowed();
+      packet = ring_send(RING_READ, 4, ADDRESS_ID, 0);
+      void'(ring_send(RING_WRITE, 0, ADDRESS_STRIDE, 32'h0001_0203));
+      ring_post_read(4, ADDRESS_ID);
+      ring_post_read(0, ADDRESS_STRIDE);
+      ring_post_read(0, ADDRESS_PEER_BASE);
+      ring_post_read(0, ADDRESS_ID);
+      ring_idle();
+      if (packet.edge_in[0] != ring_release_cycle + 2)
+        fail($sformatf("the first packet after ring reset was sampled at ring edge %0d, not the third after release (%0d)",
+                       packet.edge_in[0], ring_release_cycle + 2));
+    end
+
+    // traffic with the ring busy
+    begin
+      resharder_config setup = new();
+      even_cuts(setup, 0, 4, 40);
+      set_strides(setup, 1, 1, 0, 0);
+      write_config(setup);
+      for (int k = 0; k < 4; k++)
+        for (int s = 0; s < 4; s++)
+          void'(add_job(random_box(s)));
+      for (int k = 0; k < 8; k++)
+        ring_post_read(random.below(NODES), ADDRESS_ID);
+      check_registers();
+    end
+  endtask
+
+  // resets at their minimum length, alone and together, and across a ring write handshake
+  task automatic test_reset_min();
+    resharder_config setup;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] fresh;
+    bit overrun;
+    tb_ring_packet packet;
+    real step;
+    real offset;
+    nic_setup(40, 0, 15, 90);
+    sources(5, 5);
+    bring_up(20.0);
+    check_identity();
+    setup = random_config(0);
+    write_config(setup);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 4; k++)
+        for (int s = 0; s < 4; s++)
+          void'(add_job(random_box(s)));
+      wait_cycles(100 + random.below(100));
+      if (kind == 0)
+        core_reset_pulse(20.0);
+      else if (kind == 1)
+        ring_reset_pulse(20.0);
+      else
+        both_reset_pulse(20.0);
+      check_identity();
+      quiesce();
+      if (kind != 1)
+        write_config(setup);
+    end
+    check_registers(0);
+
+    // the reset falls in every part of a write handshake; offsets are in steps of a third of a ring cycle
+    step = 10.0 / 3.0;
+    offset = 0.1 + (seed % 7) * 0.45;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 21; k++) begin
+        old = shadow[ADDRESS_CUT + 15];
+        fresh = 32'(random.below(65536));
+        packet = ring_send(RING_WRITE, 0, ADDRESS_CUT + 15, fresh);
+        while (packet.edge_in[7] == 0 || ring_cycle < packet.edge_in[7])
+          @(posedge ring_clk);
+        #(k * step + offset);
+        if (kind == 0)
+          core_reset_pulse(20.0);
+        else if (kind == 1)
+          ring_reset_pulse(20.0);
+        else
+          both_reset_pulse(20.0);
+        ring_wait_allowed();
+        ring_get(0, ADDRESS_CUT + 15, value);
+        if (kind == 1 && value !== old && value !== fresh)
+          fail($sformatf("ring reset %0d steps into a write left %h, expected %h or %h", k, value, old, fresh));
+        if (kind != 1 && value !== 0)
+          fail($sformatf("%s reset %0d steps into a write left %h, expected 0", kind == 0 ? "core" : "both", k, value));
+        shadow[ADDRESS_CUT + 15] = value;
+        shadow_known[ADDRESS_CUT + 15] = 1;
+        fresh = 32'(random.below(65536));
+        ring_write(0, ADDRESS_CUT + 15, fresh);
+        ring_post_read(0, ADDRESS_CUT + 15);
+        ring_post_read(4, ADDRESS_ID);
+        ring_post_read(0, ADDRESS_ID);
+        ring_idle();
+      end
+    end
+
+    // traffic still flows
+    quiesce();
+    setup = random_config(0);
+    write_config(setup);
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(random_box(s)));
+    check_registers();
+  endtask
+
+  task automatic test_backpressure();
+    resharder_config setup = new();
+    nic_setup(48, 0, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+    even_cuts(setup, 0, 8, 64);
+    even_cuts(setup, 1, 4, 32);
+    set_strides(setup, 0, 1, 8, 0);
+    write_config(setup);
+    for (int k = 0; k < 10; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(make_box(8 * random.below(4), 16, 4 * random.below(4), 8, 0, 2, s, random.chance(50))));
+
+    // each slice held off for a long stretch, one at a time and then all together
+    for (int s = 0; s < 4; s++) begin
+      ready_low[s] = 1;
+      wait_cycles(600);
+      ready_low[s] = 0;
+      wait_cycles(100);
+    end
+    for (int s = 0; s < 4; s++)
+      ready_low[s] = 1;
+    wait_cycles(1500);
+    for (int s = 0; s < 4; s++)
+      ready_low[s] = 0;
+    quiesce();
+
+    // random ready, with bursts of stalls
+    for (int s = 0; s < 4; s++)
+      ready_percent[s] = 30 + 20 * s;
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(random_box(s)));
+    repeat (6) begin
+      wait_cycles(150);
+      ready_low[random.below(4)] = 1;
+      wait_cycles(200);
+      for (int s = 0; s < 4; s++)
+        ready_low[s] = 0;
+    end
+    quiesce();
+    check_registers();
+  endtask
+
+  task automatic test_credits();
+    resharder_config setup = new();
+    logic [31:0] value;
+    bit overrun;
+    int peer;
+
+    // starvation: 32 credits a peer and a slow drain
+    nic_setup(32, 6, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+    set_strides(setup, 0, 1, 0, 0);
+    even_cuts(setup, 0, 16, 48);
+    write_config(setup);
+    for (int k = 0; k < 6; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(make_box(16 * random.below(3), 16, 0, 16, 0, 1, s, random.chance(50))));
+    quiesce();
+    check_registers();
+
+    // single-chunk sub-blocks for one peer with one credit returned per cycle
+    setup = new();
+    even_cuts(setup, 0, 1, 8);
+    even_cuts(setup, 1, 1, 8);
+    set_strides(setup, 5, 0, 0, 0);
+    for (int p = 0; p < 128; p++)
+      capacity[p] = 3;
+    drain_interval = 0;
+    return_max = 1;
+    return_gap = 50;
+    quiesce();
+    write_config(setup);
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < 4; s++)
+        void'(add_job(make_box(0, 8, 0, 8, 0, 1, s, random.chance(50))));
+    quiesce();
+    check_registers();
+
+    // a count driven to 255 and past it
+    return_max = 15;
+    return_gap = 0;
+    for (int p = 0; p < 128; p++)
+      capacity[p] = 40;
+    peer = 9;
+    for (int i = 0; i < 18; i++) begin
+      extra_peer.push_back(peer);
+      extra_count.push_back(15);
+    end
+    extra_peer.push_back(64);
+    extra_count.push_back(3);
+    extra_peer.push_back(127);
+    extra_count.push_back(15);
+    extra_peer.push_back(peer + 1);
+    extra_count.push_back(0);
+    wait_cycles(40);
+    check_registers();
+
+    // traffic from a full count, and traffic to peers beyond the table
+    setup = new();
+    even_cuts(setup, 0, 8, 32);
+    set_strides(setup, 9, 0, 0, 0);
+    write_config(setup);
+    for (int s = 0; s < 4; s++)
+      void'(add_job(make_box(0, 32, 0, 8, 0, 1, s, 0)));
+    quiesce();
+    setup = new();
+    even_cuts(setup, 0, 4, 32);
+    set_strides(setup, 60, 1, 0, 0);
+    write_config(setup);
+    for (int s = 0; s < 4; s++)
+      void'(add_job(make_box(0, 32, 0, 8, 0, 1, s, 1)));
+    check_registers();
+  endtask
+
+  task automatic test_malformed();
+    resharder_config setup = new();
+    resharder_command command;
+    nic_setup(48, 0, 15, 100);
+    sources(0, 0);
+    bring_up(40.0);
+    even_cuts(setup, 0, 4, 32);
+    even_cuts(setup, 2, 2, 8);
+    set_strides(setup, 60, 1, 0, 9);
+    write_config(setup);
+
+    // boxes that are empty, inverted or too large, between good ones
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(random_box(s)));
+      void'(add_job(make_box(3, 0, 0, 4, 0, 1, s, 0), 1));
+      void'(add_job(random_box(s)));
+      command = make_box(0, 4, 9, 4, 0, 1, s, 1);
+      command.high[1] = 5;
+      void'(add_job(command, 2));
+      void'(add_job(make_box(0, 16, 0, 16, 0, 2, s, 0), 128));
+      void'(add_job(make_box(0, 1, 0, 1, 0, 0, s, 0), 1));
+      void'(add_job(make_box(0, 257, 0, 1, 0, 1, s, 1), 65));
+      void'(add_job(random_box(s)));
+    end
+    check_registers();
+
+    // peers beyond the table and reserved bits
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 3; k++) begin
+        command = make_box(random.below(8), 32, 0, 4, 0, 2, s, random.chance(50));
+        command.reserved0 = 16'(random.next());
+        command.reserved1 = 13'(random.next());
+        void'(add_job(command));
+      end
+    check_registers();
+
+    // misplaced tlast on the command stream
+    void'(add_job(random_box(0)));
+    void'(add_bad_command(random_box(1), 0, 0));
+    void'(add_job(random_box(1)));
+    void'(add_bad_command(random_box(2), 1, 0));
+    void'(add_job(random_box(2)));
+    void'(add_bad_command(random_box(3), 2, 1));
+    void'(add_job(random_box(3)));
+    void'(add_bad_command(random_box(0), 2, 3));
+    void'(add_job(random_box(0)));
+    check_registers();
+    void'(add_bad_command(random_box(0), 1, 0));
+    void'(add_bad_command(random_box(1), 0, 0));
+    void'(add_job(random_box(1)));
+    check_registers();
+
+    // early and late tlast on the activation streams
+    setup = new();
+    set_strides(setup, 2, 0, 0, 0);
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      resharder_command early = make_box(0, 16, 0, 8, 0, 1, s, s % 2);
+      void'(add_job(early, 32 - 5 * s - 3));
+      void'(add_job(random_box(s)));
+      check_registers(0);
+      command = random_box(s);
+      void'(add_job(command, command.beats() + random.between(1, 3)));
+      void'(add_job(random_box(s)));
+    end
+    check_registers();
+
+    // more than sixteen cuts and no cuts at all
+    setup = new();
+    for (int i = 0; i < 16; i++)
+      setup.cut[0][i] = 31 - 2 * i;
+    setup.ncut[0] = 31;
+    setup.ncut[1] = 0;
+    setup.ncut[2] = 17;
+    for (int i = 0; i < 16; i++)
+      setup.cut[2][i] = i % 3;
+    set_strides(setup, 0, 3, 0, 1);
+    write_config(setup);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 3; k++)
+        void'(add_job(random_box(s)));
+    check_registers();
+  endtask
+
+  task automatic test_random();
+    resharder_config setup;
+    nic_setup(40, 0, 15, 100);
+    bring_up(30.0);
+    check_identity();
+    for (int phase = 0; phase < 6; phase++) begin
+      setup = random_config(random.chance(40));
+      nic_setup(random.between(32, 60), random.below(4), random.between(1, 15), random.between(30, 100));
+      return_gap = random.below(50);
+      sources(random.below(40), random.below(40));
+      write_config(setup);
+      for (int k = 0; k < 8; k++) begin
+        int s = random.below(4);
+        int pick = random.below(100);
+        if (pick < 80)
+          void'(add_job(random_box(s)));
+        else if (pick < 85)
+          void'(add_job(make_box(random.below(10), random.below(2), random.below(10), 3, 0, 1, s, 0), random.between(1, 3)));
+        else if (pick < 90)
+          void'(add_bad_command(random_box(s), random.below(2), 0));
+        else if (pick < 95) begin
+          resharder_command command = random_box(s);
+          void'(add_job(command, random.between(1, command.beats() + 3)));
+        end
+        else
+          void'(add_job(make_box(random.below(8), random.between(8, 32), 0, random.between(9, 32), 0, 1, s, 1), 2));
+      end
+      if (phase == 3) begin
+        wait_cycles(random.between(50, 400));
+        if (random.chance(50))
+          core_reset_pulse(random.between(20, 40));
+        else
+          ring_reset_pulse(random.between(20, 40));
+        check_identity();
+      end
+      check_registers(phase == 5);
+    end
+  endtask
