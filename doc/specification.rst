@@ -11,26 +11,35 @@ given in Interface of the activation resharder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 16 24 12
+   :widths: 10 16 16 12 12 22 12
 
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells after synthesis
+     - Cells placed
      - Macros
-     - Routing
+     - Signal layers
    * - Top
      - ``resharder``
      - 1
-     - 17,000 of its own
+     - 17,035 of its own
+     - 26,001
      - 5 x ``fakeregfile_128x64``
-     - M1 to M7
+     - M2 to M7
    * - Partition
      - ``resharder_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 25,000
+     - 32,269
+     - 37,030
      - 8 x ``fakeregfile_64x64``
-     - M1 to M6
+     - M2 to M6
+
+The top's counts are from run 10 and the slice's from run 4 of Runs. Placed
+counts leave out the tap cells. All cells together come to about 174,000
+placed (4 x 37,030 + 26,001), against 117,000 planned from estimates of
+25,000 cells a slice and 17,000 at the top. Section Sizing gives the reason.
+M1 holds the supply rails and the pins inside the cells.
 
 Both macros are 1R1W register files with a synchronous read. Their pins are on
 the west edge of the macro. The ``fakeregfile_64x64`` is 8.36 x 28 um and the
@@ -696,83 +705,120 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice is sized for 46% utilization at an aspect of about 2:1, long west to
-east. For the cell area ``A`` (all flops counted as scan flops), the growth
+east. With the cell area ``A`` (every flop counted as a scan flop), the growth
 ``G`` for scan stitching, the clock tree and repair, and the macro area ``M``:
 
 ::
 
    core area  C = (1 + G) * A / 0.46 + M
-   width      W = sqrt(2 * C),  height  H = W / 2
+   width      W = sqrt(2 * C),  height  H = C / W
 
-The first estimate is 25,000 cells, of which about 2,600 are scan flops:
+``G`` is 20%. The flops are swapped for scan flops after the floorplan, so
+``A`` is taken from the synthesized netlist as ``A = S + F * (s - a)``, where
+``S`` is its cell area, ``F`` the number of its flops that have a scan twin,
+``a`` their mean area and ``s`` the area of the scan flop (``SDFHx1``,
+0.3645 um2). ``W`` is rounded up to the site grid and ``H`` up to an even
+number of rows. The floorplan script derives the outline in this way from
+every synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan (estimate)
+     - Measured
+   * - Cells after synthesis
+     - 25,000
+     - 32,269
+   * - Flops
+     - 2,600
+     - 9,574
+   * - Clock gates
+     - not counted
+     - 74
+   * - Cell area after synthesis ``S`` (um2)
+     - not counted
+     - 5,419
+   * - Cell area with scan flops ``A`` (um2)
+     - 3,176
+     - 6,115
+   * - Macro area ``M`` (um2)
+     - 1,873
+     - 1,873
+   * - Core area ``C`` (um2)
+     - 10,158
+     - 17,825
+   * - Outline ``W`` x ``H`` (um)
+     - 142 x 71
+     - 188.838 x 94.500
+   * - Cells placed
+     - not counted
+     - 37,030 and 2,744 taps
+   * - Placed cell area, taps included (um2)
+     - 3,811
+     - 6,513
+   * - Utilization
+     - 46.4%
+     - 40.8%
+
+The measured figures are those of run 4 of Runs, whose synthesis has given the
+same cell count since run 3. The first synthesis (run 1) gave 32,280 cells
+and an outline of 188.4 x 94.5 um, as Slice outline from the first synthesis
+records. Of the 9,574 flops, the 8 of the reset synchronizers have no scan
+twin and are left out of ``F``:
 
 ::
 
-   scan flops      2,600 x 0.36 um2        =    936 um2
-   other cells    22,400 x 0.10 um2        =  2,240 um2
-   A                                       =  3,176 um2  (0.127 um2 a cell)
-   M     8 x 8.36 x 28 um                  =  1,873 um2
+   A = 5,419 + 9,566 x (0.3645 - 0.2917)   =  6,115 um2
+   C = 1.2 x 6,115 / 0.46 + 1,873           = 17,825 um2
+   W = sqrt(2 x 17,825) = 188.81 um         -> 188.838 um (3,497 sites)
+   H = 17,825 / 188.81  =  94.40 um         ->  94.500 um (350 rows)
+   core area  188.838 x 94.500              = 17,845 um2
+
+Placement raised the cell area by 6.5% over ``A``, taps included, so 825 um2 of
+the 20% growth is left for the clock tree and the repairs after it before the
+slice reaches 46%.
+
+The slice is larger than planned because of its flops. The plan estimated
+2,600, and two fixes of the design review added registers that the estimate
+did not hold: the packer's buffer of 8 flits, which lets the read side run
+ahead of the output (DR-12), and the reorder register of 8 rows x 3 chunks for
+the narrow reads (DR-01). Flops are 30% of the cells and, as scan flops, 57% of
+the cell area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18
+   :widths: 30 14 56
 
-   * - Growth ``G``
-     - 20%
-     - 30%
-     - 40%
-   * - Placed cell area (um2)
-     - 3,811
-     - 4,129
-     - 4,446
-   * - Core less macros (um2)
-     - 8,285
-     - 8,976
-     - 9,666
-   * - Core area ``C`` (um2)
-     - 10,158
-     - 10,848
-     - 11,539
-   * - ``W`` x ``H`` (um)
-     - 142.5 x 71.3
-     - 147.3 x 73.6
-     - 151.9 x 76.0
-
-The outline is planned at 142 x 71 um, from the low end of the growth, which
-gives 46.4% utilization. The outline is derived again from the first
-synthesis's measured cell area and flop count. With ``S`` the synthesized
-cell area, ``F`` its flop count and ``a`` the mean area of its flops, the cell
-area is ``A = S + F * (0.36 - a)``, since the flops are swapped for scan flops
-after the floorplan. Both measured figures are stated here with the run that
-gave them.
-
-The registers that this specification fixes already hold about 3,100 flops,
-more than the estimate's 2,600:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Register
-     - Bits
+   * - Module
      - Flops
-   * - Input skid register, data and ``tlast``, two entries
-     - 257
-     - 514
-   * - Output skid register, data and side band, two entries
-     - 273
-     - 546
-   * - Read rotator register, 8 chunks
-     - 512
-     - 512
-   * - Reorder register, 8 rows x 3 chunks
-     - 1,536
-     - 1,536
-
-The packer's stages, the sequencer, the descriptor and geometry registers and
-the ring node come on top. Every 1,000 flops more add about
-``1,000 x 0.36 x 1.2 / 0.46 = 939 um2`` of core, or 6.6 um of height at a width
-of 142 um.
+     - Largest register
+   * - Packer
+     - 4,290
+     - 8 flits of 8 chunks, 4,096 flops
+   * - Reorder
+     - 2,210
+     - 8 rows x 3 chunks, 1,536 flops
+   * - Read rotator
+     - 571
+     - 8 chunks, 512 flops
+   * - Output stage
+     - 550
+     - Skid register, two entries of 273 bits
+   * - Sequencer
+     - 539
+     -
+   * - Input stage
+     - 517
+     - Skid register, two entries of 257 bits
+   * - Others
+     - 897
+     - Descriptor and tile intake, ring node, writer, registers, reset
+       synchronizers
+   * - Slice
+     - 9,574
+     -
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -780,7 +826,8 @@ Slice placement
 The eight macros sit flush with the north edge in four facing pairs. In each
 pair the west macro is mirrored about its vertical axis (MY), so both pin
 edges face a 12 um channel between them, and the pairs abut back to back. The
-macro row is ``4 x (8.36 + 12 + 8.36) = 114.9 um`` long and centred. A channel
+macro row is ``4 x (8.36 + 12 + 8.36) = 114.9 um`` long and centred, which
+leaves 37.0 um on either side. A channel
 holds only its pair's write multiplexers, the hold buffers at the macro inputs
 (about 50 ps each at every corner) and the write-mask ties.
 
@@ -791,6 +838,10 @@ macros block M1 to M4, and M5 is vertical, so only M6 runs west to east over
 them. The 256-bit write bus crosses the macros on M6 and drops into the
 channels. Read data and addresses leave the channels southwards on M3 and M5
 and run east below the macros on M2, M4 and M6.
+
+The global routes of the placed slice (run 4) have no overflow. The tightest
+spot, at 120% of what detailed routing can fill, lies over the macro row where
+the second and third bank pairs abut, and 3.9% of the slice is above 100%.
 
 Top outline
 ~~~~~~~~~~~
