@@ -635,7 +635,7 @@ Port budgets
 A budget is the outside world's share of a path at 1.05 GHz. It applies in
 both directions of its interface, so a ready output has the budget of its
 data. What is left of the 922 ps belongs to the level. The activation and flit
-paths cross the top through a port buffer and 3.5 um of wire, which is given
+paths cross the top through a port buffer and 3.51 um of wire, which is given
 25 ps, and the slice's budget is the top's budget plus those 25 ps.
 
 .. list-table::
@@ -846,13 +846,18 @@ the second and third bank pairs abut, and 3.9% of the slice is above 100%.
 Top outline
 ~~~~~~~~~~~
 
-The four slices are stacked north to south between port strips of 3.5 um on
-the west and east edges, which hold the port buffers of the activation and
-flit ports. ``u_slice2`` and ``u_slice3`` are flipped (MX), so all four slices
-have their south edges towards the middle band. The channels between
-``u_slice0`` and ``u_slice1`` and between ``u_slice2`` and ``u_slice3`` hold no
-cells. Wires to ``u_slice0`` and ``u_slice3``, and from the north strip to the
-middle band, cross the nearer slice on M7, which is vertical.
+The four slices are stacked north to south between port strips on the west and
+east edges, which hold the port buffers. ``u_slice2`` and ``u_slice3`` are
+flipped (MX), so all four slices have their south edges towards the middle
+band. The channels between ``u_slice0`` and ``u_slice1`` and between
+``u_slice2`` and ``u_slice3`` have no rows and hold no cells. Wires to
+``u_slice0`` and ``u_slice3``, and from the north edge to the middle band,
+cross the nearer slice on M7, which is vertical.
+
+The port strips, north strip, channels and middle band are planned at 3.5, 5, 8
+and 45 um. The floorplan rounds them up to the site grid (0.054 um) across the
+die and to the row grid (0.27 um) along it, which gives the sizes below (run 10
+of Runs).
 
 .. list-table::
    :header-rows: 1
@@ -862,117 +867,160 @@ middle band, cross the nearer slice on M7, which is vertical.
      - Height (um)
      - Contents
    * - North strip
-     - 5
-     - Command, ring and scan port buffers and input registers
+     - 5.13
+     - Ring output register
    * - ``u_slice0``
-     - 71
+     - 94.50
      - Slice, south edge down
    * - Channel
-     - 8
+     - 8.10
      - Wires only
    * - ``u_slice1``
-     - 71
+     - 94.50
      - Slice, south edge down
    * - Middle band
-     - 45
-     - Five ``fakeregfile_128x64`` in a row on the centre line, walker,
-       credit tracker, tile FIFOs, top ring node
+     - 45.09
+     - Five ``fakeregfile_128x64`` in a row on the centre line, command skid
+       register, intake, walker, credit tracker, tile FIFOs, top ring node
    * - ``u_slice2``
-     - 71
+     - 94.50
      - Slice flipped (MX), south edge up
    * - Channel
-     - 8
+     - 8.10
      - Wires only
    * - ``u_slice3``
-     - 71
+     - 94.50
      - Slice flipped (MX), south edge up
 
-The die is ``3.5 + 142 + 3.5 = 149 um`` wide and
-``5 + 4 x 71 + 2 x 8 + 45 = 350 um`` tall. The five macros take
-``5 x 8.36 x 33.6 = 1,405 um2`` of the band's 6,705 um2 and leave 5,300 um2,
-and the north strip adds 745 um2. The top's own cells, at the slice's
-0.127 um2 a cell, are ``17,000 x 0.127 = 2,160 um2``, or 2,590 to 3,020 um2
-after 20 to 40% growth, which is 43 to 50% of those 6,045 um2. The 2,136 port
-buffers (0.073 um2 each) fill about 8% of the two port strips.
+The die is ``3.51 + 188.838 + 3.51 = 195.858 um`` wide and
+``5.13 + 4 x 94.50 + 2 x 8.10 + 45.09 = 444.42 um`` tall.
+
+The command pins take the east end of the north edge. Their port buffers stand
+at the north end of the east port strip, the only row space on their way down,
+and the command skid register sits at the east end of the middle band beside
+the intake. The skid register is not placed in the north strip, because its
+ready input comes from the intake and selects all of its flops, and the
+intake's extent check reads its output register in the same cycle. In the
+north strip both paths would cross two slices (Command port and the top's long
+wires). The ring output register is held in the north strip beside its pins,
+because the placer would otherwise pull it towards the ring node of
+``u_slice3``. The ring and scan port buffers stand at the north end of the west
+port strip.
+
+The top's own cells have 11,085 um2 of rows: the band's 8,831 um2 less the five
+macros (``5 x 8.36 x 33.6 = 1,405 um2``), the north strip's 1,005 um2 and the
+port strips' 2,654 um2. The placed top (run 10) has 26,001 cells and 7,601
+taps, 3,808 um2, which fill 34% of these rows. Its utilization as defined above
+is 26.7%, because the core less the blocks (14,258 um2) takes in the channels
+as well. The floorplan check holds the slice to 46% and the top to 50%.
 
 Pins
 ~~~~
 
+Each group of pins is spread evenly over its stretch of edge, bus bits in
+order. West and east pins are on M4 and north and south pins on M5. Stretches
+are measured along the edge from its south or west end, on the outlines of
+runs 4 and 10 of Runs. The slice's west and east edges are 94.5 um long and
+its south edge 188.838 um.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 16 22
+   :widths: 10 42 10 22 16
 
    * - Edge
      - Slice ports
      - Pins
-     - Edge (um)
+     - Stretch (um)
      - Pitch (um)
    * - West
      - ``act_in_*`` (256 + 3)
      - 259
-     - 71
-     - 0.274
+     - 1.0 to 93.5
+     - 0.357
    * - East
      - ``flit_*`` (256 + 7 + 7 + 1 + 2 + 2)
      - 275
-     - 71
-     - 0.258
+     - 1.0 to 93.5
+     - 0.336
    * - South
-     - Descriptors 66, tile geometry 26, ring 18, scan 11, clocks and
-       resets 4
-     - 125
-     - 142
-     - 1.14
+     - Descriptors
+     - 66
+     - 37.8 to 90.4
+     - 0.80
+   * - South
+     - Clocks and resets
+     - 4
+     - 91.4 to 97.4
+     - 1.5
+   * - South
+     - Tile geometry 26, ring 18, scan 11
+     - 55
+     - 98.4 to 151.1
+     - 0.96
    * - North
      - None
      - 0
      -
      -
 
+The top's north edge is 195.858 um long. Its activation and flit pins lie level
+with their slice pins across the port strip, so they repeat the slice's
+stretches beside each slice, and the credit return, clock and reset pins are
+spread over the middle band less 2 um at either end.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 16 22
+   :widths: 10 42 10 22 16
 
    * - Edge
      - Top ports
      - Pins
-     - Edge (um)
+     - Stretch (um)
      - Pitch (um)
    * - North
-     - Command 67, ring 18, scan 11
-     - 96
-     - 149
-     - 1.55
+     - Ring
+     - 18
+     - 9.8 to 49.0
+     - 2.18
+   * - North
+     - Scan
+     - 11
+     - 58.8 to 88.1
+     - 2.67
+   * - North
+     - Command
+     - 67
+     - 107.7 to 190.0
+     - 1.23
    * - East
      - ``flitN_*`` beside each slice, 4 x 275
      - 1,100
-     - 4 x 71
-     - 0.258
+     - 4 x 92.5
+     - 0.336
    * - East
      - Credit return, at the middle band
      - 12
-     - 45
-     - 3.75
+     - 41.1
+     - 3.42
    * - West
      - ``act_inN_*`` beside each slice, 4 x 259
      - 1,036
-     - 4 x 71
-     - 0.274
+     - 4 x 92.5
+     - 0.357
    * - West
      - Clocks and resets, at the middle band
      - 4
-     - 45
-     - 11
+     - 41.1
+     - 10.3
    * - South
      - None
      - 0
      -
      -
 
-The slice has 659 pins and the top 2,248. The densest edge needs one pin per
-0.258 um, which is one per five M4 tracks (48 nm pitch) or one per four M6
-tracks (64 nm pitch). Each activation and flit pin of the top lies level with
-its slice pin across the port strip.
+The slice has 659 pins and the top 2,248. The densest edge is the flit edge,
+with one pin every 0.336 um, which is seven M4 tracks (48 nm pitch). The
+activation pins fall on every seventh or eighth M4 track.
 
 Power grid
 ~~~~~~~~~~
