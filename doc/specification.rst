@@ -695,6 +695,37 @@ In mode ``shift`` all ports have 4 ns outside each level. Inputs are driven by
 ``BUFx2_ASAP7_75t_R``. Outputs see 4 fF, and flit outputs 8 fF because the NIC
 lies across a channel.
 
+Placed timing
+~~~~~~~~~~~~~
+
+Both levels were placed at the slow corner with ideal clocks and timed on the
+placement estimate, which takes every wire at the mean resistance and
+capacitance of all layers, and on global routes, whose layers are known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Setup at SS
+     - Slice (run 4)
+     - Top (run 10)
+   * - Worst slack, placement estimate (ps)
+     - +43.1
+     - +21.9
+   * - Worst slack, global routes (ps)
+     - +45.6
+     - +5.0
+   * - Total negative slack (ps)
+     - 0
+     - 0
+
+At the top the worst path on global routes is the walker's compare-and-select
+loop, and on the placement estimate the descriptor ready of ``u_slice0`` into
+the fill count of its descriptor queue. The macros have a typical view only,
+and the top is timed with the slice's timing view from placement, so the top's
+figures are estimates. The clock tree, hold at the fast corner and detailed
+routing have not been run.
+
 Floorplan
 ---------
 
@@ -1040,14 +1071,41 @@ slice and 10 mW at the top.
 Sizing
 ------
 
-``NUM_PEERS`` sets the depth of the credit table (8 flops per peer). It is 64
-as planned, and any value from 32 to 128 is accepted. It is set from the
-first synthesis's cell count of the top: it stays at 64 if the top's cells fit
-the middle band and the north strip at the planned growth, and is lowered
-otherwise, not below 32. Port widths do not depend on it.
+``NUM_PEERS`` sets the depth of the credit table, with 9 flops per peer (the
+8-bit count and the decoded select of a credit return). Any value from 32 to
+128 is accepted, and port widths do not depend on it. It was set from the
+top's first synthesis. It stays at 64 when the top's cells fit the middle band
+and the north strip at the planned growth, and is lowered otherwise, not below
+32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_PEERS``
+     - Top cells after synthesis
+     - Top flops
+   * - 64
+     - 17,035
+     - 3,879
+   * - 32
+     - 15,886
+     - 3,591
+
+The count at 64 is that of run 10 of Runs. The count at 32 comes from a
+synthesis of the same RTL with only ``NUM_PEERS`` changed, which was not placed
+and is not listed in Runs. At 64 the top's count is nearest the planned 17,000,
+and its placed cells fill 34% of its rows (section Top outline), so
+``NUM_PEERS`` stays at 64.
+
+After synthesis the top has its planned size, and the total is off the planned
+117,000 cells through the slices alone (``4 x 32,269 + 17,035 = 146,111``).
+Placement adds buffers, inverters and tie cells, 4,761 in each slice and 8,966
+at the top, which gives the 174,000 placed cells of the first table.
 
 At most 35% of the cells of each level are SLVT. Flops and clock buffers are
-RVT, and LVT and SLVT cells are used on critical logic.
+RVT, and LVT and SLVT cells are used on critical logic. The placed slice has
+2.9% SLVT cells (run 4) and the placed top 9.3% (run 10).
 
 Provisions for the ECOs
 -----------------------
