@@ -4,8 +4,9 @@ Design review of the activation resharder
 The plan was checked against the requirements by working concrete cases
 through it, and every fault below was shown with its failing case. The fixes
 are part of Specification of the activation resharder. A second check of the
-fixed plan found R2-1 to R2-6. The testbench runs named in the last column
-have not passed yet and are marked planned.
+fixed plan found R2-1 to R2-6. Where a run of Runs covers a case, the last
+column names it. The testbench runs named there have not passed yet and are
+marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +84,9 @@ have not passed yet and are marked planned.
      - The outline is derived from the cell area at 46% utilization, with
        the average cell at 0.127 um2 and 20 to 40% growth, and derived again
        from the first synthesis's cell area and flop count.
-     - First synthesis run and the placed utilization (planned)
+     - Run 1 (Slice outline from the first synthesis), and the floorplan
+       check of the placed slice (``tests/check_floorplan.tcl``), 40.8%
+       against 46% in run 4
    * - DR-08
      - Channels of 6 um with read registers, write multiplexers, hold buffers
        and mask ties are 76% full, and registers in the channel add a ninth
