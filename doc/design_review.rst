@@ -95,8 +95,9 @@ marked planned.
      - Channels are 12 um and hold only write multiplexers, hold buffers and
        ties. The read rotator register in the east third captures the macro
        outputs directly.
-     - Congestion of the placed slice, latency in ``workload`` and ``narrow``
-       (planned)
+     - Congestion of the placed slice in run 4: global routes without
+       overflow, the tightest spot at 120% over the macro row. Latency in
+       ``workload`` and ``narrow`` (planned)
    * - DR-09
      - Buses were routed over the macros on M5 and M6, but M5 is vertical and
        M6 has about 375 free tracks over a 28 um macro, too few for the
@@ -104,14 +105,17 @@ marked planned.
      - Serious
      - Only the write bus crosses the macros, on M6. Read data and addresses
        leave the channels southwards and run east below the macros.
-     - Global-route overflow of the slice (planned)
+     - Global routes of the placed slice in run 4, no overflow, the tightest
+       spot at 120% over the macro row. Detailed routing (planned)
    * - DR-10
      - The stage budget took 800 ps of logic, but a scan flop's clock to
        output is about 110 ps at SS, and the typical-only macros need a
        derate.
      - Minor
      - 725 ps of logic per stage, macro clock to output counted as 240 ps.
-     - Placed timing at SS of both levels (planned)
+     - Placed timing at SS with ideal clocks, +45.6 ps on the slice's global
+       routes (run 4) and +5.0 ps on the top's (run 10). Routed timing
+       (planned)
    * - DR-11
      - Peers accept merged flits only from their next stepping, and a merge
        that waits for a tile that has not arrived can hold a partial flit
