@@ -364,23 +364,16 @@ package resharder_model_pkg;
       end
       command = new();
       command.decode(pending_beat[0], pending_beat[1], pending_beat[2]);
-      // whether a dropped box updates LAST_BASE is left open, so it is not checked until the next good one
-      if (!command.well_formed()) begin
+      if (!command.well_formed())
         status[STATUS_BOX_ERROR] = 1;
-        last_base_known = 0;
-      end
-      else begin
-        last_base = command.base;
-        last_base_known = 1;
-      end
+      last_base = command.base;
+      last_base_known = 1;
       return command;
     endfunction
 
-    // a block's beat count against its geometry; a dropped box leaves the bit open
+    // a block's beat count against its geometry; a dropped box never sets the bit
     function void block_length(resharder_command command, int unsigned beats);
-      if (!command.well_formed())
-        length_error_known[command.slice] = 0;
-      else if (beats != command.beats())
+      if (command.well_formed() && beats != command.beats())
         length_error[command.slice] = 1;
     endfunction
 

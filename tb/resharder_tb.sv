@@ -445,12 +445,12 @@ module resharder_tb;
         end
       end
     end
-    if (core_rst_n && core_since >= 1 && extra_peer.size() > 0) begin
+    if (core_rst_n && core_since >= 2 && extra_peer.size() > 0) begin
       automatic int unsigned peer = extra_peer.pop_front();
       automatic int unsigned count = extra_count.pop_front();
       drive_return(peer, count);
     end
-    else if (core_rst_n && core_since >= 1 && returns_on && !random.chance(return_gap) && pick_return())
+    else if (core_rst_n && core_since >= 2 && returns_on && !random.chance(return_gap) && pick_return())
       ;
     else begin
       credit_valid <= 0;
@@ -646,10 +646,10 @@ module resharder_tb;
     end
   endfunction
 
-  // waits until the ring master may send after a ring reset
+  // the first byte after a ring reset is driven just after the third ring edge
   task automatic ring_wait_allowed();
     forever begin
-      if (ring_rst_n && ring_since >= 1)
+      if (ring_rst_n && ring_since >= 2)
         break;
       @(posedge ring_clk);
       #0.1;
@@ -678,7 +678,7 @@ module resharder_tb;
     packet = ring_send(RING_READ, node, address, 0);
     ring_wait(packet);
     value = packet.value_out();
-    overrun = packet.reply[0][7];
+    overrun = packet.reply[2][7];
     if (packet.lost)
       fail($sformatf("ring read of node %0d address %h was lost", node, address));
   endtask
@@ -740,10 +740,10 @@ module resharder_tb;
         if (window_start[i] > packet.edge_in[7] + node + 2 && window_start[i] <= ring_cycle)
           wiped = 1;
       if (packet.data[0] == RING_READ) begin
-        if (got[0] !== {node_overrun_known[node] ? node_overrun[node] : got[0][7], packet.data[0][6:0]})
-          fail($sformatf("ring read %0d of node %0d: command byte %h, overrun expected %0d", packet.id, node, got[0], node_overrun[node]));
-        if (got[2] !== packet.data[2] || got[3] !== packet.data[3])
-          fail($sformatf("ring read %0d: address bytes changed", packet.id));
+        if (got[2] !== {node_overrun_known[node] ? node_overrun[node] : got[2][7], packet.data[2][6:0]})
+          fail($sformatf("ring read %0d of node %0d: address byte %h, overrun expected %0d", packet.id, node, got[2], node_overrun[node]));
+        if (got[0] !== packet.data[0] || got[3] !== packet.data[3])
+          fail($sformatf("ring read %0d: command or address byte changed", packet.id));
         if (node_return_known[node] && packet.value_out() !== node_return[node])
           fail($sformatf("ring read %0d of node %0d (before address %h): returned %h, expected %h", packet.id, node,
                          packet.address(), packet.value_out(), node_return[node]));
@@ -899,7 +899,7 @@ module resharder_tb;
 
   function automatic void core_reset_release();
     core_rst_n = 1;
-    window_end[window_end.size()-1] = ring_cycle + 2;
+    window_end[window_end.size()-1] = ring_cycle + 3;
     last_progress = cycle;
   endfunction
 

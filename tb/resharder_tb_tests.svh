@@ -67,7 +67,7 @@
     int stop_of[4];
     int blocks = 40;
     real rate;
-    nic_setup(48, 0, 15, 100);
+    nic_setup(120, 0, 15, 100);
     sources(0, 0);
     bring_up(40.0);
     check_identity();
@@ -153,11 +153,12 @@
     resharder_config setup = new();
     int pitch[4] = '{3, 8, 32, 64};
     nic_setup(48, 0, 15, 100);
+    capacity[11] = 240;
     sources(0, 0);
     bring_up(40.0);
     latency_on = 1;
 
-    // whole blocks in column order at four row pitches
+    // whole blocks in column order at four row pitches, all to one peer with a deep credit pool
     set_strides(setup, 11, 0, 0, 0);
     for (int i = 0; i < 4; i++) begin
       int rows = pitch[i] == 3 ? 64 : 256 / pitch[i];
@@ -235,8 +236,10 @@
     forever begin
       @(posedge core_clk);
       #(period_ns - 0.1);
-      if (port == 4 && cmd_tvalid && cmd_tready && command_index == 0 && !command_jobs[0].started())
-        break;
+      if (port == 4 && cmd_tvalid && cmd_tready && command_index == 0 && command_jobs.size() > 0) begin
+        if (!command_jobs[0].started())
+          break;
+      end
       if (port < 4 && act_tvalid[port] && act_tready[port] && block_index[port] == 0)
         break;
       if (port >= 5 && flit_valid[port-5] && flit_ready[port-5])
@@ -268,7 +271,7 @@
         sources(0, 10);
       else if (port < 4)
         sources(10, 0);
-      wait_cycles(300);
+      wait_cycles(port == 4 ? 20 : 300);
       core_reset_at_transfer(port, 25.0);
       sources(10, 10);
       quiesce();
@@ -365,7 +368,7 @@
     ring_post_read(0, ADDRESS_CREDIT + 64);
     ring_post_read(0, ADDRESS_CREDIT + 127);
     ring_post_read(0, 16'h0180);
-    ring_post_read(0, 16'h8010);
+    ring_post_read(0, 16'h7010);
     ring_post_read(0, ADDRESS_ID);
     ring_post_read(1, ADDRESS_FLITS);
     ring_post_read(2, 16'h0003);
@@ -459,9 +462,9 @@
       ring_post_read(0, ADDRESS_PEER_BASE);
       ring_post_read(0, ADDRESS_ID);
       ring_idle();
-      if (packet.edge_in[0] != ring_release_cycle + 2)
-        fail($sformatf("the first packet after ring reset was sampled at ring edge %0d, not the third after release (%0d)",
-                       packet.edge_in[0], ring_release_cycle + 2));
+      if (packet.edge_in[0] != ring_release_cycle + 3)
+        fail($sformatf("the first packet after ring reset was sampled at ring edge %0d, not the fourth after release (%0d)",
+                       packet.edge_in[0], ring_release_cycle + 3));
     end
 
     // traffic with the ring busy
