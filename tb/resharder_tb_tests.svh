@@ -250,7 +250,7 @@
   endtask
 
   task automatic test_reset();
-    int ports[4] = '{4, 0, 5, 8};
+    int ports[9] = '{4, 0, 1, 2, 3, 5, 6, 7, 8};
     resharder_config setup;
     logic [31:0] value;
     bit overrun;
@@ -264,7 +264,7 @@
     // core reset as a beat moves on each data interface, with credits outstanding
     foreach (ports[i]) begin
       int port = ports[i];
-      for (int k = 0; k < 12; k++)
+      for (int k = 0; k < 8; k++)
         for (int s = 0; s < 4; s++)
           void'(add_job(random_box(s)));
       if (port == 4)
