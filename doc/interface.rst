@@ -47,7 +47,9 @@ Top-level ports
 ---------------
 
 Every input is sampled and every output is driven by a register at the
-boundary, except the clocks and resets. The suffix ``N`` stands for the slice
+boundary, except the clocks, the resets and the scan outputs. The activation
+and flit ports pass through the top with port buffers only; their registers
+are the slice's input and output registers. The suffix ``N`` stands for the slice
 number 0 to 3.
 
 .. list-table::

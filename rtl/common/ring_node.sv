@@ -115,8 +115,9 @@ module ring_node (
     .q(acknowledge_sync)
   );
 
+  // a core reset alone clears it too, so the first read after either reset returns 0
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
+    if (!ring_reset_n || !ring_core_reset_n) begin
       read_return_q <= 32'd0;
     end else if (request_q && acknowledge_sync && !held_write_q) begin
       read_return_q <= core_read_word_q;
