@@ -17,6 +17,11 @@ FLOW_COMMON = flow/kit.tcl flow/common.tcl
 .DEFAULT_GOAL := all
 include tools/flow.mk
 
+# the landing checks, the README's test command
+.PHONY: test
+test:
+	bash tests/landing.sh
+
 .PHONY: all slice top synth floorplan place views reports pictures equivalence equivalence-place check check-cases FORCE
 all: slice top pictures
 slice: $(SLICE_DIR)/report.stamp $(SLICE_DIR)/views.stamp
