@@ -163,6 +163,7 @@ module resharder_tb;
   // nic: flit sinks and credit returns
   int unsigned ready_percent[4];
   bit ready_low[4];
+  bit hold_after_first[4];
   int capacity[128];
   int occupancy[128];
   int granted[128];
@@ -360,7 +361,7 @@ module resharder_tb;
       end
       else
         nic_held[s] = 0;
-      flit_ready[s] <= !ready_low[s] && random.chance(ready_percent[s]);
+      flit_ready[s] <= !ready_low[s] && !(hold_after_first[s] && nic_have_first[s]) && random.chance(ready_percent[s]);
     end
   end
 
@@ -1204,6 +1205,7 @@ module resharder_tb;
       block_gap[s] = 0;
       ready_percent[s] = 100;
       ready_low[s] = 0;
+      hold_after_first[s] = 0;
       nic_have_first[s] = 0;
       nic_first_data[s] = 0;
       nic_first_peer[s] = 0;

@@ -145,6 +145,30 @@
       void'(add_job(make_box(0, 9, 0, 2, 0, 2, s, 1)));
     end
     quiesce();
+
+    // narrow sub-blocks on a grid of cuts at odd offsets, in both orders
+    for (int round = 0; round < 4; round++) begin
+      int step_x = random.between(1, 3);
+      int step_y = random.between(1, 3);
+      setup = new();
+      setup.ncut[0] = 0;
+      for (int v = 1 + random.below(step_x); v < 48 && setup.ncut[0] < 16; v += step_x)
+        setup.cut[0][setup.ncut[0]++] = v;
+      setup.ncut[1] = 0;
+      for (int v = 1 + random.below(step_y); v < 48 && setup.ncut[1] < 16; v += step_y)
+        setup.cut[1][setup.ncut[1]++] = v;
+      set_strides(setup, random.below(16), 1, 3, 0);
+      quiesce();
+      write_config(setup);
+      for (int k = 0; k < 3; k++)
+        for (int s = 0; s < 4; s++) begin
+          int wx = random.between(4, 16);
+          int wy = random.between(2, 256 / wx > 16 ? 16 : 256 / wx);
+          int wz = random.between(1, 256 / (wx * wy) > 3 ? 3 : 256 / (wx * wy));
+          void'(add_job(make_box(random.below(8), wx, random.below(8), wy, 0, wz, s, random.chance(50))));
+        end
+    end
+    quiesce();
     latency_on = 0;
     check_registers(0);
   endtask
@@ -205,24 +229,27 @@
   endtask
 
   // a mixed box for the random and reset runs
-  function automatic resharder_command random_box(int slice, int span = 40);
+  function automatic resharder_command random_box(int slice, int span = 40, int offset = 0);
     int wx;
     int wy;
     int wz;
     wx = random.between(1, 24);
     wy = random.between(1, 256 / wx > 24 ? 24 : 256 / wx);
     wz = random.between(1, 256 / (wx * wy) > 8 ? 8 : 256 / (wx * wy));
-    return make_box(random.below(span), wx, random.below(span), wy, random.below(span / 4), wz, slice, random.chance(50));
+    return make_box(offset + random.below(span), wx, offset + random.below(span), wy, offset + random.below(span / 4), wz,
+                    slice, random.chance(50));
   endfunction
 
-  function automatic resharder_config random_config(int peers_over);
+  function automatic resharder_config random_config(int peers_over, int offset = 0);
     resharder_config setup = new();
     for (int axis = 0; axis < 3; axis++) begin
       setup.ncut[axis] = random.chance(10) ? 0 : random.between(1, axis == 2 ? 4 : 8);
       if (random.chance(5))
         setup.ncut[axis] = random.between(17, 31);
+      if (offset > 0)
+        setup.ncut[axis] = random.between(8, 16);
       for (int i = 0; i < 16; i++)
-        setup.cut[axis][i] = random.below(axis == 2 ? 12 : 48);
+        setup.cut[axis][i] = offset + random.below(axis == 2 ? 12 : 48);
     end
     setup.peer_base = random.below(peers_over ? 128 : 8);
     setup.stride[0] = random.below(peers_over ? 128 : 5);
@@ -587,6 +614,23 @@
       ready_low[s] = 0;
     quiesce();
 
+    // FLITS counts a flit once its second beat has left
+    for (int k = 0; k < 4; k++)
+      void'(add_job(make_box(0, 16, 0, 8, 0, 2, 1, 0)));
+    begin
+      logic [31:0] value;
+      wait_cycles(60);
+      hold_after_first[1] = 1;
+      while (!nic_have_first[1])
+        @(posedge core_clk);
+      wait_cycles(20);
+      ring_get(2, ADDRESS_FLITS, value);
+      if (value !== 32'(flits_taken[1]))
+        fail($sformatf("slice 1 FLITS reads %0d with a flit half sent, %0d flits have left whole", value, flits_taken[1]));
+      hold_after_first[1] = 0;
+    end
+    quiesce();
+
     // random ready, with bursts of stalls
     for (int s = 0; s < 4; s++)
       ready_percent[s] = 30 + 20 * s;
@@ -674,6 +718,29 @@
     write_config(setup);
     for (int s = 0; s < 4; s++)
       void'(add_job(make_box(0, 32, 0, 8, 0, 1, s, 1)));
+    check_registers();
+
+    // the command queue holds 64 commands while the walker waits for credits
+    setup = new();
+    set_strides(setup, 40, 0, 0, 0);
+    write_config(setup);
+    returns_on = 0;
+    void'(add_job(make_box(0, 16, 0, 16, 0, 1, 0, 0)));
+    void'(add_job(make_box(0, 16, 0, 16, 0, 1, 1, 0)));
+    begin
+      tb_job held[$];
+      int taken = 0;
+      for (int k = 0; k < 70; k++)
+        held.push_back(add_job(make_box(0, 1, 0, 1, 0, 1, k % 4, 0)));
+      wait_cycles(600);
+      foreach (held[k])
+        if (held[k].command_taken == 3)
+          taken++;
+      if (taken < 64)
+        fail($sformatf("the command queue took %0d commands while the walker waited, expected at least 64", taken));
+      note($sformatf("MEASURE credits commands_taken_while_walker_waits %0d", taken));
+    end
+    returns_on = 1;
     check_registers();
   endtask
 
@@ -787,6 +854,14 @@
         end
         else
           void'(add_job(make_box(random.below(8), random.between(8, 32), 0, random.between(9, 32), 0, 1, s, 1), 2));
+      end
+      if (phase == 4) begin
+        int offset = 256 * random.between(1, 250) - 24;
+        quiesce();
+        setup = random_config(0, offset);
+        write_config(setup);
+        for (int k = 0; k < 10; k++)
+          void'(add_job(random_box(random.below(4), 40, offset)));
       end
       if (phase == 3) begin
         wait_cycles(random.between(50, 400));
