@@ -5,8 +5,9 @@ The plan was checked against the requirements by working concrete cases
 through it, and every fault below was shown with its failing case. The fixes
 are part of Specification of the activation resharder. A second check of the
 fixed plan found R2-1 to R2-6. Where a run of Runs covers a case, the last
-column names it. The testbench runs named there have not passed yet and are
-marked planned.
+column names it. Every testbench run named there passes on the RTL in the
+bench check of both levels. DR-12's figure does not meet its goal, and the
+runs of the flit merge revision and of the routed layout are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,9 @@ marked planned.
      - Serious
      - Narrow sub-blocks are read several rows (or columns) at a time in bank
        classes, with a reorder register ahead of the packer.
-     - ``narrow`` with 8, 16 and 24 B wide shards in row order and 1 to 3 row
-       shards in column order, bytes per cycle and latency (planned)
+     - ``narrow``: 8, 16 and 24 B wide shards in row order and 1 to 3 row
+       shards in column order, on aligned and offset cut grids, bytes per
+       cycle and latency
    * - DR-02
      - Rotating by a fixed 64 B tile row puts column 0 of a block of 8 rows
        of 256 B into banks 0 and 4 only (16 B per cycle), and a 512 B pitch
@@ -34,8 +36,7 @@ marked planned.
      - Serious
      - The rotation follows the block's own rows. The top sends each block's
        geometry on the tile port ahead of its first beat.
-     - ``pitch`` in column order with row pitches of 24, 64, 256 and 512 B
-       (planned)
+     - ``column``: whole blocks in column order at four row pitches
    * - DR-03
      - A reset asserted shortly before an edge at which a beat is accepted
        lets the sender retire the beat while the receiving register clears.
@@ -43,9 +44,9 @@ marked planned.
      - Serious
      - Every ready and valid output is ANDed with the asynchronously asserted
        synchronized reset, so it falls as the reset asserts.
-     - ``reset_core`` and ``reset_ring``, each reset asserted in a cycle that
-       accepts a beat on each interface, scoreboard checks for lost or extra
-       beats (planned)
+     - ``reset``: core reset asserted just ahead of an edge that moves a beat
+       on each activation and flit port of the four slices, ring reset in
+       mid-traffic; the scoreboard checks for lost or extra beats
    * - DR-04
      - With the core side in reset, two writes to one ring node arrive. The
        first request is never acknowledged, the second overwrites the held
@@ -55,8 +56,8 @@ marked planned.
      - Packets are 8 bytes. A node loads a packet only with its handshake
        idle and its core side out of reset, and otherwise drops it and sets
        its overrun flag.
-     - ``ring`` with packets to one node at the minimum spacing, and with the
-       core in reset, checking the flag and the registers (planned)
+     - ``ring``: packets to one node at the minimum spacing, and packets
+       during a long core reset, checking the flag and the registers
    * - DR-05
      - A command byte sent at the first edge after the ring reset is lost in
        node 0, whose synchronizer still holds it in reset, and a later node
@@ -65,8 +66,8 @@ marked planned.
      - The ring master sends nothing before the third ring edge after the
        reset. Specification of the activation resharder, section Resets, derives
        it.
-     - ``reset_ring`` and ``reset_min``, an access at that edge after each
-       ring reset, alone and with a core reset (planned)
+     - ``ring``: an access at exactly the third ring edge after a ring
+       reset, alone and with a core reset; ``reset_min``
    * - DR-06
      - In the flit merge revision, four 16 B sub-blocks to one peer merge
        into one flit that must release 4 credits, but ``credits`` holds 3.
@@ -96,8 +97,8 @@ marked planned.
        ties. The read rotator register in the east third captures the macro
        outputs directly.
      - Congestion of the placed slice in run 4: global routes without
-       overflow, the tightest spot at 120% over the macro row. Latency in
-       ``workload`` and ``narrow`` (planned)
+       overflow, the tightest spot at 120% over the macro row. Latency of 7
+       cycles in ``workload`` and at most 8 in ``narrow``
    * - DR-09
      - Buses were routed over the macros on M5 and M6, but M5 is vertical and
        M6 has about 375 free tracks over a 28 um macro, too few for the
@@ -124,8 +125,9 @@ marked planned.
      - Each ECO revision has an enable bit, reset to 0. A merge happens only
        when the next descriptor for the same peer is in the slice and its
        tile is complete.
-     - Testbench of the flit merge revision with merging off and on and with
-       a late tile (planned)
+     - Base side: ``narrow`` sends partial sub-blocks for one peer back to
+       back and checks that each is padded. The flit merge revision's runs
+       with merging off and on and with a late tile (planned)
    * - DR-12
      - Reads at the output rate release a tile one to two cycles after the
        writer needs it, so the input loses a cycle or two every 64 beats
@@ -133,7 +135,8 @@ marked planned.
      - Minor
      - The read side runs ahead of the output at up to 64 B per cycle and a
        tile is released when its last chunk has been read.
-     - ``workload``, slice bytes per cycle of at least 32 (planned)
+     - ``workload``: 31.6 B per cycle against at least 32, not met and
+       listed as open
    * - R2-1
      - The rule ``bank = (r + c) mod 8`` writes chunks 9 and 10 of one beat
        into bank 1 when rows are packed 10 chunks long, and 21 rows of 12
@@ -141,8 +144,8 @@ marked planned.
      - Serious
      - ``bank(n) = (n + rot(r)) mod 8`` with ``rot(r) = floor(r*g/8) mod g``
        and ``g = gcd(L, 8)``, at address ``32*tile + floor(n/8)``.
-     - ``pitch`` with rows of 10 and 12 chunks, and the data check of every
-       run (planned)
+     - ``column``: rows of 10 and 12 chunks that straddle beats, and blocks
+       of 21 rows of 12 chunks in both orders; the data check of every run
    * - R2-2
      - A core reset alone clears the top's credit counts while the NIC keeps
        its own, so the two disagree for good.
@@ -150,33 +153,37 @@ marked planned.
      - Counts reset to 0. The NIC discards its credit state on a core reset
        and grants all free space again from the third ``core_clk`` edge
        after it. Returns before that are lost.
-     - ``credits`` and ``reset_core`` (planned)
+     - ``reset``: core reset with credits outstanding, the NIC model
+       granting its space again from the third edge; ``credits``
    * - R2-3
      - A cut on the middle axis of a 3-D box read in a flattened column order
        puts one column's rows of different planes into one read, which then
        carries 8 B per cycle.
      - Serious
      - Column order is defined per plane.
-     - ``narrow`` with a middle-axis cut in column order (planned)
+     - ``column``: a box of 8 planes of 8 rows of 4 chunks, cut after every
+       row, in column order
    * - R2-4
      - A narrow sub-block whose first beat needs two reads passes the reorder
        register and reaches the output register at edge 9.
      - Serious
      - The first packer stage takes the newest read straight from the read
        rotator register, which gives edge 8.
-     - ``narrow``, latency of each tile (planned)
+     - ``narrow``: 2- and 3-chunk rows in both orders, latency of each tile
    * - R2-5
      - Bytes and credits were not tied to one beat of a flit, so a NIC could
        count them twice.
      - Minor
      - ``last`` marks the second beat, and ``bytes`` and ``credits`` are
        carried on it only, 0 on the first.
-     - ``workload`` and ``backpressure`` with stalls between the two beats
-       (planned)
+     - Every run: the NIC model takes ``bytes`` and ``credits`` from the
+       second beat and checks 0 on the first; ``backpressure`` stalls between
+       the two beats
    * - R2-6
      - A ring read cannot return data in its own packet, because the value
        comes back through the handshake after the packet has passed.
      - Serious
      - The node keeps the value and returns it in the next read packet to
        it. The value is 0 after either reset.
-     - ``ring`` and ``reset_ring`` (planned)
+     - ``ring``: first reads return 0, each read returns the previous one's
+       value, a read to another node in between; ``reset_min``
