@@ -32,8 +32,8 @@ signoff_run() {
 }
 
 # function checks of both levels
-(step slice_function signoff_run resharder_slice function --only lock,design,bench) &
-(step top_function signoff_run resharder function --only lock,design,bench) &
+(step slice_function signoff_run resharder_slice function --only lock,design,bench,mutants) &
+(step top_function signoff_run resharder function --only lock,design,bench,mutants) &
 
 # slice layout through global placement, then its netlist against the RTL, the constraints on the placed slice,
 # and the top placed on the slice's views for the floorplan check and the top's constraints
