@@ -418,8 +418,12 @@ module resharder_tb;
       fail($sformatf("%s: credits %0d, expected %0d", where, flit_credits[s], flit.credits));
     for (int k = 0; k < 8; k++) begin
       logic [63:0] seen = k < 4 ? nic_first_data[s][64*k +: 64] : flit_data[s][64*(k-4) +: 64];
-      if (flit.known[k] && seen !== flit.chunk[k])
+      if (flit.known[k] && seen !== flit.chunk[k]) begin
+        if (job_by_id.exists(flit.block))
+          note($sformatf("%s is from %s, cuts x %0d from %0d, y %0d from %0d", where, job_by_id[flit.block].command.describe(),
+                         model.cfg.ncut[0], model.cfg.cut[0][0], model.cfg.ncut[1], model.cfg.cut[1][0]));
         fail($sformatf("%s: chunk %0d is %h, expected %h", where, k, seen, flit.chunk[k]));
+      end
     end
   endfunction
 

@@ -146,27 +146,80 @@
     end
     quiesce();
 
-    // narrow sub-blocks on a grid of cuts at odd offsets, in both orders
-    for (int round = 0; round < 4; round++) begin
-      int step_x = random.between(1, 3);
-      int step_y = random.between(1, 3);
+    // rows of 1 to 3 chunks, 1 to 5 rows high, over planes of 1 to 3, starting off the flit boundary
+    begin
+      int row_edge[6] = '{4, 5, 7, 10, 14, 19};
+      int plane_edge[4] = '{0, 1, 3, 6};
       setup = new();
-      setup.ncut[0] = 0;
-      for (int v = 1 + random.below(step_x); v < 48 && setup.ncut[0] < 16; v += step_x)
-        setup.cut[0][setup.ncut[0]++] = v;
-      setup.ncut[1] = 0;
-      for (int v = 1 + random.below(step_y); v < 48 && setup.ncut[1] < 16; v += step_y)
-        setup.cut[1][setup.ncut[1]++] = v;
-      set_strides(setup, random.below(16), 1, 3, 0);
+      even_cuts(setup, 0, 3, 28);
+      for (int i = 0; i < setup.ncut[0]; i++)
+        setup.cut[0][i] = setup.cut[0][i] - 2;
+      setup.ncut[1] = 6;
+      foreach (row_edge[i])
+        setup.cut[1][i] = row_edge[i];
+      setup.ncut[2] = 3;
+      for (int i = 0; i < 3; i++)
+        setup.cut[2][i] = plane_edge[i + 1];
+      set_strides(setup, 4, 1, 3, 5);
       quiesce();
       write_config(setup);
-      for (int k = 0; k < 3; k++)
-        for (int s = 0; s < 4; s++) begin
-          int wx = random.between(4, 16);
-          int wy = random.between(2, 256 / wx > 16 ? 16 : 256 / wx);
-          int wz = random.between(1, 256 / (wx * wy) > 3 ? 3 : 256 / (wx * wy));
-          void'(add_job(make_box(random.below(8), wx, random.below(8), wy, 0, wz, s, random.chance(50))));
+      for (int h = 0; h < 5; h++)
+        for (int p = 0; p < 2; p++) begin
+          int rows = row_edge[h + 1] - row_edge[h];
+          int planes = plane_edge[p + 2] - plane_edge[p];
+          int wx = 18 * rows * planes <= 256 ? 18 : 256 / (rows * planes);
+          for (int order = 0; order < 2; order++)
+            for (int s = 0; s < 4; s++)
+              void'(add_job(make_box(3, wx, row_edge[h], rows, plane_edge[p], planes, s, order)));
         end
+    end
+
+    // rows of 2 chunks in tall sub-blocks that start on odd rows
+    for (int step = 3; step <= 4; step++) begin
+      setup = new();
+      even_cuts(setup, 0, 2, 26);
+      even_cuts(setup, 1, step, 26);
+      for (int i = 0; i < setup.ncut[1]; i++)
+        setup.cut[1][i] = setup.cut[1][i] - 2;
+      set_strides(setup, 9, 1, 3, 5);
+      quiesce();
+      write_config(setup);
+      for (int s = 0; s < 4; s++) begin
+        void'(add_job(make_box(2, 10, 0, 17, 0, 1, s, 0)));
+        void'(add_job(make_box(2, 10, 0, 11, 0, 2, s, 0)));
+        void'(add_job(make_box(1, 10, 5, 19, 0, 1, s, 0)));
+        void'(add_job(make_box(4, 2, 2, 18, 0, 3, s, 0)));
+      end
+    end
+
+    // narrow sub-blocks of every height on grids of cuts at odd offsets, in both orders, the same boxes on every slice
+    for (int round = 0; round < 12; round++) begin
+      bit order = round % 2;
+      int narrow_step = random.between(1, 3);
+      int other_step = random.between(1, 12);
+      int step_x = order ? other_step : narrow_step;
+      int step_y = order ? narrow_step : other_step;
+      setup = new();
+      setup.ncut[0] = 0;
+      for (int v = 1 + random.below(step_x); v < 26 && setup.ncut[0] < 16; v += step_x)
+        setup.cut[0][setup.ncut[0]++] = v;
+      setup.ncut[1] = 0;
+      for (int v = 1 + random.below(step_y); v < 26 && setup.ncut[1] < 16; v += step_y)
+        setup.cut[1][setup.ncut[1]++] = v;
+      setup.ncut[2] = 1;
+      setup.cut[2][0] = random.between(1, 3);
+      set_strides(setup, random.below(16), 1, 3, 5);
+      quiesce();
+      write_config(setup);
+      for (int k = 0; k < 6; k++) begin
+        int wx = random.between(2, 20);
+        int wy = random.between(2, 256 / wx > 20 ? 20 : 256 / wx);
+        int wz = random.between(1, 256 / (wx * wy) > 4 ? 4 : 256 / (wx * wy));
+        int x = random.below(6);
+        int y = random.below(6);
+        for (int s = 0; s < 4; s++)
+          void'(add_job(make_box(x, wx, y, wy, 0, wz, s, order)));
+      end
     end
     quiesce();
     latency_on = 0;
@@ -615,21 +668,20 @@
     quiesce();
 
     // FLITS counts a flit once its second beat has left
-    for (int k = 0; k < 4; k++)
-      void'(add_job(make_box(0, 16, 0, 8, 0, 2, 1, 0)));
-    begin
+    for (int s = 0; s < 4; s++) begin
       logic [31:0] value;
-      wait_cycles(60);
-      hold_after_first[1] = 1;
-      while (!nic_have_first[1])
+      void'(add_job(make_box(0, 16, 0, 8, 0, 2, s, 0)));
+      wait_cycles(40);
+      hold_after_first[s] = 1;
+      while (!nic_have_first[s])
         @(posedge core_clk);
       wait_cycles(20);
-      ring_get(2, ADDRESS_FLITS, value);
-      if (value !== 32'(flits_taken[1]))
-        fail($sformatf("slice 1 FLITS reads %0d with a flit half sent, %0d flits have left whole", value, flits_taken[1]));
-      hold_after_first[1] = 0;
+      ring_get(s + 1, ADDRESS_FLITS, value);
+      if (value !== 32'(flits_taken[s]))
+        fail($sformatf("slice %0d FLITS reads %0d with a flit half sent, %0d flits have left whole", s, value, flits_taken[s]));
+      hold_after_first[s] = 0;
+      quiesce();
     end
-    quiesce();
 
     // random ready, with bursts of stalls
     for (int s = 0; s < 4; s++)
