@@ -24,8 +24,8 @@ test:
 
 .PHONY: all slice top synth floorplan place views reports pictures equivalence equivalence-place check check-cases FORCE
 all: slice top pictures
-slice: $(SLICE_DIR)/report.stamp $(SLICE_DIR)/views.stamp
-top: $(TOP_DIR)/report.stamp
+slice: $(SLICE_DIR)/report.stamp $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/views.stamp
+top: $(TOP_DIR)/report.stamp $(TOP_DIR)/gds.stamp
 synth: $(SLICE_DIR)/synth.stamp $(TOP_DIR)/synth.stamp
 floorplan: $(SLICE_DIR)/floorplan.stamp $(TOP_DIR)/floorplan.stamp
 place: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
@@ -34,15 +34,22 @@ reports: $(SLICE_DIR)/report.stamp $(TOP_DIR)/report.stamp
 equivalence: $(SLICE_DIR)/equivalence.stamp $(TOP_DIR)/equivalence.stamp
 equivalence-place: $(SLICE_DIR)/equivalence_place.stamp $(TOP_DIR)/equivalence_place.stamp
 
-.PHONY: slice-synth slice-floorplan slice-scan slice-place top-synth top-floorplan top-scan top-place
+.PHONY: slice-synth slice-floorplan slice-scan slice-place slice-cts slice-route slice-gds
+.PHONY: top-synth top-floorplan top-scan top-place top-cts top-route top-gds
 slice-synth: $(SLICE_DIR)/synth.stamp
 slice-floorplan: $(SLICE_DIR)/floorplan.stamp
 slice-scan: $(SLICE_DIR)/scan.stamp
 slice-place: $(SLICE_DIR)/report.stamp
+slice-cts: $(SLICE_DIR)/cts.stamp
+slice-route: $(SLICE_DIR)/final.stamp
+slice-gds: $(SLICE_DIR)/gds.stamp
 top-synth: $(TOP_DIR)/synth.stamp
 top-floorplan: $(TOP_DIR)/floorplan.stamp
 top-scan: $(TOP_DIR)/scan.stamp
 top-place: $(TOP_DIR)/report.stamp
+top-cts: $(TOP_DIR)/cts.stamp
+top-route: $(TOP_DIR)/final.stamp
+top-gds: $(TOP_DIR)/gds.stamp
 
 # a stage runs when the contents of its inputs or its command differ from those recorded in its
 # stamp, so a changed date alone rebuilds nothing and a changed file rebuilds from its own stage on
@@ -62,7 +69,12 @@ endef
 
 slice_env = CORNER=SS FLOW_LEVEL=slice BUILD_DIR=$(SLICE_DIR) THREADS=$(THREADS) SDC=$(SLICE_SDC)
 top_env = CORNER=SS FLOW_LEVEL=top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) SDC=$(TOP_SDC) \
-  BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS))
+  BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS)) BLOCK_CHAINS=$(SLICE_DIR)/views/scan_chains.txt
+
+# a level's final files, from its last stage
+finalize = for kind in odb def v spef; do cp $(1)/$(2).$$kind $(1)/final.$$kind || exit 1; done
+
+include flow/gds.mk
 
 # slice
 # each corner's timing view is written in a session of its own, since a view written with several
@@ -81,17 +93,38 @@ $(SLICE_DIR)/scan.stamp: $(SLICE_DIR)/floorplan.stamp FORCE
 	  $(SLICE_DIR)/scan.log,$(slice_env) $(place_and_route) flow/scan_swap.tcl)
 
 $(SLICE_DIR)/place.stamp: $(SLICE_DIR)/scan.stamp FORCE
-	$(call stage,$(SLICE_DIR)/scan.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/place.tcl,\
+	$(call stage,$(SLICE_DIR)/scan.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/place.tcl flow/scan_stitch.tcl,\
 	  $(SLICE_DIR)/place.log,$(slice_env) $(place_and_route) flow/place.tcl)
 
 $(SLICE_DIR)/report.stamp: $(SLICE_DIR)/place.stamp FORCE
 	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/report_placed.tcl,\
 	  $(SLICE_DIR)/report.log,$(slice_env) $(place_and_route) flow/report_placed.tcl)
 
-$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/place.stamp FORCE
-	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/abstract.tcl,\
+# clock tree and routing, with the slow and the fast corner loaded for hold repair
+$(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/place.stamp FORCE
+	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/cts.tcl,\
+	  $(SLICE_DIR)/cts.log,$(slice_env) CORNERS="SS FF" $(place_and_route) flow/cts.tcl)
+
+$(SLICE_DIR)/route.stamp: $(SLICE_DIR)/cts.stamp FORCE
+	$(call stage,$(SLICE_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/route.tcl,\
+	  $(SLICE_DIR)/route.log,$(slice_env) CORNERS="SS FF" $(place_and_route) flow/route.tcl)
+
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/route.stamp FORCE
+	$(call stage,$(SLICE_DIR)/route.def $(SLICE_DIR)/route.v $(SLICE_DIR)/route.spef,$(SLICE_DIR)/final.log,\
+	  $(call finalize,$(SLICE_DIR),route))
+
+$(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.stamp FORCE
+	$(call stage,$(SLICE_DIR)/final.def flow/merge_gds.py flow/kit.tcl,$(SLICE_DIR)/gds.log,\
+	  $(merge_gds) --def $(SLICE_DIR)/final.def --out $(SLICE_DIR)/final.gds)
+
+# timing views and abstract, each corner in a session of its own, since a view written with several corners
+# loaded takes the slow clock to output; the landing checks take them from the placement
+SLICE_VIEW_STAGE ?= route
+$(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).stamp FORCE
+	$(call stage,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/abstract.tcl flow/trim_abstract.py,\
 	  $(SLICE_DIR)/views.log,for corner in SS TT FF; do \
-	    $(slice_env) CORNER=$$corner $(place_and_route) flow/abstract.tcl || exit 1; done)
+	    $(slice_env) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) $(place_and_route) flow/abstract.tcl || exit 1; done; \
+	  python3 flow/trim_abstract.py $(SLICE_DIR)/views/resharder_slice.raw.lef $(SLICE_DIR)/views/resharder_slice.lef)
 
 $(SLICE_DIR)/equivalence.stamp: $(SLICE_DIR)/synth.stamp FORCE
 	$(call stage,$(SLICE_DIR)/synth/netlist.v $(COMMON_RTL) $(SLICE_RTL) tools/flow.mk,\
@@ -116,12 +149,29 @@ $(TOP_DIR)/scan.stamp: $(TOP_DIR)/floorplan.stamp FORCE
 	  $(TOP_DIR)/scan.log,$(top_env) $(place_and_route) flow/scan_swap.tcl)
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.stamp FORCE
-	$(call stage,$(TOP_DIR)/scan.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/place.tcl,\
+	$(call stage,$(TOP_DIR)/scan.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/place.tcl flow/scan_stitch.tcl,\
 	  $(TOP_DIR)/place.log,$(top_env) $(place_and_route) flow/place.tcl)
 
 $(TOP_DIR)/report.stamp: $(TOP_DIR)/place.stamp FORCE
 	$(call stage,$(TOP_DIR)/place.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/report_placed.tcl,\
 	  $(TOP_DIR)/report.log,$(top_env) $(place_and_route) flow/report_placed.tcl)
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
+	$(call stage,$(TOP_DIR)/place.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/cts.tcl,\
+	  $(TOP_DIR)/cts.log,$(top_env) CORNERS="SS FF" $(place_and_route) flow/cts.tcl)
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.stamp FORCE
+	$(call stage,$(TOP_DIR)/cts.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/route.tcl,\
+	  $(TOP_DIR)/route.log,$(top_env) CORNERS="SS FF" $(place_and_route) flow/route.tcl)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.stamp FORCE
+	$(call stage,$(TOP_DIR)/route.def $(TOP_DIR)/route.v $(TOP_DIR)/route.spef,$(TOP_DIR)/final.log,\
+	  $(call finalize,$(TOP_DIR),route))
+
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(SLICE_DIR)/gds.stamp FORCE
+	$(call stage,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/merge_gds.py flow/kit.tcl,$(TOP_DIR)/gds.log,\
+	  $(merge_gds) --def $(TOP_DIR)/final.def --out $(TOP_DIR)/final.gds \
+	    --lef $(word 1,$(SLICE_VIEWS)) --gds $(SLICE_DIR)/final.gds)
 
 $(TOP_DIR)/equivalence.stamp: $(TOP_DIR)/synth.stamp FORCE
 	$(call stage,$(TOP_DIR)/synth/netlist.v $(COMMON_RTL) $(TOP_RTL) $(SLICE_TOP_RTL) tools/flow.mk,\
@@ -139,6 +189,15 @@ runs/resharder_slice_place.png: $(SLICE_DIR)/place.stamp flow/picture.tcl
 runs/resharder_place.png: $(TOP_DIR)/place.stamp flow/picture.tcl
 	DEF=$(TOP_DIR)/place.def IMAGE=$(TOP_DIR)/place.jpg WIDTH=1400 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture.log 2>&1
 	$(call to_png,$(TOP_DIR)/place.jpg,$@)
+
+# pictures of the routed levels
+pictures: runs/resharder_slice_route.png runs/resharder_route.png
+runs/resharder_slice_route.png: $(SLICE_DIR)/final.stamp flow/picture.tcl
+	DEF=$(SLICE_DIR)/final.def IMAGE=$(SLICE_DIR)/final.jpg WIDTH=1800 ROUTED=1 $(draw) > $(SLICE_DIR)/picture_route.log 2>&1
+	$(call to_png,$(SLICE_DIR)/final.jpg,$@)
+runs/resharder_route.png: $(TOP_DIR)/final.stamp flow/picture.tcl
+	DEF=$(TOP_DIR)/final.def IMAGE=$(TOP_DIR)/final.jpg WIDTH=1400 ROUTED=1 BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(draw) > $(TOP_DIR)/picture_route.log 2>&1
+	$(call to_png,$(TOP_DIR)/final.jpg,$@)
 
 # floorplan and scan targets of the placed levels, and the bad cases that must fail them
 check: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp

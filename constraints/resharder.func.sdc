@@ -55,12 +55,13 @@ set_output_delay {*}$outside -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
 
 # scan ports
-# with scan_en low no scan flop captures scan_in and scan_out only repeats a functional flop, so both get the
-# one-period bound of the asynchronous pins here and their budget in the shift mode
-set_max_delay 952 -ignore_clock_latency -from [get_ports scan_in*]
+# with scan_en low no scan flop captures scan_in and scan_out only repeats a functional flop, so neither carries
+# functional data. Both are bounded by their 4000 ps budget of the shift mode, because the chains leave the top
+# from the last slice, across the die from the scan pins, with that slice's clock tree in the path.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
 # no hold check on scan_in while scan_en is low, see above
 set_false_path -hold -from [get_ports scan_in*]
 # scan_out is bounded like scan_in in this mode
-set_max_delay 952 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay 4000 -ignore_clock_latency -to [get_ports scan_out*]
 # no hold check on scan_out while scan_en is low
 set_false_path -hold -to [get_ports scan_out*]

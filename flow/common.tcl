@@ -4,36 +4,73 @@ source [file join $flow_dir $::env(FLOW_LEVEL) settings.tcl]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# kit views, one corner a session
+# kit views
+# a stage that repairs hold loads the slow and the fast corner together, while a timing view is written with
+# one corner loaded, since with several the fast view takes the slow clock to output
 set corner $::env(CORNER)
 read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
   read_lef $lef
 }
-foreach lib [kit_liberty $corner] {
-  read_liberty $lib
-}
-
-# views of hardened blocks
 if {[info exists ::env(BLOCK_LEFS)]} {
   foreach lef $::env(BLOCK_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(BLOCK_LIBS) {
+}
+
+# block views are named by corner, like BLOCK_SS.lib
+proc block_liberty {corner} {
+  set files {}
+  if {[info exists ::env(BLOCK_LIBS)]} {
+    foreach lib $::env(BLOCK_LIBS) {
+      lappend files [regsub {_[A-Z]+\.lib$} $lib "_$corner.lib"]
+    }
+  }
+  return $files
+}
+
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  define_corners {*}$::env(CORNERS)
+  foreach each $::env(CORNERS) {
+    foreach lib [concat [kit_liberty $each] [block_liberty $each]] {
+      read_liberty -corner $each $lib
+    }
+  }
+} else {
+  foreach lib [concat [kit_liberty $corner] [block_liberty $corner]] {
     read_liberty $lib
   }
 }
 
+# constraints of the functional mode
+# scan_en is left free in layout, so the shift paths through the scan inputs get their hold repair in the same
+# runs as the functional paths; sign-off holds it in each mode
 proc read_constraints {} {
   global kit_rc_script kit_dont_use
   read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  # the chains shift at the shift mode's 10 ns, so their setup is not timed here, only their hold
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[info exists ::env(BLOCK_LEFS)]} {
+    set scan_inputs [concat $scan_inputs [get_pins -quiet */scan_in*]]
+  }
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -setup -to $scan_inputs
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $kit_rc_script
   set_dont_use $kit_dont_use
 }
 
+# stages behind the clock tree read the constraints with the tree's arrivals for the port delays
 proc open_stage {stage} {
   global build_dir
   read_db [file join $build_dir $stage.odb]
+  if {$stage in {cts route}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
 }
 

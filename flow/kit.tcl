@@ -62,3 +62,10 @@ set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}
 set kit_port_buffer BUFx2_ASAP7_75t_R
 set kit_tap_distance 25
+# fillers of every threshold voltage, since a filler takes the implant of the cells beside it
+set kit_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set kit_rcx_rules [file join $kit_dir rcx_patterns.rules]
+set kit_cell_gds [list \
+  [file join $kit_dir gds asap7sc7p5t_28_R_220121a.gds] \
+  [file join $kit_dir gds asap7sc7p5t_28_L_220121a.gds] \
+  [file join $kit_dir gds asap7sc7p5t_28_SL_220121a.gds]]

@@ -11,5 +11,10 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# cells, blocks and pins without wires, so the placement reads
-save_image -width $::env(WIDTH) -display_option {Layers/* false} -display_option {Nets/* false} $::env(IMAGE)
+# a placed level is drawn as cells, blocks and pins without wires, so the placement reads, and a routed one
+# with its signal wires and without the supply grid
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  save_image -width $::env(WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+} else {
+  save_image -width $::env(WIDTH) -display_option {Layers/* false} -display_option {Nets/* false} $::env(IMAGE)
+}

@@ -3,13 +3,16 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# port buffers
-buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
-
 # global placement
 # the clock gates are already in the netlist and are placed with the rest, so the timer sees gated
 # and free registers alike
 global_placement -timing_driven -density $place_density
+
+# scan chains by location, ahead of the port buffers so that each chain takes its port's net
+source [file join $flow_dir scan_stitch.tcl]
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
 
 # electrical repair
 estimate_parasitics -placement

@@ -18,6 +18,16 @@ foreach inst [$block getInsts] {
   if {![dict exists $kit_scan_twins $flop]} {
     continue
   }
+  set excluded 0
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    puts "scan swap: [$inst getName] stays out of the chains"
+    continue
+  }
   set twin [$db findMaster [string map [list $flop [dict get $kit_scan_twins $flop]] $name]]
   set inst_name [$inst getName]
   set clock [[$inst findITerm CLK] getNet]

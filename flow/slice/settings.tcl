@@ -30,9 +30,31 @@ set grid_m6_pitch 5.4
 set grid_m6_offset 0.513
 
 # routing
+# the slice routes clean with the full tracks
+set route_layer_adjustments {}
+set route_pin_edge_adjustments {}
 set signal_layers M2-M6
 set clock_layers M4-M6
 
 # placement
 set place_density 0.62
-set untimed_allowed {}
+# scan_en is free in layout, so its loads and each chain's first scan input, fed from its port, are endpoints without a
+# functional constraint
+set untimed_allowed {*/SI */SE}
+
+# scan
+# the first stage of each synchronizer stays out of the chains, so that it feeds its second stage alone
+set scan_excluded {*u_request_sync.stage* *u_acknowledge_sync.stage*}
+set scan_chain_clocks {core_clk 4 ring_clk 1}
+set scan_column_width 4.32
+
+# clock tree
+# RVT buffers, like the flops; skew is held to the limit at the port registers, with a reserve for routing
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 25
+set cts_max_slew 50
+
+# repair
+# hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
+set hold_margin 10

@@ -43,7 +43,7 @@ set slice_bottoms [list \
   [expr {$slice_height + $slice_channel}] \
   0.0]
 foreach {name orientation} $slices bottom $slice_bottoms {
-  place_macro -macro_name $name -location [list $port_strip $bottom] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $port_strip $bottom] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -81,7 +81,6 @@ foreach inst [$block getInsts] {
 puts "north strip: $held registers"
 
 # queue macros in a row on the centre line of the middle band
-# those west of the middle are mirrored, so every pin edge faces the centre of the band
 set queues {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
@@ -94,12 +93,28 @@ set queue_width [expr {[$queue_master getWidth] / double($dbu)}]
 set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 set gap [expr {($width - [llength $queues] * $queue_width) / ([llength $queues] + 1)}]
 set y [expr {($band_bottom + $band_top - $queue_height) / 2.0}]
+# every macro is unmirrored, with its pin edge at one offset from the vertical tracks of M3 and M5, whose common
+# period is 0.144 um. At other offsets a track crossed the pins and the router's vias onto them broke the spacing
+# to the macro's own supply bars.
+# the pins stay on the M4 tracks, whose pitch of 0.048 um the pins' own spacing follows
+set y [expr {floor($y / $queue_pin_pitch) * $queue_pin_pitch}]
 set x $gap
 foreach name $queues {
-  set orientation [expr {$x + $queue_width / 2.0 < $width / 2.0 ? "MY" : "R0"}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set snapped [expr {floor($x / $queue_track_period) * $queue_track_period + $queue_track_phase}]
+  place_macro -macro_name $name -location [list $snapped $y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   set x [expr {$x + $queue_width + $gap}]
+}
+
+# placement blockages round the queue macros
+# each macro has about 150 pins on one edge, and cells placed against it left the router no room to reach them.
+# The blockages are soft, so that the row end caps beside the macros may stay.
+foreach name $queues {
+  set box [[$block findInst $name] getBBox]
+  set margin [expr {round($queue_halo * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  $blockage setSoft
 }
 
 # taps

@@ -1,12 +1,18 @@
 set design resharder
 
 # floorplan
-set port_strip 3.5
+# the east strip carries the command bus down to the band beside the ports of the slices
+set port_strip 5.0
 set north_strip 5.0
 set slice_channel 8.0
-set middle_band 45.0
+# the band holds the top's logic and its five queue macros at about 40% utilization
+set middle_band 60.0
 set utilization_limit 0.50
 set block_halo 0.5
+set queue_halo 2.16
+set queue_track_period 0.144
+set queue_track_phase 0.083
+set queue_pin_pitch 0.048
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -51,6 +57,12 @@ set grid_m7_pitch 10.8
 set grid_m7_offset 2.0
 
 # routing
+# a fifth of each layer is kept from the global routes, since the pin edges of the queue macros were
+# filled to 135% with none kept
+set route_layer_adjustments {M2-M7 0.2}
+# the pin edges of the two middle queue macros were left with 380 violations on M4 where global routes passed
+# through them
+set route_pin_edge_adjustments {fakeregfile_128x64 2.5 0.5 {M2 M3 M4 M5}}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -58,4 +70,23 @@ set clock_layers M4-M7
 set place_density 0.62
 # the slice's scan outputs have no arc until its chains are stitched, and its view carries no check
 # on the reset pins, which reach only its reset synchronizers
-set untimed_allowed {scan_out* u_slice*/core_rst_n u_slice*/ring_rst_n}
+# scan_en is free in layout, so its loads and each chain's first scan input, fed from its port, are endpoints without a
+# functional constraint
+set untimed_allowed {scan_out* u_slice*/core_rst_n u_slice*/ring_rst_n */SI */SE u_slice*/scan_in* u_slice*/scan_en}
+
+# scan
+# the first stage of each synchronizer stays out of the chains, so that it feeds its second stage alone
+set scan_excluded {*u_request_sync.stage* *u_acknowledge_sync.stage*}
+set scan_chain_clocks {core_clk 4 ring_clk 1}
+set scan_column_width 4.32
+
+# clock tree
+# RVT buffers, like the flops; skew is held to the limit at the port registers, with a reserve for routing
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_max_skew 25
+set cts_max_slew 50
+
+# repair
+# hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
+set hold_margin 10
