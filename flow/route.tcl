@@ -34,7 +34,7 @@ foreach {master width adjustment layers} $route_pin_edge_adjustments {
 global_route -congestion_report_file [file join $reports route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -58,3 +58,5 @@ set cts_max_slew 50
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 10
+# setup is repaired with margin on the estimates, since extraction after detailed routing read up to 14 ps worse
+set setup_margin 15
