@@ -1,0 +1,72 @@
+include tools/checks.mk
+
+CHECKS_DIR = $(BUILD)/checks
+LEVEL ?= resharder_slice resharder
+CHECK_STAGE ?= final
+CHECK_SESSIONS ?= func_SS func_FF shift_SS shift_FF
+CELL_MODELS = $(CHECKS_DIR)/models/cells.v
+
+simulation_env = CHECK_SIMULATE=$(call quoted,$(CHECK_SIMULATE))
+timing_env = CHECK_TIMER=$(call quoted,$(CHECK_TIMER)) STAGE=$(CHECK_STAGE) \
+  TOP_NETLIST=$(TOP_DIR)/$(CHECK_STAGE).v SLICE_NETLIST=$(SLICE_DIR)/$(CHECK_STAGE).v \
+  TOP_SPEF=$(TOP_DIR)/final.spef SLICE_SPEF=$(SLICE_DIR)/final.spef
+
+.PHONY: checks check-scan check-reset check-timing check-skew check-slvt-utilization check-bench checks-bad-inputs
+checks: check-scan check-reset check-timing check-skew check-slvt-utilization check-bench
+
+$(CELL_MODELS): checks/cell_models.py
+	python3 checks/cell_models.py $@
+
+# scan shift and reset state, on the routed netlists or the placed ones until those exist
+check-scan: $(CELL_MODELS)
+	@status=0; \
+	for level in $(LEVEL); do \
+	  $(simulation_env) python3 checks/scan_shift.py --level $$level --build $(BUILD) || status=1; \
+	done; \
+	cat $(patsubst %,$(CHECKS_DIR)/scan.%.txt,$(LEVEL)) > $(CHECKS_DIR)/scan.txt; \
+	exit $$status
+
+check-reset: $(CELL_MODELS)
+	@status=0; \
+	for level in $(LEVEL); do \
+	  $(simulation_env) python3 checks/reset_state.py --level $$level --build $(BUILD) || status=1; \
+	done; \
+	cat $(patsubst %,$(CHECKS_DIR)/reset.%.txt,$(LEVEL)) > $(CHECKS_DIR)/reset.txt; \
+	exit $$status
+
+# flat timing of the top with its four slices, one session per mode and corner
+# CHECK_STAGE=place times the placed netlists with ideal clocks and no parasitics
+TIMING_SESSIONS = $(CHECKS_DIR)/timing/$(CHECK_STAGE)
+TIMING_INPUTS = $(TOP_DIR)/$(CHECK_STAGE).v $(SLICE_DIR)/$(CHECK_STAGE).v $(SDC_FILES) \
+  checks/flat_timing.tcl checks/timing_sessions.sh flow/kit.tcl
+ifeq ($(CHECK_STAGE),final)
+TIMING_INPUTS += $(TOP_DIR)/final.spef $(SLICE_DIR)/final.spef
+endif
+
+$(TIMING_SESSIONS)/sessions.done: $(TIMING_INPUTS)
+	@rm -f $@
+	$(timing_env) bash checks/timing_sessions.sh $(TIMING_SESSIONS) $(CHECK_SESSIONS)
+	@touch $@
+
+check-timing: $(TIMING_SESSIONS)/sessions.done
+	python3 checks/timing_report.py --sessions $(TIMING_SESSIONS) --report $(CHECKS_DIR)/timing.txt \
+	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
+
+check-skew: $(TIMING_SESSIONS)/sessions.done
+	python3 checks/clock_skew.py --sessions $(TIMING_SESSIONS) --report $(CHECKS_DIR)/skew.txt \
+	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
+
+check-slvt-utilization:
+	python3 checks/slvt_utilization.py --build $(BUILD) --stage $(CHECK_STAGE)
+
+# throughput and latency from a workload run of the bench of its own
+check-bench:
+	python3 checks/bench_figures.py --build $(BUILD) --threads $(CHECK_THREADS)
+
+# each check must fail on its bad input
+checks-bad-inputs: $(CELL_MODELS)
+	@status=0; \
+	for check in scan reset timing skew slvt_utilization bench; do \
+	  BUILD=$(BUILD) CHECK_STAGE=$(CHECK_STAGE) $(simulation_env) $(timing_env) bash tests/$${check}_case.sh || status=1; \
+	done; \
+	exit $$status
