@@ -6,6 +6,7 @@ set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
 set stage $::env(STAGE)
 file mkdir $out_dir
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 
 # libraries and netlists
 foreach lib [kit_liberty $corner] {
