@@ -32,7 +32,12 @@ signoff_run() {
 }
 
 # function checks of both levels
-(step slice_function signoff_run resharder_slice function --only lock,design,bench,mutants) &
+# coverage of both levels runs after the slice's function check, which ends minutes before the top's, so no fourth job starts
+(
+  step slice_function signoff_run resharder_slice function --only lock,design,bench,mutants
+  step slice_coverage signoff_run resharder_slice coverage --only coverage
+  step top_coverage signoff_run resharder coverage --only coverage
+) &
 (step top_function signoff_run resharder function --only lock,design,bench,mutants) &
 
 # slice layout through global placement, then its netlist against the RTL, the constraints on the placed slice,
@@ -52,7 +57,7 @@ wait
 
 passed=0
 failed=0
-for name in slice_function top_function slice_place slice_equivalence slice_early floorplan top_early; do
+for name in slice_function slice_coverage top_function top_coverage slice_place slice_equivalence slice_early floorplan top_early; do
   status=$(cat "$logs/$name.status" 2> /dev/null || echo missing)
   seconds=$(cat "$logs/$name.seconds" 2> /dev/null || echo 0)
   if [ "$status" = 0 ]; then
