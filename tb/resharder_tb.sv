@@ -275,6 +275,7 @@ module resharder_tb;
       command_index++;
       command_shown = 0;
       if (command_index >= job.command_beat.size()) begin
+        job.command_edge = cycle;
         void'(command_jobs.pop_front());
         command_index = 0;
       end
@@ -304,6 +305,9 @@ module resharder_tb;
       if (act_tvalid[s] && act_tready[s] && block_jobs[s].size() > 0) begin
         automatic tb_job job = block_jobs[s][0];
         if (block_index[s] == 0) begin
+          // the geometry comes from the command, so the first beat can only move after the command's last
+          if (job.command_edge < 0 || job.command_edge >= cycle)
+            fail($sformatf("slice %0d took the first beat of block %0d before its command was complete", s, job.id));
           job.first_edge = cycle;
           accepted_jobs[s].push_back(job);
         end

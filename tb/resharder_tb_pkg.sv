@@ -52,6 +52,7 @@ package resharder_tb_pkg;
     int unsigned block_taken;
     longint first_edge;
     longint last_edge;
+    longint command_edge;
 
     function new(int unsigned id);
       this.id = id;
@@ -61,6 +62,7 @@ package resharder_tb_pkg;
       received = 0;
       first_edge = -1;
       last_edge = -1;
+      command_edge = -1;
     endfunction
 
     function void set_command(resharder_command command, int unsigned last_at = 2, int unsigned extra = 0);

@@ -276,6 +276,21 @@
       void'(add_job(make_box(0, 12, 0, 21, 0, 1, s, 1)));
       void'(add_job(make_box(2, 12, 1, 21, 0, 1, s, 1)));
     end
+
+    // stacks of 16 planes and more, one z cut at 20
+    setup = new();
+    setup.ncut[2] = 1;
+    setup.cut[2][0] = 20;
+    set_strides(setup, 40, 0, 0, 1);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(make_box(0, 1, 0, 1, 0, 256, s, s % 2)));
+      void'(add_job(make_box(0, 2, 0, 1, 0, 64, s, 1)));
+      void'(add_job(make_box(0, 3, 0, 2, 2, 40, s, 0)));
+      void'(add_job(make_box(0, 1, 0, 4, 1, 17, s, 1)));
+      void'(add_job(make_box(1, 4, 1, 4, 3, 16, s, 0)));
+    end
     quiesce();
     latency_on = 0;
     check_registers(0);
