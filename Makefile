@@ -213,3 +213,14 @@ check-cases: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
 	@grep "^FAIL" $(TOP_DIR)/case.log
 
 FORCE:
+
+# the project's own checks: scan shift, reset state, flat timing and skew, SLVT share and utilization, bench figures
+include checks/checks.mk
+
+# sign-off of both levels from a clean checkout: the layout to GDS, the sign-off command on the slice and then on
+# the top, and the project's own checks
+.PHONY: signoff
+signoff: slice top pictures
+	signoff run signoff/resharder_slice.toml -j $(THREADS)
+	signoff run signoff/resharder.toml -j $(THREADS)
+	$(MAKE) THREADS=$(THREADS) checks

@@ -46,7 +46,7 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 # scan_en is left free in layout, so the shift paths through the scan inputs get their hold repair in the same
 # runs as the functional paths; sign-off holds it in each mode
 proc read_constraints {} {
-  global kit_rc_script kit_dont_use
+  global kit_rc_script kit_dont_use scan_port_clocks
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports scan_en]
   # the chains shift at the shift mode's 10 ns, so their setup is not timed here, only their hold
@@ -56,6 +56,14 @@ proc read_constraints {} {
   }
   if {[llength $scan_inputs] > 0} {
     set_false_path -setup -to $scan_inputs
+  }
+  # the scan ports' hold is the shift mode's, with the same minimum delays at the clocks' mean arrival
+  unset_path_exceptions -hold -from [get_ports scan_in*]
+  unset_path_exceptions -hold -to [get_ports scan_out*]
+  foreach {clock ports} $scan_port_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -min 0 [get_ports [lmap bit $ports {string cat scan_in\[$bit\]}]]
+    set_output_delay {*}$outside -min 0 [get_ports [lmap bit $ports {string cat scan_out\[$bit\]}]]
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -127,7 +127,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # the macros' supply pins are M4 bars, reached by the M5 straps that cross them
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [lrepeat 4 $macro_row_halo]
+# the banks draw their current through the M4 bars alone, and with the core's straps only the drop at them was 1.7%,
+# so each bank gets M5 straps of its own at a fifth of the core's pitch
+add_pdn_stripe -grid banks -layer M5 -width $grid_m5_width -spacing $grid_m5_spacing -pitch $bank_m5_pitch -offset $bank_m5_offset
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 pdngen
 
 save_stage floorplan

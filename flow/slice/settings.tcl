@@ -24,6 +24,8 @@ set grid_m5_width 0.12
 set grid_m5_spacing 0.072
 set grid_m5_pitch 5.4
 set grid_m5_offset 0.300
+set bank_m5_pitch 1.08
+set bank_m5_offset 1.08
 set grid_m6_width 0.288
 set grid_m6_spacing 0.096
 set grid_m6_pitch 5.4
@@ -46,6 +48,7 @@ set untimed_allowed {*/SI */SE}
 # the first stage of each synchronizer stays out of the chains, so that it feeds its second stage alone
 set scan_excluded {*u_request_sync.stage* *u_acknowledge_sync.stage*}
 set scan_chain_clocks {core_clk 4 ring_clk 1}
+set scan_port_clocks {core_clk {0 1 2 3} ring_clk {4}}
 set scan_column_width 4.32
 
 # clock tree

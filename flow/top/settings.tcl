@@ -78,6 +78,7 @@ set untimed_allowed {scan_out* u_slice*/core_rst_n u_slice*/ring_rst_n */SI */SE
 # the first stage of each synchronizer stays out of the chains, so that it feeds its second stage alone
 set scan_excluded {*u_request_sync.stage* *u_acknowledge_sync.stage*}
 set scan_chain_clocks {core_clk 4 ring_clk 1}
+set scan_port_clocks {core_clk {0 1 2 3} ring_clk {4}}
 set scan_column_width 4.32
 
 # clock tree
