@@ -93,3 +93,7 @@ set cts_max_slew 50
 set hold_margin 10
 # setup is repaired with margin on the estimates, since extraction after detailed routing read up to 14 ps worse
 set setup_margin 15
+# the repair on the routed database aims at a little margin, for the difference between the router's extraction
+# and sign-off's
+set eco_setup_margin 5
+set eco_hold_margin 5
