@@ -80,6 +80,7 @@ def run(work, design, seconds):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--checks-dir")
     parser.add_argument("--log", help="judge this bench output instead of a run of its own")
     parser.add_argument("--work")
     parser.add_argument("--report")
@@ -88,8 +89,9 @@ def main():
     args = parser.parse_args()
 
     build_dir = Path(args.build)
-    work = Path(args.work or build_dir / "checks" / "bench")
-    report = Path(args.report or build_dir / "checks" / "bench.txt")
+    checks_dir = Path(args.checks_dir or build_dir / "checks")
+    work = Path(args.work or checks_dir / "bench")
+    report = Path(args.report or checks_dir / "bench.txt")
     report.parent.mkdir(parents=True, exist_ok=True)
     start = time.time()
     try:

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR ?= $(BUILD)/checks
 LEVEL ?= resharder_slice resharder
 CHECK_STAGE ?= final
 CHECK_SESSIONS ?= func_SS func_FF shift_SS shift_FF
@@ -21,7 +21,7 @@ $(CELL_MODELS): checks/cell_models.py
 check-scan: $(CELL_MODELS)
 	@status=0; \
 	for level in $(LEVEL); do \
-	  $(simulation_env) python3 checks/scan_shift.py --level $$level --build $(BUILD) || status=1; \
+	  $(simulation_env) python3 checks/scan_shift.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) || status=1; \
 	done; \
 	cat $(patsubst %,$(CHECKS_DIR)/scan.%.txt,$(LEVEL)) > $(CHECKS_DIR)/scan.txt; \
 	exit $$status
@@ -29,44 +29,40 @@ check-scan: $(CELL_MODELS)
 check-reset: $(CELL_MODELS)
 	@status=0; \
 	for level in $(LEVEL); do \
-	  $(simulation_env) python3 checks/reset_state.py --level $$level --build $(BUILD) || status=1; \
+	  $(simulation_env) python3 checks/reset_state.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) || status=1; \
 	done; \
 	cat $(patsubst %,$(CHECKS_DIR)/reset.%.txt,$(LEVEL)) > $(CHECKS_DIR)/reset.txt; \
 	exit $$status
 
 # flat timing of the top with its four slices, one session per mode and corner
+# the layout products are no prerequisites here, so that a check never starts a layout stage; the
+# sessions run again at each call and serve check-timing and check-skew alike
 # CHECK_STAGE=place times the placed netlists with ideal clocks and no parasitics
 TIMING_SESSIONS = $(CHECKS_DIR)/timing/$(CHECK_STAGE)
-TIMING_INPUTS = $(TOP_DIR)/$(CHECK_STAGE).v $(SLICE_DIR)/$(CHECK_STAGE).v $(SDC_FILES) \
-  checks/flat_timing.tcl checks/timing_sessions.sh flow/kit.tcl
-ifeq ($(CHECK_STAGE),final)
-TIMING_INPUTS += $(TOP_DIR)/final.spef $(SLICE_DIR)/final.spef
-endif
 
-$(TIMING_SESSIONS)/sessions.done: $(TIMING_INPUTS)
-	@rm -f $@
-	$(timing_env) bash checks/timing_sessions.sh $(TIMING_SESSIONS) $(CHECK_SESSIONS)
-	@touch $@
+.PHONY: timing-sessions
+timing-sessions:
+	@$(timing_env) bash checks/timing_sessions.sh $(TIMING_SESSIONS) $(CHECK_SESSIONS)
 
-check-timing: $(TIMING_SESSIONS)/sessions.done
+check-timing: timing-sessions
 	python3 checks/timing_report.py --sessions $(TIMING_SESSIONS) --report $(CHECKS_DIR)/timing.txt \
 	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
 
-check-skew: $(TIMING_SESSIONS)/sessions.done
+check-skew: timing-sessions
 	python3 checks/clock_skew.py --sessions $(TIMING_SESSIONS) --report $(CHECKS_DIR)/skew.txt \
 	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
 
 check-slvt-utilization:
-	python3 checks/slvt_utilization.py --build $(BUILD) --stage $(CHECK_STAGE)
+	python3 checks/slvt_utilization.py --build $(BUILD) --checks-dir $(CHECKS_DIR) --stage $(CHECK_STAGE)
 
 # throughput and latency from a workload run of the bench of its own
 check-bench:
-	python3 checks/bench_figures.py --build $(BUILD) --threads $(CHECK_THREADS)
+	python3 checks/bench_figures.py --build $(BUILD) --checks-dir $(CHECKS_DIR) --threads $(CHECK_THREADS)
 
 # each check must fail on its bad input
 checks-bad-inputs: $(CELL_MODELS)
 	@status=0; \
 	for check in scan reset timing skew slvt_utilization bench; do \
-	  BUILD=$(BUILD) CHECK_STAGE=$(CHECK_STAGE) $(simulation_env) $(timing_env) bash tests/$${check}_case.sh || status=1; \
+	  BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) CHECK_STAGE=$(CHECK_STAGE) $(simulation_env) $(timing_env) bash tests/$${check}_case.sh || status=1; \
 	done; \
 	exit $$status

@@ -90,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--checks-dir")
     parser.add_argument("--netlist")
     parser.add_argument("--work")
     parser.add_argument("--report")
@@ -97,8 +98,9 @@ def main():
     args = parser.parse_args()
 
     build = Path(args.build)
-    work = Path(args.work or build / "checks" / "reset" / args.level)
-    report = Path(args.report or build / "checks" / f"reset.{args.level}.txt")
+    checks_dir = Path(args.checks_dir or build / "checks")
+    work = Path(args.work or checks_dir / "reset" / args.level)
+    report = Path(args.report or checks_dir / f"reset.{args.level}.txt")
     report.parent.mkdir(parents=True, exist_ok=True)
     start = time.time()
     try:
@@ -110,7 +112,7 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         bench = work / "reset_state_tb.sv"
         bench.write_text(testbench(args.level, port_list, controls))
-        models = build / "checks" / "models" / "cells.v"
+        models = checks_dir / "models" / "cells.v"
         if not models.is_file():
             raise CheckError(f"{models} is missing")
         log = simulate("reset_state_tb", [models, *macro_models(), *sources, bench], work, work / "sim.log",

@@ -149,6 +149,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--checks-dir")
     parser.add_argument("--netlist")
     parser.add_argument("--chains")
     parser.add_argument("--work")
@@ -157,8 +158,9 @@ def main():
     args = parser.parse_args()
 
     build = Path(args.build)
-    work = Path(args.work or build / "checks" / "scan" / args.level)
-    report = Path(args.report or build / "checks" / f"scan.{args.level}.txt")
+    checks_dir = Path(args.checks_dir or build / "checks")
+    work = Path(args.work or checks_dir / "scan" / args.level)
+    report = Path(args.report or checks_dir / f"scan.{args.level}.txt")
     lines = []
     failed = 0
     start = time.time()
@@ -171,7 +173,7 @@ def main():
         work.mkdir(parents=True, exist_ok=True)
         bench = work / "scan_shift_tb.sv"
         bench.write_text(testbench(args.level, port_list, chains, cycles))
-        models = build / "checks" / "models" / "cells.v"
+        models = checks_dir / "models" / "cells.v"
         if not models.is_file():
             raise CheckError(f"{models} is missing")
         log = simulate("scan_shift_tb", [models, *macro_models(), *sources, bench], work, work / "sim.log",

@@ -106,6 +106,7 @@ def read_def(path, masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
+    parser.add_argument("--checks-dir")
     parser.add_argument("--stage", default="final", choices=("final", "place"))
     parser.add_argument("--slice-def")
     parser.add_argument("--top-def")
@@ -113,7 +114,7 @@ def main():
     args = parser.parse_args()
 
     build = Path(args.build)
-    report = Path(args.report or build / "checks" / "slvt_utilization.txt")
+    report = Path(args.report or Path(args.checks_dir or build / "checks") / "slvt_utilization.txt")
     report.parent.mkdir(parents=True, exist_ok=True)
     defs = {
         "resharder_slice": Path(args.slice_def or build / "resharder_slice" / f"{args.stage}.def"),

@@ -2,12 +2,12 @@
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-case_dir=$build/checks/cases/bench
+case_dir=${CHECKS_DIR:-$build/checks}/cases/bench
 mkdir -p "$case_dir"
 source tests/expect_failure.sh
 status=0
 
-log=$build/checks/bench/run.test=workload.log
+log=${CHECKS_DIR:-$build/checks}/bench/run.test=workload.log
 if [ ! -f "$log" ]; then
   echo "FAIL case bench_latency_missing: $log is missing, run make check-bench first"
   exit 1

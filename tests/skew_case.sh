@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-case_dir=$build/checks/cases/skew
+case_dir=${CHECKS_DIR:-$build/checks}/cases/skew
 mkdir -p "$case_dir"
 source tests/expect_failure.sh
 status=0

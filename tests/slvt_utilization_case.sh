@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 stage=${CHECK_STAGE:-final}
-case_dir=$build/checks/cases/slvt_utilization
+case_dir=${CHECKS_DIR:-$build/checks}/cases/slvt_utilization
 mkdir -p "$case_dir"
 source tests/expect_failure.sh
 status=0

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
-case_dir=$build/checks/cases/timing
+case_dir=${CHECKS_DIR:-$build/checks}/cases/timing
 mkdir -p "$case_dir"
 source tests/expect_failure.sh
 status=0
