@@ -50,8 +50,12 @@ line it cannot read, a crash or a time-out) fails in the same way.
 ``make checks`` runs them all, and ``make checks-bad-inputs`` runs the bad
 inputs below. ``LEVEL`` limits the simulations to one level, and
 ``CHECK_STAGE=place`` points the timing and DEF checks at the placed
-databases, which is meant for work on the checks themselves. The commands of
-the simulator and of the timer are make variables of the tool layer in
+databases, which is meant for work on the checks themselves. ``CHECKS_DIR``
+moves the reports and work folders away from ``BUILD/checks``, so that the
+checks can read another build without writing into it. The layout's products
+are no make prerequisites of the checks, so a check never starts a layout
+stage, and the timing sessions run again at each call. The commands of the
+simulator and of the timer are make variables of the tool layer in
 ``tools/``.
 
 Scan shift
@@ -99,6 +103,12 @@ held-word cells by pattern, which in a linked hierarchy matches only the top's
 own cells, so those patterns are matched at every level while the constraints
 are read. The slice's macros get the 10% derate of their typical-only view
 from the slice's constraints, which are not read.
+
+The four sessions together take about a minute and a half. OpenSTA was run
+once on the same inputs as one of them (``func`` at SS, the routed slice with
+the top's routed netlist of 04:26 on 23 December and no top SPEF). It gave the
+same worst setup slack, -15.21 ps, and a worst hold slack 0.2 ps apart, in six
+minutes against 20 seconds.
 
 The report gives the worst setup and hold slack, the total and count of
 failing endpoints per mode and corner, and the worst paths. Full reports of
