@@ -72,6 +72,8 @@ module resharder_slice (
   logic            length_error;
   logic [1:0]      tile_parity;
   logic [1:0]      tile_complete;
+  logic            write_tile;
+  logic [5:0]      write_lines;
   logic            release_valid;
   logic            release_tile;
 
@@ -89,6 +91,7 @@ module resharder_slice (
   logic [7:0] descriptor_length;
   logic [7:0] descriptor_plane;
   logic [2:0] descriptor_plane_rows;
+  logic [4:0] descriptor_end_line;
 
   logic            op_valid;
   logic            op_narrow;
@@ -252,6 +255,8 @@ module resharder_slice (
     .length_error(length_error),
     .tile_parity(tile_parity),
     .tile_complete(tile_complete),
+    .write_tile(write_tile),
+    .write_lines(write_lines),
     .release_valid(release_valid),
     .release_tile(release_tile)
   );
@@ -299,7 +304,8 @@ module resharder_slice (
     .descriptor_drop(descriptor_drop),
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
-    .descriptor_plane_rows(descriptor_plane_rows)
+    .descriptor_plane_rows(descriptor_plane_rows),
+    .descriptor_end_line(descriptor_end_line)
   );
 
   slice_sequencer u_sequencer (
@@ -319,8 +325,11 @@ module resharder_slice (
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
     .descriptor_plane_rows(descriptor_plane_rows),
+    .descriptor_end_line(descriptor_end_line),
     .tile_parity(tile_parity),
     .tile_complete(tile_complete),
+    .write_tile(write_tile),
+    .write_lines(write_lines),
     .release_valid(release_valid),
     .release_tile(release_tile),
     .row_free(row_free),

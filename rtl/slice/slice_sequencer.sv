@@ -15,8 +15,11 @@ module slice_sequencer (
   input  logic [7:0]      descriptor_length,
   input  logic [7:0]      descriptor_plane,
   input  logic [2:0]      descriptor_plane_rows,
+  input  logic [4:0]      descriptor_end_line,
   input  logic [1:0]      tile_parity,
   input  logic [1:0]      tile_complete,
+  input  logic            write_tile,
+  input  logic [5:0]      write_lines,
   output logic            release_valid,
   output logic            release_tile,
   input  logic            row_free,
@@ -119,6 +122,7 @@ module slice_sequencer (
   logic [7:0] walk_times7_q;
   logic [7:0] walk_plane_q;
   logic [2:0] walk_plane_rows_q;
+  logic [4:0] walk_end_line_q;
   logic [1:0] mode_q;
   logic       unit3_q;
   logic [8:0] inner_total_q;
@@ -169,6 +173,7 @@ module slice_sequencer (
   logic       op_forward_q;
   logic       op_tile_q;
   logic       op_parity_q;
+  logic [4:0] op_end_line_q;
   logic       op_narrow_q;
   logic [7:0] op_length_q;
   logic [7:0] op_times3_q;
@@ -197,6 +202,7 @@ module slice_sequencer (
   logic            lane_forward_q;
   logic            lane_tile_q;
   logic            lane_parity_q;
+  logic [4:0]      lane_end_line_q;
   logic [1:0]      lane_need_q;
   logic [7:0]      lane_enable_q;
   logic [7:0][2:0] lane_bank_q;
@@ -214,6 +220,9 @@ module slice_sequencer (
   logic            lane_load;
 
   logic            issue;
+  logic            op_lines_ready;
+  logic            lane_lines_ready;
+  logic            lines_ready_q;
   logic [3:0]      free_rows_q;
 
   // loop bounds
@@ -361,6 +370,7 @@ module slice_sequencer (
       walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
       walk_plane_q <= descriptor_plane;
       walk_plane_rows_q <= descriptor_plane_rows;
+      walk_end_line_q <= descriptor_end_line;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -480,6 +490,7 @@ module slice_sequencer (
       op_forward_q <= ~make_release;
       op_tile_q <= walk_tile_q;
       op_parity_q <= walk_parity_q[walk_tile_q];
+      op_end_line_q <= walk_end_line_q;
       op_narrow_q <= narrow;
       op_length_q <= walk_length_q;
       op_times3_q <= walk_times3_q;
@@ -538,6 +549,7 @@ module slice_sequencer (
       lane_forward_q <= op_forward_q;
       lane_tile_q <= op_tile_q;
       lane_parity_q <= op_parity_q;
+      lane_end_line_q <= op_end_line_q;
       lane_need_q <= op_need_q;
       lane_narrow_q <= op_narrow_q;
       lane_flush_q <= op_flush_q;
@@ -552,10 +564,26 @@ module slice_sequencer (
     end
   end
 
+  // lines written ahead of completion
+  // the check is registered, which is safe because the lines of the block bound to a tile only grow
+  // the releasing read never passes it early, since a block's last sub-block holds its last line
+  assign op_lines_ready = (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
+                          ({1'b0, op_end_line_q} < write_lines);
+  assign lane_lines_ready = (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
+                            ({1'b0, lane_end_line_q} < write_lines);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lines_ready_q <= 1'b0;
+    end else begin
+      lines_ready_q <= lane_load ? op_lines_ready : lane_lines_ready;
+    end
+  end
+
   // issue
   // the parity tells this block from the one that used the tile before, whose release takes a cycle to land
-  assign issue = lane_valid_q & tile_complete[lane_tile_q] & (tile_parity[lane_tile_q] != lane_parity_q) &
-                 ({2'b00, lane_need_q} <= free_rows_q);
+  assign issue = lane_valid_q & (tile_complete[lane_tile_q] | lines_ready_q) &
+                 (tile_parity[lane_tile_q] != lane_parity_q) & ({2'b00, lane_need_q} <= free_rows_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

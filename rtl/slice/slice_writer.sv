@@ -18,6 +18,8 @@ module slice_writer (
   output logic            length_error,
   output logic [1:0]      tile_parity,
   output logic [1:0]      tile_complete,
+  output logic            write_tile,
+  output logic [5:0]      write_lines,
   input  logic            release_valid,
   input  logic            release_tile
 );
@@ -42,6 +44,7 @@ module slice_writer (
   logic [5:0] beat_index_q;
   logic [2:0] rotation_q;
   logic [6:0] line_count_q;
+  logic       closing_q;
 
   logic       tile_free;
   logic       grant;
@@ -58,6 +61,7 @@ module slice_writer (
   logic [1:0] rotation_code;
   logic [2:0] rotation_mask;
   logic       first_beat;
+  logic       closing;
   logic       port_open_next;
   logic [1:0] admissions_next;
 
@@ -222,6 +226,24 @@ module slice_writer (
       end
     end
   end
+
+  // lines open to early reads
+  // reads may start in the block's last three lines, soon enough to release the tile before the block
+  // after next needs it, and late enough that a streaming block's first flit leaves after its last beat
+  assign closing = {1'b0, beat_index_q} + 7'd7 >= tile_beats_q[head_tile];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      closing_q <= 1'b0;
+    end else if (block_end) begin
+      closing_q <= 1'b0;
+    end else if (write_now && closing) begin
+      closing_q <= 1'b1;
+    end
+  end
+
+  assign write_tile = head_tile;
+  assign write_lines = closing_q ? {1'b0, beat_index_q[5:1]} : 6'd0;
 
   assign tile_parity = tile_parity_q;
   assign tile_complete = tile_complete_q;
