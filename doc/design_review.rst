@@ -6,8 +6,9 @@ through it, and every fault below was shown with its failing case. The fixes
 are part of Specification of the activation resharder. A second check of the
 fixed plan found R2-1 to R2-6. Where a run of Runs covers a case, the last
 column names it. Every testbench run named there passes on the RTL in the
-bench check of both levels. DR-12's figure does not meet its goal, and the
-runs of the flit merge revision and of the routed layout are still planned.
+bench check of both levels. DR-12 was traced after the first RTL missed its
+figure, and section DR-12 traced gives the cause and the fix. The runs of the
+flit merge revision and of the routed layout are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +135,11 @@ runs of the flit merge revision and of the routed layout are still planned.
        (about 31.5 B per cycle).
      - Minor
      - The read side runs ahead of the output at up to 64 B per cycle and a
-       tile is released when its last chunk has been read.
-     - ``workload``: 31.6 B per cycle against at least 32, not met and
-       listed as open
+       tile is released when its last chunk has been read. A sub-block's
+       reads start in the block's last three lines once its own lines are
+       written (early reads).
+     - ``workload``: 32.00 B per cycle on every slice, latency 2 cycles.
+       ``column``: whole blocks read at 4 chunks per read stay at 31.51
    * - R2-1
      - The rule ``bank = (r + c) mod 8`` writes chunks 9 and 10 of one beat
        into bank 1 when rows are packed 10 chunks long, and 21 rows of 12
@@ -187,3 +190,107 @@ runs of the flit merge revision and of the routed layout are still planned.
        it. The value is 0 after either reset.
      - ``ring``: first reads return 0, each read returns the previous one's
        value, a read to another node in between; ``reset_min``
+
+DR-12 traced
+------------
+
+The first RTL measured 31.6 B per cycle in the workload run against the 32
+asked. The run was traced on slice 0 of the testbench, built as the bench
+check builds it. In the measured window (blocks 4 to 36) the input stalls at
+11 tile changes, two cycles each, 22 cycles in all. Every stall follows a tile
+read in column order with sub-blocks 4 rows tall, so each read carries 4
+chunks, exactly the output rate, and the reader gains no lead in the packer.
+The tile change after block 4 shows the pattern, with cycles counted from the
+start of the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - 3456
+     - Last beat of block 4 accepted, tile 0
+   * - 3457
+     - Tile 0 complete
+   * - 3458 to 3521
+     - 64 reads of tile 0, one per cycle, none held back
+   * - 3520
+     - Last beat of block 5 accepted, tile 1
+   * - 3521, 3522
+     - ``act_in_tvalid`` 1 and ``act_in_tready`` 0, block 6 waits for tile 0
+   * - 3522
+     - Tile 0 released and bound to block 6
+   * - 3523
+     - First beat of block 6 accepted
+
+The reads of a tile could not start before the tile was complete, and the
+writer takes a block's first beat two edges after the tile's last read, so 64
+reads of 4 chunks end two cycles after the writer needs the tile. This is
+the cause that was suspected before the trace. Nothing else stalled the input
+in the window: the sequencer always held a read, and every block's geometry was in
+the slice before its first beat was due.
+
+The fix lets the reads of a tile start before it is complete (Specification
+of the activation resharder, section Early reads). Once the writer is in a
+block's last three lines, a read may issue when the last line of its
+sub-block has been written. The read that releases the tile still waits for
+the whole block, because the block's last sub-block holds its last line.
+Reads start no earlier than those last lines because a first flit that left
+before its block's last beat would have no latency in the sense of the
+specification. In the same run the first read of a column-order tile now
+issues three edges before the block's last beat is accepted, the tile is
+released three cycles before the writer needs it, and no cycle is lost in the
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Figure
+     - Before
+     - After
+     - Source
+   * - ``workload``, lowest slice (B per cycle)
+     - 31.60
+     - 32.00
+     - Bench check, both levels
+   * - ``workload``, latency (cycles)
+     - 7
+     - 2
+     - Bench check, both levels
+   * - ``column``, box 4x8x8 cut every row (B per cycle)
+     - 31.51
+     - 32.00
+     - Bench check, column run
+   * - ``column``, whole blocks at 512 B pitch (B per cycle)
+     - 31.51
+     - 31.51
+     - Bench check, column run
+   * - Slice cells after synthesis
+     - 31,900
+     - 32,264
+     - Synthesis of the slice
+   * - Slice flops after synthesis
+     - 9,574
+     - 9,617
+     - Synthesis of the slice
+   * - Setup slack, placement estimate (ps)
+     - +43.1 (run 4)
+     - +35.7
+     - Placement of the slice
+   * - Setup slack, global routes (ps)
+     - +45.6 (run 4)
+     - +39.5
+     - Placement of the slice
+
+The synthesis and placement with the change used the present flow and are
+not listed in Runs. The synthesis before the change, with the same flow, gave
+the 31,900 cells above, where run 4 recorded 32,269, and was not placed. The
+worst placed path is now the new product of the sub-block's rows in the
+descriptor intake, fed from the geometry queue's read pointer, with 742 ps of
+derated logic (707 ps before the 5% derate, inside the 725 ps stage budget).
+The slice outline derived from this synthesis is 189.000 x 94.500 um. Whole
+blocks read as one sub-block at 4 chunks per read still lose two cycles at
+each tile change, because their first sub-block needs the whole tile
+(Specification of the activation resharder, section Known limits).

@@ -107,9 +107,10 @@ Banks
 The buffer is eight ``fakeregfile_64x64`` banks. Address bit 5 selects the
 tile, so tile ``t`` uses addresses ``32*t`` to ``32*t+31`` of each bank. A
 tile holds 256 chunks, one block. The two tiles are used in turn. A tile is
-read only once complete, that is with all its beats written and ``tlast``
-seen, and it is released for writing as soon as its last chunk has been read
-from the banks.
+released for writing as soon as its last chunk has been read from the banks.
+Its reads may start before it is complete (section Early reads), but the read
+that releases it waits until the tile is complete, that is with all its beats
+written and ``tlast`` seen.
 
 Read side
 ~~~~~~~~~
@@ -121,6 +122,35 @@ the chunks in run order. No other register lies between the banks and the
 read rotator register. For narrow sub-blocks a reorder register of 8 rows x 3
 chunks restores run order. A descriptor with ``drop`` set reads and sends
 nothing, and still releases the tile when ``last`` is set.
+
+Early reads
+~~~~~~~~~~~
+
+The writer counts the whole lines it has written of the block it is writing.
+From the write after which at most six of the block's beats remain (its last
+three lines), it passes this count to the sequencer. A read may then issue
+when the tile is bound to the read's block and the last line of the read's
+sub-block is below the count. The descriptor intake computes that line from
+the descriptor and the block's geometry, with ``n0`` the chunk of the
+sub-block's low corner:
+
+::
+
+   end chunk = n0 + ((d-1)*wy + (h-1))*L + (w-1)
+   end line  = floor(end chunk / 8)
+
+Every other read waits until the tile is complete. The read that releases
+the tile belongs to the block's last sub-block, which holds the block's last
+line, so it always waits for the whole block. The sequencer registers the
+check, so a read issues two edges after the write of its last line at the
+earliest, and no line is read at the edge that writes it. The registered
+result still holds when it is used, because the lines of the block bound to a
+tile only grow.
+
+Reads start no earlier than the block's last three lines so that a block that
+streams without gaps loads its first flit after the edge that accepts its last
+beat, from which the latency is counted. When the stream pauses in those
+lines, the first flit can leave before the last beat.
 
 Packer and output
 ~~~~~~~~~~~~~~~~~
@@ -329,6 +359,13 @@ edge 8. Passing the second read through the reorder register would give 9.
 These figures assume that the tile's first descriptor is already in the slice
 and that the packer and the output stage hold no earlier flits.
 
+When the tile's first read is an early read (section Early reads), it issues
+as early as edge -3, and the first flit beat is loaded at edge 2. Every tile
+of the testbench's workload run (``test=workload``) starts in this way, and
+that run measures a latency of 2 cycles at both levels. A tile whose first
+sub-block reaches into the block's last three lines keeps the figures above,
+for example 7 cycles for the whole blocks of the column run (``test=column``).
+
 Throughput
 ----------
 
@@ -348,15 +385,31 @@ padding is at most ``1 - 1/1.344 = 25.6%`` of the output beats. Sub-blocks of
 12 chunks (two flits, 25% padding) keep it and sub-blocks of 10 chunks
 (37.5%) do not.
 
-At a tile change the writer needs the tile that is being read. If reads ran
-at the output rate of 4 chunks per cycle, the last read of a full tile would
-come one to two cycles after the writer needs the tile, and the input would
-lose those cycles at each tile change (about 31.5 bytes per cycle). The read
-side therefore runs ahead of the output at up to 8 chunks (64 bytes) per cycle
+At a tile change the writer needs the tile that is being read. Let block
+``N`` fill a tile of 64 beats, with its last beat accepted at edge ``P``. Block
+``N+1`` fills the other tile at edges ``P+1`` to ``P+64``, and block ``N+2``
+needs the first tile at edge ``P+65``. The writer takes a block's first beat
+two edges after the tile's last read issues (the release register and the
+admission register), so that read must issue by edge ``P+63``. A tile read
+only at the output rate of 4 chunks per read, such as a column-order tile of
+sub-blocks 4 rows tall, needs 64 reads. Started at edge 2 of section Pipeline
+and latency (``P+2``), they end at ``P+65``, and the input loses two cycles at
+that tile change.
+
+Two mechanisms give the reader its lead. Early reads start such a tile at
+``P-3``, so its last read issues at ``P+60``, three edges before it must. The
+read side also runs ahead of the output at up to 8 chunks (64 bytes) per cycle
 into the packer's registers. Each read of ``k > 4`` chunks moves the reader
 ``k - 4`` chunks ahead, so two 8-chunk reads give a lead of 8 chunks, two
 output beats. The packer's registers hold at least these 8 chunks beyond its
-pipeline, and the tile is released before the other tile fills.
+pipeline.
+
+The testbench's workload run (``test=workload``) measures 32.00 bytes per
+cycle on every slice at both levels, where it measured 31.6 before early
+reads. That run mixes row-order and column-order blocks of sub-blocks 8
+chunks wide and 4 rows tall. Without early reads a column-order tile cost two
+cycles at its tile change, 22 cycles at 11 tile changes over the 32 blocks
+measured on slice 0.
 
 Known limits
 ------------
@@ -416,9 +469,12 @@ Latency of single-chunk planes
    reads and the latency is 9 or 10.
 
 Tile change without lead
-   Where no read of a tile carries more than 4 chunks (for example row order
-   with ``w = 4`` throughout), the reader gains no lead and the input loses
-   one to two cycles at that tile change.
+   Where no read of a tile carries more than 4 chunks and the tile's first
+   sub-block reaches into the block's last three lines, its reads cannot
+   start early and the input loses two cycles at that tile change. An
+   example is a whole block of 4 rows of 64 chunks read as one sub-block in
+   column order, for which the column run (``test=column``) measures 31.51
+   bytes per cycle.
 
 Configuration ring
 ------------------
