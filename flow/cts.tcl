@@ -8,6 +8,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# delay cells ahead of the blocks' clock pins
+# the tree brings each block's clock pin in time for the block's latest register, while the block's port budgets
+# count from the mean arrival of its registers, which then lay 40 to 50 ps ahead of the top's own
+foreach {pattern cell count} $cts_block_clock_delays {
+  foreach pin [get_pins $pattern] {
+    for {set stage 0} {$stage < $count} {incr stage} {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_delay -net_name clock_delay
+    }
+  }
+}
+
 # port delays now follow the tree's arrivals, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
