@@ -10,7 +10,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
 
 # delay cells ahead of the blocks' clock pins
 # the tree brings each block's clock pin in time for the block's latest register, while the block's port budgets
-# count from the mean arrival of its registers, which then lay 40 to 50 ps ahead of the top's own
+# count from the mean arrival of its registers, which then lay about 40 ps ahead of the top's own. One buffer
+# brings the two together, at the top's own timing and flat alike.
 foreach {pattern cell count} $cts_block_clock_delays {
   foreach pin [get_pins $pattern] {
     for {set stage 0} {$stage < $count} {incr stage} {

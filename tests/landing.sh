@@ -40,15 +40,20 @@ signoff_run() {
 ) &
 (step top_function signoff_run resharder function --only lock,design,bench,mutants) &
 
-# slice layout through global placement, then its netlist against the RTL, the constraints on the placed slice,
-# and the top placed on the slice's views for the floorplan check and the top's constraints
+# slice layout through global placement, then its netlist against the RTL and the constraints on the placed slice;
+# both levels to GDS, the top placed on the slice's routed views for the floorplan check and the top's constraints,
+# and the project's own checks on the routed levels with the bad inputs that must fail them
 (
   step slice_place make THREADS=$threads build/resharder_slice/place.stamp
   (step slice_equivalence make THREADS=$threads build/resharder_slice/equivalence_place.stamp) &
   (step slice_early signoff_run resharder_slice early --early build/resharder_slice/place.def) &
   (
+    step layout make THREADS=$threads slice top
     step floorplan make THREADS=$threads check
     step top_early signoff_run resharder early --early build/resharder/place.def
+    step checks make THREADS=$threads CHECK_THREADS=$threads checks
+    step check_cases make THREADS=$threads CHECK_THREADS=$threads checks-bad-inputs
+    step merge_case bash tests/merge_gds_case.sh
   ) &
   wait
 ) &
@@ -57,7 +62,8 @@ wait
 
 passed=0
 failed=0
-for name in slice_function slice_coverage top_function top_coverage slice_place slice_equivalence slice_early floorplan top_early; do
+for name in slice_function slice_coverage top_function top_coverage slice_place slice_equivalence slice_early layout floorplan \
+  top_early checks check_cases merge_case; do
   status=$(cat "$logs/$name.status" 2> /dev/null || echo missing)
   seconds=$(cat "$logs/$name.seconds" 2> /dev/null || echo 0)
   if [ "$status" = 0 ]; then
