@@ -17,28 +17,29 @@ given in Interface of the activation resharder.
      - Module
      - Instances
      - Cells after synthesis
-     - Cells placed
+     - Cells routed
      - Macros
      - Signal layers
    * - Top
      - ``resharder``
      - 1
-     - 17,035 of its own
-     - 26,001
+     - 16,916 of its own
+     - 32,753
      - 5 x ``fakeregfile_128x64``
      - M2 to M7
    * - Partition
      - ``resharder_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 32,269
-     - 37,030
+     - 32,256
+     - 44,998
      - 8 x ``fakeregfile_64x64``
      - M2 to M6
 
-The top's counts are from run 10 and the slice's from run 4 of Runs. Placed
-counts leave out the tap cells. All cells together come to about 174,000
-placed (4 x 37,030 + 26,001), against 117,000 planned from estimates of
-25,000 cells a slice and 17,000 at the top. Section Sizing gives the reason.
+The counts are from run 12 of Runs. Routed counts take in the clock trees and
+repair buffers and leave out tap and filler cells. All cells together come to
+about 213,000 routed (4 x 44,998 + 32,753), against 117,000 planned from
+estimates of 25,000 cells a slice and 17,000 at the top. Section Sizing gives
+the reason.
 M1 holds the supply rails and the pins inside the cells.
 
 Both macros are 1R1W register files with a synchronous read. Their pins are on
@@ -617,7 +618,17 @@ There is no divider, clock multiplexer or generated clock. In mode ``func``
 Both clocks enter the top at the west edge of the middle band. The top's tree
 balances the clock pins of the four slices, with the insertion delay that the
 slice's timing view gives for them, against the top's own flops and macros.
-The skew at the port registers is measured flat across both levels.
+The tree builder takes the view's largest delay, to the slice's latest
+register, while the port budgets of both levels count from the mean arrival of
+their registers. A buffer ahead of each slice's ``core_clk`` pin makes up the
+difference of about 40 ps, so the slices' registers meet the top's mean
+arrival (First full pass, in Runs). The skew at the port registers is
+measured flat across both levels.
+
+Both trees are built with RVT buffers, a skew limit of 25 ps and a slew aim
+of 50 ps at the registers at SS. The slice's ``core_clk`` tree has a latency
+of 318 ps at SS and 173 ps at FF to the mean register, with 26 ps of skew
+(run 12).
 
 Apart from the reset synchronizers, every crossing between the clocks is a
 ring node handshake. The request and
@@ -636,7 +647,13 @@ a clock. A slice splits its ``core_clk`` flops evenly over its four chains.
 Each top chain contains the top's flops of its clock and passes through the
 same chain of ``u_slice0`` to ``u_slice3`` in order. The reset synchronizers
 use flops with an asynchronous reset, which ASAP7 has in no scan flop, and
-stay out of the chains. The chains are stitched after synthesis.
+stay out of the chains, and so does the first stage of each two-flop
+synchronizer, so that it feeds its second stage alone. The chains are
+stitched by location after global placement. A clock's flops are cut by x
+into equal shares, one a chain, and each share is walked up and down in an
+even number of columns, so that every chain starts and ends on the south
+edge, where the slice's scan pins lie. A slice's ``core_clk`` chains hold
+2,364 flops each and its ``ring_clk`` chain 108 (run 12).
 
 Timing budgets
 --------------
@@ -779,8 +796,8 @@ At the top the worst path on global routes is the walker's compare-and-select
 loop, and on the placement estimate the descriptor ready of ``u_slice0`` into
 the fill count of its descriptor queue. The macros have a typical view only,
 and the top is timed with the slice's timing view from placement, so the top's
-figures are estimates. The clock tree, hold at the fast corner and detailed
-routing have not been run.
+figures are estimates. The routed figures of both levels are in First full
+pass, in Runs.
 
 Floorplan
 ---------
@@ -817,62 +834,63 @@ every synthesis.
      - Measured
    * - Cells after synthesis
      - 25,000
-     - 32,269
+     - 32,256
    * - Flops
      - 2,600
-     - 9,574
+     - 9,617
    * - Clock gates
      - not counted
      - 74
    * - Cell area after synthesis ``S`` (um2)
      - not counted
-     - 5,419
+     - 5,428
    * - Cell area with scan flops ``A`` (um2)
      - 3,176
-     - 6,115
+     - 6,127
    * - Macro area ``M`` (um2)
      - 1,873
      - 1,873
    * - Core area ``C`` (um2)
      - 10,158
-     - 17,825
+     - 17,857
    * - Outline ``W`` x ``H`` (um)
      - 142 x 71
-     - 188.838 x 94.500
-   * - Cells placed
+     - 189.000 x 94.500
+   * - Cells routed, without taps and fill
      - not counted
-     - 37,030 and 2,744 taps
-   * - Placed cell area, taps included (um2)
+     - 44,998 and 2,744 taps
+   * - Routed cell area, taps included (um2)
      - 3,811
-     - 6,513
+     - 7,275
    * - Utilization
      - 46.4%
-     - 40.8%
+     - 45.5%
 
-The measured figures are those of run 4 of Runs, whose synthesis has given the
-same cell count since run 3. The first synthesis (run 1) gave 32,280 cells
-and an outline of 188.4 x 94.5 um, as Slice outline from the first synthesis
-records. Of the 9,574 flops, the 8 of the reset synchronizers have no scan
-twin and are left out of ``F``:
+The measured figures are those of run 12 of Runs, the first synthesis with the
+early reads. The first synthesis (run 1) gave 32,280 cells and an outline of
+188.4 x 94.5 um, as Slice outline from the first synthesis records, and runs 3
+to 10 gave 188.838 x 94.500 um. Of the 9,617 flops, the 8 of the reset
+synchronizers have no scan twin and are left out of ``F``:
 
 ::
 
-   A = 5,419 + 9,566 x (0.3645 - 0.2917)   =  6,115 um2
-   C = 1.2 x 6,115 / 0.46 + 1,873           = 17,825 um2
-   W = sqrt(2 x 17,825) = 188.81 um         -> 188.838 um (3,497 sites)
-   H = 17,825 / 188.81  =  94.40 um         ->  94.500 um (350 rows)
-   core area  188.838 x 94.500              = 17,845 um2
+   A = S + F x (s - a)                      =  6,127 um2  (F = 9,609)
+   C = 1.2 x 6,127 / 0.46 + 1,873           = 17,857 um2
+   W = sqrt(2 x 17,857) = 188.98 um         -> 189.000 um (3,500 sites)
+   H = 17,857 / 188.98  =  94.49 um         ->  94.500 um (350 rows)
+   core area  189.000 x 94.500              = 17,861 um2
 
-Placement raised the cell area by 6.5% over ``A``, taps included, so 825 um2 of
-the 20% growth is left for the clock tree and the repairs after it before the
-slice reaches 46%.
+The clock tree, scan stitching and the repairs raised the cell area by 18.7%
+over ``A``, taps included, within the 20% growth, and the routed slice stands
+at 45.5%. This is the outline with which RTL freeze was declared.
 
 The slice is larger than planned because of its flops. The plan estimated
 2,600, and two fixes of the design review added registers that the estimate
 did not hold: the packer's buffer of 8 flits, which lets the read side run
 ahead of the output (DR-12), and the reorder register of 8 rows x 3 chunks for
 the narrow reads (DR-01). Flops are 30% of the cells and, as scan flops, 57% of
-the cell area.
+the cell area. The counts by module below are those of run 4; the early reads
+of run 12 added 43 flops in the sequencer and the descriptor intake.
 
 .. list-table::
    :header-rows: 1

@@ -21,6 +21,13 @@ detailed_route -output_drc [file join $reports eco_drc.rpt] \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 check_placement
 
+# placement regions have served once the cells are placed and are left out of the final database, because
+# OpenROAD's placement check counts a region's rows as if no row were missing and stops on the removed rows of
+# the top's channels
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 save_stage eco
 write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] [file join $build_dir eco.v]
 

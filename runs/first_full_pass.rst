@@ -1,0 +1,191 @@
+First full pass
+===============
+
+Runs 11 and 12 took both levels from the scan netlist to a routed, merged GDS
+and through the whole sign-off. The flow adds five stages to the placement of
+runs 1 to 10: scan stitching after global placement, the clock trees with both
+corners loaded, global and detailed routing with fill, a repair on the routed
+database with its extracted parasitics, and the GDS merge. The slice's timing
+views and abstract are written from its final database, one corner a session.
+
+.. image:: resharder_slice_route.png
+   :width: 600px
+   :alt: routed slice, with the bank macros along the north edge
+
+.. image:: resharder_route.png
+   :width: 300px
+   :alt: routed top, with four slices and the middle band
+
+Scan chains
+-----------
+
+Each clock has its own chains, four on ``core_clk`` and one on ``ring_clk``,
+so no chain changes clock and no lockup latch is needed. A clock's flops are
+cut by x into equal shares and each share is walked up and down in an even
+number of columns, so each chain starts and ends on the slice's south edge
+beside its scan pins. The first stage of each synchronizer stays out of the
+chains. At the top each chain enters from its ``scan_in`` port, passes the
+top's own flops of its clock and enters ``u_slice0``, and the slices pass it
+on in order to ``scan_out``. The stitch stage writes each level's chain
+lengths to ``scan_chains.txt``: 2,364 flops on each ``core_clk`` chain of the
+slice and 108 on its ``ring_clk`` chain (run 11; 2,364 and 108 again in
+run 12).
+
+Slice
+-----
+
+The first routed slice (run 11) routed with no violations and met setup, and
+the sign-off failed on two items only:
+
+::
+
+   ir     drop/VDD  1.677 % (at most 1), 11.7 mV at u_tile_buffer.g_bank[2].u_bank.u_macro
+   ir     drop/VSS  1.6149 % (at most 1), 11.3 mV at u_tile_buffer.g_bank[7].u_bank.u_macro
+   slack  hold/shift/FF  -0.019337 ns, scan_in[1] to u_packer.g_row[7].g_slot[2].value_q[10]$_DFF_P_/SI
+
+The banks take their current through their M4 bars, which the core's M5 straps
+at 5.4 um cross only once or twice a bank. Each bank now has M5 straps of its
+own at 1.08 um, joined to the M6 straps above. The hold miss was on the path
+from a scan input port into its chain's first flop. The layout reads the
+functional constraints, whose false hold path on ``scan_in`` left that path
+unrepaired, so the layout now times the scan ports' hold at the shift mode's
+minimum delays.
+
+Run 12 also carries the early reads of the slice (the specification's
+transpose buffer), which the throughput goal called for. The slice passed the
+whole sign-off:
+
+::
+
+   SIGNOFF PASS resharder_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slice, sign-off
+     - Limit
+     - Run 11
+     - Run 12
+   * - Setup slack, func SS (ps)
+     - 0
+     - +47.5
+     - +41.2
+   * - Hold slack, worst mode and corner (ps)
+     - 0
+     - -24.3 (shift)
+     - +8.6 (func FF)
+   * - Static IR drop
+     - 1%
+     - 1.68%
+     - 0.72%
+   * - Router violations, DRC, LVS
+     - none
+     - none
+     - none
+   * - Power in the workload (mW)
+     -
+     - 66.7
+     - 67.0
+   * - Die (um)
+     -
+     - 188.028 x 94.500
+     - 189.000 x 94.500
+
+The worst setup path of run 12 runs in the sequencer, from
+``u_sequencer.outer_remaining_q[6]`` to ``u_sequencer.class_id_q[13]``
+(+41.2 ps), and the worst hold path in the packer at FF (+8.6 ps). The sign-off
+counts 51.2% utilization with the macros; by the specification's definition
+(without the macros) the own check reads 45.5%.
+
+Top
+---
+
+The top's first detailed route left 926 violations, and five changes took it
+to none:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Change
+     - Violations
+     - Where they stood
+   * - none
+     - 926
+     - the slices' south pins, and the queue macros' pin edges
+   * - obstructions of the slice's abstract clipped to its outline
+     - 754
+     - the queue macros' pin edges, 135% full in global routing
+   * - soft blockages of 2.16 um round the queue macros
+     - 961
+     - the same, worse on M6
+   * - middle band 45 to 60 um, port strips 3.5 to 5 um, 20% of each layer
+       kept from global routing
+     - 379
+     - pin edges of the two middle queue macros
+   * - 50% of M2 to M5 kept along each macro's pin edge
+     - 343
+     - 261 of them at the pin edge of ``g_slice_queue[2]``
+   * - every queue macro unmirrored, at one offset from the M3 and M5 tracks
+     - 0
+     -
+
+The abstract blocked every layer over the slice's full extent, and the rails
+of its outer rows reach 23 nm past its outline, so the top's wires could not
+reach the slice's south pins without a short. The last change decided the
+rest. The two macros that failed had a vertical track crossing their
+0.024 um pins, and the router's vias onto those pins broke the spacing to the
+macros' own M4 supply bars, which start 0.048 um inside the edge. The macro
+whose track missed its pins routed clean, so every macro now takes that
+offset.
+
+Setup at the top first missed on the flit and activation ports, which run
+from the top's pins straight to the slices' pins:
+
+::
+
+   Startpoint: flit0_ready (input port clocked by core_clk)
+   Endpoint: u_slice0 (rising edge-triggered flip-flop clocked by core_clk)
+                         480.0 1040.7 ^ input external delay
+        1    0.6    7.8   15.8 1060.7 ^ hold15587/Y (BUFx3_ASAP7_75t_SL)
+        1    1.6   17.9   27.3 1088.1 ^ input5140/Y (BUFx2_ASAP7_75t_R)
+                   58.5   15.8 1129.7 ^ u_slice0/core_clk (resharder_slice)
+                               -13.1   slack (VIOLATED)
+
+The tree builder brings each slice's clock pin in time for the slice's latest
+register, by the view's largest clock tree delay, while the port budgets of
+both levels count from the mean arrival of their registers. The slices'
+registers then stood about 40 ps ahead of the top's own, which the 25 ps left
+to the top on these ports cannot absorb. Flat timing (the own check) showed
+the same miss as -44.1 ps with two delay buffers on each slice's clock pin,
+where the slices stood 40 ps late instead. One buffer ahead of each slice's
+clock pin brings the two means together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top, the flow's extracted timing at SS
+     - No delay
+     - Two buffers
+     - One buffer
+   * - Setup after routing (ps)
+     - -13.1
+     - -4.7
+     - +13.8
+   * - Setup after the routed repair (ps)
+     - not run
+     - -0.2
+     - +23.5
+   * - Hold after the routed repair, FF (ps)
+     - not run
+     - +11.7
+     - +7.1
+   * - Flat timing, func SS (ps)
+     - not run
+     - -44.1
+     - -3.1
+
+The top's sign-off is in the runs table, with its open items in
+signoff/pending.
