@@ -1,6 +1,10 @@
 BUILD ?= build
 THREADS ?= 4
 
+# installed flow scripts and kits
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv))
 SLICE_TOP_RTL ?= rtl/slice/resharder_slice.sv
