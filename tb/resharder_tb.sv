@@ -333,6 +333,8 @@ module resharder_tb;
           block_shown[s] = 1;
         end
         else begin
+          if (block_jobs[s].size() > 0 && block_index[s] > 0)
+            block_jobs[s][0].paused = 1;
           act_tvalid[s] <= 0;
           act_tdata[s] <= {random.next(), random.next(), random.next(), random.next()};
           act_tlast[s] <= random.chance(50);
@@ -403,7 +405,8 @@ module resharder_tb;
       if (granted[flit.peer] < 0)
         fail($sformatf("slice %0d: flit to peer %0d beyond the credits granted", s, flit.peer));
     end
-    if (flit.first && latency_on && job_by_id.exists(flit.block)) begin
+    // time only blocks that streamed without a pause, because a pause in the last lines can send the first flit before the last beat
+    if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
       tb_job job = job_by_id[flit.block];
       int latency = int'(nic_first_load[s] - job.last_edge);
       if (latency > latency_max)

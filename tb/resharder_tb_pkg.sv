@@ -53,6 +53,7 @@ package resharder_tb_pkg;
     longint first_edge;
     longint last_edge;
     longint command_edge;
+    bit paused;
 
     function new(int unsigned id);
       this.id = id;
@@ -63,6 +64,7 @@ package resharder_tb_pkg;
       first_edge = -1;
       last_edge = -1;
       command_edge = -1;
+      paused = 0;
     endfunction
 
     function void set_command(resharder_command command, int unsigned last_at = 2, int unsigned extra = 0);
