@@ -1113,6 +1113,12 @@ module resharder_tb;
       block_gap[s] = block_percent;
   endfunction
 
+  // activation pauses on 30 to 40% of cycles, a rate drawn for each slice
+  function automatic void block_pauses();
+    for (int s = 0; s < 4; s++)
+      block_gap[s] = random.between(30, 40);
+  endfunction
+
   // opening reset of both clocks, from whatever state the design starts in
   task automatic bring_up(real length);
     #1.3;

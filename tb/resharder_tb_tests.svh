@@ -139,6 +139,10 @@
     write_config(setup);
     isolated_latency("row width 24 B one peer", make_box(0, 24, 0, 8, 0, 1, 0, 0));
     isolated_latency("column width 24 B one peer", make_box(0, 24, 0, 8, 0, 1, 0, 1));
+
+    // the rest with pauses inside blocks, which leave the latency without meaning
+    latency_on = 0;
+    block_pauses();
     for (int s = 0; s < 4; s++) begin
       void'(add_job(make_box(0, 9, 0, 1, 0, 1, s, 0)));
       void'(add_job(make_box(1, 14, 0, 1, 0, 1, s, 0)));
@@ -222,7 +226,6 @@
       end
     end
     quiesce();
-    latency_on = 0;
     check_registers(0);
   endtask
 
@@ -248,7 +251,9 @@
     set_strides(setup, 20, 0, 1, 0);
     workload_section("column box 4x8x8 cut every row", setup, 4, 8, 8, 1, 6);
 
-    // rows of 10 and 12 chunks that straddle beats
+    // rows of 10 and 12 chunks that straddle beats, from here on with pauses inside blocks
+    latency_on = 0;
+    block_pauses();
     setup = new();
     set_strides(setup, 5, 1, 1, 1);
     quiesce();
@@ -292,7 +297,6 @@
       void'(add_job(make_box(1, 4, 1, 4, 3, 16, s, 0)));
     end
     quiesce();
-    latency_on = 0;
     check_registers(0);
   endtask
 
