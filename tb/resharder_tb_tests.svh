@@ -296,6 +296,31 @@
       void'(add_job(make_box(0, 1, 0, 4, 1, 17, s, 1)));
       void'(add_job(make_box(1, 4, 1, 4, 3, 16, s, 0)));
     end
+
+    // z strides of 9 and 24 over odd z shards
+    setup = new();
+    even_cuts(setup, 0, 3, 6);
+    even_cuts(setup, 2, 2, 16);
+    set_strides(setup, 0, 1, 0, 9);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(make_box(0, 5, 0, 3, 1, 14, s, s % 2)));
+      void'(add_job(make_box(2, 2, 1, 2, 3, 1, s, 0)));
+      void'(add_job(make_box(1, 3, 0, 4, 7, 4, s, 1)));
+    end
+    setup = new();
+    setup.ncut[2] = 3;
+    setup.cut[2][0] = 5;
+    setup.cut[2][1] = 1;
+    setup.cut[2][2] = 3;
+    set_strides(setup, 5, 0, 0, 24);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      void'(add_job(make_box(0, 8, 0, 4, 0, 7, s, s % 2)));
+      void'(add_job(make_box(3, 2, 2, 3, 2, 1, s, 1)));
+    end
     quiesce();
     check_registers(0);
   endtask
