@@ -15,8 +15,9 @@ TOP_SDC = constraints/resharder.func.sdc
 
 SLICE_DIR = $(BUILD)/resharder_slice
 TOP_DIR = $(BUILD)/resharder
-SLICE_VIEWS = $(SLICE_DIR)/views/resharder_slice.lef $(SLICE_DIR)/views/resharder_slice_SS.lib
-FLOW_COMMON = flow/kit.tcl flow/common.tcl
+SLICE_VIEWS = $(SLICE_DIR)/views/resharder_slice.lef $(SLICE_DIR)/views/resharder_slice_SS.lib \
+  $(SLICE_DIR)/views/clock_means_SS.txt
+FLOW_COMMON = flow/kit.tcl flow/common.tcl flow/block_clock.tcl
 
 .DEFAULT_GOAL := all
 include tools/flow.mk
@@ -73,7 +74,8 @@ endef
 
 slice_env = CORNER=SS FLOW_LEVEL=slice BUILD_DIR=$(SLICE_DIR) THREADS=$(THREADS) SDC=$(SLICE_SDC)
 top_env = CORNER=SS FLOW_LEVEL=top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) SDC=$(TOP_SDC) \
-  BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS)) BLOCK_CHAINS=$(SLICE_DIR)/views/scan_chains.txt
+  BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) BLOCK_LIBS=$(word 2,$(SLICE_VIEWS)) BLOCK_CHAINS=$(SLICE_DIR)/views/scan_chains.txt \
+  BLOCK_CLOCK_MEANS=$(word 3,$(SLICE_VIEWS))
 
 # a level's final files, from its last stage
 finalize = for kind in odb def v spef; do cp $(1)/$(2).$$kind $(1)/final.$$kind || exit 1; done

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] block_clock.tcl]
 
 open_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,14 +10,20 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 # delay cells ahead of the blocks' clock pins
-# the tree brings each block's clock pin in time for the block's latest register, while the block's port budgets
-# count from the mean arrival of its registers, which then lay about 40 ps ahead of the top's own. One buffer
-# brings the two together, at the top's own timing and flat alike.
-foreach {pattern cell count} $cts_block_clock_delays {
-  foreach pin [get_pins $pattern] {
-    for {set stage 0} {$stage < $count} {incr stage} {
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_delay -net_name clock_delay
-    }
+# the tree brings a block's clock pin in time for the block's latest register, by the view's longest clock tree
+# path, while the port budgets of both levels count from the mean arrival of their registers. Each block's clock pin
+# gets the delay, none or up to two strong buffers, that brings the mean arrival of the block's
+# registers (the pin's arrival plus the block's own mean insertion, from its views) nearest the mean arrival of the
+# top's own registers at the slow corner, which flat timing and the top alone then share. The estimates are
+# not near enough for that, so the routed repair balances the pins again on the extracted parasitics.
+if {[llength $cts_block_clock_balance]} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set means [block_clock_means $::env(BLOCK_CLOCK_MEANS)]
+  foreach {pattern clock} $cts_block_clock_balance {
+    balance_block_clocks $pattern $clock [dict get $means $clock] [lindex $::env(CORNERS) 0] \
+      $cts_block_clock_cells $cts_block_clock_stages
   }
 }
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] block_clock.tcl]
 
 # the last violations are repaired on the routed database, with its extracted parasitics
 open_stage route
@@ -10,6 +11,14 @@ set reports [file join $build_dir reports]
 
 remove_fillers
 global_route -start_incremental
+
+# the blocks' clock pins balanced again on the extracted parasitics
+if {[llength $cts_block_clock_balance]} {
+  set means [block_clock_means $::env(BLOCK_CLOCK_MEANS)]
+  foreach {pattern clock} $cts_block_clock_balance {
+    rebalance_block_clocks $pattern $clock [dict get $means $clock] [lindex $::env(CORNERS) 0] $cts_block_clock_cells
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -87,7 +87,9 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_max_slew 50
-set cts_block_clock_delays {u_slice*/core_clk BUFx4_ASAP7_75t_R 1}
+set cts_block_clock_balance {u_slice*/core_clk core_clk}
+set cts_block_clock_stages 2
+set cts_block_clock_cells {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
