@@ -33,10 +33,10 @@ gds = "build/resharder_slice/final.gds"
 lib = { slow = "$slice_views/resharder_slice_SS.lib", typical = "$slice_views/resharder_slice_TT.lib", fast = "$slice_views/resharder_slice_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and the chains stitched during layout, so the RTL chains pass the slices' tied outputs"
+reason = "the scan flops are swapped in and the chains stitched during layout, so the RTL chains pass the slices' tied outputs; each slice's scan inputs, which the layout drives from the end of the top's own part of each chain, are held at 0, since the slice's own equiv and rtl checks compare its registers and outputs with scan_en at 0 and its scan inputs left free"
 
 [[crossing]]
 scheme = "other"
