@@ -225,6 +225,8 @@ check-cases: $(SLICE_DIR)/place.stamp $(TOP_DIR)/place.stamp
 	@grep "^FAIL" $(SLICE_DIR)/case.log
 	! CASE=tests/cases/top_cell_in_channel.tcl FLOW_LEVEL=top DEF=$(TOP_DIR)/place.def BLOCK_LEFS=$(word 1,$(SLICE_VIEWS)) $(check_floorplan) > $(TOP_DIR)/case.log 2>&1
 	@grep "^FAIL" $(TOP_DIR)/case.log
+	! CASE=tests/cases/slice_flop_unswapped.tcl FLOW_LEVEL=slice DEF=$(SLICE_DIR)/place.def $(check_floorplan) > $(SLICE_DIR)/case_scan.log 2>&1
+	@grep "^FAIL  scan_flops" $(SLICE_DIR)/case_scan.log
 
 FORCE:
 

@@ -93,17 +93,29 @@ foreach macro $blocks {
 check keep_out [expr {$overlaps == 0}] "$overlaps cells over a block or its halo"
 
 # scan flops
+# the flops that the settings keep out of the chains (the first stage of each synchronizer) stay plain
 set scan 0
 set plain 0
+set kept 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[string match SDFH* $name]} {
     incr scan
   } elseif {[dict exists $kit_scan_twins [lindex [split $name _] 0]]} {
-    incr plain
+    set excluded 0
+    foreach pattern $scan_excluded {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      incr kept
+    } else {
+      incr plain
+    }
   }
 }
-check scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops without scan"
+check scan_flops [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain flops without scan, $kept kept out of the chains by the settings"
 
 # pins by edge
 proc pin_edge {bterm} {
@@ -227,22 +239,28 @@ if {$level eq "slice"} {
     lappend slice_boxes $box
   }
 
-  # channels between slices 0 and 1 and between 2 and 3 hold no cells
+  # channels between slices 0 and 1 and between 2 and 3 hold no cells; the port strips beside them do
+  # the floorplan rounds the planned channel up to whole rows
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set channel_planned [expr {ceil($slice_channel / $row_height - 1e-6) * $row_height}]
   foreach {upper lower} [list [lindex $slice_boxes 0] [lindex $slice_boxes 1] [lindex $slice_boxes 2] [lindex $slice_boxes 3]] {
     set bottom [$lower yMax]
     set top [$upper yMin]
+    set left [$lower xMin]
+    set right [$lower xMax]
     set inside 0
     foreach inst $cells {
       set cell [$inst getBBox]
-      if {[$cell yMax] > $bottom && [$cell yMin] < $top} {
+      if {[$cell yMax] > $bottom && [$cell yMin] < $top && [$cell xMax] > $left && [$cell xMin] < $right} {
         incr inside
       }
     }
-    check channel [expr {[near [um [expr {$top - $bottom}]] $slice_channel] && $inside == 0}] \
+    check channel [expr {[near [um [expr {$top - $bottom}]] $channel_planned] && $inside == 0}] \
       [format "%.2f um at y %.2f, %d cells" [um [expr {$top - $bottom}]] [um $bottom] $inside]
   }
 
-  # queue macros on the centre line of the middle band, pin edges towards its centre
+  # queue macros on the centre line of the middle band, all unmirrored with their pins on the west edge, since
+  # the router left violations at the pin edges of mirrored ones
   set band_bottom [um [[lindex $slice_boxes 2] yMax]]
   set band_top [um [[lindex $slice_boxes 1] yMin]]
   set centre_line [expr {($band_bottom + $band_top) / 2.0}]
@@ -257,12 +275,11 @@ if {$level eq "slice"} {
     set side [macro_pin_side $macro]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-    set towards [expr {$x < $width / 2.0 ? "east" : "west"}]
-    if {abs($y - $centre_line) < 0.5 && ($side eq $towards || abs($x - $width / 2.0) < 10.0)} {
+    if {abs($y - $centre_line) < 0.5 && [$macro getOrient] eq "R0" && $side eq "west"} {
       incr facing
     }
   }
-  check queue_macros [expr {$queues > 0 && $facing == $queues}] "$facing of $queues on the band's centre line facing its centre"
+  check queue_macros [expr {$queues > 0 && $facing == $queues}] "$facing of $queues on the band's centre line, unmirrored"
   check middle_band [expr {abs(($band_top - $band_bottom) - $middle_band) < 0.5}] [format "%.2f um tall" [expr {$band_top - $band_bottom}]]
 
   check_edge {act_in*} west
