@@ -46,7 +46,7 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 # scan_en is left free in layout, so the shift paths through the scan inputs get their hold repair in the same
 # runs as the functional paths; sign-off holds it in each mode
 proc read_constraints {} {
-  global kit_rc_script kit_dont_use scan_port_clocks
+  global kit_rc_script kit_dont_use scan_port_clocks block_clock_hold_uncertainty
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports scan_en]
   # the chains shift at the shift mode's 10 ns, so their setup is not timed here, only their hold
@@ -64,6 +64,11 @@ proc read_constraints {} {
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside -min 0 [get_ports [lmap bit $ports {string cat scan_in\[$bit\]}]]
     set_output_delay {*}$outside -min 0 [get_ports [lmap bit $ports {string cat scan_out\[$bit\]}]]
+  }
+  # hold into the blocks' pins is repaired with more margin than elsewhere, since sign-off reads those paths
+  # later than the flow does (the flow settings give the figures)
+  foreach {pattern uncertainty} $block_clock_hold_uncertainty {
+    set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

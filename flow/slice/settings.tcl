@@ -60,6 +60,7 @@ set cts_max_slew 50
 set cts_block_clock_balance {}
 set cts_block_clock_stages 0
 set cts_block_clock_cells {}
+set block_clock_hold_uncertainty {}
 
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone

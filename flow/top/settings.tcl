@@ -90,6 +90,11 @@ set cts_max_slew 50
 set cts_block_clock_balance {u_slice*/core_clk core_clk}
 set cts_block_clock_stages 2
 set cts_block_clock_cells {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# the hold uncertainty at the slices' clock pins, 6 ps over the constraints' 10 ps. With none, the routed repair
+# left +9.9 ps at FF on flit0_ready into u_slice0 where sign-off read -4.0 ps (run 13): its extraction brings the
+# clock to that slice pin 11.8 ps later. With 6 ps sign-off reads +8.0 ps of hold and +9.6 ps of setup; 10 ps gave
+# +10.1 ps of hold and +2.1 ps of setup. Each ps of hold on the flit_ready inputs costs about two of setup at SS.
+set block_clock_hold_uncertainty {u_slice*/core_clk 16}
 
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
