@@ -62,7 +62,7 @@ check-bench:
 # each check must fail on its bad input
 checks-bad-inputs: $(CELL_MODELS)
 	@status=0; \
-	for check in scan reset timing skew slvt_utilization bench; do \
+	for check in scan reset timing skew slvt_utilization bench own_checks; do \
 	  BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) CHECK_STAGE=$(CHECK_STAGE) $(simulation_env) $(timing_env) bash tests/$${check}_case.sh || status=1; \
 	done; \
 	exit $$status

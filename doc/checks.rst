@@ -48,7 +48,11 @@ line it cannot read, a crash or a time-out) fails in the same way.
      - ``bench.txt``
 
 ``make checks`` runs them all, and ``make checks-bad-inputs`` runs the bad
-inputs below. ``LEVEL`` limits the simulations to one level, and
+inputs below. In the landing checks, ``tests/own_checks.py`` runs each target
+and passes when every miss is listed: a flat timing miss of a mode and corner
+stands open when signoff/pending has the row ``check-timing:MODE/CORNER`` with
+its figure. A session that did not run, a line it cannot read, a failing check
+without a row, and a row whose miss is gone fail the step. ``LEVEL`` limits the simulations to one level, and
 ``CHECK_STAGE=place`` points the timing and DEF checks at the placed
 databases, which is meant for work on the checks themselves. ``CHECKS_DIR``
 moves the reports and work folders away from ``BUILD/checks``, so that the
@@ -198,3 +202,9 @@ passes only when the check exits non-zero with the line that names the fault.
    * - Bench figures
      - The workload output without its latency figure
      - ``slice_latency_cycles`` missing
+   * - Landing step
+     - A timing report whose ``func`` FF session did not run
+     - The session named as not run
+   * - Landing step
+     - A timing report with a hold miss at FF that no row lists
+     - ``func/FF`` named as not listed

@@ -51,7 +51,7 @@ signoff_run() {
     step layout make THREADS=$threads slice top
     step floorplan make THREADS=$threads check
     step top_early signoff_run resharder early --early build/resharder/place.def
-    step checks make THREADS=$threads CHECK_THREADS=$threads checks
+    step checks python3 tests/own_checks.py THREADS=$threads CHECK_THREADS=$threads
     step check_cases make THREADS=$threads CHECK_THREADS=$threads checks-bad-inputs
     step merge_case bash tests/merge_gds_case.sh
   ) &
