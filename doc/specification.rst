@@ -23,8 +23,8 @@ given in Interface of the activation resharder.
    * - Top
      - ``resharder``
      - 1
-     - 16,916 of its own
-     - 32,753
+     - 16,907 of its own
+     - 32,930
      - 5 x ``fakeregfile_128x64``
      - M2 to M7
    * - Partition
@@ -35,9 +35,10 @@ given in Interface of the activation resharder.
      - 8 x ``fakeregfile_64x64``
      - M2 to M6
 
-The counts are from run 12 of Runs. Routed counts take in the clock trees and
-repair buffers and leave out tap and filler cells. All cells together come to
-about 213,000 routed (4 x 44,998 + 32,753), against 117,000 planned from
+The counts are from run 14 of Runs, whose slice is that of run 12. Routed
+counts take in the clock trees and repair buffers and leave out tap and filler
+cells. All cells together come to 212,922 routed (4 x 44,998 + 32,930),
+against 117,000 planned from
 estimates of 25,000 cells a slice and 17,000 at the top. Section Sizing gives
 the reason.
 M1 holds the supply rails and the pins inside the cells.
@@ -620,10 +621,15 @@ balances the clock pins of the four slices, with the insertion delay that the
 slice's timing view gives for them, against the top's own flops and macros.
 The tree builder takes the view's largest delay, to the slice's latest
 register, while the port budgets of both levels count from the mean arrival of
-their registers. A buffer ahead of each slice's ``core_clk`` pin makes up the
-difference of about 40 ps, so the slices' registers meet the top's mean
-arrival (First full pass, in Runs). The skew at the port registers is
-measured flat across both levels.
+their registers. Each slice's ``core_clk`` pin therefore gets delay buffers of
+its own: the slice's views give the mean insertion of its registers, the tree
+stage picks one or two strong buffers that bring the pin's arrival plus that
+mean nearest the mean arrival of the top's own registers on the estimates,
+and the repair on the routed database resizes or removes them on the
+extracted parasitics, since the estimates of the top's tree were about 40 ps
+slow. The slices' registers then stand 5 to 27 ps after the top's mean in
+flat timing (run 13, First full pass in Runs), and 2 to 27 ps in run 14. The skew at the port registers
+is measured flat across both levels.
 
 Both trees are built with RVT buffers, a skew limit of 25 ps and a slew aim
 of 50 ps at the registers at SS. The slice's ``core_clk`` tree has a latency
@@ -653,7 +659,7 @@ stitched by location after global placement. A clock's flops are cut by x
 into equal shares, one a chain, and each share is walked up and down in an
 even number of columns, so that every chain starts and ends on the south
 edge, where the slice's scan pins lie. A slice's ``core_clk`` chains hold
-2,364 flops each and its ``ring_clk`` chain 108 (run 12).
+2,374 or 2,375 flops each and its ``ring_clk`` chain 108 (run 12).
 
 Timing budgets
 --------------
@@ -959,10 +965,11 @@ band. The channels between ``u_slice0`` and ``u_slice1`` and between
 ``u_slice0`` and ``u_slice3``, and from the north edge to the middle band,
 cross the nearer slice on M7, which is vertical.
 
-The port strips, north strip, channels and middle band are planned at 3.5, 5, 8
-and 45 um. The floorplan rounds them up to the site grid (0.054 um) across the
-die and to the row grid (0.27 um) along it, which gives the sizes below (run 10
-of Runs).
+The port strips, north strip, channels and middle band are planned at 5, 5, 8
+and 60 um. The port strips were widened from 3.5 um and the band from 45 um
+for routing (First full pass, in Runs). The floorplan rounds them up to the
+site grid (0.054 um) across the die and to the row grid (0.27 um) along it,
+which gives the sizes below (runs 12 and 13 of Runs).
 
 .. list-table::
    :header-rows: 1
@@ -984,9 +991,10 @@ of Runs).
      - 94.50
      - Slice, south edge down
    * - Middle band
-     - 45.09
-     - Five ``fakeregfile_128x64`` in a row on the centre line, command skid
-       register, intake, walker, credit tracker, tile FIFOs, top ring node
+     - 60.21
+     - Five ``fakeregfile_128x64`` in a row on the centre line, all
+       unmirrored with their pins on the west edge, command skid register,
+       intake, walker, credit tracker, tile FIFOs, top ring node
    * - ``u_slice2``
      - 94.50
      - Slice flipped (MX), south edge up
@@ -997,8 +1005,10 @@ of Runs).
      - 94.50
      - Slice flipped (MX), south edge up
 
-The die is ``3.51 + 188.838 + 3.51 = 195.858 um`` wide and
-``5.13 + 4 x 94.50 + 2 x 8.10 + 45.09 = 444.42 um`` tall.
+The die is ``5.022 + 189.000 + 5.022 = 199.044 um`` wide and
+``5.13 + 4 x 94.50 + 2 x 8.10 + 60.21 = 459.54 um`` tall. The slices are
+placed on the placement grid, which moves each by up to 0.05 um from these
+lines, so the channels measure 8.08 and 8.12 um in the layout.
 
 The command pins take the east end of the north edge. Their port buffers stand
 at the north end of the east port strip, the only row space on their way down,
@@ -1012,12 +1022,10 @@ because the placer would otherwise pull it towards the ring node of
 ``u_slice3``. The ring and scan port buffers stand at the north end of the west
 port strip.
 
-The top's own cells have 11,085 um2 of rows: the band's 8,831 um2 less the five
-macros (``5 x 8.36 x 33.6 = 1,405 um2``), the north strip's 1,005 um2 and the
-port strips' 2,654 um2. The placed top (run 10) has 26,001 cells and 7,601
-taps, 3,808 um2, which fill 34% of these rows. Its utilization as defined above
-is 26.7%, because the core less the blocks (14,258 um2) takes in the channels
-as well. The floorplan check holds the slice to 46% and the top to 50%.
+The routed top (run 14) has 32,930 cells and 8,163 taps, 4,432 um2 with the
+taps, and its utilization as defined above is 23.8%, because the core less
+the blocks takes in the channels and port strips as well. The floorplan check
+holds the slice to 46% and the top to 50%.
 
 Pins
 ~~~~
@@ -1169,7 +1177,7 @@ and the north strip at the planned growth, and is lowered otherwise, not below
 The count at 64 is that of run 10 of Runs. The count at 32 comes from a
 synthesis of the same RTL with only ``NUM_PEERS`` changed, which was not placed
 and is not listed in Runs. At 64 the top's count is nearest the planned 17,000,
-and its placed cells fill 34% of its rows (section Top outline), so
+and its placed cells filled 34% of its rows in run 10, so
 ``NUM_PEERS`` stays at 64.
 
 After synthesis the top has its planned size, and the total is off the planned
@@ -1179,7 +1187,8 @@ at the top, which gives the 174,000 placed cells of the first table.
 
 At most 35% of the cells of each level are SLVT. Flops and clock buffers are
 RVT, and LVT and SLVT cells are used on critical logic. The placed slice has
-2.9% SLVT cells (run 4) and the placed top 9.3% (run 10).
+2.9% SLVT cells (run 4) and the placed top 9.3% (run 10); routed, the slice
+has 1.7% and the top 12.5% (run 14).
 
 Provisions for the ECOs
 -----------------------

@@ -28,8 +28,8 @@ chains. At the top each chain enters from its ``scan_in`` port, passes the
 top's own flops of its clock and enters ``u_slice0``, and the slices pass it
 on in order to ``scan_out``. The stitch stage writes each level's chain
 lengths to ``scan_chains.txt``: 2,364 flops on each ``core_clk`` chain of the
-slice and 108 on its ``ring_clk`` chain (run 11; 2,364 and 108 again in
-run 12).
+slice and 108 on its ``ring_clk`` chain in run 11, and 2,374 or 2,375 and 108
+in run 12, whose RTL has the early reads and 43 flops more.
 
 Slice
 -----
@@ -186,6 +186,108 @@ clock pin brings the two means together:
      - not run
      - -44.1
      - -3.1
+
+Balanced slice clock pins (run 13)
+----------------------------------
+
+The top's sign-off of run 12 passed setup at +30.5 ps and hold at +1.7 ps,
+and flat timing still missed by 3.1 ps on two ``flit0_ready`` ends. The
+inputs' budgets count from the register nearest the mean clock arrival. At
+the top alone that mean is the top's own registers', about 507 ps at SS; flat,
+the slices' 38,048 registers weigh in, and they stood 18 to 45 ps after the
+top's, so the mean and every input's start moved about 26 ps later. That is
+the gap between the top's +23.5 ps in the flow and -3.1 ps flat on the same
+path, and with it the top's inputs into the slices held hold by only a few
+ps at FF.
+
+A fixed buffer could not serve: the tree estimates the top's own registers
+about 42 ps later than extraction finds them and the slices' pins about 24 ps
+later, and the slices' pins differ among themselves by up to 25 ps. Each
+slice's views now give the mean insertion of its registers from an ideal clock
+at its pin (297.3 ps at SS, 163.8 at FF). The tree stage gives each slice's
+clock pin one or two strong buffers (BUFx8, BUFx12f, BUFx16f) that bring the
+pin's arrival plus that mean nearest the top's own mean on the estimates, and
+the repair on the routed database resizes the buffer next to the pin, or
+takes it out, on the extracted parasitics before it repairs setup and hold.
+The strong buffers keep the pin's slew low, near the ideal clock of the
+views, whose mean would otherwise read too short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - At SS, flat timing of the top with four slices
+     - Run 12
+     - Fixed choice on the estimates
+     - Run 13
+   * - Slices' registers after the top's mean (ps)
+     - 18 to 45
+     - 18 to 41
+     - 5 to 27
+   * - Worst setup, flat (ps)
+     - -3.1 (2 ends)
+     - -10.1 (53 ends)
+     - +14.6
+   * - Worst hold, flat, FF (ps)
+     - +9.2
+     - +9.2
+     - +9.2
+   * - Setup and hold after the routed repair, flow (ps)
+     - +23.5, +7.1
+     - +22.0, +5.5
+     - +28.8, +8.7
+
+The middle column is the tree stage's choice alone, without the second
+balance on the routed database; it was built once and not kept. The worst hold
+lies inside the slices in every column.
+
+Hold into the slices' pins (run 14)
+-----------------------------------
+
+Run 13's sign-off failed hold at FF alone, by 4.0 ps on ``flit0_ready`` into
+``u_slice0``:
+
+::
+
+   slack  hold/func/FF  -0.004002 ns (at least 0), flit0_ready to u_slice0/flit_ready; 1 of 9683 endpoints miss
+
+The routed repair had left +9.9 ps on that path and flat timing reads
++20.8 ps. Two causes add up. The sign-off's own extraction brings the clock
+to the pin of ``u_slice0`` 11.8 ps later than the flow's: 4 ps of it on the
+last wire, which runs 95 um along the channel from the delay buffer in the
+port strip, since the channel has no rows, and the rest in the tree ahead of
+it. The other 10.9 ps, between the flow's +9.9 ps and
+flat timing's +20.8 ps on the same extraction, lie between the slice's timing
+view and its netlist; their cause was not traced. The flow now repairs hold into the slices' clock pins with 6 ps
+more uncertainty than elsewhere. The flit_ready inputs lie in a narrow window
+between setup at SS and hold at FF, and every ps of hold there costs about two
+of setup:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top, sign-off and flat timing
+     - Run 13, no margin
+     - 10 ps more
+     - Run 14, 6 ps more
+   * - Sign-off setup, func SS (ps)
+     - +27.1
+     - +2.1
+     - +9.6
+   * - Sign-off hold, FF (ps)
+     - -4.0
+     - +10.1
+     - +8.0
+   * - Flat setup, func SS (ps)
+     - +14.6
+     - -8.3
+     - -11.5
+
+The middle column was built once, judged with ``--only slack,electrical``,
+and not kept. The flat miss is open in signoff/pending. A lasting fix lies in
+the slice, whose path from ``flit_ready`` to its output skid carries three hold
+buffers of its own.
 
 The top's sign-off is in the runs table, with its open items in
 signoff/pending.

@@ -1,7 +1,10 @@
 Runs
 ====
 
-Every run was taken to placement at the slow corner (SS, 0.63 V, 100 C) with
+Runs 1 to 10 were taken to placement, and runs 11 to 13 to a routed, merged
+GDS and the whole sign-off; the routed runs have a table of their own below.
+
+Every placed run was taken to placement at the slow corner (SS, 0.63 V, 100 C) with
 the constraints' 5% derates and 30 ps of setup uncertainty and with ideal
 clocks, since no clock tree is built yet. Two figures of setup slack are
 given. The first comes from the placement estimate, which takes every wire at
@@ -217,3 +220,134 @@ Hold is read with ideal clocks and is given for completeness only.
 Equivalence with the RTL was proved for the synthesized and the placed
 netlists of both levels of runs 9 and 10 (exit 0, mode replace, ``scan_en`` held at
 0, scan outputs removed), about a minute each.
+
+Routed runs
+-----------
+
+From run 11 on, both levels run through scan stitching, the clock trees,
+routing with fill and extraction, the repair on the routed database and the
+GDS merge, and then through ``signoff run`` in full (First full pass). Setup
+is at SS in mode ``func``, hold is the worst of every mode at FF, both from
+the sign-off on the extracted layout. Flat is the own flat timing check of
+the top with its four slices, worst setup over both modes at SS. Violations
+are the router's after detailed routing. IR is the larger of VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 10 10 10 10 8 8 30
+
+   * - Run
+     - Level
+     - Commit
+     - Setup (ps)
+     - Hold (ps)
+     - Flat (ps)
+     - Violations
+     - IR
+     - Sign-off
+   * - 11
+     - slice
+     - 2c665e3
+     - +47.5
+     - -24.3
+     - not run
+     - 0
+     - 1.68%
+     - FAIL: ir, slack (hold in shift at scan_in[1])
+   * - 11
+     - top
+     - 2c665e3
+     - -13.1 (flow)
+     - not taken
+     - not run
+     - 926 to 0
+     - not taken
+     - not run; the DRC changes of First full pass
+   * - 12
+     - slice
+     - 3e2bd5f
+     - +41.2
+     - +8.6
+     -
+     - 0
+     - 0.72%
+     - PASS, 27 checks
+   * - 12
+     - top
+     - efb4a88
+     - +30.5
+     - +1.7
+     - -3.1
+     - 0
+     - 1.74%
+     - FAIL: equiv, rtl (each slice's scan inputs), levels (no slice run in that build)
+   * - 13
+     - slice
+     - e189de8
+     - +41.2
+     - +8.6
+     -
+     - 0
+     - 0.72%
+     - PASS, 27 checks
+   * - 13
+     - top
+     - e189de8
+     - +27.1
+     - -4.0
+     - +14.6
+     - 0
+     - 1.74%
+     - FAIL: slack (hold at FF, flit0_ready into u_slice0)
+   * - 14
+     - top
+     - 3cefb9b
+     - +9.6
+     - +8.0
+     - -11.5
+     - 0
+     - 1.74%
+     - PASS, 29 checks
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Run
+     - Change and record
+   * - 11
+     - Both levels, first routed (First full pass). The slice's bank macros
+       dropped 1.7% and the scan inputs' hold was left unrepaired in layout;
+       the top took five floorplan and routing changes from 926 router
+       violations to none.
+   * - 12
+     - Both levels. The slice's early reads (RTL freeze), M5 straps over its
+       banks and the scan ports' hold repaired in layout; one buffer ahead of
+       each slice's clock pin at the top. The slice passed. The top failed
+       its two netlist comparisons on each slice's scan inputs, which the
+       layout drives from the top's own part of the chain, and levels,
+       since the slice's passing run was in another build folder.
+   * - 13
+     - Top only; the slice's layout is that of run 12, byte for byte. Each
+       slice's clock pin balanced against the top's own registers, at the
+       tree and again on the extracted routed database, and each slice's scan
+       inputs held at 0 in the top's netlist comparisons, with the reason in
+       the top's sign-off configuration. The slice was signed off again in the
+       same build ahead of the top. The top failed only hold at FF, by 4.0 ps
+       on flit0_ready into u_slice0, where the routed repair had left +9.9 ps
+       and flat timing reads +20.8 ps: the sign-off's extraction brings the
+       clock to that slice pin 11.8 ps later than the flow's.
+   * - 14
+     - Top only, slice as in run 13. Hold into the slices' clock pins is
+       repaired with 6 ps more uncertainty than elsewhere. Two trials decided
+       the figure, each judged with ``--only slack,electrical``: 10 ps more
+       gave +10.1 ps of hold and +2.1 ps of setup at sign-off and -8.3 ps
+       flat, 6 ps more gave +8.0 and +9.6 and -11.5 ps flat. The hold
+       buffers on the flit_ready inputs cost flat setup, which is listed
+       open.
+
+The top's figures of run 12 come from its sign-off of 23 December at
+efb4a88. Excerpts of each sign-off report and of the own checks of run 14
+are in runs/excerpts. runs/signoff.csv holds the figures of the last
+recorded sign-off of each level and is written by ``signoff run --record``
+(slice run 13, top run 14).
