@@ -239,4 +239,4 @@ include checks/checks.mk
 signoff: slice top pictures
 	signoff run signoff/resharder_slice.toml -j $(THREADS)
 	signoff run signoff/resharder.toml -j $(THREADS)
-	$(MAKE) THREADS=$(THREADS) checks
+	python3 tests/own_checks.py THREADS=$(THREADS)
