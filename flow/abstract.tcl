@@ -16,10 +16,16 @@ write_abstract_lef -bloat_occupied_layers [file join $views $design.raw.lef]
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 file copy -force [file join $build_dir scan_chains.txt] [file join $views scan_chains.txt]
 
-# the mean arrival of the block's registers on each clock, midway between early and late, from its clock pin; the
-# top balances the block's clock pin with it
+# the mean arrival of the block's registers on each clock, midway between early and late, from its clock pin, for
+# a range of slews at the pin, since the pin's slew in the top slows the block's first clock buffer (16 ps at SS
+# for a 46 ps slew); the top balances the block's clock pin with it. A line holds the clock, the slew and the mean
+# arrival, in ps.
 set means [open [file join $views clock_means_$corner.txt] w]
 foreach clock [lsort [lmap each [all_clocks] {get_name $each}]] {
-  puts $means "$clock [format %.1f [mean_clock_arrival $clock]]"
+  foreach slew {0 10 20 30 40 50 60 80} {
+    set_input_transition $slew [get_property [get_clocks $clock] sources]
+    puts $means "$clock $slew [format %.1f [mean_clock_arrival $clock]]"
+  }
+  set_input_transition 0 [get_property [get_clocks $clock] sources]
 }
 close $means

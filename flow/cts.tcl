@@ -12,9 +12,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew
 # delay cells ahead of the blocks' clock pins
 # the tree brings a block's clock pin in time for the block's latest register, by the view's longest clock tree
 # path, while the port budgets of both levels count from the mean arrival of their registers. Each block's clock pin
-# gets the delay, none or up to two strong buffers, that brings the mean arrival of the block's
-# registers (the pin's arrival plus the block's own mean insertion, from its views) nearest the mean arrival of the
-# top's own registers at the slow corner, which flat timing and the top alone then share. The estimates are
+# gets the delay, none or up to two buffers, that brings the mean arrival of the block's registers (the pin's
+# arrival plus the block's own mean insertion, which its views give for the pin's slew) nearest the mean arrival
+# of the top's own registers at the slow corner, which flat timing and the top alone then share. The estimates are
 # not near enough for that, so the routed repair balances the pins again on the extracted parasitics.
 if {[llength $cts_block_clock_balance]} {
   set ::clock_tree_built 1

@@ -87,9 +87,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_max_slew 50
+# the delay cells at the slices' clock pins: the balance reads each slice's mean insertion at the pin's own slew,
+# so weaker cells serve as well as strong ones and give finer steps
 set cts_block_clock_balance {u_slice*/core_clk core_clk}
 set cts_block_clock_stages 2
-set cts_block_clock_cells {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cts_block_clock_cells {BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 # the hold uncertainty at the slices' clock pins, 6 ps over the constraints' 10 ps. With none, the routed repair
 # left +9.9 ps at FF on flit0_ready into u_slice0 where sign-off read -4.0 ps (run 13): its extraction brings the
 # clock to that slice pin 11.8 ps later. With 6 ps sign-off reads +8.0 ps of hold and +9.6 ps of setup; 10 ps gave
