@@ -24,7 +24,7 @@ given in Interface of the activation resharder.
      - ``resharder``
      - 1
      - 16,907 of its own
-     - 32,930
+     - 32,996
      - 5 x ``fakeregfile_128x64``
      - M2 to M7
    * - Partition
@@ -35,9 +35,9 @@ given in Interface of the activation resharder.
      - 8 x ``fakeregfile_64x64``
      - M2 to M6
 
-The counts are from run 14 of Runs, whose slice is that of run 12. Routed
+The counts are from run 15 of Runs, whose slice is that of run 12. Routed
 counts take in the clock trees and repair buffers and leave out tap and filler
-cells. All cells together come to 212,922 routed (4 x 44,998 + 32,930),
+cells. All cells together come to 212,988 routed (4 x 44,998 + 32,996),
 against 117,000 planned from
 estimates of 25,000 cells a slice and 17,000 at the top. Section Sizing gives
 the reason.
@@ -622,13 +622,17 @@ slice's timing view gives for them, against the top's own flops and macros.
 The tree builder takes the view's largest delay, to the slice's latest
 register, while the port budgets of both levels count from the mean arrival of
 their registers. Each slice's ``core_clk`` pin therefore gets delay buffers of
-its own: the slice's views give the mean insertion of its registers, the tree
-stage picks one or two strong buffers that bring the pin's arrival plus that
-mean nearest the mean arrival of the top's own registers on the estimates,
-and the repair on the routed database resizes or removes them on the
-extracted parasitics, since the estimates of the top's tree were about 40 ps
-slow. The slices' registers then stand 5 to 27 ps after the top's mean in
-flat timing (run 13, First full pass in Runs), and 2 to 27 ps in run 14. The skew at the port registers
+its own: the slice's views give the mean insertion of its registers for a
+range of slews at its clock pin, since a slow edge there delays the slice's
+first clock buffer (297.3 ps at SS from an ideal edge, 311.8 ps from a 40 ps
+one). The tree stage picks none, one or two buffers that bring the pin's
+arrival plus that mean, at the pin's slew, nearest the mean arrival of the
+top's own registers on the estimates, and the repair on the routed database
+resizes or removes them on the extracted parasitics, since the estimates of
+the top's tree were about 40 ps slow. The slices' registers then stand 14.1 ps
+before to 1.2 ps after the top's mean in flat timing (run 15, First full pass
+in Runs), where run 14, balanced from an ideal edge, had them 2 to 27 ps
+after it. The skew at the port registers
 is measured flat across both levels.
 
 Both trees are built with RVT buffers, a skew limit of 25 ps and a slew aim
@@ -1022,7 +1026,7 @@ because the placer would otherwise pull it towards the ring node of
 ``u_slice3``. The ring and scan port buffers stand at the north end of the west
 port strip.
 
-The routed top (run 14) has 32,930 cells and 8,163 taps, 4,432 um2 with the
+The routed top (run 15) has 32,996 cells and 8,163 taps, 4,441 um2 with the
 taps, and its utilization as defined above is 23.8%, because the core less
 the blocks takes in the channels and port strips as well. The floorplan check
 holds the slice to 46% and the top to 50%.
@@ -1188,7 +1192,7 @@ at the top, which gives the 174,000 placed cells of the first table.
 At most 35% of the cells of each level are SLVT. Flops and clock buffers are
 RVT, and LVT and SLVT cells are used on critical logic. The placed slice has
 2.9% SLVT cells (run 4) and the placed top 9.3% (run 10); routed, the slice
-has 1.7% and the top 12.5% (run 14).
+has 1.7% and the top 11.3% (run 15).
 
 Provisions for the ECOs
 -----------------------

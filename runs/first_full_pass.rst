@@ -285,9 +285,80 @@ of setup:
      - -11.5
 
 The middle column was built once, judged with ``--only slack,electrical``,
-and not kept. The flat miss is open in signoff/pending. A lasting fix lies in
-the slice, whose path from ``flit_ready`` to its output skid carries three hold
-buffers of its own.
+and not kept. The flat miss stood open in signoff/pending until run 15.
+
+Balance at the pin's slew (run 15)
+----------------------------------
+
+The flat miss of run 14 was read path by path at SS. Each input's budget
+counts from the register nearest the mean clock arrival, and flat timing
+takes that mean over all 41,788 registers of both levels. In run 14 the
+slices' registers stood after the top's own (top 506.4 ps; ``u_slice0`` to
+``u_slice3`` 527.0, 508.8, 511.6 and 533.4 ps), so every input's start moved
+12.6 ps later than at the top alone. ``u_slice0``, 20.6 ps late, also made
+its ``flit_ready`` input need a hold buffer at the top (32.1 ps at SS), which
+``flit1_ready`` did without, and the two together gave -11.5 ps where
+``flit1_ready`` read +14.7 ps on the same slice path.
+
+The routed repair had judged ``u_slice0`` 4.7 ps late, not 20.6. The
+difference is the slew at the slice's clock pin: the views gave the slice's
+mean insertion from an ideal edge at its pin, while the wire to ``u_slice0``'s
+pin runs 95 um along the channel, which has no rows for a buffer, and brings
+a 46 ps edge that slows the slice's first clock buffer. The slice's views at
+the slew of its pin, measured on the routed slice at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Slew at the slice's ``core_clk`` pin (ps)
+     - 0
+     - 20
+     - 40
+     - 60
+   * - Mean insertion of the slice's registers, SS (ps)
+     - 297.3
+     - 304.7
+     - 311.8
+     - 317.7
+   * - Mean insertion, FF (ps)
+     - 163.8
+     - 169.7
+     - 173.8
+     - 176.6
+
+The views now give that mean for slews of 0 to 80 ps, each corner in a
+session of its own, and both balances at the top read it at the slew that the
+pin has. The delay cells may be weaker buffers too (BUFx6f to BUFx24), for
+finer steps. The slice's layout is unchanged; the top is built again from its
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - At SS, flat timing of the top with four slices
+     - Run 14
+     - Run 15
+   * - Slices' registers from the top's mean (ps)
+     - +2.4 to +27.0
+     - -14.1 to +1.2
+   * - Mean of all registers, flat (ps)
+     - 519.0
+     - 504.0
+   * - Worst setup, flat (ps)
+     - -11.5 (59 ends)
+     - +9.4
+   * - Worst hold, flat, FF (ps)
+     - +9.2
+     - +9.2
+
+``u_slice0`` now has no delay cell and stands 14.1 ps early: the tree stage
+judged it 1.9 ps early on the estimates, and the routed repair can only
+resize or take out a cell, not add one. Its ``flit0_ready`` input now passes
+the port buffer alone (a BUFx6f in SLVT, 17.2 ps at SS) with no hold buffer
+at the top. After the routed repair the flow read +9.4 ps of setup and
++11.7 ps of hold.
 
 The top's sign-off is in the runs table, with its open items in
 signoff/pending.

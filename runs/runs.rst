@@ -308,6 +308,24 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 1.74%
      - PASS, 29 checks
+   * - 15
+     - slice
+     - a2265c2
+     - +41.2
+     - +8.6
+     -
+     - 0
+     - 0.72%
+     - PASS, 28 checks
+   * - 15
+     - top
+     - a2265c2
+     - +5.1
+     - +9.8
+     - +9.4
+     - 0
+     - 1.74%
+     - PASS, 29 checks
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +363,20 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        flat, 6 ps more gave +8.0 and +9.6 and -11.5 ps flat. The hold
        buffers on the flit_ready inputs cost flat setup, which is listed
        open.
+   * - 15
+     - Both levels; the slice's layout is that of run 12, byte for byte, and
+       only its views are new. They give the slice's mean clock insertion for
+       slews of 0 to 80 ps at its clock pin, and the top balances each slice's
+       pin at the slew that the pin has (Balance at the pin's slew, in First
+       full pass). The slices' registers stand 14.1 ps before to 1.2 ps after
+       the top's mean, flat timing meets setup at +9.4 ps where run 14 missed
+       by 11.5, and the top's sign-off setup falls from +9.6 to +5.1 ps on
+       flit3_ready into u_slice3. Both levels passed, the slice ahead of the
+       top in the same build.
 
 The top's figures of run 12 come from its sign-off of 23 December at
-efb4a88. Excerpts of each sign-off report and of the own checks of run 14
-are in runs/excerpts. runs/signoff.csv holds the figures of the last
-recorded sign-off of each level and is written by ``signoff run --record``
-(slice run 13, top run 14).
+efb4a88. Excerpts of each sign-off report from run 12 on and of the own
+checks of run 15 are in runs/excerpts. runs/signoff.csv holds the figures of
+the last recorded sign-off of each level and is written by ``signoff run
+--record`` (slice run 13, whose layout run 15 signed off again unrecorded,
+and top run 15).

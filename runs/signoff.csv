@@ -1,19 +1,19 @@
 name,figure,value
 resharder,bench_slice_bytes_per_cycle,32
 resharder,bench_slice_latency_cycles,2
-resharder,cell_area_um2,4194.1
+resharder,cell_area_um2,4203.15
 resharder,core_area_um2,91468.7
 resharder,die_area_um2,91468.7
 resharder,excepted_endpoints,384
 resharder,exceptions,16
-resharder,hold_slack_ns,0.007978
+resharder,hold_slack_ns,0.009809
 resharder,max_delays_ns,4.952
 resharder,period_ns,0.952
-resharder,power_mw,312.686
-resharder,setup_slack_ns,0.009593
+resharder,power_mw,312.467
+resharder,setup_slack_ns,0.005133
 resharder,synth_cells,16907
 resharder,timed_endpoints,21638
-resharder,wire_length_um,261606
+resharder,wire_length_um,260843
 resharder_slice,bench_slice_bytes_per_cycle,32
 resharder_slice,bench_slice_latency_cycles,2
 resharder_slice,cell_area_um2,7194.88
