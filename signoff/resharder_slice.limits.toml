@@ -29,3 +29,23 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "bench_slice_bytes_per_cycle"
+min = 32.0
+
+[[goal]]
+figure = "bench_slice_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_min_slice_bytes_per_cycle"
+min = 32.0
+
+[[goal]]
+figure = "bench_max_slice_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 17861
