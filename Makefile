@@ -115,13 +115,13 @@ $(SLICE_DIR)/route.stamp: $(SLICE_DIR)/cts.stamp FORCE
 	$(call stage,$(SLICE_DIR)/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/route.tcl,\
 	  $(SLICE_DIR)/route.log,$(slice_env) CORNERS="SS FF" $(place_and_route) flow/route.tcl)
 
-$(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/route.stamp FORCE
-	$(call stage,$(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/eco.tcl,\
-	  $(SLICE_DIR)/eco.log,$(slice_env) CORNERS="SS FF" $(place_and_route) flow/eco.tcl)
+$(SLICE_DIR)/repair.stamp: $(SLICE_DIR)/route.stamp FORCE
+	$(call stage,$(SLICE_DIR)/route.odb $(SLICE_DIR)/route.spef $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/repair.tcl,\
+	  $(SLICE_DIR)/repair.log,$(slice_env) CORNERS="SS FF" $(place_and_route) flow/repair.tcl)
 
-$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/eco.stamp FORCE
-	$(call stage,$(SLICE_DIR)/eco.def $(SLICE_DIR)/eco.v $(SLICE_DIR)/eco.spef,$(SLICE_DIR)/final.log,\
-	  $(call finalize,$(SLICE_DIR),eco))
+$(SLICE_DIR)/final.stamp: $(SLICE_DIR)/repair.stamp FORCE
+	$(call stage,$(SLICE_DIR)/repair.def $(SLICE_DIR)/repair.v $(SLICE_DIR)/repair.spef,$(SLICE_DIR)/final.log,\
+	  $(call finalize,$(SLICE_DIR),repair))
 
 $(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.stamp FORCE
 	$(call stage,$(SLICE_DIR)/final.def flow/merge_gds.py flow/kit.tcl,$(SLICE_DIR)/gds.log,\
@@ -129,7 +129,7 @@ $(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.stamp FORCE
 
 # timing views and abstract, each corner in a session of its own, since a view written with several corners
 # loaded takes the slow clock to output; the landing checks take them from the placement
-SLICE_VIEW_STAGE ?= eco
+SLICE_VIEW_STAGE ?= repair
 $(SLICE_DIR)/views.stamp: $(SLICE_DIR)/$(SLICE_VIEW_STAGE).stamp FORCE
 	$(call stage,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/abstract.tcl flow/trim_abstract.py,\
 	  $(SLICE_DIR)/views.log,for corner in SS TT FF; do \
@@ -174,13 +174,13 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/cts.stamp FORCE
 	$(call stage,$(TOP_DIR)/cts.odb $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/route.tcl,\
 	  $(TOP_DIR)/route.log,$(top_env) CORNERS="SS FF" $(place_and_route) flow/route.tcl)
 
-$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.stamp FORCE
-	$(call stage,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/eco.tcl,\
-	  $(TOP_DIR)/eco.log,$(top_env) CORNERS="SS FF" $(place_and_route) flow/eco.tcl)
+$(TOP_DIR)/repair.stamp: $(TOP_DIR)/route.stamp FORCE
+	$(call stage,$(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(SLICE_VIEWS) $(SDC_FILES) $(FLOW_COMMON) flow/top/settings.tcl flow/repair.tcl,\
+	  $(TOP_DIR)/repair.log,$(top_env) CORNERS="SS FF" $(place_and_route) flow/repair.tcl)
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.stamp FORCE
-	$(call stage,$(TOP_DIR)/eco.def $(TOP_DIR)/eco.v $(TOP_DIR)/eco.spef,$(TOP_DIR)/final.log,\
-	  $(call finalize,$(TOP_DIR),eco))
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/repair.stamp FORCE
+	$(call stage,$(TOP_DIR)/repair.def $(TOP_DIR)/repair.v $(TOP_DIR)/repair.spef,$(TOP_DIR)/final.log,\
+	  $(call finalize,$(TOP_DIR),repair))
 
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/final.stamp $(SLICE_DIR)/gds.stamp FORCE
 	$(call stage,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/merge_gds.py flow/kit.tcl,$(TOP_DIR)/gds.log,\

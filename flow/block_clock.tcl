@@ -162,7 +162,7 @@ proc rebalance_block_clocks {pattern clock inner corner cells} {
       break
     }
     set gap [block_clock_gap $target $pin $clock $corner $inner]
-    puts [format "eco: %s keeps %s after %d removed, its registers %+.1f ps from the top's mean of %.1f ps at %s" \
+    puts [format "repair: %s keeps %s after %d removed, its registers %+.1f ps from the top's mean of %.1f ps at %s" \
       $name [expr {[llength [clock_delay_chain $pin]] ? [join [lmap each [clock_delay_chain $pin] {[$each getMaster] getName}] ", "] : "no delay"}] \
       $removed [expr {-$gap}] $target $corner]
   }

@@ -81,7 +81,7 @@ proc read_constraints {} {
 proc open_stage {stage} {
   global build_dir
   read_db [file join $build_dir $stage.odb]
-  if {$stage in {cts route eco}} {
+  if {$stage in {cts route repair}} {
     set ::clock_tree_built 1
   }
   read_constraints

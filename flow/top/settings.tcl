@@ -105,5 +105,5 @@ set hold_margin 10
 set setup_margin 15
 # the repair on the routed database aims at a little margin, for the difference between the router's extraction
 # and sign-off's
-set eco_setup_margin 5
-set eco_hold_margin 5
+set repair_setup_margin 5
+set repair_hold_margin 5

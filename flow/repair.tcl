@@ -19,14 +19,14 @@ if {[llength $cts_block_clock_balance]} {
     rebalance_block_clocks $pattern $clock [dict get $means $clock] [lindex $::env(CORNERS) 0] $cts_block_clock_cells
   }
 }
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
 filler_placement $kit_fill_cells
 global_connect
-detailed_route -output_drc [file join $reports eco_drc.rpt] \
+detailed_route -output_drc [file join $reports repair_drc.rpt] \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 check_placement
 
@@ -37,16 +37,16 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-save_stage eco
-write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] [file join $build_dir eco.v]
+save_stage repair
+write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] [file join $build_dir repair.v]
 
 # extracted timing at both corners
 extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef [file join $build_dir eco.spef]
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports eco_setup.rpt]
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > [file join $reports eco_hold.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports eco_electrical.rpt]
-set figures [open [file join $reports eco_figures.txt] w]
+write_spef [file join $build_dir repair.spef]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports repair_setup.rpt]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > [file join $reports repair_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports repair_electrical.rpt]
+set figures [open [file join $reports repair_figures.txt] w]
 puts $figures "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $figures "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
 puts $figures "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
