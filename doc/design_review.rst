@@ -7,8 +7,9 @@ are part of Specification of the activation resharder. A second check of the
 fixed plan found R2-1 to R2-6. Where a run of Runs covers a case, the last
 column names it. Every testbench run named there passes on the RTL in the
 bench check of both levels. DR-12 was traced after the first RTL missed its
-figure, and section DR-12 traced gives the cause and the fix. The runs of the
-flit merge revision and of the routed layout are still planned.
+figure, and section DR-12 traced gives the cause and the fix. The routed
+layouts of both levels are signed off from run 15 on. The runs of the flit
+merge revision are named in its rows where they exist.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,8 @@ flit merge revision and of the routed layout are still planned.
      - Only the write bus crosses the macros, on M6. Read data and addresses
        leave the channels southwards and run east below the macros.
      - Global routes of the placed slice in run 4, no overflow, the tightest
-       spot at 120% over the macro row. Detailed routing (planned)
+       spot at 120% over the macro row. Detailed routing without violations
+       and the sign-off's routing, DRC and LVS checks at both levels in run 15
    * - DR-10
      - The stage budget took 800 ps of logic, but a scan flop's clock to
        output is about 110 ps at SS, and the typical-only macros need a
@@ -116,8 +118,9 @@ flit merge revision and of the routed layout are still planned.
      - Minor
      - 725 ps of logic per stage, macro clock to output counted as 240 ps.
      - Placed timing at SS with ideal clocks, +45.6 ps on the slice's global
-       routes (run 4) and +5.0 ps on the top's (run 10). Routed timing
-       (planned)
+       routes (run 4) and +5.0 ps on the top's (run 10). Routed and extracted
+       timing at sign-off in run 15: setup +41.2 ps in the slice and +5.1 ps
+       at the top
    * - DR-11
      - Peers accept merged flits only from their next stepping, and a merge
        that waits for a tile that has not arrived can hold a partial flit
