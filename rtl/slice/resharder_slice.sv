@@ -91,7 +91,6 @@ module resharder_slice (
   logic [7:0] descriptor_length;
   logic [7:0] descriptor_plane;
   logic [2:0] descriptor_plane_rows;
-  logic [4:0] descriptor_end_line;
 
   logic            op_valid;
   logic            op_narrow;
@@ -304,8 +303,7 @@ module resharder_slice (
     .descriptor_drop(descriptor_drop),
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
-    .descriptor_plane_rows(descriptor_plane_rows),
-    .descriptor_end_line(descriptor_end_line)
+    .descriptor_plane_rows(descriptor_plane_rows)
   );
 
   slice_sequencer u_sequencer (
@@ -325,7 +323,6 @@ module resharder_slice (
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
     .descriptor_plane_rows(descriptor_plane_rows),
-    .descriptor_end_line(descriptor_end_line),
     .tile_parity(tile_parity),
     .tile_complete(tile_complete),
     .write_tile(write_tile),

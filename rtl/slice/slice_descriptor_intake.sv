@@ -24,8 +24,7 @@ module slice_descriptor_intake (
   output logic        descriptor_drop,
   output logic [7:0]  descriptor_length,
   output logic [7:0]  descriptor_plane,
-  output logic [2:0]  descriptor_plane_rows,
-  output logic [4:0]  descriptor_end_line
+  output logic [2:0]  descriptor_plane_rows
 );
 
   logic        port_valid;
@@ -40,7 +39,6 @@ module slice_descriptor_intake (
   logic [7:0]  row_length_q;
   logic [7:0]  row_plane_q;
   logic [2:0]  row_plane_rows_q;
-  logic [7:0]  row_span_q;
   logic        row_load;
   logic        row_move;
 
@@ -51,8 +49,6 @@ module slice_descriptor_intake (
   logic [7:0]  chunk_length_q;
   logic [7:0]  chunk_plane_q;
   logic [2:0]  chunk_plane_rows_q;
-  logic [7:0]  chunk_span_q;
-  logic [7:0]  end_chunk;
   logic        chunk_free;
   logic        hold_ready;
 
@@ -97,7 +93,6 @@ module slice_descriptor_intake (
       row_length_q <= geometry_length;
       row_plane_q <= geometry_plane;
       row_plane_rows_q <= geometry_height[2:0];
-      row_span_q <= 8'(port_data[47:40] * geometry_height) + port_data[39:32];
     end
   end
 
@@ -120,25 +115,21 @@ module slice_descriptor_intake (
       chunk_length_q <= row_length_q;
       chunk_plane_q <= row_plane_q;
       chunk_plane_rows_q <= row_plane_rows_q;
-      chunk_span_q <= 8'(row_span_q * row_length_q) + row_fields_q[7:0];
     end
   end
 
-  // last line of the sub-block, written before any of its reads may start
-  assign end_chunk = chunk_q + chunk_span_q;
-
   // the walker's take reaches no further back than this register
   skid_buffer #(
-    .WIDTH(69)
+    .WIDTH(64)
   ) u_hold (
     .clk(clk),
     .reset_n(reset_n),
     .in_valid(chunk_valid_q),
     .in_ready(hold_ready),
-    .in_data({end_chunk[7:3], chunk_plane_rows_q, chunk_plane_q, chunk_length_q, chunk_fields_q, chunk_row_q, chunk_q}),
+    .in_data({chunk_plane_rows_q, chunk_plane_q, chunk_length_q, chunk_fields_q, chunk_row_q, chunk_q}),
     .out_valid(descriptor_valid),
     .out_ready(descriptor_take),
-    .out_data({descriptor_end_line, descriptor_plane_rows, descriptor_plane, descriptor_length, descriptor_drop, descriptor_last, descriptor_order, descriptor_peer,
+    .out_data({descriptor_plane_rows, descriptor_plane, descriptor_length, descriptor_drop, descriptor_last, descriptor_order, descriptor_peer,
                descriptor_depth, descriptor_height, descriptor_width, descriptor_row, descriptor_chunk})
   );
 

@@ -15,7 +15,6 @@ module slice_sequencer (
   input  logic [7:0]      descriptor_length,
   input  logic [7:0]      descriptor_plane,
   input  logic [2:0]      descriptor_plane_rows,
-  input  logic [4:0]      descriptor_end_line,
   input  logic [1:0]      tile_parity,
   input  logic [1:0]      tile_complete,
   input  logic            write_tile,
@@ -122,7 +121,6 @@ module slice_sequencer (
   logic [7:0] walk_times7_q;
   logic [7:0] walk_plane_q;
   logic [2:0] walk_plane_rows_q;
-  logic [4:0] walk_end_line_q;
   logic [1:0] mode_q;
   logic       unit3_q;
   logic [8:0] inner_total_q;
@@ -158,6 +156,7 @@ module slice_sequencer (
   logic [1:0] need;
   logic       final_op;
   logic [5:0] position_after;
+  logic [7:0] read_end_chunk;
   logic       make_read;
   logic       make_release;
   logic       op_load;
@@ -286,6 +285,44 @@ module slice_sequencer (
     end
   end
 
+  // last chunk of the read, or of its group for a narrow read
+  always_comb begin
+    logic [2:0] rows;
+    logic [2:0] columns;
+    logic [7:0] row_offset;
+    logic [2:0] width_end;
+    width_end = unit3_q ? 3'd2 : 3'd1;
+    case (mode_q)
+      SEGMENT_X: begin
+        rows = 3'd0;
+        columns = 3'(count - 4'd1);
+      end
+      SEGMENT_Y: begin
+        rows = 3'(count - 4'd1);
+        columns = 3'd0;
+      end
+      NARROW_ROW: begin
+        rows = 3'(items - 4'd1);
+        columns = width_end;
+      end
+      default: begin
+        rows = width_end;
+        columns = 3'(items - 4'd1);
+      end
+    endcase
+    case (rows)
+      3'd0: row_offset = 8'd0;
+      3'd1: row_offset = walk_length_q;
+      3'd2: row_offset = {walk_length_q[6:0], 1'b0};
+      3'd3: row_offset = walk_times3_q;
+      3'd4: row_offset = {walk_length_q[5:0], 2'b00};
+      3'd5: row_offset = walk_times5_q;
+      3'd6: row_offset = {walk_times3_q[6:0], 1'b0};
+      default: row_offset = walk_times7_q;
+    endcase
+    read_end_chunk = segment_chunk_q + row_offset + {5'd0, columns};
+  end
+
   // walk handshake
   assign make_read = walk_valid_q & ~walk_drop_q;
   assign make_release = walk_valid_q & walk_drop_q & walk_last_q;
@@ -370,7 +407,6 @@ module slice_sequencer (
       walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
       walk_plane_q <= descriptor_plane;
       walk_plane_rows_q <= descriptor_plane_rows;
-      walk_end_line_q <= descriptor_end_line;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -490,7 +526,7 @@ module slice_sequencer (
       op_forward_q <= ~make_release;
       op_tile_q <= walk_tile_q;
       op_parity_q <= walk_parity_q[walk_tile_q];
-      op_end_line_q <= walk_end_line_q;
+      op_end_line_q <= read_end_chunk[7:3];
       op_narrow_q <= narrow;
       op_length_q <= walk_length_q;
       op_times3_q <= walk_times3_q;
@@ -566,10 +602,10 @@ module slice_sequencer (
 
   // lines written ahead of completion
   // the check is registered, which is safe because the lines of the block bound to a tile only grow
-  // the releasing read never passes it early, since a block's last sub-block holds its last line
-  assign op_lines_ready = (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
+  // the releasing read always waits for the whole block, since a narrow read need not hold the block's last line
+  assign op_lines_ready = ~op_release_q & (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
                           ({1'b0, op_end_line_q} < write_lines);
-  assign lane_lines_ready = (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
+  assign lane_lines_ready = ~lane_release_q & (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
                             ({1'b0, lane_end_line_q} < write_lines);
 
   always_ff @(posedge clk) begin
