@@ -156,7 +156,8 @@ module slice_sequencer (
   logic [1:0] need;
   logic       final_op;
   logic [5:0] position_after;
-  logic [7:0] read_end_chunk;
+  logic [7:0] read_end_rows;
+  logic [2:0] read_end_columns;
   logic       make_read;
   logic       make_release;
   logic       op_load;
@@ -172,7 +173,9 @@ module slice_sequencer (
   logic       op_forward_q;
   logic       op_tile_q;
   logic       op_parity_q;
-  logic [4:0] op_end_line_q;
+  logic [7:0] op_end_rows_q;
+  logic [2:0] op_end_columns_q;
+  logic [4:0] op_end_line;
   logic       op_narrow_q;
   logic [7:0] op_length_q;
   logic [7:0] op_times3_q;
@@ -285,11 +288,10 @@ module slice_sequencer (
     end
   end
 
-  // last chunk of the read, or of its group for a narrow read
+  // last chunk of the read, or of its group for a narrow read, as offsets from its first
   always_comb begin
     logic [2:0] rows;
     logic [2:0] columns;
-    logic [7:0] row_offset;
     logic [2:0] width_end;
     width_end = unit3_q ? 3'd2 : 3'd1;
     case (mode_q)
@@ -311,16 +313,16 @@ module slice_sequencer (
       end
     endcase
     case (rows)
-      3'd0: row_offset = 8'd0;
-      3'd1: row_offset = walk_length_q;
-      3'd2: row_offset = {walk_length_q[6:0], 1'b0};
-      3'd3: row_offset = walk_times3_q;
-      3'd4: row_offset = {walk_length_q[5:0], 2'b00};
-      3'd5: row_offset = walk_times5_q;
-      3'd6: row_offset = {walk_times3_q[6:0], 1'b0};
-      default: row_offset = walk_times7_q;
+      3'd0: read_end_rows = 8'd0;
+      3'd1: read_end_rows = walk_length_q;
+      3'd2: read_end_rows = {walk_length_q[6:0], 1'b0};
+      3'd3: read_end_rows = walk_times3_q;
+      3'd4: read_end_rows = {walk_length_q[5:0], 2'b00};
+      3'd5: read_end_rows = walk_times5_q;
+      3'd6: read_end_rows = {walk_times3_q[6:0], 1'b0};
+      default: read_end_rows = walk_times7_q;
     endcase
-    read_end_chunk = segment_chunk_q + row_offset + {5'd0, columns};
+    read_end_columns = columns;
   end
 
   // walk handshake
@@ -526,7 +528,8 @@ module slice_sequencer (
       op_forward_q <= ~make_release;
       op_tile_q <= walk_tile_q;
       op_parity_q <= walk_parity_q[walk_tile_q];
-      op_end_line_q <= read_end_chunk[7:3];
+      op_end_rows_q <= read_end_rows;
+      op_end_columns_q <= read_end_columns;
       op_narrow_q <= narrow;
       op_length_q <= walk_length_q;
       op_times3_q <= walk_times3_q;
@@ -585,7 +588,7 @@ module slice_sequencer (
       lane_forward_q <= op_forward_q;
       lane_tile_q <= op_tile_q;
       lane_parity_q <= op_parity_q;
-      lane_end_line_q <= op_end_line_q;
+      lane_end_line_q <= op_end_line;
       lane_need_q <= op_need_q;
       lane_narrow_q <= op_narrow_q;
       lane_flush_q <= op_flush_q;
@@ -603,8 +606,15 @@ module slice_sequencer (
   // lines written ahead of completion
   // the check is registered, which is safe because the lines of the block bound to a tile only grow
   // the releasing read always waits for the whole block, since a narrow read need not hold the block's last line
+  // the sum is formed here rather than in the walk, whose path into the op register is long
+  always_comb begin
+    logic [7:0] end_chunk;
+    end_chunk = op_chunk_q + op_end_rows_q + {5'd0, op_end_columns_q};
+    op_end_line = end_chunk[7:3];
+  end
+
   assign op_lines_ready = ~op_release_q & (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
-                          ({1'b0, op_end_line_q} < write_lines);
+                          ({1'b0, op_end_line} < write_lines);
   assign lane_lines_ready = ~lane_release_q & (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
                             ({1'b0, lane_end_line_q} < write_lines);
 
