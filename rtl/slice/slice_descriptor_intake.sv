@@ -39,6 +39,8 @@ module slice_descriptor_intake (
   logic [7:0]  row_length_q;
   logic [7:0]  row_plane_q;
   logic [2:0]  row_plane_rows_q;
+  logic [7:0]  row_height_q;
+  logic        row_full_height_q;
   logic        row_load;
   logic        row_move;
 
@@ -93,6 +95,8 @@ module slice_descriptor_intake (
       row_length_q <= geometry_length;
       row_plane_q <= geometry_plane;
       row_plane_rows_q <= geometry_height[2:0];
+      row_height_q <= geometry_height;
+      row_full_height_q <= (8'(port_data[39:32] + 8'd1) == geometry_height) & (~port_data[55] | (port_data[31:24] == 8'd0));
     end
   end
 
@@ -109,7 +113,14 @@ module slice_descriptor_intake (
 
   always_ff @(posedge clk) begin
     if (row_move) begin
-      chunk_fields_q <= row_fields_q;
+      // a sub-block as high as its planes reads them as one plane, which keeps the output order in row
+      // order and, for one column, in column order, because its rows are consecutive flattened rows
+      if (row_full_height_q) begin
+        chunk_fields_q <= {row_fields_q[33:24], 8'd0, 8'(row_fields_q[23:16] * row_height_q) + row_fields_q[15:8],
+                           row_fields_q[7:0]};
+      end else begin
+        chunk_fields_q <= row_fields_q;
+      end
       chunk_q <= 8'(row_q * row_length_q) + row_x_q;
       chunk_row_q <= row_q[2:0];
       chunk_length_q <= row_length_q;
