@@ -131,23 +131,33 @@ Early reads
 The writer counts the whole lines it has written of the block it is writing.
 From the write after which at most six of the block's beats remain (its last
 three lines), it passes this count to the sequencer. A read may then issue
-when the tile is bound to the read's block and the last line of the read's
-sub-block is below the count. The descriptor intake computes that line from
-the descriptor and the block's geometry, with ``n0`` the chunk of the
-sub-block's low corner:
+when the tile is bound to the read's block and the last line of the read is
+below the count. For a narrow read the last line of its group is taken. The
+walk registers the offsets of that chunk from the read's first chunk ``c``,
+and the op stage adds them:
 
-::
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-   end chunk = n0 + ((d-1)*wy + (h-1))*L + (w-1)
-   end line  = floor(end chunk / 8)
+   * - Read
+     - Last chunk
+   * - Row segment of ``k`` chunks
+     - ``c + k - 1``
+   * - Column segment of ``k`` rows
+     - ``c + (k-1)*L``
+   * - Row group of ``n`` rows, ``w`` in {2, 3}
+     - ``c + (n-1)*L + (w-1)``
+   * - Column group of ``n`` columns, ``h`` in {2, 3}
+     - ``c + (h-1)*L + (n-1)``
 
-Every other read waits until the tile is complete. The read that releases
-the tile belongs to the block's last sub-block, which holds the block's last
-line, so it always waits for the whole block. The sequencer registers the
-check, so a read issues two edges after the write of its last line at the
-earliest, and no line is read at the edge that writes it. The registered
-result still holds when it is used, because the lines of the block bound to a
-tile only grow.
+The line of that chunk is ``floor(chunk / 8)``. Every other read waits until
+the tile is complete, and so does the read that releases the tile, because a
+narrow group's last read need not hold the block's last line. The sequencer
+registers the check, so a read issues two edges after the write of its last
+line at the earliest, and no line is read at the edge that writes it. The
+registered result still holds when it is used, because the lines of the block
+bound to a tile only grow.
 
 Reads start no earlier than the block's last three lines so that a block that
 streams without gaps loads its first flit after the edge that accepts its last
@@ -308,6 +318,13 @@ Column order with ``h`` in {2, 3}
    splits the 8 columns into cycles of even length, and alternate steps of
    those cycles pair the columns into 4 reads of 2 columns.
 
+A sub-block as high as its block (``h = wy``) holds consecutive flattened
+rows from plane to plane. The descriptor intake then gives it one plane of
+``h*d`` rows when it is read in row order, or in column order with ``w = 1``,
+because the output order is the same, and its column segments and row groups
+then run across planes under the column property. In column order with
+``w > 1`` the columns are read plane by plane.
+
 Each group is read first in the class that holds its first row (or column)
 and then in the class that holds its second, so the first output beat has its
 data after two reads. A group never crosses a plane. If the column classes
@@ -364,9 +381,24 @@ and that the packer and the output stage hold no earlier flits.
 When the tile's first read is an early read (section Early reads), it issues
 as early as edge -3, and the first flit beat is loaded at edge 2. Every tile
 of the testbench's workload run (``test=workload``) starts in this way, and
-that run measures a latency of 2 cycles at both levels. A tile whose first
-sub-block reaches into the block's last three lines keeps the figures above,
-for example 7 cycles for the whole blocks of the column run (``test=column``).
+that run measures a latency of 2 cycles at both levels. Because the check is
+made for each read, this holds also for the whole blocks of the column run
+(``test=column``), which measures 2 cycles. A tile whose first read holds the
+block's last line keeps the figures above.
+
+Target not met: single-chunk planes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sub-block with ``w = h = 1`` in planes of more than one row needs one
+read per plane. If it is the tile's first sub-block and has ``d >= 3``,
+its first beat needs 3 or 4 reads, and where those planes lie in the
+block's last line, or the tile's descriptor reaches the slice only as the
+block completes, the latency is 9 or 10. A probe run of the testbench,
+a copy of the bench with added sections of 6 blocks of each shape that is not
+kept, measures 10 cycles for blocks of 1 x 2 x 16 and 2 x 2 x 8 chunks cut after every
+column and row. Blocks of 4 x 2 x 8 and 4 x 4 x 16 chunks, whose first
+planes lie in earlier lines, read them early and measure 5, and planes of
+one row are read as one plane and measure 7.
 
 Throughput
 ----------
@@ -399,7 +431,10 @@ and latency (``P+2``), they end at ``P+65``, and the input loses two cycles at
 that tile change.
 
 Two mechanisms give the reader its lead. Early reads start such a tile at
-``P-3``, so its last read issues at ``P+60``, three edges before it must. The
+``P-3``, so its last read issues at ``P+60``, three edges before it must. A
+column-order block of 4 rows of 64 chunks read as one sub-block starts in this
+way too, because each read waits only for its own last line: its columns lie
+in lines 24 to 31, and those of line 31 are read from ``P+52`` on. The
 read side also runs ahead of the output at up to 8 chunks (64 bytes) per cycle
 into the packer's registers. Each read of ``k > 4`` chunks moves the reader
 ``k - 4`` chunks ahead, so two 8-chunk reads give a lead of 8 chunks, two
@@ -413,70 +448,68 @@ chunks wide and 4 rows tall. Without early reads a column-order tile cost two
 cycles at its tile change, 22 cycles at 11 tile changes over the 32 blocks
 measured on slice 0.
 
-Known limits
-------------
+Target not met: narrow sub-blocks on planes under 8 rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Narrow sub-blocks
-   Groups never cross a plane, so in row order with ``w < 4`` a group has at
-   most ``h`` rows, and in column order with ``h < 4`` at most ``w`` columns.
-   With a small ``h`` (a cut on the middle axis) or a small ``w`` the rate
-   falls below 4 chunks per cycle. The worst case over all block shapes is
-   given below for row order. Column order gives the same figures with ``w``
-   and ``h`` exchanged.
+In row order with ``w < 4``, and in column order with ``h < 4``, a group
+never crosses a plane unless the sub-block is as high as its block (section
+Read shapes). A cut on the middle axis that leaves ``h`` under 8 inside a
+taller plane therefore reads fewer than 4 chunks a cycle, and the input
+slows to the output. In the probe run of section Pipeline and latency, rows
+of 1 and 2 chunks in 2-row shards of 4-row planes give 16.09 bytes per
+cycle, rows of 2 chunks in 3-row shards 24.23, rows of 3 chunks in 3-row
+shards 18.14, and in column order 2 columns of 1 row 16.00 and 3 columns of
+3 rows 22.37. Sub-blocks as high as their block, read across planes, give
+32.00 for rows of 1 and 2 chunks over 2-row planes, 28.90 for rows of 3
+chunks over 3-row planes and 31.48 for one column over 3-row planes, where
+they gave 16.09, 23.31 and 24.23 plane by plane.
+Reading across planes would need the bank rule to keep a chunk and its
+neighbours in the next planes in different banks, and the rule keeps its
+rotation constant on each line while plane boundaries fall inside lines
+wherever ``wx*wy`` is not a multiple of 8. The worst case over all block
+shapes is given below for row order. Column order gives the same figures
+with ``w`` and ``h`` exchanged.
 
-   .. list-table::
-      :header-rows: 1
-      :widths: 16 10 10 10 10 10 10 10 10
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 10 10 10 10 10 10
 
-      * - Chunks per read
-        - ``h = 1``
-        - ``h = 2``
-        - ``h = 3``
-        - ``h = 4``
-        - ``h = 5``
-        - ``h = 6``
-        - ``h = 7``
-        - ``h = 8``
-      * - ``w = 1``
-        - 1
-        - 2
-        - 3
-        - 4
-        - 5
-        - 6
-        - 7
-        - 8
-      * - ``w = 2``
-        - 2
-        - 2
-        - 3
-        - 4
-        - 5
-        - 6
-        - 7
-        - 8
-      * - ``w = 3``
-        - 3
-        - 3
-        - 3
-        - 3
-        - 3.75
-        - 4.5
-        - 5.25
-        - 6
-
-Latency of single-chunk planes
-   A sub-block with ``w = h = 1`` needs one read per plane. If it is the
-   tile's first sub-block and has ``d >= 3``, its first beat needs 3 or 4
-   reads and the latency is 9 or 10.
-
-Tile change without lead
-   Where no read of a tile carries more than 4 chunks and the tile's first
-   sub-block reaches into the block's last three lines, its reads cannot
-   start early and the input loses two cycles at that tile change. An
-   example is a whole block of 4 rows of 64 chunks read as one sub-block in
-   column order, for which the column run (``test=column``) measures 31.51
-   bytes per cycle.
+   * - Chunks per read
+     - ``h = 1``
+     - ``h = 2``
+     - ``h = 3``
+     - ``h = 4``
+     - ``h = 5``
+     - ``h = 6``
+     - ``h = 7``
+     - ``h = 8``
+   * - ``w = 1``
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``w = 2``
+     - 2
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``w = 3``
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3.75
+     - 4.5
+     - 5.25
+     - 6
 
 Configuration ring
 ------------------
