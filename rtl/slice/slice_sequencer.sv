@@ -15,7 +15,6 @@ module slice_sequencer (
   input  logic [7:0]      descriptor_length,
   input  logic [7:0]      descriptor_plane,
   input  logic [2:0]      descriptor_plane_rows,
-  input  logic [4:0]      descriptor_end_line,
   input  logic [1:0]      tile_parity,
   input  logic [1:0]      tile_complete,
   input  logic            write_tile,
@@ -122,7 +121,6 @@ module slice_sequencer (
   logic [7:0] walk_times7_q;
   logic [7:0] walk_plane_q;
   logic [2:0] walk_plane_rows_q;
-  logic [4:0] walk_end_line_q;
   logic [1:0] mode_q;
   logic       unit3_q;
   logic [8:0] inner_total_q;
@@ -158,6 +156,8 @@ module slice_sequencer (
   logic [1:0] need;
   logic       final_op;
   logic [5:0] position_after;
+  logic [7:0] read_end_rows;
+  logic [2:0] read_end_columns;
   logic       make_read;
   logic       make_release;
   logic       op_load;
@@ -173,7 +173,9 @@ module slice_sequencer (
   logic       op_forward_q;
   logic       op_tile_q;
   logic       op_parity_q;
-  logic [4:0] op_end_line_q;
+  logic [7:0] op_end_rows_q;
+  logic [2:0] op_end_columns_q;
+  logic [4:0] op_end_line;
   logic       op_narrow_q;
   logic [7:0] op_length_q;
   logic [7:0] op_times3_q;
@@ -286,6 +288,43 @@ module slice_sequencer (
     end
   end
 
+  // last chunk of the read, or of its group for a narrow read, as offsets from its first
+  always_comb begin
+    logic [2:0] rows;
+    logic [2:0] columns;
+    logic [2:0] width_end;
+    width_end = unit3_q ? 3'd2 : 3'd1;
+    case (mode_q)
+      SEGMENT_X: begin
+        rows = 3'd0;
+        columns = 3'(count - 4'd1);
+      end
+      SEGMENT_Y: begin
+        rows = 3'(count - 4'd1);
+        columns = 3'd0;
+      end
+      NARROW_ROW: begin
+        rows = 3'(items - 4'd1);
+        columns = width_end;
+      end
+      default: begin
+        rows = width_end;
+        columns = 3'(items - 4'd1);
+      end
+    endcase
+    case (rows)
+      3'd0: read_end_rows = 8'd0;
+      3'd1: read_end_rows = walk_length_q;
+      3'd2: read_end_rows = {walk_length_q[6:0], 1'b0};
+      3'd3: read_end_rows = walk_times3_q;
+      3'd4: read_end_rows = {walk_length_q[5:0], 2'b00};
+      3'd5: read_end_rows = walk_times5_q;
+      3'd6: read_end_rows = {walk_times3_q[6:0], 1'b0};
+      default: read_end_rows = walk_times7_q;
+    endcase
+    read_end_columns = columns;
+  end
+
   // walk handshake
   assign make_read = walk_valid_q & ~walk_drop_q;
   assign make_release = walk_valid_q & walk_drop_q & walk_last_q;
@@ -370,7 +409,6 @@ module slice_sequencer (
       walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
       walk_plane_q <= descriptor_plane;
       walk_plane_rows_q <= descriptor_plane_rows;
-      walk_end_line_q <= descriptor_end_line;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -490,7 +528,8 @@ module slice_sequencer (
       op_forward_q <= ~make_release;
       op_tile_q <= walk_tile_q;
       op_parity_q <= walk_parity_q[walk_tile_q];
-      op_end_line_q <= walk_end_line_q;
+      op_end_rows_q <= read_end_rows;
+      op_end_columns_q <= read_end_columns;
       op_narrow_q <= narrow;
       op_length_q <= walk_length_q;
       op_times3_q <= walk_times3_q;
@@ -549,7 +588,7 @@ module slice_sequencer (
       lane_forward_q <= op_forward_q;
       lane_tile_q <= op_tile_q;
       lane_parity_q <= op_parity_q;
-      lane_end_line_q <= op_end_line_q;
+      lane_end_line_q <= op_end_line;
       lane_need_q <= op_need_q;
       lane_narrow_q <= op_narrow_q;
       lane_flush_q <= op_flush_q;
@@ -566,10 +605,17 @@ module slice_sequencer (
 
   // lines written ahead of completion
   // the check is registered, which is safe because the lines of the block bound to a tile only grow
-  // the releasing read never passes it early, since a block's last sub-block holds its last line
-  assign op_lines_ready = (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
-                          ({1'b0, op_end_line_q} < write_lines);
-  assign lane_lines_ready = (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
+  // the releasing read always waits for the whole block, since a narrow read need not hold the block's last line
+  // the sum is formed here rather than in the walk, whose path into the op register is long
+  always_comb begin
+    logic [7:0] end_chunk;
+    end_chunk = op_chunk_q + op_end_rows_q + {5'd0, op_end_columns_q};
+    op_end_line = end_chunk[7:3];
+  end
+
+  assign op_lines_ready = ~op_release_q & (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
+                          ({1'b0, op_end_line} < write_lines);
+  assign lane_lines_ready = ~lane_release_q & (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
                             ({1'b0, lane_end_line_q} < write_lines);
 
   always_ff @(posedge clk) begin
