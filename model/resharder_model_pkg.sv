@@ -178,6 +178,10 @@ package resharder_model_pkg;
     int unsigned block;
     bit first;
     int unsigned sub_block;
+    int unsigned sub_size[3];
+    bit order;
+    int unsigned index;
+    int unsigned count;
 
     function logic [255:0] beat(int index);
       logic [255:0] data;
@@ -325,6 +329,10 @@ package resharder_model_pkg;
           flit.block = block;
           flit.first = f == 0 && first_sent(list, index);
           flit.sub_block = index;
+          flit.sub_size = sub.size;
+          flit.order = command.order;
+          flit.index = f;
+          flit.count = sub.flits();
           expected[command.slice].push_back(flit);
           flits_sent[command.slice]++;
         end

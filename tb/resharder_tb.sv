@@ -21,6 +21,8 @@ module resharder_tb;
   localparam int ADDRESS_CREDIT = 16'h0100;
   localparam int ADDRESS_FLITS = 16'h0002;
 
+  localparam int COMMAND_LEAD = 13;
+
   localparam logic [7:0] RING_WRITE = 8'h01;
   localparam logic [7:0] RING_READ = 8'h02;
 
@@ -192,6 +194,22 @@ module resharder_tb;
   int latency_max;
   int latency_count;
   bit latency_on;
+  longint sub_block_start[4];
+  bit sub_block_stalled[4];
+  int unsigned paced_sub_blocks;
+
+  // figures of the run
+  real section_rate;
+  int section_latency;
+  int run_latency_max;
+  bit run_latency_measured;
+  real run_rate_min;
+  bit run_rate_measured;
+
+  // command stream pace
+  int unsigned commands_done;
+  int unsigned command_waits;
+  int unsigned commands_before_wait;
 
   // ring master and its view of the nodes
   typedef struct {
@@ -278,7 +296,13 @@ module resharder_tb;
         job.command_edge = cycle;
         void'(command_jobs.pop_front());
         command_index = 0;
+        commands_done++;
       end
+    end
+    else if (cmd_tvalid && checking && core_rst_n && core_since > 3) begin
+      if (command_waits == 0)
+        commands_before_wait = commands_done;
+      command_waits++;
     end
     if (command_refresh) begin
       command_shown = 0;
@@ -326,7 +350,7 @@ module resharder_tb;
         block_refresh[s] = 0;
       end
       if (!block_shown[s]) begin
-        if (block_jobs[s].size() > 0 && !random.chance(block_gap[s])) begin
+        if (block_jobs[s].size() > 0 && !random.chance(block_gap[s]) && !held_back(block_jobs[s][0], block_index[s])) begin
           act_tvalid[s] <= 1;
           act_tdata[s] <= block_jobs[s][0].block_beat[block_index[s]];
           act_tlast[s] <= block_jobs[s][0].block_last[block_index[s]];
@@ -343,6 +367,11 @@ module resharder_tb;
     end
   end
 
+  // a job may hold its first beat until some cycles after its command, so that its descriptors reach the slice first
+  function automatic bit held_back(tb_job job, int unsigned index);
+    return index == 0 && job.hold > 0 && (job.command_edge < 0 || cycle < job.command_edge + job.hold);
+  endfunction
+
   // flit sinks
   always @(posedge core_clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -356,6 +385,8 @@ module resharder_tb;
         end
         if (flit_valid[s] && !nic_held[s])
           nic_load_edge[s] = cycle - 1;
+        if (flit_valid[s] && !flit_ready[s])
+          sub_block_stalled[s] = 1;
         if (flit_valid[s] && flit_ready[s])
           take_beat(s);
         nic_held[s] = flit_valid[s] && !flit_ready[s];
@@ -383,6 +414,10 @@ module resharder_tb;
       nic_first_data[s] = flit_data[s];
       nic_first_peer[s] = flit_peer[s];
       nic_first_load[s] = nic_load_edge[s];
+      if (model.expected[s].size() > 0 && model.expected[s][0].index == 0) begin
+        sub_block_start[s] = cycle;
+        sub_block_stalled[s] = 0;
+      end
       return;
     end
     if (!nic_have_first[s]) begin
@@ -399,6 +434,8 @@ module resharder_tb;
     end
     flit = model.expected[s].pop_front();
     check_flit(s, flit);
+    if (flit.index == flit.count - 1)
+      check_pace(s, flit);
     if (flit.peer < 128) begin
       occupancy[flit.peer] += flit_credits[s];
       granted[flit.peer] -= flit_credits[s];
@@ -411,8 +448,32 @@ module resharder_tb;
       int latency = int'(nic_first_load[s] - job.last_edge);
       if (latency > latency_max)
         latency_max = latency;
+      if (!run_latency_measured || latency > run_latency_max)
+        run_latency_max = latency;
+      run_latency_measured = 1;
       latency_count++;
     end
+  endfunction
+
+  // reads of at least 4 chunks feed one flit beat per cycle, so a sub-block read in such segments leaves without a gap
+  function automatic bit segment_shape(resharder_flit flit);
+    int w = flit.sub_size[0];
+    int h = flit.sub_size[1];
+    if (flit.order == 0)
+      return w >= 4 || (w == 1 && h >= 4);
+    return h >= 4 || (h == 1 && w >= 4);
+  endfunction
+
+  function automatic void check_pace(int s, resharder_flit flit);
+    longint span = cycle - sub_block_start[s];
+    longint beats = 2 * flit.count;
+    if (sub_block_stalled[s] || !segment_shape(flit))
+      return;
+    paced_sub_blocks++;
+    if (span > beats - 1)
+      fail($sformatf("slice %0d block %0d sub-block %0d (%0dx%0dx%0d, order %0d): %0d beats took %0d cycles without backpressure",
+                     s, flit.block, flit.sub_block, flit.sub_size[0], flit.sub_size[1], flit.sub_size[2],
+                     flit.order, beats, span + 1));
   endfunction
 
   function automatic void check_flit(int s, resharder_flit flit);
@@ -589,8 +650,12 @@ module resharder_tb;
 
   task automatic finish_test();
     finished = 1;
-    note($sformatf("test %s seed %0d: %0d errors, flits %0d %0d %0d %0d", test_name, seed, errors,
-                   flits_taken[0], flits_taken[1], flits_taken[2], flits_taken[3]));
+    note($sformatf("test %s seed %0d: %0d errors, flits %0d %0d %0d %0d, %0d sub-blocks paced", test_name, seed, errors,
+                   flits_taken[0], flits_taken[1], flits_taken[2], flits_taken[3], paced_sub_blocks));
+    if (run_rate_measured)
+      $display("FIGURE slice_bytes_per_cycle %0.2f", run_rate_min);
+    if (run_latency_measured)
+      $display("FIGURE slice_latency_cycles %0d", run_latency_max);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1155,6 +1220,32 @@ module resharder_tb;
     return lowest;
   endfunction
 
+  // mean beats of the sub-blocks sent for the blocks from first to stop, walked with the setup in force
+  function automatic real sub_block_beats(int first_of[4], int stop_of[4]);
+    longint chunks = 0;
+    longint count = 0;
+    for (int s = 0; s < 4; s++)
+      for (int k = first_of[s]; k < stop_of[s] && k < accepted_jobs[s].size(); k++) begin
+        resharder_sub_block list[$];
+        model.walk(accepted_jobs[s][k].command, list);
+        foreach (list[i])
+          if (!list[i].drop) begin
+            chunks += list[i].chunks();
+            count++;
+          end
+      end
+    return count > 0 ? real'(chunks) / (4.0 * count) : 0.0;
+  endfunction
+
+  // only sections whose sub-blocks average four beats or more count towards the run's rate figure
+  function automatic void record_rate(real rate, real beats);
+    if (beats < 4.0)
+      return;
+    if (!run_rate_measured || rate < run_rate_min)
+      run_rate_min = rate;
+    run_rate_measured = 1;
+  endfunction
+
   function automatic void mark(ref int first_of[4]);
     for (int s = 0; s < 4; s++)
       first_of[s] = accepted_jobs[s].size();
@@ -1211,6 +1302,16 @@ module resharder_tb;
     latency_on = 0;
     latency_max = 0;
     latency_count = 0;
+    paced_sub_blocks = 0;
+    run_latency_max = 0;
+    run_latency_measured = 0;
+    run_rate_min = 0.0;
+    run_rate_measured = 0;
+    section_rate = 0.0;
+    section_latency = 0;
+    commands_done = 0;
+    command_waits = 0;
+    commands_before_wait = 0;
     for (int s = 0; s < 4; s++) begin
       act_tvalid[s] = 0;
       act_tdata[s] = 0;
@@ -1230,6 +1331,8 @@ module resharder_tb;
       nic_load_edge[s] = 0;
       nic_held[s] = 0;
       flits_taken[s] = 0;
+      sub_block_start[s] = 0;
+      sub_block_stalled[s] = 1;
     end
     for (int p = 0; p < 128; p++) begin
       capacity[p] = 48;

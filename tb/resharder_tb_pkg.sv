@@ -54,6 +54,7 @@ package resharder_tb_pkg;
     longint last_edge;
     longint command_edge;
     bit paused;
+    int unsigned hold;
 
     function new(int unsigned id);
       this.id = id;
@@ -65,6 +66,7 @@ package resharder_tb_pkg;
       last_edge = -1;
       command_edge = -1;
       paused = 0;
+      hold = 0;
     endfunction
 
     function void set_command(resharder_command command, int unsigned last_at = 2, int unsigned extra = 0);

@@ -30,33 +30,51 @@
     int stop_of[4];
     int start_of[4];
     real rate;
+    real beats;
     for (int s = 0; s < 4; s++) begin
       start_of[s] = first_of[s] + 1;
       stop_of[s] = first_of[s] + blocks - 1;
     end
     rate = lowest_rate(start_of, stop_of);
-    note($sformatf("MEASURE %s bytes_per_cycle %0.2f latency_cycles %0d", name, rate, latency_max));
+    beats = sub_block_beats(start_of, stop_of);
+    record_rate(rate, beats);
+    section_rate = rate;
+    if (latency_count > 0)
+      note($sformatf("MEASURE %s bytes_per_cycle %0.2f sub_block_beats %0.2f latency_cycles %0d", name, rate, beats, latency_max));
+    else
+      note($sformatf("MEASURE %s bytes_per_cycle %0.2f sub_block_beats %0.2f", name, rate, beats));
   endtask
 
-  // one block alone on slice 0, with an idle output
+  // one block alone on slice 0, with an idle output and its descriptors in the slice before its first beat
   task automatic isolated_latency(string name, resharder_command command);
+    bit was_on = latency_on;
+    tb_job job;
+    latency_on = 1;
     latency_reset();
-    void'(add_job(command));
+    job = add_job(command);
+    job.hold = 32;
     quiesce();
+    section_latency = latency_max;
+    latency_on = was_on;
     note($sformatf("MEASURE %s isolated_latency_cycles %0d", name, latency_max));
   endtask
 
-  task automatic workload_section(string name, resharder_config setup, int wx, int wy, int wz, bit order, int blocks);
+  // a read-bound section times its tiles only when each stands alone, because in the stream a tile waits for the reads of the one before
+  task automatic workload_section(string name, resharder_config setup, int wx, int wy, int wz, bit order, int blocks,
+                                  bit stream_latency = 1);
     int first_of[4];
+    bit was_on = latency_on;
     quiesce();
     write_config(setup);
     mark(first_of);
+    latency_on = was_on && stream_latency;
     latency_reset();
     for (int k = 0; k < blocks; k++)
       for (int s = 0; s < 4; s++)
         void'(add_job(make_box(0, wx, 0, wy, 0, wz, s, order)));
     quiesce();
     report_rate(name, first_of, blocks);
+    latency_on = was_on;
     isolated_latency(name, make_box(0, wx, 0, wy, 0, wz, 0, order));
   endtask
 
@@ -67,6 +85,7 @@
     int stop_of[4];
     int blocks = 40;
     real rate;
+    real beats;
     nic_setup(120, 0, 15, 100);
     sources(0, 0);
     bring_up(40.0);
@@ -96,10 +115,19 @@
       stop_of[s] = blocks - 4;
     end
     rate = lowest_rate(first_of, stop_of);
-    for (int s = 0; s < 4; s++)
+    beats = sub_block_beats(first_of, stop_of);
+    record_rate(rate, beats);
+    for (int s = 0; s < 4; s++) begin
+      longint lost = accepted_jobs[s][blocks - 4].first_edge - accepted_jobs[s][4].first_edge;
+      for (int k = 4; k < blocks - 4; k++)
+        lost -= accepted_jobs[s][k].block_beat.size();
       note($sformatf("MEASURE workload slice %0d bytes_per_cycle %0.2f", s, slice_rate(s, 4, blocks - 4)));
-    $display("FIGURE slice_bytes_per_cycle %0.2f", rate);
-    $display("FIGURE slice_latency_cycles %0d", latency_max);
+      // early reads give every tile of this run its lead, so the input takes a beat in every cycle
+      if (lost > 0)
+        fail($sformatf("slice %0d lost %0d input cycles over blocks 4 to %0d of sub-blocks 8 chunks wide and 4 rows tall",
+                       s, lost, blocks - 5));
+    end
+    note($sformatf("MEASURE workload sub_block_beats %0.2f", beats));
     latency_on = 0;
     check_registers();
   endtask
@@ -139,6 +167,32 @@
     write_config(setup);
     isolated_latency("row width 24 B one peer", make_box(0, 24, 0, 8, 0, 1, 0, 0));
     isolated_latency("column width 24 B one peer", make_box(0, 24, 0, 8, 0, 1, 0, 1));
+
+    // known limit: single-chunk planes, one read a plane; the first sub-block holds the block's last line, so it is not read early
+    setup = new();
+    even_cuts(setup, 0, 1, 2);
+    even_cuts(setup, 1, 1, 2);
+    set_strides(setup, 16, 1, 2, 0);
+    quiesce();
+    write_config(setup);
+    isolated_latency("single-chunk planes 1x1x3 row", make_box(0, 2, 0, 2, 0, 3, 0, 0));
+    note($sformatf("MEASURE known limit latency of single-chunk planes d 3 latency_cycles %0d", section_latency));
+    isolated_latency("single-chunk planes 1x1x16 column", make_box(0, 2, 0, 2, 0, 16, 0, 1));
+    note($sformatf("MEASURE known limit latency of single-chunk planes d 16 latency_cycles %0d", section_latency));
+
+    // known limit: narrow sub-blocks on a middle-axis cut, planes of 2 and 3 rows, 16 and 27 chunks a sub-block
+    setup = new();
+    even_cuts(setup, 0, 2, 16);
+    even_cuts(setup, 1, 2, 4);
+    set_strides(setup, 20, 1, 8, 0);
+    workload_section("row width 16 B planes of 2 rows", setup, 16, 4, 4, 0, 6, 0);
+    note($sformatf("MEASURE known limit narrow sub-blocks 2x2x4 row bytes_per_cycle %0.2f", section_rate));
+    setup = new();
+    even_cuts(setup, 0, 3, 12);
+    even_cuts(setup, 1, 3, 6);
+    set_strides(setup, 20, 1, 4, 0);
+    workload_section("row width 24 B planes of 3 rows", setup, 12, 6, 3, 0, 6, 0);
+    note($sformatf("MEASURE known limit narrow sub-blocks 3x3x3 row bytes_per_cycle %0.2f", section_rate));
 
     // the rest with pauses inside blocks, which leave the latency without meaning
     latency_on = 0;
@@ -244,6 +298,7 @@
       int rows = pitch[i] == 3 ? 64 : 256 / pitch[i];
       workload_section($sformatf("column pitch %0d B", 8 * pitch[i]), setup, pitch[i], rows, 1, 1, 6);
     end
+    note($sformatf("MEASURE known limit tile change without lead 64x4x1 column bytes_per_cycle %0.2f", section_rate));
 
     // a box of 8 planes of 8 rows of 4 chunks, cut after every row
     setup = new();
@@ -821,11 +876,14 @@
     set_strides(setup, 40, 0, 0, 0);
     write_config(setup);
     returns_on = 0;
+    commands_done = 0;
+    command_waits = 0;
     void'(add_job(make_box(0, 16, 0, 16, 0, 1, 0, 0)));
     void'(add_job(make_box(0, 16, 0, 16, 0, 1, 1, 0)));
     begin
       tb_job held[$];
       int taken = 0;
+      int paced;
       for (int k = 0; k < 70; k++)
         held.push_back(add_job(make_box(0, 1, 0, 1, 0, 1, k % 4, 0)));
       wait_cycles(600);
@@ -835,8 +893,33 @@
       if (taken < 64)
         fail($sformatf("the command queue took %0d commands while the walker waited, expected at least 64", taken));
       note($sformatf("MEASURE credits commands_taken_while_walker_waits %0d", taken));
+      // the stream takes a beat in every cycle while the queue has room
+      paced = command_waits == 0 ? commands_done : commands_before_wait;
+      note($sformatf("MEASURE credits commands_taken_before_cmd_tready_fell %0d", paced));
+      if (paced < 64)
+        fail($sformatf("cmd_tready fell after %0d commands sent back to back into an empty queue, expected none before 64", paced));
     end
     returns_on = 1;
+    check_registers();
+
+    // commands ahead of their blocks: one slice's stream held back while its commands run ahead of it
+    setup = new();
+    set_strides(setup, 12, 0, 0, 0);
+    write_config(setup);
+    block_gap[0] = 100;
+    for (int k = 0; k < COMMAND_LEAD; k++)
+      void'(add_job(make_box(0, 4, 0, 1, 0, 1, 0, 0)));
+    begin
+      tb_job other = add_job(make_box(0, 8, 0, 1, 0, 1, 1, 0));
+      int waited = 0;
+      while (waited < 400 && (other.block_taken == 0 || model.expected[1].size() > 0)) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 400)
+        fail($sformatf("a command for slice 1 waited behind %0d commands for slice 0, whose blocks were held back", COMMAND_LEAD));
+    end
+    block_gap[0] = 0;
     check_registers();
   endtask
 
@@ -969,4 +1052,41 @@
       end
       check_registers(phase == 5);
     end
+    mix_section();
+  endtask
+
+  // a sustained mix in the manner of resharding: row, column and sequence shards of uneven sizes, 16 B column shards among
+  // them, boxes that do not follow the cut grid, and both read orders
+  task automatic mix_section();
+    resharder_config setup = new();
+    int x_cut[7] = '{6, 8, 20, 30, 32, 44, 54};
+    int y_cut[4] = '{5, 13, 15, 24};
+    int first_of[4];
+    int blocks = 24;
+    setup.ncut[0] = 7;
+    foreach (x_cut[i])
+      setup.cut[0][i] = x_cut[i];
+    setup.ncut[1] = 4;
+    foreach (y_cut[i])
+      setup.cut[1][i] = y_cut[i];
+    setup.ncut[2] = 1;
+    setup.cut[2][0] = 3;
+    set_strides(setup, 0, 1, 8, 24);
+    quiesce();
+    nic_setup(120, 0, 15, 100);
+    return_gap = 0;
+    sources(0, 0);
+    write_config(setup);
+    mark(first_of);
+    for (int k = 0; k < blocks; k++)
+      for (int s = 0; s < 4; s++) begin
+        int wx = random.between(6, 24);
+        int wy = random.between(3, 256 / wx > 16 ? 16 : 256 / wx);
+        int wz = random.between(1, 256 / (wx * wy) > 4 ? 4 : 256 / (wx * wy));
+        void'(add_job(make_box(random.below(64 - wx), wx, random.below(32 - wy), wy, random.below(8 - wz), wz, s,
+                               random.chance(50))));
+      end
+    quiesce();
+    report_rate("mix of row, column and sequence shards", first_of, blocks);
+    check_registers();
   endtask
