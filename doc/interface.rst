@@ -196,6 +196,16 @@ full, ``cmd_tready`` is 0. ``cmd_tlast`` is 1 on the third beat only. Fields
 not listed are reserved and must be 0. Box coordinates are unsigned; the high
 bound is exclusive.
 
+While the queue has room, the stream takes one beat per cycle. A source that
+sends commands back to back into an empty queue has its first 64 commands
+taken without a lost cycle, however long the walker waits.
+
+Commands may run ahead of the blocks they name. With both tiles of a slice
+free, the top and the slice together hold the geometries of 13 commands for
+that slice whose blocks have not started, and the walker goes on with the
+commands of the other slices. A 14th such command stalls the walker, and the
+commands behind it wait in the queue until the slice's stream moves.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 70
@@ -270,6 +280,12 @@ revision every flit releases one credit.
 Sub-blocks of one slice leave in the order of their descriptors, which is the
 walk order of their commands, and the commands' order for that slice. Flits of
 one sub-block are never interleaved with another's.
+
+A sub-block whose reads carry 4 chunks or more leaves at one beat per cycle
+while ``flitN_ready`` stays 1, from its first beat to its last without a gap.
+These are the sub-blocks with ``w >= 4``, or ``w = 1`` and ``h >= 4``, in row
+order, and with ``h >= 4``, or ``h = 1`` and ``w >= 4``, in column order
+(Specification of the activation resharder, section Read shapes).
 
 Shard walk
 ----------
