@@ -46,10 +46,12 @@ Normal operation
 Top-level ports
 ---------------
 
-Every input is sampled and every output is driven by a register at the
-boundary, except the clocks, the resets and the scan outputs. The activation
+Every input is sampled by a register at the boundary, and every output is
+driven by a register, or for the flit beat outputs by a 2:1 select of two
+registers under a registered select, except the clocks, the resets and the
+scan outputs. The activation
 and flit ports pass through the top with port buffers only; their registers
-are the slice's input and output registers. The suffix ``N`` stands for the slice
+are the slice's input and output buffers. The suffix ``N`` stands for the slice
 number 0 to 3.
 
 .. list-table::

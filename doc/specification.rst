@@ -90,7 +90,8 @@ Slice
 Write side
 ~~~~~~~~~~
 
-The activation port feeds a skid register. It takes a block's beats only when
+The activation port feeds a two-entry buffer, in which ``act_in_tvalid``
+reaches only the handshake registers. The slice takes a block's beats only when
 the slice holds the block's geometry and a free tile. The write rotator sends
 chunk ``k`` of beat ``b`` to bank ``(4*(b mod 2) + k + rot) mod 8`` at address
 ``32*t + floor(b/2)`` in tile ``t``, following the bank rule below. Each bank's
@@ -172,7 +173,11 @@ starts a new flit, and its last flit is padded with zero chunks. The packer's
 data path can start data at any chunk offset of a flit. It sets ``peer`` on
 both beats of a flit and ``last``, ``bytes`` and ``credits`` (1) on the second
 beat, with ``bytes`` and ``credits`` 0 on the first. The output stage is a
-skid register on the flit port. The NIC may stall between the two beats of a
+two-entry buffer on the flit port. An entry loads the packer's beat while it
+is the free write slot, and ``flit_ready`` reaches only the buffer's valid
+bits, slot pointers and registered ``flit_valid``, never a data enable.
+``flit_data`` is the head entry through a 2:1 select driven by a register. The
+NIC may stall between the two beats of a
 flit.
 
 The slice's ring node holds ``ID``, ``STATUS`` and ``FLITS``.
@@ -337,7 +342,7 @@ Pipeline and latency
 
 The slice latency of a tile is counted in ``core_clk`` edges from the edge
 that accepts the tile's last beat on ``act_in`` to the edge that loads the
-tile's first flit beat into the flit output register. The limit is 8 without
+tile's first flit beat into the flit output buffer. The limit is 8 without
 flit backpressure.
 
 .. list-table::
@@ -348,7 +353,7 @@ flit backpressure.
      - Stage
      - Action
    * - 0
-     - Input register
+     - Input buffer
      - Accepts the tile's last beat (``tvalid`` and ``tready`` 1)
    * - 1
      - Bank write
@@ -366,8 +371,8 @@ flit backpressure.
      - Packer
      - Fills the first flit
    * - 7
-     - Output register
-     - Loads the first flit beat, ``flit_valid`` rises
+     - Output buffer
+     - Writes the first flit beat into an entry, ``flit_valid`` rises
 
 A tile whose first output beat comes from one read reaches the output
 register at edge 7. When it needs two reads (the narrow shapes above) the
@@ -1030,7 +1035,7 @@ which gives the sizes below (runs 12 and 13 of Runs).
    * - Middle band
      - 60.21
      - Five ``fakeregfile_128x64`` in a row on the centre line, all
-       unmirrored with their pins on the west edge, command skid register,
+       unmirrored with their pins on the west edge, command buffer,
        intake, walker, credit tracker, tile FIFOs, top ring node
    * - ``u_slice2``
      - 94.50
@@ -1049,11 +1054,10 @@ lines, so the channels measure 8.08 and 8.12 um in the layout.
 
 The command pins take the east end of the north edge. Their port buffers stand
 at the north end of the east port strip, the only row space on their way down,
-and the command skid register sits at the east end of the middle band beside
-the intake. The skid register is not placed in the north strip, because its
-ready input comes from the intake and selects all of its flops, and the
-intake's extent check reads its output register in the same cycle. In the
-north strip both paths would cross two slices (Command port and the top's long
+and the command buffer sits at the east end of the middle band beside the
+intake. The buffer is not placed in the north strip, because the intake's
+extent check reads its head entry through the buffer's select in the same
+cycle. In the north strip that path would cross two slices (Command port and the top's long
 wires). The ring output register is held in the north strip beside its pins,
 because the placer would otherwise pull it towards the ring node of
 ``u_slice3``. The ring and scan port buffers stand at the north end of the west
