@@ -283,8 +283,11 @@ Sub-blocks of one slice leave in the order of their descriptors, which is the
 walk order of their commands, and the commands' order for that slice. Flits of
 one sub-block are never interleaved with another's.
 
-A sub-block whose reads carry 4 chunks or more leaves at one beat per cycle
-while ``flitN_ready`` stays 1, from its first beat to its last without a gap.
+A sub-block whose reads carry 4 chunks or more, and whose first beat leaves 8
+or more cycles after its block's last beat was accepted, leaves at one beat
+per cycle while ``flitN_ready`` stays 1, from its first beat to its last
+without a gap. A sub-block that starts earlier reads each line as it is
+written, and can leave with gaps while it waits for the writer.
 These are the sub-blocks with ``w >= 4``, or ``w = 1`` and ``h >= 4``, in row
 order, and with ``h >= 4``, or ``h = 1`` and ``w >= 4``, in column order
 (Specification of the activation resharder, section Read shapes).

@@ -10,6 +10,8 @@ module resharder_tb;
   localparam logic [31:0] SLICE_ID = 32'h5253_0001;
   localparam int NODES = 5;
   localparam int RING_LATENCY = 6;
+  // a tile read from edge 2 after its last beat loads its first flit at edge 7, so from edge 8 on every line of the block is readable
+  localparam int PACE_AFTER_LAST_BEAT = 8;
 
   localparam int ADDRESS_ID = 16'h0000;
   localparam int ADDRESS_STATUS = 16'h0001;
@@ -468,6 +470,10 @@ module resharder_tb;
     longint span = cycle - sub_block_start[s];
     longint beats = 2 * flit.count;
     if (sub_block_stalled[s] || !segment_shape(flit))
+      return;
+    // an early sub-block can overtake the writer and then waits for its lines, so only one that starts after its block is readable counts
+    if (!job_by_id.exists(flit.block) || job_by_id[flit.block].last_edge < 0 ||
+        sub_block_start[s] < job_by_id[flit.block].last_edge + PACE_AFTER_LAST_BEAT)
       return;
     paced_sub_blocks++;
     if (span > beats - 1)
