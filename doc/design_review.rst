@@ -294,6 +294,7 @@ worst placed path is now the new product of the sub-block's rows in the
 descriptor intake, fed from the geometry queue's read pointer, with 742 ps of
 derated logic (707 ps before the 5% derate, inside the 725 ps stage budget).
 The slice outline derived from this synthesis is 189.000 x 94.500 um. Whole
-blocks read as one sub-block at 4 chunks per read still lose two cycles at
-each tile change, because their first sub-block needs the whole tile
-(Specification of the activation resharder, section Known limits).
+blocks read as one sub-block at 4 chunks per read still lost two cycles at
+each tile change, because their first sub-block needed the whole tile. Reads
+that wait only for their own last line removed that loss in run 16
+(Specification of the activation resharder, section Throughput).

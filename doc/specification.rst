@@ -398,12 +398,16 @@ A sub-block with ``w = h = 1`` in planes of more than one row needs one
 read per plane. If it is the tile's first sub-block and has ``d >= 3``,
 its first beat needs 3 or 4 reads, and where those planes lie in the
 block's last line, or the tile's descriptor reaches the slice only as the
-block completes, the latency is 9 or 10. A probe run of the testbench,
-a copy of the bench with added sections of 6 blocks of each shape that is not
-kept, measures 10 cycles for blocks of 1 x 2 x 16 and 2 x 2 x 8 chunks cut after every
-column and row. Blocks of 4 x 2 x 8 and 4 x 4 x 16 chunks, whose first
-planes lie in earlier lines, read them early and measure 5, and planes of
-one row are read as one plane and measure 7.
+block completes, the latency is 9 or 10. The testbench's narrow run
+(``test=narrow``) measures 9 cycles for a tile of 1 x 1 x 3 chunks read in
+row order, and 5 for 1 x 1 x 16 in column order, whose first planes lie in
+earlier lines and are read early. Sub-blocks as high as their block are read
+as one plane of ``h*d`` rows (section Read shapes), which took single-chunk
+planes of one row from 10 to 7 cycles in a probe of the bench that is not
+kept. The target of 8 cycles stays missed for the remaining shapes. Reading
+several planes of one column in one cycle needs the plane index in the bank
+rotation, which section Target not met: narrow sub-blocks on planes under 8
+rows discusses.
 
 Throughput
 ----------
@@ -460,14 +464,15 @@ In row order with ``w < 4``, and in column order with ``h < 4``, a group
 never crosses a plane unless the sub-block is as high as its block (section
 Read shapes). A cut on the middle axis that leaves ``h`` under 8 inside a
 taller plane therefore reads fewer than 4 chunks a cycle, and the input
-slows to the output. In the probe run of section Pipeline and latency, rows
-of 1 and 2 chunks in 2-row shards of 4-row planes give 16.09 bytes per
-cycle, rows of 2 chunks in 3-row shards 24.23, rows of 3 chunks in 3-row
-shards 18.14, and in column order 2 columns of 1 row 16.00 and 3 columns of
-3 rows 22.37. Sub-blocks as high as their block, read across planes, give
-32.00 for rows of 1 and 2 chunks over 2-row planes, 28.90 for rows of 3
-chunks over 3-row planes and 31.48 for one column over 3-row planes, where
-they gave 16.09, 23.31 and 24.23 plane by plane.
+slows to the output. The testbench's narrow run (``test=narrow``) measures
+16.09 bytes per cycle for sub-blocks of 2 x 2 x 4 chunks in row order and
+24.25 for 3 x 3 x 3, and the resharding mix at the end of the random runs
+(``test=random``, seeds 1 and 2), with 16 B shards and cuts on all three
+axes, measures 26.15 and 26.22. Sub-blocks as high as their block are read
+across planes, which a probe of the bench that is not kept measured at 32.00
+bytes per cycle for rows of 1 and 2 chunks over 2-row planes, against 16.09
+plane by plane. The target of 32 bytes per cycle stays missed for cuts on the
+middle axis.
 Reading across planes would need the bank rule to keep a chunk and its
 neighbours in the next planes in different banks, and the rule keeps its
 rotation constant on each line while plane boundaries fall inside lines
