@@ -4,7 +4,8 @@ Design review of the activation resharder
 The plan was checked against the requirements by working concrete cases
 through it, and every fault below was shown with its failing case. The fixes
 are part of Specification of the activation resharder. A second check of the
-fixed plan found R2-1 to R2-6. Where a run of Runs covers a case, the last
+fixed plan found R2-1 to R2-6, and a review of the signed-off base found
+R3-1 to R3-3. Where a run of Runs covers a case, the last
 column names it. Every testbench run named there passes on the RTL in the
 bench check of both levels. DR-12 was traced after the first RTL missed its
 figure, and section DR-12 traced gives the cause and the fix. The routed
@@ -193,6 +194,41 @@ merge revision are named in its rows where they exist.
        it. The value is 0 after either reset.
      - ``ring``: first reads return 0, each read returns the previous one's
        value, a read to another node in between; ``reset_min``
+   * - R3-1
+     - In the output stage ``flit_ready`` enabled all 546 data flops of the
+       skid buffer, and each valid input the data flops of its buffer, against
+       the plan's rule that a ready input drives only a few flops. It bound
+       the top in run 15 (setup +5.1 ps on ``flit3_ready``, hold +9.8 ps on
+       ``flit0_ready``, three hold buffers on the slice's path).
+     - Serious
+     - Every port buffer has two entries. A free write slot loads its input
+       on every edge, and the output is the head entry through a registered
+       select, so ready and valid reach only the handshake state (6 flops
+       from ``flit_ready``, 9 from ``act_in_tvalid``, 5 from ``cmd_tvalid``).
+     - A miter of the old and the new buffer, proved by induction outside the
+       project; every bench run. Run 16: ``flit3_ready`` setup +19.9 ps, hold
+       of every port path at least +10 ps
+   * - R3-2
+     - The specification's known limits were misses of its own targets, and
+       the latency and throughput goals read only the workload run, whose
+       sub-blocks are all 8 chunks by 4 rows.
+     - Serious
+     - Every run that measures a tile or a sustained section prints its
+       figure. Reads wait for their own last line, and sub-blocks as high as
+       their block are read across planes. What still misses stands under
+       each target in the specification and in signoff/pending.
+     - ``narrow``: single-chunk planes 9 cycles, 2 x 2 x 4 sub-blocks 16.09 B
+       per cycle; ``column``: 32.00 B per cycle where it measured 31.51;
+       ``random``: the resharding mix at 26.15 B per cycle
+   * - R3-3
+     - Four mutants survived, two of them changing only timing, because no
+       run checked a rate that the interface states.
+     - Minor
+     - Interface of the activation resharder states the command acceptance
+       rate, how far a slice's commands may lead its blocks and the flit pace
+       of segment-read sub-blocks, and the bench checks each.
+     - ``credits``: 64 commands into an empty queue and a 13-block lead;
+       ``workload``: no input cycle lost. Top survivor 29 remains (README)
 
 DR-12 traced
 ------------
