@@ -240,3 +240,6 @@ signoff: slice top pictures
 	signoff run signoff/resharder_slice.toml -j $(THREADS)
 	signoff run signoff/resharder.toml -j $(THREADS)
 	python3 tests/own_checks.py THREADS=$(THREADS)
+
+# functional ECOs on the routed databases
+include eco/eco.mk
