@@ -17,11 +17,15 @@ checks: check-scan check-reset check-timing check-skew check-slvt-utilization ch
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $@
 
+# each level's build folder, which an ECO revision's checks set to its own
+folder_of = $$(if [ $(1) = resharder_slice ]; then echo $(SLICE_DIR); else echo $(TOP_DIR); fi)
+
 # scan shift and reset state, on the routed netlists or the placed ones until those exist
 check-scan: $(CELL_MODELS)
 	@status=0; \
 	for level in $(LEVEL); do \
-	  $(simulation_env) python3 checks/scan_shift.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) || status=1; \
+	  $(simulation_env) python3 checks/scan_shift.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) \
+	    --folder $(call folder_of,$$level) --slice-folder $(SLICE_DIR) || status=1; \
 	done; \
 	cat $(patsubst %,$(CHECKS_DIR)/scan.%.txt,$(LEVEL)) > $(CHECKS_DIR)/scan.txt; \
 	exit $$status
@@ -29,7 +33,8 @@ check-scan: $(CELL_MODELS)
 check-reset: $(CELL_MODELS)
 	@status=0; \
 	for level in $(LEVEL); do \
-	  $(simulation_env) python3 checks/reset_state.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) || status=1; \
+	  $(simulation_env) python3 checks/reset_state.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) \
+	    --folder $(call folder_of,$$level) --slice-folder $(SLICE_DIR) || status=1; \
 	done; \
 	cat $(patsubst %,$(CHECKS_DIR)/reset.%.txt,$(LEVEL)) > $(CHECKS_DIR)/reset.txt; \
 	exit $$status
@@ -53,7 +58,8 @@ check-skew: timing-sessions
 	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
 
 check-slvt-utilization:
-	python3 checks/slvt_utilization.py --build $(BUILD) --checks-dir $(CHECKS_DIR) --stage $(CHECK_STAGE)
+	python3 checks/slvt_utilization.py --build $(BUILD) --checks-dir $(CHECKS_DIR) --stage $(CHECK_STAGE) \
+	  --slice-def $(SLICE_DIR)/$(CHECK_STAGE).def --top-def $(TOP_DIR)/$(CHECK_STAGE).def
 
 # throughput and latency from a workload run of the bench of its own
 check-bench:

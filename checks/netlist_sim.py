@@ -11,25 +11,31 @@ class CheckError(Exception):
     pass
 
 
-def level_netlist(build, level):
+def level_netlist(folder):
     # the routed netlist once it exists, else the placed one
     for name in ("final.v", "place.v"):
-        path = Path(build) / level / name
+        path = Path(folder) / name
         if path.is_file():
             return path
-    raise CheckError(f"no final.v or place.v under {Path(build) / level}")
+    raise CheckError(f"no final.v or place.v under {folder}")
 
 
-def netlists(build, level, override=None):
-    # the top is simulated with its own netlist and the slice's, which its four copies share
+def netlists(build, level, override=None, folders=None):
+    # the top is simulated with its own netlist and the slice's, which its four copies share; folders maps a
+    # level to its build folder where that is not build/LEVEL, as for an ECO revision
+    folders = folders or {}
+
+    def folder(name):
+        return Path(folders.get(name) or Path(build) / name)
+
     if override:
         own = Path(override)
     else:
-        own = level_netlist(build, level)
+        own = level_netlist(folder(level))
     if not own.is_file():
         raise CheckError(f"{own} is missing")
     if level == "resharder":
-        return [own, level_netlist(build, "resharder_slice")]
+        return [own, level_netlist(folder("resharder_slice"))]
     return [own]
 
 

@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--checks-dir")
     parser.add_argument("--netlist")
+    parser.add_argument("--folder", help="the level's build folder, by default BUILD/LEVEL")
+    parser.add_argument("--slice-folder", help="the slice's build folder for the top, by default BUILD/resharder_slice")
     parser.add_argument("--work")
     parser.add_argument("--report")
     parser.add_argument("--seconds", type=int, default=3600)
@@ -104,7 +106,9 @@ def main():
     report.parent.mkdir(parents=True, exist_ok=True)
     start = time.time()
     try:
-        sources = netlists(build, args.level, args.netlist)
+        sources = netlists(build, args.level, args.netlist,
+                           {args.level: args.folder, "resharder_slice": args.slice_folder or (
+                               args.folder if args.level == "resharder_slice" else None)})
         port_list = ports(sources[0], args.level)
         controls = control_outputs(port_list)
         if not controls:

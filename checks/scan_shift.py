@@ -151,6 +151,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--checks-dir")
     parser.add_argument("--netlist")
+    parser.add_argument("--folder", help="the level's build folder, by default BUILD/LEVEL")
+    parser.add_argument("--slice-folder", help="the slice's build folder for the top, by default BUILD/resharder_slice")
     parser.add_argument("--chains")
     parser.add_argument("--work")
     parser.add_argument("--report")
@@ -165,9 +167,11 @@ def main():
     failed = 0
     start = time.time()
     try:
-        chain_file = Path(args.chains or build / args.level / "scan_chains.txt")
+        chain_file = Path(args.chains or Path(args.folder or build / args.level) / "scan_chains.txt")
         chains = read_chains(chain_file)
-        sources = netlists(build, args.level, args.netlist)
+        sources = netlists(build, args.level, args.netlist,
+                           {args.level: args.folder, "resharder_slice": args.slice_folder or (
+                               args.folder if args.level == "resharder_slice" else None)})
         port_list = ports(sources[0], args.level)
         cycles = max(length for _, length in chains.values()) + MARGIN
         work.mkdir(parents=True, exist_ok=True)
