@@ -1,0 +1,90 @@
+include = "signoff/resharder.limits.toml"
+design = "designs/resharder_eco.json"
+
+# the base slice's views and layout, until the slice's ECO revision has written its own
+[vars]
+slice_dir = "build/resharder_slice"
+slice_views = "$slice_dir/views"
+
+[files]
+synth = "build/resharder_eco/synth/netlist.v"
+def = "build/resharder_eco/final.def"
+gds = "build/resharder_eco/final.gds"
+
+# the routed base top is the start, and the ECO changes its logic cells alone
+[frozen]
+start = "build/resharder/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are"
+
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 300
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/resharder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/resharder.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "resharder_slice"
+lef = "$slice_views/resharder_slice.lef"
+gds = "$slice_dir/final.gds"
+lib = { slow = "$slice_views/resharder_slice_SS.lib", typical = "$slice_views/resharder_slice_TT.lib", fast = "$slice_views/resharder_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched during layout, so the RTL chains pass the slices' tied outputs; each slice's scan inputs, which the layout drives from the end of the top's own part of each chain, are held at 0, since the slice's own equiv and rtl checks compare its registers and outputs with scan_en at 0 and its scan inputs left free"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.ring_rst_n"]
+reason = "each slice releases both resets through its own reset synchronizers, which the slice's own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released by the level's own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift, and the reset synchronizers stay out of the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_q*", "*acknowledge_q*"]
+reason = "the ring node's four-phase request and acknowledge, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_write_q*", "*held_address_q*", "*held_data_q*", "*core_read_word_q*"]
+reason = "held packet words and the read word, sampled only once the request or the acknowledge has passed its synchronizer"
+
+[power]
+workload = "test=workload"
