@@ -1,0 +1,124 @@
+Functional ECOs
+===============
+
+A functional ECO changes the logic of a level after its layout is signed off, without rebuilding that
+layout. The base's RTL, constraints and flow scripts stay as they are, so that ``make`` still rebuilds the
+base database. An ECO revision is built from a patched copy of the sources and laid onto the base's routed
+database as a small change of cells and wires.
+
+Sources
+-------
+
+``make eco-src`` copies rtl/, tb/ and model/ into build/eco/src and applies these patches in order, each only
+if present:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Patch
+     - Contents
+   * - eco/credit_threshold.patch
+     - ECO 1, top RTL: CONTROL register and the tracker's issue threshold
+   * - eco/flit_merge.patch
+     - ECO 2, slice RTL: the packer's flit merge
+   * - eco/credit_threshold_tb.patch
+     - ECO 1, testbench
+   * - eco/flit_merge_tb.patch
+     - ECO 2, testbench
+
+A patch is made with ``git diff`` against the base (paths rtl/..., tb/...). It is applied with ``patch -p1``
+and no fuzz, and any rejected hunk stops the build.
+
+How a patch is found
+--------------------
+
+The patched sources are synthesized with the base's synthesis script and settings. Both netlists, the
+routed database and the new netlist, are written out by the layout tool in the same naming (eco/dump_netlist.tcl),
+and eco/patch.py compares them:
+
+#. Both netlists are simulated on 16,384 patterns from their ports, register states and black-box outputs,
+   with the cell functions read from the kit's Liberty. Registers are matched by name. Nets that the
+   random patterns leave constant are set by patterns of their own, found by backtrace as in PODEM, so
+   that rare conditions such as a full address decode are exercised.
+#. A register's next state, a clock gate's enable, a black-box input or an output port whose value differs
+   between the netlists is to be mended.
+#. Mending starts at points: a base net whose function, taken from a net of the new netlist, mends the most
+   of those at once without spoiling any other. The new net's cone is copied into the base, and each of its
+   nets that equals an existing base net reuses that net. A point's loads move to the copied cone.
+#. Whatever no point mends gets the new netlist's cone up to its pin. New registers are copied with their
+   cones.
+#. Cells of the base that are left without loads are removed.
+
+The result is build/LEVEL_eco/patch/patch.txt, a list of new nets and cells with their connections and
+places, moved loads, clocks of new registers and removed cells, and patch/report.txt with the figures.
+The simulation only finds the patch. The proof is the sign-off's equiv check of the final netlist against
+the resynthesized netlist (files.synth).
+
+Laying it onto the database
+---------------------------
+
+eco/apply.tcl reads the base's final.odb and final.spef and:
+
+#. removes the fillers and opens an incremental global route,
+#. adds the nets and cells, moves loads, reconnects pins and removes the swept cells,
+#. places the new cells on free sites near the given places, with every other cell locked,
+#. joins each new register to the nearest clock leaf net of its clock (no new clock buffer), swaps it for
+   its scan twin and puts it into the nearest scan chain of its clock, ahead of the nearest register there,
+   then writes scan_order.txt and scan_chains.txt with the new lengths,
+#. repairs setup on the base's parasitics with estimates on the changed nets, and hold only where it fails,
+   and legalizes what the repair added or resized with every other cell locked,
+#. destroys the wires of every net whose pins changed, ends the global route, fills, routes in detail and
+   repairs antennas once if needed,
+#. writes eco.odb, eco.def, eco.v and eco.spef, with reports/eco_figures.txt and the timing reports.
+
+The final stage copies eco.* to final.*, and the GDS is merged as for the base.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Result
+   * - eco-src
+     - build/eco/src, the patched sources
+   * - top-eco
+     - build/resharder_eco, from build/resharder/final.* to a merged GDS
+   * - top-eco-synth, top-eco-patch, top-eco-route
+     - one stage of it
+   * - checks-top-eco
+     - the own checks on build/resharder_eco with the slice it holds, in build/checks_top_eco
+
+The top's ECO holds the slice named by ``TOP_ECO_SLICE_DIR``, the base slice until the slice's ECO revision
+exists.
+
+A level is added by one call of the ``eco_level`` template in eco/eco.mk:
+
+::
+
+   $(eval $(call eco_level,NAME,MODULE,BASE_DIR,ECO_DIR,SDC,BLACKBOXES,SOURCES,LEVEL_ENV,LEVEL_VIEWS))
+
+which gives the stages ECO_DIR/synth, patch, eco and final and the targets NAME-synth, NAME-patch and
+NAME-route. SOURCES are shell patterns under build/eco/src, LEVEL_ENV the level's layout environment
+without BUILD_DIR, and LEVEL_VIEWS the views its layout reads. For the slice this is
+
+::
+
+   slice_eco_env = CORNER=SS FLOW_LEVEL=slice THREADS=$(THREADS) SDC=$(SLICE_SDC)
+   $(eval $(call eco_level,slice-eco,resharder_slice,$(SLICE_DIR),$(SLICE_ECO_DIR),$(SLICE_SDC),,\
+     rtl/common/*.sv rtl/slice/*.sv,$(slice_eco_env),))
+
+with its GDS and its views made from the eco stage as the Makefile makes the base's (``VIEW_STAGE=eco``).
+The views take scan_chains.txt from the ECO folder, so the top reads the new chain lengths.
+
+Limits
+------
+
+* A register of the base that the revision drops stops the patch, as does a new register on a new clock
+  gate.
+* A new register is placed by its output loads alone.
+* Nets that neither the random nor the justified patterns set both ways are reported in patch/report.txt.
+  A difference behind them would be missed by the simulation and then fail the equiv check.
