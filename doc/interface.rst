@@ -320,6 +320,15 @@ the flits plus the return, saturated once; a result above 255 sets the count
 to 255 and sets ``STATUS.credit_overflow``. A return for a peer of ``NUM_PEERS`` or more is
 dropped and sets ``STATUS.credit_peer_error``.
 
+With ``CONTROL.credit_reserve`` set, the walker holds the sub-block until its
+peer's count is at least ``f + 2``, which keeps two flits of credit back for
+retransmits by the NIC. The issue still subtracts ``f``, and returns are added
+as before, so the NIC sees the same credits granted and used. It sees only
+that a sub-block waits until ``f + 2`` credits are granted. The bit exists in
+the revision with the credit reserve (ECO 1), is 0 after a core reset and may
+be changed at any time. A change applies from the cycle after the write. In
+the base revision address ``0x0007`` is unmapped.
+
 On a core reset the NIC must discard its own record of credits granted and
 grant its whole free receive space again, by returns that start no earlier
 than the third ``core_clk`` edge after ``core_rst_n`` rises. Returns before
@@ -492,6 +501,11 @@ Top node registers
      - ``LAST_BASE``
      - RO
      - Low and high 32 bits of the last accepted command's ``base``
+   * - ``0x0007``
+     - ``CONTROL``
+     - RW
+     - 0 ``credit_reserve``: a sub-block issues only with two credits to
+       spare (Credits). ECO 1 revision only
    * - ``0x0010`` + i
      - ``CUT_X[i]``
      - RW
