@@ -60,6 +60,12 @@ proc attach {iterm net} {
 remove_fillers
 global_route -start_incremental
 
+# places of the base's cells, for the list of what the ECO moved or removed
+set base_places {}
+foreach inst [$block getInsts] {
+  dict set base_places [$inst getName] [$inst getLocation]
+}
+
 set new_cells {}
 set new_flops {}
 set removed 0
@@ -397,6 +403,18 @@ close $figures
 
 # slack with the base's parasitics and estimates on the changed nets alone, since estimates on every net read
 # tens of picoseconds worse than the extraction
+# base cells removed or moved, as the frozen check will name them
+set changes [open [file join $reports eco_changes.txt] w]
+dict for {name place} $base_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts $changes "removed $name"
+  } elseif {[$inst getLocation] ne $place} {
+    puts $changes "moved $name"
+  }
+}
+close $changes
+
 global_route -end_incremental -congestion_report_file [file join $reports eco_congestion.rpt]
 report_worst_slack -max > [file join $reports eco_global_slack.rpt]
 report_worst_slack -min >> [file join $reports eco_global_slack.rpt]

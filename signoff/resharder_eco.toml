@@ -15,7 +15,19 @@ gds = "build/resharder_eco/final.gds"
 [frozen]
 start = "build/resharder/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are"
+# the cells that the patch leaves without loads and removes, the inverter
+# that the timing repair resized and the legalizer moved (both listed in build/resharder_eco/reports/eco_changes.txt),
+# and the new register on its clock leaf
+except = [
+  "_17883_", "_17888_", "_17891_", "_17892_", "_17896_", "_17897_",
+  "_17898_", "_17900_", "_24502_", "_24507_", "_24512_", "_24522_",
+  "_24523_", "_24548_", "_24577_", "_24578_", "_24585_", "_24603_",
+  "_24604_", "_24645_", "_24646_", "_24647_", "load_slew10411", "load_slew10418",
+  "load_slew13628", "load_slew13827", "rebuffer2460",
+  "_17901_",
+  "u_registers.credit_reserve$_SDFFE_PP0P_",
+]
+reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), the inverter _17901_ that is upsized on the new compare path and moved 0.3 um by the legalizer (cells_moved), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
