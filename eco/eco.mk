@@ -84,3 +84,10 @@ ECO_CHECKS = check-scan check-reset check-timing check-skew check-slvt-utilizati
 .PHONY: checks-top-eco
 checks-top-eco:
 	$(MAKE) $(ECO_CHECKS) TOP_DIR=$(TOP_ECO_DIR) SLICE_DIR=$(TOP_ECO_SLICE_DIR) CHECKS_DIR=$(BUILD)/checks_top_eco
+
+# the scan check on the ECO revision must fail with the base's chain lengths
+.PHONY: checks-top-eco-bad-inputs
+checks-top-eco-bad-inputs:
+	python3 checks/cell_models.py $(BUILD)/checks_top_eco/models/cells.v
+	BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks_top_eco TOP_ECO_DIR=$(TOP_ECO_DIR) TOP_ECO_SLICE_DIR=$(TOP_ECO_SLICE_DIR) \
+	  $(simulation_env) bash tests/eco_scan_case.sh
