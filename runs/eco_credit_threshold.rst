@@ -1,0 +1,122 @@
+ECO 1 at the top: credit threshold
+==================================
+
+The ECO adds ``CONTROL.credit_reserve`` at ``0x0007`` and lets the tracker
+issue a descriptor, with the bit set, only when its peer's count is at least
+its flit count plus two (Interface of the activation resharder, Credits). It
+was laid with ``make top-eco`` onto the top's routed database of run 15,
+rebuilt from commit 319c491, with the base slice's views.
+
+The patch
+---------
+
+The patched RTL synthesized to 17,035 cells, 119 more than the base. The
+comparison of the two netlists on 16,384 patterns found 335 next states that
+differ: the new register's, and 334 of the base that follow the issue
+decision or the register read-back. Two base nets mend all of them:
+
+::
+
+   point _04693_ <- _08637_: 333 sinks, 19 cells
+   point _11674_ <- _12042_: 1 sinks, 20 cells
+   patch build/resharder_eco/patch/patch.txt: 42 cells added (1 registers), 27 removed, 72 base nets reused, 47 s
+
+The first is the tracker's issue net, the second the read-back of bit 0 into
+the top node's read word. The new register joined clock leaf
+``clknet_leaf_78_core_clk`` and scan chain 2, whose length went from 10,432
+to 10,433.
+
+Timing
+------
+
+The first layout missed setup by 78.1 ps on the router's extraction, from the
+new register through the compare into the descriptor queues. The register
+stood 50 um from the compare, and its SDFHx1 drove an INVx1 and two full
+adders at 94 to 119 ps of slew. A setup repair on the changed paths now
+follows the placement of the new cells, on the base's parasitics with
+estimates of the changed nets. It resized 18 cells by its own count (the
+frozen check counts 15) and added none, and the
+legalizer moved one of them (``_17901_``, upsized from INVx2 to INVx4).
+Hold is repaired only where it fails, and did not fail.
+
+Slack of the tracker's compare path, on the router's extraction of the base's
+final layout and of the ECO's (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Base
+     - ECO 1
+   * - head_credits to a descriptor queue, setup at SS
+     - +99.1
+     - +47.0
+   * - tracker entries to a descriptor queue, setup at SS
+     - +103.3
+     - +52.0
+   * - credit_reserve to head_credits, setup at SS
+     - 
+     - +17.8
+   * - through the issue net, hold at FF
+     - +54.1
+     - +56.2
+   * - whole top, setup at SS
+     - +9.4
+     - +5.4
+   * - whole top, hold at FF
+     - +11.7
+     - +11.7
+
+Sign-off
+--------
+
+``signoff run signoff/resharder_eco.toml --only
+slack,electrical,frozen,equiv,goals`` passed slack, electrical, frozen and
+equiv. The first run, without the frozen exceptions, failed frozen on the 27
+removed cells, the moved inverter and the new register in the clock tree,
+which are now listed with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - ECO 1
+   * - cells_added + cells_moved (at most 300)
+     - 42 + 1 = 43
+   * - cells_resized
+     - 15
+   * - cells_removed
+     - 27
+   * - nets_rerouted
+     - 230
+   * - setup slack, func SS
+     - +3.6 ps (flit3_ready into u_slice3)
+   * - hold slack, func FF
+     - +9.9 ps (flit0_ready into u_slice0)
+
+The goals of the bench and of the die area were not measured by that run and
+stand as errors in it. The bench, coverage and mutants wait for the ECO's
+testbench patch. The rest of the sign-off (DRC, LVS, antenna, IR drop, power,
+the rtl, structure and crossings checks) was not run on the ECO revision.
+
+Own checks
+----------
+
+``make checks-top-eco`` passed every check on the ECO's top with four copies
+of the base slice: all five chains shift as listed (chain 2 at 10,433), 10 of
+10 control outputs are known after reset, flat timing meets setup at +9.5 ps
+(func SS) and hold at +9.2 ps (FF), skew and the SLVT share (11.4% top, 3.2%
+all levels) pass. ``make checks-top-eco-bad-inputs`` runs the scan check with
+the base's chain lengths, which fails chain 2 on its length as it must.
+
+Open points
+-----------
+
+* The frozen exceptions name cells of this base. A new base gives other names;
+  reports/eco_changes.txt lists them after ``make top-eco``.
+* 7 of the 223 nets that random patterns left constant were not set within the
+  justification's budget. The equiv check proves the result, so a difference
+  missed there would fail it rather than pass.
+* The top holds the base slice until the slice's ECO revision has its views.
