@@ -72,7 +72,9 @@ eco/apply.tcl reads the base's final.odb and final.spef and:
    repairs antennas once if needed,
 #. writes eco.odb, eco.def, eco.v and eco.spef, with reports/eco_figures.txt and the timing reports.
 
-The final stage copies eco.* to final.*, and the GDS is merged as for the base.
+The final stage copies eco.* to final.*, and the GDS is merged as for the base. With
+``ECO_STOP_AT_GLOBAL_ROUTE=1`` in its environment the script stops after the global route and saves
+eco_global.odb and eco_global.def, which takes seconds where the detailed route takes minutes.
 
 Make targets
 ------------
