@@ -29,11 +29,14 @@ class CheckError(Exception):
 def goals():
     limits = tomllib.loads((ROOT / "signoff" / "resharder.limits.toml").read_text())
     found = {}
+    # the workload run's own figures; the sign-off takes the lowest and highest over every run itself
     for goal in limits.get("goal", []):
+        if not goal["figure"].startswith("bench_slice_"):
+            continue
         name = goal["figure"].removeprefix("bench_")
         found[name] = (goal.get("min"), goal.get("max"))
     if not found:
-        raise CheckError("no [[goal]] in the top's limits")
+        raise CheckError("no bench_slice_ [[goal]] in the top's limits")
     return found
 
 

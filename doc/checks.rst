@@ -160,7 +160,10 @@ Bench figures
 
 The testbench is built in Verilator from the files of the top's design
 description and runs ``+test=workload``. The check reads its ``FIGURE`` lines
-and holds them to the goals of the top's limits. A figure that is missing or
+and holds them to the top's goals on the workload run's own figures
+(``bench_slice_bytes_per_cycle`` and ``bench_slice_latency_cycles``). The
+lowest and highest figures over every run are the sign-off's, from its own
+bench runs. A figure that is missing or
 unreadable fails, and so does a run that does not end with ``BENCH PASS``. The
 kit's clock gate model is a table primitive, which Verilator does not take, so
 the bench is built with a behavioural clock gate. Note that the sign-off's
