@@ -236,9 +236,11 @@ include checks/checks.mk
 # sign-off of both levels from a clean checkout: the layout to GDS, the sign-off command on the slice and then on
 # the top, and the project's own checks
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 signoff: slice top pictures
-	signoff run signoff/resharder_slice.toml -j $(THREADS)
-	signoff run signoff/resharder.toml -j $(THREADS)
+	signoff run signoff/resharder_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/resharder.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	python3 tests/own_checks.py THREADS=$(THREADS)
 
 # functional ECOs on the routed databases
