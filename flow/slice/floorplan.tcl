@@ -47,8 +47,15 @@ set width [expr {max(sqrt($core_aspect * $core_area), $macro_row + 2 * $macro_ro
 set height [expr {$core_area / $width}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
-puts [format "outline: cells %.1f um2 (%d flops, %.1f um2 as scan), macros %.1f um2, die %.3f x %.3f um" \
+puts [format "outline: cells %.1f um2 (%d flops, %.1f um2 as scan), macros %.1f um2, derived die %.3f x %.3f um" \
   $cell_area $flop_count $scan_cell_area $macro_area $width $height]
+
+# the outline of RTL freeze stands once it is set, so a later RTL change fills it instead of moving it
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline width height
+  puts [format "outline: frozen die %.3f x %.3f um, %.1f%% of the derived area" \
+    $width $height [expr {100.0 * $width * $height / ($core_area)}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $kit_site
 source [file join $kit_dir openRoad make_tracks.tcl]

@@ -8,6 +8,8 @@ set core_aspect 2.0
 set macro_channel 12.0
 set macro_row_halo 1.0
 set macro_row_margin 14.0
+# the outline of RTL freeze (run 12), derived then from 46% utilization
+set frozen_outline {189.000 94.500}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
