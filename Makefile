@@ -233,6 +233,9 @@ FORCE:
 # the project's own checks: scan shift, reset state, flat timing and skew, SLVT share and utilization, bench figures
 include checks/checks.mk
 
+# hand-off views of both levels for integration
+include flow/handoff.mk
+
 # sign-off of both levels from a clean checkout: the layout to GDS, the sign-off command on the slice and then on
 # the top, and the project's own checks
 .PHONY: signoff
