@@ -1,6 +1,6 @@
 # a hand-off SDC against the sign-off: it stands alone, the timer holds exactly what the level's own
-# constraints give it, and the worst slack of each kind of check matches the sign-off's report at
-# every corner
+# constraints give it, and with the sign-off's reference pins of each corner the worst slack of each
+# kind of check matches the sign-off's report
 import argparse
 import json
 import os
@@ -93,33 +93,26 @@ def main():
             say("FAIL", f"constraints: {len(differing)} lines differ from the level's own, first at line {first + 1}: "
                 f"'{ours[first] if first < len(ours) else ''}' against '{theirs[first] if first < len(theirs) else ''}'")
 
-    # worst slack of each kind against the sign-off
+    # worst slack of each kind against the sign-off: with the sign-off's reference pins of the corner the
+    # file must time exactly as the sign-off did, and with its own, which are one set for all corners, a
+    # port's paths move by what the two pins' clock arrivals differ, as noted
     report = json.load(open(args.signoff))
     for corner in args.corners:
-        slack_file = os.path.join(args.sessions, corner, "slack.txt")
-        if not os.path.isfile(slack_file):
-            say("FAIL", f"slack {args.mode} {corner}: {slack_file} is missing")
-            continue
-        worst, arrivals = read_session(slack_file)
         items = signoff_items(report, args.mode, corner)
         if not items:
             say("FAIL", f"slack {args.mode} {corner}: the sign-off report has no slack item for this mode and corner")
             continue
-
-        # the sign-off picks each clock's reference pin at each corner on its own, and this file names one pin
-        # for all corners, so a port's paths may move by the difference of the two pins' arrivals
-        shift = 0.0
-        for clock, (early, late, pin) in arrivals.get("reference", {}).items():
-            if clock not in arrivals.get("signoff_reference", {}):
-                say("FAIL", f"slack {args.mode} {corner}: no sign-off reference pin for {clock}")
+        sessions = {}
+        for kind, folder in (("signoff", f"{corner}_signoff"), ("own", corner)):
+            slack_file = os.path.join(args.sessions, folder, "slack.txt")
+            if not os.path.isfile(slack_file):
+                say("FAIL", f"slack {args.mode} {corner}: {slack_file} is missing")
                 continue
-            other_early, other_late, other_pin = arrivals["signoff_reference"][clock]
-            apart = max(abs(early - other_early), abs(late - other_late))
-            shift = max(shift, apart)
-            lines.append(f"      {corner} {clock}: {pin} here, {other_pin} at sign-off, {apart:.3f} ps apart")
-        if not arrivals.get("reference"):
-            say("FAIL", f"slack {args.mode} {corner}: the session gives no reference pin")
+            sessions[kind] = read_session(slack_file)
+        if len(sessions) < 2:
+            continue
 
+        worst, _ = sessions["signoff"]
         for group in sorted(set(items) | set(worst)):
             if group not in items:
                 say("FAIL", f"slack {group}/{args.mode}/{corner}: {worst[group][0]:.3f} ps here, not timed at sign-off")
@@ -129,12 +122,28 @@ def main():
                 say("FAIL", f"slack {group}/{args.mode}/{corner}: not timed here, {value:.3f} ps at sign-off")
                 continue
             slack, where = worst[group]
-            # a path between registers alone counts from no reference pin
-            ends = where.split() + text.split(", ", 1)[-1].split(" to ")
-            allowed = rounding + (shift if any("/" not in end for end in ends) else 0.0)
+            # the report's digit, and 1 fs for a figure that lies on the rounding boundary
+            allowed = rounding + 0.001
             status = "pass" if abs(slack - value) <= allowed else "FAIL"
-            say(status, f"slack {group}/{args.mode}/{corner}: {slack:.3f} ps here ({where}), {value:.3f} ps at "
-                f"sign-off, {slack - value:+.3f} ps, allowed {allowed:.3f}")
+            say(status, f"slack {group}/{args.mode}/{corner}: {slack:.4f} ps here ({where}), {value:.4f} ps at "
+                f"sign-off, {slack - value:+.4f} ps, allowed {allowed:.4f}")
+
+        own, arrivals = sessions["own"]
+        for clock, (early, late, pin) in sorted(arrivals.get("reference", {}).items()):
+            other = arrivals.get("signoff_reference", {}).get(clock)
+            if other is None:
+                say("FAIL", f"slack {args.mode} {corner}: no sign-off reference pin for {clock}")
+                continue
+            apart = max(abs(early - other[0]), abs(late - other[1]))
+            say("note", f"{corner} {clock}: reference pin {pin} here, {other[2]} at sign-off, arrivals "
+                f"{apart:.3f} ps apart")
+        for group in sorted(items):
+            if group not in own:
+                say("FAIL", f"slack {group}/{args.mode}/{corner}: not timed with this file's own reference pins")
+                continue
+            value = items[group][0]
+            say("note", f"{group}/{args.mode}/{corner} with this file's reference pins: {own[group][0]:.3f} ps "
+                f"({own[group][1]}), {own[group][0] - value:+.3f} ps from the sign-off")
 
     lines.append(f"{'FAIL' if failed else 'PASS'} handoff sdc {args.sdc}: {failed} failed")
     text = "\n".join(lines) + "\n"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # handoff_sdc.sh OUT_DIR: the hand-off SDC of one level and mode, read alone in the open tool on the
-# final layout at each corner and with all corners, then set beside the sign-off
+# final layout with all corners, and at each corner with its own reference pins and with the sign-off's,
+# then set beside the sign-off
 set -u
 out_dir=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -40,6 +41,30 @@ for corner in $corners; do
   CORNERS=$corner OUT_DIR="$out_dir/$corner" REFERENCE_PINS="$(cat "$PICKS")" SIGNOFF_PINS="$pins" \
     timeout "$seconds" openroad -no_splash -exit "$root/checks/handoff_sdc.tcl" > "$out_dir/$corner.log" 2>&1 &
   names+=("$corner")
+  pids+=($!)
+
+  # the same file with the sign-off's reference pins of this corner, which must time exactly as the sign-off
+  variant="$out_dir/${corner}_signoff.sdc"
+  cp "$HANDOFF_SDC" "$variant"
+  while read -r clock pin; do
+    ours=$(awk -v clock="$clock" '$1 == clock {print $2}' "$PICKS")
+    if [ -z "$ours" ]; then
+      echo "FAIL handoff sdc: no reference pin for $clock in $PICKS"
+      exit 1
+    fi
+    CLOCK=$clock OURS=$ours THEIRS=$pin python3 -c '
+import os, sys
+path = sys.argv[1]
+text = open(path).read()
+old = "-clock %s -reference_pin [get_pins {%s}]" % (os.environ["CLOCK"], os.environ["OURS"])
+if old not in text:
+    sys.exit("no reference pin of %s in %s" % (os.environ["CLOCK"], path))
+open(path, "w").write(text.replace(old, "-clock %s -reference_pin [get_pins {%s}]" % (os.environ["CLOCK"], os.environ["THEIRS"])))
+' "$variant" || { echo "FAIL handoff sdc: the sign-off's pins can't be put into $variant"; exit 1; }
+  done <<< "$pins"
+  CORNERS=$corner OUT_DIR="$out_dir/${corner}_signoff" HANDOFF_SDC="$variant" REFERENCE_PINS="$pins" SIGNOFF_PINS="$pins" \
+    timeout "$seconds" openroad -no_splash -exit "$root/checks/handoff_sdc.tcl" > "$out_dir/${corner}_signoff.log" 2>&1 &
+  names+=("${corner}_signoff")
   pids+=($!)
 done
 CORNERS="$corners" OUT_DIR="$out_dir/all" REFERENCE_PINS= SIGNOFF_PINS= \
