@@ -208,3 +208,20 @@ passes only when the check exits non-zero with the line that names the fault.
    * - Landing step
      - A timing report with a hold miss at FF that no row lists
      - ``func/FF`` named as not listed
+   * - Hand-off SDC
+     - The slice's ``func`` SDC with the flit outputs' budget 10 ps short
+     - ``output_setup/func/SS`` off the sign-off's slack, and the constraints
+       unlike the slice's own
+   * - Hand-off SDC
+     - The same SDC sourcing the sign-off helper again
+     - The line named as sourcing a file
+   * - Hand-off SDC
+     - The same SDC ending in a command that no timer knows
+     - The SS session named as exited
+   * - Hand-off SDC
+     - The sign-off report missing
+     - The report named as missing
+
+The hand-off SDC check runs in ``make handoff`` and its bad inputs in ``make
+handoff-bad-inputs`` (``tests/handoff_sdc_case.sh``), both described in
+Integration of the activation resharder, section Timing the block.

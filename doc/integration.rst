@@ -1,0 +1,578 @@
+Integration of the activation resharder
+=======================================
+
+The resharder is delivered as the top level ``resharder``, a hard block of
+199.044 x 459.540 um in ASAP7 with four copies of the hardened partition
+``resharder_slice`` (189.000 x 94.500 um) inside it. The chip places and times
+the top. The slice's views are delivered as well, because the top's views rest
+on them and a flat analysis of the top needs them. Both levels are those of
+run 15 of Runs, which both passed sign-off (SIGNOFF PASS, 28 checks for the
+slice and 29 for the top). Figures in this document come from run 15 unless
+another source is named, such as the sign-off's report of each level, the
+delivered views, or the hand-off check described in Timing the block.
+
+Hand-off views
+--------------
+
+``make handoff`` builds one folder per revision and level,
+``build/handoff/REVISION/LEVEL/``, from the level's final databases. Each
+file is named after its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Contents
+     - Made by
+   * - ``LEVEL.gds``
+     - Merged layout, the level's cells and, at the top, the slices'
+     - The GDS merge of the layout flow, copied
+   * - ``LEVEL.lef``
+     - Abstract with outline, signal and supply pins and obstructions
+     - The router's abstract writer, on the final database
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing model of each corner, without port drivers
+     - The router's timing model writer, one corner per session
+   * - ``LEVEL.v``
+     - Netlist without tap and filler cells
+     - The open timer, from the final DEF
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics of the level's own nets, the same for every corner
+     - The open extractor, as the sign-off extracts
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of each mode, standing alone
+     - ``flow/handoff_sdc.py``, from the level's constraints and the final
+       layout
+   * - ``SHA256SUMS``
+     - Checksums of both levels' files, in the revision's folder
+     - ``make handoff``
+
+Times are in ps and capacitances in fF, the units of the kit's Liberty. The
+slice's LEF and Liberty are the views that the top was built and signed off
+with. The top's are written the same way from the top's final database, with
+the slice's views of the same revision for the four copies.
+
+Each corner's SPEF is the one extraction that the sign-off makes. The kit has
+one rules file, so the extraction runs once, with each via layer's resistance
+set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
+8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
+TT and FF. Min and max RC are therefore the same, and the corners differ only
+in their cells. The delivered SPEF and netlist of both levels are the same as
+the sign-off's of run 15, byte for byte apart from the SPEF's date line. The Liberty
+views are written on the layout flow's own extraction, which reads a clock
+path to a slice's pin up to 11.8 ps earlier than the sign-off's (run 13 in
+Runs).
+
+Outline and pins
+----------------
+
+Every signal pin is on the outline, on M4 on the west and east edges and on
+M5 on the north and south edges. The abstract obstructs every layer up to the
+level's top routing layer over the whole outline, M7 at the top and M6 in the
+slice, so the chip routes over the top on M8 and M9 only. Stretches are
+measured from the south end of an edge, or from the west end of the north and
+south edges, in the delivered LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 38 10 30
+
+   * - Level
+     - Edge
+     - Ports
+     - Pins
+     - Stretch (um), layer
+   * - Top
+     - West
+     - ``act_inN_*`` beside each slice (4 x 259), clocks and resets at the
+       middle band (4)
+     - 1,040
+     - 1.21 to 453.28, M4
+   * - Top
+     - East
+     - ``flitN_*`` beside each slice (4 x 275), credit return at the middle
+       band (12)
+     - 1,112
+     - 1.21 to 453.28, M4
+   * - Top
+     - North
+     - Ring (18), scan (11), command (67)
+     - 96
+     - 11.05 to 192.44, M5
+   * - Top
+     - South
+     - None
+     - 0
+     -
+   * - Slice
+     - West
+     - ``act_in_*``
+     - 259
+     - 1.16 to 93.32, M4
+   * - Slice
+     - East
+     - ``flit_*``
+     - 275
+     - 1.16 to 93.32, M4
+   * - Slice
+     - South
+     - Descriptors (66), clocks and resets (4), tile geometry, ring and scan
+       (55)
+     - 125
+     - 38.22 to 150.73, M5
+
+The top has 2,248 signal pins and the slice 659. The order of the groups along
+each edge and their pitches are given in Specification of the activation
+resharder, section Pins. The densest edge is the flit edge, with one pin
+every 0.336 um.
+
+Power pins
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Level
+     - Pins
+     - Shapes
+   * - Top
+     - ``VDD``, ``VSS``
+     - 19 straps each on M7, vertical and over the full height, 0.544 um wide
+       at a pitch of 10.8 um. The abstract also lists the M1 and M2 rails and
+       the M6 straps, which the chip does not reach.
+   * - Slice
+     - ``VDD``, ``VSS``
+     - 18 straps each on M6, horizontal and over the full width, 0.288 um wide
+       at a pitch of 5.4 um. The top's M7 straps reach them.
+
+Static IR drop is limited to 3% of the supply per rail for both levels
+together. The specification gives 1% to the slice and 2% to the top, which
+carries the current of all four slices, so the chip's own grid must hold its
+drop to the top's M7 straps within its own budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Share of the drop
+     - Measured, run 15
+     - Power in the workload, run 15 (TT)
+   * - Slice
+     - 1%
+     - 0.72% (5.0 mV)
+     - 67.0 mW each
+   * - Top, with its slices
+     - 2%
+     - 1.74% (12.2 mV)
+     - 312.5 mW all levels
+
+The drop is static, with the power of the bench's workload run and the
+register files at the power that the sign-off configuration assigns them
+(1.5 mW per ``fakeregfile_64x64``, 2 mW per ``fakeregfile_128x64``).
+
+Clocks and insertion delay
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - Clock
+     - Frequency
+     - Period
+     - Mode
+   * - ``core_clk``
+     - 1.05 GHz
+     - 952 ps
+     - ``func``; 10 ns in ``shift``
+   * - ``ring_clk``
+     - 100 MHz
+     - 10 ns
+     - Both modes, asynchronous to ``core_clk``
+
+Both clocks enter the top on its west edge at the middle band. Insertion delay
+is the mean arrival of a level's registers from its clock port, midway
+between early and late, with the port driven by ``BUFx2_ASAP7_75t_R`` as the
+constraints drive every input. The port budgets count from this mean, so the
+chip's clock must reach the registers on the other side of each interface at
+the block's clock port plus this insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level, clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew (ps)
+     - Slew, TT (ps)
+   * - Top, ``core_clk``
+     - 511.6
+     - 359.2
+     - 273.1
+     - 42.7
+     - 52.1
+   * - Top, ``ring_clk``
+     - 415.3
+     - 298.6
+     - 230.9
+     -
+     -
+   * - Slice, ``core_clk``
+     - 318.3
+     - 225.5
+     - 173.4
+     - 26.1
+     - 37.7
+   * - Slice, ``ring_clk``
+     - 89.9
+     - 62.4
+     - 47.0
+     -
+     -
+
+The figures are those of the sign-off's report of run 15. Skew and clock-pin
+slew are the sign-off's figures of each level's own registers, given in the
+``core_clk`` row, and the top's figures count its own registers only. The
+slices' registers stand 14.1 ps before to 1.2 ps after the top's mean in flat
+timing (run 15, First full pass in Runs). A design that places the slice on
+its own must balance the slice's clock pin at the pin's slew. Its mean
+insertion at SS is 297.3 ps from an ideal edge and 311.8 ps from a 40 ps edge
+(the slice's views of run 15).
+
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Input
+     - Rule
+   * - ``core_rst_n``
+     - Active low, asserted asynchronously and released inside each level by
+       its own two-flop synchronizers. Held low for at least 20 ns (two
+       ``ring_clk`` periods, 21 ``core_clk`` periods).
+   * - ``ring_rst_n``
+     - As ``core_rst_n``, with the same minimum of 20 ns.
+   * - ``scan_en``
+     - 0 in mode ``func`` and 1 in mode ``shift``, held constant in each.
+
+Both resets are timed only by a bound of 952 ps from the port, with no hold or
+removal check on the raw input, because the synchronizers release them. After
+``core_rst_n`` rises, ``cmd_tready``, ``act_inN_tready`` and ``flitN_valid``
+stay 0 up to the third ``core_clk`` edge at least, and the NIC may return
+credits from the third ``core_clk`` edge on. After ``ring_rst_n`` rises, the
+ring master may drive the first byte of a packet from the third ``ring_clk``
+edge on. Interface of the activation resharder, section Resets, gives the
+effect of each reset.
+
+Port budgets
+------------
+
+A budget is the outside world's share of a path, counted from the mean clock
+arrival of the level's registers (Clocks and insertion delay). Each applies to
+the inputs and outputs of its interface, with a minimum of 0 ps for hold.
+Every input is driven by ``BUFx2_ASAP7_75t_R``, clocks included. Outputs see
+4 fF, flit outputs 8 fF. Setup uncertainty is 30 ps and hold uncertainty
+10 ps. Cells and nets take derates of 5%, early and late, and the register
+files 10%, because they have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Top ports
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - Notes
+   * - ``act_inN_*``
+     - 380
+     - 4,000
+     - Inputs and ``act_inN_tready``
+   * - ``cmd_*``
+     - 430
+     - 4,000
+     - Inputs and ``cmd_tready``
+   * - ``credit_*``
+     - 500
+     - 4,000
+     - Inputs only
+   * - ``flitN_*``
+     - 480
+     - 4,000
+     - Outputs and ``flitN_ready``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4,000
+     - 4,000
+     - Against ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - none
+     - 4,000
+     - In ``func`` only a bound of 4,000 ps and no hold check; in ``shift``
+       bits 3 to 0 against ``core_clk`` and bit 4 against ``ring_clk``
+   * - ``core_rst_n``, ``ring_rst_n``
+     - 952 bound
+     - 952 bound
+     - See Resets and modes
+
+The slice's own budgets, for an analysis of the slice alone, are the top's
+plus 25 ps across the top for activations (405 ps) and flits (505 ps), and
+500 ps for the descriptor and tile ports. Its scan ports have a bound of
+952 ps in ``func``. Specification of the activation resharder, section Port
+budgets, derives them.
+
+Timing the block
+----------------
+
+Each level is timed with its netlist, its SPEF at every corner, the kit's
+Liberty and, at the top, the slice's Liberty for ``u_slice0`` to
+``u_slice3``, and the SDC of each mode. The sign-off times every corner on
+its own, with on-chip variation and with recovery, removal and clock gating
+checks, as does the hand-off check. The SDC sets the clocks propagated and
+the analysis to on-chip variation itself.
+
+The SDC stands alone. It sources nothing and names no installed path. The
+level's own constraints count their port budgets from the register nearest
+the mean clock arrival, which a helper of the sign-off picks on the layout at
+the time it is read. The hand-off SDC names that register as the reference
+pin of each clock, picked with all three corners loaded, so that it is the
+register nearest the mean at every corner at once. The sign-off reads the
+constraints at one corner per session and so picks a register per corner,
+and its pins' clock arrivals differ from the file's by up to about a
+picosecond. A port's paths therefore time up to that much apart from the
+sign-off's with this file, while paths between registers time the same.
+
+Timing the block in the open timer with the kit's own sequential Liberty
+loses every register behind a clock gate in mode ``shift``. The clock gates'
+clock arcs are conditional on ``ENA`` and ``SE``, and the timer drops such an
+arc once ``scan_en`` is held at 1, so the slice's gated registers have no
+clock there. The sign-off and the hand-off check time with copies of those
+files in which the arcs are unconditional (``flow/handoff_liberty.py``). The
+enable keeps its own clock gating check. The layout tool is not affected:
+its flat timing of run 15 sees as many clocked registers in ``shift`` as in
+``func``.
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+Each SDC is checked by ``make handoff`` (``checks/handoff_sdc.sh``). It is
+read alone on the final layout, once with all corners loaded and twice at
+each corner with its SPEF, and must pass three tests:
+
+* It sources nothing, asks nothing of the helper and names no installed path.
+* The timer holds exactly the same constraints from it as from the level's own
+  files read with the helper on the same layout (``write_sdc`` of both, line
+  for line).
+* At each corner, with the sign-off's reference pins of that corner put in
+  for the file's own, the worst slack of each kind of check (setup, hold,
+  recovery, removal and their output forms) matches the sign-off's report to
+  its last printed digit.
+
+The same sessions with the file's own reference pins give the figures that
+the chip will see, and the check lists how far each lies from the sign-off's.
+
+``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
+fail it. They are the flit outputs' budget changed by 10 ps, the helper
+sourced again, a command that no timer knows, and a missing sign-off report.
+
+Every SDC passed all three tests on the layouts of run 15, with every kind of
+check that the sign-off timed matched at each corner. The figures with the
+file's own reference pins are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - SDC
+     - Kinds matched
+     - Reference pins' arrivals, largest gap to the sign-off's
+     - Largest slack change with the file's own pins
+   * - ``resharder_slice.func.sdc``
+     - 15 of 15
+     - 1.135 ps (``core_clk``, FF)
+     - +1.139 ps (setup, FF)
+   * - ``resharder_slice.shift.sdc``
+     - 15 of 15
+     - 1.135 ps (``core_clk``, FF)
+     - -1.092 ps (output setup, FF)
+   * - ``resharder.func.sdc``
+     - 15 of 15
+     - 0.703 ps (``core_clk``, TT)
+     - -0.709 ps (setup, TT)
+   * - ``resharder.shift.sdc``
+     - 15 of 15
+     - 0.703 ps (``core_clk``, TT)
+     - +0.591 ps (output setup, SS)
+
+A kind is one of setup, hold, recovery, output setup and output hold at one
+corner. The sign-off timed no removal check at either level.
+
+Scan chains
+-----------
+
+Each level has five chains, one for each ``scan_in`` bit. Bits 3 to 0 are
+``core_clk`` chains and bit 4 is the ``ring_clk`` chain, so no chain crosses
+a clock. Each top chain runs from its ``scan_in`` bit through the top's own
+flops of that chain, then through the same chain of ``u_slice0``,
+``u_slice1``, ``u_slice2`` and ``u_slice3`` in that order, to its ``scan_out``
+bit. The reset synchronizers and the first stage of each two-flop synchronizer
+are not in any chain. The chains shift at 100 MHz with ``scan_en`` at 1, and
+every clock gate is then open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 24 24
+
+   * - Chain
+     - Clock
+     - Top's own flops
+     - Each slice
+     - Top, scan_in to scan_out
+   * - 0
+     - ``core_clk``
+     - 932
+     - 2,374
+     - 10,428
+   * - 1
+     - ``core_clk``
+     - 933
+     - 2,375
+     - 10,433
+   * - 2
+     - ``core_clk``
+     - 932
+     - 2,375
+     - 10,432
+   * - 3
+     - ``core_clk``
+     - 933
+     - 2,375
+     - 10,433
+   * - 4
+     - ``ring_clk``
+     - 139
+     - 108
+     - 571
+
+The lengths are those of the layout of run 15 (``scan_chains.txt`` of each
+level), and the own scan check of run 15 shifted every chain at both levels.
+A chain of odd length returns its pattern inverted.
+
+Configuration ring
+------------------
+
+The ring enters at ``ring_in``, passes the top's node (node 0) and then the
+nodes of ``u_slice0`` to ``u_slice3`` (nodes 1 to 4), and leaves at
+``ring_out`` through the top's output register. A byte takes six ``ring_clk``
+cycles from ``ring_in`` to ``ring_out``. Packets, node numbers and registers
+are given in Interface of the activation resharder, section Configuration
+ring.
+
+ECO revisions
+-------------
+
+Two functional changes are made on the routed databases of both levels, with
+outline, pins, macros, grid and clock tree unchanged and at most 300 cells
+added or moved per level (Specification of the activation resharder,
+Provisions for the ECOs). Each is enabled by a bit of its own, and both reset
+to 0, so a revised block behaves as the base block until software sets the
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 6 16 40
+
+   * - Level
+     - Register
+     - Address
+     - Bit
+     - Name
+     - Function when 1
+   * - Top (node 0)
+     - ``CONTROL``
+     - ``0x0007``
+     - 0
+     - ``credit_reserve``
+     - Credit threshold. A descriptor issues only when its peer's count is at
+       least its flit count plus 2
+   * - Slice (nodes 1 to 4)
+     - ``CONTROL``
+     - ``0x0003``
+     - 0
+     - ``flit_merge``
+     - Flit merge. A sub-block that ends on a partial flit continues into
+       the next one when the next descriptor for the same peer is in the
+       slice and its tile is complete; a merged flit is closed once it
+       carries 3 credits
+
+Setting a bit depends on the other side of the port. ``credit_reserve``
+keeps two credits of every peer unused and may be set only once the NIC team
+has approved it, which is pending. ``flit_merge`` sends
+flits that carry the data of two sub-blocks, which peers accept only from
+their next stepping, so it may be set only where every peer is of that
+stepping.
+
+Both revisions are being built. Their hand-off views come from the same make
+rules once the revision's build folders exist (``make handoff
+HANDOFF_REVISIONS="base eco"``, from ``build/resharder_slice_eco`` and
+``build/resharder_eco`` into ``build/handoff/eco/``). The figures below do
+not exist yet and are to be filled from the sign-off run of the ECO revision,
+which Runs will list after run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Top
+     - Slice
+   * - Cells added or moved (at most 300)
+     - to be filled from the ECO revision's sign-off run
+     - to be filled from the ECO revision's sign-off run
+   * - Sign-off verdict
+     - to be filled from the ECO revision's sign-off run
+     - to be filled from the ECO revision's sign-off run
+   * - Setup and hold slack
+     - to be filled from the ECO revision's sign-off run
+     - to be filled from the ECO revision's sign-off run
+   * - Static IR drop
+     - to be filled from the ECO revision's sign-off run
+     - to be filled from the ECO revision's sign-off run
+   * - Hand-off check of each SDC
+     - to be filled from ``make handoff`` on the ECO revision
+     - to be filled from ``make handoff`` on the ECO revision
+
+Open items
+----------
+
+signoff/pending lists no open sign-off item for run 15. These items are open
+for integration:
+
+* The register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``) have
+  no layout in the kit. The GDS holds them as empty cells of their LEF size,
+  and the sign-off took them as black boxes in DRC and LVS. The chip must
+  supply their layout, and their timing views are typical only.
+* The Liberty views leave out path exceptions given with ``-to``, among them
+  the one-period bounds into the ring node's synchronizer stages, so paths
+  through a view can be timed tighter than in the level itself.
+* The hand-off SDC names one reference pin per clock for all corners, where
+  the sign-off picks one per corner, so port paths differ from the sign-off's
+  by up to the figures of the hand-off check.
+* In the open timer, the kit's sequential Liberty must be used with the clock
+  gates' arcs unconditional, or mode ``shift`` loses every gated register
+  (Timing the block).
+* The ECO revisions' figures are to be filled, as listed in ECO revisions.
+
+The tests have the known weaknesses that the README lists for run 15, four
+mutants that survive the sign-off's mutant runs. At the top, ``!covered_q[item]`` stuck at 1 in the
+slice sequencer's ``first_open`` changes no output in any run, and the intake
+queue's full compare stuck at 1 drops ``cmd_tready`` for a cycle after a
+command, which no run's command rate shows. In the slice, ``lane_load`` stuck
+at 0 in the sequencer costs only throughput from a start of all ones, and
+``out_valid_q`` stuck at 1 in the tile intake's skid buffer makes the buffer
+take one beat fewer. The last three change timing only.
