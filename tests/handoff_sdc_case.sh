@@ -26,7 +26,7 @@ done
 
 HANDOFF_SDC=$case_dir/budget_changed.sdc expect_failure handoff_budget_changed \
   "^FAIL +slack output_setup/func/SS: " bash checks/handoff_sdc.sh "$case_dir/budget_changed" || status=1
-grep -q "^FAIL +constraints: " "$case_dir/handoff_budget_changed.out" ||
+grep -qE "^FAIL +constraints: " "$case_dir/handoff_budget_changed.out" ||
   { echo "FAIL case handoff_budget_changed: the constraints were not seen to differ"; status=1; }
 HANDOFF_SDC=$case_dir/helper_sourced.sdc expect_failure handoff_helper_sourced \
   "^FAIL +alone: line [0-9]+ sources a file" bash checks/handoff_sdc.sh "$case_dir/helper_sourced" || status=1
