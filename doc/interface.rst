@@ -264,12 +264,68 @@ beats. The last flit of a sub-block is padded with zero chunks; its
 
 ``peer`` is the sub-block's peer on both beats. ``last``, ``bytes`` and
 ``credits`` belong to the second beat, and the NIC takes ``bytes`` and
-``credits`` from that beat only. On the first beat they are 0. In this
-revision every flit releases one credit.
+``credits`` from that beat only. On the first beat they are 0. Every flit
+releases one credit unless it is a merged flit (see Flit merge).
 
 Sub-blocks of one slice leave in the order of their descriptors, which is the
 walk order of their commands, and the commands' order for that slice. Flits of
 one sub-block are never interleaved with another's.
+
+Flit merge
+~~~~~~~~~~
+
+The flit merge revision of the slice adds the register ``CONTROL`` with the
+bit ``flit_merge``. While the bit is 0 the slice sends exactly the flits
+described above, in the same cycles as the base revision. While it is 1, a
+sub-block whose last flit is partial can continue into the next sub-block
+instead of being padded. Only peers that accept merged flits may be sent
+merged flits, so the bit is set only where every peer of the slice does.
+
+A sub-block ``S`` merges with the next sub-block ``N`` when all of these hold
+at the moment the slice decides:
+
+* ``flit_merge`` is 1.
+* ``N``'s descriptor is already in the slice, having been accepted on the
+  descriptor port and passed the slice's intake registers.
+* ``N`` has the peer of ``S`` and its ``drop`` is 0.
+* The tile of ``N``'s block is complete, with all its beats written and
+  ``tlast`` seen. ``N`` may belong to the same block as ``S`` or to the next
+  one.
+* The flit that holds the last chunk of ``S`` carries fewer than 3 credits,
+  counting the credit that ``S`` itself adds to it (below).
+
+The slice decides once for each sub-block, when it prepares the sub-block's
+last read, or for the narrow read shapes the first read of its last group,
+and keeps that decision. A descriptor or a
+tile that arrives later does not change it, so a partial flit never waits for
+data that is not in the slice. When ``S`` ends on the last chunk of a flit
+nothing is merged, and ``N`` starts a new flit as before. Otherwise the
+flit is padded as in the base revision.
+
+A merged run of sub-blocks is packed as one run. The first chunk of ``N`` takes
+the chunk of the flit that follows the last chunk of ``S``, and the chunks of
+each sub-block keep their read order. A flit can therefore hold the end of one
+sub-block, whole sub-blocks and the start of another, all for one peer. The
+valid chunks of a flit are always its chunks 0 to ``bytes/8 - 1``. ``bytes``
+counts the valid chunks of all sub-blocks in the flit, and only the last flit
+of a merged run can be padded. A flit is closed, and padded if partial, when
+a sub-block ends in it while it carries 3 credits.
+
+A merged flit releases the credits reserved for the flits it saves. Let a
+sub-block of ``c`` chunks start at chunk ``s`` of its first flit and end at
+chunk ``e = (s + c - 1) mod 8`` of its last flit. It needs ``ceil(c/8)``
+credits and occupies ``ceil((s + c)/8)`` flits, so it saves a flit exactly when
+``s > 0`` and ``e >= s``. The ``credits`` of a flit are 1 plus the number of
+sub-blocks ending in it that save a flit, 3 at most. The credits of all flits
+to a peer therefore add up to the credits the top took for its sub-blocks.
+For example, four sub-blocks of 2 chunks to one peer give a flit of 6 chunks
+and 3 credits, which is closed, and a flit of 2 chunks and 1 credit. A
+sub-block of 7 chunks merged at chunk 7 behind one of 7 chunks saves nothing.
+Both flits then carry 1 credit.
+
+The NIC sees no other change. ``peer`` is on both beats, ``last`` marks the
+second beat, ``bytes`` and ``credits`` are 0 on the first beat, and
+sub-blocks leave in descriptor order. ``FLITS`` counts a merged flit once.
 
 Shard walk
 ----------
@@ -309,7 +365,8 @@ The top keeps one 8-bit credit count for each of ``NUM_PEERS`` peers. Every
 count is 0 after a core reset. A sub-block of ``c`` chunks needs
 ``f = ceil(c / 8)`` credits. The walker holds the sub-block until its peer's
 count is at least ``f``, and then issues it and subtracts ``f``. While it
-waits, the walker stalls for every peer.
+waits, the walker stalls for every peer. Merged flits release the same
+credits in total in fewer flits (see Flit merge).
 
 A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
 taken in every cycle and applied one cycle after it is sampled. When an issue
@@ -533,6 +590,11 @@ Slice node registers
      - ``FLITS``
      - RO
      - Flits whose second beat has left since core reset, wrapping at 2^32
+   * - ``0x0003``
+     - ``CONTROL``
+     - RW
+     - 0 ``flit_merge``, reset to 0 by the core reset (see Flit merge). The
+       base revision has no such register, reads 0 and ignores writes.
 
 Writes to read-only registers are ignored.
 

@@ -158,7 +158,8 @@ Packer and output
 ~~~~~~~~~~~~~~~~~
 
 The packer fills flits of 8 chunks from the sub-block's run. Every sub-block
-starts a new flit, and its last flit is padded with zero chunks. The packer's
+starts a new flit, and its last flit is padded with zero chunks, unless the
+flit merge of the slice's revision with it is enabled (section Flit merge). The packer's
 data path can start data at any chunk offset of a flit. It sets ``peer`` on
 both beats of a flit and ``last``, ``bytes`` and ``credits`` (1) on the second
 beat, with ``bytes`` and ``credits`` 0 on the first. The output stage is a
@@ -1210,4 +1211,46 @@ level. Each adds one configuration bit, reset to 0, that enables it.
   before. Only the packer's flush control changes, because its data path
   already starts data at any chunk offset. A merged flit releases the credits
   of the flits it saves, and it is closed and padded once it carries 3
-  credits, the most that ``credits`` holds.
+  credits, the most that ``credits`` holds. Section Flit merge describes it.
+
+Flit merge
+~~~~~~~~~~
+
+The slice's ECO revision adds ``CONTROL.flit_merge`` at address ``0x0003`` of
+the slice node. The rule seen at the flit port is given in Interface of the
+activation resharder, section Flit merge. With the bit at 0 no merge is
+decided and every saved credit count stays 0, so the slice's ports behave as
+those of the base revision cycle for cycle.
+
+Where a sub-block's data starts is decided by the sequencer's flit position,
+the chunk of the packer's eight rows that the next read fills. At a
+sub-block's last read the base revision rounds the position up to the next
+row. The merge leaves it where the sub-block ended, so the next sub-block's
+first read fills the same row from that chunk on, and its row reservation
+(``need``) already counts only the rows it opens. The same decision clears
+the read's end mark, which the reorder passes to the packer with the last
+chunk, so the packer does not close the row. A row is then closed by its
+eighth chunk or by the end mark of a later sub-block. The packer's row and
+chunk logic is unchanged, and ``bytes`` follows from the row's last written
+chunk as before.
+
+The decision needs the next descriptor at the output of the descriptor
+intake, its peer equal to the walk's peer, ``drop`` at 0, and the tile of its
+block complete and bound to it. That tile is the walk's tile, or the other
+tile when the walk is at its block's last sub-block. For a narrow shape the
+end mark rides on every read of the last group, and the group's last chunk
+can reach the packer before the group's flush read, so the decision is taken
+at the group's first read and held in a register for the rest of the group.
+
+For the credits the sequencer keeps the chunk at which the sub-block started
+(``s``, 0 unless it was merged) and the credits that the open row carries
+beyond the first (0 to 2). A read that opens a row starts that count at 0. At
+the sub-block's end the count rises by one when the sub-block saves a flit
+(``s > 0`` and its last chunk at ``e >= s``), and a count of 2 forbids the
+merge. Every end read carries the count and the row of its last chunk
+through the op and lane registers. The sequencer registers them at issue,
+and at the next edge the packer writes the count into a table of two bits
+for each of its rows. The row was free when the read issued, and the data
+needs four more edges to reach the packer, so the count is in place before
+the row can close. The packer clears a row's entry when its second beat
+leaves and sends ``credits`` as 1 plus the entry.
