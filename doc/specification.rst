@@ -1225,14 +1225,14 @@ those of the base revision cycle for cycle.
 Where a sub-block's data starts is decided by the sequencer's flit position,
 the chunk of the packer's eight rows that the next read fills. At a
 sub-block's last read the base revision rounds the position up to the next
-row. The merge leaves it where the sub-block ended, so the next sub-block's
-first read fills the same row from that chunk on, and its row reservation
-(``need``) already counts only the rows it opens. The same decision clears
-the read's end mark, which the reorder passes to the packer with the last
-chunk, so the packer does not close the row. A row is then closed by its
-eighth chunk or by the end mark of a later sub-block. The packer's row and
-chunk logic is unchanged, and ``bytes`` follows from the row's last written
-chunk as before.
+row. A merge keeps the position after the sub-block's last chunk, so the next
+sub-block's first read fills the same row from that chunk on, and its row
+reservation (``need``) already counts only the rows it opens. The same
+decision clears the read's end mark, which the reorder passes to the packer
+with the last chunk, so the packer does not close the row. A row is then
+closed by its eighth chunk or by the end mark of a later sub-block. The
+packer's data path and row state are unchanged, and ``bytes`` follows from
+the row's last written chunk as before.
 
 The decision needs the next descriptor at the output of the descriptor
 intake, its peer equal to the walk's peer, ``drop`` at 0, and the tile of its
@@ -1242,15 +1242,20 @@ end mark rides on every read of the last group, and the group's last chunk
 can reach the packer before the group's flush read, so the decision is taken
 at the group's first read and held in a register for the rest of the group.
 
-For the credits the sequencer keeps the chunk at which the sub-block started
-(``s``, 0 unless it was merged) and the credits that the open row carries
-beyond the first (0 to 2). A read that opens a row starts that count at 0. At
-the sub-block's end the count rises by one when the sub-block saves a flit
-(``s > 0`` and its last chunk at ``e >= s``), and a count of 2 forbids the
-merge. Every end read carries the count and the row of its last chunk
-through the op and lane registers. The sequencer registers them at issue,
-and at the next edge the packer writes the count into a table of two bits
-for each of its rows. The row was free when the read issued, and the data
-needs four more edges to reach the packer, so the count is in place before
-the row can close. The packer clears a row's entry when its second beat
-leaves and sends ``credits`` as 1 plus the entry.
+For the credits the sequencer keeps the chunk at which the current sub-block
+started (``s``, 0 unless it was merged) and one bit that says whether the
+open row already carries a second credit. A read that opens a row clears the
+bit. A sub-block saves a flit when ``s > 0`` and its last chunk lies at
+``e >= s`` of its last row. A sub-block that finds the bit set has opened no
+row since it began inside that row, so it saves a flit and brings the row to
+3 credits, and the bit alone therefore forbids the merge. The read that
+reserves the rows of the sub-block's end (its last read, or the first read of
+a narrow last group) carries the row's saved credits (0 to 2) and the row of
+the last chunk through the op and lane registers. At its issue the sequencer
+writes them into a table of two bits for each packer row. A second pointer
+follows the packer's output row by ``row_free``, clears each row's entry as
+the row is freed, and registers the entry of the row being sent, which the
+packer adds to the 1 of ``credits`` on the second beat. A row's entry is
+written at least four edges before the row can close, since the data takes
+that long from issue to the packer, and the register follows the table one
+edge later.
