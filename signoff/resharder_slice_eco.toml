@@ -1,0 +1,110 @@
+include = "signoff/resharder_slice.limits.toml"
+design = "designs/resharder_slice_eco.json"
+
+[files]
+synth = "build/resharder_slice_eco/synth/netlist.v"
+def = "build/resharder_slice_eco/final.def"
+gds = "build/resharder_slice_eco/final.gds"
+
+# the flit merge laid onto the routed base slice
+[frozen]
+start = "build/resharder_slice/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+
+# port budgets, each the top's own plus the top's share of the path
+[[timing.port]]
+name = ["act_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = ["flit*"]
+modes = ["func"]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+load_ff = 8.0
+
+[[timing.port]]
+name = ["desc_*", "tile_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/resharder_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/resharder_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched during layout, so scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the slice counts each sub-block's flits from its extents, so only the top's credit check reads the descriptor's flit count"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released by the level's own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift, and the reset synchronizers stay out of the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_q*", "*acknowledge_q*"]
+reason = "the ring node's four-phase request and acknowledge, each a level held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_write_q*", "*held_address_q*", "*held_data_q*", "*core_read_word_q*"]
+reason = "held packet words and the read word, sampled only once the request or the acknowledge has passed its synchronizer"
+
+[power]
+workload = "test=workload"
