@@ -91,3 +91,22 @@ checks-top-eco-bad-inputs:
 	python3 checks/cell_models.py $(BUILD)/checks_top_eco/models/cells.v
 	BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks_top_eco TOP_ECO_DIR=$(TOP_ECO_DIR) TOP_ECO_SLICE_DIR=$(TOP_ECO_SLICE_DIR) \
 	  $(simulation_env) bash tests/eco_scan_case.sh
+
+# slice: the flit merge on the routed base slice, with its GDS and its views for the top's ECO revision
+slice_eco_env = CORNER=SS FLOW_LEVEL=slice THREADS=$(THREADS) SDC=$(SLICE_SDC)
+
+$(eval $(call eco_level,slice-eco,resharder_slice,$(SLICE_DIR),$(SLICE_ECO_DIR),$(SLICE_SDC),,\
+  rtl/common/*.sv rtl/slice/*.sv,$(slice_eco_env),))
+
+slice-eco: $(SLICE_ECO_DIR)/final.stamp $(SLICE_ECO_DIR)/gds.stamp $(SLICE_ECO_DIR)/views.stamp
+
+$(SLICE_ECO_DIR)/gds.stamp: $(SLICE_ECO_DIR)/final.stamp FORCE
+	$(call stage,$(SLICE_ECO_DIR)/final.def flow/merge_gds.py flow/kit.tcl,$(SLICE_ECO_DIR)/gds.log,\
+	  $(merge_gds) --def $(SLICE_ECO_DIR)/final.def --out $(SLICE_ECO_DIR)/final.gds)
+
+# each corner in a session of its own, as for the base slice
+$(SLICE_ECO_DIR)/views.stamp: $(SLICE_ECO_DIR)/eco.stamp FORCE
+	$(call stage,$(SLICE_ECO_DIR)/eco.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/abstract.tcl flow/trim_abstract.py,\
+	  $(SLICE_ECO_DIR)/views.log,for corner in SS TT FF; do \
+	    $(slice_eco_env) BUILD_DIR=$(SLICE_ECO_DIR) CORNER=$$corner VIEW_STAGE=eco $(place_and_route) flow/abstract.tcl || exit 1; done; \
+	  python3 flow/trim_abstract.py $(SLICE_ECO_DIR)/views/resharder_slice.raw.lef $(SLICE_ECO_DIR)/views/resharder_slice.lef)
