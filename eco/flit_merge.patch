@@ -1,8 +1,8 @@
 diff --git a/rtl/slice/resharder_slice.sv b/rtl/slice/resharder_slice.sv
-index 6375399..8718473 100644
+index 9b9c20b..0cf5b5c 100644
 --- a/rtl/slice/resharder_slice.sv
 +++ b/rtl/slice/resharder_slice.sv
-@@ -128,6 +128,8 @@ module resharder_slice (
+@@ -127,6 +127,8 @@ module resharder_slice (
    logic [6:0]       merge_peer;
  
    logic         row_free;
@@ -11,7 +11,7 @@ index 6375399..8718473 100644
    logic         out_beat_valid;
    logic         out_beat_ready;
    logic [255:0] out_beat_data;
-@@ -196,7 +198,8 @@ module resharder_slice (
+@@ -195,7 +197,8 @@ module resharder_slice (
      .reg_write_bit(reg_write_data[0]),
      .reg_read_data(reg_read_data),
      .length_error(length_error),
@@ -21,7 +21,7 @@ index 6375399..8718473 100644
    );
  
    // write side
-@@ -333,6 +336,8 @@ module resharder_slice (
+@@ -330,6 +333,8 @@ module resharder_slice (
      .release_valid(release_valid),
      .release_tile(release_tile),
      .row_free(row_free),
@@ -30,7 +30,7 @@ index 6375399..8718473 100644
      .bank_read_enable(bank_read_enable),
      .bank_read_address(bank_read_address),
      .op_valid(op_valid),
-@@ -416,6 +421,7 @@ module resharder_slice (
+@@ -413,6 +418,7 @@ module resharder_slice (
      .merge_high(merge_high),
      .merge_end(merge_end),
      .merge_peer(merge_peer),
@@ -108,10 +108,10 @@ index 935624a..4817aa1 100644
      endcase
    end
 diff --git a/rtl/slice/slice_sequencer.sv b/rtl/slice/slice_sequencer.sv
-index 7250ac4..5d031b4 100644
+index 41d04a9..203413b 100644
 --- a/rtl/slice/slice_sequencer.sv
 +++ b/rtl/slice/slice_sequencer.sv
-@@ -23,6 +23,8 @@ module slice_sequencer (
+@@ -22,6 +22,8 @@ module slice_sequencer (
    output logic            release_valid,
    output logic            release_tile,
    input  logic            row_free,
@@ -147,7 +147,7 @@ index 7250ac4..5d031b4 100644
    // op register
    logic       op_valid_q;
    logic       op_release_q;
-@@ -194,6 +216,9 @@ module slice_sequencer (
+@@ -196,6 +218,9 @@ module slice_sequencer (
    logic [6:0] op_peer_q;
    logic       op_first_q;
    logic [3:0] op_items_q;
@@ -157,7 +157,7 @@ index 7250ac4..5d031b4 100644
    logic       op_free;
  
    // lane register
-@@ -217,6 +242,9 @@ module slice_sequencer (
+@@ -219,6 +244,9 @@ module slice_sequencer (
    logic [7:0]      lane_member_q;
    logic            lane_unit3_q;
    logic [3:0]      lane_items_q;
@@ -167,7 +167,7 @@ index 7250ac4..5d031b4 100644
    logic            lane_load;
  
    logic            issue;
-@@ -270,8 +298,30 @@ module slice_sequencer (
+@@ -272,8 +300,30 @@ module slice_sequencer (
  
    assign final_op = narrow ? (group_done & last_outer & last_plane) : (last_inner & last_outer & last_plane);
  
@@ -199,7 +199,7 @@ index 7250ac4..5d031b4 100644
      if (!narrow) begin
        advanced = position_q + 6'(count);
      end else if (group_done) begin
-@@ -300,6 +350,9 @@ module slice_sequencer (
+@@ -339,6 +389,9 @@ module slice_sequencer (
        walk_tile_q <= 1'b0;
        walk_parity_q <= 2'b00;
        position_q <= 6'd0;
@@ -209,7 +209,7 @@ index 7250ac4..5d031b4 100644
        flushing_q <= 1'b0;
        covered_q <= 8'd0;
      end else begin
-@@ -308,7 +361,12 @@ module slice_sequencer (
+@@ -347,7 +400,12 @@ module slice_sequencer (
          walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
        end
        if (step) begin
@@ -223,7 +223,7 @@ index 7250ac4..5d031b4 100644
        end
        if (descriptor_take) begin
          walk_valid_q <= descriptor_valid;
-@@ -507,10 +565,13 @@ module slice_sequencer (
+@@ -546,10 +604,13 @@ module slice_sequencer (
        op_member_q <= make_release ? 8'd0 : member;
        op_need_q <= make_release ? 2'd0 : need;
        op_position_q <= position_q;
@@ -238,7 +238,7 @@ index 7250ac4..5d031b4 100644
      end
    end
  
-@@ -561,6 +622,9 @@ module slice_sequencer (
+@@ -600,6 +661,9 @@ module slice_sequencer (
        lane_member_q <= op_member_q;
        lane_unit3_q <= op_unit3_q;
        lane_items_q <= op_items_q;
@@ -248,7 +248,7 @@ index 7250ac4..5d031b4 100644
      end
    end
  
-@@ -593,6 +657,28 @@ module slice_sequencer (
+@@ -639,6 +703,28 @@ module slice_sequencer (
      end
    end
  
