@@ -1,24 +1,24 @@
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index a63a0b9..2dbff82 100644
+index 7b96c7f..feed07f 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
-@@ -19,6 +19,7 @@ module resharder_tb;
+@@ -21,6 +21,7 @@ module resharder_tb;
    localparam int ADDRESS_LAST_BASE = 16'h0005;
    localparam int ADDRESS_CUT = 16'h0010;
    localparam int ADDRESS_CREDIT = 16'h0100;
 +  localparam int ADDRESS_CONTROL = 16'h0007;
    localparam int ADDRESS_FLITS = 16'h0002;
  
-   localparam logic [7:0] RING_WRITE = 8'h01;
-@@ -192,6 +193,7 @@ module resharder_tb;
+   localparam int COMMAND_LEAD = 13;
+@@ -196,6 +197,7 @@ module resharder_tb;
    int latency_max;
    int latency_count;
    bit latency_on;
 +  bit credit_reserve;
- 
-   // ring master and its view of the nodes
-   typedef struct {
-@@ -404,6 +406,8 @@ module resharder_tb;
+   longint sub_block_start[4];
+   bit sub_block_stalled[4];
+   int unsigned paced_sub_blocks;
+@@ -443,6 +445,8 @@ module resharder_tb;
        granted[flit.peer] -= flit_credits[s];
        if (granted[flit.peer] < 0)
          fail($sformatf("slice %0d: flit to peer %0d beyond the credits granted", s, flit.peer));
@@ -27,7 +27,7 @@ index a63a0b9..2dbff82 100644
      end
      // time only blocks that streamed without a pause, because a pause in the last lines can send the first flit before the last beat
      if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
-@@ -807,6 +811,8 @@ module resharder_tb;
+@@ -878,6 +882,8 @@ module resharder_tb;
        return 32'h001f_1f1f;
      if (address >= ADDRESS_CUT && address < ADDRESS_CUT + 48)
        return 32'h0000_ffff;
@@ -36,7 +36,7 @@ index a63a0b9..2dbff82 100644
      return 0;
    endfunction
  
-@@ -817,6 +823,8 @@ module resharder_tb;
+@@ -888,6 +894,8 @@ module resharder_tb;
      end
      if (node == 0 && address == ADDRESS_STATUS)
        model.status &= ~value[4:0];
@@ -45,7 +45,7 @@ index a63a0b9..2dbff82 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -903,6 +911,9 @@ module resharder_tb;
+@@ -974,6 +982,9 @@ module resharder_tb;
        shadow[address] = 0;
        shadow_known[address] = 1;
      end
@@ -55,7 +55,7 @@ index a63a0b9..2dbff82 100644
      registers_settled = 0;
      window_start.push_back(ring_cycle);
      window_end.push_back(64'h7fff_ffff_ffff);
-@@ -1166,6 +1177,7 @@ module resharder_tb;
+@@ -1263,6 +1274,7 @@ module resharder_tb;
    endfunction
  
    `include "resharder_tb_tests.svh"
@@ -63,15 +63,15 @@ index a63a0b9..2dbff82 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1211,6 +1223,7 @@ module resharder_tb;
+@@ -1308,6 +1320,7 @@ module resharder_tb;
      latency_on = 0;
      latency_max = 0;
      latency_count = 0;
 +    credit_reserve = 0;
-     for (int s = 0; s < 4; s++) begin
-       act_tvalid[s] = 0;
-       act_tdata[s] = 0;
-@@ -1251,7 +1264,8 @@ module resharder_tb;
+     paced_sub_blocks = 0;
+     run_latency_max = 0;
+     run_latency_measured = 0;
+@@ -1360,7 +1373,8 @@ module resharder_tb;
        ;
      random = new(seed);
      model = new(NUM_PEERS);
@@ -81,7 +81,7 @@ index a63a0b9..2dbff82 100644
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1337,5 +1351,13 @@ module resharder_tb;
+@@ -1446,5 +1460,13 @@ module resharder_tb;
      end
    end
  

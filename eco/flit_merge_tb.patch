@@ -1,5 +1,5 @@
 diff --git a/model/resharder_model_pkg.sv b/model/resharder_model_pkg.sv
-index 201d33f..1112ccc 100644
+index 8bcf409..84193e5 100644
 --- a/model/resharder_model_pkg.sv
 +++ b/model/resharder_model_pkg.sv
 @@ -4,6 +4,7 @@ package resharder_model_pkg;
@@ -10,17 +10,17 @@ index 201d33f..1112ccc 100644
  
    typedef logic [63:0] chunk_t;
  
-@@ -178,6 +179,9 @@ package resharder_model_pkg;
-     int unsigned block;
-     bit first;
-     int unsigned sub_block;
+@@ -182,6 +183,9 @@ package resharder_model_pkg;
+     bit order;
+     int unsigned index;
+     int unsigned count;
 +    int unsigned ordinal;
 +    int unsigned chunks;
 +    bit opens;
  
      function logic [255:0] beat(int index);
        logic [255:0] data;
-@@ -201,6 +205,7 @@ package resharder_model_pkg;
+@@ -205,6 +209,7 @@ package resharder_model_pkg;
      bit length_error[4];
      bit length_error_known[4];
      longint unsigned flits_sent[4];
@@ -28,7 +28,7 @@ index 201d33f..1112ccc 100644
      logic [63:0] last_base;
      bit last_base_known;
  
-@@ -221,6 +226,7 @@ package resharder_model_pkg;
+@@ -225,6 +230,7 @@ package resharder_model_pkg;
          length_error[slice] = 0;
          length_error_known[slice] = 1;
          flits_sent[slice] = 0;
@@ -36,7 +36,7 @@ index 201d33f..1112ccc 100644
        end
        for (int peer = 0; peer < 128; peer++)
          credit[peer] = 0;
-@@ -291,7 +297,10 @@ package resharder_model_pkg;
+@@ -295,7 +301,10 @@ package resharder_model_pkg;
      // flits of one well-formed block; chunks at or past received are undefined
      function void add_block(resharder_command command, int unsigned block, chunk_t data[$], int unsigned received);
        resharder_sub_block list[$];
@@ -47,17 +47,17 @@ index 201d33f..1112ccc 100644
        foreach (list[index]) begin
          resharder_sub_block sub = list[index];
          int unsigned order[$];
-@@ -325,6 +334,9 @@ package resharder_model_pkg;
-           flit.block = block;
-           flit.first = f == 0 && first_sent(list, index);
-           flit.sub_block = index;
+@@ -333,6 +342,9 @@ package resharder_model_pkg;
+           flit.order = command.order;
+           flit.index = f;
+           flit.count = sub.flits();
 +          flit.ordinal = first_ordinal + index;
 +          flit.chunks = order.size();
 +          flit.opens = f == 0;
            expected[command.slice].push_back(flit);
            flits_sent[command.slice]++;
          end
-@@ -393,6 +405,51 @@ package resharder_model_pkg;
+@@ -401,6 +413,51 @@ package resharder_model_pkg;
      function int unsigned credit_of(int unsigned peer);
        return peer < num_peers ? credit[peer] : 0;
      endfunction
@@ -110,18 +110,18 @@ index 201d33f..1112ccc 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index 2dbff82..d1e02a7 100644
+index feed07f..8c01c0b 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
-@@ -20,6 +20,7 @@ module resharder_tb;
+@@ -22,6 +22,7 @@ module resharder_tb;
    localparam int ADDRESS_CUT = 16'h0010;
    localparam int ADDRESS_CREDIT = 16'h0100;
    localparam int ADDRESS_CONTROL = 16'h0007;
 +  localparam int ADDRESS_SLICE_CONTROL = 16'h0003;
    localparam int ADDRESS_FLITS = 16'h0002;
  
-   localparam logic [7:0] RING_WRITE = 8'h01;
-@@ -194,6 +195,16 @@ module resharder_tb;
+   localparam int COMMAND_LEAD = 13;
+@@ -198,6 +199,16 @@ module resharder_tb;
    int latency_count;
    bit latency_on;
    bit credit_reserve;
@@ -135,10 +135,10 @@ index 2dbff82..d1e02a7 100644
 +  int unsigned merges_seen[4];
 +  int unsigned merge_bytes[4][$];
 +  int unsigned merge_credits[4][$];
- 
-   // ring master and its view of the nodes
-   typedef struct {
-@@ -395,6 +406,10 @@ module resharder_tb;
+   longint sub_block_start[4];
+   bit sub_block_stalled[4];
+   int unsigned paced_sub_blocks;
+@@ -432,6 +443,10 @@ module resharder_tb;
      flits_taken[s]++;
      if (flit_peer[s] !== nic_first_peer[s])
        fail($sformatf("slice %0d: peer %0d on the second beat, %0d on the first", s, flit_peer[s], nic_first_peer[s]));
@@ -149,7 +149,7 @@ index 2dbff82..d1e02a7 100644
      if (model.expected[s].size() == 0) begin
        fail($sformatf("slice %0d: flit to peer %0d that no command asked for", s, flit_peer[s]));
        return;
-@@ -825,6 +840,8 @@ module resharder_tb;
+@@ -896,6 +911,8 @@ module resharder_tb;
        model.status &= ~value[4:0];
      if (node == 0 && address == ADDRESS_CONTROL)
        credit_reserve = value[0];
@@ -158,7 +158,7 @@ index 2dbff82..d1e02a7 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -868,9 +885,13 @@ module resharder_tb;
+@@ -939,9 +956,13 @@ module resharder_tb;
        return registers_settled && model.length_error_known[node-1];
      end
      if (address == ADDRESS_FLITS) begin
@@ -173,7 +173,7 @@ index 2dbff82..d1e02a7 100644
      return 1;
    endfunction
  
-@@ -889,6 +910,7 @@ module resharder_tb;
+@@ -960,6 +981,7 @@ module resharder_tb;
        block_index[s] = 0;
        block_refresh[s] = 1;
        nic_have_first[s] = 0;
@@ -181,7 +181,7 @@ index 2dbff82..d1e02a7 100644
      end
      model.core_reset();
      foreach (keep[i]) begin
-@@ -1178,6 +1200,7 @@ module resharder_tb;
+@@ -1275,6 +1297,7 @@ module resharder_tb;
  
    `include "resharder_tb_tests.svh"
    `include "resharder_tb_credit.svh"
@@ -189,15 +189,15 @@ index 2dbff82..d1e02a7 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1225,6 +1248,7 @@ module resharder_tb;
-     latency_count = 0;
-     credit_reserve = 0;
+@@ -1332,6 +1355,7 @@ module resharder_tb;
+     command_waits = 0;
+     commands_before_wait = 0;
      for (int s = 0; s < 4; s++) begin
 +      merge_reset(s);
        act_tvalid[s] = 0;
        act_tdata[s] = 0;
        act_tlast[s] = 0;
-@@ -1265,7 +1289,7 @@ module resharder_tb;
+@@ -1374,7 +1398,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
@@ -206,7 +206,7 @@ index 2dbff82..d1e02a7 100644
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1359,5 +1383,13 @@ module resharder_tb;
+@@ -1468,5 +1492,13 @@ module resharder_tb;
      end
    end
  
@@ -222,7 +222,7 @@ index 2dbff82..d1e02a7 100644
  endmodule
 diff --git a/tb/resharder_tb_merge.svh b/tb/resharder_tb_merge.svh
 new file mode 100644
-index 0000000..674de82
+index 0000000..aaef605
 --- /dev/null
 +++ b/tb/resharder_tb_merge.svh
 @@ -0,0 +1,274 @@
@@ -348,7 +348,7 @@ index 0000000..674de82
 +    model.merged_flits(chunks, joined, bytes, credits);
 +  endfunction
 +
-+  // with the filler, ten full flits of another peer stall the read side with the output held, so the case's
++  // with the filler, twelve full flits of another peer stall the read side with the output held, so the case's
 +  // descriptors and tile are all in the slice before its first sub-block is stepped; without it the merges of the
 +  // first sub-blocks would be left to the timing of the early reads
 +  task automatic merge_case(string name, bit on, resharder_config setup, resharder_command boxes[$], bit filler = 1);
@@ -363,7 +363,7 @@ index 0000000..674de82
 +    ready_low[0] = 1;
 +    if (filler) begin
 +      write_config(ahead);
-+      void'(add_job(make_box(0, 80, 0, 1, 0, 1, 0, 0)));
++      void'(add_job(make_box(0, 96, 0, 1, 0, 1, 0, 0)));
 +      wait_cycles(100);
 +    end
 +    write_config(setup);
@@ -451,9 +451,9 @@ index 0000000..674de82
 +      // across a tile change, behind a first sub-block of another peer that fills the packer's rows
 +      setup = new();
 +      setup.ncut[0] = 1;
-+      setup.cut[0][0] = 64;
++      setup.cut[0][0] = 96;
 +      set_strides(setup, 9, 1, 0, 0);
-+      boxes = '{make_box(0, 68, 0, 1, 0, 1, 0, 0), make_box(64, 6, 0, 1, 0, 1, 0, 0)};
++      boxes = '{make_box(0, 100, 0, 1, 0, 1, 0, 0), make_box(96, 6, 0, 1, 0, 1, 0, 0)};
 +      merge_case("tile change", on, setup, boxes, 0);
 +
 +      // a peer change, and a dropped descriptor between two sub-blocks of one peer, do not merge
