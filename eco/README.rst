@@ -91,11 +91,18 @@ Make targets
      - build/resharder_eco, from build/resharder/final.* to a merged GDS
    * - top-eco-synth, top-eco-patch, top-eco-route
      - one stage of it
+   * - slice-eco
+     - build/resharder_slice_eco, from build/resharder_slice/final.* to a merged GDS and the slice's views
+   * - slice-eco-synth, slice-eco-patch, slice-eco-route
+     - one stage of it
    * - checks-top-eco
      - the own checks on build/resharder_eco with the slice it holds, in build/checks_top_eco
+   * - checks-slice-eco
+     - scan shift and reset state of build/resharder_slice_eco, in build/checks_slice_eco
 
-The top's ECO holds the slice named by ``TOP_ECO_SLICE_DIR``, the base slice until the slice's ECO revision
-exists.
+The top's ECO holds the slice named by ``TOP_ECO_SLICE_DIR``, by default the slice's ECO revision
+(build/resharder_slice_eco), so ``make slice-eco`` comes first. The top's sign-off configuration takes the same
+folder (``slice_dir``). ``TOP_ECO_SLICE_DIR=build/resharder_slice`` lays the top's ECO around the base slice.
 
 A level is added by one call of the ``eco_level`` template in eco/eco.mk:
 

@@ -8,8 +8,8 @@ ECO_SRC_INPUTS = $(sort $(shell find rtl tb model -type f)) $(wildcard $(ECO_PAT
 
 TOP_ECO_DIR = $(BUILD)/resharder_eco
 SLICE_ECO_DIR = $(BUILD)/resharder_slice_eco
-# the slice that the top's ECO holds: the base slice until the slice's ECO has written its views
-TOP_ECO_SLICE_DIR ?= $(SLICE_DIR)
+# the slice that the top's ECO holds: the slice's ECO revision, or the base slice with TOP_ECO_SLICE_DIR=$(SLICE_DIR)
+TOP_ECO_SLICE_DIR ?= $(SLICE_ECO_DIR)
 
 # patched copy of the sources
 # the patches apply in order, each only if present, and any reject or fuzz stops the build
@@ -110,3 +110,9 @@ $(SLICE_ECO_DIR)/views.stamp: $(SLICE_ECO_DIR)/eco.stamp FORCE
 	  $(SLICE_ECO_DIR)/views.log,for corner in SS TT FF; do \
 	    $(slice_eco_env) BUILD_DIR=$(SLICE_ECO_DIR) CORNER=$$corner VIEW_STAGE=eco $(place_and_route) flow/abstract.tcl || exit 1; done; \
 	  python3 flow/trim_abstract.py $(SLICE_ECO_DIR)/views/resharder_slice.raw.lef $(SLICE_ECO_DIR)/views/resharder_slice.lef)
+
+# the own checks on the slice's ECO revision: scan shift through its changed chains and reset state; flat timing,
+# skew and the SLVT share take the slice with the top in checks-top-eco
+.PHONY: checks-slice-eco
+checks-slice-eco:
+	$(MAKE) check-scan check-reset LEVEL=resharder_slice SLICE_DIR=$(SLICE_ECO_DIR) CHECKS_DIR=$(BUILD)/checks_slice_eco

@@ -1,9 +1,9 @@
 include = "signoff/resharder.limits.toml"
 design = "designs/resharder_eco.json"
 
-# the base slice's views and layout, until the slice's ECO revision has written its own
+# the four slices are the flit merge revision, with its own views and layout
 [vars]
-slice_dir = "build/resharder_slice"
+slice_dir = "build/resharder_slice_eco"
 slice_views = "$slice_dir/views"
 
 [files]
