@@ -10,15 +10,11 @@ gds = "build/resharder_slice_eco/final.gds"
 [frozen]
 start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the cells that the patch leaves without loads and removes and the four that the legalizer moved (both
+# the cells that the patch leaves without loads and removes and the seven that the legalizer moved (both
 # listed in build/resharder_slice_eco/reports/eco_changes.txt), and the new registers on their clock leaves
 except = [
-  "_34304_", "_34306_", "_37739_", "_37740_", "_37741_", "_38022_", "_38023_", "_52762_",
-  "_52763_", "_52770_", "_52776_", "_52777_", "_52785_", "_52791_", "_52792_", "_52793_",
-  "_52794_", "_52795_", "_52796_", "_52797_", "_52798_", "_52799_", "_52800_", "_52801_",
-  "_52806_", "_52807_", "_52808_", "_52809_", "_52812_", "_52813_", "_52814_", "_52815_",
-  "_55325_",
-  "_34757_", "_34761_", "rebuffer2287", "rebuffer4017",
+  "_36090_", "_36092_", "_38872_", "_38873_", "_39157_", "_39158_", "_56162_",
+  "_35842_", "_52642_", "_55104_", "_55166_", "_55222_", "rebuffer844", "rebuffer2105",
   "u_registers.flit_merge_q$_DFFE_PP_", "u_sequencer.extra_q$_DFFE_PP_",
   "u_sequencer.join_q$_DFFE_PP_", "u_sequencer.lane_saved_credits_q[0]$_DFFE_PP_",
   "u_sequencer.lane_saved_credits_q[1]$_DFFE_PP_", "u_sequencer.lane_saved_q$_DFFE_PP_",
@@ -40,7 +36,7 @@ except = [
   "u_sequencer.start_q[0]$_DFFE_PP_", "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
-reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), four base cells that the ECO's placement moved or resized in place (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
+reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), seven base cells that the ECO's timing repair resized and the legalizer moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
