@@ -239,6 +239,8 @@ foreach inst $new_flops {
 }
 
 # scan: each new register goes into the chain of its clock just ahead of the nearest register of that chain
+# that hangs under the same clock gate, since a register on a gated branch takes its clock later than one on
+# an ungated leaf and a scan path into it then fails hold by the difference (72 ps at FF into the packer's rows)
 set order {}
 set order_file [open [file join $base_dir scan_order.txt]]
 foreach line [split [string trimright [read $order_file] \n] \n] {
@@ -256,11 +258,23 @@ foreach line [split [string trimright [read $chains_file] \n] \n] {
 }
 close $chains_file
 
+set member_roots {}
+proc member_root {inst} {
+  global member_roots
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $member_roots $name]} {
+    dict set member_roots $name [clock_root $net]
+  }
+  return [dict get $member_roots $name]
+}
+
 foreach inst $new_flops {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
+  set root [dict get $clock_roots [$inst getName]]
   set nearest {}
   dict for {chain members} $order {
     if {[dict get $chain_clock $chain] ne $port} {
@@ -269,7 +283,7 @@ foreach inst $new_flops {
     set position 0
     foreach name $members {
       set other [$block findInst $name]
-      if {$other ne "NULL"} {
+      if {$other ne "NULL" && [member_root $other] eq $root} {
         set gap [distance $inst $other]
         if {$nearest eq {} || $gap < [lindex $nearest 0]} {
           set nearest [list $gap $other $chain $position]
@@ -279,7 +293,7 @@ foreach inst $new_flops {
     }
   }
   if {$nearest eq {}} {
-    error "eco: no scan chain on $port for [$inst getName]"
+    error "eco: no scan register under clock $root for [$inst getName]"
   }
   lassign $nearest gap next chain position
   set previous [[$next findITerm SI] getNet]
