@@ -326,6 +326,15 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 1.74%
      - PASS, 29 checks
+   * - 16, ECO 2
+     - slice
+     - 7e0a4ed
+     - +36.3
+     - +3.7
+     -
+     - 0
+     - not run
+     - FAIL, equiv and goals, of slack, electrical, frozen, equiv and goals
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +382,13 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        by 11.5, and the top's sign-off setup falls from +9.6 to +5.1 ps on
        flit3_ready into u_slice3. Both levels passed, the slice ahead of the
        top in the same build.
+   * - 16, ECO 2
+     - The flit merge laid onto the routed slice of run 16 (ECO 2 in the
+       slice: flit merge). The hold repair added 505 buffers for one
+       endpoint, so the revision has 724 cells added or moved against 300,
+       and equiv fails on 18 registers of the merge decision that the patch
+       left with the base's cones. The top's ECO revisions were not laid on
+       run 16.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
