@@ -111,6 +111,26 @@ of the base slice: all five chains shift as listed (chain 2 at 10,433), 10 of
 all levels) pass. ``make checks-top-eco-bad-inputs`` runs the scan check with
 the base's chain lengths, which fails chain 2 on its length as it must.
 
+On the base of run 16
+---------------------
+
+The patch applies unchanged to the present base. ``make top-eco`` was started
+on the top of run 16, rebuilt in the same build folder, with four slices of
+ECO 2 (ECO 2 in the slice: flit merge), at commit 7e0a4ed. Its patch grew far
+beyond that of run 15:
+
+::
+
+   16384 patterns: 12352 random, 4032 that set 192 of 193 nets the random ones left constant, 1 of them not set within the search's budget
+   274 points, 0 sinks connected to copied cones, 527 new cells, 325123 trials
+   patch build/resharder_eco/patch/patch.txt: 527 cells added (1 registers), 607 removed, 382 base nets reused, 1314 s
+
+With 527 cells added before any repair the revision cannot meet the limit of
+300 cells added or moved on this base. Why two points mended all differences
+on run 15 and 274 are needed here was not found. The layout, its [frozen]
+list, the sign-off, the own checks and the picture were not finished, so the
+figures above stay those of run 15.
+
 Open points
 -----------
 
