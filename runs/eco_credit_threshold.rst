@@ -126,10 +126,17 @@ beyond that of run 15:
    patch build/resharder_eco/patch/patch.txt: 527 cells added (1 registers), 607 removed, 382 base nets reused, 1314 s
 
 With 527 cells added before any repair the revision cannot meet the limit of
-300 cells added or moved on this base. Why two points mended all differences
-on run 15 and 274 are needed here was not found. The layout, its [frozen]
-list, the sign-off, the own checks and the picture were not finished, so the
-figures above stay those of run 15.
+300 cells added or moved on this base. The layout finished, and its reports/eco_figures.txt
+reads 9,007 cells added (8,480 of them by the repair), 607 removed, setup at
+-219.0 ps (TNS -44,204.4 ps) and hold at -121.4 ps on the router's extraction,
+so it was not taken to sign-off. Why two points mended all differences
+on run 15 and 274 are needed here was not found. Its [frozen] list, the sign-off, the own
+checks and the picture were not made, so the figures above stay those of
+run 15.
+
+The bench of the ECO top (``--only lock,design,bench``) passed 16 of 16 items
+with the twelve runs that include ``credit_reserve`` and ``flit_merge``, and
+its figures equal the base's (9 cycles, 16.09 B per cycle).
 
 Open points
 -----------
