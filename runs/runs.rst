@@ -387,8 +387,9 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        slice: flit merge). The hold repair added 505 buffers for one
        endpoint, so the revision has 724 cells added or moved against 300,
        and equiv fails on 18 registers of the merge decision that the patch
-       left with the base's cones. The top's ECO revisions were not laid on
-       run 16.
+       left with the base's cones. ECO 1 laid onto the top of run 16 around
+       these slices added 9,007 cells and missed setup by 219 ps, and was
+       not judged (ECO 1 at the top: credit threshold).
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
