@@ -103,7 +103,21 @@ would have run them.
    OPEN  goals        3 of 5 items passed, 0 s
    SIGNOFF FAIL resharder_slice (not signed off): 26 passed; failed: ir; open: goals
 
-The drop sits at two BUFx12f leaf clock buffers that the tree stage placed in
+The top's sign-off then failed on two items besides its open goals:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 1699 s
+           fail slew/func/TT: 64.814 ps (at most 60), ring_out_data_q[3]$_DFF_P_/CLK; 5 of 3882 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail resharder_slice: build/signoff/resharder_slice/report.json says FAIL
+   SIGNOFF FAIL resharder (not signed off): 26 passed; failed: clocks, levels; open: goals
+
+The ring clock's slew at the north strip's ring output register was not
+traced; run 15 held it within 60 ps. Both items are listed in
+signoff/pending. The own checks all passed on these layouts.
+
+The slice's drop sits at two BUFx12f leaf clock buffers that the tree stage placed in
 the top row of a macro channel, under the north edge, at 104.0 and 112.8 um.
 Run 15 read 0.72% on the same grid, and the first whole run of run 16, on the
 outline that the changed RTL derived (0.3% larger), passed at under 1%. The

@@ -326,6 +326,24 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 1.74%
      - PASS, 29 checks
+   * - 16
+     - slice
+     - 24a3c6c
+     - +32.2
+     - +9.0
+     -
+     - 0
+     - 1.35%
+     - FAIL: ir (1.35% of VDD against 1%); goals open
+   * - 16
+     - top
+     - 24a3c6c
+     - +3.0
+     - +11.5
+     - +3.0
+     - 0
+     - 1.74%
+     - FAIL: clocks (ring_clk slew 64.8 ps at TT), levels; goals open
    * - 16, ECO 2
      - slice
      - 7e0a4ed
@@ -382,6 +400,15 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        by 11.5, and the top's sign-off setup falls from +9.6 to +5.1 ps on
        flit3_ready into u_slice3. Both levels passed, the slice ahead of the
        top in the same build.
+   * - 16
+     - Both levels, from ``make signoff`` in a clean checkout (Closure of the
+       base). Two-entry port buffers, reads that wait for their own last line,
+       whole-height sub-blocks read across planes, and the slice held to its
+       outline of RTL freeze. The column run meets 32 B per cycle; the bench's
+       figures over every run miss both targets (9 cycles, 16.09 B per cycle)
+       and are listed. The slice failed on IR drop at two leaf clock buffers in
+       a macro channel, and make stopped there; the top and the own checks were
+       run after it in the same build.
    * - 16, ECO 2
      - The flit merge laid onto the routed slice of run 16 (ECO 2 in the
        slice: flit merge). The hold repair added 505 buffers for one
@@ -393,7 +420,6 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
-checks of run 15 are in runs/excerpts. runs/signoff.csv holds the figures of
-the last recorded sign-off of each level and is written by ``signoff run
---record`` (slice run 13, whose layout run 15 signed off again unrecorded,
-and top run 15).
+checks of runs 15 and 16 are in runs/excerpts. runs/signoff.csv holds the
+figures of the last recorded sign-off of each level and is written by
+``signoff run --record``: both levels of run 16.

@@ -1,31 +1,31 @@
 name,figure,value
 resharder,bench_slice_bytes_per_cycle,32
 resharder,bench_slice_latency_cycles,2
-resharder,cell_area_um2,4203.15
+resharder,cell_area_um2,4305.17
 resharder,core_area_um2,91468.7
 resharder,die_area_um2,91468.7
 resharder,excepted_endpoints,384
 resharder,exceptions,16
-resharder,hold_slack_ns,0.009809
+resharder,hold_slack_ns,0.011459
 resharder,max_delays_ns,4.952
 resharder,period_ns,0.952
-resharder,power_mw,312.467
-resharder,setup_slack_ns,0.005133
-resharder,synth_cells,16907
-resharder,timed_endpoints,21638
-resharder,wire_length_um,260843
+resharder,power_mw,319.537
+resharder,setup_slack_ns,0.002989
+resharder,synth_cells,18071
+resharder,timed_endpoints,21650
+resharder,wire_length_um,266696
 resharder_slice,bench_slice_bytes_per_cycle,32
 resharder_slice,bench_slice_latency_cycles,2
-resharder_slice,cell_area_um2,7194.88
+resharder_slice,cell_area_um2,7141.11
 resharder_slice,core_area_um2,17860.5
 resharder_slice,die_area_um2,17860.5
 resharder_slice,excepted_endpoints,264
 resharder_slice,exceptions,16
-resharder_slice,hold_slack_ns,0.008618
+resharder_slice,hold_slack_ns,0.009021
 resharder_slice,max_delays_ns,0.952
 resharder_slice,period_ns,0.952
-resharder_slice,power_mw,67.0286
-resharder_slice,setup_slack_ns,0.041215
-resharder_slice,synth_cells,32256
-resharder_slice,timed_endpoints,40420
-resharder_slice,wire_length_um,347339
+resharder_slice,power_mw,68.5493
+resharder_slice,setup_slack_ns,0.032213
+resharder_slice,synth_cells,32665
+resharder_slice,timed_endpoints,40416
+resharder_slice,wire_length_um,349479
