@@ -9,6 +9,38 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
 
+# leaf buffers near their registers
+# the tree builder can leave a leaf buffer far from its registers (130 um at the top's north strip in run 16, with
+# 65 ps of slew at TT), so such a leaf goes to the middle of its registers, where the final legalization finds a
+# site. A leaf that drives a block's clock pin stays.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} { set net [$term getNet] }
+  }
+  set xs {}
+  set ys {}
+  set registers 1
+  foreach term [$net getITerms] {
+    if {[$term getInst] eq $inst} continue
+    if {[[[$term getInst] getMaster] isBlock]} { set registers 0 }
+    lassign [$term getAvgXY] found sink_x sink_y
+    lappend xs $sink_x
+    lappend ys $sink_y
+  }
+  set box [$inst getBBox]
+  set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  if {$registers && abs($centre_x - [$box xMin]) + abs($centre_y - [$box yMin]) > $cts_leaf_distance * $dbu} {
+    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    incr moved
+  }
+}
+puts "leaf buffers moved to their registers: $moved"
+
 # delay cells ahead of the blocks' clock pins
 # the tree brings a block's clock pin in time for the block's latest register, by the view's longest clock tree
 # path, while the port budgets of both levels count from the mean arrival of their registers. Each block's clock pin

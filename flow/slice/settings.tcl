@@ -59,6 +59,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_max_slew 50
+set cts_leaf_distance 20
 set cts_block_clock_balance {}
 set cts_block_clock_stages 0
 set cts_block_clock_cells {}

@@ -87,6 +87,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_max_slew 50
+set cts_leaf_distance 20
 # the delay cells at the slices' clock pins: the balance reads each slice's mean insertion at the pin's own slew,
 # so weaker cells serve as well as strong ones and give finer steps
 set cts_block_clock_balance {u_slice*/core_clk core_clk}
