@@ -1191,6 +1191,12 @@ straps. The top uses the same grid in its own regions and adds M7 straps over
 the whole die, which reach the slices' M6 pins. The top's supply pins are its
 M7 straps.
 
+The M5 straps of the slice stand at 2.7 um, half the top's pitch. The banks'
+halos cut every strap that touches them, so at the core's pitch a channel
+between two banks kept one VDD strap, and its rows drew their current up to
+5 um along the M1 and M2 rails. Leaf clock buffers at the far end of such a
+row gave 1.35% of drop in run 16 against the slice's 1%.
+
 Static IR drop is limited to 3% of the supply per rail in total. The drops of
 the two levels add, so 1% is given to the slice and 2% to the top, which
 carries the current of all four slices. The macros are taken as 1.5 mW per

@@ -24,7 +24,9 @@ set pins_south_east {tile_* ring_in_* ring_out_* scan_*}
 set grid_rail_pitch 0.54
 set grid_m5_width 0.12
 set grid_m5_spacing 0.072
-set grid_m5_pitch 5.4
+# the banks' halos cut the core's straps at the channel edges, which left a channel's rows up to 5 um from their
+# one VDD strap (1.35% of drop at two leaf clock buffers in run 16), so the straps stand twice as dense as the top's
+set grid_m5_pitch 2.7
 set grid_m5_offset 0.300
 set bank_m5_pitch 1.08
 set bank_m5_offset 1.08
