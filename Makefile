@@ -236,15 +236,22 @@ include checks/checks.mk
 # hand-off views of both levels for integration
 include flow/handoff.mk
 
-# sign-off of both levels from a clean checkout: the layout to GDS, the sign-off command on the slice and then on
-# the top, and the project's own checks
-.PHONY: signoff
+# sign-off of both levels of both revisions from a clean checkout: the base's layout to GDS, the sign-off command
+# on the slice and then on the top, and the project's own checks; then the same for the ECO revision, laid onto
+# the base's routed databases
+.PHONY: signoff signoff-base signoff-eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
 SIGNOFF_FLAGS ?=
-signoff: slice top pictures
+signoff: signoff-base signoff-eco
+signoff-base: slice top pictures
 	signoff run signoff/resharder_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/resharder.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	python3 tests/own_checks.py THREADS=$(THREADS)
+signoff-eco: signoff-base
+	$(MAKE) THREADS=$(THREADS) slice-eco top-eco
+	signoff run signoff/resharder_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/resharder_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) THREADS=$(THREADS) checks-slice-eco checks-top-eco
 
 # functional ECOs on the routed databases
 include eco/eco.mk
