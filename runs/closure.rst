@@ -191,3 +191,104 @@ runs from the north edge through the east port strip to the command buffer
 in the middle band, which the trial on the larger slice read with more
 margin; it was not traced further. The aim of 20 ps of setup and 10 ps of
 hold on every port path is therefore not met.
+
+Run 17
+------
+
+Run 17 took the two misses of run 16 to their causes and rebuilt both levels
+with ``make THREADS=8 signoff-base SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 31af8f7 with an empty build folder. The RTL is that of run
+16. Both levels end in SIGNOFF OPEN, with the two bench goals as the only open
+items, and the own checks all pass.
+
+The slice's drop came from its grid, not from the clock tree alone. The banks'
+halos cut every M5 strap that touches them, and at the core's pitch of 5.4 um
+the VDD strap at each channel's east edge fell inside the halo. The channel of
+banks 4 and 5 kept one VDD strap, at 108.5 um, so its rows drew their current
+up to 5 um along the M1 and M2 rails, and the two leaf buffers at 113.2 um sat
+at the far end. A trial that moved every clock buffer out of the channels read
+1.14%, because the next clock buffer then stood at the channel's foot, where
+the same strap is cut. A trial with the slice's M5 straps at 2.7 um read
+0.62%, and that grid is now the slice's.
+
+The ring clock's leaf at the north strip was placed by the tree builder at
+198.0 um, 108 um from the middle of its six registers, and was fed from a
+buffer at 2.9 um. After the tree is built, the clock stage now moves a leaf
+buffer that stands more than 20 um from the middle of its registers to that
+middle, and leaves the leaves that drive a slice's clock pin alone. It moved
+two leaves at the top and one in the slice. The worst clock slew at TT fell
+to 47.1 ps, at ``ring_out_valid_q``.
+
+::
+
+   PASS  ir           2 of 2 items passed, 1128 s
+   OPEN  goals        3 of 5 items passed, 0 s
+   SIGNOFF OPEN resharder_slice (not signed off): 27 passed; open: goals
+   PASS  ir           2 of 2 items passed, 612 s
+   PASS  clocks       16 of 16 items passed, 1637 s
+   SIGNOFF OPEN resharder (not signed off): 27 passed; open: levels, goals
+
+The top's levels item is open because the slice's verdict is OPEN, not PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 16
+     - Run 17
+     - Source
+   * - Slice IR drop, VDD
+     - 1.35%
+     - 0.62%
+     - sign-off
+   * - Top IR drop, VSS (worst rail)
+     - 1.74%
+     - 1.74%
+     - sign-off
+   * - Top clock slew at TT (ps)
+     - 64.8
+     - 47.1
+     - sign-off
+   * - Slice setup, func SS (ps)
+     - +32.2
+     - +43.5
+     - sign-off
+   * - Slice hold, FF (ps)
+     - +9.0
+     - +9.8
+     - sign-off
+   * - Top setup, func SS (ps)
+     - +3.0 (cmd_tdata)
+     - +12.9 (credit_peer[6])
+     - sign-off
+   * - Top hold, FF (ps)
+     - +11.5
+     - +11.5
+     - sign-off
+   * - Credit tracker compare into the descriptor queues, setup SS (ps)
+     - +68.4, in a trial
+     - +96.4
+     - timing session on the routed top
+   * - Flat timing, setup SS / hold FF (ps)
+     - +3.0 / +8.8
+     - +7.6 / +11.3
+     - own check
+   * - Power, workload at TT (mW)
+     - 68.5 slice, 319.5 all levels
+     - 68.5 slice, 319.0 all levels
+     - sign-off
+   * - SLVT share of cells
+     - 2.7% slice, 13.5% top
+     - 3.8% slice, 7.3% top
+     - own check
+
+The tracker's compare figure comes from a timing session on the top's routed
+database with the router's extraction (report_checks from
+``u_tracker.head_credits`` into the descriptor queues), not from the
+sign-off's own timing. The top's worst path is now the credit return input
+``credit_peer`` into the tracker's return select, a port path of +12.9 ps,
+and the command input reads above it. The aim of 20 ps of setup on every
+port path is still not met. At the top, hold is above 10 ps on every path.
+The slice's worst hold, +9.8 ps, is on an internal scan path, and its port
+paths were not read on their own.

@@ -353,6 +353,24 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - not run
      - FAIL, equiv and goals, of slack, electrical, frozen, equiv and goals
+   * - 17
+     - slice
+     - 31af8f7
+     - +43.5
+     - +9.8
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed), 27 checks passed
+   * - 17
+     - top
+     - 31af8f7
+     - +12.9
+     - +11.5
+     - +7.6
+     - 0
+     - 1.74%
+     - OPEN: levels (the slice's OPEN), goals (listed), 27 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +435,15 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        left with the base's cones. ECO 1 laid onto the top of run 16 around
        these slices added 9,007 cells and missed setup by 219 ps, and was
        not judged (ECO 1 at the top: credit threshold).
+   * - 17
+     - Both levels, from ``make signoff-base`` in a clean checkout (Closure of
+       the base, Run 17). The slice's M5 straps at 2.7 um, since the banks'
+       halos left a channel's rows on one VDD strap, and leaf clock buffers
+       far from their registers moved to them after the tree. Both levels
+       end OPEN with only the listed bench goals; the own checks pass.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
-checks of runs 15 and 16 are in runs/excerpts. runs/signoff.csv holds the
+checks of runs 15 to 17 are in runs/excerpts. runs/signoff.csv holds the
 figures of the last recorded sign-off of each level and is written by
-``signoff run --record``: both levels of run 16.
+``signoff run --record``: both levels of run 17.
