@@ -97,10 +97,10 @@ index 7b96c7f..feed07f 100644
  endmodule
 diff --git a/tb/resharder_tb_credit.svh b/tb/resharder_tb_credit.svh
 new file mode 100644
-index 0000000..ac10f7f
+index 0000000..00e1055
 --- /dev/null
 +++ b/tb/resharder_tb_credit.svh
-@@ -0,0 +1,156 @@
+@@ -0,0 +1,174 @@
 +
 +  // credit threshold revision
 +  task automatic set_credit_reserve(bit on);
@@ -150,10 +150,9 @@ index 0000000..ac10f7f
 +    return flits_taken[0] != taken || nic_have_first[0];
 +  endfunction
 +
-+  // a descriptor of three flits waits one credit short of its threshold, then issues as the last credit lands
-+  task automatic threshold_case(bit on, int unsigned peer, ref int edges[$]);
++  // a descriptor waits one credit short of its threshold, then issues as the last credit lands
++  task automatic threshold_case(bit on, int unsigned peer, ref int edges[$], input int unsigned flits = 3);
 +    resharder_config setup = new();
-+    int unsigned flits = 3;
 +    int unsigned need = flits + (on ? 2 : 0);
 +    string state = on ? "credit_reserve set" : "credit_reserve clear";
 +    longint taken;
@@ -204,8 +203,8 @@ index 0000000..ac10f7f
 +    int clear_edges[$];
 +    int set_edges[$];
 +    nic_setup(40, 0, 15, 100);
-+    capacity[20] = 0;
-+    capacity[21] = 0;
++    for (int p = 20; p < 26; p++)
++      capacity[p] = 0;
 +    sources(0, 0);
 +    bring_up(40.0);
 +    check_identity();
@@ -226,6 +225,25 @@ index 0000000..ac10f7f
 +          fail($sformatf("threshold case %0d: %0d edges from the return to the flit with credit_reserve set, %0d clear", i,
 +                         set_edges[i], clear_edges[i]));
 +    end
++
++    // the threshold with the bit set for descriptors of 1, 2, 5 and 8 flits
++    begin
++      int unsigned sizes[4] = '{1, 2, 5, 8};
++      foreach (sizes[i]) begin
++        int size_edges[$];
++        threshold_case(1, 22 + i, size_edges, sizes[i]);
++        if (size_edges.size() != 3)
++          fail($sformatf("the threshold case of %0d flits timed %0d flits, expected 3", sizes[i], size_edges.size()));
++      end
++    end
++
++    // cut values above 255 read back at index 7 of every axis
++    for (int axis = 0; axis < 3; axis++)
++      ring_write(0, ADDRESS_CUT + 16 * axis + 7, 32'h0100 + 32'(85 * axis));
++    for (int axis = 0; axis < 3; axis++)
++      ring_post_read(0, ADDRESS_CUT + 16 * axis + 7);
++    ring_post_read(0, ADDRESS_ID);
++    ring_idle();
 +
 +    // mixed traffic with the bit set, and a core reset that clears it
 +    // a pool of 35 leaves a sub-block of 32 flits one credit to spare, so counts run low enough for the reserve to matter
