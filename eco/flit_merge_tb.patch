@@ -222,10 +222,10 @@ index feed07f..8c01c0b 100644
  endmodule
 diff --git a/tb/resharder_tb_merge.svh b/tb/resharder_tb_merge.svh
 new file mode 100644
-index 0000000..aaef605
+index 0000000..675e34f
 --- /dev/null
 +++ b/tb/resharder_tb_merge.svh
-@@ -0,0 +1,274 @@
+@@ -0,0 +1,307 @@
 +
 +  // flit merge revision
 +  function automatic void merge_reset(int s);
@@ -415,6 +415,38 @@ index 0000000..aaef605
 +    quiesce();
 +  endtask
 +
++  // the next block's descriptor is in the slice and its tile bound but not complete when the block ahead decides
++  // its last sub-block, which is then sent padded although the next sub-block has its peer
++  task automatic bound_tile_case(bit on);
++    resharder_config setup = new();
++    tb_job first;
++    tb_job second;
++    longint taken;
++    setup.ncut[0] = 2;
++    setup.cut[0][0] = 8;
++    setup.cut[0][1] = 16;
++    set_strides(setup, 13, 1, 0, 0);
++    quiesce();
++    write_config(setup);
++    taken = flits_taken[0];
++    first = add_job(make_box(0, 21, 0, 1, 0, 1, 0, 0));
++    first.hold = 40;
++    second = add_job(make_box(16, 5, 0, 2, 0, 1, 0, 0));
++    second.hold = 1000000;
++    while (first.last_edge < 0)
++      @(posedge core_clk);
++    wait_cycles(300);
++    if (second.block_taken != 0)
++      fail("bound tile: the second block was not held back");
++    if (flits_taken[0] != taken + 3)
++      fail($sformatf("bound tile: %0d flits left while the next tile was incomplete, expected 3", flits_taken[0] - taken));
++    else if (on && (merge_bytes[0].size() == 0 || merge_bytes[0][merge_bytes[0].size()-1] != 40))
++      fail("bound tile: the partial flit did not leave padded at 40 bytes");
++    second.hold = 0;
++    block_refresh[0] = 1;
++    quiesce();
++  endtask
++
 +  task automatic test_flit_merge();
 +    resharder_config setup;
 +    resharder_command boxes[$];
@@ -469,6 +501,7 @@ index 0000000..aaef605
 +      merge_case("dropped descriptor", on, setup, boxes);
 +
 +      late_tile_case(on);
++      bound_tile_case(on);
 +      check_registers();
 +    end
 +
