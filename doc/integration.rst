@@ -5,11 +5,17 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 199.044 x 459.540 um in ASAP7 with four copies of the hardened partition
 ``resharder_slice`` (189.000 x 94.500 um) inside it. The chip places and times
 the top. The slice's views are delivered as well, because the top's views rest
-on them and a flat analysis of the top needs them. Both levels are those of
-run 15 of Runs, which both passed sign-off (SIGNOFF PASS, 28 checks for the
-slice and 29 for the top). Figures in this document come from run 15 unless
-another source is named, such as the sign-off's report of each level, the
-delivered views, or the hand-off check described in Timing the block.
+on them and a flat analysis of the top needs them.
+
+Both levels are those of run 17 of Runs, built from commit 31af8f7, and
+neither is signed off. The sign-off ends in SIGNOFF OPEN at both levels, with
+27 checks passed at each. The only failing items are the bench's latency and
+throughput goals, which signoff/pending lists, and at the top the levels item,
+which stays open while the slice's verdict is OPEN (Open items). Figures in
+this document come from run 17 unless another source is named. They were read
+from the sign-off's report of each level, the own checks, the level folders
+and the delivered views of run 17, and from the hand-off check described in
+Timing the block.
 
 Hand-off views
 --------------
@@ -50,19 +56,24 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with. The top's are written the same way from the top's final database, with
-the slice's views of the same revision for the four copies.
+with, and in run 17 they are the same files byte for byte. The top's are
+written the same way from the top's final database, with the slice's views of
+the same revision for the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
 set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
 8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
-TT and FF. Min and max RC are therefore the same, and the corners differ only
-in their cells. The delivered SPEF and netlist of both levels are the same as
-the sign-off's of run 15, byte for byte apart from the SPEF's date line. The Liberty
-views are written on the layout flow's own extraction, which reads a clock
-path to a slice's pin up to 11.8 ps earlier than the sign-off's (run 13 in
-Runs).
+TT and FF. The three delivered SPEF files of a level are therefore identical,
+min and max RC are the same, and the corners differ only in their cells.
+
+In run 17 the delivered SPEF of both levels is the sign-off's, byte for byte
+apart from the SPEF's date line. The delivered netlist and GDS of both levels
+are the files that the sign-off read, byte for byte, and every file of the
+revision's folder matches its line in ``SHA256SUMS``. The Liberty views are
+written on the layout flow's own extraction. In run 13 that extraction read a
+clock path to a slice's pin up to 11.8 ps earlier than the sign-off's (Runs).
+This gap was not measured again for run 17.
 
 Outline and pins
 ----------------
@@ -70,9 +81,11 @@ Outline and pins
 Every signal pin is on the outline, on M4 on the west and east edges and on
 M5 on the north and south edges. The abstract obstructs every layer up to the
 level's top routing layer over the whole outline, M7 at the top and M6 in the
-slice, so the chip routes over the top on M8 and M9 only. Stretches are
-measured from the south end of an edge, or from the west end of the north and
-south edges, in the delivered LEF.
+slice, so the chip routes over the top on M8 and M9 only. A stretch runs
+from the centre of an edge's first pin to that of its last, measured from the
+south end of the west and east edges and from the west end of the north and
+south edges. Pins, layers and stretches were read from the delivered LEF of
+run 17.
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +153,21 @@ Power pins
    * - Top
      - ``VDD``, ``VSS``
      - 19 straps each on M7, vertical and over the full height, 0.544 um wide
-       at a pitch of 10.8 um. The abstract also lists the M1 and M2 rails and
-       the M6 straps, which the chip does not reach.
+       at a pitch of 10.8 um. The abstract also lists the ends of the M1 and
+       M2 rails and of the M6 straps at the west and east edges, which the
+       chip does not reach.
    * - Slice
      - ``VDD``, ``VSS``
      - 18 straps each on M6, horizontal and over the full width, 0.288 um wide
-       at a pitch of 5.4 um. The top's M7 straps reach them.
+       at a pitch of 5.4 um. The top's M7 straps reach them. The abstract also
+       lists the ends of the M1 and M2 rails at the west and east edges.
+
+The slice's M5 straps stand at 2.7 um for each supply from run 17 on, where
+they stood at 5.4 um before, and closer over the bank macros. They lie under
+the abstract's obstruction and are not pins. The pins in the table above were
+read from the delivered LEF of run 17, and the sign-off's IR analysis of run 17
+fed each level over them (54 shapes of each supply on M6 in the slice, which
+are its 18 straps and their ends, and 19 on M7 at the top).
 
 Static IR drop is limited to 3% of the supply per rail for both levels
 together. The specification gives 1% to the slice and 2% to the top, which
@@ -158,16 +180,19 @@ drop to the top's M7 straps within its own budget.
 
    * - Level
      - Share of the drop
-     - Measured, run 15
-     - Power in the workload, run 15 (TT)
+     - Measured, run 17, worst rail
+     - Power in the workload, run 17 (TT)
    * - Slice
      - 1%
-     - 0.72% (5.0 mV)
-     - 67.0 mW each
+     - 0.62% (4.3 mV, ``VDD``)
+     - 68.5 mW each
    * - Top, with its slices
      - 2%
-     - 1.74% (12.2 mV)
-     - 312.5 mW all levels
+     - 1.74% (12.2 mV, ``VSS``)
+     - 319.0 mW all levels
+
+The other rail reads 0.38% (2.7 mV, ``VSS``) in the slice and 1.64% (11.5 mV,
+``VDD``) at the top.
 
 The drop is static, with the power of the bench's workload run and the
 register files at the power that the sign-off configuration assigns them
@@ -211,38 +236,44 @@ the block's clock port plus this insertion delay.
      - Skew (ps)
      - Slew, TT (ps)
    * - Top, ``core_clk``
-     - 511.6
-     - 359.2
-     - 273.1
-     - 42.7
-     - 52.1
+     - 493.0
+     - 345.2
+     - 261.2
+     - 29.4
+     - 47.1
    * - Top, ``ring_clk``
-     - 415.3
-     - 298.6
-     - 230.9
+     - 445.6
+     - 321.0
+     - 249.7
      -
      -
    * - Slice, ``core_clk``
-     - 318.3
-     - 225.5
-     - 173.4
-     - 26.1
-     - 37.7
+     - 292.0
+     - 206.3
+     - 158.1
+     - 23.8
+     - 34.0
    * - Slice, ``ring_clk``
-     - 89.9
-     - 62.4
-     - 47.0
+     - 88.6
+     - 61.7
+     - 46.6
      -
      -
 
-The figures are those of the sign-off's report of run 15. Skew and clock-pin
-slew are the sign-off's figures of each level's own registers, given in the
-``core_clk`` row, and the top's figures count its own registers only. The
-slices' registers stand 14.1 ps before to 1.2 ps after the top's mean in flat
-timing (run 15, First full pass in Runs). A design that places the slice on
-its own must balance the slice's clock pin at the pin's slew. Its mean
-insertion at SS is 297.3 ps from an ideal edge and 311.8 ps from a 40 ps edge
-(the slice's views of run 15).
+The figures are those of the sign-off's report of run 17, the same in both
+modes. Skew and clock-pin slew are the sign-off's figures of each level's own
+registers and are given once, in the ``core_clk`` row. Skew is the widest
+spread of arrivals over both clocks, both modes and every corner, and slew is
+the worst at TT over both clocks. The top's worst slew, 47.1 ps, is at
+``ring_out_valid_q``, a ``ring_clk`` register. The top's figures count its own
+registers only.
+
+In flat timing the mean arrival of each slice's ``core_clk`` registers stands
+0.1 to 1.2 ps after the mean of the top's own registers at SS, and 5.7 to
+13.0 ps after it at FF (own skew check of run 17). A design that places the
+slice on its own must balance the slice's clock pin at the pin's slew. Its
+mean insertion at SS is 278.6 ps from an ideal edge and 293.2 ps from a 40 ps
+edge (the slice's views of run 17).
 
 Resets and modes
 ----------------
@@ -268,8 +299,13 @@ removal check on the raw input, because the synchronizers release them. After
 stay 0 up to the third ``core_clk`` edge at least, and the NIC may return
 credits from the third ``core_clk`` edge on. After ``ring_rst_n`` rises, the
 ring master may drive the first byte of a packet from the third ``ring_clk``
-edge on. Interface of the activation resharder, section Resets, gives the
-effect of each reset.
+edge on. Interface of the activation resharder, section Resets, gives these
+rules and the effect of each reset.
+
+The own reset check of run 17 found every control output at 0 in reset and
+known after it, 5 of 5 in the slice and 10 of 10 at the top. The check does
+not count edges, so the edge counts above are the Interface's and were not
+measured in run 17.
 
 Port budgets
 ------------
@@ -324,7 +360,9 @@ The slice's own budgets, for an analysis of the slice alone, are the top's
 plus 25 ps across the top for activations (405 ps) and flits (505 ps), and
 500 ps for the descriptor and tile ports. Its scan ports have a bound of
 952 ps in ``func``. Specification of the activation resharder, section Port
-budgets, derives them.
+budgets, derives them. The budgets are set by the constraints and do not
+follow from the layout. Every figure of this section was read again from the
+delivered SDC of run 17.
 
 Timing the block
 ----------------
@@ -343,9 +381,10 @@ the time it is read. The hand-off SDC names that register as the reference
 pin of each clock, picked with all three corners loaded, so that it is the
 register nearest the mean at every corner at once. The sign-off reads the
 constraints at one corner per session and so picks a register per corner,
-and its pins' clock arrivals differ from the file's by up to about a
-picosecond. A port's paths therefore time up to that much apart from the
-sign-off's with this file, while paths between registers time the same.
+and in run 17 its pins' clock arrivals differ from the file's by up to
+1.7 ps (Hand-off check). A port's paths therefore time up to that much apart
+from the sign-off's with this file, while paths between registers time the
+same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -353,9 +392,10 @@ clock arcs are conditional on ``ENA`` and ``SE``, and the timer drops such an
 arc once ``scan_en`` is held at 1, so the slice's gated registers have no
 clock there. The sign-off and the hand-off check time with copies of those
 files in which the arcs are unconditional (``flow/handoff_liberty.py``). The
-enable keeps its own clock gating check. The layout tool is not affected:
-its flat timing of run 15 sees as many clocked registers in ``shift`` as in
-``func``.
+enable keeps its own clock gating check. The layout tool is not affected.
+The own flat timing check runs in it, and in run 17 it clocks as many
+registers in ``shift`` as in ``func`` (3,743 at the top and 9,511 in each
+slice) and finds no register clock pin without a clock.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -379,10 +419,15 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
+The hand-off of run 17 was made by ``make handoff`` alone, so the bad inputs
+were not run on it.
 
-Every SDC passed all three tests on the layouts of run 15, with every kind of
-check that the sign-off timed matched at each corner. The figures with the
-file's own reference pins are these.
+Every SDC passed all three tests in the hand-off of run 17, made on the
+build of the sign-off, with every kind of check that the sign-off timed
+matched at each corner. The timer held the same constraints from either file,
+2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
+6,937 and 6,934 in the top's. The figures with the file's own reference pins
+are these.
 
 .. list-table::
    :header-rows: 1
@@ -394,23 +439,23 @@ file's own reference pins are these.
      - Largest slack change with the file's own pins
    * - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 1.135 ps (``core_clk``, FF)
-     - +1.139 ps (setup, FF)
+     - 1.540 ps (``core_clk``, SS)
+     - +1.542 ps (output hold, SS)
    * - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 1.135 ps (``core_clk``, FF)
-     - -1.092 ps (output setup, FF)
+     - 1.540 ps (``core_clk``, SS)
+     - +1.535 ps (output hold, SS)
    * - ``resharder.func.sdc``
      - 15 of 15
-     - 0.703 ps (``core_clk``, TT)
-     - -0.709 ps (setup, TT)
+     - 1.666 ps (``core_clk``, TT)
+     - +1.670 ps (setup, TT)
    * - ``resharder.shift.sdc``
      - 15 of 15
-     - 0.703 ps (``core_clk``, TT)
-     - +0.591 ps (output setup, SS)
+     - 1.666 ps (``core_clk``, TT)
+     - -1.595 ps (output hold, TT)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off timed no removal check at either level.
+corner. The sign-off of run 17 timed no removal check at either level.
 
 Scan chains
 -----------
@@ -435,9 +480,9 @@ every clock gate is then open.
      - Top, scan_in to scan_out
    * - 0
      - ``core_clk``
-     - 932
+     - 933
      - 2,374
-     - 10,428
+     - 10,429
    * - 1
      - ``core_clk``
      - 933
@@ -445,33 +490,35 @@ every clock gate is then open.
      - 10,433
    * - 2
      - ``core_clk``
-     - 932
-     - 2,375
-     - 10,432
+     - 933
+     - 2,374
+     - 10,429
    * - 3
      - ``core_clk``
-     - 933
+     - 934
      - 2,375
-     - 10,433
+     - 10,434
    * - 4
      - ``ring_clk``
      - 139
      - 108
      - 571
 
-The lengths are those of the layout of run 15 (``scan_chains.txt`` of each
-level), and the own scan check of run 15 shifted every chain at both levels.
-A chain of odd length returns its pattern inverted.
+The lengths are those of the layout of run 17 (``scan_chains.txt`` of each
+level, and the top's own flops in its scan order), and the own scan check of
+run 17 shifted every chain at both levels with these lengths. The order of
+the slices in each top chain was read from the delivered netlist of the top.
+A chain of odd length returns its pattern inverted, as the check found.
 
 Configuration ring
 ------------------
 
 The ring enters at ``ring_in``, passes the top's node (node 0) and then the
 nodes of ``u_slice0`` to ``u_slice3`` (nodes 1 to 4), and leaves at
-``ring_out`` through the top's output register. A byte takes six ``ring_clk``
-cycles from ``ring_in`` to ``ring_out``. Packets, node numbers and registers
-are given in Interface of the activation resharder, section Configuration
-ring.
+``ring_out`` through the top's output register. By the design a byte takes
+six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 17
+measures this figure. Packets, node numbers and registers are given in
+Interface of the activation resharder, section Configuration ring.
 
 ECO revisions
 -------------
@@ -517,12 +564,12 @@ flits that carry the data of two sub-blocks, which peers accept only from
 their next stepping, so it may be set only where every peer is of that
 stepping.
 
-Both revisions are being built. Their hand-off views come from the same make
-rules once the revision's build folders exist (``make handoff
-HANDOFF_REVISIONS="base eco"``, from ``build/resharder_slice_eco`` and
-``build/resharder_eco`` into ``build/handoff/eco/``). The figures below do
-not exist yet and are to be filled from the sign-off run of the ECO revision,
-which Runs will list after run 15.
+The hand-off views of the ECO revision come from the same make rules once
+the revision's build folders exist (``make handoff HANDOFF_REVISIONS="base
+eco"``, from ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
+``build/handoff/eco/``). No hand-off of the ECO revision is recorded. The ECO
+revision's figures are given in Runs and in its two run records in runs/,
+ECO 1 at the top: credit threshold and ECO 2 in the slice: flit merge.
 
 .. list-table::
    :header-rows: 1
@@ -532,27 +579,42 @@ which Runs will list after run 15.
      - Top
      - Slice
    * - Cells added or moved (at most 300)
-     - to be filled from the ECO revision's sign-off run
-     - to be filled from the ECO revision's sign-off run
+     - ECO 1 at the top: credit threshold
+     - ECO 2 in the slice: flit merge
    * - Sign-off verdict
-     - to be filled from the ECO revision's sign-off run
-     - to be filled from the ECO revision's sign-off run
+     - ECO 1 at the top: credit threshold
+     - ECO 2 in the slice: flit merge
    * - Setup and hold slack
-     - to be filled from the ECO revision's sign-off run
-     - to be filled from the ECO revision's sign-off run
+     - ECO 1 at the top: credit threshold
+     - ECO 2 in the slice: flit merge
    * - Static IR drop
-     - to be filled from the ECO revision's sign-off run
-     - to be filled from the ECO revision's sign-off run
+     - ECO 1 at the top: credit threshold
+     - ECO 2 in the slice: flit merge
    * - Hand-off check of each SDC
-     - to be filled from ``make handoff`` on the ECO revision
-     - to be filled from ``make handoff`` on the ECO revision
+     - No hand-off recorded
+     - No hand-off recorded
 
 Open items
 ----------
 
-signoff/pending lists no open sign-off item for run 15. These items are open
-for integration:
+signoff/pending lists the open sign-off items of run 17, each with its
+figures and cause. Both are misses of the bench's goals over every run, at
+both levels and in both ECO configurations:
 
+* Slice latency is 9 cycles against at most 8, for single-chunk planes
+  (1 x 1 x 3) in the narrow run.
+* Throughput per slice is 16.09 B per cycle against at least 32, for 2 x 2 x 4
+  sub-blocks in the narrow run, and 26.15 B per cycle in the random run's
+  resharding mix.
+
+The top's levels item is open only because the slice's verdict is OPEN.
+
+These items are open for integration:
+
+* The aim of 20 ps of setup on every port path is missed at the top. Its
+  worst port path, ``credit_peer`` into the credit tracker, has +12.9 ps at SS
+  in run 17. Hold is above 10 ps on every path of the top. The slice's port
+  paths were not read on their own in run 17.
 * The register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``) have
   no layout in the kit. The GDS holds them as empty cells of their LEF size,
   and the sign-off took them as black boxes in DRC and LVS. The chip must
@@ -566,13 +628,23 @@ for integration:
 * In the open timer, the kit's sequential Liberty must be used with the clock
   gates' arcs unconditional, or mode ``shift`` loses every gated register
   (Timing the block).
-* The ECO revisions' figures are to be filled, as listed in ECO revisions.
 
-The tests have the known weaknesses that the README lists for run 15, four
-mutants that survive the sign-off's mutant runs. At the top, ``!covered_q[item]`` stuck at 1 in the
-slice sequencer's ``first_open`` changes no output in any run, and the intake
-queue's full compare stuck at 1 drops ``cmd_tready`` for a cycle after a
-command, which no run's command rate shows. In the slice, ``lane_load`` stuck
-at 0 in the sequencer costs only throughput from a start of all ones, and
-``out_valid_q`` stuck at 1 in the tile intake's skid buffer makes the buffer
-take one beat fewer. The last three change timing only.
+The tests have the known weaknesses that the README lists. Two mutants
+survive the sign-off's mutant runs:
+
+* Survivor 29 of the top, in the base and in its ECO configuration.
+  ``!covered_q[item]`` stuck at 1 in the slice sequencer's ``first_open``, in
+  ``u_slice2``, changes ``first_open`` only in the flush cycle of a group of 8
+  rows or columns. A lockstep simulation of the narrow and random runs with
+  and without the mutant found no port of the top different in any cycle, and
+  the sign-off's proof did not decide it.
+* Survivor 26 of the ECO slice. ``emit_stop > emit_start`` stuck at 1 in the
+  reorder's ``emit`` changes only a flush read that repeats the end mark of a
+  row already closed. A lockstep simulation of the twelve runs of the ECO
+  slice's bench found no port of the top different. The reasoning is not
+  proved, and the sign-off's proof did not decide it.
+
+The README lists two more weaknesses. The flit pace is checked only for
+sub-blocks that start 8 or more cycles after their block's last beat, and the
+command stream's lead of 13 blocks per slice is a measured figure of the
+present buffers, not a derived one.
