@@ -238,9 +238,10 @@ foreach inst $new_flops {
   puts "eco: [$inst getName] on clock leaf [$leaf getName], beside [[lindex $nearest 1] getName]"
 }
 
-# scan: each new register goes into the chain of its clock just ahead of the nearest register of that chain
-# that hangs under the same clock gate, since a register on a gated branch takes its clock later than one on
-# an ungated leaf and a scan path into it then fails hold by the difference (72 ps at FF into the packer's rows)
+# scan: each new register goes into the chain of its clock just ahead of a register of that chain on the same clock
+# leaf if there is one, else the nearest under the same clock gate, since a register on a gated branch takes its
+# clock later than one on an ungated leaf and a scan path into it then fails hold by the difference (72 ps at FF
+# into the packer's rows)
 set order {}
 set order_file [open [file join $base_dir scan_order.txt]]
 foreach line [split [string trimright [read $order_file] \n] \n] {
@@ -273,7 +274,8 @@ foreach inst $new_flops {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set leaf [[$inst findITerm CLK] getNet]
+  set port [clock_port $leaf]
   set root [dict get $clock_roots [$inst getName]]
   set nearest {}
   dict for {chain members} $order {
@@ -284,9 +286,11 @@ foreach inst $new_flops {
     foreach name $members {
       set other [$block findInst $name]
       if {$other ne "NULL" && [member_root $other] eq $root} {
+        set apart [expr {[[$other findITerm CLK] getNet] ne $leaf}]
         set gap [distance $inst $other]
-        if {$nearest eq {} || $gap < [lindex $nearest 0]} {
-          set nearest [list $gap $other $chain $position]
+        if {$nearest eq {} || $apart < [lindex $nearest 4]
+            || ($apart == [lindex $nearest 4] && $gap < [lindex $nearest 0])} {
+          set nearest [list $gap $other $chain $position $apart]
         }
       }
       incr position
@@ -295,13 +299,14 @@ foreach inst $new_flops {
   if {$nearest eq {}} {
     error "eco: no scan register under clock $root for [$inst getName]"
   }
-  lassign $nearest gap next chain position
+  lassign $nearest gap next chain position apart
   set previous [[$next findITerm SI] getNet]
   attach [$inst findITerm SI] $previous
   attach [$next findITerm SI] [[$inst findITerm QN] getNet]
   attach [$inst findITerm SE] [[$next findITerm SE] getNet]
   dict set order $chain [linsert [dict get $order $chain] $position [$inst getName]]
-  puts "eco: [$inst getName] into scan chain $chain ahead of [$next getName]"
+  puts "eco: [$inst getName] into scan chain $chain ahead of [$next getName]\
+    ([expr {$apart ? {another clock leaf} : {the same clock leaf}}])"
 }
 
 # chain lengths: this level's registers and the chains of the blocks that each chain passes through
@@ -348,10 +353,31 @@ foreach inst [$block getInsts] {
 report_worst_slack -max > [file join $reports eco_placed_slack.rpt]
 report_worst_slack -min >> [file join $reports eco_placed_slack.rpt]
 repair_timing -setup -setup_margin $repair_setup_margin
-# hold is repaired only where it fails, because the repair also pads every endpoint that meets it narrowly
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin $repair_hold_margin
+
+# hold at the failing endpoints alone, by a delay buffer ahead of each failing pin, one at a time until it meets the
+# margin, because a general hold repair pads every endpoint that meets hold narrowly as well
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_inserted 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set failing [find_timing_paths -path_delay min -slack_max $repair_hold_margin -group_path_count 200 \
+    -endpoint_path_count 1]
+  set inserted 0
+  foreach path $failing {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      puts "eco: hold at port [get_full_name $pin] [format %.1f [get_property $path slack]] ps, not repaired"
+      continue
+    }
+    puts "eco: hold at [get_full_name $pin] [format %.1f [get_property $path slack]] ps, one delay buffer"
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
+    incr inserted
+  }
+  incr hold_inserted $inserted
+  if {$inserted == 0} {
+    break
+  }
 }
+puts "eco: $hold_inserted delay buffers for hold"
 set repair_added 0
 set resized 0
 set held {}
@@ -360,6 +386,9 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters $name]} {
     incr repair_added
     lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
     continue
   }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {

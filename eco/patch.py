@@ -9,11 +9,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty import LibertyError, compile_function, read_cells
+from prove import ProofError, Prover
 
 PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 NEAREST = 6
 EVALUATIONS = 1500
+PROOF_ROUNDS = 6
 
 
 class PatchError(Exception):
@@ -33,12 +35,14 @@ def random_word(key):
 
 
 class Netlist:
-    def __init__(self, path):
+    def __init__(self, path=None):
         self.ports = {}
         self.insts = {}
         self.pins = defaultdict(dict)
         self.driver = {}
         self.loads = defaultdict(list)
+        if path is None:
+            return
         path = Path(path)
         if not path.is_file():
             raise PatchError(f"{path} is missing")
@@ -70,6 +74,25 @@ class Netlist:
 
     def net(self, inst, pin):
         return self.pins[inst].get(pin, (None, "-"))[1]
+
+    def connect(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (direction, net) in self.ports.items():
+            if net == "-":
+                continue
+            if direction == "input":
+                self.driver[net] = ("", name)
+            else:
+                self.loads[net].append(("", name))
+        for inst, pins in self.pins.items():
+            for pin, (direction, net) in pins.items():
+                if net == "-":
+                    continue
+                if direction == "output":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
 
 
 class Models:
@@ -404,6 +427,8 @@ class Plan:
         self.reused = set()
         self.forbidden = set()
         self.new_flops = {}
+        self.finished = set()
+        self.proven = None
         self.index = defaultdict(list)
         for net, value in base_simulation.values.items():
             if net in base.driver and value not in (0, MASK):
@@ -415,6 +440,8 @@ class Plan:
         return f"{self.prefix}{kind}_{self.counter}"
 
     def reusable(self, net, forbidden):
+        if self.proven is not None:
+            return self.proven(net)
         value = self.revision_simulation.values.get(net)
         if value is None:
             return None
@@ -480,6 +507,8 @@ class Plan:
                 self.mapped[net] = base_net
                 return base_net
             if model["kind"] == "flop":
+                if inst in self.new_flops:
+                    return self.cells[inst]["pins"][pin]
                 return self.add_flop(inst, net, pin)
             raise PatchError(f"revision cell {inst} ({master}) is new and not logic")
         name = self.fresh("cell")
@@ -513,7 +542,7 @@ class Plan:
         return self.mapped[net]
 
     def finish_flops(self):
-        done = set()
+        done = self.finished
         while set(self.new_flops) - done:
             for inst in list(set(self.new_flops) - done):
                 done.add(inst)
@@ -585,6 +614,122 @@ def sink_nets(netlist, models, key):
         return [netlist.net(inst, pin) for pin in model["enables"]]
     function, names = model[key[0]]
     return [netlist.net(inst, pin) for pin in names]
+
+
+def describe(key):
+    if key[0] == "port":
+        return key[1]
+    if key[0] == "pin":
+        return f"{key[1]}/{key[2]}"
+    return f"{key[1]} ({key[0]})"
+
+
+def patched_netlist(base, revision, plan, removed):
+    # the base with the patch laid on it, in the order in which the layout applies it
+    patched = Netlist()
+    patched.ports = dict(base.ports)
+    patched.insts = {inst: list(fields) for inst, fields in base.insts.items()}
+    patched.pins = defaultdict(dict, {inst: dict(pins) for inst, pins in base.pins.items()})
+    for name, cell in plan.cells.items():
+        patched.insts[name] = [cell["master"], 0.0, 0.0, True]
+        directions = revision.pins[cell["from"]]
+        patched.pins[name] = {pin: (directions[pin][0], net) for pin, net in cell["pins"].items()}
+    members = defaultdict(list)
+    for inst, pins in patched.pins.items():
+        for pin, (direction, net) in pins.items():
+            if direction != "output" and net != "-":
+                members[net].append((inst, pin))
+    for kind, target, replacement in plan.connections:
+        if kind == "drive":
+            for inst, pin in members.pop(target, []):
+                if patched.pins[inst].get(pin, (None, None))[1] == target:
+                    patched.pins[inst][pin] = (patched.pins[inst][pin][0], replacement)
+                    members[replacement].append((inst, pin))
+            for name, (direction, net) in list(patched.ports.items()):
+                if net == target and direction == "output":
+                    patched.ports[name] = (direction, replacement)
+        elif target[0]:
+            inst, pin = target
+            patched.pins[inst][pin] = (patched.pins[inst][pin][0], replacement)
+            members[replacement].append((inst, pin))
+        else:
+            patched.ports[target[1]] = (patched.ports[target[1]][0], replacement)
+    for inst in removed:
+        del patched.insts[inst]
+        del patched.pins[inst]
+    patched.connect()
+    return patched
+
+
+def sweep(base, revision, plan, models):
+    # logic left without loads: base cells whose nets lost loads to the patch, and new cells that a later proof
+    # round replaced; new cells are dropped from the plan, base cells are returned for removal
+    patched = patched_netlist(base, revision, plan, ())
+    loads = {net: len(items) for net, items in patched.loads.items()}
+    for kind, target, replacement in plan.connections:
+        if kind == "drive":
+            loads[replacement] = loads.get(replacement, 0) + 1
+    queue = list(plan.cells)
+    for net, items in base.loads.items():
+        if loads.get(net, 0) < len(items) and net in patched.driver and patched.driver[net][0]:
+            queue.append(patched.driver[net][0])
+    dead = set()
+    while queue:
+        inst = queue.pop()
+        if inst in dead or models.get(patched.insts[inst][0])["kind"] != "logic":
+            continue
+        outputs = [net for direction, net in patched.pins[inst].values() if direction == "output" and net != "-"]
+        if any(loads.get(net, 0) > 0 for net in outputs):
+            continue
+        dead.add(inst)
+        for direction, net in patched.pins[inst].values():
+            if direction != "output" and net != "-":
+                loads[net] -= 1
+                if loads[net] == 0 and net in patched.driver and patched.driver[net][0]:
+                    queue.append(patched.driver[net][0])
+    dropped = {inst for inst in dead if inst in plan.cells}
+    for inst in dropped:
+        outputs = {net for pin, net in plan.cells[inst]["pins"].items()
+                   if revision.pins[plan.cells[inst]["from"]][pin][0] == "output"}
+        plan.nets = [net for net in plan.nets if net not in outputs]
+        del plan.cells[inst]
+    return sorted(dead - dropped)
+
+
+def mend(failing, prover, plan, base, revision, models):
+    # the revision's cone of each sink that was not proved, on nets proved equal to the revision's
+    plan.mapped = {}
+    plan.proven = prover.patched_net
+
+    def load(target, net):
+        plan.connections = [item for item in plan.connections if item[0] != "load" or item[1] != target]
+        plan.connections.append(("load", target, net))
+
+    for key in failing:
+        if key[0] in ("next", "clear", "preset") and key[1] in plan.new_flops:
+            for pin, (direction, net) in revision.pins[key[1]].items():
+                if direction != "output" and net != "-" and pin != "CLK":
+                    plan.cells[key[1]]["pins"][pin] = plan.copy(net)
+            continue
+        if key[0] == "port":
+            net = revision.ports[key[1]][1]
+            if net != "-":
+                load(("", key[1]), plan.copy(net))
+            continue
+        if key[0] == "next":
+            pins = ["D"]
+        elif key[0] in ("clear", "preset"):
+            pins = [models.get(base.insts[key[1]][0])[key[0]][1][0]]
+        elif key[0] == "enable":
+            pins = models.get(base.insts[key[1]][0])["enables"]
+        else:
+            pins = [key[2]]
+        for pin in pins:
+            net = revision.net(key[1], pin)
+            if net != "-":
+                load((key[1], pin), plan.copy(net))
+    plan.finish_flops()
+    plan.proven = None
 
 
 def main():
@@ -770,46 +915,27 @@ def main():
     say(f"{len(points)} points, {direct} sinks connected to copied cones, {len(plan.cells)} new cells, "
         f"{total_evaluations + evaluations} trials")
 
-    # connectivity after the patch, and the cells left without loads
-    loads = {net: len(items) for net, items in base.loads.items()}
-    detached = set()
-    for kind, target, replacement in plan.connections:
-        if kind == "load":
-            old = base.ports[target[1]][1] if not target[0] else base.net(*target)
-            if old != "-":
-                loads[old] -= 1
-                detached.add(old)
-    for cell in plan.cells.values():
-        for pin, net in cell["pins"].items():
-            if net in loads or net in base.driver:
-                loads[net] = loads.get(net, 0) + 1
-    removed_cells = []
-    replaced = {candidate for kind, candidate, _ in plan.connections if kind == "drive"}
-    orphaned = {base.driver[net][0]: net for net in replaced}
-    queue = list(orphaned)
-    for net in detached:
-        source = base.driver.get(net)
-        if source and source[0]:
-            queue.append(source[0])
-    dead = set()
-    while queue:
-        inst = queue.pop()
-        if inst in dead or models.get(base.insts[inst][0])["kind"] != "logic":
-            continue
-        outputs = [net for pin, (direction, net) in base.pins[inst].items() if direction == "output" and net != "-"]
-        if any(loads.get(net, 0) > 0 and net not in replaced for net in outputs):
-            continue
-        if inst not in orphaned and any(net in replaced for net in outputs):
-            continue
-        dead.add(inst)
-        removed_cells.append(inst)
-        for pin, (direction, net) in base.pins[inst].items():
-            if direction != "output" and net != "-":
-                loads[net] -= 1
-                if loads[net] == 0:
-                    source = base.driver.get(net)
-                    if source and source[0]:
-                        queue.append(source[0])
+    # the proof: every sink of the patched netlist against the revision; a sink that is not proved takes the
+    # revision's cone, built on nets of the patched netlist proved equal to the revision's, and the proof runs again
+    for round_number in range(1, PROOF_ROUNDS + 1):
+        removed_cells = sweep(base, revision, plan, models)
+        patched = patched_netlist(base, revision, plan, removed_cells)
+        prover = Prover(patched, revision, models, constants, Simulation(patched, models, constants),
+                        revision_simulation, ignored, MASK, random_word)
+        failing, extra, total = prover.compare()
+        say(f"proof {round_number}: {total - len(failing)} of {total} sinks proved, {prover.exhaustive_calls} cones "
+            f"evaluated in full, {prover.solver_calls} SAT miters, {prover.undecided} undecided; "
+            f"{len(plan.cells)} new cells, {len(removed_cells)} removed")
+        if extra:
+            raise PatchError(f"{len(extra)} sinks of the patched netlist are not in the revision, such as {extra[:3]}")
+        if not failing:
+            break
+        say("  not proved: " + ", ".join(describe(key) for key in failing[:12])
+            + (f" and {len(failing) - 12} more" if len(failing) > 12 else ""))
+        mend(failing, prover, plan, base, revision, models)
+    else:
+        raise PatchError(f"{len(failing)} sinks not proved after {PROOF_ROUNDS} rounds, such as {failing[:5]}")
+    dead = set(removed_cells)
 
     # places: new cells near the base's pins that they connect to, then near each other; a new register goes
     # by its outputs alone, since its data input comes from registers with the whole cycle to spare
@@ -909,6 +1035,6 @@ class _Reader:
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (PatchError, LibertyError) as error:
+    except (PatchError, LibertyError, ProofError) as error:
         print(f"FAIL patch: {error}")
         sys.exit(1)
