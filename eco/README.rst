@@ -48,12 +48,38 @@ and eco/patch.py compares them:
    nets that equals an existing base net reuses that net. A point's loads move to the copied cone.
 #. Whatever no point mends gets the new netlist's cone up to its pin. New registers are copied with their
    cones.
-#. Cells of the base that are left without loads are removed.
+#. The patched netlist, the base with these cells and connections, is proved against the new netlist sink
+   by sink, as described below. Each sink that is not proved gets the new netlist's cone up to its pin again,
+   now built only on nets of the patched netlist that are proved equal to the new netlist's, and the proof
+   runs again, up to six rounds. A sink still unproved after that stops the patch.
+#. Cells left without loads are removed: base cells whose nets lost loads to the patch, and cells of an
+   earlier round that a later one replaced.
 
 The result is build/LEVEL_eco/patch/patch.txt, a list of new nets and cells with their connections and
-places, moved loads, clocks of new registers and removed cells, and patch/report.txt with the figures.
-The simulation only finds the patch. The proof is the sign-off's equiv check of the final netlist against
-the resynthesized netlist (files.synth).
+places, moved loads, clocks of new registers and removed cells, and patch/report.txt with the figures of
+each round.
+
+The proof
+---------
+
+The proof is register-matched and combinational. Registers and black boxes are paired by name, so the
+shared inputs are the ports, the register states and the black-box outputs, and the sinks are every
+register's next state, clear and preset, every clock gate's enable, every black-box input and every output
+port (scan_en held at 0, the scan ports left out). Both netlists are taken to literals over one graph:
+
+#. Each cell's function over the literals at its pins is reduced (constants, inversions, unused inputs)
+   and hashed. Buffers, inverters, resized and threshold-swapped cells and repeated logic of the base fall
+   onto the same literal, so most of a level is proved by the hash alone.
+#. A net of the new netlist that the hash does not place is compared with the patched netlist's nets of
+   the same simulation signature (up to three). Each pair is proved on cones cut at the points that both
+   cones pass through and that are already proved, by evaluating all values of the cut when there are 14
+   or fewer, and by a SAT miter otherwise. Where that finds a difference, the pair is proved again on whole
+   cones down to the shared inputs, since a cut can lose a relation between its points.
+#. A sink is proved when both netlists take it to the same literal, or when a miter of the two proves it.
+
+A SAT miter that ends without an answer within 20 s counts as not proved, and so does a cone of more than
+12,000 cells. The solver is z3, run on a DIMACS file. The sign-off's equiv check of the final netlist
+against the resynthesized netlist (files.synth) remains the sign-off.
 
 Laying it onto the database
 ---------------------------
@@ -64,10 +90,16 @@ eco/apply.tcl reads the base's final.odb and final.spef and:
 #. adds the nets and cells, moves loads, reconnects pins and removes the swept cells,
 #. places the new cells on free sites near the given places, with every other cell locked,
 #. joins each new register to the nearest clock leaf net of its clock (no new clock buffer), swaps it for
-   its scan twin and puts it into the nearest scan chain of its clock, ahead of the nearest register there,
-   then writes scan_order.txt and scan_chains.txt with the new lengths,
-#. repairs setup on the base's parasitics with estimates on the changed nets, and hold only where it fails,
-   and legalizes what the repair added or resized with every other cell locked,
+   its scan twin and puts it into a scan chain of its clock, ahead of the nearest register on the same
+   clock leaf, or, where the chain has none there, the nearest under the same clock gate, so that the new
+   scan path has no clock skew to meet in hold, then writes scan_order.txt and scan_chains.txt with the new
+   lengths,
+#. repairs setup on the base's parasitics with estimates on the changed nets, first by sizes a few cells at
+   a time, then with buffers only if setup is still short, with no cell moves and no gate copies,
+#. inserts one delay buffer at a time ahead of each pin whose hold slack is under the repair's hold margin
+   (repair_hold_margin), and no other hold repair, because a general hold repair pads every endpoint that
+   meets hold narrowly as well,
+#. legalizes what the repairs added or resized with every other cell locked,
 #. destroys the wires of every net whose pins changed, ends the global route, fills, routes in detail and
    repairs antennas once if needed,
 #. writes eco.odb, eco.def, eco.v and eco.spef, with reports/eco_figures.txt and the timing reports.
@@ -130,4 +162,7 @@ Limits
   gate.
 * A new register is placed by its output loads alone.
 * Nets that neither the random nor the justified patterns set both ways are reported in patch/report.txt.
-  A difference behind them would be missed by the simulation and then fail the equiv check.
+  A difference behind them is not found by the points, but by the proof, which then copies the whole cone
+  of each sink behind it, so the patch is larger than it needs to be.
+* The proof pairs registers by name, so a register that synthesis renamed reads as removed and stops the
+  patch.

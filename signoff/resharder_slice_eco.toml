@@ -10,11 +10,17 @@ gds = "build/resharder_slice_eco/final.gds"
 [frozen]
 start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the cells that the patch leaves without loads and removes and the seven that the legalizer moved (both
-# listed in build/resharder_slice_eco/reports/eco_changes.txt), and the new registers on their clock leaves
+# the 25 cells that the patch leaves without loads and removes, the 7 that the ECO's setup repair
+# resized and the legalizer moved (both listed in build/resharder_slice_eco/reports/eco_changes.txt), and the
+# 39 new registers on their clock leaves
 except = [
-  "_36090_", "_36092_", "_38872_", "_38873_", "_39157_", "_39158_", "_56162_",
-  "_35842_", "_52642_", "_55104_", "_55166_", "_55222_", "rebuffer844", "rebuffer2105",
+  "_36090_", "_36092_", "_38872_", "_38873_", "_39157_", "_39158_",
+  "_53059_", "_53094_", "_53095_", "_53096_", "_53098_", "_53099_",
+  "_53100_", "_53498_", "_53570_", "_53571_", "_53572_", "_53574_",
+  "_53575_", "_53576_", "_53577_", "_53578_", "_53579_", "_56162_",
+  "rebuffer851",
+  "_35877_", "_52642_", "_52679_", "_55180_", "rebuffer3076", "rebuffer3380",
+  "rebuffer5212",
   "u_registers.flit_merge_q$_DFFE_PP_", "u_sequencer.extra_q$_DFFE_PP_",
   "u_sequencer.join_q$_DFFE_PP_", "u_sequencer.lane_saved_credits_q[0]$_DFFE_PP_",
   "u_sequencer.lane_saved_credits_q[1]$_DFFE_PP_", "u_sequencer.lane_saved_q$_DFFE_PP_",
@@ -36,7 +42,7 @@ except = [
   "u_sequencer.start_q[0]$_DFFE_PP_", "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
-reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), seven base cells that the ECO's timing repair resized and the legalizer moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
+reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), 7 base cells that the ECO's setup repair resized and the legalizer moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
