@@ -28,98 +28,116 @@ coverage check was not run on the ECO revision.
 The patch
 ---------
 
+The first layout, at commit 7e0a4ed, failed the sign-off's equiv check on 18 registers of the merge
+decision and the goal of 300 cells (724). The patch finder's patterns had never reached the merge
+condition, so it left the base's cones of these registers in place, and the hold repair padded every
+narrow endpoint of the slice for one failing scan path. The patch was found again with the proof rounds of the patch finder (Functional ECOs, The proof) and
+laid with ``make THREADS=4 slice-eco`` at commit 9217d13, onto the same routed slice of run 16.
+The points found by simulation are those of the first attempt. The first proof round then
+found the 19 registers that the sign-off's equiv check had failed on, and the second round copied their
+cones from the new netlist onto nets proved equal and proved every sink:
+
 ::
 
-   45 next states and outputs differ, 39 of them of new registers
    6 points, 0 sinks connected to copied cones, 212 new cells, 2299 trials
-   patch build/resharder_slice_eco/patch/patch.txt: 212 cells added (39 registers), 7 removed, 104 base nets reused, 99 s
+   proof 1: 10012 of 10031 sinks proved, 1879 cones evaluated in full, 550 SAT miters, 0 undecided; 212 new cells, 8 removed
+     not proved: u_sequencer.extra_q, join_q, op_end_q, op_saved_credits_q[0], ... and 7 more
+   proof 2: 10031 of 10031 sinks proved, 1872 cones evaluated in full, 477 SAT miters, 0 undecided; 245 new cells, 25 removed
+   patch build/resharder_slice_eco/patch/patch.txt: 245 cells added (39 registers), 25 removed, 149 base nets reused, 147 s
 
-74 of the 127 nets that the random patterns left constant were not set within
-the search's budget. The equiv check is the proof.
+The mending took 33 cells more than the first attempt, and 17 more base cells were left without loads.
 
-Hold on the scan paths
-----------------------
+Scan insertion and hold
+-----------------------
 
-The first layout stitched each new register ahead of the nearest register of
-its chain. Both ``saved_credits`` registers, on an ungated leaf, went ahead of
-packer row registers behind their clock gate, and their scan paths failed
-hold by 71.8 ps at FF before repair. The insertion now takes the nearest
-register under the same clock root, and the worst hold before repair is
--4.2 ps, on ``u_output_stage.u_skid.entry_data_q[0][73]`` behind
-``saved_credits[0]``.
+Each new register now goes ahead of a register on its own clock leaf. That was possible for 38 of the 39.
+``saved_credits[0]`` went ahead of ``u_output_stage.u_skid.in_ready_q``, the nearest register under the
+same clock gate, on another leaf. The hold repair now touches only pins below the repair's hold margin
+(5 ps). It put three delay buffers, one after another, at ``in_ready_q``'s scan input, where the general
+repair had inserted 505 buffers and resized 570 cells for that one endpoint.
 
-The hold repair is started only when hold fails, but once started it pads
-every endpoint that it takes as narrow, and it inserted 505 buffers and resized
-570 cells for that one endpoint (521 and 552 in the first layout).
+Setup
+-----
+
+Placed, the patch read -154.9 ps of setup at SS on the estimates, on paths whose base nets carry the loads
+of reused nets (``read_slot_q`` of the descriptor intake's hold buffer into ``class_id_q``). Sizing alone,
+a few cells at a time and with no cell moves, left -17.4 ps after the route. The repair now adds buffers
+where sizing leaves setup short, which took 2 buffers in place of the 142 of the general setup repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Figure (reports/eco_figures.txt)
      - Base, run 16
-     - ECO 2
+     - ECO 2 at 7e0a4ed
+     - ECO 2 at 9217d13
    * - setup slack at SS, router's extraction (ps)
      - +26.2
      - +0.3
+     - +6.4
    * - hold slack at FF, router's extraction (ps)
      - +11.7
      - +8.8
-   * - cells added (of them by the repair)
+     - +6.3
+   * - cells added (of them by the repairs)
      -
      - 717 (505)
+     - 250 (5)
    * - cells resized
      -
      - 599
+     - 63
    * - cells removed
      -
      - 7
+     - 25
    * - nets routed again
      -
      - 1,579
+     - 545
 
 Sign-off
 --------
 
-``signoff run signoff/resharder_slice_eco.toml --only
-slack,electrical,frozen,equiv,goals -j 3`` at commit 7e0a4ed ended in SIGNOFF
-FAIL:
+``signoff run signoff/resharder_slice_eco.toml --only slack,electrical,frozen,equiv,goals -j 4`` on the
+layout of commit 9217d13, with the [frozen] list of commit 78cbdb9:
 
 ::
 
-   PASS  frozen       7 of 7 items passed, 95 s
-   FAIL  equiv        5 of 6 items passed, 195 s
-           fail registers: 18 of 9655 registers' next states differ from the synthesised netlist: u_sequencer.extra_q, u_sequencer.join_q, u_sequencer.op_end_q, u_sequencer.op_saved_credits_q[0], u_sequencer.op_saved_credits_q[1] and 13 more
-   PASS  electrical   13 of 13 items passed, 339 s
-   PASS  slack        42 of 42 items passed, 340 s
-   FAIL  goals        0 of 6 items passed, 0 s
-           fail eco_cells_added_moved: 724 (at most 300)
+   PASS  frozen       7 of 7 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  electrical   13 of 13 items passed, 277 s
+   PASS  slack        42 of 42 items passed, 278 s
+   ERROR goals        1 of 6 items passed, 0 s
+   figures: period_ns=0.952 setup_slack_ns=0.01998 hold_slack_ns=0.00402 eco_cells_added_moved=257 eco_cells_resized=47 eco_cells_removed=25
 
-Slack meets setup at +36.3 ps (func SS, into ``u_sequencer.op_saved_row_q[2]``)
-and hold at +3.7 ps (the worst over modes and corners, from
-``saved_credits[0]`` into the output buffer's entry 0). The except list of [frozen] names the 7 removed and 7 moved base
-cells of reports/eco_changes.txt and the 39 new registers, and frozen passes.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-The equiv check fails on the merge's own state: ``extra_q``, ``join_q``,
-``op_end_q``, the op register's saved credits, flag and row, ``start_q`` and
-all six bits of ``position_q``. Every one of them follows the merge decision,
-which needs the next descriptor, its tile complete and the walk's last read at
-once. The patch's simulation found no difference there, so the patch leaves
-the base's cones of these registers in place. The 74 nets that the justified
-patterns did not set are the likely gap, and the revision is not equal to its
-RTL until the patch is found again. The goal of 300 cells is missed by the hold
-repair's buffers. The bench and die area goals were not measured by this run
-and stand as errors in it, the first two of them listed as open.
+   * - Item
+     - ECO 2 at 9217d13
+   * - setup slack, func SS
+     - +20.0 ps (``outer_remaining_q[7]`` to ``class_id_q[12]``)
+   * - hold slack, func FF
+     - +4.0 ps (``saved_credits[0]`` to ``u_output_stage.u_skid.entry_data_q[1][271]``)
+   * - equiv
+     - 6 of 6 items, scan_en at 0, scan outputs not compared
+   * - cells_added + cells_moved (at most 300)
+     - 250 + 7 = 257
+   * - cells_resized, cells_removed
+     - 47, 25
+
+The except list of [frozen] names the 25 removed and 7 moved base cells of reports/eco_changes.txt and the
+39 new registers. The goal of the cells passes. The other five goals are the bench's four and the die
+area, which this run does not measure, so they stand as errors. The two bench minimum and maximum goals
+are listed as open, as for the base slice.
 
 Open points
 -----------
 
-* The patch misses the merge decision's cones (equiv fails on 18 registers).
-* The hold repair must be held to the failing endpoint, or the new scan
-  register placed so that its path meets hold without repair, before the
-  revision can meet the cell limit.
-* The whole sign-off of the ECO slice, coverage, the own checks
-  (``make checks-slice-eco``) and a routed picture of the changed area were not
-  run.
-* The top's ECO revision around four of these slices was not finished in this
-  build.
+* The whole sign-off of the ECO slice, coverage, the own checks (``make checks-slice-eco``) and a routed
+  picture of the changed area were not run.
+* Hold at FF is +4.0 ps on the sign-off's extraction, from ``saved_credits[0]``, whose register took a
+  leaf of its own and reaches the output buffer's entries through new cones.
