@@ -129,10 +129,60 @@ With 527 cells added before any repair the revision cannot meet the limit of
 300 cells added or moved on this base. The layout finished, and its reports/eco_figures.txt
 reads 9,007 cells added (8,480 of them by the repair), 607 removed, setup at
 -219.0 ps (TNS -44,204.4 ps) and hold at -121.4 ps on the router's extraction,
-so it was not taken to sign-off. Why two points mended all differences
-on run 15 and 274 are needed here was not found. Its [frozen] list, the sign-off, the own
-checks and the picture were not made, so the figures above stay those of
-run 15.
+so it was not taken to sign-off.
+
+Why the patch grew
+------------------
+
+The differing sinks were read again on the run-16 top with the patch finder's
+own simulation, at commit 78cbdb9. They are no longer the descriptor queues'
+data registers of run 15, because the two-entry port buffers of run 16 sample
+their data on every edge and take the issue decision at their handshake
+registers alone. They are the tracker's own state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Registers whose next state differs
+     - Count
+   * - ``u_tracker.entry``
+     - 264
+   * - ``u_tracker.g_peer[].count``
+     - 39
+   * - ``g_slice_queue[].u_desc_queue.write_pointer``
+     - 9
+   * - ``u_tracker.head_credits``
+     - 8
+   * - ``g_slice_queue[].u_desc_queue.stored``
+     - 6
+   * - ``u_tracker.filled``
+     - 4
+   * - ``u_tracker.g_peer[].u_gate``, enables
+     - 3
+
+Each entry bit takes the issue decision through its own select
+(``entry[0]`` through an AO21 whose select is an AND2 of the issue terms),
+and in the routed base these selects sit behind the repair's buffer trees
+(``load_slew`` and ``rebuffer`` buffers), while the credit compare reaches
+them through its inverted copy and through terms merged with other state.
+No base net carries the issue decision to all of them. The best trials of
+the first step were:
+
+::
+
+   mends 149, spoils 129   the compare's inverted copy
+   mends  48, spoils 158   the compare itself
+   mends  42, spoils   0   the issue net (taken as the first point)
+   mends  33, spoils   0   its buffered copy
+
+A point is taken only if it spoils no other sink, so the finder takes one
+point for each select and each buffered copy, which is the 274 points.
+Pairing base and revision nets that agree wherever the new register is 0
+(the threshold off) was tried as a candidate source and found the same
+points, so it was not kept. The finder was not changed for this cause, and
+ECO 1 stays far above the limit on this base. A point that is allowed to spoil
+sinks, with the spoiled sinks then mended by the proof rounds, is the next step.
 
 The bench of the ECO top (``--only lock,design,bench``) passed 16 of 16 items
 with the twelve runs that include ``credit_reserve`` and ``flit_merge``, and
@@ -144,6 +194,9 @@ Open points
 * The frozen exceptions name cells of this base. A new base gives other names;
   reports/eco_changes.txt lists them after ``make top-eco``.
 * 7 of the 223 nets that random patterns left constant were not set within the
-  justification's budget. The equiv check proves the result, so a difference
-  missed there would fail it rather than pass.
+  justification's budget. The patch finder's proof rounds now prove every sink
+  of the patch, as the flit merge's did on the run-16 slice.
+* ECO 1 on the run-16 top needs 274 points and 527 cells before any repair,
+  for the cause above. Its layout, [frozen] list, sign-off and own checks
+  on this base were not made.
 * The top holds the base slice until the slice's ECO revision has its views.
