@@ -166,3 +166,6 @@ Limits
   of each sink behind it, so the patch is larger than it needs to be.
 * The proof pairs registers by name, so a register that synthesis renamed reads as removed and stops the
   patch.
+* Every SAT miter is a solver run of its own. The slice's proof takes about a minute a round, but on the
+  run-16 top, whose logic the layout's repair has rebuilt in many places, a round had not ended after 26
+  minutes.

@@ -181,8 +181,13 @@ point for each select and each buffered copy, which is the 274 points.
 Pairing base and revision nets that agree wherever the new register is 0
 (the threshold off) was tried as a candidate source and found the same
 points, so it was not kept. The finder was not changed for this cause, and
-ECO 1 stays far above the limit on this base. A point that is allowed to spoil
-sinks, with the spoiled sinks then mended by the proof rounds, is the next step.
+ECO 1 stays far above the limit on this base.
+
+``make THREADS=4 top-eco`` was started again at commit 7c55550, with the proof
+rounds and the slices of ECO 2. The finder took the same 274 points (527
+cells, 325,123 trials) in about 16 minutes, and its first proof round had not
+ended 26 minutes later, when the run was stopped. Nothing was laid, and the
+top's layout, [frozen] list and sign-off on this base were not made.
 
 The bench of the ECO top (``--only lock,design,bench``) passed 16 of 16 items
 with the twelve runs that include ``credit_reserve`` and ``flit_merge``, and
@@ -199,4 +204,7 @@ Open points
 * ECO 1 on the run-16 top needs 274 points and 527 cells before any repair,
   for the cause above. Its layout, [frozen] list, sign-off and own checks
   on this base were not made.
+* The proof rounds were not seen to end on the top, whose base the repair has
+  rebuilt in many places, so that many nets are proved by SAT miters, each a
+  solver run of its own.
 * The top holds the base slice until the slice's ECO revision has its views.
