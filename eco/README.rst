@@ -167,5 +167,4 @@ Limits
 * The proof pairs registers by name, so a register that synthesis renamed reads as removed and stops the
   patch.
 * Every SAT miter is a solver run of its own. The slice's proof takes about a minute a round, but on the
-  run-16 top, whose logic the layout's repair has rebuilt in many places, a round had not ended after 26
-  minutes.
+  run-16 top a round had not ended after 26 minutes, most of them spent in miters.

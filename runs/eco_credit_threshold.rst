@@ -204,7 +204,8 @@ Open points
 * ECO 1 on the run-16 top needs 274 points and 527 cells before any repair,
   for the cause above. Its layout, [frozen] list, sign-off and own checks
   on this base were not made.
-* The proof rounds were not seen to end on the top, whose base the repair has
-  rebuilt in many places, so that many nets are proved by SAT miters, each a
-  solver run of its own.
+* The proof rounds were not seen to end on the top. A stack sample of the
+  proof of the base top against the revision showed it in the SAT miters of
+  the search for equal nets, each a solver run of its own. Why so many of the
+  top's nets need a miter was not found.
 * The top holds the base slice until the slice's ECO revision has its views.
