@@ -59,10 +59,11 @@ repair had inserted 505 buffers and resized 570 cells for that one endpoint.
 Setup
 -----
 
-Placed, the patch read -154.9 ps of setup at SS on the estimates, on paths whose base nets carry the loads
-of reused nets (``read_slot_q`` of the descriptor intake's hold buffer into ``class_id_q``). Sizing alone,
-a few cells at a time and with no cell moves, left -17.4 ps after the route. The repair now adds buffers
-where sizing leaves setup short, which took 2 buffers in place of the 142 of the general setup repair.
+Placed, the patch read -154.9 ps of setup at SS on the estimates, into ``u_sequencer.position_q[4]``.
+Sizing alone, a few cells at a time and with no cell moves, left -17.4 ps after the route, from
+``read_slot_q`` of the descriptor intake's hold buffer (nine loads, 149 ps of slew) into
+``class_id_q[13]``. The repair now adds buffers where sizing leaves setup short, which took 2 buffers in
+place of the 142 of the general setup repair.
 
 .. list-table::
    :header-rows: 1
