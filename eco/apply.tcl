@@ -354,11 +354,11 @@ report_worst_slack -max > [file join $reports eco_placed_slack.rpt]
 report_worst_slack -min >> [file join $reports eco_placed_slack.rpt]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > [file join $reports eco_placed_setup.rpt]
-# a few cells at a time and no cell moves, since every base cell that the repair moves counts against the ECO;
-# buffers only where sizes leave setup short, mostly on base nets that the patch's reused nets load further
-repair_timing -setup -setup_margin $repair_setup_margin -few_cells -skip_cell_moves -skip_gate_cloning
-if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $repair_setup_margin]} {
-  repair_timing -setup -setup_margin $repair_setup_margin -sequence {size buffer vt_swap} -skip_gate_cloning
+# sizes and threshold swaps first, since every cell that the repair adds counts against the ECO; buffers only where
+# setup still fails, and then aimed at zero, because on run 17's slice the last 2.2 ps of the margin cost 137 buffers
+repair_timing -setup -setup_margin $repair_setup_margin -sequence {size vt_swap} -skip_gate_cloning
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -sequence {size buffer vt_swap} -skip_gate_cloning
 }
 
 # hold at the failing endpoints alone, by a delay buffer ahead of each failing pin, one at a time until it meets the
