@@ -354,9 +354,10 @@ report_worst_slack -max > [file join $reports eco_placed_slack.rpt]
 report_worst_slack -min >> [file join $reports eco_placed_slack.rpt]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > [file join $reports eco_placed_setup.rpt]
-# sizes and threshold swaps first, since every cell that the repair adds counts against the ECO; buffers only where
-# setup still fails, and then aimed at zero, because on run 17's slice the last 2.2 ps of the margin cost 137 buffers
-repair_timing -setup -setup_margin $repair_setup_margin -sequence {size vt_swap} -skip_gate_cloning
+# sizes, threshold and pin swaps first, since every cell that the repair adds counts against the ECO, and buffers
+# only where setup still fails. Both aim at zero, because on run 17's slice the last 2.2 ps of a 5 ps margin cost
+# 137 buffers.
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -sequence {size buffer vt_swap} -skip_gate_cloning
 }
@@ -399,10 +400,15 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    # a new master has pins of other shapes, so its nets are routed again
+    # a new master has pins of other shapes, so its nets are routed again; one of the old width keeps its site
     incr resized
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
+    }
+    set old_width [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]
+    if {$old_width == [[$inst getMaster] getWidth] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
     continue
   }
