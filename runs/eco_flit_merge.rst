@@ -135,10 +135,114 @@ The except list of [frozen] names the 25 removed and 7 moved base cells of repor
 area, which this run does not measure, so they stand as errors. The two bench minimum and maximum goals
 are listed as open, as for the base slice.
 
+Run 17
+------
+
+The flit merge was laid again onto the slice of run 17 (M5 straps at 2.7 um, leaf buffers moved to their
+registers) with ``make THREADS=8 slice-eco`` at commit a836f50, in a build that holds the databases of run
+17 as ``make signoff-base`` left them. The patch finder found the patch again and proved it in two rounds:
+
+::
+
+   10 points, 0 sinks connected to copied cones, 230 new cells, 10662 trials
+   proof 1: 10013 of 10031 sinks proved, 1883 cones evaluated in full, 429 SAT miters, 0 undecided; 230 new cells, 21 removed
+   proof 2: 10031 of 10031 sinks proved, 1875 cones evaluated in full, 348 SAT miters, 0 undecided; 257 new cells, 25 removed
+
+Placed, the patch read -267.1 ps of setup at SS, from ``logic_reset_n`` through the merge decision into
+``u_sequencer.start_q[0]``, against -154.9 ps on run 16's slice. The setup repair of commit 9217d13 sized
+to 2.2 ps short of its 5 ps margin and then added 137 buffers for the last four endpoints (403 cells
+added). Three orders were laid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Repair order
+     - Added
+     - Moved
+     - Setup (ps)
+   * - sizes, then buffers, to a 5 ps margin
+     - 403
+     - 31
+     - +12.0
+   * - sizes and pin swaps, then buffers where setup fails, at zero
+     - 269
+     - 48
+     - +1.1
+   * - threshold swaps, then sizes, then buffers, at zero
+     - 271
+     - 50
+     - +0.0
+
+Setup is the router's extraction. With every base cell held in place the repair could not resize them, and
+setup stayed at -98.2 ps. The second order is kept: the repair adds 7 setup and 5 hold buffers, and the 48
+moved cells are base cells that it resized (42) or that moved beside them with their own master (6). The goal of 300 cells added or moved is missed by 17 and is listed in
+signoff/pending.
+
+The whole sign-off of the revision ran at commit a836f50 (``signoff run
+signoff/resharder_slice_eco.toml -j 8``):
+
+::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  goals        3 of 6 items passed
+           fail eco_cells_added_moved: 317 (at most 300) [open: ...]
+   figures: ... setup_slack_ns=0.024153 hold_slack_ns=0.002232 eco_cells_added_moved=317 eco_cells_resized=354 eco_cells_removed=25
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base, run 17
+     - ECO 2 on run 17
+   * - setup slack, func SS (ps)
+     - +43.5
+     - +24.2 (``u_read_rotator.bank_valid`` to ``u_reorder.emitted_q[1]``)
+   * - hold slack, FF (ps)
+     - +9.8
+     - +2.2 (``saved_credits[1]`` to the output buffer's entry 1)
+   * - IR drop, VDD
+     - 0.62%
+     - 0.62%
+   * - power, workload at TT (mW)
+     - 68.5
+     - 68.6
+   * - mutants caught, control
+     - 30 of 30, 20 of 20
+     - 29 of 30 (survivor 26), 20 of 20
+   * - line and branch coverage
+     - 100%, 100%
+     - 100% (918 lines), 100% (379 branches)
+   * - cells added + moved (at most 300)
+     -
+     - 269 + 48 = 317
+   * - cells resized, removed
+     -
+     - 354, 25
+   * - scan chains (own check)
+     - 2,374 to 2,375 core_clk flops a chain
+     - 2,411, 2,375, 2,374 and 2,377; 108 on ring_clk; 5 of 5 shift
+   * - control outputs after reset (own check)
+     - 5 of 5
+     - 5 of 5
+
+The picture shows the changed area (x 38.6 to 171.2 um, y 7.7 to 48.2 um): base cells grey, the 223 new
+cells that lie there red, moved cells blue. It is drawn by eco/picture.py from the ECO's DEF.
+
+.. image:: eco_flit_merge_area.png
+   :width: 600px
+   :alt: the flit merge's new cells in the slice, most of them beside the sequencer
+
 Open points
 -----------
 
-* The whole sign-off of the ECO slice, coverage, the own checks (``make checks-slice-eco``) and a routed
-  picture of the changed area were not run.
-* Hold at FF is +4.0 ps on the sign-off's extraction, from ``saved_credits[0]``, whose register took a
-  leaf of its own and reaches the output buffer's entries through new cones.
+* On run 17 the revision misses the goal of 300 cells added or moved (317), listed in signoff/pending.
+* Hold at FF is +2.2 ps on run 17, from ``saved_credits[1]``, which reaches the output buffer's entries
+  through new cones.
+* The top's revision around four of these slices is not laid (ECO 1 at the top: credit threshold).

@@ -371,6 +371,15 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 1.74%
      - OPEN: levels (the slice's OPEN), goals (listed), 27 checks passed
+   * - 17, ECO 2
+     - slice
+     - a836f50
+     - +24.2
+     - +2.2
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed, 317 cells added or moved against 300), 28 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +450,11 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        halos left a channel's rows on one VDD strap, and leaf clock buffers
        far from their registers moved to them after the tree. Both levels
        end OPEN with only the listed bench goals; the own checks pass.
+   * - 17, ECO 2
+     - The flit merge laid onto the slice of run 17 (ECO 2 in the slice: flit
+       merge, Run 17): the patch proved in two rounds, equiv, frozen and
+       slack pass, and 317 cells added or moved miss the goal of 300, which
+       is listed. ECO 1 at the top is not laid on run 17.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
