@@ -587,6 +587,38 @@ def transitive_fanout(netlist, models, simulation, net):
     return sorted(cells, key=simulation.rank.get), nets, sinks
 
 
+def copies(netlist, by_value, value, net):
+    # the base nets that carry a net's function or its inverse, by their values: the repair's buffer trees and
+    # the copies that synthesis made of one term; only the first of each chain is taken, since its buffers and
+    # inverters follow it
+    if value in (0, MASK):
+        return [(net, False)]
+    group = {other: False for other in by_value.get(value, [])}
+    group.update({other: True for other in by_value.get(value ^ MASK, [])})
+    group.setdefault(net, False)
+    roots = []
+    for other, inverted in group.items():
+        inst = netlist.driver[other][0]
+        inputs = [input_net for direction, input_net in netlist.pins[inst].values() if direction != "output"]
+        if not any(input_net in group for input_net in inputs):
+            roots.append((other, inverted))
+    return sorted(roots)
+
+
+def transitive_fanout_of(netlist, models, simulation, nets):
+    # the fanout of several nets, without the cells that drive any of them, so that the values set on them stay
+    cells, reached_nets, sinks = set(), set(), set()
+    for net in nets:
+        found, found_nets, found_sinks = transitive_fanout(netlist, models, simulation, net)
+        cells.update(found)
+        reached_nets |= found_nets
+        sinks |= found_sinks
+    starts = set(nets)
+    cells = {inst for inst in cells
+             if not any(direction == "output" and output in starts for direction, output in netlist.pins[inst].values())}
+    return sorted(cells, key=simulation.rank.get), reached_nets, sinks
+
+
 def transitive_fanin(netlist, models, nets):
     seen = set()
     stack = list(nets)
@@ -802,6 +834,11 @@ def main():
         + ", ".join(new_registers))
 
     plan = Plan(base, revision, base_simulation, revision_simulation, models, args.prefix)
+    revision_index = {}
+    for net, value in revision_simulation.values.items():
+        source = revision.driver.get(net)
+        if source and source[0] and models.get(revision.insts[source[0]][0])["kind"] == "logic":
+            revision_index.setdefault(value, net)
     overrides = {}
     points = []
     evaluations = 0
@@ -826,6 +863,10 @@ def main():
                       and base.driver.get(net, ("", ""))[0]
                       and models.get(base.insts[base.driver[net][0]][0])["kind"] == "logic"]
         candidate_values = [(net, base_simulation.value(net, overrides)) for net in candidates]
+        by_value = defaultdict(list)
+        for candidate, value in candidate_values:
+            if value not in (0, MASK):
+                by_value[value].append(candidate)
         pairs = []
         for net in fresh:
             value = revision_simulation.values[net]
@@ -839,15 +880,23 @@ def main():
         for distance, net, candidate in pairs:
             if evaluations >= EVALUATIONS or (best and best[0] >= len(bad) and distance > best[3]):
                 break
-            if (net, candidate) in tried:
+            roots = copies(base, by_value, base_simulation.value(candidate, overrides), candidate)
+            inverse = None
+            if any(inverted for _, inverted in roots):
+                inverse = revision_index.get(revision_simulation.values[net] ^ MASK)
+                if inverse is None:
+                    roots = [(root, inverted) for root, inverted in roots if not inverted]
+            group = tuple(sorted(roots))
+            if (net, group) in tried:
                 continue
-            tried.add((net, candidate))
+            tried.add((net, group))
             evaluations += 1
-            cells, nets, reached = transitive_fanout(base, models, base_simulation, candidate)
+            cells, nets, reached = transitive_fanout_of(base, models, base_simulation, [root for root, _ in roots])
             if nets & plan.reused:
                 continue
             trial = dict(overrides)
-            trial[candidate] = revision_simulation.values[net]
+            for root, inverted in roots:
+                trial[root] = revision_simulation.values[net] ^ (MASK if inverted else 0)
             for inst in cells:
                 base_simulation.evaluate(inst, _Reader(base_simulation, trial), trial)
             after = sink_values(base, models, base_simulation, ignored, trial, reached)
@@ -863,19 +912,25 @@ def main():
             if fixed == 0 or broken:
                 continue
             cost = plan.cone_size(net, frozenset(nets))
+            if any(inverted for _, inverted in roots):
+                cost += plan.cone_size(inverse, frozenset(nets))
             score = (fixed, -cost)
             if best is None or score > best[0:2]:
-                best = (fixed, -cost, (net, candidate, trial, nets), distance)
+                best = (fixed, -cost, (net, roots, inverse, trial, nets), distance)
         if best is None:
             break
-        net, candidate, trial, nets = best[2]
+        net, roots, inverse, trial, nets = best[2]
         before = len(plan.cells)
         plan.forbidden |= nets
         replacement = plan.copy(net, frozenset(nets))
-        points.append((candidate, net, best[0], len(plan.cells) - before))
-        plan.connections.append(("drive", candidate, replacement))
+        if any(inverted for _, inverted in roots):
+            inverse_replacement = plan.copy(inverse, frozenset(nets))
+        for root, inverted in roots:
+            plan.connections.append(("drive", root, inverse_replacement if inverted else replacement))
+        names = " ".join(("~" if inverted else "") + root for root, inverted in roots)
+        points.append((names, net, best[0], len(plan.cells) - before))
         overrides = trial
-        say(f"point {candidate}: takes revision net {net}, mends {best[0]} of {len(bad)}, "
+        say(f"point {names}: takes revision net {net}, mends {best[0]} of {len(bad)}, "
             f"{len(plan.cells) - before} new cells")
 
     # what no point mended: the revision's cone copied up to each remaining sink, new registers included
