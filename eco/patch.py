@@ -619,6 +619,34 @@ def transitive_fanout_of(netlist, models, simulation, nets):
     return sorted(cells, key=simulation.rank.get), reached_nets, sinks
 
 
+def changed_sinks(base, patched, models, simulation, ignored, revision_sinks):
+    # sinks whose cone in the patched netlist holds a new cell or a changed connection, and every sink whose value
+    # differs from the revision's; the cones of the others are the base's cell by cell
+    starts = []
+    reached = set()
+    for inst, pins in patched.pins.items():
+        if inst in base.insts and pins == base.pins[inst]:
+            continue
+        if models.get(patched.insts[inst][0])["kind"] == "logic":
+            starts.extend(net for direction, net in pins.values() if direction == "output" and net != "-")
+        else:
+            reached.add(("inst", inst))
+    for name, (direction, net) in patched.ports.items():
+        if direction == "output" and base.ports.get(name) != (direction, net):
+            reached.add(("port", name))
+    for net in starts:
+        reached |= transitive_fanout(patched, models, simulation, net)[2]
+    changed = set()
+    for key in revision_sinks:
+        if (key[0] == "port" and ("port", key[1]) in reached) or (key[0] != "port" and ("inst", key[1]) in reached):
+            changed.add(key)
+    patched_sinks = sink_values(patched, models, simulation, ignored)
+    for key, (value, _) in revision_sinks.items():
+        if key not in patched_sinks or patched_sinks[key][0] != value:
+            changed.add(key)
+    return changed
+
+
 def transitive_fanin(netlist, models, nets):
     seen = set()
     stack = list(nets)
@@ -975,10 +1003,15 @@ def main():
     for round_number in range(1, PROOF_ROUNDS + 1):
         removed_cells = sweep(base, revision, plan, models)
         patched = patched_netlist(base, revision, plan, removed_cells)
-        prover = Prover(patched, revision, models, constants, Simulation(patched, models, constants),
-                        revision_simulation, ignored, MASK, random_word)
-        failing, extra, total = prover.compare()
-        say(f"proof {round_number}: {total - len(failing)} of {total} sinks proved, {prover.exhaustive_calls} cones "
+        patched_simulation = Simulation(patched, models, constants)
+        changed = changed_sinks(base, patched, models, patched_simulation, ignored, revision_sinks)
+        focus = transitive_fanin(revision, models, [net for key in changed for net in sink_nets(revision, models, key)])
+        prover = Prover(patched, revision, models, constants, patched_simulation, revision_simulation, ignored, MASK,
+                        random_word, focus=focus)
+        failing, extra, total = prover.compare(changed)
+        unchanged = prover.unchanged
+        say(f"proof {round_number}: {total - len(failing) - len(unchanged)} of {total} sinks proved "
+            f"({len(changed)} behind the patch), {len(unchanged)} taken as the base's, {prover.exhaustive_calls} cones "
             f"evaluated in full, {prover.solver_calls} SAT miters, {prover.undecided} undecided; "
             f"{len(plan.cells)} new cells, {len(removed_cells)} removed")
         if extra:
@@ -1072,6 +1105,7 @@ def main():
     for candidate, net, fixed, cells in points:
         say(f"  point {candidate} <- {net}: {fixed} sinks, {cells} cells")
     Path(args.report).write_text("\n".join(lines) + "\n")
+    Path(args.report).with_name("unchanged.txt").write_text("".join(describe(key) + "\n" for key in unchanged))
     return 0
 
 

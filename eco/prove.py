@@ -148,8 +148,9 @@ class Prover:
     # enable, black-box input and output port is proved by structural hashing where the two netlists agree, and by
     # exhaustive evaluation or a SAT miter on cut cones elsewhere
     def __init__(self, patched, revision, models, constants, patched_simulation, revision_simulation, ignored,
-                 mask, word, solver="z3"):
+                 mask, word, solver="z3", focus=None):
         self.models = models
+        self.focus = focus
         self.ignored = ignored
         self.mask = mask
         self.solver = solver
@@ -223,7 +224,7 @@ class Prover:
                 if net == "-":
                     continue
                 literal = self.evaluate(side, inst, function, names, net, create=False)
-                if literal is None:
+                if literal is None and (self.focus is None or net in self.focus):
                     literal = self.search(net)
                 if literal is None:
                     # logic of the revision alone: a node of its own, hashed so that copies of it agree
@@ -469,15 +470,20 @@ class Prover:
             return self.hash[key] ^ inverted
         return ("function", key, inverted)
 
-    def compare(self):
-        # sinks of the revision that the patched netlist does not match, with the patched netlist's sinks that
-        # the revision lacks
+    def compare(self, changed=None):
+        # sinks of the revision that the patched netlist does not match, the sinks taken as the base's, and the
+        # patched netlist's sinks that the revision lacks; with changed given, a sink outside it that the hash does
+        # not prove is taken as the base's instead of searched
         revision = self.sinks(self.revision)
         patched = self.sinks(self.patched)
         failing = []
+        self.unchanged = []
         for key, literal in sorted(revision.items()):
             other = patched.get(key)
             if other == literal:
+                continue
+            if changed is not None and key not in changed:
+                self.unchanged.append(key)
                 continue
             # the same function on another node: proved on the cones where it can be
             if isinstance(literal, int) and isinstance(other, int) and literal in self.revision_nets:
