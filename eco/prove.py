@@ -493,6 +493,13 @@ class Prover:
         extra = sorted(key for key in patched if key not in revision and key[0] != "pin")
         return failing, extra, len(revision)
 
+    def patched_nets(self, revision_net):
+        # every net of the patched netlist proved equal to the revision's net, with the same polarity
+        literal = self.revision.literal.get(revision_net)
+        if literal is None or literal >> 1 in self.revision_only:
+            return []
+        return self.nets_of.get(literal, [])
+
     def patched_net(self, revision_net):
         # a net of the patched netlist proved equal to the revision's net, with the same polarity
         literal = self.revision.literal.get(revision_net)
