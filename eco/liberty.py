@@ -64,10 +64,12 @@ def parse(handle, cells, wanted):
                     cell = None
                     if (wanted is None or name in wanted) and name not in cells:
                         cell = cells[name] = Cell(name)
-                elif cell is not None and depth == 2 and kind in ("pin", "ff", "latch"):
+                elif cell is not None and depth == 2 and kind in ("pin", "bus", "ff", "latch"):
+                    # a macro's data and address pins stand in bus groups, and a macro read without them would
+                    # seem to have no outputs at all
                     group = {"kind": kind, "name": argument.strip()}
                     group_depth = depth + 1
-                    if kind == "pin":
+                    if kind in ("pin", "bus"):
                         cell.pins[group["name"]] = group
                     elif kind == "ff":
                         cell.flops.append(group)
