@@ -44,20 +44,25 @@ and eco/patch.py compares them:
 #. A register's next state, a clock gate's enable, a black-box input or an output port whose value differs
    between the netlists is to be mended.
 #. Mending starts at points: a base net whose function, taken from a net of the new netlist, mends the most
-   of those at once without spoiling any other. The new net's cone is copied into the base, and each of its
-   nets that equals an existing base net reuses that net. A point's loads move to the copied cone.
+   of those at once without spoiling any other. A point is tried together with every base net that carries
+   the same function or its inverse by their values (the repair's buffer trees, inverted copies and terms that
+   synthesis repeated), and of each chain of them only the first net is taken, since its buffers and inverters
+   follow it. The new net's cone is copied into the base, and each of its nets that equals an existing base
+   net reuses that net. The loads of each taken net move to the copied cone, or to a copy of the new
+   netlist's inverse of it where the base net is inverted.
 #. Whatever no point mends gets the new netlist's cone up to its pin. New registers are copied with their
    cones.
 #. The patched netlist, the base with these cells and connections, is proved against the new netlist sink
    by sink, as described below. Each sink that is not proved gets the new netlist's cone up to its pin again,
    now built only on nets of the patched netlist that are proved equal to the new netlist's, and the proof
-   runs again, up to six rounds. A sink still unproved after that stops the patch.
+   runs again, up to six rounds. Of several equal nets, the one whose driver stands nearest the sink is
+   reused, because the first is often the root of a buffer tree, far away and sized for its own loads. A sink still unproved after that stops the patch.
 #. Cells left without loads are removed: base cells whose nets lost loads to the patch, and cells of an
    earlier round that a later one replaced.
 
 The result is build/LEVEL_eco/patch/patch.txt, a list of new nets and cells with their connections and
-places, moved loads, clocks of new registers and removed cells, and patch/report.txt with the figures of
-each round.
+places, moved loads, clocks of new registers and removed cells, patch/report.txt with the figures of
+each round, and patch/unchanged.txt with the sinks of the last round taken as the base's (see below).
 
 The proof
 ---------
@@ -76,6 +81,23 @@ port (scan_en held at 0, the scan ports left out). Both netlists are taken to li
    or fewer, and by a SAT miter otherwise. Where that finds a difference, the pair is proved again on whole
    cones down to the shared inputs, since a cut can lose a relation between its points.
 #. A sink is proved when both netlists take it to the same literal, or when a miter of the two proves it.
+
+The search for equal nets is made only in the new netlist's cones of the sinks behind the patch. These are
+the sinks that a new cell or a changed connection of the patched netlist reaches, the sinks that a new
+register or a cell copied by the patch reaches in the new netlist, and every sink whose simulated value
+differs between the two netlists. Each of them must be proved. Every other sink is proved by the hash where
+it can be, and is otherwise taken as the base's, because its cone in the patched netlist is the base's cell by
+cell, its cone in the new netlist holds nothing that the patch copies, and its value agrees with the new
+netlist's on every pattern. Those sinks are counted in the report and listed in patch/unchanged.txt. They
+are not proved against the new netlist by the patch, only by the sign-off's equiv check.
+
+The new netlist's side counts because the patterns can miss a difference. On the run-17 top, the write
+pointer and stored flags of descriptor queue 2 took the issue decision through base logic that no point
+reached, and no pattern showed them differ. Without that side they were taken as the base's, and only the
+sign-off's equiv check found them.
+
+A macro's data and address pins stand in bus groups of its Liberty, which are read as pins, so that every
+macro input is a sink.
 
 A SAT miter that ends without an answer within 20 s counts as not proved, and so does a cone of more than
 12,000 cells. The solver is z3, run on a DIMACS file. The sign-off's equiv check of the final netlist
@@ -166,5 +188,11 @@ Limits
   of each sink behind it, so the patch is larger than it needs to be.
 * The proof pairs registers by name, so a register that synthesis renamed reads as removed and stops the
   patch.
-* Every SAT miter is a solver run of its own. The slice's proof takes about a minute a round, but on the
-  run-16 top a round had not ended after 26 minutes, most of them spent in miters.
+* Every SAT miter is a solver run of its own. Searching the whole top for equal nets takes too long,
+  because the two syntheses of the top differ in structure well away from the change and some of those
+  miters end only at the 20 s limit. On the run-16 top a round of the whole search had not ended after
+  26 minutes. With the search kept to the sinks behind the patch, a round on the run-17 top takes about
+  a minute.
+* A sink taken as the base's is proved against the new netlist only by the sign-off's equiv check. A
+  revision that changes logic without a new register, where no pattern shows the difference and the patch
+  copies nothing into that sink's cone, is not seen by the patch.

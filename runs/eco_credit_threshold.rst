@@ -193,19 +193,146 @@ The bench of the ECO top (``--only lock,design,bench``) passed 16 of 16 items
 with the twelve runs that include ``credit_reserve`` and ``flit_merge``, and
 its figures equal the base's (9 cycles, 16.09 B per cycle).
 
+On the base of run 17
+---------------------
+
+The copy of run 17's routed top (commit d167194's flow) was taken with the
+base slice, ``make THREADS=4 top-eco TOP_ECO_SLICE_DIR=build/resharder_slice``.
+The base's stage stamps in that copy do not match the present inputs, so each
+call also had ``-o build/resharder/final.stamp`` to keep make from rebuilding
+the base. The revision synthesized to 18,013 cells.
+
+The finder now tries a point together with every base net that carries the
+same function or its inverse, and moves the loads of the first net of each
+chain. On this top the issue decision stands on a NAND2 (``_05224_``) and an
+AND2 (``_05225_``) of the same two terms, each behind its own buffer tree, and
+the one point mends 331 of the 338 base sinks that differ. The proof now
+searches for equal nets only in the cones of sinks behind the patch, and the
+whole patch takes under two minutes, where a round on the run-16 top had not
+ended in 26. From build/resharder_eco/patch/report.txt at commit 4de5acd:
+
+::
+
+   339 next states and outputs differ, 1 of them of new registers: u_registers.credit_reserve$_SDFFE_PP0P_
+   point _05224_ ~_05225_: takes revision net _04705_, mends 331 of 338, 25 new cells
+   point _04723_: takes revision net _04707_, mends 5 of 7, 1 new cells
+   point _05201_: takes revision net _05090_, mends 1 of 2, 2 new cells
+   point _12634_: takes revision net _12439_, mends 1 of 1, 8 new cells
+   proof 1: 6242 of 7319 sinks proved (1499 behind the patch), 1077 taken as the base's, 184 cones evaluated in full, 49 SAT miters, 0 undecided; 39 new cells, 28 removed
+   patch build/resharder_eco/patch/patch.txt: 39 cells added (1 registers), 28 removed, 56 base nets reused, 97 s
+
+The 1,077 sinks taken as the base's are listed in patch/unchanged.txt. They
+lie in the walker, the register banks, the descriptor queues' data path and
+the ring node, where the two syntheses differ in structure. They are proved
+against the revision only by the sign-off's equiv check.
+
+Three layouts came before this one, and the sign-off found two faults of the
+patch's own proof:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 4aee616
+     - 84b9197
+     - b0fe146
+     - 4de5acd
+   * - cells added by the patch
+     - 37
+     - 75
+     - 75
+     - 39
+   * - cells added by the repair
+     - 0
+     - 344
+     - 0
+     - 0
+   * - cells moved
+     - 5
+     - 
+     - 8
+     - 5
+   * - cells resized
+     - 31
+     - 1,393
+     - 42
+     - 30
+   * - cells removed
+     - 19
+     - 60
+     - 60
+     - 28
+   * - setup, placed (ps)
+     - 
+     - -718.9
+     - -247.8
+     - -145.0
+   * - setup, routed (ps)
+     - +6.1
+     - +0.1
+     - +1.9
+     - +4.9
+   * - hold, routed (ps)
+     - +11.6
+     - +11.6
+     - +11.6
+     - +11.6
+   * - sign-off equiv
+     - 15 registers and 1 macro input differ
+     - not run
+     - 1 macro input differs
+     - passed
+
+At 4aee616 the registers of descriptor queue 2 were taken as the base's,
+because no new cell reached them in the patched netlist and no pattern showed
+them differ. Sinks that a new register or a copied cell reaches in the
+revision are now behind the patch too, and the proof found and mended the 15
+in a second round. That mend reused the reset's inverter at the root of its
+buffer tree, 15 loads far from the queue, and the repair added 344 cells, so
+a mend now reuses the equal net driven nearest the sink. The macro input that
+still differed, queue 2's ``wen_in``, was never a sink, because the Liberty
+reader skipped bus groups and took the register-file macros for physical
+cells. With them read, the finder saw the four queues' write enables, and
+one point on queue 2's enable mends it and its registers.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/resharder_eco.toml --only slack,electrical,frozen,equiv
+-j 4 -D slice_dir=build/resharder_slice`` on the layout of 4de5acd passed
+slack (42 of 42, setup +11.5 ps and hold +11.5 ps), electrical (13 of 13) and
+equiv (6 of 6), and failed frozen:
+
+::
+
+   FAIL  frozen       5 of 7 items passed, 86 s
+           fail placement: 33 changes: _19011_ (removed), _19016_ (removed), _19021_ (removed), _19022_ (removed), _19023_ (removed) and 28 more
+           fail listed: 28 frozen.except names that match no change: _17883_, _17888_, _17891_, _17892_, _17896_ and 23 more
+
+The [frozen] exceptions still name the cells of the run-15 base. The 33
+changes of this layout (28 removed, 5 moved) are in
+reports/eco_changes.txt, and the new register joined clock leaf
+``clknet_leaf_71_core_clk`` and scan chain 1. Added and moved cells come to
+39 + 5 = 44 of the 300 allowed. The rest of the sign-off, the own checks and
+the bench were not run on this layout.
+
 Open points
 -----------
 
-* The frozen exceptions name cells of this base. A new base gives other names;
-  reports/eco_changes.txt lists them after ``make top-eco``.
+* The frozen exceptions name cells of the run-15 base, so frozen fails on the
+  run-17 layout. Its changes are in reports/eco_changes.txt and are not yet
+  listed with their reason.
 * 7 of the 223 nets that random patterns left constant were not set within the
   justification's budget. The patch finder's proof rounds now prove every sink
   of the patch, as the flit merge's did on the run-16 slice.
-* ECO 1 on the run-16 top needs 274 points and 527 cells before any repair,
-  for the cause above. Its layout, [frozen] list, sign-off and own checks
-  on this base were not made.
-* The proof rounds were not seen to end on the top. A stack sample of the
-  proof of the base top against the revision showed it in the SAT miters of
-  the search for equal nets, each a solver run of its own. Why so many of the
-  top's nets need a miter was not found.
+* The run-16 figures above (274 points, 527 cells) were not made again with
+  the present finder.
+* A search for equal nets over the whole top still does not end in useful
+  time. Miters between the two syntheses' arithmetic end at the 20 s limit,
+  which is why the proof keeps to the sinks behind the patch and takes the
+  others as the base's.
+* The base's stage stamps in the run-17 copy do not match the present
+  inputs, and the top's ECO was made with make's ``-o`` on the base's final
+  stage.
 * The top holds the base slice until the slice's ECO revision has its views.
