@@ -222,8 +222,9 @@ ended in 26. From build/resharder_eco/patch/report.txt at commit 4de5acd:
    patch build/resharder_eco/patch/patch.txt: 39 cells added (1 registers), 28 removed, 56 base nets reused, 97 s
 
 The 1,077 sinks taken as the base's are listed in patch/unchanged.txt. They
-lie in the walker, the register banks, the descriptor queues' data path and
-the ring node, where the two syntheses differ in structure. They are proved
+lie in the register banks (444), the descriptor queues (405), the walker
+(102), the intake, the ring node, the tracker's return decode and the command
+buffer, where the two syntheses differ in structure. They are proved
 against the revision only by the sign-off's equiv check.
 
 Three layouts came before this one, and the sign-off found two faults of the
