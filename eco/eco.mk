@@ -92,6 +92,12 @@ checks-top-eco-bad-inputs:
 	BUILD=$(BUILD) CHECKS_DIR=$(BUILD)/checks_top_eco TOP_ECO_DIR=$(TOP_ECO_DIR) TOP_ECO_SLICE_DIR=$(TOP_ECO_SLICE_DIR) \
 	  $(simulation_env) bash tests/eco_scan_case.sh
 
+# the patch finder's proof must fail on a patch with one fault in it; the case brings its own netlists and needs
+# no build
+.PHONY: eco-proof-bad-inputs
+eco-proof-bad-inputs:
+	BUILD=$(BUILD) KIT_SS_LIBS="$(KIT_SS_LIBS)" bash tests/eco_proof_case.sh
+
 # slice: the flit merge on the routed base slice, with its GDS and its views for the top's ECO revision
 slice_eco_env = CORNER=SS FLOW_LEVEL=slice THREADS=$(THREADS) SDC=$(SLICE_SDC)
 

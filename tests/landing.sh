@@ -38,8 +38,10 @@ signoff_run() {
   step slice_coverage signoff_run resharder_slice coverage --only coverage
   step top_coverage signoff_run resharder coverage --only coverage
 ) &
-# the ECO revisions' sources and benches follow the top's function check in its job
+# the ECO proof's case needs no build and comes first, and the ECO revisions' sources and benches follow the top's
+# function check in its job
 (
+  step eco_proof_case make eco-proof-bad-inputs
   step top_function signoff_run resharder function --only lock,design,bench,mutants
   step eco_src make eco-src
   step eco_top_function signoff_run resharder_eco function --only lock,design,bench
@@ -68,8 +70,8 @@ wait
 
 passed=0
 failed=0
-for name in slice_function slice_coverage top_function top_coverage eco_src eco_top_function eco_slice_function \
-  slice_place slice_equivalence slice_early layout floorplan top_early checks check_cases merge_case; do
+for name in slice_function slice_coverage top_function top_coverage eco_proof_case eco_src eco_top_function \
+  eco_slice_function slice_place slice_equivalence slice_early layout floorplan top_early checks check_cases merge_case; do
   status=$(cat "$logs/$name.status" 2> /dev/null || echo missing)
   seconds=$(cat "$logs/$name.seconds" 2> /dev/null || echo 0)
   if [ "$status" = 0 ]; then
