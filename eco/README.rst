@@ -103,6 +103,11 @@ A SAT miter that ends without an answer within 20 s counts as not proved, and so
 12,000 cells. The solver is z3, run on a DIMACS file. The sign-off's equiv check of the final netlist
 against the resynthesized netlist (files.synth) remains the sign-off.
 
+``make eco-proof-bad-inputs``, a step of ``make test``, runs the proof on small hand-made netlists in
+tests/cases and needs no build. The patch that the finder writes for them must prove, and the same patch
+with an OR for an AND, with an input on the inverted net, with a load moved onto the wrong new net, or with
+a solver that times out on every miter must leave the issue register's next state unproved.
+
 Laying it onto the database
 ---------------------------
 
