@@ -104,7 +104,7 @@ set block_clock_hold_uncertainty {u_slice*/core_clk 16}
 set hold_margin 10
 # setup is repaired with margin on the estimates, since extraction after detailed routing read up to 14 ps worse
 set setup_margin 15
-# the repair on the routed database aims at a little margin, for the difference between the router's extraction
-# and sign-off's
-set repair_setup_margin 5
+# the repair on the routed database aims above the 20 ps that every port path is given at sign-off, since at
+# 5 ps the credit return input into the tracker was left at +12.9 ps
+set repair_setup_margin 25
 set repair_hold_margin 5
