@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] common.tcl]
 # the view is written without port drivers, since the clock port's driver would count in every arc
 set ::timing_view 1
 set stage $::env(VIEW_STAGE)
+
+# every stage but placement holds the clock tree, the ECO's too, which open_stage does not know; with ideal
+# clocks the views would leave out the insertion delay (270 ps at SS in the ECO slice's first views)
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 open_stage $stage
 if {$stage eq "place"} {
   estimate_parasitics -placement

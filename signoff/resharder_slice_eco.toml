@@ -12,40 +12,120 @@ start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # the 25 cells that the patch leaves without loads and removes, the 48 that the ECO's placement and setup
 # repair moved (both listed in build/resharder_slice_eco/reports/eco_changes.txt), and the
-# 39 new registers on their clock leaves
+# 39 new registers on their clock leaves; the list is printed by eco/frozen_except.py from that file and the
+# patch (build/resharder_slice_eco/patch/patch.txt)
 except = [
-  "_36090_", "_36092_", "_38872_", "_38873_", "_39157_", "_39158_",
-  "_53059_", "_53094_", "_53095_", "_53096_", "_53098_", "_53099_",
-  "_53100_", "_53567_", "_53570_", "_53571_", "_53572_", "_53574_",
-  "_53575_", "_53576_", "_53577_", "_53578_", "_53579_", "_56162_",
+  "_36090_",
+  "_36092_",
+  "_38872_",
+  "_38873_",
+  "_39157_",
+  "_39158_",
+  "_53059_",
+  "_53094_",
+  "_53095_",
+  "_53096_",
+  "_53098_",
+  "_53099_",
+  "_53100_",
+  "_53567_",
+  "_53570_",
+  "_53571_",
+  "_53572_",
+  "_53574_",
+  "_53575_",
+  "_53576_",
+  "_53577_",
+  "_53578_",
+  "_53579_",
+  "_56162_",
   "rebuffer851",
-  "_35754_", "_35810_", "_35814_", "_35830_", "_35841_", "_35866_",
-  "_35877_", "_35883_", "_35915_", "_50606_", "_52383_", "_52385_",
-  "_52389_", "_52465_", "_52630_", "_52642_", "_52670_", "_52678_",
-  "_52686_", "_52690_", "_52869_", "_52888_", "_53090_", "_53093_",
-  "_55102_", "_55104_", "_55136_", "_55167_", "_55198_", "_55222_",
-  "_55240_", "_55321_", "rebuffer10430", "rebuffer2140", "rebuffer3227", "rebuffer3305",
-  "rebuffer3307", "rebuffer3380", "rebuffer3382", "rebuffer5093", "rebuffer5148", "rebuffer5258",
-  "rebuffer5259", "rebuffer668", "rebuffer872", "remap10462", "remap10469", "remap10475",
-  "u_registers.flit_merge_q$_DFFE_PP_", "u_sequencer.extra_q$_DFFE_PP_",
-  "u_sequencer.join_q$_DFFE_PP_", "u_sequencer.lane_saved_credits_q[0]$_DFFE_PP_",
-  "u_sequencer.lane_saved_credits_q[1]$_DFFE_PP_", "u_sequencer.lane_saved_q$_DFFE_PP_",
-  "u_sequencer.lane_saved_row_q[0]$_DFFE_PP_", "u_sequencer.lane_saved_row_q[1]$_DFFE_PP_",
-  "u_sequencer.lane_saved_row_q[2]$_DFFE_PP_", "u_sequencer.op_saved_credits_q[0]$_DFFE_PP_",
-  "u_sequencer.op_saved_credits_q[1]$_DFFE_PP_", "u_sequencer.op_saved_q$_DFFE_PP_",
-  "u_sequencer.op_saved_row_q[0]$_DFFE_PP_", "u_sequencer.op_saved_row_q[1]$_DFFE_PP_",
-  "u_sequencer.op_saved_row_q[2]$_DFFE_PP_", "u_sequencer.out_row_q[0]$_DFF_P_",
-  "u_sequencer.out_row_q[1]$_DFF_P_", "u_sequencer.out_row_q[2]$_DFF_P_",
-  "u_sequencer.row_extra_q[0]$_DFFE_PP_", "u_sequencer.row_extra_q[10]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[11]$_DFFE_PP_", "u_sequencer.row_extra_q[12]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[13]$_DFFE_PP_", "u_sequencer.row_extra_q[14]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[15]$_DFFE_PP_", "u_sequencer.row_extra_q[1]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[2]$_DFFE_PP_", "u_sequencer.row_extra_q[3]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[4]$_DFFE_PP_", "u_sequencer.row_extra_q[5]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[6]$_DFFE_PP_", "u_sequencer.row_extra_q[7]$_DFFE_PP_",
-  "u_sequencer.row_extra_q[8]$_DFFE_PP_", "u_sequencer.row_extra_q[9]$_DFFE_PP_",
-  "u_sequencer.saved_credits[0]$_DFF_P_", "u_sequencer.saved_credits[1]$_DFF_P_",
-  "u_sequencer.start_q[0]$_DFFE_PP_", "u_sequencer.start_q[1]$_DFFE_PP_",
+  "_35810_",
+  "_35818_",
+  "_35830_",
+  "_35866_",
+  "_35877_",
+  "_35889_",
+  "_35915_",
+  "_50606_",
+  "_52389_",
+  "_52465_",
+  "_52630_",
+  "_52642_",
+  "_52652_",
+  "_52670_",
+  "_52678_",
+  "_52686_",
+  "_52690_",
+  "_52869_",
+  "_52888_",
+  "_53073_",
+  "_53074_",
+  "_53086_",
+  "_53090_",
+  "_53093_",
+  "_54039_",
+  "_55102_",
+  "_55104_",
+  "_55136_",
+  "_55167_",
+  "_55222_",
+  "_55240_",
+  "_55321_",
+  "_55590_",
+  "rebuffer3227",
+  "rebuffer3305",
+  "rebuffer3307",
+  "rebuffer3380",
+  "rebuffer3382",
+  "rebuffer3428",
+  "rebuffer5093",
+  "rebuffer5148",
+  "rebuffer5258",
+  "rebuffer5259",
+  "rebuffer668",
+  "rebuffer872",
+  "remap10469",
+  "remap10475",
+  "u_sequencer.op_position[3]$_DFF_P_",
+  "u_registers.flit_merge_q$_DFFE_PP_",
+  "u_sequencer.extra_q$_DFFE_PP_",
+  "u_sequencer.join_q$_DFFE_PP_",
+  "u_sequencer.lane_saved_credits_q[0]$_DFFE_PP_",
+  "u_sequencer.lane_saved_credits_q[1]$_DFFE_PP_",
+  "u_sequencer.lane_saved_q$_DFFE_PP_",
+  "u_sequencer.lane_saved_row_q[0]$_DFFE_PP_",
+  "u_sequencer.lane_saved_row_q[1]$_DFFE_PP_",
+  "u_sequencer.lane_saved_row_q[2]$_DFFE_PP_",
+  "u_sequencer.op_saved_credits_q[0]$_DFFE_PP_",
+  "u_sequencer.op_saved_credits_q[1]$_DFFE_PP_",
+  "u_sequencer.op_saved_q$_DFFE_PP_",
+  "u_sequencer.op_saved_row_q[0]$_DFFE_PP_",
+  "u_sequencer.op_saved_row_q[1]$_DFFE_PP_",
+  "u_sequencer.op_saved_row_q[2]$_DFFE_PP_",
+  "u_sequencer.out_row_q[0]$_DFF_P_",
+  "u_sequencer.out_row_q[1]$_DFF_P_",
+  "u_sequencer.out_row_q[2]$_DFF_P_",
+  "u_sequencer.row_extra_q[0]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[10]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[11]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[12]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[13]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[14]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[15]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[1]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[2]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[3]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[4]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[5]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[6]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[7]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[8]$_DFFE_PP_",
+  "u_sequencer.row_extra_q[9]$_DFFE_PP_",
+  "u_sequencer.saved_credits[0]$_DFF_P_",
+  "u_sequencer.saved_credits[1]$_DFF_P_",
+  "u_sequencer.start_q[0]$_DFFE_PP_",
+  "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
 reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), 48 base cells that the ECO's legalization and setup repair moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
