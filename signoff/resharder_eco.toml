@@ -15,19 +15,46 @@ gds = "build/resharder_eco/final.gds"
 [frozen]
 start = "build/resharder/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the cells that the patch leaves without loads and removes, the inverter
-# that the timing repair resized and the legalizer moved (both listed in build/resharder_eco/reports/eco_changes.txt),
-# and the new register on its clock leaf
+# the 28 cells that the patch leaves without loads and removes, the 5 that the ECO's placement and timing
+# repair moved (both listed in build/resharder_eco/reports/eco_changes.txt), and the new register on its clock
+# leaf; the list is printed by eco/frozen_except.py from that file and build/resharder_eco/patch/patch.txt
 except = [
-  "_17883_", "_17888_", "_17891_", "_17892_", "_17896_", "_17897_",
-  "_17898_", "_17900_", "_24502_", "_24507_", "_24512_", "_24522_",
-  "_24523_", "_24548_", "_24577_", "_24578_", "_24585_", "_24603_",
-  "_24604_", "_24645_", "_24646_", "_24647_", "load_slew10411", "load_slew10418",
-  "load_slew13628", "load_slew13827", "rebuffer2460",
-  "_17901_",
+  "_19011_",
+  "_19016_",
+  "_19021_",
+  "_19022_",
+  "_19023_",
+  "_19025_",
+  "_19061_",
+  "_19062_",
+  "_19066_",
+  "_19532_",
+  "_19555_",
+  "_19556_",
+  "_26652_",
+  "_26656_",
+  "_26663_",
+  "_26724_",
+  "_26725_",
+  "_26762_",
+  "_26763_",
+  "_26764_",
+  "_26765_",
+  "load_slew15030",
+  "load_slew17657",
+  "load_slew17659",
+  "load_slew17767",
+  "load_slew17953",
+  "load_slew17954",
+  "rebuffer2450",
+  "_19147_",
+  "_25626_",
+  "_26659_",
+  "load_slew10431",
+  "load_slew17569",
   "u_registers.credit_reserve$_SDFFE_PP0P_",
 ]
-reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), the inverter _17901_ that is upsized on the new compare path and moved 0.3 um by the legalizer (cells_moved), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"
+reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), five base cells that the legalization of the new and resized cells moved (cells_moved), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
