@@ -122,3 +122,10 @@ $(SLICE_ECO_DIR)/views.stamp: $(SLICE_ECO_DIR)/eco.stamp FORCE
 .PHONY: checks-slice-eco
 checks-slice-eco:
 	$(MAKE) check-scan check-reset LEVEL=resharder_slice SLICE_DIR=$(SLICE_ECO_DIR) CHECKS_DIR=$(BUILD)/checks_slice_eco
+
+# slack of the credit tracker's compare, where ECO 1 lands, on the router's extraction of the base top and of
+# its ECO revision (reports/tracker_slack.rpt of each)
+.PHONY: tracker-slack
+tracker-slack:
+	$(top_env) CORNERS="SS FF" $(place_and_route) flow/report_tracker.tcl
+	$(top_eco_env) BUILD_DIR=$(TOP_ECO_DIR) CORNERS="SS FF" $(place_and_route) flow/report_tracker.tcl
