@@ -38,13 +38,15 @@ $(4)/synth.stamp: $(BUILD)/eco/src.stamp FORCE
 	  $$(call synthesize,$(2),$(4)/synth,$(5),$(6),$(addprefix $(ECO_SRC)/,$(7))))
 
 # the patch: both netlists as the layout tool reads them, and the cells and connections between them
+# the finder walks sets of names, whose order follows a string hash that Python seeds anew in every run; the
+# seed is fixed, so that the patch and the frozen list built on it repeat exactly
 $(4)/patch.stamp: $(4)/synth.stamp $(3)/final.stamp FORCE
 	$$(call stage,$(3)/final.odb $(4)/synth/netlist.v $(9) $(FLOW_COMMON) eco/dump_netlist.tcl eco/patch.py eco/liberty.py,\
 	  $(4)/patch.log,mkdir -p $(4)/patch && \
 	  $(8) BUILD_DIR=$(3) ECO_DATABASE=$(3)/final.odb ECO_DUMP=$(4)/patch/base.txt $(place_and_route) eco/dump_netlist.tcl && \
 	  $(8) BUILD_DIR=$(3) ECO_NETLIST=$(4)/synth/netlist.v ECO_TOP=$(2) ECO_DUMP=$(4)/patch/revision.txt \
 	    $(place_and_route) eco/dump_netlist.tcl && \
-	  python3 eco/patch.py --base $(4)/patch/base.txt --revision $(4)/patch/revision.txt \
+	  PYTHONHASHSEED=0 python3 eco/patch.py --base $(4)/patch/base.txt --revision $(4)/patch/revision.txt \
 	    --liberty "$(KIT_SS_LIBS)" --prefix eco_ --out $(4)/patch/patch.txt --report $(4)/patch/report.txt)
 
 # the patch laid onto the routed database, routed, filled and extracted

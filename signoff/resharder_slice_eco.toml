@@ -10,7 +10,7 @@ gds = "build/resharder_slice_eco/final.gds"
 [frozen]
 start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 25 cells that the patch leaves without loads and removes, the 48 that the ECO's placement and setup
+# the 25 cells that the patch leaves without loads and removes, the 45 that the ECO's placement and setup
 # repair moved (both listed in build/resharder_slice_eco/reports/eco_changes.txt), and the
 # 39 new registers on their clock leaves; the list is printed by eco/frozen_except.py from that file and the
 # patch (build/resharder_slice_eco/patch/patch.txt)
@@ -40,35 +40,33 @@ except = [
   "_53579_",
   "_56162_",
   "rebuffer851",
-  "_35810_",
-  "_35818_",
+  "_35798_",
   "_35830_",
+  "_35841_",
   "_35866_",
   "_35877_",
-  "_35889_",
-  "_35915_",
-  "_50606_",
+  "_50596_",
+  "_52384_",
+  "_52385_",
   "_52389_",
   "_52465_",
   "_52630_",
   "_52642_",
-  "_52652_",
   "_52670_",
   "_52678_",
-  "_52686_",
   "_52690_",
+  "_52824_",
   "_52869_",
-  "_52888_",
   "_53073_",
   "_53074_",
   "_53086_",
   "_53090_",
   "_53093_",
-  "_54039_",
   "_55102_",
   "_55104_",
   "_55136_",
   "_55167_",
+  "_55198_",
   "_55222_",
   "_55240_",
   "_55321_",
@@ -87,7 +85,6 @@ except = [
   "rebuffer872",
   "remap10469",
   "remap10475",
-  "u_sequencer.op_position[3]$_DFF_P_",
   "u_registers.flit_merge_q$_DFFE_PP_",
   "u_sequencer.extra_q$_DFFE_PP_",
   "u_sequencer.join_q$_DFFE_PP_",
@@ -128,7 +125,7 @@ except = [
   "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
-reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), 48 base cells that the ECO's legalization and setup repair moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
+reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), 45 base cells that the ECO's legalization and setup repair moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
