@@ -7,15 +7,22 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 the top. The slice's views are delivered as well, because the top's views rest
 on them and a flat analysis of the top needs them.
 
-Both levels are those of run 17 of Runs, built from commit 31af8f7, and
-neither is signed off. The sign-off ends in SIGNOFF OPEN at both levels, with
-27 checks passed at each. The only failing items are the bench's latency and
-throughput goals, which signoff/pending lists, and at the top the levels item,
-which stays open while the slice's verdict is OPEN (Open items). Figures in
-this document come from run 17 unless another source is named. They were read
-from the sign-off's report of each level, the own checks, the level folders
-and the delivered views of run 17, and from the hand-off check described in
-Timing the block.
+Both levels are those of run 18, built from commit 9d22a07, and neither is
+signed off. Run 18 replaces run 17. Its top is repaired on the routed database
+to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice gives the
+same recorded sign-off figures as run 17's. The sign-off ends in SIGNOFF OPEN
+at both levels, with 27 checks passed at each. The only failing items are the
+bench's latency and throughput goals, which signoff/pending lists, and at the
+top the levels item, which stays open while the slice's verdict is OPEN (Open
+items). Figures in this document come from run 18 unless another source is
+named. They were read from the sign-off's report and timing sessions of each
+level, the own checks, the level folders and the slice's views of run 18.
+
+The build of run 18 was stopped during the sign-off of the ECO slice, before
+``make handoff``, so no hand-off of run 18 is recorded. Statements on the
+delivered files and the figures of the hand-off check are those of run 17, and
+say so. Run 18's top differs from run 17's, so these statements describe the
+method and run 17's files, not the files that run 18 would deliver.
 
 Hand-off views
 --------------
@@ -56,9 +63,9 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with, and in run 17 they are the same files byte for byte. The top's are
-written the same way from the top's final database, with the slice's views of
-the same revision for the four copies.
+with, and in the hand-off of run 17 they are the same files byte for byte.
+The top's are written the same way from the top's final database, with the
+slice's views of the same revision for the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
@@ -73,7 +80,7 @@ are the files that the sign-off read, byte for byte, and every file of the
 revision's folder matches its line in ``SHA256SUMS``. The Liberty views are
 written on the layout flow's own extraction. In run 13 that extraction read a
 clock path to a slice's pin up to 11.8 ps earlier than the sign-off's (Runs).
-This gap was not measured again for run 17.
+This gap was not measured again for run 17 or run 18.
 
 Outline and pins
 ----------------
@@ -84,8 +91,8 @@ level's top routing layer over the whole outline, M7 at the top and M6 in the
 slice, so the chip routes over the top on M8 and M9 only. A stretch runs
 from the centre of an edge's first pin to that of its last, measured from the
 south end of the west and east edges and from the west end of the north and
-south edges. Pins, layers and stretches were read from the delivered LEF of
-run 17.
+south edges. Pins, layers and stretches were read from the slice's LEF view
+and from the top's final DEF of run 18, from which the top's LEF is written.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +172,10 @@ Power pins
 The slice's M5 straps stand at 2.7 um for each supply from run 17 on, where
 they stood at 5.4 um before, and closer over the bank macros. They lie under
 the abstract's obstruction and are not pins. The pins in the table above were
-read from the delivered LEF of run 17, and the sign-off's IR analysis of run 17
-fed each level over them (54 shapes of each supply on M6 in the slice, which
-are its 18 straps and their ends, and 19 on M7 at the top).
+read from the slice's LEF view and from the top's final DEF of run 18, and the
+sign-off's IR analysis of run 18 fed each level over them (54 shapes of each
+supply on M6 in the slice, which are its 18 straps and their ends, and 19 on
+M7 at the top).
 
 Static IR drop is limited to 3% of the supply per rail for both levels
 together. The specification gives 1% to the slice and 2% to the top, which
@@ -180,8 +188,8 @@ drop to the top's M7 straps within its own budget.
 
    * - Level
      - Share of the drop
-     - Measured, run 17, worst rail
-     - Power in the workload, run 17 (TT)
+     - Measured, run 18, worst rail
+     - Power in the workload, run 18 (TT)
    * - Slice
      - 1%
      - 0.62% (4.3 mV, ``VDD``)
@@ -237,7 +245,7 @@ the block's clock port plus this insertion delay.
      - Slew, TT (ps)
    * - Top, ``core_clk``
      - 493.0
-     - 345.2
+     - 345.1
      - 261.2
      - 29.4
      - 47.1
@@ -260,7 +268,7 @@ the block's clock port plus this insertion delay.
      -
      -
 
-The figures are those of the sign-off's report of run 17, the same in both
+The figures are those of the sign-off's report of run 18, the same in both
 modes. Skew and clock-pin slew are the sign-off's figures of each level's own
 registers and are given once, in the ``core_clk`` row. Skew is the widest
 spread of arrivals over both clocks, both modes and every corner, and slew is
@@ -270,10 +278,10 @@ registers only.
 
 In flat timing the mean arrival of each slice's ``core_clk`` registers stands
 0.1 to 1.2 ps after the mean of the top's own registers at SS, and 5.7 to
-13.0 ps after it at FF (own skew check of run 17). A design that places the
+13.0 ps after it at FF (own skew check of run 18). A design that places the
 slice on its own must balance the slice's clock pin at the pin's slew. Its
 mean insertion at SS is 278.6 ps from an ideal edge and 293.2 ps from a 40 ps
-edge (the slice's views of run 17).
+edge (the slice's views of run 18).
 
 Resets and modes
 ----------------
@@ -302,10 +310,10 @@ ring master may drive the first byte of a packet from the third ``ring_clk``
 edge on. Interface of the activation resharder, section Resets, gives these
 rules and the effect of each reset.
 
-The own reset check of run 17 found every control output at 0 in reset and
+The own reset check of run 18 found every control output at 0 in reset and
 known after it, 5 of 5 in the slice and 10 of 10 at the top. The check does
 not count edges, so the edge counts above are the Interface's and were not
-measured in run 17.
+measured in run 18.
 
 Port budgets
 ------------
@@ -362,7 +370,7 @@ plus 25 ps across the top for activations (405 ps) and flits (505 ps), and
 952 ps in ``func``. Specification of the activation resharder, section Port
 budgets, derives them. The budgets are set by the constraints and do not
 follow from the layout. Every figure of this section was read again from the
-delivered SDC of run 17.
+constraints that the sign-off of run 18 timed at each level, in both modes.
 
 Timing the block
 ----------------
@@ -381,10 +389,10 @@ the time it is read. The hand-off SDC names that register as the reference
 pin of each clock, picked with all three corners loaded, so that it is the
 register nearest the mean at every corner at once. The sign-off reads the
 constraints at one corner per session and so picks a register per corner,
-and in run 17 its pins' clock arrivals differ from the file's by up to
-1.7 ps (Hand-off check). A port's paths therefore time up to that much apart
-from the sign-off's with this file, while paths between registers time the
-same.
+and in the hand-off of run 17 its pins' clock arrivals differ from the
+file's by up to 1.7 ps (Hand-off check). A port's paths therefore time up to
+that much apart from the sign-off's with this file, while paths between
+registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -393,7 +401,7 @@ arc once ``scan_en`` is held at 1, so the slice's gated registers have no
 clock there. The sign-off and the hand-off check time with copies of those
 files in which the arcs are unconditional (``flow/handoff_liberty.py``). The
 enable keeps its own clock gating check. The layout tool is not affected.
-The own flat timing check runs in it, and in run 17 it clocks as many
+The own flat timing check runs in it, and in run 18 it clocks as many
 registers in ``shift`` as in ``func`` (3,743 at the top and 9,511 in each
 slice) and finds no register clock pin without a clock.
 
@@ -420,7 +428,8 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
 The hand-off of run 17 was made by ``make handoff`` alone, so the bad inputs
-were not run on it.
+were not run on it. No hand-off of run 18 is recorded, so the check has not
+been run on the layouts of run 18.
 
 Every SDC passed all three tests in the hand-off of run 17, made on the
 build of the sign-off, with every kind of check that the sign-off timed
@@ -455,7 +464,8 @@ are these.
      - -1.595 ps (output hold, TT)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off of run 17 timed no removal check at either level.
+corner. The sign-off of run 17 timed no removal check at either level, and
+neither does that of run 18.
 
 Scan chains
 -----------
@@ -504,10 +514,11 @@ every clock gate is then open.
      - 108
      - 571
 
-The lengths are those of the layout of run 17 (``scan_chains.txt`` of each
+The lengths are those of the layout of run 18 (``scan_chains.txt`` of each
 level, and the top's own flops in its scan order), and the own scan check of
-run 17 shifted every chain at both levels with these lengths. The order of
-the slices in each top chain was read from the delivered netlist of the top.
+run 18 shifted every chain at both levels with these lengths. The order of
+the slices in each top chain was read from the final netlist of the top of
+run 18, through its buffers.
 A chain of odd length returns its pattern inverted, as the check found.
 
 Configuration ring
@@ -516,7 +527,7 @@ Configuration ring
 The ring enters at ``ring_in``, passes the top's node (node 0) and then the
 nodes of ``u_slice0`` to ``u_slice3`` (nodes 1 to 4), and leaves at
 ``ring_out`` through the top's output register. By the design a byte takes
-six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 17
+six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 18
 measures this figure. Packets, node numbers and registers are given in
 Interface of the activation resharder, section Configuration ring.
 
@@ -567,54 +578,133 @@ stepping.
 The hand-off views of the ECO revision come from the same make rules once
 the revision's build folders exist (``make handoff HANDOFF_REVISIONS="base
 eco"``, from ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
-``build/handoff/eco/``). No hand-off of the ECO revision is recorded. The ECO
-revision's figures are given in Runs and in its two run records in runs/,
-ECO 1 at the top: credit threshold and ECO 2 in the slice: flit merge.
+``build/handoff/eco/``). No hand-off of the ECO revision is recorded. Run 18
+laid both ECOs onto its routed bases, the slice's first, and the top's with
+four copies of the ECO slice's views. Its build was then stopped during the
+ECO slice's sign-off, so the top's ECO was not signed off, the own checks of
+the revision did not run, and ``make handoff`` was not reached.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure
-     - Top
-     - Slice
+   * - Figure, run 18
+     - Top (ECO 1)
+     - Slice (ECO 2)
+   * - Cells added by the patch (registers)
+     - 39 (1)
+     - 257 (39)
+   * - Cells added, of them by the setup repair
+     - 39, 0
+     - 268, 11
+   * - Cells moved
+     - 5
+     - 48
    * - Cells added or moved (at most 300)
-     - ECO 1 at the top: credit threshold
-     - ECO 2 in the slice: flit merge
-   * - Sign-off verdict
-     - ECO 1 at the top: credit threshold
-     - ECO 2 in the slice: flit merge
-   * - Setup and hold slack
-     - ECO 1 at the top: credit threshold
-     - ECO 2 in the slice: flit merge
-   * - Static IR drop
-     - ECO 1 at the top: credit threshold
-     - ECO 2 in the slice: flit merge
+     - 44
+     - 316
+   * - Cells resized
+     - 27
+     - 422
+   * - Cells removed
+     - 28
+     - 25
+   * - Setup and hold slack, router's extraction
+     - +1.8 ps, +11.6 ps
+     - +0.4 ps, +8.2 ps
+   * - Sign-off
+     - Not run
+     - Stopped after 15 checks, 14 passed and frozen failed
+   * - Setup and hold slack, sign-off
+     - Not run
+     - +21.1 ps (``func``, SS), +2.2 ps (FF)
+   * - Static IR drop and power
+     - Not run
+     - Not reached
+   * - Scan chains 0 to 4
+     - 10,577, 10,434, 10,429, 10,442, 571
+     - 2,411, 2,375, 2,374, 2,377, 108
    * - Hand-off check of each SDC
      - No hand-off recorded
      - No hand-off recorded
 
+The cell counts are the layout's own (the patch report, the change list and
+the figures of each ECO level), because the sign-off's frozen figures were not
+written in run 18. The ECO slice's frozen check failed on 12 moved cells that
+its exception list does not name, and on 12 names of that list that match no
+change. Its slack check passed 42 of 42 items, and the slacks above are the
+worst of its timing sessions. The top's new register ``credit_reserve`` is in
+chain 1, and the slice's 39 new registers lengthen its chains 0 and 3.
+
+The ECO slice's views are written with its clock tree from run 18 on. Its
+mean ``core_clk`` insertion at SS is 278.8 ps from an ideal edge and 293.3 ps
+from a 40 ps edge, against 278.6 ps and 293.2 ps for the base slice (the
+slices' views of run 18). The ``ring_clk`` figures are the base slice's to the
+last digit, 64.5 ps and 79.0 ps.
+
+Figures of earlier layouts of the revision are given in its two run records,
+ECO 1 at the top: credit threshold and ECO 2 in the slice: flit merge.
+
 Open items
 ----------
 
-signoff/pending lists the open sign-off items of run 17, each with its
-figures and cause. Both are misses of the bench's goals over every run, at
-both levels and in both ECO configurations:
+signoff/pending lists the open sign-off items, each with its figures and
+cause. Two are misses of the bench's goals, listed for both levels and both
+ECO configurations. The sign-off of run 18 found both at both levels of the
+base, with the figures below, and did not reach the goals of the ECO
+configurations:
 
 * Slice latency is 9 cycles against at most 8, for single-chunk planes
   (1 x 1 x 3) in the narrow run.
 * Throughput per slice is 16.09 B per cycle against at least 32, for 2 x 2 x 4
-  sub-blocks in the narrow run, and 26.15 B per cycle in the random run's
-  resharding mix.
+  sub-blocks in the narrow run. signoff/pending gives 26.15 B per cycle for
+  the random run's resharding mix.
 
-The top's levels item is open only because the slice's verdict is OPEN.
+The third is the ECO slice's limit of 300 cells added or moved, which
+signoff/pending gives as 317 on the base of run 17. The layout of run 18 comes
+to 316 (ECO revisions), and its sign-off did not reach the goals. The top's
+levels item is open only because the slice's verdict is OPEN.
+
+The aim for integration is 20 ps of setup and 10 ps of hold on every port
+path, and in run 18 both levels meet it. The top's worst port path is the credit return
+into the tracker, as in run 17, where it had +12.9 ps. The worst paths were
+read from the timing sessions of the sign-off of run 18, setup at SS in mode
+``func`` and hold at FF in both modes. A session's report lists the five worst
+paths of each clock, and where these hold no port path, the figure comes from
+the session's slack of every endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 60
+
+   * - Level
+     - Check
+     - Slack (ps)
+     - Worst port path
+   * - Top
+     - Setup
+     - +32.9
+     - ``credit_peer[6]`` to ``u_tracker.return_select[33]``
+   * - Top
+     - Hold
+     - +23.4
+     - ``credit_peer[4]`` to ``u_tracker.return_peer[4]``
+   * - Slice
+     - Setup
+     - +99.6
+     - ``u_output_stage.u_skid.read_slot_q`` to ``flit_data[254]``
+   * - Slice
+     - Hold
+     - +13.3
+     - ``ring_in_data[3]`` to ``u_ring_node.packet_body_q[3]``
+
+The top's worst output paths have +82.7 ps of setup (``flit0_data[174]``)
+and +83.1 ps of hold (``flit3_data[254]``). In the slice the worst input path
+for setup has +126.0 ps (``tile_valid``). The slice's figures are those of the
+slice alone against its own budgets.
 
 These items are open for integration:
 
-* The aim of 20 ps of setup on every port path is missed at the top. Its
-  worst port path, ``credit_peer`` into the credit tracker, has +12.9 ps at SS
-  in run 17. Hold is above 10 ps on every path of the top. The slice's port
-  paths were not read on their own in run 17.
 * The register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``) have
   no layout in the kit. The GDS holds them as empty cells of their LEF size,
   and the sign-off took them as black boxes in DRC and LVS. The chip must
@@ -630,7 +720,9 @@ These items are open for integration:
   (Timing the block).
 
 The tests have the known weaknesses that the README lists. Two mutants
-survive the sign-off's mutant runs:
+survive the sign-off's mutant runs. In run 18 the top's mutant run caught 29
+of 30 and left survivor 29, and the mutant runs of the ECO configurations were
+not reached.
 
 * Survivor 29 of the top, in the base and in its ECO configuration.
   ``!covered_q[item]`` stuck at 1 in the slice sequencer's ``first_open``, in
