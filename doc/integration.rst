@@ -72,7 +72,9 @@ one rules file, so the extraction runs once, with each via layer's resistance
 set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
 8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
 TT and FF. The three delivered SPEF files of a level are therefore identical,
-min and max RC are the same, and the corners differ only in their cells.
+min and max RC are the same, and the corners differ only in their cells. The
+sign-off of run 18 extracted both levels with these figures, and its SPEF
+files of the three corners are identical.
 
 In run 17 the delivered SPEF of both levels is the sign-off's, byte for byte
 apart from the SPEF's date line. The delivered netlist and GDS of both levels
