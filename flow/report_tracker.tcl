@@ -16,7 +16,13 @@ proc worst_path {stream label delay from} {
   if {[llength $paths] == 0} {
     error "no timed path for $label"
   }
+  # one path a group: the worst of them
   set path [lindex $paths 0]
+  foreach each $paths {
+    if {[get_property $each slack] < [get_property $path slack]} {
+      set path $each
+    }
+  }
   puts $stream "$label [format %+.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]"
 }
 
