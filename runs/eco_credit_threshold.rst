@@ -318,6 +318,78 @@ reports/eco_changes.txt, and the new register joined clock leaf
 39 + 5 = 44 of the 300 allowed. The rest of the sign-off, the own checks and
 the bench were not run on this layout.
 
+On the base of run 18
+---------------------
+
+Run 18 laid the revision onto the top of run 18, whose repair on the routed
+database aims at 25 ps, with four slices of the flit merge revision of run
+18. It was built by ``make THREADS=8 signoff`` from a clean checkout of
+commit 4ab87ad. The patch is the one made on run 17, since the top's netlist
+did not change:
+
+::
+
+   proof 1: 6242 of 7319 sinks proved (1499 behind the patch), 1077 taken as the base's, 184 cones evaluated in full, 49 SAT miters, 0 undecided; 39 new cells, 28 removed
+   patch build/resharder_eco/patch/patch.txt: 39 cells added (1 registers), 28 removed, 56 base nets reused, 103 s
+
+The first layout around the ECO slices read -238.7 ps of setup and -174.6 ps
+of hold, on ``flit_ready`` into each slice. The ECO slice's timing views had
+been written with ideal clocks, because the view stage did not take the stage
+named ``eco`` as one behind the clock tree. Its ``flit_ready`` then had a
+setup time of 230 ps against -38 ps in the base slice's view, since the
+insertion delay of about 280 ps was left out. The views are now written with
+propagated clocks at every stage after placement, and the ECO slice's mean
+clock arrival at SS (278.8 ps) is that of the base slice (278.6 ps).
+
+The new register joined clock leaf ``clknet_leaf_71_core_clk`` beside the
+write pointer of descriptor queue 3, and scan chain 1 ahead of it. The
+timing repair resized 27 cells and added none, and no hold buffer was
+needed. The [frozen] exceptions are printed by eco/frozen_except.py from the
+layout's change list and the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base, run 18
+     - ECO 1 on run 18
+   * - cells added + moved (at most 300)
+     -
+     - 39 + 5 = 44
+   * - cells resized, removed
+     -
+     - 27, 28
+   * - setup, the layout's own report after routing (ps)
+     - +18.2
+     - +1.8 (head_credits[1] into descriptor queue 3)
+   * - hold, the layout's own report after routing (ps)
+     - +11.6
+     - +11.6
+   * - head_credits to any endpoint, setup SS (ps), make tracker-slack
+     - +96.4 (descriptor queue 1)
+     - +29.4 (the clock gate of peer 15)
+   * - credit_reserve to any endpoint, setup SS (ps), make tracker-slack
+     -
+     - +21.2 (peer 46's count)
+   * - worst setup of the level, make tracker-slack (ps)
+     - +18.2
+     - +17.8
+
+The layout's own report and ``make tracker-slack`` disagree on the ECO's
+worst setup path. Both read the router's extraction at SS, but the first is
+taken in the session that routed the change and the second reads the written
+SPEF in a new session. The difference was not traced. The sign-off's figures
+follow.
+
+.. image:: eco_credit_threshold_area.png
+   :width: 600px
+   :alt: the credit threshold's new cells at the top, beside the tracker and the descriptor queues
+
+The picture shows the changed area (x 84.0 to 159.3 um, y 205.1 to 254.8
+um): base cells grey, the 38 new cells that lie there red, moved cells blue.
+It is drawn by eco/picture.py from the ECO's DEF.
+
 Open points
 -----------
 

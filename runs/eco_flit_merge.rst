@@ -232,12 +232,46 @@ signoff/resharder_slice_eco.toml -j 8``):
      - 5 of 5
      - 5 of 5
 
-The picture shows the changed area (x 38.6 to 171.2 um, y 7.7 to 48.2 um): base cells grey, the 223 new
-cells that lie there red, moved cells blue. It is drawn by eco/picture.py from the ECO's DEF.
+The changed area of run 17 lay at x 38.6 to 171.2 um and y 7.7 to 48.2 um,
+with 223 new cells. Its picture is replaced by that of run 18 below.
+
+On the base of run 18
+---------------------
+
+The slice of run 18 is that of run 17 byte for byte. The revision was laid
+again with the patch finder that takes every copy of a point's function at
+once and reuses the equal net driven nearest the sink (ECO 1 at the top:
+credit threshold). Two layouts made from the same inputs then differed in 70
+of their changed cells, and the frozen check failed on the second, because
+the finder walks sets of names in an order that Python's string hash decides,
+and that hash is seeded anew in every run. The patch stage now runs with a
+fixed seed, and two runs gave the same patch byte for byte. Run 18 was built
+by ``make THREADS=8 signoff`` from a clean checkout of commit 4ab87ad:
+
+::
+
+   proof 1: 9263 of 11183 sinks proved (64 behind the patch), 1902 taken as the base's, 58 cones evaluated in full, 106 SAT miters, 0 undecided; 230 new cells, 21 removed
+   proof 2: 9410 of 11183 sinks proved (221 behind the patch), 1773 taken as the base's, 310 cones evaluated in full, 234 SAT miters, 0 undecided; 257 new cells, 25 removed
+   patch build/resharder_slice_eco/patch/patch.txt: 257 cells added (39 registers), 25 removed, 154 base nets reused, 152 s
+
+Placed, the revision read -281.4 ps of setup and -69.1 ps of hold. The hold
+repair put five delay buffers, one at a time, on the scan input of
+``saved_credits[0]``, and the timing repair added 11 cells and resized 404.
+After routing, the layout's own report reads +0.3 ps of setup and +8.2 ps of
+hold. The layout adds 268 cells and moves 45, so 313 cells are added or
+moved against the goal of 300. The miss is listed in signoff/pending.
+
+The slice's timing views of the revision are now written with the clock tree
+(ECO 1 at the top: credit threshold, On the base of run 18). Its mean clock
+arrival at SS is 278.8 ps, against 278.6 ps in the base slice.
 
 .. image:: eco_flit_merge_area.png
    :width: 600px
    :alt: the flit merge's new cells in the slice, most of them beside the sequencer
+
+The picture shows the changed area of run 18 (x 38.6 to 171.2 um, y 6.6 to
+47.7 um): base cells grey, the 223 new cells that lie there red, moved cells
+blue. It is drawn by eco/picture.py from the ECO's DEF.
 
 Open points
 -----------
