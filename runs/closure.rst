@@ -292,3 +292,83 @@ and the command input reads above it. The aim of 20 ps of setup on every
 port path is still not met. At the top, hold is above 10 ps on every path.
 The slice's worst hold, +9.8 ps, is on an internal scan path, and its port
 paths were not read on their own.
+
+Run 18
+------
+
+Run 18 took the port aim of run 17 to its cause. The top's repair on the
+routed database aimed at 5 ps of setup, so it left ``credit_peer`` into the
+tracker's return select at +12.9 ps. That input crosses 110 um from the east
+edge to the tracker through five buffers that the slew repair placed before
+timing was known. The repair now aims at 25 ps, above the 20 ps given to
+every port path, and rebuffers that input. A trial layout judged with
+``--only slack,electrical`` read +32.9 ps of setup and +11.5 ps of hold, and
+the setting became the top's. The slice did not change, and its layout of
+run 18 is that of run 17 byte for byte.
+
+Both levels were rebuilt with the ECO revisions by ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 4ab87ad with an
+empty build folder. The base levels end in SIGNOFF OPEN, with the two bench
+goals as the only open items, and the own checks all pass.
+
+::
+
+   SIGNOFF OPEN resharder_slice (not signed off): 27 passed; open: goals
+   PASS  slack        42 of 42 items passed, 133 s
+   PASS  ir           2 of 2 items passed, 632 s
+   SIGNOFF OPEN resharder (not signed off): 27 passed; open: levels, goals
+   own checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 17
+     - Run 18
+     - Source
+   * - Top setup, func SS (ps)
+     - +12.9 (credit_peer[6])
+     - +32.9 (credit_peer[6])
+     - sign-off
+   * - Top hold, FF (ps)
+     - +11.5
+     - +11.5
+     - sign-off
+   * - Slice setup, func SS / hold FF (ps)
+     - +43.5 / +9.8
+     - +43.5 / +9.8
+     - sign-off
+   * - Worst port path hold, slice (ps)
+     - not read
+     - at least +10.4 (core_clk), +13.3 (ring_in_data[3])
+     - sign-off
+   * - Flat timing, setup SS / hold FF (ps)
+     - +7.6 / +11.3
+     - +21.9 / +11.3
+     - own check
+   * - Credit tracker compare from head_credits, setup SS (ps)
+     - +96.4
+     - +96.4
+     - make tracker-slack
+   * - Top IR drop, VSS (worst rail)
+     - 1.74%
+     - 1.74%
+     - sign-off
+   * - Power, workload at TT (mW)
+     - 68.5 slice, 319.0 all levels
+     - 68.5 slice, 319.0 all levels
+     - sign-off
+   * - Top cells routed, SLVT share
+     - 33,966, 7.3%
+     - 33,967, 7.5%
+     - own check
+
+The aim of 20 ps of setup and 10 ps of hold on every port path is met at both
+levels in run 18. At the top the worst setup of any path is +32.9 ps and the
+worst hold +11.5 ps. In the slice the worst setup of any path is +43.5 ps,
+and the sign-off's hold report of mode ``func`` at FF lists five internal
+scan paths of ``core_clk`` from +9.8 to +10.4 ps as that group's worst, so
+every port path of ``core_clk`` holds at least +10.4 ps; ``ring_in_data[3]``
+is the worst of ``ring_clk`` at +13.3 ps. The flat check's worst setup is
+now a slice's output buffer into ``flit_peer`` and ``flit_data`` at +21.9 ps.

@@ -390,22 +390,86 @@ The picture shows the changed area (x 84.0 to 159.3 um, y 205.1 to 254.8
 um): base cells grey, the 38 new cells that lie there red, moved cells blue.
 It is drawn by eco/picture.py from the ECO's DEF.
 
+Sign-off of run 18
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/resharder_eco.toml -j 8 --record`` in the same build,
+after the ECO slice:
+
+::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail resharder_slice: build/signoff/resharder_slice_eco/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        4 of 6 items passed, 0 s
+   figures: ... setup_slack_ns=0.03252 hold_slack_ns=0.011485 eco_cells_added_moved=44 eco_cells_resized=20 eco_cells_removed=28
+   SIGNOFF OPEN resharder_eco (not signed off): 28 passed; open: levels, goals
+
+The goals that stay open are the bench's latency and throughput over every
+run, listed as at the base. The frozen check counts 20 resized cells where
+the layout's repair reports 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base, run 18
+     - ECO 1 on run 18
+   * - setup slack, func SS (ps)
+     - +32.9
+     - +32.5
+   * - hold slack, FF (ps)
+     - +11.5
+     - +11.5
+   * - IR drop, VSS (worst rail)
+     - 1.74%
+     - 1.74%
+   * - power, workload at TT (mW)
+     - 319.0
+     - 319.3
+   * - mutants caught, control
+     - 29 of 30 (survivor 29), 20 of 20
+     - 29 of 30 (survivor 29), 20 of 20
+   * - line and branch coverage
+     - 100% (1,240), 100% (492)
+     - 100% (1,279), 100% (517)
+   * - cells added + moved (at most 300)
+     -
+     - 39 + 5 = 44
+   * - cells resized, removed
+     -
+     - 20, 28
+   * - flat timing with four ECO slices, setup SS / hold FF (ps), own check
+     - +21.9 / +11.3
+     - +12.5 / +2.4
+   * - scan chains, own check
+     - 10,429 to 10,434 a core_clk chain, 5 of 5 shift
+     - 10,577, 10,434, 10,429 and 10,442; 571 on ring_clk; 5 of 5 shift
+   * - control outputs after reset, own check
+     - 10 of 10
+     - 10 of 10
+
+The flat check's worst setup and hold with the ECO slices lie inside the
+slices (the read rotator into the reorder, and the merge's new
+``saved_credits[1]`` into the output buffer's entry 1), and are those of the
+ECO slice.
+
 Open points
 -----------
 
-* The frozen exceptions name cells of the run-15 base, so frozen fails on the
-  run-17 layout. Its changes are in reports/eco_changes.txt and are not yet
-  listed with their reason.
-* 7 of the 223 nets that random patterns left constant were not set within the
-  justification's budget. The patch finder's proof rounds now prove every sink
-  of the patch, as the flit merge's did on the run-16 slice.
-* The run-16 figures above (274 points, 527 cells) were not made again with
-  the present finder.
+* The top's revision signs off OPEN in run 18, with the bench goals listed
+  and its levels item open while the ECO slice is OPEN. Frozen, equiv,
+  slack and the own checks pass.
+* The layout's own report after routing reads +1.8 ps of setup, where a new
+  session on the written SPEF reads +17.8 ps and the sign-off +32.5 ps. The
+  difference was not traced.
+* 1,077 sinks are taken as the base's by the finder's proof and rest on the
+  sign-off's equiv, which passes.
 * A search for equal nets over the whole top still does not end in useful
   time. Miters between the two syntheses' arithmetic end at the 20 s limit,
   which is why the proof keeps to the sinks behind the patch and takes the
   others as the base's.
-* The base's stage stamps in the run-17 copy do not match the present
-  inputs, and the top's ECO was made with make's ``-o`` on the base's final
-  stage.
-* The top holds the base slice until the slice's ECO revision has its views.

@@ -273,10 +273,72 @@ The picture shows the changed area of run 18 (x 38.6 to 171.2 um, y 6.6 to
 47.7 um): base cells grey, the 223 new cells that lie there red, moved cells
 blue. It is drawn by eco/picture.py from the ECO's DEF.
 
+Sign-off of run 18
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/resharder_slice_eco.toml -j 8 --record`` in the same
+build, after the base:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 145 s
+   PASS  slack        42 of 42 items passed, 182 s
+   PASS  mutants      2 of 2 items passed, 1157 s
+           note: survivor 26 (all): build/eco/src/rtl/slice/slice_reorder.sv:78: 'emit_stop > emit_start' stuck at 1, in the logic of u_reorder.emit
+   OPEN  goals        3 of 6 items passed, 0 s
+           fail eco_cells_added_moved: 313 (at most 300) [open: ...]
+   figures: ... setup_slack_ns=0.018697 hold_slack_ns=0.002117 eco_cells_added_moved=313 eco_cells_resized=350 eco_cells_removed=25
+   SIGNOFF OPEN resharder_slice_eco (not signed off): 28 passed; open: goals
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base, run 18
+     - ECO 2 on run 18
+   * - setup slack, func SS (ps)
+     - +43.5
+     - +18.7
+   * - hold slack, FF (ps)
+     - +9.8
+     - +2.1
+   * - IR drop, VDD
+     - 0.62%
+     - 0.62%
+   * - power, workload at TT (mW)
+     - 68.5
+     - 68.57
+   * - mutants caught, control
+     - 30 of 30, 20 of 20
+     - 29 of 30 (survivor 26), 20 of 20
+   * - line and branch coverage
+     - 100%, 100%
+     - 100% (918 lines), 100% (379 branches)
+   * - cells added + moved (at most 300)
+     -
+     - 268 + 45 = 313
+   * - cells resized, removed
+     -
+     - 350, 25
+   * - scan chains (own check)
+     - 2,374 to 2,375 core_clk flops a chain
+     - 2,411, 2,375, 2,374 and 2,377; 108 on ring_clk; 5 of 5 shift
+   * - control outputs after reset (own check)
+     - 5 of 5
+     - 5 of 5
+
+The frozen check counts 350 resized cells where the layout's repair reports
+404. In the top with four of these slices, the flat check reads +12.5 ps of
+setup and +2.4 ps of hold, on ``saved_credits[1]`` into the output buffer's
+entry 1 (ECO 1 at the top: credit threshold, Sign-off of run 18).
+
 Open points
 -----------
 
-* On run 17 the revision misses the goal of 300 cells added or moved (317), listed in signoff/pending.
-* Hold at FF is +2.2 ps on run 17, from ``saved_credits[1]``, which reaches the output buffer's entries
-  through new cones.
-* The top's revision around four of these slices is not laid (ECO 1 at the top: credit threshold).
+* The revision misses the goal of 300 cells added or moved (313 in run 18),
+  listed in signoff/pending.
+* Hold at FF is +2.1 ps in run 18, from ``saved_credits[1]``, which reaches
+  the output buffer's entries through new cones.
+* Survivor 26 of the mutant draw changes no port by the lockstep simulation
+  that the README describes; it is not proved.

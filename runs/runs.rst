@@ -380,6 +380,42 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 0.62%
      - OPEN: goals (listed, 317 cells added or moved against 300), 28 checks passed
+   * - 18
+     - slice
+     - 4ab87ad
+     - +43.5
+     - +9.8
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed), 27 checks passed
+   * - 18
+     - top
+     - 4ab87ad
+     - +32.9
+     - +11.5
+     - +21.9
+     - 0
+     - 1.74%
+     - OPEN: levels (the slice's OPEN), goals (listed), 27 checks passed
+   * - 18, ECO 2
+     - slice
+     - 4ab87ad
+     - +18.7
+     - +2.1
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed, 313 cells added or moved against 300), 28 checks passed
+   * - 18, ECO 1
+     - top
+     - 4ab87ad
+     - +32.5
+     - +11.5
+     - +12.5
+     - 0
+     - 1.74%
+     - OPEN: levels (the ECO slice's OPEN), goals (listed), 28 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -455,9 +491,23 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        merge, Run 17): the patch proved in two rounds, equiv, frozen and
        slack pass, and 317 cells added or moved miss the goal of 300, which
        is listed. ECO 1 at the top is not laid on run 17.
+   * - 18
+     - Both levels and both ECO revisions, from ``make signoff`` in a clean
+       checkout (Closure of the base, Run 18). The top's repair on the routed
+       database aims at 25 ps, which meets the aim of 20 ps of setup on every
+       port path. The base is OPEN at both levels with only the listed bench
+       goals; the own checks pass.
+   * - 18, ECO 1 and 2
+     - Both ECOs laid on run 18 (ECO 1 at the top: credit threshold and ECO 2
+       in the slice: flit merge, On the base of run 18): the ECO slice's
+       views now carry its clock tree, and the patch finder runs with a fixed
+       hash seed, so that its patch repeats. Both revisions end OPEN: the ECO
+       slice with 313 cells added or moved against 300 and the bench goals
+       listed, the ECO top with 44 and the bench goals listed; frozen, equiv
+       and slack pass at both, and the own checks pass.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
-checks of runs 15 to 17 are in runs/excerpts. runs/signoff.csv holds the
+checks of runs 15 to 18 are in runs/excerpts. runs/signoff.csv holds the
 figures of the last recorded sign-off of each level and is written by
-``signoff run --record``: both levels of run 17.
+``signoff run --record``: every level of both revisions in run 18.
