@@ -7,10 +7,11 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 the top. The slice's views are delivered as well, because the top's views rest
 on them and a flat analysis of the top needs them.
 
-Both levels are those of run 18, built from commit 9d22a07, and neither is
-signed off. Run 18 replaces run 17. Its top is repaired on the routed database
-to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice gives the
-same recorded sign-off figures as run 17's. The sign-off ends in SIGNOFF OPEN
+Both levels are those of run 18, built by ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 4ab87ad, and neither
+is signed off. Run 18 replaces run 17. Its top is repaired on the routed
+database to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice
+gives the same recorded sign-off figures as run 17's. The sign-off ends in SIGNOFF OPEN
 at both levels, with 27 checks passed at each. The only failing items are the
 bench's latency and throughput goals, which signoff/pending lists, and at the
 top the levels item, which stays open while the slice's verdict is OPEN (Open
@@ -18,11 +19,10 @@ items). Figures in this document come from run 18 unless another source is
 named. They were read from the sign-off's report and timing sessions of each
 level, the own checks, the level folders and the slice's views of run 18.
 
-The build of run 18 was stopped during the sign-off of the ECO slice, before
-``make handoff``, so no hand-off of run 18 is recorded. Statements on the
-delivered files and the figures of the hand-off check are those of run 17, and
-say so. Run 18's top differs from run 17's, so these statements describe the
-method and run 17's files, not the files that run 18 would deliver.
+The hand-off of run 18 was made in the same build folder by ``make handoff``.
+Statements on the delivered files and the figures of the hand-off check are
+those of run 18 and were read from ``build/handoff/*/``, from the check's
+reports under ``build/handoff/work/`` and from the make log.
 
 Hand-off views
 --------------
@@ -63,7 +63,7 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with, and in the hand-off of run 17 they are the same files byte for byte.
+with, and in the hand-off of run 18 they are the same files byte for byte.
 The top's are written the same way from the top's final database, with the
 slice's views of the same revision for the four copies.
 
@@ -76,12 +76,13 @@ min and max RC are the same, and the corners differ only in their cells. The
 sign-off of run 18 extracted both levels with these figures, and its SPEF
 files of the three corners are identical.
 
-In run 17 the delivered SPEF of both levels is the sign-off's, byte for byte
-apart from the SPEF's date line. The delivered netlist and GDS of both levels
-are the files that the sign-off read, byte for byte, and every file of the
-revision's folder matches its line in ``SHA256SUMS``. The Liberty views are
-written on the layout flow's own extraction. In run 13 that extraction read a
-clock path to a slice's pin up to 11.8 ps earlier than the sign-off's (Runs).
+In the hand-off of run 18 the delivered SPEF of both levels is the sign-off's,
+byte for byte apart from the SPEF's date line. The delivered netlist of each
+level is the one that the sign-off wrote from the final layout, and the GDS
+the one it read, byte for byte. Every file of the revision's folder matches
+its line in ``SHA256SUMS``. The Liberty views are written on the layout flow's
+own extraction. In run 13 that extraction read a clock path to a slice's pin
+up to 11.8 ps earlier than the sign-off's (Runs).
 This gap was not measured again for run 17 or run 18.
 
 Outline and pins
@@ -391,7 +392,7 @@ the time it is read. The hand-off SDC names that register as the reference
 pin of each clock, picked with all three corners loaded, so that it is the
 register nearest the mean at every corner at once. The sign-off reads the
 constraints at one corner per session and so picks a register per corner,
-and in the hand-off of run 17 its pins' clock arrivals differ from the
+and in the hand-off of run 18 its pins' clock arrivals differ from the
 file's by up to 1.7 ps (Hand-off check). A port's paths therefore time up to
 that much apart from the sign-off's with this file, while paths between
 registers time the same.
@@ -429,14 +430,13 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
-The hand-off of run 17 was made by ``make handoff`` alone, so the bad inputs
-were not run on it. No hand-off of run 18 is recorded, so the check has not
-been run on the layouts of run 18.
+The hand-off of run 18 was made by ``make handoff`` alone, so the bad inputs
+were not run on it.
 
-Every SDC passed all three tests in the hand-off of run 17, made on the
-build of the sign-off, with every kind of check that the sign-off timed
-matched at each corner. The timer held the same constraints from either file,
-2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
+Every SDC of the base passed all three tests in the hand-off of run 18, made
+on the build of the sign-off, with every kind of check that the sign-off
+timed matched at each corner. The timer held the same constraints from either
+file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
 6,937 and 6,934 in the top's. The figures with the file's own reference pins
 are these.
 
@@ -458,16 +458,15 @@ are these.
      - +1.535 ps (output hold, SS)
    * - ``resharder.func.sdc``
      - 15 of 15
-     - 1.666 ps (``core_clk``, TT)
-     - +1.670 ps (setup, TT)
+     - 1.661 ps (``core_clk``, TT)
+     - -1.664 ps (output setup, TT)
    * - ``resharder.shift.sdc``
      - 15 of 15
-     - 1.666 ps (``core_clk``, TT)
-     - -1.595 ps (output hold, TT)
+     - 1.661 ps (``core_clk``, TT)
+     - -1.610 ps (output hold, TT)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off of run 17 timed no removal check at either level, and
-neither does that of run 18.
+corner. The sign-off of run 18 timed no removal check at either level.
 
 Scan chains
 -----------
