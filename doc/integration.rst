@@ -11,18 +11,22 @@ Both levels are those of run 18, built by ``make THREADS=8 signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 4ab87ad, and neither
 is signed off. Run 18 replaces run 17. Its top is repaired on the routed
 database to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice
-gives the same recorded sign-off figures as run 17's. The sign-off ends in SIGNOFF OPEN
-at both levels, with 27 checks passed at each. The only failing items are the
-bench's latency and throughput goals, which signoff/pending lists, and at the
-top the levels item, which stays open while the slice's verdict is OPEN (Open
-items). Figures in this document come from run 18 unless another source is
-named. They were read from the sign-off's report and timing sessions of each
-level, the own checks, the level folders and the slice's views of run 18.
+gives the same recorded sign-off figures as run 17's. The sign-off ends in
+SIGNOFF OPEN at both levels, with 27 checks passed at each. The only failing
+items are the bench's latency and throughput goals, which signoff/pending
+lists, and at the top the levels item, which stays open while the slice's
+verdict is OPEN (Open items). Both levels of the ECO revision end in SIGNOFF
+OPEN as well, with 28 checks passed at each (ECO revisions). Figures in this
+document come from run 18 unless another source is named. They were read from
+the sign-off's report and timing sessions of each level, the own checks, the
+level folders and the slice's views of run 18.
 
-The hand-off of run 18 was made in the same build folder by ``make handoff``.
+The hand-off of run 18 was made in the same build folder, by ``make handoff``
+after the base's sign-off and by ``make handoff HANDOFF_REVISIONS="base
+eco"`` after the ECO revision's, which found the base's stages unchanged.
 Statements on the delivered files and the figures of the hand-off check are
-those of run 18 and were read from ``build/handoff/*/``, from the check's
-reports under ``build/handoff/work/`` and from the make log.
+those of run 18. They were read from ``build/handoff/*/``, from the check's
+reports under ``build/handoff/work/`` and from the make logs.
 
 Hand-off views
 --------------
@@ -576,14 +580,13 @@ flits that carry the data of two sub-blocks, which peers accept only from
 their next stepping, so it may be set only where every peer is of that
 stepping.
 
-The hand-off views of the ECO revision come from the same make rules once
-the revision's build folders exist (``make handoff HANDOFF_REVISIONS="base
-eco"``, from ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
-``build/handoff/eco/``). No hand-off of the ECO revision is recorded. Run 18
-laid both ECOs onto its routed bases, the slice's first, and the top's with
-four copies of the ECO slice's views. Its build was then stopped during the
-ECO slice's sign-off, so the top's ECO was not signed off, the own checks of
-the revision did not run, and ``make handoff`` was not reached.
+The hand-off views of the ECO revision come from the same make rules, from
+``build/resharder_slice_eco`` and ``build/resharder_eco`` into
+``build/handoff/eco/``. Run 18 laid both ECOs onto its routed bases, the
+slice's first, and the top's with four copies of the ECO slice's views. It
+then signed off both ECO levels and ran the revision's own checks, scan shift
+and reset state at both levels, and flat timing, skew and the SLVT share of
+the top with its four ECO slices.
 
 .. list-table::
    :header-rows: 1
@@ -600,42 +603,63 @@ the revision did not run, and ``make handoff`` was not reached.
      - 268, 11
    * - Cells moved
      - 5
-     - 48
+     - 45
    * - Cells added or moved (at most 300)
      - 44
-     - 316
-   * - Cells resized
-     - 27
-     - 422
+     - 313
+   * - Cells resized, layout and sign-off
+     - 27 and 20
+     - 404 and 350
    * - Cells removed
      - 28
      - 25
    * - Setup and hold slack, router's extraction
      - +1.8 ps, +11.6 ps
-     - +0.4 ps, +8.2 ps
+     - +0.3 ps, +8.2 ps
    * - Sign-off
-     - Not run
-     - Stopped after 15 checks, 14 passed and frozen failed
+     - SIGNOFF OPEN, 28 passed, levels and goals open
+     - SIGNOFF OPEN, 28 passed, goals open
    * - Setup and hold slack, sign-off
-     - Not run
-     - +21.1 ps (``func``, SS), +2.2 ps (FF)
-   * - Static IR drop and power
-     - Not run
-     - Not reached
+     - +32.5 ps (``func``, SS), +11.5 ps (FF)
+     - +18.7 ps (``func``, SS), +2.1 ps (FF)
+   * - Static IR drop, worst rail
+     - 1.74% (12.2 mV, ``VSS``)
+     - 0.62% (4.3 mV, ``VDD``)
+   * - Power in the workload (TT)
+     - 319.3 mW all levels
+     - 68.6 mW each
+   * - Mutants caught
+     - 29 of 30
+     - 29 of 30
    * - Scan chains 0 to 4
      - 10,577, 10,434, 10,429, 10,442, 571
      - 2,411, 2,375, 2,374, 2,377, 108
-   * - Hand-off check of each SDC
-     - No hand-off recorded
-     - No hand-off recorded
+   * - Own scan and reset checks
+     - 5 of 5 chains, 10 of 10 outputs
+     - 5 of 5 chains, 5 of 5 outputs
 
 The cell counts are the layout's own (the patch report, the change list and
-the figures of each ECO level), because the sign-off's frozen figures were not
-written in run 18. The ECO slice's frozen check failed on 12 moved cells that
-its exception list does not name, and on 12 names of that list that match no
-change. Its slack check passed 42 of 42 items, and the slacks above are the
+the figures of each ECO level). The sign-off's goals give the same counts of
+cells added or moved and of cells removed, but fewer resized cells, 20
+against the layout's 27 at the top and 350 against 404 in the slice. The two
+counts were not reconciled. The frozen check passed 7 of 7 items at each
+level, and every name of its exception list matched a change. The slack check
+passed 42 of 42 items at each level, and the sign-off slacks above are the
 worst of its timing sessions. The top's new register ``credit_reserve`` is in
 chain 1, and the slice's 39 new registers lengthen its chains 0 and 3.
+
+The ECO slice's own clock skew in the sign-off is 134.0 ps, against 23.8 ps
+in the base slice, and its worst clock-pin slew at TT is 39.3 ps, against
+34.0 ps. The clocks check passed. One new register stands apart. In the own
+flat timing check ``u_sequencer.saved_credits[1]`` of each ECO slice sees
+364.8 to 365.9 ps of ``core_clk`` insertion at SS, about 123 ps before the
+slice's mean, while the earliest register of a base slice sees 474.8 to
+475.8 ps and the slices' means move by at most 0.3 ps. The ECO slice's worst
+hold path starts at this register, with +2.1 ps at FF in the sign-off. Why
+its clock pin is early was not traced. The flat check reads +12.5 ps of setup
+at SS (``func``) and +2.4 ps of hold at FF, against +21.9 ps and +11.3 ps with
+the base slices, and it clocks as many registers in ``shift`` as in ``func``
+(3,744 at the top and 9,550 in each slice).
 
 The ECO slice's views are written with its clock tree from run 18 on. Its
 mean ``core_clk`` insertion at SS is 278.8 ps from an ideal edge and 293.3 ps
@@ -651,9 +675,8 @@ Open items
 
 signoff/pending lists the open sign-off items, each with its figures and
 cause. Two are misses of the bench's goals, listed for both levels and both
-ECO configurations. The sign-off of run 18 found both at both levels of the
-base, with the figures below, and did not reach the goals of the ECO
-configurations:
+ECO configurations. The sign-off of run 18 found both at every level of the
+base and of the ECO revision, with the same figures:
 
 * Slice latency is 9 cycles against at most 8, for single-chunk planes
   (1 x 1 x 3) in the narrow run.
@@ -661,18 +684,20 @@ configurations:
   sub-blocks in the narrow run. signoff/pending gives 26.15 B per cycle for
   the random run's resharding mix.
 
-The third is the ECO slice's limit of 300 cells added or moved, which
-signoff/pending gives as 317 on the base of run 17. The layout of run 18 comes
-to 316 (ECO revisions), and its sign-off did not reach the goals. The top's
-levels item is open only because the slice's verdict is OPEN.
+The third is the ECO slice's limit of 300 cells added or moved. The sign-off
+of run 18 reads 313 cells (268 added, 11 of them by the setup repair, and 45
+moved), which is the figure that signoff/pending lists for run 18's base
+(ECO revisions). The top's ECO comes to 44 and passes. The levels item of
+both tops is open only because the verdict of the slice they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in run 18 both levels meet it. The top's worst port path is the credit return
-into the tracker, as in run 17, where it had +12.9 ps. The worst paths were
-read from the timing sessions of the sign-off of run 18, setup at SS in mode
-``func`` and hold at FF in both modes. A session's report lists the five worst
-paths of each clock, and where these hold no port path, the figure comes from
-the session's slack of every endpoint.
+path, and in run 18 both levels of the base and of the ECO revision meet
+it. The top's worst port path is the credit return into the tracker, as in
+run 17, where it had +12.9 ps. The worst paths were read from the timing
+sessions of the sign-off of run 18, setup at SS in mode ``func`` and hold at
+FF in both modes. A session's report lists the five worst paths of each
+clock, and where these hold no port path, the figure comes from the session's
+slack of every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -704,6 +729,12 @@ and +83.1 ps of hold (``flit3_data[254]``). In the slice the worst input path
 for setup has +126.0 ps (``tile_valid``). The slice's figures are those of the
 slice alone against its own budgets.
 
+The worst port paths of the ECO levels, read the same way from their
+sign-off, are the same paths. At the top they have +32.5 ps of setup and
++23.1 ps of hold, and the output paths have +83.4 ps and +83.3 ps. In the ECO
+slice they have +99.6 ps of setup and +13.3 ps of hold, and the
+``tile_valid`` input has +125.9 ps of setup.
+
 These items are open for integration:
 
 * The register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``) have
@@ -721,9 +752,10 @@ These items are open for integration:
   (Timing the block).
 
 The tests have the known weaknesses that the README lists. Two mutants
-survive the sign-off's mutant runs. In run 18 the top's mutant run caught 29
-of 30 and left survivor 29, and the mutant runs of the ECO configurations were
-not reached.
+survive the sign-off's mutant runs. In run 18 the mutant runs of the top and
+of both ECO levels caught 29 of 30 each. The top and the ECO top left
+survivor 29, and the ECO slice survivor 26. The base slice's run caught every
+mutant.
 
 * Survivor 29 of the top, in the base and in its ECO configuration.
   ``!covered_q[item]`` stuck at 1 in the slice sequencer's ``first_open``, in
