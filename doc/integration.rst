@@ -67,9 +67,9 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with, and in the hand-off of run 18 they are the same files byte for byte.
-The top's are written the same way from the top's final database, with the
-slice's views of the same revision for the four copies.
+with, and in both revisions of the hand-off of run 18 they are the same files
+byte for byte. The top's are written the same way from the top's final
+database, with the slice's views of the same revision for the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
@@ -77,16 +77,16 @@ set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
 8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
 TT and FF. The three delivered SPEF files of a level are therefore identical,
 min and max RC are the same, and the corners differ only in their cells. The
-sign-off of run 18 extracted both levels with these figures, and its SPEF
-files of the three corners are identical.
+sign-off of run 18 extracted both levels of both revisions with these figures,
+and its SPEF files of the three corners are identical.
 
-In the hand-off of run 18 the delivered SPEF of both levels is the sign-off's,
-byte for byte apart from the SPEF's date line. The delivered netlist of each
-level is the one that the sign-off wrote from the final layout, and the GDS
-the one it read, byte for byte. Every file of the revision's folder matches
-its line in ``SHA256SUMS``. The Liberty views are written on the layout flow's
-own extraction. In run 13 that extraction read a clock path to a slice's pin
-up to 11.8 ps earlier than the sign-off's (Runs).
+In both revisions of the hand-off of run 18 the delivered SPEF of each level
+is the sign-off's, byte for byte apart from the SPEF's date line. The
+delivered netlist of each level is the one that the sign-off wrote from the
+final layout, and the GDS the one it read, byte for byte. Every file of each
+revision's folder matches its line in ``SHA256SUMS``. The Liberty views are
+written on the layout flow's own extraction. In run 13 that extraction read a
+clock path to a slice's pin up to 11.8 ps earlier than the sign-off's (Runs).
 This gap was not measured again for run 17 or run 18.
 
 Outline and pins
@@ -397,9 +397,9 @@ pin of each clock, picked with all three corners loaded, so that it is the
 register nearest the mean at every corner at once. The sign-off reads the
 constraints at one corner per session and so picks a register per corner,
 and in the hand-off of run 18 its pins' clock arrivals differ from the
-file's by up to 1.7 ps (Hand-off check). A port's paths therefore time up to
-that much apart from the sign-off's with this file, while paths between
-registers time the same.
+file's by up to 1.7 ps in the base and 2.4 ps in the ECO revision (Hand-off
+check). A port's paths therefore time up to that much apart from the
+sign-off's with this file, while paths between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -437,37 +437,62 @@ sourced again, a command that no timer knows, and a missing sign-off report.
 The hand-off of run 18 was made by ``make handoff`` alone, so the bad inputs
 were not run on it.
 
-Every SDC of the base passed all three tests in the hand-off of run 18, made
-on the build of the sign-off, with every kind of check that the sign-off
+Every SDC of both revisions passed all three tests in the hand-off of run 18,
+made on the build of the sign-off, with every kind of check that the sign-off
 timed matched at each corner. The timer held the same constraints from either
-file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
-6,937 and 6,934 in the top's. The figures with the file's own reference pins
-are these.
+file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file,
+and 6,937 and 6,934 in the top's, in either revision. The figures with the
+file's own reference pins are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 32 32
+   :widths: 10 24 12 27 27
 
-   * - SDC
+   * - Revision
+     - SDC
      - Kinds matched
      - Reference pins' arrivals, largest gap to the sign-off's
      - Largest slack change with the file's own pins
-   * - ``resharder_slice.func.sdc``
+   * - Base
+     - ``resharder_slice.func.sdc``
      - 15 of 15
      - 1.540 ps (``core_clk``, SS)
      - +1.542 ps (output hold, SS)
-   * - ``resharder_slice.shift.sdc``
+   * - Base
+     - ``resharder_slice.shift.sdc``
      - 15 of 15
      - 1.540 ps (``core_clk``, SS)
      - +1.535 ps (output hold, SS)
-   * - ``resharder.func.sdc``
+   * - Base
+     - ``resharder.func.sdc``
      - 15 of 15
      - 1.661 ps (``core_clk``, TT)
      - -1.664 ps (output setup, TT)
-   * - ``resharder.shift.sdc``
+   * - Base
+     - ``resharder.shift.sdc``
      - 15 of 15
      - 1.661 ps (``core_clk``, TT)
      - -1.610 ps (output hold, TT)
+   * - ECO
+     - ``resharder_slice.func.sdc``
+     - 15 of 15
+     - 2.377 ps (``core_clk``, SS)
+     - +2.378 ps (output setup, SS)
+   * - ECO
+     - ``resharder_slice.shift.sdc``
+     - 15 of 15
+     - 2.377 ps (``core_clk``, SS)
+     - +2.412 ps (output setup, SS)
+   * - ECO
+     - ``resharder.func.sdc``
+     - 15 of 15
+     - 1.939 ps (``core_clk``, SS)
+     - -1.942 ps (output hold, SS)
+   * - ECO
+     - ``resharder.shift.sdc``
+     - 15 of 15
+     - 1.939 ps (``core_clk``, SS)
+     - -1.942 ps (output hold, SS)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
 corner. The sign-off of run 18 timed no removal check at either level.
@@ -586,7 +611,8 @@ The hand-off views of the ECO revision come from the same make rules, from
 slice's first, and the top's with four copies of the ECO slice's views. It
 then signed off both ECO levels and ran the revision's own checks, scan shift
 and reset state at both levels, and flat timing, skew and the SLVT share of
-the top with its four ECO slices.
+the top with its four ECO slices. The revision's hand-off was made last, and
+every SDC of it passed the hand-off check (Hand-off check).
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +663,9 @@ the top with its four ECO slices.
    * - Own scan and reset checks
      - 5 of 5 chains, 10 of 10 outputs
      - 5 of 5 chains, 5 of 5 outputs
+   * - Hand-off check, ``func`` and ``shift`` SDC
+     - Both passed
+     - Both passed
 
 The cell counts are the layout's own (the patch report, the change list and
 the figures of each ECO level). The sign-off's goals give the same counts of
