@@ -7,22 +7,26 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 the top. The slice's views are delivered as well, because the top's views rest
 on them and a flat analysis of the top needs them.
 
-Both levels are those of run 18, built from commit 9d22a07, and neither is
-signed off. Run 18 replaces run 17. Its top is repaired on the routed database
-to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice gives the
-same recorded sign-off figures as run 17's. The sign-off ends in SIGNOFF OPEN
-at both levels, with 27 checks passed at each. The only failing items are the
-bench's latency and throughput goals, which signoff/pending lists, and at the
-top the levels item, which stays open while the slice's verdict is OPEN (Open
-items). Figures in this document come from run 18 unless another source is
-named. They were read from the sign-off's report and timing sessions of each
-level, the own checks, the level folders and the slice's views of run 18.
+Both levels are those of run 18, built by ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 4ab87ad, and neither
+is signed off. Run 18 replaces run 17. Its top is repaired on the routed
+database to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice
+gives the same recorded sign-off figures as run 17's. The sign-off ends in
+SIGNOFF OPEN at both levels, with 27 checks passed at each. The only failing
+items are the bench's latency and throughput goals, which signoff/pending
+lists, and at the top the levels item, which stays open while the slice's
+verdict is OPEN (Open items). Both levels of the ECO revision end in SIGNOFF
+OPEN as well, with 28 checks passed at each (ECO revisions). Figures in this
+document come from run 18 unless another source is named. They were read from
+the sign-off's report and timing sessions of each level, the own checks, the
+level folders and the slice's views of run 18.
 
-The build of run 18 was stopped during the sign-off of the ECO slice, before
-``make handoff``, so no hand-off of run 18 is recorded. Statements on the
-delivered files and the figures of the hand-off check are those of run 17, and
-say so. Run 18's top differs from run 17's, so these statements describe the
-method and run 17's files, not the files that run 18 would deliver.
+The hand-off of run 18 was made in the same build folder, by ``make handoff``
+after the base's sign-off and by ``make handoff HANDOFF_REVISIONS="base
+eco"`` after the ECO revision's, which found the base's stages unchanged.
+Statements on the delivered files and the figures of the hand-off check are
+those of run 18. They were read from ``build/handoff/*/``, from the check's
+reports under ``build/handoff/work/`` and from the make logs.
 
 Hand-off views
 --------------
@@ -63,9 +67,9 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with, and in the hand-off of run 17 they are the same files byte for byte.
-The top's are written the same way from the top's final database, with the
-slice's views of the same revision for the four copies.
+with, and in both revisions of the hand-off of run 18 they are the same files
+byte for byte. The top's are written the same way from the top's final
+database, with the slice's views of the same revision for the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
@@ -73,12 +77,13 @@ set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
 8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
 TT and FF. The three delivered SPEF files of a level are therefore identical,
 min and max RC are the same, and the corners differ only in their cells. The
-sign-off of run 18 extracted both levels with these figures, and its SPEF
-files of the three corners are identical.
+sign-off of run 18 extracted both levels of both revisions with these figures,
+and its SPEF files of the three corners are identical.
 
-In run 17 the delivered SPEF of both levels is the sign-off's, byte for byte
-apart from the SPEF's date line. The delivered netlist and GDS of both levels
-are the files that the sign-off read, byte for byte, and every file of the
+In both revisions of the hand-off of run 18 the delivered SPEF of each level
+is the sign-off's, byte for byte apart from the SPEF's date line. The
+delivered netlist of each level is the one that the sign-off wrote from the
+final layout, and the GDS the one it read, byte for byte. Every file of each
 revision's folder matches its line in ``SHA256SUMS``. The Liberty views are
 written on the layout flow's own extraction. In run 13 that extraction read a
 clock path to a slice's pin up to 11.8 ps earlier than the sign-off's (Runs).
@@ -391,10 +396,10 @@ the time it is read. The hand-off SDC names that register as the reference
 pin of each clock, picked with all three corners loaded, so that it is the
 register nearest the mean at every corner at once. The sign-off reads the
 constraints at one corner per session and so picks a register per corner,
-and in the hand-off of run 17 its pins' clock arrivals differ from the
-file's by up to 1.7 ps (Hand-off check). A port's paths therefore time up to
-that much apart from the sign-off's with this file, while paths between
-registers time the same.
+and in the hand-off of run 18 its pins' clock arrivals differ from the
+file's by up to 1.7 ps in the base and 2.4 ps in the ECO revision (Hand-off
+check). A port's paths therefore time up to that much apart from the
+sign-off's with this file, while paths between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -429,45 +434,68 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
-The hand-off of run 17 was made by ``make handoff`` alone, so the bad inputs
-were not run on it. No hand-off of run 18 is recorded, so the check has not
-been run on the layouts of run 18.
+The hand-off of run 18 was made by ``make handoff`` alone, so the bad inputs
+were not run on it.
 
-Every SDC passed all three tests in the hand-off of run 17, made on the
-build of the sign-off, with every kind of check that the sign-off timed
-matched at each corner. The timer held the same constraints from either file,
-2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
-6,937 and 6,934 in the top's. The figures with the file's own reference pins
-are these.
+Every SDC of both revisions passed all three tests in the hand-off of run 18,
+made on the build of the sign-off, with every kind of check that the sign-off
+timed matched at each corner. The timer held the same constraints from either
+file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file,
+and 6,937 and 6,934 in the top's, in either revision. The figures with the
+file's own reference pins are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 32 32
+   :widths: 10 24 12 27 27
 
-   * - SDC
+   * - Revision
+     - SDC
      - Kinds matched
      - Reference pins' arrivals, largest gap to the sign-off's
      - Largest slack change with the file's own pins
-   * - ``resharder_slice.func.sdc``
+   * - Base
+     - ``resharder_slice.func.sdc``
      - 15 of 15
      - 1.540 ps (``core_clk``, SS)
      - +1.542 ps (output hold, SS)
-   * - ``resharder_slice.shift.sdc``
+   * - Base
+     - ``resharder_slice.shift.sdc``
      - 15 of 15
      - 1.540 ps (``core_clk``, SS)
      - +1.535 ps (output hold, SS)
-   * - ``resharder.func.sdc``
+   * - Base
+     - ``resharder.func.sdc``
      - 15 of 15
-     - 1.666 ps (``core_clk``, TT)
-     - +1.670 ps (setup, TT)
-   * - ``resharder.shift.sdc``
+     - 1.661 ps (``core_clk``, TT)
+     - -1.664 ps (output setup, TT)
+   * - Base
+     - ``resharder.shift.sdc``
      - 15 of 15
-     - 1.666 ps (``core_clk``, TT)
-     - -1.595 ps (output hold, TT)
+     - 1.661 ps (``core_clk``, TT)
+     - -1.610 ps (output hold, TT)
+   * - ECO
+     - ``resharder_slice.func.sdc``
+     - 15 of 15
+     - 2.377 ps (``core_clk``, SS)
+     - +2.378 ps (output setup, SS)
+   * - ECO
+     - ``resharder_slice.shift.sdc``
+     - 15 of 15
+     - 2.377 ps (``core_clk``, SS)
+     - +2.412 ps (output setup, SS)
+   * - ECO
+     - ``resharder.func.sdc``
+     - 15 of 15
+     - 1.939 ps (``core_clk``, SS)
+     - -1.942 ps (output hold, SS)
+   * - ECO
+     - ``resharder.shift.sdc``
+     - 15 of 15
+     - 1.939 ps (``core_clk``, SS)
+     - -1.942 ps (output hold, SS)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off of run 17 timed no removal check at either level, and
-neither does that of run 18.
+corner. The sign-off of run 18 timed no removal check at either level.
 
 Scan chains
 -----------
@@ -577,14 +605,14 @@ flits that carry the data of two sub-blocks, which peers accept only from
 their next stepping, so it may be set only where every peer is of that
 stepping.
 
-The hand-off views of the ECO revision come from the same make rules once
-the revision's build folders exist (``make handoff HANDOFF_REVISIONS="base
-eco"``, from ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
-``build/handoff/eco/``). No hand-off of the ECO revision is recorded. Run 18
-laid both ECOs onto its routed bases, the slice's first, and the top's with
-four copies of the ECO slice's views. Its build was then stopped during the
-ECO slice's sign-off, so the top's ECO was not signed off, the own checks of
-the revision did not run, and ``make handoff`` was not reached.
+The hand-off views of the ECO revision come from the same make rules, from
+``build/resharder_slice_eco`` and ``build/resharder_eco`` into
+``build/handoff/eco/``. Run 18 laid both ECOs onto its routed bases, the
+slice's first, and the top's with four copies of the ECO slice's views. It
+then signed off both ECO levels and ran the revision's own checks, scan shift
+and reset state at both levels, and flat timing, skew and the SLVT share of
+the top with its four ECO slices. The revision's hand-off was made last, and
+every SDC of it passed the hand-off check (Hand-off check).
 
 .. list-table::
    :header-rows: 1
@@ -601,42 +629,66 @@ the revision did not run, and ``make handoff`` was not reached.
      - 268, 11
    * - Cells moved
      - 5
-     - 48
+     - 45
    * - Cells added or moved (at most 300)
      - 44
-     - 316
-   * - Cells resized
-     - 27
-     - 422
+     - 313
+   * - Cells resized, layout and sign-off
+     - 27 and 20
+     - 404 and 350
    * - Cells removed
      - 28
      - 25
    * - Setup and hold slack, router's extraction
      - +1.8 ps, +11.6 ps
-     - +0.4 ps, +8.2 ps
+     - +0.3 ps, +8.2 ps
    * - Sign-off
-     - Not run
-     - Stopped after 15 checks, 14 passed and frozen failed
+     - SIGNOFF OPEN, 28 passed, levels and goals open
+     - SIGNOFF OPEN, 28 passed, goals open
    * - Setup and hold slack, sign-off
-     - Not run
-     - +21.1 ps (``func``, SS), +2.2 ps (FF)
-   * - Static IR drop and power
-     - Not run
-     - Not reached
+     - +32.5 ps (``func``, SS), +11.5 ps (FF)
+     - +18.7 ps (``func``, SS), +2.1 ps (FF)
+   * - Static IR drop, worst rail
+     - 1.74% (12.2 mV, ``VSS``)
+     - 0.62% (4.3 mV, ``VDD``)
+   * - Power in the workload (TT)
+     - 319.3 mW all levels
+     - 68.6 mW each
+   * - Mutants caught
+     - 29 of 30
+     - 29 of 30
    * - Scan chains 0 to 4
      - 10,577, 10,434, 10,429, 10,442, 571
      - 2,411, 2,375, 2,374, 2,377, 108
-   * - Hand-off check of each SDC
-     - No hand-off recorded
-     - No hand-off recorded
+   * - Own scan and reset checks
+     - 5 of 5 chains, 10 of 10 outputs
+     - 5 of 5 chains, 5 of 5 outputs
+   * - Hand-off check, ``func`` and ``shift`` SDC
+     - Both passed
+     - Both passed
 
 The cell counts are the layout's own (the patch report, the change list and
-the figures of each ECO level), because the sign-off's frozen figures were not
-written in run 18. The ECO slice's frozen check failed on 12 moved cells that
-its exception list does not name, and on 12 names of that list that match no
-change. Its slack check passed 42 of 42 items, and the slacks above are the
+the figures of each ECO level). The sign-off's goals give the same counts of
+cells added or moved and of cells removed, but fewer resized cells, 20
+against the layout's 27 at the top and 350 against 404 in the slice. The two
+counts were not reconciled. The frozen check passed 7 of 7 items at each
+level, and every name of its exception list matched a change. The slack check
+passed 42 of 42 items at each level, and the sign-off slacks above are the
 worst of its timing sessions. The top's new register ``credit_reserve`` is in
 chain 1, and the slice's 39 new registers lengthen its chains 0 and 3.
+
+The ECO slice's own clock skew in the sign-off is 134.0 ps, against 23.8 ps
+in the base slice, and its worst clock-pin slew at TT is 39.3 ps, against
+34.0 ps. The clocks check passed. One new register stands apart. In the own
+flat timing check ``u_sequencer.saved_credits[1]`` of each ECO slice sees
+364.8 to 365.9 ps of ``core_clk`` insertion at SS, about 123 ps before the
+slice's mean, while the earliest register of a base slice sees 474.8 to
+475.8 ps and the slices' means move by at most 0.3 ps. The ECO slice's worst
+hold path starts at this register, with +2.1 ps at FF in the sign-off. Why
+its clock pin is early was not traced. The flat check reads +12.5 ps of setup
+at SS (``func``) and +2.4 ps of hold at FF, against +21.9 ps and +11.3 ps with
+the base slices, and it clocks as many registers in ``shift`` as in ``func``
+(3,744 at the top and 9,550 in each slice).
 
 The ECO slice's views are written with its clock tree from run 18 on. Its
 mean ``core_clk`` insertion at SS is 278.8 ps from an ideal edge and 293.3 ps
@@ -652,9 +704,8 @@ Open items
 
 signoff/pending lists the open sign-off items, each with its figures and
 cause. Two are misses of the bench's goals, listed for both levels and both
-ECO configurations. The sign-off of run 18 found both at both levels of the
-base, with the figures below, and did not reach the goals of the ECO
-configurations:
+ECO configurations. The sign-off of run 18 found both at every level of the
+base and of the ECO revision, with the same figures:
 
 * Slice latency is 9 cycles against at most 8, for single-chunk planes
   (1 x 1 x 3) in the narrow run.
@@ -662,18 +713,20 @@ configurations:
   sub-blocks in the narrow run. signoff/pending gives 26.15 B per cycle for
   the random run's resharding mix.
 
-The third is the ECO slice's limit of 300 cells added or moved, which
-signoff/pending gives as 317 on the base of run 17. The layout of run 18 comes
-to 316 (ECO revisions), and its sign-off did not reach the goals. The top's
-levels item is open only because the slice's verdict is OPEN.
+The third is the ECO slice's limit of 300 cells added or moved. The sign-off
+of run 18 reads 313 cells (268 added, 11 of them by the setup repair, and 45
+moved), which is the figure that signoff/pending lists for run 18's base
+(ECO revisions). The top's ECO comes to 44 and passes. The levels item of
+both tops is open only because the verdict of the slice they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in run 18 both levels meet it. The top's worst port path is the credit return
-into the tracker, as in run 17, where it had +12.9 ps. The worst paths were
-read from the timing sessions of the sign-off of run 18, setup at SS in mode
-``func`` and hold at FF in both modes. A session's report lists the five worst
-paths of each clock, and where these hold no port path, the figure comes from
-the session's slack of every endpoint.
+path, and in run 18 both levels of the base and of the ECO revision meet
+it. The top's worst port path is the credit return into the tracker, as in
+run 17, where it had +12.9 ps. The worst paths were read from the timing
+sessions of the sign-off of run 18, setup at SS in mode ``func`` and hold at
+FF in both modes. A session's report lists the five worst paths of each
+clock, and where these hold no port path, the figure comes from the session's
+slack of every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +758,12 @@ and +83.1 ps of hold (``flit3_data[254]``). In the slice the worst input path
 for setup has +126.0 ps (``tile_valid``). The slice's figures are those of the
 slice alone against its own budgets.
 
+The worst port paths of the ECO levels, read the same way from their
+sign-off, are the same paths. At the top they have +32.5 ps of setup and
++23.1 ps of hold, and the output paths have +83.4 ps and +83.3 ps. In the ECO
+slice they have +99.6 ps of setup and +13.3 ps of hold, and the
+``tile_valid`` input has +125.9 ps of setup.
+
 These items are open for integration:
 
 * The register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``) have
@@ -722,9 +781,10 @@ These items are open for integration:
   (Timing the block).
 
 The tests have the known weaknesses that the README lists. Two mutants
-survive the sign-off's mutant runs. In run 18 the top's mutant run caught 29
-of 30 and left survivor 29, and the mutant runs of the ECO configurations were
-not reached.
+survive the sign-off's mutant runs. In run 18 the mutant runs of the top and
+of both ECO levels caught 29 of 30 each. The top and the ECO top left
+survivor 29, and the ECO slice survivor 26. The base slice's run caught every
+mutant.
 
 * Survivor 29 of the top, in the base and in its ECO configuration.
   ``!covered_q[item]`` stuck at 1 in the slice sequencer's ``first_open``, in
