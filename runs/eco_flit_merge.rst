@@ -340,5 +340,13 @@ Open points
   listed in signoff/pending.
 * Hold at FF is +2.1 ps in run 18, from ``saved_credits[1]``, which reaches
   the output buffer's entries through new cones.
+* The new register ``saved_credits[1]`` joined clock leaf
+  ``clknet_leaf_8_core_clk`` beside a clock gate of the packer, whose pin
+  takes the clock ahead of the gated branch's buffers, so its clock arrives
+  at 364.8 to 365.9 ps at SS, about 123 ps before the slice's mean, and the
+  slice's clock skew in the sign-off's report rises from 23.8 to 134.0 ps.
+  The hold path of +2.1 ps starts at it. The ECO script joins a new register to
+  the clock net of the nearest sequential cell on the same clock root, and
+  it counts a clock gate as one; this is not mended in run 18.
 * Survivor 26 of the mutant draw changes no port by the lockstep simulation
   that the README describes; it is not proved.
