@@ -72,7 +72,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[goal]]
-figure = "bench_slice_bytes_per_cycle"
+figure = "bench_slice_output_bytes_per_cycle"
 min = 32.0
 
 [[goal]]
@@ -80,8 +80,12 @@ figure = "bench_slice_latency_cycles"
 max = 8
 
 [[goal]]
-figure = "bench_min_slice_bytes_per_cycle"
+figure = "bench_min_slice_output_bytes_per_cycle"
 min = 32.0
+
+[[goal]]
+figure = "bench_min_port_payload_bytes_per_cycle"
+min = 95.24
 
 [[goal]]
 figure = "bench_max_slice_latency_cycles"

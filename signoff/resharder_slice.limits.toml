@@ -31,7 +31,7 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
 [[goal]]
-figure = "bench_slice_bytes_per_cycle"
+figure = "bench_slice_output_bytes_per_cycle"
 min = 32.0
 
 [[goal]]
@@ -39,8 +39,12 @@ figure = "bench_slice_latency_cycles"
 max = 8
 
 [[goal]]
-figure = "bench_min_slice_bytes_per_cycle"
+figure = "bench_min_slice_output_bytes_per_cycle"
 min = 32.0
+
+[[goal]]
+figure = "bench_min_port_payload_bytes_per_cycle"
+min = 95.24
 
 [[goal]]
 figure = "bench_max_slice_latency_cycles"
