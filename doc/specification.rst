@@ -97,7 +97,8 @@ chunk ``k`` of beat ``b`` to bank ``(4*(b mod 2) + k + rot) mod 8`` at address
 ``32*t + floor(b/2)`` in tile ``t``, following the bank rule below. Each bank's
 write data is therefore a 4:1 chunk select. ``rot`` is constant on a line, so
 the write side keeps it with a line counter and steps it by one, modulo ``g``,
-every ``L/g`` lines.
+every ``L/g`` lines. With aligned planes a second counter restarts that step
+at each plane, every ``P/8`` lines, and adds 2 modulo 8 for each plane.
 
 A block whose geometry holds more than 256 chunks is accepted up to ``tlast``
 and not written. A ``tlast`` that comes early or late is handled as
@@ -147,10 +148,9 @@ and the op stage adds them:
      - ``c + k - 1``
    * - Column segment of ``k`` rows
      - ``c + (k-1)*L``
-   * - Row group of ``n`` rows, ``w`` in {2, 3}
-     - ``c + (n-1)*L + (w-1)``
-   * - Column group of ``n`` columns, ``h`` in {2, 3}
-     - ``c + (h-1)*L + (n-1)``
+   * - Group of ``m`` units of ``u`` chunks, last unit in plane ``p`` as unit ``i``
+     - ``c + p*P + i*L + (u-1)`` in row order, ``c + p*P + (u-1)*L + i`` in
+       column order
 
 The line of that chunk is ``floor(chunk / 8)``. Every other read waits until
 the tile is complete, and so does the read that releases the tile, because a
@@ -186,25 +186,38 @@ The slice's ring node holds ``ID``, ``STATUS`` and ``FLITS``.
 Bank rule
 ---------
 
-With ``g = gcd(L, 8)`` and ``q = 8/g``, chunk ``n`` is stored at
+With ``g = gcd(L, 8)``, ``q = 8/g`` and ``P = wx*wy`` chunks in a plane,
+chunk ``n`` lies in the flattened row ``r = floor(n/L)``, in plane
+``z = floor(r/wy)`` and in the plane's row ``y = r - z*wy``. It is stored at
 
 ::
 
-   rot(r)     = floor(r*g/8) mod g  =  floor(r/q) mod g
-   bank(n)    = (n + rot(r)) mod 8
+   rot(n)     = floor(r/q) mod g                    when P mod 8 != 0
+   rot(n)     = (floor(y/q) mod g) + 2*(z mod 4)     when P mod 8 == 0
+   bank(n)    = (n + rot(n)) mod 8
    address(n) = 32*tile + floor(n/8)
+
+A block whose planes hold a multiple of 8 chunks has aligned planes. Its
+rotation restarts at each plane and adds 2 for each plane, which places the
+same ``(x, y)`` of consecutive planes 2 banks apart (section Plane property).
+Every other block keeps one rotation over its flattened rows, whose planes
+may end inside a line.
 
 Line property
 ~~~~~~~~~~~~~
 
-``rot`` changes only at rows that are multiples of ``q``. The first chunk of
+Without aligned planes, ``rot`` changes only at rows that are multiples of
+``q``. The first chunk of
 row ``k*q`` is
 
 ::
 
    n = k*q*L = k*q*g*(L/g) = 8*k*(L/g)
 
-which is a multiple of 8, so ``rot`` is constant on each line. The 8 chunks of
+which is a multiple of 8, so ``rot`` is constant on each line. With aligned
+planes, plane ``z`` starts at chunk ``z*P``, a multiple of 8, so no line
+crosses a plane, and inside the plane ``rot`` changes only at ``y = k*q``,
+whose first chunk ``z*P + 8*k*(L/g)`` is again a multiple of 8. The 8 chunks of
 line ``j`` go to banks ``(8j + i + c) mod 8`` for ``i = 0`` to 7 with one
 constant ``c``, which is all 8 banks, all at address ``32*tile + j``. A tile
 has 32 lines, so each bank holds exactly one chunk of each line and 32 words
@@ -246,7 +259,30 @@ For example, with ``L = 12`` (``g = 4``, ``q = 2``, ``m = 3``) rows 1 to 8 at
 ``x = 0`` lie in banks 4, 1, 5, 2, 6, 3, 7 and 0.
 
 The rows of one column of one plane are consecutive flattened rows, so the
-column property holds for up to 8 rows of any plane.
+column property holds for up to 8 rows of any plane. With aligned planes the
+proof is the same with ``y`` in place of ``r``, because the plane's share of
+the bank, ``(z*P + 2*z) mod 8``, is constant inside the plane. Across a plane
+boundary the column property holds only without aligned planes.
+
+Plane property
+~~~~~~~~~~~~~~
+
+With aligned planes, chunk ``(x, y)`` of plane ``z+1`` lies 2 banks above
+chunk ``(x, y)`` of plane ``z``, because ``P`` is a multiple of 8 and the
+rotation steps by 2. A sub-block whose plane holds banks ``B`` (a set of bank
+numbers modulo 8) holds ``B + 2p`` in its plane ``p``, so:
+
+* a single chunk of up to 4 consecutive planes lies in 4 different banks;
+* rows of 2 chunks in planes of 2 rows (``w = h = 2``) cover banks ``s`` to
+  ``s+2`` in each plane when ``g = 8`` (rows one bank apart), and 4 planes
+  then hold each bank exactly twice;
+* in general the number of reads of a group of whole planes is at least the
+  largest number of its chunks in one bank, and the read side reaches it
+  where the groups below allow.
+
+Without aligned planes no such step holds. Lines that hold the end of one
+plane and the start of the next keep one rotation, and the read side finds
+each read from the banks of its chunks.
 
 Reads
 -----
@@ -283,24 +319,61 @@ Read shapes
        property)
      - 4 or more on average
    * - Row
-     - ``w = 1``
+     - ``w = 1``, ``h >= 8``
      - A column segment of up to 8 rows of one plane, which is the output
        sequence
-     - ``min(h, 8)``
+     - Up to 8
    * - Column
-     - ``h = 1``
+     - ``h = 1``, ``w >= 8``
      - A row segment of up to 8 columns, which is the output sequence
-     - ``min(w, 8)``
+     - Up to 8
    * - Row
-     - ``w = 2``, ``w = 3``
-     - A group of up to 8 rows of one plane in 2 or 4 reads by bank class
-     - Up to 8 or 6
+     - ``w <= 3``, other
+     - A group of up to 8 rows, of one plane or of whole planes, in reads
+       chosen by bank
+     - Up to 8, 8 or 6 for ``w`` = 1, 2, 3
    * - Column
-     - ``h = 2``, ``h = 3``
-     - A group of up to 8 columns of one plane in 2 or 4 reads by column class
-     - Up to 8 or 6
+     - ``h <= 3``, other
+     - A group of up to 8 columns, of one plane or of whole planes, in reads
+       chosen by bank
+     - Up to 8, 8 or 6 for ``h`` = 1, 2, 3
 
-Row order with ``w`` in {2, 3}
+Groups
+~~~~~~
+
+A group is read for a narrow sub-block, whose unit is a row segment of
+``u = w`` chunks in row order or a column segment of ``u = h`` chunks in
+column order, with ``u`` at most 3. A plane of the sub-block holds ``n`` units
+(``h`` in row order, ``w`` in column order). When ``n >= 8`` a group holds 8
+units of one plane, or the plane's last units. When ``n < 8`` a group holds
+``floor(8/n)`` whole planes, or the sub-block's last planes, so a group starts
+at a plane's first unit. Unit ``k`` of a group lies in the group's plane
+``p = floor(k/n)`` as the plane's unit ``i = k mod n``, and its first chunk is
+the group's first chunk plus ``p*P`` and ``i*L`` (row order) or ``i``
+(column order).
+
+Each unit covers a set of banks, its mask, which follows from the bank rule:
+``u`` consecutive banks from ``bank`` of its first chunk in row order, and the
+banks of its ``u`` rows in column order. A read carries units whose masks do
+not overlap, at most ``8/u`` of them (8, 4 or 2). Each read takes the group's
+first unit not yet read, and then, in order, every further unread unit of the
+same class whose mask overlaps none already taken, up to that number. The
+class of a unit is a hint that keeps the reads of one plane as few as the
+proofs below allow:
+
+* row order, ``u = 2``: ``s mod 2``, with ``s`` the unit's first bank;
+* row order, ``u = 3``: ``s mod 4``;
+* column order, ``u`` in {2, 3}: the column class below, with a unit of the
+  group's plane ``p`` counted as column ``i + 2p`` when the planes are
+  aligned, and every unit in one class when they are not;
+* ``u = 1``: every unit in one class.
+
+Because each read takes the first unit not yet read, a group always ends. The
+overlap test, not the class, keeps two chunks of one read out of one bank, so
+a group is read correctly under any bank rule and only the number of its
+reads depends on the rule.
+
+Row order with ``w`` in {2, 3}, one plane
    Let ``s_k`` be the bank of the group's row ``k`` at ``x0``. The ``s_k`` all
    differ by the column property, and row ``k`` holds its chunks in banks
    ``s_k`` to ``s_k + w - 1``. For ``w = 2`` the rows with equal ``s_k mod 2``
@@ -308,9 +381,10 @@ Row order with ``w`` in {2, 3}
    ``{s_a, s_a+1}`` and ``{s_b, s_b+1}`` do not overlap, and a read carries up
    to 4 rows. For ``w = 3`` the classes are ``s_k mod 4``. Two rows of one
    class differ by 4, so ``{s, s+1, s+2}`` and ``{s+4, s+5, s+6}`` do not
-   overlap, and a read carries up to 2 rows.
+   overlap, and a read carries up to 2 rows. The overlap test then removes
+   nothing, and a group of 8 rows takes 2 or 4 reads.
 
-Column order with ``h`` in {2, 3}
+Column order with ``h`` in {2, 3}, one plane
    Chunk (row ``i``, column ``j``) of the group lies in bank ``s_i + j``. A
    set of columns can be read together when no difference of two of its
    columns lies in ``D = {s_a - s_b mod 8, a != b}``. ``D`` is symmetric and
@@ -322,21 +396,41 @@ Column order with ``h`` in {2, 3}
    ``D`` holds at most 6 of the 7 nonzero residues and is symmetric, so some
    ``e`` with ``e`` and ``-e`` outside ``D`` exists. The map ``j -> j + e``
    splits the 8 columns into cycles of even length, and alternate steps of
-   those cycles pair the columns into 4 reads of 2 columns.
+   those cycles pair the columns into 4 reads of 2 columns. With aligned
+   planes, column ``j`` of the group's plane ``p`` lies in the banks of column
+   ``j + 2p`` of its plane 0, so counting it as that column keeps the classes
+   free of overlaps as long as the columns so counted differ modulo 8.
 
-A sub-block as high as its block (``h = wy``) holds consecutive flattened
-rows from plane to plane. The descriptor intake then gives it one plane of
-``h*d`` rows when it is read in row order, or in column order with ``w = 1``,
-because the output order is the same, and its column segments and row groups
-then run across planes under the column property. In column order with
-``w > 1`` the columns are read plane by plane.
+Whole planes
+   With aligned planes the plane property gives the reads of a group of whole
+   planes. For ``w = h = 2`` and ``g = 8``, 4 planes hold 16 chunks with 2 in
+   each bank, the 8 rows start in 8 different banks, and the class reads take
+   2 reads. Single-chunk planes (``u = 1``, ``n = 1``) take one read for
+   every 4 planes. Without aligned planes a group of whole planes is read as
+   the overlap test finds, for example in one read when a line holds the
+   whole of several small planes.
 
-Each group is read first in the class that holds its first row (or column)
-and then in the class that holds its second, so the first output beat has its
-data after two reads. A group never crosses a plane. If the column classes
-prove too costly in area or timing, a plain transpose (``h`` row-segment reads
-of up to 8 chunks) is an acceptable first step, and its latency is then
-stated with the run that measured it.
+A sub-block as high as its block (``h = wy``) without aligned planes holds
+consecutive flattened rows from plane to plane, and the column property holds
+across them. The descriptor intake then gives it one plane of ``h*d`` rows
+when it is read in row order, or in column order with ``w = 1``, because the
+output order is the same. With aligned planes the column property stops at
+each plane, so such a sub-block is read plane by plane, in groups of whole
+planes where its units are narrow. In column order with ``w > 1`` the columns
+are always read plane by plane.
+
+Emission
+~~~~~~~~
+
+The reorder register holds a group's units in run order as the reads fill
+them, 8 units of up to 3 chunks. In each cycle that carries an operation of
+the group (a read, or a flush when no read is left) it passes to the packer
+the longest run of chunks present from the first chunk not yet passed, up to
+8 chunks, wherever the run starts and ends in the flit rows. A group whose
+chunks are all passed by its last read needs no flush. Otherwise the
+sequencer adds flush operations, each passing up to 8 more chunks, until the
+group is passed. The sequencer follows the same count of passed chunks, so it
+knows from the reads it issued how many flushes remain.
 
 Pipeline and latency
 --------------------
