@@ -193,6 +193,8 @@ module resharder_tb;
   logic nic_held_last[4];
   logic [1:0] nic_held_credits[4];
   longint flits_taken[4];
+  longint payload_edge[4][$];
+  int unsigned payload_bytes[4][$];
   int latency_max;
   int latency_count;
   bit latency_on;
@@ -202,11 +204,16 @@ module resharder_tb;
 
   // figures of the run
   real section_rate;
+  real section_output_rate;
+  real section_payload;
   int section_latency;
   int run_latency_max;
   bit run_latency_measured;
   real run_rate_min;
+  real run_output_min;
   bit run_rate_measured;
+  real run_payload_min;
+  bit run_payload_measured;
 
   // command stream pace
   int unsigned commands_done;
@@ -416,6 +423,8 @@ module resharder_tb;
       nic_first_data[s] = flit_data[s];
       nic_first_peer[s] = flit_peer[s];
       nic_first_load[s] = nic_load_edge[s];
+      if (model.expected[s].size() > 0)
+        count_output_beat(model.expected[s][0].block);
       if (model.expected[s].size() > 0 && model.expected[s][0].index == 0) begin
         sub_block_start[s] = cycle;
         sub_block_stalled[s] = 0;
@@ -435,6 +444,9 @@ module resharder_tb;
       return;
     end
     flit = model.expected[s].pop_front();
+    count_output_beat(flit.block);
+    payload_edge[s].push_back(cycle);
+    payload_bytes[s].push_back(flit_bytes[s]);
     check_flit(s, flit);
     if (flit.index == flit.count - 1)
       check_pace(s, flit);
@@ -455,6 +467,14 @@ module resharder_tb;
       run_latency_measured = 1;
       latency_count++;
     end
+  endfunction
+
+  function automatic void count_output_beat(int unsigned block);
+    if (!job_by_id.exists(block))
+      return;
+    if (job_by_id[block].output_first_edge < 0)
+      job_by_id[block].output_first_edge = cycle;
+    job_by_id[block].output_beats++;
   endfunction
 
   // reads of at least 4 chunks feed one flit beat per cycle, so a sub-block read in such segments leaves without a gap
@@ -658,8 +678,12 @@ module resharder_tb;
     finished = 1;
     note($sformatf("test %s seed %0d: %0d errors, flits %0d %0d %0d %0d, %0d sub-blocks paced", test_name, seed, errors,
                    flits_taken[0], flits_taken[1], flits_taken[2], flits_taken[3], paced_sub_blocks));
-    if (run_rate_measured)
+    if (run_rate_measured) begin
       $display("FIGURE slice_bytes_per_cycle %0.2f", run_rate_min);
+      $display("FIGURE slice_output_bytes_per_cycle %0.2f", run_output_min);
+    end
+    if (run_payload_measured)
+      $display("FIGURE port_payload_bytes_per_cycle %0.2f", run_payload_min);
     if (run_latency_measured)
       $display("FIGURE slice_latency_cycles %0d", run_latency_max);
     if (errors == 0)
@@ -1226,6 +1250,71 @@ module resharder_tb;
     return lowest;
   endfunction
 
+  // flit beats of one slice's blocks from first to stop, padded ones included, over the edges between the first flit beats
+  // of first and stop
+  function automatic real output_rate(int s, int first, int stop);
+    longint beats = 0;
+    longint span;
+    if (stop >= accepted_jobs[s].size() || first >= stop)
+      return 0.0;
+    if (accepted_jobs[s][first].output_first_edge < 0 || accepted_jobs[s][stop].output_first_edge < 0) begin
+      fail($sformatf("slice %0d: block %0d or %0d sent no flit, so the output rate has no span", s,
+                     accepted_jobs[s][first].id, accepted_jobs[s][stop].id));
+      return 0.0;
+    end
+    for (int k = first; k < stop; k++)
+      beats += accepted_jobs[s][k].output_beats;
+    span = accepted_jobs[s][stop].output_first_edge - accepted_jobs[s][first].output_first_edge;
+    return span > 0 ? 32.0 * beats / span : 0.0;
+  endfunction
+
+  function automatic real lowest_output_rate(int first_of[4], int stop_of[4]);
+    real lowest = 1.0e9;
+    for (int s = 0; s < 4; s++) begin
+      real rate = output_rate(s, first_of[s], stop_of[s]);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    return lowest;
+  endfunction
+
+  // valid bytes of all four slices over one common window, from the latest first flit beat of a block first to the earliest
+  // of a block stop, so that no slice counts while another is still starting or already done
+  function automatic real port_payload(int first_of[4], int stop_of[4]);
+    longint opens = -1;
+    longint closes = -1;
+    longint bytes = 0;
+    for (int s = 0; s < 4; s++) begin
+      longint open_edge;
+      longint close_edge;
+      if (stop_of[s] >= accepted_jobs[s].size() || first_of[s] >= stop_of[s]) begin
+        fail($sformatf("slice %0d has no blocks %0d to %0d for the port payload", s, first_of[s], stop_of[s]));
+        return 0.0;
+      end
+      open_edge = accepted_jobs[s][first_of[s]].output_first_edge;
+      close_edge = accepted_jobs[s][stop_of[s]].output_first_edge;
+      if (open_edge < 0 || close_edge < 0) begin
+        fail($sformatf("slice %0d: block %0d or %0d sent no flit, so the port payload has no window", s,
+                       accepted_jobs[s][first_of[s]].id, accepted_jobs[s][stop_of[s]].id));
+        return 0.0;
+      end
+      if (opens < 0 || open_edge > opens)
+        opens = open_edge;
+      if (closes < 0 || close_edge < closes)
+        closes = close_edge;
+    end
+    if (closes <= opens) begin
+      fail($sformatf("the slices' measured blocks share no window (edges %0d to %0d), so the port payload has none", opens,
+                     closes));
+      return 0.0;
+    end
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < payload_edge[s].size(); i++)
+        if (payload_edge[s][i] >= opens && payload_edge[s][i] < closes)
+          bytes += payload_bytes[s][i];
+    return real'(bytes) / (closes - opens);
+  endfunction
+
   // mean beats of the sub-blocks sent for the blocks from first to stop, walked with the setup in force
   function automatic real sub_block_beats(int first_of[4], int stop_of[4]);
     longint chunks = 0;
@@ -1243,18 +1332,29 @@ module resharder_tb;
     return count > 0 ? real'(chunks) / (4.0 * count) : 0.0;
   endfunction
 
-  // only sections whose sub-blocks average four beats or more count towards the run's rate figure
-  function automatic void record_rate(real rate, real beats);
+  // only sections whose sub-blocks average four beats or more count towards the run's rate figures
+  function automatic void record_rate(real rate, real sent, real beats);
     if (beats < 4.0)
       return;
     if (!run_rate_measured || rate < run_rate_min)
       run_rate_min = rate;
+    if (!run_rate_measured || sent < run_output_min)
+      run_output_min = sent;
     run_rate_measured = 1;
   endfunction
 
+  function automatic void record_payload(real payload);
+    if (!run_payload_measured || payload < run_payload_min)
+      run_payload_min = payload;
+    run_payload_measured = 1;
+  endfunction
+
   function automatic void mark(ref int first_of[4]);
-    for (int s = 0; s < 4; s++)
+    for (int s = 0; s < 4; s++) begin
       first_of[s] = accepted_jobs[s].size();
+      payload_edge[s].delete();
+      payload_bytes[s].delete();
+    end
   endfunction
 
   function automatic void latency_reset();
@@ -1312,8 +1412,13 @@ module resharder_tb;
     run_latency_max = 0;
     run_latency_measured = 0;
     run_rate_min = 0.0;
+    run_output_min = 0.0;
     run_rate_measured = 0;
+    run_payload_min = 0.0;
+    run_payload_measured = 0;
     section_rate = 0.0;
+    section_output_rate = 0.0;
+    section_payload = 0.0;
     section_latency = 0;
     commands_done = 0;
     command_waits = 0;

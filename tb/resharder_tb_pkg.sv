@@ -53,6 +53,8 @@ package resharder_tb_pkg;
     longint first_edge;
     longint last_edge;
     longint command_edge;
+    longint output_first_edge;
+    int unsigned output_beats;
     bit paused;
     int unsigned hold;
 
@@ -65,6 +67,8 @@ package resharder_tb_pkg;
       first_edge = -1;
       last_edge = -1;
       command_edge = -1;
+      output_first_edge = -1;
+      output_beats = 0;
       paused = 0;
       hold = 0;
     endfunction

@@ -30,19 +30,28 @@
     int stop_of[4];
     int start_of[4];
     real rate;
+    real sent;
+    real payload;
     real beats;
+    string rates;
     for (int s = 0; s < 4; s++) begin
       start_of[s] = first_of[s] + 1;
       stop_of[s] = first_of[s] + blocks - 1;
     end
     rate = lowest_rate(start_of, stop_of);
+    sent = lowest_output_rate(start_of, stop_of);
+    payload = port_payload(start_of, stop_of);
     beats = sub_block_beats(start_of, stop_of);
-    record_rate(rate, beats);
+    record_rate(rate, sent, beats);
     section_rate = rate;
+    section_output_rate = sent;
+    section_payload = payload;
+    rates = $sformatf("bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f port_payload_bytes_per_cycle %0.2f sub_block_beats %0.2f",
+                      rate, sent, payload, beats);
     if (latency_count > 0)
-      note($sformatf("MEASURE %s bytes_per_cycle %0.2f sub_block_beats %0.2f latency_cycles %0d", name, rate, beats, latency_max));
+      note($sformatf("MEASURE %s %s latency_cycles %0d", name, rates, latency_max));
     else
-      note($sformatf("MEASURE %s bytes_per_cycle %0.2f sub_block_beats %0.2f", name, rate, beats));
+      note($sformatf("MEASURE %s %s", name, rates));
   endtask
 
   // one block alone on slice 0, with an idle output and its descriptors in the slice before its first beat
@@ -61,7 +70,7 @@
 
   // a read-bound section times its tiles only when each stands alone, because in the stream a tile waits for the reads of the one before
   task automatic workload_section(string name, resharder_config setup, int wx, int wy, int wz, bit order, int blocks,
-                                  bit stream_latency = 1);
+                                  bit stream_latency = 1, bit isolated = 1);
     int first_of[4];
     bit was_on = latency_on;
     quiesce();
@@ -75,7 +84,8 @@
     quiesce();
     report_rate(name, first_of, blocks);
     latency_on = was_on;
-    isolated_latency(name, make_box(0, wx, 0, wy, 0, wz, 0, order));
+    if (isolated)
+      isolated_latency(name, make_box(0, wx, 0, wy, 0, wz, 0, order));
   endtask
 
   task automatic test_workload();
@@ -85,6 +95,7 @@
     int stop_of[4];
     int blocks = 40;
     real rate;
+    real sent;
     real beats;
     nic_setup(120, 0, 15, 100);
     sources(0, 0);
@@ -115,18 +126,21 @@
       stop_of[s] = blocks - 4;
     end
     rate = lowest_rate(first_of, stop_of);
+    sent = lowest_output_rate(first_of, stop_of);
     beats = sub_block_beats(first_of, stop_of);
-    record_rate(rate, beats);
+    record_rate(rate, sent, beats);
     for (int s = 0; s < 4; s++) begin
       longint lost = accepted_jobs[s][blocks - 4].first_edge - accepted_jobs[s][4].first_edge;
       for (int k = 4; k < blocks - 4; k++)
         lost -= accepted_jobs[s][k].block_beat.size();
-      note($sformatf("MEASURE workload slice %0d bytes_per_cycle %0.2f", s, slice_rate(s, 4, blocks - 4)));
+      note($sformatf("MEASURE workload slice %0d bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f", s,
+                     slice_rate(s, 4, blocks - 4), output_rate(s, 4, blocks - 4)));
       // early reads give every tile of this run its lead, so the input takes a beat in every cycle
       if (lost > 0)
         fail($sformatf("slice %0d lost %0d input cycles over blocks 4 to %0d of sub-blocks 8 chunks wide and 4 rows tall",
                        s, lost, blocks - 5));
     end
+    note($sformatf("MEASURE workload port_payload_bytes_per_cycle %0.2f", port_payload(first_of, stop_of)));
     note($sformatf("MEASURE workload sub_block_beats %0.2f", beats));
     latency_on = 0;
     check_registers();
@@ -186,13 +200,15 @@
     even_cuts(setup, 1, 2, 4);
     set_strides(setup, 20, 1, 8, 0);
     workload_section("row width 16 B planes of 2 rows", setup, 16, 4, 4, 0, 6, 0);
-    note($sformatf("MEASURE known limit narrow sub-blocks 2x2x4 row bytes_per_cycle %0.2f", section_rate));
+    note($sformatf("MEASURE known limit narrow sub-blocks 2x2x4 row bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
+                   section_rate, section_output_rate));
     setup = new();
     even_cuts(setup, 0, 3, 12);
     even_cuts(setup, 1, 3, 6);
     set_strides(setup, 20, 1, 4, 0);
     workload_section("row width 24 B planes of 3 rows", setup, 12, 6, 3, 0, 6, 0);
-    note($sformatf("MEASURE known limit narrow sub-blocks 3x3x3 row bytes_per_cycle %0.2f", section_rate));
+    note($sformatf("MEASURE known limit narrow sub-blocks 3x3x3 row bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
+                   section_rate, section_output_rate));
 
     // the rest with pauses inside blocks, which leave the latency without meaning
     latency_on = 0;
@@ -279,7 +295,19 @@
           void'(add_job(make_box(x, wx, y, wy, 0, wz, s, order)));
       end
     end
-    quiesce();
+
+    // known limit: single-chunk planes streamed, one chunk a read
+    sources(0, 0);
+    setup = new();
+    even_cuts(setup, 0, 1, 2);
+    even_cuts(setup, 1, 1, 2);
+    set_strides(setup, 16, 1, 2, 0);
+    workload_section("single-chunk planes 1x1x3 row streamed", setup, 2, 2, 3, 0, 6, 0, 0);
+    note($sformatf("MEASURE known limit single-chunk planes 1x1x3 row bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
+                   section_rate, section_output_rate));
+    workload_section("single-chunk planes 1x1x16 column streamed", setup, 2, 2, 16, 1, 6, 0, 0);
+    note($sformatf("MEASURE known limit single-chunk planes 1x1x16 column bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
+                   section_rate, section_output_rate));
     check_registers(0);
   endtask
 
@@ -298,7 +326,8 @@
       int rows = pitch[i] == 3 ? 64 : 256 / pitch[i];
       workload_section($sformatf("column pitch %0d B", 8 * pitch[i]), setup, pitch[i], rows, 1, 1, 6);
     end
-    note($sformatf("MEASURE known limit tile change without lead 64x4x1 column bytes_per_cycle %0.2f", section_rate));
+    note($sformatf("MEASURE known limit tile change without lead 64x4x1 column bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
+                   section_rate, section_output_rate));
 
     // a box of 8 planes of 8 rows of 4 chunks, cut after every row
     setup = new();
@@ -1088,5 +1117,6 @@
       end
     quiesce();
     report_rate("mix of row, column and sequence shards", first_of, blocks);
+    record_payload(section_payload);
     check_registers();
   endtask
