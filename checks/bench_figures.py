@@ -122,7 +122,7 @@ def main():
     passed = re.search(r"^BENCH PASS\s*$", text, re.M) is not None
     lines = [f"bench: {log}, {'own run of test=workload' if not args.log else 'given output'}, "
              f"{time.time() - start:.0f} s",
-             f"{'figure':<24} {'measured':>9} {'limit':>8}  result"]
+             f"{'figure':<30} {'measured':>9} {'limit':>8}  result"]
     failed = 0
     if not passed:
         lines.append("the run did not end with BENCH PASS")
@@ -140,7 +140,7 @@ def main():
             verdict = "pass"
         failed += verdict != "pass"
         shown = "-" if value is None else f"{value:g}"
-        lines.append(f"{name:<24} {shown:>9} {limit:>8}  {verdict}")
+        lines.append(f"{name:<30} {shown:>9} {limit:>8}  {verdict}")
     lines.append(f"bench: {'FAIL' if failed else 'pass'}")
     report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

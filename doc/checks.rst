@@ -161,7 +161,7 @@ Bench figures
 The testbench is built in Verilator from the files of the top's design
 description and runs ``+test=workload``. The check reads its ``FIGURE`` lines
 and holds them to the top's goals on the workload run's own figures
-(``bench_slice_bytes_per_cycle`` and ``bench_slice_latency_cycles``). The
+(``bench_slice_output_bytes_per_cycle`` and ``bench_slice_latency_cycles``). The
 lowest and highest figures over every run are the sign-off's, from its own
 bench runs. A figure that is missing or
 unreadable fails, and so does a run that does not end with ``BENCH PASS``. The
@@ -205,6 +205,9 @@ passes only when the check exits non-zero with the line that names the fault.
    * - Bench figures
      - The workload output without its latency figure
      - ``slice_latency_cycles`` missing
+   * - Bench figures
+     - The workload output with its output rate at 31.5 bytes per cycle
+     - ``slice_output_bytes_per_cycle`` under 32
    * - Landing step
      - A timing report whose ``func`` FF session did not run
      - The session named as not run
