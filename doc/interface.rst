@@ -699,3 +699,90 @@ At 1.05 GHz the outside world's share of each path is: activation ports 380 ps,
 command 430 ps, credit return 500 ps (input only), flits 480 ps, ring 4 ns.
 Each applies in both directions of an interface. The slice's own budgets are
 derived in the specification.
+
+Measured rates
+--------------
+
+The testbench measures the rates of each slice, and of the four slices
+together, over sustained sections of its runs. In such a section the sources
+send without pauses, the NIC holds ``flitN_ready`` at 1 and returns the
+credits of every flit as it arrives, and each slice takes a series of blocks. The first block and
+the last (the stop block) of a section are not counted. The workload run
+(``test=workload``) is one section of 40 blocks on each slice, of which blocks
+4 to 35 are counted and block 36 is the stop block. A beat leaves a slice at
+an edge where ``flitN_valid`` and ``flitN_ready`` are both 1, and padded beats
+count as any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Counted
+     - Span in ``core_clk`` edges
+   * - ``slice_bytes_per_cycle``
+     - 32 bytes for each beat that the slice accepts on ``act_in`` for the
+       counted blocks
+     - From the edge that accepts the first beat of the first counted block to
+       the edge that accepts the first beat of the stop block
+   * - ``slice_output_bytes_per_cycle``
+     - 32 bytes for each flit beat that leaves the slice for the counted
+       blocks
+     - From the edge at which the first flit beat of the first counted block
+       leaves to the edge at which the first flit beat of the stop block leaves
+   * - ``port_payload_bytes_per_cycle``
+     - ``bytes`` of every flit whose second beat leaves any of the four slices
+       inside the span
+     - From the latest of the four edges at which the first counted block's
+       first flit beat leaves its slice to the earliest of the four at which
+       the stop block's first flit beat leaves
+
+Both slice spans end where the stop block starts, so a gap between two
+counted blocks is counted and the drain of the last counted block is not. The
+port payload is taken over one window that is common to the four slices,
+rather than as the sum of four slice rates over their own spans, because the
+port carries the four slices at once. Inside the window every slice is
+between its first counted block and its stop block, so no slice is credited
+for cycles in which another has not started or has already finished.
+
+Every section prints its lowest slice's input rate, its lowest slice's
+output rate and the port payload on one ``MEASURE`` line under its name. A
+section whose sub-blocks average fewer than four beats is paced by the
+walker's one descriptor per cycle for all four slices, and its rates are
+printed but not counted. A run prints the lowest input and output rate of the
+sections that count as ``FIGURE slice_bytes_per_cycle`` and ``FIGURE
+slice_output_bytes_per_cycle``. The resharding mix at the end of the random
+runs (``test=random``) prints its port payload as ``FIGURE
+port_payload_bytes_per_cycle``. The latency of a run, ``FIGURE
+slice_latency_cycles``, is counted as in Specification of the activation
+resharder, section Pipeline and latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Run
+     - Sections
+     - Figures printed
+   * - ``workload``
+     - Blocks of sub-blocks 8 chunks wide and 4 rows tall in both orders
+     - Both slice rates, latency
+   * - ``narrow``
+     - Rows of 8 to 24 B and columns of 1 to 3 rows, and the known limits
+       by name: narrow sub-blocks 2 x 2 x 4 and 3 x 3 x 3 in row order, and
+       single-chunk planes 1 x 1 x 3 in row order and 1 x 1 x 16 in column
+       order, streamed at the end of the run
+     - Both slice rates, latency
+   * - ``column``
+     - Whole blocks in column order at four row pitches, and a box of 4 x 8 x
+       8 chunks cut after every row
+     - Both slice rates, latency
+   * - ``random``
+     - The resharding mix of row, column and sequence shards
+     - Both slice rates, port payload
+
+The sign-off holds ``slice_output_bytes_per_cycle`` to at least 32 in the
+workload run and in every run, and ``port_payload_bytes_per_cycle`` to at
+least 95.24, one 800G port at 1.05 GHz, in every run that prints it
+(Specification of the activation resharder, section Throughput). No goal
+reads ``slice_bytes_per_cycle``, which is kept beside the output rate.
