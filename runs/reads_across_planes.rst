@@ -1,0 +1,148 @@
+Reads across planes
+===================
+
+The throughput goals of both levels now read the slices' output rate and the
+port payload (Interface of the activation resharder, section Measured rates).
+The input rate is still printed, and no goal reads it. This record starts
+from the figures of the RTL of release 1.0, on which any change to the reads
+across planes is to be judged.
+
+Bench figures on release 1.0
+----------------------------
+
+The bench of commit f6a3c07 ran on the RTL of release 1.0, unchanged, at both
+levels:
+
+::
+
+   signoff run signoff/resharder.toml --only design,bench --out OUT
+   signoff run signoff/resharder_slice.toml --only design,bench --out OUT
+
+Each ran into an empty folder of its own outside the work tree, and both
+passed design and bench (16 of 16 items). The slice level runs the same bench
+through the top, and every ``FIGURE`` and ``MEASURE`` line of its twelve runs
+equals the top's. The input rate before the bench change comes from the
+same two commands on the release's own bench, whose testbench, RTL and
+design descriptions are those of commit 5957948.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 17 17 16
+
+   * - Run
+     - Input rate, release bench (B/cycle)
+     - Input rate (B/cycle)
+     - Output rate (B/cycle)
+     - Port payload (B/cycle)
+     - Latency (cycles)
+   * - ``workload``
+     - 32.00
+     - 32.00
+     - 32.00
+     - not printed
+     - 2
+   * - ``narrow``
+     - 16.09
+     - 8.09
+     - 8.00
+     - not printed
+     - 9
+   * - ``column``
+     - 32.00
+     - 32.00
+     - 32.00
+     - not printed
+     - 2
+   * - ``random``
+     - 26.22
+     - 26.22
+     - 28.74
+     - 107.98
+     - not printed
+   * - ``random``, seed 2
+     - 26.15
+     - 26.15
+     - 29.43
+     - 108.18
+     - not printed
+
+The other seven runs (``backpressure``, ``credits``, ``malformed``,
+``ring``, ``reset`` and both ``reset_min``) print no figure, and all twelve
+end with ``BENCH PASS``. The top's sign-off printed:
+
+::
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 50 s
+   figures: bench_slice_bytes_per_cycle=32 bench_slice_output_bytes_per_cycle=32 bench_slice_latency_cycles=2 bench_port_payload_bytes_per_cycle=107.98
+
+Its report gives the lowest output rate over the runs as 8.0, the lowest port
+payload as 107.98, the highest latency as 9.0 and the lowest input rate as
+8.09.
+
+The narrow run's input rate fell from 16.09 to 8.09 because its bench now
+streams single-chunk planes at its end. Its sections before that print the
+same input rates, at the same simulated times, as the release's bench.
+
+Goals against these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Goal
+     - Limit
+     - Figure
+     - Result
+   * - ``bench_slice_output_bytes_per_cycle``
+     - at least 32
+     - 32.00
+     - met
+   * - ``bench_min_slice_output_bytes_per_cycle``
+     - at least 32
+     - 8.00
+     - missed by 24.00, in the narrow run
+   * - ``bench_min_port_payload_bytes_per_cycle``
+     - at least 95.24
+     - 107.98
+     - met, 12.74 to spare
+   * - ``bench_slice_latency_cycles``
+     - at most 8
+     - 2
+     - met
+   * - ``bench_max_slice_latency_cycles``
+     - at most 8
+     - 9
+     - missed by 1, in the narrow run, as before
+
+The output rate misses in three runs. In the narrow run the lowest section
+is single-chunk planes of 1 x 1 x 16 chunks in column order, at 8.00: each
+plane of such a sub-block is read on its own, one chunk a read, so the two
+flits of a sub-block take 16 reads. The next lowest is the narrow sub-blocks
+of 2 x 2 x 4 in row order, at 16.00, which would be the run's figure without
+the single-chunk section. Both are the middle-axis cuts of Specification of
+the activation resharder, section Target not met: narrow sub-blocks on
+planes under 8 rows. The random runs miss by 3.26 and 2.57 in their
+resharding mix, whose 16 B shards are cut on all three axes. The port
+payload of that mix, four slices together, meets its goal in both seeds.
+
+The narrow run's known limits, from the top:
+
+::
+
+   MEASURE known limit narrow sub-blocks 2x2x4 row bytes_per_cycle 16.09 output_bytes_per_cycle 16.00
+   MEASURE known limit narrow sub-blocks 3x3x3 row bytes_per_cycle 24.25 output_bytes_per_cycle 28.44
+   MEASURE known limit single-chunk planes 1x1x3 row bytes_per_cycle 6.00 output_bytes_per_cycle 16.00
+   MEASURE known limit single-chunk planes 1x1x16 column bytes_per_cycle 8.09 output_bytes_per_cycle 8.00
+
+The sub-blocks of 1 x 1 x 3 average 0.75 beats, so that section is paced by
+the walker and does not count towards the run's figures. Each section's own
+line also gives the port payload, which the goal does not read outside the
+mix: 64.00 for 2 x 2 x 4, 95.91 for 3 x 3 x 3, 24.00 for 1 x 1 x 3 and 32.00
+for 1 x 1 x 16.
+
+Not checked here: the ECO revisions' sign-off benches were not run. Their
+testbench patches still apply to this bench without fuzz, and the twelve runs
+of the top's ECO bench, built outside the sign-off from the patched sources,
+end with ``BENCH PASS`` and print the base's figures in every run that the
+two benches share.
