@@ -290,7 +290,10 @@ without a gap. A sub-block that starts earlier reads each line as it is
 written, and can leave with gaps while it waits for the writer.
 These are the sub-blocks with ``w >= 4``, or ``w = 1`` and ``h >= 4``, in row
 order, and with ``h >= 4``, or ``h = 1`` and ``w >= 4``, in column order
-(Specification of the activation resharder, section Read shapes).
+(Specification of the activation resharder, sections Read shapes and Groups).
+Where ``w = 1`` and ``h`` is 4 to 7 (or ``h = 1`` and ``w`` is 4 to 7), the
+sub-block is read in groups of whole planes, whose first read carries the
+whole first plane, so it still passes at least 4 chunks a read.
 
 Flit merge
 ~~~~~~~~~~

@@ -135,7 +135,8 @@ From the write after which at most six of the block's beats remain (its last
 three lines), it passes this count to the sequencer. A read may then issue
 when the tile is bound to the read's block and the last line of the read is
 below the count. For a narrow read the last line of its group is taken. The
-walk registers the offsets of that chunk from the read's first chunk ``c``,
+walk registers the offsets of that chunk from the first chunk ``c`` of the
+read, or of the group for a narrow read,
 and the op stage adds them:
 
 .. list-table::
@@ -348,7 +349,8 @@ column order, with ``u`` at most 3. A plane of the sub-block holds ``n`` units
 units of one plane, or the plane's last units. When ``n < 8`` a group holds
 ``floor(8/n)`` whole planes, or the sub-block's last planes, so a group starts
 at a plane's first unit. Unit ``k`` of a group lies in the group's plane
-``p = floor(k/n)`` as the plane's unit ``i = k mod n``, and its first chunk is
+``p = floor(k/n)`` as the group's unit ``i = k mod n`` of that plane (counted
+from the group's first unit when ``n >= 8``), and its first chunk is
 the group's first chunk plus ``p*P`` and ``i*L`` (row order) or ``i``
 (column order).
 
@@ -356,17 +358,20 @@ Each unit covers a set of banks, its mask, which follows from the bank rule:
 ``u`` consecutive banks from ``bank`` of its first chunk in row order, and the
 banks of its ``u`` rows in column order. A read carries units whose masks do
 not overlap, at most ``8/u`` of them (8, 4 or 2). Each read takes the group's
-first unit not yet read, and then, in order, every further unread unit of the
-same class whose mask overlaps none already taken, up to that number. The
-class of a unit is a hint that keeps the reads of one plane as few as the
-proofs below allow:
+first unit not yet read, and then, in order, every further unread unit whose
+mask overlaps none already taken, up to that number. In a full group of 8
+units of one plane with ``u`` in {2, 3} the further units must also be of the
+first unit's class:
 
-* row order, ``u = 2``: ``s mod 2``, with ``s`` the unit's first bank;
-* row order, ``u = 3``: ``s mod 4``;
-* column order, ``u`` in {2, 3}: the column class below, with a unit of the
-  group's plane ``p`` counted as column ``i + 2p`` when the planes are
-  aligned, and every unit in one class when they are not;
-* ``u = 1``: every unit in one class.
+* row order: ``s mod 2`` for ``u = 2`` and ``s mod 4`` for ``u = 3``, with
+  ``s`` the unit's first bank;
+* column order: the column class below, by the unit's column in the group.
+
+Every other group, a partial one or one of several planes, is read by the
+overlap test alone. There the classes would split reads that do not overlap
+(a 3x3x12 sub-block of a 3x7x12 block takes 24 operations by the overlap test
+and 36 with the row classes), while in a full group of one plane they give the
+counts proved below, which the overlap test alone can miss.
 
 Because each read takes the first unit not yet read, a group always ends. The
 overlap test, not the class, keeps two chunks of one read out of one bank, so
@@ -396,10 +401,11 @@ Column order with ``h`` in {2, 3}, one plane
    ``D`` holds at most 6 of the 7 nonzero residues and is symmetric, so some
    ``e`` with ``e`` and ``-e`` outside ``D`` exists. The map ``j -> j + e``
    splits the 8 columns into cycles of even length, and alternate steps of
-   those cycles pair the columns into 4 reads of 2 columns. With aligned
-   planes, column ``j`` of the group's plane ``p`` lies in the banks of column
-   ``j + 2p`` of its plane 0, so counting it as that column keeps the classes
-   free of overlaps as long as the columns so counted differ modulo 8.
+   those cycles pair the columns into 4 reads of 2 columns. The class uses
+   the least such ``e``, and pairs ``(c, c+e)``, ``(c+2e, c+3e)`` and so on
+   along each cycle from its lowest column ``c``. The classes hold for any
+   bank rule, aligned planes or not, because they rest only on the banks
+   ``s_i`` of the plane's rows.
 
 Whole planes
    With aligned planes the plane property gives the reads of a group of whole
@@ -408,7 +414,9 @@ Whole planes
    2 reads. Single-chunk planes (``u = 1``, ``n = 1``) take one read for
    every 4 planes. Without aligned planes a group of whole planes is read as
    the overlap test finds, for example in one read when a line holds the
-   whole of several small planes.
+   whole of several small planes. The worst case is a plane of 4 chunks with
+   an odd ``L`` (1x4 or 1x12 planes), whose ``rot`` is 0 and whose planes lie
+   4 banks apart, so that a single chunk of 8 planes uses only 2 banks.
 
 A sub-block as high as its block (``h = wy``) without aligned planes holds
 consecutive flattened rows from plane to plane, and the column property holds
@@ -416,8 +424,9 @@ across them. The descriptor intake then gives it one plane of ``h*d`` rows
 when it is read in row order, or in column order with ``w = 1``, because the
 output order is the same. With aligned planes the column property stops at
 each plane, so such a sub-block is read plane by plane, in groups of whole
-planes where its units are narrow. In column order with ``w > 1`` the columns
-are always read plane by plane.
+planes where its units are narrow. In column order with ``w > 1`` a sub-block
+is never merged into one plane, and it still forms groups of whole planes when
+``h <= 3`` and ``w < 8``.
 
 Emission
 ~~~~~~~~
@@ -429,8 +438,14 @@ the longest run of chunks present from the first chunk not yet passed, up to
 8 chunks, wherever the run starts and ends in the flit rows. A group whose
 chunks are all passed by its last read needs no flush. Otherwise the
 sequencer adds flush operations, each passing up to 8 more chunks, until the
-group is passed. The sequencer follows the same count of passed chunks, so it
-knows from the reads it issued how many flushes remain.
+group is passed. A group takes at most one flush. After read ``j`` of a group
+its units 0 to ``j-1`` are present, because each read takes the first unit not
+yet read, so at least ``u*j`` chunks have been passed. With ``R`` reads the
+last one leaves at most ``8u - u*(R-1) - 8`` chunks, which is at most 7 for
+``u = 3`` (8 units need at least 4 reads), 6 for ``u = 2`` and none for
+``u = 1``, and one flush passes them. The sequencer follows the same count of
+passed chunks, so it knows from the reads it issued whether the flush is
+needed.
 
 Pipeline and latency
 --------------------
@@ -1380,9 +1395,9 @@ The decision needs the next descriptor at the output of the descriptor
 intake, its peer equal to the walk's peer, ``drop`` at 0, and the tile of its
 block complete and bound to it. That tile is the walk's tile, or the other
 tile when the walk is at its block's last sub-block. For a narrow shape the
-end mark rides on every read of the last group, and the group's last chunk
-can reach the packer before the group's flush read, so the decision is taken
-at the group's first read and held in a register for the rest of the group.
+end mark rides on every read of the last group, and the rows of that group
+are reserved at its first read, so the decision is taken at the group's first
+read and held in a register for the rest of the group.
 
 For the credits the sequencer keeps the chunk at which the current sub-block
 started (``s``, 0 unless it was merged) and one bit that says whether the
