@@ -21,6 +21,6 @@
   "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "resharder_slice"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/resharder.func.sdc"]},
-  "goal": {"figure": "bench_slice_bytes_per_cycle", "claimed": null},
+  "goal": {"figure": "bench_slice_output_bytes_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
