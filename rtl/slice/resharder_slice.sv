@@ -53,6 +53,7 @@ module resharder_slice (
   logic        write_geometry_drop;
   logic [8:0]  write_geometry_length;
   logic [6:0]  write_geometry_beats;
+  logic [7:0]  write_geometry_plane;
   logic        write_geometry_take;
   logic        read_geometry_valid;
   logic        read_geometry_drop;
@@ -91,6 +92,8 @@ module resharder_slice (
   logic [7:0] descriptor_length;
   logic [7:0] descriptor_plane;
   logic [2:0] descriptor_plane_rows;
+  logic [1:0] descriptor_turn;
+  logic       descriptor_aligned;
 
   logic            op_valid;
   logic            op_narrow;
@@ -210,6 +213,7 @@ module resharder_slice (
     .write_geometry_drop(write_geometry_drop),
     .write_geometry_length(write_geometry_length),
     .write_geometry_beats(write_geometry_beats),
+    .write_geometry_plane(write_geometry_plane),
     .write_geometry_take(write_geometry_take),
     .read_geometry_valid(read_geometry_valid),
     .read_geometry_drop(read_geometry_drop),
@@ -247,6 +251,7 @@ module resharder_slice (
     .geometry_drop(write_geometry_drop),
     .geometry_length(write_geometry_length),
     .geometry_beats(write_geometry_beats),
+    .geometry_plane(write_geometry_plane),
     .geometry_take(write_geometry_take),
     .bank_write_enable(bank_write_enable),
     .bank_write_address(bank_write_address),
@@ -303,7 +308,9 @@ module resharder_slice (
     .descriptor_drop(descriptor_drop),
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
-    .descriptor_plane_rows(descriptor_plane_rows)
+    .descriptor_plane_rows(descriptor_plane_rows),
+    .descriptor_turn(descriptor_turn),
+    .descriptor_aligned(descriptor_aligned)
   );
 
   slice_sequencer u_sequencer (
@@ -323,6 +330,8 @@ module resharder_slice (
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
     .descriptor_plane_rows(descriptor_plane_rows),
+    .descriptor_turn(descriptor_turn),
+    .descriptor_aligned(descriptor_aligned),
     .tile_parity(tile_parity),
     .tile_complete(tile_complete),
     .write_tile(write_tile),

@@ -24,7 +24,9 @@ module slice_descriptor_intake (
   output logic        descriptor_drop,
   output logic [7:0]  descriptor_length,
   output logic [7:0]  descriptor_plane,
-  output logic [2:0]  descriptor_plane_rows
+  output logic [2:0]  descriptor_plane_rows,
+  output logic [1:0]  descriptor_turn,
+  output logic        descriptor_aligned
 );
 
   logic        port_valid;
@@ -41,6 +43,10 @@ module slice_descriptor_intake (
   logic [2:0]  row_plane_rows_q;
   logic [7:0]  row_height_q;
   logic        row_full_height_q;
+  logic        row_aligned_q;
+  logic [2:0]  row_plane_y_q;
+  logic [1:0]  row_turn_q;
+  logic        aligned;
   logic        row_load;
   logic        row_move;
 
@@ -51,6 +57,8 @@ module slice_descriptor_intake (
   logic [7:0]  chunk_length_q;
   logic [7:0]  chunk_plane_q;
   logic [2:0]  chunk_plane_rows_q;
+  logic [1:0]  chunk_turn_q;
+  logic        chunk_aligned_q;
   logic        chunk_free;
   logic        hold_ready;
 
@@ -76,7 +84,9 @@ module slice_descriptor_intake (
   assign row_load = port_valid & port_ready;
   assign geometry_take = (geometry_valid & geometry_drop) | (row_load & port_data[56]);
 
-  // flattened row of the low corner
+  // flattened row of the low corner, or its row and plane where the planes are aligned
+  assign aligned = geometry_plane[2:0] == 3'd0;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       row_valid_q <= 1'b0;
@@ -94,9 +104,13 @@ module slice_descriptor_intake (
       row_q <= 8'(port_data[23:16] * geometry_height) + port_data[15:8];
       row_length_q <= geometry_length;
       row_plane_q <= geometry_plane;
-      row_plane_rows_q <= geometry_height[2:0];
+      row_plane_rows_q <= aligned ? 3'd0 : geometry_height[2:0];
       row_height_q <= geometry_height;
-      row_full_height_q <= (8'(port_data[39:32] + 8'd1) == geometry_height) & (~port_data[55] | (port_data[31:24] == 8'd0));
+      row_full_height_q <= ~aligned & (8'(port_data[39:32] + 8'd1) == geometry_height) &
+                           (~port_data[55] | (port_data[31:24] == 8'd0));
+      row_aligned_q <= aligned;
+      row_plane_y_q <= port_data[10:8];
+      row_turn_q <= aligned ? port_data[17:16] : 2'd0;
     end
   end
 
@@ -115,6 +129,7 @@ module slice_descriptor_intake (
     if (row_move) begin
       // a sub-block as high as its planes reads them as one plane, which keeps the output order in row
       // order and, for one column, in column order, because its rows are consecutive flattened rows
+      // and, without aligned planes, one rotation runs over them
       if (row_full_height_q) begin
         chunk_fields_q <= {row_fields_q[33:24], 8'd0, 8'(row_fields_q[23:16] * row_height_q) + row_fields_q[15:8],
                            row_fields_q[7:0]};
@@ -122,26 +137,30 @@ module slice_descriptor_intake (
         chunk_fields_q <= row_fields_q;
       end
       chunk_q <= 8'(row_q * row_length_q) + row_x_q;
-      chunk_row_q <= row_q[2:0];
+      chunk_row_q <= row_aligned_q ? row_plane_y_q : row_q[2:0];
       chunk_length_q <= row_length_q;
       chunk_plane_q <= row_plane_q;
       chunk_plane_rows_q <= row_plane_rows_q;
+      chunk_turn_q <= row_turn_q;
+      chunk_aligned_q <= row_aligned_q;
     end
   end
 
   // the walker's take reaches no further back than this register
   skid_buffer #(
-    .WIDTH(64)
+    .WIDTH(67)
   ) u_hold (
     .clk(clk),
     .reset_n(reset_n),
     .in_valid(chunk_valid_q),
     .in_ready(hold_ready),
-    .in_data({chunk_plane_rows_q, chunk_plane_q, chunk_length_q, chunk_fields_q, chunk_row_q, chunk_q}),
+    .in_data({chunk_aligned_q, chunk_turn_q, chunk_plane_rows_q, chunk_plane_q, chunk_length_q, chunk_fields_q, chunk_row_q,
+              chunk_q}),
     .out_valid(descriptor_valid),
     .out_ready(descriptor_take),
-    .out_data({descriptor_plane_rows, descriptor_plane, descriptor_length, descriptor_drop, descriptor_last, descriptor_order, descriptor_peer,
-               descriptor_depth, descriptor_height, descriptor_width, descriptor_row, descriptor_chunk})
+    .out_data({descriptor_aligned, descriptor_turn, descriptor_plane_rows, descriptor_plane, descriptor_length, descriptor_drop,
+               descriptor_last, descriptor_order, descriptor_peer, descriptor_depth, descriptor_height, descriptor_width,
+               descriptor_row, descriptor_chunk})
   );
 
 endmodule

@@ -15,6 +15,8 @@ module slice_sequencer (
   input  logic [7:0]      descriptor_length,
   input  logic [7:0]      descriptor_plane,
   input  logic [2:0]      descriptor_plane_rows,
+  input  logic [1:0]      descriptor_turn,
+  input  logic            descriptor_aligned,
   input  logic [1:0]      tile_parity,
   input  logic [1:0]      tile_complete,
   input  logic            write_tile,
@@ -130,6 +132,8 @@ module slice_sequencer (
   logic [8:0] plane_remaining_q;
   logic [7:0] plane_chunk_q;
   logic [2:0] plane_row_q;
+  logic [1:0] plane_turn_q;
+  logic       walk_aligned_q;
   logic [7:0] outer_chunk_q;
   logic [2:0] outer_row_q;
   logic [7:0] segment_chunk_q;
@@ -188,6 +192,7 @@ module slice_sequencer (
   logic       op_unit3_q;
   logic [7:0] op_chunk_q;
   logic [2:0] op_row_q;
+  logic [1:0] op_turn_q;
   logic [3:0] op_count_q;
   logic [7:0] op_member_q;
   logic [1:0] op_need_q;
@@ -416,6 +421,8 @@ module slice_sequencer (
       plane_remaining_q <= {1'b0, descriptor_depth} + 9'd1;
       plane_chunk_q <= descriptor_chunk;
       plane_row_q <= descriptor_row;
+      plane_turn_q <= descriptor_turn;
+      walk_aligned_q <= descriptor_aligned;
       outer_chunk_q <= descriptor_chunk;
       outer_row_q <= descriptor_row;
       segment_chunk_q <= descriptor_chunk;
@@ -448,6 +455,7 @@ module slice_sequencer (
         plane_remaining_q <= plane_remaining_q - 9'd1;
         plane_chunk_q <= next_plane;
         plane_row_q <= next_row;
+        plane_turn_q <= plane_turn_q + {1'b0, walk_aligned_q};
         outer_chunk_q <= next_plane;
         outer_row_q <= next_row;
         segment_chunk_q <= next_plane;
@@ -542,6 +550,7 @@ module slice_sequencer (
       op_unit3_q <= unit3_q;
       op_chunk_q <= segment_chunk_q;
       op_row_q <= outer_row_q;
+      op_turn_q <= plane_turn_q;
       op_count_q <= make_release ? 4'd0 : count;
       op_member_q <= make_release ? 8'd0 : member;
       op_need_q <= make_release ? 2'd0 : need;
@@ -581,7 +590,7 @@ module slice_sequencer (
         logic [7:0] chunk;
         chunk = op_chunk_q + multiple[op_lane_a_q[lane]] + {5'd0, op_lane_b_q[lane]};
         lane_enable_q[lane] <= op_lane_used_q[lane];
-        lane_bank_q[lane] <= chunk[2:0] + rotation(op_row_q + op_lane_a_q[lane], code);
+        lane_bank_q[lane] <= chunk[2:0] + rotation(op_row_q + op_lane_a_q[lane], code) + {op_turn_q, 1'b0};
         lane_address_q[lane] <= chunk[7:3];
       end
       lane_release_q <= op_release_q;

@@ -9,6 +9,7 @@ module slice_tile_intake (
   output logic        write_geometry_drop,
   output logic [8:0]  write_geometry_length,
   output logic [6:0]  write_geometry_beats,
+  output logic [7:0]  write_geometry_plane,
   input  logic        write_geometry_take,
   output logic        read_geometry_valid,
   output logic        read_geometry_drop,
@@ -125,6 +126,7 @@ module slice_tile_intake (
   assign write_geometry_drop = entries_q[writer_pointer_q[1:0]][32];
   assign write_geometry_length = entries_q[writer_pointer_q[1:0]][31:23];
   assign write_geometry_beats = entries_q[writer_pointer_q[1:0]][6:0];
+  assign write_geometry_plane = entries_q[writer_pointer_q[1:0]][14:7];
 
   assign read_geometry_valid = reader_used != 3'd0;
   assign read_geometry_drop = entries_q[reader_pointer_q[1:0]][32];

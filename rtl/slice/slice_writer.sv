@@ -11,6 +11,7 @@ module slice_writer (
   input  logic            geometry_drop,
   input  logic [8:0]      geometry_length,
   input  logic [6:0]      geometry_beats,
+  input  logic [7:0]      geometry_plane,
   output logic            geometry_take,
   output logic [7:0]      bank_write_enable,
   output logic [5:0]      bank_write_address,
@@ -36,6 +37,8 @@ module slice_writer (
   logic [1:0][6:0] tile_beats_q;
   logic [1:0][2:0] tile_rotation_mask_q;
   logic [1:0][6:0] tile_line_period_q;
+  logic [1:0]      tile_aligned_q;
+  logic [1:0][4:0] tile_plane_lines_q;
 
   logic       port_open_q;
   logic [1:0] admissions_q;
@@ -43,7 +46,10 @@ module slice_writer (
   logic       draining_q;
   logic [5:0] beat_index_q;
   logic [2:0] rotation_q;
+  logic [2:0] step_q;
+  logic [1:0] turn_q;
   logic [6:0] line_count_q;
+  logic [4:0] plane_line_q;
   logic       closing_q;
 
   logic       tile_free;
@@ -60,6 +66,9 @@ module slice_writer (
   logic [2:0] line_start;
   logic [1:0] rotation_code;
   logic [2:0] rotation_mask;
+  logic       plane_end;
+  logic [2:0] next_step;
+  logic [1:0] next_turn;
   logic       first_beat;
   logic       closing;
   logic       port_open_next;
@@ -141,12 +150,29 @@ module slice_writer (
     end
   end
 
+  // with aligned planes the rotation restarts at each plane, 2 banks on from the last
+  assign plane_end = tile_aligned_q[head_tile] & (plane_line_q + 5'd1 == tile_plane_lines_q[head_tile]);
+
+  always_comb begin
+    next_step = step_q;
+    next_turn = turn_q;
+    if (plane_end) begin
+      next_step = 3'd0;
+      next_turn = turn_q + 2'd1;
+    end else if (line_count_q + 7'd1 == tile_line_period_q[head_tile]) begin
+      next_step = (step_q + 3'd1) & tile_rotation_mask_q[head_tile];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       draining_q <= 1'b0;
       beat_index_q <= 6'd0;
       rotation_q <= 3'd0;
+      step_q <= 3'd0;
+      turn_q <= 2'd0;
       line_count_q <= 7'd0;
+      plane_line_q <= 5'd0;
     end else if (accept) begin
       if (draining_q) begin
         draining_q <= ~beat_last;
@@ -154,13 +180,19 @@ module slice_writer (
         draining_q <= ~beat_last;
         beat_index_q <= 6'd0;
         rotation_q <= 3'd0;
+        step_q <= 3'd0;
+        turn_q <= 2'd0;
         line_count_q <= 7'd0;
+        plane_line_q <= 5'd0;
       end else if (write_now) begin
         beat_index_q <= beat_index_q + 6'd1;
         if (beat_index_q[0]) begin
-          if (line_count_q + 7'd1 == tile_line_period_q[head_tile]) begin
+          step_q <= next_step;
+          turn_q <= next_turn;
+          rotation_q <= next_step + {next_turn, 1'b0};
+          plane_line_q <= plane_end ? 5'd0 : plane_line_q + 5'd1;
+          if (plane_end || line_count_q + 7'd1 == tile_line_period_q[head_tile]) begin
             line_count_q <= 7'd0;
-            rotation_q <= (rotation_q + 3'd1) & tile_rotation_mask_q[head_tile];
           end else begin
             line_count_q <= line_count_q + 7'd1;
           end
@@ -223,6 +255,8 @@ module slice_writer (
         tile_beats_q[tile] <= geometry_beats;
         tile_rotation_mask_q[tile] <= rotation_mask;
         tile_line_period_q[tile] <= 7'(geometry_length >> rotation_code);
+        tile_aligned_q[tile] <= geometry_plane[2:0] == 3'd0;
+        tile_plane_lines_q[tile] <= geometry_plane[7:3];
       end
     end
   end
