@@ -96,35 +96,30 @@ module resharder_slice (
   logic       descriptor_aligned;
 
   logic            op_valid;
-  logic            op_narrow;
   logic            op_flush;
   logic [7:0][2:0] op_lane_bank;
   logic [5:0]      op_position;
-  logic [3:0]      op_count;
   logic            op_end;
   logic [6:0]      op_peer;
   logic            op_first;
   logic [7:0]      op_member;
-  logic            op_unit3;
+  logic [1:0]      op_unit;
   logic [3:0]      op_items;
 
   logic             bank_valid;
-  logic             bank_narrow;
   logic             bank_flush;
   logic [5:0]       bank_position;
-  logic [3:0]       bank_count;
   logic             bank_end;
   logic [6:0]       bank_peer;
   logic             bank_first;
   logic [7:0]       bank_member;
-  logic             bank_unit3;
+  logic [1:0]       bank_unit;
   logic [3:0]       bank_items;
   logic [7:0][63:0] read_data;
 
   logic             merge_valid;
   logic [7:0][63:0] merge_data;
   logic [5:0]       merge_base;
-  logic [2:0]       merge_low;
   logic [3:0]       merge_high;
   logic             merge_end;
   logic [6:0]       merge_peer;
@@ -342,16 +337,14 @@ module resharder_slice (
     .bank_read_enable(bank_read_enable),
     .bank_read_address(bank_read_address),
     .op_valid(op_valid),
-    .op_narrow(op_narrow),
     .op_flush(op_flush),
     .op_lane_bank(op_lane_bank),
     .op_position(op_position),
-    .op_count(op_count),
     .op_end(op_end),
     .op_peer(op_peer),
     .op_first(op_first),
     .op_member(op_member),
-    .op_unit3(op_unit3),
+    .op_unit(op_unit),
     .op_items(op_items)
   );
 
@@ -361,27 +354,23 @@ module resharder_slice (
     .scan_en(scan_en),
     .bank_read_data(bank_read_data),
     .op_valid(op_valid),
-    .op_narrow(op_narrow),
     .op_flush(op_flush),
     .op_lane_bank(op_lane_bank),
     .op_position(op_position),
-    .op_count(op_count),
     .op_end(op_end),
     .op_peer(op_peer),
     .op_first(op_first),
     .op_member(op_member),
-    .op_unit3(op_unit3),
+    .op_unit(op_unit),
     .op_items(op_items),
     .bank_valid(bank_valid),
-    .bank_narrow(bank_narrow),
     .bank_flush(bank_flush),
     .bank_position(bank_position),
-    .bank_count(bank_count),
     .bank_end(bank_end),
     .bank_peer(bank_peer),
     .bank_first(bank_first),
     .bank_member(bank_member),
-    .bank_unit3(bank_unit3),
+    .bank_unit(bank_unit),
     .bank_items(bank_items),
     .read_data(read_data)
   );
@@ -391,21 +380,18 @@ module resharder_slice (
     .reset_n(logic_reset_n),
     .scan_en(scan_en),
     .bank_valid(bank_valid),
-    .bank_narrow(bank_narrow),
     .bank_flush(bank_flush),
     .bank_position(bank_position),
-    .bank_count(bank_count),
     .bank_end(bank_end),
     .bank_peer(bank_peer),
     .bank_first(bank_first),
     .bank_member(bank_member),
-    .bank_unit3(bank_unit3),
+    .bank_unit(bank_unit),
     .bank_items(bank_items),
     .read_data(read_data),
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
-    .merge_low(merge_low),
     .merge_high(merge_high),
     .merge_end(merge_end),
     .merge_peer(merge_peer)
@@ -418,7 +404,7 @@ module resharder_slice (
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
-    .merge_low(merge_low),
+    .merge_low(3'd0),
     .merge_high(merge_high),
     .merge_end(merge_end),
     .merge_peer(merge_peer),

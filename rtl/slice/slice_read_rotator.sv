@@ -4,27 +4,23 @@ module slice_read_rotator (
   input  logic             scan_en,
   input  logic [7:0][63:0] bank_read_data,
   input  logic             op_valid,
-  input  logic             op_narrow,
   input  logic             op_flush,
   input  logic [7:0][2:0]  op_lane_bank,
   input  logic [5:0]       op_position,
-  input  logic [3:0]       op_count,
   input  logic             op_end,
   input  logic [6:0]       op_peer,
   input  logic             op_first,
   input  logic [7:0]       op_member,
-  input  logic             op_unit3,
+  input  logic [1:0]       op_unit,
   input  logic [3:0]       op_items,
   output logic             bank_valid,
-  output logic             bank_narrow,
   output logic             bank_flush,
   output logic [5:0]       bank_position,
-  output logic [3:0]       bank_count,
   output logic             bank_end,
   output logic [6:0]       bank_peer,
   output logic             bank_first,
   output logic [7:0]       bank_member,
-  output logic             bank_unit3,
+  output logic [1:0]       bank_unit,
   output logic [3:0]       bank_items,
   output logic [7:0][63:0] read_data
 );
@@ -43,15 +39,13 @@ module slice_read_rotator (
 
   always_ff @(posedge clk) begin
     bank_lane_bank_q <= op_lane_bank;
-    bank_narrow <= op_narrow;
     bank_flush <= op_flush;
     bank_position <= op_position;
-    bank_count <= op_count;
     bank_end <= op_end;
     bank_peer <= op_peer;
     bank_first <= op_first;
     bank_member <= op_member;
-    bank_unit3 <= op_unit3;
+    bank_unit <= op_unit;
     bank_items <= op_items;
   end
 

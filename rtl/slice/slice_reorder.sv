@@ -3,21 +3,18 @@ module slice_reorder (
   input  logic             reset_n,
   input  logic             scan_en,
   input  logic             bank_valid,
-  input  logic             bank_narrow,
   input  logic             bank_flush,
   input  logic [5:0]       bank_position,
-  input  logic [3:0]       bank_count,
   input  logic             bank_end,
   input  logic [6:0]       bank_peer,
   input  logic             bank_first,
   input  logic [7:0]       bank_member,
-  input  logic             bank_unit3,
+  input  logic [1:0]       bank_unit,
   input  logic [3:0]       bank_items,
   input  logic [7:0][63:0] read_data,
   output logic             merge_valid,
   output logic [7:0][63:0] merge_data,
   output logic [5:0]       merge_base,
-  output logic [2:0]       merge_low,
   output logic [3:0]       merge_high,
   output logic             merge_end,
   output logic [6:0]       merge_peer
@@ -25,26 +22,22 @@ module slice_reorder (
 
   logic [7:0]      held_valid_q;
   logic [4:0]      emitted_q;
-  logic            group_op;
   logic            loading;
   logic [7:0]      present;
   logic [4:0]      emit_start;
-  logic [4:0]      total;
-  logic [4:0]      available;
-  logic [1:0]      window;
-  logic [4:0]      window_end;
   logic [4:0]      emit_stop;
+  logic [4:0]      total;
   logic            emit;
-  logic [7:0][1:0] rank;
+  logic [7:0][2:0] rank;
 
-  logic                  control_wide_q;
   logic                  control_emit_q;
   logic [7:0]            control_load_q;
+  logic [7:0][7:0]       control_single_q;
   logic [7:0][3:0]       control_pair_q;
   logic [7:0][1:0]       control_triple_q;
   logic [7:0][5:0]       control_source_q;
+  logic [2:0]            control_shift_q;
   logic [5:0]            control_base_q;
-  logic [2:0]            control_low_q;
   logic [3:0]            control_high_q;
   logic                  control_end_q;
   logic [6:0]            control_peer_q;
@@ -52,34 +45,35 @@ module slice_reorder (
   logic [7:0][2:0][63:0] held_q;
   logic [7:0][2:0][63:0] view;
   logic [7:0][63:0]      window_data;
+  logic [7:0][63:0]      run_data;
   logic                  merge_clk;
 
   // emission control, a cycle ahead of the data
-  // each cycle emits the longest run of chunks present, cut at the end of its flit window
-  assign group_op = bank_valid & bank_narrow;
-  assign loading = group_op & ~bank_flush;
+  // each operation passes the longest run of chunks present, up to 8, wherever it falls in the flit rows
+  assign loading = bank_valid & ~bank_flush;
   assign present = (bank_first ? 8'd0 : held_valid_q) | (loading ? bank_member : 8'd0);
 
   always_comb begin
     logic [3:0] first_missing;
-    logic [1:0] running;
+    logic [4:0] available;
+    logic [4:0] reach;
+    logic [2:0] running;
     first_missing = bank_items;
     for (int item = 7; item >= 0; item--) begin
       if (4'(item) < bank_items && !present[item]) begin
         first_missing = 4'(item);
       end
     end
-    total = bank_unit3 ? 5'(bank_items) * 5'd3 : {bank_items, 1'b0};
-    available = bank_unit3 ? 5'(first_missing) * 5'd3 : {first_missing, 1'b0};
+    total = 5'(bank_items * {2'b00, bank_unit});
+    available = 5'(first_missing * {2'b00, bank_unit});
     emit_start = bank_first ? 5'd0 : emitted_q;
-    window = emit_start[4:3];
-    window_end = ({window, 3'b000} + 5'd8 < total) ? {window, 3'b000} + 5'd8 : total;
-    emit_stop = (available < window_end) ? available : window_end;
-    emit = group_op & (emit_stop > emit_start);
-    running = 2'd0;
+    reach = emit_start + 5'd8;
+    emit_stop = (available < reach) ? available : reach;
+    emit = bank_valid & (emit_stop > emit_start);
+    running = 3'd0;
     for (int item = 0; item < 8; item++) begin
       rank[item] = running;
-      running = running + {1'b0, bank_member[item]};
+      running = running + {2'b00, bank_member[item]};
     end
   end
 
@@ -87,61 +81,63 @@ module slice_reorder (
     if (!reset_n) begin
       held_valid_q <= 8'd0;
       emitted_q <= 5'd0;
-      control_wide_q <= 1'b0;
       control_emit_q <= 1'b0;
       control_load_q <= 8'd0;
+      control_single_q <= '0;
       control_pair_q <= '0;
       control_triple_q <= '0;
       control_source_q <= '0;
     end else begin
-      if (group_op) begin
+      if (bank_valid) begin
         held_valid_q <= present;
         emitted_q <= emit ? emit_stop : emit_start;
       end
-      control_wide_q <= bank_valid & ~bank_narrow;
       control_emit_q <= emit;
       control_load_q <= loading ? bank_member : 8'd0;
-      // lane of each row or column in the read
+      // lane of each unit in the read
       for (int item = 0; item < 8; item++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          control_single_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd1) & (rank[item] == 3'(slot));
+        end
         for (int slot = 0; slot < 4; slot++) begin
-          control_pair_q[item][slot] <= loading & bank_member[item] & ~bank_unit3 & (rank[item] == 2'(slot));
+          control_pair_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd2) & (rank[item] == 3'(slot));
         end
         for (int slot = 0; slot < 2; slot++) begin
-          control_triple_q[item][slot] <= loading & bank_member[item] & bank_unit3 & (rank[item] == 2'(slot));
+          control_triple_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd3) & (rank[item] == 3'(slot));
         end
       end
-      // source of each merge lane
+      // flit window of each lane: lane i takes the chunk of the run that is i modulo 8
       for (int lane = 0; lane < 8; lane++) begin
-        control_source_q[lane][0] <= bank_valid & ~bank_narrow;
-        control_source_q[lane][1] <= bank_narrow & ~bank_unit3 & (window == 2'd0);
-        control_source_q[lane][2] <= bank_narrow & ~bank_unit3 & (window == 2'd1);
-        control_source_q[lane][3] <= bank_narrow & bank_unit3 & (window == 2'd0);
-        control_source_q[lane][4] <= bank_narrow & bank_unit3 & (window == 2'd1);
-        control_source_q[lane][5] <= bank_narrow & bank_unit3 & (window == 2'd2);
+        logic [1:0] window;
+        window = emit_start[4:3] + {1'b0, 3'(lane) < emit_start[2:0]};
+        control_source_q[lane][0] <= (bank_unit == 2'd1) & (window == 2'd0);
+        control_source_q[lane][1] <= (bank_unit == 2'd2) & (window == 2'd0);
+        control_source_q[lane][2] <= (bank_unit == 2'd2) & (window == 2'd1);
+        control_source_q[lane][3] <= (bank_unit == 2'd3) & (window == 2'd0);
+        control_source_q[lane][4] <= (bank_unit == 2'd3) & (window == 2'd1);
+        control_source_q[lane][5] <= (bank_unit == 2'd3) & (window == 2'd2);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     control_peer_q <= bank_peer;
-    if (bank_narrow) begin
-      control_base_q <= bank_position + {1'b0, window, 3'b000};
-      control_low_q <= emit_start[2:0];
-      control_high_q <= 4'(emit_stop - {window, 3'b000});
-      control_end_q <= bank_end & (emit_stop == total);
-    end else begin
-      control_base_q <= bank_position;
-      control_low_q <= 3'd0;
-      control_high_q <= bank_count;
-      control_end_q <= bank_end;
-    end
+    control_shift_q <= emit_start[2:0];
+    control_base_q <= bank_position + {1'b0, emit_start};
+    control_high_q <= 4'(emit_stop - emit_start);
+    control_end_q <= bank_end & (emit_stop == total);
   end
 
-  // rows or columns of the group in place, the newest read taken straight from the rotator
+  // units of the group in place, the newest read taken straight from the rotator
   always_comb begin
     for (int item = 0; item < 8; item++) begin
       for (int part = 0; part < 3; part++) begin
         view[item][part] = {64{~control_load_q[item]}} & held_q[item][part];
+        if (part == 0) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            view[item][part] = view[item][part] | ({64{control_single_q[item][slot]}} & read_data[slot]);
+          end
+        end
         if (part < 2) begin
           for (int slot = 0; slot < 4; slot++) begin
             view[item][part] = view[item][part] | ({64{control_pair_q[item][slot]}} & read_data[2 * slot + part]);
@@ -172,14 +168,18 @@ module slice_reorder (
     assign held_q[item] = value_q;
   end
 
+  // chunks by lane modulo 8, then turned so the run starts in lane 0
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      window_data[lane] = ({64{control_source_q[lane][0]}} & read_data[lane]) |
+      window_data[lane] = ({64{control_source_q[lane][0]}} & view[lane][0]) |
                           ({64{control_source_q[lane][1]}} & view[lane / 2][lane % 2]) |
                           ({64{control_source_q[lane][2]}} & view[4 + lane / 2][lane % 2]) |
                           ({64{control_source_q[lane][3]}} & view[lane / 3][lane % 3]) |
                           ({64{control_source_q[lane][4]}} & view[(8 + lane) / 3][(8 + lane) % 3]) |
                           ({64{control_source_q[lane][5]}} & view[(16 + lane) / 3][(16 + lane) % 3]);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      run_data[lane] = window_data[3'(lane) + control_shift_q];
     end
   end
 
@@ -188,24 +188,23 @@ module slice_reorder (
     if (!reset_n) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= control_wide_q | control_emit_q;
+      merge_valid <= control_emit_q;
     end
   end
 
   clock_gate u_merge_gate (
     .clk(clk),
-    .enable(control_wide_q | control_emit_q),
+    .enable(control_emit_q),
     .test_enable(scan_en),
     .gated_clk(merge_clk)
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_data <= window_data;
+    merge_data <= run_data;
   end
 
   always_ff @(posedge clk) begin
     merge_base <= control_base_q;
-    merge_low <= control_low_q;
     merge_high <= control_high_q;
     merge_end <= control_end_q;
     merge_peer <= control_peer_q;

@@ -27,16 +27,14 @@ module slice_sequencer (
   output logic [7:0]      bank_read_enable,
   output logic [7:0][5:0] bank_read_address,
   output logic            op_valid,
-  output logic            op_narrow,
   output logic            op_flush,
   output logic [7:0][2:0] op_lane_bank,
   output logic [5:0]      op_position,
-  output logic [3:0]      op_count,
   output logic            op_end,
   output logic [6:0]      op_peer,
   output logic            op_first,
   output logic [7:0]      op_member,
-  output logic            op_unit3,
+  output logic [1:0]      op_unit,
   output logic [3:0]      op_items
 );
 
@@ -65,49 +63,104 @@ module slice_sequencer (
     endcase
   endfunction
 
-  // read classes of a narrow group
-  function automatic logic [7:0][1:0] read_classes(input logic [2:0] chunk, input logic [2:0] row,
-                                                     input logic [2:0] length, input logic unit3,
-                                                     input logic columns);
-    logic [7:0][2:0] bank;
-    logic [2:0]      delta01;
-    logic [2:0]      delta02;
-    logic [2:0]      delta12;
-    logic [3:1]      hit;
-    for (int item = 0; item < 8; item++) begin
-      bank[item] = chunk + 3'(item * length) + rotation(row + 3'(item), rotation_code(length));
+  function automatic logic [7:0] multiple(input logic [2:0] factor, input logic [7:0] one, input logic [7:0] three,
+                                          input logic [7:0] five, input logic [7:0] seven);
+    case (factor)
+      3'd0: multiple = 8'd0;
+      3'd1: multiple = one;
+      3'd2: multiple = {one[6:0], 1'b0};
+      3'd3: multiple = three;
+      3'd4: multiple = {one[5:0], 2'b00};
+      3'd5: multiple = five;
+      3'd6: multiple = {three[6:0], 1'b0};
+      default: multiple = seven;
+    endcase
+  endfunction
+
+  // plane and index of unit k in a group of whole planes of n units
+  function automatic logic [5:0] unit_place(input int unit, input logic [2:0] count);
+    unit_place = {3'd0, 3'(unit)};
+    for (int units = 1; units < 8; units++) begin
+      if (count == 3'(units)) begin
+        unit_place = {3'(unit / units), 3'(unit % units)};
+      end
     end
-    delta01 = bank[1] - bank[0];
-    delta02 = bank[2] - bank[0];
-    delta12 = bank[2] - bank[1];
+  endfunction
+
+  // index of the pair (a, b), a < b, among the 28 pairs of units
+  function automatic int pair_index(input int a, input int b);
+    pair_index = a * (15 - a) / 2 + b - a - 1;
+  endfunction
+
+  // column class of a full group of one plane, from the banks of its rows at the first column
+  function automatic logic [1:0] column_class(input int column, input logic [2:0][2:0] row_bank, input logic unit3);
+    logic [2:0] delta01;
+    logic [2:0] delta02;
+    logic [2:0] delta12;
+    logic [3:1] hit;
+    logic [2:0] index;
+    logic [1:0] spread;
+    delta01 = row_bank[1] - row_bank[0];
+    delta02 = row_bank[2] - row_bank[0];
+    delta12 = row_bank[2] - row_bank[1];
     for (int distance = 1; distance <= 3; distance++) begin
       hit[distance] = (delta01 == 3'(distance)) | (delta01 == 3'(8 - distance)) |
                       (delta02 == 3'(distance)) | (delta02 == 3'(8 - distance)) |
                       (delta12 == 3'(distance)) | (delta12 == 3'(8 - distance));
     end
-    for (int item = 0; item < 8; item++) begin
-      logic [2:0] index;
-      logic [1:0] spread;
-      index = 3'(item);
-      spread = 2'((3 * item) % 8 / 2);
-      if (!columns) begin
-        read_classes[item] = unit3 ? bank[item][1:0] : {1'b0, bank[item][0]};
-      end else if (!unit3) begin
-        if (delta01[0]) begin
-          read_classes[item] = {1'b0, index[0]};
-        end else if (delta01[1]) begin
-          read_classes[item] = {1'b0, index[1]};
-        end else begin
-          read_classes[item] = {1'b0, index[2]};
-        end
-      end else if (!hit[1]) begin
-        read_classes[item] = index[2:1];
-      end else if (!hit[2]) begin
-        read_classes[item] = {index[2], index[0]};
-      end else if (!hit[3]) begin
-        read_classes[item] = spread;
+    index = 3'(column);
+    spread = 2'((3 * column) % 8 / 2);
+    if (!unit3) begin
+      if (delta01[0]) begin
+        column_class = {1'b0, index[0]};
+      end else if (delta01[1]) begin
+        column_class = {1'b0, index[1]};
       end else begin
-        read_classes[item] = index[1:0];
+        column_class = {1'b0, index[2]};
+      end
+    end else if (!hit[1]) begin
+      column_class = index[2:1];
+    end else if (!hit[2]) begin
+      column_class = {index[2], index[0]};
+    end else if (!hit[3]) begin
+      column_class = spread;
+    end else begin
+      column_class = index[1:0];
+    end
+  endfunction
+
+  // units of one read: the first unread unit, then in order each unread one of its class that overlaps none taken
+  function automatic logic [7:0] read_members(input logic [7:0] unread, input logic [7:0][1:0] classes,
+                                              input logic [27:0] conflicts);
+    logic [7:0] first;
+    logic [1:0] first_class;
+    logic [7:0] candidate;
+    logic [7:0] taken;
+    first = unread & (~unread + 8'd1);
+    first_class = 2'd0;
+    for (int unit = 0; unit < 8; unit++) begin
+      first_class = first_class | ({2{first[unit]}} & classes[unit]);
+    end
+    for (int unit = 0; unit < 8; unit++) begin
+      candidate[unit] = unread[unit] & (classes[unit] == first_class);
+    end
+    for (int unit = 0; unit < 8; unit++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int other = 0; other < unit; other++) begin
+        blocked = blocked | (taken[other] & conflicts[pair_index(other, unit)]);
+      end
+      taken[unit] = candidate[unit] & ~blocked;
+    end
+    read_members = taken;
+  endfunction
+
+  // units present from the group's first one
+  function automatic logic [3:0] first_missing(input logic [7:0] present, input logic [3:0] items);
+    first_missing = items;
+    for (int unit = 7; unit >= 0; unit--) begin
+      if (4'(unit) < items && !present[unit]) begin
+        first_missing = 4'(unit);
       end
     end
   endfunction
@@ -122,9 +175,20 @@ module slice_sequencer (
   logic [7:0] walk_times5_q;
   logic [7:0] walk_times7_q;
   logic [7:0] walk_plane_q;
+  logic [7:0] walk_plane3_q;
+  logic [7:0] walk_plane5_q;
+  logic [7:0] walk_plane7_q;
   logic [2:0] walk_plane_rows_q;
+  logic       walk_aligned_q;
   logic [1:0] mode_q;
-  logic       unit3_q;
+  logic [1:0] unit_q;
+  logic       across_q;
+  logic       planar_q;
+  logic [2:0] plane_units_q;
+  logic [3:0] span_q;
+  logic [7:0] span_chunk_q;
+  logic [2:0] span_rows_q;
+  logic [1:0] span_turn_q;
   logic [8:0] inner_total_q;
   logic [8:0] outer_total_q;
   logic [8:0] inner_remaining_q;
@@ -133,75 +197,120 @@ module slice_sequencer (
   logic [7:0] plane_chunk_q;
   logic [2:0] plane_row_q;
   logic [1:0] plane_turn_q;
-  logic       walk_aligned_q;
   logic [7:0] outer_chunk_q;
   logic [2:0] outer_row_q;
   logic [7:0] segment_chunk_q;
-  logic [7:0] covered_q;
-  logic       flushing_q;
   logic       walk_tile_q;
   logic [1:0] walk_parity_q;
-  logic [5:0] position_q;
 
   logic       narrow;
-  logic [3:0] count;
   logic [3:0] items;
-  logic [7:0] item_mask;
-  logic [4:0] group_chunks;
   logic       last_inner;
   logic       last_outer;
   logic       last_plane;
-  logic [7:0][1:0] class_id_q;
-  logic [2:0] first_open;
-  logic [7:0] member;
-  logic       last_read;
-  logic       group_done;
-  logic [2:0] offset;
-  logic [1:0] need;
-  logic       final_op;
-  logic [5:0] position_after;
-  logic [7:0] read_end_rows;
-  logic [2:0] read_end_columns;
+  logic       final_item;
   logic       make_read;
   logic       make_release;
-  logic       op_load;
-  logic       step;
+  logic       emit;
   logic       finish;
-  logic [7:0][2:0] lane_a;
-  logic [7:0][2:0] lane_b;
-  logic [7:0]      lane_used;
+
+  // group plan
+  logic [7:0][5:0]      place;
+  logic [7:0][7:0]      unit_chunk;
+  logic [7:0][2:0][2:0] unit_bank;
+  logic [7:0][7:0]      unit_mask;
+  logic [27:0]          unit_conflict;
+  logic [7:0][1:0]      unit_class;
+  logic [4:0]           end_line;
+  logic [4:0]           total;
+  logic                 classed;
+
+  logic                 plan_valid_q;
+  logic [7:0][7:0]      plan_chunk_q;
+  logic [7:0][2:0][2:0] plan_bank_q;
+  logic [27:0]          plan_conflict_q;
+  logic [7:0][1:0]      plan_class_q;
+  logic [3:0]           plan_items_q;
+  logic [1:0]           plan_unit_q;
+  logic                 plan_across_q;
+  logic [7:0]           plan_length_q;
+  logic [4:0]           plan_end_line_q;
+  logic [4:0]           plan_total_q;
+  logic                 plan_end_q;
+  logic                 plan_release_q;
+  logic                 plan_forward_q;
+  logic                 plan_tile_q;
+  logic                 plan_parity_q;
+  logic [6:0]           plan_peer_q;
+  logic                 plan_free;
+  logic [7:0]           plan_mask;
+  logic [7:0]           plan_members;
+
+  // group being read
+  logic                 group_valid_q;
+  logic [7:0][7:0]      group_chunk_q;
+  logic [7:0][2:0][2:0] group_bank_q;
+  logic [27:0]          group_conflict_q;
+  logic [7:0][1:0]      group_class_q;
+  logic [3:0]           group_items_q;
+  logic [1:0]           group_unit_q;
+  logic                 group_across_q;
+  logic [7:0]           group_length_q;
+  logic [4:0]           group_end_line_q;
+  logic [4:0]           group_total_q;
+  logic                 group_end_q;
+  logic                 group_release_q;
+  logic                 group_forward_q;
+  logic                 group_tile_q;
+  logic                 group_parity_q;
+  logic [6:0]           group_peer_q;
+  logic [7:0]           covered_q;
+  logic [7:0]           member_q;
+  logic                 last_read_q;
+  logic                 flushing_q;
+  logic [4:0]           passed_q;
+  logic                 near_end_q;
+  logic                 first_q;
+  logic [5:0]           position_q;
+
+  logic                 group_take;
+  logic                 step;
+  logic                 group_done;
+  logic [7:0]           group_mask;
+  logic [7:0]           present;
+  logic [7:0]           next_members;
+  logic [4:0]           passed_next;
+  logic [2:0]           offset;
+  logic [1:0]           need;
+  logic [5:0]           position_after;
+  logic [7:0][7:0]      lane_chunk;
+  logic [7:0][1:0]      lane_part;
+  logic [7:0][2:0]      lane_bank;
+  logic [7:0]           lane_used;
 
   // op register
-  logic       op_valid_q;
-  logic       op_release_q;
-  logic       op_forward_q;
-  logic       op_tile_q;
-  logic       op_parity_q;
-  logic [7:0] op_end_rows_q;
-  logic [2:0] op_end_columns_q;
-  logic [4:0] op_end_line;
-  logic       op_narrow_q;
-  logic [7:0] op_length_q;
-  logic [7:0] op_times3_q;
-  logic [7:0] op_times5_q;
-  logic [7:0] op_times7_q;
-  logic [7:0][2:0] op_lane_a_q;
-  logic [7:0][2:0] op_lane_b_q;
-  logic [7:0] op_lane_used_q;
-  logic       op_flush_q;
-  logic       op_unit3_q;
-  logic [7:0] op_chunk_q;
-  logic [2:0] op_row_q;
-  logic [1:0] op_turn_q;
-  logic [3:0] op_count_q;
-  logic [7:0] op_member_q;
-  logic [1:0] op_need_q;
-  logic [5:0] op_position_q;
-  logic       op_end_q;
-  logic [6:0] op_peer_q;
-  logic       op_first_q;
-  logic [3:0] op_items_q;
-  logic       op_free;
+  logic                 op_valid_q;
+  logic                 op_release_q;
+  logic                 op_forward_q;
+  logic                 op_tile_q;
+  logic                 op_parity_q;
+  logic [4:0]           op_end_line_q;
+  logic [7:0][7:0]      op_lane_chunk_q;
+  logic [7:0][1:0]      op_lane_part_q;
+  logic [7:0][2:0]      op_lane_bank_q;
+  logic [7:0]           op_lane_used_q;
+  logic [7:0]           op_length_q;
+  logic                 op_across_q;
+  logic                 op_flush_q;
+  logic [1:0]           op_need_q;
+  logic [5:0]           op_position_q;
+  logic                 op_end_q;
+  logic [6:0]           op_peer_q;
+  logic                 op_first_q;
+  logic [7:0]           op_member_q;
+  logic [1:0]           op_unit_q;
+  logic [3:0]           op_items_q;
+  logic                 op_free;
 
   // lane register
   logic            lane_valid_q;
@@ -214,15 +323,13 @@ module slice_sequencer (
   logic [7:0]      lane_enable_q;
   logic [7:0][2:0] lane_bank_q;
   logic [7:0][4:0] lane_address_q;
-  logic            lane_narrow_q;
   logic            lane_flush_q;
   logic [5:0]      lane_position_q;
-  logic [3:0]      lane_count_q;
   logic            lane_end_q;
   logic [6:0]      lane_peer_q;
   logic            lane_first_q;
   logic [7:0]      lane_member_q;
-  logic            lane_unit3_q;
+  logic [1:0]      lane_unit_q;
   logic [3:0]      lane_items_q;
   logic            lane_load;
 
@@ -234,108 +341,28 @@ module slice_sequencer (
 
   // loop bounds
   assign narrow = mode_q[1];
-  assign count = (inner_remaining_q > 9'd8) ? 4'd8 : inner_remaining_q[3:0];
-  assign items = (outer_remaining_q > 9'd8) ? 4'd8 : outer_remaining_q[3:0];
-  assign item_mask = 8'((9'd1 << items) - 9'd1);
-  assign group_chunks = unit3_q ? 5'(items) * 5'd3 : {items, 1'b0};
   assign last_inner = inner_remaining_q <= 9'd8;
   assign last_outer = narrow ? (outer_remaining_q <= 9'd8) : (outer_remaining_q == 9'd1);
-  assign last_plane = plane_remaining_q == 9'd1;
-
-  // the class of the first row or column not yet read goes next
-  always_comb begin
-    first_open = 3'd0;
-    for (int item = 7; item >= 0; item--) begin
-      if (item_mask[item] && !covered_q[item]) begin
-        first_open = 3'(item);
-      end
-    end
-    for (int item = 0; item < 8; item++) begin
-      member[item] = item_mask[item] & (class_id_q[item] == class_id_q[first_open]);
-    end
-  end
-
-  assign last_read = (covered_q | member) == item_mask;
-
-  // a group that fits one flit window is emitted by its last read, a longer one needs a flush cycle
-  assign group_done = flushing_q | (last_read & (group_chunks <= 5'd8));
-
-  // flit rows to reserve ahead of the packer
-  assign offset = position_q[2:0];
+  assign last_plane = plane_remaining_q <= {5'd0, span_q};
+  assign final_item = (narrow | last_inner) & last_outer & last_plane;
 
   always_comb begin
-    logic [2:0] rows;
-    rows = 3'((6'(offset) + 6'(group_chunks) + 6'd7) >> 3);
+    logic [3:0] planes;
+    planes = (plane_remaining_q >= {5'd0, span_q}) ? span_q : plane_remaining_q[3:0];
     if (!narrow) begin
-      need = {1'b0, (offset == 3'd0) | (4'(offset) + count > 4'd8)};
-    end else if (!flushing_q && covered_q == 8'd0) begin
-      need = 2'(rows - {2'b00, offset != 3'd0});
+      items = last_inner ? inner_remaining_q[3:0] : 4'd8;
+    end else if (planar_q) begin
+      items = 4'(planes * {1'b0, plane_units_q});
     end else begin
-      need = 2'd0;
+      items = last_outer ? outer_remaining_q[3:0] : 4'd8;
     end
   end
 
-  assign final_op = narrow ? (group_done & last_outer & last_plane) : (last_inner & last_outer & last_plane);
-
-  always_comb begin
-    logic [5:0] advanced;
-    if (!narrow) begin
-      advanced = position_q + 6'(count);
-    end else if (group_done) begin
-      advanced = position_q + 6'(group_chunks);
-    end else begin
-      advanced = position_q;
-    end
-    if (final_op) begin
-      position_after = {advanced[5:3] + {2'b00, advanced[2:0] != 3'd0}, 3'b000};
-    end else begin
-      position_after = advanced;
-    end
-  end
-
-  // last chunk of the read, or of its group for a narrow read, as offsets from its first
-  always_comb begin
-    logic [2:0] rows;
-    logic [2:0] columns;
-    logic [2:0] width_end;
-    width_end = unit3_q ? 3'd2 : 3'd1;
-    case (mode_q)
-      SEGMENT_X: begin
-        rows = 3'd0;
-        columns = 3'(count - 4'd1);
-      end
-      SEGMENT_Y: begin
-        rows = 3'(count - 4'd1);
-        columns = 3'd0;
-      end
-      NARROW_ROW: begin
-        rows = 3'(items - 4'd1);
-        columns = width_end;
-      end
-      default: begin
-        rows = width_end;
-        columns = 3'(items - 4'd1);
-      end
-    endcase
-    case (rows)
-      3'd0: read_end_rows = 8'd0;
-      3'd1: read_end_rows = walk_length_q;
-      3'd2: read_end_rows = {walk_length_q[6:0], 1'b0};
-      3'd3: read_end_rows = walk_times3_q;
-      3'd4: read_end_rows = {walk_length_q[5:0], 2'b00};
-      3'd5: read_end_rows = walk_times5_q;
-      3'd6: read_end_rows = {walk_times3_q[6:0], 1'b0};
-      default: read_end_rows = walk_times7_q;
-    endcase
-    read_end_columns = columns;
-  end
-
-  // walk handshake
+  // walk handshake, one group or segment read to the plan register a cycle
   assign make_read = walk_valid_q & ~walk_drop_q;
   assign make_release = walk_valid_q & walk_drop_q & walk_last_q;
-  assign op_load = (make_read | make_release) & op_free;
-  assign step = op_load & make_read;
-  assign finish = (op_load & (make_release | final_op)) | (walk_valid_q & walk_drop_q & ~walk_last_q);
+  assign emit = (make_read | make_release) & plan_free;
+  assign finish = (emit & (make_release | final_item)) | (walk_valid_q & walk_drop_q & ~walk_last_q);
   assign descriptor_take = ~walk_valid_q | finish;
 
   always_ff @(posedge clk) begin
@@ -343,31 +370,13 @@ module slice_sequencer (
       walk_valid_q <= 1'b0;
       walk_tile_q <= 1'b0;
       walk_parity_q <= 2'b00;
-      position_q <= 6'd0;
-      flushing_q <= 1'b0;
-      covered_q <= 8'd0;
     end else begin
       if (finish && walk_last_q) begin
         walk_tile_q <= ~walk_tile_q;
         walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
       end
-      if (step) begin
-        position_q <= position_after;
-      end
       if (descriptor_take) begin
         walk_valid_q <= descriptor_valid;
-      end
-      if (descriptor_take && descriptor_valid) begin
-        covered_q <= 8'd0;
-        flushing_q <= 1'b0;
-      end else if (step && narrow) begin
-        if (group_done) begin
-          covered_q <= 8'd0;
-          flushing_q <= 1'b0;
-        end else begin
-          covered_q <= covered_q | member;
-          flushing_q <= last_read;
-        end
       end
     end
   end
@@ -379,10 +388,12 @@ module slice_sequencer (
       logic [8:0] height;
       logic       inner_x;
       logic       outer_y;
+      logic [7:0] units;
+      logic [1:0] shift;
       width = {1'b0, descriptor_width} + 9'd1;
       height = {1'b0, descriptor_height} + 9'd1;
       if (!descriptor_order) begin
-        if (descriptor_width == 8'd0) begin
+        if (descriptor_width == 8'd0 && descriptor_height >= 8'd7) begin
           new_mode = SEGMENT_Y;
         end else if (descriptor_width <= 8'd2) begin
           new_mode = NARROW_ROW;
@@ -390,7 +401,7 @@ module slice_sequencer (
           new_mode = SEGMENT_X;
         end
       end else begin
-        if (descriptor_height == 8'd0) begin
+        if (descriptor_height == 8'd0 && descriptor_width >= 8'd7) begin
           new_mode = SEGMENT_X;
         end else if (descriptor_height <= 8'd2) begin
           new_mode = NARROW_COLUMN;
@@ -400,20 +411,40 @@ module slice_sequencer (
       end
       inner_x = (new_mode == SEGMENT_X) | (new_mode == NARROW_COLUMN);
       outer_y = (new_mode == SEGMENT_X) | (new_mode == NARROW_ROW);
+      units = descriptor_order ? descriptor_width : descriptor_height;
+      // a group of whole planes takes floor(8/n) of them, a power of two for n below 8
+      case (units[2:0])
+        3'd0: shift = 2'd3;
+        3'd1: shift = 2'd2;
+        3'd2: shift = 2'd1;
+        3'd3: shift = 2'd1;
+        default: shift = 2'd0;
+      endcase
+      if (!new_mode[1] || units > 8'd6) begin
+        shift = 2'd0;
+      end
       mode_q <= new_mode;
-      unit3_q <= descriptor_order ? (descriptor_height == 8'd2) : (descriptor_width == 8'd2);
+      unit_q <= new_mode[1] ? 2'((descriptor_order ? descriptor_height[1:0] : descriptor_width[1:0]) + 2'd1) : 2'd1;
+      across_q <= (new_mode == SEGMENT_Y) | (new_mode == NARROW_ROW);
+      planar_q <= new_mode[1] & (units <= 8'd6);
+      plane_units_q <= 3'(units[2:0] + 3'd1);
+      span_q <= 4'd1 << shift;
+      span_chunk_q <= descriptor_plane << shift;
+      span_rows_q <= 3'(descriptor_plane_rows << shift);
+      span_turn_q <= descriptor_aligned ? 2'(3'd1 << shift) : 2'd0;
       walk_drop_q <= descriptor_drop;
       walk_last_q <= descriptor_last;
       walk_peer_q <= descriptor_peer;
       walk_length_q <= descriptor_length;
-      class_id_q <= read_classes(descriptor_chunk[2:0], descriptor_row, descriptor_length[2:0],
-                                 descriptor_order ? (descriptor_height == 8'd2) : (descriptor_width == 8'd2),
-                                 descriptor_order);
       walk_times3_q <= descriptor_length + {descriptor_length[6:0], 1'b0};
       walk_times5_q <= descriptor_length + {descriptor_length[5:0], 2'b00};
       walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
       walk_plane_q <= descriptor_plane;
+      walk_plane3_q <= descriptor_plane + {descriptor_plane[6:0], 1'b0};
+      walk_plane5_q <= descriptor_plane + {descriptor_plane[5:0], 2'b00};
+      walk_plane7_q <= {descriptor_plane[4:0], 3'b000} - descriptor_plane;
       walk_plane_rows_q <= descriptor_plane_rows;
+      walk_aligned_q <= descriptor_aligned;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -422,11 +453,10 @@ module slice_sequencer (
       plane_chunk_q <= descriptor_chunk;
       plane_row_q <= descriptor_row;
       plane_turn_q <= descriptor_turn;
-      walk_aligned_q <= descriptor_aligned;
       outer_chunk_q <= descriptor_chunk;
       outer_row_q <= descriptor_row;
       segment_chunk_q <= descriptor_chunk;
-    end else if (step && (!narrow || group_done)) begin
+    end else if (emit && make_read) begin
       if (!narrow && !last_inner) begin
         inner_remaining_q <= inner_remaining_q - 9'd8;
         segment_chunk_q <= segment_chunk_q + ((mode_q == SEGMENT_X) ? 8'd8 : {walk_length_q[4:0], 3'b000});
@@ -446,16 +476,14 @@ module slice_sequencer (
       end else if (!last_plane) begin
         logic [7:0] next_plane;
         logic [2:0] next_row;
-        next_plane = plane_chunk_q + walk_plane_q;
-        next_row = plane_row_q + walk_plane_rows_q;
-        class_id_q <= read_classes(plane_chunk_q[2:0] + walk_plane_q[2:0], next_row, walk_length_q[2:0], unit3_q,
-                                   mode_q == NARROW_COLUMN);
+        next_plane = plane_chunk_q + span_chunk_q;
+        next_row = plane_row_q + span_rows_q;
         inner_remaining_q <= inner_total_q;
         outer_remaining_q <= outer_total_q;
-        plane_remaining_q <= plane_remaining_q - 9'd1;
+        plane_remaining_q <= plane_remaining_q - {5'd0, span_q};
         plane_chunk_q <= next_plane;
         plane_row_q <= next_row;
-        plane_turn_q <= plane_turn_q + {1'b0, walk_aligned_q};
+        plane_turn_q <= plane_turn_q + span_turn_q;
         outer_chunk_q <= next_plane;
         outer_row_q <= next_row;
         segment_chunk_q <= next_plane;
@@ -463,59 +491,247 @@ module slice_sequencer (
     end
   end
 
-  // lane offsets in rows and chunks
+  // units of the group: first chunk, banks of its chunks and overlaps
+  // a segment read is planned as a group of single chunks, all of which one read takes
   always_comb begin
-    logic [7:0][1:0] rank;
-    logic [3:0][2:0] item_of_rank;
-    logic [3:0]      rank_used;
-    logic [1:0]      running;
-    running = 2'd0;
-    for (int item = 0; item < 8; item++) begin
-      rank[item] = running;
-      running = running + {1'b0, member[item]};
-    end
-    for (int slot = 0; slot < 4; slot++) begin
-      item_of_rank[slot] = 3'd0;
-      rank_used[slot] = 1'b0;
-      for (int item = 0; item < 8; item++) begin
-        if (member[item] && rank[item] == 2'(slot)) begin
-          item_of_rank[slot] = 3'(item);
-          rank_used[slot] = 1'b1;
+    logic [1:0] code;
+    code = rotation_code(walk_length_q[2:0]);
+    for (int unit = 0; unit < 8; unit++) begin
+      logic [2:0] plane;
+      logic [2:0] index;
+      logic [7:0] along;
+      logic [2:0] row;
+      logic [1:0] turn;
+      place[unit] = planar_q ? unit_place(unit, plane_units_q) : {3'd0, 3'(unit)};
+      plane = place[unit][5:3];
+      index = place[unit][2:0];
+      along = across_q ? multiple(index, walk_length_q, walk_times3_q, walk_times5_q, walk_times7_q) : {5'd0, index};
+      unit_chunk[unit] = segment_chunk_q + multiple(plane, walk_plane_q, walk_plane3_q, walk_plane5_q, walk_plane7_q) + along;
+      row = outer_row_q + 3'(plane * walk_plane_rows_q) + (across_q ? index : 3'd0);
+      turn = plane_turn_q + (walk_aligned_q ? plane[1:0] : 2'd0);
+      unit_mask[unit] = 8'd0;
+      for (int part = 0; part < 3; part++) begin
+        logic [2:0] part_chunk;
+        logic [2:0] part_row;
+        part_chunk = across_q ? 3'(part) : 3'(part * walk_length_q[2:0]);
+        part_row = across_q ? 3'd0 : 3'(part);
+        unit_bank[unit][part] = unit_chunk[unit][2:0] + part_chunk + rotation(row + part_row, code) + {turn, 1'b0};
+        if (unit < items && part < unit_q) begin
+          unit_mask[unit] = unit_mask[unit] | (8'd1 << unit_bank[unit][part]);
         end
+      end
+    end
+    for (int a = 0; a < 8; a++) begin
+      for (int b = a + 1; b < 8; b++) begin
+        unit_conflict[pair_index(a, b)] = (unit_mask[a] & unit_mask[b]) != 8'd0;
+      end
+    end
+  end
+
+  // classes only in a full group of 8 units of one plane, where they give the proved reads
+  assign classed = narrow & ~planar_q & (items == 4'd8) & (unit_q != 2'd1);
+
+  always_comb begin
+    for (int unit = 0; unit < 8; unit++) begin
+      if (!classed) begin
+        unit_class[unit] = 2'd0;
+      end else if (across_q) begin
+        unit_class[unit] = (unit_q == 2'd3) ? unit_bank[unit][0][1:0] : {1'b0, unit_bank[unit][0][0]};
+      end else begin
+        unit_class[unit] = column_class(unit, unit_bank[0], unit_q == 2'd3);
+      end
+    end
+  end
+
+  // last chunk of the group, which early reads wait for
+  always_comb begin
+    logic [2:0] last;
+    logic [7:0] part_end;
+    logic [7:0] end_chunk;
+    last = 3'(items - 4'd1);
+    case (unit_q)
+      2'd2: part_end = across_q ? 8'd1 : walk_length_q;
+      2'd3: part_end = across_q ? 8'd2 : {walk_length_q[6:0], 1'b0};
+      default: part_end = 8'd0;
+    endcase
+    end_chunk = unit_chunk[last] + part_end;
+    end_line = end_chunk[7:3];
+    total = 5'(items * {2'b00, unit_q});
+  end
+
+  // plan register
+  assign plan_free = ~plan_valid_q | group_take;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      plan_valid_q <= 1'b0;
+    end else if (plan_free) begin
+      plan_valid_q <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      plan_chunk_q <= unit_chunk;
+      plan_bank_q <= unit_bank;
+      plan_conflict_q <= unit_conflict;
+      plan_class_q <= unit_class;
+      plan_items_q <= make_release ? 4'd0 : items;
+      plan_unit_q <= unit_q;
+      plan_across_q <= across_q;
+      plan_length_q <= walk_length_q;
+      plan_end_line_q <= end_line;
+      plan_total_q <= make_release ? 5'd0 : total;
+      plan_end_q <= make_read & final_item;
+      plan_release_q <= make_release | (walk_last_q & final_item);
+      plan_forward_q <= make_read;
+      plan_tile_q <= walk_tile_q;
+      plan_parity_q <= walk_parity_q[walk_tile_q];
+      plan_peer_q <= walk_peer_q;
+    end
+  end
+
+  // reads of the group
+  // each register holds the next operation's units, so the overlap chain never meets the op register's inputs
+  assign plan_mask = 8'((9'd1 << plan_items_q) - 9'd1);
+  assign plan_members = read_members(plan_mask, plan_class_q, plan_conflict_q);
+  assign group_mask = 8'((9'd1 << group_items_q) - 9'd1);
+  assign present = covered_q | member_q;
+  assign next_members = read_members(group_mask & ~present, group_class_q, group_conflict_q);
+
+  // the reorder passes the longest run present, up to 8 chunks, so at most one flush follows the last read
+  always_comb begin
+    logic [3:0] run_units;
+    logic [4:0] run_chunks;
+    logic [4:0] reach;
+    run_units = first_missing(present, group_items_q);
+    run_chunks = 5'(run_units * {2'b00, group_unit_q});
+    reach = passed_q + 5'd8;
+    passed_next = (reach < run_chunks) ? reach : run_chunks;
+  end
+
+  assign group_done = (flushing_q | last_read_q) & near_end_q;
+  assign step = group_valid_q & op_free;
+  assign group_take = plan_valid_q & (~group_valid_q | (step & group_done));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_valid_q <= 1'b0;
+      covered_q <= 8'd0;
+      member_q <= 8'd0;
+      last_read_q <= 1'b0;
+      flushing_q <= 1'b0;
+      passed_q <= 5'd0;
+      near_end_q <= 1'b0;
+      first_q <= 1'b0;
+      position_q <= 6'd0;
+    end else begin
+      if (step && group_done) begin
+        position_q <= position_after;
+      end
+      if (group_take) begin
+        group_valid_q <= 1'b1;
+        covered_q <= 8'd0;
+        member_q <= plan_members;
+        last_read_q <= plan_members == plan_mask;
+        flushing_q <= 1'b0;
+        passed_q <= 5'd0;
+        near_end_q <= plan_total_q <= 5'd8;
+        first_q <= 1'b1;
+      end else if (step) begin
+        group_valid_q <= ~group_done;
+        covered_q <= present;
+        member_q <= next_members;
+        last_read_q <= (present | next_members) == group_mask;
+        flushing_q <= flushing_q | last_read_q;
+        passed_q <= passed_next;
+        near_end_q <= 6'(passed_next) + 6'd8 >= {1'b0, group_total_q};
+        first_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_take) begin
+      group_chunk_q <= plan_chunk_q;
+      group_bank_q <= plan_bank_q;
+      group_conflict_q <= plan_conflict_q;
+      group_class_q <= plan_class_q;
+      group_items_q <= plan_items_q;
+      group_unit_q <= plan_unit_q;
+      group_across_q <= plan_across_q;
+      group_length_q <= plan_length_q;
+      group_end_line_q <= plan_end_line_q;
+      group_total_q <= plan_total_q;
+      group_end_q <= plan_end_q;
+      group_release_q <= plan_release_q;
+      group_forward_q <= plan_forward_q;
+      group_tile_q <= plan_tile_q;
+      group_parity_q <= plan_parity_q;
+      group_peer_q <= plan_peer_q;
+    end
+  end
+
+  // flit rows to reserve ahead of the packer, all of the group's at its first operation
+  assign offset = position_q[2:0];
+
+  always_comb begin
+    logic [2:0] rows;
+    rows = 3'((6'(offset) + 6'(group_total_q) + 6'd7) >> 3);
+    need = first_q ? 2'(rows - {2'b00, offset != 3'd0}) : 2'd0;
+  end
+
+  // the next sub-block starts a new flit row
+  always_comb begin
+    logic [5:0] advanced;
+    advanced = position_q + 6'(group_total_q);
+    if (group_end_q) begin
+      position_after = {advanced[5:3] + {2'b00, advanced[2:0] != 3'd0}, 3'b000};
+    end else begin
+      position_after = advanced;
+    end
+  end
+
+  // lanes of the read, unit by unit in run order
+  always_comb begin
+    logic [7:0][2:0] rank;
+    logic [7:0][7:0] unit_of_slot;
+    logic [2:0]      running;
+    running = 3'd0;
+    for (int unit = 0; unit < 8; unit++) begin
+      rank[unit] = running;
+      running = running + {2'b00, member_q[unit]};
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int unit = 0; unit < 8; unit++) begin
+        unit_of_slot[slot][unit] = member_q[unit] & (rank[unit] == 3'(slot));
       end
     end
     for (int lane = 0; lane < 8; lane++) begin
-      logic [1:0] slot;
-      logic [1:0] part;
-      if (unit3_q) begin
-        slot = (lane >= 3) ? 2'd1 : 2'd0;
-        part = 2'(lane % 3);
-      end else begin
-        slot = 2'(lane / 2);
-        part = 2'(lane % 2);
-      end
-      case (mode_q)
-        SEGMENT_X: begin
-          lane_a[lane] = 3'd0;
-          lane_b[lane] = 3'(lane);
-          lane_used[lane] = 4'(lane) < count;
+      int slot;
+      int part;
+      case (group_unit_q)
+        2'd2: begin
+          slot = lane / 2;
+          part = lane % 2;
         end
-        SEGMENT_Y: begin
-          lane_a[lane] = 3'(lane);
-          lane_b[lane] = 3'd0;
-          lane_used[lane] = 4'(lane) < count;
+        2'd3: begin
+          slot = lane / 3;
+          part = lane % 3;
         end
-        NARROW_ROW: begin
-          lane_a[lane] = item_of_rank[slot];
-          lane_b[lane] = {1'b0, part};
-          lane_used[lane] = rank_used[slot] & ~flushing_q & (!unit3_q || lane < 6);
-        end
-        NARROW_COLUMN: begin
-          lane_a[lane] = {1'b0, part};
-          lane_b[lane] = item_of_rank[slot];
-          lane_used[lane] = rank_used[slot] & ~flushing_q & (!unit3_q || lane < 6);
+        default: begin
+          slot = lane;
+          part = 0;
         end
       endcase
+      lane_chunk[lane] = 8'd0;
+      lane_bank[lane] = 3'd0;
+      for (int unit = 0; unit < 8; unit++) begin
+        lane_chunk[lane] = lane_chunk[lane] | ({8{unit_of_slot[slot][unit]}} & group_chunk_q[unit]);
+        lane_bank[lane] = lane_bank[lane] | ({3{unit_of_slot[slot][unit]}} & group_bank_q[unit][part]);
+      end
+      lane_part[lane] = 2'(part);
+      lane_used[lane] = unit_of_slot[slot] != 8'd0;
     end
   end
 
@@ -526,43 +742,36 @@ module slice_sequencer (
     if (!reset_n) begin
       op_valid_q <= 1'b0;
     end else if (op_free) begin
-      op_valid_q <= op_load;
+      op_valid_q <= step;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_load) begin
-      op_release_q <= make_release | (walk_last_q & final_op);
-      op_forward_q <= ~make_release;
-      op_tile_q <= walk_tile_q;
-      op_parity_q <= walk_parity_q[walk_tile_q];
-      op_end_rows_q <= read_end_rows;
-      op_end_columns_q <= read_end_columns;
-      op_narrow_q <= narrow;
-      op_length_q <= walk_length_q;
-      op_times3_q <= walk_times3_q;
-      op_times5_q <= walk_times5_q;
-      op_times7_q <= walk_times7_q;
-      op_lane_a_q <= lane_a;
-      op_lane_b_q <= lane_b;
-      op_lane_used_q <= make_release ? 8'd0 : lane_used;
-      op_flush_q <= narrow & flushing_q;
-      op_unit3_q <= unit3_q;
-      op_chunk_q <= segment_chunk_q;
-      op_row_q <= outer_row_q;
-      op_turn_q <= plane_turn_q;
-      op_count_q <= make_release ? 4'd0 : count;
-      op_member_q <= make_release ? 8'd0 : member;
-      op_need_q <= make_release ? 2'd0 : need;
+    if (step) begin
+      op_release_q <= group_release_q & group_done;
+      op_forward_q <= group_forward_q;
+      op_tile_q <= group_tile_q;
+      op_parity_q <= group_parity_q;
+      op_end_line_q <= group_end_line_q;
+      op_lane_chunk_q <= lane_chunk;
+      op_lane_part_q <= lane_part;
+      op_lane_bank_q <= lane_bank;
+      op_lane_used_q <= lane_used;
+      op_length_q <= group_length_q;
+      op_across_q <= group_across_q;
+      op_flush_q <= flushing_q;
+      op_need_q <= need;
       op_position_q <= position_q;
-      op_end_q <= narrow ? (last_outer & last_plane) : final_op;
-      op_peer_q <= walk_peer_q;
-      op_first_q <= covered_q == 8'd0;
-      op_items_q <= items;
+      op_end_q <= group_end_q;
+      op_peer_q <= group_peer_q;
+      op_first_q <= first_q;
+      op_member_q <= member_q;
+      op_unit_q <= group_unit_q;
+      op_items_q <= group_items_q;
     end
   end
 
-  // bank, address and rotation of each lane
+  // address of each lane
   assign lane_load = op_valid_q & (~lane_valid_q | issue);
 
   always_ff @(posedge clk) begin
@@ -575,39 +784,30 @@ module slice_sequencer (
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
-      logic [7:0][7:0] multiple;
-      logic [1:0]      code;
-      code = rotation_code(op_length_q[2:0]);
-      multiple[0] = 8'd0;
-      multiple[1] = op_length_q;
-      multiple[2] = {op_length_q[6:0], 1'b0};
-      multiple[3] = op_times3_q;
-      multiple[4] = {op_length_q[5:0], 2'b00};
-      multiple[5] = op_times5_q;
-      multiple[6] = {op_times3_q[6:0], 1'b0};
-      multiple[7] = op_times7_q;
       for (int lane = 0; lane < 8; lane++) begin
-        logic [7:0] chunk;
-        chunk = op_chunk_q + multiple[op_lane_a_q[lane]] + {5'd0, op_lane_b_q[lane]};
+        logic [7:0] part_offset;
+        case (op_lane_part_q[lane])
+          2'd1: part_offset = op_across_q ? 8'd1 : op_length_q;
+          2'd2: part_offset = op_across_q ? 8'd2 : {op_length_q[6:0], 1'b0};
+          default: part_offset = 8'd0;
+        endcase
         lane_enable_q[lane] <= op_lane_used_q[lane];
-        lane_bank_q[lane] <= chunk[2:0] + rotation(op_row_q + op_lane_a_q[lane], code) + {op_turn_q, 1'b0};
-        lane_address_q[lane] <= chunk[7:3];
+        lane_address_q[lane] <= 5'((op_lane_chunk_q[lane] + part_offset) >> 3);
       end
+      lane_bank_q <= op_lane_bank_q;
       lane_release_q <= op_release_q;
       lane_forward_q <= op_forward_q;
       lane_tile_q <= op_tile_q;
       lane_parity_q <= op_parity_q;
-      lane_end_line_q <= op_end_line;
+      lane_end_line_q <= op_end_line_q;
       lane_need_q <= op_need_q;
-      lane_narrow_q <= op_narrow_q;
       lane_flush_q <= op_flush_q;
       lane_position_q <= op_position_q;
-      lane_count_q <= op_count_q;
       lane_end_q <= op_end_q;
       lane_peer_q <= op_peer_q;
       lane_first_q <= op_first_q;
       lane_member_q <= op_member_q;
-      lane_unit3_q <= op_unit3_q;
+      lane_unit_q <= op_unit_q;
       lane_items_q <= op_items_q;
     end
   end
@@ -615,15 +815,8 @@ module slice_sequencer (
   // lines written ahead of completion
   // the check is registered, which is safe because the lines of the block bound to a tile only grow
   // the releasing read always waits for the whole block, since a narrow read need not hold the block's last line
-  // the sum is formed here rather than in the walk, whose path into the op register is long
-  always_comb begin
-    logic [7:0] end_chunk;
-    end_chunk = op_chunk_q + op_end_rows_q + {5'd0, op_end_columns_q};
-    op_end_line = end_chunk[7:3];
-  end
-
   assign op_lines_ready = ~op_release_q & (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
-                          ({1'b0, op_end_line} < write_lines);
+                          ({1'b0, op_end_line_q} < write_lines);
   assign lane_lines_ready = ~lane_release_q & (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
                             ({1'b0, lane_end_line_q} < write_lines);
 
@@ -689,15 +882,13 @@ module slice_sequencer (
       bank_read_address[bank] <= {lane_tile_q, address};
     end
     op_lane_bank <= lane_bank_q;
-    op_narrow <= lane_narrow_q;
     op_flush <= lane_flush_q;
     op_position <= lane_position_q;
-    op_count <= lane_count_q;
     op_end <= lane_end_q;
     op_peer <= lane_peer_q;
     op_first <= lane_first_q;
     op_member <= lane_member_q;
-    op_unit3 <= lane_unit3_q;
+    op_unit <= lane_unit_q;
     op_items <= lane_items_q;
   end
 
