@@ -178,14 +178,17 @@ module slice_sequencer (
   logic [7:0] walk_plane3_q;
   logic [7:0] walk_plane5_q;
   logic [7:0] walk_plane7_q;
-  logic [2:0] walk_plane_rows_q;
-  logic       walk_aligned_q;
   logic [1:0] mode_q;
   logic [1:0] unit_q;
   logic       across_q;
   logic       planar_q;
-  logic [2:0] plane_units_q;
   logic [3:0] span_q;
+  logic [3:0] full_items_q;
+  logic [3:0] last_items_q;
+  logic [7:0][5:0] place_q;
+  logic [7:0][2:0] unit_low_q;
+  logic [7:0][2:0] unit_row_q;
+  logic [7:0][1:0] unit_turn_q;
   logic [7:0] span_chunk_q;
   logic [2:0] span_rows_q;
   logic [1:0] span_turn_q;
@@ -215,13 +218,11 @@ module slice_sequencer (
   logic       finish;
 
   // group plan
-  logic [7:0][5:0]      place;
   logic [7:0][7:0]      unit_chunk;
   logic [7:0][2:0][2:0] unit_bank;
   logic [7:0][7:0]      unit_mask;
   logic [27:0]          unit_conflict;
   logic [7:0][1:0]      unit_class;
-  logic [4:0]           end_line;
   logic [4:0]           total;
   logic                 classed;
 
@@ -234,7 +235,6 @@ module slice_sequencer (
   logic [1:0]           plan_unit_q;
   logic                 plan_across_q;
   logic [7:0]           plan_length_q;
-  logic [4:0]           plan_end_line_q;
   logic [4:0]           plan_total_q;
   logic                 plan_end_q;
   logic                 plan_release_q;
@@ -244,6 +244,7 @@ module slice_sequencer (
   logic [6:0]           plan_peer_q;
   logic                 plan_free;
   logic [7:0]           plan_mask;
+  logic [4:0]           end_line;
   logic [7:0]           plan_members;
 
   // group being read
@@ -347,12 +348,10 @@ module slice_sequencer (
   assign final_item = (narrow | last_inner) & last_outer & last_plane;
 
   always_comb begin
-    logic [3:0] planes;
-    planes = (plane_remaining_q >= {5'd0, span_q}) ? span_q : plane_remaining_q[3:0];
     if (!narrow) begin
       items = last_inner ? inner_remaining_q[3:0] : 4'd8;
     end else if (planar_q) begin
-      items = 4'(planes * {1'b0, plane_units_q});
+      items = last_plane ? last_items_q : full_items_q;
     end else begin
       items = last_outer ? outer_remaining_q[3:0] : 4'd8;
     end
@@ -390,6 +389,10 @@ module slice_sequencer (
       logic       outer_y;
       logic [7:0] units;
       logic [1:0] shift;
+      logic       planar;
+      logic       across;
+      logic [3:0] span;
+      logic [3:0] tail;
       width = {1'b0, descriptor_width} + 9'd1;
       height = {1'b0, descriptor_height} + 9'd1;
       if (!descriptor_order) begin
@@ -423,12 +426,30 @@ module slice_sequencer (
       if (!new_mode[1] || units > 8'd6) begin
         shift = 2'd0;
       end
+      planar = new_mode[1] & (units <= 8'd6);
+      across = (new_mode == SEGMENT_Y) | (new_mode == NARROW_ROW);
+      span = 4'd1 << shift;
+      tail = 4'(descriptor_depth + 8'd1) & (span - 4'd1);
+      // offsets of the units from the group's first chunk, the same for every group of the sub-block
+      for (int unit = 0; unit < 8; unit++) begin
+        logic [5:0] place;
+        logic [2:0] plane;
+        logic [2:0] index;
+        place = planar ? unit_place(unit, 3'(units[2:0] + 3'd1)) : {3'd0, 3'(unit)};
+        plane = place[5:3];
+        index = place[2:0];
+        place_q[unit] <= place;
+        unit_low_q[unit] <= 3'(plane * descriptor_plane[2:0]) + (across ? 3'(index * descriptor_length[2:0]) : index);
+        unit_row_q[unit] <= 3'(plane * descriptor_plane_rows) + (across ? index : 3'd0);
+        unit_turn_q[unit] <= descriptor_aligned ? plane[1:0] : 2'd0;
+      end
+      full_items_q <= 4'(span * 4'(units[2:0] + 3'd1));
+      last_items_q <= 4'(((tail == 4'd0) ? span : tail) * 4'(units[2:0] + 3'd1));
       mode_q <= new_mode;
       unit_q <= new_mode[1] ? 2'((descriptor_order ? descriptor_height[1:0] : descriptor_width[1:0]) + 2'd1) : 2'd1;
-      across_q <= (new_mode == SEGMENT_Y) | (new_mode == NARROW_ROW);
-      planar_q <= new_mode[1] & (units <= 8'd6);
-      plane_units_q <= 3'(units[2:0] + 3'd1);
-      span_q <= 4'd1 << shift;
+      across_q <= across;
+      planar_q <= planar;
+      span_q <= span;
       span_chunk_q <= descriptor_plane << shift;
       span_rows_q <= 3'(descriptor_plane_rows << shift);
       span_turn_q <= descriptor_aligned ? 2'(3'd1 << shift) : 2'd0;
@@ -443,8 +464,6 @@ module slice_sequencer (
       walk_plane3_q <= descriptor_plane + {descriptor_plane[6:0], 1'b0};
       walk_plane5_q <= descriptor_plane + {descriptor_plane[5:0], 2'b00};
       walk_plane7_q <= {descriptor_plane[4:0], 3'b000} - descriptor_plane;
-      walk_plane_rows_q <= descriptor_plane_rows;
-      walk_aligned_q <= descriptor_aligned;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -500,22 +519,23 @@ module slice_sequencer (
       logic [2:0] plane;
       logic [2:0] index;
       logic [7:0] along;
+      logic [2:0] low;
       logic [2:0] row;
       logic [1:0] turn;
-      place[unit] = planar_q ? unit_place(unit, plane_units_q) : {3'd0, 3'(unit)};
-      plane = place[unit][5:3];
-      index = place[unit][2:0];
+      plane = place_q[unit][5:3];
+      index = place_q[unit][2:0];
       along = across_q ? multiple(index, walk_length_q, walk_times3_q, walk_times5_q, walk_times7_q) : {5'd0, index};
       unit_chunk[unit] = segment_chunk_q + multiple(plane, walk_plane_q, walk_plane3_q, walk_plane5_q, walk_plane7_q) + along;
-      row = outer_row_q + 3'(plane * walk_plane_rows_q) + (across_q ? index : 3'd0);
-      turn = plane_turn_q + (walk_aligned_q ? plane[1:0] : 2'd0);
+      low = segment_chunk_q[2:0] + unit_low_q[unit];
+      row = outer_row_q + unit_row_q[unit];
+      turn = plane_turn_q + unit_turn_q[unit];
       unit_mask[unit] = 8'd0;
       for (int part = 0; part < 3; part++) begin
         logic [2:0] part_chunk;
         logic [2:0] part_row;
         part_chunk = across_q ? 3'(part) : 3'(part * walk_length_q[2:0]);
         part_row = across_q ? 3'd0 : 3'(part);
-        unit_bank[unit][part] = unit_chunk[unit][2:0] + part_chunk + rotation(row + part_row, code) + {turn, 1'b0};
+        unit_bank[unit][part] = low + part_chunk + rotation(row + part_row, code) + {turn, 1'b0};
         if (unit < items && part < unit_q) begin
           unit_mask[unit] = unit_mask[unit] | (8'd1 << unit_bank[unit][part]);
         end
@@ -543,21 +563,7 @@ module slice_sequencer (
     end
   end
 
-  // last chunk of the group, which early reads wait for
-  always_comb begin
-    logic [2:0] last;
-    logic [7:0] part_end;
-    logic [7:0] end_chunk;
-    last = 3'(items - 4'd1);
-    case (unit_q)
-      2'd2: part_end = across_q ? 8'd1 : walk_length_q;
-      2'd3: part_end = across_q ? 8'd2 : {walk_length_q[6:0], 1'b0};
-      default: part_end = 8'd0;
-    endcase
-    end_chunk = unit_chunk[last] + part_end;
-    end_line = end_chunk[7:3];
-    total = 5'(items * {2'b00, unit_q});
-  end
+  assign total = 5'(items * {2'b00, unit_q});
 
   // plan register
   assign plan_free = ~plan_valid_q | group_take;
@@ -580,7 +586,6 @@ module slice_sequencer (
       plan_unit_q <= unit_q;
       plan_across_q <= across_q;
       plan_length_q <= walk_length_q;
-      plan_end_line_q <= end_line;
       plan_total_q <= make_release ? 5'd0 : total;
       plan_end_q <= make_read & final_item;
       plan_release_q <= make_release | (walk_last_q & final_item);
@@ -589,6 +594,19 @@ module slice_sequencer (
       plan_parity_q <= walk_parity_q[walk_tile_q];
       plan_peer_q <= walk_peer_q;
     end
+  end
+
+  // last chunk of the group, which early reads wait for
+  always_comb begin
+    logic [2:0] last;
+    logic [7:0] part_end;
+    last = 3'(plan_items_q - 4'd1);
+    case (plan_unit_q)
+      2'd2: part_end = plan_across_q ? 8'd1 : plan_length_q;
+      2'd3: part_end = plan_across_q ? 8'd2 : {plan_length_q[6:0], 1'b0};
+      default: part_end = 8'd0;
+    endcase
+    end_line = 5'((plan_chunk_q[last] + part_end) >> 3);
   end
 
   // reads of the group
@@ -661,7 +679,7 @@ module slice_sequencer (
       group_unit_q <= plan_unit_q;
       group_across_q <= plan_across_q;
       group_length_q <= plan_length_q;
-      group_end_line_q <= plan_end_line_q;
+      group_end_line_q <= end_line;
       group_total_q <= plan_total_q;
       group_end_q <= plan_end_q;
       group_release_q <= plan_release_q;
