@@ -120,6 +120,7 @@ module resharder_slice (
   logic             merge_valid;
   logic [7:0][63:0] merge_data;
   logic [5:0]       merge_base;
+  logic [2:0]       merge_shift;
   logic [3:0]       merge_high;
   logic             merge_end;
   logic [6:0]       merge_peer;
@@ -392,6 +393,7 @@ module resharder_slice (
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
+    .merge_shift(merge_shift),
     .merge_high(merge_high),
     .merge_end(merge_end),
     .merge_peer(merge_peer)
@@ -404,6 +406,7 @@ module resharder_slice (
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
+    .merge_shift(merge_shift),
     .merge_low(3'd0),
     .merge_high(merge_high),
     .merge_end(merge_end),

@@ -5,6 +5,7 @@ module slice_packer (
   input  logic             merge_valid,
   input  logic [7:0][63:0] merge_data,
   input  logic [5:0]       merge_base,
+  input  logic [2:0]       merge_shift,
   input  logic [2:0]       merge_low,
   input  logic [3:0]       merge_high,
   input  logic             merge_end,
@@ -48,11 +49,12 @@ module slice_packer (
   assign last_position = merge_base + 6'(merge_high) - 6'd1;
 
   // flit offset shifter
+  // the reorder puts chunk c of a group in lane c modulo 8, so the data turns by the group's first position
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       logic [3:0] here;
       logic [3:0] next;
-      shifted[slot] = merge_data[3'(slot) - base_slot];
+      shifted[slot] = merge_data[3'(slot) - merge_shift];
       here = 4'(slot) - {1'b0, base_slot};
       next = 4'(slot) + 4'd8 - {1'b0, base_slot};
       in_base_row[slot] = (3'(slot) >= base_slot) & (here >= {1'b0, merge_low}) & (here < merge_high);

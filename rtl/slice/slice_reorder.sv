@@ -15,6 +15,7 @@ module slice_reorder (
   output logic             merge_valid,
   output logic [7:0][63:0] merge_data,
   output logic [5:0]       merge_base,
+  output logic [2:0]       merge_shift,
   output logic [3:0]       merge_high,
   output logic             merge_end,
   output logic [6:0]       merge_peer
@@ -28,16 +29,16 @@ module slice_reorder (
   logic [4:0]      emit_stop;
   logic [4:0]      total;
   logic            emit;
-  logic [7:0][2:0] rank;
+  logic [7:0][1:0] rank;
 
   logic                  control_emit_q;
   logic [7:0]            control_load_q;
-  logic [7:0][7:0]       control_single_q;
+  logic [7:0]            control_single_q;
   logic [7:0][3:0]       control_pair_q;
   logic [7:0][1:0]       control_triple_q;
   logic [7:0][5:0]       control_source_q;
-  logic [2:0]            control_shift_q;
   logic [5:0]            control_base_q;
+  logic [2:0]            control_shift_q;
   logic [3:0]            control_high_q;
   logic                  control_end_q;
   logic [6:0]            control_peer_q;
@@ -45,7 +46,6 @@ module slice_reorder (
   logic [7:0][2:0][63:0] held_q;
   logic [7:0][2:0][63:0] view;
   logic [7:0][63:0]      window_data;
-  logic [7:0][63:0]      run_data;
   logic                  merge_clk;
 
   // emission control, a cycle ahead of the data
@@ -57,7 +57,7 @@ module slice_reorder (
     logic [3:0] first_missing;
     logic [4:0] available;
     logic [4:0] reach;
-    logic [2:0] running;
+    logic [1:0] running;
     first_missing = bank_items;
     for (int item = 7; item >= 0; item--) begin
       if (4'(item) < bank_items && !present[item]) begin
@@ -70,10 +70,10 @@ module slice_reorder (
     reach = emit_start + 5'd8;
     emit_stop = (available < reach) ? available : reach;
     emit = bank_valid & (emit_stop > emit_start);
-    running = 3'd0;
+    running = 2'd0;
     for (int item = 0; item < 8; item++) begin
       rank[item] = running;
-      running = running + {2'b00, bank_member[item]};
+      running = running + {1'b0, bank_member[item]};
     end
   end
 
@@ -94,16 +94,14 @@ module slice_reorder (
       end
       control_emit_q <= emit;
       control_load_q <= loading ? bank_member : 8'd0;
-      // lane of each unit in the read
+      // lane of each unit in the read, its own lane for a unit of one chunk
       for (int item = 0; item < 8; item++) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          control_single_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd1) & (rank[item] == 3'(slot));
-        end
+        control_single_q[item] <= loading & bank_member[item] & (bank_unit == 2'd1);
         for (int slot = 0; slot < 4; slot++) begin
-          control_pair_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd2) & (rank[item] == 3'(slot));
+          control_pair_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd2) & (rank[item] == 2'(slot));
         end
         for (int slot = 0; slot < 2; slot++) begin
-          control_triple_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd3) & (rank[item] == 3'(slot));
+          control_triple_q[item][slot] <= loading & bank_member[item] & (bank_unit == 2'd3) & (rank[item] == 2'(slot));
         end
       end
       // flit window of each lane: lane i takes the chunk of the run that is i modulo 8
@@ -122,8 +120,8 @@ module slice_reorder (
 
   always_ff @(posedge clk) begin
     control_peer_q <= bank_peer;
-    control_shift_q <= emit_start[2:0];
     control_base_q <= bank_position + {1'b0, emit_start};
+    control_shift_q <= bank_position[2:0];
     control_high_q <= 4'(emit_stop - emit_start);
     control_end_q <= bank_end & (emit_stop == total);
   end
@@ -134,9 +132,7 @@ module slice_reorder (
       for (int part = 0; part < 3; part++) begin
         view[item][part] = {64{~control_load_q[item]}} & held_q[item][part];
         if (part == 0) begin
-          for (int slot = 0; slot < 8; slot++) begin
-            view[item][part] = view[item][part] | ({64{control_single_q[item][slot]}} & read_data[slot]);
-          end
+          view[item][part] = view[item][part] | ({64{control_single_q[item]}} & read_data[item]);
         end
         if (part < 2) begin
           for (int slot = 0; slot < 4; slot++) begin
@@ -168,7 +164,7 @@ module slice_reorder (
     assign held_q[item] = value_q;
   end
 
-  // chunks by lane modulo 8, then turned so the run starts in lane 0
+  // chunk c of the run in lane c modulo 8, which the packer turns into place from the group's first position
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       window_data[lane] = ({64{control_source_q[lane][0]}} & view[lane][0]) |
@@ -177,9 +173,6 @@ module slice_reorder (
                           ({64{control_source_q[lane][3]}} & view[lane / 3][lane % 3]) |
                           ({64{control_source_q[lane][4]}} & view[(8 + lane) / 3][(8 + lane) % 3]) |
                           ({64{control_source_q[lane][5]}} & view[(16 + lane) / 3][(16 + lane) % 3]);
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      run_data[lane] = window_data[3'(lane) + control_shift_q];
     end
   end
 
@@ -200,11 +193,12 @@ module slice_reorder (
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_data <= run_data;
+    merge_data <= window_data;
   end
 
   always_ff @(posedge clk) begin
     merge_base <= control_base_q;
+    merge_shift <= control_shift_q;
     merge_high <= control_high_q;
     merge_end <= control_end_q;
     merge_peer <= control_peer_q;

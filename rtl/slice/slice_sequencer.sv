@@ -710,46 +710,46 @@ module slice_sequencer (
     end
   end
 
-  // lanes of the read, unit by unit in run order
+  // lanes of the read: a unit of one chunk keeps its own lane, wider units follow in run order
   always_comb begin
-    logic [7:0][2:0] rank;
-    logic [7:0][7:0] unit_of_slot;
-    logic [2:0]      running;
-    running = 3'd0;
+    logic [7:0][1:0] rank;
+    logic [3:0][7:0] unit_of_slot;
+    logic [1:0]      running;
+    running = 2'd0;
     for (int unit = 0; unit < 8; unit++) begin
       rank[unit] = running;
-      running = running + {2'b00, member_q[unit]};
+      running = running + {1'b0, member_q[unit]};
     end
-    for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < 4; slot++) begin
       for (int unit = 0; unit < 8; unit++) begin
-        unit_of_slot[slot][unit] = member_q[unit] & (rank[unit] == 3'(slot));
+        unit_of_slot[slot][unit] = member_q[unit] & (rank[unit] == 2'(slot));
       end
     end
     for (int lane = 0; lane < 8; lane++) begin
-      int slot;
+      logic [7:0] source;
       int part;
       case (group_unit_q)
         2'd2: begin
-          slot = lane / 2;
+          source = unit_of_slot[lane / 2];
           part = lane % 2;
         end
         2'd3: begin
-          slot = lane / 3;
+          source = unit_of_slot[lane / 3];
           part = lane % 3;
         end
         default: begin
-          slot = lane;
+          source = member_q & (8'd1 << lane);
           part = 0;
         end
       endcase
       lane_chunk[lane] = 8'd0;
       lane_bank[lane] = 3'd0;
       for (int unit = 0; unit < 8; unit++) begin
-        lane_chunk[lane] = lane_chunk[lane] | ({8{unit_of_slot[slot][unit]}} & group_chunk_q[unit]);
-        lane_bank[lane] = lane_bank[lane] | ({3{unit_of_slot[slot][unit]}} & group_bank_q[unit][part]);
+        lane_chunk[lane] = lane_chunk[lane] | ({8{source[unit]}} & group_chunk_q[unit]);
+        lane_bank[lane] = lane_bank[lane] | ({3{source[unit]}} & group_bank_q[unit][part]);
       end
       lane_part[lane] = 2'(part);
-      lane_used[lane] = unit_of_slot[slot] != 8'd0;
+      lane_used[lane] = source != 8'd0;
     end
   end
 
