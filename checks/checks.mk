@@ -1,6 +1,10 @@
 include tools/checks.mk
 
 CHECKS_DIR ?= $(BUILD)/checks
+# the levels' build folders; an ECO revision's checks set these to its own, and leave SLICE_DIR and TOP_DIR alone,
+# since those name the base's stages and would then name the same stamps as the ECO stages
+CHECK_SLICE_DIR ?= $(SLICE_DIR)
+CHECK_TOP_DIR ?= $(TOP_DIR)
 LEVEL ?= resharder_slice resharder
 CHECK_STAGE ?= final
 CHECK_SESSIONS ?= func_SS func_FF shift_SS shift_FF
@@ -8,8 +12,8 @@ CELL_MODELS = $(CHECKS_DIR)/models/cells.v
 
 simulation_env = CHECK_SIMULATE=$(call quoted,$(CHECK_SIMULATE))
 timing_env = CHECK_TIMER=$(call quoted,$(CHECK_TIMER)) STAGE=$(CHECK_STAGE) \
-  TOP_NETLIST=$(TOP_DIR)/$(CHECK_STAGE).v SLICE_NETLIST=$(SLICE_DIR)/$(CHECK_STAGE).v \
-  TOP_SPEF=$(TOP_DIR)/final.spef SLICE_SPEF=$(SLICE_DIR)/final.spef
+  TOP_NETLIST=$(CHECK_TOP_DIR)/$(CHECK_STAGE).v SLICE_NETLIST=$(CHECK_SLICE_DIR)/$(CHECK_STAGE).v \
+  TOP_SPEF=$(CHECK_TOP_DIR)/final.spef SLICE_SPEF=$(CHECK_SLICE_DIR)/final.spef
 
 .PHONY: checks check-scan check-reset check-timing check-skew check-slvt-utilization check-bench checks-bad-inputs
 checks: check-scan check-reset check-timing check-skew check-slvt-utilization check-bench
@@ -17,15 +21,15 @@ checks: check-scan check-reset check-timing check-skew check-slvt-utilization ch
 $(CELL_MODELS): checks/cell_models.py
 	python3 checks/cell_models.py $@
 
-# each level's build folder, which an ECO revision's checks set to its own
-folder_of = $$(if [ $(1) = resharder_slice ]; then echo $(SLICE_DIR); else echo $(TOP_DIR); fi)
+# each level's build folder
+folder_of = $$(if [ $(1) = resharder_slice ]; then echo $(CHECK_SLICE_DIR); else echo $(CHECK_TOP_DIR); fi)
 
 # scan shift and reset state, on the routed netlists or the placed ones until those exist
 check-scan: $(CELL_MODELS)
 	@status=0; \
 	for level in $(LEVEL); do \
 	  $(simulation_env) python3 checks/scan_shift.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) \
-	    --folder $(call folder_of,$$level) --slice-folder $(SLICE_DIR) || status=1; \
+	    --folder $(call folder_of,$$level) --slice-folder $(CHECK_SLICE_DIR) || status=1; \
 	done; \
 	cat $(patsubst %,$(CHECKS_DIR)/scan.%.txt,$(LEVEL)) > $(CHECKS_DIR)/scan.txt; \
 	exit $$status
@@ -34,7 +38,7 @@ check-reset: $(CELL_MODELS)
 	@status=0; \
 	for level in $(LEVEL); do \
 	  $(simulation_env) python3 checks/reset_state.py --level $$level --build $(BUILD) --checks-dir $(CHECKS_DIR) \
-	    --folder $(call folder_of,$$level) --slice-folder $(SLICE_DIR) || status=1; \
+	    --folder $(call folder_of,$$level) --slice-folder $(CHECK_SLICE_DIR) || status=1; \
 	done; \
 	cat $(patsubst %,$(CHECKS_DIR)/reset.%.txt,$(LEVEL)) > $(CHECKS_DIR)/reset.txt; \
 	exit $$status
@@ -51,15 +55,15 @@ timing-sessions:
 
 check-timing: timing-sessions
 	python3 checks/timing_report.py --sessions $(TIMING_SESSIONS) --report $(CHECKS_DIR)/timing.txt \
-	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
+	  --source "$(CHECK_TOP_DIR)/$(CHECK_STAGE).v with four copies of $(CHECK_SLICE_DIR)/$(CHECK_STAGE).v"
 
 check-skew: timing-sessions
 	python3 checks/clock_skew.py --sessions $(TIMING_SESSIONS) --report $(CHECKS_DIR)/skew.txt \
-	  --source "$(TOP_DIR)/$(CHECK_STAGE).v with four copies of $(SLICE_DIR)/$(CHECK_STAGE).v"
+	  --source "$(CHECK_TOP_DIR)/$(CHECK_STAGE).v with four copies of $(CHECK_SLICE_DIR)/$(CHECK_STAGE).v"
 
 check-slvt-utilization:
 	python3 checks/slvt_utilization.py --build $(BUILD) --checks-dir $(CHECKS_DIR) --stage $(CHECK_STAGE) \
-	  --slice-def $(SLICE_DIR)/$(CHECK_STAGE).def --top-def $(TOP_DIR)/$(CHECK_STAGE).def
+	  --slice-def $(CHECK_SLICE_DIR)/$(CHECK_STAGE).def --top-def $(CHECK_TOP_DIR)/$(CHECK_STAGE).def
 
 # throughput and latency from a workload run of the bench of its own
 check-bench:

@@ -85,7 +85,7 @@ $(TOP_ECO_DIR)/gds.stamp: $(TOP_ECO_DIR)/final.stamp FORCE
 ECO_CHECKS = check-scan check-reset check-timing check-skew check-slvt-utilization
 .PHONY: checks-top-eco
 checks-top-eco:
-	$(MAKE) $(ECO_CHECKS) TOP_DIR=$(TOP_ECO_DIR) SLICE_DIR=$(TOP_ECO_SLICE_DIR) CHECKS_DIR=$(BUILD)/checks_top_eco
+	$(MAKE) $(ECO_CHECKS) CHECK_TOP_DIR=$(TOP_ECO_DIR) CHECK_SLICE_DIR=$(TOP_ECO_SLICE_DIR) CHECKS_DIR=$(BUILD)/checks_top_eco
 
 # the scan check on the ECO revision must fail with the base's chain lengths
 .PHONY: checks-top-eco-bad-inputs
@@ -123,7 +123,7 @@ $(SLICE_ECO_DIR)/views.stamp: $(SLICE_ECO_DIR)/eco.stamp FORCE
 # skew and the SLVT share take the slice with the top in checks-top-eco
 .PHONY: checks-slice-eco
 checks-slice-eco:
-	$(MAKE) check-scan check-reset LEVEL=resharder_slice SLICE_DIR=$(SLICE_ECO_DIR) CHECKS_DIR=$(BUILD)/checks_slice_eco
+	$(MAKE) check-scan check-reset LEVEL=resharder_slice CHECK_SLICE_DIR=$(SLICE_ECO_DIR) CHECKS_DIR=$(BUILD)/checks_slice_eco
 
 # slack of the credit tracker's compare, where ECO 1 lands, on the router's extraction of the base top and of
 # its ECO revision (reports/tracker_slack.rpt of each)
