@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join $flow_dir block_clock.tcl]
 
 # the base's routed database, with its extracted parasitics
 set base_dir $::env(ECO_BASE_DIR)
@@ -162,7 +163,8 @@ foreach inst $held {
 }
 check_placement
 
-# clock: the leaf net nearest to each new register among the registers of the same clock, with no new buffer
+# clock: each new register joins the leaf net of the nearest register under the same clock gate, or on the
+# ungated clock, with no new buffer
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -201,19 +203,34 @@ proc clock_port {net} {
   error "eco: no clock port behind [$net getName]"
 }
 
+set member_roots {}
+proc member_root {inst} {
+  global member_roots
+  set net [[$inst findITerm CLK] getNet]
+  set name [$net getName]
+  if {![dict exists $member_roots $name]} {
+    dict set member_roots $name [clock_root $net]
+  }
+  return [dict get $member_roots $name]
+}
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# a clock gate is sequential too, but its clock pin sits ahead of the gated branch and takes the clock about
+# 120 ps before the registers do, so gates and macros are no candidates
 set registers {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_flops $inst] >= 0} {
     continue
   }
+  set master [$inst getMaster]
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$inst getMaster] isSequential]} {
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [$master isSequential] && ![$master isBlock]
+      && [$inst findITerm GCLK] eq "NULL"} {
     lappend registers $inst
   }
 }
@@ -222,7 +239,7 @@ foreach inst $new_flops {
   set root [dict get $clock_roots [$inst getName]]
   set nearest {}
   foreach other $registers {
-    if {[clock_root [[$other findITerm CLK] getNet]] ne $root} {
+    if {[member_root $other] ne $root} {
       continue
     }
     set gap [distance $inst $other]
@@ -258,17 +275,6 @@ foreach line [split [string trimright [read $chains_file] \n] \n] {
   dict set chain_clock $chain $clock
 }
 close $chains_file
-
-set member_roots {}
-proc member_root {inst} {
-  global member_roots
-  set net [[$inst findITerm CLK] getNet]
-  set name [$net getName]
-  if {![dict exists $member_roots $name]} {
-    dict set member_roots $name [clock_root $net]
-  }
-  return [dict get $member_roots $name]
-}
 
 foreach inst $new_flops {
   if {[$inst findITerm SI] eq "NULL"} {
@@ -507,6 +513,52 @@ write_spef [file join $build_dir eco.spef]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports eco_setup.rpt]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > [file join $reports eco_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports eco_electrical.rpt]
+# clock arrival of each new register against the base registers on its leaf and in its clock group (those behind
+# the same clock gate, or all on the ungated clock), mean of early and late
+set group_members {}
+foreach inst $registers {
+  dict lappend group_members [member_root $inst] $inst
+}
+set leaves [open [file join $reports eco_clock_leaves.txt] w]
+puts $leaves [join {corner register leaf arrival_ps leaf_registers leaf_mean_ps group group_registers group_min_ps
+  group_mean_ps group_max_ps from_group_mean_ps} \t]
+foreach each $::env(CORNERS) {
+  set group_arrivals {}
+  foreach inst $new_flops {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set leaf [[$inst findITerm CLK] getNet]
+    set root [member_root $inst]
+    if {![dict exists $group_arrivals $root]} {
+      set found {}
+      foreach other [dict get $group_members $root] {
+        lappend found [pin_clock_arrival [get_pins "[$other getName]/CLK"] $clock $each]
+      }
+      dict set group_arrivals $root $found
+    }
+    set group [dict get $group_arrivals $root]
+    set group_mean [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+    set on_leaf {}
+    foreach iterm [$leaf getITerms] {
+      set other [$iterm getInst]
+      if {[lsearch -exact $registers $other] >= 0} {
+        lappend on_leaf [pin_clock_arrival [get_pins "[$other getName]/CLK"] $clock $each]
+      }
+    }
+    if {![llength $on_leaf]} {
+      error "eco: clock leaf [$leaf getName] of [$inst getName] drives no base register"
+    }
+    set arrival [pin_clock_arrival $pin $clock $each]
+    set driver [[$block findNet $root] getFirstOutput]
+    set group_name [expr {$driver eq "NULL" ? $root : [[$driver getInst] getName]}]
+    puts $leaves [join [list $each [$inst getName] [$leaf getName] [format %.1f $arrival] [llength $on_leaf] \
+      [format %.1f [expr {[tcl::mathop::+ {*}$on_leaf] / [llength $on_leaf]}]] $group_name [llength $group] \
+      [format %.1f [tcl::mathfunc::min {*}$group]] [format %.1f $group_mean] [format %.1f [tcl::mathfunc::max {*}$group]] \
+      [format %+.1f [expr {$arrival - $group_mean}]]] \t]
+  }
+}
+close $leaves
+
 set figures [open [file join $reports eco_figures.txt] a]
 puts $figures "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $figures "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
