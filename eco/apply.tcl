@@ -63,8 +63,10 @@ global_route -start_incremental
 
 # places of the base's cells, for the list of what the ECO moved or removed
 set base_places {}
+set base_orients {}
 foreach inst [$block getInsts] {
   dict set base_places [$inst getName] [$inst getLocation]
+  dict set base_orients [$inst getName] [$inst getOrient]
 }
 
 set new_cells {}
@@ -351,7 +353,7 @@ close $order_file
 close $chains_file
 
 # timing of the changed paths, repaired by sizes and buffers on the base's parasitics, with estimates on the changed
-# nets; what the repair adds or resizes is legalized with every other cell held
+# nets; what the repair adds is legalized with every base cell held
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -360,12 +362,116 @@ report_worst_slack -max > [file join $reports eco_placed_slack.rpt]
 report_worst_slack -min >> [file join $reports eco_placed_slack.rpt]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 \
   > [file join $reports eco_placed_setup.rpt]
+
+# base cells by row, to see whether a resized base cell still fits its own place
+set added_names {}
+foreach inst $new_cells {
+  dict set added_names [$inst getName] 1
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $added_names [$inst getName]] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend row_cells $y $inst
+  }
+}
+
+proc fits_in_place {inst} {
+  global row_height row_spans row_cells
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    set inside 0
+    if {[dict exists $row_spans $y]} {
+      foreach span [dict get $row_spans $y] {
+        if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+          set inside 1
+        }
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+    if {![dict exists $row_cells $y]} {
+      continue
+    }
+    foreach other [dict get $row_cells $y] {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $right && [$other_box xMax] > $left} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # sizes, threshold and pin swaps first, since every cell that the repair adds counts against the ECO, and buffers
 # only where setup still fails. Both aim at zero, because on run 17's slice the last 2.2 ps of a 5 ps margin cost
 # 137 buffers.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -sequence {size buffer vt_swap} -skip_gate_cloning
+proc repair_setup {} {
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -sequence {size buffer vt_swap} -skip_gate_cloning
+  }
+}
+
+# The repair places a widened cell itself and shifts its neighbours to make room, and a moved base cell counts
+# against the ECO as an added one does (45 in run 18). After each round every base cell goes back to its own
+# place, and a resized one that no longer fits there gets its own master back and is left alone by the next round.
+proc restore_base_places {} {
+  global block masters added_names base_places base_orients
+  set restored 0
+  dict for {name master} $masters {
+    if {[dict exists $added_names $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [dict get $base_places $name]} {
+      $inst setOrient [dict get $base_orients $name]
+      $inst setLocation {*}[dict get $base_places $name]
+      incr restored
+    }
+  }
+  set unfit {}
+  dict for {name master} $masters {
+    if {[dict exists $added_names $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master && ![fits_in_place $inst]} {
+      lappend unfit $inst
+    }
+  }
+  foreach inst $unfit {
+    replace_cell [$inst getName] [dict get $masters [$inst getName]]
+    set_dont_touch [$inst getName]
+  }
+  return [list $restored [llength $unfit]]
+}
+
+set given_back 0
+for {set round 1} {$round <= 6} {incr round} {
+  repair_setup
+  lassign [restore_base_places] restored unfit
+  incr given_back $unfit
+  puts "eco: setup repair round $round, $restored base cells put back in place, $unfit resizes given back,\
+    worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  if {$unfit == 0} {
+    break
+  }
 }
 
 # hold at the failing endpoints alone, by a delay buffer ahead of each failing pin, one at a time until it meets the
@@ -392,8 +498,12 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 puts "eco: $hold_inserted delay buffers for hold"
+
+# the repair's cells legalized with every base cell held; resized base cells are counted apart from resized new
+# cells, since the frozen check counts only the first (a new cell counts as added whatever its size)
 set repair_added 0
 set resized 0
+set new_resized 0
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -406,19 +516,17 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    # a new master has pins of other shapes, so its nets are routed again; one of the old width keeps its site
-    incr resized
+    # a new master has pins of other shapes, so its nets are routed again
+    if {[dict exists $added_names $name]} {
+      incr new_resized
+    } else {
+      incr resized
+    }
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
-    set old_width [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]
-    if {$old_width == [[$inst getMaster] getWidth] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-    continue
   }
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names $name]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -428,7 +536,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
-puts "eco: timing repair added $repair_added cells and resized $resized"
+puts "eco: timing repair added $repair_added cells, resized $resized base cells and $new_resized new cells"
 report_worst_slack -max >> [file join $reports eco_placed_slack.rpt]
 report_worst_slack -min >> [file join $reports eco_placed_slack.rpt]
 
@@ -458,6 +566,8 @@ set figures [open [file join $reports eco_figures.txt] w]
 puts $figures "cells_added [llength $new_cells]"
 puts $figures "cells_added_by_repair $repair_added"
 puts $figures "cells_resized $resized"
+puts $figures "new_cells_resized $new_resized"
+puts $figures "resizes_given_back $given_back"
 puts $figures "registers_added [llength $new_flops]"
 puts $figures "cells_removed $removed"
 puts $figures "nets_rerouted [dict size $touched]"
@@ -513,6 +623,7 @@ write_spef [file join $build_dir eco.spef]
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports eco_setup.rpt]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > [file join $reports eco_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports eco_electrical.rpt]
+
 # clock arrival of each new register against the base registers on its leaf and in its clock group (those behind
 # the same clock gate, or all on the ungated clock), mean of early and late
 set group_members {}
