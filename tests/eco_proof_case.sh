@@ -67,7 +67,7 @@ expect_failure eco_proof_timeout "^FAIL proof: 1 sinks not proved, [1-9][0-9]* u
   proof "$good" --solver "$case_dir/solver_timeout" || status=1
 
 # the finder's choice among the nets of a buffer tree: the nearest of the same value, none behind a moved net
-expect_success eco_spread "^PASS spread: an input on root takes leaf$" \
+expect_success eco_spread "^PASS spread: 4 new loads on root, the first takes leaf$" \
   python3 tests/eco_spread.py --liberty "$KIT_SS_LIBS" || status=1
 
 exit $status

@@ -26,10 +26,10 @@ def add(netlist, name, master, x, pins):
         netlist.pins[name][pin] = (direction, net)
 
 
-def case(far_polarity):
-    # a reset's register drives a tree along one row; the new gate stands at x = 42 um
-    #   root -> b1 (2) -> trunk -> b2 (40) -> leaf              same value, 2 um from the gate
-    #   root -> i1 (42.5) -> inverted                           inverse, 0.5 um from the gate
+def case(gates, source):
+    # a reset's register drives a tree along one row; the new gates stand at x = 42 um
+    #   root -> b1 (2) -> trunk -> b2 (40) -> leaf              same value, 2 um from the gates
+    #   root -> i1 (42.5) -> inverted                           inverse, 0.5 um from the gates
     #   root -> b4 (1) -> side -> b5 (41) -> side_leaf          side's loads are moved by the patch
     base = Netlist()
     base.ports = {"core_clk": ("input", "core_clk"), "x": ("input", "x")}
@@ -48,11 +48,10 @@ def case(far_polarity):
     revision = Netlist()
     add(revision, "g", GATE, 0.0, [("A", "input", "a"), ("B", "input", "b"), ("Y", "output", "y")])
     revision.connect()
-    source = "inverted" if far_polarity else "root"
-    plan = Plan({"eco_cell_1": {"master": GATE, "from": "g", "pins": {"A": source, "B": "x", "Y": "eco_net_1"}},
-                 "eco_cell_2": {"master": BUFFER, "from": "g", "pins": {"A": "x", "Y": "eco_net_2"}}},
-                [("drive", "side", "eco_net_2")])
-    return base, revision, plan
+    cells = {f"eco_cell_{number}": {"master": GATE, "from": "g", "pins": {"A": source, "B": "x", "Y": f"eco_net_{number}"}}
+             for number in range(1, gates + 1)}
+    cells["eco_cell_9"] = {"master": BUFFER, "from": "g", "pins": {"A": "x", "Y": "eco_net_9"}}
+    return base, revision, Plan(cells, [("drive", "side", "eco_net_9")])
 
 
 def main():
@@ -60,18 +59,18 @@ def main():
     parser.add_argument("--liberty", required=True)
     args = parser.parse_args()
     models = Models(read_cells(args.liberty.split(), {BUFFER, INVERTER, GATE, FLOP}))
-    patch.place_cells = lambda plan, base, revision, dead: {"eco_cell_1": (42.0, 0.0), "eco_cell_2": (20.0, 0.0)}
+    patch.place_cells = lambda plan, base, revision, dead: {name: (42.0, 0.0) for name in plan.cells}
     status = 0
-    # the same value, nearest, and not behind a net whose loads moved; then the inverse's own nearest member
-    for far_polarity, want in ((False, "leaf"), (True, "inverted")):
-        base, revision, plan = case(far_polarity)
+    # four new loads on root take the nearest net of its value that no moved net stands ahead of, three stay, and
+    # loads on the inverse keep to its polarity
+    for gates, source, want in ((4, "root", "leaf"), (3, "root", "root"), (4, "inverted", "inverted")):
+        base, revision, plan = case(gates, source)
         patch.spread_loads(base, revision, plan, models, [])
         taken = plan.cells["eco_cell_1"]["pins"]["A"]
-        if taken == want:
-            print(f"PASS spread: an input on {'the inverse' if far_polarity else 'root'} takes {taken}")
-        else:
-            print(f"FAIL spread: an input on {'the inverse' if far_polarity else 'root'} takes {taken}, not {want}")
-            status = 1
+        verdict = "PASS" if taken == want else "FAIL"
+        print(f"{verdict} spread: {gates} new loads on {source}, the first takes {taken}"
+              + ("" if taken == want else f", not {want}"))
+        status |= taken != want
     return status
 
 
