@@ -57,6 +57,15 @@ and eco/patch.py compares them:
    now built only on nets of the patched netlist that are proved equal to the new netlist's, and the proof
    runs again, up to six rounds. Of several equal nets, the one whose driver stands nearest the sink is
    reused, because the first is often the root of a buffer tree, far away and sized for its own loads. A sink still unproved after that stops the patch.
+#. Before each proof round, the inputs of new cells on a base net that the patch loads with four pins or more
+   are moved, each to the net of that net's buffer tree, of the same polarity, whose driver stands nearest
+   the new cell's place. The first equal net found is often the root of a reset or select tree, sized for its
+   own loads and far from the patch. In run 18 the patch hung 16 new loads on the output of
+   ``logic_reset_n`` itself, and the placed slice read -281.4 ps of setup through that tree. A net with fewer
+   new loads keeps them, because every buffer of a tree adds its delay: moving the top's credit compare
+   inputs onto deeper buffers cost 65 ps of placed setup on run 18's top. The tree is walked through the
+   base's buffers and inverters in the patched netlist, so a net whose loads the patch moved ends it, and the
+   proof round that follows covers the change.
 #. Cells left without loads are removed: base cells whose nets lost loads to the patch, and cells of an
    earlier round that a later one replaced.
 
@@ -116,20 +125,54 @@ eco/apply.tcl reads the base's final.odb and final.spef and:
 #. removes the fillers and opens an incremental global route,
 #. adds the nets and cells, moves loads, reconnects pins and removes the swept cells,
 #. places the new cells on free sites near the given places, with every other cell locked,
-#. joins each new register to the nearest clock leaf net of its clock (no new clock buffer), swaps it for
-   its scan twin and puts it into a scan chain of its clock, ahead of the nearest register on the same
-   clock leaf, or, where the chain has none there, the nearest under the same clock gate, so that the new
-   scan path has no clock skew to meet in hold, then writes scan_order.txt and scan_chains.txt with the new
-   lengths,
-#. repairs setup on the base's parasitics with estimates on the changed nets, first by sizes a few cells at
-   a time, then with buffers only if setup is still short, with no cell moves and no gate copies,
+#. joins each new register to the clock leaf net of the nearest base register under the same clock gate, or
+   on the ungated clock for an ungated register (no new clock buffer). Clock gates are no candidates,
+   because a gate's clock pin takes the clock ahead of its branch (about 120 ps at SS in the slice),
+#. swaps each new register for its scan twin and puts it into a scan chain of its clock, ahead of the
+   nearest register on the same clock leaf, or, where the chain has none there, the nearest under the same
+   clock gate, so that the new scan path has no clock skew to meet in hold, then writes scan_order.txt and
+   scan_chains.txt with the new lengths,
+#. repairs setup on the base's parasitics with estimates on the changed nets, first by sizes, threshold and
+   pin swaps, then with buffers only if setup is still short, with no gate copies. The repair places a
+   widened cell itself and shifts its neighbours, so after each round every base cell is put back in its
+   own place, and a resized base cell that no longer fits there gets its own master back and is marked
+   dont_touch for the next round (up to six rounds),
 #. inserts one delay buffer at a time ahead of each pin whose hold slack is under the repair's hold margin
    (repair_hold_margin), and no other hold repair, because a general hold repair pads every endpoint that
    meets hold narrowly as well,
-#. legalizes what the repairs added or resized with every other cell locked,
+#. legalizes the new cells and what the repairs added with every base cell locked, so that no base cell moves,
 #. destroys the wires of every net whose pins changed, ends the global route, fills, routes in detail and
    repairs antennas once if needed,
-#. writes eco.odb, eco.def, eco.v and eco.spef, with reports/eco_figures.txt and the timing reports.
+#. writes eco.odb, eco.def, eco.v and eco.spef, with reports/eco_figures.txt, reports/eco_changes.txt,
+   reports/eco_clock_leaves.txt and the timing reports.
+
+The figures of reports/eco_figures.txt are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Meaning
+   * - cells_added
+     - new cells of the patch and of the repairs
+   * - cells_added_by_repair
+     - setup buffers and hold delay buffers
+   * - cells_resized
+     - base cells with another master, as the sign-off's frozen check counts them
+   * - new_cells_resized
+     - new cells of the patch that the repair gave another master; they count as added, not as resized
+   * - resizes_given_back
+     - resized base cells that did not fit their own place and got their own master back
+   * - cells_removed, registers_added, nets_rerouted
+     - as named
+   * - setup_wns_ps, hold_wns_ps and their TNS
+     - the router's extraction, at SS and FF
+
+reports/eco_clock_leaves.txt gives, at each corner, every new register's clock arrival (midway between early
+and late) with the count and mean arrival of the base registers on its leaf, and the count, range and mean of
+its clock group, the base registers behind the same clock gate or on the ungated clock. Its last column is the
+new register's offset from the group's mean.
 
 The final stage copies eco.* to final.*, and the GDS is merged as for the base. With
 ``ECO_STOP_AT_GLOBAL_ROUTE=1`` in its environment the script stops after the global route and saves
@@ -188,6 +231,12 @@ Limits
 * A register of the base that the revision drops stops the patch, as does a new register on a new clock
   gate.
 * A new register is placed by its output loads alone.
+* The setup repair sizes base cells only within their own free sites. Where that leaves setup short, buffers
+  make up the rest, and they count as added cells. Laid with run 18's patch, which still hung the reset's
+  loads on its root, this gave 276 cells added or moved (19 of them buffers, none moved) where the repair that
+  moved cells gave 313.
+* The load threshold of four pins, below which a new cell keeps the base net that the finder chose, rests on
+  two levels of one design (run 18's slice and top).
 * Nets that neither the random nor the justified patterns set both ways are reported in patch/report.txt.
   A difference behind them is not found by the points, but by the proof, which then copies the whole cone
   of each sink behind it, so the patch is larger than it needs to be.
