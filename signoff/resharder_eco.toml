@@ -15,9 +15,9 @@ gds = "build/resharder_eco/final.gds"
 [frozen]
 start = "build/resharder/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 28 cells that the patch leaves without loads and removes, the 5 that the ECO's placement and timing
-# repair moved (both listed in build/resharder_eco/reports/eco_changes.txt), and the new register on its clock
-# leaf; the list is printed by eco/frozen_except.py from that file and build/resharder_eco/patch/patch.txt
+# the 28 cells that the patch leaves without loads and removes (listed in
+# build/resharder_eco/reports/eco_changes.txt) and the new register on its clock leaf; the list is printed by
+# eco/frozen_except.py from that file and build/resharder_eco/patch/patch.txt
 except = [
   "_19011_",
   "_19016_",
@@ -47,14 +47,9 @@ except = [
   "load_slew17953",
   "load_slew17954",
   "rebuffer2450",
-  "_19147_",
-  "_25626_",
-  "_26659_",
-  "load_slew10431",
-  "load_slew17569",
   "u_registers.credit_reserve$_SDFFE_PP0P_",
 ]
-reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), five base cells that the legalization of the new and resized cells moved (cells_moved), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"
+reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"

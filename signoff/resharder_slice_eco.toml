@@ -10,10 +10,9 @@ gds = "build/resharder_slice_eco/final.gds"
 [frozen]
 start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 25 cells that the patch leaves without loads and removes, the 45 that the ECO's placement and setup
-# repair moved (both listed in build/resharder_slice_eco/reports/eco_changes.txt), and the
-# 39 new registers on their clock leaves; the list is printed by eco/frozen_except.py from that file and the
-# patch (build/resharder_slice_eco/patch/patch.txt)
+# the 25 cells that the patch leaves without loads and removes (listed in
+# build/resharder_slice_eco/reports/eco_changes.txt) and the 39 new registers on their clock leaves; the list is
+# printed by eco/frozen_except.py from that file and the patch (build/resharder_slice_eco/patch/patch.txt)
 except = [
   "_36090_",
   "_36092_",
@@ -40,51 +39,6 @@ except = [
   "_53579_",
   "_56162_",
   "rebuffer851",
-  "_35798_",
-  "_35830_",
-  "_35841_",
-  "_35866_",
-  "_35877_",
-  "_50596_",
-  "_52384_",
-  "_52385_",
-  "_52389_",
-  "_52465_",
-  "_52630_",
-  "_52642_",
-  "_52670_",
-  "_52678_",
-  "_52690_",
-  "_52824_",
-  "_52869_",
-  "_53073_",
-  "_53074_",
-  "_53086_",
-  "_53090_",
-  "_53093_",
-  "_55102_",
-  "_55104_",
-  "_55136_",
-  "_55167_",
-  "_55198_",
-  "_55222_",
-  "_55240_",
-  "_55321_",
-  "_55590_",
-  "rebuffer3227",
-  "rebuffer3305",
-  "rebuffer3307",
-  "rebuffer3380",
-  "rebuffer3382",
-  "rebuffer3428",
-  "rebuffer5093",
-  "rebuffer5148",
-  "rebuffer5258",
-  "rebuffer5259",
-  "rebuffer668",
-  "rebuffer872",
-  "remap10469",
-  "remap10475",
   "u_registers.flit_merge_q$_DFFE_PP_",
   "u_sequencer.extra_q$_DFFE_PP_",
   "u_sequencer.join_q$_DFFE_PP_",
@@ -125,7 +79,7 @@ except = [
   "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
-reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), 45 base cells that the ECO's legalization and setup repair moved (cells_moved), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
+reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
