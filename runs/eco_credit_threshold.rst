@@ -458,6 +458,73 @@ slices (the read rotator into the reorder, and the merge's new
 ``saved_credits[1]`` into the output buffer's entry 1), and are those of the
 ECO slice.
 
+Clock leaf and resized counts
+-----------------------------
+
+The ECO layout now reports each new register's clock arrival against its
+leaf and its clock group (Functional ECOs, Laying it onto the database), and
+keeps every base cell in its place through the setup repair. It was laid
+again on run 18's base with ``make THREADS=8 top-eco``, around the slice
+revision of the same build (ECO 2 in the slice: flit merge, Cell count and
+clock leaf). The patch is that of run 18 byte for byte, since no base net of
+the top takes four new loads or more. reports/eco_clock_leaves.txt:
+
+::
+
+   corner register                                 leaf                     arrival_ps leaf_registers leaf_mean_ps group    group_registers group_min_ps group_mean_ps group_max_ps from_group_mean_ps
+   SS     u_registers.credit_reserve$_SDFFE_PP0P_  clknet_leaf_71_core_clk  489.5      10             489.9        core_clk 1163            482.6        489.1         493.4        +0.4
+   FF     u_registers.credit_reserve$_SDFFE_PP0P_  clknet_leaf_71_core_clk  262.0      10             262.4        core_clk 1163            255.8        259.2         264.3        +2.7
+
+The group is the top's own registers on the ungated core_clk. The early
+start at 365 ps that run 18's insertion delay table showed for each slice's
+core_clk registers was the slice's ``saved_credits[1]`` on a clock gate's
+leaf, which the slice revision no longer has.
+
+The repair's count of resized cells in run 18 (27) included the patch's own
+new cells that it resized (7). The frozen check counts only base cells whose
+master changed (20), since a new cell counts as added whatever its size.
+reports/eco_figures.txt now gives the two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 18
+     - Run 18's base, new layout script
+   * - cells added + moved (at most 300)
+     - 39 + 5 = 44
+     - 39 + 0 = 39
+   * - cells resized, base (new cells)
+     - 20 (7)
+     - 51 (9)
+   * - resizes given back, not fitting their place
+     -
+     - 6
+   * - cells removed
+     - 28
+     - 28
+   * - setup, the layout's own report after routing (ps)
+     - +1.8
+     - +0.8
+   * - hold, the layout's own report after routing (ps)
+     - +11.6
+     - +11.6
+   * - setup slack, func SS, sign-off (ps)
+     - +32.5
+     - +32.7
+   * - hold slack, FF, sign-off (ps)
+     - +11.5
+     - +11.5
+
+The sign-off's figures come from ``signoff run signoff/resharder_eco.toml
+--only frozen,slack,electrical``, which passed all three with the [frozen]
+list refreshed by eco/frozen_except.py (28 removed cells and the new
+register). The repair widens more base cells than before (51 against 20),
+because the cells that it would have moved are held and other cells are
+sized in their place. The own checks and the rest of the sign-off were not
+run on this layout.
+
 Open points
 -----------
 

@@ -333,20 +333,163 @@ The frozen check counts 350 resized cells where the layout's repair reports
 setup and +2.4 ps of hold, on ``saved_credits[1]`` into the output buffer's
 entry 1 (ECO 1 at the top: credit threshold, Sign-off of run 18).
 
+Cell count and clock leaf
+-------------------------
+
+Run 18's slice revision added or moved 313 cells against the limit of 300,
+and its new register ``saved_credits[1]`` took its clock about 120 ps early.
+Both were traced on run 18's base with the layouts below. Each was laid with
+``make THREADS=8 slice-eco`` or with eco/apply.tcl alone on a copy of run 18's
+build, and the last one was judged with ``signoff run
+signoff/resharder_slice_eco.toml --only frozen,slack,electrical``.
+
+The placed revision of run 18 read -281.4 ps of setup at SS, from
+``logic_reset_n`` through its buffer tree and the merge decision into
+``u_sequencer.start_q[0]``. The patch finder reused the first base net of each
+function, and for the logic reset that is the register's own output. It hung
+16 new loads on that net, up to 26 um from the register, and 12 on an inverter
+of the tree (``_36155_``, INVx5). Four lines of the path in run 18's
+reports/eco_placed_setup.rpt:
+
+::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+       18   65.3  503.6  324.4  637.8 ^ logic_reset_n$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
+       11   17.4  265.6  155.8 1065.2 ^ _53568_/Y (AO21x1_ASAP7_75t_R)
+       11   19.8  257.1  207.9 1273.2 v _53569_/Y (INVx1_ASAP7_75t_R)
+        4    3.5   35.8   91.5 1364.7 v eco_cell_176/Y (OR2x2_ASAP7_75t_R)
+
+The setup repair then resized 404 cells and placed the widened ones itself,
+shifting their neighbours, so 45 base cells moved (41 of them resized). The
+finder now moves the inputs on a base net that the patch loads four times or
+more to the nearest net of that net's buffer tree with the same polarity
+(Functional ECOs, How a patch is found). On this base 64 inputs moved, the
+patch stays at 257 cells, and the placed revision reads -123.6 ps. The layout
+also puts every base cell back in its place after each setup repair round,
+and a resized cell that no longer fits there gets its own master back
+(Functional ECOs, Laying it onto the database).
+
+``saved_credits[1]`` joined ``clknet_leaf_8_core_clk`` because the layout took
+the nearest sequential cell on the ungated clock as its neighbour, and that was
+the clock gate of the packer's row 0, slot 5. The gate's pin takes the clock
+ahead of its gated branch. Clock gates are now no candidates. The new
+reports/eco_clock_leaves.txt gives each new register's arrival against its
+leaf and its clock group. The register now joins the output buffer's leaf:
+
+::
+
+   corner register                       leaf                     arrival_ps leaf_registers leaf_mean_ps group    group_registers group_min_ps group_mean_ps group_max_ps from_group_mean_ps
+   SS     u_sequencer.saved_credits[1]   clknet_leaf_90_core_clk  281.3      30             281.1        core_clk 2847            280.8        290.6         300.1        -9.4
+   FF     u_sequencer.saved_credits[1]   clknet_leaf_90_core_clk  157.1      30             156.9        core_clk 2847            151.5        157.9         165.2        -0.8
+
+On run 18's layout the same register took its clock at 170.2 ps at SS and
+94.5 ps at FF, against group means of 290.9 and 158.0 ps.
+
+The repair's count of resized cells (404) includes the new cells of the patch
+that it resized (54). The frozen check counts only base cells whose master
+changed (350), since a new cell counts as added whatever its size. At the top
+the figures were 27 = 20 + 7. reports/eco_figures.txt now gives both,
+cells_resized for base cells and new_cells_resized for the patch's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run 18
+     - Run 18's patch, new layout script
+     - Both fixes
+   * - cells added (of them by the repair)
+     - 268 (11)
+     - 276 (19)
+     - 257 (0)
+   * - cells moved
+     - 45
+     - 0
+     - 0
+   * - cells added + moved (at most 300)
+     - 313
+     - 276
+     - 257
+   * - cells resized, base (new cells)
+     - 350 (54)
+     - 333 (44)
+     - 10 (12)
+   * - cells removed
+     - 25
+     - 25
+     - 25
+   * - placed setup at SS (ps)
+     - -281.4
+     - -281.4
+     - -123.6
+   * - setup, layout's report after routing (ps)
+     - +0.3
+     - +0.4
+     - +1.0
+   * - hold, layout's report after routing (ps)
+     - +8.2
+     - +10.1
+     - +11.3
+   * - delay buffers for hold
+     - 5
+     - 0
+     - 0
+   * - ``saved_credits[1]`` clock at SS against its group's mean (ps)
+     - -120.7
+     - -10.2
+     - -9.4
+
+The middle column is run 18's patch laid by the new eco/apply.tcl on a copy
+of the build, and was not judged by the sign-off. The sign-off's figures of
+the last column follow (``signoff run signoff/resharder_slice_eco.toml --only
+frozen,slack,electrical``, [frozen] list refreshed by eco/frozen_except.py):
+
+::
+
+   PASS  frozen       7 of 7 items passed, 80 s
+           note: clock_tree: frozen.except allows 39 changes
+           note: placement: frozen.except allows 25 changes
+   PASS  electrical   13 of 13 items passed, 145 s
+   PASS  slack        42 of 42 items passed, 145 s
+   figures: period_ns=0.952 setup_slack_ns=0.01734 hold_slack_ns=0.009831
+
+The cell figures are those of the run's report.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure (sign-off)
+     - Run 18
+     - Both fixes, run 18's base
+   * - cells added, moved
+     - 268, 45
+     - 257, 0
+   * - cells resized, removed
+     - 350, 25
+     - 10, 25
+   * - setup slack, func SS (ps)
+     - +18.7
+     - +17.3
+   * - hold slack, FF (ps)
+     - +2.1
+     - +9.8 (``u_packer.g_row[7].g_slot[0].value_q[25]`` into row 6, a base path)
+
+The base slice reads +9.8 ps of hold at FF, so the revision is back at the
+base's margin. The goal of 300 cells added or moved is met, and its row in
+signoff/pending is removed. The sign-off's clocks check, whose report gave the 134.0 ps of
+skew in run 18, was not run on this layout. The clock arrivals above place
+every new register within 10 ps of its group's mean at SS.
+
 Open points
 -----------
 
-* The revision misses the goal of 300 cells added or moved (313 in run 18),
-  listed in signoff/pending.
-* Hold at FF is +2.1 ps in run 18, from ``saved_credits[1]``, which reaches
-  the output buffer's entries through new cones.
-* The new register ``saved_credits[1]`` joined clock leaf
-  ``clknet_leaf_8_core_clk`` beside a clock gate of the packer, whose pin
-  takes the clock ahead of the gated branch's buffers, so its clock arrives
-  at 364.8 to 365.9 ps at SS, about 123 ps before the slice's mean, and the
-  slice's clock skew in the sign-off's report rises from 23.8 to 134.0 ps.
-  The hold path of +2.1 ps starts at it. The ECO script joins a new register to
-  the clock net of the nearest sequential cell on the same clock root, and
-  it counts a clock gate as one; this is not mended in run 18.
+* The load threshold of four new pins, below which a new cell keeps the base
+  net that the finder chose, was set on run 18's slice and top only.
+* The new register's clock is reported, not checked: the layout stops only
+  when a new register's leaf drives no base register.
+* The whole sign-off, the bench and the own checks were not run on the
+  layout of this section.
 * Survivor 26 of the mutant draw changes no port by the lockstep simulation
   that the README describes; it is not proved.
