@@ -489,7 +489,14 @@ Open points
   net that the finder chose, was set on run 18's slice and top only.
 * The new register's clock is reported, not checked: the layout stops only
   when a new register's leaf drives no base register.
-* The whole sign-off, the bench and the own checks were not run on the
-  layout of this section.
+* The whole sign-off and the bench were not run on the layout of this
+  section. ``make THREADS=8 checks-slice-eco checks-top-eco`` passed (all
+  chains shift as listed, control outputs known after reset, skew and the
+  SLVT share within limits), and ``make checks-top-eco-bad-inputs`` failed
+  the base's chain lengths as it must. The flat timing of the top with four
+  such slices reads +11.3 ps of hold at FF, where run 18 read +2.4 ps, and
+  +4.6 ps of setup at SS, where run 18 read +12.5 ps. The worst setup path
+  lies in each slice's sequencer (``covered_q[5]`` into ``class_id_q[9]``),
+  since the setup repair aims at zero slack and now widens fewer cells.
 * Survivor 26 of the mutant draw changes no port by the lockstep simulation
   that the README describes; it is not proved.
