@@ -43,6 +43,10 @@ write_verilog -remove_cells [concat [list $kit_tap_cell] $kit_fill_cells] [file 
 # extracted timing at both corners
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef [file join $build_dir repair.spef]
+# the timer keeps the routed SPEF and the repair's estimates until the new SPEF is read back
+foreach each $::env(CORNERS) {
+  read_spef -corner $each [file join $build_dir repair.spef]
+}
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports repair_setup.rpt]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > [file join $reports repair_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports repair_electrical.rpt]
