@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# one corner a session, since a view written with several loaded can take the slow clock to output at the fast corner
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  error "abstract: a timing view is written with one corner loaded, not $::env(CORNERS)"
+}
+
 # the view is written without port drivers, since the clock port's driver would count in every arc
 set ::timing_view 1
 set stage $::env(VIEW_STAGE)
