@@ -255,3 +255,4 @@ signoff-eco: signoff-base
 
 # functional ECOs on the routed databases
 include eco/eco.mk
+include flow/final_timing.mk
