@@ -372,3 +372,285 @@ scan paths of ``core_clk`` from +9.8 to +10.4 ps as that group's worst, so
 every port path of ``core_clk`` holds at least +10.4 ps; ``ring_in_data[3]``
 is the worst of ``ring_clk`` at +13.3 ps. The flat check's worst setup is
 now a slice's output buffer into ``flit_peer`` and ``flit_data`` at +21.9 ps.
+
+Correlation with the sign-off
+-----------------------------
+
+The flow's reports after routing read setup up to 31 ps below the sign-off's
+and hold up to 6 ps above it. They were compared with the sign-off on run 18's
+routed layouts of all four levels. Each step below changes one thing in a
+timing session on the level's final database, from the flow's own session to
+the sign-off's, so that every gap is measured alone. Setup is read at SS and
+hold at FF, in mode ``func``, in ps, as the worst of the level.
+
+.. list-table:: Steps from the flow's report to the sign-off
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Session
+   * - Flow report
+     - The figures that the last stage wrote (reports/repair_figures.txt,
+       reports/eco_figures.txt) in the session that routed the level.
+   * - Own session
+     - A new session of the router on final.odb with final.spef read at SS
+       and FF, as ``make tracker-slack`` reads it.
+   * - One corner
+     - SS alone for setup, FF alone for hold.
+   * - Parasitics first
+     - The SPEF read before the constraints, as the sign-off reads it.
+   * - Sign-off's extraction
+     - The sign-off's SPEF (parasitics/SS.spef) in place of final.spef.
+   * - Sign-off's constraints
+     - The sign-off's sequential Liberty copies, and the constraints without
+       the flow's changes for layout (``scan_en`` free, hold uncertainty at
+       the slices' clock pins).
+   * - Sign-off's timer
+     - OpenROAD on the sign-off's database, with all of the above.
+   * - Sign-off
+     - report.json of run 18.
+
+.. list-table:: ECO top (``resharder_eco``)
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Step
+     - Setup
+     - Hold
+     - Cause of the gap to the step above
+   * - Flow report
+     - +1.8
+     - +11.6
+     -
+   * - Own session
+     - +17.8
+     - +11.6
+     - parasitics of the report (below), +16.0
+   * - One corner
+     - +21.2
+     - +11.6
+     - the port budgets' reference register, +3.4
+   * - Parasitics first
+     - +21.2
+     - +11.6
+     -
+   * - Sign-off's extraction
+     - +18.4
+     - +11.5
+     - extraction, -2.8 on the worst path, +8 to +18 inside the top
+   * - Sign-off's constraints
+     - +18.4
+     - +11.5
+     -
+   * - Sign-off's timer
+     - +32.5
+     - +11.5
+     - reference register's clock at the output ports, +14.1
+   * - Sign-off
+     - +32.5
+     - +11.5
+     -
+
+.. list-table:: Base top (``resharder``)
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Step
+     - Setup
+     - Hold
+     - Cause of the gap to the step above
+   * - Flow report
+     - +18.2
+     - +11.6
+     -
+   * - Own session
+     - +18.2
+     - +11.6
+     -
+   * - One corner
+     - +23.2
+     - +11.6
+     - the port budgets' reference register, +5.0
+   * - Parasitics first
+     - +22.8
+     - +11.6
+     - the port budgets' reference register, -0.4
+   * - Sign-off's extraction
+     - +19.5
+     - +11.5
+     - extraction, -3.3
+   * - Sign-off's constraints
+     - +19.5
+     - +11.5
+     -
+   * - Sign-off's timer
+     - +32.9
+     - +11.5
+     - reference register's clock at the output ports, +13.4
+   * - Sign-off
+     - +32.9
+     - +11.5
+     -
+
+.. list-table:: ECO slice (``resharder_slice_eco``)
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Step
+     - Setup
+     - Hold
+     - Cause of the gap to the step above
+   * - Flow report
+     - +0.3
+     - +8.2
+     -
+   * - Own session
+     - +12.7
+     - +2.4
+     - parasitics of the report, +12.4 and -5.8
+   * - One corner, parasitics first
+     - +12.7
+     - +2.4
+     -
+   * - Sign-off's extraction
+     - +18.5
+     - +2.1
+     - extraction, +5.8 and -0.3
+   * - Sign-off's constraints
+     - +18.5
+     - +2.1
+     -
+   * - Sign-off's timer
+     - +18.7
+     - +2.1
+     - cell delays, +0.2
+   * - Sign-off
+     - +18.7
+     - +2.1
+     -
+
+.. list-table:: Base slice (``resharder_slice``)
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Step
+     - Setup
+     - Hold
+     - Cause of the gap to the step above
+   * - Flow report
+     - +32.1
+     - +11.4
+     -
+   * - Own session
+     - +32.1
+     - +11.3
+     - parasitics of the report, -0.1
+   * - One corner, parasitics first
+     - +32.1
+     - +11.3
+     -
+   * - Sign-off's extraction
+     - +39.4
+     - +9.8
+     - extraction, +7.3 and -1.5
+   * - Sign-off's constraints
+     - +39.4
+     - +9.8
+     -
+   * - Sign-off's timer
+     - +43.5
+     - +9.8
+     - cell delays, +4.1
+   * - Sign-off
+     - +43.5
+     - +9.8
+     -
+
+The causes, largest first:
+
+* Parasitics of the report. The router's session keeps the parasitics it
+  has until a written SPEF is read back. The reports after routing, repair
+  and ECO therefore read the global routes' estimates, or the base's SPEF with
+  the ECO's estimates on the changed nets, and not the extraction written
+  just before. On the ECO top the report's worst path,
+  ``u_tracker.head_credits[1]`` into descriptor queue 3, read +1.8 ps, and
+  +30.3 ps or more on the written SPEF. On the ECO slice the report read
+  hold 5.8 ps better than the SPEF does, at +8.2 where the sign-off reads
+  +2.1. The stages now read their written SPEF back at each corner before
+  they report.
+* Reference register of the port budgets. ``at_mean_arrival`` takes the
+  register nearest the mean clock arrival at every corner loaded, so a
+  session with SS and FF can pick another register than SS alone. The
+  slices' flit outputs at the top read 3 to 11 ps worse with both corners
+  (``flit0_data[174]`` of the ECO top +24.1 against +35.0).
+* Timer. With the same database, SPEF, Liberty and constraints, the router
+  times an output whose budget counts from a reference register against that
+  register's early clock arrival, derated by 0.95, with a reconvergence
+  credit. OpenROAD takes its late arrival without derate. ``flit0_data[174]``
+  of the ECO top reads +18.4 in the router and +83.4 in OpenROAD. The slices'
+  flit outputs are the worst paths of both tops in the router, so the tops'
+  worst setup reads 13 to 14 ps lower there. In the router's own session on
+  the base top, 49 endpoints lie under the 25 ps that the top's repair aims
+  at, 48 of them flit outputs, and the sign-off reads none under +32.9 ps.
+  Inside the slice one cell on the worst path differs (``_55286_``, an
+  SLVT OA332x1): 42.2 ps in the router and 38.2 in OpenROAD.
+* Extraction. The router's extractor gives the ECO top 7.4% more
+  capacitance than the sign-off's, which extracts with the kit's via figures
+  (45,679 against 42,525 fF over 36,834 nets, and 1.6% less resistance).
+  Setup inside the levels reads 6 to 18 ps worse, and hold reads better by
+  1.5 ps in the slice and 0.3 ps in the ECO slice, so the flow's hold figure
+  is the optimistic one.
+* The sign-off's Liberty copies, its constraints without the flow's changes
+  and the order of SPEF and constraints moved no worst figure by more than
+  0.4 ps.
+
+Each level now also gets a final timing report, made by ``make slice``,
+``make top`` and the ECO targets: the open tool extracts the final DEF as the
+hand-off does, with the kit's via figures, and times it one corner a session
+with the SPEF read before the constraints. Its figures in
+reports/final_SS.txt and reports/final_FF.txt equal the sign-off's on all four
+levels of run 18:
+
+.. list-table:: Final timing report against the sign-off, run 18
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Setup, report
+     - Setup, sign-off
+     - Hold, report
+     - Hold, sign-off
+   * - Base slice
+     - +43.5
+     - +43.5
+     - +9.8
+     - +9.8
+   * - Base top
+     - +32.9
+     - +32.9
+     - +11.5
+     - +11.5
+   * - ECO slice
+     - +18.7
+     - +18.7
+     - +2.1
+     - +2.1
+   * - ECO top
+     - +32.5
+     - +32.5
+     - +11.5
+     - +11.5
+
+With the SPEF read back, the stages' own reports of run 18 now read +32.1
+and +11.3 ps (base slice) and +17.8 and +11.6 ps (ECO top), and the
+layouts made again with the changed scripts are those of run 18, DEF for DEF.
+The ECO slice's stage was not run again.
+
+What stays open: the repair on the routed database, the ECO's repair and
+their reports still time with the router's extraction and timer and with SS
+and FF in one session. At the tops the repair aims its 25 ps at a reading
+that is 13 to 14 ps below the sign-off's on the worst path and up to 65 ps
+below on the flit outputs, and that margin was not set again on the final
+timing report. The flow's hold figure in the slices is 0.3 to 1.5 ps above
+the sign-off's, and only the final timing report reads it as the sign-off
+does.

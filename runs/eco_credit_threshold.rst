@@ -379,8 +379,9 @@ layout's change list and the patch.
 The layout's own report and ``make tracker-slack`` disagree on the ECO's
 worst setup path. Both read the router's extraction at SS, but the first is
 taken in the session that routed the change and the second reads the written
-SPEF in a new session. The difference was not traced. The sign-off's figures
-follow.
+SPEF in a new session. The first read the base's SPEF with estimates on the
+changed nets, as Closure of the base, Correlation with the sign-off traces.
+The sign-off's figures follow.
 
 .. image:: eco_credit_threshold_area.png
    :width: 600px
@@ -464,9 +465,10 @@ Open points
 * The top's revision signs off OPEN in run 18, with the bench goals listed
   and its levels item open while the ECO slice is OPEN. Frozen, equiv,
   slack and the own checks pass.
-* The layout's own report after routing reads +1.8 ps of setup, where a new
+* The layout's own report after routing read +1.8 ps of setup, where a new
   session on the written SPEF reads +17.8 ps and the sign-off +32.5 ps. The
-  difference was not traced.
+  steps are traced in Closure of the base, Correlation with the sign-off, and
+  the report now reads +17.8 ps.
 * 1,077 sinks are taken as the base's by the finder's proof and rest on the
   sign-off's equiv, which passes.
 * A search for equal nets over the whole top still does not end in useful
