@@ -53,6 +53,7 @@ module resharder_slice (
   logic        write_geometry_drop;
   logic [8:0]  write_geometry_length;
   logic [6:0]  write_geometry_beats;
+  logic [7:0]  write_geometry_plane;
   logic        write_geometry_take;
   logic        read_geometry_valid;
   logic        read_geometry_drop;
@@ -91,37 +92,35 @@ module resharder_slice (
   logic [7:0] descriptor_length;
   logic [7:0] descriptor_plane;
   logic [2:0] descriptor_plane_rows;
+  logic [1:0] descriptor_turn;
+  logic       descriptor_aligned;
 
   logic            op_valid;
-  logic            op_narrow;
   logic            op_flush;
   logic [7:0][2:0] op_lane_bank;
   logic [5:0]      op_position;
-  logic [3:0]      op_count;
   logic            op_end;
   logic [6:0]      op_peer;
   logic            op_first;
   logic [7:0]      op_member;
-  logic            op_unit3;
+  logic [1:0]      op_unit;
   logic [3:0]      op_items;
 
   logic             bank_valid;
-  logic             bank_narrow;
   logic             bank_flush;
   logic [5:0]       bank_position;
-  logic [3:0]       bank_count;
   logic             bank_end;
   logic [6:0]       bank_peer;
   logic             bank_first;
   logic [7:0]       bank_member;
-  logic             bank_unit3;
+  logic [1:0]       bank_unit;
   logic [3:0]       bank_items;
   logic [7:0][63:0] read_data;
 
   logic             merge_valid;
   logic [7:0][63:0] merge_data;
   logic [5:0]       merge_base;
-  logic [2:0]       merge_low;
+  logic [2:0]       merge_shift;
   logic [3:0]       merge_high;
   logic             merge_end;
   logic [6:0]       merge_peer;
@@ -210,6 +209,7 @@ module resharder_slice (
     .write_geometry_drop(write_geometry_drop),
     .write_geometry_length(write_geometry_length),
     .write_geometry_beats(write_geometry_beats),
+    .write_geometry_plane(write_geometry_plane),
     .write_geometry_take(write_geometry_take),
     .read_geometry_valid(read_geometry_valid),
     .read_geometry_drop(read_geometry_drop),
@@ -247,6 +247,7 @@ module resharder_slice (
     .geometry_drop(write_geometry_drop),
     .geometry_length(write_geometry_length),
     .geometry_beats(write_geometry_beats),
+    .geometry_plane(write_geometry_plane),
     .geometry_take(write_geometry_take),
     .bank_write_enable(bank_write_enable),
     .bank_write_address(bank_write_address),
@@ -303,7 +304,9 @@ module resharder_slice (
     .descriptor_drop(descriptor_drop),
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
-    .descriptor_plane_rows(descriptor_plane_rows)
+    .descriptor_plane_rows(descriptor_plane_rows),
+    .descriptor_turn(descriptor_turn),
+    .descriptor_aligned(descriptor_aligned)
   );
 
   slice_sequencer u_sequencer (
@@ -323,6 +326,8 @@ module resharder_slice (
     .descriptor_length(descriptor_length),
     .descriptor_plane(descriptor_plane),
     .descriptor_plane_rows(descriptor_plane_rows),
+    .descriptor_turn(descriptor_turn),
+    .descriptor_aligned(descriptor_aligned),
     .tile_parity(tile_parity),
     .tile_complete(tile_complete),
     .write_tile(write_tile),
@@ -333,16 +338,14 @@ module resharder_slice (
     .bank_read_enable(bank_read_enable),
     .bank_read_address(bank_read_address),
     .op_valid(op_valid),
-    .op_narrow(op_narrow),
     .op_flush(op_flush),
     .op_lane_bank(op_lane_bank),
     .op_position(op_position),
-    .op_count(op_count),
     .op_end(op_end),
     .op_peer(op_peer),
     .op_first(op_first),
     .op_member(op_member),
-    .op_unit3(op_unit3),
+    .op_unit(op_unit),
     .op_items(op_items)
   );
 
@@ -352,27 +355,23 @@ module resharder_slice (
     .scan_en(scan_en),
     .bank_read_data(bank_read_data),
     .op_valid(op_valid),
-    .op_narrow(op_narrow),
     .op_flush(op_flush),
     .op_lane_bank(op_lane_bank),
     .op_position(op_position),
-    .op_count(op_count),
     .op_end(op_end),
     .op_peer(op_peer),
     .op_first(op_first),
     .op_member(op_member),
-    .op_unit3(op_unit3),
+    .op_unit(op_unit),
     .op_items(op_items),
     .bank_valid(bank_valid),
-    .bank_narrow(bank_narrow),
     .bank_flush(bank_flush),
     .bank_position(bank_position),
-    .bank_count(bank_count),
     .bank_end(bank_end),
     .bank_peer(bank_peer),
     .bank_first(bank_first),
     .bank_member(bank_member),
-    .bank_unit3(bank_unit3),
+    .bank_unit(bank_unit),
     .bank_items(bank_items),
     .read_data(read_data)
   );
@@ -382,21 +381,19 @@ module resharder_slice (
     .reset_n(logic_reset_n),
     .scan_en(scan_en),
     .bank_valid(bank_valid),
-    .bank_narrow(bank_narrow),
     .bank_flush(bank_flush),
     .bank_position(bank_position),
-    .bank_count(bank_count),
     .bank_end(bank_end),
     .bank_peer(bank_peer),
     .bank_first(bank_first),
     .bank_member(bank_member),
-    .bank_unit3(bank_unit3),
+    .bank_unit(bank_unit),
     .bank_items(bank_items),
     .read_data(read_data),
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
-    .merge_low(merge_low),
+    .merge_shift(merge_shift),
     .merge_high(merge_high),
     .merge_end(merge_end),
     .merge_peer(merge_peer)
@@ -409,7 +406,8 @@ module resharder_slice (
     .merge_valid(merge_valid),
     .merge_data(merge_data),
     .merge_base(merge_base),
-    .merge_low(merge_low),
+    .merge_shift(merge_shift),
+    .merge_low(3'd0),
     .merge_high(merge_high),
     .merge_end(merge_end),
     .merge_peer(merge_peer),
