@@ -1,8 +1,8 @@
 diff --git a/rtl/slice/resharder_slice.sv b/rtl/slice/resharder_slice.sv
-index 9b9c20b..0cf5b5c 100644
+index c81d2c3..c8caae5 100644
 --- a/rtl/slice/resharder_slice.sv
 +++ b/rtl/slice/resharder_slice.sv
-@@ -127,6 +127,8 @@ module resharder_slice (
+@@ -126,6 +126,8 @@ module resharder_slice (
    logic [6:0]       merge_peer;
  
    logic         row_free;
@@ -11,7 +11,7 @@ index 9b9c20b..0cf5b5c 100644
    logic         out_beat_valid;
    logic         out_beat_ready;
    logic [255:0] out_beat_data;
-@@ -195,7 +197,8 @@ module resharder_slice (
+@@ -194,7 +196,8 @@ module resharder_slice (
      .reg_write_bit(reg_write_data[0]),
      .reg_read_data(reg_read_data),
      .length_error(length_error),
@@ -21,7 +21,7 @@ index 9b9c20b..0cf5b5c 100644
    );
  
    // write side
-@@ -330,6 +333,8 @@ module resharder_slice (
+@@ -335,6 +338,8 @@ module resharder_slice (
      .release_valid(release_valid),
      .release_tile(release_tile),
      .row_free(row_free),
@@ -30,7 +30,7 @@ index 9b9c20b..0cf5b5c 100644
      .bank_read_enable(bank_read_enable),
      .bank_read_address(bank_read_address),
      .op_valid(op_valid),
-@@ -413,6 +418,7 @@ module resharder_slice (
+@@ -411,6 +416,7 @@ module resharder_slice (
      .merge_high(merge_high),
      .merge_end(merge_end),
      .merge_peer(merge_peer),
@@ -39,10 +39,10 @@ index 9b9c20b..0cf5b5c 100644
      .beat_ready(out_beat_ready),
      .beat_data(out_beat_data),
 diff --git a/rtl/slice/slice_packer.sv b/rtl/slice/slice_packer.sv
-index 287e734..a101e95 100644
+index 5daa18e..8cfbd95 100644
 --- a/rtl/slice/slice_packer.sv
 +++ b/rtl/slice/slice_packer.sv
-@@ -9,6 +9,7 @@ module slice_packer (
+@@ -10,6 +10,7 @@ module slice_packer (
    input  logic [3:0]       merge_high,
    input  logic             merge_end,
    input  logic [6:0]       merge_peer,
@@ -50,7 +50,7 @@ index 287e734..a101e95 100644
    output logic             beat_valid,
    input  logic             beat_ready,
    output logic [255:0]     beat_data,
-@@ -165,7 +166,7 @@ module slice_packer (
+@@ -167,7 +168,7 @@ module slice_packer (
    assign beat_valid = read_half_q ? closed : (half_ready | closed);
    assign beat_bytes = read_half_q ? {chunks, 3'b000} : 7'd0;
    assign beat_last = read_half_q;
@@ -108,10 +108,10 @@ index 935624a..4817aa1 100644
      endcase
    end
 diff --git a/rtl/slice/slice_sequencer.sv b/rtl/slice/slice_sequencer.sv
-index 41d04a9..203413b 100644
+index 25a2a60..e89e9a3 100644
 --- a/rtl/slice/slice_sequencer.sv
 +++ b/rtl/slice/slice_sequencer.sv
-@@ -22,6 +22,8 @@ module slice_sequencer (
+@@ -24,6 +24,8 @@ module slice_sequencer (
    output logic            release_valid,
    output logic            release_tile,
    input  logic            row_free,
@@ -120,141 +120,173 @@ index 41d04a9..203413b 100644
    output logic [7:0]      bank_read_enable,
    output logic [7:0][5:0] bank_read_address,
    output logic            op_valid,
-@@ -167,6 +169,26 @@ module slice_sequencer (
-   logic [7:0][2:0] lane_b;
-   logic [7:0]      lane_used;
+@@ -205,6 +207,7 @@ module slice_sequencer (
+   logic [7:0] segment_chunk_q;
+   logic       walk_tile_q;
+   logic [1:0] walk_parity_q;
++  logic       gap_q;
+ 
+   logic       narrow;
+   logic [3:0] items;
+@@ -242,6 +245,7 @@ module slice_sequencer (
+   logic                 plan_tile_q;
+   logic                 plan_parity_q;
+   logic [6:0]           plan_peer_q;
++  logic                 plan_gap_q;
+   logic                 plan_free;
+   logic [7:0]           plan_mask;
+   logic [4:0]           end_line;
+@@ -289,6 +293,24 @@ module slice_sequencer (
+   logic [7:0][2:0]      lane_bank;
+   logic [7:0]           lane_used;
  
 +  // flit merge
-+  logic       join_q;
-+  logic [2:0] start_q;
-+  logic       extra_q;
-+  logic [2:0] end_slot;
-+  logic [2:0] end_row;
-+  logic       end_op;
-+  logic       saved;
-+  logic       base_extra;
-+  logic [1:0] end_extra;
-+  logic       next_tile;
-+  logic       next_ready;
-+  logic       later;
-+  logic       join_now;
-+  logic [5:0] position_next;
-+  logic [5:0] advanced;
++  logic                 join_q;
++  logic [2:0]           start_q;
++  logic                 extra_q;
++  logic                 decide;
++  logic                 next_read;
++  logic [6:0]           next_peer;
++  logic                 next_tile;
++  logic                 next_parity;
++  logic                 next_ready;
++  logic                 saved;
++  logic                 base_extra;
++  logic                 join_now;
++  logic [2:0]           end_row;
 +  logic [ROWS-1:0][1:0] row_extra_q;
-+  logic [2:0] out_row_q;
-+  logic [2:0] out_row_next;
++  logic [2:0]           out_row_q;
++  logic [2:0]           out_row_next;
 +
    // op register
-   logic       op_valid_q;
-   logic       op_release_q;
-@@ -196,6 +218,9 @@ module slice_sequencer (
-   logic [6:0] op_peer_q;
-   logic       op_first_q;
-   logic [3:0] op_items_q;
-+  logic       op_saved_q;
-+  logic [2:0] op_saved_row_q;
-+  logic [1:0] op_saved_credits_q;
-   logic       op_free;
+   logic                 op_valid_q;
+   logic                 op_release_q;
+@@ -311,6 +333,7 @@ module slice_sequencer (
+   logic [7:0]           op_member_q;
+   logic [1:0]           op_unit_q;
+   logic [3:0]           op_items_q;
++  logic [1:0]           op_saved_q;
+   logic                 op_free;
  
    // lane register
-@@ -219,6 +244,9 @@ module slice_sequencer (
+@@ -332,6 +355,7 @@ module slice_sequencer (
    logic [7:0]      lane_member_q;
-   logic            lane_unit3_q;
+   logic [1:0]      lane_unit_q;
    logic [3:0]      lane_items_q;
-+  logic            lane_saved_q;
-+  logic [2:0]      lane_saved_row_q;
-+  logic [1:0]      lane_saved_credits_q;
++  logic [1:0]      lane_saved_q;
    logic            lane_load;
  
    logic            issue;
-@@ -272,8 +300,30 @@ module slice_sequencer (
- 
-   assign final_op = narrow ? (group_done & last_outer & last_plane) : (last_inner & last_outer & last_plane);
- 
-+  // merge into the next sub-block
-+  // a sub-block that began inside an open flit and ends at or past its own start slot saves a flit,
-+  // and that credit rides on the flit of its last chunk
-+  assign end_op = narrow ? (last_outer & last_plane) : final_op;
-+  assign end_slot = offset + (narrow ? group_chunks[2:0] : count[2:0]) - 3'd1;
-+  // row of the last chunk, right at the read that reserves the sub-block's or the narrow group's rows
-+  assign end_row = position_q[5:3] + {1'b0, need} - {2'b00, offset == 3'd0};
-+  assign saved = (start_q != 3'd0) & (end_slot >= start_q);
-+  assign base_extra = (need == 2'd0) & extra_q;
-+  assign end_extra = {base_extra & saved, base_extra ^ saved};
-+
-+  assign next_tile = walk_tile_q ^ walk_last_q;
-+  assign next_ready = descriptor_valid & ~descriptor_drop & (descriptor_peer == walk_peer_q) &
-+                      tile_complete[next_tile] & (tile_parity[next_tile] != walk_parity_q[next_tile]);
-+
-+  // a narrow group's ends are decided at its first read, since its last chunk can leave before its final op
-+  // a sub-block that finds an extra credit in its row opened no row, so it saves one too and brings the row to 3
-+  assign later = narrow & ((covered_q != 8'd0) | flushing_q);
-+  assign join_now = later ? join_q : (merge_enable & next_ready & ~base_extra);
-+
-+  // a merged sub-block that ends inside a row leaves the position after its last chunk
-+  assign position_next = (final_op && join_now && advanced[2:0] != 3'd0) ? advanced : position_after;
-+
-   always_comb begin
--    logic [5:0] advanced;
-     if (!narrow) begin
-       advanced = position_q + 6'(count);
-     end else if (group_done) begin
-@@ -339,6 +389,9 @@ module slice_sequencer (
+@@ -369,7 +393,13 @@ module slice_sequencer (
+       walk_valid_q <= 1'b0;
        walk_tile_q <= 1'b0;
        walk_parity_q <= 2'b00;
-       position_q <= 6'd0;
++      gap_q <= 1'b0;
+     end else begin
++      if (emit) begin
++        gap_q <= 1'b0;
++      end else if (walk_valid_q && walk_drop_q && !walk_last_q) begin
++        gap_q <= 1'b1;
++      end
+       if (finish && walk_last_q) begin
+         walk_tile_q <= ~walk_tile_q;
+         walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
+@@ -593,6 +623,7 @@ module slice_sequencer (
+       plan_tile_q <= walk_tile_q;
+       plan_parity_q <= walk_parity_q[walk_tile_q];
+       plan_peer_q <= walk_peer_q;
++      plan_gap_q <= gap_q;
+     end
+   end
+ 
+@@ -703,13 +734,55 @@ module slice_sequencer (
+   always_comb begin
+     logic [5:0] advanced;
+     advanced = position_q + 6'(group_total_q);
+-    if (group_end_q) begin
++    if (group_end_q && !join_now) begin
+       position_after = {advanced[5:3] + {2'b00, advanced[2:0] != 3'd0}, 3'b000};
+     end else begin
+       position_after = advanced;
+     end
+   end
+ 
++  // merge into the next sub-block
++  // the next sub-block is the plan register's group, else the walk's descriptor, else the intake's; a dropped
++  // descriptor that the walk skipped between the two forbids the merge
++  always_comb begin
++    if (plan_valid_q) begin
++      next_read = plan_forward_q & ~plan_gap_q;
++      next_peer = plan_peer_q;
++      next_tile = plan_tile_q;
++      next_parity = plan_parity_q;
++    end else begin
++      next_read = (walk_valid_q ? ~walk_drop_q : descriptor_valid & ~descriptor_drop) & ~gap_q;
++      next_peer = walk_valid_q ? walk_peer_q : descriptor_peer;
++      next_tile = walk_tile_q;
++      next_parity = walk_parity_q[walk_tile_q];
++    end
++  end
++
++  assign next_ready = next_read & (next_peer == group_peer_q) & tile_complete[next_tile] &
++                      (tile_parity[next_tile] != next_parity);
++
++  // decided at the first read of the sub-block's last group, which reserves the rows of its end
++  // a sub-block that began inside an open flit and ends at or past its start slot saves a flit; one that finds
++  // the row's second credit opened no row, so it saves one too, brings the row to 3 and closes it
++  assign decide = first_q & group_end_q;
++  assign saved = (start_q != 3'd0) & (offset + group_total_q[2:0] - 3'd1 >= start_q);
++  assign base_extra = (need == 2'd0) & extra_q;
++  assign join_now = first_q ? (merge_enable & next_ready & ~base_extra) : join_q;
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
 +      join_q <= 1'b0;
 +      start_q <= 3'd0;
 +      extra_q <= 1'b0;
-       flushing_q <= 1'b0;
-       covered_q <= 8'd0;
-     end else begin
-@@ -347,7 +400,12 @@ module slice_sequencer (
-         walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
-       end
-       if (step) begin
--        position_q <= position_after;
-+        position_q <= position_next;
-+        join_q <= join_now;
-+        extra_q <= final_op ? end_extra[0] : base_extra;
-+        if (final_op) begin
-+          start_q <= position_next[2:0];
-+        end
-       end
-       if (descriptor_take) begin
-         walk_valid_q <= descriptor_valid;
-@@ -546,10 +604,13 @@ module slice_sequencer (
-       op_member_q <= make_release ? 8'd0 : member;
-       op_need_q <= make_release ? 2'd0 : need;
++    end else if (step) begin
++      join_q <= join_now;
++      extra_q <= decide ? (saved & ~base_extra) : base_extra;
++      if (group_done && group_end_q) begin
++        start_q <= position_after[2:0];
++      end
++    end
++  end
++
+   // lanes of the read: a unit of one chunk keeps its own lane, wider units follow in run order
+   always_comb begin
+     logic [7:0][1:0] rank;
+@@ -780,12 +853,13 @@ module slice_sequencer (
+       op_flush_q <= flushing_q;
+       op_need_q <= need;
        op_position_q <= position_q;
--      op_end_q <= narrow ? (last_outer & last_plane) : final_op;
-+      op_end_q <= end_op & ~join_now;
-       op_peer_q <= walk_peer_q;
-       op_first_q <= covered_q == 8'd0;
-       op_items_q <= items;
-+      op_saved_q <= end_op & ~later & ~make_release;
-+      op_saved_row_q <= end_row;
-+      op_saved_credits_q <= end_extra;
+-      op_end_q <= group_end_q;
++      op_end_q <= group_end_q & ~join_now;
+       op_peer_q <= group_peer_q;
+       op_first_q <= first_q;
+       op_member_q <= member_q;
+       op_unit_q <= group_unit_q;
+       op_items_q <= group_items_q;
++      op_saved_q <= (decide & saved) ? {base_extra, ~base_extra} : 2'd0;
      end
    end
  
-@@ -600,6 +661,9 @@ module slice_sequencer (
+@@ -827,6 +901,7 @@ module slice_sequencer (
        lane_member_q <= op_member_q;
-       lane_unit3_q <= op_unit3_q;
+       lane_unit_q <= op_unit_q;
        lane_items_q <= op_items_q;
 +      lane_saved_q <= op_saved_q;
-+      lane_saved_row_q <= op_saved_row_q;
-+      lane_saved_credits_q <= op_saved_credits_q;
      end
    end
  
-@@ -639,6 +703,28 @@ module slice_sequencer (
+@@ -859,6 +934,29 @@ module slice_sequencer (
      end
    end
  
-+  // saved credits of each packer row, sent for the row the packer is sending
-+  // the row's count is written at the issue of its end read, which is at least four edges before the
-+  // row can close, and the register follows the table a cycle later
++  // saved credits of each packer row, sent for the row that the packer is sending
++  // a row's count is written at the issue of the read that reserves it, at least four edges before the row can
++  // close, and the output register follows the table a cycle later
++  assign end_row = lane_position_q[5:3] + {1'b0, lane_need_q} - {2'b00, lane_position_q[2:0] == 3'd0};
 +  assign out_row_next = row_free ? out_row_q + 3'd1 : out_row_q;
 +
 +  always_ff @(posedge clk) begin
@@ -266,8 +298,8 @@ index 41d04a9..203413b 100644
 +      if (row_free) begin
 +        row_extra_q[out_row_q] <= 2'd0;
 +      end
-+      if (issue && lane_saved_q) begin
-+        row_extra_q[lane_saved_row_q] <= lane_saved_credits_q;
++      if (issue && lane_saved_q != 2'd0) begin
++        row_extra_q[end_row] <= lane_saved_q;
 +      end
 +      out_row_q <= out_row_next;
 +      saved_credits <= row_extra_q[out_row_next];
