@@ -1,5 +1,5 @@
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index 7b96c7f..feed07f 100644
+index 24faf97..e1beca8 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -21,6 +21,7 @@ module resharder_tb;
@@ -10,7 +10,7 @@ index 7b96c7f..feed07f 100644
    localparam int ADDRESS_FLITS = 16'h0002;
  
    localparam int COMMAND_LEAD = 13;
-@@ -196,6 +197,7 @@ module resharder_tb;
+@@ -198,6 +199,7 @@ module resharder_tb;
    int latency_max;
    int latency_count;
    bit latency_on;
@@ -18,7 +18,7 @@ index 7b96c7f..feed07f 100644
    longint sub_block_start[4];
    bit sub_block_stalled[4];
    int unsigned paced_sub_blocks;
-@@ -443,6 +445,8 @@ module resharder_tb;
+@@ -455,6 +457,8 @@ module resharder_tb;
        granted[flit.peer] -= flit_credits[s];
        if (granted[flit.peer] < 0)
          fail($sformatf("slice %0d: flit to peer %0d beyond the credits granted", s, flit.peer));
@@ -27,7 +27,7 @@ index 7b96c7f..feed07f 100644
      end
      // time only blocks that streamed without a pause, because a pause in the last lines can send the first flit before the last beat
      if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
-@@ -878,6 +882,8 @@ module resharder_tb;
+@@ -902,6 +906,8 @@ module resharder_tb;
        return 32'h001f_1f1f;
      if (address >= ADDRESS_CUT && address < ADDRESS_CUT + 48)
        return 32'h0000_ffff;
@@ -36,7 +36,7 @@ index 7b96c7f..feed07f 100644
      return 0;
    endfunction
  
-@@ -888,6 +894,8 @@ module resharder_tb;
+@@ -912,6 +918,8 @@ module resharder_tb;
      end
      if (node == 0 && address == ADDRESS_STATUS)
        model.status &= ~value[4:0];
@@ -45,7 +45,7 @@ index 7b96c7f..feed07f 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -974,6 +982,9 @@ module resharder_tb;
+@@ -998,6 +1006,9 @@ module resharder_tb;
        shadow[address] = 0;
        shadow_known[address] = 1;
      end
@@ -55,7 +55,7 @@ index 7b96c7f..feed07f 100644
      registers_settled = 0;
      window_start.push_back(ring_cycle);
      window_end.push_back(64'h7fff_ffff_ffff);
-@@ -1263,6 +1274,7 @@ module resharder_tb;
+@@ -1363,6 +1374,7 @@ module resharder_tb;
    endfunction
  
    `include "resharder_tb_tests.svh"
@@ -63,7 +63,7 @@ index 7b96c7f..feed07f 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1308,6 +1320,7 @@ module resharder_tb;
+@@ -1408,6 +1420,7 @@ module resharder_tb;
      latency_on = 0;
      latency_max = 0;
      latency_count = 0;
@@ -71,7 +71,7 @@ index 7b96c7f..feed07f 100644
      paced_sub_blocks = 0;
      run_latency_max = 0;
      run_latency_measured = 0;
-@@ -1360,7 +1373,8 @@ module resharder_tb;
+@@ -1465,7 +1478,8 @@ module resharder_tb;
        ;
      random = new(seed);
      model = new(NUM_PEERS);
@@ -81,7 +81,7 @@ index 7b96c7f..feed07f 100644
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1446,5 +1460,13 @@ module resharder_tb;
+@@ -1551,5 +1565,13 @@ module resharder_tb;
      end
    end
  

@@ -110,7 +110,7 @@ index 8bcf409..84193e5 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index feed07f..8c01c0b 100644
+index e1beca8..3f50e83 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -22,6 +22,7 @@ module resharder_tb;
@@ -121,7 +121,7 @@ index feed07f..8c01c0b 100644
    localparam int ADDRESS_FLITS = 16'h0002;
  
    localparam int COMMAND_LEAD = 13;
-@@ -198,6 +199,16 @@ module resharder_tb;
+@@ -200,6 +201,16 @@ module resharder_tb;
    int latency_count;
    bit latency_on;
    bit credit_reserve;
@@ -138,7 +138,7 @@ index feed07f..8c01c0b 100644
    longint sub_block_start[4];
    bit sub_block_stalled[4];
    int unsigned paced_sub_blocks;
-@@ -432,6 +443,10 @@ module resharder_tb;
+@@ -441,6 +452,10 @@ module resharder_tb;
      flits_taken[s]++;
      if (flit_peer[s] !== nic_first_peer[s])
        fail($sformatf("slice %0d: peer %0d on the second beat, %0d on the first", s, flit_peer[s], nic_first_peer[s]));
@@ -149,7 +149,7 @@ index feed07f..8c01c0b 100644
      if (model.expected[s].size() == 0) begin
        fail($sformatf("slice %0d: flit to peer %0d that no command asked for", s, flit_peer[s]));
        return;
-@@ -896,6 +911,8 @@ module resharder_tb;
+@@ -920,6 +935,8 @@ module resharder_tb;
        model.status &= ~value[4:0];
      if (node == 0 && address == ADDRESS_CONTROL)
        credit_reserve = value[0];
@@ -158,7 +158,7 @@ index feed07f..8c01c0b 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -939,9 +956,13 @@ module resharder_tb;
+@@ -963,9 +980,13 @@ module resharder_tb;
        return registers_settled && model.length_error_known[node-1];
      end
      if (address == ADDRESS_FLITS) begin
@@ -173,7 +173,7 @@ index feed07f..8c01c0b 100644
      return 1;
    endfunction
  
-@@ -960,6 +981,7 @@ module resharder_tb;
+@@ -984,6 +1005,7 @@ module resharder_tb;
        block_index[s] = 0;
        block_refresh[s] = 1;
        nic_have_first[s] = 0;
@@ -181,7 +181,7 @@ index feed07f..8c01c0b 100644
      end
      model.core_reset();
      foreach (keep[i]) begin
-@@ -1275,6 +1297,7 @@ module resharder_tb;
+@@ -1375,6 +1397,7 @@ module resharder_tb;
  
    `include "resharder_tb_tests.svh"
    `include "resharder_tb_credit.svh"
@@ -189,7 +189,7 @@ index feed07f..8c01c0b 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1332,6 +1355,7 @@ module resharder_tb;
+@@ -1437,6 +1460,7 @@ module resharder_tb;
      command_waits = 0;
      commands_before_wait = 0;
      for (int s = 0; s < 4; s++) begin
@@ -197,7 +197,7 @@ index feed07f..8c01c0b 100644
        act_tvalid[s] = 0;
        act_tdata[s] = 0;
        act_tlast[s] = 0;
-@@ -1374,7 +1398,7 @@ module resharder_tb;
+@@ -1479,7 +1503,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
@@ -206,7 +206,7 @@ index feed07f..8c01c0b 100644
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1468,5 +1492,13 @@ module resharder_tb;
+@@ -1573,5 +1597,13 @@ module resharder_tb;
      end
    end
  
@@ -222,10 +222,10 @@ index feed07f..8c01c0b 100644
  endmodule
 diff --git a/tb/resharder_tb_merge.svh b/tb/resharder_tb_merge.svh
 new file mode 100644
-index 0000000..675e34f
+index 0000000..b8b77d8
 --- /dev/null
 +++ b/tb/resharder_tb_merge.svh
-@@ -0,0 +1,307 @@
+@@ -0,0 +1,310 @@
 +
 +  // flit merge revision
 +  function automatic void merge_reset(int s);
@@ -314,6 +314,9 @@ index 0000000..675e34f
 +      fail($sformatf("%s: %0d credits released against %0d reserved", where, credits_released[s], credits_reserved[s]));
 +    merge_bytes[s].push_back(flit_bytes[s]);
 +    merge_credits[s].push_back(flit_credits[s]);
++    count_output_beat(piece.block);
++    payload_edge[s].push_back(cycle);
++    payload_bytes[s].push_back(flit_bytes[s]);
 +    occupancy[piece.peer] += flit_credits[s];
 +    granted[piece.peer] -= flit_credits[s];
 +    if (granted[piece.peer] < 0)
