@@ -1380,24 +1380,30 @@ decided and every saved credit count stays 0, so the slice's ports behave as
 those of the base revision cycle for cycle.
 
 Where a sub-block's data starts is decided by the sequencer's flit position,
-the chunk of the packer's eight rows that the next read fills. At a
-sub-block's last read the base revision rounds the position up to the next
-row. A merge keeps the position after the sub-block's last chunk, so the next
-sub-block's first read fills the same row from that chunk on, and its row
-reservation (``need``) already counts only the rows it opens. The same
-decision clears the read's end mark, which the reorder passes to the packer
-with the last chunk, so the packer does not close the row. A row is then
-closed by its eighth chunk or by the end mark of a later sub-block. The
-packer's data path and row state are unchanged, and ``bytes`` follows from
-the row's last written chunk as before.
+the chunk of the packer's eight rows that the next group fills. When the
+sub-block's last group is done, the base revision rounds the position up to
+the next row. A merge keeps the position after the sub-block's last chunk, so
+the next sub-block's first group fills the same row from that chunk on, and
+its row reservation (``need``) already counts only the rows it opens. The same
+decision clears the end mark of every operation of the last group, reads and
+flush alike, and the reorder passes that mark to the packer with the group's
+last chunk, so the packer does not close the row. A row is then closed by its
+eighth chunk or by the end mark of a later sub-block. The packer's data path
+and row state are unchanged, and ``bytes`` follows from the row's last written
+chunk as before.
 
-The decision needs the next descriptor at the output of the descriptor
-intake, its peer equal to the walk's peer, ``drop`` at 0, and the tile of its
-block complete and bound to it. That tile is the walk's tile, or the other
-tile when the walk is at its block's last sub-block. For a narrow shape the
-end mark rides on every read of the last group, and the rows of that group
-are reserved at its first read, so the decision is taken at the group's first
-read and held in a register for the rest of the group.
+Every sub-block ends with a group, since a segment read is planned as a group
+that one read takes. The rows of the last group are reserved at its first
+read, so the decision is taken there and held in a register for the group's
+later reads and its flush. The next sub-block is the first one planned after
+the last group: the group in the plan register, or else the descriptor in the
+walk, or else the descriptor at the output of the descriptor intake. It must
+be a read (not the release of a dropped last descriptor), have the peer of the
+last group, ``drop`` at 0, and the tile of its block complete and bound to it.
+The walk skips a dropped descriptor that is not the last of its block without
+planning anything, so it keeps one bit from that skip to the next group it
+plans, and the plan register carries the bit. A set bit forbids the merge,
+because the dropped descriptor lies between the two sub-blocks.
 
 For the credits the sequencer keeps the chunk at which the current sub-block
 started (``s``, 0 unless it was merged) and one bit that says whether the
@@ -1405,14 +1411,13 @@ open row already carries a second credit. A read that opens a row clears the
 bit. A sub-block saves a flit when ``s > 0`` and its last chunk lies at
 ``e >= s`` of its last row. A sub-block that finds the bit set has opened no
 row since it began inside that row, so it saves a flit and brings the row to
-3 credits, and the bit alone therefore forbids the merge. The read that
-reserves the rows of the sub-block's end (its last read, or the first read of
-a narrow last group) carries the row's saved credits (0 to 2) and the row of
-the last chunk through the op and lane registers. At its issue the sequencer
-writes them into a table of two bits for each packer row. A second pointer
-follows the packer's output row by ``row_free``, clears each row's entry as
-the row is freed, and registers the entry of the row being sent, which the
-packer adds to the 1 of ``credits`` on the second beat. A row's entry is
-written at least four edges before the row can close, since the data takes
-that long from issue to the packer, and the register follows the table one
-edge later.
+3 credits, and the bit alone therefore forbids the merge. The first read of
+the last group carries the row's saved credits (0 to 2) through the op and
+lane registers. At its issue the sequencer forms the row of the last chunk
+from the read's position and ``need``, and writes a count other than 0 into a
+table of two bits for each packer row. A second pointer follows the packer's
+output row by ``row_free``, clears each row's entry as the row is freed, and
+registers the entry of the row being sent, which the packer adds to the 1 of
+``credits`` on the second beat. A row's entry is written at least four edges
+before the row can close, since the data takes that long from issue to the
+packer, and the register follows the table one edge later.
