@@ -108,7 +108,7 @@ index 935624a..4817aa1 100644
      endcase
    end
 diff --git a/rtl/slice/slice_sequencer.sv b/rtl/slice/slice_sequencer.sv
-index 25a2a60..e89e9a3 100644
+index 25a2a60..26d56f7 100644
 --- a/rtl/slice/slice_sequencer.sv
 +++ b/rtl/slice/slice_sequencer.sv
 @@ -24,6 +24,8 @@ module slice_sequencer (
@@ -136,7 +136,13 @@ index 25a2a60..e89e9a3 100644
    logic                 plan_free;
    logic [7:0]           plan_mask;
    logic [4:0]           end_line;
-@@ -289,6 +293,24 @@ module slice_sequencer (
+@@ -284,11 +288,30 @@ module slice_sequencer (
+   logic [2:0]           offset;
+   logic [1:0]           need;
+   logic [5:0]           position_after;
++  logic [5:0]           position_next;
+   logic [7:0][7:0]      lane_chunk;
+   logic [7:0][1:0]      lane_part;
    logic [7:0][2:0]      lane_bank;
    logic [7:0]           lane_used;
  
@@ -161,7 +167,7 @@ index 25a2a60..e89e9a3 100644
    // op register
    logic                 op_valid_q;
    logic                 op_release_q;
-@@ -311,6 +333,7 @@ module slice_sequencer (
+@@ -311,6 +334,7 @@ module slice_sequencer (
    logic [7:0]           op_member_q;
    logic [1:0]           op_unit_q;
    logic [3:0]           op_items_q;
@@ -169,7 +175,7 @@ index 25a2a60..e89e9a3 100644
    logic                 op_free;
  
    // lane register
-@@ -332,6 +355,7 @@ module slice_sequencer (
+@@ -332,6 +356,7 @@ module slice_sequencer (
    logic [7:0]      lane_member_q;
    logic [1:0]      lane_unit_q;
    logic [3:0]      lane_items_q;
@@ -177,7 +183,7 @@ index 25a2a60..e89e9a3 100644
    logic            lane_load;
  
    logic            issue;
-@@ -369,7 +393,13 @@ module slice_sequencer (
+@@ -369,7 +394,13 @@ module slice_sequencer (
        walk_valid_q <= 1'b0;
        walk_tile_q <= 1'b0;
        walk_parity_q <= 2'b00;
@@ -191,7 +197,7 @@ index 25a2a60..e89e9a3 100644
        if (finish && walk_last_q) begin
          walk_tile_q <= ~walk_tile_q;
          walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
-@@ -593,6 +623,7 @@ module slice_sequencer (
+@@ -593,6 +624,7 @@ module slice_sequencer (
        plan_tile_q <= walk_tile_q;
        plan_parity_q <= walk_parity_q[walk_tile_q];
        plan_peer_q <= walk_peer_q;
@@ -199,15 +205,16 @@ index 25a2a60..e89e9a3 100644
      end
    end
  
-@@ -703,13 +734,55 @@ module slice_sequencer (
-   always_comb begin
-     logic [5:0] advanced;
-     advanced = position_q + 6'(group_total_q);
--    if (group_end_q) begin
-+    if (group_end_q && !join_now) begin
-       position_after = {advanced[5:3] + {2'b00, advanced[2:0] != 3'd0}, 3'b000};
+@@ -645,7 +677,7 @@ module slice_sequencer (
+       position_q <= 6'd0;
      end else begin
-       position_after = advanced;
+       if (step && group_done) begin
+-        position_q <= position_after;
++        position_q <= position_next;
+       end
+       if (group_take) begin
+         group_valid_q <= 1'b1;
+@@ -710,6 +742,51 @@ module slice_sequencer (
      end
    end
  
@@ -239,6 +246,9 @@ index 25a2a60..e89e9a3 100644
 +  assign base_extra = (need == 2'd0) & extra_q;
 +  assign join_now = first_q ? (merge_enable & next_ready & ~base_extra) : join_q;
 +
++  // a merged sub-block leaves the position after its last chunk
++  assign position_next = (group_end_q && join_now) ? position_q + 6'(group_total_q) : position_after;
++
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      join_q <= 1'b0;
@@ -248,7 +258,7 @@ index 25a2a60..e89e9a3 100644
 +      join_q <= join_now;
 +      extra_q <= decide ? (saved & ~base_extra) : base_extra;
 +      if (group_done && group_end_q) begin
-+        start_q <= position_after[2:0];
++        start_q <= position_next[2:0];
 +      end
 +    end
 +  end
@@ -256,7 +266,7 @@ index 25a2a60..e89e9a3 100644
    // lanes of the read: a unit of one chunk keeps its own lane, wider units follow in run order
    always_comb begin
      logic [7:0][1:0] rank;
-@@ -780,12 +853,13 @@ module slice_sequencer (
+@@ -780,12 +857,13 @@ module slice_sequencer (
        op_flush_q <= flushing_q;
        op_need_q <= need;
        op_position_q <= position_q;
@@ -271,7 +281,7 @@ index 25a2a60..e89e9a3 100644
      end
    end
  
-@@ -827,6 +901,7 @@ module slice_sequencer (
+@@ -827,6 +905,7 @@ module slice_sequencer (
        lane_member_q <= op_member_q;
        lane_unit_q <= op_unit_q;
        lane_items_q <= op_items_q;
@@ -279,7 +289,7 @@ index 25a2a60..e89e9a3 100644
      end
    end
  
-@@ -859,6 +934,29 @@ module slice_sequencer (
+@@ -859,6 +938,29 @@ module slice_sequencer (
      end
    end
  
