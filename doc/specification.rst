@@ -136,8 +136,7 @@ three lines), it passes this count to the sequencer. A read may then issue
 when the tile is bound to the read's block and the last line of the read is
 below the count. For a narrow read the last line of its group is taken. The
 walk registers the offsets of that chunk from the first chunk ``c`` of the
-read, or of the group for a narrow read,
-and the op stage adds them:
+read, or of the group for a narrow read, and the next stage adds them:
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +171,10 @@ Packer and output
 The packer fills flits of 8 chunks from the sub-block's run. Every sub-block
 starts a new flit, and its last flit is padded with zero chunks, unless the
 flit merge of the slice's revision with it is enabled (section Flit merge). The packer's
-data path can start data at any chunk offset of a flit. It sets ``peer`` on
+data path can start data at any chunk offset of a flit. A group's runs reach
+it in the order of the group's chunks, and its shifter turns them by the flit
+offset of the group's first chunk, so the reorder register passes each run
+unturned. It sets ``peer`` on
 both beats of a flit and ``last``, ``bytes`` and ``credits`` (1) on the second
 beat, with ``bytes`` and ``credits`` 0 on the first. The output stage is a
 two-entry buffer on the flit port. An entry loads the packer's beat while it
@@ -501,23 +503,20 @@ made for each read, this holds also for the whole blocks of the column run
 (``test=column``), which measures 2 cycles. A tile whose first read holds the
 block's last line keeps the figures above.
 
-Target not met: single-chunk planes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Single-chunk planes
+~~~~~~~~~~~~~~~~~~~
 
-A sub-block with ``w = h = 1`` in planes of more than one row needs one
-read per plane. If it is the tile's first sub-block and has ``d >= 3``,
-its first beat needs 3 or 4 reads, and where those planes lie in the
-block's last line, or the tile's descriptor reaches the slice only as the
-block completes, the latency is 9 or 10. The testbench's narrow run
-(``test=narrow``) measures 9 cycles for a tile of 1 x 1 x 3 chunks read in
-row order, and 5 for 1 x 1 x 16 in column order, whose first planes lie in
-earlier lines and are read early. Sub-blocks as high as their block are read
-as one plane of ``h*d`` rows (section Read shapes), which took single-chunk
-planes of one row from 10 to 7 cycles in a probe of the bench that is not
-kept. The target of 8 cycles stays missed for the remaining shapes. Reading
-several planes of one column in one cycle needs the plane index in the bank
-rotation, which section Target not met: narrow sub-blocks on planes under 8
-rows discusses.
+A sub-block with ``w = h = 1`` is read in groups of whole planes, one unit a
+plane. With aligned planes 4 consecutive planes lie in 4 banks (section Plane
+property), and without them the overlap test finds the reads, for example one
+read for all the planes that share a line. The first beat then needs at most
+two reads, so the latency stays within the 8 cycles of the table above. The
+testbench's narrow run (``test=narrow``) measures 7 cycles for a tile of 1 x 1
+x 3 chunks read in row order (planes of 2 x 2 chunks, all three planes in one
+read) and 2 for 1 x 1 x 16 in column order, whose first planes lie in earlier
+lines and are read early. The least favourable planes hold 4 chunks with an
+odd ``L`` (1 x 4 or 1 x 12), whose planes lie 4 banks apart, so a read carries
+2 of their planes.
 
 Throughput
 ----------
@@ -537,6 +536,23 @@ slows by the padded share of the output. The line rate is kept while the
 padding is at most ``1 - 1/1.344 = 25.6%`` of the output beats. Sub-blocks of
 12 chunks (two flits, 25% padding) keep it and sub-blocks of 10 chunks
 (37.5%) do not.
+
+Two figures judge the throughput. A slice's output rate counts 32 bytes for
+every flit beat that leaves the slice, padded beats included, over a sustained
+section whose sub-blocks average four beats or more. It is the use of the flit
+port, and its target is one beat per cycle, 32 bytes per cycle. The port
+payload counts the valid bytes (``bytes`` on each flit's second beat) that
+the four slices send together per cycle. The resharder feeds one 800G port,
+which carries 100 GB/s, so at 1.05 GHz the four slices must deliver at least
+
+::
+
+   100e9 B/s / 1.05e9 cycles/s = 95.24 B per cycle
+
+of payload, against 4 x 32 = 128 B per cycle of flit beats. Padding may
+therefore take up to 25.6% of the output beats, the margin derived above.
+Interface of the activation resharder, section Measured rates, gives the
+sections and spans over which the testbench measures both figures.
 
 At a tile change the writer needs the tile that is being read. Let block
 ``N`` fill a tile of 64 beats, with its last beat accepted at edge ``P``. Block
@@ -567,69 +583,40 @@ chunks wide and 4 rows tall. Without early reads a column-order tile cost two
 cycles at its tile change, 22 cycles at 11 tile changes over the 32 blocks
 measured on slice 0.
 
-Target not met: narrow sub-blocks on planes under 8 rows
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Narrow sub-blocks are read in groups of up to 8 units of one plane or of
+whole planes (section Groups), and a group passes its chunks to the packer in
+runs of up to 8 with at most one flush. The testbench's narrow run measures an
+output rate of 32.00 bytes per cycle for sub-blocks of 2 x 2 x 4 chunks in
+row order (2 reads and one flush for 4 output beats), 3 x 3 x 3 (6 reads for 8
+beats) and 1 x 1 x 16 in column order, where reading plane by plane gave
+16.00, 28.44 and 8.00.
 
-In row order with ``w < 4``, and in column order with ``h < 4``, a group
-never crosses a plane unless the sub-block is as high as its block (section
-Read shapes). A cut on the middle axis that leaves ``h`` under 8 inside a
-taller plane therefore reads fewer than 4 chunks a cycle, and the input
-slows to the output. The testbench's narrow run (``test=narrow``) measures
-16.09 bytes per cycle for sub-blocks of 2 x 2 x 4 chunks in row order and
-24.25 for 3 x 3 x 3, and the resharding mix at the end of the random runs
-(``test=random``, seeds 1 and 2), with 16 B shards and cuts on all three
-axes, measures 26.15 and 26.22. Sub-blocks as high as their block are read
-across planes, which a probe of the bench that is not kept measured at 32.00
-bytes per cycle for rows of 1 and 2 chunks over 2-row planes, against 16.09
-plane by plane. The target of 32 bytes per cycle stays missed for cuts on the
-middle axis.
-Reading across planes would need the bank rule to keep a chunk and its
-neighbours in the next planes in different banks, and the rule keeps its
-rotation constant on each line while plane boundaries fall inside lines
-wherever ``wx*wy`` is not a multiple of 8. The worst case over all block
-shapes is given below for row order. Column order gives the same figures
-with ``w`` and ``h`` exchanged.
+Target not met: the resharding mix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 10 10 10 10 10 10 10 10
+The resharding mix at the end of the random runs (``test=random``, seeds 1
+and 2) measures an output rate of 29.06 and 28.43 bytes per cycle on its
+lowest slice, against 32, and a port payload of 106.69 and 107.25, against
+95.24. Its sub-blocks average 6.4 input beats, and each slice's sub-blocks
+average 6.8 to 8.0 output beats with padding, so the walker's one descriptor
+per cycle is enough on average. The output waits for two things, traced over
+the mix with probes of the bench that are not kept:
 
-   * - Chunks per read
-     - ``h = 1``
-     - ``h = 2``
-     - ``h = 3``
-     - ``h = 4``
-     - ``h = 5``
-     - ``h = 6``
-     - ``h = 7``
-     - ``h = 8``
-   * - ``w = 1``
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - ``w = 2``
-     - 2
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-     - 8
-   * - ``w = 3``
-     - 3
-     - 3
-     - 3
-     - 3
-     - 3.75
-     - 4.5
-     - 5.25
-     - 6
+* Descriptors. The tracker takes a descriptor's credits as it enters the
+  slice's descriptor queue, long before its flits leave, so a peer's credits
+  are held by queued descriptors. A descriptor waiting for credits in the
+  tracker's one hold register stops the walker for all four slices. The walker
+  was held so for 420 to 436 of about 1,340 cycles, and 60 to 95% of the idle
+  output cycles found the slice's descriptor queue empty.
+* Tiles. A slice's block ``N+1`` is written only once block ``N-1``'s last read
+  has issued, and it is read only once its lines are written. Where a block
+  needs more input beats than the block before it sends, the output waits for
+  the writer. With the read side of release 1.0 this took 43 to 111 idle
+  cycles of a slice.
+
+A third tile does not fit the 64 words of a bank macro. Taking credits at the
+queue's output, or a hold register for each slice in the tracker, would
+shorten the first wait and change the top's RTL.
 
 Configuration ring
 ------------------
