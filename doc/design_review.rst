@@ -4,8 +4,9 @@ Design review of the activation resharder
 The plan was checked against the requirements by working concrete cases
 through it, and every fault below was shown with its failing case. The fixes
 are part of Specification of the activation resharder. A second check of the
-fixed plan found R2-1 to R2-6, and a review of the signed-off base found
-R3-1 to R3-3. Where a run of Runs covers a case, the last
+fixed plan found R2-1 to R2-6, a review of the signed-off base found
+R3-1 to R3-3, and a review of the reads across planes, before their RTL,
+found R4-1 to R4-9. Where a run of Runs covers a case, the last
 column names it. Every testbench run named there passes on the RTL in the
 bench check of both levels. DR-12 was traced after the first RTL missed its
 figure, and section DR-12 traced gives the cause and the fix. The routed
@@ -229,6 +230,75 @@ merge revision are named in its rows where they exist.
        of segment-read sub-blocks, and the bench checks each.
      - ``credits``: 64 commands into an empty queue and a 13-block lead;
        ``workload``: no input cycle lost. Top survivor 29 remains (README)
+   * - R4-1
+     - Reads across planes with the class hint in every group: a 3x3x12
+       sub-block of a 3x7x12 block takes 36 operations in row order where the
+       overlap test alone takes 24, because units of other classes that do not
+       overlap wait for reads of their own.
+     - Serious
+     - The class applies only in a full group of 8 units of one plane with
+       ``u`` in {2, 3}, where its proofs hold. Every other group is read by the
+       overlap test alone.
+     - ``narrow``: 3 x 3 x 3 sub-blocks at 32.00 B per cycle output. No run
+       counts the reads of a group: the slice's three mutant survivors change
+       read counts only
+   * - R4-2
+     - Read literally, one class for unaligned planes also took the column
+       classes from one-plane groups: an 8x2 sub-block of a 10x9 block in
+       column order then takes 3 reads where 2 suffice.
+     - Moderate
+     - The column classes hold for every full one-plane group, aligned or not,
+       because they rest only on the banks of the plane's rows.
+     - ``narrow`` and ``column``: 1 to 3 row shards in column order at 32.00 B
+       per cycle output
+   * - R4-3
+     - Counting a unit of plane ``p`` as column ``i + 2p`` repeats columns for
+       ``w`` of 1, 3 and 4: a 1x3x8 sub-block of a 1x8x8 block takes 8 reads
+       where 4 exist.
+     - Moderate
+     - Groups of several planes use the overlap test alone (with R4-1).
+     - Reasoned from the rule; no run holds this shape
+   * - R4-4
+     - The ``h = 3`` column class did not say which ``e`` or pairing it takes,
+       so the read count of a partial group was not defined.
+     - Minor
+     - The least ``e``, and pairs from the lowest column of each cycle. The
+       RTL already did this.
+     - ``narrow``: 3-row shards in column order
+   * - R4-5
+     - The number of flushes a group needs was left open.
+     - Minor
+     - At most one, with its proof in section Emission. The sequencer keeps one
+       bit.
+     - Every narrow group of every run; the data check of each flit
+   * - R4-6
+     - Early-read offsets were counted from the read's first chunk, which for
+       the later reads of a group points past the group.
+     - Minor
+     - The offsets count from the group's first chunk.
+     - ``narrow``: 1 x 1 x 16 in column order read early, latency 2 cycles;
+       ``column``: blocks paused in their last lines
+   * - R4-7
+     - The flit merge gave a reason for its decision point that the new
+       emission makes untrue.
+     - Minor
+     - The decision is taken at the first read of the last group because that
+       group's rows are reserved there.
+     - ``flit_merge`` of the ECO revision
+   * - R4-8
+     - The interface's pace shapes cited a table that no longer lists ``w = 1``
+       with ``h`` of 4 to 7 as segment reads.
+     - Minor
+     - The interface names those shapes and why they still pass 4 chunks a
+       read.
+     - Every run: the bench's pace check of those sub-blocks
+   * - R4-9
+     - Unaligned planes of 4 chunks with an odd ``L`` (1x4, 1x12) lie 4 banks
+       apart, so a read carries only 2 of their single-chunk planes.
+     - Minor
+     - Stated under section Single-chunk planes as the least favourable case.
+       The first beat still needs at most 2 reads.
+     - Reasoned from the rule; no run holds this shape
 
 DR-12 traced
 ------------
