@@ -284,8 +284,7 @@ module slice_sequencer (
   logic [2:0]           offset;
   logic [1:0]           need;
   logic [5:0]           position_after;
-  logic [7:0][7:0]      lane_chunk;
-  logic [7:0][1:0]      lane_part;
+  logic [7:0][4:0]      lane_address;
   logic [7:0][2:0]      lane_bank;
   logic [7:0]           lane_used;
 
@@ -296,12 +295,9 @@ module slice_sequencer (
   logic                 op_tile_q;
   logic                 op_parity_q;
   logic [4:0]           op_end_line_q;
-  logic [7:0][7:0]      op_lane_chunk_q;
-  logic [7:0][1:0]      op_lane_part_q;
+  logic [7:0][4:0]      op_lane_address_q;
   logic [7:0][2:0]      op_lane_bank_q;
   logic [7:0]           op_lane_used_q;
-  logic [7:0]           op_length_q;
-  logic                 op_across_q;
   logic                 op_flush_q;
   logic [1:0]           op_need_q;
   logic [5:0]           op_position_q;
@@ -727,6 +723,8 @@ module slice_sequencer (
     end
     for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] source;
+      logic [7:0] chunk;
+      logic [7:0] part_offset;
       int part;
       case (group_unit_q)
         2'd2: begin
@@ -742,13 +740,18 @@ module slice_sequencer (
           part = 0;
         end
       endcase
-      lane_chunk[lane] = 8'd0;
+      chunk = 8'd0;
       lane_bank[lane] = 3'd0;
       for (int unit = 0; unit < 8; unit++) begin
-        lane_chunk[lane] = lane_chunk[lane] | ({8{source[unit]}} & group_chunk_q[unit]);
+        chunk = chunk | ({8{source[unit]}} & group_chunk_q[unit]);
         lane_bank[lane] = lane_bank[lane] | ({3{source[unit]}} & group_bank_q[unit][part]);
       end
-      lane_part[lane] = 2'(part);
+      case (part)
+        1: part_offset = group_across_q ? 8'd1 : group_length_q;
+        2: part_offset = group_across_q ? 8'd2 : {group_length_q[6:0], 1'b0};
+        default: part_offset = 8'd0;
+      endcase
+      lane_address[lane] = 5'((chunk + part_offset) >> 3);
       lane_used[lane] = source != 8'd0;
     end
   end
@@ -771,12 +774,9 @@ module slice_sequencer (
       op_tile_q <= group_tile_q;
       op_parity_q <= group_parity_q;
       op_end_line_q <= group_end_line_q;
-      op_lane_chunk_q <= lane_chunk;
-      op_lane_part_q <= lane_part;
+      op_lane_address_q <= lane_address;
       op_lane_bank_q <= lane_bank;
       op_lane_used_q <= lane_used;
-      op_length_q <= group_length_q;
-      op_across_q <= group_across_q;
       op_flush_q <= flushing_q;
       op_need_q <= need;
       op_position_q <= position_q;
@@ -802,16 +802,8 @@ module slice_sequencer (
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        logic [7:0] part_offset;
-        case (op_lane_part_q[lane])
-          2'd1: part_offset = op_across_q ? 8'd1 : op_length_q;
-          2'd2: part_offset = op_across_q ? 8'd2 : {op_length_q[6:0], 1'b0};
-          default: part_offset = 8'd0;
-        endcase
-        lane_enable_q[lane] <= op_lane_used_q[lane];
-        lane_address_q[lane] <= 5'((op_lane_chunk_q[lane] + part_offset) >> 3);
-      end
+      lane_enable_q <= op_lane_used_q;
+      lane_address_q <= op_lane_address_q;
       lane_bank_q <= op_lane_bank_q;
       lane_release_q <= op_release_q;
       lane_forward_q <= op_forward_q;
