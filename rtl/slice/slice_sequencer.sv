@@ -129,28 +129,17 @@ module slice_sequencer (
     end
   endfunction
 
-  // units of one read: the first unread unit, then in order each unread one of its class that overlaps none taken
-  function automatic logic [7:0] read_members(input logic [7:0] unread, input logic [7:0][1:0] classes,
-                                              input logic [27:0] conflicts);
-    logic [7:0] first;
-    logic [1:0] first_class;
-    logic [7:0] candidate;
+  // units of one read: the first unread unit, then in order each unread one that conflicts with none taken
+  // a unit of another class than the first conflicts with it, so the class needs no test of its own
+  function automatic logic [7:0] read_members(input logic [7:0] unread, input logic [27:0] conflicts);
     logic [7:0] taken;
-    first = unread & (~unread + 8'd1);
-    first_class = 2'd0;
-    for (int unit = 0; unit < 8; unit++) begin
-      first_class = first_class | ({2{first[unit]}} & classes[unit]);
-    end
-    for (int unit = 0; unit < 8; unit++) begin
-      candidate[unit] = unread[unit] & (classes[unit] == first_class);
-    end
     for (int unit = 0; unit < 8; unit++) begin
       logic blocked;
       blocked = 1'b0;
       for (int other = 0; other < unit; other++) begin
         blocked = blocked | (taken[other] & conflicts[pair_index(other, unit)]);
       end
-      taken[unit] = candidate[unit] & ~blocked;
+      taken[unit] = unread[unit] & ~blocked;
     end
     read_members = taken;
   endfunction
@@ -230,7 +219,6 @@ module slice_sequencer (
   logic [7:0][7:0]      plan_chunk_q;
   logic [7:0][2:0][2:0] plan_bank_q;
   logic [27:0]          plan_conflict_q;
-  logic [7:0][1:0]      plan_class_q;
   logic [3:0]           plan_items_q;
   logic [1:0]           plan_unit_q;
   logic                 plan_across_q;
@@ -252,7 +240,6 @@ module slice_sequencer (
   logic [7:0][7:0]      group_chunk_q;
   logic [7:0][2:0][2:0] group_bank_q;
   logic [27:0]          group_conflict_q;
-  logic [7:0][1:0]      group_class_q;
   logic [3:0]           group_items_q;
   logic [1:0]           group_unit_q;
   logic                 group_across_q;
@@ -537,11 +524,6 @@ module slice_sequencer (
         end
       end
     end
-    for (int a = 0; a < 8; a++) begin
-      for (int b = a + 1; b < 8; b++) begin
-        unit_conflict[pair_index(a, b)] = (unit_mask[a] & unit_mask[b]) != 8'd0;
-      end
-    end
   end
 
   // classes only in a full group of 8 units of one plane, where they give the proved reads
@@ -555,6 +537,15 @@ module slice_sequencer (
         unit_class[unit] = (unit_q == 2'd3) ? unit_bank[unit][0][1:0] : {1'b0, unit_bank[unit][0][0]};
       end else begin
         unit_class[unit] = column_class(unit, unit_bank[0], unit_q == 2'd3);
+      end
+    end
+  end
+
+  // pairs of units that one read cannot carry: overlapping masks or different classes
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      for (int b = a + 1; b < 8; b++) begin
+        unit_conflict[pair_index(a, b)] = ((unit_mask[a] & unit_mask[b]) != 8'd0) | (unit_class[a] != unit_class[b]);
       end
     end
   end
@@ -577,7 +568,6 @@ module slice_sequencer (
       plan_chunk_q <= unit_chunk;
       plan_bank_q <= unit_bank;
       plan_conflict_q <= unit_conflict;
-      plan_class_q <= unit_class;
       plan_items_q <= make_release ? 4'd0 : items;
       plan_unit_q <= unit_q;
       plan_across_q <= across_q;
@@ -608,10 +598,10 @@ module slice_sequencer (
   // reads of the group
   // each register holds the next operation's units, so the overlap chain never meets the op register's inputs
   assign plan_mask = 8'((9'd1 << plan_items_q) - 9'd1);
-  assign plan_members = read_members(plan_mask, plan_class_q, plan_conflict_q);
+  assign plan_members = read_members(plan_mask, plan_conflict_q);
   assign group_mask = 8'((9'd1 << group_items_q) - 9'd1);
   assign present = covered_q | member_q;
-  assign next_members = read_members(group_mask & ~present, group_class_q, group_conflict_q);
+  assign next_members = read_members(group_mask & ~present, group_conflict_q);
 
   // the reorder passes the longest run present, up to 8 chunks, so at most one flush follows the last read
   always_comb begin
@@ -670,7 +660,6 @@ module slice_sequencer (
       group_chunk_q <= plan_chunk_q;
       group_bank_q <= plan_bank_q;
       group_conflict_q <= plan_conflict_q;
-      group_class_q <= plan_class_q;
       group_items_q <= plan_items_q;
       group_unit_q <= plan_unit_q;
       group_across_q <= plan_across_q;
