@@ -160,13 +160,6 @@ module slice_sequencer (
   logic       walk_last_q;
   logic [6:0] walk_peer_q;
   logic [7:0] walk_length_q;
-  logic [7:0] walk_times3_q;
-  logic [7:0] walk_times5_q;
-  logic [7:0] walk_times7_q;
-  logic [7:0] walk_plane_q;
-  logic [7:0] walk_plane3_q;
-  logic [7:0] walk_plane5_q;
-  logic [7:0] walk_plane7_q;
   logic [1:0] mode_q;
   logic [1:0] unit_q;
   logic       across_q;
@@ -174,8 +167,7 @@ module slice_sequencer (
   logic [3:0] span_q;
   logic [3:0] full_items_q;
   logic [3:0] last_items_q;
-  logic [7:0][5:0] place_q;
-  logic [7:0][2:0] unit_low_q;
+  logic [7:0][7:0] unit_offset_q;
   logic [7:0][2:0] unit_row_q;
   logic [7:0][1:0] unit_turn_q;
   logic [7:0] span_chunk_q;
@@ -376,6 +368,12 @@ module slice_sequencer (
       logic       across;
       logic [3:0] span;
       logic [3:0] tail;
+      logic [7:0] length3;
+      logic [7:0] length5;
+      logic [7:0] length7;
+      logic [7:0] plane3;
+      logic [7:0] plane5;
+      logic [7:0] plane7;
       width = {1'b0, descriptor_width} + 9'd1;
       height = {1'b0, descriptor_height} + 9'd1;
       if (!descriptor_order) begin
@@ -414,15 +412,22 @@ module slice_sequencer (
       span = 4'd1 << shift;
       tail = 4'(descriptor_depth + 8'd1) & (span - 4'd1);
       // offsets of the units from the group's first chunk, the same for every group of the sub-block
+      length3 = descriptor_length + {descriptor_length[6:0], 1'b0};
+      length5 = descriptor_length + {descriptor_length[5:0], 2'b00};
+      length7 = {descriptor_length[4:0], 3'b000} - descriptor_length;
+      plane3 = descriptor_plane + {descriptor_plane[6:0], 1'b0};
+      plane5 = descriptor_plane + {descriptor_plane[5:0], 2'b00};
+      plane7 = {descriptor_plane[4:0], 3'b000} - descriptor_plane;
       for (int unit = 0; unit < 8; unit++) begin
         logic [5:0] place;
         logic [2:0] plane;
         logic [2:0] index;
+        logic [7:0] along;
         place = planar ? unit_place(unit, 3'(units[2:0] + 3'd1)) : {3'd0, 3'(unit)};
         plane = place[5:3];
         index = place[2:0];
-        place_q[unit] <= place;
-        unit_low_q[unit] <= 3'(plane * descriptor_plane[2:0]) + (across ? 3'(index * descriptor_length[2:0]) : index);
+        along = across ? multiple(index, descriptor_length, length3, length5, length7) : {5'd0, index};
+        unit_offset_q[unit] <= multiple(plane, descriptor_plane, plane3, plane5, plane7) + along;
         unit_row_q[unit] <= 3'(plane * descriptor_plane_rows) + (across ? index : 3'd0);
         unit_turn_q[unit] <= descriptor_aligned ? plane[1:0] : 2'd0;
       end
@@ -440,13 +445,6 @@ module slice_sequencer (
       walk_last_q <= descriptor_last;
       walk_peer_q <= descriptor_peer;
       walk_length_q <= descriptor_length;
-      walk_times3_q <= descriptor_length + {descriptor_length[6:0], 1'b0};
-      walk_times5_q <= descriptor_length + {descriptor_length[5:0], 2'b00};
-      walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
-      walk_plane_q <= descriptor_plane;
-      walk_plane3_q <= descriptor_plane + {descriptor_plane[6:0], 1'b0};
-      walk_plane5_q <= descriptor_plane + {descriptor_plane[5:0], 2'b00};
-      walk_plane7_q <= {descriptor_plane[4:0], 3'b000} - descriptor_plane;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -499,17 +497,11 @@ module slice_sequencer (
     logic [1:0] code;
     code = rotation_code(walk_length_q[2:0]);
     for (int unit = 0; unit < 8; unit++) begin
-      logic [2:0] plane;
-      logic [2:0] index;
-      logic [7:0] along;
       logic [2:0] low;
       logic [2:0] row;
       logic [1:0] turn;
-      plane = place_q[unit][5:3];
-      index = place_q[unit][2:0];
-      along = across_q ? multiple(index, walk_length_q, walk_times3_q, walk_times5_q, walk_times7_q) : {5'd0, index};
-      unit_chunk[unit] = segment_chunk_q + multiple(plane, walk_plane_q, walk_plane3_q, walk_plane5_q, walk_plane7_q) + along;
-      low = segment_chunk_q[2:0] + unit_low_q[unit];
+      unit_chunk[unit] = segment_chunk_q + unit_offset_q[unit];
+      low = unit_chunk[unit][2:0];
       row = outer_row_q + unit_row_q[unit];
       turn = plane_turn_q + unit_turn_q[unit];
       unit_mask[unit] = 8'd0;
