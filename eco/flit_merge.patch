@@ -108,7 +108,7 @@ index 935624a..4817aa1 100644
      endcase
    end
 diff --git a/rtl/slice/slice_sequencer.sv b/rtl/slice/slice_sequencer.sv
-index 25a2a60..26d56f7 100644
+index a682ef0..57b0d4d 100644
 --- a/rtl/slice/slice_sequencer.sv
 +++ b/rtl/slice/slice_sequencer.sv
 @@ -24,6 +24,8 @@ module slice_sequencer (
@@ -120,7 +120,7 @@ index 25a2a60..26d56f7 100644
    output logic [7:0]      bank_read_enable,
    output logic [7:0][5:0] bank_read_address,
    output logic            op_valid,
-@@ -205,6 +207,7 @@ module slice_sequencer (
+@@ -186,6 +188,7 @@ module slice_sequencer (
    logic [7:0] segment_chunk_q;
    logic       walk_tile_q;
    logic [1:0] walk_parity_q;
@@ -128,7 +128,7 @@ index 25a2a60..26d56f7 100644
  
    logic       narrow;
    logic [3:0] items;
-@@ -242,6 +245,7 @@ module slice_sequencer (
+@@ -222,6 +225,7 @@ module slice_sequencer (
    logic                 plan_tile_q;
    logic                 plan_parity_q;
    logic [6:0]           plan_peer_q;
@@ -136,13 +136,12 @@ index 25a2a60..26d56f7 100644
    logic                 plan_free;
    logic [7:0]           plan_mask;
    logic [4:0]           end_line;
-@@ -284,11 +288,30 @@ module slice_sequencer (
+@@ -263,10 +267,29 @@ module slice_sequencer (
    logic [2:0]           offset;
    logic [1:0]           need;
    logic [5:0]           position_after;
 +  logic [5:0]           position_next;
-   logic [7:0][7:0]      lane_chunk;
-   logic [7:0][1:0]      lane_part;
+   logic [7:0][4:0]      lane_address;
    logic [7:0][2:0]      lane_bank;
    logic [7:0]           lane_used;
  
@@ -167,7 +166,7 @@ index 25a2a60..26d56f7 100644
    // op register
    logic                 op_valid_q;
    logic                 op_release_q;
-@@ -311,6 +334,7 @@ module slice_sequencer (
+@@ -286,6 +309,7 @@ module slice_sequencer (
    logic [7:0]           op_member_q;
    logic [1:0]           op_unit_q;
    logic [3:0]           op_items_q;
@@ -175,7 +174,7 @@ index 25a2a60..26d56f7 100644
    logic                 op_free;
  
    // lane register
-@@ -332,6 +356,7 @@ module slice_sequencer (
+@@ -307,6 +331,7 @@ module slice_sequencer (
    logic [7:0]      lane_member_q;
    logic [1:0]      lane_unit_q;
    logic [3:0]      lane_items_q;
@@ -183,7 +182,7 @@ index 25a2a60..26d56f7 100644
    logic            lane_load;
  
    logic            issue;
-@@ -369,7 +394,13 @@ module slice_sequencer (
+@@ -344,7 +369,13 @@ module slice_sequencer (
        walk_valid_q <= 1'b0;
        walk_tile_q <= 1'b0;
        walk_parity_q <= 2'b00;
@@ -197,7 +196,7 @@ index 25a2a60..26d56f7 100644
        if (finish && walk_last_q) begin
          walk_tile_q <= ~walk_tile_q;
          walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
-@@ -593,6 +624,7 @@ module slice_sequencer (
+@@ -571,6 +602,7 @@ module slice_sequencer (
        plan_tile_q <= walk_tile_q;
        plan_parity_q <= walk_parity_q[walk_tile_q];
        plan_peer_q <= walk_peer_q;
@@ -205,7 +204,7 @@ index 25a2a60..26d56f7 100644
      end
    end
  
-@@ -645,7 +677,7 @@ module slice_sequencer (
+@@ -623,7 +655,7 @@ module slice_sequencer (
        position_q <= 6'd0;
      end else begin
        if (step && group_done) begin
@@ -214,7 +213,7 @@ index 25a2a60..26d56f7 100644
        end
        if (group_take) begin
          group_valid_q <= 1'b1;
-@@ -710,6 +742,51 @@ module slice_sequencer (
+@@ -687,6 +719,51 @@ module slice_sequencer (
      end
    end
  
@@ -266,7 +265,7 @@ index 25a2a60..26d56f7 100644
    // lanes of the read: a unit of one chunk keeps its own lane, wider units follow in run order
    always_comb begin
      logic [7:0][1:0] rank;
-@@ -780,12 +857,13 @@ module slice_sequencer (
+@@ -761,12 +838,13 @@ module slice_sequencer (
        op_flush_q <= flushing_q;
        op_need_q <= need;
        op_position_q <= position_q;
@@ -281,7 +280,7 @@ index 25a2a60..26d56f7 100644
      end
    end
  
-@@ -827,6 +905,7 @@ module slice_sequencer (
+@@ -800,6 +878,7 @@ module slice_sequencer (
        lane_member_q <= op_member_q;
        lane_unit_q <= op_unit_q;
        lane_items_q <= op_items_q;
@@ -289,7 +288,7 @@ index 25a2a60..26d56f7 100644
      end
    end
  
-@@ -859,6 +938,29 @@ module slice_sequencer (
+@@ -832,6 +911,29 @@ module slice_sequencer (
      end
    end
  
