@@ -129,28 +129,17 @@ module slice_sequencer (
     end
   endfunction
 
-  // units of one read: the first unread unit, then in order each unread one of its class that overlaps none taken
-  function automatic logic [7:0] read_members(input logic [7:0] unread, input logic [7:0][1:0] classes,
-                                              input logic [27:0] conflicts);
-    logic [7:0] first;
-    logic [1:0] first_class;
-    logic [7:0] candidate;
+  // units of one read: the first unread unit, then in order each unread one that conflicts with none taken
+  // a unit of another class than the first conflicts with it, so the class needs no test of its own
+  function automatic logic [7:0] read_members(input logic [7:0] unread, input logic [27:0] conflicts);
     logic [7:0] taken;
-    first = unread & (~unread + 8'd1);
-    first_class = 2'd0;
-    for (int unit = 0; unit < 8; unit++) begin
-      first_class = first_class | ({2{first[unit]}} & classes[unit]);
-    end
-    for (int unit = 0; unit < 8; unit++) begin
-      candidate[unit] = unread[unit] & (classes[unit] == first_class);
-    end
     for (int unit = 0; unit < 8; unit++) begin
       logic blocked;
       blocked = 1'b0;
       for (int other = 0; other < unit; other++) begin
         blocked = blocked | (taken[other] & conflicts[pair_index(other, unit)]);
       end
-      taken[unit] = candidate[unit] & ~blocked;
+      taken[unit] = unread[unit] & ~blocked;
     end
     read_members = taken;
   endfunction
@@ -171,13 +160,6 @@ module slice_sequencer (
   logic       walk_last_q;
   logic [6:0] walk_peer_q;
   logic [7:0] walk_length_q;
-  logic [7:0] walk_times3_q;
-  logic [7:0] walk_times5_q;
-  logic [7:0] walk_times7_q;
-  logic [7:0] walk_plane_q;
-  logic [7:0] walk_plane3_q;
-  logic [7:0] walk_plane5_q;
-  logic [7:0] walk_plane7_q;
   logic [1:0] mode_q;
   logic [1:0] unit_q;
   logic       across_q;
@@ -185,8 +167,7 @@ module slice_sequencer (
   logic [3:0] span_q;
   logic [3:0] full_items_q;
   logic [3:0] last_items_q;
-  logic [7:0][5:0] place_q;
-  logic [7:0][2:0] unit_low_q;
+  logic [7:0][7:0] unit_offset_q;
   logic [7:0][2:0] unit_row_q;
   logic [7:0][1:0] unit_turn_q;
   logic [7:0] span_chunk_q;
@@ -230,7 +211,6 @@ module slice_sequencer (
   logic [7:0][7:0]      plan_chunk_q;
   logic [7:0][2:0][2:0] plan_bank_q;
   logic [27:0]          plan_conflict_q;
-  logic [7:0][1:0]      plan_class_q;
   logic [3:0]           plan_items_q;
   logic [1:0]           plan_unit_q;
   logic                 plan_across_q;
@@ -252,7 +232,6 @@ module slice_sequencer (
   logic [7:0][7:0]      group_chunk_q;
   logic [7:0][2:0][2:0] group_bank_q;
   logic [27:0]          group_conflict_q;
-  logic [7:0][1:0]      group_class_q;
   logic [3:0]           group_items_q;
   logic [1:0]           group_unit_q;
   logic                 group_across_q;
@@ -284,8 +263,7 @@ module slice_sequencer (
   logic [2:0]           offset;
   logic [1:0]           need;
   logic [5:0]           position_after;
-  logic [7:0][7:0]      lane_chunk;
-  logic [7:0][1:0]      lane_part;
+  logic [7:0][4:0]      lane_address;
   logic [7:0][2:0]      lane_bank;
   logic [7:0]           lane_used;
 
@@ -296,12 +274,9 @@ module slice_sequencer (
   logic                 op_tile_q;
   logic                 op_parity_q;
   logic [4:0]           op_end_line_q;
-  logic [7:0][7:0]      op_lane_chunk_q;
-  logic [7:0][1:0]      op_lane_part_q;
+  logic [7:0][4:0]      op_lane_address_q;
   logic [7:0][2:0]      op_lane_bank_q;
   logic [7:0]           op_lane_used_q;
-  logic [7:0]           op_length_q;
-  logic                 op_across_q;
   logic                 op_flush_q;
   logic [1:0]           op_need_q;
   logic [5:0]           op_position_q;
@@ -393,6 +368,12 @@ module slice_sequencer (
       logic       across;
       logic [3:0] span;
       logic [3:0] tail;
+      logic [7:0] length3;
+      logic [7:0] length5;
+      logic [7:0] length7;
+      logic [7:0] plane3;
+      logic [7:0] plane5;
+      logic [7:0] plane7;
       width = {1'b0, descriptor_width} + 9'd1;
       height = {1'b0, descriptor_height} + 9'd1;
       if (!descriptor_order) begin
@@ -431,15 +412,22 @@ module slice_sequencer (
       span = 4'd1 << shift;
       tail = 4'(descriptor_depth + 8'd1) & (span - 4'd1);
       // offsets of the units from the group's first chunk, the same for every group of the sub-block
+      length3 = descriptor_length + {descriptor_length[6:0], 1'b0};
+      length5 = descriptor_length + {descriptor_length[5:0], 2'b00};
+      length7 = {descriptor_length[4:0], 3'b000} - descriptor_length;
+      plane3 = descriptor_plane + {descriptor_plane[6:0], 1'b0};
+      plane5 = descriptor_plane + {descriptor_plane[5:0], 2'b00};
+      plane7 = {descriptor_plane[4:0], 3'b000} - descriptor_plane;
       for (int unit = 0; unit < 8; unit++) begin
         logic [5:0] place;
         logic [2:0] plane;
         logic [2:0] index;
+        logic [7:0] along;
         place = planar ? unit_place(unit, 3'(units[2:0] + 3'd1)) : {3'd0, 3'(unit)};
         plane = place[5:3];
         index = place[2:0];
-        place_q[unit] <= place;
-        unit_low_q[unit] <= 3'(plane * descriptor_plane[2:0]) + (across ? 3'(index * descriptor_length[2:0]) : index);
+        along = across ? multiple(index, descriptor_length, length3, length5, length7) : {5'd0, index};
+        unit_offset_q[unit] <= multiple(plane, descriptor_plane, plane3, plane5, plane7) + along;
         unit_row_q[unit] <= 3'(plane * descriptor_plane_rows) + (across ? index : 3'd0);
         unit_turn_q[unit] <= descriptor_aligned ? plane[1:0] : 2'd0;
       end
@@ -457,13 +445,6 @@ module slice_sequencer (
       walk_last_q <= descriptor_last;
       walk_peer_q <= descriptor_peer;
       walk_length_q <= descriptor_length;
-      walk_times3_q <= descriptor_length + {descriptor_length[6:0], 1'b0};
-      walk_times5_q <= descriptor_length + {descriptor_length[5:0], 2'b00};
-      walk_times7_q <= {descriptor_length[4:0], 3'b000} - descriptor_length;
-      walk_plane_q <= descriptor_plane;
-      walk_plane3_q <= descriptor_plane + {descriptor_plane[6:0], 1'b0};
-      walk_plane5_q <= descriptor_plane + {descriptor_plane[5:0], 2'b00};
-      walk_plane7_q <= {descriptor_plane[4:0], 3'b000} - descriptor_plane;
       inner_total_q <= inner_x ? width : height;
       outer_total_q <= outer_y ? height : width;
       inner_remaining_q <= inner_x ? width : height;
@@ -516,17 +497,11 @@ module slice_sequencer (
     logic [1:0] code;
     code = rotation_code(walk_length_q[2:0]);
     for (int unit = 0; unit < 8; unit++) begin
-      logic [2:0] plane;
-      logic [2:0] index;
-      logic [7:0] along;
       logic [2:0] low;
       logic [2:0] row;
       logic [1:0] turn;
-      plane = place_q[unit][5:3];
-      index = place_q[unit][2:0];
-      along = across_q ? multiple(index, walk_length_q, walk_times3_q, walk_times5_q, walk_times7_q) : {5'd0, index};
-      unit_chunk[unit] = segment_chunk_q + multiple(plane, walk_plane_q, walk_plane3_q, walk_plane5_q, walk_plane7_q) + along;
-      low = segment_chunk_q[2:0] + unit_low_q[unit];
+      unit_chunk[unit] = segment_chunk_q + unit_offset_q[unit];
+      low = unit_chunk[unit][2:0];
       row = outer_row_q + unit_row_q[unit];
       turn = plane_turn_q + unit_turn_q[unit];
       unit_mask[unit] = 8'd0;
@@ -539,11 +514,6 @@ module slice_sequencer (
         if (unit < items && part < unit_q) begin
           unit_mask[unit] = unit_mask[unit] | (8'd1 << unit_bank[unit][part]);
         end
-      end
-    end
-    for (int a = 0; a < 8; a++) begin
-      for (int b = a + 1; b < 8; b++) begin
-        unit_conflict[pair_index(a, b)] = (unit_mask[a] & unit_mask[b]) != 8'd0;
       end
     end
   end
@@ -559,6 +529,15 @@ module slice_sequencer (
         unit_class[unit] = (unit_q == 2'd3) ? unit_bank[unit][0][1:0] : {1'b0, unit_bank[unit][0][0]};
       end else begin
         unit_class[unit] = column_class(unit, unit_bank[0], unit_q == 2'd3);
+      end
+    end
+  end
+
+  // pairs of units that one read cannot carry: overlapping masks or different classes
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      for (int b = a + 1; b < 8; b++) begin
+        unit_conflict[pair_index(a, b)] = ((unit_mask[a] & unit_mask[b]) != 8'd0) | (unit_class[a] != unit_class[b]);
       end
     end
   end
@@ -581,7 +560,6 @@ module slice_sequencer (
       plan_chunk_q <= unit_chunk;
       plan_bank_q <= unit_bank;
       plan_conflict_q <= unit_conflict;
-      plan_class_q <= unit_class;
       plan_items_q <= make_release ? 4'd0 : items;
       plan_unit_q <= unit_q;
       plan_across_q <= across_q;
@@ -612,10 +590,10 @@ module slice_sequencer (
   // reads of the group
   // each register holds the next operation's units, so the overlap chain never meets the op register's inputs
   assign plan_mask = 8'((9'd1 << plan_items_q) - 9'd1);
-  assign plan_members = read_members(plan_mask, plan_class_q, plan_conflict_q);
+  assign plan_members = read_members(plan_mask, plan_conflict_q);
   assign group_mask = 8'((9'd1 << group_items_q) - 9'd1);
   assign present = covered_q | member_q;
-  assign next_members = read_members(group_mask & ~present, group_class_q, group_conflict_q);
+  assign next_members = read_members(group_mask & ~present, group_conflict_q);
 
   // the reorder passes the longest run present, up to 8 chunks, so at most one flush follows the last read
   always_comb begin
@@ -674,7 +652,6 @@ module slice_sequencer (
       group_chunk_q <= plan_chunk_q;
       group_bank_q <= plan_bank_q;
       group_conflict_q <= plan_conflict_q;
-      group_class_q <= plan_class_q;
       group_items_q <= plan_items_q;
       group_unit_q <= plan_unit_q;
       group_across_q <= plan_across_q;
@@ -727,6 +704,8 @@ module slice_sequencer (
     end
     for (int lane = 0; lane < 8; lane++) begin
       logic [7:0] source;
+      logic [7:0] chunk;
+      logic [7:0] part_offset;
       int part;
       case (group_unit_q)
         2'd2: begin
@@ -742,13 +721,18 @@ module slice_sequencer (
           part = 0;
         end
       endcase
-      lane_chunk[lane] = 8'd0;
+      chunk = 8'd0;
       lane_bank[lane] = 3'd0;
       for (int unit = 0; unit < 8; unit++) begin
-        lane_chunk[lane] = lane_chunk[lane] | ({8{source[unit]}} & group_chunk_q[unit]);
+        chunk = chunk | ({8{source[unit]}} & group_chunk_q[unit]);
         lane_bank[lane] = lane_bank[lane] | ({3{source[unit]}} & group_bank_q[unit][part]);
       end
-      lane_part[lane] = 2'(part);
+      case (part)
+        1: part_offset = group_across_q ? 8'd1 : group_length_q;
+        2: part_offset = group_across_q ? 8'd2 : {group_length_q[6:0], 1'b0};
+        default: part_offset = 8'd0;
+      endcase
+      lane_address[lane] = 5'((chunk + part_offset) >> 3);
       lane_used[lane] = source != 8'd0;
     end
   end
@@ -771,12 +755,9 @@ module slice_sequencer (
       op_tile_q <= group_tile_q;
       op_parity_q <= group_parity_q;
       op_end_line_q <= group_end_line_q;
-      op_lane_chunk_q <= lane_chunk;
-      op_lane_part_q <= lane_part;
+      op_lane_address_q <= lane_address;
       op_lane_bank_q <= lane_bank;
       op_lane_used_q <= lane_used;
-      op_length_q <= group_length_q;
-      op_across_q <= group_across_q;
       op_flush_q <= flushing_q;
       op_need_q <= need;
       op_position_q <= position_q;
@@ -802,16 +783,8 @@ module slice_sequencer (
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        logic [7:0] part_offset;
-        case (op_lane_part_q[lane])
-          2'd1: part_offset = op_across_q ? 8'd1 : op_length_q;
-          2'd2: part_offset = op_across_q ? 8'd2 : {op_length_q[6:0], 1'b0};
-          default: part_offset = 8'd0;
-        endcase
-        lane_enable_q[lane] <= op_lane_used_q[lane];
-        lane_address_q[lane] <= 5'((op_lane_chunk_q[lane] + part_offset) >> 3);
-      end
+      lane_enable_q <= op_lane_used_q;
+      lane_address_q <= op_lane_address_q;
       lane_bank_q <= op_lane_bank_q;
       lane_release_q <= op_release_q;
       lane_forward_q <= op_forward_q;
