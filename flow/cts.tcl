@@ -68,7 +68,9 @@ estimate_parasitics -placement
 # repair against the tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $::kit_hold_cells
 detailed_placement
 check_placement
 save_stage cts

@@ -63,6 +63,10 @@ set kit_tie_low {TIELOx1_ASAP7_75t_R L}
 set kit_port_buffer BUFx2_ASAP7_75t_R
 set kit_tap_distance 25
 # fillers of every threshold voltage, since a filler takes the implant of the cells beside it
+# delay cells, barred with the other *xp* cells but freed while hold is repaired: one gives the delay of
+# two or three buffers in less area, which keeps the scan chains' hold buffers from filling the slice
+set kit_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set kit_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set kit_rcx_rules [file join $kit_dir rcx_patterns.rules]
 set kit_cell_gds [list \

@@ -20,7 +20,9 @@ if {[llength $cts_block_clock_balance]} {
   }
 }
 repair_timing -setup -setup_margin $repair_setup_margin
+unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin $repair_hold_margin
+set_dont_use $::kit_hold_cells
 detailed_placement
 check_placement
 global_route -end_incremental

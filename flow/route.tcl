@@ -35,7 +35,9 @@ global_route -congestion_report_file [file join $reports route_congestion.rpt] -
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $::kit_hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $::kit_hold_cells
 detailed_placement
 check_placement
 global_route -congestion_report_file [file join $reports route_congestion_repaired.rpt] -verbose
