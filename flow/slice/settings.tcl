@@ -65,7 +65,14 @@ set cts_leaf_distance 20
 set cts_block_clock_balance {}
 set cts_block_clock_stages 0
 set cts_block_clock_cells {}
-set block_clock_hold_uncertainty {}
+# the input ports' first registers get 6 ps more hold margin: with both corners loaded the flow places the
+# ports' minimum delays at a clock arrival a few ps earlier than sign-off, which read desc_data[38] at +5.0 ps
+# where the flow repaired to 10
+set block_clock_hold_uncertainty {
+  u_descriptor_intake.u_port.entry_data_q*/CLK 6
+  u_tile_intake.u_port.entry_data_q*/CLK 6
+  u_input_stage.u_skid.entry_data_q*/CLK 6
+}
 
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
