@@ -146,3 +146,80 @@ testbench patches still apply to this bench without fuzz, and the twelve runs
 of the top's ECO bench, built outside the sign-off from the patched sources,
 end with ``BENCH PASS`` and print the base's figures in every run that the
 two benches share.
+
+Attempt 1: groups across planes
+-------------------------------
+
+The narrow run's figures above name the cause: a read group never crossed a
+plane, the bank rule put the rows of consecutive planes into the same banks
+(rows 0, 8, 16 and 24 of an 8 x 8 plane all had rotation 0), and every group
+of more than 8 chunks cost a flush cycle. Attempt 1 builds the changed
+specification (sections Bank rule, Plane property, Groups and Emission): a
+plane term of 2 banks a plane for aligned planes, groups of whole planes read
+by bank mask, single-chunk units as a group kind of their own, and runs of up
+to 8 chunks passed to the packer without a cut at the flit windows. The
+design review of the changed specification came before the RTL (Design
+review of the activation resharder, R4-1 to R4-9).
+
+Bench of both levels (``signoff run ... --only design,bench``), release 1.0
+against attempt 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Output rate (B/cycle)
+     - Latency (cycles)
+     - Port payload (B/cycle)
+   * - ``narrow``
+     - 8.00 -> 32.00
+     - 9 -> 7
+     - not printed
+   * - ``workload``
+     - 32.00 -> 32.00
+     - 2 -> 2
+     - not printed
+   * - ``column``
+     - 32.00 -> 32.00
+     - 2 -> 2
+     - not printed
+   * - ``random``
+     - 28.74 -> 29.06
+     - not printed
+     - 107.98 -> 106.69
+   * - ``random``, seed 2
+     - 29.43 -> 28.43
+     - not printed
+     - 108.18 -> 107.25
+
+Narrow sections, output rate: 2 x 2 x 4 from 16.00 to 32.00, 3 x 3 x 3 from
+28.44 to 32.00, 1 x 1 x 16 in column order from 8.00 to 32.00. A tile whose
+first sub-block is 1 x 1 x 3 reaches its first flit in 7 cycles (9 before),
+and 1 x 1 x 16 in column order in 2 (5 before). The random runs' mixes are
+not the same workload at both points, because the random draws follow the
+cycles, so their rows are no strict before-and-after.
+
+The resharding mix still misses. Probes of the bench that are not kept
+classified every idle output cycle of the mix's measured span. On release
+1.0 the idle cycles of the lowest slice (112 of 1,100) were almost all reads
+waiting for lines that the writer was still writing, after it had waited for
+a tile. On attempt 1, 60 to 95% of the idle cycles found the slice's
+descriptor queue empty, while the walker was held for 420 to 436 of about
+1,340 cycles by a descriptor waiting in the tracker for its peer's credits.
+The tracker takes credits as a descriptor enters the slice's queue, and its
+one hold register stops the walk for all four slices. Both causes lie outside
+the slice's read side, and no second or third attempt was built on them
+here.
+
+Area
+~~~~
+
+The sequencer doubled in synthesis (449 to 939 um2, registers 556 to 1,154),
+and the routed slice grew from 7,216 to 7,816 um2 of cells, 48.9% of the
+frozen outline against the 46% asked. Storing each unit's chunk offset once
+per descriptor, folding the classes into the pair conflicts and carrying line
+addresses in the op register took it to 7,628 um2 (47.7%) with the same bench
+figures, and freeing the kit's delay cells for the hold repair, which puts one
+delay cell where the scan chains took a buffer, to 7,525 um2 (47.1%). About
+6,600 hold cells remain, most of them on scan inputs.
