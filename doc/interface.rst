@@ -295,6 +295,13 @@ Where ``w = 1`` and ``h`` is 4 to 7 (or ``h = 1`` and ``w`` is 4 to 7), the
 sub-block is read in groups of whole planes, whose first read carries the
 whole first plane, so it still passes at least 4 chunks a read.
 
+The same pace holds for a narrow sub-block whose planes hold 8 units or more,
+that is ``w`` of 2 or 3 with ``h >= 8`` in row order and ``h`` of 2 or 3 with
+``w >= 8`` in column order. A full group of 8 units of one plane then takes 2
+reads for its 4 beats when ``u = 2`` and 4 reads for its 6 beats when
+``u = 3``, and at most one flush (Specification of the activation resharder,
+sections Groups and Emission), so the reads stay ahead of the flit port.
+
 Flit merge
 ~~~~~~~~~~
 
@@ -771,10 +778,13 @@ resharder, section Pipeline and latency.
      - Blocks of sub-blocks 8 chunks wide and 4 rows tall in both orders
      - Both slice rates, latency
    * - ``narrow``
-     - Rows of 8 to 24 B and columns of 1 to 3 rows, and the known limits
-       by name: narrow sub-blocks 2 x 2 x 4 and 3 x 3 x 3 in row order, and
-       single-chunk planes 1 x 1 x 3 in row order and 1 x 1 x 16 in column
-       order, streamed at the end of the run
+     - Rows of 8 to 24 B and columns of 1 to 3 rows, rows of 16 B in planes of
+       11 and 12 rows, and the known limits by name: narrow sub-blocks 2 x 2 x
+       4 and 3 x 3 x 3 in row order, and single-chunk planes 1 x 1 x 3 in row
+       order and 1 x 1 x 16 in column order, streamed at the end of the run.
+       Columns of 3 rows in sub-blocks 9 columns wide are paced and printed,
+       and their rates are not counted, because their blocks do not stream
+       at the line rate
      - Both slice rates, latency
    * - ``column``
      - Whole blocks in column order at four row pitches, and a box of 4 x 8 x

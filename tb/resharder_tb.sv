@@ -477,19 +477,20 @@ module resharder_tb;
     job_by_id[block].output_beats++;
   endfunction
 
-  // reads of at least 4 chunks feed one flit beat per cycle, so a sub-block read in such segments leaves without a gap
-  function automatic bit segment_shape(resharder_flit flit);
+  // reads of at least 4 chunks feed one flit beat per cycle, so a sub-block read in such segments leaves without a gap;
+  // so does a narrow one whose planes hold 8 units or more, whose full groups take 2 reads for 4 beats or 4 for 6
+  function automatic bit paced_shape(resharder_flit flit);
     int w = flit.sub_size[0];
     int h = flit.sub_size[1];
     if (flit.order == 0)
-      return w >= 4 || (w == 1 && h >= 4);
-    return h >= 4 || (h == 1 && w >= 4);
+      return w >= 4 || (w == 1 && h >= 4) || (w >= 2 && h >= 8);
+    return h >= 4 || (h == 1 && w >= 4) || (h >= 2 && w >= 8);
   endfunction
 
   function automatic void check_pace(int s, resharder_flit flit);
     longint span = cycle - sub_block_start[s];
     longint beats = 2 * flit.count;
-    if (sub_block_stalled[s] || !segment_shape(flit))
+    if (sub_block_stalled[s] || !paced_shape(flit))
       return;
     // an early sub-block can overtake the writer and then waits for its lines, so only one that starts after its block is readable counts
     if (!job_by_id.exists(flit.block) || job_by_id[flit.block].last_edge < 0 ||

@@ -26,7 +26,7 @@
     ring_idle();
   endtask
 
-  task automatic report_rate(string name, int first_of[4], int blocks);
+  task automatic report_rate(string name, int first_of[4], int blocks, bit counted = 1);
     int stop_of[4];
     int start_of[4];
     real rate;
@@ -42,7 +42,8 @@
     sent = lowest_output_rate(start_of, stop_of);
     payload = port_payload(start_of, stop_of);
     beats = sub_block_beats(start_of, stop_of);
-    record_rate(rate, sent, beats);
+    if (counted)
+      record_rate(rate, sent, beats);
     section_rate = rate;
     section_output_rate = sent;
     section_payload = payload;
@@ -70,7 +71,7 @@
 
   // a read-bound section times its tiles only when each stands alone, because in the stream a tile waits for the reads of the one before
   task automatic workload_section(string name, resharder_config setup, int wx, int wy, int wz, bit order, int blocks,
-                                  bit stream_latency = 1, bit isolated = 1);
+                                  bit stream_latency = 1, bit isolated = 1, bit counted = 1);
     int first_of[4];
     bit was_on = latency_on;
     quiesce();
@@ -82,7 +83,7 @@
       for (int s = 0; s < 4; s++)
         void'(add_job(make_box(0, wx, 0, wy, 0, wz, s, order)));
     quiesce();
-    report_rate(name, first_of, blocks);
+    report_rate(name, first_of, blocks, counted);
     latency_on = was_on;
     if (isolated)
       isolated_latency(name, make_box(0, wx, 0, wy, 0, wz, 0, order));
@@ -209,6 +210,20 @@
     workload_section("row width 24 B planes of 3 rows", setup, 12, 6, 3, 0, 6, 0);
     note($sformatf("MEASURE known limit narrow sub-blocks 3x3x3 row bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
                    section_rate, section_output_rate));
+
+    // planes of 8 units or more, whose full groups need the classes and the overlap test to keep the flit pace
+    setup = new();
+    even_cuts(setup, 0, 2, 8);
+    set_strides(setup, 0, 1, 0, 0);
+    workload_section("row width 16 B planes of 11 rows", setup, 8, 11, 2, 0, 6, 0, 0);
+    workload_section("row width 16 B planes of 12 rows", setup, 8, 12, 2, 0, 6, 0, 0);
+
+    // sub-blocks of 9 columns, whose blocks stream below the line rate, so their rates are printed and not counted
+    setup = new();
+    even_cuts(setup, 1, 3, 4);
+    set_strides(setup, 0, 0, 1, 0);
+    workload_section("column height 3 rows width 9", setup, 9, 3, 8, 1, 6, 0, 0, 0);
+    workload_section("column height 3 rows width 9 of 4 rows", setup, 9, 4, 7, 1, 6, 0, 0, 0);
 
     // the rest with pauses inside blocks, which leave the latency without meaning
     latency_on = 0;
