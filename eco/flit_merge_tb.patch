@@ -110,7 +110,7 @@ index 8bcf409..84193e5 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index e1beca8..3f50e83 100644
+index 3220928..3a3a251 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -22,6 +22,7 @@ module resharder_tb;
@@ -149,7 +149,7 @@ index e1beca8..3f50e83 100644
      if (model.expected[s].size() == 0) begin
        fail($sformatf("slice %0d: flit to peer %0d that no command asked for", s, flit_peer[s]));
        return;
-@@ -920,6 +935,8 @@ module resharder_tb;
+@@ -921,6 +936,8 @@ module resharder_tb;
        model.status &= ~value[4:0];
      if (node == 0 && address == ADDRESS_CONTROL)
        credit_reserve = value[0];
@@ -158,7 +158,7 @@ index e1beca8..3f50e83 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -963,9 +980,13 @@ module resharder_tb;
+@@ -964,9 +981,13 @@ module resharder_tb;
        return registers_settled && model.length_error_known[node-1];
      end
      if (address == ADDRESS_FLITS) begin
@@ -173,7 +173,7 @@ index e1beca8..3f50e83 100644
      return 1;
    endfunction
  
-@@ -984,6 +1005,7 @@ module resharder_tb;
+@@ -985,6 +1006,7 @@ module resharder_tb;
        block_index[s] = 0;
        block_refresh[s] = 1;
        nic_have_first[s] = 0;
@@ -181,7 +181,7 @@ index e1beca8..3f50e83 100644
      end
      model.core_reset();
      foreach (keep[i]) begin
-@@ -1375,6 +1397,7 @@ module resharder_tb;
+@@ -1376,6 +1398,7 @@ module resharder_tb;
  
    `include "resharder_tb_tests.svh"
    `include "resharder_tb_credit.svh"
@@ -189,7 +189,7 @@ index e1beca8..3f50e83 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1437,6 +1460,7 @@ module resharder_tb;
+@@ -1438,6 +1461,7 @@ module resharder_tb;
      command_waits = 0;
      commands_before_wait = 0;
      for (int s = 0; s < 4; s++) begin
@@ -197,7 +197,7 @@ index e1beca8..3f50e83 100644
        act_tvalid[s] = 0;
        act_tdata[s] = 0;
        act_tlast[s] = 0;
-@@ -1479,7 +1503,7 @@ module resharder_tb;
+@@ -1480,7 +1504,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
@@ -206,7 +206,7 @@ index e1beca8..3f50e83 100644
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1573,5 +1597,13 @@ module resharder_tb;
+@@ -1574,5 +1598,13 @@ module resharder_tb;
      end
    end
  
@@ -222,10 +222,10 @@ index e1beca8..3f50e83 100644
  endmodule
 diff --git a/tb/resharder_tb_merge.svh b/tb/resharder_tb_merge.svh
 new file mode 100644
-index 0000000..b8b77d8
+index 0000000..10496ae
 --- /dev/null
 +++ b/tb/resharder_tb_merge.svh
-@@ -0,0 +1,310 @@
+@@ -0,0 +1,360 @@
 +
 +  // flit merge revision
 +  function automatic void merge_reset(int s);
@@ -450,6 +450,55 @@ index 0000000..b8b77d8
 +    quiesce();
 +  endtask
 +
++
++  // the next sub-block's descriptor follows the last one by 1 to 4 cycles, held back by its peer's credits while
++  // the block is written, so the decision finds it in the plan register, the walk or the intake's output
++  task automatic late_descriptor_case(bit on);
++    resharder_config spend = new();
++    resharder_config setup = new();
++    int unsigned peer = 23;
++    set_strides(spend, peer, 0, 0, 0);
++    setup.ncut[0] = 1;
++    setup.cut[0][0] = 5;
++    set_strides(setup, peer, 0, 0, 0);
++    for (int spacing = 1; spacing <= 4; spacing++) begin
++      tb_job job;
++      int unsigned first;
++      quiesce();
++      returns_on = 0;
++
++      // spend the peer's credits in whole flits
++      write_config(spend);
++      while (model.credit[peer] > 0) begin
++        int rows = model.credit[peer] > 32 ? 32 : model.credit[peer];
++        void'(add_job(make_box(0, 8, 0, rows, 0, 1, 0, 0)));
++      end
++      quiesce();
++
++      write_config(setup);
++      first = merge_bytes[0].size();
++      job = add_job(make_box(0, 8, 0, 1, 0, 1, 0, 0));
++      while (job.last_edge < 0)
++        @(posedge core_clk);
++      wait_cycles(40);
++      extra_peer.push_back(peer);
++      extra_count.push_back(1);
++      wait_cycles(spacing);
++      extra_peer.push_back(peer);
++      extra_count.push_back(1);
++      quiesce();
++      returns_on = 1;
++      if (on) begin
++        note($sformatf("MEASURE flit_merge late descriptor spacing %0d flits %0d", spacing, merge_bytes[0].size() - first));
++        // the last descriptor takes three edges from the intake's output to the decision at its first read, so a
++        // next one up to 3 cycles behind it has passed the intake by then
++        if (spacing <= 3 && merge_bytes[0].size() - first != 1)
++          fail($sformatf("late descriptor: the next sub-block %0d cycles behind was not merged, %0d flits",
++                         spacing, merge_bytes[0].size() - first));
++      end
++    end
++  endtask
++
 +  task automatic test_flit_merge();
 +    resharder_config setup;
 +    resharder_command boxes[$];
@@ -503,6 +552,7 @@ index 0000000..b8b77d8
 +      boxes = '{make_box(0, 6, 0, 1, 0, 1, 0, 0)};
 +      merge_case("dropped descriptor", on, setup, boxes);
 +
++      late_descriptor_case(on);
 +      late_tile_case(on);
 +      bound_tile_case(on);
 +      check_registers();
