@@ -65,7 +65,7 @@ set cts_leaf_distance 20
 set cts_block_clock_balance {}
 set cts_block_clock_stages 0
 set cts_block_clock_cells {}
-# the input ports' first registers get 20 ps more hold margin. With both corners loaded the flow takes the
+# the input ports' first registers, and the ring node's, get 20 ps more hold margin. With both corners loaded the flow takes the
 # ports' reference arrival (the register nearest the mean arrival) from either corner, while sign-off takes
 # it at the fast corner alone: desc_data[38] read +5.0 ps there where the flow repaired to 10, and with 6 ps
 # more margin desc_data[31] read -0.2 ps on another tree
@@ -73,6 +73,7 @@ set block_clock_hold_uncertainty {
   u_descriptor_intake.u_port.entry_data_q*/CLK 20
   u_tile_intake.u_port.entry_data_q*/CLK 20
   u_input_stage.u_skid.entry_data_q*/CLK 20
+  u_ring_node.*/CLK 20
 }
 
 # repair
