@@ -239,9 +239,11 @@ merge revision are named in its rows where they exist.
      - The class applies only in a full group of 8 units of one plane with
        ``u`` in {2, 3}, where its proofs hold. Every other group is read by the
        overlap test alone.
-     - ``narrow``: 3 x 3 x 3 sub-blocks at 32.00 B per cycle output. No run
-       counts the reads of a group: the slice's three mutant survivors change
-       read counts only
+     - ``narrow``: 3 x 3 x 3 sub-blocks at 32.00 B per cycle output, and
+       sections of 2-chunk rows in 8x11x2 blocks and 9-column sub-blocks of 3
+       rows, whose pace check fails on one extra read of a group. A class bit
+       stuck at 1 (mutant survivor 28 of the slice) adds at most one read a
+       group and shows at no port
    * - R4-2
      - Read literally, one class for unaligned planes also took the column
        classes from one-plane groups: an 8x2 sub-block of a 10x9 block in
