@@ -100,6 +100,9 @@ set cts_block_clock_cells {BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t
 set block_clock_hold_uncertainty {u_slice*/core_clk 16}
 
 # repair
+# hold is repaired with buffers only: the kit's delay cells on the credit return inputs cost their setup
+# 15 ps (credit_peer[6] at +16.3 ps against the 20 ps port aim)
+set kit_hold_cells {}
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
 set hold_margin 10
 # setup is repaired with margin on the estimates, since extraction after detailed routing read up to 14 ps worse
