@@ -10,53 +10,38 @@ gds = "build/resharder_slice_eco/final.gds"
 [frozen]
 start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 25 cells that the patch leaves without loads and removes (listed in
-# build/resharder_slice_eco/reports/eco_changes.txt) and the 39 new registers on their clock leaves; the list is
+# the 16 cells that the patch leaves without loads and removes (listed in
+# build/resharder_slice_eco/reports/eco_changes.txt) and the 33 new registers on their clock leaves; the list is
 # printed by eco/frozen_except.py from that file and the patch (build/resharder_slice_eco/patch/patch.txt)
 except = [
-  "_36090_",
-  "_36092_",
-  "_38872_",
-  "_38873_",
-  "_39157_",
-  "_39158_",
-  "_53059_",
-  "_53094_",
-  "_53095_",
-  "_53096_",
-  "_53098_",
-  "_53099_",
-  "_53100_",
-  "_53567_",
-  "_53570_",
-  "_53571_",
-  "_53572_",
-  "_53574_",
-  "_53575_",
-  "_53576_",
-  "_53577_",
-  "_53578_",
-  "_53579_",
-  "_56162_",
-  "rebuffer851",
+  "_38356_",
+  "_40930_",
+  "_40931_",
+  "_41216_",
+  "_41217_",
+  "_56159_",
+  "_56174_",
+  "_56176_",
+  "_56177_",
+  "_56181_",
+  "_56182_",
+  "_56183_",
+  "_56184_",
+  "_56187_",
+  "_60495_",
+  "remap5713",
   "u_registers.flit_merge_q$_DFFE_PP_",
   "u_sequencer.extra_q$_DFFE_PP_",
+  "u_sequencer.gap_q$_DFFE_PP_",
   "u_sequencer.join_q$_DFFE_PP_",
-  "u_sequencer.lane_saved_credits_q[0]$_DFFE_PP_",
-  "u_sequencer.lane_saved_credits_q[1]$_DFFE_PP_",
-  "u_sequencer.lane_saved_q$_DFFE_PP_",
-  "u_sequencer.lane_saved_row_q[0]$_DFFE_PP_",
-  "u_sequencer.lane_saved_row_q[1]$_DFFE_PP_",
-  "u_sequencer.lane_saved_row_q[2]$_DFFE_PP_",
-  "u_sequencer.op_saved_credits_q[0]$_DFFE_PP_",
-  "u_sequencer.op_saved_credits_q[1]$_DFFE_PP_",
-  "u_sequencer.op_saved_q$_DFFE_PP_",
-  "u_sequencer.op_saved_row_q[0]$_DFFE_PP_",
-  "u_sequencer.op_saved_row_q[1]$_DFFE_PP_",
-  "u_sequencer.op_saved_row_q[2]$_DFFE_PP_",
+  "u_sequencer.lane_saved_q[0]$_DFFE_PP_",
+  "u_sequencer.lane_saved_q[1]$_DFFE_PP_",
+  "u_sequencer.op_saved_q[0]$_DFFE_PP_",
+  "u_sequencer.op_saved_q[1]$_DFFE_PP_",
   "u_sequencer.out_row_q[0]$_DFF_P_",
   "u_sequencer.out_row_q[1]$_DFF_P_",
   "u_sequencer.out_row_q[2]$_DFF_P_",
+  "u_sequencer.plan_gap_q$_DFFE_PP_",
   "u_sequencer.row_extra_q[0]$_DFFE_PP_",
   "u_sequencer.row_extra_q[10]$_DFFE_PP_",
   "u_sequencer.row_extra_q[11]$_DFFE_PP_",
@@ -79,7 +64,7 @@ except = [
   "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
-reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 25 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), and the 39 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
+reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 16 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), and the 33 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
