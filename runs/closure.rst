@@ -654,3 +654,75 @@ below on the flit outputs, and that margin was not set again on the final
 timing report. The flow's hold figure in the slices is 0.3 to 1.5 ps above
 the sign-off's, and only the final timing report reads it as the sign-off
 does.
+
+Run 19
+------
+
+Run 19 lays both levels and both ECO revisions from the RTL with reads across
+planes (Reads across planes, in runs/), in a working build rather than a
+clean checkout, and judges each level with the sign-off as it is laid. It is
+not a release.
+
+The slice's cell area grew with the new sequencer (Reads across planes,
+Area), so the slice's hold repair now takes the kit's delay cells, which put
+one cell where the scan chains took a buffer. The delay cells stay out of the
+top's hold repair, where on the credit return inputs they cost 15 ps of setup
+(``credit_peer[6]`` at +16.3 ps). The slice's first layouts of the new RTL
+read hold at the input ports below the flow's repair (+5.0 ps on
+``desc_data[38]``, then -0.2 ps on ``desc_data[31]`` and +9.5 ps on
+``ring_in_data[3]``). With both corners loaded the flow takes the ports'
+reference arrival from either corner, while sign-off takes it at the fast
+corner alone. The input port registers and the ring node's now get 20 ps of
+extra hold margin in the flow. A top repaired at 40 ps instead of 25 moved a
+gate onto the ``credit_peer[6]`` port net, which the sign-off's electrical
+check failed, so the aim stays at 25 ps.
+
+::
+
+   SIGNOFF FAIL resharder_slice (not signed off): 27 passed; failed: record; open: goals
+   SIGNOFF OPEN resharder_slice_eco (not signed off): 28 passed; open: goals
+   FAIL  record       12 of 17 items passed
+   fail listed: 2 figures are not in runs/signoff.csv (--record writes them)
+
+The slice's run was made without ``--record``, so its record check compared
+the new layout with run 18's figures in runs/signoff.csv and failed on them;
+every other check passed and the goals are open only on the resharding mix.
+The ECO slice's run with ``--record`` wrote runs/signoff.csv in the build's
+checkout, which was not kept, so runs/signoff.csv still holds run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 18
+     - Run 19
+     - Source
+   * - Slice setup, func SS (ps)
+     - +43.5
+     - +51.5
+     - sign-off
+   * - Slice hold, FF (ps)
+     - +9.8
+     - +10.5
+     - sign-off
+   * - Slice cell area (um2), utilization
+     - 7,216, 45.1%
+     - 7,553, 47.2% (46% asked)
+     - own check
+   * - Slice power, workload (mW)
+     - 68.5
+     - 69.75
+     - sign-off
+   * - ECO slice setup / hold (ps)
+     - +18.7 / +2.1
+     - +44.7 / +9.2
+     - sign-off
+   * - ECO slice cells added + moved
+     - 313
+     - 258 (0 moved), 5 resized, 16 removed
+     - sign-off
+   * - Flat timing, four slices (ps)
+     - +21.9 / +11.3
+     - +12.3 / +11.5 (top of the 40 ps repair)
+     - own check
