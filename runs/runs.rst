@@ -505,6 +505,15 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        slice with 313 cells added or moved against 300 and the bench goals
        listed, the ECO top with 44 and the bench goals listed; frozen, equiv
        and slack pass at both, and the own checks pass.
+   * - 19
+     - Both levels and both ECO revisions from the RTL with reads across
+       planes, in a working build (Reads across planes, and Closure of the
+       base, Run 19). The slice's hold repair takes the kit's delay cells,
+       and its input port and ring registers get 20 ps of extra hold margin.
+       The slice ends with only the mix's goal open (and record, made
+       without ``--record``), the ECO slice OPEN with 258 cells added; the
+       top's ``credit_peer[6]`` port lost its buffer in the repair after the
+       tree and is listed. Not a release.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
