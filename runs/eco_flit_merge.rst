@@ -500,3 +500,26 @@ Open points
   since the setup repair aims at zero slack and now widens fewer cells.
 * Survivor 26 of the mutant draw changes no port by the lockstep simulation
   that the README describes; it is not proved.
+
+On the base of run 19
+---------------------
+
+The flit merge was made again on the read side of the reads across planes
+(the decision at the first read of a sub-block's last group, held for that
+group) and laid onto run 19's routed slice. The patch is 250 cells with 33
+registers. Sign-off (``signoff run signoff/resharder_slice_eco.toml
+--record`` in the build of run 19):
+
+::
+
+   SIGNOFF OPEN resharder_slice_eco (not signed off): 28 passed; open: goals
+   figures: ... setup_slack_ns=0.044748 hold_slack_ns=0.009249 eco_cells_added_moved=258 eco_cells_resized=5 eco_cells_removed=16
+
+258 cells added and none moved count against the 300, with 5 resized and 16
+removed. Setup is +44.7 ps and hold +9.2 ps, on a scan path of the base's
+sequencer. The goal left open is the resharding mix's output rate, as at the
+base. reports/eco_clock_leaves.txt of the layout gives each of the 33 new
+registers' clock arrival against its leaf and its group (3,485 registers on
+the ungated ``core_clk``): the largest distance from the group's mean is 5.6
+ps at SS and 4.9 ps at FF, where run 18's ``saved_credits[1]`` stood 120.7 ps
+early.
