@@ -542,3 +542,17 @@ Open points
   time. Miters between the two syntheses' arithmetic end at the 20 s limit,
   which is why the proof keeps to the sinks behind the patch and takes the
   others as the base's.
+
+On the base of run 19
+---------------------
+
+The patch applies to run 19's top unchanged and was laid onto it with four
+ECO slices of run 19. The layout adds 39 cells and moves none, resizes 51 and
+removes 29. The final timing report, which reads as the sign-off does, gives
++12.4 ps of setup at SS (in the top's ring node) and +11.7 ps of hold at FF.
+reports/eco_clock_leaves.txt puts the new register ``credit_reserve`` at
+499.3 ps at SS against its group's mean of 500.9 ps (1,163 registers on the
+ungated ``core_clk``), and 254.7 against 255.6 at FF. The ECO top was judged
+with ``--only frozen,equiv,slack,electrical`` only: its base top's
+``credit_peer[6]`` port has no buffer (Closure of the base, Run 19), which the
+electrical check fails at both revisions.
