@@ -26,4 +26,17 @@ else
   status=1
 fi
 
+# a level's utilization miss fails unless it is listed, and a listed one passes
+expect_failure own_checks_unlisted_level "^FAIL  check-slvt-utilization: misses not listed in signoff/pending: resharder_slice" \
+  python3 tests/own_checks.py --pending tests/cases/own_checks_pending.txt \
+  --level-report tests/cases/level_report_slice_miss.txt --evaluate check-slvt-utilization=2 || status=1
+printf 'check-slvt-utilization:resharder_slice  utilization miss, listed for the bad inputs of the landing step\n' > "$case_dir/pending_level.txt"
+if python3 tests/own_checks.py --pending "$case_dir/pending_level.txt" \
+  --level-report tests/cases/level_report_slice_miss.txt --evaluate check-slvt-utilization=2 > "$case_dir/level.out" 2>&1; then
+  echo "PASS case own_checks_listed_level: open, $(grep -m 1 check-slvt "$case_dir/level.out")"
+else
+  echo "FAIL case own_checks_listed_level: a listed level miss failed, output in $case_dir/level.out"
+  status=1
+fi
+
 exit $status
