@@ -14,6 +14,15 @@ source [file join $flow_dir scan_stitch.tcl]
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell $kit_port_buffer
 
+# the repairs after the clock tree rebuild logic cones and once moved a gate onto an input port beside its
+# buffer, so each port net keeps its one buffer untouched from here on
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
