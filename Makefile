@@ -108,7 +108,7 @@ $(SLICE_DIR)/report.stamp: $(SLICE_DIR)/place.stamp FORCE
 
 # clock tree and routing, with the slow and the fast corner loaded for hold repair
 $(SLICE_DIR)/cts.stamp: $(SLICE_DIR)/place.stamp FORCE
-	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/cts.tcl,\
+	$(call stage,$(SLICE_DIR)/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/slice/settings.tcl flow/cts.tcl flow/scan_restitch.tcl,\
 	  $(SLICE_DIR)/cts.log,$(slice_env) CORNERS="SS FF" $(place_and_route) flow/cts.tcl)
 
 $(SLICE_DIR)/route.stamp: $(SLICE_DIR)/cts.stamp FORCE

@@ -59,6 +59,11 @@ if {[llength $cts_block_clock_balance]} {
   }
 }
 
+# scan chains by clock leaf, ahead of the hold repair
+if {[info exists scan_restitch_column_width]} {
+  source [file join $flow_dir scan_restitch.tcl]
+}
+
 # port delays now follow the tree's arrivals, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints

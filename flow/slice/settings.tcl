@@ -54,6 +54,8 @@ set scan_excluded {*u_request_sync.stage* *u_acknowledge_sync.stage*}
 set scan_chain_clocks {core_clk 4 ring_clk 1}
 set scan_port_clocks {core_clk {0 1 2 3} ring_clk {4}}
 set scan_column_width 4.32
+# after the clock tree the chains are stitched again leaf by leaf, in columns about as wide as a leaf's registers
+set scan_restitch_column_width 10.8
 
 # clock tree
 # RVT buffers, like the flops; skew is held to the limit at the port registers, with a reserve for routing
