@@ -46,7 +46,7 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 # scan_en is left free in layout, so the shift paths through the scan inputs get their hold repair in the same
 # runs as the functional paths; sign-off holds it in each mode
 proc read_constraints {} {
-  global kit_rc_script kit_dont_use scan_port_clocks block_clock_hold_uncertainty
+  global kit_rc_script kit_dont_use scan_port_clocks block_clock_hold_uncertainty scan_head_hold_uncertainty
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports scan_en]
   # the chains shift at the shift mode's 10 ns, so their setup is not timed here, only their hold
@@ -69,6 +69,13 @@ proc read_constraints {} {
   # later than the flow does (the flow settings give the figures)
   foreach {pattern uncertainty} $block_clock_hold_uncertainty {
     set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+  }
+  # the chains' first flops are port registers as well, wherever the stitch put them
+  if {[info exists scan_head_hold_uncertainty]} {
+    set heads [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]
+    if {[llength $heads] > 0} {
+      set_clock_uncertainty -hold $scan_head_hold_uncertainty [get_pins -of_objects [get_cells -of_objects $heads] -filter "name == CLK"]
+    }
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -77,6 +77,9 @@ set block_clock_hold_uncertainty {
   u_input_stage.u_skid.entry_data_q*/CLK 20
   u_ring_node.*/CLK 20
 }
+# so do the flops that the scan_in ports feed, since the stitch by clock leaf left scan_in[2] at +6.8 ps in
+# sign-off's shift mode where the flow read +20.7
+set scan_head_hold_uncertainty 20
 
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
