@@ -127,6 +127,19 @@ $(SLICE_DIR)/gds.stamp: $(SLICE_DIR)/final.stamp FORCE
 	$(call stage,$(SLICE_DIR)/final.def flow/merge_gds.py flow/kit.tcl,$(SLICE_DIR)/gds.log,\
 	  $(merge_gds) --def $(SLICE_DIR)/final.def --out $(SLICE_DIR)/final.gds)
 
+# hold of the scan links at the fast corner before the repair, and the hold cells that the repairs gave them
+SCAN_HOLD_DIR = $(SLICE_DIR)/scan_hold
+scan_hold = $(slice_env) CORNER=FF STAGE=$(1) BEFORE_REPAIR=$(2) OUT=$(SCAN_HOLD_DIR)/$(3) $(place_and_route) \
+  flow/report_scan_hold.tcl > $(SCAN_HOLD_DIR)/$(3).log 2>&1 || { tail -20 $(SCAN_HOLD_DIR)/$(3).log; exit 1; }
+.PHONY: slice-scan-hold
+slice-scan-hold: $(SLICE_DIR)/repair.stamp
+	@mkdir -p $(SCAN_HOLD_DIR) $(SLICE_DIR)/reports
+	@$(call scan_hold,cts,1,cts_before)
+	@$(call scan_hold,cts,0,cts_after)
+	@$(call scan_hold,repair,0,routed)
+	python3 flow/scan_hold_table.py $(SCAN_HOLD_DIR) > $(SLICE_DIR)/reports/scan_hold.txt
+	@cat $(SLICE_DIR)/reports/scan_hold.txt
+
 # timing views and abstract, each corner in a session of its own, since a view written with several corners
 # loaded takes the slow clock to output; the landing checks take them from the placement
 SLICE_VIEW_STAGE ?= repair
