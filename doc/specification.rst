@@ -805,6 +805,16 @@ even number of columns, so that every chain starts and ends on the south
 edge, where the slice's scan pins lie. A slice's ``core_clk`` chains hold
 2,374 or 2,375 flops each and its ``ring_clk`` chain 108 (run 12).
 
+A link between flops on two clock leaves shares only part of their clock
+path, so at the fast corner its skew after the CRPR credit leaves it short of
+hold, while a link under one leaf meets hold with about 25 ps to spare. The
+slice's chains are therefore stitched again once its clock tree is built,
+ahead of the hold repair. The shares by x stay as they are, with a leaf's
+flops kept together, and each share is walked leaf by leaf in columns about
+one leaf wide, so that a chain still starts and ends on the south edge. The
+flops fed from the ``scan_in`` ports get the input ports' 20 ps hold margin
+(Runs, Scan chains by clock leaf).
+
 Timing budgets
 --------------
 
