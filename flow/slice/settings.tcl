@@ -54,6 +54,8 @@ set scan_excluded {*u_request_sync.stage* *u_acknowledge_sync.stage*}
 set scan_chain_clocks {core_clk 4 ring_clk 1}
 set scan_port_clocks {core_clk {0 1 2 3} ring_clk {4}}
 set scan_column_width 4.32
+# after the clock tree the chains are stitched again leaf by leaf, in columns about as wide as a leaf's registers
+set scan_restitch_column_width 10.8
 
 # clock tree
 # RVT buffers, like the flops; skew is held to the limit at the port registers, with a reserve for routing
@@ -75,6 +77,9 @@ set block_clock_hold_uncertainty {
   u_input_stage.u_skid.entry_data_q*/CLK 20
   u_ring_node.*/CLK 20
 }
+# so do the flops that the scan_in ports feed, since the stitch by clock leaf left scan_in[2] at +6.8 ps in
+# sign-off's shift mode where the flow read +20.7
+set scan_head_hold_uncertainty 20
 
 # repair
 # hold is repaired with margin, because flat timing reads hold inside a block a few ps worse than the block alone
