@@ -396,12 +396,8 @@ The top keeps one 8-bit credit count for each of ``NUM_PEERS`` peers. Every
 count is 0 after a core reset. A sub-block of ``c`` chunks needs
 ``f = ceil(c / 8)`` credits. The walker holds the sub-block until its peer's
 count is at least ``f``, and then issues it and subtracts ``f``. While it
-waits, later sub-blocks of the same slice wait behind it, and sub-blocks of
-the other slices go on. Sub-blocks therefore keep their order within a slice
-only, and a sub-block of one slice can take a peer's credits ahead of an
-earlier sub-block of another slice. Nothing is promised about the order of
-flits on different flit ports. Merged flits release the same credits in
-total in fewer flits (see Flit merge).
+waits, the walker stalls for every peer. Merged flits release the same
+credits in total in fewer flits (see Flit merge).
 
 A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
 taken in every cycle and applied one cycle after it is sampled. When an issue

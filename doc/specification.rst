@@ -72,18 +72,12 @@ does not depend on the walk is computed when the registers are written, for
 example the pairwise order of the cut positions, which is registered with
 them.
 
-The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries, and
-a hold queue of four descriptors for each slice. The head of a slice's hold
-queue waits until its peer's count is at least its flit count. Of the heads
-that may issue, one issues per cycle, taken in turn from the slice after the
-last one that issued. The count is reduced by the flit count, and the
-descriptor is written into the descriptor queue of its slice, one
+The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries. A
+descriptor waits in the tracker's hold register until its peer's count is at
+least its flit count. It then issues, the count is reduced by the flit count,
+and the descriptor is written into the descriptor queue of its slice, one
 ``fakeregfile_128x64`` per slice, which drives the slice's descriptor port.
-The walker sends a sub-block only while its slice's hold queue has room for it
-and for the sub-blocks of that slice in the walker's two stages, so a head
-that waits for credits holds back its own slice and lets the walker go on
-with other slices' commands. Credit returns are registered at the port and
-accepted in every cycle.
+Credit returns are registered at the port and accepted in every cycle.
 
 The top's ring node (node 0) holds the top's registers. Activations and flits
 pass through the top without a register. Their port buffers sit in the port

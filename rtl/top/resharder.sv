@@ -241,7 +241,7 @@ module resharder #(
   logic [3:0]  tile_space;
   logic [3:0]  tile_push;
   logic [23:0] tile_push_data;
-  logic [3:0][2:0] held;
+  logic [2:0]  held;
   logic        sub_valid;
   logic [1:0]  sub_slice;
   logic [63:0] sub_descriptor;

@@ -8,7 +8,7 @@ module resharder_tracker #(
   input  logic        in_valid,
   input  logic [1:0]  in_slice,
   input  logic [63:0] in_descriptor,
-  output logic [3:0][2:0] held,
+  output logic [2:0]  held,
 
   input  logic        credit_valid,
   input  logic [6:0]  credit_peer,
@@ -52,107 +52,65 @@ module resharder_tracker #(
     return_count <= credit_count;
   end
 
-  // hold queues, one a slice, entry 0 of each waits for credits
-  logic [3:0][DEPTH-1:0]       filled;
-  logic [3:0][DEPTH-1:0][63:0] entry;
-  logic [3:0][7:0]             head_credits;
+  // hold queue, entry 0 waits for credits
+  logic [DEPTH-1:0]       filled;
+  logic [DEPTH-1:0][65:0] entry;
+  logic [7:0]             head_credits;
 
-  logic [3:0][6:0] head_peer;
-  logic [3:0]      head_drop;
-  logic [3:0][5:0] head_flits;
-  logic [3:0]      ready;
+  logic [6:0] head_peer;
+  logic       head_drop;
+  logic [5:0] head_flits;
+  logic [1:0] head_slice;
+  logic       enough;
+  logic       issue;
 
-  for (genvar s = 0; s < 4; s++) begin : g_head
-    assign head_peer[s] = entry[s][0][54:48];
-    assign head_drop[s] = entry[s][0][57];
-    assign head_flits[s] = entry[s][0][63:58];
+  assign head_peer = entry[0][54:48];
+  assign head_drop = entry[0][57];
+  assign head_flits = entry[0][63:58];
+  assign head_slice = entry[0][65:64];
 
-    // count >= flits, with flits stored less one
-    assign ready[s] = filled[s][0] & queue_space[s] & (head_drop[s] | (head_credits[s] > {2'b0, head_flits[s]}));
-  end
+  // count >= flits, with flits stored less one
+  assign enough = head_credits > {2'b0, head_flits};
+  assign issue = filled[0] & queue_space[head_slice] & (head_drop | enough);
 
-  // one issue a cycle, the slice after the last one issued first
-  logic [1:0] last_slice;
-  logic [3:0] issue;
-  logic [1:0] issue_slice;
-  logic       issuing;
+  logic [DEPTH-1:0]       shifted_filled;
+  logic [DEPTH-1:0][65:0] shifted_entry;
+  logic [DEPTH-1:0]       fill;
 
   always_comb begin
-    issue = '0;
-    issue_slice = last_slice;
-    for (int k = 1; k <= 4; k++) begin
-      if (~|issue & ready[2'(last_slice + 2'(k))]) begin
-        issue[2'(last_slice + 2'(k))] = 1'b1;
-        issue_slice = 2'(last_slice + 2'(k));
+    shifted_filled = issue ? {1'b0, filled[DEPTH-1:1]} : filled;
+    shifted_entry = issue ? {66'b0, entry[DEPTH-1:1]} : entry;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == 0) begin
+        fill[i] = in_valid & ~shifted_filled[i];
+      end else begin
+        fill[i] = in_valid & ~shifted_filled[i] & shifted_filled[i - 1];
       end
     end
   end
-
-  assign issuing = |ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_slice <= '0;
-    end else if (issuing) begin
-      last_slice <= issue_slice;
+      filled <= '0;
+    end else begin
+      filled <= shifted_filled | fill;
     end
   end
 
-  logic [6:0] issue_peer;
-  logic       issue_drop;
-  logic [5:0] issue_flits;
-  logic [7:0] issue_credits;
-  logic       taken;
-
-  assign issue_peer = head_peer[issue_slice];
-  assign issue_drop = head_drop[issue_slice];
-  assign issue_flits = head_flits[issue_slice];
-  assign issue_credits = head_credits[issue_slice];
-  assign taken = issuing & ~issue_drop;
-
-  for (genvar s = 0; s < 4; s++) begin : g_hold
-    logic [DEPTH-1:0]       shifted_filled;
-    logic [DEPTH-1:0][63:0] shifted_entry;
-    logic [DEPTH-1:0]       fill;
-    logic                   arriving;
-
-    assign arriving = in_valid & (in_slice == 2'(s));
-
-    always_comb begin
-      shifted_filled = issue[s] ? {1'b0, filled[s][DEPTH-1:1]} : filled[s];
-      shifted_entry = issue[s] ? {64'b0, entry[s][DEPTH-1:1]} : entry[s];
-      for (int i = 0; i < DEPTH; i++) begin
-        if (i == 0) begin
-          fill[i] = arriving & ~shifted_filled[i];
-        end else begin
-          fill[i] = arriving & ~shifted_filled[i] & shifted_filled[i - 1];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        filled[s] <= '0;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fill[i]) begin
+        entry[i] <= {in_slice, in_descriptor};
       end else begin
-        filled[s] <= shifted_filled | fill;
+        entry[i] <= shifted_entry[i];
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (fill[i]) begin
-          entry[s][i] <= in_descriptor;
-        end else begin
-          entry[s][i] <= shifted_entry[i];
-        end
-      end
-    end
-
-    always_comb begin
-      held[s] = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        held[s] = held[s] + {2'b0, filled[s][i]};
-      end
+  always_comb begin
+    held = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      held = held + {2'b0, filled[i]};
     end
   end
 
@@ -186,49 +144,43 @@ module resharder_tracker #(
   assign return_value = return_sum[8] ? 8'hff : return_sum[7:0];
 
   // value after this issue, with a return to the same peer
-  logic       issue_returned;
+  logic       head_returned;
   logic [8:0] issued_sum;
   logic [7:0] issued_value;
 
-  assign issue_returned = return_valid & (return_peer == issue_peer);
-  assign issued_sum = {1'b0, issue_credits} - {3'b0, issue_flits} - 9'd1 + {5'b0, issue_returned ? return_count : 4'd0};
+  assign head_returned = return_valid & (return_peer == head_peer);
+  assign issued_sum = {1'b0, head_credits} - {3'b0, head_flits} - 9'd1 + {5'b0, head_returned ? return_count : 4'd0};
   assign issued_value = issued_sum[8] ? 8'hff : issued_sum[7:0];
 
-  // each next head's count is read a cycle early and kept current, also across an issue of another slice
+  // the next head's count is read a cycle early and kept current
+  logic [7:0] queued_stored;
   logic [7:0] arriving_stored;
+  logic [6:0] candidate_peer;
+  logic [7:0] candidate_value;
+  logic       head_moves;
 
+  assign queued_stored = credits_of(credits, entry[1][54:48]);
   assign arriving_stored = credits_of(credits, in_descriptor[54:48]);
+  assign candidate_peer = filled[1] ? entry[1][54:48] : in_descriptor[54:48];
+  assign head_moves = issue | ~filled[0];
 
-  for (genvar s = 0; s < 4; s++) begin : g_credits
-    logic [7:0] queued_stored;
-    logic [6:0] candidate_peer;
-    logic [7:0] candidate_value;
-    logic       head_moves;
-
-    assign queued_stored = credits_of(credits, entry[s][1][54:48]);
-    assign candidate_peer = filled[s][1] ? entry[s][1][54:48] : in_descriptor[54:48];
-    assign head_moves = issue[s] | ~filled[s][0];
-
-    always_comb begin
-      if (taken & (candidate_peer == issue_peer)) begin
-        candidate_value = issued_value;
-      end else if (return_valid & (return_peer == candidate_peer)) begin
-        candidate_value = return_value;
-      end else if (filled[s][1]) begin
-        candidate_value = queued_stored;
-      end else begin
-        candidate_value = arriving_stored;
-      end
+  always_comb begin
+    if (return_valid & (return_peer == candidate_peer)) begin
+      candidate_value = return_value;
+    end else if (filled[1]) begin
+      candidate_value = queued_stored;
+    end else begin
+      candidate_value = arriving_stored;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (head_moves) begin
-        head_credits[s] <= candidate_value;
-      end else if (taken & (head_peer[s] == issue_peer)) begin
-        head_credits[s] <= issued_value;
-      end else if (return_valid & (return_peer == head_peer[s])) begin
-        head_credits[s] <= return_value;
-      end
+  always_ff @(posedge clk) begin
+    if (!head_moves) begin
+      head_credits <= head_returned ? return_value : head_credits;
+    end else if (issue & ~head_drop & (candidate_peer == head_peer)) begin
+      head_credits <= issued_value;
+    end else begin
+      head_credits <= candidate_value;
     end
   end
 
@@ -237,7 +189,7 @@ module resharder_tracker #(
     logic       credit_clk;
     logic [7:0] count;
 
-    assign issue_hit = taken & (issue_peer == 7'(p));
+    assign issue_hit = issue & ~head_drop & (head_peer == 7'(p));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -263,13 +215,16 @@ module resharder_tracker #(
     if (!reset_n) begin
       overflow <= 1'b0;
     end else begin
-      overflow <= return_valid & ((taken & issue_returned) ? issued_sum[8] : return_sum[8]);
+      overflow <= return_valid & ((issue & ~head_drop & head_returned) ? issued_sum[8] : return_sum[8]);
     end
   end
 
   // issue into the descriptor queues
-  assign push = issue;
-  assign push_descriptor = entry[issue_slice][0];
+  for (genvar s = 0; s < 4; s++) begin : g_push
+    assign push[s] = issue & (head_slice == 2'(s));
+  end
+
+  assign push_descriptor = entry[0][63:0];
 
   assign read_credits = credits_of(credits, read_peer);
 

@@ -20,7 +20,7 @@ module resharder_walker #(
   input  logic [6:0]             peer_base,
   input  logic [2:0][6:0]        stride,
 
-  input  logic [3:0][2:0]        held,
+  input  logic [2:0]             held,
   output logic                   sub_valid,
   output logic [1:0]             sub_slice,
   output logic [63:0]            sub_descriptor,
@@ -107,11 +107,9 @@ module resharder_walker #(
     end
   end
 
-  // the slice's tracker queue must hold everything in flight to it
+  // the tracker queue must hold everything in flight
   logic       stage1_valid;
   logic       stage2_valid;
-  logic [1:0] stage1_slice;
-  logic [1:0] stage2_slice;
   logic [3:0] in_flight;
   logic       advance;
   logic       last;
@@ -119,8 +117,7 @@ module resharder_walker #(
   logic       load;
   logic       start;
 
-  assign in_flight = {1'b0, held[walk_slice]} + {3'b0, stage1_valid & (stage1_slice == walk_slice)}
-                   + {3'b0, stage2_valid & (stage2_slice == walk_slice)};
+  assign in_flight = {1'b0, held} + {3'b0, stage1_valid} + {3'b0, stage2_valid};
   assign advance = walk_valid & (in_flight < 4'd4);
   assign last = ~|found;
   assign finish = advance & last;
@@ -187,6 +184,7 @@ module resharder_walker #(
   logic [2:0][8:0] stage1_end;
   logic [2:0][4:0] stage1_shard;
   logic            stage1_last;
+  logic [1:0]      stage1_slice;
   logic            stage1_order;
   logic [2:0][4:0] shard;
 
@@ -265,6 +263,7 @@ module resharder_walker #(
   logic [8:0]      stage2_area;
   logic [6:0]      stage2_peer;
   logic            stage2_last;
+  logic [1:0]      stage2_slice;
   logic            stage2_order;
 
   always_ff @(posedge clk) begin
