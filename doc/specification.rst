@@ -73,19 +73,11 @@ example the pairwise order of the cut positions, which is registered with
 them.
 
 The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries. A
-descriptor waits in the tracker's hold register only until its slice's
-descriptor queue has room, and is then written into that queue, one
-``fakeregfile_128x64`` per slice. The queue's port register drives the slice's
-descriptor port, and its descriptor is offered to the slice only once its
-credits are taken. It waits there until its peer's count is at least its flit
-count. Of the waiting descriptors whose counts suffice, one takes its credits
-per cycle, the slice after the last one that took going first, and the count
-is reduced by the flit count. Queued descriptors therefore hold no credits,
-and a descriptor that waits holds back its own slice alone. The tracker reads
-the peer's count as the descriptor is loaded into the port register and keeps
-that copy current with returns and with the other slices' takes, so the
-compare starts at a register. Credit returns are registered at the port and
-accepted in every cycle.
+descriptor waits in the tracker's hold register until its peer's count is at
+least its flit count. It then issues, the count is reduced by the flit count,
+and the descriptor is written into the descriptor queue of its slice, one
+``fakeregfile_128x64`` per slice, which drives the slice's descriptor port.
+Credit returns are registered at the port and accepted in every cycle.
 
 The top's ring node (node 0) holds the top's registers. Activations and flits
 pass through the top without a register. Their port buffers sit in the port
@@ -603,30 +595,28 @@ Target not met: the resharding mix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The resharding mix at the end of the random runs (``test=random``, seeds 1
-and 2) measures an output rate of 29.15 and 28.94 bytes per cycle on its
-lowest slice, against 32, and a port payload of 107.10 and 106.90, against
+and 2) measures an output rate of 29.06 and 28.43 bytes per cycle on its
+lowest slice, against 32, and a port payload of 106.69 and 107.25, against
 95.24. Its sub-blocks average 6.4 input beats, and each slice's sub-blocks
 average 6.8 to 8.0 output beats with padding, so the walker's one descriptor
-per cycle is enough on average. The output waited for two things, traced over
-the mix with probes of the bench that are not kept, when credits were still
-taken as a descriptor entered its descriptor queue (29.06 and 28.43):
+per cycle is enough on average. The output waits for two things, traced over
+the mix with probes of the bench that are not kept:
 
-* Descriptors. Queued descriptors held a peer's credits long before their
-  flits left, and a descriptor waiting for credits in the tracker's one hold
-  register stopped the walker for all four slices. The walker was held so for
-  420 to 436 of about 1,340 cycles, and 60 to 95% of the idle output cycles
-  found the slice's descriptor queue empty. Credits are now taken at the
-  queue's port register (section Top level). A hold queue for each slice in
-  the tracker, with credits still taken on entry, gave 29.15 and 24.84 and
-  was not kept.
+* Descriptors. The tracker takes a descriptor's credits as it enters the
+  slice's descriptor queue, long before its flits leave, so a peer's credits
+  are held by queued descriptors. A descriptor waiting for credits in the
+  tracker's one hold register stops the walker for all four slices. The walker
+  was held so for 420 to 436 of about 1,340 cycles, and 60 to 95% of the idle
+  output cycles found the slice's descriptor queue empty.
 * Tiles. A slice's block ``N+1`` is written only once block ``N-1``'s last read
   has issued, and it is read only once its lines are written. Where a block
   needs more input beats than the block before it sends, the output waits for
   the writer. With the read side of release 1.0 this took 43 to 111 idle
   cycles of a slice.
 
-The idle cycles have not been traced again since credits moved to the port
-register. A third tile does not fit the 64 words of a bank macro.
+A third tile does not fit the 64 words of a bank macro. Taking credits at the
+queue's output, or a hold register for each slice in the tracker, would
+shorten the first wait and change the top's RTL.
 
 Configuration ring
 ------------------
@@ -1366,8 +1356,8 @@ Two changes are made later on the routed databases, with outline, pins,
 macros, grid and clock tree frozen and at most 300 cells added or moved per
 level. Each adds one configuration bit, reset to 0, that enables it.
 
-* The credit threshold at the top passes a descriptor to its slice only when
-  its peer's count is at least its flit count plus 2. The base design keeps slack and
+* The credit threshold at the top issues a descriptor only when its peer's
+  count is at least its flit count plus 2. The base design keeps slack and
   free sites around the tracker's compare.
 * The flit merge in the slice lets a sub-block that ends on a partial flit
   continue into the next one when the next descriptor is already in the slice
