@@ -614,9 +614,36 @@ the mix with probes of the bench that are not kept:
   the writer. With the read side of release 1.0 this took 43 to 111 idle
   cycles of a slice.
 
-A third tile does not fit the 64 words of a bank macro. Taking credits at the
-queue's output, or a hold register for each slice in the tracker, would
-shorten the first wait and change the top's RTL.
+A third tile does not fit the 64 words of a bank macro. Two changes to the
+descriptor supply were built in the RTL and measured in the bench, and
+neither is kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Change to the top
+     - Output, seeds 1 and 2
+     - Port payload
+   * - None (the design)
+     - 29.06, 28.43
+     - 106.69, 107.25
+   * - A hold queue of four for each slice in the tracker, one head issued
+       per cycle in turn
+     - 29.15, 24.84
+     - 107.10, 101.13
+   * - Credits taken at the descriptor queue's port register, one slice per
+       cycle in turn
+     - 29.15, 28.94
+     - 107.10, 106.90
+
+With a hold queue for each slice, the other slices' descriptors went on into
+their queues and took their credits there, so more credits were held by
+queued descriptors. Taking credits at the port register gains 0.51 bytes per
+cycle on seed 2 and leaves the mix 3 bytes per cycle short, while it adds a
+credit read for each slice that layout has not timed (about 118 um2 and 30
+registers in synthesis). Seed 1 gives 29.15 with either change, so its lowest
+section is held by something else, most likely the tiles (not traced).
 
 Configuration ring
 ------------------

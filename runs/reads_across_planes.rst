@@ -209,8 +209,68 @@ descriptor queue empty, while the walker was held for 420 to 436 of about
 1,340 cycles by a descriptor waiting in the tracker for its peer's credits.
 The tracker takes credits as a descriptor enters the slice's queue, and its
 one hold register stops the walk for all four slices. Both causes lie outside
-the slice's read side, and no second or third attempt was built on them
-here.
+the slice's read side.
+
+Attempts 2 and 3: the descriptor supply
+---------------------------------------
+
+Both attempts change the top's credit tracker and were measured with
+``signoff run signoff/resharder.toml --only design,bench`` and the same on
+the slice's configuration, which runs the same testbench through the top and
+gave the same figures. Every bench run passed with each, ``credits``
+included.
+
+Attempt 2 (commit 4048701) gives the tracker a hold queue of four for each
+slice and issues one head per cycle, the slices in turn, so that a descriptor
+waiting for credits holds back its own slice alone. Credits are still taken as
+a descriptor enters its slice's queue. Attempt 3 (commit 1837a6f), built on the
+design rather than on attempt 2, takes a descriptor's credits at its queue's
+port register instead: the tracker's hold register waits only for room in the
+queue, and the port register offers the descriptor to the slice once its
+credits are taken, one slice per cycle in turn. With grants that ignored the
+counts, the credits and reset runs failed on flits beyond the credits
+granted, so the bench sees a broken credit rule there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Design (attempt 1)
+     - Attempt 2
+     - Attempt 3
+   * - Output, random seed 1
+     - 29.06
+     - 29.15
+     - 29.15
+   * - Output, random seed 2
+     - 28.43
+     - 24.84
+     - 28.94
+   * - Port payload, seeds 1 and 2
+     - 106.69, 107.25
+     - 107.10, 101.13
+     - 107.10, 106.90
+   * - Workload, column, narrow: output and latency
+     - 32.00: 2, 2, 7
+     - the same
+     - the same
+   * - Top in synthesis: cells, registers, area
+     - 18,080, 3,882, 3,961.0 um2
+     - 22,090, 4,680, 4,570.5 um2
+     - 18,479, 3,912, 4,078.5 um2
+
+Attempt 2 lost on seed 2: the other slices' descriptors went on into their
+queues and took their credits there, so more credits were held by queued
+descriptors (a reading of the figures, not probed). Attempt 3 gained 0.51
+bytes per cycle on seed 2 and left the mix about 3 bytes per cycle short; the
+credit threshold's ECO patch had to be made again for it, its coverage stayed
+at 100% and 28 of 30 mutants were caught (survivors 15 and 30, outside the
+changed code). Neither attempt reaches the target, and both are taken back
+(commits d0c0991 and 8c2e6a7), so that the top's RTL, its layout and its
+ECO stay those of run 19. Seed 1 gives 29.15 with either change, so its
+lowest section waits for something else, most likely the tiles of the slice;
+the idle cycles were not traced again.
 
 Area
 ~~~~
