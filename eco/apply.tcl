@@ -462,6 +462,24 @@ proc restore_base_places {} {
   return [list $restored [llength $unfit]]
 }
 
+# slew and load of the changed nets first: a new register joins a clock leaf of its own gating and may stand far
+# from the logic that drives it (saved_credits read 0.36 ns of slew at its D pin against 0.32 on run 20's base).
+# The base's nets met their limits at sign-off and are held for this call, since on estimates the repair buffered
+# 16 of them at the top.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+lassign [restore_base_places] restored unfit
+puts "eco: electrical repair, $restored base cells put back in place, $unfit resizes given back"
+
 set given_back 0
 for {set round 1} {$round <= 6} {incr round} {
   repair_setup
