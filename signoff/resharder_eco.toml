@@ -15,7 +15,7 @@ gds = "build/resharder_eco/final.gds"
 [frozen]
 start = "build/resharder/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 29 cells that the patch leaves without loads and removes (listed in
+# the 28 cells that the patch leaves without loads and removes (listed in
 # build/resharder_eco/reports/eco_changes.txt) and the new register on its clock leaf; the list is printed by
 # eco/frozen_except.py from that file and build/resharder_eco/patch/patch.txt
 except = [
@@ -40,14 +40,13 @@ except = [
   "_26763_",
   "_26764_",
   "_26765_",
-  "load_slew12729",
-  "load_slew15146",
-  "load_slew15147",
-  "load_slew15148",
-  "load_slew15149",
-  "load_slew15403",
-  "load_slew15404",
-  "rebuffer2449",
+  "load_slew13736",
+  "load_slew15959",
+  "load_slew15960",
+  "load_slew15961",
+  "load_slew16232",
+  "load_slew16233",
+  "load_slew16440",
   "u_registers.credit_reserve$_SDFFE_PP0P_",
 ]
 reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"

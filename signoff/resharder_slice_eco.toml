@@ -15,6 +15,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # printed by eco/frozen_except.py from that file and the patch (build/resharder_slice_eco/patch/patch.txt)
 except = [
   "_38356_",
+  "_38358_",
   "_40930_",
   "_40931_",
   "_41216_",
@@ -29,7 +30,6 @@ except = [
   "_56184_",
   "_56187_",
   "_60495_",
-  "remap5713",
   "u_registers.flit_merge_q$_DFFE_PP_",
   "u_sequencer.extra_q$_DFFE_PP_",
   "u_sequencer.gap_q$_DFFE_PP_",
