@@ -726,3 +726,113 @@ checkout, which was not kept, so runs/signoff.csv still holds run 18.
      - +21.9 / +11.3
      - +12.3 / +11.5 (top of the 40 ps repair)
      - own check
+
+Run 20
+------
+
+Run 20 is release 1.1. It was made by ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit e2522dd into an
+empty build folder, followed by ``make handoff`` and ``make
+handoff-bad-inputs`` in the same folder. The same commit had been laid first
+in a working build, from which both ECO revisions' frozen except lists were
+printed; the clean build gave the same slice DEF files after the clock tree
+and after routing, byte for byte. The RTL is that of run 19.
+
+Three changes of the flow came after run 19:
+
+* Port nets. In run 19 the setup repair after the clock tree rebuilt a cone
+  of the credit tracker and connected one of its gates to the
+  ``credit_peer[6]`` port net beside the port's buffer, which the
+  electrical check's port buffer item failed at both tops. Each port net is
+  now marked dont_touch once its buffer is placed, so no later repair can
+  load it. ``credit_peer[6]`` drives its buffer alone again.
+* Scan chains by clock leaf (Scan chains by clock leaf, in runs/). The
+  slice's chains are stitched again after the clock tree, so that a link
+  joins two flops of one leaf. The routed slice's ``HB1xp67`` delay cells
+  fell from 6,787 to 1,132 and its utilization from 47.2% to 45.0%, within
+  the 46% asked.
+* Slew of an ECO's changed nets. On the relaid slice the ECO's new
+  ``saved_credits`` registers joined a clock leaf of their own gating about
+  112 um east of the NOR2 that drives their ``D`` inputs, and sign-off read
+  0.379 and 0.374 ns of slew there against 0.32. The ECO now repairs slew
+  and load on its changed nets before its timing repair, with the base's
+  nets held for that call (left free, the repair buffered 16 of the base
+  top's nets on its estimates). The slice's two drivers were resized.
+
+::
+
+   SIGNOFF OPEN resharder_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN resharder (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_min_slice_output_bytes_per_cycle: 28.43 (at least 32)
+   own checks: 6 passed, 0 failed
+
+Both levels end OPEN on the resharding mix alone, which is listed, and the
+top's levels item follows the slice's OPEN. Every other check passes at both
+levels. The whole reports are in runs/excerpts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 18 (release 1.0)
+     - Run 20 (release 1.1)
+     - Source
+   * - Slice setup, func SS (ps)
+     - +43.5
+     - +45.0
+     - sign-off
+   * - Slice hold, FF (ps)
+     - +9.8
+     - +13.7
+     - sign-off
+   * - Top setup, func SS (ps)
+     - +32.9
+     - +20.5 (``flit0_ready`` into ``u_slice0``)
+     - sign-off
+   * - Top hold, FF (ps)
+     - +11.5
+     - +11.7
+     - sign-off
+   * - Flat timing, four slices, setup / hold (ps)
+     - +21.9 / +11.3
+     - +5.6 (``flit0_ready`` into ``u_slice0``) / +11.9
+     - own check
+   * - Slice cell area (um2), utilization
+     - 7,216, 45.1%
+     - 7,196, 45.0%
+     - own check
+   * - Static IR drop, slice / top
+     - 0.62% / 1.74%
+     - 0.62% / 1.74%
+     - sign-off
+   * - Power in the workload, slice / all levels (mW, TT)
+     - 68.5 / 319.0
+     - 69.8 / 323.4
+     - sign-off
+   * - SLVT share, slice / top / all levels
+     - 3.8% / 7.5% / 4.4%
+     - 0.9% / 18.1% / 3.7%
+     - own check
+
+The top's setup margin is now narrower. Its worst path is ``flit0_ready``
+into ``u_slice0`` at +20.5 ps, which meets the 20 ps aimed at for port paths
+by 0.5 ps, and the same path reads +5.6 ps in the flat timing of the own
+checks, where each slice's clock tree is timed inside the top instead of
+through its view. The flat figure passes, but it is the smallest margin of
+the release.
+
+Both ECO revisions were laid onto these databases in the same run (ECO 1 at
+the top: credit threshold and ECO 2 in the slice: flit merge, On the base of
+run 20). The ECO slice ends OPEN with 28 checks passed and the ECO top OPEN
+with 28, each on the resharding mix alone (and the top's levels item). The
+ECO slice adds 258 cells and moves none, the ECO top 50 and none. Their own
+checks pass: 5 of 5 chains shift at each level, every control output is
+known after reset, and flat timing reads +9.8 ps of setup at SS and +11.9 ps
+of hold at FF.
+
+The ECO revisions' bench gives 29.06 B per cycle as its lowest output rate,
+where the rows of signoff/pending that this run read gave the base's 28.43
+for them as well. The rows were corrected after the run. No stage of the
+layout reads them, and the sign-off reads only their names to judge a miss.

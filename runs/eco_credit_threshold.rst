@@ -556,3 +556,23 @@ ungated ``core_clk``), and 254.7 against 255.6 at FF. The ECO top was judged
 with ``--only frozen,equiv,slack,electrical`` only: its base top's
 ``credit_peer[6]`` port has no buffer (Closure of the base, Run 19), which the
 electrical check fails at both revisions.
+
+On the base of run 20
+---------------------
+
+Run 20 (release 1.1) laid the patch, unchanged, onto run 20's top with four
+ECO slices of the same run. The layout adds 50 cells, 11 of them buffers of
+the new electrical repair on the changed nets, and moves none; it resizes 7
+base cells and removes 28. Sign-off of run 20:
+
+::
+
+   SIGNOFF OPEN resharder_eco (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.02059 hold_slack_ns=0.011676 eco_cells_added_moved=50 eco_cells_resized=7 eco_cells_removed=28
+
+Setup is +20.6 ps at SS and hold +11.7 ps at FF. The levels item follows the
+ECO slice's OPEN and the goals item the resharding mix. The port buffer of
+``credit_peer[6]`` is in place again (Closure of the base, Run 20), and the
+electrical check passes. reports/eco_clock_leaves.txt puts ``credit_reserve``
+at 476.9 ps at SS against its group's mean of 476.3 ps (1,163 registers on
+the ungated ``core_clk``), and 256.8 against 252.7 at FF.

@@ -523,3 +523,26 @@ registers' clock arrival against its leaf and its group (3,485 registers on
 the ungated ``core_clk``): the largest distance from the group's mean is 5.6
 ps at SS and 4.9 ps at FF, where run 18's ``saved_credits[1]`` stood 120.7 ps
 early.
+
+On the base of run 20
+---------------------
+
+Run 20 (release 1.1) laid the same patch onto the slice whose chains are
+stitched by clock leaf. Two new registers, ``saved_credits[0]`` and
+``saved_credits[1]``, joined a leaf of their own gating about 112 um from the
+NOR2 that drives their ``D`` inputs, and a first layout read 0.379 ns of slew
+there against 0.32. The ECO now repairs slew and load on its changed nets
+before its timing repair, with the base's nets held, which resized the two
+drivers. Sign-off of run 20:
+
+::
+
+   SIGNOFF OPEN resharder_slice_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.043342 hold_slack_ns=0.013628 eco_cells_added_moved=258 eco_cells_resized=1 eco_cells_removed=16
+
+258 cells added and none moved count against the 300, with 1 base cell
+resized and 16 removed. Setup is +43.3 ps and hold +13.6 ps. The goal left
+open is the resharding mix's output rate, 29.06 B per cycle in this
+revision's bench. reports/eco_clock_leaves.txt of the layout puts every one
+of the 33 new registers within 4.7 ps of its group's mean at SS and 4.3 ps at
+FF (3,340 registers on the ungated ``core_clk``).
