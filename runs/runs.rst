@@ -416,6 +416,42 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 1.74%
      - OPEN: levels (the ECO slice's OPEN), goals (listed), 28 checks passed
+   * - 20
+     - slice
+     - e2522dd
+     - +45.0
+     - +13.7
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed), 27 checks passed
+   * - 20
+     - top
+     - e2522dd
+     - +20.5
+     - +11.7
+     - +5.6
+     - 0
+     - 1.74%
+     - OPEN: levels (the slice's OPEN), goals (listed), 27 checks passed
+   * - 20, ECO 2
+     - slice
+     - e2522dd
+     - +43.3
+     - +13.6
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed), 28 checks passed
+   * - 20, ECO 1
+     - top
+     - e2522dd
+     - +20.6
+     - +11.7
+     - +9.8
+     - 0
+     - 1.74%
+     - OPEN: levels (the ECO slice's OPEN), goals (listed), 28 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +550,15 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        without ``--record``), the ECO slice OPEN with 258 cells added; the
        top's ``credit_peer[6]`` port lost its buffer in the repair after the
        tree and is listed. Not a release.
+   * - 20
+     - Release 1.1: both levels and both ECO revisions from ``make signoff``
+       in a clean checkout (Closure of the base, Run 20). Port nets are held
+       once buffered, the slice's chains are stitched again by clock leaf
+       (45.0% utilization), and an ECO repairs slew on its changed nets. All
+       four levels end OPEN on the resharding mix alone; the own checks pass.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
-checks of runs 15 to 18 are in runs/excerpts. runs/signoff.csv holds the
+checks of runs 15 to 18 and 20 are in runs/excerpts. runs/signoff.csv holds the
 figures of the last recorded sign-off of each level and is written by
-``signoff run --record``: every level of both revisions in run 18.
+``signoff run --record``: every level of both revisions in run 20.
