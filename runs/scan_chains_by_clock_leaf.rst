@@ -126,3 +126,9 @@ about 23 um2, and the figures above include it.
 Not checked: IR drop, DRC, LVS and the rest of sign-off, the top built on the
 new slice views and the flat timing across both levels. The ECO revisions
 were not laid again on this slice.
+
+Run 20 (release 1.1) laid this stitch with the rest of the flow from a clean
+checkout and ran the whole sign-off, the own checks and both ECO revisions on
+it (Closure of the base, Run 20). There the routed slice holds 1,132
+``HB1xp67`` and 295 ``HB2xp67`` to ``HB4xp67`` cells, 7,196 um2 of cells and
+45.0% utilization, and every check but the listed goal passes.
