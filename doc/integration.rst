@@ -7,26 +7,33 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 the top. The slice's views are delivered as well, because the top's views rest
 on them and a flat analysis of the top needs them.
 
-Both levels are those of run 18, built by ``make THREADS=8 signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout of commit 4ab87ad, and neither
-is signed off. Run 18 replaces run 17. Its top is repaired on the routed
-database to 25 ps of setup, where run 17's was repaired to 5 ps, and its slice
-gives the same recorded sign-off figures as run 17's. The sign-off ends in
+Both levels are those of run 20, release 1.1, built by ``make THREADS=8
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e2522dd, and
+neither is signed off. Run 20 replaces run 18 (release 1.0). The slice's RTL
+reads narrow sub-blocks across planes (Reads across planes, commits e7efd3f
+to a4c6ca8), the slice's scan chains are stitched again by clock leaf after
+the clock tree, and each port net is held once it is buffered, so that no
+later repair can load it (Closure of the base, Run 20). The sign-off ends in
 SIGNOFF OPEN at both levels, with 27 checks passed at each. The only failing
-items are the bench's latency and throughput goals, which signoff/pending
-lists, and at the top the levels item, which stays open while the slice's
-verdict is OPEN (Open items). Both levels of the ECO revision end in SIGNOFF
-OPEN as well, with 28 checks passed at each (ECO revisions). Figures in this
-document come from run 18 unless another source is named. They were read from
-the sign-off's report and timing sessions of each level, the own checks, the
-level folders and the slice's views of run 18.
+item is the bench's goal for the output rate of the resharding mix, which
+signoff/pending lists, and at the top the levels item, which stays open while
+the slice's verdict is OPEN (Open items). Both levels of the ECO revision end
+in SIGNOFF OPEN on the same items, with 28 checks passed at each (ECO
+revisions). Figures in this document come from run 20 unless another source
+is named. They were read from the sign-off's report and timing sessions of
+each level, the own checks, the level folders and the slice's views of run
+20.
 
-The hand-off of run 18 was made in the same build folder, by ``make handoff``
-after the base's sign-off and by ``make handoff HANDOFF_REVISIONS="base
-eco"`` after the ECO revision's, which found the base's stages unchanged.
-Statements on the delivered files and the figures of the hand-off check are
-those of run 18. They were read from ``build/handoff/*/``, from the check's
-reports under ``build/handoff/work/`` and from the make logs.
+The hand-off of run 20 was made in the same build folder, by ``make
+THREADS=8 handoff`` after the sign-off of all four levels, followed by ``make
+THREADS=8 handoff-bad-inputs``. ``make handoff`` builds the base revision
+unless ``HANDOFF_REVISIONS="base eco"`` is given, and run 20 did not give it,
+so the ECO revision's hand-off was not made again. Statements on the base's
+delivered files and the figures of its hand-off check are those of run 20.
+They were read from ``build/handoff/base/``, from the check's reports under
+``build/handoff/work/`` and from the make logs. Those of the ECO revision are
+run 18's, made on run 18's ECO layouts, and were not measured again for run
+20.
 
 Hand-off views
 --------------
@@ -67,9 +74,10 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with, and in both revisions of the hand-off of run 18 they are the same files
-byte for byte. The top's are written the same way from the top's final
-database, with the slice's views of the same revision for the four copies.
+with, and in the hand-off of run 20 they are the same files byte for byte, as
+they were in both revisions of run 18's. The top's are written the same way
+from the top's final database, with the slice's views of the same revision
+for the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
@@ -77,17 +85,18 @@ set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
 8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
 TT and FF. The three delivered SPEF files of a level are therefore identical,
 min and max RC are the same, and the corners differ only in their cells. The
-sign-off of run 18 extracted both levels of both revisions with these figures,
+sign-off of run 20 extracted both levels of both revisions with these figures,
 and its SPEF files of the three corners are identical.
 
-In both revisions of the hand-off of run 18 the delivered SPEF of each level
-is the sign-off's, byte for byte apart from the SPEF's date line. The
-delivered netlist of each level is the one that the sign-off wrote from the
-final layout, and the GDS the one it read, byte for byte. Every file of each
-revision's folder matches its line in ``SHA256SUMS``. The Liberty views are
-written on the layout flow's own extraction. In run 13 that extraction read a
-clock path to a slice's pin up to 11.8 ps earlier than the sign-off's (Runs).
-This gap was not measured again for run 17 or run 18.
+In the hand-off of run 20 the delivered SPEF of each level is the sign-off's,
+byte for byte apart from the SPEF's date line. The delivered netlist of each
+level is the one that the sign-off wrote from the final layout, and the GDS
+the one it read, byte for byte. Every file of the base's folder matches its
+line in ``SHA256SUMS``. The same held for both revisions of run 18's
+hand-off. The Liberty views are written on the layout flow's own extraction.
+In run 13 that extraction read a clock path to a slice's pin up to 11.8 ps
+earlier than the sign-off's (Runs). This gap was not measured again for runs
+17 to 20.
 
 Outline and pins
 ----------------
@@ -99,7 +108,7 @@ slice, so the chip routes over the top on M8 and M9 only. A stretch runs
 from the centre of an edge's first pin to that of its last, measured from the
 south end of the west and east edges and from the west end of the north and
 south edges. Pins, layers and stretches were read from the slice's LEF view
-and from the top's final DEF of run 18, from which the top's LEF is written.
+and from the top's final DEF of run 20, from which the top's LEF is written.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +188,8 @@ Power pins
 The slice's M5 straps stand at 2.7 um for each supply from run 17 on, where
 they stood at 5.4 um before, and closer over the bank macros. They lie under
 the abstract's obstruction and are not pins. The pins in the table above were
-read from the slice's LEF view and from the top's final DEF of run 18, and the
-sign-off's IR analysis of run 18 fed each level over them (54 shapes of each
+read from the slice's LEF view and from the top's final DEF of run 20, and the
+sign-off's IR analysis of run 20 fed each level over them (54 shapes of each
 supply on M6 in the slice, which are its 18 straps and their ends, and 19 on
 M7 at the top).
 
@@ -195,16 +204,16 @@ drop to the top's M7 straps within its own budget.
 
    * - Level
      - Share of the drop
-     - Measured, run 18, worst rail
-     - Power in the workload, run 18 (TT)
+     - Measured, run 20, worst rail
+     - Power in the workload, run 20 (TT)
    * - Slice
      - 1%
      - 0.62% (4.3 mV, ``VDD``)
-     - 68.5 mW each
+     - 69.8 mW each
    * - Top, with its slices
      - 2%
      - 1.74% (12.2 mV, ``VSS``)
-     - 319.0 mW all levels
+     - 323.4 mW all levels
 
 The other rail reads 0.38% (2.7 mV, ``VSS``) in the slice and 1.64% (11.5 mV,
 ``VDD``) at the top.
@@ -251,44 +260,44 @@ the block's clock port plus this insertion delay.
      - Skew (ps)
      - Slew, TT (ps)
    * - Top, ``core_clk``
-     - 493.0
-     - 345.1
-     - 261.2
-     - 29.4
-     - 47.1
+     - 475.3
+     - 332.2
+     - 251.4
+     - 18.5
+     - 49.9
    * - Top, ``ring_clk``
-     - 445.6
-     - 321.0
-     - 249.7
+     - 469.2
+     - 335.4
+     - 258.5
      -
      -
    * - Slice, ``core_clk``
-     - 292.0
-     - 206.3
-     - 158.1
-     - 23.8
-     - 34.0
+     - 281.6
+     - 198.9
+     - 152.9
+     - 26.6
+     - 34.2
    * - Slice, ``ring_clk``
-     - 88.6
-     - 61.7
-     - 46.6
+     - 93.2
+     - 64.2
+     - 48.1
      -
      -
 
-The figures are those of the sign-off's report of run 18, the same in both
+The figures are those of the sign-off's report of run 20, the same in both
 modes. Skew and clock-pin slew are the sign-off's figures of each level's own
 registers and are given once, in the ``core_clk`` row. Skew is the widest
 spread of arrivals over both clocks, both modes and every corner, and slew is
-the worst at TT over both clocks. The top's worst slew, 47.1 ps, is at
-``ring_out_valid_q``, a ``ring_clk`` register. The top's figures count its own
-registers only.
+the worst at TT over both clocks. The top's worst slew, 49.9 ps, is at
+``ring_out_data_q[4]``, a ``ring_clk`` register. The top's figures count its
+own registers only.
 
 In flat timing the mean arrival of each slice's ``core_clk`` registers stands
-0.1 to 1.2 ps after the mean of the top's own registers at SS, and 5.7 to
-13.0 ps after it at FF (own skew check of run 18). A design that places the
+0.0 to 1.7 ps after the mean of the top's own registers at SS, and 4.9 to
+13.8 ps after it at FF (own skew check of run 20). A design that places the
 slice on its own must balance the slice's clock pin at the pin's slew. Its
-mean insertion at SS is 278.6 ps from an ideal edge and 293.2 ps from a 40 ps
-edge (the slice's views of run 18).
+mean insertion at SS is 267.5 ps from an ideal edge and 282.1 ps from a 40 ps
+edge (the slice's views of run 20).
 
 Resets and modes
 ----------------
@@ -317,10 +326,10 @@ ring master may drive the first byte of a packet from the third ``ring_clk``
 edge on. Interface of the activation resharder, section Resets, gives these
 rules and the effect of each reset.
 
-The own reset check of run 18 found every control output at 0 in reset and
+The own reset check of run 20 found every control output at 0 in reset and
 known after it, 5 of 5 in the slice and 10 of 10 at the top. The check does
 not count edges, so the edge counts above are the Interface's and were not
-measured in run 18.
+measured in run 20.
 
 Port budgets
 ------------
@@ -377,7 +386,8 @@ plus 25 ps across the top for activations (405 ps) and flits (505 ps), and
 952 ps in ``func``. Specification of the activation resharder, section Port
 budgets, derives them. The budgets are set by the constraints and do not
 follow from the layout. Every figure of this section was read again from the
-constraints that the sign-off of run 18 timed at each level, in both modes.
+constraints that the sign-off of run 20 timed at SS at each level, in both
+modes.
 
 Timing the block
 ----------------
@@ -396,10 +406,11 @@ the time it is read. The hand-off SDC names that register as the reference
 pin of each clock, picked with all three corners loaded, so that it is the
 register nearest the mean at every corner at once. The sign-off reads the
 constraints at one corner per session and so picks a register per corner,
-and in the hand-off of run 18 its pins' clock arrivals differ from the
-file's by up to 1.7 ps in the base and 2.4 ps in the ECO revision (Hand-off
-check). A port's paths therefore time up to that much apart from the
-sign-off's with this file, while paths between registers time the same.
+and in the hand-off of run 20 its pins' clock arrivals differ from the
+file's by up to 2.7 ps in the base (Hand-off check). In the ECO revision,
+whose hand-off was last made in run 18, they differed by up to 2.4 ps. A
+port's paths therefore time up to that much apart from the sign-off's with
+this file, while paths between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -408,8 +419,8 @@ arc once ``scan_en`` is held at 1, so the slice's gated registers have no
 clock there. The sign-off and the hand-off check time with copies of those
 files in which the arcs are unconditional (``flow/handoff_liberty.py``). The
 enable keeps its own clock gating check. The layout tool is not affected.
-The own flat timing check runs in it, and in run 18 it clocks as many
-registers in ``shift`` as in ``func`` (3,743 at the top and 9,511 in each
+The own flat timing check runs in it, and in run 20 it clocks as many
+registers in ``shift`` as in ``func`` (3,743 at the top and 10,004 in each
 slice) and finds no register clock pin without a clock.
 
 Hand-off check
@@ -434,15 +445,22 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
-The hand-off of run 18 was made by ``make handoff`` alone, so the bad inputs
-were not run on it.
+In run 20 they ran on the base's hand-off, after ``make handoff`` in the same
+build, and the check failed on each of the four with exit code 1, as it must.
+The changed budget moved the slice's output setup slack at SS by +9.9996 ps
+against the 0.0015 ps allowed, the helper was found sourced at line 4, the
+timing session with the unknown command exited with 1, and the missing
+report was named. Run 18's hand-off was made by ``make handoff`` alone, so
+the bad inputs were not run on it.
 
-Every SDC of both revisions passed all three tests in the hand-off of run 18,
-made on the build of the sign-off, with every kind of check that the sign-off
-timed matched at each corner. The timer held the same constraints from either
-file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file,
-and 6,937 and 6,934 in the top's, in either revision. The figures with the
-file's own reference pins are these.
+Every SDC of the base passed all three tests in the hand-off of run 20, made
+on the build of the sign-off, with every kind of check that the sign-off timed
+matched at each corner. The timer held the same constraints from either file,
+2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
+6,937 and 6,934 in the top's. The ECO revision's files passed the same tests
+in the hand-off of run 18, with the same line counts, on run 18's ECO
+layouts, and were not checked again for run 20. The figures with the file's
+own reference pins are these.
 
 .. list-table::
    :header-rows: 1
@@ -453,49 +471,50 @@ file's own reference pins are these.
      - Kinds matched
      - Reference pins' arrivals, largest gap to the sign-off's
      - Largest slack change with the file's own pins
-   * - Base
+   * - Base, run 20
      - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 1.540 ps (``core_clk``, SS)
-     - +1.542 ps (output hold, SS)
-   * - Base
+     - 2.433 ps (``core_clk``, TT)
+     - -2.439 ps (setup, TT)
+   * - Base, run 20
      - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 1.540 ps (``core_clk``, SS)
-     - +1.535 ps (output hold, SS)
-   * - Base
+     - 2.433 ps (``core_clk``, TT)
+     - +2.410 ps (output setup, TT)
+   * - Base, run 20
      - ``resharder.func.sdc``
      - 15 of 15
-     - 1.661 ps (``core_clk``, TT)
-     - -1.664 ps (output setup, TT)
-   * - Base
+     - 2.747 ps (``core_clk``, SS)
+     - -2.747 ps (output hold, SS)
+   * - Base, run 20
      - ``resharder.shift.sdc``
      - 15 of 15
-     - 1.661 ps (``core_clk``, TT)
-     - -1.610 ps (output hold, TT)
-   * - ECO
+     - 2.747 ps (``core_clk``, SS)
+     - -2.747 ps (output hold, SS)
+   * - ECO, run 18
      - ``resharder_slice.func.sdc``
      - 15 of 15
      - 2.377 ps (``core_clk``, SS)
      - +2.378 ps (output setup, SS)
-   * - ECO
+   * - ECO, run 18
      - ``resharder_slice.shift.sdc``
      - 15 of 15
      - 2.377 ps (``core_clk``, SS)
      - +2.412 ps (output setup, SS)
-   * - ECO
+   * - ECO, run 18
      - ``resharder.func.sdc``
      - 15 of 15
      - 1.939 ps (``core_clk``, SS)
      - -1.942 ps (output hold, SS)
-   * - ECO
+   * - ECO, run 18
      - ``resharder.shift.sdc``
      - 15 of 15
      - 1.939 ps (``core_clk``, SS)
      - -1.942 ps (output hold, SS)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off of run 18 timed no removal check at either level.
+corner. The sign-off of run 20 timed no removal check at either level, nor
+did run 18's.
 
 Scan chains
 -----------
@@ -521,35 +540,39 @@ every clock gate is then open.
    * - 0
      - ``core_clk``
      - 933
-     - 2,374
-     - 10,429
+     - 2,497
+     - 10,921
    * - 1
      - ``core_clk``
      - 933
-     - 2,375
-     - 10,433
+     - 2,498
+     - 10,925
    * - 2
      - ``core_clk``
      - 933
-     - 2,374
-     - 10,429
+     - 2,498
+     - 10,925
    * - 3
      - ``core_clk``
      - 934
-     - 2,375
-     - 10,434
+     - 2,498
+     - 10,926
    * - 4
      - ``ring_clk``
      - 139
      - 108
      - 571
 
-The lengths are those of the layout of run 18 (``scan_chains.txt`` of each
+The lengths are those of the layout of run 20 (``scan_chains.txt`` of each
 level, and the top's own flops in its scan order), and the own scan check of
-run 18 shifted every chain at both levels with these lengths. The order of
-the slices in each top chain was read from the final netlist of the top of
-run 18, through its buffers.
-A chain of odd length returns its pattern inverted, as the check found.
+run 20 shifted every chain at both levels with these lengths. From run 20 on
+the slice's chains are stitched again by clock leaf after the clock tree, so
+that a link joins two flops of one leaf. Their lengths and orders therefore
+differ from run 18's, which had 2,374 to 2,375 flops in a slice's
+``core_clk`` chain, while the ``ring_clk`` chain keeps its 108 flops. The
+order of the slices in each top chain was read from the final netlist of the
+top of run 20, through its buffers. A chain of odd length returns its pattern
+inverted, as the check found.
 
 Configuration ring
 ------------------
@@ -557,7 +580,7 @@ Configuration ring
 The ring enters at ``ring_in``, passes the top's node (node 0) and then the
 nodes of ``u_slice0`` to ``u_slice3`` (nodes 1 to 4), and leaves at
 ``ring_out`` through the top's output register. By the design a byte takes
-six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 18
+six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 20
 measures this figure. Packets, node numbers and registers are given in
 Interface of the activation resharder, section Configuration ring.
 
@@ -607,94 +630,100 @@ stepping.
 
 The hand-off views of the ECO revision come from the same make rules, from
 ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
-``build/handoff/eco/``. Run 18 laid both ECOs onto its routed bases, the
-slice's first, and the top's with four copies of the ECO slice's views. It
-then signed off both ECO levels and ran the revision's own checks, scan shift
-and reset state at both levels, and flat timing, skew and the SLVT share of
-the top with its four ECO slices. The revision's hand-off was made last, and
-every SDC of it passed the hand-off check (Hand-off check).
+``build/handoff/eco/``. Run 20 laid both ECOs onto its routed bases within
+``make signoff``, the slice's first, and the top's with four copies of the ECO
+slice's views. It then signed off both ECO levels and ran the revision's own
+checks, scan shift and reset state at both levels, and flat timing, skew and
+the SLVT share of the top with its four ECO slices. The revision's hand-off
+was not made in run 20. The last one, of run 18's ECO layouts, passed the
+hand-off check with every SDC (Hand-off check).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run 18
+   * - Figure, run 20
      - Top (ECO 1)
      - Slice (ECO 2)
    * - Cells added by the patch (registers)
      - 39 (1)
-     - 257 (39)
-   * - Cells added, of them by the setup repair
-     - 39, 0
-     - 268, 11
+     - 258 (33)
+   * - Cells added, of them by the repair after the patch
+     - 50, 11
+     - 258, 0
    * - Cells moved
-     - 5
-     - 45
+     - 0
+     - 0
    * - Cells added or moved (at most 300)
-     - 44
-     - 313
+     - 50
+     - 258
    * - Cells resized, layout and sign-off
-     - 27 and 20
-     - 404 and 350
+     - 7 and 7
+     - 1 and 1
    * - Cells removed
      - 28
-     - 25
+     - 16
    * - Setup and hold slack, router's extraction
-     - +1.8 ps, +11.6 ps
-     - +0.3 ps, +8.2 ps
+     - +13.1 ps, +11.9 ps
+     - +30.5 ps, +9.2 ps
    * - Sign-off
      - SIGNOFF OPEN, 28 passed, levels and goals open
      - SIGNOFF OPEN, 28 passed, goals open
    * - Setup and hold slack, sign-off
-     - +32.5 ps (``func``, SS), +11.5 ps (FF)
-     - +18.7 ps (``func``, SS), +2.1 ps (FF)
+     - +20.6 ps (``func``, SS), +11.7 ps (FF)
+     - +43.3 ps (``func``, SS), +13.6 ps (FF)
    * - Static IR drop, worst rail
      - 1.74% (12.2 mV, ``VSS``)
      - 0.62% (4.3 mV, ``VDD``)
    * - Power in the workload (TT)
-     - 319.3 mW all levels
-     - 68.6 mW each
+     - 323.7 mW all levels
+     - 69.8 mW each
    * - Mutants caught
-     - 29 of 30
+     - 30 of 30
      - 29 of 30
    * - Scan chains 0 to 4
-     - 10,577, 10,434, 10,429, 10,442, 571
-     - 2,411, 2,375, 2,374, 2,377, 108
+     - 11,045, 10,926, 10,925, 10,934, 571
+     - 2,528, 2,498, 2,498, 2,500, 108
    * - Own scan and reset checks
      - 5 of 5 chains, 10 of 10 outputs
      - 5 of 5 chains, 5 of 5 outputs
    * - Hand-off check, ``func`` and ``shift`` SDC
-     - Both passed
-     - Both passed
+     - Not made in run 20 (both passed in run 18)
+     - Not made in run 20 (both passed in run 18)
 
 The cell counts are the layout's own (the patch report, the change list and
-the figures of each ECO level). The sign-off's goals give the same counts of
-cells added or moved and of cells removed, but fewer resized cells, 20
-against the layout's 27 at the top and 350 against 404 in the slice. The two
-counts were not reconciled. The frozen check passed 7 of 7 items at each
-level, and every name of its exception list matched a change. The slack check
-passed 42 of 42 items at each level, and the sign-off slacks above are the
-worst of its timing sessions. The top's new register ``credit_reserve`` is in
-chain 1, and the slice's 39 new registers lengthen its chains 0 and 3.
+the figures of each ECO level), and the sign-off's goals give the same counts
+of cells added or moved, resized and removed. From run 20 on, the ECO repairs
+slew and load on its changed nets before its timing repair, with the base's
+nets held (Closure of the base, Run 20). At the top that repair inserted the
+11 buffers of the table, and the setup repair added none. In the slice it
+added no cell and resized two, the drivers of the ``D`` inputs of the new
+``saved_credits`` registers. The counts of resized cells leave out the new
+cells that the repairs resized, 2 at the top and 4 in the slice. The frozen
+check passed 7 of 7 items at each level, and every name of its exception
+list matched a change. The slack check passed 42 of 42 items at each level,
+and the sign-off slacks above are the worst of its timing sessions. The top's
+new register ``credit_reserve`` is in chain 1, and the slice's 33 new
+registers lengthen its chains 0 and 3.
 
-The ECO slice's own clock skew in the sign-off is 134.0 ps, against 23.8 ps
-in the base slice, and its worst clock-pin slew at TT is 39.3 ps, against
-34.0 ps. The clocks check passed. One new register stands apart. In the own
-flat timing check ``u_sequencer.saved_credits[1]`` of each ECO slice sees
-364.8 to 365.9 ps of ``core_clk`` insertion at SS, about 123 ps before the
-slice's mean, while the earliest register of a base slice sees 474.8 to
-475.8 ps and the slices' means move by at most 0.3 ps. The ECO slice's worst
-hold path starts at this register, with +2.1 ps at FF in the sign-off. Why
-its clock pin is early was not traced. The flat check reads +12.5 ps of setup
-at SS (``func``) and +2.4 ps of hold at FF, against +21.9 ps and +11.3 ps with
-the base slices, and it clocks as many registers in ``shift`` as in ``func``
-(3,744 at the top and 9,550 in each slice).
+The ECO slice's own clock skew in the sign-off is 26.3 ps, against 26.6 ps in
+the base slice, and its worst clock-pin slew at TT is 34.9 ps, against
+34.2 ps. The clocks check passed. Every new register of the ECO slice lies
+within 4.7 ps of its group's mean arrival at SS and 4.3 ps at FF, and the
+top's ``credit_reserve`` within 0.7 ps at SS and 4.1 ps at FF
+(``reports/eco_clock_leaves.txt`` of each level). In run 18
+``u_sequencer.saved_credits[1]`` stood about 123 ps early. The own flat
+timing check reads +9.8 ps of setup at SS (``func``) and +11.9 ps of hold at
+FF, against +5.6 ps and +11.9 ps with the base slices, and both worst setup
+paths are ``flit0_ready`` into ``u_slice0``. The check clocks as many
+registers in ``shift`` as in ``func`` (3,744 at the top and 10,037 in each
+slice).
 
 The ECO slice's views are written with its clock tree from run 18 on. Its
-mean ``core_clk`` insertion at SS is 278.8 ps from an ideal edge and 293.3 ps
-from a 40 ps edge, against 278.6 ps and 293.2 ps for the base slice (the
-slices' views of run 18). The ``ring_clk`` figures are the base slice's to the
-last digit, 64.5 ps and 79.0 ps.
+mean ``core_clk`` insertion at SS is 267.6 ps from an ideal edge and 282.2 ps
+from a 40 ps edge, against 267.5 ps and 282.1 ps for the base slice (the
+slices' views of run 20). The ``ring_clk`` figures are the base slice's to the
+last digit, 64.9 ps and 79.3 ps.
 
 Figures of earlier layouts of the revision are given in its two run records,
 ECO 1 at the top: credit threshold and ECO 2 in the slice: flit merge.
@@ -703,27 +732,31 @@ Open items
 ----------
 
 signoff/pending lists the open sign-off items, each with its figures and
-cause. Two are misses of the bench's goals, listed for both levels and both
-ECO configurations. The sign-off of run 18 found both at every level of the
-base and of the ECO revision, with the same figures:
+cause. One is left, the bench's goal for the output rate of the lowest slice,
+listed for both levels and both ECO configurations. The sign-off of run 20
+found it at every level of the base and of the ECO revision:
 
-* Slice latency is 9 cycles against at most 8, for single-chunk planes
-  (1 x 1 x 3) in the narrow run.
-* Throughput per slice is 16.09 B per cycle against at least 32, for 2 x 2 x 4
-  sub-blocks in the narrow run. signoff/pending gives 26.15 B per cycle for
-  the random run's resharding mix.
+* The lowest slice's output rate is 28.43 B per cycle against at least 32,
+  in the resharding mix (random run, seed 2, with 29.06 in seed 1). The
+  narrow, workload and column runs give 32.00. The ECO revision's bench runs
+  the resharding mix with seed 1 only and gives 29.06 B per cycle. The rows
+  of the ECO configurations that the sign-off of run 20 read gave the base's
+  28.43, and they now give 29.06.
 
-The third is the ECO slice's limit of 300 cells added or moved. The sign-off
-of run 18 reads 313 cells (268 added, 11 of them by the setup repair, and 45
-moved), which is the figure that signoff/pending lists for run 18's base
-(ECO revisions). The top's ECO comes to 44 and passes. The levels item of
-both tops is open only because the verdict of the slice they hold is OPEN.
+The other items of run 18 are met in run 20. The slice's latency is at most
+7 cycles against 8, for single-chunk planes (1 x 1 x 3) in the narrow run,
+where run 18 read 9. The narrow run's output rate is 32.00 B per cycle, where
+run 18's throughput was 16.09. The ECO slice adds or moves 258 cells against
+the limit of 300, where run 18's came to 313 (ECO revisions). The levels item
+of both tops is open only because the verdict of the slice they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in run 18 both levels of the base and of the ECO revision meet
-it. The top's worst port path is the credit return into the tracker, as in
-run 17, where it had +12.9 ps. The worst paths were read from the timing
-sessions of the sign-off of run 18, setup at SS in mode ``func`` and hold at
+path, and in run 20 both levels of the base and of the ECO revision meet it.
+The top's worst port path is now ``flit0_ready`` into ``u_slice0``, which
+meets the aim by 0.5 ps. The credit return into the tracker, the worst in
+run 18 with +32.9 ps, has +32.9 ps again (``credit_peer[5]`` to
+``u_tracker.return_select[31]``). The worst paths were read from the timing
+sessions of the sign-off of run 20, setup at SS in mode ``func`` and hold at
 FF in both modes. A session's report lists the five worst paths of each
 clock, and where these hold no port path, the figure comes from the session's
 slack of every endpoint.
@@ -738,31 +771,36 @@ slack of every endpoint.
      - Worst port path
    * - Top
      - Setup
-     - +32.9
-     - ``credit_peer[6]`` to ``u_tracker.return_select[33]``
+     - +20.5
+     - ``flit0_ready`` to ``u_slice0`` (its ``flit_ready`` pin)
    * - Top
      - Hold
-     - +23.4
-     - ``credit_peer[4]`` to ``u_tracker.return_peer[4]``
+     - +16.5
+     - ``credit_peer[6]`` to ``u_tracker.peer_error``
    * - Slice
      - Setup
-     - +99.6
-     - ``u_output_stage.u_skid.read_slot_q`` to ``flit_data[254]``
+     - +72.5
+     - ``u_output_stage.u_skid.read_slot_q`` to ``flit_peer[0]``
    * - Slice
      - Hold
-     - +13.3
-     - ``ring_in_data[3]`` to ``u_ring_node.packet_body_q[3]``
+     - +16.9
+     - ``scan_in[2]`` to ``u_packer.g_row[7].g_slot[4].value_q[20]``
+       (``shift``)
 
-The top's worst output paths have +82.7 ps of setup (``flit0_data[174]``)
-and +83.1 ps of hold (``flit3_data[254]``). In the slice the worst input path
-for setup has +126.0 ps (``tile_valid``). The slice's figures are those of the
-slice alone against its own budgets.
+The top's setup path is timed through the slice's view. In the own flat
+timing check, where each slice's clock tree is timed inside the top, the
+same path has +5.6 ps at SS, the smallest margin of the release. The top's
+worst output paths have +75.6 ps of setup (``flit0_peer[0]``) and +80.0 ps
+of hold (``flit3_data[36]``). In the slice the worst input path for setup has
++81.8 ps (``flit_ready``), and the worst hold path in ``func`` has +18.4 ps
+(``tile_data[6]``). The slice's figures are those of the slice alone against
+its own budgets.
 
 The worst port paths of the ECO levels, read the same way from their
-sign-off, are the same paths. At the top they have +32.5 ps of setup and
-+23.1 ps of hold, and the output paths have +83.4 ps and +83.3 ps. In the ECO
-slice they have +99.6 ps of setup and +13.3 ps of hold, and the
-``tile_valid`` input has +125.9 ps of setup.
+sign-off, are the same paths. At the top they have +22.8 ps of setup and
++16.5 ps of hold, and the output paths have +70.0 ps and +80.0 ps. In the ECO
+slice they have +70.1 ps of setup and +15.0 ps of hold, and the
+``flit_ready`` input has +81.2 ps of setup.
 
 These items are open for integration:
 
@@ -770,9 +808,10 @@ These items are open for integration:
   no layout in the kit. The GDS holds them as empty cells of their LEF size,
   and the sign-off took them as black boxes in DRC and LVS. The chip must
   supply their layout, and their timing views are typical only.
-* The Liberty views leave out path exceptions given with ``-to``, among them
-  the one-period bounds into the ring node's synchronizer stages, so paths
-  through a view can be timed tighter than in the level itself.
+* The Liberty views leave out path exceptions given with ``-through`` or
+  ``-to``, among them the one-period bounds into the ring node's synchronizer
+  stages, so paths through a view can be timed tighter than in the level
+  itself.
 * The hand-off SDC names one reference pin per clock for all corners, where
   the sign-off picks one per corner, so port paths differ from the sign-off's
   by up to the figures of the hand-off check.
@@ -780,23 +819,31 @@ These items are open for integration:
   gates' arcs unconditional, or mode ``shift`` loses every gated register
   (Timing the block).
 
-The tests have the known weaknesses that the README lists. Two mutants
-survive the sign-off's mutant runs. In run 18 the mutant runs of the top and
-of both ECO levels caught 29 of 30 each. The top and the ECO top left
-survivor 29, and the ECO slice survivor 26. The base slice's run caught every
-mutant.
+The tests have the known weaknesses that the README lists. One mutation
+survives the sign-off's mutant runs of run 20. The runs of the slice and of
+the ECO slice caught 29 of 30 each, with survivors 27 and 28, which are the
+same mutation, and the runs of the top and of the ECO top caught 30 of 30.
+The two survivors of run 18 stay listed, because the draw changed with the
+slice's RTL and nothing shows that a test now catches them.
 
-* Survivor 29 of the top, in the base and in its ECO configuration.
-  ``!covered_q[item]`` stuck at 1 in the slice sequencer's ``first_open``, in
-  ``u_slice2``, changes ``first_open`` only in the flush cycle of a group of 8
-  rows or columns. A lockstep simulation of the narrow and random runs with
-  and without the mutant found no port of the top different in any cycle, and
-  the sign-off's proof did not decide it.
-* Survivor 26 of the ECO slice. ``emit_stop > emit_start`` stuck at 1 in the
-  reorder's ``emit`` changes only a flush read that repeats the end mark of a
-  row already closed. A lockstep simulation of the twelve runs of the ECO
-  slice's bench found no port of the top different. The reasoning is not
-  proved, and the sign-off's proof did not decide it.
+* Survivor 27 of the slice and 28 of the ECO slice, run 20.
+  ``unit_bank[27]`` stuck at 1 where the sequencer forms a unit's class
+  (``unit_class``) for reads across planes. A class enters only the pair
+  conflicts, which decide how the units of a full one-plane group are joined
+  into reads, so a wrong class bit can change the number of reads of such a
+  group and not the data. This is reasoning only. It was not proved, and no
+  lockstep simulation was made of it.
+* Survivor 29 of the top of run 18, in the base and in its ECO
+  configuration. ``!covered_q[item]`` stuck at 1 in the slice sequencer's
+  ``first_open``, in ``u_slice2``, changes ``first_open`` only in the flush
+  cycle of a group of 8 rows or columns. A lockstep simulation of the narrow
+  and random runs of run 18 with and without the mutant found no port of the
+  top different in any cycle, and the sign-off's proof did not decide it.
+* Survivor 26 of the ECO slice of run 18. ``emit_stop > emit_start`` stuck at
+  1 in the reorder's ``emit`` changes only a flush read that repeats the end
+  mark of a row already closed. A lockstep simulation of the twelve runs of
+  the ECO slice's bench found no port of the top different. The reasoning is
+  not proved, and the sign-off's proof did not decide it.
 
 The README lists two more weaknesses. The flit pace is checked only for
 sub-blocks that start 8 or more cycles after their block's last beat, and the
