@@ -27,13 +27,15 @@ each level, the own checks, the level folders and the slice's views of run
 The hand-off of run 20 was made in the same build folder, by ``make
 THREADS=8 handoff`` after the sign-off of all four levels, followed by ``make
 THREADS=8 handoff-bad-inputs``. ``make handoff`` builds the base revision
-unless ``HANDOFF_REVISIONS="base eco"`` is given, and run 20 did not give it,
-so the ECO revision's hand-off was not made again. Statements on the base's
-delivered files and the figures of its hand-off check are those of run 20.
-They were read from ``build/handoff/base/``, from the check's reports under
-``build/handoff/work/`` and from the make logs. Those of the ECO revision are
-run 18's, made on run 18's ECO layouts, and were not measured again for run
-20.
+unless ``HANDOFF_REVISIONS="base eco"`` is given. The ECO revision's
+hand-off was made after both, in the same build, by ``make THREADS=8 handoff
+HANDOFF_REVISIONS="base eco"``, and its four SDCs passed the hand-off check
+with none failed. Statements on the base's delivered files and the figures
+of its hand-off check are those of run 20. They were read from
+``build/handoff/base/``, from the check's reports under
+``build/handoff/work/`` and from the make logs. The other figures given for
+the ECO revision's hand-off are run 18's and were not read again from run
+20's.
 
 Hand-off views
 --------------
