@@ -91,50 +91,266 @@ Write side
 ~~~~~~~~~~
 
 The activation port feeds a two-entry buffer, in which ``act_in_tvalid``
-reaches only the handshake registers. The slice takes a block's beats only when
-the slice holds the block's geometry and a free tile. The write rotator sends
-chunk ``k`` of beat ``b`` to bank ``(4*(b mod 2) + k + rot) mod 8`` at address
-``32*t + floor(b/2)`` in tile ``t``, following the bank rule below. Each bank's
-write data is therefore a 4:1 chunk select. ``rot`` is constant on a line, so
-the write side keeps it with a line counter and steps it by one, modulo ``g``,
-every ``L/g`` lines. With aligned planes a second counter restarts that step
-at each plane, every ``P/8`` lines, and adds 2 modulo 8 for each plane.
+reaches only the handshake registers. The writer grants a block once the ring
+has room for the block's lines and the resident-block table has a free entry
+(section Banks), and the slice takes the block's beats only after its grant.
+The write rotator sends chunk ``k`` of beat ``b`` to bank
+``(4*(b mod 2) + k + rot) mod 8`` at address ``(base + floor(b/2)) mod 64``,
+where ``base`` is the block's base line, following the bank rule below. Each
+bank's write data is therefore a 4:1 chunk select. ``rot`` is constant on a
+line, so the write side keeps it with a line counter and steps it by one,
+modulo ``g``, every ``L/g`` lines. With aligned planes a second counter
+restarts that step at each plane, every ``P/8`` lines, and adds 2 modulo 8 for
+each plane. These counters serve only the block being written, and the
+geometry that drives them is held with the writer's two grants.
 
-A block whose geometry holds more than 256 chunks is accepted up to ``tlast``
-and not written. A ``tlast`` that comes early or late is handled as
-Interface of the activation resharder, section Activation stream, gives, and
-sets ``STATUS.length_error``.
+The bank write address is the write line register, which steps by one after
+every second beat of a block. At the end of a block it is loaded with the
+block's base plus its line count, which is the base of the next block that is
+written, whether or not that block has its grant yet. The write address is
+therefore a register output.
+
+A block whose geometry holds more than 256 chunks takes a grant but no lines
+and no table entry. Its beats are accepted up to ``tlast`` and not written,
+and the descriptor intake skips its geometry, so neither the writer nor the
+sequencer counts it among the blocks. A ``tlast`` that comes early or late is
+handled as Interface of the activation resharder, section Activation stream,
+gives, and sets ``STATUS.length_error``. A block cut short by an early
+``tlast`` keeps every line of its geometry. It is complete at that beat, its
+unwritten lines read as whatever they held before, and they are released with
+the rest of the block. Beats past the end of a block's geometry are accepted
+and dropped up to ``tlast``, so they never reach the next block's lines.
 
 Banks
 ~~~~~
 
-The buffer is eight ``fakeregfile_64x64`` banks. Address bit 5 selects the
-tile, so tile ``t`` uses addresses ``32*t`` to ``32*t+31`` of each bank. A
-tile holds 256 chunks, one block. The two tiles are used in turn. A tile is
-released for writing as soon as its last chunk has been read from the banks.
-Its reads may start before it is complete (section Early reads), but the read
-that releases it waits until the tile is complete, that is with all its beats
-written and ``tlast`` seen.
+The buffer is eight ``fakeregfile_64x64`` banks. Their 64 word addresses form
+a ring of lines, each line holding 8 chunks, one in each bank. A block of
+``N`` chunks takes ``ceil(N/8)`` consecutive lines of the ring, modulo 64,
+from its base line, and line ``j`` of the block (chunks ``8j`` to ``8j+7``)
+lies at address ``(base + j) mod 64``. The base of a block is the ring's head
+at its grant, and the head then moves on by the block's lines. The free room
+runs from the head to the base of the oldest resident block.
+
+Blocks are released in block order, each when its releasing read issues. That
+is the read, or the release without reads, of the block's last descriptor
+(section Read side). It waits until the block is complete, that is with all
+its beats written and ``tlast`` seen, while the block's other reads may start
+before (section Early reads). The release reaches the writer one cycle after
+the releasing read issues, so a line is never written at the edge that reads
+it.
+
+The ring holds 512 chunks, the two tiles of 64 beats that Interface of the
+activation resharder gives as the slice's buffer (Terms), kept as one pool. A
+block of 256 chunks takes 32 lines, half the ring, as it took a tile, and two
+such blocks fill it. A smaller block takes only its own lines, so several
+small blocks can be resident beside a large one. The tile geometry port and
+the top's tile FIFOs keep their names.
+
+Resident blocks
+~~~~~~~~~~~~~~~
+
+A block is resident from its grant to its release, and the resident-block
+table holds an entry for each resident block. It has ``R`` entries, set by the
+slice parameter ``RESIDENT_BLOCKS``, a power of two, which is 8. The writer and
+the sequencer each count the blocks that take lines, in block order and from 0
+after a core reset, in counters of ``log2(R) + 1`` bits. Block ``k`` uses entry
+``k mod R``, and bit ``log2(R)`` of ``k`` is its pass bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 34 44
+
+   * - Field
+     - Bits
+     - Written
+     - Read
+   * - ``base``
+     - 6
+     - At the grant, from the head
+     - When a read enters the lane register, for its addresses, and by the
+       writer for the room
+   * - ``pass``
+     - 1
+     - Inverted at the grant
+     - When a read enters the lane register, which it may do only while the
+       entry's bit differs from its block's pass bit, that is while its block
+       is resident
+   * - ``complete``
+     - 1
+     - Set at the block's last write, cleared at its release
+     - At issue, for the reads that are not early and for the releasing read
+
+A read reaches the op register only behind every read of the blocks before
+it, and each of those entered the lane register with its own block resident,
+so the read's block is at most the next one to be granted. Its entry then
+holds either that block or the block that used the entry before it, ``R``
+blocks earlier, and the pass bit tells the two apart.
+
+An entry holds no line count, because the room follows from the head and the
+base of the oldest resident block. It holds no count of written lines, because
+one block is written at a time and the writer passes that count with the entry
+it belongs to (section Early reads). It holds no rotation state, because only
+the block being written needs one and the writer keeps it with the grant.
+
+The writer grants the block at the head of the geometry queue when it holds
+fewer than two grants and either the block is dropped for its geometry, or the
+table has a free entry and the room is at least the block's line count. A
+release in the same cycle counts for both. The writer registers the room as it
+stands and as the release of the oldest block would leave it, and compares the
+block's beats with twice the one that applies, so the grant starts from
+registers. Blocks are granted in order, so a block that does not fit holds
+back those behind it, and the activation port stays closed after the last
+granted block's ``tlast``.
+
+A full table holds the next grant back even where the ring has room, so the
+ring then holds fewer than 64 lines. The block waits at the head of the
+geometry queue until the oldest block is released, like a block that does
+not fit. A block dropped for its geometry needs no entry and is granted.
+
+``R`` sets how many blocks can be resident at once, whatever their size. At the
+line rate, blocks of one line (two beats) keep three entries in use even when
+each is read at the earliest edge (section Pipeline and latency). They are the
+block just written, whose releasing read issues two edges after its last beat
+and reaches the writer one edge later, the block being written, and the next
+one, which holds the writer's second grant. Three entries therefore only keep
+pace, and each entry beyond them lets the writer run one more block ahead of a
+read side that waits for descriptors or credits. With 8 entries the table
+limits the ring before its room does only while the resident blocks average
+fewer than 8 lines (64 chunks). The boxes of the resharding mix are 6 to 24
+chunks wide, 3 to 16 rows tall and have 1 to 4 planes, which gives 3 to 32
+lines and about 20 on average for the mix's ranges, so the room rather than
+the table limits that mix. With 4 entries the table would limit blocks that
+average fewer than 16 lines, and 2 entries hold no more blocks than the two
+tiles of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 10 34
+
+   * - Register
+     - Module
+     - Flops
+     - Added
+     - Content
+   * - Table
+     - Writer
+     - 64
+     - 64
+     - 8 entries of 8 bits
+   * - Grant count
+     - Writer
+     - 4
+     - 4
+     - Number of the next block to be granted
+   * - Release count
+     - Writer
+     - 4
+     - 4
+     - Number of the oldest resident block
+   * - Write entry
+     - Writer
+     - 3
+     - 3
+     - Entry of the block being written
+   * - Head
+     - Writer
+     - 6
+     - 6
+     - Next line to be granted
+   * - Room
+     - Writer
+     - 14
+     - 14
+     - Free lines, and free lines after the oldest block's release
+   * - Write line
+     - Writer
+     - 6
+     - 6
+     - Bank write address
+   * - Tile state
+     - Writer
+     - 0
+     - -9
+     - Bound, pass and complete bits of two tiles, tile of each grant, next
+       tile
+   * - Block count
+     - Sequencer, walk
+     - 4
+     - 1
+     - Number of the walk's block, for its tile and two pass bits
+   * - Block of each operation
+     - Sequencer, plan, group, op and lane
+     - 16
+     - 8
+     - 4 bits a stage, for a tile and a pass bit
+   * - Lane lines
+     - Sequencer, lane
+     - 48
+     - 8
+     - 6 bits for each of 8 lanes, for 5
+   * - Release tile
+     - Sequencer
+     - 0
+     - -1
+     - The writer's release count names the block
+   * - Slice
+     -
+     -
+     - 108
+     -
+
+The 108 flops come to 39 um2 as scan flops. At the ratio of the routed slice's
+cell area to its flops in run 20 (7,196 um2 with taps, 10,109 flops after
+synthesis, 0.71 um2 a flop) they come to about 77 um2, which raises the
+slice's utilization from 45.0% to about 45.5%, against the 46% that the
+floorplan check holds. Run 20's outline has 158 um2 of cells left below 46%.
+The eight adders of the lane register and the table's selects are more logic
+for each flop than the slice's average, so the figure is an estimate until
+synthesis. With ``R = 4`` the ring adds 68 flops, about 48 um2.
 
 Read side
 ~~~~~~~~~
 
 The sequencer takes the descriptors in order and issues at most one read per
 cycle. A read fetches up to 8 chunks from 8 different banks, one address per
-bank. The read rotator register captures the macro outputs directly and puts
-the chunks in run order. No other register lies between the banks and the
-read rotator register. For narrow sub-blocks a reorder register of 8 rows x 3
+bank, and every chunk of a read belongs to one block. The walk, plan, group
+and op stages carry each read's lines relative to its block's base, with the
+block's number modulo ``2R``. A read moves from the op register into the lane
+register only while its block is resident, and on that move the block's base,
+taken from its entry through an ``R``:1 select, is added to the line of each
+lane, modulo 64. The lane register therefore holds a 6-bit address for each
+lane, and the bank port register selects each bank's address from it through
+the same select as with the tiles of release 1.1, one bit wider. The path into
+the macros keeps its depth.
+
+The add takes eight 6-bit adders on a move between registers that carries no
+other logic. A stage earlier it would either lengthen the group stage's lane
+selection or hold the group until its block is resident, which costs an edge
+of latency for a block granted late. At the bank port it would put an adder
+between the lane register and the macros. The wait at the lane register costs
+no edge, because a read can enter one edge after its block's grant and the
+block's first beat is written two edges after the grant at the earliest.
+
+The read rotator register captures the macro outputs directly and puts the
+chunks in run order. No other register lies between the banks and the read
+rotator register. For narrow sub-blocks a reorder register of 8 rows x 3
 chunks restores run order. A descriptor with ``drop`` set reads and sends
-nothing, and still releases the tile when ``last`` is set.
+nothing. The walk skips it unless it is the block's last, which passes the
+stages as a release without reads and releases the block's lines once the
+block is complete, as a releasing read does.
 
 Early reads
 ~~~~~~~~~~~
 
-The writer counts the whole lines it has written of the block it is writing.
-From the write after which at most six of the block's beats remain (its last
-three lines), it passes this count to the sequencer. A read may then issue
-when the tile is bound to the read's block and the last line of the read is
-below the count. For a narrow read the last line of its group is taken. The
+The writer counts the whole lines it has written of the block it is writing,
+from the block's base. From the write after which at most six of the block's
+beats remain (its last three lines), it passes this count and the block's
+entry to the sequencer. A read may then issue when its block's entry is the
+one being written and the last line of the read is below the count. Both are
+lines of the block counted from its base, so the check never meets the wrap of
+the ring, and since the read's block is resident the entry can hold no other
+block. For a narrow read the last line of its group is taken. The
 walk registers the offsets of that chunk from the first chunk ``c`` of the
 read, or of the group for a narrow read, and the next stage adds them:
 
@@ -153,12 +369,12 @@ read, or of the group for a narrow read, and the next stage adds them:
        column order
 
 The line of that chunk is ``floor(chunk / 8)``. Every other read waits until
-the tile is complete, and so does the read that releases the tile, because a
+the block is complete, and so does the block's releasing read, because a
 narrow group's last read need not hold the block's last line. The sequencer
 registers the check, so a read issues two edges after the write of its last
 line at the earliest, and no line is read at the edge that writes it. The
-registered result still holds when it is used, because the lines of the block
-bound to a tile only grow.
+registered result still holds when it is used, because the written lines of
+a resident block only grow.
 
 Reads start no earlier than the block's last three lines so that a block that
 streams without gaps loads its first flit after the edge that accepts its last
@@ -198,7 +414,7 @@ chunk ``n`` lies in the flattened row ``r = floor(n/L)``, in plane
    rot(n)     = floor(r/q) mod g                    when P mod 8 != 0
    rot(n)     = (floor(y/q) mod g) + 2*(z mod 4)     when P mod 8 == 0
    bank(n)    = (n + rot(n)) mod 8
-   address(n) = 32*tile + floor(n/8)
+   address(n) = (base + floor(n/8)) mod 64
 
 A block whose planes hold a multiple of 8 chunks has aligned planes. Its
 rotation restarts at each plane and adds 2 for each plane, which places the
@@ -222,11 +438,13 @@ planes, plane ``z`` starts at chunk ``z*P``, a multiple of 8, so no line
 crosses a plane, and inside the plane ``rot`` changes only at ``y = k*q``,
 whose first chunk ``z*P + 8*k*(L/g)`` is again a multiple of 8. The 8 chunks of
 line ``j`` go to banks ``(8j + i + c) mod 8`` for ``i = 0`` to 7 with one
-constant ``c``, which is all 8 banks, all at address ``32*tile + j``. A tile
-has 32 lines, so each bank holds exactly one chunk of each line and 32 words
-per tile. The 4 chunks of a beat go to 4 different banks at one address.
-Along one row ``rot`` is constant, so any run of up to 8 consecutive chunks of
-one row lies in different banks, at one or two addresses.
+constant ``c``, which is all 8 banks, all at address ``(base + j) mod 64``.
+Each bank therefore holds exactly one chunk of each of the block's lines, and
+the rule does not depend on ``base``, because ``rot`` follows the row of a
+chunk within its own block. The 4 chunks of a beat go to 4 different banks at
+one address. Along one row ``rot`` is constant, so any run of up to 8
+consecutive chunks of one row lies in different banks, at one or two
+addresses.
 
 Column property
 ~~~~~~~~~~~~~~~
@@ -452,9 +670,9 @@ needed.
 Pipeline and latency
 --------------------
 
-The slice latency of a tile is counted in ``core_clk`` edges from the edge
-that accepts the tile's last beat on ``act_in`` to the edge that loads the
-tile's first flit beat into the flit output buffer. The limit is 8 without
+The slice latency of a block is counted in ``core_clk`` edges from the edge
+that accepts the block's last beat on ``act_in`` to the edge that loads the
+block's first flit beat into the flit output buffer. The limit is 8 without
 flit backpressure.
 
 .. list-table::
@@ -466,10 +684,10 @@ flit backpressure.
      - Action
    * - 0
      - Input buffer
-     - Accepts the tile's last beat (``tvalid`` and ``tready`` 1)
+     - Accepts the block's last beat (``tvalid`` and ``tready`` 1)
    * - 1
      - Bank write
-     - Writes the beat's 4 chunks, marks the tile complete
+     - Writes the beat's 4 chunks, marks the block complete in its entry
    * - 2
      - Sequencer issue
      - Registers the first read's addresses and enables
@@ -486,22 +704,26 @@ flit backpressure.
      - Output buffer
      - Writes the first flit beat into an entry, ``flit_valid`` rises
 
-A tile whose first output beat comes from one read reaches the output
+A block whose first output beat comes from one read reaches the output
 register at edge 7. When it needs two reads (the narrow shapes above) the
 second read reaches the read rotator register at edge 5. The first packer
 stage takes the earlier read from the reorder register and the newest read
 straight from the read rotator register at edge 6, so the beat is loaded at
 edge 8. Passing the second read through the reorder register would give 9.
-These figures assume that the tile's first descriptor is already in the slice
-and that the packer and the output stage hold no earlier flits.
+These figures assume that the block's first descriptor is already in the
+slice and that the packer and the output stage hold no earlier flits.
 
-When the tile's first read is an early read (section Early reads), it issues
-as early as edge -3, and the first flit beat is loaded at edge 2. Every tile
+When the block's first read is an early read (section Early reads), it issues
+as early as edge -3, and the first flit beat is loaded at edge 2. Every block
 of the testbench's workload run (``test=workload``) starts in this way, and
 that run measures a latency of 2 cycles at both levels. Because the check is
 made for each read, this holds also for the whole blocks of the column run
-(``test=column``), which measures 2 cycles. A tile whose first read holds the
-block's last line keeps the figures above.
+(``test=column``), which measures 2 cycles. A block whose first read holds
+its last line keeps the figures above.
+
+The ring adds no edge to this table (section Read side). The latencies
+measured here are those of release 1.1, whose buffer was two tiles, and they
+have not been measured with the ring.
 
 Single-chunk planes
 ~~~~~~~~~~~~~~~~~~~
@@ -511,7 +733,7 @@ plane. With aligned planes 4 consecutive planes lie in 4 banks (section Plane
 property), and without them the overlap test finds the reads, for example one
 read for all the planes that share a line. The first beat then needs at most
 two reads, so the latency stays within the 8 cycles of the table above. The
-testbench's narrow run (``test=narrow``) measures 7 cycles for a tile of 1 x 1
+testbench's narrow run (``test=narrow``) measures 7 cycles for a block of 1 x 1
 x 3 chunks read in row order (planes of 2 x 2 chunks, all three planes in one
 read) and 2 for 1 x 1 x 16 in column order, whose first planes lie in earlier
 lines and are read early. The least favourable planes hold 4 chunks with an
@@ -554,18 +776,23 @@ therefore take up to 25.6% of the output beats, the margin derived above.
 Interface of the activation resharder, section Measured rates, gives the
 sections and spans over which the testbench measures both figures.
 
-At a tile change the writer needs the tile that is being read. Let block
-``N`` fill a tile of 64 beats, with its last beat accepted at edge ``P``. Block
-``N+1`` fills the other tile at edges ``P+1`` to ``P+64``, and block ``N+2``
-needs the first tile at edge ``P+65``. The writer takes a block's first beat
-two edges after the tile's last read issues (the release register and the
-admission register), so that read must issue by edge ``P+63``. A tile read
-only at the output rate of 4 chunks per read, such as a column-order tile of
-sub-blocks 4 rows tall, needs 64 reads. Started at edge 2 of section Pipeline
-and latency (``P+2``), they end at ``P+65``, and the input loses two cycles at
-that tile change.
+The writer takes a block once the ring has room for its lines and the table
+has a free entry. Let block ``N`` be the oldest resident block, with its last
+beat accepted at edge ``P``, and let the blocks after it that fit beside it,
+in the ring and in the table, hold ``B`` beats. They are accepted at edges
+``P+1`` to ``P+B``, and the next block needs ``N``'s lines or its entry at
+edge ``P+B+1``. The writer takes a block's first beat two edges after the
+releasing read issues (the release register and the admission register), so
+``N``'s releasing read must issue by edge ``P+B-1``. Block ``N+1`` always
+fits beside ``N``, since neither holds more than 32 lines, so ``B`` is at
+least the beats of ``N+1``. Blocks of 64 beats fill the ring two at a time,
+which gives ``B = 64`` and edge ``P+63``. Such a block read only at the output
+rate of 4 chunks per read, such as a column-order block of sub-blocks 4 rows
+tall, needs 64 reads. Started at edge 2 of section Pipeline and latency
+(``P+2``), they end at ``P+65``, and the input loses two cycles at that
+block.
 
-Two mechanisms give the reader its lead. Early reads start such a tile at
+Two mechanisms give the reader its lead. Early reads start such a block at
 ``P-3``, so its last read issues at ``P+60``, three edges before it must. A
 column-order block of 4 rows of 64 chunks read as one sub-block starts in this
 way too, because each read waits only for its own last line: its columns lie
@@ -577,11 +804,12 @@ output beats. The packer's registers hold at least these 8 chunks beyond its
 pipeline.
 
 The testbench's workload run (``test=workload``) measures 32.00 bytes per
-cycle on every slice at both levels, where it measured 31.6 before early
-reads. That run mixes row-order and column-order blocks of sub-blocks 8
-chunks wide and 4 rows tall. Without early reads a column-order tile cost two
-cycles at its tile change, 22 cycles at 11 tile changes over the 32 blocks
-measured on slice 0.
+cycle on every slice at both levels with the tiles of release 1.1, where it
+measured 31.6 before early reads. That run mixes row-order and column-order
+blocks of 256 chunks of sub-blocks 8 chunks wide and 4 rows tall, which fill
+the ring two at a time as they filled the tiles. Without early reads a
+column-order block cost two cycles where the writer waited for its tile, 22
+cycles at 11 such waits over the 32 blocks measured on slice 0.
 
 Narrow sub-blocks are read in groups of up to 8 units of one plane or of
 whole planes (section Groups), and a group passes its chunks to the packer in
@@ -594,13 +822,14 @@ beats) and 1 x 1 x 16 in column order, where reading plane by plane gave
 Target not met: the resharding mix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The resharding mix at the end of the random runs (``test=random``, seeds 1
-and 2) measures an output rate of 29.06 and 28.43 bytes per cycle on its
-lowest slice, against 32, and a port payload of 106.69 and 107.25, against
-95.24. Its sub-blocks average 6.4 input beats, and each slice's sub-blocks
-average 6.8 to 8.0 output beats with padding, so the walker's one descriptor
-per cycle is enough on average. The output waits for two things, traced over
-the mix with probes of the bench that are not kept:
+With the tiles of release 1.1 (run 20), the resharding mix at the end of the
+random runs (``test=random``, seeds 1 and 2) measures an output rate of 29.06
+and 28.43 bytes per cycle on its lowest slice, against 32, and a port payload
+of 106.69 and 107.25, against 95.24. Its sub-blocks average 6.4 input beats,
+and each slice's sub-blocks average 6.8 to 8.0 output beats with padding, so
+the walker's one descriptor per cycle is enough on average. The output waits
+for two things, traced over the mix with probes of the bench that are not
+kept:
 
 * Descriptors. The tracker takes a descriptor's credits as it enters the
   slice's descriptor queue, long before its flits leave, so a peer's credits
@@ -608,15 +837,16 @@ the mix with probes of the bench that are not kept:
   tracker's one hold register stops the walker for all four slices. The walker
   was held so for 420 to 436 of about 1,340 cycles, and 60 to 95% of the idle
   output cycles found the slice's descriptor queue empty.
-* Tiles. A slice's block ``N+1`` is written only once block ``N-1``'s last read
-  has issued, and it is read only once its lines are written. Where a block
-  needs more input beats than the block before it sends, the output waits for
-  the writer. With the read side of release 1.0 this took 43 to 111 idle
-  cycles of a slice.
+* Tiles. With a whole tile bound to each block, a slice's block ``N+1`` is
+  written only once block ``N-1``'s last read has issued, and it is read only
+  once its lines are written. Where a block needs more input beats than the
+  block before it sends, the output waits for the writer. With the read side
+  of release 1.0 this took 43 to 111 idle cycles of a slice.
 
-A third tile does not fit the 64 words of a bank macro. Two changes to the
-descriptor supply were built in the RTL and measured in the bench, and
-neither is kept:
+A third tile does not fit the 64 words of a bank macro, so the ring of section
+Banks shares the two tiles' lines among blocks instead. Its rate on the mix
+has not been measured. Two changes to the descriptor supply were built in the
+RTL and measured in the bench, and neither is kept:
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +968,10 @@ reset reaches.
 
 The pipelines need no more than this, because each register in them has its
 own synchronous reset and is cleared at the same edge. The macros are not
-cleared. The tile state that says what they hold is.
+cleared. The ring's head and room, the block counts of the writer and the
+sequencer and the table's pass and complete bits, which say what they hold,
+are cleared to an empty ring. The bases of the entries are written at each
+grant before they are read and have no reset.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1388,7 +1621,7 @@ level. Each adds one configuration bit, reset to 0, that enables it.
   free sites around the tracker's compare.
 * The flit merge in the slice lets a sub-block that ends on a partial flit
   continue into the next one when the next descriptor is already in the slice
-  for the same peer and its tile is complete. Otherwise the flit is padded as
+  for the same peer and its block is complete. Otherwise the flit is padded as
   before. Only the packer's flush control changes, because its data path
   already starts data at any chunk offset. A merged flit releases the credits
   of the flits it saves, and it is closed and padded once it carries 3
@@ -1423,7 +1656,7 @@ later reads and its flush. The next sub-block is the first one planned after
 the last group: the group in the plan register, or else the descriptor in the
 walk, or else the descriptor at the output of the descriptor intake. It must
 be a read (not the release of a dropped last descriptor), have the peer of the
-last group, ``drop`` at 0, and the tile of its block complete and bound to it.
+last group, ``drop`` at 0, and its block resident and complete in its entry.
 The walk skips a dropped descriptor that is not the last of its block without
 planning anything, so it keeps one bit from that skip to the next group it
 plans, and the plan register carries the bit. A set bit forbids the merge,
