@@ -6,9 +6,13 @@ through it, and every fault below was shown with its failing case. The fixes
 are part of Specification of the activation resharder. A second check of the
 fixed plan found R2-1 to R2-6, a review of the signed-off base found
 R3-1 to R3-3, and a review of the reads across planes, before their RTL,
-found R4-1 to R4-9. Where a run of Runs covers a case, the last
-column names it. Every testbench run named there passes on the RTL in the
-bench check of both levels. DR-12 was traced after the first RTL missed its
+found R4-1 to R4-9. A review of the ring buffer that replaces the slice's
+two tiles (Specification of the activation resharder, sections Banks and
+Resident blocks), also before its RTL, found R5-1 to R5-6. Where a run of Runs
+covers a case, the last column names it. Every testbench run named there for
+DR-01 to R4-9 passes on the RTL in the bench check of both levels. The
+``ring_buffer`` cases of the R5 rows are to be written with the ring's RTL and
+have not run. DR-12 was traced after the first RTL missed its
 figure, and section DR-12 traced gives the cause and the fix. The routed
 layouts of both levels are signed off from run 15 on. The runs of the flit
 merge revision are named in its rows where they exist.
@@ -301,6 +305,114 @@ merge revision are named in its rows where they exist.
      - Stated under section Single-chunk planes as the least favourable case.
        The first beat still needs at most 2 reads.
      - Reasoned from the rule; no run holds this shape
+   * - R5-1
+     - The write line is the only source of the bank write address, and the
+       ring's text named neither its reset nor its behaviour on beats that
+       are not written. A core reset while block 3 (20 lines at base 40) has
+       10 lines written leaves it at 50, and block 0 after the reset is then
+       written at lines 50 to 63 and 0 to 5 while its reads add base 0. A
+       block of 3 beats at base 10 sent with 5 beats moves it from 12 to 13
+       if the two extra beats step it, and the next block is written one line
+       off its base.
+     - Serious
+     - The write line steps only with written beats, is left by the beats of
+       a block dropped for its geometry and is cleared to 0 with the head. The
+       write entry is cleared with the block counts (sections Write side and
+       Resets).
+     - ``+test=ring_buffer`` case ``reset_mid_ring``: core reset with four
+       blocks resident, one across the wrap and one half written, then 12
+       blocks from base 0, every flit checked. ``malformed``: dropped blocks
+       and late ``tlast`` between good blocks on the ring
+   * - R5-2
+     - Blocks of one line stream into slice 0 while block 10's descriptors
+       wait at the tracker for credits. The geometry queue of 4 entries frees
+       an entry only when the descriptor intake takes the block's last
+       descriptor, so it holds blocks 10 to 13, and block 14 is not granted
+       with 4 table entries and 60 lines free. The text took each entry
+       beyond three as one more block of lead for such a read side, and
+       ``R = 8`` rests on that.
+     - Moderate
+     - The specification states the bound: 4 blocks past the last block whose
+       last descriptor the intake has taken, and entries beyond serve only
+       earlier blocks whose reads wait. ``R = 8`` stays only if a measurement
+       shows more than 4 blocks resident with a gain in rate, otherwise
+       ``R = 4`` (69 flops). A queue of 8 entries costs about 135 flops.
+     - ``+test=ring_buffer`` case ``queue_lead``: one-line blocks with one
+       peer's credits held, blocks accepted on ``act_in`` before the
+       descriptors move (4 with this queue). ``random``: the mix's rate with
+       ``R`` of 4 and 8
+   * - R5-3
+     - The area took the 108 flops at the slice's 0.71 um2 of routed area a
+       flop, 77 um2 and 45.5%. The ring's logic is about twice the slice's for
+       each flop: at the library's cell areas the lane adders take about
+       10 um2, three 6-bit 8:1 base selects 13, the table's enables and
+       decoders 11, the room's arithmetic 10, the sixth bank address bit 5
+       and the remaining selects and counters 6. With run 12's growth of
+       18.7% this is about 110 um2 and 45.7%, which leaves about 45 um2 below
+       46% where the text left 81.
+     - Moderate
+     - The specification gives the estimate with the logic. The ring's RTL is
+       synthesized and placed in the frozen outline (189.000 x 94.500 um)
+       before it replaces the tiles, and ``R = 4`` (about 80 um2) is the
+       fallback if the floorplan check fails.
+     - Synthesis of the slice and the floorplan check of the placed slice
+       (``tests/check_floorplan.tcl``, at most 46%) on the ring's RTL,
+       against 45.0% for the tiles in run 20
+   * - R5-4
+     - The text registered the room after the oldest block's release but said
+       only that the room follows from the head and the oldest base. Blocks
+       ``k`` (8 lines at base 0) and ``k+1`` (8 lines at base 8) are resident,
+       the head is 16 and the registers hold 48 and 56. At one edge ``k`` is
+       released and ``k+2`` (8 lines) is granted at base 16. The second
+       register must become 56, from the new head 24 to base 16, but
+       ``k+2``'s entry is written only at that edge and still holds the base
+       of block ``k-6``, say 20, which gives 60. After ``k+1``'s release the
+       writer can grant lines 16 to 19, which ``k+2`` still holds.
+     - Moderate
+     - The specification gives both registers' next values: a grant takes
+       its lines from both, the second staying at 64 for a lone block; a
+       release moves the second, less any lines granted at that edge, into
+       the first, and the second becomes the distance from the new head to
+       the base of the block after the new oldest, taken from the old head
+       when that block is granted at the same edge, or 64.
+     - ``+test=ring_buffer`` case ``release_and_grant``: 8-line blocks paced
+       so that releases and grants meet at one edge after the table has
+       wrapped, every flit checked, and a bench assertion that the room is
+       the lines from the head to the oldest base
+   * - R5-5
+     - The lane register now loads only while the pass bit of the op's entry,
+       through an 8:1 select, differs from the read's. That load heads the
+       back-pressure chain from issue through the op, group and plan
+       registers to the walk's descriptor take, which enables several hundred
+       flops in the same cycle, and issue reads the complete bit through an
+       8:1 select where the tiles used 2:1. The text budgeted the adders on
+       the move but not this wait.
+     - Minor
+     - The op register keeps a residency bit, loaded with the read and again
+       at every edge at which it waits, so the load waits on a register. A
+       read then enters two edges after its block's grant, which costs no
+       edge, because the block's first write is at the second edge after the
+       grant and its first read issues one edge later at the earliest. One
+       flop more, 109 in all.
+     - Placed timing of the slice at SS on the ring's RTL, against +45.0 ps
+       in run 20. ``+test=ring_buffer`` case ``late_grant``: a one-beat block
+       granted as the ring's oldest block is released, latency at most 8
+   * - R5-6
+     - Interface of the activation resharder still speaks of tiles: the slice
+       takes a block's first beat only with a free tile (Tile geometry), the
+       tile is released after the last descriptor (Descriptor), a block is
+       one tile (Terms), the 13-command lead holds with both tiles free
+       (Command stream) and a core reset clears both tiles (Resets). With the
+       ring a third one-line block's first beat is taken while two blocks are
+       resident, which that text forbids.
+     - Minor
+     - The interface states the admission on ring room and a free table
+       entry, the release of the block's lines, and the lead with the ring
+       empty, in the same change as the ring's RTL. The lead stays 13,
+       because the writer still holds at most two grants.
+     - ``+test=ring_buffer`` case ``admission``: three one-line blocks whose
+       reads wait for credits, the third block's first beat taken.
+       ``credits``: the 13-block lead with the ring empty
 
 DR-12 traced
 ------------

@@ -105,10 +105,13 @@ each plane. These counters serve only the block being written, and the
 geometry that drives them is held with the writer's two grants.
 
 The bank write address is the write line register, which steps by one after
-every second beat of a block. At the end of a block it is loaded with the
-block's base plus its line count, which is the base of the next block that is
-written, whether or not that block has its grant yet. The write address is
-therefore a register output.
+every second written beat of a block. At the end of a block it is loaded with
+the block's base plus its line count, which is the base of the next block that
+is written, whether or not that block has its grant yet. The write address is
+therefore a register output. Beats that are not written leave it unchanged,
+both the beats past a block's geometry and the beats of a block dropped for
+its geometry, which has no base. A core reset clears it to 0, the head of the
+empty ring.
 
 A block whose geometry holds more than 256 chunks takes a grant but no lines
 and no table entry. Its beats are accepted up to ``tlast`` and not written,
@@ -188,7 +191,7 @@ holds either that block or the block that used the entry before it, ``R``
 blocks earlier, and the pass bit tells the two apart.
 
 An entry holds no line count, because the room follows from the head and the
-base of the oldest resident block. It holds no count of written lines, because
+bases of the resident blocks. It holds no count of written lines, because
 one block is written at a time and the writer passes that count with the entry
 it belongs to (section Early reads). It holds no rotation state, because only
 the block being written needs one and the writer keeps it with the grant.
@@ -199,7 +202,15 @@ table has a free entry and the room is at least the block's line count. A
 release in the same cycle counts for both. The writer registers the room as it
 stands and as the release of the oldest block would leave it, and compares the
 block's beats with twice the one that applies, so the grant starts from
-registers. Blocks are granted in order, so a block that does not fit holds
+registers. A grant takes the block's lines from both registers, except that
+the second stays at 64 when the granted block is the only resident one. A
+release moves the second register, less any lines granted at the same edge,
+into the first. The second then becomes the distance from the new head to the
+base of the block after the new oldest one, or 64 when the new oldest block is
+the only resident one. When the block after the new oldest is granted at that
+same edge, its base is taken from the old head, because its entry is written
+only at that edge and still holds the base of the block ``R`` earlier.
+Blocks are granted in order, so a block that does not fit holds
 back those behind it, and the activation port stays closed after the last
 granted block's ``tlast``.
 
@@ -214,8 +225,16 @@ each is read at the earliest edge (section Pipeline and latency). They are the
 block just written, whose releasing read issues two edges after its last beat
 and reaches the writer one edge later, the block being written, and the next
 one, which holds the writer's second grant. Three entries therefore only keep
-pace, and each entry beyond them lets the writer run one more block ahead of a
-read side that waits for descriptors or credits. With 8 entries the table
+pace. Entries beyond them let the writer run ahead of the read side only as
+far as the slice's geometry queue allows. An entry of that queue of 4 is
+freed once the writer has granted its block and the descriptor intake has
+taken the block's last descriptor, so the writer grants at most 4 blocks past
+the last block whose last descriptor the intake has taken. While the read
+side waits for descriptors or credits, the table therefore holds those 4
+blocks and the earlier blocks whose releasing reads have not yet issued, which
+are many only when the reads themselves wait, for flit rows under
+backpressure. An entry beyond that needs a deeper geometry queue, 33 flops for
+each entry of it. With 8 entries the table
 limits the ring before its room does only while the resident blocks average
 fewer than 8 lines (64 chunks). The boxes of the resharding mix are 6 to 24
 chunks wide, 3 to 16 rows tall and have 1 to 4 planes, which gives 3 to 32
@@ -284,6 +303,11 @@ tiles of release 1.1.
      - 16
      - 8
      - 4 bits a stage, for a tile and a pass bit
+   * - Residency
+     - Sequencer, op
+     - 1
+     - 1
+     - Whether the op register's read may enter the lane register
    * - Lane lines
      - Sequencer, lane
      - 48
@@ -297,17 +321,25 @@ tiles of release 1.1.
    * - Slice
      -
      -
-     - 108
+     - 109
      -
 
-The 108 flops come to 39 um2 as scan flops. At the ratio of the routed slice's
-cell area to its flops in run 20 (7,196 um2 with taps, 10,109 flops after
-synthesis, 0.71 um2 a flop) they come to about 77 um2, which raises the
-slice's utilization from 45.0% to about 45.5%, against the 46% that the
-floorplan check holds. Run 20's outline has 158 um2 of cells left below 46%.
-The eight adders of the lane register and the table's selects are more logic
-for each flop than the slice's average, so the figure is an estimate until
-synthesis. With ``R = 4`` the ring adds 68 flops, about 48 um2.
+The 109 flops come to 40 um2 as scan flops. The logic that comes with them is
+about twice the slice's average for each flop. At the library's cell areas the
+eight 6-bit adders of the lane register take about 10 um2, the three 6-bit
+``R``:1 selects of a base (for the lane register, the write line and the room)
+about 13, the table's write enables and decoders about 11, the room's
+arithmetic and compares about 10, the sixth address bit of each bank's port
+select about 5 and the pass and complete selects and the counters about 6.
+That is about 95 um2 at synthesis and, with the 18.7% that the clock tree,
+scan stitching and repairs added over synthesis in run 12, about 110 um2
+routed. It raises the slice's utilization from 45.0% in run 20 (7,196 um2 with
+taps) to about 45.7%, against the 46% that the floorplan check holds, and
+leaves about 45 of the 158 um2 that run 20's outline has below 46%. Scaling
+the flops by the routed slice's area per flop (0.71 um2) would give only
+77 um2. These figures are estimates from cell areas, and the ring's RTL must be
+synthesized and placed in the frozen outline before it replaces the tiles.
+With ``R = 4`` the ring adds 69 flops and about 80 um2 routed.
 
 Read side
 ~~~~~~~~~
@@ -328,9 +360,18 @@ The add takes eight 6-bit adders on a move between registers that carries no
 other logic. A stage earlier it would either lengthen the group stage's lane
 selection or hold the group until its block is resident, which costs an edge
 of latency for a block granted late. At the bank port it would put an adder
-between the lane register and the macros. The wait at the lane register costs
-no edge, because a read can enter one edge after its block's grant and the
-block's first beat is written two edges after the grant at the earliest.
+between the lane register and the macros.
+
+The lane register's load is the head of the back-pressure chain that runs from
+issue through the op, group and plan registers to the walk's descriptor take.
+The wait for residency therefore reads a residency bit that the op register
+keeps, loaded with the read from its block's pass bit through an ``R``:1
+select and loaded again at every edge at which the read waits, so the chain
+gains no select. A read then enters the lane register two edges after its
+block's grant at the earliest. That costs no edge, because the block's first
+beat is written two edges after the grant at the earliest and no read of the
+block can issue before the next edge. Issue itself reads the complete bit
+through an ``R``:1 select where the tiles used a 2:1 select.
 
 The read rotator register captures the macro outputs directly and puts the
 chunks in run order. No other register lies between the banks and the read
@@ -968,10 +1009,12 @@ reset reaches.
 
 The pipelines need no more than this, because each register in them has its
 own synchronous reset and is cleared at the same edge. The macros are not
-cleared. The ring's head and room, the block counts of the writer and the
-sequencer and the table's pass and complete bits, which say what they hold,
-are cleared to an empty ring. The bases of the entries are written at each
-grant before they are read and have no reset.
+cleared. The ring's head, room and write line, the writer's write entry, the
+block counts of the writer and the sequencer and the table's pass and complete
+bits, which say what they hold, are cleared to an empty ring: the head, the
+write line and the write entry to 0 and both room registers to 64. The bases
+of the entries are written at each grant before they are read and have no
+reset.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
