@@ -91,9 +91,10 @@ Write side
 ~~~~~~~~~~
 
 The activation port feeds a two-entry buffer, in which ``act_in_tvalid``
-reaches only the handshake registers. The writer grants a block once the ring
-has room for the block's lines and the resident-block table has a free entry
-(section Banks), and the slice takes the block's beats only after its grant.
+reaches only the handshake registers. The writer grants a block once the
+resident-block table has a free entry (section Resident blocks). The slice
+takes the block's beats only after its grant, and the first beat of each line
+only once that line is free (section Banks).
 The write rotator sends chunk ``k`` of beat ``b`` to bank
 ``(4*(b mod 2) + k + rot) mod 8`` at address ``(base + floor(b/2)) mod 64``,
 where ``base`` is the block's base line, following the bank rule below. Each
@@ -132,8 +133,12 @@ a ring of lines, each line holding 8 chunks, one in each bank. A block of
 ``N`` chunks takes ``ceil(N/8)`` consecutive lines of the ring, modulo 64,
 from its base line, and line ``j`` of the block (chunks ``8j`` to ``8j+7``)
 lies at address ``(base + j) mod 64``. The base of a block is the ring's head
-at its grant, and the head then moves on by the block's lines. The free room
-runs from the head to the base of the oldest resident block.
+at its grant, and the head then moves on by the block's lines. A line is free
+from the release of the block that held it until the first beat of the next
+block that takes it is written. A block can therefore be granted, and its
+first lines written, while its last lines still belong to the oldest resident
+block. The writer then stops at the first line that is not free, and the
+activation port's buffer fills and holds the source until the release.
 
 Blocks are released in block order, each when its releasing read issues. That
 is the read, or the release without reads, of the block's last descriptor
@@ -155,7 +160,7 @@ Resident blocks
 
 A block is resident from its grant to its release, and the resident-block
 table holds an entry for each resident block. It has ``R`` entries, set by the
-slice parameter ``RESIDENT_BLOCKS``, a power of two, which is 8. The writer and
+slice parameter ``RESIDENT_BLOCKS``, a power of two, which is 4. The writer and
 the sequencer each count the blocks that take lines, in block order and from 0
 after a core reset, in counters of ``log2(R) + 1`` bits. Block ``k`` uses entry
 ``k mod R``, and bit ``log2(R)`` of ``k`` is its pass bit.
@@ -171,8 +176,7 @@ after a core reset, in counters of ``log2(R) + 1`` bits. Block ``k`` uses entry
    * - ``base``
      - 6
      - At the grant, from the head
-     - When a read enters the lane register, for its addresses, and by the
-       writer for the room
+     - When a read enters the lane register, for its addresses
    * - ``pass``
      - 1
      - Inverted at the grant
@@ -183,6 +187,10 @@ after a core reset, in counters of ``log2(R) + 1`` bits. Block ``k`` uses entry
      - 1
      - Set at the block's last write, cleared at its release
      - At issue, for the reads that are not early and for the releasing read
+   * - ``lines``
+     - 6
+     - At the grant, from the block's geometry
+     - At the release, for the room
 
 A read reaches the op register only behind every read of the blocks before
 it, and each of those entered the lane register with its own block resident,
@@ -190,34 +198,31 @@ so the read's block is at most the next one to be granted. Its entry then
 holds either that block or the block that used the entry before it, ``R``
 blocks earlier, and the pass bit tells the two apart.
 
-An entry holds no line count, because the room follows from the head and the
-bases of the resident blocks. It holds no count of written lines, because
+An entry holds its block's line count, which the release adds to the room. It
+holds no count of written lines, because
 one block is written at a time and the writer passes that count with the entry
 it belongs to (section Early reads). It holds no rotation state, because only
 the block being written needs one and the writer keeps it with the grant.
 
 The writer grants the block at the head of the geometry queue when it holds
-fewer than two grants and either the block is dropped for its geometry, or the
-table has a free entry and the room is at least the block's line count. A
-release in the same cycle counts for both. The writer registers the room as it
-stands and as the release of the oldest block would leave it, and compares the
-block's beats with twice the one that applies, so the grant starts from
-registers. A grant takes the block's lines from both registers, except that
-the second stays at 64 when the granted block is the only resident one. A
-release moves the second register, less any lines granted at the same edge,
-into the first. The second then becomes the distance from the new head to the
-base of the block after the new oldest one, or 64 when the new oldest block is
-the only resident one. When the block after the new oldest is granted at that
-same edge, its base is taken from the old head, because its entry is written
-only at that edge and still holds the base of the block ``R`` earlier.
-Blocks are granted in order, so a block that does not fit holds
-back those behind it, and the activation port stays closed after the last
-granted block's ``tlast``.
+fewer than two grants and either the block is dropped for its geometry or the
+table has a free entry. The room does not enter the grant. The room register
+counts the free lines ahead of the write line, 64 after a core reset. It falls
+by one at the first written beat of each line. At the end of a block cut short
+by an early ``tlast`` it falls by the lines that the block did not write,
+because the write line then moves on to the next block's base. A release adds
+the released block's line count, which its entry holds. The room is signed,
+since the lines skipped at an early ``tlast`` can exceed it, and the first
+beat of a line is written only while the room is above zero. The writer
+registers that condition, so the beat's ready starts from registers, and a
+release reaches it one edge after the release register. Blocks are granted and
+written in order, so a block whose next line is not free holds back those
+behind it, and the activation port stays closed after the last granted
+block's ``tlast``.
 
 A full table holds the next grant back even where the ring has room, so the
 ring then holds fewer than 64 lines. The block waits at the head of the
-geometry queue until the oldest block is released, like a block that does
-not fit. A block dropped for its geometry needs no entry and is granted.
+geometry queue until the oldest block is released. A block dropped for its geometry needs no entry and is granted.
 
 ``R`` sets how many blocks can be resident at once, whatever their size. At the
 line rate, blocks of one line (two beats) keep three entries in use even when
@@ -234,14 +239,12 @@ side waits for descriptors or credits, the table therefore holds those 4
 blocks and the earlier blocks whose releasing reads have not yet issued, which
 are many only when the reads themselves wait, for flit rows under
 backpressure. An entry beyond that needs a deeper geometry queue, 33 flops for
-each entry of it. With 8 entries the table
-limits the ring before its room does only while the resident blocks average
-fewer than 8 lines (64 chunks). The boxes of the resharding mix are 6 to 24
-chunks wide, 3 to 16 rows tall and have 1 to 4 planes, which gives 3 to 32
-lines and about 20 on average for the mix's ranges, so the room rather than
-the table limits that mix. With 4 entries the table would limit blocks that
-average fewer than 16 lines, and 2 entries hold no more blocks than the two
-tiles of release 1.1.
+each entry of it. A cycle model of the resharding mix gives the same bound
+with 4 entries as with 8 (Bound of the resharding mix, in runs/), so 4 are
+built. With 4 entries the table limits the ring before its room does only
+while the resident blocks average fewer than 16 lines. The blocks of the
+resharding mix take 3 to 32 lines, about 20 on average, and 2 entries would
+hold no more blocks than the two tiles of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -817,16 +820,15 @@ therefore take up to 25.6% of the output beats, the margin derived above.
 Interface of the activation resharder, section Measured rates, gives the
 sections and spans over which the testbench measures both figures.
 
-The writer takes a block once the ring has room for its lines and the table
-has a free entry. Let block ``N`` be the oldest resident block, with its last
-beat accepted at edge ``P``, and let the blocks after it that fit beside it,
-in the ring and in the table, hold ``B`` beats. They are accepted at edges
-``P+1`` to ``P+B``, and the next block needs ``N``'s lines or its entry at
-edge ``P+B+1``. The writer takes a block's first beat two edges after the
-releasing read issues (the release register and the admission register), so
-``N``'s releasing read must issue by edge ``P+B-1``. Block ``N+1`` always
-fits beside ``N``, since neither holds more than 32 lines, so ``B`` is at
-least the beats of ``N+1``. Blocks of 64 beats fill the ring two at a time,
+The writer writes each line once it is free. Let block ``N`` be the oldest
+resident block, with its last beat accepted at edge ``P``, and let the lines
+that follow it in the ring, up to its own base, hold ``B`` beats of the blocks
+after it. They are accepted at edges ``P+1`` to ``P+B``, and the next beat
+needs one of ``N``'s lines at edge ``P+B+1``. The writer writes that beat two
+edges after the releasing read issues (the release register and the room
+flag), so ``N``'s releasing read must issue by edge ``P+B-1``. The lines
+after ``N`` number ``64`` less ``N``'s own, so ``B`` is at least 64 beats
+whenever ``N`` holds 32 lines or fewer. Blocks of 64 beats fill the ring two at a time,
 which gives ``B = 64`` and edge ``P+63``. Such a block read only at the output
 rate of 4 chunks per read, such as a column-order block of sub-blocks 4 rows
 tall, needs 64 reads. Started at edge 2 of section Pipeline and latency
@@ -1012,7 +1014,7 @@ own synchronous reset and is cleared at the same edge. The macros are not
 cleared. The ring's head, room and write line, the writer's write entry, the
 block counts of the writer and the sequencer and the table's pass and complete
 bits, which say what they hold, are cleared to an empty ring: the head, the
-write line and the write entry to 0 and both room registers to 64. The bases
+write line and the write entry to 0 and the room to 64. The bases
 of the entries are written at each grant before they are read and have no
 reset.
 
