@@ -13,6 +13,8 @@ TOP_ECO_SLICE_DIR ?= $(SLICE_ECO_DIR)
 
 # patched copy of the sources
 # the patches apply in order, each only if present, and any reject or fuzz stops the build
+# the checkout's path is left to the shell, so that the stage's key holds content only and a new checkout
+# reuses the copy
 .PHONY: eco-src top-eco slice-eco
 eco-src: $(BUILD)/eco/src.stamp
 
@@ -22,7 +24,7 @@ $(BUILD)/eco/src.stamp: FORCE
 	  for patch in $(ECO_PATCHES); do \
 	    if [ -f $$patch ]; then \
 	      echo "applying $$patch"; \
-	      patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; \
+	      patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i "$$PWD/$$patch" || exit 1; \
 	    fi; \
 	  done && \
 	  if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks"; exit 1; fi)
