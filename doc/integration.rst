@@ -97,8 +97,8 @@ the one it read, byte for byte. Every file of the base's folder matches its
 line in ``SHA256SUMS``. The same held for both revisions of run 18's
 hand-off. The Liberty views are written on the layout flow's own extraction.
 In run 13 that extraction read a clock path to a slice's pin up to 11.8 ps
-earlier than the sign-off's (Runs). This gap was not measured again for runs
-17 to 20.
+earlier than the sign-off's (Runs). In run 20 it reads the clock at
+``u_slice0``'s pin 6.8 ps earlier (Flat timing against the slice's view).
 
 Outline and pins
 ----------------
@@ -518,6 +518,144 @@ A kind is one of setup, hold, recovery, output setup and output hold at one
 corner. The sign-off of run 20 timed no removal check at either level, nor
 did run 18's.
 
+Flat timing against the slice's view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst setup path of run 20 is ``flit0_ready`` into ``u_slice0``.
+The sign-off times it through the slice's view at +20.5 ps (``func``, SS),
+and the own flat timing check, with the slices' netlists and parasitics, at
++5.6 ps. Both were timed again in the open timer on run 20's databases, with
+SS alone loaded. The top with the slice's SS view, on the sign-off's final
+database and SPEF, gives +20.54 ps. The flat design, read as the own check
+reads it, gives +5.64 ps against the check's +5.63 ps. Inside the slice the
+flat path runs from the ``flit_ready`` pin through the port buffer
+``input4539``, four gates and a buffer to
+``u_output_stage.u_skid.in_ready_q``.
+
+The gap is split below at the slice's pins. Times are late arrivals in ps,
+and each effect is that on the flat slack against the view's. In flat a pin
+is read at the first cell behind it (``input4539/A`` and
+``clkbuf_0_core_clk/A``), since the net's parasitics run on through the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part of the path
+     - Top with the view
+     - Flat
+     - Effect (ps)
+   * - Launch, the input delay's reference register
+     - 512.96
+     - 518.93
+     - -5.97
+   * - ``flit0_ready`` to the ``flit_ready`` pin (slew at the pin)
+     - 76.95 (14.16)
+     - 77.28 (14.24)
+     - -0.33
+   * - Capture clock at the ``core_clk`` pin (slew at the pin)
+     - 1140.03 (45.12)
+     - 1133.31 (37.83)
+     - -6.72
+   * - Setup at the ``flit_ready`` pin
+     - 19.58
+     - 21.45
+     - -1.87
+   * - Load of the pins, ``flit_ready`` and ``core_clk`` (fF)
+     - 0.5697, 2.3247
+     - 0.5697, 2.3247
+     - 0.00
+   * - Slack
+     - +20.54
+     - +5.64
+     - -14.90
+
+Under the view the setup at the pin is the view's arc, read at the pin's two
+slews. In flat it is the path from the pin to the register's ``D``
+(231.63 ps, of which 22.15 ps in the port buffer and its wire) and the
+register's setup at its 75.7 ps slew on ``D`` (42.14 ps), less the capture
+clock's early latency from the pin to the register (252.32 ps). The view's
+pin capacitances are the slice's real input loads, 0.5199 fF of the port
+buffer and 0.0498 fF of wire on ``flit_ready`` and 2.1762 fF of the first
+clock buffer and 0.1485 fF of wire on ``core_clk``.
+
+The view is not the cause. The slice timed alone as its view is written,
+from its final stage on the layout flow's extraction and with no port
+drivers, gives 21.38 ps of setup at the flat path's pin slews, and the view's
+table gives 21.81 ps, so the view is 0.4 ps pessimistic. The capture
+register's early latency from the first clock buffer's input is 252.35 ps
+there and 252.32 ps in flat. The gap comes from two differences between the
+analyses.
+
+* Extraction. The own check reads each level's ``final.spef``, the layout
+  flow's own extraction, and the sign-off reads its own. The clock net from
+  ``clock_delay6812`` to the pin has 1.1 kohm of wire. The layout's
+  extraction spreads its capacitance along the wire and reads 7.4 ps of wire
+  delay and a 37.6 ps slew at the pin. The sign-off's holds the wire as one
+  resistor with its capacitance at the ends and reads 10.1 ps and 45.1 ps.
+  Under the view the top reads +11.11 ps on the layout's extraction, so the
+  extraction accounts for 9.4 ps of the gap. It moves the capture clock by
+  6.8 ps, the view's arc by 2.2 ps through the clock's slew, and the data
+  path and the launch by 0.4 ps.
+* Reference register. The input delay counts from the register nearest the
+  mean clock arrival, midway between early and late, and a setup check
+  launches from that register's late arrival. Under the view the register is
+  picked among the top's own 3,738 (mean 476.56 ps on the layout's
+  extraction), and in flat among all 43,759 (mean 477.47 ps). Each picked
+  register lies within 0.01 ps of its mean, but the flat one, in
+  ``u_slice3``, spreads 82.9 ps from early to late against 73.0 ps for the
+  top's ``u_intake.last_base[46]``. Its late arrival is therefore 5.9 ps
+  later, 0.9 ps from the mean and 5.0 ps from the spread. Two analyses that
+  pick different registers differ in this way on every port path.
+
+Neither lies in how the view is written or how the port budgets are set, so
+run 20 gives no reason to change the view script, the clock balance or the
+constraints. The flat margin depends on the extraction that the check reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Session, run 20, ``func`` at SS
+     - Extraction of both levels
+     - ``flit0_ready`` into ``u_slice0`` (ps)
+   * - Top with the view, as the sign-off
+     - Sign-off's
+     - +20.54
+   * - Top with the view
+     - Layout flow's
+     - +11.11
+   * - Flat, as the own check
+     - Layout flow's
+     - +5.64
+   * - Flat
+     - Sign-off's
+     - +11.70
+
+On the sign-off's extraction, flat timing meets the 10 ps asked of it on
+this path. There the registers of ``u_slice0`` have a mean arrival 10.3 ps
+after the top's own (485.63 ps against 475.33 ps at SS), and those of the
+other slices 2.1 to 2.3 ps after, where the layout's extraction has 0.15 to
+1.78 ps. The top balances each slice's clock pin on the layout's
+extraction, so the sign-off's slower wire into ``u_slice0`` is not balanced.
+The later clock helps this path and takes setup margin from the paths out of
+``u_slice0``, which were not timed for this split.
+
+The open timer does not join the top's parasitic network of a net on a
+slice pin with the slice's network of the same net when the slice's SPEF is
+read with ``-path``. The top's driver then sees neither the slice's wire nor
+its loads, and the flat path reads +7.1 ps. The sessions above read a top
+SPEF into which each slice copy's port nets were stitched, and that reading
+reproduces the own check to 0.01 ps. The open layout tool's hierarchical
+reading of the same files gives -0.6 ps. The open layout tool's timing model
+writer was tried on a copy of the slice's final stage. It writes scalar arcs
+at the session's slews, 6.62 ps of setup for ``flit_ready`` where the slice
+alone gives 30.04 ps and the router's table 30.45 ps at zero slews, and it
+stops at the clock means of ``flow/abstract.tcl``, which name a clock's
+source pins where it takes ports. A view from it would not serve the top.
+Only this path was split, for setup at SS in ``func``. Hold, the other
+corners and the other slices' pins were not.
+
 Scan chains
 -----------
 
@@ -791,12 +929,15 @@ slack of every endpoint.
 
 The top's setup path is timed through the slice's view. In the own flat
 timing check, where each slice's clock tree is timed inside the top, the
-same path has +5.6 ps at SS, the smallest margin of the release. The top's
-worst output paths have +75.6 ps of setup (``flit0_peer[0]``) and +80.0 ps
-of hold (``flit3_data[36]``). In the slice the worst input path for setup has
-+81.8 ps (``flit_ready``), and the worst hold path in ``func`` has +18.4 ps
-(``tile_data[6]``). The slice's figures are those of the slice alone against
-its own budgets.
+same path has +5.6 ps at SS, the smallest margin of the release. The gap
+comes from the extraction that the check reads and from the register that
+the input delay counts from, not from the view, and on the sign-off's
+extraction the flat path has +11.7 ps (Flat timing against the slice's
+view). The top's worst output paths have +75.6 ps of setup
+(``flit0_peer[0]``) and +80.0 ps of hold (``flit3_data[36]``). In the slice
+the worst input path for setup has +81.8 ps (``flit_ready``), and the worst
+hold path in ``func`` has +18.4 ps (``tile_data[6]``). The slice's figures
+are those of the slice alone against its own budgets.
 
 The worst port paths of the ECO levels, read the same way from their
 sign-off, are the same paths. At the top they have +22.8 ps of setup and
