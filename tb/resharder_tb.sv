@@ -1358,6 +1358,10 @@ module resharder_tb;
     end
   endfunction
 
+`ifdef MIX_PROBE
+  `include "resharder_tb_probe.svh"
+`endif
+
   function automatic void latency_reset();
     latency_max = 0;
     latency_count = 0;

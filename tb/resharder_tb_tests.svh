@@ -1122,6 +1122,9 @@
     sources(0, 0);
     write_config(setup);
     mark(first_of);
+`ifdef MIX_PROBE
+    probe_arm();
+`endif
     for (int k = 0; k < blocks; k++)
       for (int s = 0; s < 4; s++) begin
         int wx = random.between(6, 24);
@@ -1131,6 +1134,9 @@
                                random.chance(50))));
       end
     quiesce();
+`ifdef MIX_PROBE
+    probe_report("mix of row, column and sequence shards", first_of, blocks);
+`endif
     report_rate("mix of row, column and sequence shards", first_of, blocks);
     record_payload(section_payload);
     check_registers();
