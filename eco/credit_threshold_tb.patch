@@ -1,5 +1,5 @@
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index 24faf97..e1beca8 100644
+index a68bbd6..78653d8 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -21,6 +21,7 @@ module resharder_tb;
@@ -27,7 +27,7 @@ index 24faf97..e1beca8 100644
      end
      // time only blocks that streamed without a pause, because a pause in the last lines can send the first flit before the last beat
      if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
-@@ -902,6 +906,8 @@ module resharder_tb;
+@@ -903,6 +907,8 @@ module resharder_tb;
        return 32'h001f_1f1f;
      if (address >= ADDRESS_CUT && address < ADDRESS_CUT + 48)
        return 32'h0000_ffff;
@@ -36,7 +36,7 @@ index 24faf97..e1beca8 100644
      return 0;
    endfunction
  
-@@ -912,6 +918,8 @@ module resharder_tb;
+@@ -913,6 +919,8 @@ module resharder_tb;
      end
      if (node == 0 && address == ADDRESS_STATUS)
        model.status &= ~value[4:0];
@@ -45,7 +45,7 @@ index 24faf97..e1beca8 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -998,6 +1006,9 @@ module resharder_tb;
+@@ -999,6 +1007,9 @@ module resharder_tb;
        shadow[address] = 0;
        shadow_known[address] = 1;
      end
@@ -55,7 +55,7 @@ index 24faf97..e1beca8 100644
      registers_settled = 0;
      window_start.push_back(ring_cycle);
      window_end.push_back(64'h7fff_ffff_ffff);
-@@ -1363,6 +1374,7 @@ module resharder_tb;
+@@ -1368,6 +1379,7 @@ module resharder_tb;
    endfunction
  
    `include "resharder_tb_tests.svh"
@@ -63,7 +63,7 @@ index 24faf97..e1beca8 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1408,6 +1420,7 @@ module resharder_tb;
+@@ -1413,6 +1425,7 @@ module resharder_tb;
      latency_on = 0;
      latency_max = 0;
      latency_count = 0;
@@ -71,17 +71,16 @@ index 24faf97..e1beca8 100644
      paced_sub_blocks = 0;
      run_latency_max = 0;
      run_latency_measured = 0;
-@@ -1465,7 +1478,8 @@ module resharder_tb;
-       ;
+@@ -1471,7 +1484,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
--    if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random"}))
-+    if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
-+                          "credit_reserve"}))
+     if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
+-                          "mix_replay"}))
++                          "mix_replay", "credit_reserve"}))
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1551,5 +1565,13 @@ module resharder_tb;
+@@ -1565,5 +1578,13 @@ module resharder_tb;
      end
    end
  

@@ -110,7 +110,7 @@ index 8bcf409..84193e5 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index 3220928..3a3a251 100644
+index 78653d8..33b6b94 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -22,6 +22,7 @@ module resharder_tb;
@@ -181,7 +181,7 @@ index 3220928..3a3a251 100644
      end
      model.core_reset();
      foreach (keep[i]) begin
-@@ -1376,6 +1398,7 @@ module resharder_tb;
+@@ -1380,6 +1402,7 @@ module resharder_tb;
  
    `include "resharder_tb_tests.svh"
    `include "resharder_tb_credit.svh"
@@ -189,7 +189,7 @@ index 3220928..3a3a251 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1438,6 +1461,7 @@ module resharder_tb;
+@@ -1442,6 +1465,7 @@ module resharder_tb;
      command_waits = 0;
      commands_before_wait = 0;
      for (int s = 0; s < 4; s++) begin
@@ -197,16 +197,16 @@ index 3220928..3a3a251 100644
        act_tvalid[s] = 0;
        act_tdata[s] = 0;
        act_tlast[s] = 0;
-@@ -1480,7 +1504,7 @@ module resharder_tb;
+@@ -1484,7 +1508,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
--                          "credit_reserve"}))
-+                          "credit_reserve", "flit_merge"}))
+-                          "mix_replay", "credit_reserve"}))
++                          "mix_replay", "credit_reserve", "flit_merge"}))
        fail($sformatf("no test named %s", test_name));
      test_go = 1;
    end
-@@ -1574,5 +1598,13 @@ module resharder_tb;
+@@ -1586,5 +1610,13 @@ module resharder_tb;
      end
    end
  

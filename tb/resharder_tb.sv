@@ -1470,7 +1470,8 @@ module resharder_tb;
       ;
     random = new(seed);
     model = new(NUM_PEERS);
-    if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random"}))
+    if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
+                          "mix_replay"}))
       fail($sformatf("no test named %s", test_name));
     test_go = 1;
   end
@@ -1552,6 +1553,14 @@ module resharder_tb;
     wait (test_go);
     if (test_name == "random") begin
       test_random();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "mix_replay") begin
+      test_mix_replay();
       finish_test();
     end
   end

@@ -1099,14 +1099,96 @@
     mix_section();
   endtask
 
+  typedef struct {
+    int slice;
+    int order;
+    int x;
+    int wx;
+    int y;
+    int wy;
+    int z;
+    int wz;
+  } mix_box_t;
+
+  // a mix record: a first line that begins with "# mix record", then one line for each box in the order drawn
+  task automatic read_mix(string file, ref mix_box_t boxes[$]);
+    int handle;
+    int number = 0;
+    string line;
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("mix replay: cannot open %s", file));
+      return;
+    end
+    while ($fgets(line, handle) > 0) begin
+      mix_box_t box;
+      number++;
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      if (number == 1) begin
+        if (line.substr(0, 11) != "# mix record")
+          fail($sformatf("mix replay: %s does not begin with \"# mix record\"", file));
+        continue;
+      end
+      // the line is read back in the form the record writes, so that nothing is left over unread
+      if ($sscanf(line, "box %d %d %d %d %d %d %d %d", box.slice, box.order, box.x, box.wx, box.y, box.wy, box.z, box.wz) != 8 ||
+          line != $sformatf("box %0d %0d %0d %0d %0d %0d %0d %0d", box.slice, box.order, box.x, box.wx, box.y, box.wy, box.z,
+                            box.wz) ||
+          box.slice < 0 || box.slice > 3 || box.order < 0 || box.order > 1 || box.x < 0 || box.y < 0 || box.z < 0 ||
+          box.wx < 1 || box.wy < 1 || box.wz < 1) begin
+        fail($sformatf("mix replay: line %0d of %s is no box: \"%s\"", number, file, line));
+        continue;
+      end
+      boxes.push_back(box);
+    end
+    $fclose(handle);
+    if (number == 0)
+      fail($sformatf("mix replay: %s is empty", file));
+  endtask
+
   // a sustained mix in the manner of resharding: row, column and sequence shards of uneven sizes, 16 B column shards among
   // them, boxes that do not follow the cut grid, and both read orders
+  // +mix_replay=FILE takes the boxes from a mix record instead of drawing them, +mix_record=FILE writes one
   task automatic mix_section();
     resharder_config setup = new();
     int x_cut[7] = '{6, 8, 20, 30, 32, 44, 54};
     int y_cut[4] = '{5, 13, 15, 24};
     int first_of[4];
     int blocks = 24;
+    string replay_file;
+    string record_file;
+    bit replaying;
+    int record;
+    mix_box_t replay[$];
+    int per_slice[4];
+    replaying = $value$plusargs("mix_replay=%s", replay_file);
+    if (replaying) begin
+      read_mix(replay_file, replay);
+      per_slice = '{0, 0, 0, 0};
+      foreach (replay[i])
+        per_slice[replay[i].slice]++;
+      blocks = per_slice[0];
+      if (blocks < 3 || per_slice[1] != blocks || per_slice[2] != blocks || per_slice[3] != blocks) begin
+        fail($sformatf("mix replay: %s holds %0d, %0d, %0d and %0d boxes on slices 0 to 3, not the same 3 or more on each",
+                       replay_file, per_slice[0], per_slice[1], per_slice[2], per_slice[3]));
+        return;
+      end
+    end
+    record = 0;
+    // the sign-off's bench writes no file, so the writer is compiled in only with MIX_RECORD
+    if ($value$plusargs("mix_record=%s", record_file)) begin
+`ifdef MIX_RECORD
+      record = $fopen(record_file, "w");
+      if (record == 0)
+        fail($sformatf("mix record: cannot write %s", record_file));
+      else
+        $fdisplay(record, "# mix record, seed %0d, written by the testbench resharder_tb built with MIX_RECORD, %s",
+                  seed, $sformatf("run with +test=%s +seed=%0d%s +mix_record", test_name, seed,
+                                  replaying ? {" +mix_replay=", replay_file} : ""));
+`else
+      fail("+mix_record needs the bench built with MIX_RECORD defined");
+`endif
+    end
     setup.ncut[0] = 7;
     foreach (x_cut[i])
       setup.cut[0][i] = x_cut[i];
@@ -1127,12 +1209,27 @@
 `endif
     for (int k = 0; k < blocks; k++)
       for (int s = 0; s < 4; s++) begin
-        int wx = random.between(6, 24);
-        int wy = random.between(3, 256 / wx > 16 ? 16 : 256 / wx);
-        int wz = random.between(1, 256 / (wx * wy) > 4 ? 4 : 256 / (wx * wy));
-        void'(add_job(make_box(random.below(64 - wx), wx, random.below(32 - wy), wy, random.below(8 - wz), wz, s,
-                               random.chance(50))));
+        resharder_command box;
+        int wx;
+        int wy;
+        int wz;
+        if (replaying) begin
+          mix_box_t given = replay[4 * k + s];
+          box = make_box(given.x, given.wx, given.y, given.wy, given.z, given.wz, given.slice, given.order[0]);
+        end
+        else begin
+          wx = random.between(6, 24);
+          wy = random.between(3, 256 / wx > 16 ? 16 : 256 / wx);
+          wz = random.between(1, 256 / (wx * wy) > 4 ? 4 : 256 / (wx * wy));
+          box = make_box(random.below(64 - wx), wx, random.below(32 - wy), wy, random.below(8 - wz), wz, s, random.chance(50));
+        end
+        if (record != 0)
+          $fdisplay(record, "box %0d %0d %0d %0d %0d %0d %0d %0d", box.slice, box.order, box.low[0], box.high[0] - box.low[0],
+                    box.low[1], box.high[1] - box.low[1], box.low[2], box.high[2] - box.low[2]);
+        void'(add_job(box));
       end
+    if (record != 0)
+      $fclose(record);
     quiesce();
 `ifdef MIX_PROBE
     probe_report("mix of row, column and sequence shards", first_of, blocks);
@@ -1140,4 +1237,17 @@
     report_rate("mix of row, column and sequence shards", first_of, blocks);
     record_payload(section_payload);
     check_registers();
+  endtask
+
+  // the mix alone, on the boxes of a mix record, so that two designs can be compared on the same boxes
+  task automatic test_mix_replay();
+    string file;
+    if (!$value$plusargs("mix_replay=%s", file)) begin
+      fail("test mix_replay needs +mix_replay=FILE");
+      return;
+    end
+    nic_setup(40, 0, 15, 100);
+    bring_up(30.0);
+    check_identity();
+    mix_section();
   endtask
