@@ -1,0 +1,534 @@
+Idle cycles of the resharding mix
+=================================
+
+The resharding mix ends the random runs (``test=random``). It sends 24 boxes
+to each slice with the cut grid and strides of the mix, the NIC holding
+``flitN_ready`` at 1 and returning every credit. In release 1.1 its lowest
+slice sends 29.06 B per cycle in seed 1 and 28.43 in seed 2, against 32
+(Specification of the activation resharder, section Target not met: the
+resharding mix). That section puts the descriptor supply first among the
+causes. This record charges every idle output cycle of the mix to exactly one
+cause, on release 1.1 and on attempt 3 (credits taken at the descriptor
+queue's port register, commit 1837a6f), and adds seed 3. Every figure here
+comes from the testbench built in Verilator as the bench figures check builds
+it, with the same behavioural clock gate (Own checks of the activation
+resharder, section Bench figures).
+
+The probe
+---------
+
+The probe is compiled into the testbench only with ``MIX_PROBE`` defined and
+is switched on with ``+probe=idle``. The sign-off's bench and the own checks
+do not define it, so their runs are unchanged. For each slice it counts the
+edges of the span of ``slice_output_bytes_per_cycle`` (Interface of the
+activation resharder, section Measured rates) at which ``flitN_valid`` and
+``flitN_ready`` are not both 1, and charges each to one cause.
+
+A read that issues at edge ``E`` is sent as a flit beat at edge ``E + 6``: the
+bank read, the read rotator register, the reorder's control register, the
+merge register, the packer's row and the output buffer each take one edge.
+With no backpressure, an idle edge therefore means that nothing issued six
+edges earlier completed a beat. The probe reads the slice's read side and the
+top at that earlier edge, and checks the causes in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Name
+     - Cause
+   * - ``press``
+     - ``flitN_valid`` is 1 at the idle edge itself (output backpressure)
+   * - ``hold``
+     - The slice holds no descriptor (issue register, sequencer and
+       descriptor intake empty), its descriptor queue is empty, and the
+       tracker's head waits for its peer's credits
+   * - ``qspace``, ``own``, ``other``, ``tfifo``, ``nocmd``
+     - The same empty slice and queue, and the tracker's head waits for room
+       in another queue, or this slice's descriptors are still in the walker
+       or the tracker, or the walker walks another slice's box, or the next
+       command waits for room in its tile FIFO, or the walker has no command
+   * - ``lntile``
+     - The read in the issue register waits for lines still being written
+       (tile bound, not complete, ``lines_ready_q`` 0), and the block's
+       geometry had waited at the writer for a free tile
+   * - ``lines``
+     - The same, for a block whose geometry had no wait for a tile
+   * - ``tile``, ``bind``
+     - The read's tile is not yet bound to its block, with or without the
+       writer's geometry waiting for a free tile
+   * - ``flush``, ``narrow``
+     - A flush, or a read of a narrow group (units of 2 or 3 chunks), issued
+       and completed no beat (the packer's flush or the reorder)
+   * - ``rows``, ``drop``, ``short``, ``full``
+     - The read waits for free flit rows (``free_rows``), or a dropped block's
+       release, a segment read of fewer than 4 chunks or one of 4 or more
+       issued and completed no beat
+   * - ``seqfill``, ``geom``, ``intake``, ``qread``
+     - A descriptor is in the sequencer above the issue register, or in the
+       descriptor intake waiting for its block's geometry or moving, or on
+       its way out of the descriptor queue
+   * - ``unexpl``
+     - None of the above, which the sum check does not accept
+
+The report checks, for each slice, that the beats sent in the span equal the
+beats that the bench counts for the output rate, that beats and idle edges
+fill the span, and that the named causes add up to the idle edges. A failed
+check fails the run. ``+probe_omit=NAME`` leaves one cause out of the table,
+as a bad input, and the check then fails, here with ``lntile`` left out in
+seed 1:
+
+::
+
+   PROBE     0    991    900    91       0       0       0       0       0       0       0       0      26       0       0       0       2       0       0       0       0       0       0       0       0      63
+   %Error: resharder_tb.sv:255: Assertion failed in resharder_tb.fail: cycle 37031: probe: slice 0 has 91 idle edges and 28 charged to a named cause
+
+The lag of six edges was checked against five and seven in seeds 1 and 2 of
+release 1.1. At five, 1 to 8 idle edges of a slice fall on a read of 4 chunks
+or more (``full``), which cannot leave the port idle, and at seven up to 1
+does. At six no edge of any run in this record does. The sum of ``lntile``
+and ``lines`` of a slice moves by at most 8 edges between the three lags.
+
+The bench is built and run from the top of the work tree, with
+``clock_gate_model.sv`` the model that the bench figures check writes:
+
+::
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     --x-initial unique --x-assign unique -j 4 --top-module resharder_tb -Mdir OUT/obj -o bench \
+     -CFLAGS -O1 -Itb +define+MIX_PROBE clock_gate_model.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv \
+     rtl/macros/*.sv model/resharder_model_pkg.sv tb/resharder_tb_pkg.sv tb/resharder_tb.sv
+   OUT/obj/bench +test=random +seed=N +period_ns=0.952 +probe=idle
+   OUT/obj/bench +test=mix_replay +seed=N +mix_replay=tests/cases/mix_seedN.txt +period_ns=0.952 +probe=idle
+
+The probe's build gives the same figures as the bench without it: 29.06,
+28.43 and 28.93 B per cycle of output, 106.69, 107.25 and 106.40 of port
+payload in seeds 1 to 3.
+
+Mix records
+-----------
+
+``+mix_record=FILE`` writes the boxes of the mix in the order drawn, one
+``box`` line each after a first line that names the seed and the command.
+The sign-off's bench writes no file, so the writer is compiled in only with
+``MIX_RECORD`` defined, and the plusarg fails the run without it.
+``+mix_replay=FILE`` takes the boxes from such a file and skips the draws of
+their sizes and positions, and ``test=mix_replay`` runs the mix alone on
+them. Without ``+mix_replay`` the mix draws as before, and seeds 1 and 2 give
+their figures of release 1.1. The records of seeds 1 to 3 in tests/cases were
+written by the random runs of release 1.1's bench. A replay of each, itself
+recorded, wrote the same box lines, and gave the same figures of the lowest
+slice and port payload as the random run.
+
+Release 1.1
+-----------
+
+Idle edges of each slice in the mix, random runs. Causes not listed are 0 in
+every run. The last column counts the idle edges at which the slice's
+descriptor queue was empty at the idle edge itself, which is no cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 9 8 7 9 10 8 8 16 11
+
+   * - Seed
+     - Slice
+     - Cycles
+     - Beats
+     - Idle
+     - Output (B/cycle)
+     - ``lntile``
+     - ``lines``
+     - ``narrow``
+     - Other causes
+     - Queue empty
+   * - 1
+     - 0
+     - 991
+     - 900
+     - 91
+     - 29.06
+     - 63
+     - 26
+     - 2
+     -
+     - 0
+   * - 1
+     - 1
+     - 1135
+     - 1034
+     - 101
+     - 29.15
+     - 101
+     - 0
+     - 0
+     -
+     - 0
+   * - 1
+     - 2
+     - 1078
+     - 994
+     - 84
+     - 29.51
+     - 83
+     - 0
+     - 1
+     -
+     - 9
+   * - 1
+     - 3
+     - 1020
+     - 960
+     - 60
+     - 30.12
+     - 60
+     - 0
+     - 0
+     -
+     - 4
+   * - 2
+     - 0
+     - 1139
+     - 1102
+     - 37
+     - 30.96
+     - 34
+     - 0
+     - 3
+     -
+     - 0
+   * - 2
+     - 1
+     - 1085
+     - 1004
+     - 81
+     - 29.61
+     - 58
+     - 0
+     - 2
+     - ``hold`` 7, ``own`` 3, ``seqfill`` 4, ``intake`` 4, ``qread`` 3
+     - 9
+   * - 2
+     - 2
+     - 1121
+     - 996
+     - 125
+     - 28.43
+     - 124
+     - 0
+     - 1
+     -
+     - 0
+   * - 2
+     - 3
+     - 1032
+     - 944
+     - 88
+     - 29.27
+     - 88
+     - 0
+     - 0
+     -
+     - 23
+   * - 3
+     - 0
+     - 1018
+     - 936
+     - 82
+     - 29.42
+     - 82
+     - 0
+     - 0
+     -
+     - 0
+   * - 3
+     - 1
+     - 1184
+     - 1102
+     - 82
+     - 29.78
+     - 78
+     - 0
+     - 4
+     -
+     - 0
+   * - 3
+     - 2
+     - 1057
+     - 980
+     - 77
+     - 29.67
+     - 75
+     - 0
+     - 2
+     -
+     - 2
+   * - 3
+     - 3
+     - 1075
+     - 972
+     - 103
+     - 28.93
+     - 87
+     - 4
+     - 4
+     - ``seqfill`` 4, ``intake`` 4
+     - 41
+
+Replaying the three records (``test=mix_replay``) gives the same rows, but
+for slice 1 of seed 2 (``lntile`` 79, ``narrow`` 2, queue empty at 0 edges)
+and slice 3 of seed 2 (queue empty at 10). The replay runs the mix from reset
+rather than after the random run's phases, so the design's state at the
+mix's start differs, the peers' credit counts among it. The figures of the
+lowest slice and the port payload are the same.
+
+Attempt 3
+---------
+
+The probe was added to a checkout of commit 1837a6f only to measure, with the
+replay of the records. Its tracker never holds a head for credits, and a
+descriptor instead waits in its queue's port register until its credits are
+taken, so ``hold`` there reads: the slice holds no descriptor, and its queue's
+port register waits for its peer's credits (``queue_waiting``). The other
+causes read the same signals as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 9 8 7 9 10 8 8 16 11
+
+   * - Seed
+     - Slice
+     - Cycles
+     - Beats
+     - Idle
+     - Output (B/cycle)
+     - ``lntile``
+     - ``lines``
+     - ``narrow``
+     - Other causes
+     - Queue empty
+   * - 1
+     - 0
+     - 983
+     - 900
+     - 83
+     - 29.30
+     - 81
+     - 0
+     - 2
+     -
+     - 0
+   * - 1
+     - 1
+     - 1135
+     - 1034
+     - 101
+     - 29.15
+     - 101
+     - 0
+     - 0
+     -
+     - 0
+   * - 1
+     - 2
+     - 1078
+     - 994
+     - 84
+     - 29.51
+     - 83
+     - 0
+     - 1
+     -
+     - 9
+   * - 1
+     - 3
+     - 1020
+     - 960
+     - 60
+     - 30.12
+     - 60
+     - 0
+     - 0
+     -
+     - 0
+   * - 2
+     - 0
+     - 1035
+     - 936
+     - 99
+     - 28.94
+     - 96
+     - 0
+     - 3
+     -
+     - 8
+   * - 2
+     - 1
+     - 1141
+     - 1078
+     - 63
+     - 30.23
+     - 63
+     - 0
+     - 0
+     -
+     - 0
+   * - 2
+     - 2
+     - 1023
+     - 936
+     - 87
+     - 29.28
+     - 85
+     - 0
+     - 2
+     -
+     - 27
+   * - 2
+     - 3
+     - 1157
+     - 1130
+     - 27
+     - 31.25
+     - 27
+     - 0
+     - 0
+     -
+     - 0
+   * - 3
+     - 0
+     - 1113
+     - 1026
+     - 87
+     - 29.50
+     - 74
+     - 12
+     - 1
+     -
+     - 0
+   * - 3
+     - 1
+     - 1060
+     - 990
+     - 70
+     - 29.89
+     - 68
+     - 0
+     - 2
+     -
+     - 0
+   * - 3
+     - 2
+     - 1062
+     - 972
+     - 90
+     - 29.29
+     - 88
+     - 0
+     - 2
+     -
+     - 7
+   * - 3
+     - 3
+     - 1091
+     - 1016
+     - 75
+     - 29.80
+     - 74
+     - 0
+     - 1
+     -
+     - 0
+
+The random draws of the mix follow the design's cycles, so attempt 3's random
+runs of seeds 2 and 3 draw other boxes than release 1.1's. On the same boxes,
+replayed from the records of release 1.1, the two designs give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mix
+     - Release 1.1, random run
+     - Attempt 3, random run
+     - Release 1.1, replay
+     - Attempt 3, replay
+   * - Seed 1
+     - 29.06, 106.69
+     - 29.15, 107.10
+     - 29.06, 106.69
+     - 29.15, 107.10
+   * - Seed 2
+     - 28.43, 107.25
+     - 28.94, 106.90
+     - 28.43, 107.25
+     - 28.43, 107.25
+   * - Seed 3
+     - 28.93, 106.40
+     - 29.29, 107.60
+     - 28.93, 106.40
+     - 28.93, 106.40
+
+Each cell gives the lowest slice's output rate and the port payload, in B per
+cycle. The replays of attempt 3 give the per-slice rows of release 1.1's
+replays but for slice 0 of seed 1 (983 cycles, ``lntile`` 81, ``lines`` 0),
+slice 3 of seed 3 (``lntile`` 95, no ``seqfill`` or ``intake``, the same 103
+idle edges) and the queue-empty counts, because attempt 3's queue also holds
+descriptors that wait for credits. The 28.94 of attempt 3's seed 2 therefore
+came from other boxes, not from the change, and on the boxes of seed 2
+attempt 3 gains nothing.
+
+Cause
+-----
+
+In every run 88 to 100% of the idle edges of the lowest slice are reads that
+wait for the lines of a block still being written, and so are 72 to 100% of
+the idle edges of any slice. All but 26, 4 and 12 of these edges (``lines``)
+are waits on a block whose geometry had waited at the writer for a free
+tile. A slice holds two tiles, so block ``N+1`` is
+written only once block ``N-1``'s last read has issued. Where block ``N``
+sends fewer beats than block ``N+1`` takes in, the reader finishes ``N`` and
+then catches up with the writer of ``N+1`` (the mix's lowest input rate is
+25.94 to 26.21 B per cycle). The descriptor supply at the top accounts for
+at most 10 idle edges of one slice (slice 1 of seed 2: ``hold`` 7, ``own``
+3) and for none on any lowest slice, and descriptors on their way through
+the slice for at most 11 more. The queue was empty at 0 to 41 of a slice's
+idle edges, at the edge itself. A change to the credit tracker, such as
+attempts 2 and 3, therefore cannot close the mix's shortfall, which lies in
+the two tiles of a slice.
+
+Seed 3
+------
+
+Seed 3 of the random run gives 28.93 B per cycle of output on its lowest
+slice (slice 3), 26.05 of input and 106.40 of port payload, in both the base
+and the ECO revision's bench (ECO bits off in that run). In the sign-off's
+bench of the slice level (``signoff run signoff/resharder_slice.toml --only
+design,bench``) with ``+test=random +seed=3`` added to the run list, the bench
+passed its 13 runs (17 of 17 items, 51 s) and gave the same figures. The
+lowest port payload over the runs falls from 106.69 to 106.40 and the lowest
+output rate stays 28.43. The design check failed with ``bench/runs: 13 runs
+(at most 12)``, so the run lists of the design descriptions were left at
+twelve and seed 3 is measured outside the sign-off. The ECO revisions' lists
+are at twelve as well.
+
+Not checked
+-----------
+
+* The probe charges each idle edge to one state six edges earlier. It does
+  not follow a wait back through more than one block, so ``lntile`` names the
+  block whose writer waited and not how long that wait was.
+* The probe was not run on the ECO revision, at gate level, or in the other
+  simulator.
+* The ``lntile`` and ``lines`` split assumes that the read in the issue
+  register waits for the writer's oldest granted block, which follows from
+  the in-order reads of a slice but was not checked in the probe.
+* The sign-off's coverage and mutant steps were not run on the changed
+  testbench. Without ``+mix_replay`` the mix draws the same values in the
+  same order as before, and seeds 1 and 2 give the same figures.
+* The ECO configurations were not run through the sign-off. Their testbench
+  patches, rebased onto the new test list, apply without fuzz, and the ECO
+  bench built from the patched sources passes its twelve runs and seed 3.
+* The specification's section Target not met: the resharding mix and the
+  open goal's cause in the sign-off's pending list still describe the
+  descriptor supply first; they were not changed here.
