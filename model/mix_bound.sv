@@ -1,0 +1,558 @@
+module mix_bound;
+  import resharder_model_pkg::*;
+
+  localparam int SLICES = 4;
+  localparam int NUM_PEERS = 64;
+  localparam int BUFFER_LINES = 64;
+  localparam int TILE_LINES = 32;
+  localparam int LINE_CHUNKS = 8;
+
+  // delays in core_clk edges, none longer than the design's
+  localparam int PUSH_TO_READ = 12;
+  localparam int GRANT_TO_READ = 10;
+  localparam int LINE_TO_READ = 2;
+  localparam int READ_TO_BEAT = 6;
+  // a read that opens flit k waits until flit k-8 has left the packer's rows
+  localparam int PACKER_ROWS = 8;
+  localparam int ROW_TO_READ = 3;
+  localparam int RELEASE_TO_WRITE = 2;
+  localparam int CREDIT_RETURN = 1;
+  localparam int EARLY_BEATS = 6;
+
+  // the walker runs at most four descriptors ahead of the tracker, so a box's geometry is loaded no earlier than the
+  // issue of the fifth descriptor before the box's first
+  localparam int GEOMETRY_LEAD = 5;
+
+  // descriptors held between the tracker and the sequencer
+  localparam int QUEUE_DEPTH = 130;
+  localparam int INTAKE_DEPTH = 12;
+  localparam int HEAD_HOLD = 12;
+
+  // latest start of a slice's span tried, in edges after the model's own
+  localparam int SPAN_SWEEP = 256;
+  localparam longint LIMIT = 200000;
+
+  // options
+  string record_name;
+  string candidate;
+  int start_credits;
+  int resident;
+  bit ring;
+  bit at_head;
+  bit one_grant;
+  bit any_line;
+  real measured[SLICES];
+  int measured_count;
+
+  // boxes and their sub-blocks
+  resharder_model model;
+  resharder_command boxes[$];
+
+  int desc_slice[$];
+  int desc_block[$];
+  int desc_peer[$];
+  int desc_flits[$];
+  int desc_first_flit[$];
+  longint issue_time[$];
+  longint grant_time[$];
+
+  int slice_desc[SLICES][$];
+  int block_beats[SLICES][$];
+  int block_chunks[SLICES][$];
+  int block_first_desc[SLICES][$];
+  int block_first_flit[SLICES][$];
+  longint start_time[SLICES][$];
+  longint release_time[SLICES][$];
+
+  int flit_desc[SLICES][$];
+  int flit_block[SLICES][$];
+  int flit_need[SLICES][$];
+  bit flit_last[SLICES][$];
+  longint read_time[SLICES][$];
+  longint leave_time[SLICES][$];
+
+  // running state
+  int credit[NUM_PEERS];
+  int credit_due[longint];
+  int issued[SLICES];
+  int granted[SLICES];
+  int consumed[SLICES];
+  int started[SLICES];
+  int freed[SLICES];
+  int scheduled[SLICES];
+  int next_issue;
+  int last_grant;
+  int pin_slice;
+  longint pin_time;
+
+  // idle output edges inside the span, by the term that placed the flit after them
+  string cause_name[6] = '{"descriptor", "lines", "early window", "complete", "packer rows", "read order"};
+  int flit_cause[SLICES][$];
+  longint input_idle[SLICES][2];
+  longint credit_waits;
+
+  function automatic longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // a tile holds one block however small, a ring of lines holds the block's own lines
+  function automatic int lines_of(int s, int j);
+    return ring ? (block_chunks[s][j] + LINE_CHUNKS - 1) / LINE_CHUNKS : TILE_LINES;
+  endfunction
+
+  function automatic resharder_config mix_setup();
+    resharder_config setup = new();
+    int x_cut[7] = '{6, 8, 20, 30, 32, 44, 54};
+    int y_cut[4] = '{5, 13, 15, 24};
+    setup.ncut[0] = 7;
+    foreach (x_cut[i])
+      setup.cut[0][i] = x_cut[i];
+    setup.ncut[1] = 4;
+    foreach (y_cut[i])
+      setup.cut[1][i] = y_cut[i];
+    setup.ncut[2] = 1;
+    setup.cut[2][0] = 3;
+    setup.peer_base = 0;
+    setup.stride[0] = 1;
+    setup.stride[1] = 8;
+    setup.stride[2] = 24;
+    return setup;
+  endfunction
+
+  // one box a line after the first comment line
+  function automatic void read_record();
+    int file;
+    int lines = 0;
+    string text;
+    file = $fopen(record_name, "r");
+    if (file == 0)
+      $fatal(1, "cannot open mix record %s", record_name);
+    while ($fgets(text, file) > 0) begin
+      int slice;
+      int order;
+      int low[3];
+      int size[3];
+      resharder_command command;
+      lines++;
+      if (text.len() > 0 && text.getc(0) == "#")
+        continue;
+      if ($sscanf(text, "box %d %d %d %d %d %d %d %d", slice, order, low[0], size[0], low[1], size[1], low[2], size[2]) != 8
+          || slice < 0 || slice >= SLICES || order < 0 || order > 1)
+        $fatal(1, "%s line %0d is not a box: %s", record_name, lines, text);
+      command = new();
+      for (int axis = 0; axis < 3; axis++) begin
+        command.low[axis] = low[axis];
+        command.high[axis] = low[axis] + size[axis];
+      end
+      command.slice = slice;
+      command.order = order;
+      if (!command.well_formed())
+        $fatal(1, "%s line %0d holds more than a tile: %s", record_name, lines, text);
+      boxes.push_back(command);
+    end
+    $fclose(file);
+    if (boxes.size() == 0)
+      $fatal(1, "%s holds no box", record_name);
+  endfunction
+
+  // descriptors in walk order, and each slice's flits with the last beat that each needs
+  function automatic void cut_boxes();
+    foreach (boxes[b]) begin
+      resharder_command command = boxes[b];
+      resharder_sub_block list[$];
+      int s = command.slice;
+      int j = block_beats[s].size();
+      int beats = command.beats();
+      block_beats[s].push_back(beats);
+      block_chunks[s].push_back(command.chunks());
+      block_first_desc[s].push_back(desc_slice.size());
+      block_first_flit[s].push_back(flit_desc[s].size());
+      start_time[s].push_back(-1);
+      release_time[s].push_back(-1);
+      model.walk(command, list);
+      foreach (list[i]) begin
+        int unsigned order[$];
+        int g = desc_slice.size();
+        if (list[i].drop)
+          $fatal(1, "box %0d sends to peer %0d, and dropped sub-blocks are not modelled", b, list[i].peer);
+        model.read_order(command, list[i], order);
+        desc_slice.push_back(s);
+        desc_block.push_back(j);
+        desc_peer.push_back(list[i].peer);
+        desc_flits.push_back(list[i].flits());
+        desc_first_flit.push_back(flit_desc[s].size());
+        issue_time.push_back(-1);
+        grant_time.push_back(-1);
+        slice_desc[s].push_back(g);
+        for (int f = 0; f < list[i].flits(); f++) begin
+          int need = 0;
+          for (int k = LINE_CHUNKS * f; k < LINE_CHUNKS * (f + 1) && k < order.size(); k++) begin
+            int beat = 2 * (order[k] / LINE_CHUNKS) + 1;
+            if (beat > beats - 1)
+              beat = beats - 1;
+            if (beat > need)
+              need = beat;
+          end
+          flit_desc[s].push_back(g);
+          flit_block[s].push_back(j);
+          flit_need[s].push_back(need);
+          flit_last[s].push_back(0);
+          read_time[s].push_back(-1);
+          leave_time[s].push_back(-1);
+        end
+      end
+      if (flit_desc[s].size() == block_first_flit[s][j])
+        $fatal(1, "box %0d sends no flit", b);
+      flit_last[s][flit_desc[s].size() - 1] = 1;
+    end
+  endfunction
+
+  function automatic void return_credits(longint t);
+    for (int p = 0; p < NUM_PEERS; p++) begin
+      longint key = t * 128 + p;
+      if (credit_due.exists(key)) begin
+        credit[p] += credit_due[key];
+        if (credit[p] > CREDIT_MAX)
+          credit[p] = CREDIT_MAX;
+        credit_due.delete(key);
+      end
+    end
+  endfunction
+
+  // a descriptor leaves the slice's intake once its first read is placed
+  function automatic void count_consumed(longint t);
+    for (int s = 0; s < SLICES; s++)
+      while (consumed[s] < granted[s]) begin
+        int g = slice_desc[s][consumed[s]];
+        longint read = read_time[s][desc_first_flit[g]];
+        if (read < 0 || read > t)
+          break;
+        consumed[s]++;
+      end
+  endfunction
+
+  function automatic bit take_credits(int g);
+    if (credit[desc_peer[g]] < desc_flits[g])
+      return 0;
+    credit[desc_peer[g]] -= desc_flits[g];
+    return 1;
+  endfunction
+
+  // walker and tracker, one descriptor a cycle in box order
+  function automatic void walk(longint t);
+    int g;
+    int s;
+    if (next_issue >= desc_slice.size())
+      return;
+    g = next_issue;
+    s = desc_slice[g];
+    if (issued[s] - consumed[s] >= QUEUE_DEPTH + (at_head ? HEAD_HOLD : INTAKE_DEPTH))
+      return;
+    if (!at_head) begin
+      if (!take_credits(g)) begin
+        credit_waits++;
+        return;
+      end
+      grant_time[g] = t;
+      granted[s]++;
+    end
+    issue_time[g] = t;
+    issued[s]++;
+    next_issue++;
+  endfunction
+
+  // credits taken at the head of each slice's queue
+  function automatic void grant(longint t);
+    int grants = 0;
+    for (int n = 1; n <= SLICES; n++) begin
+      int s = (last_grant + n) % SLICES;
+      int g;
+      if (one_grant && grants > 0)
+        break;
+      if (granted[s] >= issued[s] || granted[s] - consumed[s] >= HEAD_HOLD)
+        continue;
+      g = slice_desc[s][granted[s]];
+      if (issue_time[g] + 1 > t || !take_credits(g))
+        continue;
+      grant_time[g] = t;
+      granted[s]++;
+      grants++;
+      last_grant = s;
+    end
+  endfunction
+
+  // a block is written once its geometry is in and the buffer has room for it
+  function automatic void write(longint t);
+    for (int s = 0; s < SLICES; s++) begin
+      int j = started[s];
+      int lead;
+      int used = 0;
+      if (j >= block_beats[s].size())
+        continue;
+      if (j > 0 && t < start_time[s][j-1] + block_beats[s][j-1])
+        continue;
+      lead = block_first_desc[s][j] - GEOMETRY_LEAD;
+      if (lead >= 0 && (issue_time[lead] < 0 || issue_time[lead] + 1 > t))
+        continue;
+      while (freed[s] < j && release_time[s][freed[s]] >= 0 && release_time[s][freed[s]] + RELEASE_TO_WRITE <= t)
+        freed[s]++;
+      for (int i = freed[s]; i < j; i++)
+        used += lines_of(s, i);
+      if (j - freed[s] >= resident || used + lines_of(s, j) > BUFFER_LINES)
+        continue;
+      start_time[s][j] = t;
+      started[s]++;
+      if (j > 0 && t > start_time[s][j-1] + block_beats[s][j-1])
+        input_idle[s][lead >= 0 && issue_time[lead] + 1 == t] += t - start_time[s][j-1] - block_beats[s][j-1];
+    end
+  endfunction
+
+  // reads and flit beats, placed as soon as every edge they wait for is known
+  function automatic void send();
+    for (int s = 0; s < SLICES; s++)
+      while (scheduled[s] < flit_desc[s].size()) begin
+        int k = scheduled[s];
+        int g = flit_desc[s][k];
+        int j = flit_block[s][k];
+        int beats = block_beats[s][j];
+        longint start = start_time[s][j];
+        longint read;
+        longint leave;
+        if (grant_time[g] < 0 || start < 0)
+          break;
+        begin
+          longint term[6];
+          int cause = 0;
+          term[0] = grant_time[g] + (at_head ? GRANT_TO_READ : PUSH_TO_READ);
+          term[1] = start + flit_need[s][k] + LINE_TO_READ;
+          term[2] = any_line ? 0 : start + later(beats - 1 - EARLY_BEATS, 0) + LINE_TO_READ;
+          term[3] = flit_last[s][k] ? start + beats - 1 + LINE_TO_READ : 0;
+          term[4] = k > PACKER_ROWS ? leave_time[s][k-PACKER_ROWS-1] + 1 + ROW_TO_READ : 0;
+          term[5] = k > 0 ? read_time[s][k-1] : 0;
+          read = term[0];
+          for (int i = 1; i < 6; i++)
+            if (term[i] > read) begin
+              read = term[i];
+              cause = i;
+            end
+          flit_cause[s].push_back(cause);
+        end
+        // the flit's second beat waits for its last read, the first may leave a cycle earlier
+        leave = read + READ_TO_BEAT - 1;
+        if (k > 0)
+          leave = later(leave, leave_time[s][k-1] + 2);
+        if (s == pin_slice && k == block_first_flit[s][1])
+          leave = later(leave, pin_time);
+        read_time[s][k] = read;
+        leave_time[s][k] = leave;
+        begin
+          longint key = (leave + 1 + CREDIT_RETURN) * 128 + desc_peer[g];
+          credit_due[key] = credit_due.exists(key) ? credit_due[key] + 1 : 1;
+        end
+        if (flit_last[s][k])
+          release_time[s][j] = read;
+        scheduled[s]++;
+      end
+  endfunction
+
+  function automatic bit done();
+    for (int s = 0; s < SLICES; s++)
+      if (scheduled[s] < flit_desc[s].size())
+        return 0;
+    return 1;
+  endfunction
+
+  // rates over the bench's span, first and stop blocks left out
+  function automatic void rates(int s, output real input_rate, output real output_rate);
+    int blocks = block_beats[s].size();
+    int first = 1;
+    int stop = blocks - 1;
+    longint input_beats = 0;
+    longint output_beats = 0;
+    if (stop <= first)
+      $fatal(1, "slice %0d has %0d boxes, too few for a span", s, blocks);
+    for (int j = first; j < stop; j++) begin
+      input_beats += block_beats[s][j];
+      output_beats += 2 * (block_first_flit[s][j+1] - block_first_flit[s][j]);
+    end
+    input_rate = 32.0 * input_beats / (start_time[s][stop] - start_time[s][first]);
+    output_rate = 32.0 * output_beats / (leave_time[s][block_first_flit[s][stop]] - leave_time[s][block_first_flit[s][first]]);
+  endfunction
+
+  function automatic void show_causes(int s);
+    int first = block_first_flit[s][1];
+    int stop = block_first_flit[s][block_beats[s].size() - 1];
+    longint idle[6];
+    foreach (idle[i])
+      idle[i] = 0;
+    for (int k = first + 1; k <= stop; k++)
+      if (leave_time[s][k] > leave_time[s][k-1] + 2)
+        idle[flit_cause[s][k]] += leave_time[s][k] - leave_time[s][k-1] - 2;
+    $display("CAUSE %s slice %0d writer waits for the buffer %0d, for its geometry %0d", candidate, s, input_idle[s][0],
+             input_idle[s][1]);
+    foreach (cause_name[i])
+      if (idle[i] > 0)
+        $display("CAUSE %s slice %0d output idle for %s %0d", candidate, s, cause_name[i], idle[i]);
+  endfunction
+
+  function automatic void clear();
+    foreach (issue_time[g]) begin
+      issue_time[g] = -1;
+      grant_time[g] = -1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int j = 0; j < start_time[s].size(); j++) begin
+        start_time[s][j] = -1;
+        release_time[s][j] = -1;
+      end
+      for (int k = 0; k < read_time[s].size(); k++) begin
+        read_time[s][k] = -1;
+        leave_time[s][k] = -1;
+      end
+      flit_cause[s].delete();
+      input_idle[s][0] = 0;
+      input_idle[s][1] = 0;
+      issued[s] = 0;
+      granted[s] = 0;
+      consumed[s] = 0;
+      started[s] = 0;
+      freed[s] = 0;
+      scheduled[s] = 0;
+    end
+    for (int p = 0; p < NUM_PEERS; p++)
+      credit[p] = start_credits;
+    credit_due.delete();
+    credit_waits = 0;
+    next_issue = 0;
+    last_grant = SLICES - 1;
+  endfunction
+
+  // one pass over the mix; a pinned slice sends its first counted block no earlier than the pin
+  function automatic void run(int slice, longint time_pinned);
+    pin_slice = slice;
+    pin_time = time_pinned;
+    clear();
+    for (longint t = 0; !done(); t++) begin
+      if (t > LIMIT)
+        $fatal(1, "%s: the mix did not finish in %0d cycles", candidate, LIMIT);
+      return_credits(t);
+      count_consumed(t);
+      walk(t);
+      if (at_head)
+        grant(t);
+      write(t);
+      send();
+    end
+  endfunction
+
+  // free pass, then each slice with its span's start pinned later, since the design may start it later than the model
+  function automatic void bound(string name, bit ring_on, bit head_on, int slots, bit single_grant, bit checked);
+    real input_rate[SLICES];
+    real free_rate[SLICES];
+    real best[SLICES];
+    longint natural[SLICES];
+    int worst[SLICES];
+    real lowest = 1.0e9;
+    ring = ring_on;
+    at_head = head_on;
+    resident = slots;
+    one_grant = single_grant;
+    candidate = name;
+    if (ring)
+      candidate = $sformatf("%s R=%0d", candidate, resident);
+    if (one_grant)
+      candidate = {candidate, " one grant"};
+    if (any_line)
+      candidate = {candidate, " any line"};
+
+    run(-1, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      rates(s, input_rate[s], free_rate[s]);
+      natural[s] = leave_time[s][block_first_flit[s][1]];
+      best[s] = free_rate[s];
+      worst[s] = 0;
+      if ($test$plusargs("causes"))
+        show_causes(s);
+    end
+    if ($test$plusargs("causes"))
+      $display("CAUSE %s walker held for credits %0d cycles", candidate, credit_waits);
+
+    for (int s = 0; s < SLICES; s++)
+      for (int delay = 1; delay <= SPAN_SWEEP; delay++) begin
+        real unused;
+        real pinned;
+        run(s, natural[s] + delay);
+        rates(s, unused, pinned);
+        if (pinned > best[s]) begin
+          best[s] = pinned;
+          worst[s] = delay;
+        end
+      end
+
+    for (int s = 0; s < SLICES; s++) begin
+      $display("BOUND %s slice %0d output %0.2f unpinned %0.2f pin %0d input %0.2f first %0d", candidate, s, best[s],
+               free_rate[s], worst[s], input_rate[s], natural[s]);
+      if (best[s] < lowest)
+        lowest = best[s];
+    end
+    $display("BOUND %s lowest %0.2f", candidate, lowest);
+
+    // a figure under the bench's own is no bound; the bench measured the design, or the one candidate named
+    if (!checked)
+      return;
+    if (measured_count == 1 && lowest < measured[0] - 0.005)
+      $fatal(1, "%s: the lowest bound %0.2f is under the measured %0.2f", candidate, lowest, measured[0]);
+    if (measured_count == SLICES)
+      for (int s = 0; s < SLICES; s++)
+        if (best[s] < measured[s] - 0.005)
+          $fatal(1, "%s: slice %0d's bound %0.2f is under the measured %0.2f", candidate, s, best[s], measured[s]);
+  endfunction
+
+  initial begin
+    string name;
+    if (!$value$plusargs("record=%s", record_name))
+      $fatal(1, "no +record=FILE");
+    if (!$value$plusargs("credits=%d", start_credits) || start_credits < 1 || start_credits > CREDIT_MAX)
+      $fatal(1, "no +credits=N, the count of every peer as the mix starts");
+    if (!$value$plusargs("resident=%d", resident))
+      resident = 4;
+    if (resident < 1)
+      $fatal(1, "+resident must be at least 1");
+    any_line = $test$plusargs("any_line");
+    measured_count = 0;
+    if ($value$plusargs("measured=%s", name)) begin
+      measured_count = $sscanf(name, "%f,%f,%f,%f", measured[0], measured[1], measured[2], measured[3]);
+      if (measured_count != 1 && measured_count != SLICES)
+        $fatal(1, "+measured takes the lowest slice's rate or one rate for each slice: %s", name);
+    end
+
+    model = new(NUM_PEERS);
+    model.cfg = mix_setup();
+    read_record();
+    cut_boxes();
+
+    // one candidate when named, else the whole table
+    if ($value$plusargs("candidate=%s", name))
+      case (name)
+        "design": bound("design", 0, 0, 2, 0, 1);
+        "ring": bound("ring", 1, 0, resident, 0, 1);
+        "head": bound("head", 0, 1, 2, $test$plusargs("one_grant"), 1);
+        "ring_head": bound("ring_head", 1, 1, resident, $test$plusargs("one_grant"), 1);
+        default: $fatal(1, "no candidate %s", name);
+      endcase
+    else begin
+      bound("design", 0, 0, 2, 0, 1);
+      bound("ring", 1, 0, 2, 0, 0);
+      bound("ring", 1, 0, 3, 0, 0);
+      bound("ring", 1, 0, 4, 0, 0);
+      bound("ring", 1, 0, 8, 0, 0);
+      bound("head", 0, 1, 2, 0, 0);
+      bound("head", 0, 1, 2, 1, 0);
+      bound("ring_head", 1, 1, 3, 0, 0);
+      bound("ring_head", 1, 1, 4, 0, 0);
+      bound("ring_head", 1, 1, 8, 0, 0);
+    end
+    $finish;
+  end
+
+endmodule
