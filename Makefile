@@ -246,6 +246,9 @@ FORCE:
 # the project's own checks: scan shift, reset state, flat timing and skew, SLVT share and utilization, bench figures
 include checks/checks.mk
 
+# bound of the resharding mix's output rate from the cycle model, for the design and the candidates
+include tools/model.mk
+
 # hand-off views of both levels for integration
 include flow/handoff.mk
 
