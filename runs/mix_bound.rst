@@ -1,0 +1,366 @@
+Bound of the resharding mix
+===========================
+
+The resharding mix at the end of the random runs misses the output rate of
+32 bytes per cycle (Specification of the activation resharder, section Target
+not met: the resharding mix). A cycle model of the mix, ``model/mix_bound.sv``,
+gives an upper bound on each slice's output rate for the design and for three
+candidates, so that a candidate which cannot reach 32 is known before it is
+built. The bound is below 32 for every candidate on every seed.
+
+Model
+-----
+
+The model reads a record of the mix, one box a line in command order
+(``box <slice> <order> <x> <wx> <y> <wy> <z> <wz>``, order 0 for rows and 1
+for columns, after a first comment line). It cuts each box into sub-blocks
+with the walk of the reference model, with the cut grid and strides of the
+mix, and takes each flit's chunks from the reference model's read order. It
+then places every event at the earliest edge that the rules below allow, one
+cycle at a time:
+
+* The walker and tracker issue at most one descriptor a cycle, in box order
+  for all four slices. Where credits are taken at queue entry, a descriptor
+  issues only when its peer holds at least its flit count, and the walker
+  waits for it.
+* Each slice accepts one beat a cycle, the beats of a block back to back, and
+  takes a block's first beat once its geometry can have arrived and the
+  buffer has room for it.
+* A read waits for its descriptor, for the lines it needs, for the early
+  reads' window and, for the block's last read, for the whole block. Reads
+  stay in order, and a read that opens flit ``k`` waits until flit ``k-8`` has
+  left the packer's eight rows through the two-entry output buffer.
+* Each slice sends one flit beat a cycle. A flit's credit comes back to its
+  peer the cycle after its second beat.
+
+The candidates differ in the buffer and in where credits are taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Candidate
+     - Rule in the model
+   * - Design (release 1.1)
+     - Two tiles. A block binds a tile of 32 lines however small, and block
+       ``N+2`` is written two edges after block ``N``'s last read. Credits are
+       taken as the descriptor enters the queue.
+   * - A, ring of lines
+     - 64 lines a bank. A block takes ``ceil(chunks/8)`` lines, and is written
+       once the lines of the resident blocks and its own fit in 64 and fewer
+       than ``R`` blocks are resident. A block leaves two edges after its
+       last read, in block order.
+   * - B, credits at the head
+     - The walker fills the descriptor queues without credits, up to their
+       depth. Each slice's head takes its credits in order when its peer has
+       them, with at most 12 granted descriptors between the head and the
+       sequencer. The row "B, one grant" lets one slice a cycle take credits,
+       in turn, as attempt 3 did (commit 1837a6f).
+   * - A+B
+     - Both.
+
+Every delay of the model is at most the design's. The table gives each one
+in ``core_clk`` edges, the stages it is counted from, and the least value
+that a trace of the bench found over the mix of seeds 1 to 3 (a probe of the
+bench that is not kept).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 30 18
+
+   * - Delay
+     - Model
+     - Counted from
+     - Least in the trace
+   * - Tracker issue to the descriptor's first flit beat (design)
+     - 17
+     - Queue macro, port register, slice intake, sequencer stages, read
+       pipeline
+     - 25
+   * - Port register grant to the read (B)
+     - 10
+     - Slice intake and sequencer stages
+     - not traced
+   * - Accepted beat to the first flit beat that needs its line
+     - 7
+     - Bank write, issue, read, rotator, packer, output buffer, less one for
+       a flit's first beat
+     - 9
+   * - Second beat of flit ``k-9`` to the last read of block ``N``, plus two
+       to the first beat of block ``N+2``
+     - 5
+     - Output buffer, row release, free row count, release and admission
+       registers
+     - 5
+   * - Tracker issue of the descriptor five before a box's first to the box's
+       first beat
+     - 1
+     - The walker's four descriptors in flight and the geometry's path
+     - 6
+   * - Credit return after a flit's second beat
+     - 1
+     - NIC, credit port register, count
+     - not traced
+
+The read window follows Early reads: a block's reads wait until at most six
+of its beats remain to be written, each read waits two edges after the beat
+that completes its last line, and the read that releases the buffer waits for
+the whole block. The descriptor queues hold 130 descriptors (the macro, its
+output word and the port register), and the slice's intake and sequencer 12
+more, counted until a descriptor's first read.
+
+The model leaves out, in the design's favour: pauses of the command stream,
+the walker's bubble after boxes of one sub-block, the tile FIFOs and the
+slice's geometry queue of four, the one credit return a cycle, the
+sequencer's one read a cycle, narrow groups and flushes, and the credits'
+limit of 255. The mix drops no sub-block, and a dropped one stops the model.
+
+Each slice's rate is taken over the bench's span (Interface of the
+activation resharder, section Measured rates): from the first flit beat of
+its second block to that of its last, 24 blocks a slice. A difference of two
+earliest edges is no bound by itself, because the design can start the span
+later than the model and still end it at the same edge. The model therefore
+also runs each slice with its second block's first flit beat held back by 1
+to 256 edges, and the bound is the highest rate over all these runs. The
+bench started the span 3 to 8 edges after the model's own earliest edge on
+every slice and seed.
+
+For the design and A every descriptor issues in a fixed order, so an earlier
+event in the model never delays another, and the figure is an upper bound
+under the delays above. For B the heads of the four slices compete for a
+peer's credits, and a head that takes them earlier can make another slice
+wait, so for B the figure rests on the check against attempt 3 below.
+
+Records and credits
+-------------------
+
+The records were written by a copy of the testbench with a record and trace
+probe, not kept, built in Verilator as the bench figures check builds it,
+from the RTL and bench of commit b8b6d3c, with ``+test=random`` and seeds 1,
+2 and 3. Its ``MEASURE`` lines for the mix give the bench's known lowest
+rates, 29.06 and 28.43 on seeds 1 and 2, and 28.93 on seed 3. The figures
+below come from ``make mix-bound`` at commit cb68c45 on these records. The draws of the mix
+follow the design's cycles, so attempt 3's copy, built from commit 1837a6f in
+the same way, drew the same mix on seed 1 and other mixes on seeds 2 and 3.
+The records in ``tests/cases`` were not yet there and were not compared with
+these.
+
+The mix starts with each peer's count at what the random run's last core
+reset granted: 40 on seeds 1 and 3 and 33 on seed 2 for the design, and 40
+on all three seeds for attempt 3. The mix's own NIC setting (120 a peer)
+grants nothing, because the counts are granted only at a core reset, and the
+NIC's credit returns in the mix take no pause.
+
+Calibration
+-----------
+
+The bench prints only the lowest slice, so each slice's rate was read from
+the probe, which prints the bench's own output rate for each slice. The
+bound is at or above the bench on every slice, 0.30 to 1.33 bytes per cycle
+above it. The runs with a later span raise a slice's figure by up to 0.75
+here (seed 1, slice 1, from 29.41), and by 1.84 on attempt 3's seed 2 mix
+(the design's slice 0, from 27.76), so the earliest pass alone would not be
+a safe bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Seed
+     - Slice 0, bench / bound
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - 1
+     - 29.06 / 29.78
+     - 29.15 / 30.16
+     - 29.51 / 29.98
+     - 30.12 / 30.57
+   * - 2
+     - 30.96 / 31.26
+     - 29.61 / 30.03
+     - 28.43 / 29.76
+     - 29.27 / 29.64
+   * - 3
+     - 29.42 / 29.80
+     - 29.78 / 30.30
+     - 29.67 / 30.24
+     - 28.93 / 29.54
+
+Lowest slice, bench against bound: 29.06 / 29.78, 28.43 / 29.64 and
+28.93 / 29.54. B is checked in the same way against attempt 3, whose RTL
+takes credits at the port registers one slice a cycle, on that attempt's own
+records with 40 credits a peer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Seed
+     - Slice 0, bench / bound
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - 1
+     - 29.30 / 29.78
+     - 29.15 / 30.16
+     - 29.51 / 29.98
+     - 30.12 / 30.57
+   * - 2
+     - 28.94 / 29.60
+     - 30.23 / 30.58
+     - 29.28 / 30.16
+     - 31.25 / 31.44
+   * - 3
+     - 29.50 / 30.43
+     - 29.89 / 30.37
+     - 29.29 / 29.99
+     - 29.80 / 30.08
+
+Bounds
+------
+
+Lowest slice's bound, in bytes per cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Candidate
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Design
+     - 29.78
+     - 29.64
+     - 29.54
+   * - A, R = 2
+     - 29.78
+     - 29.64
+     - 29.54
+   * - A, R = 3
+     - 31.59
+     - 31.13
+     - 31.04
+   * - A, R = 4
+     - 31.59
+     - 31.31
+     - 31.04
+   * - A, R = 8
+     - 31.59
+     - 31.31
+     - 31.04
+   * - B
+     - 29.78
+     - 29.64
+     - 29.54
+   * - B, one grant
+     - 29.78
+     - 29.64
+     - 29.54
+   * - A+B, R = 3
+     - 31.59
+     - 31.13
+     - 31.04
+   * - A+B, R = 4
+     - 31.59
+     - 31.31
+     - 31.04
+   * - A+B, R = 8
+     - 31.59
+     - 31.31
+     - 31.04
+
+Each slice's bound (slices 0 to 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Candidate
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Design, A R = 2, B
+     - 29.78 30.16 29.98 30.57
+     - 31.26 30.03 29.76 29.64
+     - 29.80 30.30 30.24 29.54
+   * - A, R = 3
+     - 31.68 32.00 31.59 31.93
+     - 31.80 31.13 31.34 31.24
+     - 31.10 31.74 31.61 31.04
+   * - A, R = 4 or 8
+     - 32.00 32.00 31.59 31.93
+     - 31.80 31.31 31.34 31.53
+     - 31.10 31.74 31.77 31.04
+   * - A+B, R = 3
+     - 31.68 32.00 31.59 31.93
+     - 31.80 31.13 31.34 31.24
+     - 31.10 31.74 31.61 31.04
+   * - A+B, R = 4 or 8
+     - 32.00 32.00 31.59 31.93
+     - 31.80 31.31 31.34 31.53
+     - 31.10 31.74 31.77 31.04
+
+B, with one grant a cycle or a grant for each slice, gives the design's
+figures on every slice. A with ``R = 2`` is the design, since two blocks of
+at most 32 lines always fit in 64.
+
+No candidate reaches 32 on every seed, so none does with margin. The best is
+A, with or without B, at 31.59, 31.31 and 31.04. Its bound stops rising at
+``R = 4`` on all three seeds, while ``R = 3`` leaves seed 2 at 31.13. The
+mix's blocks take 20 to 21 lines on average (3 to 32), so 64 lines hold two
+or three of them in most places of the mix and four in about one place in
+ten, and a fifth fits almost never (2 of 288 places). An entry beyond four
+therefore stays unused.
+
+What holds the bound was read from the model's causes (``+causes``) on its
+earliest pass. In the design nearly every idle output edge of the model
+waits for the early reads' window of a block whose writer waited for a tile,
+26 to 98 edges a slice. The walker waited for credits on 390 to 448 cycles,
+yet no output edge waited for a descriptor, because the slice still had
+queued descriptors. With A the writers still wait for room in the 512 chunks
+(15 to 125 edges a slice), and the window idles the output for up to 56
+edges. The walker, held for credits, also delays the geometry of some blocks
+(19 to 94 edges on five slices), and two slices wait 8 and 13 edges for a
+descriptor. Where the model also lets a read take any written
+line, without the window (``+any_line``, a rule that no candidate has), A
+with ``R = 4`` bounds at 32.00, 32.00 and 31.17, and the design at 30.97,
+31.40 and 30.38.
+
+Attempt 3 measured 28.94 against the design's 28.43 on seed 2 (section
+Target not met: the resharding mix), but its mix on that seed is another mix
+with 40 credits a peer against 33. On seed 1, with the same mix, the bench
+gave 29.15 for both, and the model gives B no gain on any slice.
+
+Command
+-------
+
+::
+
+   make mix-bound MIX_RECORDS=DIR
+
+runs the model once a seed on ``DIR/mix_seedN.txt`` (``tests/cases`` by
+default) with the credits and the bench's rates of each seed, and writes
+``build/mix_bound/seedN.txt``. The simulator's command line is in
+``tools/``. A single candidate is run with ``+candidate=design``, ``ring``,
+``head`` or ``ring_head``, with ``+resident=R`` and ``+one_grant``. With
+``+measured=`` one rate or one for each slice, a design figure under the
+bench stops the run with an error: given 30.50 for slice 0 of seed 1, the
+target failed with "design: slice 0's bound 29.78 is under the measured
+30.50". A record that is missing or holds a line that is not a box fails the
+run as well. The three seeds take about a minute.
+
+Not checked
+-----------
+
+* The records of ``tests/cases`` were not read. The figures above come from
+  the probe's records.
+* Each slice's bench rate comes from the probe, not from a ``MEASURE`` line,
+  which gives only the lowest slice.
+* The delays of B and the credit return were counted in the RTL and not
+  traced. The upper bound for B rests on the check against attempt 3.
+* The span's start was swept up to 256 edges later than the model's own; the
+  bench's was 3 to 8 edges later.
+* A and A+B would also need a geometry queue of ``R`` entries in the slice,
+  which the model leaves out.
