@@ -12,6 +12,14 @@ module mix_bound;
   localparam int GRANT_TO_READ = 10;
   localparam int LINE_TO_READ = 2;
   localparam int READ_TO_BEAT = 6;
+  localparam int GEOMETRY_TO_WRITE = 1;
+
+  // the least delays of the bench's trace, 25 edges from tracker issue to the first flit beat, 9 from the beat that
+  // completes a line and 6 from the geometry lead's issue; the two extra edges after a written line are put ahead of
+  // the read, so they also hold back the release
+  localparam int TRACED_PUSH_TO_READ = 20;
+  localparam int TRACED_LINE_TO_READ = 4;
+  localparam int TRACED_GEOMETRY_TO_WRITE = 6;
   // a read that opens flit k waits until flit k-8 has left the packer's rows
   localparam int PACKER_ROWS = 8;
   localparam int ROW_TO_READ = 3;
@@ -22,6 +30,7 @@ module mix_bound;
   // the walker runs at most four descriptors ahead of the tracker, so a box's geometry is loaded no earlier than the
   // issue of the fifth descriptor before the box's first
   localparam int GEOMETRY_LEAD = 5;
+  localparam int TILE_FIFO = 4;
 
   // descriptors held between the tracker and the sequencer
   localparam int QUEUE_DEPTH = 130;
@@ -41,6 +50,13 @@ module mix_bound;
   bit at_head;
   bit one_grant;
   bit any_line;
+  bit progressive;
+  bit early_geometry;
+  bit traced;
+  int ring_lines;
+  int push_to_read;
+  int line_to_read;
+  int geometry_to_write;
   real measured[SLICES];
   int measured_count;
 
@@ -63,6 +79,11 @@ module mix_bound;
   int block_first_flit[SLICES][$];
   longint start_time[SLICES][$];
   longint release_time[SLICES][$];
+  int block_lines[SLICES][$];
+  int block_first_line[SLICES][$];
+
+  // for each line of a block, the last flit that reads it or a line before it
+  int line_free_flit[SLICES][$];
 
   int flit_desc[SLICES][$];
   int flit_block[SLICES][$];
@@ -79,6 +100,7 @@ module mix_bound;
   int consumed[SLICES];
   int started[SLICES];
   int freed[SLICES];
+  int lines_freed[SLICES];
   int scheduled[SLICES];
   int next_issue;
   int last_grant;
@@ -88,8 +110,11 @@ module mix_bound;
   // idle output edges inside the span, by the term that placed the flit after them
   string cause_name[6] = '{"descriptor", "lines", "early window", "complete", "packer rows", "read order"};
   int flit_cause[SLICES][$];
+  string reason_name[5] = '{"room", "window", "descriptor", "credit", "input"};
   longint input_idle[SLICES][2];
   longint credit_waits;
+  int block_wait[SLICES][$];
+  bit walker_held[$];
 
   function automatic longint later(longint a, longint b);
     return a > b ? a : b;
@@ -97,7 +122,21 @@ module mix_bound;
 
   // a tile holds one block however small, a ring of lines holds the block's own lines
   function automatic int lines_of(int s, int j);
-    return ring ? (block_chunks[s][j] + LINE_CHUNKS - 1) / LINE_CHUNKS : TILE_LINES;
+    return ring ? block_lines[s][j] : TILE_LINES;
+  endfunction
+
+  // lines of the oldest resident block released by edge t, in line order
+  function automatic int released_lines(int s, longint t);
+    int j = freed[s];
+    if (!progressive || j >= started[s])
+      return 0;
+    while (lines_freed[s] < block_lines[s][j]) begin
+      longint read = read_time[s][line_free_flit[s][block_first_line[s][j] + lines_freed[s]]];
+      if (read < 0 || read + RELEASE_TO_WRITE > t)
+        break;
+      lines_freed[s]++;
+    end
+    return lines_freed[s];
   endfunction
 
   function automatic resharder_config mix_setup();
@@ -169,6 +208,10 @@ module mix_bound;
       block_first_flit[s].push_back(flit_desc[s].size());
       start_time[s].push_back(-1);
       release_time[s].push_back(-1);
+      block_lines[s].push_back((command.chunks() + LINE_CHUNKS - 1) / LINE_CHUNKS);
+      block_first_line[s].push_back(line_free_flit[s].size());
+      for (int l = 0; l < block_lines[s][j]; l++)
+        line_free_flit[s].push_back(-1);
       model.walk(command, list);
       foreach (list[i]) begin
         int unsigned order[$];
@@ -188,6 +231,9 @@ module mix_bound;
           int need = 0;
           for (int k = LINE_CHUNKS * f; k < LINE_CHUNKS * (f + 1) && k < order.size(); k++) begin
             int beat = 2 * (order[k] / LINE_CHUNKS) + 1;
+            int line = block_first_line[s][j] + order[k] / LINE_CHUNKS;
+            if (line_free_flit[s][line] < flit_desc[s].size())
+              line_free_flit[s][line] = flit_desc[s].size();
             if (beat > beats - 1)
               beat = beats - 1;
             if (beat > need)
@@ -204,6 +250,16 @@ module mix_bound;
       if (flit_desc[s].size() == block_first_flit[s][j])
         $fatal(1, "box %0d sends no flit", b);
       flit_last[s][flit_desc[s].size() - 1] = 1;
+
+      // a line frees once it and every line before it are read, the last read frees the rest with the whole block
+      for (int l = 0; l < block_lines[s][j]; l++) begin
+        int line = block_first_line[s][j] + l;
+        if (line_free_flit[s][line] < 0)
+          $fatal(1, "box %0d: line %0d is read by no flit", b, l);
+        if (l > 0 && line_free_flit[s][line] < line_free_flit[s][line-1])
+          line_free_flit[s][line] = line_free_flit[s][line-1];
+      end
+      line_free_flit[s][block_first_line[s][j] + block_lines[s][j] - 1] = flit_desc[s].size() - 1;
     end
   endfunction
 
@@ -251,6 +307,7 @@ module mix_bound;
     if (!at_head) begin
       if (!take_credits(g)) begin
         credit_waits++;
+        walker_held[t] = 1;
         return;
       end
       grant_time[g] = t;
@@ -292,18 +349,37 @@ module mix_bound;
       if (j > 0 && t < start_time[s][j-1] + block_beats[s][j-1])
         continue;
       lead = block_first_desc[s][j] - GEOMETRY_LEAD;
-      if (lead >= 0 && (issue_time[lead] < 0 || issue_time[lead] + 1 > t))
+      // read ahead, a geometry waits only for a free entry of the slice's tile FIFO of four
+      if (early_geometry) begin
+        lead = -1;
+        if (j >= TILE_FIFO && start_time[s][j-TILE_FIFO] + geometry_to_write > t)
+          continue;
+      end
+      else if (lead >= 0 && (issue_time[lead] < 0 || issue_time[lead] + geometry_to_write > t))
         continue;
-      while (freed[s] < j && release_time[s][freed[s]] >= 0 && release_time[s][freed[s]] + RELEASE_TO_WRITE <= t)
+      while (freed[s] < j && release_time[s][freed[s]] >= 0 && release_time[s][freed[s]] + RELEASE_TO_WRITE <= t) begin
         freed[s]++;
-      for (int i = freed[s]; i < j; i++)
-        used += lines_of(s, i);
-      if (j - freed[s] >= resident || used + lines_of(s, j) > BUFFER_LINES)
+        lines_freed[s] = 0;
+      end
+      if (ring) begin
+        for (int i = freed[s]; i < j; i++)
+          used += lines_of(s, i);
+        if (j - freed[s] >= resident || used - released_lines(s, t) + lines_of(s, j) > ring_lines)
+          continue;
+      end
+      // with lines released in order, block j can go into the tile of block j-2 once the lines that it needs there
+      // are free
+      else if (j - freed[s] > 2 || j - freed[s] == 2 && !(progressive && released_lines(s, t) >=
+                                                            (block_lines[s][j] < block_lines[s][j-2] ? block_lines[s][j] : block_lines[s][j-2])))
         continue;
       start_time[s][j] = t;
       started[s]++;
-      if (j > 0 && t > start_time[s][j-1] + block_beats[s][j-1])
-        input_idle[s][lead >= 0 && issue_time[lead] + 1 == t] += t - start_time[s][j-1] - block_beats[s][j-1];
+      block_wait[s][j] = 0;
+      if (j > 0 && t > start_time[s][j-1] + block_beats[s][j-1]) begin
+        bit geometry = lead >= 0 && issue_time[lead] + geometry_to_write == t;
+        input_idle[s][geometry] += t - start_time[s][j-1] - block_beats[s][j-1];
+        block_wait[s][j] = geometry ? 2 : 1;
+      end
     end
   endfunction
 
@@ -323,10 +399,10 @@ module mix_bound;
         begin
           longint term[6];
           int cause = 0;
-          term[0] = grant_time[g] + (at_head ? GRANT_TO_READ : PUSH_TO_READ);
-          term[1] = start + flit_need[s][k] + LINE_TO_READ;
-          term[2] = any_line ? 0 : start + later(beats - 1 - EARLY_BEATS, 0) + LINE_TO_READ;
-          term[3] = flit_last[s][k] ? start + beats - 1 + LINE_TO_READ : 0;
+          term[0] = grant_time[g] + (at_head ? GRANT_TO_READ : push_to_read);
+          term[1] = start + flit_need[s][k] + line_to_read;
+          term[2] = any_line ? 0 : start + later(beats - 1 - EARLY_BEATS, 0) + line_to_read;
+          term[3] = flit_last[s][k] ? start + beats - 1 + line_to_read : 0;
           term[4] = k > PACKER_ROWS ? leave_time[s][k-PACKER_ROWS-1] + 1 + ROW_TO_READ : 0;
           term[5] = k > 0 ? read_time[s][k-1] : 0;
           read = term[0];
@@ -379,6 +455,58 @@ module mix_bound;
     output_rate = 32.0 * output_beats / (leave_time[s][block_first_flit[s][stop]] - leave_time[s][block_first_flit[s][first]]);
   endfunction
 
+  // credits, when the walker was held for them on at least half of the edges before the late event
+  function automatic int walker_reason(longint late, longint edges);
+    int held = 0;
+    for (longint t = late - edges; t < late; t++)
+      if (t >= 0 && t < walker_held.size() && walker_held[t])
+        held++;
+    return 2 * held >= edges ? 3 : 2;
+  endfunction
+
+  // a block that followed its predecessor at once is late for the reason of the last block that waited
+  function automatic int writer_reason(int s, int j);
+    while (j > 0 && block_wait[s][j] == 0)
+      j--;
+    if (j == 0)
+      return 4;
+    if (block_wait[s][j] == 1)
+      return 0;
+    begin
+      int lead = block_first_desc[s][j] - GEOMETRY_LEAD;
+      longint gap = start_time[s][j] - start_time[s][j-1] - block_beats[s][j-1];
+      return walker_reason(issue_time[lead], gap);
+    end
+  endfunction
+
+  // reason for the idle edges ahead of flit k; a flit held by an earlier one takes that one's reason
+  function automatic int flit_reason(int s, int k, longint edges);
+    forever
+      case (flit_cause[s][k])
+        0: return walker_reason(issue_time[flit_desc[s][k]], edges);
+        1, 3: return writer_reason(s, flit_block[s][k]);
+        2: return 1;
+        4: k -= PACKER_ROWS + 1;
+        default: k--;
+      endcase
+  endfunction
+
+  function automatic void show_reasons(int s);
+    int first = block_first_flit[s][1];
+    int stop = block_first_flit[s][block_beats[s].size() - 1];
+    longint idle[5];
+    longint edges;
+    foreach (idle[i])
+      idle[i] = 0;
+    for (int k = first + 1; k <= stop; k++) begin
+      edges = leave_time[s][k] - leave_time[s][k-1] - 2;
+      if (edges > 0)
+        idle[flit_reason(s, k, edges)] += edges;
+    end
+    $display("IDLE %s slice %0d room %0d window %0d descriptor %0d credit %0d input %0d", candidate, s, idle[0], idle[1],
+             idle[2], idle[3], idle[4]);
+  endfunction
+
   function automatic void show_causes(int s);
     int first = block_first_flit[s][1];
     int stop = block_first_flit[s][block_beats[s].size() - 1];
@@ -410,6 +538,9 @@ module mix_bound;
         leave_time[s][k] = -1;
       end
       flit_cause[s].delete();
+      block_wait[s].delete();
+      for (int j = 0; j < start_time[s].size(); j++)
+        block_wait[s].push_back(0);
       input_idle[s][0] = 0;
       input_idle[s][1] = 0;
       issued[s] = 0;
@@ -417,12 +548,14 @@ module mix_bound;
       consumed[s] = 0;
       started[s] = 0;
       freed[s] = 0;
+      lines_freed[s] = 0;
       scheduled[s] = 0;
     end
     for (int p = 0; p < NUM_PEERS; p++)
       credit[p] = start_credits;
     credit_due.delete();
     credit_waits = 0;
+    walker_held.delete();
     next_issue = 0;
     last_grant = SLICES - 1;
   endfunction
@@ -437,6 +570,7 @@ module mix_bound;
         $fatal(1, "%s: the mix did not finish in %0d cycles", candidate, LIMIT);
       return_credits(t);
       count_consumed(t);
+      walker_held.push_back(0);
       walk(t);
       if (at_head)
         grant(t);
@@ -457,13 +591,24 @@ module mix_bound;
     at_head = head_on;
     resident = slots;
     one_grant = single_grant;
+    push_to_read = traced ? TRACED_PUSH_TO_READ : PUSH_TO_READ;
+    line_to_read = traced ? TRACED_LINE_TO_READ : LINE_TO_READ;
+    geometry_to_write = traced ? TRACED_GEOMETRY_TO_WRITE : GEOMETRY_TO_WRITE;
     candidate = name;
     if (ring)
       candidate = $sformatf("%s R=%0d", candidate, resident);
+    if (ring && ring_lines != BUFFER_LINES)
+      candidate = $sformatf("%s lines=%0d", candidate, ring_lines);
     if (one_grant)
-      candidate = {candidate, " one grant"};
+      candidate = {candidate, " one_grant"};
     if (any_line)
-      candidate = {candidate, " any line"};
+      candidate = {candidate, " any_line"};
+    if (progressive)
+      candidate = {candidate, " progressive"};
+    if (early_geometry)
+      candidate = {candidate, " early_geometry"};
+    if (traced)
+      candidate = {candidate, " traced"};
 
     run(-1, 0);
     for (int s = 0; s < SLICES; s++) begin
@@ -471,8 +616,6 @@ module mix_bound;
       natural[s] = leave_time[s][block_first_flit[s][1]];
       best[s] = free_rate[s];
       worst[s] = 0;
-      if ($test$plusargs("causes"))
-        show_causes(s);
     end
     if ($test$plusargs("causes"))
       $display("CAUSE %s walker held for credits %0d cycles", candidate, credit_waits);
@@ -487,6 +630,14 @@ module mix_bound;
           best[s] = pinned;
           worst[s] = delay;
         end
+      end
+
+    // idle edges by reason, on the pass that sets each slice's bound
+    if ($test$plusargs("causes"))
+      for (int s = 0; s < SLICES; s++) begin
+        run(worst[s] > 0 ? s : -1, natural[s] + worst[s]);
+        show_causes(s);
+        show_reasons(s);
       end
 
     for (int s = 0; s < SLICES; s++) begin
@@ -508,6 +659,47 @@ module mix_bound;
           $fatal(1, "%s: slice %0d's bound %0.2f is under the measured %0.2f", candidate, s, best[s], measured[s]);
   endfunction
 
+  function automatic void options(bit any, bit progress, bit geometry, int lines);
+    any_line = any;
+    progressive = progress;
+    early_geometry = geometry;
+    ring_lines = lines;
+  endfunction
+
+  function automatic void table_rows();
+    options(0, 0, 0, BUFFER_LINES);
+    bound("design", 0, 0, 2, 0, 1);
+    bound("ring", 1, 0, 2, 0, 0);
+    bound("ring", 1, 0, 3, 0, 0);
+    bound("ring", 1, 0, 4, 0, 0);
+    bound("ring", 1, 0, 8, 0, 0);
+    bound("head", 0, 1, 2, 0, 0);
+    bound("head", 0, 1, 2, 1, 0);
+    bound("ring_head", 1, 1, 3, 0, 0);
+    bound("ring_head", 1, 1, 4, 0, 0);
+    bound("ring_head", 1, 1, 8, 0, 0);
+
+    // reads from any written line, lines released in order, geometry read ahead, in every combination
+    for (int rule = 1; rule < 8; rule++) begin
+      options(rule[0], rule[1], rule[2], BUFFER_LINES);
+      bound("design", 0, 0, 2, 0, 0);
+      bound("ring", 1, 0, 4, 0, 0);
+      bound("ring", 1, 0, 8, 0, 0);
+    end
+    options(1, 1, 0, BUFFER_LINES);
+    bound("ring_head", 1, 1, 4, 0, 0);
+    bound("ring_head", 1, 1, 8, 0, 0);
+
+    // larger rings, which the macros cannot hold
+    for (int lines = 80; lines <= 128; lines += lines < 96 ? 16 : 32) begin
+      options(0, 0, 0, lines);
+      bound("ring", 1, 0, 4, 0, 0);
+      bound("ring", 1, 0, 8, 0, 0);
+    end
+    options(1, 1, 0, 80);
+    bound("ring", 1, 0, 4, 0, 0);
+  endfunction
+
   initial begin
     string name;
     if (!$value$plusargs("record=%s", record_name))
@@ -518,7 +710,14 @@ module mix_bound;
       resident = 4;
     if (resident < 1)
       $fatal(1, "+resident must be at least 1");
+    if (!$value$plusargs("ring_lines=%d", ring_lines))
+      ring_lines = BUFFER_LINES;
+    if (ring_lines < TILE_LINES)
+      $fatal(1, "+ring_lines must hold a block of %0d lines", TILE_LINES);
     any_line = $test$plusargs("any_line");
+    progressive = $test$plusargs("progressive");
+    early_geometry = $test$plusargs("early_geometry");
+    traced = $test$plusargs("traced");
     measured_count = 0;
     if ($value$plusargs("measured=%s", name)) begin
       measured_count = $sscanf(name, "%f,%f,%f,%f", measured[0], measured[1], measured[2], measured[3]);
@@ -531,27 +730,22 @@ module mix_bound;
     read_record();
     cut_boxes();
 
-    // one candidate when named, else the whole table
-    if ($value$plusargs("candidate=%s", name))
+    // one candidate when named, else the whole table at both sets of delays
+    if ($value$plusargs("candidate=%s", name)) begin
+      bit plain = !any_line && !progressive && !early_geometry && ring_lines == BUFFER_LINES;
       case (name)
-        "design": bound("design", 0, 0, 2, 0, 1);
-        "ring": bound("ring", 1, 0, resident, 0, 1);
-        "head": bound("head", 0, 1, 2, $test$plusargs("one_grant"), 1);
-        "ring_head": bound("ring_head", 1, 1, resident, $test$plusargs("one_grant"), 1);
+        "design": bound("design", 0, 0, 2, 0, plain);
+        "ring": bound("ring", 1, 0, resident, 0, plain);
+        "head": bound("head", 0, 1, 2, $test$plusargs("one_grant"), plain);
+        "ring_head": bound("ring_head", 1, 1, resident, $test$plusargs("one_grant"), plain);
         default: $fatal(1, "no candidate %s", name);
       endcase
-    else begin
-      bound("design", 0, 0, 2, 0, 1);
-      bound("ring", 1, 0, 2, 0, 0);
-      bound("ring", 1, 0, 3, 0, 0);
-      bound("ring", 1, 0, 4, 0, 0);
-      bound("ring", 1, 0, 8, 0, 0);
-      bound("head", 0, 1, 2, 0, 0);
-      bound("head", 0, 1, 2, 1, 0);
-      bound("ring_head", 1, 1, 3, 0, 0);
-      bound("ring_head", 1, 1, 4, 0, 0);
-      bound("ring_head", 1, 1, 8, 0, 0);
     end
+    else
+      for (int pass = 0; pass < 2; pass++) begin
+        traced = pass;
+        table_rows();
+      end
     $finish;
   end
 
