@@ -6,7 +6,10 @@ The resharding mix at the end of the random runs misses the output rate of
 not met: the resharding mix). A cycle model of the mix, ``model/mix_bound.sv``,
 gives an upper bound on each slice's output rate for the design and for three
 candidates, so that a candidate which cannot reach 32 is known before it is
-built. The bound is below 32 for every candidate on every seed.
+built. The bound is below 32 for every candidate on every seed. Reads from
+any written line (C1) and lines released as they are read (C2), added to the
+ring of lines, raise it to 32.00 on seeds 1 and 2 and to 31.48 on seed 3,
+which still misses the target.
 
 Model
 -----
@@ -58,6 +61,24 @@ The candidates differ in the buffer and in where credits are taken:
        in turn, as attempt 3 did (commit 1837a6f).
    * - A+B
      - Both.
+   * - C1, reads from any written line
+     - A read waits two edges after the beat that completes its last line,
+       from the block's first line on, with no window of the last three
+       lines. The releasing read still waits for the whole block
+       (``+any_line``).
+   * - C2, lines released in order
+     - The lines of the oldest resident block are released in line order,
+       each once every read of it and of the lines before it has issued,
+       and the rest at the releasing read. The room then grows during the
+       block's reads. With the two tiles block ``N+2`` is written once the
+       lines that it needs in block ``N``'s tile are free
+       (``+progressive``).
+   * - C3, geometry read ahead
+     - A block's geometry waits only for a free entry of the slice's tile
+       FIFO of four, not for the walker's descriptors (``+early_geometry``).
+   * - Larger ring (what-if)
+     - The ring of A with 80, 96 or 128 lines (``+ring_lines=N``), which the
+       eight 64-word macros cannot hold.
 
 Every delay of the model is at most the design's. The table gives each one
 in ``core_clk`` edges, the stages it is counted from, and the least value
@@ -101,6 +122,14 @@ bench that is not kept).
      - 1
      - NIC, credit port register, count
      - not traced
+
+With ``+traced`` the model takes the least delays of the trace instead: 20
+edges from tracker issue to the read (25 to the first flit beat), 4 from the
+beat that completes a line to the read (9 to the first flit beat) and 6 from
+the geometry lead's issue to the first beat. The trace gives only the sum
+from a written line to the flit beat, and the two extra edges are placed
+ahead of the read, so they also hold back each release. The table runs every
+candidate at both sets of delays.
 
 The read window follows Early reads: a block's reads wait until at most six
 of its beats remain to be written, each read waits two edges after the beat
@@ -315,7 +344,8 @@ ten, and a fifth fits almost never (2 of 288 places). An entry beyond four
 therefore stays unused.
 
 What holds the bound was read from the model's causes (``+causes``) on its
-earliest pass. In the design nearly every idle output edge of the model
+earliest pass, at commit cb68c45. The model now prints them on the pass that
+sets each slice's bound. In the design nearly every idle output edge of the model
 waits for the early reads' window of a block whose writer waited for a tile,
 26 to 98 edges a slice. The walker waited for credits on 390 to 448 cycles,
 yet no output edge waited for a descriptor, because the slice still had
@@ -333,6 +363,228 @@ Target not met: the resharding mix), but its mix on that seed is another mix
 with 40 credits a peer against 33. On seed 1, with the same mix, the bench
 gave 29.15 for both, and the model gives B no gain on any slice.
 
+Bounds with C1 to C3
+--------------------
+
+Each bound below comes from ``make mix-bound`` at commit 98bf814 on the
+probe's records, at the model's least delays and at the traced ones
+(``+traced``). A candidate reaches 32 with margin only where the lowest slice
+of every seed is at 32.00 at the traced delays too. None does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Candidate
+     - Seed 1, least
+     - Seed 2, least
+     - Seed 3, least
+     - Seed 1, traced
+     - Seed 2, traced
+     - Seed 3, traced
+   * - Design
+     - 29.78
+     - 29.64
+     - 29.54
+     - 29.48
+     - 29.36
+     - 29.26
+   * - B, with one grant or four
+     - 29.78
+     - 29.64
+     - 29.54
+     - 29.48
+     - 29.36
+     - 29.26
+   * - A, R = 4 or 8
+     - 31.59
+     - 31.31
+     - 31.04
+     - 31.46
+     - 31.10
+     - 30.86
+   * - A+B, R = 4 or 8
+     - 31.59
+     - 31.31
+     - 31.04
+     - 31.46
+     - 31.10
+     - 30.86
+   * - C1
+     - 30.97
+     - 31.40
+     - 30.38
+     - 30.84
+     - 31.27
+     - 30.26
+   * - C2
+     - 30.00
+     - 29.64
+     - 29.59
+     - 29.75
+     - 29.36
+     - 29.32
+   * - C3
+     - 29.78
+     - 29.64
+     - 29.54
+     - 29.48
+     - 29.36
+     - 29.26
+   * - C1+C2
+     - 31.03
+     - 31.40
+     - 30.38
+     - 30.97
+     - 31.27
+     - 30.26
+   * - A+C1, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 31.17
+     - 32.00
+     - 32.00
+     - 31.04
+   * - A+C2, R = 4 or 8
+     - 32.00
+     - 31.75
+     - 31.42
+     - 31.97
+     - 31.68
+     - 31.29
+   * - A+C3, R = 4 or 8
+     - 31.59
+     - 31.31
+     - 31.04
+     - 31.46
+     - 31.10
+     - 30.86
+   * - A+C1+C2, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 31.48
+     - 32.00
+     - 32.00
+     - 31.35
+   * - A+C1+C2+C3, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 31.48
+     - 32.00
+     - 32.00
+     - 31.35
+   * - A+B+C1+C2, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 31.48
+     - 32.00
+     - 32.00
+     - 31.35
+   * - A, 80 lines, R = 4 or 8
+     - 32.00
+     - 31.80
+     - 32.00
+     - 32.00
+     - 31.74
+     - 32.00
+   * - A+C1+C2, 80 lines, R = 4
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - A, 96 or 128 lines, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+
+C3 combined with C1 or C2 gives the same figures as without it, on every
+row. ``R = 8`` gives the figures of ``R = 4`` on every row with the ring. The
+traced delays take 0.03 to 0.30 off a bound below 32.
+
+The best combination within the macros is A+C1+C2, with or without B or C3,
+at 31.48 on seed 3 (31.35 at the traced delays). Its lowest slice there is
+slice 3, and every other slice of every seed is at 32.00 at both delays. The
+ring of A needs 96 lines for 32.00 on every seed at both delays, and 80 lines
+suffice together with C1 and C2.
+
+Idle edges of A+C1+C2
+~~~~~~~~~~~~~~~~~~~~~
+
+With ``+causes`` the model gives each idle output edge inside the span a
+reason, on the pass that sets the slice's bound. An edge whose read waited
+for its descriptor, or for the lines of a block whose writer waited for its
+geometry, counts as credit when the walker was held for credits on at least
+half of the edges before the late issue, and as descriptor otherwise. A
+writer that waited for the buffer counts as room, and a wait for the early
+reads' window as window. A block that followed its predecessor at once takes
+the reason of the last block before it that waited, and input is left where
+none did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - A+C1+C2, least
+     - A+C1+C2, traced
+     - A+B+C1+C2, least and traced
+   * - 1
+     - none
+     - none
+     - none
+   * - 2
+     - none
+     - none
+     - none
+   * - 3
+     - slice 3: descriptor 16
+     - slice 3: descriptor 19, room 1
+     - slice 3: room 16 and 20
+
+On seed 3 slice 3 the output waits for the lines of one block whose writer
+waited for its geometry (19 edges at the least delays), while the walker
+issued other slices' descriptors. Credits at the head (B) or the geometry
+read ahead (C3) let that writer start earlier, and the same edges then wait
+for room in the 64 lines, so the bound does not move. The walker was held for
+credits on 346 cycles of its earliest pass, yet no idle edge counts as credit. The
+window is gone with C1, and no slice waits for it.
+
+C1 and the latency figure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C1 can be built with the macros as they are. The writer passes its count of
+whole lines from the block's first line on rather than from its last three,
+and the check at issue stays as Early reads gives it, since the count of a
+block's lines only grows. The window exists only so that a block that
+streams loads its first flit after the edge that accepts its last beat.
+
+The latency of Interface of the activation resharder, section Measured
+rates, is counted as Specification of the activation resharder, section
+Pipeline and latency, counts it: from the edge that accepts the block's last
+beat to the edge that loads its first flit beat. Under C1 a block of ``B``
+beats whose first flit needs only its first line loads that beat 7 edges
+after beat 1 (9 in the trace), which is ``9 - B`` edges from its last beat,
+so the figure goes negative for every block of more than 9 beats and the
+limit of 8 no longer tests the pipeline. The testbench times only blocks
+that streamed without a pause, from the block's last beat, and a first flit
+that leaves before that beat is timed against an edge that is not yet set.
+C1 therefore needs the latency counted from the beat that completes the last
+line that the first flit needs, with a limit of 7 edges on that count, in
+both documents and in the testbench.
+
+C2 needs a release count of lines in the writer, raised as the reads of the
+oldest block pass each line, so the sequencer must mark, for each read, the
+lines of the block that no later read touches. It keeps the macros, and its
+logic was not estimated. C3 needs the walker to read a box's geometry from
+the command queue ahead of its walk, through the queue's one read port in
+cycles that the walk leaves free. It keeps the slice's macros too, and the
+model gives it no gain, so it was not taken further.
+
 Command
 -------
 
@@ -344,18 +596,24 @@ runs the model once a seed on ``DIR/mix_seedN.txt`` (``tests/cases`` by
 default) with the credits and the bench's rates of each seed, and writes
 ``build/mix_bound/seedN.txt``. The simulator's command line is in
 ``tools/``. A single candidate is run with ``+candidate=design``, ``ring``,
-``head`` or ``ring_head``, with ``+resident=R`` and ``+one_grant``. With
+``head`` or ``ring_head``, with ``+resident=R``, ``+one_grant``,
+``+any_line``, ``+progressive``, ``+early_geometry``, ``+ring_lines=N`` and
+``+traced``. With
 ``+measured=`` one rate or one for each slice, a design figure under the
 bench stops the run with an error: given 30.50 for slice 0 of seed 1, the
 target failed with "design: slice 0's bound 29.78 is under the measured
-30.50". A record that is missing or holds a line that is not a box fails the
-run as well. The three seeds take about a minute.
+30.50". The design is checked at both sets of delays, and 29.60 for slice 0
+of seed 1, above only its traced bound, failed with "design traced: slice
+0's bound 29.48 is under the measured 29.60". The design's traced bound is
+0.09 to 1.00 above the bench on every slice. A record that is missing or holds a line that is not a box fails the
+run as well. The three seeds take about three minutes, one thread each.
 
 Not checked
 -----------
 
-* The records of ``tests/cases`` were not read. The figures above come from
-  the probe's records.
+* No record of the mix is in ``tests/cases`` yet, and none was found beside
+  the mix's idle-cycle probe, so the records were not compared. Every
+  figure above comes from the probe's records.
 * Each slice's bench rate comes from the probe, not from a ``MEASURE`` line,
   which gives only the lowest slice.
 * The delays of B and the credit return were counted in the RTL and not
@@ -364,3 +622,11 @@ Not checked
   bench's was 3 to 8 edges later.
 * A and A+B would also need a geometry queue of ``R`` entries in the slice,
   which the model leaves out.
+* The traced delays were put together from the least of each one over the
+  trace. How the two extra edges after a written line split between the
+  read and the flit was not traced.
+* The writer of C2 still takes a whole block's room at its grant. A writer
+  that takes each line as it is released, pausing the activation port
+  within a block, was not modelled, and it is the next rule that the room
+  waits of seed 3 point at.
+* C1, C2 and C3 were not written in the RTL and not measured in the bench.
