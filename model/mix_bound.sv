@@ -52,6 +52,7 @@ module mix_bound;
   bit any_line;
   bit progressive;
   bit early_geometry;
+  bit line_write;
   bit traced;
   int ring_lines;
   int push_to_read;
@@ -81,6 +82,9 @@ module mix_bound;
   longint release_time[SLICES][$];
   int block_lines[SLICES][$];
   int block_first_line[SLICES][$];
+  int block_first_beat[SLICES][$];
+  int line_block[SLICES][$];
+  longint beat_time[SLICES][$];
 
   // for each line of a block, the last flit that reads it or a line before it
   int line_free_flit[SLICES][$];
@@ -102,6 +106,7 @@ module mix_bound;
   int freed[SLICES];
   int lines_freed[SLICES];
   int scheduled[SLICES];
+  int next_beat[SLICES];
   int next_issue;
   int last_grant;
   int pin_slice;
@@ -123,6 +128,26 @@ module mix_bound;
   // a tile holds one block however small, a ring of lines holds the block's own lines
   function automatic int lines_of(int s, int j);
     return ring ? block_lines[s][j] : TILE_LINES;
+  endfunction
+
+  function automatic longint beat_at(int s, int j, int b);
+    return beat_time[s][block_first_beat[s][j] + b];
+  endfunction
+
+  // a line of the ring is free once the line 64 before it is released, which is in line order
+  function automatic bit line_free(int s, int line, longint t);
+    int old = line - ring_lines;
+    int i;
+    longint read;
+    if (old < 0)
+      return 1;
+    i = line_block[s][old];
+    if (release_time[s][i] >= 0 && release_time[s][i] + RELEASE_TO_WRITE <= t)
+      return 1;
+    if (!progressive || i > 0 && (release_time[s][i-1] < 0 || release_time[s][i-1] + RELEASE_TO_WRITE > t))
+      return 0;
+    read = read_time[s][line_free_flit[s][old]];
+    return read >= 0 && read + RELEASE_TO_WRITE <= t;
   endfunction
 
   // lines of the oldest resident block released by edge t, in line order
@@ -210,8 +235,13 @@ module mix_bound;
       release_time[s].push_back(-1);
       block_lines[s].push_back((command.chunks() + LINE_CHUNKS - 1) / LINE_CHUNKS);
       block_first_line[s].push_back(line_free_flit[s].size());
-      for (int l = 0; l < block_lines[s][j]; l++)
+      block_first_beat[s].push_back(beat_time[s].size());
+      for (int l = 0; l < block_lines[s][j]; l++) begin
         line_free_flit[s].push_back(-1);
+        line_block[s].push_back(j);
+      end
+      for (int i = 0; i < beats; i++)
+        beat_time[s].push_back(-1);
       model.walk(command, list);
       foreach (list[i]) begin
         int unsigned order[$];
@@ -344,9 +374,22 @@ module mix_bound;
       int j = started[s];
       int lead;
       int used = 0;
+
+      // line by line, the port pauses at a line whose slot is not yet free
+      if (j > 0 && next_beat[s] < block_beats[s][j-1]) begin
+        if (next_beat[s] % 2 == 0 && !line_free(s, block_first_line[s][j-1] + next_beat[s] / 2, t)) begin
+          input_idle[s][0]++;
+          block_wait[s][j-1] = 1;
+          continue;
+        end
+        beat_time[s][block_first_beat[s][j-1] + next_beat[s]] = t;
+        next_beat[s]++;
+        continue;
+      end
+
       if (j >= block_beats[s].size())
         continue;
-      if (j > 0 && t < start_time[s][j-1] + block_beats[s][j-1])
+      if (j > 0 && t <= beat_at(s, j - 1, block_beats[s][j-1] - 1))
         continue;
       lead = block_first_desc[s][j] - GEOMETRY_LEAD;
       // read ahead, a geometry waits only for a free entry of the slice's tile FIFO of four
@@ -364,7 +407,9 @@ module mix_bound;
       if (ring) begin
         for (int i = freed[s]; i < j; i++)
           used += lines_of(s, i);
-        if (j - freed[s] >= resident || used - released_lines(s, t) + lines_of(s, j) > ring_lines)
+        if (j - freed[s] >= resident)
+          continue;
+        if (line_write ? !line_free(s, block_first_line[s][j], t) : used - released_lines(s, t) + lines_of(s, j) > ring_lines)
           continue;
       end
       // with lines released in order, block j can go into the tile of block j-2 once the lines that it needs there
@@ -374,10 +419,13 @@ module mix_bound;
         continue;
       start_time[s][j] = t;
       started[s]++;
+      next_beat[s] = line_write ? 1 : block_beats[s][j];
+      for (int b = 0; b < next_beat[s]; b++)
+        beat_time[s][block_first_beat[s][j] + b] = t + b;
       block_wait[s][j] = 0;
-      if (j > 0 && t > start_time[s][j-1] + block_beats[s][j-1]) begin
+      if (j > 0 && t > beat_at(s, j - 1, block_beats[s][j-1] - 1) + 1) begin
         bit geometry = lead >= 0 && issue_time[lead] + geometry_to_write == t;
-        input_idle[s][geometry] += t - start_time[s][j-1] - block_beats[s][j-1];
+        input_idle[s][geometry] += t - beat_at(s, j - 1, block_beats[s][j-1] - 1) - 1;
         block_wait[s][j] = geometry ? 2 : 1;
       end
     end
@@ -391,18 +439,20 @@ module mix_bound;
         int g = flit_desc[s][k];
         int j = flit_block[s][k];
         int beats = block_beats[s][j];
-        longint start = start_time[s][j];
+        longint need = beat_at(s, j, flit_need[s][k]);
+        longint window = beat_at(s, j, later(beats - 1 - EARLY_BEATS, 0));
+        longint complete = beat_at(s, j, beats - 1);
         longint read;
         longint leave;
-        if (grant_time[g] < 0 || start < 0)
+        if (grant_time[g] < 0 || need < 0 || !any_line && window < 0 || flit_last[s][k] && complete < 0)
           break;
         begin
           longint term[6];
           int cause = 0;
           term[0] = grant_time[g] + (at_head ? GRANT_TO_READ : push_to_read);
-          term[1] = start + flit_need[s][k] + line_to_read;
-          term[2] = any_line ? 0 : start + later(beats - 1 - EARLY_BEATS, 0) + line_to_read;
-          term[3] = flit_last[s][k] ? start + beats - 1 + line_to_read : 0;
+          term[1] = need + line_to_read;
+          term[2] = any_line ? 0 : window + line_to_read;
+          term[3] = flit_last[s][k] ? complete + line_to_read : 0;
           term[4] = k > PACKER_ROWS ? leave_time[s][k-PACKER_ROWS-1] + 1 + ROW_TO_READ : 0;
           term[5] = k > 0 ? read_time[s][k-1] : 0;
           read = term[0];
@@ -474,7 +524,7 @@ module mix_bound;
       return 0;
     begin
       int lead = block_first_desc[s][j] - GEOMETRY_LEAD;
-      longint gap = start_time[s][j] - start_time[s][j-1] - block_beats[s][j-1];
+      longint gap = start_time[s][j] - beat_at(s, j - 1, block_beats[s][j-1] - 1) - 1;
       return walker_reason(issue_time[lead], gap);
     end
   endfunction
@@ -537,6 +587,8 @@ module mix_bound;
         read_time[s][k] = -1;
         leave_time[s][k] = -1;
       end
+      for (int b = 0; b < beat_time[s].size(); b++)
+        beat_time[s][b] = -1;
       flit_cause[s].delete();
       block_wait[s].delete();
       for (int j = 0; j < start_time[s].size(); j++)
@@ -550,6 +602,7 @@ module mix_bound;
       freed[s] = 0;
       lines_freed[s] = 0;
       scheduled[s] = 0;
+      next_beat[s] = 0;
     end
     for (int p = 0; p < NUM_PEERS; p++)
       credit[p] = start_credits;
@@ -607,6 +660,10 @@ module mix_bound;
       candidate = {candidate, " progressive"};
     if (early_geometry)
       candidate = {candidate, " early_geometry"};
+    if (line_write)
+      candidate = {candidate, " line_write"};
+    if (line_write && !ring)
+      $fatal(1, "%s: lines written as they free need the ring", candidate);
     if (traced)
       candidate = {candidate, " traced"};
 
@@ -659,11 +716,12 @@ module mix_bound;
           $fatal(1, "%s: slice %0d's bound %0.2f is under the measured %0.2f", candidate, s, best[s], measured[s]);
   endfunction
 
-  function automatic void options(bit any, bit progress, bit geometry, int lines);
+  function automatic void options(bit any, bit progress, bit geometry, int lines, bit by_line = 0);
     any_line = any;
     progressive = progress;
     early_geometry = geometry;
     ring_lines = lines;
+    line_write = by_line;
   endfunction
 
   function automatic void table_rows();
@@ -698,6 +756,13 @@ module mix_bound;
     end
     options(1, 1, 0, 80);
     bound("ring", 1, 0, 4, 0, 0);
+
+    // lines written as they free, with and without reads from any line and progressive release
+    for (int rule = 0; rule < 4; rule++) begin
+      options(rule[0], rule[1], 0, BUFFER_LINES, 1);
+      bound("ring", 1, 0, 4, 0, 0);
+      bound("ring", 1, 0, 8, 0, 0);
+    end
   endfunction
 
   initial begin
@@ -717,6 +782,7 @@ module mix_bound;
     any_line = $test$plusargs("any_line");
     progressive = $test$plusargs("progressive");
     early_geometry = $test$plusargs("early_geometry");
+    line_write = $test$plusargs("line_write");
     traced = $test$plusargs("traced");
     measured_count = 0;
     if ($value$plusargs("measured=%s", name)) begin
@@ -732,7 +798,7 @@ module mix_bound;
 
     // one candidate when named, else the whole table at both sets of delays
     if ($value$plusargs("candidate=%s", name)) begin
-      bit plain = !any_line && !progressive && !early_geometry && ring_lines == BUFFER_LINES;
+      bit plain = !any_line && !progressive && !early_geometry && !line_write && ring_lines == BUFFER_LINES;
       case (name)
         "design": bound("design", 0, 0, 2, 0, plain);
         "ring": bound("ring", 1, 0, resident, 0, plain);
