@@ -9,7 +9,8 @@ candidates, so that a candidate which cannot reach 32 is known before it is
 built. The bound is below 32 for every candidate on every seed. Reads from
 any written line (C1) and lines released as they are read (C2), added to the
 ring of lines, raise it to 32.00 on seeds 1 and 2 and to 31.48 on seed 3,
-which still misses the target.
+which still misses the target. Lines written as they free (C4) raise the
+ring alone to 32.00 on every slice of every seed, at the traced delays too.
 
 Model
 -----
@@ -76,6 +77,13 @@ The candidates differ in the buffer and in where credits are taken:
    * - C3, geometry read ahead
      - A block's geometry waits only for a free entry of the slice's tile
        FIFO of four, not for the walker's descriptors (``+early_geometry``).
+   * - C4, lines written as they free
+     - The writer admits a block once its geometry is in and fewer than
+       ``R`` blocks are resident, without room for the whole block. It
+       takes the block's lines in ring order, and the first beat of each
+       line waits until the line 64 before it in the ring is released, so
+       the activation port pauses within a block (``+line_write``, with the
+       ring only).
    * - Larger ring (what-if)
      - The ring of A with 80, 96 or 128 lines (``+ring_lines=N``), which the
        eight 64-word macros cannot hold.
@@ -171,8 +179,12 @@ rates, 29.06 and 28.43 on seeds 1 and 2, and 28.93 on seed 3. The figures
 below come from ``make mix-bound`` at commit cb68c45 on these records. The draws of the mix
 follow the design's cycles, so attempt 3's copy, built from commit 1837a6f in
 the same way, drew the same mix on seed 1 and other mixes on seeds 2 and 3.
-The records in ``tests/cases`` were not yet there and were not compared with
-these.
+The testbench's own mix recorder (``+mix_record``, with the records of seeds
+1 to 3 kept in ``tests/cases`` by commit fd1671a, which is not yet on this
+branch) writes the same 96 box lines on each seed as the probe, compared line
+by line. Only the first comment line differs. The C4 rows were run on the
+recorder's records, and every row run before them gave the probe's figures
+again.
 
 The mix starts with each peer's count at what the random run's last core
 reset granted: 40 on seeds 1 and 3 and 33 on seed 2 for the design, and 40
@@ -368,8 +380,10 @@ Bounds with C1 to C3
 
 Each bound below comes from ``make mix-bound`` at commit 98bf814 on the
 probe's records, at the model's least delays and at the traced ones
-(``+traced``). A candidate reaches 32 with margin only where the lowest slice
-of every seed is at 32.00 at the traced delays too. None does.
+(``+traced``), except the C4 rows (section Lines written as they free). A
+candidate reaches 32 with margin only where the lowest slice of every seed
+is at 32.00 at the traced delays too. Of the rows without C4 none does, and
+every row with C4 does.
 
 .. list-table::
    :header-rows: 1
@@ -501,12 +515,41 @@ of every seed is at 32.00 at the traced delays too. None does.
      - 32.00
      - 32.00
      - 32.00
+   * - A+C4, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - A+C1+C4, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - A+C2+C4, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - A+C1+C2+C4, R = 4 or 8
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
 
 C3 combined with C1 or C2 gives the same figures as without it, on every
 row. ``R = 8`` gives the figures of ``R = 4`` on every row with the ring. The
 traced delays take 0.03 to 0.30 off a bound below 32.
 
-The best combination within the macros is A+C1+C2, with or without B or C3,
+Without C4 the best combination within the macros is A+C1+C2, with or
+without B or C3,
 at 31.48 on seed 3 (31.35 at the traced delays). Its lowest slice there is
 slice 3, and every other slice of every seed is at 32.00 at both delays. The
 ring of A needs 96 lines for 32.00 on every seed at both delays, and 80 lines
@@ -554,6 +597,74 @@ for room in the 64 lines, so the bound does not move. The walker was held for
 credits on 346 cycles of its earliest pass, yet no idle edge counts as credit. The
 window is gone with C1, and no slice waits for it.
 
+Lines written as they free (C4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The C4 rows come from ``make mix-bound`` at commit e97e32f, with
+``MIX_RECORDS`` set to the records of the testbench's own mix recorder
+(section Records and credits). Every other row
+of the table was the same in that run as at commit 98bf814. With C4, A reaches
+32.00 on every slice of every seed at both delays, alone and with C1, C2 or
+both, and ``R = 8`` gives the figures of ``R = 4``. A+C4 therefore reaches 32
+with margin within the 64 lines of the macros.
+
+The figures are the highest over the span's later starts, and the pass that
+sets each bound has no idle output edge inside the span on any slice, seed or
+delay (``+causes``, R = 4, for A+C4 and A+C1+C2+C4). The earliest span alone
+gives less, and the sweep needed a later start than the bench's 3 to 8 edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Candidate, traced delays
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Latest start used
+   * - A+C4, R = 4
+     - 30.70
+     - 30.39
+     - 30.52
+     - 66 edges (seed 1, slice 0)
+   * - A+C1+C2+C4, R = 4
+     - 31.40
+     - 31.43
+     - 30.67
+     - 42 edges (seed 3, slice 3)
+
+The figure in each seed's column is the lowest slice on the earliest span.
+At the least delays A+C4 gives 31.34, 30.61 and 30.74 there, and A+C1+C2+C4
+31.40, 31.66 and 30.83. The idle edges of these earliest passes were not
+given reasons.
+
+C4 keeps the macros as they are, since a line is still written as two beats
+at one address of the eight banks. In the ring of A the writer grants a
+block when the room holds its line count, and subtracts that count at the
+grant. With C4 the grant waits only for a free entry of the resident-block
+table, the room is counted down by one at each line's first beat, and the
+writer takes a line's first beat only while the room is not zero. The
+base and head registers of the ring keep their meaning, because the lines
+are still taken in ring order. The slice gains no register over A. The
+register of the room after the oldest block's release is no longer needed
+at the grant and can go (7 flops), and a registered flag that the room is
+not zero replaces the comparison of the block's beats with the room. With
+C2 the room rises by each line released instead of by the block's lines.
+
+At the activation port only the admission changes. The port opens for a
+block's first beat once the block holds a grant, as before, and that grant
+no longer waits for room, so it comes earlier. Within the block the writer
+stops taking beats at a line without room. The input stage's two-entry
+buffer then fills and ``act_in_tready`` falls, as the valid and ready
+handshake of Interface of the activation resharder allows, and the two
+beats that it holds are written at once when the line frees. The testbench
+marks a block as paused only when its own stream stops, not when the slice
+holds ready low. A block paused by the slice inside its last three lines can
+therefore send its first flit before its last beat and be timed against an
+edge that is not yet set, so C4 needs the testbench to mark such blocks as
+paused as well. Under C1 the latency must be counted as the next section
+gives.
+
 C1 and the latency figure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -597,8 +708,10 @@ default) with the credits and the bench's rates of each seed, and writes
 ``build/mix_bound/seedN.txt``. The simulator's command line is in
 ``tools/``. A single candidate is run with ``+candidate=design``, ``ring``,
 ``head`` or ``ring_head``, with ``+resident=R``, ``+one_grant``,
-``+any_line``, ``+progressive``, ``+early_geometry``, ``+ring_lines=N`` and
-``+traced``. With
+``+any_line``, ``+progressive``, ``+early_geometry``, ``+line_write``,
+``+ring_lines=N`` and ``+traced``. ``+line_write`` with a candidate that has
+no ring stops the run, as it did for ``+candidate=design`` ("design
+line_write: lines written as they free need the ring"). With
 ``+measured=`` one rate or one for each slice, a design figure under the
 bench stops the run with an error: given 30.50 for slice 0 of seed 1, the
 target failed with "design: slice 0's bound 29.78 is under the measured
@@ -606,14 +719,13 @@ target failed with "design: slice 0's bound 29.78 is under the measured
 of seed 1, above only its traced bound, failed with "design traced: slice
 0's bound 29.48 is under the measured 29.60". The design's traced bound is
 0.09 to 1.00 above the bench on every slice. A record that is missing or holds a line that is not a box fails the
-run as well. The three seeds take about three minutes, one thread each.
+run as well. The three seeds take about three and a half minutes, one thread each.
 
 Not checked
 -----------
 
-* No record of the mix is in ``tests/cases`` yet, and none was found beside
-  the mix's idle-cycle probe, so the records were not compared. Every
-  figure above comes from the probe's records.
+* The records are not in ``tests/cases`` on this branch, so ``make
+  mix-bound`` needs ``MIX_RECORDS`` until the recorder's commit is merged.
 * Each slice's bench rate comes from the probe, not from a ``MEASURE`` line,
   which gives only the lowest slice.
 * The delays of B and the credit return were counted in the RTL and not
@@ -625,8 +737,11 @@ Not checked
 * The traced delays were put together from the least of each one over the
   trace. How the two extra edges after a written line split between the
   read and the flit was not traced.
-* The writer of C2 still takes a whole block's room at its grant. A writer
-  that takes each line as it is released, pausing the activation port
-  within a block, was not modelled, and it is the next rule that the room
-  waits of seed 3 point at.
-* C1, C2 and C3 were not written in the RTL and not measured in the bench.
+* C4's 32.00 needs a span that starts up to 66 edges later than the
+  model's earliest, against the bench's 3 to 8. It is an upper bound, and
+  the earliest span gives 30.39 to 31.43 on the lowest slice at the traced
+  delays.
+* The model lets a line's first beat be written at the edge its slot frees,
+  and leaves out the edge that a registered room flag may add at each pause.
+* C1, C2, C3 and C4 were not written in the RTL and not measured in the
+  bench.
