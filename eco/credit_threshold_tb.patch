@@ -1,5 +1,5 @@
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index a68bbd6..78653d8 100644
+index c336e47..93b7cf8 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -21,6 +21,7 @@ module resharder_tb;
@@ -10,7 +10,7 @@ index a68bbd6..78653d8 100644
    localparam int ADDRESS_FLITS = 16'h0002;
  
    localparam int COMMAND_LEAD = 13;
-@@ -198,6 +199,7 @@ module resharder_tb;
+@@ -199,6 +200,7 @@ module resharder_tb;
    int latency_max;
    int latency_count;
    bit latency_on;
@@ -18,7 +18,7 @@ index a68bbd6..78653d8 100644
    longint sub_block_start[4];
    bit sub_block_stalled[4];
    int unsigned paced_sub_blocks;
-@@ -455,6 +457,8 @@ module resharder_tb;
+@@ -456,6 +458,8 @@ module resharder_tb;
        granted[flit.peer] -= flit_credits[s];
        if (granted[flit.peer] < 0)
          fail($sformatf("slice %0d: flit to peer %0d beyond the credits granted", s, flit.peer));
@@ -27,7 +27,7 @@ index a68bbd6..78653d8 100644
      end
      // time only blocks that streamed without a pause, because a pause in the last lines can send the first flit before the last beat
      if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
-@@ -903,6 +907,8 @@ module resharder_tb;
+@@ -904,6 +908,8 @@ module resharder_tb;
        return 32'h001f_1f1f;
      if (address >= ADDRESS_CUT && address < ADDRESS_CUT + 48)
        return 32'h0000_ffff;
@@ -36,7 +36,7 @@ index a68bbd6..78653d8 100644
      return 0;
    endfunction
  
-@@ -913,6 +919,8 @@ module resharder_tb;
+@@ -914,6 +920,8 @@ module resharder_tb;
      end
      if (node == 0 && address == ADDRESS_STATUS)
        model.status &= ~value[4:0];
@@ -45,7 +45,7 @@ index a68bbd6..78653d8 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -999,6 +1007,9 @@ module resharder_tb;
+@@ -1000,6 +1008,9 @@ module resharder_tb;
        shadow[address] = 0;
        shadow_known[address] = 1;
      end
@@ -55,7 +55,7 @@ index a68bbd6..78653d8 100644
      registers_settled = 0;
      window_start.push_back(ring_cycle);
      window_end.push_back(64'h7fff_ffff_ffff);
-@@ -1368,6 +1379,7 @@ module resharder_tb;
+@@ -1369,6 +1380,7 @@ module resharder_tb;
    endfunction
  
    `include "resharder_tb_tests.svh"
@@ -63,7 +63,7 @@ index a68bbd6..78653d8 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1413,6 +1425,7 @@ module resharder_tb;
+@@ -1414,6 +1426,7 @@ module resharder_tb;
      latency_on = 0;
      latency_max = 0;
      latency_count = 0;
@@ -71,16 +71,16 @@ index a68bbd6..78653d8 100644
      paced_sub_blocks = 0;
      run_latency_max = 0;
      run_latency_measured = 0;
-@@ -1471,7 +1484,7 @@ module resharder_tb;
+@@ -1472,7 +1485,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
 -                          "mix_replay"}))
 +                          "mix_replay", "credit_reserve"}))
        fail($sformatf("no test named %s", test_name));
-     test_go = 1;
-   end
-@@ -1565,5 +1578,13 @@ module resharder_tb;
+     // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+     if (!$value$plusargs("then=%s", then_name))
+@@ -1573,5 +1586,13 @@ module resharder_tb;
      end
    end
  

@@ -110,7 +110,7 @@ index 8bcf409..84193e5 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index 78653d8..33b6b94 100644
+index 93b7cf8..7ff35c9 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -22,6 +22,7 @@ module resharder_tb;
@@ -121,7 +121,7 @@ index 78653d8..33b6b94 100644
    localparam int ADDRESS_FLITS = 16'h0002;
  
    localparam int COMMAND_LEAD = 13;
-@@ -200,6 +201,16 @@ module resharder_tb;
+@@ -201,6 +202,16 @@ module resharder_tb;
    int latency_count;
    bit latency_on;
    bit credit_reserve;
@@ -138,7 +138,7 @@ index 78653d8..33b6b94 100644
    longint sub_block_start[4];
    bit sub_block_stalled[4];
    int unsigned paced_sub_blocks;
-@@ -441,6 +452,10 @@ module resharder_tb;
+@@ -442,6 +453,10 @@ module resharder_tb;
      flits_taken[s]++;
      if (flit_peer[s] !== nic_first_peer[s])
        fail($sformatf("slice %0d: peer %0d on the second beat, %0d on the first", s, flit_peer[s], nic_first_peer[s]));
@@ -149,7 +149,7 @@ index 78653d8..33b6b94 100644
      if (model.expected[s].size() == 0) begin
        fail($sformatf("slice %0d: flit to peer %0d that no command asked for", s, flit_peer[s]));
        return;
-@@ -921,6 +936,8 @@ module resharder_tb;
+@@ -922,6 +937,8 @@ module resharder_tb;
        model.status &= ~value[4:0];
      if (node == 0 && address == ADDRESS_CONTROL)
        credit_reserve = value[0];
@@ -158,7 +158,7 @@ index 78653d8..33b6b94 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -964,9 +981,13 @@ module resharder_tb;
+@@ -965,9 +982,13 @@ module resharder_tb;
        return registers_settled && model.length_error_known[node-1];
      end
      if (address == ADDRESS_FLITS) begin
@@ -173,7 +173,7 @@ index 78653d8..33b6b94 100644
      return 1;
    endfunction
  
-@@ -985,6 +1006,7 @@ module resharder_tb;
+@@ -986,6 +1007,7 @@ module resharder_tb;
        block_index[s] = 0;
        block_refresh[s] = 1;
        nic_have_first[s] = 0;
@@ -181,7 +181,7 @@ index 78653d8..33b6b94 100644
      end
      model.core_reset();
      foreach (keep[i]) begin
-@@ -1380,6 +1402,7 @@ module resharder_tb;
+@@ -1381,6 +1403,7 @@ module resharder_tb;
  
    `include "resharder_tb_tests.svh"
    `include "resharder_tb_credit.svh"
@@ -189,7 +189,7 @@ index 78653d8..33b6b94 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1442,6 +1465,7 @@ module resharder_tb;
+@@ -1443,6 +1466,7 @@ module resharder_tb;
      command_waits = 0;
      commands_before_wait = 0;
      for (int s = 0; s < 4; s++) begin
@@ -197,16 +197,16 @@ index 78653d8..33b6b94 100644
        act_tvalid[s] = 0;
        act_tdata[s] = 0;
        act_tlast[s] = 0;
-@@ -1484,7 +1508,7 @@ module resharder_tb;
+@@ -1485,7 +1509,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
 -                          "mix_replay", "credit_reserve"}))
 +                          "mix_replay", "credit_reserve", "flit_merge"}))
        fail($sformatf("no test named %s", test_name));
-     test_go = 1;
-   end
-@@ -1586,5 +1610,13 @@ module resharder_tb;
+     // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+     if (!$value$plusargs("then=%s", then_name))
+@@ -1594,5 +1618,13 @@ module resharder_tb;
      end
    end
  

@@ -131,6 +131,7 @@ module resharder_tb;
 
   // run settings
   string test_name;
+  string then_name;
   bit test_go;
   longint unsigned seed;
   real period_ns;
@@ -1473,6 +1474,11 @@ module resharder_tb;
     if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
                           "mix_replay"}))
       fail($sformatf("no test named %s", test_name));
+    // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (!(then_name inside {"", "ring"}) || (then_name != "" && test_name != "reset"))
+      fail($sformatf("test %s cannot be followed by %s", test_name, then_name));
     test_go = 1;
   end
 
@@ -1505,6 +1511,8 @@ module resharder_tb;
     wait (test_go);
     if (test_name == "reset") begin
       test_reset();
+      if (then_name == "ring")
+        test_ring();
       finish_test();
     end
   end
