@@ -131,6 +131,7 @@ module resharder_tb;
 
   // run settings
   string test_name;
+  string then_name;
   bit test_go;
   longint unsigned seed;
   real period_ns;
@@ -1358,6 +1359,10 @@ module resharder_tb;
     end
   endfunction
 
+`ifdef MIX_PROBE
+  `include "resharder_tb_probe.svh"
+`endif
+
   function automatic void latency_reset();
     latency_max = 0;
     latency_count = 0;
@@ -1466,8 +1471,14 @@ module resharder_tb;
       ;
     random = new(seed);
     model = new(NUM_PEERS);
-    if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random"}))
+    if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
+                          "mix_replay"}))
       fail($sformatf("no test named %s", test_name));
+    // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
+    if (!(then_name inside {"", "ring"}) || (then_name != "" && test_name != "reset"))
+      fail($sformatf("test %s cannot be followed by %s", test_name, then_name));
     test_go = 1;
   end
 
@@ -1500,6 +1511,8 @@ module resharder_tb;
     wait (test_go);
     if (test_name == "reset") begin
       test_reset();
+      if (then_name == "ring")
+        test_ring();
       finish_test();
     end
   end
@@ -1548,6 +1561,14 @@ module resharder_tb;
     wait (test_go);
     if (test_name == "random") begin
       test_random();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "mix_replay") begin
+      test_mix_replay();
       finish_test();
     end
   end
