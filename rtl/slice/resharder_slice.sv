@@ -1,4 +1,6 @@
-module resharder_slice (
+module resharder_slice #(
+  parameter int RESIDENT_BLOCKS = 4
+) (
   input  logic         core_clk,
   input  logic         ring_clk,
   input  logic         core_rst_n,
@@ -70,13 +72,13 @@ module resharder_slice (
   logic [7:0][5:0]  bank_read_address;
   logic [7:0][63:0] bank_read_data;
 
-  logic            length_error;
-  logic [1:0]      tile_parity;
-  logic [1:0]      tile_complete;
-  logic            write_tile;
-  logic [5:0]      write_lines;
-  logic            release_valid;
-  logic            release_tile;
+  logic                                 length_error;
+  logic [RESIDENT_BLOCKS-1:0]           entry_pass;
+  logic [RESIDENT_BLOCKS-1:0]           entry_complete;
+  logic [RESIDENT_BLOCKS-1:0][5:0]      entry_base;
+  logic [$clog2(RESIDENT_BLOCKS)-1:0]   write_entry;
+  logic [5:0]                           write_lines;
+  logic                                 release_valid;
 
   logic       descriptor_valid;
   logic       descriptor_take;
@@ -234,7 +236,9 @@ module resharder_slice (
     .beat_last(beat_last)
   );
 
-  slice_writer u_writer (
+  slice_writer #(
+    .RESIDENT_BLOCKS(RESIDENT_BLOCKS)
+  ) u_writer (
     .clk(core_clk),
     .reset_n(logic_reset_n),
     .port_accept(port_accept),
@@ -253,12 +257,12 @@ module resharder_slice (
     .bank_write_address(bank_write_address),
     .bank_chunk_select(bank_chunk_select),
     .length_error(length_error),
-    .tile_parity(tile_parity),
-    .tile_complete(tile_complete),
-    .write_tile(write_tile),
+    .entry_pass(entry_pass),
+    .entry_complete(entry_complete),
+    .entry_base(entry_base),
+    .write_entry(write_entry),
     .write_lines(write_lines),
-    .release_valid(release_valid),
-    .release_tile(release_tile)
+    .release_valid(release_valid)
   );
 
   slice_write_rotator u_write_rotator (
@@ -309,7 +313,9 @@ module resharder_slice (
     .descriptor_aligned(descriptor_aligned)
   );
 
-  slice_sequencer u_sequencer (
+  slice_sequencer #(
+    .RESIDENT_BLOCKS(RESIDENT_BLOCKS)
+  ) u_sequencer (
     .clk(core_clk),
     .reset_n(logic_reset_n),
     .descriptor_valid(descriptor_valid),
@@ -328,12 +334,12 @@ module resharder_slice (
     .descriptor_plane_rows(descriptor_plane_rows),
     .descriptor_turn(descriptor_turn),
     .descriptor_aligned(descriptor_aligned),
-    .tile_parity(tile_parity),
-    .tile_complete(tile_complete),
-    .write_tile(write_tile),
+    .entry_pass(entry_pass),
+    .entry_complete(entry_complete),
+    .entry_base(entry_base),
+    .write_entry(write_entry),
     .write_lines(write_lines),
     .release_valid(release_valid),
-    .release_tile(release_tile),
     .row_free(row_free),
     .bank_read_enable(bank_read_enable),
     .bank_read_address(bank_read_address),

@@ -1,4 +1,6 @@
-module slice_sequencer (
+module slice_sequencer #(
+  parameter int RESIDENT_BLOCKS = 4
+) (
   input  logic            clk,
   input  logic            reset_n,
   input  logic            descriptor_valid,
@@ -17,12 +19,12 @@ module slice_sequencer (
   input  logic [2:0]      descriptor_plane_rows,
   input  logic [1:0]      descriptor_turn,
   input  logic            descriptor_aligned,
-  input  logic [1:0]      tile_parity,
-  input  logic [1:0]      tile_complete,
-  input  logic            write_tile,
+  input  logic [RESIDENT_BLOCKS-1:0] entry_pass,
+  input  logic [RESIDENT_BLOCKS-1:0] entry_complete,
+  input  logic [RESIDENT_BLOCKS-1:0][5:0] entry_base,
+  input  logic [$clog2(RESIDENT_BLOCKS)-1:0] write_entry,
   input  logic [5:0]      write_lines,
   output logic            release_valid,
-  output logic            release_tile,
   input  logic            row_free,
   output logic [7:0]      bank_read_enable,
   output logic [7:0][5:0] bank_read_address,
@@ -39,6 +41,7 @@ module slice_sequencer (
 );
 
   localparam int ROWS = 8;
+  localparam int ENTRY_BITS = $clog2(RESIDENT_BLOCKS);
 
   localparam logic [1:0] SEGMENT_X = 2'd0;
   localparam logic [1:0] SEGMENT_Y = 2'd1;
@@ -184,8 +187,7 @@ module slice_sequencer (
   logic [7:0] outer_chunk_q;
   logic [2:0] outer_row_q;
   logic [7:0] segment_chunk_q;
-  logic       walk_tile_q;
-  logic [1:0] walk_parity_q;
+  logic [ENTRY_BITS:0] walk_block_q;
 
   logic       narrow;
   logic [3:0] items;
@@ -219,8 +221,7 @@ module slice_sequencer (
   logic                 plan_end_q;
   logic                 plan_release_q;
   logic                 plan_forward_q;
-  logic                 plan_tile_q;
-  logic                 plan_parity_q;
+  logic [ENTRY_BITS:0]  plan_block_q;
   logic [6:0]           plan_peer_q;
   logic                 plan_free;
   logic [7:0]           plan_mask;
@@ -241,8 +242,7 @@ module slice_sequencer (
   logic                 group_end_q;
   logic                 group_release_q;
   logic                 group_forward_q;
-  logic                 group_tile_q;
-  logic                 group_parity_q;
+  logic [ENTRY_BITS:0]  group_block_q;
   logic [6:0]           group_peer_q;
   logic [7:0]           covered_q;
   logic [7:0]           member_q;
@@ -263,7 +263,7 @@ module slice_sequencer (
   logic [2:0]           offset;
   logic [1:0]           need;
   logic [5:0]           position_after;
-  logic [7:0][4:0]      lane_address;
+  logic [7:0][4:0]      lane_line;
   logic [7:0][2:0]      lane_bank;
   logic [7:0]           lane_used;
 
@@ -271,10 +271,10 @@ module slice_sequencer (
   logic                 op_valid_q;
   logic                 op_release_q;
   logic                 op_forward_q;
-  logic                 op_tile_q;
-  logic                 op_parity_q;
+  logic [ENTRY_BITS:0]  op_block_q;
+  logic                 op_resident_q;
   logic [4:0]           op_end_line_q;
-  logic [7:0][4:0]      op_lane_address_q;
+  logic [7:0][4:0]      op_lane_line_q;
   logic [7:0][2:0]      op_lane_bank_q;
   logic [7:0]           op_lane_used_q;
   logic                 op_flush_q;
@@ -292,13 +292,12 @@ module slice_sequencer (
   logic            lane_valid_q;
   logic            lane_release_q;
   logic            lane_forward_q;
-  logic            lane_tile_q;
-  logic            lane_parity_q;
+  logic [ENTRY_BITS-1:0] lane_entry_q;
   logic [4:0]      lane_end_line_q;
   logic [1:0]      lane_need_q;
   logic [7:0]      lane_enable_q;
   logic [7:0][2:0] lane_bank_q;
-  logic [7:0][4:0] lane_address_q;
+  logic [7:0][5:0] lane_address_q;
   logic            lane_flush_q;
   logic [5:0]      lane_position_q;
   logic            lane_end_q;
@@ -308,6 +307,8 @@ module slice_sequencer (
   logic [1:0]      lane_unit_q;
   logic [3:0]      lane_items_q;
   logic            lane_load;
+  logic [ENTRY_BITS-1:0] group_entry;
+  logic [ENTRY_BITS-1:0] op_entry;
 
   logic            issue;
   logic            op_lines_ready;
@@ -342,12 +343,10 @@ module slice_sequencer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_valid_q <= 1'b0;
-      walk_tile_q <= 1'b0;
-      walk_parity_q <= 2'b00;
+      walk_block_q <= '0;
     end else begin
       if (finish && walk_last_q) begin
-        walk_tile_q <= ~walk_tile_q;
-        walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
+        walk_block_q <= walk_block_q + 1'b1;
       end
       if (descriptor_take) begin
         walk_valid_q <= descriptor_valid;
@@ -568,8 +567,7 @@ module slice_sequencer (
       plan_end_q <= make_read & final_item;
       plan_release_q <= make_release | (walk_last_q & final_item);
       plan_forward_q <= make_read;
-      plan_tile_q <= walk_tile_q;
-      plan_parity_q <= walk_parity_q[walk_tile_q];
+      plan_block_q <= walk_block_q;
       plan_peer_q <= walk_peer_q;
     end
   end
@@ -661,8 +659,7 @@ module slice_sequencer (
       group_end_q <= plan_end_q;
       group_release_q <= plan_release_q;
       group_forward_q <= plan_forward_q;
-      group_tile_q <= plan_tile_q;
-      group_parity_q <= plan_parity_q;
+      group_block_q <= plan_block_q;
       group_peer_q <= plan_peer_q;
     end
   end
@@ -732,7 +729,7 @@ module slice_sequencer (
         2: part_offset = group_across_q ? 8'd2 : {group_length_q[6:0], 1'b0};
         default: part_offset = 8'd0;
       endcase
-      lane_address[lane] = 5'((chunk + part_offset) >> 3);
+      lane_line[lane] = 5'((chunk + part_offset) >> 3);
       lane_used[lane] = source != 8'd0;
     end
   end
@@ -752,10 +749,9 @@ module slice_sequencer (
     if (step) begin
       op_release_q <= group_release_q & group_done;
       op_forward_q <= group_forward_q;
-      op_tile_q <= group_tile_q;
-      op_parity_q <= group_parity_q;
+      op_block_q <= group_block_q;
       op_end_line_q <= group_end_line_q;
-      op_lane_address_q <= lane_address;
+      op_lane_line_q <= lane_line;
       op_lane_bank_q <= lane_bank;
       op_lane_used_q <= lane_used;
       op_flush_q <= flushing_q;
@@ -770,26 +766,42 @@ module slice_sequencer (
     end
   end
 
-  // address of each lane
-  assign lane_load = op_valid_q & (~lane_valid_q | issue);
+  // residency of the op register's block, from its entry's pass bit
+  // the bit is registered and loaded again while the read waits, so the lane register's load sees no select
+  assign group_entry = group_block_q[ENTRY_BITS-1:0];
+  assign op_entry = op_block_q[ENTRY_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      op_resident_q <= 1'b0;
+    end else if (op_free) begin
+      op_resident_q <= entry_pass[group_entry] != group_block_q[ENTRY_BITS];
+    end else begin
+      op_resident_q <= entry_pass[op_entry] != op_block_q[ENTRY_BITS];
+    end
+  end
+
+  // address of each lane, its line in the block plus the block's base
+  assign lane_load = op_valid_q & op_resident_q & (~lane_valid_q | issue);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_valid_q <= 1'b0;
     end else if (~lane_valid_q | issue) begin
-      lane_valid_q <= op_valid_q;
+      lane_valid_q <= op_valid_q & op_resident_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lane_load) begin
       lane_enable_q <= op_lane_used_q;
-      lane_address_q <= op_lane_address_q;
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_address_q[lane] <= {1'b0, op_lane_line_q[lane]} + entry_base[op_entry];
+      end
       lane_bank_q <= op_lane_bank_q;
       lane_release_q <= op_release_q;
       lane_forward_q <= op_forward_q;
-      lane_tile_q <= op_tile_q;
-      lane_parity_q <= op_parity_q;
+      lane_entry_q <= op_entry;
       lane_end_line_q <= op_end_line_q;
       lane_need_q <= op_need_q;
       lane_flush_q <= op_flush_q;
@@ -804,12 +816,11 @@ module slice_sequencer (
   end
 
   // lines written ahead of completion
-  // the check is registered, which is safe because the lines of the block bound to a tile only grow
+  // both reads are of resident blocks, so an entry that matches the writer's holds the block being written
+  // the check is registered, which is safe because the written lines of a resident block only grow
   // the releasing read always waits for the whole block, since a narrow read need not hold the block's last line
-  assign op_lines_ready = ~op_release_q & (op_tile_q == write_tile) & (tile_parity[op_tile_q] != op_parity_q) &
-                          ({1'b0, op_end_line_q} < write_lines);
-  assign lane_lines_ready = ~lane_release_q & (lane_tile_q == write_tile) & (tile_parity[lane_tile_q] != lane_parity_q) &
-                            ({1'b0, lane_end_line_q} < write_lines);
+  assign op_lines_ready = ~op_release_q & (op_entry == write_entry) & ({1'b0, op_end_line_q} < write_lines);
+  assign lane_lines_ready = ~lane_release_q & (lane_entry_q == write_entry) & ({1'b0, lane_end_line_q} < write_lines);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -820,9 +831,7 @@ module slice_sequencer (
   end
 
   // issue
-  // the parity tells this block from the one that used the tile before, whose release takes a cycle to land
-  assign issue = lane_valid_q & (tile_complete[lane_tile_q] | lines_ready_q) &
-                 (tile_parity[lane_tile_q] != lane_parity_q) & ({2'b00, lane_need_q} <= free_rows_q);
+  assign issue = lane_valid_q & (entry_complete[lane_entry_q] | lines_ready_q) & ({2'b00, lane_need_q} <= free_rows_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -832,14 +841,13 @@ module slice_sequencer (
     end
   end
 
-  // release one cycle after the last read, so the writer never meets a read of the same tile
+  // release one cycle after the last read, so the writer never writes a line at the edge that reads it
+  // blocks are released in order, so the writer's release count names the block
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       release_valid <= 1'b0;
-      release_tile <= 1'b0;
     end else begin
       release_valid <= issue & lane_release_q;
-      release_tile <= lane_tile_q;
     end
   end
 
@@ -863,14 +871,14 @@ module slice_sequencer (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      logic [4:0] address;
-      address = 5'd0;
+      logic [5:0] address;
+      address = 6'd0;
       for (int lane = 0; lane < 8; lane++) begin
         if (lane_enable_q[lane] && lane_bank_q[lane] == 3'(bank)) begin
           address = address | lane_address_q[lane];
         end
       end
-      bank_read_address[bank] <= {lane_tile_q, address};
+      bank_read_address[bank] <= address;
     end
     op_lane_bank <= lane_bank_q;
     op_flush <= lane_flush_q;
