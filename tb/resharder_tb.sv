@@ -355,6 +355,9 @@ module resharder_tb;
           block_index[s] = 0;
         end
       end
+      // the slice holds a beat back at a line that is not yet free, a pause within the block as well
+      else if (act_tvalid[s] && !act_tready[s] && block_index[s] > 0 && block_jobs[s].size() > 0)
+        block_jobs[s][0].paused = 1;
       if (block_refresh[s]) begin
         block_shown[s] = 0;
         block_refresh[s] = 0;

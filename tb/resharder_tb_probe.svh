@@ -14,10 +14,11 @@
     PROBE_WALKER_OTHER,
     PROBE_WALKER_TILE,
     PROBE_WALKER_IDLE,
-    PROBE_LINES_LATE,
+    PROBE_LINES_NOT_FREE,
+    PROBE_LINES_ENTRY,
     PROBE_LINES,
-    PROBE_TILE_WAIT,
-    PROBE_TILE_BIND,
+    PROBE_ENTRY_WAIT,
+    PROBE_GRANT_WAIT,
     PROBE_FLUSH,
     PROBE_NARROW,
     PROBE_FREE_ROWS,
@@ -33,7 +34,8 @@
   } probe_cause_t;
 
   string probe_name[PROBE_CAUSES] = '{
-    "press", "hold", "qspace", "own", "other", "tfifo", "nocmd", "lntile", "lines", "tile", "bind", "flush", "narrow", "rows",
+    "press", "hold", "qspace", "own", "other", "tfifo", "nocmd", "lnfree", "lnentry", "lines", "entry", "grant", "flush",
+    "narrow", "rows",
     "drop", "short", "full", "seqfill", "geom", "intake", "qread", "unexpl"
   };
 
@@ -45,10 +47,11 @@
     "slice and queue empty, the walker walks another slice's box",
     "slice and queue empty, the next command waits for room in its slice's tile FIFO",
     "slice and queue empty, the walker has no command",
-    "read waits for lines still being written, of a block whose geometry waited for a free tile",
-    "read waits for lines still being written, of a block whose geometry had no wait for a tile",
-    "read's tile not yet bound to its block, the writer's geometry waits for a free tile",
-    "read's tile not yet bound to its block, the writer not waiting for a tile",
+    "read waits for lines still being written, of a block whose lines were not free",
+    "read waits for lines still being written, of a block whose geometry waited for a free entry",
+    "read waits for lines still being written, of a block that waited for neither",
+    "read's block not yet granted, the writer's geometry waits for a free entry",
+    "read's block not yet granted, the writer not waiting for an entry",
     "flush operation issued",
     "read of a narrow group (units of 2 or 3 chunks) issued",
     "read waits for free flit rows (free_rows)",
@@ -71,9 +74,11 @@
   bit probe_idle_dry[4][$];
   longint probe_beat_edge[4][$];
 
-  // cycles that each granted block's geometry waited for a free tile, oldest first, which is the block being written
-  int probe_tile_waits[4];
+  // cycles that each granted block's geometry waited for a free entry, and that its beats waited for lines that were
+  // not free, oldest first, which is the block being written
+  int probe_entry_waits[4];
   int probe_granted_waits[4][$];
+  int probe_line_waits[4][$];
 
   // slice state
   logic [3:0]      probe_issue;
@@ -82,12 +87,13 @@
   logic [3:0]      probe_lane_forward;
   logic [3:0][1:0] probe_lane_unit;
   logic [3:0][7:0] probe_lane_enable;
-  logic [3:0]      probe_lane_bound;
+  logic [3:0]      probe_op_waits;
   logic [3:0]      probe_lane_lines;
   logic [3:0]      probe_sequencer_busy;
   logic [3:0]      probe_intake_busy;
   logic [3:0]      probe_intake_geometry_wait;
-  logic [3:0]      probe_writer_tile_wait;
+  logic [3:0]      probe_writer_entry_wait;
+  logic [3:0]      probe_writer_line_wait;
   logic [3:0]      probe_writer_grant;
   logic [3:0]      probe_writer_done;
   logic [3:0]      probe_writer_open;
@@ -100,9 +106,8 @@
     assign probe_lane_forward[n] = dut.u_slice``n``.u_sequencer.lane_forward_q; \
     assign probe_lane_unit[n] = dut.u_slice``n``.u_sequencer.lane_unit_q; \
     assign probe_lane_enable[n] = dut.u_slice``n``.u_sequencer.lane_enable_q; \
-    assign probe_lane_bound[n] = dut.u_slice``n``.u_sequencer.tile_parity[dut.u_slice``n``.u_sequencer.lane_tile_q] != \
-                                 dut.u_slice``n``.u_sequencer.lane_parity_q; \
-    assign probe_lane_lines[n] = dut.u_slice``n``.u_sequencer.tile_complete[dut.u_slice``n``.u_sequencer.lane_tile_q] | \
+    assign probe_op_waits[n] = dut.u_slice``n``.u_sequencer.op_valid_q & ~dut.u_slice``n``.u_sequencer.op_resident_q; \
+    assign probe_lane_lines[n] = dut.u_slice``n``.u_sequencer.entry_complete[dut.u_slice``n``.u_sequencer.lane_entry_q] | \
                                  dut.u_slice``n``.u_sequencer.lines_ready_q; \
     assign probe_sequencer_busy[n] = dut.u_slice``n``.u_sequencer.op_valid_q | dut.u_slice``n``.u_sequencer.group_valid_q | \
                                      dut.u_slice``n``.u_sequencer.plan_valid_q | dut.u_slice``n``.u_sequencer.walk_valid_q; \
@@ -113,8 +118,10 @@
     assign probe_intake_geometry_wait[n] = dut.u_slice``n``.u_descriptor_intake.port_valid & \
                                            ~dut.u_slice``n``.u_descriptor_intake.row_valid_q & \
                                            ~dut.u_slice``n``.u_descriptor_intake.geometry_valid; \
-    assign probe_writer_tile_wait[n] = dut.u_slice``n``.u_writer.geometry_valid & ~dut.u_slice``n``.u_writer.geometry_drop & \
-                                       (dut.u_slice``n``.u_writer.grants_q != 2'd2) & ~dut.u_slice``n``.u_writer.tile_free; \
+    assign probe_writer_entry_wait[n] = dut.u_slice``n``.u_writer.geometry_valid & ~dut.u_slice``n``.u_writer.geometry_drop & \
+                                        (dut.u_slice``n``.u_writer.grants_q != 2'd2) & ~dut.u_slice``n``.u_writer.entry_free; \
+    assign probe_writer_line_wait[n] = dut.u_slice``n``.u_writer.beat_valid & dut.u_slice``n``.u_writer.head_valid & \
+                                       ~dut.u_slice``n``.u_writer.draining_q & ~dut.u_slice``n``.u_writer.line_open; \
     assign probe_writer_grant[n] = dut.u_slice``n``.u_writer.grant; \
     assign probe_writer_done[n] = dut.u_slice``n``.u_writer.head_done; \
     assign probe_writer_open[n] = dut.u_slice``n``.u_writer.grants_q != 2'd0; \
@@ -173,10 +180,13 @@
     int chunks = $countones(probe_lane_enable[s]);
     if (empty && !probe_queue_busy[s])
       return probe_top_cause(s);
-    if (probe_lane_valid[s] && !probe_issue[s] && probe_lane_bound[s] && !probe_lane_lines[s])
-      return probe_granted_waits[s].size() > 0 && probe_granted_waits[s][0] > 0 ? PROBE_LINES_LATE : PROBE_LINES;
-    if (probe_lane_valid[s] && !probe_issue[s] && !probe_lane_bound[s])
-      return probe_writer_tile_wait[s] ? PROBE_TILE_WAIT : PROBE_TILE_BIND;
+    if (probe_lane_valid[s] && !probe_issue[s] && !probe_lane_lines[s]) begin
+      if (probe_line_waits[s].size() > 0 && probe_line_waits[s][0] > 0)
+        return PROBE_LINES_NOT_FREE;
+      return probe_granted_waits[s].size() > 0 && probe_granted_waits[s][0] > 0 ? PROBE_LINES_ENTRY : PROBE_LINES;
+    end
+    if (!probe_lane_valid[s] && probe_op_waits[s])
+      return probe_writer_entry_wait[s] ? PROBE_ENTRY_WAIT : PROBE_GRANT_WAIT;
     if (probe_issue[s] && probe_lane_flush[s])
       return PROBE_FLUSH;
     if (probe_issue[s] && probe_lane_forward[s] && probe_lane_unit[s] > 2'd1)
@@ -234,14 +244,19 @@
           end
         end
         probe_state[s][cycle % PROBE_LAG] = probe_read_side(s);
-        if (probe_writer_tile_wait[s])
-          probe_tile_waits[s]++;
+        if (probe_writer_entry_wait[s])
+          probe_entry_waits[s]++;
+        if (probe_writer_line_wait[s] && probe_line_waits[s].size() > 0)
+          probe_line_waits[s][0]++;
         if (probe_writer_grant[s]) begin
-          probe_granted_waits[s].push_back(probe_tile_waits[s]);
-          probe_tile_waits[s] = 0;
+          probe_granted_waits[s].push_back(probe_entry_waits[s]);
+          probe_line_waits[s].push_back(0);
+          probe_entry_waits[s] = 0;
         end
-        if (probe_writer_done[s] && probe_granted_waits[s].size() > 0)
+        if (probe_writer_done[s] && probe_granted_waits[s].size() > 0) begin
           void'(probe_granted_waits[s].pop_front());
+          void'(probe_line_waits[s].pop_front());
+        end
       end
     end
   end
@@ -252,8 +267,9 @@
     for (int s = 0; s < 4; s++) begin
       if (probe_writer_open[s])
         fail($sformatf("probe: slice %0d's writer holds a grant as the mix starts", s));
-      probe_tile_waits[s] = 0;
+      probe_entry_waits[s] = 0;
       probe_granted_waits[s].delete();
+      probe_line_waits[s].delete();
       probe_idle_edge[s].delete();
       probe_idle_cause[s].delete();
       probe_idle_dry[s].delete();
