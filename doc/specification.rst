@@ -248,7 +248,7 @@ hold no more blocks than the two tiles of release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 10 10 34
+   :widths: 22 20 9 9 40
 
    * - Register
      - Module
@@ -257,23 +257,23 @@ hold no more blocks than the two tiles of release 1.1.
      - Content
    * - Table
      - Writer
-     - 64
-     - 64
-     - 8 entries of 8 bits
+     - 56
+     - 56
+     - 4 entries of 14 bits: base (6), line count (6), pass and complete
    * - Grant count
      - Writer
-     - 4
-     - 4
+     - 3
+     - 3
      - Number of the next block to be granted
    * - Release count
      - Writer
-     - 4
-     - 4
+     - 3
+     - 3
      - Number of the oldest resident block
    * - Write entry
      - Writer
-     - 3
-     - 3
+     - 2
+     - 2
      - Entry of the block being written
    * - Head
      - Writer
@@ -282,14 +282,21 @@ hold no more blocks than the two tiles of release 1.1.
      - Next line to be granted
    * - Room
      - Writer
-     - 14
-     - 14
-     - Free lines, and free lines after the oldest block's release
+     - 9
+     - 9
+     - Signed free lines ahead of the write line (8), and the registered
+       flag that they are above zero
    * - Write line
      - Writer
      - 6
      - 6
      - Bank write address
+   * - Grant geometry
+     - Writer
+     - 48
+     - 0
+     - Drop bit, beats, rotation and plane geometry of each of the two
+       grants, which release 1.1 held for each tile
    * - Tile state
      - Writer
      - 0
@@ -298,14 +305,16 @@ hold no more blocks than the two tiles of release 1.1.
        tile
    * - Block count
      - Sequencer, walk
-     - 4
-     - 1
-     - Number of the walk's block, for its tile and two pass bits
+     - 3
+     - 0
+     - Number of the walk's block modulo 8, in place of a tile and two pass
+       bits
    * - Block of each operation
      - Sequencer, plan, group, op and lane
-     - 16
-     - 8
-     - 4 bits a stage, for a tile and a pass bit
+     - 11
+     - 3
+     - 3 bits in the plan, group and op registers and the entry alone (2) in
+       the lane register, in place of a tile and a pass bit in each
    * - Residency
      - Sequencer, op
      - 1
@@ -324,25 +333,22 @@ hold no more blocks than the two tiles of release 1.1.
    * - Slice
      -
      -
-     - 109
+     - 87
      -
 
-The 109 flops come to 40 um2 as scan flops. The logic that comes with them is
-about twice the slice's average for each flop. At the library's cell areas the
-eight 6-bit adders of the lane register take about 10 um2, the three 6-bit
-``R``:1 selects of a base (for the lane register, the write line and the room)
-about 13, the table's write enables and decoders about 11, the room's
-arithmetic and compares about 10, the sixth address bit of each bank's port
-select about 5 and the pass and complete selects and the counters about 6.
-That is about 95 um2 at synthesis and, with the 18.7% that the clock tree,
-scan stitching and repairs added over synthesis in run 12, about 110 um2
-routed. It raises the slice's utilization from 45.0% in run 20 (7,196 um2 with
-taps) to about 45.7%, against the 46% that the floorplan check holds, and
-leaves about 45 of the 158 um2 that run 20's outline has below 46%. Scaling
-the flops by the routed slice's area per flop (0.71 um2) would give only
-77 um2. These figures are estimates from cell areas, and the ring's RTL must be
-synthesized and placed in the frozen outline before it replaces the tiles.
-With ``R = 4`` the ring adds 69 flops and about 80 um2 routed.
+Synthesis of the ring's RTL (commit 132cfea) gives the slice 10,196
+registers, 87 more than run 20's synthesized slice, as the table counts. It
+gives 35,595 cells besides the 8 macros and 7,739.3 um2 with them, against
+35,030 cells and 7,664.5 um2 in run 20, so the ring costs 565 cells and
+74.8 um2 at synthesis, of which 25.1 um2 are flops. The lane register's adders, the
+table's selects and the room's arithmetic are not on the latest paths of the
+synthesis estimate, which are those of run 20 (from the output buffer's slot
+pointer to ``flit_data``, then the plan register). With the 18.7% that the
+clock tree, scan stitching and repairs added over synthesis in run 12, the
+ring would take about 89 um2 routed and raise the slice's utilization from
+45.0% in run 20 (7,196 um2 with taps) to about 45.6%, against the 46% that
+the floorplan check holds. That is an estimate, because the ring has not
+been placed in the frozen outline.
 
 Read side
 ~~~~~~~~~
