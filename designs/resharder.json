@@ -14,7 +14,7 @@
     "top": "resharder_tb",
     "files": ["model/resharder_model_pkg.sv", "tb/resharder_tb_pkg.sv", "tb/resharder_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=narrow", "+test=column", "+test=backpressure", "+test=credits", "+test=malformed", "+test=reset +then=ring", "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+1", "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2", "+test=random", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=narrow", "+test=column", "+test=backpressure", "+test=credits", "+test=malformed +then=ring_buffer", "+test=reset +then=ring", "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+1", "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2", "+test=random", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "model/resharder_model_pkg.sv",

@@ -14,7 +14,7 @@
     "top": "resharder_tb",
     "files": ["build/eco/src/model/resharder_model_pkg.sv", "build/eco/src/tb/resharder_tb_pkg.sv", "build/eco/src/tb/resharder_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=narrow", "+test=column", "+test=backpressure", "+test=credits", "+test=malformed", "+test=reset +then=ring", "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+1", "+test=credit_reserve", "+test=random", "+test=random +seed=3", "+test=flit_merge"]
+    "plusargs": ["+test=workload", "+test=narrow", "+test=column", "+test=backpressure", "+test=credits", "+test=malformed +then=ring_buffer", "+test=reset +then=ring", "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+1", "+test=credit_reserve", "+test=random", "+test=random +seed=3", "+test=flit_merge"]
   },
   "spec": "doc/specification.rst",
   "model": "build/eco/src/model/resharder_model_pkg.sv",

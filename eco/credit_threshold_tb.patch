@@ -1,5 +1,5 @@
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index c336e47..93b7cf8 100644
+index 88809b8..b447cd1 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -21,6 +21,7 @@ module resharder_tb;
@@ -75,12 +75,12 @@ index c336e47..93b7cf8 100644
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
--                          "mix_replay"}))
-+                          "mix_replay", "credit_reserve"}))
+-                          "mix_replay", "ring_buffer"}))
++                          "mix_replay", "ring_buffer", "credit_reserve"}))
        fail($sformatf("no test named %s", test_name));
-     // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+     // a short test may follow another in one run, since the bench holds at most twelve runs
      if (!$value$plusargs("then=%s", then_name))
-@@ -1573,5 +1586,13 @@ module resharder_tb;
+@@ -1584,5 +1597,13 @@ module resharder_tb;
      end
    end
  

@@ -110,7 +110,7 @@ index 8bcf409..84193e5 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index 93b7cf8..7ff35c9 100644
+index b447cd1..e22eaab 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -22,6 +22,7 @@ module resharder_tb;
@@ -201,12 +201,12 @@ index 93b7cf8..7ff35c9 100644
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
--                          "mix_replay", "credit_reserve"}))
-+                          "mix_replay", "credit_reserve", "flit_merge"}))
+-                          "mix_replay", "ring_buffer", "credit_reserve"}))
++                          "mix_replay", "ring_buffer", "credit_reserve", "flit_merge"}))
        fail($sformatf("no test named %s", test_name));
-     // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+     // a short test may follow another in one run, since the bench holds at most twelve runs
      if (!$value$plusargs("then=%s", then_name))
-@@ -1594,5 +1618,13 @@ module resharder_tb;
+@@ -1605,5 +1629,13 @@ module resharder_tb;
      end
    end
  

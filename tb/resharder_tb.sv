@@ -1472,12 +1472,13 @@ module resharder_tb;
     random = new(seed);
     model = new(NUM_PEERS);
     if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
-                          "mix_replay"}))
+                          "mix_replay", "ring_buffer"}))
       fail($sformatf("no test named %s", test_name));
-    // the ring test may follow the reset test in one run, since the bench holds at most twelve runs
+    // a short test may follow another in one run, since the bench holds at most twelve runs
     if (!$value$plusargs("then=%s", then_name))
       then_name = "";
-    if (!(then_name inside {"", "ring"}) || (then_name != "" && test_name != "reset"))
+    if (!(then_name == "" || (test_name == "reset" && then_name == "ring") ||
+          (test_name == "malformed" && then_name == "ring_buffer")))
       fail($sformatf("test %s cannot be followed by %s", test_name, then_name));
     test_go = 1;
   end
@@ -1553,6 +1554,8 @@ module resharder_tb;
     wait (test_go);
     if (test_name == "malformed") begin
       test_malformed();
+      if (then_name == "ring_buffer")
+        test_ring_buffer();
       finish_test();
     end
   end
@@ -1569,6 +1572,14 @@ module resharder_tb;
     wait (test_go);
     if (test_name == "mix_replay") begin
       test_mix_replay();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "ring_buffer") begin
+      test_ring_buffer();
       finish_test();
     end
   end
