@@ -69,6 +69,57 @@
     note($sformatf("MEASURE %s isolated_latency_cycles %0d", name, latency_max));
   endtask
 
+  // blocks streamed back to back on one slice, with an idle output, an always-ready nic and the descriptors in the slice
+  // before the first beat: the input must take every beat in consecutive cycles, and the flit beats must load one a
+  // cycle from edge first after the first block's last beat
+  task automatic exact_pace(string name, resharder_command commands[$], int first);
+    int s = commands[0].slice;
+    int beats;
+    longint start;
+    longint loads[$];
+    string seen = "";
+    string expected = "";
+    string input_edges = "";
+    bit stalled = 0;
+    bit gap = 0;
+    tb_job jobs[$];
+    foreach (commands[k])
+      jobs.push_back(add_job(commands[k]));
+    jobs[0].hold = 32;
+    beats = 2 * model.expected[s].size();
+    start = cycle;
+    while (loads.size() < beats && cycle - start < 4000) begin
+      @(posedge core_clk);
+      if (flit_valid[s] === 1'b1 && flit_ready[s] !== 1'b1)
+        stalled = 1;
+      if (flit_valid[s] === 1'b1 && flit_ready[s] === 1'b1)
+        loads.push_back(cycle - 1);
+    end
+    quiesce();
+    foreach (jobs[k]) begin
+      input_edges = {input_edges, $sformatf(" %0d..%0d", jobs[k].first_edge - jobs[0].last_edge, jobs[k].last_edge - jobs[0].last_edge)};
+      if (jobs[k].last_edge - jobs[k].first_edge != jobs[k].block_beat.size() - 1 ||
+          (k > 0 && jobs[k].first_edge != jobs[k-1].last_edge + 1))
+        gap = 1;
+      // the edges count from the last input beat, so they mean nothing if a block paused or the nic held a beat
+      if (jobs[k].paused || jobs[k].last_edge < 0)
+        stalled = 1;
+    end
+    foreach (loads[k])
+      seen = {seen, $sformatf(" %0d", loads[k] - jobs[0].last_edge)};
+    for (int k = 0; k < beats; k++)
+      expected = {expected, $sformatf(" %0d", first + k)};
+    note($sformatf("MEASURE %s slice %0d input_edges%s beat_edges%s", name, s, input_edges, seen));
+    if (stalled)
+      fail($sformatf("%s on slice %0d: a block paused or the nic stalled, so the pace was not measured", name, s));
+    if (gap)
+      fail($sformatf("%s on slice %0d: the input took the blocks' beats at edges%s, not in consecutive cycles", name, s,
+                     input_edges));
+    if (loads.size() != beats || seen != expected)
+      fail($sformatf("%s on slice %0d: %0d flit beats loaded at edges%s after the first block's last beat, expected%s",
+                     name, s, beats, seen, expected));
+  endtask
+
   // a read-bound section times its tiles only when each stands alone, because in the stream a tile waits for the reads of the one before
   task automatic workload_section(string name, resharder_config setup, int wx, int wy, int wz, bit order, int blocks,
                                   bit stream_latency = 1, bit isolated = 1, bit counted = 1);
@@ -323,6 +374,20 @@
     workload_section("single-chunk planes 1x1x16 column streamed", setup, 2, 2, 16, 1, 6, 0, 0);
     note($sformatf("MEASURE known limit single-chunk planes 1x1x16 column bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f",
                    section_rate, section_output_rate));
+
+    // whole 2x8x1 blocks in row order, each one full group whose rows start in banks 0, 2, 4, 6, 1, 3, 5, 7, three streamed
+    // on each slice; the classes read a block in 2 reads, at edges 2 and 3 for the first, so the third block takes the
+    // first block's tile at edge 5, right after the second block, and a third read would hold it back a cycle
+    setup = new();
+    set_strides(setup, 12, 0, 0, 0);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      resharder_command blocks[$];
+      repeat (3)
+        blocks.push_back(make_box(0, 2, 0, 8, 0, 1, s, 0));
+      exact_pace("full groups 2x8x1 row streamed", blocks, 7);
+    end
     check_registers(0);
   endtask
 
