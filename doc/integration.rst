@@ -830,11 +830,14 @@ slice's RTL and nothing shows that a test now catches them.
 
 * Survivor 27 of the slice and 28 of the ECO slice, run 20.
   ``unit_bank[27]`` stuck at 1 where the sequencer forms a unit's class
-  (``unit_class``) for reads across planes. A class enters only the pair
-  conflicts, which decide how the units of a full one-plane group are joined
-  into reads, so a wrong class bit can change the number of reads of such a
-  group and not the data. This is reasoning only. It was not proved, and no
-  lockstep simulation was made of it.
+  (``unit_class``) for narrow groups in row order. A full group of 8 rows
+  whose row 3 starts in an even bank then takes one read more, and the data
+  is unchanged. A lockstep simulation of the twelve bench runs found the
+  ports of the top different in the narrow and ring runs, ``act_in_tready``
+  first, because the tile's last read issues an edge later. The narrow run
+  now ends with three streamed 2x8x1 blocks whose input and flit pace it
+  checks cycle by cycle, and that case fails on the mutant at both levels
+  and on the ECO slice. The README gives the figures.
 * Survivor 29 of the top of run 18, in the base and in its ECO
   configuration. ``!covered_q[item]`` stuck at 1 in the slice sequencer's
   ``first_open``, in ``u_slice2``, changes ``first_open`` only in the flush
