@@ -11,6 +11,11 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+# placement's repair can drive a link through a pair of inverters, the first of them shared with logic
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
 proc buffer_output {inst} {
   return [[$inst findITerm Y] getNet]
 }
@@ -59,17 +64,22 @@ proc chain_walk {head last} {
   set net $head
   while {1} {
     set found NULL
-    set frontier [list $net]
+    set frontier [list [list $net 0]]
     for {set depth 0} {$depth < 16 && $found eq "NULL" && [llength $frontier]} {incr depth} {
       set next {}
-      foreach each $frontier {
+      foreach entry $frontier {
+        lassign $entry each inverted
         foreach iterm [$each getITerms] {
           if {![$iterm isInputSignal]} continue
           set inst [$iterm getInst]
           if {[[$iterm getMTerm] getName] eq "SI"} {
-            set found $inst
+            if {!$inverted} {
+              set found $inst
+            }
           } elseif {[is_buffer $inst]} {
-            lappend next [buffer_output $inst]
+            lappend next [list [buffer_output $inst] $inverted]
+          } elseif {[is_inverter $inst]} {
+            lappend next [list [buffer_output $inst] [expr {!$inverted}]]
           }
         }
       }
@@ -228,7 +238,7 @@ while {[llength $loose]} {
     }
     if {$loads > 0} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    if {$driver eq "NULL" || !([is_buffer [$driver getInst]] || [is_inverter [$driver getInst]])} continue
     set inst [$driver getInst]
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
@@ -264,4 +274,4 @@ foreach entry $restitch_chains order $new_chains {
 }
 close $chains
 close $order_file
-puts "scan: $crossings links between clock leaves, $removed link buffers removed"
+puts "scan: $crossings links between clock leaves, $removed link buffers and inverters removed"
