@@ -8,7 +8,10 @@ fixed plan found R2-1 to R2-6, a review of the signed-off base found
 R3-1 to R3-3, and a review of the reads across planes, before their RTL,
 found R4-1 to R4-9. A review of the ring buffer that replaces the slice's
 two tiles (Specification of the activation resharder, sections Banks and
-Resident blocks), also before its RTL, found R5-1 to R5-6. Where a run of Runs
+Resident blocks), also before its RTL, found R5-1 to R5-6. A second review of the
+ring, once each line came to be written as it frees with ``R = 4``, found
+R5-7 to R5-12 and withdrew R5-4, and R5-5's late grant is now one that a full
+table holds back. Where a run of Runs
 covers a case, the last column names it. Every testbench run named there for
 DR-01 to R4-9 passes on the RTL in the bench check of both levels. The
 ``ring_buffer`` cases of the R5 rows are to be written with the ring's RTL and
@@ -413,6 +416,126 @@ merge revision are named in its rows where they exist.
      - ``+test=ring_buffer`` case ``admission``: three one-line blocks whose
        reads wait for credits, the third block's first beat taken.
        ``credits``: the 13-block lead with the ring empty
+   * - R5-7
+     - Latency is counted from the edge that accepts a block's last beat, and
+       now up to two beats can be accepted before their line is free. Block
+       ``k`` holds lines 0 to 31, block ``k+1`` line 32 (one read) and block
+       ``k+2`` (64 beats) lines 33 to 63 and 0. Beats 63 and 64 of ``k+2``
+       are accepted at edges ``T`` and ``T+1`` and wait in the input buffer.
+       ``k``'s releasing read issues at ``T+20``, line 0 is written at
+       ``T+23`` and ``T+24``, ``k+1``'s read issues at ``T+21`` and
+       ``k+2``'s first early read at ``T+22``, so its first flit beat loads
+       at ``T+27``. The source never paused, so the testbench times the block
+       at 26 against the limit of 8. Behind the tiles the same block would
+       have been taken after the release and timed at 2. Stopped at the first of its
+       last three lines instead, with ``k+1`` released without reads, the
+       first flit beat loads at the edge that accepts the last beat
+       (figure 0). It cannot load earlier, because the stopped block is at
+       least two blocks after the one it waits for.
+     - Moderate
+     - A block in which the writer waits for a line has no latency in the
+       sense of section Pipeline and latency, like a block whose source
+       pauses. The testbench marks it paused when ``act_in_tready`` is 0
+       while one of its beats, or one of the two beats after its last, is
+       offered, and it fails a timed block whose first flit beat loads
+       before its last beat is accepted. ``late_grant`` (R5-5) is held by a
+       full table, since a block no longer waits for lines at its grant.
+     - ``+test=ring_buffer`` case ``paused_latency``: the case above, left
+       untimed, and the same block with line 0 free, timed within 8
+   * - R5-8
+     - The room flag was given only as the registered condition that the
+       room is above zero. Loaded from the room register, it lags one edge.
+       With the room at 1, block ``b`` ends with a one-beat line at line 20
+       and block ``b+1`` starts at line 21, which the oldest block still
+       holds. ``b``'s last beat is written at edge ``W`` and the room falls
+       to 0, but the flag loaded at ``W`` still says 1, so ``b+1``'s first
+       beat is written on line 21 at ``W+1``, before that line's releasing
+       read. An early ``tlast`` whose skipped lines reach the room a cycle
+       late does the same. Section Banks also calls a skipped line free until
+       a first beat is written on it, which never happens.
+     - Moderate
+     - The flag is loaded at every edge from the room's next value, after
+       that edge's first beat, skipped lines and release, so it always
+       equals the room's sign. A line passed at an early ``tlast`` is taken
+       by its block until the block's release.
+     - ``+test=ring_buffer`` case ``one_beat_lines``: blocks of 1 and 3
+       beats written up to a line still held, every flit checked, and a
+       bench assertion that no first beat is written on a line before its
+       releasing read has issued. ``early_tlast``: 16 lines skipped with
+       the room at 8, which goes to -16 and back to 16 at the oldest
+       block's release
+   * - R5-9
+     - The register table and the area still describe ``R = 8`` without
+       line counts: a table of 8 entries of 8 bits (64 flops), 4-bit block
+       numbers, two room registers (14 flops), 109 flops and about 110 um2.
+       The room now runs from -31 (31 lines skipped after the last free line
+       was written) to 64, which a 7-bit register carried over cannot hold,
+       and read as 7 bits the reset value 64 is -64, so no line is ever
+       written. Resets names neither the flag nor the line counts.
+     - Moderate
+     - With ``R = 4``: 4 entries of 14 bits (56 flops), 3-bit block numbers
+       and 2-bit write entry, an 8-bit signed room with its flag (9), 88
+       flops added. From the same cell areas, with 4:1 selects, about
+       77 um2 at synthesis and 90 um2 routed, 45.6% against 46%. A core
+       reset sets the flag, and the line counts are written at each grant
+       like the bases.
+     - Synthesis of the slice and the floorplan check of the placed slice
+       (``tests/check_floorplan.tcl``) on the ring's RTL, as for R5-3.
+       ``reset_mid_ring`` with the writer stopped at a line that is not
+       free and both buffer entries full
+   * - R5-10
+     - A release adds the line count of the released block's entry, but the
+       text no longer says when the entry is free for the next grant. The
+       table holds blocks 4 to 7, block 4 has 20 lines and block 8 (3 lines)
+       waits for entry 0. If block 8's grant writes entry 0 at the edge at
+       which the release register loads, as the earlier text let a release
+       count for a grant in its own cycle, the room adds 3 one edge later in
+       place of 20. The 17 lines are lost for good, and after two such
+       losses a 32-line block alone in the ring stops at its 31st line.
+     - Minor
+     - A grant into the released entry is written at the edge at which the
+       room adds its line count at the earliest, one edge after the release
+       register, so the room reads the count before it is replaced.
+     - ``+test=ring_buffer`` case ``release_and_grant`` with a full table,
+       the freed entry granted at the first edge allowed, and the room
+       assertion of R5-12
+   * - R5-11
+     - Section Throughput takes ``B`` as the beats of the lines after the
+       oldest block ``N`` and states it is at least 64 when ``N`` holds 32
+       lines or fewer. With ``R = 4`` only three blocks after ``N`` are
+       resident, and the fourth waits for ``N``'s entry. ``N`` of 32 lines
+       followed by three one-line blocks gives ``B = 6``. A column-order
+       ``N`` read at 4 chunks a read issues its releasing read at ``P+60``,
+       ``N+4`` is granted at ``P+62`` and its first beat taken at ``P+63``
+       against ``P+7``, so 56 input cycles are lost (the tiles lost 59 at
+       ``N+2``). A blocked line's beat is written at the third edge after
+       the releasing read, not the second as the text says, and the entry
+       path is one edge longer than the line path.
+     - Minor
+     - The text gives both deadlines: ``P+B-1`` for a line, from the
+       release register, the room flag and the bank write, and ``P+B-2``
+       for a full table, from the release register, the grant and the
+       first accepted beat, with ``B`` then the beats of the ``R-1`` blocks
+       after ``N``. ``B`` is at least 64 only where those blocks fill the
+       lines after ``N`` before the table is full.
+     - ``+test=ring_buffer`` case ``table_bound``: the case above, lost
+       input cycles against the derived deadline. ``workload``: no input
+       cycle lost with blocks of 32 lines
+   * - R5-12
+     - R5-4's fix describes two room registers that are gone, and its bench
+       assertion, that the room is the lines from the head to the oldest
+       base, fails on a correct ring. Blocks ``k`` (lines 0 to 31) and
+       ``k+1`` (32 to 63) are written and ``k+2`` (32 lines) is granted at
+       base 0, so the head is 32 and the assertion asks for 32 where the
+       room is 0. R5-4's own case no longer arises, because a grant leaves
+       the room alone and a release reads only the released block's entry.
+     - Minor
+     - R5-4 is withdrawn. The bench asserts at every edge that the room is
+       64 plus the lines of the released blocks less the lines that the
+       write line has passed, written or skipped, and that the flag is set
+       exactly when the room is above zero.
+     - ``+test=ring_buffer`` case ``release_and_grant`` with that
+       assertion, and every ``ring_buffer`` case
 
 DR-12 traced
 ------------
