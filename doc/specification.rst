@@ -134,8 +134,8 @@ a ring of lines, each line holding 8 chunks, one in each bank. A block of
 from its base line, and line ``j`` of the block (chunks ``8j`` to ``8j+7``)
 lies at address ``(base + j) mod 64``. The base of a block is the ring's head
 at its grant, and the head then moves on by the block's lines. A line is free
-from the release of the block that held it until the first beat of the next
-block that takes it is written. A block can therefore be granted, and its
+from the release of the block that held it until the next block that takes it
+writes its first beat there, or passes it at an early ``tlast``. A block can therefore be granted, and its
 first lines written, while its last lines still belong to the oldest resident
 block. The writer then stops at the first line that is not free, and the
 activation port's buffer fills and holds the source until the release.
@@ -213,9 +213,13 @@ by an early ``tlast`` it falls by the lines that the block did not write,
 because the write line then moves on to the next block's base. A release adds
 the released block's line count, which its entry holds. The room is signed,
 since the lines skipped at an early ``tlast`` can exceed it, and the first
-beat of a line is written only while the room is above zero. The writer
-registers that condition, so the beat's ready starts from registers, and a
-release reaches it one edge after the release register. Blocks are granted and
+beat of a line is written only while the room is above zero. That condition
+is a flag register, loaded at every edge from the room's next value, after
+that edge's first beat, skipped lines and release, so it always equals the
+room's sign. The beat's ready therefore starts from registers, and a release
+reaches it one edge after the release register. A grant into the released
+entry is written at the same edge at the earliest, so the room reads the
+released count before it is replaced. Blocks are granted and
 written in order, so a block whose next line is not free holds back those
 behind it, and the activation port stays closed after the last granted
 block's ``tlast``.
@@ -429,7 +433,8 @@ a resident block only grow.
 Reads start no earlier than the block's last three lines so that a block that
 streams without gaps loads its first flit after the edge that accepts its last
 beat, from which the latency is counted. When the stream pauses in those
-lines, the first flit can leave before the last beat.
+lines, the first flit can leave before the last beat, and when the writer
+waits there for a line, as early as the edge that accepts it.
 
 Packer and output
 ~~~~~~~~~~~~~~~~~
@@ -761,7 +766,11 @@ stage takes the earlier read from the reorder register and the newest read
 straight from the read rotator register at edge 6, so the beat is loaded at
 edge 8. Passing the second read through the reorder register would give 9.
 These figures assume that the block's first descriptor is already in the
-slice and that the packer and the output stage hold no earlier flits.
+slice and that the packer and the output stage hold no earlier flits. A
+block in which the writer waits for a line (section Banks) has no latency in
+this sense, like a block whose stream pauses, because up to two of its beats
+are accepted before their line is free. The testbench leaves such a block
+untimed.
 
 When the block's first read is an early read (section Early reads), it issues
 as early as edge -3, and the first flit beat is loaded at edge 2. Every block
@@ -829,12 +838,17 @@ sections and spans over which the testbench measures both figures.
 The writer writes each line once it is free. Let block ``N`` be the oldest
 resident block, with its last beat accepted at edge ``P``, and let the lines
 that follow it in the ring, up to its own base, hold ``B`` beats of the blocks
-after it. They are accepted at edges ``P+1`` to ``P+B``, and the next beat
-needs one of ``N``'s lines at edge ``P+B+1``. The writer writes that beat two
-edges after the releasing read issues (the release register and the room
-flag), so ``N``'s releasing read must issue by edge ``P+B-1``. The lines
-after ``N`` number ``64`` less ``N``'s own, so ``B`` is at least 64 beats
-whenever ``N`` holds 32 lines or fewer. Blocks of 64 beats fill the ring two at a time,
+after it. They are accepted at edges ``P+1`` to ``P+B``, and the next beat,
+accepted at ``P+B+1``, needs one of ``N``'s lines when it is written at
+``P+B+2``. The writer writes it at the third edge after the releasing read
+issues (the release register, the room flag and the bank write), so ``N``'s
+releasing read must issue by edge ``P+B-1``. When the table is full first,
+the next block needs ``N``'s entry instead. It is granted two edges after the
+releasing read and its first beat is accepted one edge later, so the read must
+issue by ``P+B-2``, with ``B`` the beats of the ``R-1`` blocks after ``N``.
+The lines after ``N`` number 64 less ``N``'s own, so ``B`` is at least 64
+beats when ``N`` holds 32 lines or fewer and the blocks after it fill those
+lines, two beats a line, before the table is full. Blocks of 64 beats fill the ring two at a time,
 which gives ``B = 64`` and edge ``P+63``. Such a block read only at the output
 rate of 4 chunks per read, such as a column-order block of sub-blocks 4 rows
 tall, needs 64 reads. Started at edge 2 of section Pipeline and latency
@@ -1020,9 +1034,9 @@ own synchronous reset and is cleared at the same edge. The macros are not
 cleared. The ring's head, room and write line, the writer's write entry, the
 block counts of the writer and the sequencer and the table's pass and complete
 bits, which say what they hold, are cleared to an empty ring: the head, the
-write line and the write entry to 0 and the room to 64. The bases
-of the entries are written at each grant before they are read and have no
-reset.
+write line and the write entry to 0, the room to 64 and its flag to 1. The
+bases and line counts of the entries are written at each grant before they
+are read and have no reset.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
