@@ -885,58 +885,53 @@ beats) and 1 x 1 x 16 in column order, where reading plane by plane gave
 Target not met: the resharding mix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the tiles of release 1.1 (run 20), the resharding mix at the end of the
-random runs (``test=random``, seeds 1 and 2) measures an output rate of 29.06
-and 28.43 bytes per cycle on its lowest slice, against 32, and a port payload
-of 106.69 and 107.25, against 95.24. Its sub-blocks average 6.4 input beats,
-and each slice's sub-blocks average 6.8 to 8.0 output beats with padding, so
-the walker's one descriptor per cycle is enough on average. The output waits
-for two things, traced over the mix with probes of the bench that are not
-kept:
-
-* Descriptors. The tracker takes a descriptor's credits as it enters the
-  slice's descriptor queue, long before its flits leave, so a peer's credits
-  are held by queued descriptors. A descriptor waiting for credits in the
-  tracker's one hold register stops the walker for all four slices. The walker
-  was held so for 420 to 436 of about 1,340 cycles, and 60 to 95% of the idle
-  output cycles found the slice's descriptor queue empty.
-* Tiles. With a whole tile bound to each block, a slice's block ``N+1`` is
-  written only once block ``N-1``'s last read has issued, and it is read only
-  once its lines are written. Where a block needs more input beats than the
-  block before it sends, the output waits for the writer. With the read side
-  of release 1.0 this took 43 to 111 idle cycles of a slice.
-
-A third tile does not fit the 64 words of a bank macro, so the ring of section
-Banks shares the two tiles' lines among blocks instead. Its rate on the mix
-has not been measured. Two changes to the descriptor supply were built in the
-RTL and measured in the bench, and neither is kept:
+The resharding mix at the end of the random runs (``test=random``, seeds 1
+to 3) sends 24 boxes to each slice, cut by the mix's grid into sub-blocks
+that average 6.4 input beats and 6.8 to 8.0 output beats with padding. The
+specification's 32 bytes per cycle applies to it, and the ring still misses
+it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 30 30
 
-   * - Change to the top
-     - Output, seeds 1 and 2
-     - Port payload
-   * - None (the design)
-     - 29.06, 28.43
-     - 106.69, 107.25
-   * - A hold queue of four for each slice in the tracker, one head issued
-       per cycle in turn
-     - 29.15, 24.84
-     - 107.10, 101.13
-   * - Credits taken at the descriptor queue's port register, one slice per
-       cycle in turn
-     - 29.15, 28.94
-     - 107.10, 106.90
+   * - Buffer
+     - Random runs, seeds 1 to 3 (lowest output)
+     - Recorded mixes, seeds 1 to 3
+   * - Two tiles (release 1.1)
+     - 29.06, 28.43, 28.93
+     - 29.06, 28.43, 28.93
+   * - Ring of section Banks
+     - 31.53, 31.93, 26.96
+     - 30.54, 31.50, 30.43
 
-With a hold queue for each slice, the other slices' descriptors went on into
-their queues and took their credits there, so more credits were held by
-queued descriptors. Taking credits at the port register gains 0.51 bytes per
-cycle on seed 2 and leaves the mix 3 bytes per cycle short, while it adds a
-credit read for each slice that layout has not timed (about 118 um2 and 30
-registers in synthesis). Seed 1 gives 29.15 with either change, so its lowest
-section is held by something else, most likely the tiles (not traced).
+The random runs draw their boxes as the design's cycles go, so the two
+designs meet other boxes there, and seed 3 of the ring meets a mix that the
+tiles give 28.18 on. The recorded mixes replay release 1.1's boxes
+(``test=mix_replay``) and are the like-for-like comparison. The port payload
+of the ring is 109.42 to 116.29 bytes per cycle, against 95.24.
+
+With the tiles, 88 to 100% of the lowest slice's idle output cycles were
+reads waiting for lines still being written, of blocks whose geometry had
+waited for a free tile. The descriptor supply took at most 10 idle cycles of
+any slice and none of a lowest slice. Credits taken at the descriptor queue's
+port register (an earlier attempt) gave the same figures on the same boxes.
+With the ring no idle cycle waits for a free line or a table entry. What is
+left waits on lines still being written (the last three lines' window of
+section Early reads, and the writer's line rate), and in seed 3's random run
+on the descriptor supply as well. The counts, by cause, are in Idle cycles of
+the resharding mix, in runs/.
+
+A cycle model of the mix bounds each candidate's output rate on the recorded
+mixes from above (Bound of the resharding mix, in runs/). The tiles are
+bounded at 29.26 to 29.48, and the ring with the grant waiting for room for
+the whole block at 30.86 to 31.46. The ring as built, whose lines are written
+as they free, is bounded at 32.00 on every seed, but the same model's span
+that starts where the bench's does gives 30.39 to 30.70, and the bench
+measures 30.43 to 31.50. Reads from any written line, in place of the last
+three lines' window, together with lines released as their last reads issue,
+are bounded at 32.00 and estimated at 30.67 to 31.43 on that span. They would
+change how the latency is counted, and are not built.
 
 Configuration ring
 ------------------
