@@ -532,3 +532,72 @@ Not checked
 * The specification's section Target not met: the resharding mix and the
   open goal's cause in the sign-off's pending list still describe the
   descriptor supply first; they were not changed here.
+
+The ring of shared lines
+------------------------
+
+The slice's buffer became one ring of 64 lines with 4 resident blocks, whose
+lines are written as they free (Specification of the activation resharder,
+sections Banks and Resident blocks). The probe's causes follow it:
+``lnfree`` and ``lnentry`` take the place of ``lntile`` for a block whose
+lines were not free or whose geometry waited for a table entry, and
+``entry`` and ``grant`` that of ``tile`` and ``bind`` for a read held until
+its block is granted. The lowest output rate of each mix, in B per cycle,
+with the port payload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - Random run, ring
+     - 31.53, 116.29
+     - 31.93, 114.94
+     - 26.96, 109.42
+   * - Records of release 1.1 replayed, ring
+     - 30.54, 113.81
+     - 31.50, 114.77
+     - 30.43, 113.38
+   * - Records of release 1.1 replayed, tiles
+     - 29.06, 106.69
+     - 28.43, 107.25
+     - 28.93, 106.40
+   * - The ring's random-run boxes replayed, ring
+     - 31.53, 116.29
+     - 31.93, 114.94
+     - 28.52, 111.62
+   * - The ring's random-run boxes replayed, tiles
+     - 27.54, 106.53
+     - 28.88, 103.97
+     - 28.18, 106.35
+
+On every set of boxes the ring is higher than the tiles. Seed 3's random run
+gives 26.96 where its own boxes replayed alone give 28.52, so the traffic of
+the random run ahead of the mix (its last core reset sets the peers'
+credits) holds that seed's lowest slice too.
+
+Idle edges of the ring, random runs, slices 0 to 3. Causes not listed are 0,
+and ``lnfree``, ``lnentry``, ``entry`` and ``grant`` are 0 in every run:
+
+* Seed 1: 14, 0, 1, 0, all ``lines``.
+* Seed 2: 0, 0, 2, 0, all ``lines``.
+* Seed 3: slice 1 182 (``lines`` 109, ``hold`` 15, ``other`` 15,
+  ``seqfill`` 12, ``intake`` 12, ``qread`` 9, ``own`` 8, ``flush`` 2; 69 of
+  them found its descriptor queue empty), slice 3 13, all ``lines``; slices 0
+  and 2 none.
+
+On the replayed records of release 1.1: seed 1 43, 0, 0, 0 and seed 2 0, 16,
+4, 11, all ``lines``; seed 3 slice 1 15 (``lines`` 14, ``flush`` 1) and
+slice 3 50 (``lines`` 29, ``hold`` 8, ``own`` 2, ``seqfill`` 4, ``intake``
+4, ``qread`` 3).
+
+What the ring leaves is reads that wait for lines still being written, of
+blocks that waited neither for lines nor for an entry: the window of the last
+three lines and the writer's one beat a cycle. The descriptor supply holds
+seed 3's random run as well. ``lines`` is not split further. The same probe
+was seen to fail with ``+probe_omit=lines`` on seed 3's replay (slice 1 has
+15 idle edges and 1 charged to a named cause). These figures were measured on
+the ring's RTL before its bench cases were brought to it, with the same RTL.
