@@ -17,9 +17,16 @@ Beat
    ``tdata[64*k +: 64]``.
 Block
    The 3-D box of one command. Axis x is the innermost (in chunks), y counts
-   rows and z counts planes. A block holds at most 256 chunks, one tile.
-Tile
-   One half of a slice's buffer, 64 beats.
+   rows and z counts planes. A block holds at most 256 chunks.
+Line
+   8 chunks of a block (chunks ``8j`` to ``8j+7``), which arrive as two
+   beats. A slice's buffer is a ring of 64 lines, 512 chunks, and a block of
+   ``N`` chunks takes ``ceil(N/8)`` consecutive lines of it. A block of 256
+   chunks takes half the buffer.
+Resident block
+   A block that holds lines of its slice's buffer, from the slice's grant of
+   the block to its release after its last sub-block. A slice keeps an entry
+   for each resident block in a table of 4 entries.
 Sub-block
    The intersection of a block with one shard. It is sent to one peer.
 Flit
@@ -202,11 +209,16 @@ While the queue has room, the stream takes one beat per cycle. A source that
 sends commands back to back into an empty queue has its first 64 commands
 taken without a lost cycle, however long the walker waits.
 
-Commands may run ahead of the blocks they name. With both tiles of a slice
-free, the top and the slice together hold the geometries of 13 commands for
-that slice whose blocks have not started, and the walker goes on with the
-commands of the other slices. A 14th such command stalls the walker, and the
-commands behind it wait in the queue until the slice's stream moves.
+Commands may run ahead of the blocks they name. With a slice's buffer empty,
+the top and the slice together hold the geometries of 13 commands for that
+slice whose blocks have not started, and the walker goes on with the commands
+of the other slices. A 14th such command stalls the walker, and the commands
+behind it wait in the queue until the slice's stream moves. The figure of 13
+was measured by the testbench of release 1.1 and is not derived from the
+depths of the queues. The ring of lines leaves it as it was, because the
+slice's writer still holds at most two granted blocks. The testbench's credits
+run (``test=credits``) checks that 13 such commands do not hold back the
+commands of another slice.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +262,21 @@ undefined data and ``STATUS.length_error`` of the slice is set. When a block
 is longer than its geometry, the extra beats are accepted and dropped up to
 ``tlast``, and the same bit is set. Either way the next beat starts the next
 block.
+
+The slice takes a block's beats once it has granted the block. Blocks are
+granted in the order of their commands, each once the slice holds its geometry
+and has a free entry in its table of resident blocks. A block dropped for its
+geometry needs no entry. A granted block's lines follow those of the block
+before it in the buffer, and the first beat of each line is written only once
+the block that held the line before has been released. Blocks are released in
+order, each once its last sub-block has been read from the buffer, so flits
+that wait for credits or for ``flit_ready`` can hold the source back.
+
+While the slice waits for a table entry or for a line, its input buffer of two
+beats fills and ``act_in_tready`` falls. This can happen within a block as
+well as between blocks, which the handshake allows (section Valid and ready
+handshakes). A block cut short by an early ``tlast`` keeps all the lines of
+its geometry until its release.
 
 Read orders
 -----------
@@ -319,17 +346,18 @@ at the moment the slice decides:
 * ``N``'s descriptor is already in the slice, having been accepted on the
   descriptor port and passed the slice's intake registers.
 * ``N`` has the peer of ``S`` and its ``drop`` is 0.
-* The tile of ``N``'s block is complete, with all its beats written and
-  ``tlast`` seen. ``N`` may belong to the same block as ``S`` or to the next
-  one.
+* ``N``'s block is resident and complete, that is its table entry has its
+  complete bit set, which happens once all the block's beats are written and
+  ``tlast`` is seen. ``N`` may belong to the same block as ``S`` or to the
+  next one.
 * The flit that holds the last chunk of ``S`` carries fewer than 3 credits,
   counting the credit that ``S`` itself adds to it (below).
 
 The slice decides once for each sub-block, when it prepares the sub-block's
 last read, or for the narrow read shapes the first read of its last group,
-and keeps that decision. A descriptor or a
-tile that arrives later does not change it, so a partial flit never waits for
-data that is not in the slice. When ``S`` ends on the last chunk of a flit
+and keeps that decision. A descriptor that arrives later, or a block that
+completes later, does not change it, so a partial flit never waits for data
+that is not in the slice. When ``S`` ends on the last chunk of a flit
 nothing is merged, and ``N`` starts a new flit as before. Otherwise the
 flit is padded as in the base revision.
 
@@ -464,7 +492,8 @@ has its own synchronizers.
      - Effect
    * - ``core_rst_n`` alone
      - Every ``core_clk`` register is cleared: command queue, walker, credit
-       counts (0), descriptor queues, tile FIFOs, both tiles of every slice,
+       counts (0), descriptor queues, tile FIFOs, the line pointers and the
+       table of resident blocks of every slice, which leave its buffer empty,
        the packers, and every configuration register. Data in flight is
        lost. The ring keeps forwarding bytes. A packet addressed to a node
        while its core side is in reset is dropped and sets the node's
@@ -654,7 +683,9 @@ Tile geometry
 
 The top sends one geometry for each command that names the slice, in command
 order, before or while the block arrives. The slice takes a block's first beat
-only once it holds the block's geometry and a free tile.
+only once it holds the block's geometry and has granted the block, which
+needs a free entry of its table of resident blocks (section Activation
+stream).
 
 .. list-table::
    :header-rows: 1
@@ -669,9 +700,10 @@ only once it holds the block's geometry and a free tile.
    * - 23:16
      - ``wz - 1``
 
-A geometry with ``wx * wy * wz`` above 256 tells the slice to drop the block:
-it accepts the block's beats up to ``tlast`` and writes nothing. The top sends
-all ones for a malformed box.
+A geometry with ``wx * wy * wz`` above 256 tells the slice to drop the block.
+The slice accepts the block's beats up to ``tlast``, writes nothing and gives
+the block no lines and no table entry. The top sends all ones for a malformed
+box.
 
 Descriptor
 ~~~~~~~~~~
@@ -691,7 +723,9 @@ Descriptor
    * - 55
      - ``order``: 0 row, 1 column
    * - 56
-     - ``last``: the last sub-block of its block; the tile is released after it
+     - ``last``: the last sub-block of its block. The block's lines and its
+       table entry are released once this sub-block has been read from the
+       buffer, or with ``drop`` set, once the block is complete
    * - 57
      - ``drop``: read nothing and send nothing (peer out of range)
    * - 63:58
@@ -765,7 +799,9 @@ slice_output_bytes_per_cycle``. The resharding mix at the end of the random
 runs (``test=random``) prints its port payload as ``FIGURE
 port_payload_bytes_per_cycle``. The latency of a run, ``FIGURE
 slice_latency_cycles``, is counted as in Specification of the activation
-resharder, section Pipeline and latency.
+resharder, section Pipeline and latency. A block whose stream pauses is not
+timed, and neither is a block in which the writer waits for a line, because
+up to two of its beats are accepted before their line is free.
 
 .. list-table::
    :header-rows: 1
