@@ -148,8 +148,8 @@ before (section Early reads). The release reaches the writer one cycle after
 the releasing read issues, so a line is never written at the edge that reads
 it.
 
-The ring holds 512 chunks, the two tiles of 64 beats that Interface of the
-activation resharder gives as the slice's buffer (Terms), kept as one pool. A
+The ring holds 512 chunks, as many as the two tiles of 64 beats of release
+1.1, kept as one pool (Interface of the activation resharder, Terms). A
 block of 256 chunks takes 32 lines, half the ring, as it took a tile, and two
 such blocks fill it. A smaller block takes only its own lines, so several
 small blocks can be resident beside a large one. The tile geometry port and
