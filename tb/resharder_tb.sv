@@ -162,6 +162,7 @@ module resharder_tb;
   bit block_refresh[4];
   int unsigned block_gap[4];
   tb_job accepted_jobs[4][$];
+  tb_job block_before[4];
   tb_job job_by_id[int unsigned];
   int unsigned next_job;
 
@@ -351,13 +352,20 @@ module resharder_tb;
         block_shown[s] = 0;
         if (block_index[s] >= job.block_beat.size()) begin
           job.last_edge = cycle;
+          block_before[s] = job;
           void'(block_jobs[s].pop_front());
           block_index[s] = 0;
         end
       end
-      // the slice holds a beat back at a line that is not yet free, a pause within the block as well
-      else if (act_tvalid[s] && !act_tready[s] && block_index[s] > 0 && block_jobs[s].size() > 0)
-        block_jobs[s][0].paused = 1;
+      // the slice holds a beat back at a line that is not yet free, a pause within the block as well. The input
+      // buffer can take a block's last two beats while the writer still waits for their line, so a refusal of
+      // either of the next two beats pauses the block before
+      else if (act_tvalid[s] && !act_tready[s] && block_jobs[s].size() > 0) begin
+        if (block_index[s] > 0)
+          block_jobs[s][0].paused = 1;
+        if (block_index[s] < 2 && block_before[s] != null)
+          block_before[s].paused = 1;
+      end
       if (block_refresh[s]) begin
         block_shown[s] = 0;
         block_refresh[s] = 0;
@@ -464,6 +472,9 @@ module resharder_tb;
     if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
       tb_job job = job_by_id[flit.block];
       int latency = int'(nic_first_load[s] - job.last_edge);
+      if (job.last_edge < 0 || latency < 0)
+        fail($sformatf("slice %0d: block %0d streamed without a pause loaded its first flit beat before its last beat was taken",
+                       s, job.id));
       if (latency > latency_max)
         latency_max = latency;
       if (!run_latency_measured || latency > run_latency_max)
@@ -978,6 +989,7 @@ module resharder_tb;
     command_refresh = 1;
     for (int s = 0; s < 4; s++) begin
       block_jobs[s].delete();
+      block_before[s] = null;
       block_index[s] = 0;
       block_refresh[s] = 1;
       nic_have_first[s] = 0;
@@ -1438,6 +1450,7 @@ module resharder_tb;
       act_tlast[s] = 0;
       flit_ready[s] = 0;
       block_index[s] = 0;
+      block_before[s] = null;
       block_shown[s] = 0;
       block_refresh[s] = 0;
       block_gap[s] = 0;
