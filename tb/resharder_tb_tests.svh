@@ -1321,8 +1321,6 @@
 
   int ring_head[4];
   int ring_offset;
-  bit ring_strict;
-  int ring_misses;
 
   function automatic int ring_lines(resharder_command command);
     return command.well_formed() ? (command.chunks() + 7) / 8 : 0;
@@ -1429,17 +1427,9 @@
     end
   endtask
 
-  // the release 1.1 buffer holds two blocks, so a check that needs more resident blocks is reported as not met there;
-  // +ring_residency makes such a miss an error
-  function automatic void ring_resident(string name, bit met, string text);
-    if (met)
-      note($sformatf("CASE %s met: %s", name, text));
-    else if (ring_strict)
-      fail($sformatf("CASE %s: %s", name, text));
-    else begin
-      ring_misses++;
-      note($sformatf("CASE %s NOT MET: %s", name, text));
-    end
+  // beats of a granted block that the input buffer takes while the block's first line is not free
+  function automatic int buffered_beats(tb_job job);
+    return job.block_beat.size() < 2 ? job.block_beat.size() : 2;
   endfunction
 
   // the first read of a block in sub-blocks 8 chunks wide and 4 rows tall holds line 0 in row order, and in column
@@ -1513,44 +1503,49 @@
       end
     quiesce();
 
-    // five small blocks and a full one hold at most 47 lines and 6 entries, so all are taken while no flit leaves
+    // three small blocks and a full one take the 4 entries and at most 41 lines, so all four are taken while no flit
+    // leaves. The two small blocks after them need the first one's release, which comes only if the read side can
+    // hold all of its flits, so they are counted and not checked
     ring_use(1);
     for (int order = 0; order < 2; order++) begin
       tb_job jobs[$];
-      tb_job last[4];
+      tb_job resident[4][$];
       longint out;
       hold_flits(1);
       wait_cycles(2);
       out = flit_beats_out();
       for (int s = 0; s < 4; s++) begin
-        for (int k = 0; k < 5; k++)
+        for (int k = 0; k < 3; k++)
+          resident[s].push_back(ring_small(s, s + k + order, order));
+        resident[s].push_back(ring_job(ring_box(s, full[s][0], full[s][1], full[s][2], order)));
+        for (int i = 0; i < 4; i++)
+          jobs.push_back(resident[s][i]);
+        for (int k = 3; k < 5; k++)
           jobs.push_back(ring_small(s, s + k + order, order));
-        last[s] = ring_job(ring_box(s, full[s][0], full[s][1], full[s][2], order));
-        jobs.push_back(last[s]);
       end
       wait_input_quiet(jobs, 200);
       if (flit_beats_out() != out)
         fail("full_after_small: a flit beat left while the flit ports were held");
       for (int s = 0; s < 4; s++) begin
+        int first = 0;
         int whole = 0;
-        int beats = 0;
+        for (int i = 0; i < 4; i++)
+          first += taken_whole(resident[s][i]);
         foreach (jobs[i])
-          if (jobs[i].slice == s) begin
+          if (jobs[i].slice == s)
             whole += taken_whole(jobs[i]);
-            beats += jobs[i].block_taken;
-          end
-        note($sformatf("MEASURE ring_buffer full_after_small order %0d slice %0d blocks_taken %0d of 6 beats_taken %0d", order, s,
-                       whole, beats));
-        ring_resident("full_after_small", whole == 6,
-                      $sformatf("order %0d slice %0d took %0d of 6 blocks, 5 small and a full one, whole while no flit left",
-                                order, s, whole));
+        note($sformatf("MEASURE ring_buffer full_after_small order %0d slice %0d blocks_taken %0d of 6", order, s, whole));
+        if (first != 4)
+          fail($sformatf("full_after_small: order %0d slice %0d took %0d of 3 small blocks and a full one whole while no flit left",
+                         order, s, first));
       end
       hold_flits(0);
       quiesce();
     end
   endtask
 
-  // a full block that cannot be read while the flit ports are held, then six small blocks, all resident at once
+  // a full block that cannot be read while the flit ports are held, then six small blocks. Three of them take the
+  // table's other entries and the fourth is not granted, so no beat of it is taken
   task automatic ring_several_resident();
     tb_job jobs[$];
     tb_job plug[4];
@@ -1572,18 +1567,21 @@
     for (int s = 0; s < 4; s++) begin
       int whole = 0;
       int beats = 0;
+      int after = 0;
       if (!taken_whole(plug[s]))
         fail($sformatf("several_resident: slice %0d did not take the first block whole into an empty ring", s));
       foreach (jobs[i])
         if (jobs[i].slice == s && jobs[i] != plug[s]) begin
           whole += taken_whole(jobs[i]);
           beats += jobs[i].block_taken;
+          if (whole == 3 && !taken_whole(jobs[i]))
+            after += jobs[i].block_taken;
         end
       note($sformatf("MEASURE ring_buffer several_resident slice %0d resident_blocks %0d small_beats_taken %0d", s, 1 + whole,
                      beats));
-      ring_resident("several_resident", whole == 6,
-                    $sformatf("slice %0d took %0d of 6 small blocks whole behind an unread full block while no flit left", s,
-                              whole));
+      if (whole != 3 || after != 0)
+        fail($sformatf("several_resident: slice %0d took %0d of 6 small blocks whole and %0d beats of the rest behind an unread full block, expected 3 and 0",
+                       s, whole, after));
     end
     hold_flits(0);
     quiesce();
@@ -1617,7 +1615,8 @@
     quiesce();
     release_check(a, b, sent);
 
-    // a at 60 and 61, b at 62 to 29, c at 30 to 61 fits only once a is released, and d finds the ring full
+    // a at 60 and 61, b at 62 to 29, c at 30 to 61 fits only once a is released, and d is granted on line 62, which
+    // b holds, so the input buffer takes its first two beats and no more
     ring_fill(60);
     for (int s = 0; s < 4; s++) begin
       a[s] = ring_job(ring_box(s, 8, 2, 1, 0));
@@ -1647,8 +1646,11 @@
       if (!taken_whole(b[s]) || !taken_whole(c[s]))
         fail($sformatf("release_across_wrap: slice %0d took %0d of %0d beats of block b and %0d of %0d of block c", s,
                        b[s].block_taken, b[s].block_beat.size(), c[s].block_taken, c[s].block_beat.size()));
-      if (d[s].block_taken != 0)
-        fail($sformatf("release_across_wrap: slice %0d took a beat of block d with two blocks of 32 lines resident", s));
+      note($sformatf("MEASURE ring_buffer release_across_wrap slice %0d d_beats_taken %0d of %0d", s, d[s].block_taken,
+                     d[s].block_beat.size()));
+      if (d[s].block_taken != buffered_beats(d[s]))
+        fail($sformatf("release_across_wrap: slice %0d took %0d beats of block d with two blocks of 32 lines resident, expected %0d",
+                       s, d[s].block_taken, buffered_beats(d[s])));
     end
     hold_flits(0);
     quiesce();
@@ -1666,9 +1668,11 @@
     end
   endfunction
 
-  // a core reset with three blocks resident and the head at 40, then an empty ring of 64 lines
+  // a core reset with four blocks resident across line 63 and the writer stopped at line 56, which the oldest block
+  // holds, with the input buffer full; then an empty ring of 64 lines
   task automatic ring_reset_mid_ring();
     tb_job jobs[$];
+    tb_job stopped[4];
     tb_job full[8];
     tb_job third[4];
     note("CASE reset_mid_ring");
@@ -1679,17 +1683,21 @@
       jobs.push_back(ring_job(ring_box(s, 16, 8, 1, 0)));
       jobs.push_back(ring_job(ring_box(s, 24, 8, 1, 1)));
       jobs.push_back(ring_job(ring_box(s, 8, 8, 1, 0)));
+      stopped[s] = ring_job(ring_box(s, 8, 24, 1, 0));
+      jobs.push_back(stopped[s]);
     end
     wait_input_quiet(jobs, 200);
     for (int s = 0; s < 4; s++) begin
       int whole = 0;
       foreach (jobs[i])
-        if (jobs[i].slice == s)
+        if (jobs[i].slice == s && jobs[i] != stopped[s])
           whole += taken_whole(jobs[i]);
-      note($sformatf("MEASURE ring_buffer reset_mid_ring slice %0d resident_blocks_at_reset %0d head %0d", s, whole,
-                     ring_head[s]));
-      ring_resident("reset_mid_ring", whole == 3,
-                    $sformatf("slice %0d held %0d of 3 blocks at lines 56 to 39 at the reset", s, whole));
+      note($sformatf("MEASURE ring_buffer reset_mid_ring slice %0d resident_blocks_at_reset %0d stopped_beats %0d head %0d", s,
+                     whole + 1, stopped[s].block_taken, ring_head[s]));
+      // lines 40 to 55 take 32 beats of the fourth block and the buffer two more
+      if (whole != 3 || stopped[s].block_taken != 34)
+        fail($sformatf("reset_mid_ring: slice %0d held %0d of 3 blocks at lines 56 to 39 and %0d beats of the fourth at the reset, expected 34",
+                       s, whole, stopped[s].block_taken));
     end
     core_reset_pulse(25.0);
     hold_flits(0);
@@ -1702,7 +1710,7 @@
     check_identity();
     ring_use(1);
 
-    // two blocks of 32 lines fill the ring, and a third waits
+    // two blocks of 32 lines fill the ring, and a third is granted with its first two beats in the input buffer
     hold_flits(1);
     jobs.delete();
     for (int s = 0; s < 4; s++) begin
@@ -1717,8 +1725,9 @@
     for (int s = 0; s < 4; s++) begin
       if (!taken_whole(full[2 * s]) || !taken_whole(full[2 * s + 1]))
         fail($sformatf("reset_mid_ring: slice %0d did not take two blocks of 32 lines into the ring emptied by the reset", s));
-      if (third[s].block_taken != 0)
-        fail($sformatf("reset_mid_ring: slice %0d took a beat of a third block into a full ring", s));
+      if (third[s].block_taken != buffered_beats(third[s]))
+        fail($sformatf("reset_mid_ring: slice %0d took %0d beats of a third block into a full ring, expected %0d", s,
+                       third[s].block_taken, buffered_beats(third[s])));
     end
     hold_flits(0);
     quiesce();
@@ -1732,7 +1741,10 @@
   endtask
 
   // blocks of 1 or 2 lines between blocks of 24 to 32; each large block and the blocks that fit beside it hold
-  // at most 64 lines, and those beside it at least its own, so its last read issues before its lines are needed
+  // at most 64 lines, and those beside it at least its own, so its last read issues before its lines are needed.
+  // Its 8-chunk reads run ahead of the output, so a large block of n lines with its last beat at P issues its
+  // releasing read five edges before its last flit beat loads, by P+2n-4. The three blocks after it bring at least
+  // 2n+2 beats, so the full table needs that release only by P+2n and holds no beat back either
   task automatic ring_alternating();
     int pairs = 12;
     int first_of[4];
@@ -1767,14 +1779,15 @@
         lost -= accepted_jobs[s][k].block_beat.size();
       note($sformatf("MEASURE ring_buffer alternating slice %0d bytes_per_cycle %0.2f output_bytes_per_cycle %0.2f lost_input_cycles %0d",
                      s, slice_rate(s, start, stop), output_rate(s, start, stop), lost));
-      ring_resident("alternating", lost == 0, $sformatf("slice %0d lost %0d input cycles over the counted blocks", s, lost));
+      if (lost != 0)
+        fail($sformatf("alternating: slice %0d lost %0d input cycles over the counted blocks", s, lost));
     end
   endtask
 
-  // a full block unread behind held flit ports and seven small blocks fill the table's 8 entries with 11 lines or more
-  // free; a block dropped for its geometry needs no entry, and the small block after it waits. With the descriptor
-  // intake of release 1.1 the geometry queue, which the writer and the intake both read, then also holds that block's
-  // geometry outside the slice, so its wait does not show that the table alone stops it
+  // a full block unread behind held flit ports and three small blocks fill the table's 4 entries with 23 lines or
+  // more free; a block dropped for its geometry needs no entry and is taken, and the small block after it waits.
+  // The geometry queue, which the writer and the descriptor intake both read, may then hold the dropped block's
+  // geometry as well, so the wait alone does not show that the table stops the small block
   task automatic ring_table_full();
     tb_job jobs[$];
     tb_job plug[4];
@@ -1791,18 +1804,18 @@
       int lines = 32;
       plug[s] = ring_job(ring_box(s, 16, 16, 1, s % 2));
       jobs.push_back(plug[s]);
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < 3; k++) begin
         small_blocks[s].push_back(ring_small(s, s + k, k % 2));
         jobs.push_back(small_blocks[s][k]);
         lines += ring_lines(small_blocks[s][k].command);
       end
       dropped[s] = ring_job(make_box(64 * s, 17, 0, 16, 0, 1, s, 0), 68 - 3 * s);
       jobs.push_back(dropped[s]);
-      waiting[s] = ring_small(s, s + 7, 0);
+      waiting[s] = ring_small(s, s + 3, 0);
       jobs.push_back(waiting[s]);
-      jobs.push_back(ring_small(s, s + 8, 1));
+      jobs.push_back(ring_small(s, s + 4, 1));
       if (lines + ring_lines(waiting[s].command) > 64)
-        fail($sformatf("table_full: slice %0d's blocks leave no room for the ninth", s));
+        fail($sformatf("table_full: slice %0d's blocks leave no room for the fifth", s));
     end
     wait_input_quiet(jobs, 300);
     if (flit_beats_out() != out)
@@ -1812,21 +1825,215 @@
       int lines = 32;
       if (!taken_whole(plug[s]))
         fail($sformatf("table_full: slice %0d did not take the first block whole into an empty ring", s));
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < 3; k++) begin
         whole += taken_whole(small_blocks[s][k]);
         lines += ring_lines(small_blocks[s][k].command);
       end
-      if (waiting[s].block_taken != 0)
-        fail($sformatf("table_full: slice %0d took a beat of a ninth block with 8 blocks resident", s));
       note($sformatf("MEASURE ring_buffer table_full slice %0d resident_blocks %0d lines_free %0d dropped_beats %0d of %0d", s,
                      1 + whole, 64 - lines, dropped[s].block_taken, dropped[s].block_beat.size()));
-      ring_resident("table_full", whole == 7 && taken_whole(dropped[s]),
-                    $sformatf("slice %0d took %0d of 7 small blocks and %0d of %0d beats of the dropped block with the table full",
-                              s, whole, dropped[s].block_taken, dropped[s].block_beat.size()));
+      if (whole != 3 || !taken_whole(dropped[s]))
+        fail($sformatf("table_full: slice %0d took %0d of 3 small blocks and %0d of %0d beats of the dropped block with the table full",
+                       s, whole, dropped[s].block_taken, dropped[s].block_beat.size()));
+      if (waiting[s].block_taken != 0)
+        fail($sformatf("table_full: slice %0d took a beat of a fifth block with 4 blocks resident", s));
     end
     hold_flits(0);
     quiesce();
     check_registers();
+  endtask
+
+  // block k holds lines 0 to 31 unread behind held flit ports, k+1 line 32 and k+2 lines 33 to 0, so the input
+  // buffer takes k+2's last two beats while line 0 is not free and refuses the next block's first beat. k+2 then has
+  // no latency and must be left untimed; with line 0 free the same block is timed
+  task automatic ring_paused_latency();
+    tb_job jobs[$];
+    tb_job stopped[4];
+    tb_job next[4];
+    note("CASE paused_latency");
+    ring_use(1);
+    ring_fill(0);
+    hold_flits(1);
+    latency_reset();
+    latency_on = 1;
+    for (int s = 0; s < 4; s++) begin
+      tb_job oldest = ring_job(ring_box(s, 16, 16, 1, 0));
+      tb_job middle = ring_job(ring_box(s, 8, 1, 1, 1));
+      stopped[s] = ring_job(ring_box(s, 16, 16, 1, s % 2));
+      next[s] = ring_job(ring_box(s, 8, 2, 1, 0));
+      // held flit ports delay these blocks' flits, which is outside the latency limit
+      oldest.paused = 1;
+      middle.paused = 1;
+      next[s].paused = 1;
+      jobs.push_back(oldest);
+      jobs.push_back(middle);
+      jobs.push_back(stopped[s]);
+      jobs.push_back(next[s]);
+    end
+    wait_input_quiet(jobs, 200);
+    for (int s = 0; s < 4; s++) begin
+      int whole = 0;
+      foreach (jobs[i])
+        if (jobs[i].slice == s && jobs[i] != next[s])
+          whole += taken_whole(jobs[i]);
+      if (whole != 3 || next[s].block_taken != 0)
+        fail($sformatf("paused_latency: slice %0d took %0d of 3 blocks whole and %0d beats of the next, expected 0", s, whole,
+                       next[s].block_taken));
+      if (!stopped[s].paused)
+        fail($sformatf("paused_latency: slice %0d left block k+2 timed though its last line was not free", s));
+    end
+    hold_flits(0);
+    quiesce();
+    latency_on = 0;
+    note($sformatf("MEASURE ring_buffer paused_latency stopped timed_blocks %0d", latency_count));
+    if (latency_count != 0)
+      fail($sformatf("paused_latency: %0d blocks were timed behind held flit ports, expected none", latency_count));
+
+    ring_fill(33);
+    latency_reset();
+    latency_on = 1;
+    for (int s = 0; s < 4; s++) begin
+      tb_job job = ring_job(ring_box(s, 16, 16, 1, s % 2));
+      job.hold = 32;
+    end
+    quiesce();
+    latency_on = 0;
+    note($sformatf("MEASURE ring_buffer paused_latency free timed_blocks %0d latency_cycles %0d", latency_count, latency_max));
+    if (latency_count != 4 || latency_max > 8)
+      fail($sformatf("paused_latency: %0d of 4 blocks at lines 33 to 0 timed with line 0 free, latency %0d against 8",
+                     latency_count, latency_max));
+  endtask
+
+  // the oldest block holds lines 0 to 31 unread and the next one lines 32 to 47, so the room is 16. A block of 32 lines
+  // at 48 ends with tlast after 8 lines, and the 24 lines it passes take the room from 8 to -16. The next block, at
+  // line 16, is granted and its first two beats wait in the input buffer until the oldest block's release brings the
+  // room to 16; a beat written earlier would overwrite lines that the oldest block has not sent
+  task automatic ring_early_tlast();
+    tb_job jobs[$];
+    tb_job after[4];
+    note("CASE early_tlast");
+    ring_use(1);
+    ring_fill(0);
+    hold_flits(1);
+    for (int s = 0; s < 4; s++) begin
+      jobs.push_back(ring_job(ring_box(s, 16, 16, 1, 0)));
+      jobs.push_back(ring_job(ring_box(s, 16, 8, 1, 1)));
+      jobs.push_back(ring_job(ring_box(s, 16, 16, 1, s % 2), 16));
+      after[s] = ring_job(ring_box(s, 8, 16, 1, 0));
+      jobs.push_back(after[s]);
+      jobs.push_back(ring_small(s, s, 1));
+    end
+    wait_input_quiet(jobs, 200);
+    for (int s = 0; s < 4; s++) begin
+      int whole = 0;
+      int later = 0;
+      foreach (jobs[i])
+        if (jobs[i].slice == s) begin
+          if (i % 5 < 3)
+            whole += taken_whole(jobs[i]);
+          else if (jobs[i] != after[s])
+            later += jobs[i].block_taken;
+        end
+      note($sformatf("MEASURE ring_buffer early_tlast slice %0d blocks_taken %0d waiting_beats %0d", s, whole,
+                     after[s].block_taken));
+      if (whole != 3 || after[s].block_taken != buffered_beats(after[s]) || later != 0)
+        fail($sformatf("early_tlast: slice %0d took %0d of 3 blocks, %0d beats of the block at line 16 and %0d of the next, expected %0d and 0",
+                       s, whole, after[s].block_taken, later, buffered_beats(after[s])));
+    end
+    hold_flits(0);
+    quiesce();
+    for (int s = 0; s < 4; s++)
+      if (!model.length_error[s])
+        fail($sformatf("early_tlast: the model holds no length error for slice %0d", s));
+    check_registers();
+  endtask
+
+  // a block of 20 lines and three of one line fill the table, and a block of 3 lines waits for the first one's
+  // entry, which it takes as that block is released. The room must gain the 20 lines of the released block, not
+  // the 3 that its entry then holds, so after two rounds two blocks of 32 lines still fit the ring whole
+  task automatic ring_release_and_grant();
+    note("CASE release_and_grant");
+    ring_use(1);
+    for (int round = 0; round < 2; round++) begin
+      tb_job jobs[$];
+      tb_job waiting[4];
+      hold_flits(1);
+      for (int s = 0; s < 4; s++) begin
+        jobs.push_back(ring_job(ring_box(s, 8, 20, 1, round)));
+        for (int k = 0; k < 3; k++)
+          jobs.push_back(ring_job(ring_box(s, 8, 1, 1, k % 2)));
+        waiting[s] = ring_job(ring_box(s, 8, 3, 1, 1 - round));
+      end
+      wait_input_quiet(jobs, 200);
+      for (int s = 0; s < 4; s++) begin
+        int whole = 0;
+        foreach (jobs[i])
+          if (jobs[i].slice == s)
+            whole += taken_whole(jobs[i]);
+        if (whole != 4 || waiting[s].block_taken != 0)
+          fail($sformatf("release_and_grant: round %0d slice %0d took %0d of 4 blocks whole and %0d beats of the fifth, expected 0",
+                         round, s, whole, waiting[s].block_taken));
+      end
+      hold_flits(0);
+      quiesce();
+    end
+
+    begin
+      tb_job full[8];
+      tb_job third[4];
+      tb_job jobs[$];
+      hold_flits(1);
+      for (int s = 0; s < 4; s++) begin
+        full[2 * s] = ring_job(ring_box(s, 16, 16, 1, 0));
+        full[2 * s + 1] = ring_job(ring_box(s, 32, 8, 1, 1));
+        third[s] = ring_job(ring_box(s, 8, 4, 1, 0));
+        jobs.push_back(full[2 * s]);
+        jobs.push_back(full[2 * s + 1]);
+        jobs.push_back(third[s]);
+      end
+      wait_input_quiet(jobs, 200);
+      for (int s = 0; s < 4; s++) begin
+        note($sformatf("MEASURE ring_buffer release_and_grant slice %0d full_blocks_beats %0d %0d third_beats %0d", s,
+                       full[2 * s].block_taken, full[2 * s + 1].block_taken, third[s].block_taken));
+        if (!taken_whole(full[2 * s]) || !taken_whole(full[2 * s + 1]) || third[s].block_taken != buffered_beats(third[s]))
+          fail($sformatf("release_and_grant: slice %0d took %0d and %0d of 64 beats of two blocks of 32 lines and %0d of a third, expected %0d",
+                         s, full[2 * s].block_taken, full[2 * s + 1].block_taken, third[s].block_taken,
+                         buffered_beats(third[s])));
+      end
+      hold_flits(0);
+      quiesce();
+    end
+  endtask
+
+  // a column-order block N of 32 lines, read at 4 chunks a read, and three blocks of one line fill the table, so
+  // the next block waits for N's entry. With N's last beat at P the one-line blocks take P+1 to P+6, early reads
+  // issue N's releasing read by P+60, the release register loads at P+61, the grant at P+62 and the next block's
+  // first beat is taken at P+63 against P+7, 56 input cycles lost
+  task automatic ring_table_bound();
+    tb_job big[4];
+    tb_job ones[4][$];
+    tb_job next[4];
+    note("CASE table_bound");
+    ring_use(0);
+    for (int s = 0; s < 4; s++) begin
+      big[s] = ring_job(ring_box(s, 16, 16, 1, 1));
+      big[s].hold = 32;
+      for (int k = 0; k < 3; k++)
+        ones[s].push_back(ring_job(ring_box(s, 8, 1, 1, 0)));
+      next[s] = ring_job(ring_box(s, 8, 2, 1, 0));
+    end
+    quiesce();
+    for (int s = 0; s < 4; s++) begin
+      longint lost = next[s].first_edge - (big[s].last_edge + 7);
+      bit streamed = 1;
+      for (int k = 0; k < 3; k++)
+        streamed &= ones[s][k].first_edge == big[s].last_edge + 1 + 2 * k;
+      note($sformatf("MEASURE ring_buffer table_bound slice %0d last_beat %0d next_first_beat %0d lost_input_cycles %0d", s,
+                     big[s].last_edge, next[s].first_edge, lost));
+      if (!streamed)
+        fail($sformatf("table_bound: slice %0d did not take the one-line blocks straight after block N", s));
+      if (lost < 1 || lost > 56)
+        fail($sformatf("table_bound: slice %0d lost %0d input cycles at the full table, expected 1 to 56", s, lost));
+    end
   endtask
 
   // an early tlast on a block that passes line 63 and a late one on a later block, between normal blocks
@@ -1855,8 +2062,6 @@
   endtask
 
   task automatic test_ring_buffer();
-    ring_strict = $test$plusargs("ring_residency");
-    ring_misses = 0;
     nic_setup(120, 0, 15, 100);
     sources(0, 0);
     bring_up(40.0);
@@ -1871,8 +2076,8 @@
     ring_alternating();
     ring_table_full();
     ring_tlast();
-    note($sformatf("MEASURE ring_buffer residency_checks_not_met %0d", ring_misses));
-    if (ring_misses > 0)
-      note($sformatf("ring_buffer: %0d residency checks NOT MET, reported and not counted as errors without +ring_residency",
-                     ring_misses));
+    ring_paused_latency();
+    ring_early_tlast();
+    ring_release_and_grant();
+    ring_table_bound();
   endtask
