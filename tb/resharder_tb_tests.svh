@@ -376,8 +376,9 @@
                    section_rate, section_output_rate));
 
     // whole 2x8x1 blocks in row order, each one full group whose rows start in banks 0, 2, 4, 6, 1, 3, 5, 7, three streamed
-    // on each slice; the classes read a block in 2 reads, at edges 2 and 3 for the first, so the third block takes the
-    // first block's tile at edge 5, right after the second block, and a third read would hold it back a cycle
+    // on each slice; the classes read a block in 2 reads, at edges 2 and 3 for the first, and each block's flit beats
+    // follow the one before. The three blocks fit the ring and its table together, so the input takes them in
+    // consecutive cycles however many reads a block takes
     setup = new();
     set_strides(setup, 12, 0, 0, 0);
     quiesce();
