@@ -978,7 +978,9 @@ slice's RTL and nothing shows that a test now catches them.
   first, because the tile's last read issues an edge later. The narrow run
   now ends with three streamed 2x8x1 blocks whose input and flit pace it
   checks cycle by cycle, and that case fails on the mutant at both levels
-  and on the ECO slice. The README gives the figures.
+  and on the ECO slice. The README gives the figures. On the ring's RTL the
+  three blocks no longer wait for a release, and the case passes with the
+  mutant, so the survivor is again not caught.
 * Survivor 29 of the top of run 18, in the base and in its ECO
   configuration. ``!covered_q[item]`` stuck at 1 in the slice sequencer's
   ``first_open``, in ``u_slice2``, changes ``first_open`` only in the flush
