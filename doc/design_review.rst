@@ -11,8 +11,11 @@ two tiles (Specification of the activation resharder, sections Banks and
 Resident blocks), also before its RTL, found R5-1 to R5-6. Where a run of Runs
 covers a case, the last column names it. Every testbench run named there for
 DR-01 to R4-9 passes on the RTL in the bench check of both levels. The
-``ring_buffer`` cases of the R5 rows are to be written with the ring's RTL and
-have not run. DR-12 was traced after the first RTL missed its
+``ring_buffer`` run expects ``R = 4`` with each line written as it frees,
+and it passes on the ring's RTL in the bench check of both levels. The cases
+``queue_lead``, ``late_grant`` and ``admission`` that R5-2, R5-5 and R5-6
+name are not written, and ``release_and_grant`` checks the lines a release
+returns through the ring's room rather than by an assertion. DR-12 was traced after the first RTL missed its
 figure, and section DR-12 traced gives the cause and the fix. The routed
 layouts of both levels are signed off from run 15 on. The runs of the flit
 merge revision are named in its rows where they exist.
