@@ -836,3 +836,75 @@ The ECO revisions' bench gives 29.06 B per cycle as its lowest output rate,
 where the rows of signoff/pending that this run read gave the base's 28.43
 for them as well. The rows were corrected after the run. No stage of the
 layout reads them, and the sign-off reads only their names to judge a miss.
+
+Run 21
+------
+
+Run 21 is a trial of the slice's ring of shared lines (Specification of the
+activation resharder, sections Banks and Resident blocks), which replaced the
+two tiles after release 1.1. It laid the slice and the top with ``make
+THREADS=8 slice top`` in a working build, from the ring's RTL as it stands in
+this record's commit, and ran the sign-off's ``slack`` and ``electrical``
+checks alone on both levels. The ECO revisions were not laid, and no whole
+sign-off was run, so nothing of run 21 is signed off.
+
+The first attempt stopped at the slice's clock tree: the restitching of the
+scan chains by clock leaf found chain 0 broken after 1,320 flops. Placement's
+repair had driven the link from ``group_items_q[3]`` to
+``group_conflict_q[8]`` through two inverters, the first of them shared with
+the logic that the flop drives, and the restitching followed buffers only. It
+now follows inverter pairs as well, and removes an inverter that served a
+link alone, as it removes such a buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Slice, run 20
+     - Slice, run 21
+     - Top, run 20
+     - Top, run 21
+   * - Setup, func SS (ps)
+     - +45.0
+     - +62.2
+     - +20.5
+     - +42.1
+   * - Hold, func FF (ps)
+     - +13.7
+     - +12.4
+     - +11.7
+     - +11.4
+   * - Cells (without taps and fill)
+     - 41,426
+     - 42,510
+     - 32,048
+     - 31,836
+   * - Utilization (limit)
+     - 45.0% (46%)
+     - 45.8% (46%)
+     - 23.3% (50%)
+     - 23.1% (50%)
+
+The slice's worst setup path runs from the sequencer's ``member_q[0]`` to the
+lane register's lines (``op_lane_line_q[29]``), where the ring adds the
+block's base, and the top's from ``credit_peer[5]`` into the tracker's return
+select, 42 ps above the port aim of 20. The slice's utilization rose by 0.8
+points, as the design review's estimate gave, and leaves 0.2 points below
+the limit. The figures are from the sign-off's slack check and the own
+utilization check on run 21's layouts:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 341 s
+   PASS  slack        42 of 42 items passed, 342 s
+   SIGNOFF PARTIAL resharder_slice (not signed off): 2 passed
+   setup/func/SS 0.062179 ns (at least 0), u_sequencer.member_q[0]$_DFFE_PP_/QN to u_sequencer.op_lane_line_q[29]$_DFFE_PP_/D
+   PASS  slack        42 of 42 items passed, 231 s
+   PASS  electrical   13 of 13 items passed, 231 s
+   SIGNOFF PARTIAL resharder (not signed off): 2 passed
+   setup/func/SS 0.042056 ns (at least 0), credit_peer[5] to u_tracker.return_select[29]$_SDFF_PP0_/D
+   resharder_slice    42510   1214   2.9%   2744 291522      7316     17860     1873  45.8%    46%  pass
+
+The pictures of run 21's routed levels are runs/ring_trial_slice_route.png
+and runs/ring_trial_route.png.

@@ -452,6 +452,24 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - 0
      - 1.74%
      - OPEN: levels (the ECO slice's OPEN), goals (listed), 28 checks passed
+   * - 21
+     - slice
+     - 07c6986
+     - +62.2
+     - +12.4
+     -
+     - not run
+     - not run
+     - PARTIAL: slack and electrical only, both pass
+   * - 21
+     - top
+     - 07c6986
+     - +42.1
+     - +11.4
+     - not run
+     - not run
+     - not run
+     - PARTIAL: slack and electrical only, both pass
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +574,11 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        once buffered, the slice's chains are stitched again by clock leaf
        (45.0% utilization), and an ECO repairs slew on its changed nets. All
        four levels end OPEN on the resharding mix alone; the own checks pass.
+   * - 21
+     - Slice and top of the ring of shared lines, laid in a working build and
+       judged with ``--only slack,electrical`` (Closure of the base, Run 21).
+       The scan chains' restitching follows inverter pairs. Slice utilization
+       45.8%. The ECO revisions were not laid.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
