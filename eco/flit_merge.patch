@@ -1,8 +1,8 @@
 diff --git a/rtl/slice/resharder_slice.sv b/rtl/slice/resharder_slice.sv
-index c81d2c3..c8caae5 100644
+index 3cf8c1e..f399416 100644
 --- a/rtl/slice/resharder_slice.sv
 +++ b/rtl/slice/resharder_slice.sv
-@@ -126,6 +126,8 @@ module resharder_slice (
+@@ -128,6 +128,8 @@ module resharder_slice #(
    logic [6:0]       merge_peer;
  
    logic         row_free;
@@ -11,7 +11,7 @@ index c81d2c3..c8caae5 100644
    logic         out_beat_valid;
    logic         out_beat_ready;
    logic [255:0] out_beat_data;
-@@ -194,7 +196,8 @@ module resharder_slice (
+@@ -196,7 +198,8 @@ module resharder_slice #(
      .reg_write_bit(reg_write_data[0]),
      .reg_read_data(reg_read_data),
      .length_error(length_error),
@@ -21,16 +21,16 @@ index c81d2c3..c8caae5 100644
    );
  
    // write side
-@@ -335,6 +338,8 @@ module resharder_slice (
+@@ -341,6 +344,8 @@ module resharder_slice #(
+     .write_lines(write_lines),
      .release_valid(release_valid),
-     .release_tile(release_tile),
      .row_free(row_free),
 +    .merge_enable(flit_merge),
 +    .saved_credits(saved_credits),
      .bank_read_enable(bank_read_enable),
      .bank_read_address(bank_read_address),
      .op_valid(op_valid),
-@@ -411,6 +416,7 @@ module resharder_slice (
+@@ -417,6 +422,7 @@ module resharder_slice #(
      .merge_high(merge_high),
      .merge_end(merge_end),
      .merge_peer(merge_peer),
@@ -108,40 +108,40 @@ index 935624a..4817aa1 100644
      endcase
    end
 diff --git a/rtl/slice/slice_sequencer.sv b/rtl/slice/slice_sequencer.sv
-index a682ef0..57b0d4d 100644
+index 4cbf4d8..5bfa4f3 100644
 --- a/rtl/slice/slice_sequencer.sv
 +++ b/rtl/slice/slice_sequencer.sv
-@@ -24,6 +24,8 @@ module slice_sequencer (
+@@ -26,6 +26,8 @@ module slice_sequencer #(
+   input  logic [5:0]      write_lines,
    output logic            release_valid,
-   output logic            release_tile,
    input  logic            row_free,
 +  input  logic            merge_enable,
 +  output logic [1:0]      saved_credits,
    output logic [7:0]      bank_read_enable,
    output logic [7:0][5:0] bank_read_address,
    output logic            op_valid,
-@@ -186,6 +188,7 @@ module slice_sequencer (
+@@ -188,6 +190,7 @@ module slice_sequencer #(
+   logic [2:0] outer_row_q;
    logic [7:0] segment_chunk_q;
-   logic       walk_tile_q;
-   logic [1:0] walk_parity_q;
+   logic [ENTRY_BITS:0] walk_block_q;
 +  logic       gap_q;
  
    logic       narrow;
    logic [3:0] items;
-@@ -222,6 +225,7 @@ module slice_sequencer (
-   logic                 plan_tile_q;
-   logic                 plan_parity_q;
+@@ -223,6 +226,7 @@ module slice_sequencer #(
+   logic                 plan_forward_q;
+   logic [ENTRY_BITS:0]  plan_block_q;
    logic [6:0]           plan_peer_q;
 +  logic                 plan_gap_q;
    logic                 plan_free;
    logic [7:0]           plan_mask;
    logic [4:0]           end_line;
-@@ -263,10 +267,29 @@ module slice_sequencer (
+@@ -263,10 +267,29 @@ module slice_sequencer #(
    logic [2:0]           offset;
    logic [1:0]           need;
    logic [5:0]           position_after;
 +  logic [5:0]           position_next;
-   logic [7:0][4:0]      lane_address;
+   logic [7:0][4:0]      lane_line;
    logic [7:0][2:0]      lane_bank;
    logic [7:0]           lane_used;
  
@@ -152,8 +152,8 @@ index a682ef0..57b0d4d 100644
 +  logic                 decide;
 +  logic                 next_read;
 +  logic [6:0]           next_peer;
-+  logic                 next_tile;
-+  logic                 next_parity;
++  logic [ENTRY_BITS:0]  next_block;
++  logic [ENTRY_BITS-1:0] next_entry;
 +  logic                 next_ready;
 +  logic                 saved;
 +  logic                 base_extra;
@@ -166,7 +166,7 @@ index a682ef0..57b0d4d 100644
    // op register
    logic                 op_valid_q;
    logic                 op_release_q;
-@@ -286,6 +309,7 @@ module slice_sequencer (
+@@ -286,6 +309,7 @@ module slice_sequencer #(
    logic [7:0]           op_member_q;
    logic [1:0]           op_unit_q;
    logic [3:0]           op_items_q;
@@ -174,18 +174,18 @@ index a682ef0..57b0d4d 100644
    logic                 op_free;
  
    // lane register
-@@ -307,6 +331,7 @@ module slice_sequencer (
+@@ -306,6 +330,7 @@ module slice_sequencer #(
    logic [7:0]      lane_member_q;
    logic [1:0]      lane_unit_q;
    logic [3:0]      lane_items_q;
 +  logic [1:0]      lane_saved_q;
    logic            lane_load;
- 
-   logic            issue;
-@@ -344,7 +369,13 @@ module slice_sequencer (
+   logic [ENTRY_BITS-1:0] group_entry;
+   logic [ENTRY_BITS-1:0] op_entry;
+@@ -344,7 +369,13 @@ module slice_sequencer #(
+     if (!reset_n) begin
        walk_valid_q <= 1'b0;
-       walk_tile_q <= 1'b0;
-       walk_parity_q <= 2'b00;
+       walk_block_q <= '0;
 +      gap_q <= 1'b0;
      end else begin
 +      if (emit) begin
@@ -194,17 +194,17 @@ index a682ef0..57b0d4d 100644
 +        gap_q <= 1'b1;
 +      end
        if (finish && walk_last_q) begin
-         walk_tile_q <= ~walk_tile_q;
-         walk_parity_q[walk_tile_q] <= ~walk_parity_q[walk_tile_q];
-@@ -571,6 +602,7 @@ module slice_sequencer (
-       plan_tile_q <= walk_tile_q;
-       plan_parity_q <= walk_parity_q[walk_tile_q];
+         walk_block_q <= walk_block_q + 1'b1;
+       end
+@@ -569,6 +600,7 @@ module slice_sequencer #(
+       plan_forward_q <= make_read;
+       plan_block_q <= walk_block_q;
        plan_peer_q <= walk_peer_q;
 +      plan_gap_q <= gap_q;
      end
    end
  
-@@ -623,7 +655,7 @@ module slice_sequencer (
+@@ -621,7 +653,7 @@ module slice_sequencer #(
        position_q <= 6'd0;
      end else begin
        if (step && group_done) begin
@@ -213,29 +213,29 @@ index a682ef0..57b0d4d 100644
        end
        if (group_take) begin
          group_valid_q <= 1'b1;
-@@ -687,6 +719,51 @@ module slice_sequencer (
+@@ -684,6 +716,51 @@ module slice_sequencer #(
      end
    end
  
 +  // merge into the next sub-block
 +  // the next sub-block is the plan register's group, else the walk's descriptor, else the intake's; a dropped
 +  // descriptor that the walk skipped between the two forbids the merge
++  // its block must be resident and complete, and the pass bit tells it from the block that held the entry before
 +  always_comb begin
 +    if (plan_valid_q) begin
 +      next_read = plan_forward_q & ~plan_gap_q;
 +      next_peer = plan_peer_q;
-+      next_tile = plan_tile_q;
-+      next_parity = plan_parity_q;
++      next_block = plan_block_q;
 +    end else begin
 +      next_read = (walk_valid_q ? ~walk_drop_q : descriptor_valid & ~descriptor_drop) & ~gap_q;
 +      next_peer = walk_valid_q ? walk_peer_q : descriptor_peer;
-+      next_tile = walk_tile_q;
-+      next_parity = walk_parity_q[walk_tile_q];
++      next_block = walk_block_q;
 +    end
 +  end
 +
-+  assign next_ready = next_read & (next_peer == group_peer_q) & tile_complete[next_tile] &
-+                      (tile_parity[next_tile] != next_parity);
++  assign next_entry = next_block[ENTRY_BITS-1:0];
++  assign next_ready = next_read & (next_peer == group_peer_q) & entry_complete[next_entry] &
++                      (entry_pass[next_entry] != next_block[ENTRY_BITS]);
 +
 +  // decided at the first read of the sub-block's last group, which reserves the rows of its end
 +  // a sub-block that began inside an open flit and ends at or past its start slot saves a flit; one that finds
@@ -265,7 +265,7 @@ index a682ef0..57b0d4d 100644
    // lanes of the read: a unit of one chunk keeps its own lane, wider units follow in run order
    always_comb begin
      logic [7:0][1:0] rank;
-@@ -761,12 +838,13 @@ module slice_sequencer (
+@@ -757,12 +834,13 @@ module slice_sequencer #(
        op_flush_q <= flushing_q;
        op_need_q <= need;
        op_position_q <= position_q;
@@ -280,7 +280,7 @@ index a682ef0..57b0d4d 100644
      end
    end
  
-@@ -800,6 +878,7 @@ module slice_sequencer (
+@@ -812,6 +890,7 @@ module slice_sequencer #(
        lane_member_q <= op_member_q;
        lane_unit_q <= op_unit_q;
        lane_items_q <= op_items_q;
@@ -288,7 +288,7 @@ index a682ef0..57b0d4d 100644
      end
    end
  
-@@ -832,6 +911,29 @@ module slice_sequencer (
+@@ -841,6 +920,29 @@ module slice_sequencer #(
      end
    end
  
@@ -315,6 +315,6 @@ index a682ef0..57b0d4d 100644
 +    end
 +  end
 +
-   // release one cycle after the last read, so the writer never meets a read of the same tile
+   // release one cycle after the last read, so the writer never writes a line at the edge that reads it
+   // blocks are released in order, so the writer's release count names the block
    always_ff @(posedge clk) begin
-     if (!reset_n) begin
