@@ -758,7 +758,7 @@ bit.
      - ``flit_merge``
      - Flit merge. A sub-block that ends on a partial flit continues into
        the next one when the next descriptor for the same peer is in the
-       slice and its tile is complete; a merged flit is closed once it
+       slice and its block is complete in its entry; a merged flit is closed once it
        carries 3 credits
 
 Setting a bit depends on the other side of the port. ``credit_reserve``
