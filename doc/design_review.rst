@@ -16,9 +16,10 @@ covers a case, the last column names it. Every testbench run named there for
 DR-01 to R4-9 passes on the RTL in the bench check of both levels. The
 ``ring_buffer`` run expects ``R = 4`` with each line written as it frees,
 and it passes on the ring's RTL in the bench check of both levels. The cases
-``queue_lead``, ``late_grant`` and ``admission`` that R5-2, R5-5 and R5-6
-name are not written, and ``release_and_grant`` checks the lines a release
-returns through the ring's room rather than by an assertion. DR-12 was traced after the first RTL missed its
+``queue_lead``, ``late_grant``, ``admission`` and ``one_beat_lines`` that
+R5-2, R5-5, R5-6 and R5-8 name are not written, the bench holds neither of
+the assertions that R5-8 and R5-12 name, and ``release_and_grant`` checks
+the lines a release returns through the ring's room. DR-12 was traced after the first RTL missed its
 figure, and section DR-12 traced gives the cause and the fix. The routed
 layouts of both levels are signed off from run 15 on. The runs of the flit
 merge revision are named in its rows where they exist.
