@@ -908,3 +908,47 @@ utilization check on run 21's layouts:
 
 The pictures of run 21's routed levels are runs/ring_trial_slice_route.png
 and runs/ring_trial_route.png.
+
+The same commit's landing checks, run on a clean clone with an empty build,
+laid both levels again and gave the same slice (42,510 cells, 45.8%). Their
+own checks passed: flat timing reads +15.0 ps of setup at SS and +11.6 ps of
+hold at FF, where run 20 read +5.6 and +11.9.
+
+Both ECO revisions were then laid onto run 21's routed levels with ``make
+THREADS=6 slice-eco top-eco``, the flit merge from its patch as rebased onto
+the ring. The layout flow's figures, before any sign-off check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ECO slice (flit merge)
+     - ECO top (credit threshold)
+   * - Cells added (registers), removed
+     - 270 (33), 18
+     - 47 (1, 8 by repair), 31
+   * - Base cells resized
+     - 8
+     - 5
+   * - Setup, hold at the flow's last timing (ps)
+     - +50.3, +9.7
+     - +13.1, +11.6
+   * - New registers from their group's mean insertion, SS and FF (ps)
+     - within 7.6 and 4.6
+     - +0.2 and +0.3
+
+The sign-off's ``slack`` and ``electrical`` checks passed on both ECO
+levels. The ECO slice's worst paths are the base slice's (setup +62.2 ps,
+hold +12.4 ps), and the ECO top reads +32.0 ps of setup, inside the top's
+ring node, and +11.4 ps of hold:
+
+::
+
+   resharder_slice_eco  PASS  slack  42 of 42 items passed, 202 s;  PASS  electrical  13 of 13
+   resharder_eco        PASS  slack  42 of 42 items passed, 139 s;  PASS  electrical  13 of 13
+   setup/func/SS 0.031986 ns (at least 0), u_node.core_address_q[3]$_SDFFE_PP0P_/QN to u_node.core_read_word_q[0]$_DFFE_PP_/D
+
+Run 20's ECO slice added 258 cells. The ECO revisions' lists of removed and
+added cells in their sign-off configurations are still those of run 20, so
+their frozen checks were not run.
