@@ -340,7 +340,7 @@ hold no more blocks than the two tiles of release 1.1.
      - 87
      -
 
-Synthesis of the ring's RTL (commit 132cfea) gives the slice 10,196
+Synthesis of the ring's RTL (commit 8d1774c) gives the slice 10,196
 registers, 87 more than run 20's synthesized slice, as the table counts. It
 gives 35,595 cells besides the 8 macros and 7,739.3 um2 with them, against
 35,030 cells and 7,664.5 um2 in run 20, so the ring costs 565 cells and

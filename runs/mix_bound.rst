@@ -176,7 +176,7 @@ probe, not kept, built in Verilator as the bench figures check builds it,
 from the RTL and bench of commit b8b6d3c, with ``+test=random`` and seeds 1,
 2 and 3. Its ``MEASURE`` lines for the mix give the bench's known lowest
 rates, 29.06 and 28.43 on seeds 1 and 2, and 28.93 on seed 3. The figures
-below come from ``make mix-bound`` at commit cb68c45 on these records. The draws of the mix
+below come from ``make mix-bound`` at commit 3302ea2 on these records. The draws of the mix
 follow the design's cycles, so attempt 3's copy, built from commit 1837a6f in
 the same way, drew the same mix on seed 1 and other mixes on seeds 2 and 3.
 The testbench's own mix recorder (``+mix_record``, with the records of seeds
@@ -356,7 +356,7 @@ ten, and a fifth fits almost never (2 of 288 places). An entry beyond four
 therefore stays unused.
 
 What holds the bound was read from the model's causes (``+causes``) on its
-earliest pass, at commit cb68c45. The model now prints them on the pass that
+earliest pass, at commit 3302ea2. The model now prints them on the pass that
 sets each slice's bound. In the design nearly every idle output edge of the model
 waits for the early reads' window of a block whose writer waited for a tile,
 26 to 98 edges a slice. The walker waited for credits on 390 to 448 cycles,
@@ -378,7 +378,7 @@ gave 29.15 for both, and the model gives B no gain on any slice.
 Bounds with C1 to C3
 --------------------
 
-Each bound below comes from ``make mix-bound`` at commit 98bf814 on the
+Each bound below comes from ``make mix-bound`` at commit 837f0ff on the
 probe's records, at the model's least delays and at the traced ones
 (``+traced``), except the C4 rows (section Lines written as they free). A
 candidate reaches 32 with margin only where the lowest slice of every seed
@@ -600,10 +600,10 @@ window is gone with C1, and no slice waits for it.
 Lines written as they free (C4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The C4 rows come from ``make mix-bound`` at commit e97e32f, with
+The C4 rows come from ``make mix-bound`` at commit f367b8a, with
 ``MIX_RECORDS`` set to the records of the testbench's own mix recorder
 (section Records and credits). Every other row
-of the table was the same in that run as at commit 98bf814. With C4, A reaches
+of the table was the same in that run as at commit 837f0ff. With C4, A reaches
 32.00 on every slice of every seed at both delays, alone and with C1, C2 or
 both, and ``R = 8`` gives the figures of ``R = 4``. A+C4 therefore reaches 32
 with margin within the 64 lines of the macros.

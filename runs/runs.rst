@@ -454,7 +454,7 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - OPEN: levels (the ECO slice's OPEN), goals (listed), 28 checks passed
    * - 21
      - slice
-     - 07c6986
+     - 7a9675d
      - +62.2
      - +12.4
      -
@@ -463,7 +463,7 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - PARTIAL: slack and electrical only, both pass
    * - 21
      - top
-     - 07c6986
+     - 7a9675d
      - +42.1
      - +11.4
      - not run
