@@ -15,7 +15,7 @@ gds = "build/resharder_eco/final.gds"
 [frozen]
 start = "build/resharder/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 28 cells that the patch leaves without loads and removes (listed in
+# the 31 cells that the patch leaves without loads and removes (listed in
 # build/resharder_eco/reports/eco_changes.txt) and the new register on its clock leaf; the list is printed by
 # eco/frozen_except.py from that file and build/resharder_eco/patch/patch.txt
 except = [
@@ -40,13 +40,16 @@ except = [
   "_26763_",
   "_26764_",
   "_26765_",
-  "load_slew13736",
-  "load_slew15959",
-  "load_slew15960",
-  "load_slew15961",
-  "load_slew16232",
-  "load_slew16233",
-  "load_slew16440",
+  "load_slew10369",
+  "load_slew10389",
+  "load_slew13399",
+  "load_slew13400",
+  "load_slew13401",
+  "load_slew13505",
+  "load_slew13506",
+  "load_slew13507",
+  "load_slew9909",
+  "rebuffer2448",
   "u_registers.credit_reserve$_SDFFE_PP0P_",
 ]
 reason = "the ECO is laid onto the routed base top, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are the base's issue and read-back logic that the ECO's cones replace and that is left without loads, so it is removed (cells_removed), and the CONTROL register credit_reserve, a new flop that joins an existing leaf of the clock tree (clock_tree)"

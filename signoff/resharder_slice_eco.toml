@@ -10,26 +10,28 @@ gds = "build/resharder_slice_eco/final.gds"
 [frozen]
 start = "build/resharder_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the 16 cells that the patch leaves without loads and removes (listed in
+# the 18 cells that the patch leaves without loads and removes (listed in
 # build/resharder_slice_eco/reports/eco_changes.txt) and the 33 new registers on their clock leaves; the list is
 # printed by eco/frozen_except.py from that file and the patch (build/resharder_slice_eco/patch/patch.txt)
 except = [
-  "_38356_",
-  "_38358_",
-  "_40930_",
-  "_40931_",
-  "_41216_",
-  "_41217_",
-  "_56159_",
-  "_56174_",
-  "_56176_",
-  "_56177_",
-  "_56181_",
-  "_56182_",
-  "_56183_",
-  "_56184_",
-  "_56187_",
-  "_60495_",
+  "_38914_",
+  "_38916_",
+  "_41552_",
+  "_41553_",
+  "_41844_",
+  "_41845_",
+  "_57071_",
+  "_57085_",
+  "_57087_",
+  "_57088_",
+  "_57092_",
+  "_57093_",
+  "_57094_",
+  "_57095_",
+  "_57097_",
+  "_57098_",
+  "_57099_",
+  "_61600_",
   "u_registers.flit_merge_q$_DFFE_PP_",
   "u_sequencer.extra_q$_DFFE_PP_",
   "u_sequencer.gap_q$_DFFE_PP_",
@@ -64,7 +66,7 @@ except = [
   "u_sequencer.start_q[1]$_DFFE_PP_",
   "u_sequencer.start_q[2]$_DFFE_PP_",
 ]
-reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 16 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), and the 33 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
+reason = "the flit merge is laid onto the routed base slice, whose outline, pins, macros, power grid and clock tree stay as they are; the excepted cells are 18 base cells whose loads the copied cones of the changed registers take over, left without loads and removed (cells_removed), and the 33 new registers of the merge (the CONTROL bit, the sequencer's merge state, its op and lane carries and its table of saved credits), each joined to an existing leaf of the clock tree (clock_tree)"
 
 [[goal]]
 figure = "eco_cells_added_moved"
