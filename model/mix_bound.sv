@@ -60,6 +60,8 @@ module mix_bound;
   int geometry_to_write;
   real measured[SLICES];
   int measured_count;
+  longint span_start[SLICES];
+  bit span_given;
 
   // boxes and their sub-blocks
   resharder_model model;
@@ -633,7 +635,7 @@ module mix_bound;
   endfunction
 
   // free pass, then each slice with its span's start pinned later, since the design may start it later than the model
-  function automatic void bound(string name, bit ring_on, bit head_on, int slots, bit single_grant, bit checked);
+  function automatic void bound(string name, bit ring_on, bit head_on, int slots, bit single_grant);
     real input_rate[SLICES];
     real free_rate[SLICES];
     real best[SLICES];
@@ -677,22 +679,30 @@ module mix_bound;
     if ($test$plusargs("causes"))
       $display("CAUSE %s walker held for credits %0d cycles", candidate, credit_waits);
 
+    // the bench's own span start where it is given, else the best of every later start
     for (int s = 0; s < SLICES; s++)
-      for (int delay = 1; delay <= SPAN_SWEEP; delay++) begin
+      if (span_given) begin
         real unused;
-        real pinned;
-        run(s, natural[s] + delay);
-        rates(s, unused, pinned);
-        if (pinned > best[s]) begin
-          best[s] = pinned;
-          worst[s] = delay;
-        end
+        worst[s] = span_start[s] + 1 - natural[s];
+        run(s, span_start[s] + 1);
+        rates(s, unused, best[s]);
       end
+      else
+        for (int delay = 1; delay <= SPAN_SWEEP; delay++) begin
+          real unused;
+          real pinned;
+          run(s, natural[s] + delay);
+          rates(s, unused, pinned);
+          if (pinned > best[s]) begin
+            best[s] = pinned;
+            worst[s] = delay;
+          end
+        end
 
     // idle edges by reason, on the pass that sets each slice's bound
     if ($test$plusargs("causes"))
       for (int s = 0; s < SLICES; s++) begin
-        run(worst[s] > 0 ? s : -1, natural[s] + worst[s]);
+        run(worst[s] != 0 ? s : -1, natural[s] + worst[s]);
         show_causes(s);
         show_reasons(s);
       end
@@ -705,8 +715,10 @@ module mix_bound;
     end
     $display("BOUND %s lowest %0.2f", candidate, lowest);
 
-    // a figure under the bench's own is no bound; the bench measured the design, or the one candidate named
-    if (!checked)
+    // a figure under the bench's own is no bound; the bench measured the design, the ring of four blocks written line by
+    // line
+    if (!ring || at_head || resident != 4 || !line_write || any_line || progressive || early_geometry ||
+        ring_lines != BUFFER_LINES)
       return;
     if (measured_count == 1 && lowest < measured[0] - 0.005)
       $fatal(1, "%s: the lowest bound %0.2f is under the measured %0.2f", candidate, lowest, measured[0]);
@@ -726,42 +738,42 @@ module mix_bound;
 
   function automatic void table_rows();
     options(0, 0, 0, BUFFER_LINES);
-    bound("design", 0, 0, 2, 0, 1);
-    bound("ring", 1, 0, 2, 0, 0);
-    bound("ring", 1, 0, 3, 0, 0);
-    bound("ring", 1, 0, 4, 0, 0);
-    bound("ring", 1, 0, 8, 0, 0);
-    bound("head", 0, 1, 2, 0, 0);
-    bound("head", 0, 1, 2, 1, 0);
-    bound("ring_head", 1, 1, 3, 0, 0);
-    bound("ring_head", 1, 1, 4, 0, 0);
-    bound("ring_head", 1, 1, 8, 0, 0);
+    bound("tiles", 0, 0, 2, 0);
+    bound("ring", 1, 0, 2, 0);
+    bound("ring", 1, 0, 3, 0);
+    bound("ring", 1, 0, 4, 0);
+    bound("ring", 1, 0, 8, 0);
+    bound("head", 0, 1, 2, 0);
+    bound("head", 0, 1, 2, 1);
+    bound("ring_head", 1, 1, 3, 0);
+    bound("ring_head", 1, 1, 4, 0);
+    bound("ring_head", 1, 1, 8, 0);
 
     // reads from any written line, lines released in order, geometry read ahead, in every combination
     for (int rule = 1; rule < 8; rule++) begin
       options(rule[0], rule[1], rule[2], BUFFER_LINES);
-      bound("design", 0, 0, 2, 0, 0);
-      bound("ring", 1, 0, 4, 0, 0);
-      bound("ring", 1, 0, 8, 0, 0);
+      bound("tiles", 0, 0, 2, 0);
+      bound("ring", 1, 0, 4, 0);
+      bound("ring", 1, 0, 8, 0);
     end
     options(1, 1, 0, BUFFER_LINES);
-    bound("ring_head", 1, 1, 4, 0, 0);
-    bound("ring_head", 1, 1, 8, 0, 0);
+    bound("ring_head", 1, 1, 4, 0);
+    bound("ring_head", 1, 1, 8, 0);
 
     // larger rings, which the macros cannot hold
     for (int lines = 80; lines <= 128; lines += lines < 96 ? 16 : 32) begin
       options(0, 0, 0, lines);
-      bound("ring", 1, 0, 4, 0, 0);
-      bound("ring", 1, 0, 8, 0, 0);
+      bound("ring", 1, 0, 4, 0);
+      bound("ring", 1, 0, 8, 0);
     end
     options(1, 1, 0, 80);
-    bound("ring", 1, 0, 4, 0, 0);
+    bound("ring", 1, 0, 4, 0);
 
     // lines written as they free, with and without reads from any line and progressive release
     for (int rule = 0; rule < 4; rule++) begin
       options(rule[0], rule[1], 0, BUFFER_LINES, 1);
-      bound("ring", 1, 0, 4, 0, 0);
-      bound("ring", 1, 0, 8, 0, 0);
+      bound("ring", 1, 0, 4, 0);
+      bound("ring", 1, 0, 8, 0);
     end
   endfunction
 
@@ -785,6 +797,12 @@ module mix_bound;
     line_write = $test$plusargs("line_write");
     traced = $test$plusargs("traced");
     measured_count = 0;
+    span_given = 0;
+    if ($value$plusargs("span=%s", name)) begin
+      if ($sscanf(name, "%d,%d,%d,%d", span_start[0], span_start[1], span_start[2], span_start[3]) != SLICES)
+        $fatal(1, "+span takes one edge for each slice: %s", name);
+      span_given = 1;
+    end
     if ($value$plusargs("measured=%s", name)) begin
       measured_count = $sscanf(name, "%f,%f,%f,%f", measured[0], measured[1], measured[2], measured[3]);
       if (measured_count != 1 && measured_count != SLICES)
@@ -798,12 +816,11 @@ module mix_bound;
 
     // one candidate when named, else the whole table at both sets of delays
     if ($value$plusargs("candidate=%s", name)) begin
-      bit plain = !any_line && !progressive && !early_geometry && !line_write && ring_lines == BUFFER_LINES;
       case (name)
-        "design": bound("design", 0, 0, 2, 0, plain);
-        "ring": bound("ring", 1, 0, resident, 0, plain);
-        "head": bound("head", 0, 1, 2, $test$plusargs("one_grant"), plain);
-        "ring_head": bound("ring_head", 1, 1, resident, $test$plusargs("one_grant"), plain);
+        "tiles": bound("tiles", 0, 0, 2, 0);
+        "ring": bound("ring", 1, 0, resident, 0);
+        "head": bound("head", 0, 1, 2, $test$plusargs("one_grant"));
+        "ring_head": bound("ring_head", 1, 1, resident, $test$plusargs("one_grant"));
         default: $fatal(1, "no candidate %s", name);
       endcase
     end
