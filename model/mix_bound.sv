@@ -20,16 +20,23 @@ module mix_bound;
   localparam int TRACED_PUSH_TO_READ = 20;
   localparam int TRACED_LINE_TO_READ = 4;
   localparam int TRACED_GEOMETRY_TO_WRITE = 6;
+  localparam int TRACED_CREDIT_RETURN = 3;
   // a read that opens flit k waits until flit k-8 has left the packer's rows
   localparam int PACKER_ROWS = 8;
   localparam int ROW_TO_READ = 3;
   localparam int RELEASE_TO_WRITE = 2;
-  localparam int CREDIT_RETURN = 1;
+  localparam int CREDIT_RETURN = 2;
   localparam int EARLY_BEATS = 6;
 
   // the walker runs at most four descriptors ahead of the tracker, so a box's geometry is loaded no earlier than the
   // issue of the fifth descriptor before the box's first
   localparam int GEOMETRY_LEAD = 5;
+
+  // a box is loaded into the walker at least two edges after the one before it, since the command register refills only
+  // after the load, and a descriptor reaches the tracker's head three edges after the walker advances
+  localparam int WALKER_AHEAD = 4;
+  localparam int LOAD_TO_LOAD = 2;
+  localparam int ADVANCE_TO_ISSUE = 3;
   localparam int TILE_FIFO = 4;
 
   // descriptors held between the tracker and the sequencer
@@ -72,6 +79,8 @@ module mix_bound;
   int desc_peer[$];
   int desc_flits[$];
   int desc_first_flit[$];
+  int desc_box[$];
+  longint advance_time[$];
   longint issue_time[$];
   longint grant_time[$];
 
@@ -110,6 +119,8 @@ module mix_bound;
   int scheduled[SLICES];
   int next_beat[SLICES];
   int next_issue;
+  longint load_time;
+  int credit_return;
   int last_grant;
   int pin_slice;
   longint pin_time;
@@ -256,6 +267,8 @@ module mix_bound;
         desc_peer.push_back(list[i].peer);
         desc_flits.push_back(list[i].flits());
         desc_first_flit.push_back(flit_desc[s].size());
+        desc_box.push_back(b);
+        advance_time.push_back(-1);
         issue_time.push_back(-1);
         grant_time.push_back(-1);
         slice_desc[s].push_back(g);
@@ -326,6 +339,18 @@ module mix_bound;
     return 1;
   endfunction
 
+  // earliest edge at which the walker sends descriptor g, with the first issue at edge 0
+  function automatic longint walker_advance(int g);
+    longint at = g > 0 ? advance_time[g-1] + 1 : -ADVANCE_TO_ISSUE;
+    if (g >= WALKER_AHEAD)
+      at = later(at, issue_time[g-WALKER_AHEAD] + 1);
+    if (g == 0 || desc_box[g] != desc_box[g-1]) begin
+      load_time = g == 0 ? at - 1 : later(load_time + LOAD_TO_LOAD, advance_time[g-1]);
+      at = later(at, load_time + 1);
+    end
+    return at;
+  endfunction
+
   // walker and tracker, one descriptor a cycle in box order
   function automatic void walk(longint t);
     int g;
@@ -334,6 +359,10 @@ module mix_bound;
       return;
     g = next_issue;
     s = desc_slice[g];
+    if (advance_time[g] < 0)
+      advance_time[g] = walker_advance(g);
+    if (t < advance_time[g] + ADVANCE_TO_ISSUE)
+      return;
     if (issued[s] - consumed[s] >= QUEUE_DEPTH + (at_head ? HEAD_HOLD : INTAKE_DEPTH))
       return;
     if (!at_head) begin
@@ -474,7 +503,7 @@ module mix_bound;
         read_time[s][k] = read;
         leave_time[s][k] = leave;
         begin
-          longint key = (leave + 1 + CREDIT_RETURN) * 128 + desc_peer[g];
+          longint key = (leave + 1 + credit_return) * 128 + desc_peer[g];
           credit_due[key] = credit_due.exists(key) ? credit_due[key] + 1 : 1;
         end
         if (flit_last[s][k])
@@ -579,6 +608,7 @@ module mix_bound;
     foreach (issue_time[g]) begin
       issue_time[g] = -1;
       grant_time[g] = -1;
+      advance_time[g] = -1;
     end
     for (int s = 0; s < SLICES; s++) begin
       for (int j = 0; j < start_time[s].size(); j++) begin
@@ -649,6 +679,7 @@ module mix_bound;
     push_to_read = traced ? TRACED_PUSH_TO_READ : PUSH_TO_READ;
     line_to_read = traced ? TRACED_LINE_TO_READ : LINE_TO_READ;
     geometry_to_write = traced ? TRACED_GEOMETRY_TO_WRITE : GEOMETRY_TO_WRITE;
+    credit_return = traced ? TRACED_CREDIT_RETURN : CREDIT_RETURN;
     candidate = name;
     if (ring)
       candidate = $sformatf("%s R=%0d", candidate, resident);
