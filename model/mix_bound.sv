@@ -14,10 +14,10 @@ module mix_bound;
   localparam int READ_TO_BEAT = 6;
   localparam int GEOMETRY_TO_WRITE = 1;
 
-  // the least delays of the bench's trace, 25 edges from tracker issue to the first flit beat, 9 from the beat that
-  // completes a line and 6 from the geometry lead's issue; the two extra edges after a written line are put ahead of
-  // the read, so they also hold back the release
-  localparam int TRACED_PUSH_TO_READ = 20;
+  // the least delays of the bench's traces, 18 edges from tracker issue to the first flit beat on the ring, 9 from the
+  // beat that completes a line and 6 from the geometry lead's issue; the two extra edges after a written line are put
+  // ahead of the read, so they also hold back the release
+  localparam int TRACED_PUSH_TO_READ = 13;
   localparam int TRACED_LINE_TO_READ = 4;
   localparam int TRACED_GEOMETRY_TO_WRITE = 6;
   localparam int TRACED_CREDIT_RETURN = 3;
@@ -714,8 +714,8 @@ module mix_bound;
     for (int s = 0; s < SLICES; s++)
       if (span_given) begin
         real unused;
-        worst[s] = span_start[s] + 1 - natural[s];
-        run(s, span_start[s] + 1);
+        worst[s] = span_start[s] - natural[s];
+        run(s, span_start[s]);
         rates(s, unused, best[s]);
       end
       else
