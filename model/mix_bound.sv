@@ -31,13 +31,13 @@ module mix_bound;
   // the walker runs at most four descriptors ahead of the tracker, so a box's geometry is loaded no earlier than the
   // issue of the fifth descriptor before the box's first
   localparam int GEOMETRY_LEAD = 5;
+  localparam int TILE_FIFO = 4;
 
   // a box is loaded into the walker at least two edges after the one before it, since the command register refills only
   // after the load, and a descriptor reaches the tracker's head three edges after the walker advances
   localparam int WALKER_AHEAD = 4;
   localparam int LOAD_TO_LOAD = 2;
   localparam int ADVANCE_TO_ISSUE = 3;
-  localparam int TILE_FIFO = 4;
 
   // descriptors held between the tracker and the sequencer
   localparam int QUEUE_DEPTH = 130;
