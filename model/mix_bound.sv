@@ -25,6 +25,8 @@ module mix_bound;
   localparam int PACKER_ROWS = 8;
   localparam int ROW_TO_READ = 3;
   localparam int RELEASE_TO_WRITE = 2;
+  // the writer flags a block complete with its last beat, an edge ahead of the line count that early reads check
+  localparam int COMPLETE_AHEAD = 1;
   localparam int CREDIT_RETURN = 2;
   localparam int EARLY_BEATS = 6;
 
@@ -483,7 +485,7 @@ module mix_bound;
           term[0] = grant_time[g] + (at_head ? GRANT_TO_READ : push_to_read);
           term[1] = need + line_to_read;
           term[2] = any_line ? 0 : window + line_to_read;
-          term[3] = flit_last[s][k] ? complete + line_to_read : 0;
+          term[3] = flit_last[s][k] ? complete + line_to_read - COMPLETE_AHEAD : 0;
           term[4] = k > PACKER_ROWS ? leave_time[s][k-PACKER_ROWS-1] + 1 + ROW_TO_READ : 0;
           term[5] = k > 0 ? read_time[s][k-1] : 0;
           read = term[0];
