@@ -4,13 +4,18 @@ Bound of the resharding mix
 The resharding mix at the end of the random runs misses the output rate of
 32 bytes per cycle (Specification of the activation resharder, section Target
 not met: the resharding mix). A cycle model of the mix, ``model/mix_bound.sv``,
-gives an upper bound on each slice's output rate for the design and for three
-candidates, so that a candidate which cannot reach 32 is known before it is
-built. The bound is below 32 for every candidate on every seed. Reads from
-any written line (C1) and lines released as they are read (C2), added to the
-ring of lines, raise it to 32.00 on seeds 1 and 2 and to 31.48 on seed 3,
-which still misses the target. Lines written as they free (C4) raise the
-ring alone to 32.00 on every slice of every seed, at the traced delays too.
+gives an upper bound on each slice's output rate for the design and for
+candidate changes, so that a change which cannot reach 32 is known before it
+is built. The design is the ring of 64 lines shared by four resident blocks,
+whose lines are written as they free (A+C4 below). Run at the bench's own span
+start with the delays of the ring's trace, the model bounds the design's
+lowest slice 0.03 to 0.23 bytes per cycle above the bench on the four records
+of the mix, and no slice falls under the bench. Reads from any written line
+(C1) on top of the ring raise the bound to 32.00 on seeds 1 and 2, but only
+to 31.10 and 31.14 on the two records of seed 3, and lines released as they
+are read (C2) add nothing with or without C1. The sections from Records and
+credits to Lines written as they free give the figures of the model before
+the ring was built, each with the commit of its run.
 
 Model
 -----
@@ -45,7 +50,7 @@ The candidates differ in the buffer and in where credits are taken:
 
    * - Candidate
      - Rule in the model
-   * - Design (release 1.1)
+   * - Tiles (release 1.1)
      - Two tiles. A block binds a tile of 32 lines however small, and block
        ``N+2`` is written two edges after block ``N``'s last read. Credits are
        taken as the descriptor enters the queue.
@@ -127,14 +132,24 @@ bench that is not kept).
      - The walker's four descriptors in flight and the geometry's path
      - 6
    * - Credit return after a flit's second beat
-     - 1
-     - NIC, credit port register, count
-     - not traced
+     - 2
+     - NIC's return register, credit port register, the head's count
+     - 3
+   * - Walker load of a box to the load of the next
+     - 2
+     - Command register, refilled at the edge after a load
+     - 2
+   * - Walker advance to tracker issue, at most four descriptors in flight
+     - 3
+     - Walker stages 1 and 2, tracker entry
+     - 3
 
 With ``+traced`` the model takes the least delays of the trace instead: 20
 edges from tracker issue to the read (25 to the first flit beat), 4 from the
 beat that completes a line to the read (9 to the first flit beat) and 6 from
-the geometry lead's issue to the first beat. The trace gives only the sum
+the geometry lead's issue to the first beat. The ring's trace later gave 13
+edges from tracker issue to the read (18 to the first flit beat) and a credit
+return of 3 (section The ring against the bench). The trace gives only the sum
 from a written line to the flit beat, and the two extra edges are placed
 ahead of the read, so they also hold back each release. The table runs every
 candidate at both sets of delays.
@@ -147,20 +162,23 @@ output word and the port register), and the slice's intake and sequencer 12
 more, counted until a descriptor's first read.
 
 The model leaves out, in the design's favour: pauses of the command stream,
-the walker's bubble after boxes of one sub-block, the tile FIFOs and the
-slice's geometry queue of four, the one credit return a cycle, the
-sequencer's one read a cycle, narrow groups and flushes, and the credits'
-limit of 255. The mix drops no sub-block, and a dropped one stops the model.
+the tile FIFOs and the slice's geometry queue of four, the NIC's one credit
+return a cycle, the sequencer's one read a cycle, narrow groups and flushes,
+and the credits' limit of 255. The walker's bubble after a box of one
+sub-block was left out as well until the ring's calibration. The mix drops no sub-block, and a dropped one stops the model.
 
 Each slice's rate is taken over the bench's span (Interface of the
 activation resharder, section Measured rates): from the first flit beat of
 its second block to that of its last, 24 blocks a slice. A difference of two
 earliest edges is no bound by itself, because the design can start the span
-later than the model and still end it at the same edge. The model therefore
-also runs each slice with its second block's first flit beat held back by 1
-to 256 edges, and the bound is the highest rate over all these runs. The
-bench started the span 3 to 8 edges after the model's own earliest edge on
-every slice and seed.
+later than the model and still end it at the same edge. Where the bench's
+own span start is given (``+span=``, each slice's edge after the mix's first
+tracker issue), each slice is run with its second block's first flit beat
+held back to that edge, and this is how ``make mix-bound`` runs. Without it
+the model runs each slice with that beat held back by 1 to 256 edges, and
+the bound is the highest rate over all these runs. On release 1.1 the bench
+started the span 3 to 8 edges after the model's own earliest edge on every
+slice and seed.
 
 For the design and A every descriptor issues in a fixed order, so an earlier
 event in the model never delays another, and the figure is an upper bound
@@ -192,8 +210,8 @@ on all three seeds for attempt 3. The mix's own NIC setting (120 a peer)
 grants nothing, because the counts are granted only at a core reset, and the
 NIC's credit returns in the mix take no pause.
 
-Calibration
------------
+Calibration on release 1.1
+--------------------------
 
 The bench prints only the lowest slice, so each slice's rate was read from
 the probe, which prints the bench's own output rate for each slice. The
@@ -696,6 +714,340 @@ the command queue ahead of its walk, through the queue's one read port in
 cycles that the walk leaves free. It keeps the slice's macros too, and the
 model gives it no gain, so it was not taken further.
 
+The ring against the bench
+--------------------------
+
+The ring with lines written as they free is now the design's RTL, so the
+model was checked against it on the same boxes. The bench with the idle-cycle
+probe (``make mix-probe``, Idle cycles of the resharding mix, section The
+probe) replayed the three records of release 1.1 and the ring's own
+seed-3 record (``tests/cases/mix_seed3_ring.txt``, written by the recorder
+in the ring's random run of seed 3) with ``+test=mix_replay``, on the RTL and
+bench of commit ab5096f. A replay starts from a core reset that grants 40
+credits a peer, so ``make mix-bound`` now starts every record at 40. Each
+slice's rate is the probe's beats over its span:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 24
+
+   * - Record
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - ``MEASURE``, lowest slice
+   * - Seed 1
+     - 30.54
+     - 32.00
+     - 32.00
+     - 32.00
+     - 30.54
+   * - Seed 2
+     - 32.00
+     - 31.50
+     - 31.87
+     - 31.63
+     - 31.50
+   * - Seed 3
+     - 32.00
+     - 31.57
+     - 32.00
+     - 30.43
+     - 30.43
+   * - Seed 3, the ring's
+     - 32.00
+     - 28.52
+     - 32.00
+     - 32.00
+     - 28.52
+
+A copy of the same bench with an event trace, not kept, gave the same
+``MEASURE`` lines and probe tables. It logs at each edge of the mix the
+tracker's issues, the beats that the port accepts and the writer writes, the
+writer's grants, the sequencer's reads and releases and the flit beats, and
+each block's first flit beat. Its time starts at the tracker's first issue,
+which is the model's edge 0. The span of each slice starts at the first flit
+beat of its second block, at these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Record
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+   * - Seed 1
+     - 72
+     - 136
+     - 107
+     - 92
+   * - Seed 2
+     - 134
+     - 97
+     - 130
+     - 122
+   * - Seed 3
+     - 113
+     - 87
+     - 133
+     - 98
+   * - Seed 3, the ring's
+     - 125
+     - 74
+     - 129
+     - 137
+
+The model's 32.00 for A+C4 came from spans that start up to 180 edges after
+its own earliest (the ring's record, slice 1), while the bench starts them
+at most 6 edges after it. At the bench's own start the model gives 0.12 to 0.37
+above the bench's lowest slice (commit c108053, which runs the model before
+the changes below at the bench's span).
+
+Put side by side with the trace, the model's events followed the bench's by
+a fixed offset on each slice until a descriptor issued later in the bench,
+and the bench's descriptors issued up to 17 edges after the model's. Three
+delays of the design were missing or too long, and a fourth was found in
+the RTL:
+
+* The walker was not modelled. A box is loaded into the walker at least two
+  edges after the box before it, because the command register refills only
+  at the edge after a load, and the walker runs at most four descriptors
+  ahead of the tracker's head, each reaching the head three edges after the
+  walker advances. After a box of one sub-block the next box's first
+  descriptor therefore issues two edges after it, unless the walker was
+  already held. The trace shows that bubble after 3 of the 4 such boxes
+  that the model issued back to back (seeds 1 and 3). The fourth (the
+  ring's record) has none, and the model with the walker gives it none
+  either.
+* The credit return was 1 edge, so a flit's credits served an issue two
+  edges after the flit's second beat. The design needs three, through the
+  NIC's return register, the credit port register and the head's count, so
+  the least delays now take a return of 2. The traced delays take 3, the
+  most at which no descriptor of the four replays issues later in the model
+  than in the bench. With 4, 48 descriptors of seed 1 and 88 of the ring's
+  record issue one edge later than in the bench.
+* The traced path from tracker issue to the first flit beat was 25 edges,
+  the least of release 1.1's trace. On the ring a descriptor of seed 3 (the
+  first of slice 3's block 12) sent its first flit beat 18 edges after its
+  issue, two edges before the model's flit, so the traced path is now 18
+  edges (13 to the read).
+* The writer flags a block complete with its last beat, an edge ahead of
+  the count of whole lines that early reads check, so the read that
+  releases the block can issue an edge sooner after that beat than a read
+  after a line. The model now takes one edge less there. No figure of the
+  four records moved.
+
+The model with these delays is at commit e8268da. Event by event, no
+descriptor issue, written beat, release or flit of the model falls after the
+bench's on any slice of the four replays, and the model pins each span at
+the edge of the bench's first flit beat. Per slice, in bytes per cycle, the
+old bound being the highest over later starts at commit ab5096f with 40
+credits a peer, and both bounds at the bench's span start at the traced
+delays:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 18 18 18
+
+   * - Record
+     - Slice
+     - Bench
+     - Old bound, any start
+     - Old bound, bench's start
+     - New bound, bench's start
+   * - Seed 1
+     - 0
+     - 30.54
+     - 32.00
+     - 30.77
+     - 30.61
+   * - Seed 1
+     - 1 to 3
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - Seed 2
+     - 0
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - Seed 2
+     - 1
+     - 31.50
+     - 32.00
+     - 31.72
+     - 31.62
+   * - Seed 2
+     - 2
+     - 31.87
+     - 32.00
+     - 31.90
+     - 31.87
+   * - Seed 2
+     - 3
+     - 31.63
+     - 32.00
+     - 31.97
+     - 31.86
+   * - Seed 3
+     - 0, 2
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - Seed 3
+     - 1
+     - 31.57
+     - 32.00
+     - 31.63
+     - 31.60
+   * - Seed 3
+     - 3
+     - 30.43
+     - 32.00
+     - 30.55
+     - 30.46
+   * - Seed 3, the ring's
+     - 0, 2, 3
+     - 32.00
+     - 32.00
+     - 32.00
+     - 32.00
+   * - Seed 3, the ring's
+     - 1
+     - 28.52
+     - 32.00
+     - 28.89
+     - 28.75
+
+The lowest slice's bound is now 0.07, 0.12, 0.03 and 0.23 above the bench,
+and the largest gap of any slice is 0.23 (seed 2, slice 3, and the ring's
+record, slice 1). At the least delays the design bounds at 31.37, 31.94,
+30.92 and 29.38. ``make
+mix-bound`` checks the design's row at both sets of delays against the
+bench's rates of the table above, and the tiles of release 1.1 are no longer
+checked, since their span starts differ.
+
+What remains between the model and the bench lies in the descriptor supply.
+The bench's descriptors still issue 0 to 13 edges after the model's, where
+they wait for credits that come back later in the bench, because its other
+slices' flits leave later than the model's and the NIC returns one peer's
+credits a cycle. Two more delays were compared. The bench writes a beat
+that waited for its line two edges after the releasing read on all 66 such
+pauses, as the model does. A block whose geometry came late is granted five
+edges after its geometry lead's issue, and its first beat is accepted at the
+sixth and written at the seventh, where the traced delay writes it at the
+sixth, an edge early. The first block of each slice starts 1 to 6 edges
+later in the bench than in the model, because its geometry passes the tile
+FIFO and the grant, and it lies ahead of every span.
+
+Candidates on the ring
+----------------------
+
+Each figure below comes from ``make mix-bound`` at commit e8268da, at the
+bench's span start of the design. Lowest slice, in bytes per cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 9 9 9 9 9 9 9 9
+
+   * - Candidate, R = 4 or 8
+     - Seed 1, least
+     - Seed 2, least
+     - Seed 3, least
+     - Ring's seed 3, least
+     - Seed 1, traced
+     - Seed 2, traced
+     - Seed 3, traced
+     - Ring's seed 3, traced
+   * - A+C4 (the design)
+     - 31.37
+     - 31.94
+     - 30.92
+     - 29.38
+     - 30.61
+     - 31.62
+     - 30.46
+     - 28.75
+   * - A+C1+C4
+     - 32.00
+     - 32.00
+     - 31.51
+     - 31.74
+     - 32.00
+     - 32.00
+     - 31.10
+     - 31.14
+   * - A+C2+C4
+     - 31.37
+     - 31.94
+     - 30.92
+     - 29.38
+     - 30.61
+     - 31.62
+     - 30.46
+     - 28.75
+   * - A+C1+C2+C4
+     - 32.00
+     - 32.00
+     - 31.51
+     - 31.74
+     - 32.00
+     - 32.00
+     - 31.10
+     - 31.14
+
+At the traced delays every slice of A+C1+C4 is at 32.00 but slice 3 of seed
+3 (31.10) and slice 1 of the ring's record (31.14). No candidate reaches
+32.00 on the lowest slice of every record, at either set of delays. C2
+changes no figure, with or without C1. ``R = 8`` gives the figures of ``R =
+4`` on every row.
+
+C1 lets a block's reads start before its last three lines are written, so
+its own earliest span starts 1 to 44 edges before the design's in the bench.
+The C1 rows are pinned at the design's start and are therefore the higher
+figure, since a later start with the same end gives a higher rate. At their
+own earliest span A+C1+C4 gives 31.40, 31.77, 30.61 and 30.65 on the lowest
+slice at the traced delays.
+
+What holds the best candidate, A+C1+C4 (A+C1+C2+C4 gives the same), was read
+from the model's causes (``+causes``, traced delays, the pass that sets each
+bound):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Record
+     - Idle output edges in the span
+     - Writer of the slice
+   * - Seed 3, slice 3
+     - 28: 26 for the lines of a block being written, 2 for a descriptor.
+       By reason, descriptor 26 and credit 2
+     - Waits 69 edges for its geometry and 8 for lines
+   * - Ring's seed 3, slice 1
+     - 27, all for the lines of a block being written. By reason, credit 22
+       and descriptor 5
+     - Waits 110 edges for its geometry and 12 for lines
+
+No other slice of any record has an idle output edge inside its span. On
+both records the output waits for a block whose geometry came late, because
+the walker issued other slices' descriptors or waited for credits ahead of
+the geometry lead of that block (348 and 386 cycles held for credits in the
+whole pass). A read from any written line no longer waits for the early
+reads' window, so it then waits for the lines themselves, which the port
+brings at one beat a cycle after the geometry is in. The design itself
+idles mostly for the early reads' window, behind writers that waited for
+their geometry: 41 idle edges on seed 1 slice 0 (its writer waited 122 edges
+for its geometry), 12 on seed 2 slice 1 (36), 49 on seed 3 slice 3 (33 for
+the window and 16 for a descriptor held for credits, 85) and 110 on the
+ring's record slice 1 (162).
+
 Command
 -------
 
@@ -703,45 +1055,65 @@ Command
 
    make mix-bound MIX_RECORDS=DIR
 
-runs the model once a seed on ``DIR/mix_seedN.txt`` (``tests/cases`` by
-default) with the credits and the bench's rates of each seed, and writes
+runs the model once a record on ``DIR/mix_seedN.txt`` for seeds 1, 2, 3 and
+``3_ring`` (``tests/cases`` by default) with the credits, the span starts
+and the bench's rates of each record, and writes
 ``build/mix_bound/seedN.txt``. The simulator's command line is in
-``tools/``. A single candidate is run with ``+candidate=design``, ``ring``,
+``tools/``. A single candidate is run with ``+candidate=tiles``, ``ring``,
 ``head`` or ``ring_head``, with ``+resident=R``, ``+one_grant``,
 ``+any_line``, ``+progressive``, ``+early_geometry``, ``+line_write``,
-``+ring_lines=N`` and ``+traced``. ``+line_write`` with a candidate that has
-no ring stops the run, as it did for ``+candidate=design`` ("design
-line_write: lines written as they free need the ring"). With
-``+measured=`` one rate or one for each slice, a design figure under the
-bench stops the run with an error: given 30.50 for slice 0 of seed 1, the
-target failed with "design: slice 0's bound 29.78 is under the measured
-30.50". The design is checked at both sets of delays, and 29.60 for slice 0
-of seed 1, above only its traced bound, failed with "design traced: slice
-0's bound 29.48 is under the measured 29.60". The design's traced bound is
-0.09 to 1.00 above the bench on every slice. A record that is missing or holds a line that is not a box fails the
-run as well. The three seeds take about three and a half minutes, one thread each.
+``+ring_lines=N``, ``+span=`` and ``+traced``. ``+line_write`` with a
+candidate that has no ring stops the run, as it did for
+``+candidate=tiles`` ("tiles line_write: lines written as they free need the
+ring"), and so does a ``+span=`` without four edges ("+span takes one edge
+for each slice: 72,136"). With
+``+measured=`` one rate or one for each slice, a figure of the design (the
+ring with ``R = 4`` and ``+line_write``) under the bench stops the run with
+an error. The design is checked at both sets of delays. Given 30.70 for
+slice 0 of seed 1, above only its traced bound, the target failed at commit
+e8268da with "ring R=4 line_write traced: slice 0's bound 30.61 is under the
+measured 30.70", and 29.00 for slice 1 of the ring's record failed with
+"slice 1's bound 28.75 is under the measured 29.00". Before the ring was
+built the check held the tiles of release 1.1 to that release's rates, and
+failed in the same way on 30.50 for slice 0 of seed 1 ("design: slice 0's
+bound 29.78 is under the measured 30.50"). A record that is missing or holds
+a line that is not a box fails the run as well. With the span starts given,
+the four records take about three seconds, one thread each. Without them
+every slice is swept over 256 later starts, which takes about three and a
+half minutes a record (seed 1, where the design's traced row gives 32.00 on
+every slice again).
 
 Not checked
 -----------
 
-* The records are not in ``tests/cases`` on this branch, so ``make
-  mix-bound`` needs ``MIX_RECORDS`` until the recorder's commit is merged.
 * Each slice's bench rate comes from the probe, not from a ``MEASURE`` line,
   which gives only the lowest slice.
-* The delays of B and the credit return were counted in the RTL and not
-  traced. The upper bound for B rests on the check against attempt 3.
-* The span's start was swept up to 256 edges later than the model's own; the
-  bench's was 3 to 8 edges later.
+* The span starts of ``make mix-bound`` and the event-by-event comparison
+  come from a copy of the bench with an event trace, which is not kept. The
+  bench itself does not print a span's start edge.
+* The model is held to the replays of the records, which start from a core
+  reset with 40 credits a peer. The ring's random run of seed 3 (26.96 on
+  slice 1), whose mix starts with the credits left by the run before it, is
+  not bounded.
+* The traced credit return of 3 edges and the descriptor path of 18 edges
+  rest on the four replays. A fifth record could need less.
+* The delays of B were counted in the RTL and not traced. The upper bound
+  for B rests on the check against attempt 3.
+* Without ``+span=`` the span's start is swept up to 256 edges later than
+  the model's own, and the figures of the sections before The ring against
+  the bench were made that way.
 * A and A+B would also need a geometry queue of ``R`` entries in the slice,
   which the model leaves out.
-* The traced delays were put together from the least of each one over the
-  trace. How the two extra edges after a written line split between the
-  read and the flit was not traced.
-* C4's 32.00 needs a span that starts up to 66 edges later than the
-  model's earliest, against the bench's 3 to 8. It is an upper bound, and
-  the earliest span gives 30.39 to 31.43 on the lowest slice at the traced
-  delays.
-* The model lets a line's first beat be written at the edge its slot frees,
-  and leaves out the edge that a registered room flag may add at each pause.
-* C1, C2, C3 and C4 were not written in the RTL and not measured in the
-  bench.
+* How the two extra edges after a written line split between the read and
+  the flit was not traced. The ring's trace shows that no release of the
+  model falls after the bench's, but not where the edges lie.
+* The NIC's one credit return a cycle and the first block's geometry path
+  are not modelled.
+* The least delays were not compared with the trace event by event.
+* The candidates' rows at the bench's span start assume that a built
+  candidate starts its span no later than the design does. The C1 rows
+  start 1 to 44 edges after their own earliest.
+* The rows of the tiles of release 1.1 at the ring's span starts are not
+  held to any bench figure.
+* C4 is the design's RTL and measured. C1, C2 and C3 were not written in the
+  RTL and not measured in the bench.

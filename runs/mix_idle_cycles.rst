@@ -89,17 +89,15 @@ or more (``full``), which cannot leave the port idle, and at seven up to 1
 does. At six no edge of any run in this record does. The sum of ``lntile``
 and ``lines`` of a slice moves by at most 8 edges between the three lags.
 
-The bench is built and run from the top of the work tree, with
-``clock_gate_model.sv`` the model that the bench figures check writes:
-
-::
-
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-     --x-initial unique --x-assign unique -j 4 --top-module resharder_tb -Mdir OUT/obj -o bench \
-     -CFLAGS -O1 -Itb +define+MIX_PROBE clock_gate_model.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv \
-     rtl/macros/*.sv model/resharder_model_pkg.sv tb/resharder_tb_pkg.sv tb/resharder_tb.sv
-   OUT/obj/bench +test=random +seed=N +period_ns=0.952 +probe=idle
-   OUT/obj/bench +test=mix_replay +seed=N +mix_replay=tests/cases/mix_seedN.txt +period_ns=0.952 +probe=idle
+``make mix-probe`` builds the bench with the probe and the mix recorder as
+the bench figures check builds it, with the check's clock gate model, and
+replays the four mix records of ``tests/cases`` with ``+probe=idle``. It fails on an
+error of the bench, on a probe that fails its own check and on a replay
+without the probe's table or the mix's ``MEASURE`` line. Given a record whose
+fifth line was cut to ``box 0 0 1 2``, it stopped with "mix replay: line 5
+of .../mix_seed1.txt is no box". The random runs are
+run on the same build with ``+test=random +seed=N +probe=idle``. The
+simulator's command lines are in ``tools/``.
 
 The probe's build gives the same figures as the bench without it: 29.06,
 28.43 and 28.93 B per cycle of output, 106.69, 107.25 and 106.40 of port
@@ -118,7 +116,10 @@ them. Without ``+mix_replay`` the mix draws as before, and seeds 1 and 2 give
 their figures of release 1.1. The records of seeds 1 to 3 in tests/cases were
 written by the random runs of release 1.1's bench. A replay of each, itself
 recorded, wrote the same box lines, and gave the same figures of the lowest
-slice and port payload as the random run.
+slice and port payload as the random run. The ring's random run of seed 3
+wrote ``tests/cases/mix_seed3_ring.txt`` (commit a227885, on the RTL and
+bench of commit ab5096f), and its replay, itself recorded, wrote the same
+box lines.
 
 Release 1.1
 -----------
@@ -593,6 +594,13 @@ On the replayed records of release 1.1: seed 1 43, 0, 0, 0 and seed 2 0, 16,
 4, 11, all ``lines``; seed 3 slice 1 15 (``lines`` 14, ``flush`` 1) and
 slice 3 50 (``lines`` 29, ``hold`` 8, ``own`` 2, ``seqfill`` 4, ``intake``
 4, ``qread`` 3).
+
+On the replay of the ring's own seed-3 record only slice 1 idles, for 119
+edges (``lines`` 88, ``other`` 15, ``own`` 4, ``seqfill`` 4, ``intake`` 4,
+``qread`` 3, ``flush`` 1), in a span of 1093 cycles (28.52 B per cycle).
+The replays of the four records and the random run of seed 3 were run again
+on the RTL and bench of commit ab5096f with ``make mix-probe``'s build, and
+gave the figures above.
 
 What the ring leaves is reads that wait for lines still being written, of
 blocks that waited neither for lines nor for an entry: the window of the last
