@@ -389,6 +389,28 @@
         blocks.push_back(make_box(0, 2, 0, 8, 0, 1, s, 0));
       exact_pace("full groups 2x8x1 row streamed", blocks, 7);
     end
+
+    // full groups ahead of a full table. Block N is 2x26x1 in row order, cut at rows 8, 16 and 24: three full
+    // groups with rows starting in banks 0, 2, 4, 6, 1, 3, 5, 7, then rows 24 and 25 for peer 72, which is out of
+    // range, so N's last descriptor is dropped. With N's last beat at 0 the first group is read at -3 and -2, the
+    // second, whose line 3 is written at -4, at -1 and 0, the third, whose line 5 is written at 0, at 2 and 3, and
+    // the dropped descriptor releases N at 4. Three blocks of one line take beats 1 to 6 and fill the table, so a
+    // fourth is granted into N's entry at 6 and its first beat is taken at 7, just in time. The reads run back to
+    // back from -3, so an extra read in each of the first two groups moves the release two edges later, too late
+    // for that first beat. Flit beats load one a cycle from 2, as every read issues at least five edges before its
+    // turn
+    setup = new();
+    even_cuts(setup, 1, 8, 32);
+    set_strides(setup, 12, 0, 20, 0);
+    quiesce();
+    write_config(setup);
+    for (int s = 0; s < 4; s++) begin
+      resharder_command blocks[$];
+      blocks.push_back(make_box(0, 2, 0, 26, 0, 1, s, 0));
+      repeat (4)
+        blocks.push_back(make_box(0, 8, 0, 1, 0, 1, s, 0));
+      exact_pace("full groups released into a full table", blocks, 2);
+    end
     check_registers(0);
   endtask
 
