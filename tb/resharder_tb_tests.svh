@@ -395,10 +395,9 @@
     // range, so N's last descriptor is dropped. With N's last beat at 0 the first group is read at -3 and -2, the
     // second, whose line 3 is written at -4, at -1 and 0, the third, whose line 5 is written at 0, at 2 and 3, and
     // the dropped descriptor releases N at 4. Three blocks of one line take beats 1 to 6 and fill the table, so a
-    // fourth is granted into N's entry at 6 and its first beat is taken at 7, just in time. The reads run back to
-    // back from -3, so an extra read in each of the first two groups moves the release two edges later, too late
-    // for that first beat. Flit beats load one a cycle from 2, as every read issues at least five edges before its
-    // turn
+    // fourth is granted into N's entry at 6 and its first beat is taken at 7, just in time. An extra read in each
+    // group fills the idle edge 1 and moves the release two edges later, too late for that first beat. Flit beats
+    // load one a cycle from 2, as every read issues at least five edges before its turn
     setup = new();
     even_cuts(setup, 1, 8, 32);
     set_strides(setup, 12, 0, 20, 0);
