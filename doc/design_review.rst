@@ -254,7 +254,8 @@ merge revision are named in its rows where they exist.
        sections of 2-chunk rows in 8x11x2 blocks and 9-column sub-blocks of 3
        rows, whose pace check fails on one extra read of a group. A class bit
        stuck at 1 (mutant survivor 28 of the slice) adds at most one read a
-       group and shows at no port
+       group and shows at no port there. The narrow run's full groups ahead
+       of a full table show it at the input (README)
    * - R4-2
      - Read literally, one class for unaligned planes also took the column
        classes from one-plane groups: an 8x2 sub-block of a 10x9 block in
