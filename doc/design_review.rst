@@ -511,21 +511,19 @@ merge revision are named in its rows where they exist.
        resident, and the fourth waits for ``N``'s entry. ``N`` of 32 lines
        followed by three one-line blocks gives ``B = 6``. A column-order
        ``N`` read at 4 chunks a read issues its releasing read at ``P+60``,
-       ``N+4`` is granted at ``P+62`` and its first beat taken at ``P+63``
-       against ``P+7``, so 56 input cycles are lost (the tiles lost 59 at
-       ``N+2``). A blocked line's beat is written at the third edge after
-       the releasing read, not the second as the text says, and the entry
-       path is one edge longer than the line path.
+       ``N+4`` is granted at ``P+61`` and its first beat taken at ``P+62``
+       against ``P+7``, so 55 input cycles are lost (the tiles lost 59 at
+       ``N+2``). The entry path is one edge longer than the line path.
      - Minor
-     - The text gives both deadlines: ``P+B-1`` for a line, from the
-       release register, the room flag and the bank write, and ``P+B-2``
-       for a full table, from the release register, the grant and the
-       first accepted beat, with ``B`` then the beats of the ``R-1`` blocks
-       after ``N``. ``B`` is at least 64 only where those blocks fill the
-       lines after ``N`` before the table is full.
-     - ``+test=ring_buffer`` case ``table_bound``: the case above, lost
-       input cycles against the derived deadline. ``workload``: no input
-       cycle lost with blocks of 32 lines
+     - The text gives both deadlines: ``P+B`` for a line, from the room flag
+       and the bank write after the release register, which loads with the
+       read, and ``P+B-1`` for a full table, from the grant in the release's
+       own cycle and the first accepted beat, with ``B`` then the beats of
+       the ``R-1`` blocks after ``N``. ``B`` is at least 64 only where those
+       blocks fill the lines after ``N`` before the table is full.
+     - ``+test=ring_buffer`` case ``table_bound``: the case above, exactly
+       the 55 lost input cycles of the derived deadline. ``workload``: no
+       input cycle lost with blocks of 32 lines
    * - R5-12
      - R5-4's fix describes two room registers that are gone, and its bench
        assertion, that the room is the lines from the head to the oldest

@@ -840,23 +840,29 @@ resident block, with its last beat accepted at edge ``P``, and let the lines
 that follow it in the ring, up to its own base, hold ``B`` beats of the blocks
 after it. They are accepted at edges ``P+1`` to ``P+B``, and the next beat,
 accepted at ``P+B+1``, needs one of ``N``'s lines when it is written at
-``P+B+2``. The writer writes it at the third edge after the releasing read
-issues (the release register, the room flag and the bank write), so ``N``'s
-releasing read must issue by edge ``P+B-1``. When the table is full first,
-the next block needs ``N``'s entry instead. It is granted two edges after the
-releasing read and its first beat is accepted one edge later, so the read must
-issue by ``P+B-2``, with ``B`` the beats of the ``R-1`` blocks after ``N``.
+``P+B+2``. The release register loads at the edge at which the releasing
+read issues, the room flag one edge later and the bank write one edge after
+that, so ``N``'s releasing read must issue by edge ``P+B``. When the table is
+full first, the next block needs ``N``'s entry instead. The entry counts as
+free in the cycle in which the release reaches the writer, so the block is
+granted one edge after the releasing read, and its first beat is accepted one
+edge after the grant. The read must then issue by ``P+B-1``, with ``B`` the
+beats of the ``R-1`` blocks after ``N``. The testbench's ``ring_buffer`` run
+checks this path in its ``table_bound`` case, in which ``N`` holds 32 lines
+and three blocks of one line follow it (``B = 6``). Its releasing read issues
+at ``P+60``, so the next block's first beat is accepted at ``P+62`` against
+``P+7``, and exactly 55 input cycles are lost.
 The lines after ``N`` number 64 less ``N``'s own, so ``B`` is at least 64
 beats when ``N`` holds 32 lines or fewer and the blocks after it fill those
-lines, two beats a line, before the table is full. Blocks of 64 beats fill the ring two at a time,
-which gives ``B = 64`` and edge ``P+63``. Such a block read only at the output
-rate of 4 chunks per read, such as a column-order block of sub-blocks 4 rows
-tall, needs 64 reads. Started at edge 2 of section Pipeline and latency
-(``P+2``), they end at ``P+65``, and the input loses two cycles at that
-block.
+lines, two beats a line, before the table is full. Blocks of 64 beats fill the
+ring two at a time, which gives ``B = 64`` and edge ``P+64``. Such a block read
+only at the output rate of 4 chunks per read, such as a column-order block of
+sub-blocks 4 rows tall, needs 64 reads. Started at edge 2 of section Pipeline
+and latency (``P+2``), they end at ``P+65``, and the input loses one cycle at
+that block.
 
 Two mechanisms give the reader its lead. Early reads start such a block at
-``P-3``, so its last read issues at ``P+60``, three edges before it must. A
+``P-3``, so its last read issues at ``P+60``, four edges before it must. A
 column-order block of 4 rows of 64 chunks read as one sub-block starts in this
 way too, because each read waits only for its own last line: its columns lie
 in lines 24 to 31, and those of line 31 are read from ``P+52`` on. The
