@@ -2027,9 +2027,9 @@
   endtask
 
   // a column-order block N of 32 lines, read at 4 chunks a read, and three blocks of one line fill the table, so
-  // the next block waits for N's entry. With N's last beat at P the one-line blocks take P+1 to P+6, early reads
-  // issue N's releasing read by P+60, the release register loads at P+61, the grant at P+62 and the next block's
-  // first beat is taken at P+63 against P+7, 56 input cycles lost
+  // the next block waits for N's entry. With N's last beat at P the one-line blocks take P+1 to P+6 and early reads
+  // issue N's 64 reads from P-3, the releasing read at P+60. The release frees N's entry in the next cycle, so the
+  // grant comes at P+61 and the next block's first beat is taken at P+62 against P+7, 55 input cycles lost
   task automatic ring_table_bound();
     tb_job big[4];
     tb_job ones[4][$];
@@ -2053,8 +2053,8 @@
                      big[s].last_edge, next[s].first_edge, lost));
       if (!streamed)
         fail($sformatf("table_bound: slice %0d did not take the one-line blocks straight after block N", s));
-      if (lost < 1 || lost > 56)
-        fail($sformatf("table_bound: slice %0d lost %0d input cycles at the full table, expected 1 to 56", s, lost));
+      if (lost != 55)
+        fail($sformatf("table_bound: slice %0d lost %0d input cycles at the full table, expected 55", s, lost));
     end
   endtask
 
