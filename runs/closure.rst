@@ -952,3 +952,84 @@ ring node, and +11.4 ps of hold:
 Run 20's ECO slice added 258 cells. The ECO revisions' lists of removed and
 added cells in their sign-off configurations are still those of run 20, so
 their frozen checks were not run.
+
+Run 22
+------
+
+Run 22 is release 1.2. It was made by ``make THREADS=8 signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit ab5096f into an
+empty build folder, followed by the hand-off of both revisions in the same
+folder. The RTL and the flow are those of run 21, and the ECO revisions'
+frozen except lists were printed from run 21's ECO layouts
+(``eco/frozen_except.py``). Run 22 laid the same slice and top as run 21:
+the final DEF files of both levels are the same byte for byte.
+
+::
+
+   SIGNOFF OPEN resharder_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN resharder (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_min_slice_output_bytes_per_cycle: 26.96 (at least 32)
+   setup/func/SS 0.062179 ns (at least 0), u_sequencer.member_q[0]$_DFFE_PP_/QN to u_sequencer.op_lane_line_q[29]$_DFFE_PP_/D
+   hold/func/FF 0.012425 ns (at least 0), u_read_rotator.read_data[316]$_DFF_P_/QN to u_read_rotator.read_data[53]$_DFF_P_/SI
+   setup/func/SS 0.042056 ns (at least 0), credit_peer[5] to u_tracker.return_select[29]$_SDFF_PP0_/D
+   hold/func/FF 0.011421 ns (at least 0), u_tracker.g_peer[52].count[5]$_SDFF_PP0_/QN to u_tracker.g_peer[11].count[4]$_SDFF_PP0_/SI
+   own checks: 6 passed, 0 failed
+
+Both levels end OPEN on the resharding mix alone, which is listed, and the
+top's levels item follows the slice's OPEN. Every other check passes at both
+levels. The whole reports are in runs/excerpts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 20 (release 1.1)
+     - Run 22 (release 1.2)
+     - Source
+   * - Slice setup, func SS (ps)
+     - +45.0
+     - +62.2
+     - sign-off
+   * - Slice hold, FF (ps)
+     - +13.7
+     - +12.4
+     - sign-off
+   * - Top setup, func SS (ps)
+     - +20.5 (``flit0_ready`` into ``u_slice0``)
+     - +42.1 (``credit_peer[5]``)
+     - sign-off
+   * - Top hold, FF (ps)
+     - +11.7
+     - +11.4
+     - sign-off
+   * - Flat timing, four slices, setup / hold (ps)
+     - +5.6 / +11.9
+     - +15.0 (``u_slice1`` to ``flit1_data[28]``) / +11.6
+     - own check
+   * - Slice cells routed, cell area (um2), utilization
+     - 41,426, 7,196, 45.0%
+     - 42,510, 7,316, 45.8%
+     - own check
+   * - Static IR drop, slice / top
+     - 0.62% / 1.74%
+     - 0.62% / 1.74%
+     - sign-off
+   * - Power in the workload, slice / all levels (mW, TT)
+     - 69.8 / 323.4
+     - 70.0 / 324.2
+     - sign-off
+   * - SLVT share, slice / top / all levels
+     - 0.9% / 18.1% / 3.7%
+     - 2.9% / 10.3% / 4.0%
+     - own check
+   * - Mutants, slice / top (all, control)
+     - 29 of 30, 20 of 20 / 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20 / 30 of 30, 19 of 20
+     - sign-off
+
+The flat timing's worst setup path is now the slices' flit outputs at
++15.0 ps, and ``flit0_ready`` into ``u_slice0``, run 20's worst, no longer
+leads. The port register skew of the own check reads 14.9 ps at the top's
+``core_clk`` and 13.3 ps in each slice at SS, against 47.6 ps.
