@@ -30,14 +30,14 @@ module mix_bound;
   localparam int CREDIT_RETURN = 2;
   localparam int EARLY_BEATS = 6;
 
-  // the walker runs at most four descriptors ahead of the tracker, so a box's geometry is loaded no earlier than the
-  // issue of the fifth descriptor before the box's first
-  localparam int GEOMETRY_LEAD = 5;
   localparam int TILE_FIFO = 4;
+
+  // the walker runs at most four descriptors ahead of the tracker's issue, so a box's geometry is loaded no earlier than
+  // the issue of the fifth descriptor before the box's first
+  localparam int WALKER_AHEAD = 4;
 
   // a box is loaded into the walker at least two edges after the one before it, since the command register refills only
   // after the load, and a descriptor reaches the tracker's head three edges after the walker advances
-  localparam int WALKER_AHEAD = 4;
   localparam int LOAD_TO_LOAD = 2;
   localparam int ADVANCE_TO_ISSUE = 3;
 
@@ -63,6 +63,10 @@ module mix_bound;
   bit early_geometry;
   bit line_write;
   bit traced;
+  int hold_depth;
+  bit pass_held;
+  int issue_width;
+  int queue_depth;
   int ring_lines;
   int push_to_read;
   int line_to_read;
@@ -82,9 +86,11 @@ module mix_bound;
   int desc_flits[$];
   int desc_first_flit[$];
   int desc_box[$];
+  int desc_position[$];
   longint advance_time[$];
   longint issue_time[$];
   longint grant_time[$];
+  longint box_load[$];
 
   int slice_desc[SLICES][$];
   int block_beats[SLICES][$];
@@ -121,6 +127,7 @@ module mix_bound;
   int scheduled[SLICES];
   int next_beat[SLICES];
   int next_issue;
+  int next_advance;
   longint load_time;
   int credit_return;
   int last_grant;
@@ -135,6 +142,11 @@ module mix_bound;
   longint credit_waits;
   int block_wait[SLICES][$];
   bit walker_held[$];
+
+  // what the walker and tracker did at each edge, for the oldest descriptor not yet issued
+  int walker_state[$];
+  int walker_slice[$];
+  bit walker_passable[$];
 
   function automatic longint later(longint a, longint b);
     return a > b ? a : b;
@@ -257,6 +269,7 @@ module mix_bound;
       end
       for (int i = 0; i < beats; i++)
         beat_time[s].push_back(-1);
+      box_load.push_back(-1);
       model.walk(command, list);
       foreach (list[i]) begin
         int unsigned order[$];
@@ -270,6 +283,7 @@ module mix_bound;
         desc_flits.push_back(list[i].flits());
         desc_first_flit.push_back(flit_desc[s].size());
         desc_box.push_back(b);
+        desc_position.push_back(slice_desc[s].size());
         advance_time.push_back(-1);
         issue_time.push_back(-1);
         grant_time.push_back(-1);
@@ -341,44 +355,104 @@ module mix_bound;
     return 1;
   endfunction
 
+  // the descriptor whose issue frees a place for descriptor g in the walker's stages and the tracker's hold; with the
+  // held descriptors passed each slice has a hold of its own
+  function automatic int ahead_of(int g);
+    int position;
+    if (!pass_held)
+      return g - hold_depth;
+    position = desc_position[g] - hold_depth;
+    return position >= 0 ? slice_desc[desc_slice[g]][position] : -1;
+  endfunction
+
   // earliest edge at which the walker sends descriptor g, with the first issue at edge 0
   function automatic longint walker_advance(int g);
-    longint at = g > 0 ? advance_time[g-1] + 1 : -ADVANCE_TO_ISSUE;
-    if (g >= WALKER_AHEAD)
-      at = later(at, issue_time[g-WALKER_AHEAD] + 1);
+    int ahead = ahead_of(g);
+    longint at = g >= issue_width ? advance_time[g-issue_width] + 1 : -ADVANCE_TO_ISSUE;
+    if (g > 0)
+      at = later(at, advance_time[g-1]);
+    if (ahead >= 0)
+      at = later(at, issue_time[ahead] + 1);
     if (g == 0 || desc_box[g] != desc_box[g-1]) begin
       load_time = g == 0 ? at - 1 : later(load_time + LOAD_TO_LOAD, advance_time[g-1]);
       at = later(at, load_time + 1);
+      box_load[desc_box[g]] = load_time;
     end
     return at;
   endfunction
 
-  // walker and tracker, one descriptor a cycle in box order
+  function automatic bit queue_full(int s);
+    return issued[s] - consumed[s] >= queue_depth + (at_head ? HEAD_HOLD : INTAKE_DEPTH);
+  endfunction
+
+  // a held head that a descriptor of another slice behind it could have passed
+  function automatic bit passable(int head, longint t);
+    for (int g = head + 1; g < next_advance && t >= advance_time[g] + ADVANCE_TO_ISSUE; g++)
+      if (desc_slice[g] != desc_slice[head] && credit[desc_peer[g]] >= desc_flits[g] && !queue_full(desc_slice[g]))
+        return 1;
+    return 0;
+  endfunction
+
+  // walker and tracker in box order, one descriptor a cycle or two of different slices; with the held descriptors
+  // passed, the oldest descriptor of each slice may issue ahead of older ones of other slices
   function automatic void walk(longint t);
-    int g;
-    int s;
-    if (next_issue >= desc_slice.size())
-      return;
-    g = next_issue;
-    s = desc_slice[g];
-    if (advance_time[g] < 0)
-      advance_time[g] = walker_advance(g);
-    if (t < advance_time[g] + ADVANCE_TO_ISSUE)
-      return;
-    if (issued[s] - consumed[s] >= QUEUE_DEPTH + (at_head ? HEAD_HOLD : INTAKE_DEPTH))
-      return;
-    if (!at_head) begin
-      if (!take_credits(g)) begin
-        credit_waits++;
-        walker_held[t] = 1;
-        return;
-      end
-      grant_time[g] = t;
-      granted[s]++;
+    int issues = 0;
+    int last_slice = -1;
+    bit blocked[SLICES] = '{0, 0, 0, 0};
+    int state = 4;
+    int head;
+
+    while (next_advance < desc_slice.size()) begin
+      int ahead = ahead_of(next_advance);
+      if (ahead >= 0 && issue_time[ahead] < 0)
+        break;
+      advance_time[next_advance] = walker_advance(next_advance);
+      next_advance++;
     end
-    issue_time[g] = t;
-    issued[s]++;
-    next_issue++;
+    while (next_issue < desc_slice.size() && issue_time[next_issue] >= 0)
+      next_issue++;
+    head = next_issue;
+
+    for (int g = next_issue; g < desc_slice.size() && issues < issue_width; g++) begin
+      int s = desc_slice[g];
+      if (issue_time[g] >= 0 || blocked[s])
+        continue;
+      if (g >= next_advance || t < advance_time[g] + ADVANCE_TO_ISSUE) begin
+        if (g == head)
+          state = 2;
+        break;
+      end
+      // the queue macros have one write port
+      if (s == last_slice)
+        break;
+      if (queue_full(s) || !at_head && credit[desc_peer[g]] < desc_flits[g]) begin
+        if (g == head) begin
+          state = queue_full(s) ? 3 : 1;
+          walker_passable[t] = state == 1 && passable(g, t);
+        end
+        if (!pass_held || issues > 0)
+          break;
+        blocked[s] = 1;
+        continue;
+      end
+      if (!at_head) begin
+        void'(take_credits(g));
+        grant_time[g] = t;
+        granted[s]++;
+      end
+      issue_time[g] = t;
+      issued[s]++;
+      issues++;
+      last_slice = s;
+      if (g == head)
+        state = 0;
+    end
+    if (state == 1) begin
+      credit_waits++;
+      walker_held[t] = 1;
+    end
+    walker_state[t] = state;
+    walker_slice[t] = head < desc_slice.size() ? desc_slice[head] : -1;
   endfunction
 
   // credits taken at the head of each slice's queue
@@ -401,11 +475,28 @@ module mix_bound;
     end
   endfunction
 
+  // edge at which a block's geometry is in, 0 for the first boxes and -1 while it is not known; the geometry leaves the
+  // walker as the box is loaded, no earlier than the issue that lets the previous box's last descriptor into the
+  // walker's stages
+  function automatic longint geometry_time(int s, int j);
+    int first = block_first_desc[s][j];
+    int ahead = first > 0 ? ahead_of(first - 1) : -1;
+    longint load = box_load[desc_box[first]];
+    longint at = -1;
+    if (ahead < 0)
+      return 0;
+    if (issue_time[ahead] >= 0)
+      at = issue_time[ahead] + geometry_to_write;
+    if (load >= 0 && (at < 0 || load + geometry_to_write - 1 < at))
+      at = load + geometry_to_write - 1;
+    return at;
+  endfunction
+
   // a block is written once its geometry is in and the buffer has room for it
   function automatic void write(longint t);
     for (int s = 0; s < SLICES; s++) begin
       int j = started[s];
-      int lead;
+      longint geometry = 0;
       int used = 0;
 
       // line by line, the port pauses at a line whose slot is not yet free
@@ -424,15 +515,17 @@ module mix_bound;
         continue;
       if (j > 0 && t <= beat_at(s, j - 1, block_beats[s][j-1] - 1))
         continue;
-      lead = block_first_desc[s][j] - GEOMETRY_LEAD;
       // read ahead, a geometry waits only for a free entry of the slice's tile FIFO of four
       if (early_geometry) begin
-        lead = -1;
+        geometry = -1;
         if (j >= TILE_FIFO && start_time[s][j-TILE_FIFO] + geometry_to_write > t)
           continue;
       end
-      else if (lead >= 0 && (issue_time[lead] < 0 || issue_time[lead] + geometry_to_write > t))
-        continue;
+      else begin
+        geometry = geometry_time(s, j);
+        if (geometry < 0 || geometry > t)
+          continue;
+      end
       while (freed[s] < j && release_time[s][freed[s]] >= 0 && release_time[s][freed[s]] + RELEASE_TO_WRITE <= t) begin
         freed[s]++;
         lines_freed[s] = 0;
@@ -457,9 +550,9 @@ module mix_bound;
         beat_time[s][block_first_beat[s][j] + b] = t + b;
       block_wait[s][j] = 0;
       if (j > 0 && t > beat_at(s, j - 1, block_beats[s][j-1] - 1) + 1) begin
-        bit geometry = lead >= 0 && issue_time[lead] + geometry_to_write == t;
-        input_idle[s][geometry] += t - beat_at(s, j - 1, block_beats[s][j-1] - 1) - 1;
-        block_wait[s][j] = geometry ? 2 : 1;
+        bit late = geometry == t;
+        input_idle[s][late] += t - beat_at(s, j - 1, block_beats[s][j-1] - 1) - 1;
+        block_wait[s][j] = late ? 2 : 1;
       end
     end
   endfunction
@@ -556,9 +649,8 @@ module mix_bound;
     if (block_wait[s][j] == 1)
       return 0;
     begin
-      int lead = block_first_desc[s][j] - GEOMETRY_LEAD;
       longint gap = start_time[s][j] - beat_at(s, j - 1, block_beats[s][j-1] - 1) - 1;
-      return walker_reason(issue_time[lead], gap);
+      return walker_reason(geometry_time(s, j) - geometry_to_write, gap);
     end
   endfunction
 
@@ -606,12 +698,70 @@ module mix_bound;
         $display("CAUSE %s slice %0d output idle for %s %0d", candidate, s, cause_name[i], idle[i]);
   endfunction
 
+  // the block whose late writer held flit k, following the flits and blocks that held it, else -1
+  function automatic int holding_block(int s, int k);
+    int j;
+    forever
+      case (flit_cause[s][k])
+        1, 3: begin
+          j = flit_block[s][k];
+          while (j > 0 && block_wait[s][j] == 0)
+            j--;
+          return j;
+        end
+        4: k -= PACKER_ROWS + 1;
+        5: k--;
+        default: return -1;
+      endcase
+  endfunction
+
+  // what the walker did over the edges by which each late geometry held its block's writer
+  function automatic void show_supply(int s);
+    int first = block_first_flit[s][1];
+    int stop = block_first_flit[s][block_beats[s].size() - 1];
+    for (int j = 1; j < block_beats[s].size(); j++) begin
+      longint delay;
+      longint from;
+      longint idle = 0;
+      int count[5] = '{0, 0, 0, 0, 0};
+      int own = 0;
+      int other = 0;
+      int own_head = 0;
+      int passed = 0;
+      if (block_wait[s][j] != 2)
+        continue;
+      delay = start_time[s][j] - beat_at(s, j - 1, block_beats[s][j-1] - 1) - 1;
+      from = geometry_time(s, j) - geometry_to_write - delay;
+      for (longint t = from; t < from + delay; t++) begin
+        if (t < 0 || t >= walker_state.size())
+          continue;
+        count[walker_state[t]]++;
+        if (walker_state[t] == 0 && walker_slice[t] == s)
+          own++;
+        if (walker_state[t] == 0 && walker_slice[t] != s)
+          other++;
+        if (walker_state[t] == 1 && walker_slice[t] == s)
+          own_head++;
+        if (walker_state[t] == 1 && walker_passable[t])
+          passed++;
+      end
+      for (int k = first + 1; k <= stop; k++)
+        if (leave_time[s][k] > leave_time[s][k-1] + 2 && holding_block(s, k) == j)
+          idle += leave_time[s][k] - leave_time[s][k-1] - 2;
+      $display("SUPPLY %s slice %0d block %0d box %0d geometry late %0d edges, edges %0d to %0d: issued %0d (own slice %0d, others %0d), credits %0d (own slice's head %0d, passable %0d), walker %0d, queue %0d; output idle for it %0d",
+               candidate, s, j, desc_box[block_first_desc[s][j]], delay, from, from + delay - 1, count[0], own, other,
+               count[1], own_head, passed, count[2], count[3], idle);
+    end
+  endfunction
+
   function automatic void clear();
     foreach (issue_time[g]) begin
       issue_time[g] = -1;
       grant_time[g] = -1;
       advance_time[g] = -1;
     end
+    foreach (box_load[b])
+      box_load[b] = -1;
     for (int s = 0; s < SLICES; s++) begin
       for (int j = 0; j < start_time[s].size(); j++) begin
         start_time[s][j] = -1;
@@ -643,7 +793,11 @@ module mix_bound;
     credit_due.delete();
     credit_waits = 0;
     walker_held.delete();
+    walker_state.delete();
+    walker_slice.delete();
+    walker_passable.delete();
     next_issue = 0;
+    next_advance = 0;
     last_grant = SLICES - 1;
   endfunction
 
@@ -658,6 +812,9 @@ module mix_bound;
       return_credits(t);
       count_consumed(t);
       walker_held.push_back(0);
+      walker_state.push_back(4);
+      walker_slice.push_back(-1);
+      walker_passable.push_back(0);
       walk(t);
       if (at_head)
         grant(t);
@@ -697,6 +854,14 @@ module mix_bound;
       candidate = {candidate, " early_geometry"};
     if (line_write)
       candidate = {candidate, " line_write"};
+    if (hold_depth != WALKER_AHEAD)
+      candidate = $sformatf("%s hold=%0d", candidate, hold_depth);
+    if (pass_held)
+      candidate = {candidate, " pass_held"};
+    if (issue_width != 1)
+      candidate = $sformatf("%s issue=%0d", candidate, issue_width);
+    if (queue_depth != QUEUE_DEPTH)
+      candidate = $sformatf("%s queue=%0d", candidate, queue_depth);
     if (line_write && !ring)
       $fatal(1, "%s: lines written as they free need the ring", candidate);
     if (traced)
@@ -709,8 +874,14 @@ module mix_bound;
       best[s] = free_rate[s];
       worst[s] = 0;
     end
-    if ($test$plusargs("causes"))
+    if ($test$plusargs("causes")) begin
+      int edges[5] = '{0, 0, 0, 0, 0};
+      foreach (walker_state[t])
+        edges[walker_state[t]]++;
       $display("CAUSE %s walker held for credits %0d cycles", candidate, credit_waits);
+      $display("CAUSE %s tracker's oldest descriptor: issued %0d, credits %0d, walker %0d, queue %0d, done %0d edges",
+               candidate, edges[0], edges[1], edges[2], edges[3], edges[4]);
+    end
 
     // the bench's own span start where it is given, else the best of every later start
     for (int s = 0; s < SLICES; s++)
@@ -738,6 +909,7 @@ module mix_bound;
         run(worst[s] != 0 ? s : -1, natural[s] + worst[s]);
         show_causes(s);
         show_reasons(s);
+        show_supply(s);
       end
 
     for (int s = 0; s < SLICES; s++) begin
@@ -751,7 +923,8 @@ module mix_bound;
     // a figure under the bench's own is no bound; the bench measured the design, the ring of four blocks written line by
     // line
     if (!ring || at_head || resident != 4 || !line_write || any_line || progressive || early_geometry ||
-        ring_lines != BUFFER_LINES)
+        ring_lines != BUFFER_LINES || hold_depth != WALKER_AHEAD || pass_held || issue_width != 1 ||
+        queue_depth != QUEUE_DEPTH)
       return;
     if (measured_count == 1 && lowest < measured[0] - 0.005)
       $fatal(1, "%s: the lowest bound %0.2f is under the measured %0.2f", candidate, lowest, measured[0]);
@@ -767,6 +940,14 @@ module mix_bound;
     early_geometry = geometry;
     ring_lines = lines;
     line_write = by_line;
+    supply(WALKER_AHEAD, 0, 1, QUEUE_DEPTH);
+  endfunction
+
+  function automatic void supply(int hold, bit pass, int width, int depth);
+    hold_depth = hold;
+    pass_held = pass;
+    issue_width = width;
+    queue_depth = depth;
   endfunction
 
   function automatic void table_rows();
@@ -808,6 +989,25 @@ module mix_bound;
       bound("ring", 1, 0, 4, 0);
       bound("ring", 1, 0, 8, 0);
     end
+
+    // descriptor supply on the ring, with and without reads from any line
+    for (int rule = 0; rule < 2; rule++) begin
+      options(rule[0], 0, 0, BUFFER_LINES, 1);
+      bound("ring_head", 1, 1, 4, 0);
+      bound("ring_head", 1, 1, 4, 1);
+      supply(8, 0, 1, QUEUE_DEPTH);
+      bound("ring", 1, 0, 4, 0);
+      supply(16, 0, 1, QUEUE_DEPTH);
+      bound("ring", 1, 0, 4, 0);
+      supply(WALKER_AHEAD, 1, 1, QUEUE_DEPTH);
+      bound("ring", 1, 0, 4, 0);
+      supply(8, 0, 2, QUEUE_DEPTH);
+      bound("ring", 1, 0, 4, 0);
+      supply(WALKER_AHEAD, 0, 1, 2 * QUEUE_DEPTH);
+      bound("ring", 1, 0, 4, 0);
+      options(rule[0], 0, 1, BUFFER_LINES, 1);
+      bound("ring", 1, 0, 4, 0);
+    end
   endfunction
 
   initial begin
@@ -829,6 +1029,15 @@ module mix_bound;
     early_geometry = $test$plusargs("early_geometry");
     line_write = $test$plusargs("line_write");
     traced = $test$plusargs("traced");
+    if (!$value$plusargs("hold=%d", hold_depth))
+      hold_depth = WALKER_AHEAD;
+    pass_held = $test$plusargs("pass_held");
+    if (!$value$plusargs("issue=%d", issue_width))
+      issue_width = 1;
+    if (!$value$plusargs("queue=%d", queue_depth))
+      queue_depth = QUEUE_DEPTH;
+    if (hold_depth < 1 || issue_width < 1 || issue_width > 2 || queue_depth < 1)
+      $fatal(1, "+hold and +queue take at least 1 descriptor, +issue 1 or 2");
     measured_count = 0;
     span_given = 0;
     if ($value$plusargs("span=%s", name)) begin
