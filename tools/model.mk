@@ -32,7 +32,7 @@ $(MIX_BOUND_DIR)/seed%.txt: model/mix_bound.sv model/resharder_model_pkg.sv $(MI
 	@mkdir -p $(@D)
 	$(MODEL_SIMULATE) +record=$(MIX_RECORDS)/mix_seed$*.txt +credits=$(MIX_CREDITS_$*) +measured=$(MIX_MEASURED_$*) \
 	  +span=$(MIX_SPAN_$*) > $@.log 2>&1 || { cat $@.log; exit 1; }
-	@grep -q "^BOUND ring R=8 any_line progressive line_write traced lowest" $@.log || { cat $@.log; echo "the model stopped before its last candidate"; exit 1; }
+	@grep -q "^BOUND ring R=4 any_line early_geometry line_write traced lowest" $@.log || { cat $@.log; echo "the model stopped before its last candidate"; exit 1; }
 	@{ echo "seed $* record $(MIX_RECORDS)/mix_seed$*.txt credits $(MIX_CREDITS_$*) span $(MIX_SPAN_$*)"; grep "^BOUND" $@.log; } > $@
 
 # the bench with the mix's idle-cycle probe and recorder, built as the bench figures check builds it, and its replays
