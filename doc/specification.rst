@@ -939,6 +939,18 @@ three lines' window, together with lines released as their last reads issue,
 are bounded at 32.00 and estimated at 30.67 to 31.43 on that span. They would
 change how the latency is counted, and are not built.
 
+Calibrated on the ring's replays, the model stays within 0.03 to 0.23 bytes
+per cycle above the bench on the lowest slice, at the bench's own span start.
+With it, reads from any written line reach 32.00 on seeds 1 and 2 and 31.10
+and 31.14 on the two records of seed 3. What still idles the output there is
+a block whose geometry waits behind the tracker: a descriptor that waits for
+its peer's credits stops the walker for all four slices, and the late
+block's descriptors and geometry follow the backlog. Reads from any written
+line together with the geometry read ahead of the walk, or together with
+credits taken at each slice's queue head, are bounded at 32.00 on every
+record, with margins of one and seven credits a peer at the least delays.
+Neither is built.
+
 Configuration ring
 ------------------
 
