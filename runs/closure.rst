@@ -1033,3 +1033,41 @@ The flat timing's worst setup path is now the slices' flit outputs at
 +15.0 ps, and ``flit0_ready`` into ``u_slice0``, run 20's worst, no longer
 leads. The port register skew of the own check reads 14.9 ps at the top's
 ``core_clk`` and 13.3 ps in each slice at SS, against 47.6 ps.
+
+Both ECO revisions were laid onto these databases in the same run, and their
+layouts are run 21's trial byte for byte (ECO 1 at the top: credit threshold
+and ECO 2 in the slice: flit merge). The ECO slice ends OPEN with 28 checks
+passed and the ECO top OPEN with 28, each on the resharding mix alone (and
+the top's levels item). The frozen check passed at both with the except
+lists printed from run 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO slice (flit merge)
+     - ECO top (credit threshold)
+   * - Cells added (registers), moved, resized, removed
+     - 270 (33), 0, 8, 18
+     - 47 (1), 0, 5, 31
+   * - Setup, func SS / hold, FF (ps)
+     - +62.2 / +12.4
+     - +32.0 / +11.4
+   * - New registers from their group's mean insertion, SS and FF (ps)
+     - within 7.6 and 4.6
+     - +0.2 and +0.3
+   * - Own checks
+     - 5 of 5 chains, reset, 46.0% utilization (limit 46%)
+     - 5 of 5 chains, reset, flat +13.1 / +11.6 ps, skew 14.7 ps
+
+::
+
+   SIGNOFF OPEN resharder_slice_eco (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN resharder_eco (not signed off): 28 passed; open: levels, goals; not applicable: antenna, rebuilt, faults, record
+   setup/func/SS 0.031986 ns (at least 0), u_node.core_address_q[3]$_SDFFE_PP0P_/QN to u_node.core_read_word_q[0]$_DFFE_PP_/D
+
+The ECO slice stands at the 46% utilization limit, where run 20's stood at
+45.2%: the ring adds 0.8 points to the base, and the flit merge 0.2 more.
+The hand-off of both revisions was made after the sign-off in the same
+build (Integration of the activation resharder).

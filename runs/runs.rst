@@ -470,6 +470,42 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
      - not run
      - not run
      - PARTIAL: slack and electrical only, both pass
+   * - 22
+     - slice
+     - ab5096f
+     - +62.2
+     - +12.4
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed), 27 checks passed
+   * - 22
+     - top
+     - ab5096f
+     - +42.1
+     - +11.4
+     - +15.0
+     - 0
+     - 1.74%
+     - OPEN: levels (the slice's OPEN), goals (listed), 27 checks passed
+   * - 22, ECO 2
+     - slice
+     - ab5096f
+     - +62.2
+     - +12.4
+     -
+     - 0
+     - 0.62%
+     - OPEN: goals (listed), 28 checks passed
+   * - 22, ECO 1
+     - top
+     - ab5096f
+     - +32.0
+     - +11.4
+     - +13.1
+     - 0
+     - 1.74%
+     - OPEN: levels (the ECO slice's OPEN), goals (listed), 28 checks passed
 
 .. list-table::
    :header-rows: 1
@@ -579,9 +615,14 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        judged with ``--only slack,electrical`` (Closure of the base, Run 21).
        The scan chains' restitching follows inverter pairs. Slice utilization
        45.8%. The ECO revisions were not laid.
+   * - 22
+     - Release 1.2: both levels and both ECO revisions from ``make signoff``
+       in a clean checkout of the ring's RTL (Closure of the base, Run 22).
+       The base levels are run 21's byte for byte. All four levels end OPEN
+       on the resharding mix alone; the own checks pass.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
-checks of runs 15 to 18 and 20 are in runs/excerpts. runs/signoff.csv holds the
-figures of the last recorded sign-off of each level and is written by
-``signoff run --record``: every level of both revisions in run 20.
+checks of runs 15 to 18, 20 and 22 are in runs/excerpts. runs/signoff.csv
+holds the figures of the last recorded sign-off of each level and is written
+by ``signoff run --record``: every level of both revisions in run 22.
