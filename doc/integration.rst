@@ -7,22 +7,25 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 the top. The slice's views are delivered as well, because the top's views rest
 on them and a flat analysis of the top needs them.
 
-Both levels are those of run 20, release 1.1, built by ``make THREADS=8
-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e2522dd, and
-neither is signed off. Run 20 replaces run 18 (release 1.0). The slice's RTL
-reads narrow sub-blocks across planes (Reads across planes, commits e7efd3f
-to a4c6ca8), the slice's scan chains are stitched again by clock leaf after
-the clock tree, and each port net is held once it is buffered, so that no
-later repair can load it (Closure of the base, Run 20). The sign-off ends in
-SIGNOFF OPEN at both levels, with 27 checks passed at each. The only failing
-item is the bench's goal for the output rate of the resharding mix, which
-signoff/pending lists, and at the top the levels item, which stays open while
-the slice's verdict is OPEN (Open items). Both levels of the ECO revision end
-in SIGNOFF OPEN on the same items, with 28 checks passed at each (ECO
-revisions). Figures in this document come from run 20 unless another source
-is named. They were read from the sign-off's report and timing sessions of
-each level, the own checks, the level folders and the slice's views of run
-20.
+Both levels are those of run 22, release 1.2, built by ``make THREADS=8
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ab5096f into
+an empty build folder, and neither is signed off. Run 22 replaces run 20
+(release 1.1). The slice's buffer is now one ring of 64 lines, shared by up to
+4 resident blocks whose lines are written as they free, in place of two tiles
+of 32 lines (commit 8d1774c, Specification of the activation resharder,
+sections Banks and Resident blocks). The ring's layouts were first made in run
+21, and run 22 laid the same slice and top, with final DEF files equal byte
+for byte (Closure of the base, Run 22). The sign-off ends in SIGNOFF OPEN at
+both levels, with 27 checks passed at each. The only failing item is the
+bench's goal for the output rate of the resharding mix, 26.96 B per cycle on
+the lowest slice against 32, which signoff/pending lists, and at the top the
+levels item, which stays open while the slice's verdict is OPEN (Open items).
+The ECO revision's figures and the hand-off's are still run 20's and run 18's
+where named, because run 22's sign-off of the ECO levels and its hand-off had
+not ended when this was written. Figures in this document come from run 22
+unless another source is named. They were read from the sign-off's report and
+timing sessions of each level, the own checks, the level folders and the
+slice's views of run 22.
 
 The hand-off of run 20 was made in the same build folder, by ``make
 THREADS=8 handoff`` after the sign-off of all four levels, followed by ``make
@@ -87,8 +90,8 @@ set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
 8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
 TT and FF. The three delivered SPEF files of a level are therefore identical,
 min and max RC are the same, and the corners differ only in their cells. The
-sign-off of run 20 extracted both levels of both revisions with these figures,
-and its SPEF files of the three corners are identical.
+sign-off of run 22 extracted both levels of both revisions with these figures,
+and its SPEF files of the three corners are identical at each level.
 
 In the hand-off of run 20 the delivered SPEF of each level is the sign-off's,
 byte for byte apart from the SPEF's date line. The delivered netlist of each
@@ -97,8 +100,10 @@ the one it read, byte for byte. Every file of the base's folder matches its
 line in ``SHA256SUMS``. The same held for both revisions of run 18's
 hand-off. The Liberty views are written on the layout flow's own extraction.
 In run 13 that extraction read a clock path to a slice's pin up to 11.8 ps
-earlier than the sign-off's (Runs). In run 20 it reads the clock at
-``u_slice0``'s pin 6.8 ps earlier (Flat timing against the slice's view).
+earlier than the sign-off's (Runs). In run 20 it read the clock at
+``u_slice0``'s pin 6.8 ps earlier (Flat timing against the slice's view), and
+in run 22 10.1 ps earlier (1,143.4 ps against 1,153.4 ps at SS, in the open
+timer with the slice's view).
 
 Outline and pins
 ----------------
@@ -111,6 +116,8 @@ from the centre of an edge's first pin to that of its last, measured from the
 south end of the west and east edges and from the west end of the north and
 south edges. Pins, layers and stretches were read from the slice's LEF view
 and from the top's final DEF of run 20, from which the top's LEF is written.
+Run 22's slice LEF view is run 20's byte for byte, and its top DEF has the
+same outline and the same PINS section, so the figures hold for run 22.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +197,10 @@ Power pins
 The slice's M5 straps stand at 2.7 um for each supply from run 17 on, where
 they stood at 5.4 um before, and closer over the bank macros. They lie under
 the abstract's obstruction and are not pins. The pins in the table above were
-read from the slice's LEF view and from the top's final DEF of run 20, and the
-sign-off's IR analysis of run 20 fed each level over them (54 shapes of each
-supply on M6 in the slice, which are its 18 straps and their ends, and 19 on
-M7 at the top).
+read from the slice's LEF view and from the top's final DEF of run 20. The
+sign-off's IR analysis of run 22 fed each level over the same shapes, 54 of
+each supply on M6 in the slice, which are its 18 straps and their ends, and
+19 on M7 at the top.
 
 Static IR drop is limited to 3% of the supply per rail for both levels
 together. The specification gives 1% to the slice and 2% to the top, which
@@ -206,19 +213,20 @@ drop to the top's M7 straps within its own budget.
 
    * - Level
      - Share of the drop
-     - Measured, run 20, worst rail
-     - Power in the workload, run 20 (TT)
+     - Measured, run 22, worst rail
+     - Power in the workload, run 22 (TT)
    * - Slice
      - 1%
      - 0.62% (4.3 mV, ``VDD``)
-     - 69.8 mW each
+     - 70.0 mW each
    * - Top, with its slices
      - 2%
      - 1.74% (12.2 mV, ``VSS``)
-     - 323.4 mW all levels
+     - 324.2 mW all levels
 
 The other rail reads 0.38% (2.7 mV, ``VSS``) in the slice and 1.64% (11.5 mV,
-``VDD``) at the top.
+``VDD``) at the top. Run 20 gave the same drops to the last digit shown, and
+69.8 mW and 323.4 mW.
 
 The drop is static, with the power of the bench's workload run and the
 register files at the power that the sign-off configuration assigns them
@@ -262,44 +270,53 @@ the block's clock port plus this insertion delay.
      - Skew (ps)
      - Slew, TT (ps)
    * - Top, ``core_clk``
-     - 475.3
-     - 332.2
-     - 251.4
-     - 18.5
-     - 49.9
+     - 505.1
+     - 351.7
+     - 265.5
+     - 50.5
+     - 46.1
    * - Top, ``ring_clk``
-     - 469.2
-     - 335.4
-     - 258.5
+     - 398.6
+     - 285.8
+     - 221.2
      -
      -
    * - Slice, ``core_clk``
-     - 281.6
-     - 198.9
-     - 152.9
-     - 26.6
-     - 34.2
+     - 310.4
+     - 218.2
+     - 166.6
+     - 29.7
+     - 35.1
    * - Slice, ``ring_clk``
-     - 93.2
-     - 64.2
-     - 48.1
+     - 92.3
+     - 63.6
+     - 47.7
      -
      -
 
-The figures are those of the sign-off's report of run 20, the same in both
+The figures are those of the sign-off's report of run 22, the same in both
 modes. Skew and clock-pin slew are the sign-off's figures of each level's own
 registers and are given once, in the ``core_clk`` row. Skew is the widest
-spread of arrivals over both clocks, both modes and every corner, and slew is
-the worst at TT over both clocks. The top's worst slew, 49.9 ps, is at
-``ring_out_data_q[4]``, a ``ring_clk`` register. The top's figures count its
-own registers only.
+spread of one clock's arrivals over both modes and every corner, and slew is
+the worst at TT over both clocks. The top's skew is that of its ``ring_clk``
+registers at SS (381.3 to 431.8 ps), and its ``core_clk`` registers spread
+22.1 ps. The slice's skew is that of its ``core_clk`` registers at SS. The
+top's worst slew, 46.1 ps, is at ``ring_out_data_q[6]``, a ``ring_clk``
+register, and the slice's at ``u_read_rotator.read_data[177]``. The top's
+figures count its own registers only.
+
+The clock trees of run 21, which run 22 repeats, differ from run 20's. The
+mean ``core_clk`` insertion at SS is 29.8 ps later at the top and 28.8 ps
+later in the slice, the top's ``ring_clk`` insertion is 70.6 ps earlier, and
+the top's skew rose from 18.5 ps. Every clock check of the sign-off passed
+at both levels.
 
 In flat timing the mean arrival of each slice's ``core_clk`` registers stands
-0.0 to 1.7 ps after the mean of the top's own registers at SS, and 4.9 to
-13.8 ps after it at FF (own skew check of run 20). A design that places the
-slice on its own must balance the slice's clock pin at the pin's slew. Its
-mean insertion at SS is 267.5 ps from an ideal edge and 282.1 ps from a 40 ps
-edge (the slice's views of run 20).
+5.3 ps before to 1.5 ps after the mean of the top's own registers at SS, and
+9.6 to 12.4 ps after it at FF (own skew check of run 22). A design that
+places the slice on its own must balance the slice's clock pin at the pin's
+slew. Its mean insertion at SS is 281.0 ps from an ideal edge and 295.3 ps
+from a 40 ps edge (the slice's views of run 22).
 
 Resets and modes
 ----------------
@@ -328,10 +345,10 @@ ring master may drive the first byte of a packet from the third ``ring_clk``
 edge on. Interface of the activation resharder, section Resets, gives these
 rules and the effect of each reset.
 
-The own reset check of run 20 found every control output at 0 in reset and
+The own reset check of run 22 found every control output at 0 in reset and
 known after it, 5 of 5 in the slice and 10 of 10 at the top. The check does
 not count edges, so the edge counts above are the Interface's and were not
-measured in run 20.
+measured in run 22.
 
 Port budgets
 ------------
@@ -388,8 +405,8 @@ plus 25 ps across the top for activations (405 ps) and flits (505 ps), and
 952 ps in ``func``. Specification of the activation resharder, section Port
 budgets, derives them. The budgets are set by the constraints and do not
 follow from the layout. Every figure of this section was read again from the
-constraints that the sign-off of run 20 timed at SS at each level, in both
-modes.
+constraints that the sign-off of run 22 timed at SS at each level, in both
+modes, and the constraints are those of run 20.
 
 Timing the block
 ----------------
@@ -421,8 +438,8 @@ arc once ``scan_en`` is held at 1, so the slice's gated registers have no
 clock there. The sign-off and the hand-off check time with copies of those
 files in which the arcs are unconditional (``flow/handoff_liberty.py``). The
 enable keeps its own clock gating check. The layout tool is not affected.
-The own flat timing check runs in it, and in run 20 it clocks as many
-registers in ``shift`` as in ``func`` (3,743 at the top and 10,004 in each
+The own flat timing check runs in it, and in run 22 it clocks as many
+registers in ``shift`` as in ``func`` (3,743 at the top and 10,091 in each
 slice) and finds no register clock pin without a clock.
 
 Hand-off check
@@ -521,8 +538,104 @@ did run 18's.
 Flat timing against the slice's view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's worst setup path of run 20 is ``flit0_ready`` into ``u_slice0``.
-The sign-off times it through the slice's view at +20.5 ps (``func``, SS),
+The sign-off times the top in the open timer, through the slice's view and
+on its own extraction. The own flat timing check times it in the layout tool,
+with the netlists of the four slices and the layout flow's extraction of
+both levels. In run 22 the flat check's worst setup path is ``u_slice1`` to
+``flit1_data[28]`` at +15.0 ps (``func``, SS), which the sign-off times at
++83.2 ps, and the sign-off's worst path, ``credit_peer[5]`` into the
+tracker, has +40.5 ps in flat timing. These paths, ``flit0_data[2]`` and run
+20's worst, ``flit0_ready`` into ``u_slice0``, were timed again on run 22's
+databases in mode ``func`` with SS alone loaded, with each timer, view or
+netlists and extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 12 13 13
+
+   * - Session, run 22
+     - Timer
+     - Extraction
+     - ``flit0_ready`` (ps)
+     - ``credit_peer[5]`` (ps)
+     - ``flit1_data[28]`` (ps)
+     - ``flit0_data[2]`` (ps)
+   * - View, as the sign-off
+     - Open timer
+     - Sign-off's
+     - +49.07
+     - +42.06
+     - +83.21
+     - +80.24
+   * - View
+     - Open timer
+     - Layout flow's
+     - +35.90
+     - +43.06
+     - +85.24
+     - +93.99
+   * - View
+     - Layout tool
+     - Sign-off's
+     - +45.85
+     - +38.78
+     - +25.36
+     - +14.70
+   * - View
+     - Layout tool
+     - Layout flow's
+     - +33.20
+     - +40.35
+     - +27.87
+     - +29.17
+   * - Flat, as the own check
+     - Layout tool
+     - Layout flow's
+     - +33.15
+     - +40.48
+     - +15.02
+     - +23.48
+   * - Flat
+     - Layout tool
+     - Sign-off's
+     - +39.10
+     - +35.36
+     - +18.60
+     - +15.54
+
+The first session gives the sign-off's slacks to the last digit, and the
+fifth the own check's. The flat sessions read each slice copy's SPEF with
+``-path``, as the own check does. On the sign-off's extraction the flat worst
+setup path is ``u_slice0`` to ``flit0_data[2]`` at +15.5 ps.
+
+Most of the gap on the flit outputs lies between the timers, not between the
+view and the netlists. With the same view and extraction the two timers
+differ by 57.4 to 65.5 ps on the output paths and by 2.7 to 3.3 ps on the
+inputs. For an output budget the open timer takes the reference register's
+late clock arrival as the capture edge, with no pessimism removed, and the
+layout tool takes its early arrival and removes the pessimism of the common
+clock path, as a setup check usually takes its capture clock. On
+``flit0_data[2]``, with the view and the sign-off's extraction, both timers
+see the data at 904.5 ps. The required time is 984.75 ps in the open timer,
+from a late arrival of 542.75 ps, and 919.37 ps in the layout tool, from an
+early arrival of 464.11 ps and 13.27 ps of pessimism removed. The timers also
+pick different reference registers on the same layout
+(``g_slice_queue[1].u_tile_fifo.entry[4]`` in the open timer and
+``u_tracker.g_peer[32].count[3]`` in the layout tool), whose late arrivals
+differ by 3.4 ps, and that is the gap on the inputs. The view against the
+netlists, in the layout tool on the same extraction, accounts for 0.1 to
+12.9 ps, and the extraction for up to 14.5 ps.
+
+The flat check's +15.0 ps meets its own bar of 0 ps in every mode and
+corner, and stays below the 20 ps aimed at for port paths. The hand-off SDC
+names the reference pins, and how the chip's timer takes their arrival sets
+the margin that the flit outputs see (Open items).
+
+Run 20's gap on ``flit0_ready``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's worst setup path of run 20 was ``flit0_ready`` into ``u_slice0``.
+The sign-off timed it through the slice's view at +20.5 ps (``func``, SS),
 and the own flat timing check, with the slices' netlists and parasitics, at
 +5.6 ps. Both were timed again in the open timer on run 20's databases, with
 SS alone loaded. The top with the slice's SS view, on the sign-off's final
@@ -680,39 +793,41 @@ every clock gate is then open.
    * - 0
      - ``core_clk``
      - 933
-     - 2,497
-     - 10,921
+     - 2,519
+     - 11,009
    * - 1
      - ``core_clk``
      - 933
-     - 2,498
-     - 10,925
+     - 2,520
+     - 11,013
    * - 2
      - ``core_clk``
      - 933
-     - 2,498
-     - 10,925
+     - 2,519
+     - 11,009
    * - 3
      - ``core_clk``
      - 934
-     - 2,498
-     - 10,926
+     - 2,520
+     - 11,014
    * - 4
      - ``ring_clk``
      - 139
      - 108
      - 571
 
-The lengths are those of the layout of run 20 (``scan_chains.txt`` of each
+The lengths are those of the layout of run 22 (``scan_chains.txt`` of each
 level, and the top's own flops in its scan order), and the own scan check of
-run 20 shifted every chain at both levels with these lengths. From run 20 on
+run 22 shifted every chain at both levels with these lengths. From run 20 on
 the slice's chains are stitched again by clock leaf after the clock tree, so
-that a link joins two flops of one leaf. Their lengths and orders therefore
-differ from run 18's, which had 2,374 to 2,375 flops in a slice's
+that a link joins two flops of one leaf. The ring's slice has 87 more
+registers than run 20's, which had 2,497 to 2,498 flops in a slice's
 ``core_clk`` chain, while the ``ring_clk`` chain keeps its 108 flops. The
 order of the slices in each top chain was read from the final netlist of the
-top of run 20, through its buffers. A chain of odd length returns its pattern
-inverted, as the check found.
+top of run 20, through its buffers, and was not traced again in run 22. The
+own scan check of run 22 found each chain with the length of four slices and
+the top's own flops. A chain of odd length returns its pattern inverted, as
+the check found.
 
 Configuration ring
 ------------------
@@ -720,7 +835,7 @@ Configuration ring
 The ring enters at ``ring_in``, passes the top's node (node 0) and then the
 nodes of ``u_slice0`` to ``u_slice3`` (nodes 1 to 4), and leaves at
 ``ring_out`` through the top's output register. By the design a byte takes
-six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 20
+six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 22
 measures this figure. Packets, node numbers and registers are given in
 Interface of the activation resharder, section Configuration ring.
 
@@ -873,33 +988,27 @@ Open items
 
 signoff/pending lists the open sign-off items, each with its figures and
 cause. One is left, the bench's goal for the output rate of the lowest slice,
-listed for both levels and both ECO configurations. The sign-off of run 20
-found it at every level of the base and of the ECO revision:
+listed for both levels and both ECO configurations. The sign-off of run 22
+found it at both levels of the base:
 
-* The lowest slice's output rate is 28.43 B per cycle against at least 32,
-  in the resharding mix (random run, seed 2, with 29.06 in seed 1). The
-  narrow, workload and column runs give 32.00. The ECO revision's bench runs
-  the resharding mix with seed 1 only and gives 29.06 B per cycle. The rows
-  of the ECO configurations that the sign-off of run 20 read gave the base's
-  28.43, and they now give 29.06.
+* The lowest slice's output rate is 26.96 B per cycle against at least 32,
+  in the resharding mix (random run, seed 3, with 31.53 in seed 1 and 31.93
+  in seed 2). The narrow, workload and column runs give 32.00. Run 20 read
+  28.43 (seed 2) on the two tiles. The random runs draw their boxes as the
+  design's cycles go, so seed 3 meets other boxes on the ring than on the
+  tiles (Activation resharder, Changes in release 1.2).
 
-The other items of run 18 are met in run 20. The slice's latency is at most
-7 cycles against 8, for single-chunk planes (1 x 1 x 3) in the narrow run,
-where run 18 read 9. The narrow run's output rate is 32.00 B per cycle, where
-run 18's throughput was 16.09. The ECO slice adds or moves 258 cells against
-the limit of 300, where run 18's came to 313 (ECO revisions). The levels item
-of both tops is open only because the verdict of the slice they hold is OPEN.
+The levels item of both tops is open only because the verdict of the slice
+they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in run 20 both levels of the base and of the ECO revision meet it.
-The top's worst port path is now ``flit0_ready`` into ``u_slice0``, which
-meets the aim by 0.5 ps. The credit return into the tracker, the worst in
-run 18 with +32.9 ps, has +32.9 ps again (``credit_peer[5]`` to
-``u_tracker.return_select[31]``). The worst paths were read from the timing
-sessions of the sign-off of run 20, setup at SS in mode ``func`` and hold at
-FF in both modes. A session's report lists the five worst paths of each
-clock, and where these hold no port path, the figure comes from the session's
-slack of every endpoint.
+path, and in the sign-off of run 22 both levels of the base meet it.
+The top's worst port path is the credit return into the tracker,
+``credit_peer[5]`` to ``u_tracker.return_select[29]``, with +42.1 ps.
+``flit0_ready`` into ``u_slice0``, run 20's worst with +20.5 ps, now has
++49.1 ps. The worst paths were read from the timing sessions of the sign-off
+of run 22, setup at SS in mode ``func`` and hold at FF in both modes, from
+each session's slack of every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -911,39 +1020,37 @@ slack of every endpoint.
      - Worst port path
    * - Top
      - Setup
-     - +20.5
-     - ``flit0_ready`` to ``u_slice0`` (its ``flit_ready`` pin)
+     - +42.1
+     - ``credit_peer[5]`` to ``u_tracker.return_select[29]``
    * - Top
      - Hold
-     - +16.5
-     - ``credit_peer[6]`` to ``u_tracker.peer_error``
+     - +21.4
+     - ``credit_count[2]`` to ``u_tracker.return_count[2]``
    * - Slice
      - Setup
-     - +72.5
-     - ``u_output_stage.u_skid.read_slot_q`` to ``flit_peer[0]``
+     - +75.8
+     - ``desc_valid`` to ``u_descriptor_intake.u_port.in_ready_q``
    * - Slice
      - Hold
-     - +16.9
-     - ``scan_in[2]`` to ``u_packer.g_row[7].g_slot[4].value_q[20]``
-       (``shift``)
+     - +20.5
+     - ``ring_in_data[1]`` to ``u_ring_node.packet_read_q``
 
-The top's setup path is timed through the slice's view. In the own flat
-timing check, where each slice's clock tree is timed inside the top, the
-same path has +5.6 ps at SS, the smallest margin of the release. The gap
-comes from the extraction that the check reads and from the register that
-the input delay counts from, not from the view, and on the sign-off's
-extraction the flat path has +11.7 ps (Flat timing against the slice's
-view). The top's worst output paths have +75.6 ps of setup
-(``flit0_peer[0]``) and +80.0 ps of hold (``flit3_data[36]``). In the slice
-the worst input path for setup has +81.8 ps (``flit_ready``), and the worst
-hold path in ``func`` has +18.4 ps (``tile_data[6]``). The slice's figures
-are those of the slice alone against its own budgets.
+The top's worst output paths have +80.2 ps of setup (``flit0_data[2]``) and
++99.6 ps of hold (``flit3_data[164]``). In the slice the worst output path
+for setup has +112.6 ps (``flit_data[192]``), the ``flit_ready`` input
++98.0 ps, and the worst ``core_clk`` input for hold +27.2 ps
+(``flit_ready``). The slice's figures are those of the slice alone against
+its own budgets.
 
-The worst port paths of the ECO levels, read the same way from their
-sign-off, are the same paths. At the top they have +22.8 ps of setup and
-+16.5 ps of hold, and the output paths have +70.0 ps and +80.0 ps. In the ECO
-slice they have +70.1 ps of setup and +15.0 ps of hold, and the
-``flit_ready`` input has +81.2 ps of setup.
+Flat timing gives less on the flit outputs. The own flat timing check reads
++15.0 ps of setup at SS from ``u_slice1`` to ``flit1_data[28]``, which the
+sign-off times through the slice's view at +83.2 ps. The gap lies mostly in
+how the two timers take the output budget's reference register, not in the
+view (Flat timing against the slice's view), and it leaves the flit outputs
+below the aim in flat timing.
+
+The worst port paths of the ECO levels are still run 20's: at the top +22.8 ps
+of setup and +16.5 ps of hold, and in the ECO slice +70.1 ps and +15.0 ps.
 
 These items are open for integration:
 
@@ -961,32 +1068,41 @@ These items are open for integration:
 * In the open timer, the kit's sequential Liberty must be used with the clock
   gates' arcs unconditional, or mode ``shift`` loses every gated register
   (Timing the block).
+* The sign-off's timer counts an output budget from the reference
+  register's late clock arrival, and the layout tool from its early arrival
+  with the common pessimism removed. On the flit outputs of run 22 that
+  makes up to 65.5 ps of setup between the two (Flat timing against the
+  slice's view), so the chip's timer may find the flit outputs tighter than
+  the sign-off does.
 
-The tests have the known weaknesses that the README lists. One mutation
-survives the sign-off's mutant runs of run 20. The runs of the slice and of
-the ECO slice caught 29 of 30 each, with survivors 27 and 28, which are the
-same mutation, and the runs of the top and of the ECO top caught 30 of 30.
-The two survivors of run 18 stay listed, because the draw changed with the
-slice's RTL and nothing shows that a test now catches them.
+The tests have the known weaknesses that the README lists (Activation
+resharder, Known weaknesses of the tests). The sign-off's mutant runs of run
+22 pass their bars. The slice's run caught 29 of 30, with survivor 28, and
+20 of 20 in control. The top's caught 30 of 30, and 19 of 20 in control,
+with survivor 102.
 
-* Survivor 27 of the slice and 28 of the ECO slice, run 20.
-  ``unit_bank[27]`` stuck at 1 where the sequencer forms a unit's class
-  (``unit_class``) for narrow groups in row order. A full group of 8 rows
-  whose row 3 starts in an even bank then takes one read more, and the data
-  is unchanged. A lockstep simulation of the twelve bench runs found the
-  ports of the top different in the narrow and ring runs, ``act_in_tready``
-  first, because the tile's last read issues an edge later. The narrow run
-  now ends with three streamed 2x8x1 blocks whose input and flit pace it
-  checks cycle by cycle, and that case fails on the mutant at both levels
-  and on the ECO slice. The README gives the figures. On the ring's RTL the
-  three blocks no longer wait for a release, and the case passes with the
-  mutant, so the survivor is again not caught.
+* Survivor 28 of the slice, run 22, is the mutation that run 20's draw
+  numbered 27: ``unit_bank[27]`` stuck at 1 where the sequencer forms a
+  unit's class (``unit_class``) for narrow groups in row order. A full group
+  of 8 rows whose row 3 starts in an even bank then takes one read more, and
+  the data is unchanged. On the ring the narrow run's three streamed 2x8x1
+  blocks no longer wait for a release, so their case passes with the mutant.
+  A case added to the narrow run after release 1.2, in which a block waits
+  for a full table's release behind three full groups, catches it, and run
+  22's figures still count the survivor.
+* Control survivor 102 of the top, run 22: the reset value of the
+  sequencer's ``op_resident_q`` stuck at 1 (in ``u_slice3``). The bit is
+  loaded at every edge out of reset and read only together with
+  ``op_valid_q``, which the same reset clears, so no port can show it. This
+  is reasoning only, not proved.
 * Survivor 29 of the top of run 18, in the base and in its ECO
   configuration. ``!covered_q[item]`` stuck at 1 in the slice sequencer's
   ``first_open``, in ``u_slice2``, changes ``first_open`` only in the flush
   cycle of a group of 8 rows or columns. A lockstep simulation of the narrow
   and random runs of run 18 with and without the mutant found no port of the
   top different in any cycle, and the sign-off's proof did not decide it.
+  The draws changed with the slice's RTL, and nothing shows that a test now
+  catches it.
 * Survivor 26 of the ECO slice of run 18. ``emit_stop > emit_start`` stuck at
   1 in the reorder's ``emit`` changes only a flush read that repeats the end
   mark of a row already closed. A lockstep simulation of the twelve runs of
