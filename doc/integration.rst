@@ -20,12 +20,12 @@ both levels, with 27 checks passed at each. The only failing item is the
 bench's goal for the output rate of the resharding mix, 26.96 B per cycle on
 the lowest slice against 32, which signoff/pending lists, and at the top the
 levels item, which stays open while the slice's verdict is OPEN (Open items).
-The ECO revision's figures and the hand-off's are still run 20's and run 18's
-where named, because run 22's sign-off of the ECO levels and its hand-off had
-not ended when this was written. Figures in this document come from run 22
-unless another source is named. They were read from the sign-off's report and
-timing sessions of each level, the own checks, the level folders and the
-slice's views of run 22.
+The ECO slice ends in SIGNOFF OPEN on the same item, with 28 checks passed
+(ECO revisions). The ECO top's sign-off and the hand-off had not ended when
+this was written, so their figures are still run 20's or run 18's where named.
+Figures in this document come from run 22 unless another source is named. They
+were read from the sign-off's report and timing sessions of each level, the
+own checks, the level folders and the slice's views of run 22.
 
 The hand-off of run 20 was made in the same build folder, by ``make
 THREADS=8 handoff`` after the sign-off of all four levels, followed by ``make
@@ -81,15 +81,15 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
 with, and in the hand-off of run 20 they are the same files byte for byte, as
 they were in both revisions of run 18's. The top's are written the same way
-from the top's final database, with the slice's views of the same revision
-for the four copies.
+from the top's final database, with the slice's views of the same revision for
+the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
-set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
-8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
-TT and FF. The three delivered SPEF files of a level are therefore identical,
-min and max RC are the same, and the corners differ only in their cells. The
+set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2
+ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS, TT
+and FF. The three delivered SPEF files of a level are therefore identical, min
+and max RC are the same, and the corners differ only in their cells. The
 sign-off of run 22 extracted both levels of both revisions with these figures,
 and its SPEF files of the three corners are identical at each level.
 
@@ -419,17 +419,17 @@ checks, as does the hand-off check. The SDC sets the clocks propagated and
 the analysis to on-chip variation itself.
 
 The SDC stands alone. It sources nothing and names no installed path. The
-level's own constraints count their port budgets from the register nearest
-the mean clock arrival, which a helper of the sign-off picks on the layout at
-the time it is read. The hand-off SDC names that register as the reference
-pin of each clock, picked with all three corners loaded, so that it is the
-register nearest the mean at every corner at once. The sign-off reads the
-constraints at one corner per session and so picks a register per corner,
-and in the hand-off of run 20 its pins' clock arrivals differ from the
-file's by up to 2.7 ps in the base (Hand-off check). In the ECO revision,
-whose hand-off was last made in run 18, they differed by up to 2.4 ps. A
-port's paths therefore time up to that much apart from the sign-off's with
-this file, while paths between registers time the same.
+level's own constraints count their port budgets from the register nearest the
+mean clock arrival, which a helper of the sign-off picks on the layout at the
+time it is read. The hand-off SDC names that register as the reference pin of
+each clock, picked with all three corners loaded, so that it is the register
+nearest the mean at every corner at once. The sign-off reads the constraints
+at one corner per session and so picks a register per corner, and in the
+hand-off of run 20 its pins' clock arrivals differ from the file's by up to
+2.7 ps in the base (Hand-off check). In the ECO revision, whose hand-off was
+last made in run 18, they differed by up to 2.4 ps. A port's paths therefore
+time up to that much apart from the sign-off's with this file, while paths
+between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -477,9 +477,9 @@ on the build of the sign-off, with every kind of check that the sign-off timed
 matched at each corner. The timer held the same constraints from either file,
 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
 6,937 and 6,934 in the top's. The ECO revision's files passed the same tests
-in the hand-off of run 18, with the same line counts, on run 18's ECO
-layouts, and were not checked again for run 20. The figures with the file's
-own reference pins are these.
+in the hand-off of run 18, with the same line counts, on run 18's ECO layouts,
+and were not checked again for run 20. The figures with the file's own
+reference pins are these.
 
 .. list-table::
    :header-rows: 1
@@ -885,100 +885,94 @@ stepping.
 
 The hand-off views of the ECO revision come from the same make rules, from
 ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
-``build/handoff/eco/``. Run 20 laid both ECOs onto its routed bases within
+``build/handoff/eco/``. Run 22 laid both ECOs onto its routed bases within
 ``make signoff``, the slice's first, and the top's with four copies of the ECO
-slice's views. It then signed off both ECO levels and ran the revision's own
-checks, scan shift and reset state at both levels, and flat timing, skew and
-the SLVT share of the top with its four ECO slices. The revision's hand-off
-was not made in run 20. The last one, of run 18's ECO layouts, passed the
-hand-off check with every SDC (Hand-off check).
+slice's views, and then signed off both ECO levels and ran the revision's own
+checks. Its hand-off of both revisions followed in the same build
+(Hand-off check).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run 20
+   * - Figure
      - Top (ECO 1)
      - Slice (ECO 2)
-   * - Cells added by the patch (registers)
+   * - Cells added by the patch (registers), run 22
      - 39 (1)
-     - 258 (33)
-   * - Cells added, of them by the repair after the patch
-     - 50, 11
-     - 258, 0
-   * - Cells moved
+     - 270 (33)
+   * - Cells added, of them by the repair after the patch, run 22
+     - 47, 8
+     - 270, 0
+   * - Cells moved, run 22
      - 0
      - 0
-   * - Cells added or moved (at most 300)
-     - 50
-     - 258
+   * - Cells added or moved (at most 300), run 22
+     - 47
+     - 270
    * - Cells resized, layout and sign-off
-     - 7 and 7
-     - 1 and 1
-   * - Cells removed
-     - 28
-     - 16
-   * - Setup and hold slack, router's extraction
-     - +13.1 ps, +11.9 ps
-     - +30.5 ps, +9.2 ps
+     - 5 (run 22), sign-off run 20: 7
+     - 8 and 8, run 22
+   * - Cells removed, run 22
+     - 31
+     - 18
+   * - Setup and hold slack, router's extraction, run 22
+     - +13.1 ps, +11.6 ps
+     - +50.3 ps, +9.7 ps
    * - Sign-off
-     - SIGNOFF OPEN, 28 passed, levels and goals open
-     - SIGNOFF OPEN, 28 passed, goals open
+     - Run 20: SIGNOFF OPEN, 28 passed, levels and goals open
+     - SIGNOFF OPEN, 28 passed, goals open, run 22
    * - Setup and hold slack, sign-off
-     - +20.6 ps (``func``, SS), +11.7 ps (FF)
-     - +43.3 ps (``func``, SS), +13.6 ps (FF)
+     - Run 20: +20.6 ps (``func``, SS), +11.7 ps (FF)
+     - +62.2 ps (``func``, SS), +12.4 ps (FF), run 22
    * - Static IR drop, worst rail
-     - 1.74% (12.2 mV, ``VSS``)
-     - 0.62% (4.3 mV, ``VDD``)
+     - Run 20: 1.74% (12.2 mV, ``VSS``)
+     - 0.62% (4.3 mV, ``VDD``), run 22
    * - Power in the workload (TT)
-     - 323.7 mW all levels
-     - 69.8 mW each
+     - Run 20: 323.7 mW all levels
+     - 70.1 mW each, run 22
    * - Mutants caught
-     - 30 of 30
-     - 29 of 30
+     - Run 20: 30 of 30
+     - 29 of 30, 20 of 20 in control, run 22
    * - Scan chains 0 to 4
-     - 11,045, 10,926, 10,925, 10,934, 571
-     - 2,528, 2,498, 2,498, 2,500, 108
+     - Not read for run 22
+     - 2,550, 2,520, 2,519, 2,522, 108, run 22
    * - Own scan and reset checks
-     - 5 of 5 chains, 10 of 10 outputs
-     - 5 of 5 chains, 5 of 5 outputs
+     - Run 20: 5 of 5 chains, 10 of 10 outputs
+     - Run 20: 5 of 5 chains, 5 of 5 outputs
    * - Hand-off check, ``func`` and ``shift`` SDC
-     - Not made in run 20 (both passed in run 18)
-     - Not made in run 20 (both passed in run 18)
+     - Run 18: both passed
+     - Run 18: both passed
 
 The cell counts are the layout's own (the patch report, the change list and
-the figures of each ECO level), and the sign-off's goals give the same counts
-of cells added or moved, resized and removed. From run 20 on, the ECO repairs
+the figures of each ECO level), and the sign-off's goals of the ECO slice give
+the same counts of cells added or moved, resized and removed. The ECO repairs
 slew and load on its changed nets before its timing repair, with the base's
-nets held (Closure of the base, Run 20). At the top that repair inserted the
-11 buffers of the table, and the setup repair added none. In the slice it
-added no cell and resized two, the drivers of the ``D`` inputs of the new
-``saved_credits`` registers. The counts of resized cells leave out the new
-cells that the repairs resized, 2 at the top and 4 in the slice. The frozen
-check passed 7 of 7 items at each level, and every name of its exception
-list matched a change. The slack check passed 42 of 42 items at each level,
-and the sign-off slacks above are the worst of its timing sessions. The top's
-new register ``credit_reserve`` is in chain 1, and the slice's 33 new
-registers lengthen its chains 0 and 3.
+nets held (Closure of the base, Run 20). At the top that repair inserted the 8
+buffers of the table, and in the slice it added no cell. The counts of resized
+cells leave out the new cells that the repairs resized, 4 at the top and 11 in
+the slice. In the ECO slice the frozen check passed 7 of 7 items, and every
+name of its exception list matched a change. The slack check passed 42 of 42
+items, and the sign-off slacks above are the worst of its timing sessions, the
+base slice's paths to the last digit. The slice's 33 new registers lengthen
+its chains 0 and 3. The ECO top's sign-off, the revision's own checks and its
+hand-off had not ended in run 22 when these figures were read, so the cells
+that name run 20 or run 18 are those runs' figures of the earlier layouts.
 
-The ECO slice's own clock skew in the sign-off is 26.3 ps, against 26.6 ps in
-the base slice, and its worst clock-pin slew at TT is 34.9 ps, against
-34.2 ps. The clocks check passed. Every new register of the ECO slice lies
-within 4.7 ps of its group's mean arrival at SS and 4.3 ps at FF, and the
-top's ``credit_reserve`` within 0.7 ps at SS and 4.1 ps at FF
-(``reports/eco_clock_leaves.txt`` of each level). In run 18
-``u_sequencer.saved_credits[1]`` stood about 123 ps early. The own flat
-timing check reads +9.8 ps of setup at SS (``func``) and +11.9 ps of hold at
-FF, against +5.6 ps and +11.9 ps with the base slices, and both worst setup
-paths are ``flit0_ready`` into ``u_slice0``. The check clocks as many
-registers in ``shift`` as in ``func`` (3,744 at the top and 10,037 in each
-slice).
+The ECO slice's own clock skew in the sign-off of run 22 is 29.1 ps, against
+29.7 ps in the base slice, and its worst clock-pin slew at TT is 37.4 ps
+(``u_writer.entry_lines_q[19]``), against 35.1 ps. The clocks check passed.
+Every new register of the ECO slice lies within 7.6 ps of its group's mean
+arrival at SS and 4.6 ps at FF, and the top's ``credit_reserve`` within 0.2 ps
+at SS and 0.3 ps at FF (``reports/eco_clock_leaves.txt`` of each level, run
+22). The own flat timing check of the ECO top had not run, and run 20's read
++9.8 ps of setup at SS and +11.9 ps of hold at FF.
 
-The ECO slice's views are written with its clock tree from run 18 on. Its
-mean ``core_clk`` insertion at SS is 267.6 ps from an ideal edge and 282.2 ps
-from a 40 ps edge, against 267.5 ps and 282.1 ps for the base slice (the
-slices' views of run 20). The ``ring_clk`` figures are the base slice's to the
-last digit, 64.9 ps and 79.3 ps.
+The ECO slice's views are written with its clock tree. Its mean ``core_clk``
+insertion at SS is 281.2 ps from an ideal edge and 295.5 ps from a 40 ps
+edge, against 281.0 ps and 295.3 ps for the base slice, and its ``ring_clk``
+figures are 64.9 ps and 79.3 ps, against 65.0 ps and 79.4 ps (the slices'
+views of run 22).
 
 Figures of earlier layouts of the revision are given in its two run records,
 ECO 1 at the top: credit threshold and ECO 2 in the slice: flit merge.
@@ -989,26 +983,27 @@ Open items
 signoff/pending lists the open sign-off items, each with its figures and
 cause. One is left, the bench's goal for the output rate of the lowest slice,
 listed for both levels and both ECO configurations. The sign-off of run 22
-found it at both levels of the base:
+found it at both levels of the base and at the ECO slice:
 
-* The lowest slice's output rate is 26.96 B per cycle against at least 32,
-  in the resharding mix (random run, seed 3, with 31.53 in seed 1 and 31.93
-  in seed 2). The narrow, workload and column runs give 32.00. Run 20 read
-  28.43 (seed 2) on the two tiles. The random runs draw their boxes as the
-  design's cycles go, so seed 3 meets other boxes on the ring than on the
-  tiles (Activation resharder, Changes in release 1.2).
+* The lowest slice's output rate is 26.96 B per cycle against at least 32, in
+  the resharding mix (random run, seed 3, with 31.53 in seed 1 and 31.93 in
+  seed 2). The narrow, workload and column runs give 32.00. Run 20 read 28.43
+  (seed 2) on the two tiles. The random runs draw their boxes as the design's
+  cycles go, so seed 3 meets other boxes on the ring than on the tiles
+  (Activation resharder, Changes in release 1.2). The ECO slice's bench runs
+  the mix with seeds 1 and 3 and gives the same 26.96.
 
 The levels item of both tops is open only because the verdict of the slice
 they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in the sign-off of run 22 both levels of the base meet it.
-The top's worst port path is the credit return into the tracker,
-``credit_peer[5]`` to ``u_tracker.return_select[29]``, with +42.1 ps.
-``flit0_ready`` into ``u_slice0``, run 20's worst with +20.5 ps, now has
-+49.1 ps. The worst paths were read from the timing sessions of the sign-off
-of run 22, setup at SS in mode ``func`` and hold at FF in both modes, from
-each session's slack of every endpoint.
+path, and in the sign-off of run 22 both levels of the base meet it, and so
+does the ECO slice. The top's worst port path is the credit return into the
+tracker, ``credit_peer[5]`` to ``u_tracker.return_select[29]``, with +42.1 ps.
+``flit0_ready`` into ``u_slice0``, run 20's worst with +20.5 ps, now has +49.1
+ps. The worst paths were read from the timing sessions of the sign-off of run
+22, setup at SS in mode ``func`` and hold at FF in both modes, from each
+session's slack of every endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -1049,8 +1044,10 @@ how the two timers take the output budget's reference register, not in the
 view (Flat timing against the slice's view), and it leaves the flit outputs
 below the aim in flat timing.
 
-The worst port paths of the ECO levels are still run 20's: at the top +22.8 ps
-of setup and +16.5 ps of hold, and in the ECO slice +70.1 ps and +15.0 ps.
+The worst port paths of the ECO slice, read the same way from its sign-off,
+are the base slice's within 0.4 ps (+76.2 ps of setup on ``desc_valid`` and
++20.5 ps of hold on ``ring_in_data[1]``). The ECO top's are still run 20's
+(+22.8 ps of setup, +16.5 ps of hold).
 
 These items are open for integration:
 
@@ -1077,9 +1074,10 @@ These items are open for integration:
 
 The tests have the known weaknesses that the README lists (Activation
 resharder, Known weaknesses of the tests). The sign-off's mutant runs of run
-22 pass their bars. The slice's run caught 29 of 30, with survivor 28, and
-20 of 20 in control. The top's caught 30 of 30, and 19 of 20 in control,
-with survivor 102.
+22 pass their bars. The slice's run caught 29 of 30, with survivor 28, and 20
+of 20 in control. The top's caught 30 of 30, and 19 of 20 in control, with
+survivor 102. The ECO slice's caught 29 of 30, with survivor 29, the same
+mutation as the slice's survivor 28, and 20 of 20 in control.
 
 * Survivor 28 of the slice, run 22, is the mutation that run 20's draw
   numbered 27: ``unit_bank[27]`` stuck at 1 where the sequencer forms a
