@@ -27,18 +27,16 @@ Figures in this document come from run 22 unless another source is named. They
 were read from the sign-off's report and timing sessions of each level, the
 own checks, the level folders and the slice's views of run 22.
 
-The hand-off of run 20 was made in the same build folder, by ``make
-THREADS=8 handoff`` after the sign-off of all four levels, followed by ``make
-THREADS=8 handoff-bad-inputs``. ``make handoff`` builds the base revision
-unless ``HANDOFF_REVISIONS="base eco"`` is given. The ECO revision's
-hand-off was made after both, in the same build, by ``make THREADS=8 handoff
-HANDOFF_REVISIONS="base eco"``, and its four SDCs passed the hand-off check
-with none failed. Statements on the base's delivered files and the figures
-of its hand-off check are those of run 20. They were read from
-``build/handoff/base/``, from the check's reports under
-``build/handoff/work/`` and from the make logs. The other figures given for
-the ECO revision's hand-off are run 18's and were not read again from run
-20's.
+The hand-off of run 22 is made in the same build folder after the sign-off of
+all four levels, by ``make THREADS=8 handoff``, then ``make THREADS=8
+handoff-bad-inputs``, and then ``make THREADS=8 handoff
+HANDOFF_REVISIONS="base eco"``, which builds both revisions. ``make handoff``
+builds the base revision unless ``HANDOFF_REVISIONS="base eco"`` is given. Run
+22's hand-off had not ended when this document was brought to run 22, so the
+statements on the delivered files and the figures of the hand-off check are
+still run 20's. They were read from run 20's ``build/handoff/``, from the
+check's reports under ``build/handoff/work/`` and from its make logs. The
+constraints and the hand-off's scripts are the same in run 22.
 
 Hand-off views
 --------------
@@ -426,10 +424,9 @@ each clock, picked with all three corners loaded, so that it is the register
 nearest the mean at every corner at once. The sign-off reads the constraints
 at one corner per session and so picks a register per corner, and in the
 hand-off of run 20 its pins' clock arrivals differ from the file's by up to
-2.7 ps in the base (Hand-off check). In the ECO revision, whose hand-off was
-last made in run 18, they differed by up to 2.4 ps. A port's paths therefore
-time up to that much apart from the sign-off's with this file, while paths
-between registers time the same.
+2.7 ps in both revisions (Hand-off check). A port's paths therefore time up to
+that much apart from the sign-off's with this file, while paths between
+registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -468,18 +465,15 @@ In run 20 they ran on the base's hand-off, after ``make handoff`` in the same
 build, and the check failed on each of the four with exit code 1, as it must.
 The changed budget moved the slice's output setup slack at SS by +9.9996 ps
 against the 0.0015 ps allowed, the helper was found sourced at line 4, the
-timing session with the unknown command exited with 1, and the missing
-report was named. Run 18's hand-off was made by ``make handoff`` alone, so
-the bad inputs were not run on it.
+timing session with the unknown command exited with 1, and the missing report
+was named.
 
-Every SDC of the base passed all three tests in the hand-off of run 20, made
-on the build of the sign-off, with every kind of check that the sign-off timed
-matched at each corner. The timer held the same constraints from either file,
-2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
-6,937 and 6,934 in the top's. The ECO revision's files passed the same tests
-in the hand-off of run 18, with the same line counts, on run 18's ECO layouts,
-and were not checked again for run 20. The figures with the file's own
-reference pins are these.
+Every SDC of both revisions passed all three tests in the hand-off of run 20,
+made on the build of the sign-off, with every kind of check that the sign-off
+timed matched at each corner. The timer held the same constraints from either
+file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file,
+and 6,937 and 6,934 in the top's, in both revisions. The figures with the
+file's own reference pins are these.
 
 .. list-table::
    :header-rows: 1
@@ -510,30 +504,30 @@ reference pins are these.
      - 15 of 15
      - 2.747 ps (``core_clk``, SS)
      - -2.747 ps (output hold, SS)
-   * - ECO, run 18
+   * - ECO, run 20
      - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 2.377 ps (``core_clk``, SS)
-     - +2.378 ps (output setup, SS)
-   * - ECO, run 18
+     - 1.920 ps (``core_clk``, TT)
+     - +1.920 ps (output setup, TT)
+   * - ECO, run 20
      - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 2.377 ps (``core_clk``, SS)
-     - +2.412 ps (output setup, SS)
-   * - ECO, run 18
+     - 1.920 ps (``core_clk``, TT)
+     - +1.887 ps (output setup, TT)
+   * - ECO, run 20
      - ``resharder.func.sdc``
      - 15 of 15
-     - 1.939 ps (``core_clk``, SS)
-     - -1.942 ps (output hold, SS)
-   * - ECO, run 18
+     - 2.669 ps (``core_clk``, TT)
+     - -2.665 ps (output hold, TT)
+   * - ECO, run 20
      - ``resharder.shift.sdc``
      - 15 of 15
-     - 1.939 ps (``core_clk``, SS)
-     - -1.942 ps (output hold, SS)
+     - 2.669 ps (``core_clk``, TT)
+     - -2.665 ps (output hold, TT)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off of run 20 timed no removal check at either level, nor
-did run 18's.
+corner. The sign-off of run 22 timed no removal check at either level, nor
+did run 20's.
 
 Flat timing against the slice's view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -941,8 +935,8 @@ checks. Its hand-off of both revisions followed in the same build
      - Run 20: 5 of 5 chains, 10 of 10 outputs
      - Run 20: 5 of 5 chains, 5 of 5 outputs
    * - Hand-off check, ``func`` and ``shift`` SDC
-     - Run 18: both passed
-     - Run 18: both passed
+     - Run 20: both passed
+     - Run 20: both passed
 
 The cell counts are the layout's own (the patch report, the change list and
 the figures of each ECO level), and the sign-off's goals of the ECO slice give
