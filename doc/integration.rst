@@ -20,12 +20,11 @@ both levels, with 27 checks passed at each. The only failing item is the
 bench's goal for the output rate of the resharding mix, 26.96 B per cycle on
 the lowest slice against 32, which signoff/pending lists, and at the top the
 levels item, which stays open while the slice's verdict is OPEN (Open items).
-The ECO slice ends in SIGNOFF OPEN on the same item, with 28 checks passed
-(ECO revisions). The ECO top's sign-off and the hand-off had not ended when
-this was written, so their figures are still run 20's or run 18's where named.
-Figures in this document come from run 22 unless another source is named. They
-were read from the sign-off's report and timing sessions of each level, the
-own checks, the level folders and the slice's views of run 22.
+Both levels of the ECO revision end in SIGNOFF OPEN on the same items, with 28
+checks passed at each (ECO revisions). Figures in this document come from run
+22 unless another source is named. They were read from the sign-off's report
+and timing sessions of each level, the own checks, the level folders and the
+slice's views of run 22.
 
 The hand-off of run 22 is made in the same build folder after the sign-off of
 all four levels, by ``make THREADS=8 handoff``, then ``make THREADS=8
@@ -905,7 +904,7 @@ checks. Its hand-off of both revisions followed in the same build
      - 47
      - 270
    * - Cells resized, layout and sign-off
-     - 5 (run 22), sign-off run 20: 7
+     - 5 and 5, run 22
      - 8 and 8, run 22
    * - Cells removed, run 22
      - 31
@@ -914,26 +913,26 @@ checks. Its hand-off of both revisions followed in the same build
      - +13.1 ps, +11.6 ps
      - +50.3 ps, +9.7 ps
    * - Sign-off
-     - Run 20: SIGNOFF OPEN, 28 passed, levels and goals open
+     - SIGNOFF OPEN, 28 passed, levels and goals open, run 22
      - SIGNOFF OPEN, 28 passed, goals open, run 22
    * - Setup and hold slack, sign-off
-     - Run 20: +20.6 ps (``func``, SS), +11.7 ps (FF)
+     - +32.0 ps (``func``, SS), +11.4 ps (FF), run 22
      - +62.2 ps (``func``, SS), +12.4 ps (FF), run 22
    * - Static IR drop, worst rail
-     - Run 20: 1.74% (12.2 mV, ``VSS``)
+     - 1.74% (12.2 mV, ``VSS``), run 22
      - 0.62% (4.3 mV, ``VDD``), run 22
    * - Power in the workload (TT)
-     - Run 20: 323.7 mW all levels
+     - 324.5 mW all levels, run 22
      - 70.1 mW each, run 22
    * - Mutants caught
-     - Run 20: 30 of 30
+     - 30 of 30, 19 of 20 in control, run 22
      - 29 of 30, 20 of 20 in control, run 22
    * - Scan chains 0 to 4
-     - Not read for run 22
+     - 11,133, 11,014, 11,009, 11,022, 571, run 22
      - 2,550, 2,520, 2,519, 2,522, 108, run 22
    * - Own scan and reset checks
-     - Run 20: 5 of 5 chains, 10 of 10 outputs
-     - Run 20: 5 of 5 chains, 5 of 5 outputs
+     - 5 of 5 chains, 10 of 10 outputs, run 22
+     - 5 of 5 chains, 5 of 5 outputs, run 22
    * - Hand-off check, ``func`` and ``shift`` SDC
      - Run 20: both passed
      - Run 20: both passed
@@ -949,9 +948,12 @@ the slice. In the ECO slice the frozen check passed 7 of 7 items, and every
 name of its exception list matched a change. The slack check passed 42 of 42
 items, and the sign-off slacks above are the worst of its timing sessions, the
 base slice's paths to the last digit. The slice's 33 new registers lengthen
-its chains 0 and 3. The ECO top's sign-off, the revision's own checks and its
-hand-off had not ended in run 22 when these figures were read, so the cells
-that name run 20 or run 18 are those runs' figures of the earlier layouts.
+its chains 0 and 3. At the top the sign-off's goals give the same counts, the
+frozen check passed 7 of 7 items and the slack check 42 of 42. The ECO top's
+worst setup path lies inside the top's ring node, from
+``u_node.core_address_q[3]`` to ``u_node.core_read_word_q[0]``, and its worst
+hold path is the base top's. Its new register ``credit_reserve`` is in chain
+1.
 
 The ECO slice's own clock skew in the sign-off of run 22 is 29.1 ps, against
 29.7 ps in the base slice, and its worst clock-pin slew at TT is 37.4 ps
@@ -959,8 +961,10 @@ The ECO slice's own clock skew in the sign-off of run 22 is 29.1 ps, against
 Every new register of the ECO slice lies within 7.6 ps of its group's mean
 arrival at SS and 4.6 ps at FF, and the top's ``credit_reserve`` within 0.2 ps
 at SS and 0.3 ps at FF (``reports/eco_clock_leaves.txt`` of each level, run
-22). The own flat timing check of the ECO top had not run, and run 20's read
-+9.8 ps of setup at SS and +11.9 ps of hold at FF.
+22). The own flat timing check of the ECO top reads +13.1 ps of setup at SS
+(``func``) on the ring node's path above and +11.6 ps of hold at FF, against
++15.0 ps and +11.6 ps with the base slices. It clocks as many registers in
+``shift`` as in ``func`` (3,744 at the top and 10,124 in each slice).
 
 The ECO slice's views are written with its clock tree. Its mean ``core_clk``
 insertion at SS is 281.2 ps from an ideal edge and 295.5 ps from a 40 ps
@@ -977,27 +981,28 @@ Open items
 signoff/pending lists the open sign-off items, each with its figures and
 cause. One is left, the bench's goal for the output rate of the lowest slice,
 listed for both levels and both ECO configurations. The sign-off of run 22
-found it at both levels of the base and at the ECO slice:
+found it at both levels of the base and of the ECO revision:
 
 * The lowest slice's output rate is 26.96 B per cycle against at least 32, in
   the resharding mix (random run, seed 3, with 31.53 in seed 1 and 31.93 in
   seed 2). The narrow, workload and column runs give 32.00. Run 20 read 28.43
   (seed 2) on the two tiles. The random runs draw their boxes as the design's
   cycles go, so seed 3 meets other boxes on the ring than on the tiles
-  (Activation resharder, Changes in release 1.2). The ECO slice's bench runs
-  the mix with seeds 1 and 3 and gives the same 26.96.
+  (Activation resharder, Changes in release 1.2). The ECO revision's bench
+  runs the mix with seeds 1 and 3 and gives the same 26.96 at both levels.
 
 The levels item of both tops is open only because the verdict of the slice
 they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in the sign-off of run 22 both levels of the base meet it, and so
-does the ECO slice. The top's worst port path is the credit return into the
-tracker, ``credit_peer[5]`` to ``u_tracker.return_select[29]``, with +42.1 ps.
-``flit0_ready`` into ``u_slice0``, run 20's worst with +20.5 ps, now has +49.1
-ps. The worst paths were read from the timing sessions of the sign-off of run
-22, setup at SS in mode ``func`` and hold at FF in both modes, from each
-session's slack of every endpoint.
+path, and in the sign-off of run 22 both levels of the base meet it, and so do
+both levels of the ECO revision. The top's worst port path is the credit
+return into the tracker, ``credit_peer[5]`` to
+``u_tracker.return_select[29]``, with +42.1 ps. ``flit0_ready`` into
+``u_slice0``, run 20's worst with +20.5 ps, now has +49.1 ps. The worst paths
+were read from the timing sessions of the sign-off of run 22, setup at SS in
+mode ``func`` and hold at FF in both modes, from each session's slack of every
+endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -1038,10 +1043,11 @@ how the two timers take the output budget's reference register, not in the
 view (Flat timing against the slice's view), and it leaves the flit outputs
 below the aim in flat timing.
 
-The worst port paths of the ECO slice, read the same way from its sign-off,
-are the base slice's within 0.4 ps (+76.2 ps of setup on ``desc_valid`` and
-+20.5 ps of hold on ``ring_in_data[1]``). The ECO top's are still run 20's
-(+22.8 ps of setup, +16.5 ps of hold).
+The worst port paths of the ECO levels, read the same way from their sign-off,
+are the base's paths within 2 ps: at the top +40.3 ps of setup
+(``credit_peer[5]``) and +21.7 ps of hold (``credit_count[2]``), and in the
+ECO slice +76.2 ps and +20.5 ps. The ECO top's worst output path for setup is
+``cmd_tready`` at +72.6 ps.
 
 These items are open for integration:
 
@@ -1071,7 +1077,9 @@ resharder, Known weaknesses of the tests). The sign-off's mutant runs of run
 22 pass their bars. The slice's run caught 29 of 30, with survivor 28, and 20
 of 20 in control. The top's caught 30 of 30, and 19 of 20 in control, with
 survivor 102. The ECO slice's caught 29 of 30, with survivor 29, the same
-mutation as the slice's survivor 28, and 20 of 20 in control.
+mutation as the slice's survivor 28, and 20 of 20 in control. The ECO top's
+caught 30 of 30, and 19 of 20 in control, with survivor 101, the same mutation
+as the base top's survivor 102.
 
 * Survivor 28 of the slice, run 22, is the mutation that run 20's draw
   numbered 27: ``unit_bank[27]`` stuck at 1 where the sequencer forms a
