@@ -30,12 +30,13 @@ The hand-off of run 22 is made in the same build folder after the sign-off of
 all four levels, by ``make THREADS=8 handoff``, then ``make THREADS=8
 handoff-bad-inputs``, and then ``make THREADS=8 handoff
 HANDOFF_REVISIONS="base eco"``, which builds both revisions. ``make handoff``
-builds the base revision unless ``HANDOFF_REVISIONS="base eco"`` is given. Run
-22's hand-off had not ended when this document was brought to run 22, so the
-statements on the delivered files and the figures of the hand-off check are
-still run 20's. They were read from run 20's ``build/handoff/``, from the
-check's reports under ``build/handoff/work/`` and from its make logs. The
-constraints and the hand-off's scripts are the same in run 22.
+builds the base revision unless ``HANDOFF_REVISIONS="base eco"`` is given. The
+base's hand-off of run 22 ended with exit code 0. The bad inputs and the ECO
+revision's hand-off had not ended when this document was brought to run 22, so
+the ECO revision's hand-off figures are still run 20's, read from run 20's
+build folder, and so are the bad inputs' except the first. The base's figures
+were read from ``build/handoff/base/``, from the check's reports under
+``build/handoff/work/`` and from the make logs.
 
 Hand-off views
 --------------
@@ -422,10 +423,10 @@ time it is read. The hand-off SDC names that register as the reference pin of
 each clock, picked with all three corners loaded, so that it is the register
 nearest the mean at every corner at once. The sign-off reads the constraints
 at one corner per session and so picks a register per corner, and in the
-hand-off of run 20 its pins' clock arrivals differ from the file's by up to
-2.7 ps in both revisions (Hand-off check). A port's paths therefore time up to
-that much apart from the sign-off's with this file, while paths between
-registers time the same.
+hand-off of run 22 its pins' clock arrivals differ from the file's by up to
+2.1 ps in the base, and in run 20's by up to 2.7 ps in the ECO revision
+(Hand-off check). A port's paths therefore time up to that much apart from the
+sign-off's with this file, while paths between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -460,19 +461,23 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
-In run 20 they ran on the base's hand-off, after ``make handoff`` in the same
-build, and the check failed on each of the four with exit code 1, as it must.
-The changed budget moved the slice's output setup slack at SS by +9.9996 ps
-against the 0.0015 ps allowed, the helper was found sourced at line 4, the
-timing session with the unknown command exited with 1, and the missing report
-was named.
+In run 22 the changed budget failed the check with exit code 1, as it must,
+moving the slice's output setup slack at SS by +10.0040 ps against the 0.0060
+ps allowed. The other three cases had not ended when this was read. In run 20
+the check failed on each of the four with exit code 1, the helper was found
+sourced at line 4, the timing session with the unknown command exited with 1,
+and the missing report was named.
 
-Every SDC of both revisions passed all three tests in the hand-off of run 20,
-made on the build of the sign-off, with every kind of check that the sign-off
-timed matched at each corner. The timer held the same constraints from either
-file, 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file,
-and 6,937 and 6,934 in the top's, in both revisions. The figures with the
-file's own reference pins are these.
+Every SDC of the base passed all three tests in the hand-off of run 22, made
+on the build of the sign-off, with every kind of check that the sign-off timed
+matched at each corner. The timer held the same constraints from either file,
+2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
+6,937 and 6,934 in the top's. Every file of the base's folder matches its line
+in ``SHA256SUMS``, the slice's LEF and SS Liberty are the views that the top
+was signed off with, and the top's netlist and SS SPEF are the sign-off's (the
+SPEF apart from its date line). These four files were compared, not the
+others. The ECO revision's files passed the same tests in run 20, with the
+same line counts. The figures with the file's own reference pins are these.
 
 .. list-table::
    :header-rows: 1
@@ -483,26 +488,26 @@ file's own reference pins are these.
      - Kinds matched
      - Reference pins' arrivals, largest gap to the sign-off's
      - Largest slack change with the file's own pins
-   * - Base, run 20
+   * - Base, run 22
      - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 2.433 ps (``core_clk``, TT)
-     - -2.439 ps (setup, TT)
-   * - Base, run 20
+     - 1.971 ps (``core_clk``, FF)
+     - -1.958 ps (setup, FF)
+   * - Base, run 22
      - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 2.433 ps (``core_clk``, TT)
-     - +2.410 ps (output setup, TT)
-   * - Base, run 20
+     - 1.971 ps (``core_clk``, FF)
+     - +1.971 ps (output hold, FF)
+   * - Base, run 22
      - ``resharder.func.sdc``
      - 15 of 15
-     - 2.747 ps (``core_clk``, SS)
-     - -2.747 ps (output hold, SS)
-   * - Base, run 20
+     - 2.118 ps (``ring_clk``, FF)
+     - -2.104 ps (setup, SS)
+   * - Base, run 22
      - ``resharder.shift.sdc``
      - 15 of 15
-     - 2.747 ps (``core_clk``, SS)
-     - -2.747 ps (output hold, SS)
+     - 2.118 ps (``ring_clk``, FF)
+     - +1.855 ps (output hold, SS)
    * - ECO, run 20
      - ``resharder_slice.func.sdc``
      - 15 of 15
