@@ -7,35 +7,36 @@ The resharder is delivered as the top level ``resharder``, a hard block of
 the top. The slice's views are delivered as well, because the top's views rest
 on them and a flat analysis of the top needs them.
 
-Both levels are those of run 20, release 1.1, built by ``make THREADS=8
-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e2522dd, and
-neither is signed off. Run 20 replaces run 18 (release 1.0). The slice's RTL
-reads narrow sub-blocks across planes (Reads across planes, commits e7efd3f
-to a4c6ca8), the slice's scan chains are stitched again by clock leaf after
-the clock tree, and each port net is held once it is buffered, so that no
-later repair can load it (Closure of the base, Run 20). The sign-off ends in
-SIGNOFF OPEN at both levels, with 27 checks passed at each. The only failing
-item is the bench's goal for the output rate of the resharding mix, which
-signoff/pending lists, and at the top the levels item, which stays open while
-the slice's verdict is OPEN (Open items). Both levels of the ECO revision end
-in SIGNOFF OPEN on the same items, with 28 checks passed at each (ECO
-revisions). Figures in this document come from run 20 unless another source
-is named. They were read from the sign-off's report and timing sessions of
-each level, the own checks, the level folders and the slice's views of run
-20.
+Both levels are those of run 22, release 1.2, built by ``make THREADS=8
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ab5096f into
+an empty build folder, and neither is signed off. Run 22 replaces run 20
+(release 1.1). The slice's buffer is now one ring of 64 lines, shared by up to
+4 resident blocks whose lines are written as they free, in place of two tiles
+of 32 lines (commit 8d1774c, Specification of the activation resharder,
+sections Banks and Resident blocks). The ring's layouts were first made in run
+21, and run 22 laid the same slice and top, with final DEF files equal byte
+for byte (Closure of the base, Run 22). The sign-off ends in SIGNOFF OPEN at
+both levels, with 27 checks passed at each. The only failing item is the
+bench's goal for the output rate of the resharding mix, 26.96 B per cycle on
+the lowest slice against 32, which signoff/pending lists, and at the top the
+levels item, which stays open while the slice's verdict is OPEN (Open items).
+Both levels of the ECO revision end in SIGNOFF OPEN on the same items, with 28
+checks passed at each (ECO revisions). Figures in this document come from run
+22 unless another source is named. They were read from the sign-off's report
+and timing sessions of each level, the own checks, the level folders and the
+slice's views of run 22.
 
-The hand-off of run 20 was made in the same build folder, by ``make
-THREADS=8 handoff`` after the sign-off of all four levels, followed by ``make
-THREADS=8 handoff-bad-inputs``. ``make handoff`` builds the base revision
-unless ``HANDOFF_REVISIONS="base eco"`` is given. The ECO revision's
-hand-off was made after both, in the same build, by ``make THREADS=8 handoff
-HANDOFF_REVISIONS="base eco"``, and its four SDCs passed the hand-off check
-with none failed. Statements on the base's delivered files and the figures
-of its hand-off check are those of run 20. They were read from
-``build/handoff/base/``, from the check's reports under
-``build/handoff/work/`` and from the make logs. The other figures given for
-the ECO revision's hand-off are run 18's and were not read again from run
-20's.
+The hand-off of run 22 is made in the same build folder after the sign-off of
+all four levels, by ``make THREADS=8 handoff``, then ``make THREADS=8
+handoff-bad-inputs``, and then ``make THREADS=8 handoff
+HANDOFF_REVISIONS="base eco"``, which builds both revisions. ``make handoff``
+builds the base revision unless ``HANDOFF_REVISIONS="base eco"`` is given. The
+base's hand-off of run 22 ended with exit code 0. The bad inputs and the ECO
+revision's hand-off had not ended when this document was brought to run 22, so
+the ECO revision's hand-off figures are still run 20's, read from run 20's
+build folder, and so are the bad inputs' except the first. The base's figures
+were read from ``build/handoff/base/``, from the check's reports under
+``build/handoff/work/`` and from the make logs.
 
 Hand-off views
 --------------
@@ -78,17 +79,17 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
 with, and in the hand-off of run 20 they are the same files byte for byte, as
 they were in both revisions of run 18's. The top's are written the same way
-from the top's final database, with the slice's views of the same revision
-for the four copies.
+from the top's final database, with the slice's views of the same revision for
+the four copies.
 
 Each corner's SPEF is the one extraction that the sign-off makes. The kit has
 one rules file, so the extraction runs once, with each via layer's resistance
-set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5,
-8.2 ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS,
-TT and FF. The three delivered SPEF files of a level are therefore identical,
-min and max RC are the same, and the corners differ only in their cells. The
-sign-off of run 20 extracted both levels of both revisions with these figures,
-and its SPEF files of the three corners are identical.
+set from the kit's figures (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2
+ohm for V6 and V7, 6.3 ohm for V8 and above), and the same file serves SS, TT
+and FF. The three delivered SPEF files of a level are therefore identical, min
+and max RC are the same, and the corners differ only in their cells. The
+sign-off of run 22 extracted both levels of both revisions with these figures,
+and its SPEF files of the three corners are identical at each level.
 
 In the hand-off of run 20 the delivered SPEF of each level is the sign-off's,
 byte for byte apart from the SPEF's date line. The delivered netlist of each
@@ -97,8 +98,10 @@ the one it read, byte for byte. Every file of the base's folder matches its
 line in ``SHA256SUMS``. The same held for both revisions of run 18's
 hand-off. The Liberty views are written on the layout flow's own extraction.
 In run 13 that extraction read a clock path to a slice's pin up to 11.8 ps
-earlier than the sign-off's (Runs). In run 20 it reads the clock at
-``u_slice0``'s pin 6.8 ps earlier (Flat timing against the slice's view).
+earlier than the sign-off's (Runs). In run 20 it read the clock at
+``u_slice0``'s pin 6.8 ps earlier (Flat timing against the slice's view), and
+in run 22 10.1 ps earlier (1,143.4 ps against 1,153.4 ps at SS, in the open
+timer with the slice's view).
 
 Outline and pins
 ----------------
@@ -111,6 +114,8 @@ from the centre of an edge's first pin to that of its last, measured from the
 south end of the west and east edges and from the west end of the north and
 south edges. Pins, layers and stretches were read from the slice's LEF view
 and from the top's final DEF of run 20, from which the top's LEF is written.
+Run 22's slice LEF view is run 20's byte for byte, and its top DEF has the
+same outline and the same PINS section, so the figures hold for run 22.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +195,10 @@ Power pins
 The slice's M5 straps stand at 2.7 um for each supply from run 17 on, where
 they stood at 5.4 um before, and closer over the bank macros. They lie under
 the abstract's obstruction and are not pins. The pins in the table above were
-read from the slice's LEF view and from the top's final DEF of run 20, and the
-sign-off's IR analysis of run 20 fed each level over them (54 shapes of each
-supply on M6 in the slice, which are its 18 straps and their ends, and 19 on
-M7 at the top).
+read from the slice's LEF view and from the top's final DEF of run 20. The
+sign-off's IR analysis of run 22 fed each level over the same shapes, 54 of
+each supply on M6 in the slice, which are its 18 straps and their ends, and
+19 on M7 at the top.
 
 Static IR drop is limited to 3% of the supply per rail for both levels
 together. The specification gives 1% to the slice and 2% to the top, which
@@ -206,19 +211,20 @@ drop to the top's M7 straps within its own budget.
 
    * - Level
      - Share of the drop
-     - Measured, run 20, worst rail
-     - Power in the workload, run 20 (TT)
+     - Measured, run 22, worst rail
+     - Power in the workload, run 22 (TT)
    * - Slice
      - 1%
      - 0.62% (4.3 mV, ``VDD``)
-     - 69.8 mW each
+     - 70.0 mW each
    * - Top, with its slices
      - 2%
      - 1.74% (12.2 mV, ``VSS``)
-     - 323.4 mW all levels
+     - 324.2 mW all levels
 
 The other rail reads 0.38% (2.7 mV, ``VSS``) in the slice and 1.64% (11.5 mV,
-``VDD``) at the top.
+``VDD``) at the top. Run 20 gave the same drops to the last digit shown, and
+69.8 mW and 323.4 mW.
 
 The drop is static, with the power of the bench's workload run and the
 register files at the power that the sign-off configuration assigns them
@@ -262,44 +268,53 @@ the block's clock port plus this insertion delay.
      - Skew (ps)
      - Slew, TT (ps)
    * - Top, ``core_clk``
-     - 475.3
-     - 332.2
-     - 251.4
-     - 18.5
-     - 49.9
+     - 505.1
+     - 351.7
+     - 265.5
+     - 50.5
+     - 46.1
    * - Top, ``ring_clk``
-     - 469.2
-     - 335.4
-     - 258.5
+     - 398.6
+     - 285.8
+     - 221.2
      -
      -
    * - Slice, ``core_clk``
-     - 281.6
-     - 198.9
-     - 152.9
-     - 26.6
-     - 34.2
+     - 310.4
+     - 218.2
+     - 166.6
+     - 29.7
+     - 35.1
    * - Slice, ``ring_clk``
-     - 93.2
-     - 64.2
-     - 48.1
+     - 92.3
+     - 63.6
+     - 47.7
      -
      -
 
-The figures are those of the sign-off's report of run 20, the same in both
+The figures are those of the sign-off's report of run 22, the same in both
 modes. Skew and clock-pin slew are the sign-off's figures of each level's own
 registers and are given once, in the ``core_clk`` row. Skew is the widest
-spread of arrivals over both clocks, both modes and every corner, and slew is
-the worst at TT over both clocks. The top's worst slew, 49.9 ps, is at
-``ring_out_data_q[4]``, a ``ring_clk`` register. The top's figures count its
-own registers only.
+spread of one clock's arrivals over both modes and every corner, and slew is
+the worst at TT over both clocks. The top's skew is that of its ``ring_clk``
+registers at SS (381.3 to 431.8 ps), and its ``core_clk`` registers spread
+22.1 ps. The slice's skew is that of its ``core_clk`` registers at SS. The
+top's worst slew, 46.1 ps, is at ``ring_out_data_q[6]``, a ``ring_clk``
+register, and the slice's at ``u_read_rotator.read_data[177]``. The top's
+figures count its own registers only.
+
+The clock trees of run 21, which run 22 repeats, differ from run 20's. The
+mean ``core_clk`` insertion at SS is 29.8 ps later at the top and 28.8 ps
+later in the slice, the top's ``ring_clk`` insertion is 70.6 ps earlier, and
+the top's skew rose from 18.5 ps. Every clock check of the sign-off passed
+at both levels.
 
 In flat timing the mean arrival of each slice's ``core_clk`` registers stands
-0.0 to 1.7 ps after the mean of the top's own registers at SS, and 4.9 to
-13.8 ps after it at FF (own skew check of run 20). A design that places the
-slice on its own must balance the slice's clock pin at the pin's slew. Its
-mean insertion at SS is 267.5 ps from an ideal edge and 282.1 ps from a 40 ps
-edge (the slice's views of run 20).
+5.3 ps before to 1.5 ps after the mean of the top's own registers at SS, and
+9.6 to 12.4 ps after it at FF (own skew check of run 22). A design that
+places the slice on its own must balance the slice's clock pin at the pin's
+slew. Its mean insertion at SS is 281.0 ps from an ideal edge and 295.3 ps
+from a 40 ps edge (the slice's views of run 22).
 
 Resets and modes
 ----------------
@@ -328,10 +343,10 @@ ring master may drive the first byte of a packet from the third ``ring_clk``
 edge on. Interface of the activation resharder, section Resets, gives these
 rules and the effect of each reset.
 
-The own reset check of run 20 found every control output at 0 in reset and
+The own reset check of run 22 found every control output at 0 in reset and
 known after it, 5 of 5 in the slice and 10 of 10 at the top. The check does
 not count edges, so the edge counts above are the Interface's and were not
-measured in run 20.
+measured in run 22.
 
 Port budgets
 ------------
@@ -388,8 +403,8 @@ plus 25 ps across the top for activations (405 ps) and flits (505 ps), and
 952 ps in ``func``. Specification of the activation resharder, section Port
 budgets, derives them. The budgets are set by the constraints and do not
 follow from the layout. Every figure of this section was read again from the
-constraints that the sign-off of run 20 timed at SS at each level, in both
-modes.
+constraints that the sign-off of run 22 timed at SS at each level, in both
+modes, and the constraints are those of run 20.
 
 Timing the block
 ----------------
@@ -402,17 +417,16 @@ checks, as does the hand-off check. The SDC sets the clocks propagated and
 the analysis to on-chip variation itself.
 
 The SDC stands alone. It sources nothing and names no installed path. The
-level's own constraints count their port budgets from the register nearest
-the mean clock arrival, which a helper of the sign-off picks on the layout at
-the time it is read. The hand-off SDC names that register as the reference
-pin of each clock, picked with all three corners loaded, so that it is the
-register nearest the mean at every corner at once. The sign-off reads the
-constraints at one corner per session and so picks a register per corner,
-and in the hand-off of run 20 its pins' clock arrivals differ from the
-file's by up to 2.7 ps in the base (Hand-off check). In the ECO revision,
-whose hand-off was last made in run 18, they differed by up to 2.4 ps. A
-port's paths therefore time up to that much apart from the sign-off's with
-this file, while paths between registers time the same.
+level's own constraints count their port budgets from the register nearest the
+mean clock arrival, which a helper of the sign-off picks on the layout at the
+time it is read. The hand-off SDC names that register as the reference pin of
+each clock, picked with all three corners loaded, so that it is the register
+nearest the mean at every corner at once. The sign-off reads the constraints
+at one corner per session and so picks a register per corner, and in the
+hand-off of run 22 its pins' clock arrivals differ from the file's by up to
+2.1 ps in the base, and in run 20's by up to 2.7 ps in the ECO revision
+(Hand-off check). A port's paths therefore time up to that much apart from the
+sign-off's with this file, while paths between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
 loses every register behind a clock gate in mode ``shift``. The clock gates'
@@ -421,8 +435,8 @@ arc once ``scan_en`` is held at 1, so the slice's gated registers have no
 clock there. The sign-off and the hand-off check time with copies of those
 files in which the arcs are unconditional (``flow/handoff_liberty.py``). The
 enable keeps its own clock gating check. The layout tool is not affected.
-The own flat timing check runs in it, and in run 20 it clocks as many
-registers in ``shift`` as in ``func`` (3,743 at the top and 10,004 in each
+The own flat timing check runs in it, and in run 22 it clocks as many
+registers in ``shift`` as in ``func`` (3,743 at the top and 10,091 in each
 slice) and finds no register clock pin without a clock.
 
 Hand-off check
@@ -447,22 +461,23 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
-In run 20 they ran on the base's hand-off, after ``make handoff`` in the same
-build, and the check failed on each of the four with exit code 1, as it must.
-The changed budget moved the slice's output setup slack at SS by +9.9996 ps
-against the 0.0015 ps allowed, the helper was found sourced at line 4, the
-timing session with the unknown command exited with 1, and the missing
-report was named. Run 18's hand-off was made by ``make handoff`` alone, so
-the bad inputs were not run on it.
+In run 22 the changed budget failed the check with exit code 1, as it must,
+moving the slice's output setup slack at SS by +10.0040 ps against the 0.0060
+ps allowed. The other three cases had not ended when this was read. In run 20
+the check failed on each of the four with exit code 1, the helper was found
+sourced at line 4, the timing session with the unknown command exited with 1,
+and the missing report was named.
 
-Every SDC of the base passed all three tests in the hand-off of run 20, made
+Every SDC of the base passed all three tests in the hand-off of run 22, made
 on the build of the sign-off, with every kind of check that the sign-off timed
 matched at each corner. The timer held the same constraints from either file,
 2,125 lines in the slice's ``func`` file, 2,123 in its ``shift`` file, and
-6,937 and 6,934 in the top's. The ECO revision's files passed the same tests
-in the hand-off of run 18, with the same line counts, on run 18's ECO
-layouts, and were not checked again for run 20. The figures with the file's
-own reference pins are these.
+6,937 and 6,934 in the top's. Every file of the base's folder matches its line
+in ``SHA256SUMS``, the slice's LEF and SS Liberty are the views that the top
+was signed off with, and the top's netlist and SS SPEF are the sign-off's (the
+SPEF apart from its date line). These four files were compared, not the
+others. The ECO revision's files passed the same tests in run 20, with the
+same line counts. The figures with the file's own reference pins are these.
 
 .. list-table::
    :header-rows: 1
@@ -473,56 +488,152 @@ own reference pins are these.
      - Kinds matched
      - Reference pins' arrivals, largest gap to the sign-off's
      - Largest slack change with the file's own pins
-   * - Base, run 20
+   * - Base, run 22
      - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 2.433 ps (``core_clk``, TT)
-     - -2.439 ps (setup, TT)
-   * - Base, run 20
+     - 1.971 ps (``core_clk``, FF)
+     - -1.958 ps (setup, FF)
+   * - Base, run 22
      - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 2.433 ps (``core_clk``, TT)
-     - +2.410 ps (output setup, TT)
-   * - Base, run 20
+     - 1.971 ps (``core_clk``, FF)
+     - +1.971 ps (output hold, FF)
+   * - Base, run 22
      - ``resharder.func.sdc``
      - 15 of 15
-     - 2.747 ps (``core_clk``, SS)
-     - -2.747 ps (output hold, SS)
-   * - Base, run 20
+     - 2.118 ps (``ring_clk``, FF)
+     - -2.104 ps (setup, SS)
+   * - Base, run 22
      - ``resharder.shift.sdc``
      - 15 of 15
-     - 2.747 ps (``core_clk``, SS)
-     - -2.747 ps (output hold, SS)
-   * - ECO, run 18
+     - 2.118 ps (``ring_clk``, FF)
+     - +1.855 ps (output hold, SS)
+   * - ECO, run 20
      - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 2.377 ps (``core_clk``, SS)
-     - +2.378 ps (output setup, SS)
-   * - ECO, run 18
+     - 1.920 ps (``core_clk``, TT)
+     - +1.920 ps (output setup, TT)
+   * - ECO, run 20
      - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 2.377 ps (``core_clk``, SS)
-     - +2.412 ps (output setup, SS)
-   * - ECO, run 18
+     - 1.920 ps (``core_clk``, TT)
+     - +1.887 ps (output setup, TT)
+   * - ECO, run 20
      - ``resharder.func.sdc``
      - 15 of 15
-     - 1.939 ps (``core_clk``, SS)
-     - -1.942 ps (output hold, SS)
-   * - ECO, run 18
+     - 2.669 ps (``core_clk``, TT)
+     - -2.665 ps (output hold, TT)
+   * - ECO, run 20
      - ``resharder.shift.sdc``
      - 15 of 15
-     - 1.939 ps (``core_clk``, SS)
-     - -1.942 ps (output hold, SS)
+     - 2.669 ps (``core_clk``, TT)
+     - -2.665 ps (output hold, TT)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
-corner. The sign-off of run 20 timed no removal check at either level, nor
-did run 18's.
+corner. The sign-off of run 22 timed no removal check at either level, nor
+did run 20's.
 
 Flat timing against the slice's view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's worst setup path of run 20 is ``flit0_ready`` into ``u_slice0``.
-The sign-off times it through the slice's view at +20.5 ps (``func``, SS),
+The sign-off times the top in the open timer, through the slice's view and
+on its own extraction. The own flat timing check times it in the layout tool,
+with the netlists of the four slices and the layout flow's extraction of
+both levels. In run 22 the flat check's worst setup path is ``u_slice1`` to
+``flit1_data[28]`` at +15.0 ps (``func``, SS), which the sign-off times at
++83.2 ps, and the sign-off's worst path, ``credit_peer[5]`` into the
+tracker, has +40.5 ps in flat timing. These paths, ``flit0_data[2]`` and run
+20's worst, ``flit0_ready`` into ``u_slice0``, were timed again on run 22's
+databases in mode ``func`` with SS alone loaded, with each timer, view or
+netlists and extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 12 13 13
+
+   * - Session, run 22
+     - Timer
+     - Extraction
+     - ``flit0_ready`` (ps)
+     - ``credit_peer[5]`` (ps)
+     - ``flit1_data[28]`` (ps)
+     - ``flit0_data[2]`` (ps)
+   * - View, as the sign-off
+     - Open timer
+     - Sign-off's
+     - +49.07
+     - +42.06
+     - +83.21
+     - +80.24
+   * - View
+     - Open timer
+     - Layout flow's
+     - +35.90
+     - +43.06
+     - +85.24
+     - +93.99
+   * - View
+     - Layout tool
+     - Sign-off's
+     - +45.85
+     - +38.78
+     - +25.36
+     - +14.70
+   * - View
+     - Layout tool
+     - Layout flow's
+     - +33.20
+     - +40.35
+     - +27.87
+     - +29.17
+   * - Flat, as the own check
+     - Layout tool
+     - Layout flow's
+     - +33.15
+     - +40.48
+     - +15.02
+     - +23.48
+   * - Flat
+     - Layout tool
+     - Sign-off's
+     - +39.10
+     - +35.36
+     - +18.60
+     - +15.54
+
+The first session gives the sign-off's slacks to the last digit, and the
+fifth the own check's. The flat sessions read each slice copy's SPEF with
+``-path``, as the own check does. On the sign-off's extraction the flat worst
+setup path is ``u_slice0`` to ``flit0_data[2]`` at +15.5 ps.
+
+Most of the gap on the flit outputs lies between the timers, not between the
+view and the netlists. With the same view and extraction the two timers
+differ by 57.4 to 65.5 ps on the output paths and by 2.7 to 3.3 ps on the
+inputs. For an output budget the open timer takes the reference register's
+late clock arrival as the capture edge, with no pessimism removed, and the
+layout tool takes its early arrival and removes the pessimism of the common
+clock path, as a setup check usually takes its capture clock. On
+``flit0_data[2]``, with the view and the sign-off's extraction, both timers
+see the data at 904.5 ps. The required time is 984.75 ps in the open timer,
+from a late arrival of 542.75 ps, and 919.37 ps in the layout tool, from an
+early arrival of 464.11 ps and 13.27 ps of pessimism removed. The timers also
+pick different reference registers on the same layout
+(``g_slice_queue[1].u_tile_fifo.entry[4]`` in the open timer and
+``u_tracker.g_peer[32].count[3]`` in the layout tool), whose late arrivals
+differ by 3.4 ps, and that is the gap on the inputs. The view against the
+netlists, in the layout tool on the same extraction, accounts for 0.1 to
+12.9 ps, and the extraction for up to 14.5 ps.
+
+The flat check's +15.0 ps meets its own bar of 0 ps in every mode and
+corner, and stays below the 20 ps aimed at for port paths. The hand-off SDC
+names the reference pins, and how the chip's timer takes their arrival sets
+the margin that the flit outputs see (Open items).
+
+Run 20's gap on ``flit0_ready``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's worst setup path of run 20 was ``flit0_ready`` into ``u_slice0``.
+The sign-off timed it through the slice's view at +20.5 ps (``func``, SS),
 and the own flat timing check, with the slices' netlists and parasitics, at
 +5.6 ps. Both were timed again in the open timer on run 20's databases, with
 SS alone loaded. The top with the slice's SS view, on the sign-off's final
@@ -680,39 +791,41 @@ every clock gate is then open.
    * - 0
      - ``core_clk``
      - 933
-     - 2,497
-     - 10,921
+     - 2,519
+     - 11,009
    * - 1
      - ``core_clk``
      - 933
-     - 2,498
-     - 10,925
+     - 2,520
+     - 11,013
    * - 2
      - ``core_clk``
      - 933
-     - 2,498
-     - 10,925
+     - 2,519
+     - 11,009
    * - 3
      - ``core_clk``
      - 934
-     - 2,498
-     - 10,926
+     - 2,520
+     - 11,014
    * - 4
      - ``ring_clk``
      - 139
      - 108
      - 571
 
-The lengths are those of the layout of run 20 (``scan_chains.txt`` of each
+The lengths are those of the layout of run 22 (``scan_chains.txt`` of each
 level, and the top's own flops in its scan order), and the own scan check of
-run 20 shifted every chain at both levels with these lengths. From run 20 on
+run 22 shifted every chain at both levels with these lengths. From run 20 on
 the slice's chains are stitched again by clock leaf after the clock tree, so
-that a link joins two flops of one leaf. Their lengths and orders therefore
-differ from run 18's, which had 2,374 to 2,375 flops in a slice's
+that a link joins two flops of one leaf. The ring's slice has 87 more
+registers than run 20's, which had 2,497 to 2,498 flops in a slice's
 ``core_clk`` chain, while the ``ring_clk`` chain keeps its 108 flops. The
 order of the slices in each top chain was read from the final netlist of the
-top of run 20, through its buffers. A chain of odd length returns its pattern
-inverted, as the check found.
+top of run 20, through its buffers, and was not traced again in run 22. The
+own scan check of run 22 found each chain with the length of four slices and
+the top's own flops. A chain of odd length returns its pattern inverted, as
+the check found.
 
 Configuration ring
 ------------------
@@ -720,7 +833,7 @@ Configuration ring
 The ring enters at ``ring_in``, passes the top's node (node 0) and then the
 nodes of ``u_slice0`` to ``u_slice3`` (nodes 1 to 4), and leaves at
 ``ring_out`` through the top's output register. By the design a byte takes
-six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 20
+six ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. No file of run 22
 measures this figure. Packets, node numbers and registers are given in
 Interface of the activation resharder, section Configuration ring.
 
@@ -770,100 +883,99 @@ stepping.
 
 The hand-off views of the ECO revision come from the same make rules, from
 ``build/resharder_slice_eco`` and ``build/resharder_eco`` into
-``build/handoff/eco/``. Run 20 laid both ECOs onto its routed bases within
+``build/handoff/eco/``. Run 22 laid both ECOs onto its routed bases within
 ``make signoff``, the slice's first, and the top's with four copies of the ECO
-slice's views. It then signed off both ECO levels and ran the revision's own
-checks, scan shift and reset state at both levels, and flat timing, skew and
-the SLVT share of the top with its four ECO slices. The revision's hand-off
-was not made in run 20. The last one, of run 18's ECO layouts, passed the
-hand-off check with every SDC (Hand-off check).
+slice's views, and then signed off both ECO levels and ran the revision's own
+checks. Its hand-off of both revisions followed in the same build
+(Hand-off check).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, run 20
+   * - Figure
      - Top (ECO 1)
      - Slice (ECO 2)
-   * - Cells added by the patch (registers)
+   * - Cells added by the patch (registers), run 22
      - 39 (1)
-     - 258 (33)
-   * - Cells added, of them by the repair after the patch
-     - 50, 11
-     - 258, 0
-   * - Cells moved
+     - 270 (33)
+   * - Cells added, of them by the repair after the patch, run 22
+     - 47, 8
+     - 270, 0
+   * - Cells moved, run 22
      - 0
      - 0
-   * - Cells added or moved (at most 300)
-     - 50
-     - 258
+   * - Cells added or moved (at most 300), run 22
+     - 47
+     - 270
    * - Cells resized, layout and sign-off
-     - 7 and 7
-     - 1 and 1
-   * - Cells removed
-     - 28
-     - 16
-   * - Setup and hold slack, router's extraction
-     - +13.1 ps, +11.9 ps
-     - +30.5 ps, +9.2 ps
+     - 5 and 5, run 22
+     - 8 and 8, run 22
+   * - Cells removed, run 22
+     - 31
+     - 18
+   * - Setup and hold slack, router's extraction, run 22
+     - +13.1 ps, +11.6 ps
+     - +50.3 ps, +9.7 ps
    * - Sign-off
-     - SIGNOFF OPEN, 28 passed, levels and goals open
-     - SIGNOFF OPEN, 28 passed, goals open
+     - SIGNOFF OPEN, 28 passed, levels and goals open, run 22
+     - SIGNOFF OPEN, 28 passed, goals open, run 22
    * - Setup and hold slack, sign-off
-     - +20.6 ps (``func``, SS), +11.7 ps (FF)
-     - +43.3 ps (``func``, SS), +13.6 ps (FF)
+     - +32.0 ps (``func``, SS), +11.4 ps (FF), run 22
+     - +62.2 ps (``func``, SS), +12.4 ps (FF), run 22
    * - Static IR drop, worst rail
-     - 1.74% (12.2 mV, ``VSS``)
-     - 0.62% (4.3 mV, ``VDD``)
+     - 1.74% (12.2 mV, ``VSS``), run 22
+     - 0.62% (4.3 mV, ``VDD``), run 22
    * - Power in the workload (TT)
-     - 323.7 mW all levels
-     - 69.8 mW each
+     - 324.5 mW all levels, run 22
+     - 70.1 mW each, run 22
    * - Mutants caught
-     - 30 of 30
-     - 29 of 30
+     - 30 of 30, 19 of 20 in control, run 22
+     - 29 of 30, 20 of 20 in control, run 22
    * - Scan chains 0 to 4
-     - 11,045, 10,926, 10,925, 10,934, 571
-     - 2,528, 2,498, 2,498, 2,500, 108
+     - 11,133, 11,014, 11,009, 11,022, 571, run 22
+     - 2,550, 2,520, 2,519, 2,522, 108, run 22
    * - Own scan and reset checks
-     - 5 of 5 chains, 10 of 10 outputs
-     - 5 of 5 chains, 5 of 5 outputs
+     - 5 of 5 chains, 10 of 10 outputs, run 22
+     - 5 of 5 chains, 5 of 5 outputs, run 22
    * - Hand-off check, ``func`` and ``shift`` SDC
-     - Not made in run 20 (both passed in run 18)
-     - Not made in run 20 (both passed in run 18)
+     - Run 20: both passed
+     - Run 20: both passed
 
 The cell counts are the layout's own (the patch report, the change list and
-the figures of each ECO level), and the sign-off's goals give the same counts
-of cells added or moved, resized and removed. From run 20 on, the ECO repairs
+the figures of each ECO level), and the sign-off's goals of the ECO slice give
+the same counts of cells added or moved, resized and removed. The ECO repairs
 slew and load on its changed nets before its timing repair, with the base's
-nets held (Closure of the base, Run 20). At the top that repair inserted the
-11 buffers of the table, and the setup repair added none. In the slice it
-added no cell and resized two, the drivers of the ``D`` inputs of the new
-``saved_credits`` registers. The counts of resized cells leave out the new
-cells that the repairs resized, 2 at the top and 4 in the slice. The frozen
-check passed 7 of 7 items at each level, and every name of its exception
-list matched a change. The slack check passed 42 of 42 items at each level,
-and the sign-off slacks above are the worst of its timing sessions. The top's
-new register ``credit_reserve`` is in chain 1, and the slice's 33 new
-registers lengthen its chains 0 and 3.
+nets held (Closure of the base, Run 20). At the top that repair inserted the 8
+buffers of the table, and in the slice it added no cell. The counts of resized
+cells leave out the new cells that the repairs resized, 4 at the top and 11 in
+the slice. In the ECO slice the frozen check passed 7 of 7 items, and every
+name of its exception list matched a change. The slack check passed 42 of 42
+items, and the sign-off slacks above are the worst of its timing sessions, the
+base slice's paths to the last digit. The slice's 33 new registers lengthen
+its chains 0 and 3. At the top the sign-off's goals give the same counts, the
+frozen check passed 7 of 7 items and the slack check 42 of 42. The ECO top's
+worst setup path lies inside the top's ring node, from
+``u_node.core_address_q[3]`` to ``u_node.core_read_word_q[0]``, and its worst
+hold path is the base top's. Its new register ``credit_reserve`` is in chain
+1.
 
-The ECO slice's own clock skew in the sign-off is 26.3 ps, against 26.6 ps in
-the base slice, and its worst clock-pin slew at TT is 34.9 ps, against
-34.2 ps. The clocks check passed. Every new register of the ECO slice lies
-within 4.7 ps of its group's mean arrival at SS and 4.3 ps at FF, and the
-top's ``credit_reserve`` within 0.7 ps at SS and 4.1 ps at FF
-(``reports/eco_clock_leaves.txt`` of each level). In run 18
-``u_sequencer.saved_credits[1]`` stood about 123 ps early. The own flat
-timing check reads +9.8 ps of setup at SS (``func``) and +11.9 ps of hold at
-FF, against +5.6 ps and +11.9 ps with the base slices, and both worst setup
-paths are ``flit0_ready`` into ``u_slice0``. The check clocks as many
-registers in ``shift`` as in ``func`` (3,744 at the top and 10,037 in each
-slice).
+The ECO slice's own clock skew in the sign-off of run 22 is 29.1 ps, against
+29.7 ps in the base slice, and its worst clock-pin slew at TT is 37.4 ps
+(``u_writer.entry_lines_q[19]``), against 35.1 ps. The clocks check passed.
+Every new register of the ECO slice lies within 7.6 ps of its group's mean
+arrival at SS and 4.6 ps at FF, and the top's ``credit_reserve`` within 0.2 ps
+at SS and 0.3 ps at FF (``reports/eco_clock_leaves.txt`` of each level, run
+22). The own flat timing check of the ECO top reads +13.1 ps of setup at SS
+(``func``) on the ring node's path above and +11.6 ps of hold at FF, against
++15.0 ps and +11.6 ps with the base slices. It clocks as many registers in
+``shift`` as in ``func`` (3,744 at the top and 10,124 in each slice).
 
-The ECO slice's views are written with its clock tree from run 18 on. Its
-mean ``core_clk`` insertion at SS is 267.6 ps from an ideal edge and 282.2 ps
-from a 40 ps edge, against 267.5 ps and 282.1 ps for the base slice (the
-slices' views of run 20). The ``ring_clk`` figures are the base slice's to the
-last digit, 64.9 ps and 79.3 ps.
+The ECO slice's views are written with its clock tree. Its mean ``core_clk``
+insertion at SS is 281.2 ps from an ideal edge and 295.5 ps from a 40 ps
+edge, against 281.0 ps and 295.3 ps for the base slice, and its ``ring_clk``
+figures are 64.9 ps and 79.3 ps, against 65.0 ps and 79.4 ps (the slices'
+views of run 22).
 
 Figures of earlier layouts of the revision are given in its two run records,
 ECO 1 at the top: credit threshold and ECO 2 in the slice: flit merge.
@@ -873,33 +985,29 @@ Open items
 
 signoff/pending lists the open sign-off items, each with its figures and
 cause. One is left, the bench's goal for the output rate of the lowest slice,
-listed for both levels and both ECO configurations. The sign-off of run 20
-found it at every level of the base and of the ECO revision:
+listed for both levels and both ECO configurations. The sign-off of run 22
+found it at both levels of the base and of the ECO revision:
 
-* The lowest slice's output rate is 28.43 B per cycle against at least 32,
-  in the resharding mix (random run, seed 2, with 29.06 in seed 1). The
-  narrow, workload and column runs give 32.00. The ECO revision's bench runs
-  the resharding mix with seed 1 only and gives 29.06 B per cycle. The rows
-  of the ECO configurations that the sign-off of run 20 read gave the base's
-  28.43, and they now give 29.06.
+* The lowest slice's output rate is 26.96 B per cycle against at least 32, in
+  the resharding mix (random run, seed 3, with 31.53 in seed 1 and 31.93 in
+  seed 2). The narrow, workload and column runs give 32.00. Run 20 read 28.43
+  (seed 2) on the two tiles. The random runs draw their boxes as the design's
+  cycles go, so seed 3 meets other boxes on the ring than on the tiles
+  (Activation resharder, Changes in release 1.2). The ECO revision's bench
+  runs the mix with seeds 1 and 3 and gives the same 26.96 at both levels.
 
-The other items of run 18 are met in run 20. The slice's latency is at most
-7 cycles against 8, for single-chunk planes (1 x 1 x 3) in the narrow run,
-where run 18 read 9. The narrow run's output rate is 32.00 B per cycle, where
-run 18's throughput was 16.09. The ECO slice adds or moves 258 cells against
-the limit of 300, where run 18's came to 313 (ECO revisions). The levels item
-of both tops is open only because the verdict of the slice they hold is OPEN.
+The levels item of both tops is open only because the verdict of the slice
+they hold is OPEN.
 
 The aim for integration is 20 ps of setup and 10 ps of hold on every port
-path, and in run 20 both levels of the base and of the ECO revision meet it.
-The top's worst port path is now ``flit0_ready`` into ``u_slice0``, which
-meets the aim by 0.5 ps. The credit return into the tracker, the worst in
-run 18 with +32.9 ps, has +32.9 ps again (``credit_peer[5]`` to
-``u_tracker.return_select[31]``). The worst paths were read from the timing
-sessions of the sign-off of run 20, setup at SS in mode ``func`` and hold at
-FF in both modes. A session's report lists the five worst paths of each
-clock, and where these hold no port path, the figure comes from the session's
-slack of every endpoint.
+path, and in the sign-off of run 22 both levels of the base meet it, and so do
+both levels of the ECO revision. The top's worst port path is the credit
+return into the tracker, ``credit_peer[5]`` to
+``u_tracker.return_select[29]``, with +42.1 ps. ``flit0_ready`` into
+``u_slice0``, run 20's worst with +20.5 ps, now has +49.1 ps. The worst paths
+were read from the timing sessions of the sign-off of run 22, setup at SS in
+mode ``func`` and hold at FF in both modes, from each session's slack of every
+endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -911,39 +1019,40 @@ slack of every endpoint.
      - Worst port path
    * - Top
      - Setup
-     - +20.5
-     - ``flit0_ready`` to ``u_slice0`` (its ``flit_ready`` pin)
+     - +42.1
+     - ``credit_peer[5]`` to ``u_tracker.return_select[29]``
    * - Top
      - Hold
-     - +16.5
-     - ``credit_peer[6]`` to ``u_tracker.peer_error``
+     - +21.4
+     - ``credit_count[2]`` to ``u_tracker.return_count[2]``
    * - Slice
      - Setup
-     - +72.5
-     - ``u_output_stage.u_skid.read_slot_q`` to ``flit_peer[0]``
+     - +75.8
+     - ``desc_valid`` to ``u_descriptor_intake.u_port.in_ready_q``
    * - Slice
      - Hold
-     - +16.9
-     - ``scan_in[2]`` to ``u_packer.g_row[7].g_slot[4].value_q[20]``
-       (``shift``)
+     - +20.5
+     - ``ring_in_data[1]`` to ``u_ring_node.packet_read_q``
 
-The top's setup path is timed through the slice's view. In the own flat
-timing check, where each slice's clock tree is timed inside the top, the
-same path has +5.6 ps at SS, the smallest margin of the release. The gap
-comes from the extraction that the check reads and from the register that
-the input delay counts from, not from the view, and on the sign-off's
-extraction the flat path has +11.7 ps (Flat timing against the slice's
-view). The top's worst output paths have +75.6 ps of setup
-(``flit0_peer[0]``) and +80.0 ps of hold (``flit3_data[36]``). In the slice
-the worst input path for setup has +81.8 ps (``flit_ready``), and the worst
-hold path in ``func`` has +18.4 ps (``tile_data[6]``). The slice's figures
-are those of the slice alone against its own budgets.
+The top's worst output paths have +80.2 ps of setup (``flit0_data[2]``) and
++99.6 ps of hold (``flit3_data[164]``). In the slice the worst output path
+for setup has +112.6 ps (``flit_data[192]``), the ``flit_ready`` input
++98.0 ps, and the worst ``core_clk`` input for hold +27.2 ps
+(``flit_ready``). The slice's figures are those of the slice alone against
+its own budgets.
 
-The worst port paths of the ECO levels, read the same way from their
-sign-off, are the same paths. At the top they have +22.8 ps of setup and
-+16.5 ps of hold, and the output paths have +70.0 ps and +80.0 ps. In the ECO
-slice they have +70.1 ps of setup and +15.0 ps of hold, and the
-``flit_ready`` input has +81.2 ps of setup.
+Flat timing gives less on the flit outputs. The own flat timing check reads
++15.0 ps of setup at SS from ``u_slice1`` to ``flit1_data[28]``, which the
+sign-off times through the slice's view at +83.2 ps. The gap lies mostly in
+how the two timers take the output budget's reference register, not in the
+view (Flat timing against the slice's view), and it leaves the flit outputs
+below the aim in flat timing.
+
+The worst port paths of the ECO levels, read the same way from their sign-off,
+are the base's paths within 2 ps: at the top +40.3 ps of setup
+(``credit_peer[5]``) and +21.7 ps of hold (``credit_count[2]``), and in the
+ECO slice +76.2 ps and +20.5 ps. The ECO top's worst output path for setup is
+``cmd_tready`` at +72.6 ps.
 
 These items are open for integration:
 
@@ -961,32 +1070,44 @@ These items are open for integration:
 * In the open timer, the kit's sequential Liberty must be used with the clock
   gates' arcs unconditional, or mode ``shift`` loses every gated register
   (Timing the block).
+* The sign-off's timer counts an output budget from the reference
+  register's late clock arrival, and the layout tool from its early arrival
+  with the common pessimism removed. On the flit outputs of run 22 that
+  makes up to 65.5 ps of setup between the two (Flat timing against the
+  slice's view), so the chip's timer may find the flit outputs tighter than
+  the sign-off does.
 
-The tests have the known weaknesses that the README lists. One mutation
-survives the sign-off's mutant runs of run 20. The runs of the slice and of
-the ECO slice caught 29 of 30 each, with survivors 27 and 28, which are the
-same mutation, and the runs of the top and of the ECO top caught 30 of 30.
-The two survivors of run 18 stay listed, because the draw changed with the
-slice's RTL and nothing shows that a test now catches them.
+The tests have the known weaknesses that the README lists (Activation
+resharder, Known weaknesses of the tests). The sign-off's mutant runs of run
+22 pass their bars. The slice's run caught 29 of 30, with survivor 28, and 20
+of 20 in control. The top's caught 30 of 30, and 19 of 20 in control, with
+survivor 102. The ECO slice's caught 29 of 30, with survivor 29, the same
+mutation as the slice's survivor 28, and 20 of 20 in control. The ECO top's
+caught 30 of 30, and 19 of 20 in control, with survivor 101, the same mutation
+as the base top's survivor 102.
 
-* Survivor 27 of the slice and 28 of the ECO slice, run 20.
-  ``unit_bank[27]`` stuck at 1 where the sequencer forms a unit's class
-  (``unit_class``) for narrow groups in row order. A full group of 8 rows
-  whose row 3 starts in an even bank then takes one read more, and the data
-  is unchanged. A lockstep simulation of the twelve bench runs found the
-  ports of the top different in the narrow and ring runs, ``act_in_tready``
-  first, because the tile's last read issues an edge later. The narrow run
-  now ends with three streamed 2x8x1 blocks whose input and flit pace it
-  checks cycle by cycle, and that case fails on the mutant at both levels
-  and on the ECO slice. The README gives the figures. On the ring's RTL the
-  three blocks no longer wait for a release, and the case passes with the
-  mutant, so the survivor is again not caught.
+* Survivor 28 of the slice, run 22, is the mutation that run 20's draw
+  numbered 27: ``unit_bank[27]`` stuck at 1 where the sequencer forms a
+  unit's class (``unit_class``) for narrow groups in row order. A full group
+  of 8 rows whose row 3 starts in an even bank then takes one read more, and
+  the data is unchanged. On the ring the narrow run's three streamed 2x8x1
+  blocks no longer wait for a release, so their case passes with the mutant.
+  A case added to the narrow run after release 1.2, in which a block waits
+  for a full table's release behind three full groups, catches it, and run
+  22's figures still count the survivor.
+* Control survivor 102 of the top, run 22: the reset value of the
+  sequencer's ``op_resident_q`` stuck at 1 (in ``u_slice3``). The bit is
+  loaded at every edge out of reset and read only together with
+  ``op_valid_q``, which the same reset clears, so no port can show it. This
+  is reasoning only, not proved.
 * Survivor 29 of the top of run 18, in the base and in its ECO
   configuration. ``!covered_q[item]`` stuck at 1 in the slice sequencer's
   ``first_open``, in ``u_slice2``, changes ``first_open`` only in the flush
   cycle of a group of 8 rows or columns. A lockstep simulation of the narrow
   and random runs of run 18 with and without the mutant found no port of the
   top different in any cycle, and the sign-off's proof did not decide it.
+  The draws changed with the slice's RTL, and nothing shows that a test now
+  catches it.
 * Survivor 26 of the ECO slice of run 18. ``emit_stop > emit_start`` stuck at
   1 in the reorder's ``emit`` changes only a flush read that repeats the end
   mark of a row already closed. A lockstep simulation of the twelve runs of
