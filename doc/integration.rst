@@ -31,11 +31,9 @@ all four levels, by ``make THREADS=8 handoff``, then ``make THREADS=8
 handoff-bad-inputs``, and then ``make THREADS=8 handoff
 HANDOFF_REVISIONS="base eco"``, which builds both revisions. ``make handoff``
 builds the base revision unless ``HANDOFF_REVISIONS="base eco"`` is given. The
-base's hand-off of run 22 ended with exit code 0. The bad inputs and the ECO
-revision's hand-off had not ended when this document was brought to run 22, so
-the ECO revision's hand-off figures are still run 20's, read from run 20's
-build folder, and so are the bad inputs' except the first. The base's figures
-were read from ``build/handoff/base/``, from the check's reports under
+hand-off of run 22 ended with exit code 0 for the base, for the bad inputs
+and for both revisions. Its figures were read from ``build/handoff/base/``
+and ``build/handoff/eco/``, from the check's reports under
 ``build/handoff/work/`` and from the make logs.
 
 Hand-off views
@@ -77,8 +75,9 @@ file is named after its level.
 
 Times are in ps and capacitances in fF, the units of the kit's Liberty. The
 slice's LEF and Liberty are the views that the top was built and signed off
-with, and in the hand-off of run 20 they are the same files byte for byte, as
-they were in both revisions of run 18's. The top's are written the same way
+with, and in the hand-off of run 22 they are the same files byte for byte in
+both revisions, as they were in run 20's base and in both revisions of run
+18's. The top's are written the same way
 from the top's final database, with the slice's views of the same revision for
 the four copies.
 
@@ -91,12 +90,12 @@ and max RC are the same, and the corners differ only in their cells. The
 sign-off of run 22 extracted both levels of both revisions with these figures,
 and its SPEF files of the three corners are identical at each level.
 
-In the hand-off of run 20 the delivered SPEF of each level is the sign-off's,
-byte for byte apart from the SPEF's date line. The delivered netlist of each
-level is the one that the sign-off wrote from the final layout, and the GDS
-the one it read, byte for byte. Every file of the base's folder matches its
-line in ``SHA256SUMS``. The same held for both revisions of run 18's
-hand-off. The Liberty views are written on the layout flow's own extraction.
+In the hand-off of run 22 the delivered SPEF of each level and corner is the
+sign-off's, byte for byte apart from the SPEF's date line, in both revisions.
+The delivered netlist of each level is the one that the sign-off wrote from
+the final layout, and the GDS the one it read, byte for byte. Every file of
+each revision's folder matches its line in ``SHA256SUMS``. The same held for
+run 20's base and for both revisions of run 18's hand-off. The Liberty views are written on the layout flow's own extraction.
 In run 13 that extraction read a clock path to a slice's pin up to 11.8 ps
 earlier than the sign-off's (Runs). In run 20 it read the clock at
 ``u_slice0``'s pin 6.8 ps earlier (Flat timing against the slice's view), and
@@ -424,8 +423,7 @@ each clock, picked with all three corners loaded, so that it is the register
 nearest the mean at every corner at once. The sign-off reads the constraints
 at one corner per session and so picks a register per corner, and in the
 hand-off of run 22 its pins' clock arrivals differ from the file's by up to
-2.1 ps in the base, and in run 20's by up to 2.7 ps in the ECO revision
-(Hand-off check). A port's paths therefore time up to that much apart from the
+2.1 ps in the base and 2.8 ps in the ECO revision (Hand-off check). A port's paths therefore time up to that much apart from the
 sign-off's with this file, while paths between registers time the same.
 
 Timing the block in the open timer with the kit's own sequential Liberty
@@ -461,12 +459,12 @@ the chip will see, and the check lists how far each lies from the sign-off's.
 ``make handoff-bad-inputs`` runs it on four bad inputs, each of which must
 fail it. They are the flit outputs' budget changed by 10 ps, the helper
 sourced again, a command that no timer knows, and a missing sign-off report.
-In run 22 the changed budget failed the check with exit code 1, as it must,
-moving the slice's output setup slack at SS by +10.0040 ps against the 0.0060
-ps allowed. The other three cases had not ended when this was read. In run 20
-the check failed on each of the four with exit code 1, the helper was found
-sourced at line 4, the timing session with the unknown command exited with 1,
-and the missing report was named.
+In run 22 they ran on the base's hand-off, after ``make handoff`` in the
+same build, and the check failed on each of the four with exit code 1, as it
+must. The changed budget moved the slice's output setup slack at SS by
++10.0040 ps against the 0.0060 ps allowed, the helper was found sourced at
+line 4, the timing session with the unknown command exited with 1, and the
+missing report was named.
 
 Every SDC of the base passed all three tests in the hand-off of run 22, made
 on the build of the sign-off, with every kind of check that the sign-off timed
@@ -476,8 +474,9 @@ matched at each corner. The timer held the same constraints from either file,
 in ``SHA256SUMS``, the slice's LEF and SS Liberty are the views that the top
 was signed off with, and the top's netlist and SS SPEF are the sign-off's (the
 SPEF apart from its date line). These four files were compared, not the
-others. The ECO revision's files passed the same tests in run 20, with the
-same line counts. The figures with the file's own reference pins are these.
+others. The ECO revision's four SDCs passed the same tests in run 22, with
+the same line counts, and every file of its folder matches its line in
+``SHA256SUMS``. The figures with the file's own reference pins are these.
 
 .. list-table::
    :header-rows: 1
@@ -508,26 +507,26 @@ same line counts. The figures with the file's own reference pins are these.
      - 15 of 15
      - 2.118 ps (``ring_clk``, FF)
      - +1.855 ps (output hold, SS)
-   * - ECO, run 20
+   * - ECO, run 22
      - ``resharder_slice.func.sdc``
      - 15 of 15
-     - 1.920 ps (``core_clk``, TT)
-     - +1.920 ps (output setup, TT)
-   * - ECO, run 20
+     - 2.831 ps (``core_clk``, TT)
+     - -2.835 ps (setup, TT)
+   * - ECO, run 22
      - ``resharder_slice.shift.sdc``
      - 15 of 15
-     - 1.920 ps (``core_clk``, TT)
-     - +1.887 ps (output setup, TT)
-   * - ECO, run 20
+     - 2.831 ps (``core_clk``, TT)
+     - +2.833 ps (output setup, TT)
+   * - ECO, run 22
      - ``resharder.func.sdc``
      - 15 of 15
-     - 2.669 ps (``core_clk``, TT)
-     - -2.665 ps (output hold, TT)
-   * - ECO, run 20
+     - 2.093 ps (``ring_clk``, FF)
+     - +1.359 ps (output setup, SS)
+   * - ECO, run 22
      - ``resharder.shift.sdc``
      - 15 of 15
-     - 2.669 ps (``core_clk``, TT)
-     - -2.665 ps (output hold, TT)
+     - 2.093 ps (``ring_clk``, FF)
+     - +1.032 ps (output hold, SS)
 
 A kind is one of setup, hold, recovery, output setup and output hold at one
 corner. The sign-off of run 22 timed no removal check at either level, nor
