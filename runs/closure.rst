@@ -1069,5 +1069,19 @@ lists printed from run 21.
 
 The ECO slice stands at the 46% utilization limit, where run 20's stood at
 45.2%: the ring adds 0.8 points to the base, and the flit merge 0.2 more.
-The hand-off of both revisions was made after the sign-off in the same
-build (Integration of the activation resharder).
+The hand-off was made after the sign-off in the same build, with ``make
+handoff``, ``make handoff-bad-inputs`` and ``make handoff
+HANDOFF_REVISIONS="base eco"``. All eight SDCs of both revisions passed the
+hand-off check, each with 15 of 15 kinds of check matched, and each of the
+four bad inputs failed it with exit code 1, as it must (Integration of the
+activation resharder, Hand-off check).
+
+The flat timing's worst setup path, +15.0 ps from ``u_slice1`` to
+``flit1_data[28]``, is timed at +83.2 ps by the sign-off. Most of the gap lies
+between the two timers, not in the slice's view: for an output budget the
+sign-off's timer counts from the reference register's late clock arrival,
+and the router's from its early arrival with the common path's pessimism
+removed (Integration of the activation resharder, Flat timing against the
+slice's view). A chip timer can therefore read the flit outputs up to about
+65 ps tighter than the sign-off does. The flat figure still passes, and this
+was not chased further.
