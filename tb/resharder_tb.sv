@@ -489,6 +489,7 @@ module resharder_tb;
       return;
     if (job_by_id[block].output_first_edge < 0)
       job_by_id[block].output_first_edge = cycle;
+    job_by_id[block].output_last_edge = cycle;
     job_by_id[block].output_beats++;
   endfunction
 

@@ -2083,6 +2083,47 @@
     check_registers();
   endtask
 
+  // a column-order block N of 32 lines and a block cut short by tlast after its first line fill the ring, so the
+  // 3-beat block after them needs N's first line. With N's last beat at P the cut block takes P+1 and P+2, and the
+  // waiting block's first two beats fill the input buffer at P+3 and P+4. N's last read releases it. Issued at R,
+  // its beat is loaded at R+5 and taken at R+6 with flit_ready held high. The read_edge register loads at R, the room
+  // flag at R+1, and the first waiting beat is written at R+2, which frees an input entry. The third beat is then
+  // taken at R+3 and the next block's first at R+4
+  task automatic ring_release_edge();
+    tb_job big[4];
+    tb_job cut[4];
+    tb_job waiting[4];
+    tb_job next[4];
+    note("CASE release_edge");
+    ring_use(0);
+    ring_fill(0);
+    for (int s = 0; s < 4; s++) begin
+      big[s] = ring_job(ring_box(s, 16, 16, 1, 1));
+      big[s].hold = 32;
+      cut[s] = ring_job(ring_box(s, 16, 16, 1, 0), 2);
+      waiting[s] = ring_job(ring_box(s, 12, 1, 1, 0));
+      next[s] = ring_job(ring_box(s, 8, 2, 1, 1));
+    end
+    quiesce();
+    for (int s = 0; s < 4; s++) begin
+      longint last = big[s].last_edge;
+      longint read_edge = big[s].output_last_edge - 6;
+      note($sformatf("MEASURE ring_buffer release_edge slice %0d last_beat %0d read_edge %0d waiting_beats %0d %0d next_beats %0d to %0d",
+                     s, last, read_edge, waiting[s].first_edge, waiting[s].last_edge, next[s].first_edge, next[s].last_edge));
+      if (cut[s].first_edge != last + 1 || cut[s].last_edge != last + 2 || waiting[s].first_edge != last + 3)
+        fail($sformatf("release_edge: slice %0d did not take the cut block and the waiting block's first beat straight after block N", s));
+      if (read_edge <= last + 2)
+        fail($sformatf("release_edge: slice %0d released block N at %0d, before any beat had to wait", s, read_edge));
+      if (waiting[s].last_edge != read_edge + 3 || next[s].first_edge != read_edge + 4 || next[s].last_edge != read_edge + 7)
+        fail($sformatf("release_edge: slice %0d took the waiting beat at %0d and the next block at %0d to %0d, expected %0d and %0d to %0d",
+                       s, waiting[s].last_edge, next[s].first_edge, next[s].last_edge, read_edge + 3, read_edge + 4, read_edge + 7));
+    end
+    for (int s = 0; s < 4; s++)
+      if (!model.length_error[s])
+        fail($sformatf("release_edge: the model holds no length error for slice %0d", s));
+    check_registers();
+  endtask
+
   task automatic test_ring_buffer();
     nic_setup(120, 0, 15, 100);
     sources(0, 0);
@@ -2102,4 +2143,5 @@
     ring_early_tlast();
     ring_release_and_grant();
     ring_table_bound();
+    ring_release_edge();
   endtask
