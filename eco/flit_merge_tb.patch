@@ -110,7 +110,7 @@ index 8bcf409..84193e5 100644
  
  endpackage
 diff --git a/tb/resharder_tb.sv b/tb/resharder_tb.sv
-index b447cd1..e22eaab 100644
+index 221a3fe..9a3961e 100644
 --- a/tb/resharder_tb.sv
 +++ b/tb/resharder_tb.sv
 @@ -22,6 +22,7 @@ module resharder_tb;
@@ -121,7 +121,7 @@ index b447cd1..e22eaab 100644
    localparam int ADDRESS_FLITS = 16'h0002;
  
    localparam int COMMAND_LEAD = 13;
-@@ -201,6 +202,16 @@ module resharder_tb;
+@@ -202,6 +203,16 @@ module resharder_tb;
    int latency_count;
    bit latency_on;
    bit credit_reserve;
@@ -138,7 +138,7 @@ index b447cd1..e22eaab 100644
    longint sub_block_start[4];
    bit sub_block_stalled[4];
    int unsigned paced_sub_blocks;
-@@ -442,6 +453,10 @@ module resharder_tb;
+@@ -453,6 +464,10 @@ module resharder_tb;
      flits_taken[s]++;
      if (flit_peer[s] !== nic_first_peer[s])
        fail($sformatf("slice %0d: peer %0d on the second beat, %0d on the first", s, flit_peer[s], nic_first_peer[s]));
@@ -149,7 +149,7 @@ index b447cd1..e22eaab 100644
      if (model.expected[s].size() == 0) begin
        fail($sformatf("slice %0d: flit to peer %0d that no command asked for", s, flit_peer[s]));
        return;
-@@ -922,6 +937,8 @@ module resharder_tb;
+@@ -936,6 +951,8 @@ module resharder_tb;
        model.status &= ~value[4:0];
      if (node == 0 && address == ADDRESS_CONTROL)
        credit_reserve = value[0];
@@ -158,7 +158,7 @@ index b447cd1..e22eaab 100644
      if (node > 0 && address == ADDRESS_STATUS && value[0]) begin
        model.length_error[node-1] = 0;
        model.length_error_known[node-1] = 1;
-@@ -965,9 +982,13 @@ module resharder_tb;
+@@ -979,9 +996,13 @@ module resharder_tb;
        return registers_settled && model.length_error_known[node-1];
      end
      if (address == ADDRESS_FLITS) begin
@@ -173,7 +173,7 @@ index b447cd1..e22eaab 100644
      return 1;
    endfunction
  
-@@ -986,6 +1007,7 @@ module resharder_tb;
+@@ -1001,6 +1022,7 @@ module resharder_tb;
        block_index[s] = 0;
        block_refresh[s] = 1;
        nic_have_first[s] = 0;
@@ -181,7 +181,7 @@ index b447cd1..e22eaab 100644
      end
      model.core_reset();
      foreach (keep[i]) begin
-@@ -1381,6 +1403,7 @@ module resharder_tb;
+@@ -1396,6 +1418,7 @@ module resharder_tb;
  
    `include "resharder_tb_tests.svh"
    `include "resharder_tb_credit.svh"
@@ -189,7 +189,7 @@ index b447cd1..e22eaab 100644
  
    initial begin
      core_rst_n = 1;
-@@ -1443,6 +1466,7 @@ module resharder_tb;
+@@ -1458,6 +1481,7 @@ module resharder_tb;
      command_waits = 0;
      commands_before_wait = 0;
      for (int s = 0; s < 4; s++) begin
@@ -197,7 +197,7 @@ index b447cd1..e22eaab 100644
        act_tvalid[s] = 0;
        act_tdata[s] = 0;
        act_tlast[s] = 0;
-@@ -1485,7 +1509,7 @@ module resharder_tb;
+@@ -1501,7 +1525,7 @@ module resharder_tb;
      random = new(seed);
      model = new(NUM_PEERS);
      if (!(test_name inside {"workload", "narrow", "column", "reset", "ring", "reset_min", "backpressure", "credits", "malformed", "random",
@@ -206,7 +206,7 @@ index b447cd1..e22eaab 100644
        fail($sformatf("no test named %s", test_name));
      // a short test may follow another in one run, since the bench holds at most twelve runs
      if (!$value$plusargs("then=%s", then_name))
-@@ -1605,5 +1629,13 @@ module resharder_tb;
+@@ -1621,5 +1645,13 @@ module resharder_tb;
      end
    end
  
@@ -222,10 +222,10 @@ index b447cd1..e22eaab 100644
  endmodule
 diff --git a/tb/resharder_tb_merge.svh b/tb/resharder_tb_merge.svh
 new file mode 100644
-index 0000000..10496ae
+index 0000000..da4efc9
 --- /dev/null
 +++ b/tb/resharder_tb_merge.svh
-@@ -0,0 +1,360 @@
+@@ -0,0 +1,404 @@
 +
 +  // flit merge revision
 +  function automatic void merge_reset(int s);
@@ -499,6 +499,49 @@ index 0000000..10496ae
 +    end
 +  endtask
 +
++  // four one-read blocks of peer 4 fill the table behind the filler, so the fifth waits for the first one's entry,
++  // whose release reaches the writer in the cycle in which the fourth decides its merge
++  // that entry is still complete but holds the block four earlier, so the fourth must leave padded
++  task automatic pass_bit_case(bit on);
++    resharder_config ahead = new();
++    resharder_config setup = new();
++    int unsigned chunks[$] = '{96, 2, 2, 2, 2, 2};
++    bit joined[$] = '{0, 1, 1, 1, 0, 0};
++    int unsigned bytes[$];
++    int unsigned credits[$];
++    set_strides(ahead, 60, 0, 0, 0);
++    set_strides(setup, 4, 0, 0, 0);
++    quiesce();
++    merge_bytes[0].delete();
++    merge_credits[0].delete();
++    block_gap[0] = 100;
++    ready_low[0] = 1;
++    write_config(ahead);
++    void'(add_job(make_box(0, 96, 0, 1, 0, 1, 0, 0)));
++    wait_cycles(100);
++    write_config(setup);
++    for (int b = 0; b < 5; b++)
++      void'(add_job(make_box(0, 2, 0, 1, 0, 1, 0, 0)));
++    wait_cycles(200);
++    block_gap[0] = 0;
++    block_refresh[0] = 1;
++    wait_cycles(250);
++    ready_low[0] = 0;
++    quiesce();
++    if (!on)
++      return;
++
++    model.merged_flits(chunks, joined, bytes, credits);
++    note($sformatf("MEASURE flit_merge pass bit flits %0d bytes %p credits %p", merge_bytes[0].size(), merge_bytes[0], merge_credits[0]));
++    if (merge_bytes[0].size() != bytes.size())
++      fail($sformatf("pass bit: %0d flits, expected %0d with the fourth block padded", merge_bytes[0].size(), bytes.size()));
++    else
++      foreach (bytes[i])
++        if (merge_bytes[0][i] != bytes[i] || merge_credits[0][i] != credits[i])
++          fail($sformatf("pass bit: flit %0d has %0d bytes and %0d credits, expected %0d and %0d", i, merge_bytes[0][i],
++                         merge_credits[0][i], bytes[i], credits[i]));
++  endtask
++
 +  task automatic test_flit_merge();
 +    resharder_config setup;
 +    resharder_command boxes[$];
@@ -555,6 +598,7 @@ index 0000000..10496ae
 +      late_descriptor_case(on);
 +      late_tile_case(on);
 +      bound_tile_case(on);
++      pass_bit_case(on);
 +      check_registers();
 +    end
 +
