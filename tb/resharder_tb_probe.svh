@@ -143,7 +143,16 @@
   logic [1:0]      probe_walk_slice;
   logic            probe_next_waits;
 
+  logic [3:0]      probe_port_credits;
+
+`ifdef MIX_PROBE_HEAD_CREDITS
+  // credits taken at each descriptor queue's port register: a slice waits on its own head only
+  assign probe_head_credits = 1'b0;
+  assign probe_port_credits = dut.queue_waiting & ~dut.u_tracker.request;
+`else
   assign probe_head_credits = dut.u_tracker.filled[0] & ~dut.u_tracker.head_drop & ~dut.u_tracker.enough;
+  assign probe_port_credits = 4'b0;
+`endif
   assign probe_head_space = dut.u_tracker.filled[0] & ~dut.queue_space[dut.u_tracker.head_slice];
   assign probe_walking = dut.u_walker.walk_valid;
   assign probe_walk_slice = dut.u_walker.walk_slice;
@@ -178,6 +187,8 @@
   function automatic probe_cause_t probe_read_side(int s);
     bit empty = !probe_lane_valid[s] && !probe_sequencer_busy[s] && !probe_intake_busy[s];
     int chunks = $countones(probe_lane_enable[s]);
+    if (empty && probe_port_credits[s])
+      return PROBE_CREDIT_HOLD;
     if (empty && !probe_queue_busy[s])
       return probe_top_cause(s);
     if (probe_lane_valid[s] && !probe_issue[s] && !probe_lane_lines[s]) begin
