@@ -38,6 +38,8 @@ $(MIX_BOUND_DIR)/seed%.txt: model/mix_bound.sv model/resharder_model_pkg.sv $(MI
 # the bench with the mix's idle-cycle probe and recorder, built as the bench figures check builds it, and its replays
 MIX_PROBE_DIR ?= $(BUILD)/mix_probe
 MIX_PROBE_THREADS ?= 3
+# +define+MIX_PROBE_HEAD_CREDITS for a top that takes credits at the descriptor queues' port registers
+MIX_PROBE_DEFINES ?=
 MIX_PROBE_SOURCES = $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv rtl/macros/*.sv) model/resharder_model_pkg.sv \
   tb/resharder_tb_pkg.sv tb/resharder_tb.sv
 
@@ -47,7 +49,7 @@ $(MIX_PROBE_DIR)/obj/bench: $(MIX_PROBE_SOURCES) $(wildcard tb/*.svh) checks/ben
 	  > $(MIX_PROBE_DIR)/clock_gate_model.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
 	  -j $(MIX_PROBE_THREADS) --top-module resharder_tb -Mdir $(MIX_PROBE_DIR)/obj -o bench -CFLAGS -O1 -Itb \
-	  +define+MIX_PROBE +define+MIX_RECORD $(MIX_PROBE_DIR)/clock_gate_model.sv $(MIX_PROBE_SOURCES) \
+	  +define+MIX_PROBE +define+MIX_RECORD $(MIX_PROBE_DEFINES) $(MIX_PROBE_DIR)/clock_gate_model.sv $(MIX_PROBE_SOURCES) \
 	  > $(MIX_PROBE_DIR)/build.log 2>&1 || { tail -20 $(MIX_PROBE_DIR)/build.log; exit 1; }
 
 # a replay fails on an error of the bench, a probe that fails its own check or a missing figure
