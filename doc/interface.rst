@@ -434,6 +434,19 @@ credits ahead of an earlier sub-block of another slice, and nothing is
 promised about the order of flits on different flit ports. Merged flits
 release the same credits in total in fewer flits (see Flit merge).
 
+The waiting slices take their turns in the order 0, 1, 2, 3, starting after
+the slice that took credits last. When the first waiting slice in that order
+lacks credits, its peer is reserved for it: from the next cycle on, no other
+slice takes that peer's credits until the reserving slice has taken its own.
+Other peers' credits are taken as before. A sub-block therefore waits only
+for the credits that its peer still has in flight, however many smaller
+sub-blocks of other slices wait for the same peer. A slice's descriptor port
+passes at most one descriptor every two cycles, because the credits are
+taken in the cycle after the descriptor reaches the head. A sub-block that
+is not merged leaves as at least two flit beats, so the descriptor port keeps
+up with the flit port. Sub-blocks that the flit merge packs into shared flits
+(see Flit merge) can leave at one every two cycles and no faster.
+
 A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
 taken in every cycle and applied one cycle after it is sampled. When a take
 and a return meet on one peer in one cycle, both are applied. The take's
@@ -445,7 +458,9 @@ dropped and sets ``STATUS.credit_peer_error``.
 
 With ``CONTROL.credit_reserve`` set, a sub-block waits until its peer's
 count is at least ``f + 2``, which keeps two flits of credit back for
-retransmits by the NIC. The take still subtracts ``f``, and returns are added
+retransmits by the NIC. The NIC must then grant each peer at least two
+credits more than the largest sub-block's flit count (34 for a sub-block of
+256 chunks), or that sub-block waits for ever and its slice with it. The take still subtracts ``f``, and returns are added
 as before, so the NIC sees the same credits granted and used. It sees only
 that a sub-block waits until ``f + 2`` credits are granted. The bit exists in
 the revision with the credit reserve (ECO 1), is 0 after a core reset and may

@@ -81,11 +81,16 @@ credits are taken. It waits there until its peer's count is at least its flit
 count. Of the waiting descriptors whose counts suffice, one takes its credits
 per cycle, the slice after the last one that took going first, and the count
 is reduced by the flit count. Queued descriptors therefore hold no credits,
-and a descriptor that waits holds back its own slice alone. The tracker reads
-the peer's count as the descriptor is loaded into the port register and keeps
-that copy current with returns and with the other slices' takes, so the
-compare starts at a register. Credit returns are registered at the port and
-accepted in every cycle.
+and a descriptor that waits holds back its own slice until that slice's queue
+of 128 fills, and only then the walker. The tracker reads the peer's count as
+the descriptor is loaded into the port register and keeps that copy current
+with returns and with the other slices' takes, so the compare starts at a
+register. When the first waiting slice in turn lacks credits, a reserve
+register (valid bit, slice and peer) keeps that peer's credits from the other
+slices until the reserving slice takes them. Without it, one-flit sub-blocks
+of three slices could take every returned credit of a peer ahead of a larger
+sub-block of the fourth for as long as they keep coming. Credit returns are
+registered at the port and accepted in every cycle.
 
 The top's ring node (node 0) holds the top's registers. Activations and flits
 pass through the top without a register. Their port buffers sit in the port

@@ -142,6 +142,8 @@ module resharder_tracker #(
   logic [3:0][6:0] port_peer;
   logic [3:0]      port_drop;
   logic [3:0][5:0] port_flits;
+  logic [3:0]      enough;
+  logic [3:0]      held_back;
   logic [3:0]      request;
 
   for (genvar s = 0; s < 4; s++) begin : g_request
@@ -150,13 +152,59 @@ module resharder_tracker #(
     assign port_flits[s] = queue_head[s][63:58];
 
     // count >= flits, with flits stored less one
-    assign request[s] = queue_waiting[s] & (port_drop[s] | (port_credits[s] > {2'b0, port_flits[s]}));
+    assign enough[s] = port_credits[s] > {2'b0, port_flits[s]};
+
+    assign request[s] = queue_waiting[s] & (port_drop[s] | (enough[s] & ~held_back[s]));
   end
 
   // the slice after the last one granted goes first
   logic [1:0] last_slice;
   logic [1:0] grant_slice;
   logic       granting;
+
+  // reserved peer
+  // the first waiting slice in turn that lacks credits keeps its peer's credits from the other slices until it
+  // takes them, so that smaller sub-blocks of other slices cannot starve it
+  logic       reserve_valid;
+  logic [1:0] reserve_slice;
+  logic [6:0] reserve_peer;
+  logic       first_found;
+  logic [1:0] first_slice;
+  logic       first_short;
+
+  always_comb begin
+    first_found = 1'b0;
+    first_slice = last_slice;
+    for (int k = 1; k <= 4; k++) begin
+      if (~first_found & queue_waiting[2'(last_slice + 2'(k))]) begin
+        first_found = 1'b1;
+        first_slice = 2'(last_slice + 2'(k));
+      end
+    end
+  end
+
+  assign first_short = first_found & ~port_drop[first_slice] & ~enough[first_slice];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserve_valid <= 1'b0;
+    end else if (reserve_valid) begin
+      reserve_valid <= ~grant[reserve_slice];
+    end else begin
+      reserve_valid <= first_short;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~reserve_valid) begin
+      reserve_slice <= first_slice;
+      reserve_peer <= port_peer[first_slice];
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_held_back
+    assign held_back[s] = reserve_valid & (reserve_slice != 2'(s)) & (port_peer[s] == reserve_peer);
+  end
 
   always_comb begin
     grant = '0;
