@@ -11,7 +11,8 @@ two tiles (Specification of the activation resharder, sections Banks and
 Resident blocks), also before its RTL, found R5-1 to R5-6. A second review of the
 ring, once each line came to be written as it frees with ``R = 4``, found
 R5-7 to R5-12 and withdrew R5-4, and R5-5's late grant is now one that a full
-table holds back. Where a run of Runs
+table holds back. A review of credits taken at the descriptor queues' port
+registers, before that change was adopted, found R6-1 to R6-6. Where a run of Runs
 covers a case, the last column names it. Every testbench run named there for
 DR-01 to R4-9 passes on the RTL in the bench check of both levels. The
 ``ring_buffer`` run expects ``R = 4`` with each line written as it frees,
@@ -539,6 +540,61 @@ merge revision are named in its rows where they exist.
        exactly when the room is above zero.
      - ``+test=ring_buffer`` case ``release_and_grant`` with that
        assertion, and every ``ring_buffer`` case
+   * - R6-1
+     - With ``CONTROL.credit_reserve`` set, a sub-block of 256 chunks (32
+       flits) to a peer that the NIC grants 32 credits waits for ever, since
+       its count never reaches 34, and once its queue fills the walker
+       stops for every slice. Neither document gave the credits the NIC
+       must grant.
+     - Major (ECO 1)
+     - Interface of the activation resharder, section Credits, now asks the
+       NIC for two credits more than the largest sub-block's flit count
+       with the reserve on. The tracker is not changed.
+     - Not covered. The ECO bench's reserve cases use sub-blocks of 1, 2, 5
+       and 8 flits
+   * - R6-2
+     - Slice 0 waits for 8 credits of a peer while one-flit sub-blocks of
+       slices 1 to 3 for the same peer take every credit that the NIC
+       returns one at a time. Slice 0 is served only once the others run
+       out, so its wait has no bound while the walker feeds them.
+     - Major
+     - A reserve register keeps the peer's credits from the other slices
+       for the first waiting slice in turn that lacks them, until it takes
+       its own (Specification of the activation resharder, section Top
+       level).
+     - ``+test=credits``, case of one-flit sub-blocks against a large one
+   * - R6-3
+     - A slice alone with one-flit sub-blocks and ``desc_ready`` at 1 takes
+       a descriptor every two cycles, because the credits are taken in the
+       cycle after the descriptor reaches the port register.
+     - Minor
+     - None needed for the base revision, where a sub-block leaves as at
+       least two flit beats. Interface of the activation resharder, section
+       Credits, gives the rate, and that flit-merged sub-blocks are held to
+       it.
+     - Not covered. No bench run measures the rate of merged one-flit
+       sub-blocks
+   * - R6-4
+     - The specification said that a waiting descriptor holds back its own
+       slice alone, but 134 waiting sub-blocks of one slice fill its queue
+       and the tracker, and the walker then stops for every slice.
+     - Minor
+     - The text says that the slice's queue of 128 fills first.
+     - ``+test=credits``, the 70-command case
+   * - R6-5
+     - Specification, section Target not met: the resharding mix, still
+       called credits taken at the port register an earlier attempt that
+       was not built.
+     - Minor
+     - The section is rewritten with the built candidates.
+     - None (document)
+   * - R6-6
+     - The tracker report timed only the paths from the port counts and
+       the credit reserve, not those from the queues' port registers or
+       into the reserve register.
+     - Minor
+     - The tracker report adds both groups.
+     - The tracker report of each layout
 
 DR-12 traced
 ------------

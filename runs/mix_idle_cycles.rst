@@ -609,3 +609,89 @@ seed 3's random run as well. ``lines`` is not split further. The same probe
 was seen to fail with ``+probe_omit=lines`` on seed 3's replay (slice 1 has
 15 idle edges and 1 charged to a named cause). These figures were measured on
 the ring's RTL before its bench cases were brought to it, with the same RTL.
+
+Candidates after release 1.2
+----------------------------
+
+The cycle model bounded two candidates at 32.00 on every record: reads from
+any written line (C1) together with credits taken at each slice's queue head
+(B), or together with each box's geometry pushed from the command intake
+(C3) (Bound of the resharding mix, in runs/). Both were built on the ring,
+and so were B and C1 alone. The lowest output rate of each run, in B per
+cycle, from the bench of each candidate built in Verilator by the sign-off's
+bench check (random runs and workload) and by ``make mix-probe`` (replays):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Candidate
+     - Random runs, seeds 1, 2, 3
+     - Replays of seeds 1, 2, 3 and the ring's seed 3
+     - Workload
+   * - Ring (release 1.2)
+     - 31.53, 31.93, 26.96
+     - 30.54, 31.50, 30.43, 28.52
+     - 32.00
+   * - B
+     - 31.53, 31.20, 31.54
+     - 32.00, 31.87, 31.57, 31.64
+     - 32.00
+   * - C1
+     - 28.39, 30.50, 30.91
+     - 31.43, 31.77, 30.55, 30.50
+     - 31.63
+   * - B and C1
+     - 31.34, 31.88, 31.97
+     - 31.43, 31.80, 31.71, 31.80
+     - 31.63
+   * - C1 and C3
+     - 30.68, 31.96, 31.72
+     - 31.43, 31.86, 31.04, 31.26
+     - 31.63
+
+No candidate reaches 32 on every run. B with the reserve of a peer's credits
+for a waiting slice (Specification of the activation resharder, section Top
+level) gives the figures of B on every random run and the workload.
+
+Idle edges on the replays, lowest slice of each record, by cause:
+
+* B: seed 1 none; seed 2 slice 2, 4 ``lines``; seed 3 slice 1, 15 (14
+  ``lines``, 1 ``narrow``) and slice 3, 4 ``lines``; the ring's seed 3
+  slice 1, 11 (10 ``lines``, 1 ``narrow``). No edge waits for credits or
+  for the descriptor supply.
+* B and C1: seed 1 slice 2, 18 (17 ``lines``, 1 ``narrow``); seed 2 slice
+  0, 7 ``lines``; seed 3 slice 1, 10 (8 ``lines``, 1 ``narrow``, 1
+  ``short``); the ring's seed 3 slice 2, 7 ``lines``.
+* C1 and C3: seed 1 slice 2, 18 (17 ``lines``, 1 ``narrow``); seed 2 slice
+  0, 5 ``lines``; seed 3 slice 3, 30 (``hold`` 17, ``own`` 2, ``seqfill``
+  4, ``intake`` 4, ``qread`` 3); the ring's seed 3 slice 1, 23 (``own`` 4,
+  ``other`` 3, ``lines`` 5, ``seqfill`` 4, ``intake`` 4, ``qread`` 3).
+* C1 alone: seed 3 slice 3, 46 (25 ``lines``, 8 ``hold`` and the rest on
+  the descriptor supply).
+
+With B no idle edge waits for the descriptor supply, and what is left is
+``lines``: reads that wait for the early reads' window of their block's last
+three lines. C1 removes the window, but a read then waits for the writer's
+one beat a cycle instead, so ``lines`` stays. It also starts each block's
+first flit earlier, before the block's last beat, and the span of
+``slice_output_bytes_per_cycle`` starts with the second block's first flit
+(Interface of the activation resharder, section Measured rates). The output
+then starts the span as soon as the input allows and follows the input
+within the block, so the span gains the idle edges that the window had
+moved ahead of it. The workload, whose input runs at exactly 32 B per cycle
+with full flits, shows it alone: 31.63 on slice 0 with C1 against 32.00
+without it. The model had pinned the C1 rows to the span start of the design
+without C1, and at their own span it gave 31.40 for B and C1 (section Supply
+candidates of Bound of the resharding mix), close to what the bench gives.
+
+C3 holds the command port's ready low while a box's slice has four
+geometries waiting. In the credits run, whose sub-blocks wait for credits,
+the command queue then takes 43 commands instead of at least 64, and that
+run fails. C3 keeps the descriptor supply short on seed 3 (``hold`` 17
+edges) where B takes it out.
+
+These figures were measured on the branches of each candidate, built from
+commit b1e3efd (B and C1), 42ef420 (C1), 1e19029 (C1 and C3) and 8f363cb
+(B), with ``+define+MIX_PROBE_HEAD_CREDITS`` for the replays of B. Only the
+replays were probed, not the random runs.
