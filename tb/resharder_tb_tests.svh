@@ -545,6 +545,9 @@
   task automatic core_reset_at_transfer(int port, real length);
     forever begin
       @(posedge core_clk);
+      // a slice can take all its blocks before the wait ends, so one more is queued for it to keep a first beat coming
+      if (port < 4 && block_jobs[port].size() == 0)
+        void'(add_job(random_box(port)));
       #(period_ns - 0.1);
       if (port == 4 && cmd_tvalid && cmd_tready && command_index == 0 && command_jobs.size() > 0) begin
         if (!command_jobs[0].started())
