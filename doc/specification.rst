@@ -908,62 +908,77 @@ Target not met: the resharding mix
 The resharding mix at the end of the random runs (``test=random``, seeds 1
 to 3) sends 24 boxes to each slice, cut by the mix's grid into sub-blocks
 that average 6.4 input beats and 6.8 to 8.0 output beats with padding. The
-specification's 32 bytes per cycle applies to it, and the ring still misses
-it:
+specification's 32 bytes per cycle applies to it, and the design still
+misses it. The lowest slice's output rate, in bytes per cycle:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Buffer
-     - Random runs, seeds 1 to 3 (lowest output)
+   * - Design
+     - Random runs, seeds 1 to 3
      - Recorded mixes, seeds 1 to 3
    * - Two tiles (release 1.1)
      - 29.06, 28.43, 28.93
      - 29.06, 28.43, 28.93
-   * - Ring of section Banks
+   * - Ring of section Banks (release 1.2)
      - 31.53, 31.93, 26.96
      - 30.54, 31.50, 30.43
+   * - Ring, credits taken at the queues' port registers
+     - 31.53, 31.20, 31.54
+     - 32.00, 31.87, 31.57
 
-The random runs draw their boxes as the design's cycles go, so the two
-designs meet other boxes there, and seed 3 of the ring meets a mix that the
-tiles give 28.18 on. The recorded mixes replay release 1.1's boxes
+The random runs draw their boxes as the design's cycles go, so two designs
+meet other boxes there. The recorded mixes replay release 1.1's boxes
 (``test=mix_replay``) and are the like-for-like comparison. The port payload
-of the ring is 109.42 to 116.29 bytes per cycle, against 95.24.
+is 114.42 to 116.29 bytes per cycle in the random runs, against 95.24.
 
 With the tiles, 88 to 100% of the lowest slice's idle output cycles were
 reads waiting for lines still being written, of blocks whose geometry had
-waited for a free tile. The descriptor supply took at most 10 idle cycles of
-any slice and none of a lowest slice. Credits taken at the descriptor queue's
-port register (an earlier attempt) gave the same figures on the same boxes.
-With the ring no idle cycle waits for a free line or a table entry. What is
-left waits on lines still being written (the last three lines' window of
-section Early reads, and the writer's line rate), and in seed 3's random run
-on the descriptor supply as well. The counts, by cause, are in Idle cycles of
-the resharding mix, in runs/.
+waited for a free tile. The ring removed the waits for a free line or a
+table entry. What it left was reads waiting on lines still being written,
+and in seed 3's random run the descriptor supply as well: a descriptor that
+waited in the tracker for its peer's credits stopped the walker for all four
+slices. With credits taken at the port registers (section Top level) no idle
+cycle of the replays waits for the descriptor supply. The 0 to 15 idle
+cycles left on each lowest slice are reads that wait for the early reads'
+window of their block's last three lines (section Early reads). The counts,
+by cause, are in Idle cycles of the resharding mix, in runs/.
 
-A cycle model of the mix bounds each candidate's output rate on the recorded
-mixes from above (Bound of the resharding mix, in runs/). The tiles are
-bounded at 29.26 to 29.48, and the ring with the grant waiting for room for
-the whole block at 30.86 to 31.46. The ring as built, whose lines are written
-as they free, is bounded at 32.00 on every seed, but the same model's span
-that starts where the bench's does gives 30.39 to 30.70, and the bench
-measures 30.43 to 31.50. Reads from any written line, in place of the last
-three lines' window, together with lines released as their last reads issue,
-are bounded at 32.00 and estimated at 30.67 to 31.43 on that span. They would
-change how the latency is counted, and are not built.
+A cycle model of the mix bounds each candidate from above (Bound of the
+resharding mix, in runs/). It put two candidates at 32.00 on every record,
+reads from any written line in place of the window together with either
+credits taken at the queue heads or each box's geometry pushed from the
+command intake, and both were built and measured:
 
-Calibrated on the ring's replays, the model stays within 0.03 to 0.23 bytes
-per cycle above the bench on the lowest slice, at the bench's own span start.
-With it, reads from any written line reach 32.00 on seeds 1 and 2 and 31.10
-and 31.14 on the two records of seed 3. What still idles the output there is
-a block whose geometry waits behind the tracker: a descriptor that waits for
-its peer's credits stops the walker for all four slices, and the late
-block's descriptors and geometry follow the backlog. Reads from any written
-line together with the geometry read ahead of the walk, or together with
-credits taken at each slice's queue head, are bounded at 32.00 on every
-record, with margins of one and seven credits a peer at the least delays.
-Neither is built.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Candidate on the ring
+     - Random runs, seeds 1 to 3
+     - Workload run
+   * - Reads from any written line, credits at the queue heads
+     - 31.34, 31.88, 31.97
+     - 31.63
+   * - Reads from any written line, geometry from the intake
+     - 30.68, 31.96, 31.72
+     - 31.63
+   * - Reads from any written line alone
+     - 28.39, 30.50, 30.91
+     - 31.63
+
+Reads from any written line start a block's first flit before its last beat,
+and the output then follows the writer's one beat a cycle within the block,
+so the output's span (Interface of the activation resharder, section
+Measured rates) gains idle cycles at its start. The model had pinned these
+rows to the span start of the design with the window, and at their own span
+it gave 31.40. The geometry pushed from the intake also holds the command
+port's ready low while a slice has four geometries waiting, and the credits
+run then takes 43 commands where 64 are specified. Neither change is kept.
+Credits taken at the queues' port registers are kept, with the reserve of a
+peer for a waiting slice, because they raise the lowest random run from
+26.96 to 31.20 and change no other figure.
 
 Configuration ring
 ------------------
