@@ -594,6 +594,12 @@
     end
 
     // ring reset alone in mid-traffic, across a byte on the ring and an open write
+    // the write goes to the x axis's cut 15 while boxes are walked, so that cut must be out of use
+    if (model.cfg.ncut[0] > 15) begin
+      setup = model.cfg.copy();
+      setup.ncut[0] = 15;
+      write_config(setup);
+    end
     for (int k = 0; k < 16; k++)
       for (int s = 0; s < 4; s++)
         void'(add_job(random_box(s)));
