@@ -80,7 +80,7 @@ index 047ced1..06749dd 100644
        endcase
      end
 diff --git a/rtl/top/resharder_tracker.sv b/rtl/top/resharder_tracker.sv
-index be2d1d7..8190b3f 100644
+index 77da2f8..6afce42 100644
 --- a/rtl/top/resharder_tracker.sv
 +++ b/rtl/top/resharder_tracker.sv
 @@ -13,6 +13,7 @@ module resharder_tracker #(
@@ -91,14 +91,15 @@ index be2d1d7..8190b3f 100644
  
    input  logic [3:0]  queue_space,
    output logic [3:0]  push,
-@@ -151,8 +152,8 @@ module resharder_tracker #(
+@@ -151,8 +152,9 @@ module resharder_tracker #(
      assign port_drop[s] = queue_head[s][57];
      assign port_flits[s] = queue_head[s][63:58];
  
 -    // count >= flits, with flits stored less one
 -    assign enough[s] = port_credits[s] > {2'b0, port_flits[s]};
-+    // count >= flits, or flits + 2 with the reserve on, with flits stored less one
-+    assign enough[s] = port_credits[s] > {2'b0, port_flits[s]} + {6'b0, credit_reserve, 1'b0};
++    // count >= flits, and flits + 2 with the reserve on, with flits stored less one
++    assign enough[s] = (port_credits[s] > {2'b0, port_flits[s]})
++                     & (~credit_reserve | (port_credits[s] > {2'b0, port_flits[s]} + 8'd2));
  
      assign request[s] = queue_waiting[s] & (port_drop[s] | (enough[s] & ~held_back[s]));
    end

@@ -183,7 +183,8 @@ module resharder_tracker #(
     end
   end
 
-  assign first_short = first_found & ~port_drop[first_slice] & ~enough[first_slice];
+  // with no reserve held, the first waiting slice in turn is granted unless it lacks credits
+  assign first_short = first_found & ~grant[first_slice];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
