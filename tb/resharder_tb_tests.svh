@@ -507,6 +507,36 @@
       void'(add_job(make_box(0, 8, 0, 4, 0, 7, s, s % 2)));
       void'(add_job(make_box(3, 2, 2, 3, 2, 1, s, 1)));
     end
+
+    // sixteen cuts on each axis, stored descending, then shuffled
+    // Each box crosses every cut above its low bound, so every cut but the least is in turn passed over for a
+    // lower one. The shuffle moves the least cut off index 15, so index 15 is passed over too.
+    begin
+      int rank[2][16] = '{'{15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0},
+                          '{5, 12, 1, 15, 8, 10, 0, 13, 3, 7, 14, 2, 11, 6, 9, 4}};
+      for (int shuffle = 0; shuffle < 2; shuffle++) begin
+        setup = new();
+        for (int axis = 0; axis < 3; axis++) begin
+          setup.ncut[axis] = 16;
+          for (int i = 0; i < 16; i++)
+            setup.cut[axis][i] = 8 + 12 * rank[shuffle][i];
+        end
+        set_strides(setup, 20, 1, 1, 1);
+        quiesce();
+        write_config(setup);
+
+        for (int s = 0; s < 4; s++)
+          void'(add_job(make_box(0, 1, 0, 1, 0, 200, s, s % 2)));
+        for (int i = 0; i < 16; i++) begin
+          int low = 8 + 12 * rank[shuffle][i] - i % 2;
+          void'(add_job(make_box(0, 1, 0, 1, low, 200 - low, i % 4, 0)));
+        end
+        void'(add_job(make_box(1, 2, 1, 2, 4, 64, shuffle, 1)));
+
+        void'(add_job(make_box(0, 200, 0, 1, 0, 1, shuffle, 0)));
+        void'(add_job(make_box(0, 1, 0, 200, 0, 1, shuffle + 2, 1)));
+      end
+    end
     quiesce();
     check_registers(0);
   endtask
