@@ -229,27 +229,46 @@ module resharder_tracker #(
   end
 
   logic [6:0] take_peer;
-  logic [5:0] take_flits;
-  logic [7:0] take_credits;
   logic       take;
 
   assign take_peer = port_peer[grant_slice];
-  assign take_flits = port_flits[grant_slice];
-  assign take_credits = port_credits[grant_slice];
   assign take = granting & ~port_drop[grant_slice];
 
   // value after this take, with a return to the same peer
-  logic       take_returned;
-  logic [8:0] taken_sum;
-  logic [7:0] taken_value;
+  // each slice's value and peer decode are formed beside its compare, so that only a select follows the grant
+  logic [3:0][7:0]           slice_taken;
+  logic [3:0]                slice_returned;
+  logic [3:0]                slice_saturated;
+  logic [3:0][NUM_PEERS-1:0] slice_hit;
+  logic [7:0]                taken_value;
 
-  assign take_returned = return_valid & (return_peer == take_peer);
-  assign taken_sum = {1'b0, take_credits} - {3'b0, take_flits} - 9'd1 + {5'b0, take_returned ? return_count : 4'd0};
-  assign taken_value = taken_sum[8] ? 8'hff : taken_sum[7:0];
+  for (genvar s = 0; s < 4; s++) begin : g_take
+    logic [8:0] sum;
+
+    assign slice_returned[s] = return_valid & (return_peer == port_peer[s]);
+    assign sum = {1'b0, port_credits[s]} - {3'b0, port_flits[s]} - 9'd1 + {5'b0, slice_returned[s] ? return_count : 4'd0};
+    assign slice_saturated[s] = sum[8];
+    assign slice_taken[s] = sum[8] ? 8'hff : sum[7:0];
+
+    for (genvar p = 0; p < NUM_PEERS; p++) begin : g_hit
+      assign slice_hit[s][p] = grant[s] & ~port_drop[s] & (port_peer[s] == 7'(p));
+    end
+  end
+
+  assign taken_value = slice_taken[grant_slice];
 
   // a port's count is read as its descriptor is loaded and kept current after
+  logic [3:0] port_take;
+
   for (genvar s = 0; s < 4; s++) begin : g_port
     logic [7:0] loaded_stored;
+    logic [3:0] same_take;
+
+    for (genvar t = 0; t < 4; t++) begin : g_same
+      assign same_take[t] = grant[t] & ~port_drop[t] & (port_peer[t] == port_peer[s]);
+    end
+
+    assign port_take[s] = |same_take;
 
     assign loaded_stored = credits_of(credits, queue_load_peer[s]);
 
@@ -262,7 +281,7 @@ module resharder_tracker #(
         end else begin
           port_credits[s] <= loaded_stored;
         end
-      end else if (take & (port_peer[s] == take_peer)) begin
+      end else if (port_take[s]) begin
         port_credits[s] <= taken_value;
       end else if (return_valid & (return_peer == port_peer[s])) begin
         port_credits[s] <= return_value;
@@ -275,7 +294,7 @@ module resharder_tracker #(
     logic       credit_clk;
     logic [7:0] count;
 
-    assign take_hit = take & (take_peer == 7'(p));
+    assign take_hit = slice_hit[0][p] | slice_hit[1][p] | slice_hit[2][p] | slice_hit[3][p];
 
     clock_gate u_gate (
       .clk         (clk),
@@ -301,7 +320,7 @@ module resharder_tracker #(
     if (!reset_n) begin
       overflow <= 1'b0;
     end else begin
-      overflow <= return_valid & ((take & take_returned) ? taken_sum[8] : return_sum[8]);
+      overflow <= return_valid & ((take & slice_returned[grant_slice]) ? slice_saturated[grant_slice] : return_sum[8]);
     end
   end
 
