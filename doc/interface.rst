@@ -422,45 +422,25 @@ Credits
 
 The top keeps one 8-bit credit count for each of ``NUM_PEERS`` peers. Every
 count is 0 after a core reset. A sub-block of ``c`` chunks needs
-``f = ceil(c / 8)`` credits. Its descriptor is queued for its slice without
-credits and waits at the head of that slice's descriptor queue until its
-peer's count is at least ``f``. The top then takes the credits, subtracts
-``f`` and passes the descriptor to the slice. At most one sub-block takes
-credits per cycle. While it waits, later sub-blocks of the same slice wait
-behind it, and the walker and the other slices go on. Sub-blocks keep their
-order within a slice. Between slices the credits go to whichever waiting
-sub-block has enough first, so a sub-block of one slice can take a peer's
-credits ahead of an earlier sub-block of another slice, and nothing is
-promised about the order of flits on different flit ports. Merged flits
-release the same credits in total in fewer flits (see Flit merge).
-
-The waiting slices take their turns in the order 0, 1, 2, 3, starting after
-the slice that took credits last. When the first waiting slice in that order
-lacks credits, its peer is reserved for it: from the next cycle on, no other
-slice takes that peer's credits until the reserving slice has taken its own.
-Other peers' credits are taken as before. A sub-block therefore waits only
-for the credits that its peer still has in flight, however many smaller
-sub-blocks of other slices wait for the same peer. A slice's descriptor port
-passes at most one descriptor every two cycles, because the credits are
-taken in the cycle after the descriptor reaches the head. A sub-block that
-is not merged leaves as at least two flit beats, so the descriptor port keeps
-up with the flit port. Sub-blocks that the flit merge packs into shared flits
-(see Flit merge) can leave at one every two cycles and no faster.
+``f = ceil(c / 8)`` credits. The walker holds the sub-block until its peer's
+count is at least ``f``, and then issues it and subtracts ``f``. While it
+waits, the walker stalls for every peer. Merged flits release the same
+credits in total in fewer flits (see Flit merge).
 
 A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
-taken in every cycle and applied one cycle after it is sampled. When a take
-and a return meet on one peer in one cycle, both are applied. The take's
+taken in every cycle and applied one cycle after it is sampled. When an issue
+and a return meet on one peer in one cycle, both are applied. The issue's
 comparison uses the count before that cycle's return. A count saturates at
-255. When a take and a return meet, the new count is the old count less
+255. When an issue and a return meet, the new count is the old count less
 the flits plus the return, saturated once; a result above 255 sets the count
 to 255 and sets ``STATUS.credit_overflow``. A return for a peer of ``NUM_PEERS`` or more is
 dropped and sets ``STATUS.credit_peer_error``.
 
-With ``CONTROL.credit_reserve`` set, a sub-block waits until its peer's
-count is at least ``f + 2``, which keeps two flits of credit back for
+With ``CONTROL.credit_reserve`` set, the walker holds the sub-block until its
+peer's count is at least ``f + 2``, which keeps two flits of credit back for
 retransmits by the NIC. The NIC must then grant each peer at least two
 credits more than the largest sub-block's flit count (34 for a sub-block of
-256 chunks), or that sub-block waits for ever and its slice with it. The take still subtracts ``f``, and returns are added
+256 chunks), or that sub-block waits for ever, and the walker with it. The issue still subtracts ``f``, and returns are added
 as before, so the NIC sees the same credits granted and used. It sees only
 that a sub-block waits until ``f + 2`` credits are granted. The bit exists in
 the revision with the credit reserve (ECO 1), is 0 after a core reset and may

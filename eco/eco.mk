@@ -30,11 +30,10 @@ $(BUILD)/eco/src.stamp: FORCE
 	  if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks"; exit 1; fi)
 
 # one ECO level
-# $(call eco_level,NAME,TOP,BASE_DIR,ECO_DIR,SDC,BLACKBOXES,SOURCES,LEVEL_ENV,LEVEL_VIEWS,PATCH_FLAGS)
+# $(call eco_level,NAME,TOP,BASE_DIR,ECO_DIR,SDC,BLACKBOXES,SOURCES,LEVEL_ENV,LEVEL_VIEWS)
 # NAME is the make target (top-eco, slice-eco), SOURCES the patched sources as shell patterns under ECO_SRC, which
 # the shell expands once the copy exists, LEVEL_ENV the
-# layout environment of the level with BUILD_DIR left to the stage, LEVEL_VIEWS the views its layout reads and
-# PATCH_FLAGS the patch finder's options
+# layout environment of the level with BUILD_DIR left to the stage, and LEVEL_VIEWS the views its layout reads
 define eco_level
 $(4)/synth.stamp: $(BUILD)/eco/src.stamp FORCE
 	$$(call stage,$(BUILD)/eco/src.stamp tools/synth.tcl flow/kit.tcl $(SDC_FILES),$(4)/synth.log,\
@@ -50,7 +49,7 @@ $(4)/patch.stamp: $(4)/synth.stamp $(3)/final.stamp FORCE
 	  $(8) BUILD_DIR=$(3) ECO_NETLIST=$(4)/synth/netlist.v ECO_TOP=$(2) ECO_DUMP=$(4)/patch/revision.txt \
 	    $(place_and_route) eco/dump_netlist.tcl && \
 	  PYTHONHASHSEED=0 python3 eco/patch.py --base $(4)/patch/base.txt --revision $(4)/patch/revision.txt \
-	    --liberty "$(KIT_SS_LIBS)" --prefix eco_ --out $(4)/patch/patch.txt --report $(4)/patch/report.txt$(10))
+	    --liberty "$(KIT_SS_LIBS)" --prefix eco_ --out $(4)/patch/patch.txt --report $(4)/patch/report.txt)
 
 # the patch laid onto the routed database, routed, filled and extracted
 $(4)/eco.stamp: $(4)/patch.stamp FORCE
@@ -73,10 +72,8 @@ top_eco_env = CORNER=SS FLOW_LEVEL=top THREADS=$(THREADS) SDC=$(TOP_SDC) \
   BLOCK_LEFS=$(word 1,$(TOP_ECO_VIEWS)) BLOCK_LIBS=$(word 2,$(TOP_ECO_VIEWS)) BLOCK_CHAINS=$(word 4,$(TOP_ECO_VIEWS)) \
   BLOCK_CLOCK_MEANS=$(word 3,$(TOP_ECO_VIEWS))
 
-# the credit threshold changes one compare for each of the four slices, and their results meet in the grant,
-# so each compare mends the top's sinks only in part of the patterns
 $(eval $(call eco_level,top-eco,resharder,$(TOP_DIR),$(TOP_ECO_DIR),$(TOP_SDC),resharder_slice,\
-  rtl/common/*.sv rtl/top/*.sv rtl/slice/resharder_slice.sv,$(top_eco_env),$(TOP_ECO_VIEWS), --partial))
+  rtl/common/*.sv rtl/top/*.sv rtl/slice/resharder_slice.sv,$(top_eco_env),$(TOP_ECO_VIEWS)))
 
 top-eco: $(TOP_ECO_DIR)/final.stamp $(TOP_ECO_DIR)/gds.stamp
 

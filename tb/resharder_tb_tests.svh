@@ -1041,7 +1041,7 @@
       void'(add_job(make_box(0, 32, 0, 8, 0, 1, s, 1)));
     check_registers();
 
-    // the command queue holds 64 commands while the sub-blocks wait for credits
+    // the command queue holds 64 commands while the walker waits for credits
     setup = new();
     set_strides(setup, 40, 0, 0, 0);
     write_config(setup);
@@ -1061,7 +1061,7 @@
         if (held[k].command_taken == 3)
           taken++;
       if (taken < 64)
-        fail($sformatf("the command queue took %0d commands while the sub-blocks waited for credits, expected at least 64", taken));
+        fail($sformatf("the command queue took %0d commands while the walker waited, expected at least 64", taken));
       note($sformatf("MEASURE credits commands_taken_while_walker_waits %0d", taken));
       // the stream takes a beat in every cycle while the queue has room
       paced = command_waits == 0 ? commands_done : commands_before_wait;
@@ -1090,60 +1090,6 @@
         fail($sformatf("a command for slice 1 waited behind %0d commands for slice 0, whose blocks were held back", COMMAND_LEAD));
     end
     block_gap[0] = 0;
-    check_registers();
-
-    // reserve: one 8-flit sub-block of slice 0 among one-flit sub-blocks of slices 1 to 3, all for one peer
-    // the NIC grants credits only at a core reset, so one is pulsed with 10 for the peer and none for the others.
-    // Returns to other peers would share the return port and slow the peer's pace.
-    peer = 21;
-    for (int p = 0; p < 128; p++)
-      capacity[p] = 0;
-    capacity[peer] = 10;
-    drain_interval = 4;
-    return_max = 1;
-    return_gap = 0;
-    core_reset_pulse(25.0);
-    wait_cycles(20);
-    setup = new();
-    even_cuts(setup, 0, 1, 12);
-    even_cuts(setup, 2, 1, 10);
-    set_strides(setup, peer, 0, 0, 0);
-    write_config(setup);
-    begin
-      tb_job heavy;
-      longint waited;
-      int bound;
-      for (int s = 1; s < 4; s++)
-        void'(add_job(make_box(0, 12, 0, 1, 0, 10, s, 0)));
-
-      // 360 sub-blocks are walked in about as many cycles, and only about 120 of them take credits meanwhile
-      wait_cycles(450);
-      heavy = add_job(make_box(16, 8, 0, 8, 16, 1, 0, 0));
-
-      // slice 0 waits behind at most three one-flit takes, one for each of the other slices, before it is the first
-      // waiting slice in turn. From then on it waits only for the 10 credits in flight, which the NIC hands back one
-      // every 4 cycles. The 40 cycles of pipeline cover the walk to the queue head, the return port and count
-      // registers, the 16 activation beats of the block and the 8 cycles from its last beat to the first flit beat.
-      bound = (3 + capacity[peer]) * drain_interval + 40;
-      while (heavy.command_edge < 0)
-        @(posedge core_clk);
-      while (heavy.output_first_edge < 0 && cycle - heavy.command_edge < 4000)
-        @(posedge core_clk);
-      if (heavy.output_first_edge < 0) begin
-        fail("reserve: the 8-flit sub-block of slice 0 sent no flit within 4000 cycles");
-      end else begin
-        waited = heavy.output_first_edge - heavy.command_edge;
-        note($sformatf("MEASURE credits reserve_wait_cycles %0d bound %0d", waited, bound));
-        if (waited > bound)
-          fail($sformatf("reserve: the 8-flit sub-block of slice 0 left %0d cycles after its command, over the bound of %0d, while one-flit sub-blocks of slices 1 to 3 took peer %0d's credits",
-                         waited, bound, peer));
-      end
-
-      // the others must still be waiting, or nothing competed with slice 0
-      for (int s = 1; s < 4; s++)
-        if (model.expected[s].size() == 0)
-          fail($sformatf("reserve: slice %0d had no flits left to send when slice 0 took its credits, so the case lost its contention", s));
-    end
     check_registers();
   endtask
 
