@@ -12,7 +12,10 @@ Resident blocks), also before its RTL, found R5-1 to R5-6. A second review of th
 ring, once each line came to be written as it frees with ``R = 4``, found
 R5-7 to R5-12 and withdrew R5-4, and R5-5's late grant is now one that a full
 table holds back. A review of credits taken at the descriptor queues' port
-registers, before that change was adopted, found R6-1 to R6-6. Where a run of Runs
+registers, a candidate after release 1.2, found R6-1 to R6-6. The candidate
+was not adopted (Specification of the activation resharder, Target not met:
+the resharding mix), so R6-2 to R6-6 were fixed on it (commits 7a159c0 and
+7913db4) and are left with it. R6-1 holds for the design as it is. Where a run of Runs
 covers a case, the last column names it. Every testbench run named there for
 DR-01 to R4-9 passes on the RTL in the bench check of both levels. The
 ``ring_buffer`` run expects ``R = 4`` with each line written as it frees,
@@ -549,7 +552,8 @@ merge revision are named in its rows where they exist.
      - Major (ECO 1)
      - Interface of the activation resharder, section Credits, now asks the
        NIC for two credits more than the largest sub-block's flit count
-       with the reserve on. The tracker is not changed.
+       with the reserve on. The tracker is not changed. With release 1.2's
+       tracker the same sub-block holds the walker at once.
      - Not covered. The ECO bench's reserve cases use sub-blocks of 1, 2, 5
        and 8 flits
    * - R6-2
@@ -558,20 +562,20 @@ merge revision are named in its rows where they exist.
        returns one at a time. Slice 0 is served only once the others run
        out, so its wait has no bound while the walker feeds them.
      - Major
-     - A reserve register keeps the peer's credits from the other slices
-       for the first waiting slice in turn that lacks them, until it takes
-       its own (Specification of the activation resharder, section Top
-       level).
-     - ``+test=credits``, case of one-flit sub-blocks against a large one
+     - On the candidate, a reserve register keeps the peer's credits from
+       the other slices for the first waiting slice in turn that lacks them,
+       until it takes its own. Release 1.2's tracker takes credits in the
+       walker's order and has no such case.
+     - ``+test=credits`` of the candidate, case of one-flit sub-blocks
+       against a large one (commit 7913db4)
    * - R6-3
      - A slice alone with one-flit sub-blocks and ``desc_ready`` at 1 takes
        a descriptor every two cycles, because the credits are taken in the
        cycle after the descriptor reaches the port register.
      - Minor
      - None needed for the base revision, where a sub-block leaves as at
-       least two flit beats. Interface of the activation resharder, section
-       Credits, gives the rate, and that flit-merged sub-blocks are held to
-       it.
+       least two flit beats. The candidate's interface gave the rate, and
+       that flit-merged sub-blocks are held to it.
      - Not covered. No bench run measures the rate of merged one-flit
        sub-blocks
    * - R6-4
@@ -579,8 +583,9 @@ merge revision are named in its rows where they exist.
        slice alone, but 134 waiting sub-blocks of one slice fill its queue
        and the tracker, and the walker then stops for every slice.
      - Minor
-     - The text says that the slice's queue of 128 fills first.
-     - ``+test=credits``, the 70-command case
+     - The candidate's text says that the slice's queue of 128 fills
+       first.
+     - ``+test=credits`` of the candidate, the 70-command case
    * - R6-5
      - Specification, section Target not met: the resharding mix, still
        called credits taken at the port register an earlier attempt that
@@ -593,8 +598,8 @@ merge revision are named in its rows where they exist.
        the credit reserve, not those from the queues' port registers or
        into the reserve register.
      - Minor
-     - The tracker report adds both groups.
-     - The tracker report of each layout
+     - The tracker report of the candidate added both groups.
+     - The tracker report of the candidate's trial layout
 
 DR-12 traced
 ------------

@@ -73,24 +73,11 @@ example the pairwise order of the cut positions, which is registered with
 them.
 
 The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries. A
-descriptor waits in the tracker's hold register only until its slice's
-descriptor queue has room, and is then written into that queue, one
-``fakeregfile_128x64`` per slice. The queue's port register drives the slice's
-descriptor port, and its descriptor is offered to the slice only once its
-credits are taken. It waits there until its peer's count is at least its flit
-count. Of the waiting descriptors whose counts suffice, one takes its credits
-per cycle, the slice after the last one that took going first, and the count
-is reduced by the flit count. Queued descriptors therefore hold no credits,
-and a descriptor that waits holds back its own slice until that slice's queue
-of 128 fills, and only then the walker. The tracker reads the peer's count as
-the descriptor is loaded into the port register and keeps that copy current
-with returns and with the other slices' takes, so the compare starts at a
-register. When the first waiting slice in turn lacks credits, a reserve
-register (valid bit, slice and peer) keeps that peer's credits from the other
-slices until the reserving slice takes them. Without it, one-flit sub-blocks
-of three slices could take every returned credit of a peer ahead of a larger
-sub-block of the fourth for as long as they keep coming. Credit returns are
-registered at the port and accepted in every cycle.
+descriptor waits in the tracker's hold register until its peer's count is at
+least its flit count. It then issues, the count is reduced by the flit count,
+and the descriptor is written into the descriptor queue of its slice, one
+``fakeregfile_128x64`` per slice, which drives the slice's descriptor port.
+Credit returns are registered at the port and accepted in every cycle.
 
 The top's ring node (node 0) holds the top's registers. Activations and flits
 pass through the top without a register. Their port buffers sit in the port
@@ -936,14 +923,16 @@ is 114.42 to 116.29 bytes per cycle in the random runs, against 95.24.
 With the tiles, 88 to 100% of the lowest slice's idle output cycles were
 reads waiting for lines still being written, of blocks whose geometry had
 waited for a free tile. The ring removed the waits for a free line or a
-table entry. What it left was reads waiting on lines still being written,
+table entry. What it left are reads waiting on lines still being written,
 and in seed 3's random run the descriptor supply as well: a descriptor that
-waited in the tracker for its peer's credits stopped the walker for all four
-slices. With credits taken at the port registers (section Top level) no idle
-cycle of the replays waits for the descriptor supply. The 0 to 15 idle
-cycles left on each lowest slice are reads that wait for the early reads'
-window of their block's last three lines (section Early reads). The counts,
-by cause, are in Idle cycles of the resharding mix, in runs/.
+waits in the tracker for its peer's credits stops the walker for all four
+slices. With credits taken at the descriptor queues' port registers instead
+(the earlier attempt 3, built again on the ring with a reserve of a peer for
+a waiting slice) no idle cycle of the replays waits for the descriptor
+supply, and the 0 to 15 idle cycles left on each lowest slice are reads that
+wait for the early reads' window of their block's last three lines (section
+Early reads). The counts, by cause, are in Idle cycles of the resharding
+mix, in runs/.
 
 A cycle model of the mix bounds each candidate from above (Bound of the
 resharding mix, in runs/). It put two candidates at 32.00 on every record,
@@ -976,9 +965,18 @@ rows to the span start of the design with the window, and at their own span
 it gave 31.40. The geometry pushed from the intake also holds the command
 port's ready low while a slice has four geometries waiting, and the credits
 run then takes 43 commands where 64 are specified. Neither change is kept.
-Credits taken at the queues' port registers are kept, with the reserve of a
-peer for a waiting slice, because they raise the lowest random run from
-26.96 to 31.20 and change no other figure.
+
+Credits taken at the queues' port registers raise the lowest random run from
+26.96 to 31.20 and change no other bench figure, and a trial layout of the
+top met timing with them (+24.8 ps setup, +11.4 ps hold at sign-off). They
+are not kept either, because the credit threshold did not close on their
+tracker (section Provisions for the ECOs). It must add a compare of ``f + 2``
+to each of the four slices' compares, which meet in the grant ahead of the
+count updates.
+The patches found for it held 141 to 166 cells, but every trial layout of
+the ECO top missed setup, by 40.8 to 137.5 ps, where release 1.2's ECO top
+has +32.0 ps. The figures of each trial are in Idle cycles of the
+resharding mix, in runs/, section Candidates after release 1.2.
 
 Configuration ring
 ------------------
@@ -1723,8 +1721,8 @@ Two changes are made later on the routed databases, with outline, pins,
 macros, grid and clock tree frozen and at most 300 cells added or moved per
 level. Each adds one configuration bit, reset to 0, that enables it.
 
-* The credit threshold at the top passes a descriptor to its slice only when
-  its peer's count is at least its flit count plus 2. The base design keeps slack and
+* The credit threshold at the top issues a descriptor only when its peer's
+  count is at least its flit count plus 2. The base design keeps slack and
   free sites around the tracker's compare.
 * The flit merge in the slice lets a sub-block that ends on a partial flit
   continue into the next one when the next descriptor is already in the slice

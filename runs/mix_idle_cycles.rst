@@ -685,6 +685,14 @@ without it. The model had pinned the C1 rows to the span start of the design
 without C1, and at their own span it gave 31.40 for B and C1 (section Supply
 candidates of Bound of the resharding mix), close to what the bench gives.
 
+Widening the window instead, on B, does not reach 32 either. With reads
+opened when at most 11, 15, 23 or 31 of a block's beats remain (5, 7, 11 and
+15 lines, against 7 beats in the design), the lowest random run gave 31.25,
+31.25, 31.17 and 31.50, and the workload 32.00, 32.00, 31.88 and 31.75. These
+were bench checks of copies of commit 79dc08e with the testbench's latency
+counted as for C1, and the narrow and ``ring_buffer`` runs' cases that time
+the window failed in each, as they must.
+
 C3 holds the command port's ready low while a box's slice has four
 geometries waiting. In the credits run, whose sub-blocks wait for credits,
 the command queue then takes 43 commands instead of at least 64, and that
@@ -695,3 +703,49 @@ These figures were measured on the branches of each candidate, built from
 commit b1e3efd (B and C1), 42ef420 (C1), 1e19029 (C1 and C3) and 8f363cb
 (B), with ``+define+MIX_PROBE_HEAD_CREDITS`` for the replays of B. Only the
 replays were probed, not the random runs.
+
+B in layout
+~~~~~~~~~~~
+
+B was laid out as the top of a working build, on run 22's slices, with a
+reserve register that keeps a peer's credits for the first waiting slice in
+turn that lacks them (Design review of the activation resharder, R6-2). The
+base top met timing at sign-off, and the credit threshold (ECO 1) did not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Trial, top of commit
+     - Base top, setup / hold (ps)
+     - ECO top: patch, setup (ps)
+   * - B alone, 8f363cb
+     - +29.8 / +11.7, sign-off
+     - not laid
+   * - B with the reserve, 7a159c0
+     - +34.6 / +11.6, sign-off
+     - 34 points and 822 cells before the proof, not laid
+   * - The reserve read from the grant, threshold compare added beside the
+       base compare, ddb66f9 and 12d4683
+     - +24.8 / +11.4, sign-off
+     - 166 cells added, 42 removed; -40.8, router
+   * - The same, threshold folded into one compare
+     - as above
+     - 151 added, 40 removed; -84.6, router
+   * - Each slice's take formed beside its compare, f6c9bf4
+     - +25.8, router
+     - 141 added, 36 removed; -137.5, router
+
+The threshold adds a compare of ``f + 2`` to each of the four slices'
+compares, and those compares meet in the grant, which selects the take
+ahead of the count updates. The patch finder copies the revision's cone of
+each compare onto the base's nets, and on every trial the copied cone
+(full adders of the revision's compare, and its and-or) lay in series with
+the base's grant and count logic. In release 1.2 the one compare at the
+tracker's head took 39 cells and the ECO top kept +32.0 ps. The first
+patches were refused point by point, because a compare of one slice mends
+the sinks only where that slice alone differs. The finder then took such
+points with an option that was not kept (7 points, 168 cells, on the same
+netlists). B is therefore not kept, and the top's RTL is release 1.2's.
+Its trial layouts are in the working build only, and no excerpt of them is
+kept beyond the figures above.

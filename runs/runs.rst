@@ -620,6 +620,13 @@ are the router's after detailed routing. IR is the larger of VDD and VSS.
        in a clean checkout of the ring's RTL (Closure of the base, Run 22).
        The base levels are run 21's byte for byte. All four levels end OPEN
        on the resharding mix alone; the own checks pass.
+   * - 23
+     - Trials of credits taken at the descriptor queues' port registers (B),
+       after release 1.2: the top and the ECO top laid on run 22's slices in
+       a working build (Idle cycles of the resharding mix, section B in
+       layout). The base top met timing at sign-off (+24.8 / +11.4 ps, only
+       slack and electrical run); the ECO top missed setup by 40.8 to 137.5
+       ps in the router's timing on every trial. Not kept, not recorded.
 
 The top's figures of run 12 come from its sign-off of 23 December at
 efb4a88. Excerpts of each sign-off report from run 12 on and of the own
