@@ -182,6 +182,8 @@ package resharder_model_pkg;
     bit order;
     int unsigned index;
     int unsigned count;
+    // the highest chunk of the block that the flit carries, whose line the flit waits for
+    int unsigned last_chunk;
 
     function logic [255:0] beat(int index);
       logic [255:0] data;
@@ -309,10 +311,13 @@ package resharder_model_pkg;
           resharder_flit flit = new();
           int unsigned used = 0;
           flit.known = '1;
+          flit.last_chunk = 0;
           for (int k = 0; k < FLIT_CHUNKS; k++) begin
             int n = FLIT_CHUNKS * f + k;
             if (n < order.size()) begin
               used++;
+              if (order[n] > flit.last_chunk)
+                flit.last_chunk = order[n];
               if (order[n] < received)
                 flit.chunk[k] = data[order[n]];
               else begin

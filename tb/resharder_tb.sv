@@ -347,6 +347,7 @@ module resharder_tb;
           accepted_jobs[s].push_back(job);
         end
         job.block_taken++;
+        job.beat_edge.push_back(cycle);
         last_progress = cycle;
         block_index[s]++;
         block_shown[s] = 0;
@@ -468,13 +469,17 @@ module resharder_tb;
       if (granted[flit.peer] < 0)
         fail($sformatf("slice %0d: flit to peer %0d beyond the credits granted", s, flit.peer));
     end
-    // time only blocks that streamed without a pause, because a pause in the last lines can send the first flit before the last beat
+    // time only blocks that streamed without a pause, because the input buffer can take a beat that waits for its
+    // line, and so write it later than it was taken. Reads start at the block's first whole line, so a first flit can
+    // leave before the block's last beat, and it then counts as -1, an upper bound of its latency
     if (flit.first && latency_on && job_by_id.exists(flit.block) && !job_by_id[flit.block].paused) begin
       tb_job job = job_by_id[flit.block];
-      int latency = int'(nic_first_load[s] - job.last_edge);
-      if (job.last_edge < 0 || latency < 0)
-        fail($sformatf("slice %0d: block %0d streamed without a pause loaded its first flit beat before its last beat was taken",
+      int latency = -1;
+      if (!line_taken(job, flit.last_chunk))
+        fail($sformatf("slice %0d: block %0d loaded its first flit beat before the beat that completes its last line was taken",
                        s, job.id));
+      if (job.last_edge >= 0)
+        latency = int'(nic_first_load[s] - job.last_edge);
       if (latency > latency_max)
         latency_max = latency;
       if (!run_latency_measured || latency > run_latency_max)
@@ -482,6 +487,15 @@ module resharder_tb;
       run_latency_measured = 1;
       latency_count++;
     end
+  endfunction
+
+  // whether the beat that completes the line of a block's chunk has been taken (two beats a line, and the block's
+  // last beat for its last line)
+  function automatic bit line_taken(tb_job job, int unsigned chunk);
+    int beat = 2 * int'(chunk / 8) + 1;
+    if (beat > job.block_beat.size() - 1)
+      beat = job.block_beat.size() - 1;
+    return beat < job.beat_edge.size();
   endfunction
 
   function automatic void count_output_beat(int unsigned block);

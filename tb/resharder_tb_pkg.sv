@@ -52,6 +52,7 @@ package resharder_tb_pkg;
     int unsigned block_taken;
     longint first_edge;
     longint last_edge;
+    longint beat_edge[$];
     longint command_edge;
     longint output_first_edge;
     longint output_last_edge;

@@ -1002,7 +1002,7 @@
       void'(add_job(make_box(0, 32, 0, 8, 0, 1, s, 1)));
     check_registers();
 
-    // the command queue holds 64 commands while the walker waits for credits
+    // the command queue holds 64 commands while the sub-blocks wait for credits
     setup = new();
     set_strides(setup, 40, 0, 0, 0);
     write_config(setup);
@@ -1022,7 +1022,7 @@
         if (held[k].command_taken == 3)
           taken++;
       if (taken < 64)
-        fail($sformatf("the command queue took %0d commands while the walker waited, expected at least 64", taken));
+        fail($sformatf("the command queue took %0d commands while the sub-blocks waited for credits, expected at least 64", taken));
       note($sformatf("MEASURE credits commands_taken_while_walker_waits %0d", taken));
       // the stream takes a beat in every cycle while the queue has room
       paced = command_waits == 0 ? commands_done : commands_before_wait;

@@ -61,7 +61,6 @@ module slice_writer #(
   logic [1:0] turn_q;
   logic [6:0] line_count_q;
   logic [4:0] plane_line_q;
-  logic       closing_q;
 
   logic                  entry_free;
   logic                  grant;
@@ -88,7 +87,6 @@ module slice_writer #(
   logic [2:0]            next_step;
   logic [1:0]            next_turn;
   logic                  first_beat;
-  logic                  closing;
   logic                  port_open_next;
   logic [1:0]            admissions_next;
 
@@ -315,22 +313,10 @@ module slice_writer #(
   end
 
   // lines open to early reads
-  // reads may start in the block's last three lines, soon enough to release its lines before the ring needs
-  // them again, and late enough that a streaming block's first flit leaves after its last beat
-  assign closing = {1'b0, beat_index_q} + 7'd7 >= head_beats;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      closing_q <= 1'b0;
-    end else if (block_end) begin
-      closing_q <= 1'b0;
-    end else if (write_now && closing) begin
-      closing_q <= 1'b1;
-    end
-  end
-
+  // every whole line of the block being written is open to reads from the block's first line on; the count only
+  // grows within a block, and the read that releases the block still waits for the whole block
   assign write_entry = write_entry_q;
-  assign write_lines = closing_q ? {1'b0, beat_index_q[5:1]} : 6'd0;
+  assign write_lines = beat_index_q[5:1];
 
   assign entry_pass = entry_pass_q;
   assign entry_complete = entry_complete_q;
