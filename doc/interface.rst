@@ -422,30 +422,23 @@ Credits
 
 The top keeps one 8-bit credit count for each of ``NUM_PEERS`` peers. Every
 count is 0 after a core reset. A sub-block of ``c`` chunks needs
-``f = ceil(c / 8)`` credits. Its descriptor is queued for its slice without
-credits and waits at the head of that slice's descriptor queue until its
-peer's count is at least ``f``. The top then takes the credits, subtracts
-``f`` and passes the descriptor to the slice. At most one sub-block takes
-credits per cycle. While it waits, later sub-blocks of the same slice wait
-behind it, and the walker and the other slices go on. Sub-blocks keep their
-order within a slice. Between slices the credits go to whichever waiting
-sub-block has enough first, so a sub-block of one slice can take a peer's
-credits ahead of an earlier sub-block of another slice, and nothing is
-promised about the order of flits on different flit ports. Merged flits
-release the same credits in total in fewer flits (see Flit merge).
+``f = ceil(c / 8)`` credits. The walker holds the sub-block until its peer's
+count is at least ``f``, and then issues it and subtracts ``f``. While it
+waits, the walker stalls for every peer. Merged flits release the same
+credits in total in fewer flits (see Flit merge).
 
 A credit return adds ``credit_count`` to the count of ``credit_peer``. It is
-taken in every cycle and applied one cycle after it is sampled. When a take
-and a return meet on one peer in one cycle, both are applied. The take's
+taken in every cycle and applied one cycle after it is sampled. When an issue
+and a return meet on one peer in one cycle, both are applied. The issue's
 comparison uses the count before that cycle's return. A count saturates at
-255. When a take and a return meet, the new count is the old count less
+255. When an issue and a return meet, the new count is the old count less
 the flits plus the return, saturated once; a result above 255 sets the count
 to 255 and sets ``STATUS.credit_overflow``. A return for a peer of ``NUM_PEERS`` or more is
 dropped and sets ``STATUS.credit_peer_error``.
 
-With ``CONTROL.credit_reserve`` set, a sub-block waits until its peer's
-count is at least ``f + 2``, which keeps two flits of credit back for
-retransmits by the NIC. The take still subtracts ``f``, and returns are added
+With ``CONTROL.credit_reserve`` set, the walker holds the sub-block until its
+peer's count is at least ``f + 2``, which keeps two flits of credit back for
+retransmits by the NIC. The issue still subtracts ``f``, and returns are added
 as before, so the NIC sees the same credits granted and used. It sees only
 that a sub-block waits until ``f + 2`` credits are granted. The bit exists in
 the revision with the credit reserve (ECO 1), is 0 after a core reset and may

@@ -73,19 +73,11 @@ example the pairwise order of the cut positions, which is registered with
 them.
 
 The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries. A
-descriptor waits in the tracker's hold register only until its slice's
-descriptor queue has room, and is then written into that queue, one
-``fakeregfile_128x64`` per slice. The queue's port register drives the slice's
-descriptor port, and its descriptor is offered to the slice only once its
-credits are taken. It waits there until its peer's count is at least its flit
-count. Of the waiting descriptors whose counts suffice, one takes its credits
-per cycle, the slice after the last one that took going first, and the count
-is reduced by the flit count. Queued descriptors therefore hold no credits,
-and a descriptor that waits holds back its own slice alone. The tracker reads
-the peer's count as the descriptor is loaded into the port register and keeps
-that copy current with returns and with the other slices' takes, so the
-compare starts at a register. Credit returns are registered at the port and
-accepted in every cycle.
+descriptor waits in the tracker's hold register until its peer's count is at
+least its flit count. It then issues, the count is reduced by the flit count,
+and the descriptor is written into the descriptor queue of its slice, one
+``fakeregfile_128x64`` per slice, which drives the slice's descriptor port.
+Credit returns are registered at the port and accepted in every cycle.
 
 The top's ring node (node 0) holds the top's registers. Activations and flits
 pass through the top without a register. Their port buffers sit in the port
@@ -1703,8 +1695,8 @@ Two changes are made later on the routed databases, with outline, pins,
 macros, grid and clock tree frozen and at most 300 cells added or moved per
 level. Each adds one configuration bit, reset to 0, that enables it.
 
-* The credit threshold at the top passes a descriptor to its slice only when
-  its peer's count is at least its flit count plus 2. The base design keeps slack and
+* The credit threshold at the top issues a descriptor only when its peer's
+  count is at least its flit count plus 2. The base design keeps slack and
   free sites around the tracker's compare.
 * The flit merge in the slice lets a sub-block that ends on a partial flit
   continue into the next one when the next descriptor is already in the slice

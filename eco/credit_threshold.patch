@@ -1,5 +1,5 @@
 diff --git a/rtl/top/resharder.sv b/rtl/top/resharder.sv
-index f0067e2..b2dd71a 100644
+index 77df76b..1765ae6 100644
 --- a/rtl/top/resharder.sv
 +++ b/rtl/top/resharder.sv
 @@ -210,6 +210,7 @@ module resharder #(
@@ -18,7 +18,7 @@ index f0067e2..b2dd71a 100644
      .peer_base         (peer_base),
      .stride            (stride),
      .cut_count         (cut_count),
-@@ -297,6 +299,7 @@ module resharder #(
+@@ -290,6 +292,7 @@ module resharder #(
      .credit_valid    (credit_valid),
      .credit_peer     (credit_peer),
      .credit_count    (credit_count),
@@ -80,7 +80,7 @@ index 047ced1..06749dd 100644
        endcase
      end
 diff --git a/rtl/top/resharder_tracker.sv b/rtl/top/resharder_tracker.sv
-index b4633fc..aa26ee1 100644
+index ecd652d..6bb6a20 100644
 --- a/rtl/top/resharder_tracker.sv
 +++ b/rtl/top/resharder_tracker.sv
 @@ -13,6 +13,7 @@ module resharder_tracker #(
@@ -91,15 +91,14 @@ index b4633fc..aa26ee1 100644
  
    input  logic [3:0]  queue_space,
    output logic [3:0]  push,
-@@ -149,8 +150,9 @@ module resharder_tracker #(
-     assign port_drop[s] = queue_head[s][57];
-     assign port_flits[s] = queue_head[s][63:58];
+@@ -69,8 +70,8 @@ module resharder_tracker #(
+   assign head_flits = entry[0][63:58];
+   assign head_slice = entry[0][65:64];
  
--    // count >= flits, with flits stored less one
--    assign request[s] = queue_waiting[s] & (port_drop[s] | (port_credits[s] > {2'b0, port_flits[s]}));
-+    // count >= flits, or flits + 2 with the reserve on, with flits stored less one
-+    assign request[s] = queue_waiting[s]
-+                      & (port_drop[s] | (port_credits[s] > {2'b0, port_flits[s]} + {6'b0, credit_reserve, 1'b0}));
-   end
+-  // count >= flits, with flits stored less one
+-  assign enough = head_credits > {2'b0, head_flits};
++  // count >= flits, or flits + 2 with the reserve on, with flits stored less one
++  assign enough = head_credits > {2'b0, head_flits} + {6'b0, credit_reserve, 1'b0};
+   assign issue = filled[0] & queue_space[head_slice] & (head_drop | enough);
  
-   // the slice after the last one granted goes first
+   logic [DEPTH-1:0]       shifted_filled;

@@ -28,8 +28,8 @@ proc worst_path {stream label delay from} {
 
 # the credit tracker's compare, where the credit threshold ECO lands
 set report [open [file join $build_dir reports tracker_slack.rpt] w]
-worst_path $report port_credits_setup max [get_cells -quiet u_tracker.port_credits*]
-worst_path $report port_credits_hold min [get_cells -quiet u_tracker.port_credits*]
+worst_path $report head_credits_setup max [get_cells -quiet u_tracker.head_credits*]
+worst_path $report head_credits_hold min [get_cells -quiet u_tracker.head_credits*]
 worst_path $report credit_reserve_setup max [get_cells -quiet u_registers.credit_reserve*]
 puts $report "level_setup [format %+.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $report "level_hold [format %+.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"

@@ -273,16 +273,9 @@ module resharder #(
   );
 
   // credit tracker
-  logic [3:0]       queue_space;
-  logic [3:0]       push;
-  logic [63:0]      push_descriptor;
-  logic [3:0]       queue_load;
-  logic [3:0][6:0]  queue_load_peer;
-  logic [3:0]       queue_waiting;
-  logic [3:0]       grant;
-  logic [3:0]       desc_valid;
-  logic [3:0]       desc_ready;
-  logic [3:0][63:0] desc_data;
+  logic [3:0]  queue_space;
+  logic [3:0]  push;
+  logic [63:0] push_descriptor;
 
   resharder_tracker #(
     .NUM_PEERS (NUM_PEERS)
@@ -300,11 +293,6 @@ module resharder #(
     .queue_space     (queue_space),
     .push            (push),
     .push_descriptor (push_descriptor),
-    .queue_load      (queue_load),
-    .queue_load_peer (queue_load_peer),
-    .queue_waiting   (queue_waiting),
-    .queue_head      (desc_data),
-    .grant           (grant),
     .read_peer       (read_peer),
     .read_credits    (read_credits),
     .overflow        (credit_overflow),
@@ -312,6 +300,9 @@ module resharder #(
   );
 
   // per slice descriptor queues and tile fifos
+  logic [3:0]       desc_valid;
+  logic [3:0]       desc_ready;
+  logic [3:0][63:0] desc_data;
   logic [3:0]       tile_valid;
   logic [3:0]       tile_ready;
   logic [3:0][23:0] tile_data;
@@ -324,10 +315,6 @@ module resharder #(
       .push            (push[s]),
       .push_descriptor (push_descriptor),
       .space           (queue_space[s]),
-      .load            (queue_load[s]),
-      .load_peer       (queue_load_peer[s]),
-      .waiting         (queue_waiting[s]),
-      .grant           (grant[s]),
       .desc_valid      (desc_valid[s]),
       .desc_ready      (desc_ready[s]),
       .desc_data       (desc_data[s])

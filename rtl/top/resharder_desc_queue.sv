@@ -7,11 +7,6 @@ module resharder_desc_queue (
   input  logic [63:0] push_descriptor,
   output logic        space,
 
-  output logic        load,
-  output logic [6:0]  load_peer,
-  output logic        waiting,
-  input  logic        grant,
-
   output logic        desc_valid,
   input  logic        desc_ready,
   output logic [63:0] desc_data
@@ -26,13 +21,8 @@ module resharder_desc_queue (
   logic        forward;
   logic        read;
 
-  logic granted;
-  logic leave;
-
   // the macro output holds one word ahead of the port register
-  // a word in the port register goes to the slice only once the tracker has taken its credits
-  assign leave = out_valid & granted & desc_ready;
-  assign forward = fetched & (~out_valid | leave);
+  assign forward = fetched & (~out_valid | desc_ready);
   assign read = (stored != 8'd0) & (~fetched | forward);
   assign space = ~stored[7];
 
@@ -53,14 +43,12 @@ module resharder_desc_queue (
       stored <= '0;
       fetched <= 1'b0;
       out_valid <= 1'b0;
-      granted <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {6'b0, push};
       read_pointer <= read_pointer + {6'b0, read};
       stored <= stored + {7'b0, push} - {7'b0, read};
       fetched <= read | (fetched & ~forward);
-      out_valid <= forward | (out_valid & ~leave);
-      granted <= ~forward & (granted | grant);
+      out_valid <= forward | (out_valid & ~desc_ready);
     end
   end
 
@@ -77,9 +65,6 @@ module resharder_desc_queue (
     desc_data <= read_data;
   end
 
-  assign load = forward;
-  assign load_peer = read_data[54:48];
-  assign waiting = out_valid & ~granted;
-  assign desc_valid = out_valid & granted & reset_n;
+  assign desc_valid = out_valid & reset_n;
 
 endmodule

@@ -18,12 +18,6 @@ module resharder_tracker #(
   output logic [3:0]  push,
   output logic [63:0] push_descriptor,
 
-  input  logic [3:0]       queue_load,
-  input  logic [3:0][6:0]  queue_load_peer,
-  input  logic [3:0]       queue_waiting,
-  input  logic [3:0][63:0] queue_head,
-  output logic [3:0]       grant,
-
   input  logic [6:0]  read_peer,
   output logic [7:0]  read_credits,
 
@@ -58,14 +52,26 @@ module resharder_tracker #(
     return_count <= credit_count;
   end
 
-  // hold queue, entry 0 waits for room in its slice's descriptor queue
+  // hold queue, entry 0 waits for credits
   logic [DEPTH-1:0]       filled;
   logic [DEPTH-1:0][65:0] entry;
-  logic [1:0]             head_slice;
-  logic                   issue;
+  logic [7:0]             head_credits;
 
+  logic [6:0] head_peer;
+  logic       head_drop;
+  logic [5:0] head_flits;
+  logic [1:0] head_slice;
+  logic       enough;
+  logic       issue;
+
+  assign head_peer = entry[0][54:48];
+  assign head_drop = entry[0][57];
+  assign head_flits = entry[0][63:58];
   assign head_slice = entry[0][65:64];
-  assign issue = filled[0] & queue_space[head_slice];
+
+  // count >= flits, with flits stored less one
+  assign enough = head_credits > {2'b0, head_flits};
+  assign issue = filled[0] & queue_space[head_slice] & (head_drop | enough);
 
   logic [DEPTH-1:0]       shifted_filled;
   logic [DEPTH-1:0][65:0] shifted_entry;
@@ -137,100 +143,57 @@ module resharder_tracker #(
   assign return_sum = {1'b0, return_stored} + {5'b0, return_count};
   assign return_value = return_sum[8] ? 8'hff : return_sum[7:0];
 
-  // credits are taken as a slice's descriptor waits in its queue's port register, one slice a cycle
-  logic [3:0][7:0] port_credits;
-  logic [3:0][6:0] port_peer;
-  logic [3:0]      port_drop;
-  logic [3:0][5:0] port_flits;
-  logic [3:0]      request;
+  // value after this issue, with a return to the same peer
+  logic       head_returned;
+  logic [8:0] issued_sum;
+  logic [7:0] issued_value;
 
-  for (genvar s = 0; s < 4; s++) begin : g_request
-    assign port_peer[s] = queue_head[s][54:48];
-    assign port_drop[s] = queue_head[s][57];
-    assign port_flits[s] = queue_head[s][63:58];
+  assign head_returned = return_valid & (return_peer == head_peer);
+  assign issued_sum = {1'b0, head_credits} - {3'b0, head_flits} - 9'd1 + {5'b0, head_returned ? return_count : 4'd0};
+  assign issued_value = issued_sum[8] ? 8'hff : issued_sum[7:0];
 
-    // count >= flits, with flits stored less one
-    assign request[s] = queue_waiting[s] & (port_drop[s] | (port_credits[s] > {2'b0, port_flits[s]}));
-  end
+  // the next head's count is read a cycle early and kept current
+  logic [7:0] queued_stored;
+  logic [7:0] arriving_stored;
+  logic [6:0] candidate_peer;
+  logic [7:0] candidate_value;
+  logic       head_moves;
 
-  // the slice after the last one granted goes first
-  logic [1:0] last_slice;
-  logic [1:0] grant_slice;
-  logic       granting;
+  assign queued_stored = credits_of(credits, entry[1][54:48]);
+  assign arriving_stored = credits_of(credits, in_descriptor[54:48]);
+  assign candidate_peer = filled[1] ? entry[1][54:48] : in_descriptor[54:48];
+  assign head_moves = issue | ~filled[0];
 
   always_comb begin
-    grant = '0;
-    grant_slice = last_slice;
-    for (int k = 1; k <= 4; k++) begin
-      if (~|grant & request[2'(last_slice + 2'(k))]) begin
-        grant[2'(last_slice + 2'(k))] = 1'b1;
-        grant_slice = 2'(last_slice + 2'(k));
-      end
+    if (return_valid & (return_peer == candidate_peer)) begin
+      candidate_value = return_value;
+    end else if (filled[1]) begin
+      candidate_value = queued_stored;
+    end else begin
+      candidate_value = arriving_stored;
     end
   end
-
-  assign granting = |request;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      last_slice <= '0;
-    end else if (granting) begin
-      last_slice <= grant_slice;
-    end
-  end
-
-  logic [6:0] take_peer;
-  logic [5:0] take_flits;
-  logic [7:0] take_credits;
-  logic       take;
-
-  assign take_peer = port_peer[grant_slice];
-  assign take_flits = port_flits[grant_slice];
-  assign take_credits = port_credits[grant_slice];
-  assign take = granting & ~port_drop[grant_slice];
-
-  // value after this take, with a return to the same peer
-  logic       take_returned;
-  logic [8:0] taken_sum;
-  logic [7:0] taken_value;
-
-  assign take_returned = return_valid & (return_peer == take_peer);
-  assign taken_sum = {1'b0, take_credits} - {3'b0, take_flits} - 9'd1 + {5'b0, take_returned ? return_count : 4'd0};
-  assign taken_value = taken_sum[8] ? 8'hff : taken_sum[7:0];
-
-  // a port's count is read as its descriptor is loaded and kept current after
-  for (genvar s = 0; s < 4; s++) begin : g_port
-    logic [7:0] loaded_stored;
-
-    assign loaded_stored = credits_of(credits, queue_load_peer[s]);
-
-    always_ff @(posedge clk) begin
-      if (queue_load[s]) begin
-        if (take & (queue_load_peer[s] == take_peer)) begin
-          port_credits[s] <= taken_value;
-        end else if (return_valid & (return_peer == queue_load_peer[s])) begin
-          port_credits[s] <= return_value;
-        end else begin
-          port_credits[s] <= loaded_stored;
-        end
-      end else if (take & (port_peer[s] == take_peer)) begin
-        port_credits[s] <= taken_value;
-      end else if (return_valid & (return_peer == port_peer[s])) begin
-        port_credits[s] <= return_value;
-      end
+    if (!head_moves) begin
+      head_credits <= head_returned ? return_value : head_credits;
+    end else if (issue & ~head_drop & (candidate_peer == head_peer)) begin
+      head_credits <= issued_value;
+    end else begin
+      head_credits <= candidate_value;
     end
   end
 
   for (genvar p = 0; p < NUM_PEERS; p++) begin : g_peer
-    logic       take_hit;
+    logic       issue_hit;
     logic       credit_clk;
     logic [7:0] count;
 
-    assign take_hit = take & (take_peer == 7'(p));
+    assign issue_hit = issue & ~head_drop & (head_peer == 7'(p));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (~reset_n | take_hit | return_select[p]),
+      .enable      (~reset_n | issue_hit | return_select[p]),
       .test_enable (scan_en),
       .gated_clk   (credit_clk)
     );
@@ -238,8 +201,8 @@ module resharder_tracker #(
     always_ff @(posedge credit_clk) begin
       if (!reset_n) begin
         count <= '0;
-      end else if (take_hit) begin
-        count <= taken_value;
+      end else if (issue_hit) begin
+        count <= issued_value;
       end else begin
         count <= return_value;
       end
@@ -252,7 +215,7 @@ module resharder_tracker #(
     if (!reset_n) begin
       overflow <= 1'b0;
     end else begin
-      overflow <= return_valid & ((take & take_returned) ? taken_sum[8] : return_sum[8]);
+      overflow <= return_valid & ((issue & ~head_drop & head_returned) ? issued_sum[8] : return_sum[8]);
     end
   end
 
