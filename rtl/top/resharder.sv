@@ -173,6 +173,9 @@ module resharder #(
   assign cmd_tready = cmd_ready_q & core_reset_n;
 
   // command intake
+  logic [3:0]  tile_space;
+  logic [3:0]  tile_push;
+  logic [23:0] tile_push_data;
   logic        command_valid;
   logic        command_ready;
   logic [47:0] command_low;
@@ -193,6 +196,9 @@ module resharder #(
     .command_ready (command_ready),
     .command_low   (command_low),
     .command_high  (command_high),
+    .tile_space    (tile_space),
+    .tile_push     (tile_push),
+    .tile_data     (tile_push_data),
     .last_base     (last_base),
     .frame_error   (cmd_error),
     .box_error     (box_error)
@@ -238,9 +244,6 @@ module resharder #(
   );
 
   // shard walker
-  logic [3:0]  tile_space;
-  logic [3:0]  tile_push;
-  logic [23:0] tile_push_data;
   logic [2:0]  held;
   logic        sub_valid;
   logic [1:0]  sub_slice;
@@ -256,9 +259,6 @@ module resharder #(
     .command_ready  (command_ready),
     .command_low    (command_low),
     .command_high   (command_high),
-    .tile_space     (tile_space),
-    .tile_push      (tile_push),
-    .tile_data      (tile_push_data),
     .cut            (cut),
     .precedence     (precedence),
     .cut_count      (cut_count),

@@ -13,6 +13,10 @@ module resharder_intake (
   output logic [47:0] command_low,
   output logic [63:0] command_high,
 
+  input  logic [3:0]  tile_space,
+  output logic [3:0]  tile_push,
+  output logic [23:0] tile_data,
+
   output logic [63:0] last_base,
   output logic        frame_error,
   output logic        box_error
@@ -26,8 +30,10 @@ module resharder_intake (
   logic       take_high;
   logic       take_base;
   logic       queue_full;
+  logic       geometry_hold;
 
-  assign beat_ready = discarding | (beat_index != 2'd0) | ~queue_full;
+  // a held geometry stops the next command at its base beat, the one that would load the next geometry
+  assign beat_ready = discarding | ((beat_index == 2'd0) ? ~queue_full : ~((beat_index == 2'd2) & geometry_hold));
   assign accept = beat_valid & beat_ready & ~discarding;
   assign take_low = accept & (beat_index == 2'd0) & ~beat_last;
   assign take_high = accept & (beat_index == 2'd1) & ~beat_last;
@@ -191,6 +197,47 @@ module resharder_intake (
       queue_full <= stored_next[6] | ((stored_next == 7'd63) & take_base);
     end
   end
+
+  // geometry for the slice's tile fifo
+  logic        geometry_valid;
+  logic [1:0]  geometry_slice;
+  logic [23:0] geometry;
+  logic        geometry_push;
+
+  assign geometry_push = geometry_valid & tile_space[geometry_slice];
+  assign geometry_hold = geometry_valid & ~geometry_push;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      geometry_valid <= 1'b0;
+    end else if (write_high) begin
+      geometry_valid <= 1'b1;
+    end else if (geometry_push) begin
+      geometry_valid <= 1'b0;
+    end
+  end
+
+  logic geometry_clk;
+
+  clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (write_high),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
+    geometry_slice <= slice;
+    for (int a = 0; a < 3; a++) begin
+      geometry[8*a +: 8] <= box_bad ? 8'hff : extent[a][7:0] - 8'd1;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_tile
+    assign tile_push[s] = geometry_push & (geometry_slice == 2'(s));
+  end
+
+  assign tile_data = geometry;
 
   // reads, two words a command
   typedef enum logic [1:0] {

@@ -10,10 +10,6 @@ module resharder_walker #(
   input  logic [47:0]            command_low,
   input  logic [63:0]            command_high,
 
-  input  logic [3:0]             tile_space,
-  output logic [3:0]             tile_push,
-  output logic [23:0]            tile_data,
-
   input  logic [2:0][15:0][15:0] cut,
   input  logic [2:0][15:0][15:0] precedence,
   input  logic [2:0][4:0]        cut_count,
@@ -36,7 +32,6 @@ module resharder_walker #(
   logic [1:0]      next_slice;
   logic            next_order;
   logic            next_bad;
-  logic [23:0]     next_tile;
   logic            take;
 
   assign command_ready = ~next_valid;
@@ -57,9 +52,6 @@ module resharder_walker #(
     next_slice <= command_high[49:48];
     next_order <= command_high[50];
     next_bad <= command_high[51];
-    for (int a = 0; a < 3; a++) begin
-      next_tile[8*a +: 8] <= command_high[16*a +: 8] - command_low[16*a +: 8] - 8'd1;
-    end
   end
 
   // walk state
@@ -121,7 +113,7 @@ module resharder_walker #(
   assign advance = walk_valid & (in_flight < 4'd4);
   assign last = ~|found;
   assign finish = advance & last;
-  assign load = next_valid & tile_space[next_slice] & (next_bad | ~walk_valid | finish);
+  assign load = next_valid & (next_bad | ~walk_valid | finish);
   assign start = load & ~next_bad;
 
   always_ff @(posedge clk) begin
@@ -169,13 +161,6 @@ module resharder_walker #(
 
   always_ff @(posedge position_clk) begin
     position <= start ? next_low : position_next;
-  end
-
-  // geometry goes out as the command is loaded
-  assign tile_data = next_bad ? 24'hffffff : next_tile;
-
-  for (genvar s = 0; s < 4; s++) begin : g_tile
-    assign tile_push[s] = load & (next_slice == 2'(s));
   end
 
   // stage 1: extents and shard indices
