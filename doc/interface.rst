@@ -205,20 +205,34 @@ full, ``cmd_tready`` is 0. ``cmd_tlast`` is 1 on the third beat only. Fields
 not listed are reserved and must be 0. Box coordinates are unsigned; the high
 bound is exclusive.
 
-While the queue has room, the stream takes one beat per cycle. A source that
-sends commands back to back into an empty queue has its first 64 commands
-taken without a lost cycle, however long the walker waits.
+The block's geometry is passed to the slice's tile FIFO at the top, four
+entries deep, as the command is stored, not when the walker reaches it.
+``cmd_tready`` is therefore also 0 on the third beat of a command while the
+previous command's geometry waits because its slice's FIFO holds four
+geometries. This holds whatever the slice of the waiting command is.
+
+While the queue has room and no geometry waits, the stream takes one beat per
+cycle. A source that sends commands back to back into an empty queue has its
+first 64 commands taken without a lost cycle only while every slice's tile
+FIFO keeps a free entry. A walker that waits for credits no longer stops the
+stream by itself, but the slices' blocks and geometries stop with it, and the
+stream then stops once one slice's geometries fill its FIFO. In the
+testbench's credits run (``test=credits``) on this design, 43 of 70 one-chunk
+commands sent behind two full blocks were taken, and the run's check for 64
+fails.
 
 Commands may run ahead of the blocks they name. With a slice's buffer empty,
 the top and the slice together hold the geometries of 13 commands for that
 slice whose blocks have not started, and the walker goes on with the commands
-of the other slices. A 14th such command stalls the walker, and the commands
-behind it wait in the queue until the slice's stream moves. The figure of 13
-was measured by the testbench of release 1.1 and is not derived from the
-depths of the queues. The ring of lines leaves it as it was, because the
-slice's writer still holds at most two granted blocks. The testbench's credits
-run (``test=credits``) checks that 13 such commands do not hold back the
-commands of another slice.
+of the other slices. A 14th such command is taken, but its geometry waits at
+the top, and ``cmd_tready`` falls at the third beat of the next command until
+the slice's stream moves. Commands already in the queue are walked meanwhile.
+The figure of 13 was measured by the testbench of release 1.1 and is not
+derived from the depths of the queues. The ring of lines leaves it as it was,
+because the slice's writer still holds at most two granted blocks, and so
+does the geometry's move to the intake, whose geometry register takes the
+place of the walker's. The testbench's credits run (``test=credits``) checks
+that 13 such commands do not hold back the commands of another slice.
 
 .. list-table::
    :header-rows: 1

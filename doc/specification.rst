@@ -62,15 +62,32 @@ Top level
 ---------
 
 The command stream is registered at the port and its beats are written into
-the command queue, one ``fakeregfile_128x64``. The shard walker loads one
-command at a time. It writes the block's geometry into a four-entry tile FIFO
-of the target slice, which drives that slice's tile port, and then walks the
-sub-blocks of the box at one per cycle. For each axis the walker compares the
-current coordinate with the used cut positions and takes the least cut above
-it, bounded by the box. This compare-and-select loop closes in one cycle. What
-does not depend on the walk is computed when the registers are written, for
-example the pairwise order of the cut positions, which is registered with
-them.
+the command queue, one ``fakeregfile_128x64``. As the intake writes a
+command's second word into the queue, it also loads the block's geometry into
+its geometry register, and from the next cycle on pushes it into a four-entry
+tile FIFO of the target slice, which drives that slice's tile port. The
+geometry is formed from the registered box check and extents, so no path runs
+from the command beat to the tile FIFOs. Each axis gives its extent less one
+in 8 bits, and a box that fails the box check gives ``0xffffff``. A block's geometry
+therefore waits only for a free entry of its own slice's FIFO, not for the
+walker or the credit tracker, and the slice can take the block while the
+descriptors of earlier boxes are still held.
+
+The intake's ready starts from the queue count and the geometry register.
+The first beat of a command is refused while the queue is full. The third
+beat is refused while the geometry register still holds the previous
+command's geometry and its slice's FIFO has no free entry, because that beat
+would load the next geometry. Geometries therefore enter each FIFO in command
+order, and none is dropped.
+
+The shard walker loads one command at a time from the queue and walks the
+sub-blocks of the box at one per cycle. It takes the next command as the
+current walk ends, whatever the state of the tile FIFOs. For each axis the
+walker compares the current coordinate with the used cut positions and takes
+the least cut above it, bounded by the box. This compare-and-select loop
+closes in one cycle. What does not depend on the walk is computed when the
+registers are written, for example the pairwise order of the cut positions,
+which is registered with them.
 
 The credit tracker holds one 8-bit count per peer, ``NUM_PEERS`` entries. A
 descriptor waits in the tracker's hold register until its peer's count is at
@@ -950,7 +967,11 @@ block's descriptors and geometry follow the backlog. Reads from any written
 line together with the geometry read ahead of the walk, or together with
 credits taken at each slice's queue head, are bounded at 32.00 on every
 record, with margins of one and seven credits a peer at the least delays.
-Neither is built.
+The geometry read ahead is built as the intake's push (section Top level),
+beside the reads from any written line in the slice. The testbench's random
+runs (``test=random``, seeds 1 to 3) of that design measure 30.68, 31.96 and
+31.72 on the lowest slice, against 28.39, 30.50 and 30.91 with the reads from
+any written line alone.
 
 Configuration ring
 ------------------
