@@ -45,7 +45,7 @@
     "slice and queue empty, the tracker's head waits for room in another slice's queue",
     "slice and queue empty, own descriptors still in the walker or the tracker",
     "slice and queue empty, the walker walks another slice's box",
-    "slice and queue empty, the next command waits for room in its slice's tile FIFO",
+    "slice and queue empty, the intake holds a geometry for a full tile FIFO and the walker has no command",
     "slice and queue empty, the walker has no command",
     "read waits for lines still being written, of a block whose lines were not free",
     "read waits for lines still being written, of a block whose geometry waited for a free entry",
@@ -147,7 +147,7 @@
   assign probe_head_space = dut.u_tracker.filled[0] & ~dut.queue_space[dut.u_tracker.head_slice];
   assign probe_walking = dut.u_walker.walk_valid;
   assign probe_walk_slice = dut.u_walker.walk_slice;
-  assign probe_next_waits = dut.u_walker.next_valid & ~dut.tile_space[dut.u_walker.next_slice];
+  assign probe_next_waits = ~dut.u_walker.next_valid & dut.u_intake.geometry_hold;
 
   for (genvar s = 0; s < 4; s++) begin : g_probe_top
     logic [3:0] held;
