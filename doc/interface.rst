@@ -220,6 +220,16 @@ slice's writer still holds at most two granted blocks. The testbench's credits
 run (``test=credits``) checks that 13 such commands do not hold back the
 commands of another slice.
 
+A resident block keeps its geometry in the slice until the slice has taken its
+last descriptor, so with blocks resident the figure falls, to 8 at the least.
+Four resident blocks can hold all four entries of the slice's geometry queue,
+and the slice's tile port (two entries) and decode register, the top's tile
+FIFO (four entries) and the walker's prefetch register then hold the
+geometries of 8 more commands. Both figures hold while the slice's descriptor
+queue has room: once it holds 128 descriptors of sub-blocks whose flits cannot
+leave, the next descriptor for that slice waits in the tracker and the walker
+stalls for every slice.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 70
@@ -272,11 +282,11 @@ the block that held the line before has been released. Blocks are released in
 order, each once its last sub-block has been read from the buffer, so flits
 that wait for credits or for ``flit_ready`` can hold the source back.
 
-While the slice waits for a table entry or for a line, its input buffer of two
-beats fills and ``act_in_tready`` falls. This can happen within a block as
-well as between blocks, which the handshake allows (section Valid and ready
-handshakes). A block cut short by an early ``tlast`` keeps all the lines of
-its geometry until its release.
+While the slice waits for a line, its input buffer of two beats fills and
+``act_in_tready`` falls. A block that waits for a table entry has no beat
+taken. This can happen within a block as well as between blocks, which the
+handshake allows (section Valid and ready handshakes). A block cut short by an
+early ``tlast`` keeps all the lines of its geometry until its release.
 
 Read orders
 -----------
@@ -382,9 +392,15 @@ and 3 credits, which is closed, and a flit of 2 chunks and 1 credit. A
 sub-block of 7 chunks merged at chunk 7 behind one of 7 chunks saves nothing.
 Both flits then carry 1 credit.
 
-The NIC sees no other change. ``peer`` is on both beats, ``last`` marks the
-second beat, ``bytes`` and ``credits`` are 0 on the first beat, and
-sub-blocks leave in descriptor order. ``FLITS`` counts a merged flit once.
+While the bit is 1, the pace of section Flits counts as a sub-block's beats
+those that hold its chunks and a padded beat after them. A beat that also
+holds the first chunk of the next sub-block waits for that sub-block's data,
+so the pace holds up to the beat before it.
+
+The NIC sees no other change to the fields. ``peer`` is on both beats,
+``last`` marks the second beat, ``bytes`` and ``credits`` are 0 on the first
+beat, and sub-blocks leave in descriptor order. ``FLITS`` counts a merged flit
+once.
 
 Shard walk
 ----------
@@ -601,8 +617,8 @@ Top node registers
      - 0 ``box_error``, 1 ``peer_error``, 2 ``credit_overflow``,
        3 ``credit_peer_error``, 4 ``cmd_error``; 8 ``busy`` (RO, a command is
        being walked or waits in the walker's prefetch register; commands in
-       the queue do not count). An event in the cycle of a clearing write
-       sets its bit.
+       the queue and walked sub-blocks that wait for credits do not count).
+       An event in the cycle of a clearing write sets its bit.
    * - ``0x0002``
      - ``PEER_BASE``
      - RW
