@@ -1117,4 +1117,4 @@ The README lists two more weaknesses. The flit pace is checked only for
 sub-blocks that start 8 or more cycles after their block's last beat, and the
 command stream's lead of 13 blocks per slice with the slice's buffer empty is
 a measured figure of the present buffers, not a derived one. With blocks
-resident it falls, to 8 at the least, a figure that no bench run checks.
+resident it falls, to 7 at the least, a figure that no bench run checks.

@@ -221,11 +221,12 @@ run (``test=credits``) checks that 13 such commands do not hold back the
 commands of another slice.
 
 A resident block keeps its geometry in the slice until the slice has taken its
-last descriptor, so with blocks resident the figure falls, to 8 at the least.
+last descriptor, so with blocks resident the figure falls, to 7 at the least.
 Four resident blocks can hold all four entries of the slice's geometry queue,
-and the slice's tile port (two entries) and decode register, the top's tile
-FIFO (four entries) and the walker's prefetch register then hold the
-geometries of 8 more commands. Both figures hold while the slice's descriptor
+and the slice's tile port (two entries) and decode register and the top's tile
+FIFO (four entries) then hold the geometries of 7 more commands. An 8th waits
+in the walker's prefetch register, because the walker pushes a geometry only
+as it loads the command from there, and stalls the walker. Both figures hold while the slice's descriptor
 queue has room: once it holds 128 descriptors of sub-blocks whose flits cannot
 leave, the next descriptor for that slice waits in the tracker and the walker
 stalls for every slice.
