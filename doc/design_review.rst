@@ -209,7 +209,9 @@ merge revision are named in its rows where they exist.
      - The node keeps the value and returns it in the next read packet to
        it. The value is 0 after either reset.
      - ``ring``: first reads return 0, each read returns the previous one's
-       value, a read to another node in between; ``reset_min``
+       value, a read to another node in between; ``reset_min``;
+       ``backpressure``: a ``FLITS`` read returns the count at its access
+       while flits leave before the read-return register loads
    * - R3-1
      - In the output stage ``flit_ready`` enabled all 546 data flops of the
        skid buffer, and each valid input the data flops of its buffer, against

@@ -583,7 +583,11 @@ the packet and sets its overrun flag. A packet with another command never
 loads and never sets the flag. A loaded write updates the register
 through the handshake. A loaded read fetches the register's value into the
 node's read-return register, which the next read packet addressed to the node
-carries back.
+carries back. The value is the register's at the core side's access, within
+4 ns of the ring edge at which the node takes the eighth byte (Specification
+of the activation resharder, section Configuration ring). A change after the
+access is not in it, though the read-return register loads three
+``ring_clk`` edges after that ring edge.
 
 Every read packet addressed to a node leaves it with bytes 4 to 7 replaced by
 the read-return register and bit 7 of byte 2 set to the overrun flag; the flag

@@ -952,6 +952,52 @@
       quiesce();
     end
 
+    // a read fetches FLITS at the core side's access, within 4 ns of the ring edge at which the node takes the eighth
+    // byte, and not when the read-return register loads three ring edges later (Specification of the activation
+    // resharder, section Configuration ring): flits wait with ready low, leave from 6 to 14 core edges after that ring
+    // edge, and the read must return the count from before them
+    if (15 * period_ns > 25.0)
+      fail($sformatf("a core_clk period of %0.3f ns leaves the FLITS reads' flits no room before the read-return register loads", period_ns));
+    for (int s = 0; s < 4; s++) begin
+      tb_ring_packet packet;
+      longint load_edge;
+      longint count_at_access;
+      logic [31:0] value;
+      bit overrun;
+      ready_low[s] = 1;
+      for (int k = 0; k < 3; k++)
+        void'(add_job(make_box(0, 16, 0, 8, 0, 2, s, 0)));
+      while (flit_valid[s] !== 1)
+        @(posedge core_clk);
+      wait_cycles(100);
+      ring_idle();
+      ring_wait_allowed();
+      count_at_access = flits_taken[s];
+      packet = ring_send(RING_READ, s + 1, ADDRESS_FLITS, 0);
+      while (packet.edge_in[7] == 0)
+        @(posedge ring_clk);
+      load_edge = packet.edge_in[7] + s + 1;
+      while (ring_cycle <= load_edge) begin
+        @(posedge ring_clk);
+        #0.1;
+      end
+      wait_cycles(6);
+      if (flits_taken[s] != count_at_access)
+        fail($sformatf("slice %0d sent a flit with flit%0d_ready held low", s, s));
+      ready_low[s] = 0;
+      wait_cycles(8);
+      ready_low[s] = 1;
+      if (flits_taken[s] == count_at_access)
+        fail($sformatf("slice %0d sent no whole flit in the 8 cycles after a FLITS read's access", s));
+      ring_wait(packet);
+      ring_read(s + 1, ADDRESS_ID, value, overrun);
+      if (value !== 32'(count_at_access))
+        fail($sformatf("slice %0d FLITS read returned %0d, the count at its access was %0d (%0d once the flits after it left)",
+                       s, value, count_at_access, flits_taken[s]));
+      ready_low[s] = 0;
+      quiesce();
+    end
+
     // random ready, with bursts of stalls
     for (int s = 0; s < 4; s++)
       ready_percent[s] = 30 + 20 * s;
